@@ -95,3 +95,16 @@ max = 28
 figure = "search_cycles_per_pass"
 value = "bench_search_cycles / bench_search_passes"
 max = 540
+
+# outline, fixed at RTL freeze: 52% utilization of the measured cell and SRAM area in a 2:1 rectangle
+
+[[goal]]
+figure = "die_area_um2"
+min = 3916000
+max = 3924000
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.99
+max = 2.01
