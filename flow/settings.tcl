@@ -60,7 +60,10 @@ set macro_plan {
 set macro_gap_min 40.0
 set blocked_gap_max 100.0
 set macro_halo 10.0
-set pin_edge_keepout 2.0
+# Rows keep 2.5 um from a pin edge. At 2 um the NWell of the 64x64 SRAM,
+# which reaches 0.225 um below its outline, stood 1.73 um from the NWell of
+# the row below, where rule NW.b1 asks for 1.8 um.
+set pin_edge_keepout 2.5
 
 # channels between facing pin edges (y range, um)
 set channels {
@@ -150,7 +153,7 @@ set enable_copy_pattern *enable_copy*
 set enable_cone_depth 3
 set trunk_buffer sg13g2_buf_16
 set trunk_buffer_spacing 450.0
-set trunk_pad_buffer sg13g2_buf_2
+set trunk_pad_buffer sg13g2_buf_1
 # Padding stops once a gate is this close below its planned arrival. The
 # pilot and loop registers spread over most of the die, so their tree is the
 # deepest, and a gate up to 0.15 ns early keeps its latest pins under the
