@@ -48,3 +48,8 @@ KIT_SLOW_LIBS = $(KIT_CELL_SLOW_LIB) $(KIT_SRAM_SLOW_LIBS)
 KIT_TYP_LIBS = $(KIT_CELL_TYP_LIB) $(KIT_SRAM_TYP_LIBS)
 KIT_FAST_LIBS = $(KIT_CELL_FAST_LIB) $(KIT_SRAM_FAST_LIBS)
 KIT_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEFS)
+
+# Tree builder
+# Without a bound the builder trades skew for slack, which left 0.74 ns of skew below the
+# pilot gate. 0.3 ns leaves room for the trunk's spread of gate arrivals.
+LAYOUT_TREE_OPTIONS := -max_skew 0.3
