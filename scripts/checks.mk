@@ -25,7 +25,7 @@ CHECK_LAYOUT = CHECK_DB=$(CHECK_DB) CHECK_SDC=$(SDC_FUNC) THREADS=$(CHECK_THREAD
 
 CHECKS := check-clocks check-trunk check-outline check-reset check-scan
 
-.PHONY: checks signoff clean-chk $(CHECKS) check-parasitics check-chains check-simulator
+.PHONY: checks signoff equiv-final clean-chk $(CHECKS) check-parasitics check-chains check-simulator
 
 # Each check runs even when an earlier one fails, and the last line counts them.
 checks:
@@ -117,12 +117,17 @@ SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(TOP)
 SIGNOFF_FILES = $(shell python3 -c 'import tomllib; print(" ".join(tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["files"].values()))')
 
 signoff:
-	$(MAKE) --no-print-directory $(SIGNOFF_FILES)
+	$(MAKE) --no-print-directory $(SIGNOFF_FILES) views
 	@mkdir -p $(CHECK_DIR)
 	@rm -f $(CHECK_DIR)/signoff.failed
+	@$(MAKE) --no-print-directory equiv-final || touch $(CHECK_DIR)/signoff.failed
 	@$(MAKE) --no-print-directory checks || touch $(CHECK_DIR)/signoff.failed
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) 2>&1 | tee $(CHECK_DIR)/signoff.log || touch $(CHECK_DIR)/signoff.failed
 	@test ! -e $(CHECK_DIR)/signoff.failed || { echo "FAIL make signoff: see the checks above and $(CHECK_DIR)/signoff.log"; exit 1; }
+
+# Equivalence of the routed and ECO'd netlist with the RTL, with the chains stitched
+equiv-final: $(PD_DIR)/final.v
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PD_DIR)/final.v EQUIV_SCAN=1 EQUIV_DIR=$(PD_DIR)/equiv_final
 
 clean-chk:
 	rm -rf $(CHECK_DIR)
