@@ -139,7 +139,7 @@ pin and its register.
      - 1
      - clk_core
      - east
-     - with ``cell_out_start``: the symbol is its frame's first
+     - with ``cell_out_start``: the symbol is its frame's first, and the context knows its frame
    * - ``cell_out_context``
      - out
      - 4
@@ -259,8 +259,10 @@ context's standard, one per cycle with no gap, in increasing order. Carrier
 ``k`` is the cell received at carrier ``k + d``, where ``d`` is the
 context's integer offset (``CTX_STATE.offset``), and leaves with
 ``cell_out_carrier = k``. The first cell has ``cell_out_start``, and also
-``cell_out_frame`` when the symbol is the first of its frame. Symbols of a
-context that has not acquired are not sent east.
+``cell_out_frame`` when the symbol is at frame position 0 and the context
+knows its frame (``CTX_STATE[2]``). Until then ``cell_out_frame`` stays low
+for the context. Symbols of a context that has not acquired are not sent
+east.
 
 The first corrected cell of a symbol leaves the east register at most 28
 cycles after the symbol's last pilot was in the west input register. This
@@ -371,7 +373,7 @@ clears on read.
      - CTX_STATE
      - RO
      - 0
-     - [1:0] state (0 acquisition, 1 acquired with acquisition gains, 2 tracking), [2] frame start known, [14:8] offset d (signed), [23:16] frame position of the last symbol, [25:24] pilot phase
+     - [1:0] state (0 acquisition, 1 acquired with acquisition gains, 2 tracking), [2] frame known (DRM+: set at acquisition; ISDB-Tsb: set when the TMCC synchronization word is found), [14:8] offset d (signed), [23:16] symbol count of the last symbol, which is its frame position while [2] is set, [25:24] pilot phase
    * - 0x081 + 4·c
      - CTX_FREQ
      - RO
@@ -413,20 +415,42 @@ pilot stood at carrier k − t in the previous pilot phase, [31:16] reference
 phase in 2^-16 turn. Entry i of every pilot phase of a standard describes
 the same pilot, so that the history compares it with itself.
 
+A TMCC entry has [10] set and [15:11] = 10000 (shift −16), a combination
+that has no meaning for a pilot, since a pilot with no partner ignores its
+shift. Its [8:0] give the TMCC carrier and [9] the last-entry flag as for a
+pilot, and [31:16] are ignored. For ISDB-Tsb the host loads, in each pilot
+phase, the scattered pilots of that phase, the continual pilot and the four
+TMCC carriers, in increasing carrier order, leaving out a scattered pilot
+whose positions straddle a TMCC carrier, so that every entry has the same
+index in all four pilot phases. FIT_A and FIT_B are computed over the pilots
+alone. A DRM+ list holds no TMCC entry.
+
 Acquisition and tracking
 ------------------------
 
 A context that is enabled starts in acquisition. Its symbols are buffered
-and searched, but not sent east. The search tests the 64 integer offsets
-from −32 to +31 on one buffered symbol. When the best correlation power
-exceeds ``CTX_THRESHOLD``, the context takes that offset as ``d``, the
-searched symbol becomes frame position 0, and the context enters state 1.
-Later symbols of the context are counted modulo ``STD_FRAME``, and the
-pilot phase is the frame position modulo 4.
+and searched, but not sent east. Every start cell of an enabled context
+advances its symbol count by one modulo ``STD_FRAME``, whether or not the
+burst gets a bank, and the pilot phase is the count modulo 4. The search
+tests the 64 integer offsets from −32 to +31 on one buffered symbol. When
+the best correlation power exceeds ``CTX_THRESHOLD``, the context takes that
+offset as ``d``, the searched symbol's count becomes 0, and the context
+enters state 1. A DRM+ context then knows its frame. An ISDB-Tsb context
+knows its frame once the TMCC synchronization word is found in its own
+decisions, and the symbol that completes the word then has count 16, so the
+next symbol is frame position 17. The rules for the decisions and the word
+are given in the specification (ISDB-Tsb frame and search).
+
+An ISDB-Tsb search that finds no peak rules out the searched symbol's count
+modulo 4 for its context. A burst of an ISDB-Tsb context in acquisition is
+not a search candidate while its count modulo 4 is ruled out. When all four
+are ruled out the mask clears, and an acquisition, a restart or the core
+reset clears it too.
 
 After ``CTX_GAINS[31:24]`` symbols in state 1 the context is searched once
-more. A peak at another offset restarts state 1 with the new offset. Either
-way the context then enters state 2, with the tracking gains. Writing
+more, on a symbol of count 0. A peak at another offset restarts state 1 with
+the new offset, and an ISDB-Tsb context keeps its count and frame through
+it. Either way the context then enters state 2, with the tracking gains. Writing
 ``CTX_CONFIG.restart`` returns a context to acquisition.
 
 Only one search runs at a time. When a burst of a context in acquisition
@@ -450,7 +474,9 @@ again on a later symbol. Because searches take turns, at most one search
 starts every ``passes × 540`` cycles.
 
 With ``CONTROL.pair`` set, an offset and frame start found on context 0 or
-1 apply to both. The partner's symbol that becomes frame position 0 is the
+1 of the DRM+ standard apply to both. For ISDB-Tsb each branch acquires on
+its own search and finds its own frame, and the pair bit only orders the
+searches. The partner's symbol that becomes frame position 0 is the
 one whose burst started less than 2,048 cycles from the searched burst,
 since both branches carry the same transmitted symbol.
 
@@ -480,6 +506,12 @@ Meeting requests
      - the second uses the first's updated state
    * - new burst and a running search both need a bank
      - the burst wins, the search is abandoned
+   * - TMCC word completed by a symbol whose context has already started its next burst
+     - the count moves by the same amount whichever came first, so the frame position applies from the next symbol in both orders
+   * - branch 1's burst of an OFDM symbol before or after branch 0's, ISDB-Tsb pair
+     - no outcome depends on the order, since the branches share no count
+   * - burst dropped for want of a bank, of a context in acquisition or tracking
+     - its context's count advances, it gives no TMCC decision, and the next symbol gives none either
    * - three bursts in a row with the third starting before any bank is free
      - the third is dropped with ``FLAGS.overrun``; a bank whose rotation reader is ahead of the new burst's first carrier counts as free
 
@@ -496,7 +528,7 @@ falls and ends two edges after it rises. The clock must run during a reset.
    * - reset
      - outcome
    * - ``rst_core_n`` alone
-     - every ``clk_core`` register returns to its reset value, both banks are freed, the east and west outputs stop at once, every context returns to acquisition. SRAM contents are kept. The register port holds ``reg_ack`` low until the core is out of reset, and then performs a pending request
+     - every ``clk_core`` register returns to its reset value, both banks are freed, the east and west outputs stop at once, every context returns to acquisition with its symbol count, TMCC decision word and count, ruled-out phases and ``CTX_STATE[2]`` cleared. SRAM contents are kept. The register port holds ``reg_ack`` low until the core is out of reset, and then performs a pending request
    * - ``rst_reg_n`` alone
      - the register port returns to idle with ``reg_ack`` low. A core access not yet performed is abandoned; one already performed completes with its result dropped. After the reset the port takes a new request only once the core has lowered its done level
    * - both

@@ -93,8 +93,9 @@ For a context in acquisition the correlator searches one buffered symbol for
 the integer offset and frame start. It compares phase differences between
 reference cells with the pattern that the host has loaded for the context's
 standard, so a channel phase that changes slowly across the band cancels.
-The reference cells are the time-reference cells in DRM+ and the continual
-pilots in ISDB-Tsb. Neither standard's tables are built into the hardware.
+The reference cells are the time-reference cells in DRM+, and in ISDB-Tsb
+the scattered pilots of pilot phase 0 with the continual pilot. Neither
+standard's tables are built into the hardware.
 
 For a context that has acquired, the pilot estimator walks the pilot list of
 the context's standard and pilot phase as the cells come out of the CORDIC.
@@ -116,8 +117,10 @@ being the guard ratio, which the loops subtract so that it is not taken for
 a fractional offset (see the loop update below).
 
 Contexts 0 and 1 are the foreground pair. With ``CONTROL.pair`` set, the
-frame start and integer offset found on either branch apply to both, so a
-faded branch still acquires.
+frame start and integer offset found on either branch of a DRM+ pair apply
+to both, so a faded branch still acquires. An ISDB-Tsb context takes its
+frame start from the TMCC synchronization word, and each branch of an
+ISDB-Tsb pair acquires on its own (see *ISDB-Tsb frame and search*).
 
 
 .. include:: arithmetic.rst
@@ -162,6 +165,206 @@ and the rotation CORDIC's last stage drives the east port directly.
 
 The workload run prints ``FIGURE pilot_latency_cycles``, and sign-off holds
 it to 28 (goal ``bench_pilot_latency_cycles``).
+
+
+ISDB-Tsb frame and search
+=========================
+
+An ISDB-Tsb context gets three things from two sources. The correlator gives
+the integer offset and the scattered-pilot phase, and the TMCC
+synchronization word gives the frame start. Continual pilots cannot mark the
+frame, because they are the same in every symbol. The carrier map below is
+that of one segment in mode 3 with synchronous modulation, 433 carriers, as
+given in ARIB STD-B31 "Transmission system for digital terrestrial
+television broadcasting", Section 3 (frame structure of the OFDM segment for
+synchronous modulation, and the arrangement of the AC and TMCC carriers for
+mode 3), on which ARIB STD-B29 "Transmission system for digital terrestrial
+sound broadcasting" builds its one-segment format.
+
+Carrier map
+-----------
+
+Carriers are numbered 0 to 432 within the segment, and the burst holds
+carrier *k* at cell 32 + *k*.
+
+================ ================================================ ==========================================
+carriers         positions                                        modulation
+================ ================================================ ==========================================
+scattered pilots 3·(*n* mod 4) + 12·*p* in symbol *n* of the frame BPSK from the carrier's PRBS bit
+continual pilot  432                                              BPSK from the carrier's PRBS bit
+TMCC             70, 133, 233, 410                                DBPSK, one bit per symbol, the same bit on all four
+AC               10, 28, 161, 191, 277, 316, 335, 425             DBPSK, auxiliary data
+================ ================================================ ==========================================
+
+The PRBS is the standard's generator x\ :sup:`11` + x\ :sup:`9` + 1,
+clocked once per carrier from carrier 0. The frame is 204 symbols, and 204
+is a multiple of 4, so the pilot phase of frame position *n* is *n* mod 4 in
+every frame. We could not check the TMCC and AC carrier numbers or the
+PRBS initial state of this segment against the standard's text. The model
+uses the numbers above and an all-ones initial state, and says so where it
+types them in. Neither is built into the hardware. They reach the block
+only as pattern and pilot-list words that the host loads.
+
+TMCC decisions
+--------------
+
+The TMCC carriers are entries of their own type in the pilot list of every
+pilot phase (see the pilot-list word in *Saloum-SYNC interface*). The
+estimator walks them with the pilots, in carrier order, but leaves them out
+of the unwrap, the fit and the history sums. It stores each one's phase in
+the history like a pilot's error, with a reference of 0, so entry *i* must
+describe the same TMCC carrier in all four pilot phases. A scattered pilot
+whose four positions straddle a TMCC carrier (slots 11, 19 and 34 of the map
+above) is therefore left out of the list, and every entry keeps its index in
+every pilot phase. Note that this leaves gaps of 24 carriers between
+listed pilots, so on ISDB-Tsb the unwrap holds only below a timing slope of
+1/48 turn a carrier, about 0.02, instead of 1/24.
+
+For a TMCC entry *i* of a symbol whose history is usable (same rule as the
+history difference in *Pilot estimator and loop filters*), the estimator
+forms
+
+* the predicted advance ``ν = wrap16((f + (g << 8)) >>> 8)``, where *f* is
+  the frequency state and *g* the guard term of the loop update that this
+  symbol will run, both read ahead with the loop state,
+* ``δ_i = wrap16(φ_i − p_i − ν)``, with *p_i* the phase stored by the
+  previous symbol,
+* ``S = Σ cos64[δ_i >> 10]`` over the symbol's TMCC entries, in 12 bits,
+  with the correlator's cosine table.
+
+The decision bit is 1 when ``S < 0``, that is when the TMCC carriers turned
+by about half a turn since the previous symbol. A symbol gives a valid
+decision when its estimate completes, its history was usable, and its list
+holds at least one TMCC entry.
+
+Synchronization word
+--------------------
+
+Bits B1 to B16 of every TMCC frame are the synchronization word, and the two
+forms alternate from frame to frame (ARIB STD-B31, Section 3, TMCC
+synchronizing signal). B0 is the differential reference, so the decision of
+frame position *n* is B\ :sub:`n`, and the word is complete with the
+decision of position 16.
+
+============ ======================== ========
+form         B1 to B16                word
+============ ======================== ========
+w0           0011010111101110         0x35EE
+w1           1100101000010001         0xCA11
+============ ======================== ========
+
+The sequencer keeps, per context, a 16-bit decision word and a count of
+valid decisions in a row (5 bits, held at 16). At each loop update of the
+context it shifts the decision into bit 0 of the word and steps the count,
+or clears the count if the symbol gave no valid decision. When the count is
+16, the word equals either form, and the context does not know its frame
+yet, the decided symbol is frame position 16. The sequencer then adds
+16 − *x* modulo ``STD_FRAME`` to the context's symbol count, *x* being the
+count that the decided symbol carried, and sets ``CTX_STATE`` bit 2. A start
+cell of the context that came before the update is shifted with the rest,
+so the frame position applies exactly from the next symbol either way.
+``cell_out_frame`` marks frame position 0 of a context only while bit 2 is
+set.
+
+Once the frame is known, later matches are ignored. A false match in
+tracking would move the pilot phase and break the loops, which is worse
+than keeping a frame that the host can restart. The frame is looked for
+again after an acquisition or a restart.
+
+Lost symbols
+------------
+
+Every start cell of an enabled context advances the context's symbol count
+by one, modulo ``STD_FRAME``, in every state. This includes a burst that is
+dropped for want of a bank and a burst that ends without its last pilot. A
+dropped or malformed symbol gives no decision and leaves the history
+unusable, so the symbol after it gives none either. The decision count
+restarts, and a word that contains the lost symbol is not matched, but the
+count and the frame stay right, and the next frame's word is found. A
+burst whose start cell is lost is not seen at all and slips the count by
+one symbol. We do not recover from that inside the block.
+
+Search on the real map
+----------------------
+
+The ISDB-Tsb pattern holds the scattered pilots of pilot phase 0 and the
+continual pilot, 37 flagged carriers 12 apart with their PRBS phases, so the
+correlator sums 36 differences. A peak above the threshold gives the offset
+and pilot phase 0 for the searched symbol. Scattered pilots move 3 carriers
+a symbol, so a symbol of pilot phase *q* puts its pilots where the phase-0
+pattern lands at offset *d* + 3*q* + 12*j*. The pilots there are other
+carriers of the PRBS, and their differences agree with the pattern's only by
+chance. The table gives the correlation power of noise-free symbols of each
+pilot phase at offset 0 on the model's carrier map, with data on the other
+carriers (model test ``test_isdb_alias_margin``).
+
+============ ===================== =========================================
+pilot phase  power at offset 0     largest power at any other offset
+============ ===================== =========================================
+0            20,949,840            2,441,800 (offset 16)
+1            below 2,441,800       2,441,800 (offset 16)
+2            below 2,441,800       2,441,800 (offset 16), 2,245,882 (−6)
+3            below 2,441,800       2,441,800 (offset 16)
+============ ===================== =========================================
+
+At offset 0 all 36 differences of a phase-0 symbol agree with the pattern.
+At the aliased offsets of the other phases the net agreement (agreeing less
+disagreeing differences) stays at or below 13 of 36 for the PRBS initial
+states that we tried (model test
+``test_isdb_alias_net_agreement_over_initial_states``). We load
+``CTX_THRESHOLD`` with 2,000,000 for ISDB-Tsb, so a peak needs a power above
+8,000,000. That is 2.6 times below the noise-free peak and 3.3 times above
+the largest power that another offset or pilot phase gives. A search therefore never ends at
+an aliased offset, and it finds no peak on a symbol of pilot phase 1, 2 or 3.
+
+That leaves a hazard of its own. Searches take turns, so a context can be
+searched on every second or fourth symbol and never on one of pilot phase 0.
+The search rule is changed for ISDB-Tsb contexts to avoid it. The sequencer
+keeps a 4-bit mask of ruled-out phases per context, indexed by the symbol
+count modulo 4. A search that completes without a peak sets the bit of the
+searched symbol's count. A burst of a context in acquisition is a search
+candidate only if its bit is clear. When all four bits are set they are
+cleared together, and acquisition, a restart and the core reset clear the
+mask. A steady signal is therefore acquired within four searches, whatever
+the pilot phase of the first searched symbol. The mask does not apply to
+DRM+, whose time reference marks a frame start and not a pilot phase.
+
+On a peak the context takes the offset, and its symbol count is moved so
+that the searched symbol counts as 0 modulo 4. The confirming second search
+runs on frame position 0, which is of pilot phase 0 once the frame is known.
+If it finds a peak at another offset, an ISDB-Tsb context takes the new
+offset and restarts state 1 with its count and frame kept.
+
+Diversity pair
+--------------
+
+The two branches' bursts of one OFDM symbol can arrive in either order, so
+a count copied from one branch to the other can put the later branch one
+symbol off. With ``CONTROL.pair`` set, an ISDB-Tsb search result therefore
+applies to the searched branch alone. Each branch is searched, acquires and
+finds its synchronization word in its own decisions, and the pair bit only
+orders the two branches' searches. DRM+ pairs keep the shared acquisition.
+
+Reset and restart
+-----------------
+
+The core reset clears the decision word, the decision count, the phase
+mask, the symbol count and ``CTX_STATE`` bit 2 of every context. A restart
+clears the same for its context, except the symbol count, which keeps
+running. A new acquisition clears the decision count and bit 2. None of this
+state is in an SRAM.
+
+Loop budget
+-----------
+
+The TMCC steps are off the angle path. The cosine look-up and the sum run in
+the estimator's accumulate stage beside the history difference, and the last
+TMCC carrier passes at least one cycle before the last pilot, because the
+list ends with the continual pilot at carrier 432. The decision reaches the
+sequencer with the estimate, and the shift, the compare and the count update
+take effect at the loop write-back. Their result is used only from the next
+start cell, at least 32 guard carriers later. The budget table above is
+therefore unchanged, at 27 of the 28 edges.
 
 
 Memories

@@ -16,6 +16,7 @@ from dataclasses import dataclass, field
 import arith
 import loops
 import registers as regs
+from standards import DRM, ISDB, SYNC_WORDS, TMCC_SHIFT
 
 
 class Ambiguous(Exception):
@@ -52,6 +53,9 @@ class Context:
     last_searched: int = -1
     last_symbol: int = -1
     last_stream: int = None
+    tmcc_word: int = 0
+    tmcc_run: int = 0
+    ruled_out: int = 0
 
     def state_word(self):
         return ((self.position % 4) << 24) | ((self.position & 0xFF) << 16) \
@@ -66,12 +70,31 @@ class Context:
         self.loop = loops.LoopState()
         self.history_ok = False
 
+    def acquire_isdb(self, offset, keep_count):
+        """ISDB-Tsb takes its frame from the TMCC word, so a search moves only the
+        offset, and on a first acquisition makes the searched symbol count 0."""
+        self.state = 1
+        self.offset = offset
+        if not keep_count:
+            self.position = 0
+            self.frame_known = False
+        self.loop_valid = False
+        self.loop = loops.LoopState()
+        self.history_ok = False
+        self.tmcc_run = 0
+        self.ruled_out = 0
+
     def release(self):
         self.state = 0
         self.frame_known = False
         self.loop_valid = False
         self.loop = loops.LoopState()
         self.history_ok = False
+        self.tmcc_run = 0
+        self.ruled_out = 0
+
+    def advance_count(self, frame):
+        self.position = (self.position + 1) % frame if frame else 0
 
 
 @dataclass
@@ -95,6 +118,7 @@ class Symbol:
     pilot_cycle: int = None
     last_pilot_index: int = None
     stream: int = None
+    position: int = 0
 
 
 @dataclass
@@ -358,9 +382,18 @@ class Block:
                 context.state = 2
         elif found:
             self.acquire(c, offset, symbol)
+        elif symbol.standard == ISDB and context.state == 0:
+            context.ruled_out |= 1 << (symbol.position % 4)
+            if context.ruled_out == 0xF:
+                context.ruled_out = 0
 
 
     def acquire(self, c, offset, symbol):
+        if symbol.standard == ISDB:
+            if self.contexts[c].last_symbol != symbol.burst:
+                raise Ambiguous(f"context {c} sent a symbol during its own search")
+            self.contexts[c].acquire_isdb(offset, symbol.research)
+            return
         targets = [c]
         if self.control() & 2 and c in (0, 1):
             targets = [0, 1]
@@ -446,9 +479,18 @@ class Block:
                 continue
             taken[first_carrier + i] = cells[i]
 
+        # every start of an enabled context advances its count, bank or not
+        standard_index = (config >> 1) & 1
+        context = self.contexts[context_index]
+        context.advance_count(self.rw[regs.std_frame(standard_index)])
+
         bank = self.choose_bank(t, first_carrier)
         if bank is None:
             self.flags |= regs.FLAG_OVERRUN
+            context.history_ok = False
+            context.tmcc_run = 0
+            context.last_symbol = index
+            context.last_stream = stream
             self.log.append(f"burst {index} dropped: no free bank")
             return None
         old = self.bank_symbol[bank]
@@ -457,7 +499,6 @@ class Block:
         if self.search is not None and self.search.symbol.bank == bank:
             self.abandon(t)
 
-        standard_index = (config >> 1) & 1
         standard = self.standards[standard_index]
         entries = list(self.banks[bank])
         for carrier, word in taken.items():
@@ -466,15 +507,15 @@ class Block:
 
         end_fill = t + count
         symbol = Symbol(index, context_index, standard_index, t, end_fill, bank, first_carrier, taken,
-                        received=count, stream=stream)
+                        received=count, stream=stream, position=context.position)
         self.bank_symbol[bank] = symbol
         self.symbols.append(symbol)
-        context = self.contexts[context_index]
         context.last_symbol = index
         context.last_stream = stream
 
         if context.state == 0:
-            symbol.candidate = self.requesting(context_index)
+            ruled_out = standard_index == ISDB and context.ruled_out >> (context.position % 4) & 1
+            symbol.candidate = self.requesting(context_index) and not ruled_out
         else:
             self.track(symbol, context, standard, t)
         self.written(symbol)
@@ -484,7 +525,6 @@ class Block:
         c = context.index
         s = symbol.standard
         frame = self.rw[regs.std_frame(s)]
-        context.position = (context.position + 1) % frame if frame else 0
         q = context.position % 4
         d = context.offset
         first = self.rw[regs.std_carriers(s)] & 0x1FF
@@ -519,6 +559,7 @@ class Block:
         if not complete:
             self.flags |= regs.FLAG_LOST_PILOT
             context.history_ok = False
+            context.tmcc_run = 0
             self.bank_symbol[symbol.bank] = None
             self.log.append(f"burst {symbol.burst}: lost pilot")
             return
@@ -535,6 +576,8 @@ class Block:
         state = context.loop if context.loop_valid else loops.LoopState()
         control = self.control()
         config = self.config(c)
+        advance = loops.predicted_advance(state, d, config >> 16)
+        valid, bit = loops.tmcc_decision(pilots, estimate.errors, history, advance)
         update = loops.loop_update(state, estimate, d, config >> 16,
                                    self.rw[regs.ctx_gains(c)], (control >> 4) & 0xF)
         research = context.state == 1 and self.research_due(c)
@@ -546,6 +589,18 @@ class Block:
         context.ctx_freq = update.corr_freq
         context.ctx_drift = update.corr_drift
         context.ctx_phase = update.ctx_phase
+        # frame from the TMCC word, from the next symbol on
+        frame_mark = context.position == 0 and context.frame_known
+        if valid:
+            context.tmcc_word = ((context.tmcc_word << 1) | bit) & 0xFFFF
+            context.tmcc_run = min(context.tmcc_run + 1, 16)
+        else:
+            context.tmcc_run = 0
+        if context.tmcc_run == 16 and context.tmcc_word in SYNC_WORDS and not context.frame_known:
+            context.position = (context.position + 16 - symbol.position) % frame if frame else 0
+            context.frame_known = True
+            self.log.append(f"burst {symbol.burst}: context {c} finds TMCC word {context.tmcc_word:04x}")
+
         pilot_cycle = symbol.start + last_pilot_index + 1
         symbol.pilot_cycle = pilot_cycle
         context.update_window = (pilot_cycle + PILOT_TO_UPDATE[0], pilot_cycle + PILOT_TO_UPDATE[1])
@@ -563,7 +618,7 @@ class Block:
             if entry is None:
                 raise Ambiguous(f"burst {symbol.burst} rotates an unknown bank entry {k + d}")
             iq = arith.rotate_cell(entry, angles[n])
-            cells.append((n == 0, n == 0 and context.position == 0, c, k, iq))
+            cells.append((n == 0, n == 0 and frame_mark, c, k, iq))
         start = (max(pilot_cycle + PILOT_TO_ROTATION[0], self.rotation_free[0]),
                  max(pilot_cycle + PILOT_TO_ROTATION[1], self.rotation_free[1]))
         symbol.rotation = start
@@ -586,8 +641,11 @@ class PilotFields:
     no_partner: bool
     shift: int
     reference: int
+    tmcc: bool = False
 
 
 def decode_pilot(word):
-    return PilotFields(word & 0x1FF, bool(word & 0x200), bool(word & 0x400),
-                       arith.wrap(word >> 11, 5), (word >> 16) & 0xFFFF)
+    no_partner = bool(word & 0x400)
+    shift = arith.wrap(word >> 11, 5)
+    return PilotFields(word & 0x1FF, bool(word & 0x200), no_partner, shift, (word >> 16) & 0xFFFF,
+                       no_partner and shift == TMCC_SHIFT)

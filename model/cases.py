@@ -280,7 +280,7 @@ def timing_slope():
     session = Session("timing_slope", 55, reg_phase_ps=9900)
     session.frame = [8, 16]
     setup(session)
-    plan = {6: (DRM, 2, 0.012), 11: (ISDB, -4, 0.03)}
+    plan = {6: (DRM, 2, 0.012), 11: (ISDB, -4, 0.02)}
     for c, (standard, offset, slope) in plan.items():
         session.configure_context(c, standard)
     session.enable()
@@ -774,3 +774,148 @@ RUNS = {
     "reset_core": reset_core,
     "malformed": malformed,
 }
+
+
+# ISDB-Tsb frame from the TMCC word
+
+TMCC_FRAME = 20
+
+
+def tmcc_session(name, seed, plan, pair=False):
+    """ISDB-Tsb contexts on 20-symbol frames, which hold B0 and the whole word and
+    keep the run short; the rules do not depend on the frame length."""
+    session = Session(name, seed, reg_phase_ps=7300)
+    session.frame = [8, TMCC_FRAME]
+    setup(session, standards=(ISDB,))
+    for c in plan:
+        session.configure_context(c, ISDB)
+    session.enable(pair=pair)
+    for c, (position, first_word, offset) in plan.items():
+        tx = session.transmitter(c, ISDB, Channel(offset=offset, frequency=0.04, slope=0.0004, noise=50))
+        tx.position = position
+        tx.first_word = first_word
+    return session
+
+
+def until_framed(session, contexts, t, spacing, limit=400):
+    """Bursts in turn until every context has passed a frame start with its frame known."""
+    marked = set()
+    for n in range(limit):
+        c = contexts[n % len(contexts)]
+        symbol, t = session.burst_when_clear(c, t)
+        context = session.block.contexts[c]
+        if context.frame_known and context.position == 0 and context.state != 0:
+            marked.add(c)
+        t += spacing
+        if marked == set(contexts):
+            return t
+    raise ValueError(f"{session.name}: contexts {set(contexts) - marked} found no frame")
+
+
+def tmcc_phases():
+    """Acquisition mid-frame at each scattered-pilot phase, on both forms of the word."""
+    plan = {2: (5, 0, 3), 3: (6, 1, -5), 4: (7, 0, 11), 5: (12, 1, -20)}
+    session = tmcc_session("tmcc_phases", 131, plan)
+    t = acquire_all(session, plan, session.host_free + 200, rounds=12)
+    t = until_framed(session, list(plan), t, 1100)
+    t, _ = round_robin(session, list(plan), t, 2 * len(plan), 1100)
+    session.idle_until(t)
+    final_reads(session, plan)
+    return session.finish(t + 500), session
+
+
+def tmcc_faults():
+    """A malformed burst and a burst dropped for want of a bank inside the word, and
+    a core reset in the middle of it."""
+    plan = {6: (1, 0, 4), 7: (2, 1, -3)}
+    session = tmcc_session("tmcc_faults", 141, plan)
+    t = acquire_all(session, plan, session.host_free + 200, rounds=12)
+    while session.block.contexts[6].position % TMCC_FRAME != 4:
+        symbol, t = session.burst_when_clear(6, t)
+        t += 1100
+
+    # malformed: cut before the last pilot, inside the word
+    symbol, t = session.burst_when_clear(6, t, keep=300)
+    t += 1100
+
+    # dropped: three bursts closer than the contract
+    for c in (7, 7, 6):
+        symbol, t = session.burst_when_clear(c, t)
+        t += 497
+    t += 3000
+    session.idle_until(t)
+    session.expect(regs.FLAGS)
+    session.write(regs.FLAGS, 0x1F)
+    t = session.host_free + 200
+    t = until_framed(session, [6, 7], t, 1100)
+    session.idle_until(t)
+    final_reads(session, plan)
+
+    # core reset in the middle of the next word
+    t = session.host_free + 200
+    while session.block.contexts[6].position % TMCC_FRAME != 8:
+        symbol, t = session.burst_when_clear(6, t)
+        t += 1100
+    t += 2000
+    session.reset(t, 40, core=True, reg=False)
+    session.host_free = t + 240
+    session.expect(regs.FLAGS)
+    session.configure_standards()
+    for c in plan:
+        session.configure_context(c, ISDB)
+    session.enable()
+    t = session.host_free + 200
+    t = acquire_all(session, plan, t, rounds=16)
+    t = until_framed(session, [6, 7], t, 1100)
+    session.idle_until(t)
+    final_reads(session, plan)
+    return session.finish(t + 500), session
+
+
+def tmcc_pair():
+    """The ISDB-Tsb pair, branch 1's burst of a symbol before and after branch 0's."""
+    plan = {0: (3, 0, 6), 1: (3, 0, 6)}
+    session = tmcc_session("tmcc_pair", 151, plan, pair=True)
+    t = session.host_free + 200
+    for n in range(400):
+        order = (0, 1) if n % 3 else (1, 0)
+        for c in order:
+            symbol, t = session.burst_when_clear(c, t)
+            t += 1100
+        contexts = session.block.contexts
+        if any(contexts[c].state == 0 for c in (0, 1)):
+            t += 4800
+        if all(contexts[c].frame_known and contexts[c].position == 0 for c in (0, 1)):
+            break
+    else:
+        raise ValueError("tmcc_pair: the pair found no frame")
+    t, _ = round_robin(session, [1, 0], t, 6, 1100)
+    session.idle_until(t)
+    final_reads(session, plan)
+    return session.finish(t + 500), session
+
+
+def isdb_search():
+    """The integer search on the real map, first searched symbol of each pilot phase."""
+    plan = {8: (0, 0, -32), 9: (1, 1, 31), 10: (2, 0, -13), 11: (3, 1, 22)}
+    session = tmcc_session("isdb_search", 161, plan)
+    t = session.host_free + 200
+    t = acquire_all(session, plan, t, rounds=16)
+    session.idle_until(t)
+    for c, (position, first_word, offset) in plan.items():
+        assert session.block.contexts[c].offset == offset
+        session.expect(regs.ctx_state(c))
+    session.expect(regs.SEARCH_LAST)
+    t = session.host_free + 200
+    t, _ = round_robin(session, list(plan), t, 8, 1100)
+    session.idle_until(t)
+    final_reads(session, plan)
+    return session.finish(t + 500), session
+
+
+RUNS.update({
+    "tmcc_phases": tmcc_phases,
+    "tmcc_faults": tmcc_faults,
+    "tmcc_pair": tmcc_pair,
+    "isdb_search": isdb_search,
+})

@@ -3,7 +3,7 @@
 from dataclasses import dataclass
 from fractions import Fraction
 
-from arith import wrap
+from arith import COS_TABLE, wrap
 
 
 def sat(value, bits):
@@ -82,12 +82,19 @@ def estimate(pilots, phases, first, fit_a, fit_b, history, sigma_prev):
     count_h = 0
     sum_h = 0
     u = 0
+    previous_error = None
     for i, (pilot, phase) in enumerate(zip(pilots, phases)):
+        # TMCC entries keep their phase in the history and stay out of the fit
+        if pilot.tmcc:
+            errors.append(wrap(phase, 16))
+            continue
+
         error = wrap(phase - pilot.reference, 16)
-        if i == 0:
+        if previous_error is None:
             u = error
         else:
-            u = wrap(u + wrap(error - errors[-1], 16), 22)
+            u = wrap(u + wrap(error - previous_error, 16), 22)
+        previous_error = error
         errors.append(error)
         x = wrap(pilot.carrier - first, 10)
         count += 1
@@ -105,6 +112,28 @@ def estimate(pilots, phases, first, fit_a, fit_b, history, sigma_prev):
     a = wrap(((sum_u * m3) >> 14) - ((t * m2) >> (e + 4)), 16)
     m = wrap((sum_h * m4) >> 11, 16)
     return Estimate(a, b, m, history is not None and count_h > 0, errors)
+
+
+def predicted_advance(state, offset, guard):
+    """Phase advance from the previous symbol that the loops predict, 2^-16 turn."""
+    g = wrap(offset * guard, 16)
+    return wrap((state.f + (g << 8)) >> 8, 16)
+
+
+def tmcc_decision(pilots, errors, history, advance):
+    """Differential decision of the TMCC entries: (valid, bit)."""
+    if history is None:
+        return False, 0
+    total = 0
+    count = 0
+    for i, pilot in enumerate(pilots):
+        if not pilot.tmcc:
+            continue
+        previous = history[i] if i < len(history) else 0
+        delta = wrap(errors[i] - previous - advance, 16)
+        total = wrap(total + COS_TABLE[(delta & 0xFFFF) >> 10], 12)
+        count += 1
+    return count > 0, int(total < 0)
 
 
 @dataclass

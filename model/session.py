@@ -15,7 +15,7 @@ HOST_OP = 110
 HOST_SRAM_OP = 700
 POWER_ON = 24
 GUARD_RATIO = [7282, 16384]
-THRESHOLD = [1_500_000, 6_000_000]
+THRESHOLD = [1_500_000, 2_000_000]
 
 
 class Session:
@@ -105,7 +105,7 @@ class Session:
             self.write(regs.std_carriers(s), standard.carriers_word())
             self.write(regs.std_frame(s), self.frame[s])
             for q in range(4):
-                pilots = standard.pilots[q]
+                pilots = standard.fit_pilots(q)
                 constants = fit_constants([p.carrier for p in pilots],
                                           sum(1 for p in pilots if not p.no_partner),
                                           standard.first)

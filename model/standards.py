@@ -1,9 +1,18 @@
-"""Synthetic DRM+-like and ISDB-Tsb-like symbol layouts.
+"""Symbol layouts of the two standards.
 
-Only the carrier counts, the 32 guard carriers, the frame lengths and the
-pilot grids' spacing and step are shaped after the two standards. Reference
-carriers and every phase are drawn from a fixed seed, so none of them is a
-standard's table.
+The DRM+ layout is synthetic: only its carrier count, frame length and pilot
+grid are shaped after the standard, and its reference carriers and phases come
+from a fixed seed. The ISDB-Tsb layout is the standard's own carrier map for
+one segment in mode 3 with synchronous modulation, from ARIB STD-B31
+"Transmission system for digital terrestrial television broadcasting",
+Section 3 (frame structure for synchronous modulation, arrangement of the AC
+and TMCC carriers, pilot signals, TMCC synchronizing signal), which ARIB
+STD-B29 "Transmission system for digital terrestrial sound broadcasting"
+uses for its one-segment format.
+
+The TMCC and AC carrier numbers and the PRBS initial state below could not be
+checked against the standard's text here. They are typed in as we know them,
+and the tests depend only on the map being the same in model and bench.
 """
 
 from dataclasses import dataclass, field
@@ -14,6 +23,28 @@ GUARD = 32
 DRM = 0
 ISDB = 1
 
+# ISDB-Tsb mode 3, one segment
+ISDB_CARRIERS = 433
+ISDB_CONTINUAL = [432]
+ISDB_TMCC = [70, 133, 233, 410]
+ISDB_AC = [10, 28, 161, 191, 277, 316, 335, 425]
+ISDB_PRBS_INITIAL = 0x7FF
+SYNC_WORDS = [0x35EE, 0xCA11]
+
+# A pilot-list entry with no partner and shift -16 is a TMCC carrier
+TMCC_SHIFT = -16
+
+
+def prbs_bits(count, initial=ISDB_PRBS_INITIAL):
+    """Bits of the generator x^11 + x^9 + 1, one per carrier from carrier 0."""
+    register = [(initial >> i) & 1 for i in range(11)]
+    bits = []
+    for _ in range(count):
+        bits.append(register[10])
+        feedback = register[8] ^ register[10]
+        register = [feedback] + register[:10]
+    return bits
+
 
 @dataclass
 class Pilot:
@@ -22,6 +53,7 @@ class Pilot:
     last: bool
     no_partner: bool
     shift: int
+    tmcc: bool = False
 
     def word(self):
         return ((self.reference & 0xFFFF) << 16) | ((self.shift & 0x1F) << 11) \
@@ -41,6 +73,10 @@ class Standard:
     reference_carriers: list = field(default_factory=list)
     reference_phases: dict = field(default_factory=dict)
     pilots: list = field(default_factory=list)
+    pattern_phases: dict = None
+    tmcc_carriers: list = field(default_factory=list)
+    ac_carriers: list = field(default_factory=list)
+    prbs: list = field(default_factory=list)
 
     @property
     def first(self):
@@ -83,10 +119,52 @@ class Standard:
         self.reference_phases = {k: int(rng.integers(0, 4096)) * 16 for k in chosen}
         return self
 
+    def build_isdb(self):
+        """The real map: scattered pilots 3(n mod 4) + 12p, the continual pilot,
+        TMCC and AC carriers, with the scattered pilots' BPSK from the PRBS."""
+        self.prbs = prbs_bits(ISDB_CARRIERS)
+        self.tmcc_carriers = [GUARD + k for k in ISDB_TMCC]
+        self.ac_carriers = [GUARD + k for k in ISDB_AC]
+
+        # a pilot slot that straddles a TMCC carrier is left out of every list
+        slots = [p for p in range(36)
+                 if not any(12 * p < t < 12 * p + 9 for t in ISDB_TMCC)]
+        for q in range(4):
+            row = []
+            for p in slots:
+                k = 3 * q + 12 * p
+                shift = -9 if q == 0 else 3
+                row.append(Pilot(GUARD + k, self.prbs[k] << 15, False, False, shift))
+            for t in ISDB_TMCC:
+                row.append(Pilot(GUARD + t, 0, False, True, TMCC_SHIFT, tmcc=True))
+            for k in ISDB_CONTINUAL:
+                row.append(Pilot(GUARD + k, self.prbs[k] << 15, False, False, 0))
+            row.sort(key=lambda pilot: pilot.carrier)
+            row[-1].last = True
+            self.pilots.append(row)
+
+        self.reference_phases = {GUARD + k: self.prbs[k] << 15 for k in ISDB_CONTINUAL}
+        self.pattern_phases = {GUARD + 12 * p: self.prbs[12 * p] << 15 for p in range(36)}
+        self.pattern_phases.update(self.reference_phases)
+        return self
+
+    def fit_pilots(self, q):
+        return [p for p in self.pilots[q] if not p.tmcc]
+
+    def pilot_phase_carriers(self, q):
+        """Every scattered pilot of pilot phase q and the continual pilots, list or not."""
+        if self.pattern_phases is None:
+            return {p.carrier: p.reference for p in self.pilots[q]}
+        carriers = {GUARD + 3 * q + 12 * p: self.prbs[3 * q + 12 * p] << 15 for p in range(36)}
+        carriers.update(self.reference_phases)
+        return carriers
+
     def search_phases(self):
         """Reference phases that the pattern holds: the reference cells, and for a
         standard with references in every symbol also the pilots of pilot phase 0,
         so that the peak marks pilot phase 0."""
+        if self.pattern_phases is not None:
+            return dict(self.pattern_phases)
         phases = dict(self.reference_phases)
         if self.reference_every_symbol:
             for pilot in self.pilots[0]:
@@ -122,7 +200,7 @@ class Standard:
 
 def make_standards():
     drm = Standard(DRM, "DRM+", 213, 40, 8, 2, False, 2101).build()
-    isdb = Standard(ISDB, "ISDB-Tsb", 433, 204, 12, 3, True, 2102).build()
+    isdb = Standard(ISDB, "ISDB-Tsb", ISDB_CARRIERS, 204, 12, 3, True, 2102).build_isdb()
     return [drm, isdb]
 
 

@@ -5,6 +5,7 @@ from dataclasses import dataclass, field
 import numpy as np
 
 import arith
+from standards import SYNC_WORDS
 
 QAM_LEVELS = np.array([-3.0, -1.0, 1.0, 3.0]) / np.sqrt(10.0)
 
@@ -33,9 +34,14 @@ class Transmitter:
     common: float = 0.0
     slope: float = 0.0
     words: list = field(default_factory=list)
+    first_word: int = 0
+    frame_index: int = 0
+    frame_bits: dict = field(default_factory=dict)
+    started: bool = False
 
     def __post_init__(self):
         self.rng = np.random.default_rng(self.seed)
+        self.bits_rng = np.random.default_rng(self.seed + 7919)
         self.common = self.channel.phase
         self.slope = self.channel.slope
 
@@ -49,6 +55,27 @@ class Transmitter:
 
     def correction(self, symbol_index, freq, drift):
         self.words.append((symbol_index, arith.wrap(freq, 24), arith.wrap(drift, 24)))
+
+    def tmcc_bits(self, frame_index, length):
+        """B0 to B(length-1) of one frame: B0 is the differential reference, B1 to B16
+        the synchronization word, whose two forms alternate frame by frame."""
+        if frame_index not in self.frame_bits:
+            word = SYNC_WORDS[(self.first_word + frame_index) % 2]
+            bits = [0] + [(word >> (15 - i)) & 1 for i in range(16)]
+            bits += [int(b) for b in self.bits_rng.integers(0, 2, max(0, length - 17))]
+            self.frame_bits[frame_index] = bits[:length]
+        return self.frame_bits[frame_index]
+
+    def differential(self, frame_position, carriers):
+        """Transmitted bit of each DBPSK carrier: its PRBS bit at B0, then the running
+        exclusive-or of the frame's bits."""
+        standard = self.standard
+        length = max(getattr(self, "frame", standard.frame), frame_position + 1)
+        bits = self.tmcc_bits(self.frame_index, length)
+        running = 0
+        for b in bits[1:frame_position + 1]:
+            running ^= b
+        return {k: standard.prbs[k - standard.first] ^ running for k in carriers}
 
     def symbol(self, frame_position, phase_override=None):
         """IQ words of one burst, carriers 0 to burst_cells - 1, and the symbol's index."""
@@ -72,14 +99,27 @@ class Transmitter:
         leak = self.rng.uniform(0, 1, cells)
 
         q = frame_position % 4 if phase_override is None else phase_override
-        pilots = {p.carrier: p.reference for p in standard.pilots[q]}
+        pilots = standard.pilot_phase_carriers(q)
         references = standard.reference_phases if standard.has_reference(frame_position) else {}
+
+        # TMCC and AC carriers of the real map
+        if self.started and frame_position == 0:
+            self.frame_index += 1
+        self.started = True
+        dbpsk = {}
+        if standard.tmcc_carriers:
+            dbpsk = self.differential(frame_position, standard.tmcc_carriers)
+            ac_bits = self.rng.integers(0, 2, len(standard.ac_carriers))
+            for k, b in zip(standard.ac_carriers, ac_bits):
+                dbpsk[k] = int(b)
 
         for m in range(cells):
             k = m - channel.offset
             if standard.first <= k <= standard.last:
                 if k in pilots:
                     cell = np.exp(2j * np.pi * pilots[k] / 65536.0)
+                elif k in dbpsk:
+                    cell = -1.0 if dbpsk[k] else 1.0
                 elif k in references:
                     cell = np.exp(2j * np.pi * references[k] / 65536.0)
                 else:

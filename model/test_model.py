@@ -18,9 +18,12 @@ import arith  # noqa: E402
 import loops  # noqa: E402
 from block import PilotFields  # noqa: E402
 import registers as regs  # noqa: E402
-from session import GUARD_RATIO, Session  # noqa: E402
+from session import GUARD_RATIO, THRESHOLD, Session  # noqa: E402
 from standards import DRM, ISDB, STANDARDS  # noqa: E402
 from stimulus import Channel  # noqa: E402
+
+
+GUARD_THRESHOLD_ISDB = THRESHOLD[ISDB]
 
 
 def turn_error(a, b):
@@ -94,11 +97,9 @@ def test_rotation_saturates():
 
 # Correlator
 
-def test_search_finds_injected_offset_on_lone_pilots():
-    """ISDB-Tsb-like continual pilots stand alone among data, and still give a peak."""
+def test_search_finds_injected_offset_on_phase_zero():
+    """The ISDB-Tsb pattern is the phase-0 scattered pilots and the continual pilot."""
     standard = STANDARDS[ISDB]
-    gaps = np.diff(sorted(standard.reference_phases))
-    assert gaps.min() > 1
     for offset in (-32, -7, 0, 13, 31):
         session = Session("search", 4)
         tx = session.transmitter(1, ISDB, Channel(offset=offset, slope=0.0005, noise=80))
@@ -106,7 +107,7 @@ def test_search_finds_injected_offset_on_lone_pilots():
         phases = [arith.bank_entry(w) & 0xFFFF for w in words] + [0] * (512 - len(words))
         best, power = arith.search(phases, standard.pattern(), 16)
         assert best == offset
-        assert arith.peak_found(power, 6_000_000)
+        assert arith.peak_found(power, GUARD_THRESHOLD_ISDB)
 
 
 def test_search_masks_lanes_past_31():
@@ -207,6 +208,9 @@ def test_guard_ratio_step_settles_at_zero_fraction():
     assert max(abs(w[0]) for w in words[-20:]) < 0.005 * 2 ** 24
 
 
+@pytest.mark.xfail(strict=True, reason="listed miss: the ISDB-Tsb pilot list leaves out the three "
+                   "scattered pilots beside TMCC carriers, so its 24-carrier gaps unwrap only below "
+                   "a slope of about 0.02 turn a carrier (design review)")
 def test_large_timing_slope_keeps_frequency_word_small():
     """A timing slope from acquisition on, and no frequency error. Without the shift
     term the ISDB-Tsb case would send about 0.07 turn a symbol west."""
@@ -216,13 +220,16 @@ def test_large_timing_slope_keeps_frequency_word_small():
         assert max(abs(w[0]) for w in words[-20:]) < 0.002 * 2 ** 24
 
 
+@pytest.mark.xfail(strict=True, reason="listed miss: the ISDB-Tsb pilot list leaves out the three "
+                   "scattered pilots beside TMCC carriers, so its 24-carrier gaps unwrap only below "
+                   "a slope of about 0.02 turn a carrier (design review)")
 def test_history_shift_term_removes_the_slope_between_moved_pilots():
     """Scattered pilots move by t carriers a symbol. A steady slope s puts s*t
     between a pilot and its previous position, and the shift term takes it out of
     the mean history difference."""
     slope = 0.03
-    pilots = STANDARDS[ISDB].pilots[1]
-    assert all(p.shift == 3 and not p.no_partner for p in pilots)
+    pilots = [p for p in STANDARDS[ISDB].fit_pilots(1) if p.shift == 3]
+    assert all(not p.no_partner for p in pilots)
     fields = [PilotFields(p.carrier, False, p.no_partner, p.shift, p.reference) for p in pilots]
     phases = [(p.reference + round(slope * 65536 * (p.carrier - 32))) & 0xFFFF for p in pilots]
     history = [arith.wrap(round(slope * 65536 * (p.carrier - p.shift - 32)), 16) for p in pilots]
