@@ -31,8 +31,11 @@ record under ``runs/``.
        and cells 0 and 1 never reach the CORDIC. The rotator's gate lags by
        the same two edges.
      - serious
-     - The input gate also opens from the input register's valid bit and the
-       CORDIC's busy state, both beside it. The rotator's gate opens from the
+     - The input and pilot gates each take a copy of ``cell_in_valid``
+       registered at their taps at the edge at which the input register takes
+       the cell, and a copy of the sequencer's count of cells in the CORDIC,
+       so they open one edge after the cell is taken while every enable still
+       decodes from sequencer registers. The rotator's gate opens from the
        waiting state.
      - ``+test=idle_bursts``, pilot latency figure of ``+test=workload``
      - passes
@@ -269,4 +272,106 @@ record under ``runs/``.
      - The outline grows to hold 52% utilization. Reading the status
        copies from the loop-state store would save about 1,280 registers.
      - run records 001 to 004
+     - open
+   * - 27
+     - An ISDB-Tsb context tracks with its frame known, and the start cell
+       of one of its bursts is lost. The rest of that burst is dropped with
+       ``FLAGS.no_start``, which names no context, and the count falls one
+       symbol behind. Every later symbol then walks the list of the wrong
+       pilot phase, whose scattered-pilot entries lie on data carriers, so
+       the fit and the loops run on data. The TMCC word still matches, at
+       count 15, but a known frame ignores matches, so the context stays
+       in state 2 with wrong corrections and a wrong ``cell_out_frame``, and
+       the host cannot tell which context to restart.
+     - serious
+     - Keep matching the word while the frame is known. A match at another
+       count, followed 204 symbols later by a match of the other form at
+       the same count, moves the count and sets a status bit of the
+       context. The same check would catch a false first match, which has
+       a chance of about 2 in 2^16 in each of the 203 other windows of a
+       frame when the TMCC content is random.
+     - ``+test=tmcc_faults`` once it loses a start cell after the frame is
+       known, which it does not yet
+     - open
+   * - 28
+     - The new ISDB-Tsb pattern flags carriers exactly 12 apart, so the
+       search finds its peak at any timing slope (the model's correlator
+       gives 20.8 to 21.1 million at offset 0 on a noise-free symbol of
+       pilot phase 0 for slopes of 0 to 0.06 turn a carrier). The unwrap across the 24-carrier gaps left by slots 11, 19
+       and 34 fails above 1/48 turn a carrier. At 0.025 turn a carrier the
+       model's fit of a pilot phase 1 symbol returns a slope of 0.0179 and
+       a common phase 0.33 turn off, so the context acquires and then
+       tracks wrongly. Row 24's ISDB-Tsb limit of 0.03 no longer applies.
+     - serious
+     - Unwrap about the previous symbol's slope, as the history difference
+       does, by taking the carrier gap times the slope off each difference
+       before the wrap and adding it back after. The first symbol after an
+       acquisition can take its slope from the angle of the winning lane's
+       sum, which is 12 times the slope modulo a turn for this pattern.
+     - model tests ``test_large_timing_slope_keeps_frequency_word_small``
+       and ``test_history_shift_term_removes_the_slope_between_moved_pilots``
+       (expected failures now), ``+test=timing_slope``
+     - open
+   * - 29
+     - The acquisition times in *Search and acquisition time* assume a peak
+       at every search. An ISDB-Tsb search finds one only on a symbol of
+       pilot phase 0, so a context needs up to four searches. With 16
+       ISDB-Tsb contexts in turn at 1,024 cycles that is about 1,024 bursts
+       (8.6 ms) by the table's own rule, not 256. The frame then waits for
+       the next TMCC word, up to 220 symbols of each context (about 0.28 s
+       in mode 3 with a 1/4 guard). The specification states neither.
+     - moderate
+     - State the ISDB-Tsb acquisition and frame times against burst
+       spacing beside the table.
+     - ``+test=isdb_search`` and ``+test=workload`` with ISDB-Tsb contexts
+       in acquisition, ``FIGURE search_cycles``
+     - open
+   * - 30
+     - With ``CONTROL.pair`` set on ISDB-Tsb, branch 0 is faded while both
+       branches acquire. Branch 1 acquires, and branch 0 sends nothing east
+       until its own search finds a peak after the fade, so the fix of row
+       10 no longer holds for this standard. The reason given, that a copied count
+       can put the later branch one symbol off, does not hold for the
+       DRM+ rule, which picks the partner's symbol by a start within 2,048
+       cycles of the searched burst and not by arrival order.
+     - moderate
+     - Share the offset and pilot phase with the partner by the 2,048-cycle
+       rule, and the frame in the same way when either branch finds the
+       word.
+     - ``+test=tmcc_pair`` with one branch faded, ``+test=diversity_fade``
+     - open
+   * - 31
+     - A burst of an ISDB-Tsb context at frame position 8 is dropped before
+       its frame is known. Positions 8 and 9 give no decision, the word of
+       that frame is not matched, and the frame is found 204 symbols later.
+       The plan expected one lost decision per lost symbol.
+     - minor
+     - None. A differential decision needs the previous symbol's phase, and
+       the cost is one frame and only before the frame is known.
+     - ``+test=tmcc_faults``, model test
+       ``test_lost_symbol_keeps_the_frame_count``
+     - open
+   * - 32
+     - The TMCC sum is written as ``cos64[δ_i >> 10]`` with a signed
+       ``δ_i``. For ``δ_i`` = −1024 an arithmetic shift gives index −1,
+       where the model and the correlator use bits [15:10], index 63.
+     - minor
+     - Write the index as ``δ_i[15:10]``, as in *Arithmetic*.
+     - model test ``test_frame_found_from_both_forms`` against the RTL in
+       ``+test=tmcc_phases``
+     - open
+   * - 33
+     - The confirming search of an ISDB-Tsb context finds a peak at another
+       offset. *ISDB-Tsb frame and search* keeps the count and frame, and
+       the model keeps ``CTX_STATE[2]``, but its reset and restart rules say
+       that a new acquisition clears bit 2. The loop-budget paragraph also
+       counts on at least 32 guard carriers after the last pilot, which is
+       only 10 at offset +22.
+     - minor
+     - Say that a confirming search that moves the offset is not a new
+       acquisition. Base the loop-budget sentence on the 1,024-cycle
+       contract and on the rule for a start cell that comes before the
+       update.
+     - ``+test=acquire_offset`` with an ISDB-Tsb context re-acquiring one
+       carrier away
      - open

@@ -187,14 +187,14 @@ Carrier map
 Carriers are numbered 0 to 432 within the segment, and the burst holds
 carrier *k* at cell 32 + *k*.
 
-================ ================================================ ==========================================
-carriers         positions                                        modulation
-================ ================================================ ==========================================
-scattered pilots 3·(*n* mod 4) + 12·*p* in symbol *n* of the frame BPSK from the carrier's PRBS bit
-continual pilot  432                                              BPSK from the carrier's PRBS bit
-TMCC             70, 133, 233, 410                                DBPSK, one bit per symbol, the same bit on all four
-AC               10, 28, 161, 191, 277, 316, 335, 425             DBPSK, auxiliary data
-================ ================================================ ==========================================
+================ ==================================================== ==========================================
+carriers         positions                                            modulation
+================ ==================================================== ==========================================
+scattered pilots 3·(*n* mod 4) + 12·*p* in symbol *n* of the frame    BPSK from the carrier's PRBS bit
+continual pilot  432                                                  BPSK from the carrier's PRBS bit
+TMCC             70, 133, 233, 410                                    DBPSK, one bit per symbol, the same bit on all four
+AC               10, 28, 161, 191, 277, 316, 335, 425                 DBPSK, auxiliary data
+================ ==================================================== ==========================================
 
 The PRBS is the standard's generator x\ :sup:`11` + x\ :sup:`9` + 1,
 clocked once per carrier from carrier 0. The frame is 204 symbols, and 204
@@ -229,8 +229,9 @@ forms
   symbol will run, both read ahead with the loop state,
 * ``δ_i = wrap16(φ_i − p_i − ν)``, with *p_i* the phase stored by the
   previous symbol,
-* ``S = Σ cos64[δ_i >> 10]`` over the symbol's TMCC entries, in 12 bits,
-  with the correlator's cosine table.
+* ``S = Σ cos64[δ_i[15:10]]`` over the symbol's TMCC entries, in 12 bits,
+  with the correlator's cosine table. The index is the top six bits of δ
+  taken as unsigned, so δ = −1024 reads entry 63.
 
 The decision bit is 1 when ``S < 0``, that is when the TMCC carriers turned
 by about half a turn since the previous symbol. A symbol gives a valid
@@ -351,7 +352,8 @@ Reset and restart
 The core reset clears the decision word, the decision count, the phase
 mask, the symbol count and ``CTX_STATE`` bit 2 of every context. A restart
 clears the same for its context, except the symbol count, which keeps
-running. A new acquisition clears the decision count and bit 2. None of this
+running. An acquisition from state 0 clears the decision count and bit 2.
+A confirming search that moves the offset keeps both, as above. None of this
 state is in an SRAM.
 
 Loop budget
@@ -362,8 +364,9 @@ the estimator's accumulate stage beside the history difference, and the last
 TMCC carrier passes at least one cycle before the last pilot, because the
 list ends with the continual pilot at carrier 432. The decision reaches the
 sequencer with the estimate, and the shift, the compare and the count update
-take effect at the loop write-back. Their result is used only from the next
-start cell, at least 32 guard carriers later. The budget table above is
+take effect at the loop write-back. Their result is used only from the context's
+next start cell, which is at least one whole burst later, because one burst
+of a context holds one symbol. The budget table above is
 therefore unchanged, at 27 of the 28 edges.
 
 
@@ -587,7 +590,8 @@ cross the block in the cycle in which its gate's clock arrives early.
 =============== =========================== ===========================================================================
 gate            region                      open while
 =============== =========================== ===========================================================================
-``u_cg_input``  input and buffers           a cell is in the west input register or the CORDIC, or a search runs
+``u_cg_input``  input and buffers           a cell is in the west input register or the CORDIC, a taken burst ends,
+                                            or a search runs
 ``u_cg_pilot``  pilot and loops             a cell is in the west input register or the CORDIC, the estimator or the
                                             loops are busy, an acquisition or release is pending, or a port access to
                                             the pilot list is pending
@@ -597,15 +601,45 @@ gate            region                      open while
 ``u_cg_reg``    register and pattern load   a register port access is in progress
 =============== =========================== ===========================================================================
 
-The input and pilot gates are the exception to local state copies, because
-cells arrive unannounced. Their enables also decode from the valid bit of
-the ungated west input register and from the CORDIC's busy state, both
-beside the gates, so the CORDIC's first stage is clocked at the edge after a
-cell is taken. Port A of each symbol bank hangs on the input region's tree
-and port B on the rotator's. Rotation and search both read a bank after its
-burst has ended, when no cells keep the input gate open, so the rotator reads
-on its own clock and a running search holds the input gate open. A pending
-port access is issued only in a cycle in which its SRAM's gate is known to be
+Cells arrive unannounced, so the input and pilot gates cannot wait for the
+sequencer state to change. Each of the two gates has its own copy of the
+``cell_in_valid`` port, registered at its tap at the edge at which the west
+input register takes the cell. The gate is then open in the cycle in which
+the cell is taken, and the CORDIC's first stage is clocked at the next edge.
+For a burst after a long idle time this is the first edge that the input
+region sees (``+test=idle_bursts``). The sequencer also counts down the
+CORDIC's fixed latency of 8 edges from each cell or end token that enters it,
+and each gate has a copy of "count not zero" at its tap. The input gate has a
+third copy, of the taken burst being open, for the cycle in which a burst's
+end token enters the CORDIC. These copies equal the input register's valid
+bit and the CORDIC's busy state in every cycle, so the gates open at exactly
+the edges at which they did when they read those registers, and no gate
+enable reads a register outside the sequencer.
+
+=============================== ============== ==========================================================
+register                        gate           value in a cycle
+=============================== ============== ==========================================================
+``input_valid_enable_copy``     ``u_cg_input`` ``cell_in_valid`` as the west input register took it
+``input_burst_enable_copy``     ``u_cg_input`` a taken burst is open
+``input_cordic_enable_copy``    ``u_cg_input`` a cell or end token is in the CORDIC
+``pilot_valid_enable_copy``     ``u_cg_pilot`` ``cell_in_valid`` as the west input register took it
+``pilot_cordic_enable_copy``    ``u_cg_pilot`` a cell or end token is in the CORDIC
+=============================== ============== ==========================================================
+
+The two copies of ``cell_in_valid`` are the only registers of a west input
+bit that stand away from the pin, while the input register itself stays
+there. The port's budget is 3.3 ns after the mean register clock arrival,
+and the setup uncertainty is 3% of 8.203 ns, or 0.246 ns. That leaves
+4.657 ns for the route from the pin to each tap and the copy's setup time,
+less the time by which the copy's clock at the tap leads the mean register
+arrival. The copies are placed at the taps during clock tree synthesis, so
+this path is first timed at its full length after the tree is built.
+
+Port A of each symbol bank hangs on the input region's tree and port B on
+the rotator's. Rotation and search both read a bank after its burst has
+ended, when no cells keep the input gate open, so the rotator reads on its
+own clock and a running search holds the input gate open. A pending port
+access is issued only in a cycle in which its SRAM's gate is known to be
 open.
 
 The test enable of every gate is ``scan_en``, which opens them all in shift.

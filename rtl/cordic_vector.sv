@@ -24,8 +24,7 @@ module cordic_vector (
   output logic [15:0] cell_phase,
   output logic        cell_end,
   output logic        cell_end_bank,
-  output logic [3:0]  cell_end_context,
-  output logic        cordic_busy
+  output logic [3:0]  cell_end_context
 );
 
   localparam int STAGES = 8;
@@ -190,13 +189,6 @@ module cordic_vector (
   assign cell_end         = tag_end[STAGES];
   assign cell_end_bank    = tag_end_bank[STAGES];
   assign cell_end_context = tag_end_context[STAGES];
-
-  always_comb begin
-    cordic_busy = 1'b0;
-    for (int index = 1; index <= STAGES; index++) begin
-      cordic_busy = cordic_busy | tag_valid[index] | tag_end[index];
-    end
-  end
 
   // Checks
   // A bit variable starts at 0 in simulation while the registers may start

@@ -27,13 +27,14 @@ module input_stage (
   output logic        take_end,
   output logic        take_end_bank,
   output logic [3:0]  take_end_context,
-  output logic        pin_valid,
+  output logic        taken_burst_next,
   output logic        flag_overrun,
   output logic        flag_no_start,
   output logic        flag_order
 );
 
   // Pin registers
+  logic        pin_valid;
   logic        pin_start;
   logic [3:0]  pin_context;
   logic [8:0]  pin_carrier;
@@ -122,6 +123,11 @@ module input_stage (
   assign take_end         = burst_open & burst_taken & (~pin_valid | pin_start);
   assign take_end_bank    = burst_bank;
   assign take_end_context = burst_context;
+
+  // Taken burst after the next edge
+  // The input gate's copy of this covers the cycle of the end token, which comes only while
+  // a taken burst is open.
+  assign taken_burst_next = pin_valid & (pin_start ? take_start : burst_open & burst_taken);
 
   // Framing update
   always_ff @(posedge clk or negedge reset_n) begin

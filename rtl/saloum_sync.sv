@@ -144,7 +144,7 @@ module saloum_sync #(
   logic        take_end;
   logic        take_end_bank;
   logic [3:0]  take_end_context;
-  logic        pin_valid;
+  logic        taken_burst_next;
   logic        flag_overrun;
   logic        flag_no_start;
   logic        flag_order;
@@ -160,7 +160,6 @@ module saloum_sync #(
   logic        cell_end;
   logic        cell_end_bank;
   logic [3:0]  cell_end_context;
-  logic        cordic_busy;
 
   // Bank ports
   logic        search_read;
@@ -307,7 +306,7 @@ module saloum_sync #(
     .take_end         (take_end),
     .take_end_bank    (take_end_bank),
     .take_end_context (take_end_context),
-    .pin_valid        (pin_valid),
+    .taken_burst_next (taken_burst_next),
     .flag_overrun     (flag_overrun),
     .flag_no_start    (flag_no_start),
     .flag_order       (flag_order)
@@ -334,8 +333,7 @@ module saloum_sync #(
     .cell_phase       (cell_phase),
     .cell_end         (cell_end),
     .cell_end_bank    (cell_end_bank),
-    .cell_end_context (cell_end_context),
-    .cordic_busy      (cordic_busy)
+    .cell_end_context (cell_end_context)
   );
 
   symbol_buffer u_symbol_buffer (
@@ -602,8 +600,9 @@ module saloum_sync #(
     .start_carrier          (start_carrier),
     .grant_valid            (grant_valid),
     .grant_bank             (grant_bank),
-    .pin_valid              (pin_valid),
+    .take_valid             (take_valid),
     .take_end               (take_end),
+    .taken_burst_next       (taken_burst_next),
     .flag_overrun           (flag_overrun),
     .flag_no_start          (flag_no_start),
     .flag_order             (flag_order),
@@ -612,7 +611,6 @@ module saloum_sync #(
     .cell_carrier           (cell_carrier),
     .cell_end               (cell_end),
     .cell_end_bank          (cell_end_bank),
-    .cordic_busy            (cordic_busy),
     .estimate_failed        (estimate_failed),
     .estimate_failed_bank   (estimate_failed_bank),
     .estimator_busy         (estimator_busy),
@@ -673,6 +671,7 @@ module saloum_sync #(
     .list_host_pending      (list_host_pending),
     .pattern_host_open      (pattern_host_open),
     .list_host_open         (list_host_open),
+    .cell_in_valid          (cell_in_valid),
     .input_enable           (input_enable),
     .pilot_enable           (pilot_enable),
     .corr_enable            (corr_enable),

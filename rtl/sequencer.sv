@@ -16,8 +16,9 @@ module sequencer (
   input  logic [8:0]  start_carrier,
   output logic        grant_valid,
   output logic        grant_bank,
-  input  logic        pin_valid,
+  input  logic        take_valid,
   input  logic        take_end,
+  input  logic        taken_burst_next,
   input  logic        flag_overrun,
   input  logic        flag_no_start,
   input  logic        flag_order,
@@ -28,7 +29,6 @@ module sequencer (
   input  logic [8:0]  cell_carrier,
   input  logic        cell_end,
   input  logic        cell_end_bank,
-  input  logic        cordic_busy,
 
   // Estimator and loops
   input  logic        estimate_failed,
@@ -101,6 +101,7 @@ module sequencer (
   output logic        list_host_open,
 
   // Regional clock enables
+  input  logic        cell_in_valid,
   output logic        input_enable,
   output logic        pilot_enable,
   output logic        corr_enable,
@@ -636,13 +637,45 @@ module sequencer (
   assign search_status = {19'd0, search_pass, search_context, 3'd0, search_state != SEARCH_IDLE};
   assign search_last = {3'd0, last_found, last_context, 3'd0, last_search_passes, last_search_cycles};
 
+  // Cells in the CORDIC
+  // A cell or end token taken into the CORDIC leaves it after a fixed 8 edges, so a count
+  // loaded at each take is nonzero exactly while the CORDIC holds one. The latency must
+  // follow the stage count of cordic_vector.
+  localparam int CORDIC_LATENCY = 8;
+
+  logic       cordic_entry;
+  logic [3:0] cordic_remaining;
+  logic [3:0] cordic_remaining_next;
+  logic       cordic_busy;
+  logic       cordic_busy_next;
+
+  assign cordic_entry = take_valid || take_end;
+  assign cordic_remaining_next = cordic_entry ? 4'(CORDIC_LATENCY) : cordic_remaining - 4'(cordic_busy);
+  assign cordic_busy = cordic_remaining != 4'd0;
+  assign cordic_busy_next = cordic_remaining_next != 4'd0;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      cordic_remaining <= '0;
+    end else begin
+      cordic_remaining <= cordic_remaining_next;
+    end
+  end
+
   // Enable copies
-  // These registers are placed at their gates' taps. Each enable decodes from its own copy,
-  // except that the input and pilot gates also open from the west input register's valid bit
-  // and the CORDIC's busy state, because a cell arrives unannounced and its first CORDIC edge
-  // is the one after the input register took it.
+  // These registers are placed at their gates' taps, which the layout finds by the
+  // enable_copy in their names, and each enable decodes from its own copies alone. A cell
+  // arrives unannounced, so the input and pilot gates each copy the cell_in_valid port as
+  // the input register takes it. The gate is then open in the cycle in which the cell is
+  // taken, and the CORDIC's first stage is clocked at the next edge. The input gate's burst
+  // copy covers the cycle of a taken burst's end token.
   logic [1:0] input_enable_copy;
+  logic       input_valid_enable_copy;
+  logic       input_burst_enable_copy;
+  logic       input_cordic_enable_copy;
   logic [4:0] pilot_enable_copy;
+  logic       pilot_valid_enable_copy;
+  logic       pilot_cordic_enable_copy;
   logic [2:0] corr_enable_copy;
   logic [3:0] rot_enable_copy;
   logic [1:0] reg_enable_copy;
@@ -654,15 +687,25 @@ module sequencer (
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       input_enable_copy <= '0;
+      input_valid_enable_copy <= 1'b0;
+      input_burst_enable_copy <= 1'b0;
+      input_cordic_enable_copy <= 1'b0;
       pilot_enable_copy <= '0;
+      pilot_valid_enable_copy <= 1'b0;
+      pilot_cordic_enable_copy <= 1'b0;
       corr_enable_copy <= '0;
       rot_enable_copy <= '0;
       reg_enable_copy <= '0;
     end else begin
       input_enable_copy <= {search_active, search_busy};
+      input_valid_enable_copy <= cell_in_valid;
+      input_burst_enable_copy <= taken_burst_next;
+      input_cordic_enable_copy <= cordic_busy_next;
       pilot_enable_copy <= {list_host_pending,
                             |acquire_pending || |release_pending || acquire_valid || release_valid,
                             estimator_busy, loops_busy, cordic_busy};
+      pilot_valid_enable_copy <= cell_in_valid;
+      pilot_cordic_enable_copy <= cordic_busy_next;
       corr_enable_copy <= {pattern_host_pending, search_active, search_busy};
       rot_enable_copy <= {|bank_waiting, |bank_rotating, rotate_busy, loops_busy};
       reg_enable_copy <= {host_request_sync, host_busy};
@@ -681,8 +724,10 @@ module sequencer (
     end
   end
 
-  assign input_enable = pin_valid || take_end || cordic_busy || |input_enable_copy || reset_open[0];
-  assign pilot_enable = pin_valid || cordic_busy || |pilot_enable_copy || reset_open[1];
+  assign input_enable = input_valid_enable_copy || input_burst_enable_copy || input_cordic_enable_copy
+    || |input_enable_copy || reset_open[0];
+  assign pilot_enable = pilot_valid_enable_copy || pilot_cordic_enable_copy || |pilot_enable_copy
+    || reset_open[1];
   assign corr_enable = |corr_enable_copy || reset_open[2];
   assign rot_enable = |rot_enable_copy || reset_open[3];
   assign reg_enable = |reg_enable_copy || reset_open[4];
@@ -714,6 +759,7 @@ module sequencer (
       foreground_first: assert (!end_starts_search || acquired[end_context] || end_context < 4'd2
         || !(in_acquisition[0] || in_acquisition[1]));
       estimate_of_bank_context: assert (!rotation_valid || rotation_context == bank_context[rotation_bank]);
+      cordic_exit_counted: assert (!(cell_valid || cell_end) || cordic_busy);
     end
   end
 
