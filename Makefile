@@ -62,6 +62,7 @@ all: synth
 
 # Project checks of the targets that sign-off does not measure
 include scripts/checks.mk
+include scripts/views.mk
 
 # Stage stamps
 # A stamp holds one hash of a stage's input files and settings. It is rewritten only when

@@ -74,45 +74,67 @@ $(PD_DIR)/final.gds: $(PD_DIR)/gds.stamp | $(PD_DIR)/final.def
 
 # Hand-off views
 VIEWS_DIR := $(PD_DIR)/views
-VIEW_CORNERS := slow typ fast
+VIEW_CORNERS := slow fast
 VIEW_MODES := func shift
-VIEW_FILES = $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).gds \
-  $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib) $(VIEW_MODES:%=$(VIEWS_DIR)/$(TOP)_%.sdc)
+VIEW_FILES = $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_chains.txt \
+  $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.lib) $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef) \
+  $(VIEW_MODES:%=$(VIEWS_DIR)/$(TOP)_%.sdc) $(VIEWS_DIR)/trunk_plan.rst $(VIEWS_DIR)/trunk_report.rst
+VIEW_ENV = PD_DIR=$(PD_DIR) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(THREADS)
 
 $(PD_DIR)/views.stamp: FORCE $(PD_DIR)/final.stamp
-	$(call stamp,flow/views.tcl $(PD_COMMON) $(PD_DIR)/final.stamp $(SDC_FILES),$(PD_SETTINGS))
+	$(call stamp,flow/views.tcl $(PD_COMMON) flow/trunk_plan.tcl scripts/trunk_report.tcl scripts/clock_view.tcl \
+	  $(PD_DIR)/final.stamp $(SDC_FILES),$(PD_SETTINGS))
 
-# The timing models take the functional SDC without its driving cells.
-$(VIEWS_DIR)/model.sdc: $(PD_DIR)/views.stamp
+$(VIEWS_DIR)/$(TOP).gds: $(PD_DIR)/final.gds
 	@mkdir -p $(@D)
-	grep -v '^ *set_driving_cell' $(SDC_FUNC) > $@
-
-$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/model.sdc $(VIEWS_DIR)/$(TOP).spef | $(PD_DIR)/final.odb
-	PD_DIR=$(PD_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW=timing VIEW_CORNER=$* VIEW_SDC=$< \
-	  $(LAYOUT) -exit -log $(VIEWS_DIR)/$(TOP)_$*.lib.log flow/views.tcl
-
-$(VIEWS_DIR)/$(TOP)_func.sdc: VIEW_SDC = $(SDC_FUNC)
-$(VIEWS_DIR)/$(TOP)_shift.sdc: VIEW_SDC = $(SDC_SHIFT)
-$(VIEWS_DIR)/$(TOP)_%.sdc: $(PD_DIR)/views.stamp | $(PD_DIR)/final.odb
-	@mkdir -p $(@D)
-	PD_DIR=$(PD_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW=constraints VIEW_MODE=$* VIEW_SDC=$(VIEW_SDC) \
-	  $(LAYOUT) -exit -log $(VIEWS_DIR)/$(TOP)_$*.sdc.log flow/views.tcl
+	cp $< $@
 
 $(VIEWS_DIR)/$(TOP).lef: $(PD_DIR)/views.stamp | $(PD_DIR)/final.odb
 	@mkdir -p $(@D)
-	PD_DIR=$(PD_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW=abstract $(LAYOUT) -exit -log $@.log flow/views.tcl
-
-$(VIEWS_DIR)/$(TOP).spef: $(PD_DIR)/views.stamp | $(PD_DIR)/final.odb
-	@mkdir -p $(@D)
-	PD_DIR=$(PD_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW=parasitics $(LAYOUT) -exit -log $@.log flow/views.tcl
+	$(VIEW_ENV) VIEW=abstract $(LAYOUT) -exit -log $@.log flow/views.tcl
 
 $(VIEWS_DIR)/$(TOP).v: $(PD_DIR)/views.stamp | $(PD_DIR)/final.v
 	@mkdir -p $(@D)
 	cp $(PD_DIR)/final.v $@
 
-$(VIEWS_DIR)/$(TOP).gds: $(PD_DIR)/final.gds
+$(VIEWS_DIR)/$(TOP)_chains.txt: $(PD_DIR)/views.stamp | $(PD_DIR)/final.odb
 	@mkdir -p $(@D)
-	cp $< $@
+	$(VIEW_ENV) VIEW=chains $(LAYOUT) -exit -log $@.log flow/views.tcl
+
+# Both corners come from one extraction, by OpenROAD (see flow/views.tcl).
+$(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef) &: $(PD_DIR)/views.stamp | $(PD_DIR)/final.def
+	@mkdir -p $(@D)
+	$(VIEW_ENV) VIEW=parasitics openroad -no_splash -exit flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/parasitics.log
+
+# Clock arrival at the port registers, for one mode (the stem's first word)
+# at one corner. The files stay, since they name the reference pins.
+.PRECIOUS: $(VIEWS_DIR)/arrival_%.txt
+$(VIEWS_DIR)/arrival_%.txt: VIEW_MODE = $(word 1,$(subst _, ,$*))
+$(VIEWS_DIR)/arrival_%.txt: $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef) | $(PD_DIR)/final.odb
+	$(VIEW_ENV) VIEW=arrival VIEW_MODE=$(VIEW_MODE) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	  VIEW_SDC=$(filter %/$(VIEW_MODE).sdc,$(SDC_FILES)) $(LAYOUT) -exit -log $@.log flow/views.tcl
+
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/arrival_%_$(corner).txt)
+	$(VIEW_ENV) VIEW=constraints VIEW_MODE=$* VIEW_SDC=$(filter %/$*.sdc,$(SDC_FILES)) \
+	  $(LAYOUT) -exit -log $@.log flow/views.tcl
+
+# The timing models take the integration SDC of func without its driving cells.
+$(VIEWS_DIR)/model.sdc: $(VIEWS_DIR)/$(TOP)_func.sdc
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/model.sdc $(VIEWS_DIR)/$(TOP)_%.spef | $(PD_DIR)/final.odb
+	$(VIEW_ENV) VIEW=timing VIEW_CORNER=$* VIEW_SDC=$< $(LAYOUT) -exit -log $@.log flow/views.tcl
+
+$(VIEWS_DIR)/trunk_plan.rst: $(PD_DIR)/views.stamp
+	@mkdir -p $(@D)
+	$(VIEW_ENV) VIEW=trunk $(LAYOUT) -exit -log $@.log flow/views.tcl
+
+# A gate that misses its plan is a row of the report and does not stop the
+# views. A report that was not written does.
+$(VIEWS_DIR)/trunk_report.rst: $(VIEWS_DIR)/$(TOP)_slow.spef | $(PD_DIR)/final.odb
+	rm -f $@
+	CHECK_DB=$(PD_DIR)/final.odb CHECK_SDC=$(SDC_FUNC) CHECK_CORNER=slow CHECK_SPEF=$< CHECK_REPORT=$@ \
+	  THREADS=$(THREADS) $(LAYOUT) -exit -log $@.log scripts/trunk_report.tcl || test -s $@
 
 floorplan: $(PD_DIR)/1_floorplan.odb
 place: $(PD_PLACED).odb
