@@ -37,7 +37,7 @@
     },
     {
       "port": "clk_scan",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -66,12 +66,12 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=idle_bursts",
+      "+test=idle_bursts +twin_sweep",
       "+test=acquire_offset",
       "+test=sram_windows",
       "+test=timing_slope",
-      "+test=three_bursts",
-      "+test=reset_reg",
+      "+test=three_bursts +abort_sweep",
+      "+test=reset_reg +scan_clock",
       "+test=diversity_fade",
       "+test=same_context",
       "+test=reset_core",

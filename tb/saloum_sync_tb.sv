@@ -41,6 +41,14 @@ module saloum_sync_tb;
   localparam int RUN_WATCHDOG = 9;
   localparam int RUN_FIGURES = 10;
 
+  // Registers that the testbench's own phases use
+  localparam logic [11:0] REG_CONTROL = 12'h000;
+  localparam logic [11:0] REG_FLAGS = 12'h001;
+  localparam logic [11:0] REG_INFO = 12'h002;
+  localparam logic [11:0] REG_SEARCH = 12'h003;
+  localparam logic [11:0] REG_SEARCH_LAST = 12'h004;
+  localparam logic [11:0] REG_STD_FRAME = 12'h011;
+
   // Vectors
   logic [31:0] run_words [0:15];
   logic [95:0] bursts [0:MAX_BURSTS-1];
@@ -138,6 +146,10 @@ module saloum_sync_tb;
   bit west_done = 1'b0;
   bit host_done = 1'b0;
   bit resets_done = 1'b0;
+  bit scan_clock_first = 1'b0;
+  bit abort_sweep = 1'b0;
+  bit twin_sweep = 1'b0;
+  bit free_outputs = 1'b0;
 
   int unsigned burst_last_pilot_cycle [0:MAX_BURSTS-1];
   int unsigned burst_end_cycle [0:MAX_BURSTS-1];
@@ -166,6 +178,9 @@ module saloum_sync_tb;
     end
     void'($value$plusargs("max_errors=%d", max_errors));
     trace = $test$plusargs("trace");
+    scan_clock_first = $test$plusargs("scan_clock");
+    abort_sweep = $test$plusargs("abort_sweep");
+    twin_sweep = $test$plusargs("twin_sweep");
     void'($value$plusargs("period_ns=%f", core_period_ns));
     case_dir = {"tests/cases/", test_name, "/"};
 
@@ -188,6 +203,7 @@ module saloum_sync_tb;
     $display("test %s: %0d bursts, %0d host operations, %0d east cells, %0d correction words, clk_core %0.3f ns",
              test_name, run_words[RUN_BURSTS], run_words[RUN_HOST], run_words[RUN_EAST],
              run_words[RUN_CORR], core_period_ns);
+    if (scan_clock_first) scan_clock_access();
     started = 1'b1;
   end
 
@@ -210,6 +226,76 @@ module saloum_sync_tb;
   always @(posedge clk_core) begin
     cycle <= cycle + 1;
   end
+
+  // Test clock
+  // With +scan_clock, test_mode gives both clock roots clk_scan before the run
+  // starts, and a register write and read must complete while clk_core and
+  // clk_reg stand still.
+  real scan_period_ns = 40.0;
+  bit scan_clock_running = 1'b0;
+
+  initial begin
+    wait (scan_clock_running);
+    while (scan_clock_running) begin
+      #(scan_period_ns / 2.0) clk_scan = ~clk_scan;
+    end
+    clk_scan = 1'b0;
+  end
+
+  task automatic scan_clock_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
+                                     output logic [31:0] value);
+    int waited;
+    @(negedge clk_scan);
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    repeat (2) @(negedge clk_scan);
+    reg_req = 1'b1;
+    waited = 0;
+    while (reg_ack !== 1'b1 && waited < 200) begin
+      @(negedge clk_scan);
+      waited++;
+    end
+    value = reg_rdata;
+    if (reg_ack !== 1'b1) begin
+      fail($sformatf("no acknowledge on clk_scan for %s of %h", write ? "write" : "read", address));
+    end
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack !== 1'b0 && waited < 200) begin
+      @(negedge clk_scan);
+      waited++;
+    end
+    if (reg_ack !== 1'b0) begin
+      fail($sformatf("acknowledge of %h stays high on clk_scan", address));
+    end
+  endtask
+
+  task automatic scan_clock_access();
+    logic [31:0] value;
+    test_mode = 1'b1;
+    scan_clock_running = 1'b1;
+    repeat (4) @(negedge clk_scan);
+    rst_core_n = 1'b1;
+    rst_reg_n = 1'b1;
+    repeat (4) @(negedge clk_scan);
+
+    scan_clock_transfer(1'b1, REG_CONTROL, 32'h0000_00A2, value);
+    scan_clock_transfer(1'b0, REG_CONTROL, 32'd0, value);
+    if ((value & 32'h0000_00F3) !== 32'h0000_00A2) begin
+      fail($sformatf("CONTROL reads %h on clk_scan, expected a2 under mask f3", value));
+    end
+    $display("test clock: CONTROL written and read back on clk_scan alone");
+
+    // The synchronizer flops take the low pins before the clock stops, so the
+    // run starts in reset when test_mode falls.
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    repeat (4) @(negedge clk_scan);
+    scan_clock_running = 1'b0;
+    #(scan_period_ns);
+    test_mode = 1'b0;
+  endtask
 
   // Watchdog
   always @(negedge clk_core) begin
@@ -313,9 +399,47 @@ module saloum_sync_tb;
     west_done = 1'b1;
     forever begin
       @(negedge clk_core);
-      drive_idle();
+      drive_sweep_cell();
     end
   end
+
+  // Bursts of the testbench's own phases
+  // They are queued with their start cycles and driven like the vectors' bursts,
+  // with the cells of a vector burst or, without one, random I and Q.
+  typedef struct {
+    int unsigned start_cycle;
+    logic [3:0]  burst_context;
+    int          first_carrier;
+    int          count;
+    int          pointer;
+  } sweep_burst_t;
+
+  sweep_burst_t sweep_bursts [$];
+  sweep_burst_t sweep_burst;
+  int sweep_cells_left = 0;
+  int sweep_cell = 0;
+
+  task automatic drive_sweep_cell();
+    if (sweep_cells_left == 0 && sweep_bursts.size() != 0 && cycle >= sweep_bursts[0].start_cycle) begin
+      sweep_burst = sweep_bursts.pop_front();
+      if (cycle != sweep_burst.start_cycle) begin
+        fail($sformatf("sweep burst due at cycle %0d starts late", sweep_burst.start_cycle));
+      end
+      sweep_cells_left = sweep_burst.count;
+      sweep_cell = 0;
+    end
+    if (sweep_cells_left == 0) begin
+      drive_idle();
+      return;
+    end
+    cell_in_valid = 1'b1;
+    cell_in_start = sweep_cell == 0;
+    cell_in_context = sweep_burst.burst_context;
+    cell_in_carrier = 9'(sweep_burst.first_carrier + sweep_cell);
+    cell_in_iq = sweep_burst.pointer < 0 ? $urandom : cells[sweep_burst.pointer + sweep_cell];
+    sweep_cell++;
+    sweep_cells_left--;
+  endtask
 
   // East monitor
   // Outputs are sampled after the falling edge, so a value seen in cycle m left
@@ -343,7 +467,7 @@ module saloum_sync_tb;
           symbol_cells_left = 0;
         end
       end else if (cell_out_valid === 1'b1) begin
-        check_east_cell();
+        if (!free_outputs) check_east_cell();
       end else if (cell_out_valid !== 1'b0) begin
         fail($sformatf("cell_out_valid is %b", cell_out_valid));
       end else if (symbol_cells_left != 0 && rst_core_n === 1'b1) begin
@@ -396,6 +520,14 @@ module saloum_sync_tb;
   endtask
 
   // Correction monitor
+  // While the outputs run free the words are only kept, the latest of each context.
+  int free_corrections [16];
+  logic [47:0] free_words [16];
+
+  initial begin
+    for (int c = 0; c < 16; c++) free_corrections[c] = 0;
+  end
+
   always @(negedge clk_core) begin
     if (trace && cell_out_valid === 1'b1 && cell_out_start === 1'b1) begin
       $display("trace %0d: east symbol of context %0d", cycle, cell_out_context);
@@ -410,7 +542,10 @@ module saloum_sync_tb;
       fail($sformatf("corr_valid is %b in core reset", corr_valid));
     end
     if (started && core_reset_edges == 0 && cycle > 2) begin
-      if (corr_valid === 1'b1) begin
+      if (corr_valid === 1'b1 && free_outputs) begin
+        free_corrections[corr_context]++;
+        free_words[corr_context] = {corr_freq, corr_drift};
+      end else if (corr_valid === 1'b1) begin
         if (corr_index >= int'(run_words[RUN_CORR])) begin
           fail($sformatf("unexpected correction for context %0d: freq %h drift %h",
                          corr_context, corr_freq, corr_drift));
@@ -733,6 +868,292 @@ module saloum_sync_tb;
     end
   endtask
 
+  // Abort at the end of a search
+  // With +abort_sweep the run goes on after its vectors. Each trial searches a
+  // burst in bank 0, fills bank 1 with a second burst, and abandons the search
+  // with a third burst, so that the second one is searched next. The timing of
+  // the third burst's start and the second burst's end is found at the ports
+  // first, because the specification only bounds where a search ends.
+  localparam int ABORT_CONTEXT = 2;
+
+  int unsigned sweep_passes = 0;
+  int unsigned sweep_search_cycles = 0;
+
+  task automatic wait_for_cycle(input int unsigned target);
+    while (cycle < target) @(negedge clk_core);
+  endtask
+
+  task automatic wait_search_idle();
+    logic [31:0] value;
+    for (int poll = 0; poll < 200; poll++) begin
+      host_transfer(1'b0, REG_SEARCH, 32'd0, value);
+      if (value[0] === 1'b0) return;
+    end
+    fail("search still busy after 200 reads of SEARCH");
+  endtask
+
+  // A completed search has read its bank once a pass
+  task automatic check_search_last(output logic [31:0] value);
+    host_transfer(1'b0, REG_SEARCH_LAST, 32'd0, value);
+    if (int'(value[15:0]) < 512 * int'(sweep_passes) || int'(value[20:16]) != int'(sweep_passes)
+        || int'(value[27:24]) != ABORT_CONTEXT || value[28] !== 1'b0) begin
+      fail($sformatf("SEARCH_LAST is %h, expected a search of context %0d in %0d passes of at least 512 cycles, with no peak",
+                     value, ABORT_CONTEXT, sweep_passes));
+    end
+  endtask
+
+  task automatic abort_trial(input int offset, input int gap, output bit abandoned);
+    logic [31:0] value;
+    int unsigned first;
+    int unsigned abort_start;
+    first = cycle + 32;
+    abort_start = first + 511 + sweep_search_cycles + offset;
+    sweep_bursts.push_back('{first, 4'(ABORT_CONTEXT), 0, 512, -1});
+    sweep_bursts.push_back('{abort_start - gap - 512, 4'(ABORT_CONTEXT), 0, 512, -1});
+    sweep_bursts.push_back('{abort_start, 4'(ABORT_CONTEXT), 0, 64, -1});
+    wait_for_cycle(abort_start + 300);
+    check_search_last(value);
+    host_transfer(1'b0, REG_FLAGS, 32'd0, value);
+    if (value[3:0] !== 4'd0 || $isunknown(value[4])) begin
+      fail($sformatf("FLAGS is %h after an abort trial", value));
+    end
+    abandoned = value[4];
+    if (abandoned) host_transfer(1'b1, REG_FLAGS, 32'h0000_0010, value);
+    wait_search_idle();
+    if (trace) begin
+      $display("trace %0d: third burst %0d cycles after the search's length, second burst %0d cycles before it, %s",
+               cycle, offset, gap, abandoned ? "abandoned" : "completed");
+    end
+  endtask
+
+  task automatic abort_sweep_run();
+    logic [31:0] value;
+    int unsigned first;
+    int low;
+    int high;
+    int middle;
+    int last_offset;
+    int last_gap;
+    bit abandoned;
+    int trials;
+
+    run_words[RUN_WATCHDOG] = cycle + 600000;
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (8) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    repeat (8) @(negedge clk_core);
+
+    host_transfer(1'b1, REG_STD_FRAME, 32'd40, value);
+    host_transfer(1'b1, 12'(12'h040 + 4 * ABORT_CONTEXT), 32'h0000_0001, value);
+    host_transfer(1'b1, 12'(12'h041 + 4 * ABORT_CONTEXT), 32'hFFFF_FFFF, value);
+    host_transfer(1'b1, REG_CONTROL, 32'h0000_0001, value);
+    host_transfer(1'b0, REG_INFO, 32'd0, value);
+    sweep_passes = value[12:8];
+
+    // Length of an undisturbed search
+    first = cycle + 32;
+    sweep_bursts.push_back('{first, 4'(ABORT_CONTEXT), 0, 512, -1});
+    wait_for_cycle(first + 600);
+    wait_search_idle();
+    check_search_last(value);
+    sweep_search_cycles = value[15:0];
+
+    // Last start of the third burst that abandons the search
+    low = -16;
+    high = 112;
+    while (high - low > 1) begin
+      middle = low + (high - low) / 2;
+      abort_trial(middle, 0, abandoned);
+      if (abandoned) low = middle;
+      else high = middle;
+    end
+    if (low == -16 || high == 112) begin
+      fail($sformatf("no end of the search found between %0d and %0d cycles", -16, 112));
+    end
+    last_offset = low;
+
+    // Earliest end of the second burst that keeps its bank busy
+    low = 0;
+    high = 32;
+    while (high - low > 1) begin
+      middle = low + (high - low) / 2;
+      abort_trial(last_offset, middle, abandoned);
+      if (abandoned) low = middle;
+      else high = middle;
+    end
+    if (high == 32) begin
+      fail("the second burst keeps its bank busy however early it ends");
+    end
+    last_gap = low;
+
+    trials = 0;
+    for (int offset = last_offset - 7; offset <= last_offset; offset++) begin
+      for (int gap = last_gap - 2; gap < last_gap; gap++) begin
+        if (gap < 0) continue;
+        abort_trial(offset, gap, abandoned);
+        if (!abandoned) begin
+          fail($sformatf("third burst %0d cycles after the search's length did not abandon it", offset));
+        end
+        trials++;
+      end
+    end
+    host_transfer(1'b1, REG_CONTROL, 32'd0, value);
+    $display("abort sweep: searches of %0d cycles, last abandoning start at %0d, %0d aborts near the end",
+             sweep_search_cycles, last_offset, trials);
+  endtask
+
+  // Twin contexts
+  // With +twin_sweep the run goes on after a core reset with two contexts set up
+  // as the vectors' first DRM+ context. Both acquire on the same burst and then
+  // get the same cells for every symbol, so their correction words must agree.
+  // The first twin's symbol goes to bank 1 behind a short burst of a context in
+  // acquisition, and the second twin's symbol starts in bank 0 up to 25 cycles
+  // after the first's last pilot, so that its loop state is read around the
+  // first twin's write-back.
+  localparam int TWIN_SECOND = 2;
+  localparam int TWIN_FIRST = 3;
+  localparam int BLOCKER = 5;
+  localparam int TWIN_SWEEP_CYCLES = 24;
+
+  function automatic int last_pilot_carrier(input int standard, input int phase);
+    last_pilot_carrier = -1;
+    for (int h = 0; h < int'(run_words[RUN_HOST]); h++) begin
+      logic [11:0] address;
+      logic [31:0] data;
+      address = host_ops[h][99:88];
+      data = host_ops[h][87:56];
+      if (host_ops[h][103:100] == OP_WRITE && address >= 12'(12'h400 + 256 * standard + 64 * phase)
+          && address < 12'(12'h400 + 256 * standard + 64 * phase + 64) && data[9]) begin
+        last_pilot_carrier = int'(data[8:0]);
+      end
+    end
+  endfunction
+
+  // Latest value that the vectors wrote to a register, or -1
+  function automatic longint last_written(input logic [11:0] register);
+    last_written = -1;
+    for (int h = 0; h < int'(run_words[RUN_HOST]); h++) begin
+      if (host_ops[h][103:100] == OP_WRITE && host_ops[h][99:88] == register) begin
+        last_written = longint'(host_ops[h][87:56]);
+      end
+    end
+  endfunction
+
+  task automatic twin_acquire(input int twin, input int burst);
+    logic [31:0] value;
+    int unsigned first;
+    first = cycle + 32;
+    sweep_bursts.push_back('{first, 4'(twin), int'(bursts[burst][67:59]), int'(bursts[burst][58:49]),
+                             int'(bursts[burst][48:29])});
+    wait_for_cycle(first + int'(bursts[burst][58:49]) + 600);
+    wait_search_idle();
+    host_transfer(1'b0, 12'(12'h080 + 4 * twin), 32'd0, value);
+    if (value[1:0] == 2'd0) begin
+      fail($sformatf("twin context %0d did not acquire on the cells of burst %0d", twin, burst));
+    end
+  endtask
+
+  task automatic twin_sweep_run();
+    logic [31:0] value;
+    int source;
+    int source_bursts [$];
+    longint word;
+    int frame;
+    int unsigned first;
+
+    source = -1;
+    for (int b = 0; b < int'(run_words[RUN_BURSTS]) && source < 0; b++) begin
+      word = last_written(12'(12'h040 + 4 * int'(bursts[b][71:68])));
+      if (word >= 0 && word[0] && !word[1]) source = int'(bursts[b][71:68]);
+    end
+    for (int b = 0; b < int'(run_words[RUN_BURSTS]); b++) begin
+      if (int'(bursts[b][71:68]) == source && bursts[b][28:26] == FAULT_NONE) source_bursts.push_back(b);
+    end
+    if (source < 0 || source_bursts.size() < 2) begin
+      fail("the twin sweep needs a DRM+ context with two bursts in the vectors");
+      return;
+    end
+
+    run_words[RUN_WATCHDOG] = cycle + 400000;
+    free_outputs = 1'b1;
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (8) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    repeat (8) @(negedge clk_core);
+
+    // Standards as the vectors left them, twins as the source context
+    for (int h = 0; h < int'(run_words[RUN_HOST]); h++) begin
+      if (host_ops[h][103:100] == OP_WRITE && host_ops[h][99:88] >= 12'h010 && host_ops[h][99:88] < 12'h040) begin
+        host_transfer(1'b1, host_ops[h][99:88], host_ops[h][87:56], value);
+      end
+    end
+    for (int twin = TWIN_SECOND; twin <= TWIN_FIRST; twin++) begin
+      host_transfer(1'b1, 12'(12'h040 + 4 * twin), 32'(last_written(12'(12'h040 + 4 * source))) & ~32'h4, value);
+      host_transfer(1'b1, 12'(12'h041 + 4 * twin), 32'(last_written(12'(12'h041 + 4 * source))), value);
+      host_transfer(1'b1, 12'(12'h042 + 4 * twin), 32'(last_written(12'(12'h042 + 4 * source))) | 32'hFF00_0000,
+                    value);
+    end
+    host_transfer(1'b1, 12'(12'h040 + 4 * BLOCKER), 32'h0000_0001, value);
+    host_transfer(1'b1, 12'(12'h041 + 4 * BLOCKER), 32'hFFFF_FFFF, value);
+    host_transfer(1'b1, REG_CONTROL, 32'(last_written(REG_CONTROL)) | 32'h1, value);
+    host_transfer(1'b0, REG_STD_FRAME, 32'd0, value);
+    frame = int'(value[7:0]);
+
+    twin_acquire(TWIN_SECOND, source_bursts[0]);
+    twin_acquire(TWIN_FIRST, source_bursts[0]);
+
+    for (int delay = 1; delay <= TWIN_SWEEP_CYCLES; delay++) begin
+      int burst;
+      int position;
+      int offset;
+      int phase;
+      int last_pilot;
+      int cells;
+      int corrections_second;
+      int corrections_first;
+      burst = source_bursts[1 + (delay - 1) % (source_bursts.size() - 1)];
+      host_transfer(1'b0, 12'(12'h080 + 4 * TWIN_FIRST), 32'd0, value);
+      position = int'(value[23:16]);
+      offset = int'($signed(value[14:8]));
+      phase = frame == 0 ? 0 : ((position + 1) % frame) % 4;
+      last_pilot = last_pilot_carrier(0, phase);
+      if (last_pilot < 0) begin
+        fail($sformatf("no last pilot in the DRM+ list of pilot phase %0d", phase));
+        return;
+      end
+      cells = last_pilot + offset - int'(bursts[burst][67:59]) + 1 + delay;
+      if (cells > int'(bursts[burst][58:49])) cells = int'(bursts[burst][58:49]);
+      corrections_second = free_corrections[TWIN_SECOND];
+      corrections_first = free_corrections[TWIN_FIRST];
+      first = cycle + 32;
+      sweep_bursts.push_back('{first, 4'(BLOCKER), 0, 8, -1});
+      sweep_bursts.push_back('{first + 8, 4'(TWIN_FIRST), int'(bursts[burst][67:59]), cells,
+                               int'(bursts[burst][48:29])});
+      sweep_bursts.push_back('{first + 8 + cells, 4'(TWIN_SECOND), int'(bursts[burst][67:59]),
+                               int'(bursts[burst][58:49]), int'(bursts[burst][48:29])});
+      wait_for_cycle(first + 8 + cells + int'(bursts[burst][58:49]) + 600);
+      host_transfer(1'b1, REG_FLAGS, 32'h0000_001F, value);
+      if (free_corrections[TWIN_SECOND] != corrections_second + 1
+          || free_corrections[TWIN_FIRST] != corrections_first + 1) begin
+        fail($sformatf("twins sent %0d and %0d correction words for one symbol each",
+                       free_corrections[TWIN_SECOND] - corrections_second, free_corrections[TWIN_FIRST] - corrections_first));
+      end else if (free_words[TWIN_SECOND] !== free_words[TWIN_FIRST]) begin
+        fail($sformatf("twins differ with the second starting %0d cycles after the first's last pilot: freq %h drift %h against freq %h drift %h",
+                       delay + 1, free_words[TWIN_SECOND][47:24], free_words[TWIN_SECOND][23:0], free_words[TWIN_FIRST][47:24],
+                       free_words[TWIN_FIRST][23:0]));
+      end
+      if (trace) begin
+        $display("trace %0d: second twin %0d cycles after the first's last pilot, freq %h drift %h", cycle, delay + 1,
+                 free_words[TWIN_SECOND][47:24], free_words[TWIN_SECOND][23:0]);
+      end
+    end
+    host_transfer(1'b1, REG_CONTROL, 32'd0, value);
+    free_outputs = 1'b0;
+    $display("twin sweep: twins of context %0d agree over %0d symbols", source, TWIN_SWEEP_CYCLES);
+  endtask
+
   // Finish
   initial begin
     wait (started);
@@ -753,6 +1174,8 @@ module saloum_sync_tb;
     end
     $display("test %s: %0d cycles, %0d east cells, %0d symbols, %0d correction words checked",
              test_name, cycle, east_index, symbol_index, corr_index);
+    if (errors == 0 && abort_sweep) abort_sweep_run();
+    if (errors == 0 && twin_sweep) twin_sweep_run();
     if (errors != 0) begin
       $display("BENCH FAIL: %0d mismatches in test %s", errors, test_name);
       $error("bench mismatch");
