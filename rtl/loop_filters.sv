@@ -4,7 +4,9 @@
 // slot when that slot holds an update of the same context still to be
 // written back. The estimate runs down a seven-stage update, the angle and
 // slope go to the rotator from the second stage, and the new state is
-// written back in place and then to the loop-state store.
+// written back in place and then to the loop-state store. The phase advance
+// that the loops predict for the latest symbol goes to the estimator for its
+// TMCC decision.
 module loop_filters (
   input  logic        clk,
   input  logic        reset_n,
@@ -45,6 +47,9 @@ module loop_filters (
   output logic [3:0]  rotation_context,
   output logic [15:0] rotation_phase,
   output logic [23:0] rotation_slope,
+
+  // predicted advance of the latest symbol
+  output logic [15:0] tmcc_advance,
 
   // west port registers
   output logic        corr_valid,
@@ -221,6 +226,7 @@ module loop_filters (
   loop_state_t       u7_loop;
 
   logic [3:0]        delay_minus_one;
+  logic              advance_slot;
 
   // Symbol start of a tracking context
   assign start = cell_valid && cell_start && context_tracking[cell_context];
@@ -429,6 +435,21 @@ module loop_filters (
         slot_estimate_advance[s]       <= estimate_advance;
         slot_estimate_advance_valid[s] <= estimate_advance_valid;
       end
+    end
+  end
+
+  // Predicted advance
+  // It follows the slot of the latest start as its state is loaded or forwarded, and is
+  // settled long before the symbol's first TMCC carrier leaves the CORDIC.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      advance_slot <= 1'b0;
+      tmcc_advance <= '0;
+    end else begin
+      if (start) begin
+        advance_slot <= start_slot;
+      end
+      tmcc_advance <= slot_loop[advance_slot].frequency[23:8] + slot_guard_term[advance_slot];
     end
   end
 

@@ -4,7 +4,9 @@
 // three-pair queue, so pilots on adjacent carriers are taken at one a
 // cycle. Matched pilots run down a short pipeline (error, history
 // difference and unwrap, products, sums), and the last pilot's sums go
-// through a three-stage fit with the host-supplied constants.
+// through a three-stage fit with the host-supplied constants. TMCC entries
+// ride the same pipeline outside the fit, and their differences from the
+// previous symbol, less the loops' predicted advance, sum to one decision.
 module pilot_estimator (
   input  logic        clk,
   input  logic        reset_n,
@@ -14,6 +16,7 @@ module pilot_estimator (
   input  logic        take_start,
   input  logic        take_bank,
   input  logic [3:0]  take_context,
+  input  logic        take_dropped,
 
   // CORDIC output stream
   input  logic        cell_valid,
@@ -35,6 +38,7 @@ module pilot_estimator (
   input  logic [3:0]        acquire_context,
   input  logic [1:0][8:0]   standard_first_carrier,
   input  logic [15:0][31:0] status_phase,
+  input  logic [15:0]       tmcc_advance,
 
   // fit constants
   input  logic [1:0][3:0][31:0] fit_a,
@@ -48,6 +52,8 @@ module pilot_estimator (
   output logic [23:0] estimate_slope,
   output logic [15:0] estimate_advance,
   output logic        estimate_advance_valid,
+  output logic        estimate_tmcc_valid,
+  output logic        estimate_tmcc_bit,
 
   // outcome to the sequencer and the loop filters
   output logic        estimate_failed,
@@ -84,11 +90,15 @@ module pilot_estimator (
   logic [1:0]        walk_discard;
   logic [1:0]        walk_broken;
   logic [1:0][5:0]   walk_pilot;
+  logic [1:0]        walk_fitted;
+  logic [1:0]        walk_tmcc;
   logic              walk_older;
 
   // List queues
   logic [1:0][3:0]        list_valid;
   logic [1:0][3:0][31:0]  list_word;
+  logic [1:0][3:0]        list_tmcc;
+  logic                   capture_tmcc;
   logic [1:0][6:0]        list_next;
   logic [1:0]             list_stop;
   logic [1:0][2:0]        list_outstanding;
@@ -156,6 +166,7 @@ module pilot_estimator (
   logic [31:0]       head_word;
   logic [9:0]        head_target;
   logic              head_last;
+  logic              head_tmcc;
   logic [5:0]        match_pilot;
   logic signed [20:0] shift_product;
 
@@ -168,6 +179,8 @@ module pilot_estimator (
   logic              ref_last;
   logic [5:0]        ref_pilot;
   logic              ref_partner;
+  logic              ref_tmcc;
+  logic              ref_tmcc_first;
   logic [15:0]       ref_error;
   logic [9:0]        ref_position;
   logic [15:0]       ref_shift;
@@ -186,6 +199,10 @@ module pilot_estimator (
   logic [15:0]       unwrap_history;
   logic [21:0]       unwrap_value;
   logic [9:0]        unwrap_position;
+  logic              unwrap_tmcc;
+  logic              unwrap_tmcc_first;
+  logic [5:0]        unwrap_tmcc_sector;
+  logic [15:0]       tmcc_delta;
   logic [15:0]       previous_error;
   logic [5:0]        previous_high;
   logic signed [16:0] error_step;
@@ -202,6 +219,9 @@ module pilot_estimator (
   logic signed [21:0] product_value;
   logic signed [26:0] product_high;
   logic signed [27:0] product_low;
+  logic              product_tmcc;
+  logic              product_tmcc_first;
+  logic signed [7:0] product_tmcc_cosine;
 
   // Sums
   logic              sum_valid;
@@ -211,6 +231,7 @@ module pilot_estimator (
   logic signed [37:0] sum_xu;
   logic signed [21:0] sum_history;
   logic [6:0]        sum_partners;
+  logic [11:0]       tmcc_sum;
 
   // Fit
   logic [1:0][31:0]   walk_fit_a;
@@ -229,6 +250,8 @@ module pilot_estimator (
   logic              fit1_walker;
   logic [3:0]        fit1_context;
   logic              fit1_advance_valid;
+  logic              fit1_tmcc_valid;
+  logic              fit1_tmcc_bit;
   logic signed [29:0] fit1_t;
   logic signed [27:0] fit1_u;
   logic signed [21:0] fit1_h;
@@ -241,6 +264,8 @@ module pilot_estimator (
   logic              fit2_walker;
   logic [3:0]        fit2_context;
   logic              fit2_advance_valid;
+  logic              fit2_tmcc_valid;
+  logic              fit2_tmcc_bit;
   logic signed [37:0] fit2_t_m1;
   logic signed [37:0] fit2_t_m2;
   logic signed [35:0] fit2_u_m2;
@@ -250,6 +275,8 @@ module pilot_estimator (
   logic              fit3_walker;
   logic [3:0]        fit3_context;
   logic              fit3_advance_valid;
+  logic              fit3_tmcc_valid;
+  logic              fit3_tmcc_bit;
   logic [4:0]        fit3_shift;
   logic signed [45:0] fit3_t_m1;
   logic signed [45:0] fit3_t_m2;
@@ -257,6 +284,35 @@ module pilot_estimator (
   logic signed [43:0] fit3_u_m3;
   logic signed [34:0] fit3_h_m4;
   logic [1:0]        fail_pending;
+
+  // round(127 cos(2 pi (i + 0.5) / 64)), the correlator's table
+  function automatic logic signed [7:0] cosine(input logic [5:0] sector);
+    logic [3:0] fine;
+    logic [6:0] magnitude;
+    fine = sector[4] ? ~sector[3:0] : sector[3:0];
+    case (fine)
+      4'd0:  magnitude = 7'd127;
+      4'd1:  magnitude = 7'd126;
+      4'd2:  magnitude = 7'd123;
+      4'd3:  magnitude = 7'd120;
+      4'd4:  magnitude = 7'd115;
+      4'd5:  magnitude = 7'd109;
+      4'd6:  magnitude = 7'd102;
+      4'd7:  magnitude = 7'd94;
+      4'd8:  magnitude = 7'd85;
+      4'd9:  magnitude = 7'd76;
+      4'd10: magnitude = 7'd65;
+      4'd11: magnitude = 7'd54;
+      4'd12: magnitude = 7'd43;
+      4'd13: magnitude = 7'd31;
+      4'd14: magnitude = 7'd19;
+      default: magnitude = 7'd6;
+    endcase
+    if (sector[5] ^ sector[4]) begin
+      return -$signed({1'b0, magnitude});
+    end
+    return $signed({1'b0, magnitude});
+  endfunction
 
   // Start notice, one edge after the take so the sequencer's context
   // state already describes the arriving symbol
@@ -276,6 +332,7 @@ module pilot_estimator (
   assign head_word = list_word[cell_bank][0];
   assign head_target = {1'b0, head_word[8:0]} + walk_offset[cell_bank];
   assign head_last = head_word[9];
+  assign head_tmcc = list_tmcc[cell_bank][0];
   assign match_walker = cell_bank;
   assign match = cell_valid && walk_active[cell_bank] && list_valid[cell_bank][0] && cell_context == walk_context[cell_bank] && head_target == {1'b0, cell_carrier};
   assign match_pilot = walk_pilot[cell_bank];
@@ -288,6 +345,8 @@ module pilot_estimator (
       walk_discard <= '0;
       walk_broken  <= '0;
       walk_pilot   <= '0;
+      walk_fitted  <= '0;
+      walk_tmcc    <= '0;
       walk_older   <= 1'b0;
       history_busy <= '0;
     end else begin
@@ -297,6 +356,8 @@ module pilot_estimator (
           walk_discard[w] <= 1'b0;
           walk_broken[w]  <= 1'b0;
           walk_pilot[w]   <= '0;
+          walk_fitted[w]  <= 1'b0;
+          walk_tmcc[w]    <= 1'b0;
           history_busy[w] <= context_tracking[start_context];
           if (walk_active[1-w]) begin
             walk_older <= 1'(1 - w);
@@ -306,6 +367,11 @@ module pilot_estimator (
         end else begin
           if (match && match_walker == 1'(w)) begin
             walk_pilot[w] <= walk_pilot[w] + 6'd1;
+            if (head_tmcc) begin
+              walk_tmcc[w] <= 1'b1;
+            end else begin
+              walk_fitted[w] <= 1'b1;
+            end
             if (head_last) begin
               walk_active[w] <= 1'b0;
             end
@@ -465,6 +531,10 @@ module pilot_estimator (
     end
   end
 
+  // A TMCC entry is a no-partner entry with shift -16. Its reference is
+  // dropped as it enters the queue, so its error is its raw phase.
+  assign capture_tmcc = list_capture[10] && list_capture[15:11] == 5'b10000;
+
   always_ff @(posedge clk) begin
     for (int w = 0; w < 2; w++) begin
       logic [3:0] valid_after_pop;
@@ -475,13 +545,15 @@ module pilot_estimator (
         valid_after_pop = {1'b0, list_valid[w][3:1]};
         for (int e = 0; e < 3; e++) begin
           list_word[w][e] <= list_word[w][e+1];
+          list_tmcc[w][e] <= list_tmcc[w][e+1];
         end
       end else begin
         valid_after_pop = list_valid[w];
       end
       slot = 3'(valid_after_pop[0]) + 3'(valid_after_pop[1]) + 3'(valid_after_pop[2]) + 3'(valid_after_pop[3]);
       if (push && slot < 3'd4) begin
-        list_word[w][slot[1:0]] <= list_capture;
+        list_word[w][slot[1:0]] <= capture_tmcc ? {16'd0, list_capture[15:0]} : list_capture;
+        list_tmcc[w][slot[1:0]] <= capture_tmcc;
       end
     end
   end
@@ -562,7 +634,7 @@ module pilot_estimator (
 
   // History queues: pop when the pair's last pilot leaves the reference stage
   assign ref_pops_pair = ref_valid && (ref_pilot[0] || ref_last);
-  assign ref_needs_history = ref_partner && (history_usable[ref_walker] || !history_decided[ref_walker]);
+  assign ref_needs_history = (ref_partner || ref_tmcc) && (history_usable[ref_walker] || !history_decided[ref_walker]);
   assign ref_pair_word = history_queue_word[ref_walker][0];
   assign ref_stored = ref_pilot[0] ? ref_pair_word[31:16] : ref_pair_word[15:0];
 
@@ -622,7 +694,9 @@ module pilot_estimator (
     ref_walker   <= match_walker;
     ref_context  <= walk_context[match_walker];
     ref_phase    <= walk_phase[match_walker];
-    ref_first    <= (match_pilot == 6'd0);
+    ref_first    <= !walk_fitted[match_walker];
+    ref_tmcc     <= head_tmcc;
+    ref_tmcc_first <= !walk_tmcc[match_walker];
     ref_last     <= head_last;
     ref_pilot    <= match_pilot;
     ref_partner  <= !head_word[10];
@@ -630,6 +704,9 @@ module pilot_estimator (
     ref_position <= {1'b0, head_word[8:0]} - {1'b0, walk_first[match_walker]};
     ref_shift    <= shift_product[18:3];
   end
+
+  // TMCC turn since the previous symbol, after the predicted advance
+  assign tmcc_delta = ref_error - ref_stored - tmcc_advance;
 
   // History difference and unwrap. The unwrapped error keeps the new
   // error as its low half, so only the turn count needs an adder.
@@ -653,7 +730,7 @@ module pilot_estimator (
   end
 
   always_ff @(posedge clk) begin
-    if (ref_valid) begin
+    if (ref_valid && !ref_tmcc) begin
       previous_error <= ref_error;
       if (ref_first) begin
         previous_high <= {6{ref_error[15]}};
@@ -668,6 +745,9 @@ module pilot_estimator (
     unwrap_partner  <= ref_partner && history_decided[ref_walker] && history_usable[ref_walker];
     unwrap_history  <= ref_error - ref_stored - ref_shift;
     unwrap_position <= ref_position;
+    unwrap_tmcc     <= ref_tmcc;
+    unwrap_tmcc_first <= ref_tmcc_first;
+    unwrap_tmcc_sector <= tmcc_delta[15:10];
     if (ref_first) begin
       unwrap_value <= {{6{ref_error[15]}}, ref_error};
     end else begin
@@ -725,6 +805,9 @@ module pilot_estimator (
           history_valid[walk_context[w]] <= 1'b0;
         end
       end
+      if (take_dropped) begin
+        history_valid[take_context] <= 1'b0;
+      end
     end
   end
 
@@ -771,6 +854,9 @@ module pilot_estimator (
     product_value   <= $signed(unwrap_value);
     product_high    <= $signed(unwrap_position[9:5]) * $signed(unwrap_value);
     product_low     <= $signed({1'b0, unwrap_position[4:0]}) * $signed(unwrap_value);
+    product_tmcc    <= unwrap_tmcc;
+    product_tmcc_first <= unwrap_tmcc_first;
+    product_tmcc_cosine <= cosine(unwrap_tmcc_sector);
   end
 
   // Sums, restarted by a symbol's first pilot
@@ -790,6 +876,15 @@ module pilot_estimator (
     if (product_valid) begin
       sum_walker  <= product_walker;
       sum_context <= product_context;
+    end
+    if (product_valid && product_tmcc) begin
+      if (product_tmcc_first) begin
+        tmcc_sum <= 12'(product_tmcc_cosine);
+      end else begin
+        tmcc_sum <= tmcc_sum + 12'(product_tmcc_cosine);
+      end
+    end
+    if (product_valid && !product_tmcc) begin
       if (product_first) begin
         sum_u        <= 28'(product_value);
         sum_xu       <= xu_term;
@@ -840,6 +935,8 @@ module pilot_estimator (
     fit1_context       <= sum_context;
     fit1_broken        <= walk_broken[sum_walker];
     fit1_advance_valid <= history_usable[sum_walker] && sum_partners != 7'd0;
+    fit1_tmcc_valid    <= history_usable[sum_walker] && walk_tmcc[sum_walker] && !walk_discard[sum_walker];
+    fit1_tmcc_bit      <= tmcc_sum[11];
     fit1_t             <= 30'(sum_xu >>> 8);
     fit1_u             <= sum_u;
     fit1_h             <= sum_history;
@@ -855,6 +952,8 @@ module pilot_estimator (
     fit2_walker        <= fit1_walker;
     fit2_context       <= fit1_context;
     fit2_advance_valid <= fit1_advance_valid;
+    fit2_tmcc_valid    <= fit1_tmcc_valid;
+    fit2_tmcc_bit      <= fit1_tmcc_bit;
     fit2_t_m1          <= fit1_t_m1;
     fit2_t_m2          <= fit1_t_m2;
     fit2_u_m2          <= fit1_u_m2;
@@ -867,6 +966,8 @@ module pilot_estimator (
     fit3_walker        <= fit2_walker;
     fit3_context       <= fit2_context;
     fit3_advance_valid <= fit2_advance_valid;
+    fit3_tmcc_valid    <= fit2_tmcc_valid;
+    fit3_tmcc_bit      <= fit2_tmcc_bit;
     fit3_shift         <= 5'(walk_fit_b[fit2_walker][31:28]) + 5'd4;
     fit3_t_m1          <= 46'(fit1_t_m1) * 46'sd256 + 46'(fit2_t_m1);
     fit3_t_m2          <= 46'(fit1_t_m2) * 46'sd256 + 46'(fit2_t_m2);
@@ -894,6 +995,8 @@ module pilot_estimator (
     estimate_bank          <= fit3_walker;
     estimate_context       <= fit3_context;
     estimate_advance_valid <= fit3_advance_valid;
+    estimate_tmcc_valid    <= fit3_tmcc_valid;
+    estimate_tmcc_bit      <= fit3_tmcc_bit;
     estimate_slope         <= slope_plus[23:0] - slope_minus[23:0];
     estimate_phase         <= fit3_u_m3[29:14] - phase_minus[15:0];
     estimate_advance       <= fit3_h_m4[26:11];

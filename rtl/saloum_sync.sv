@@ -195,6 +195,8 @@ module saloum_sync #(
   logic [23:0] estimate_slope;
   logic [15:0] estimate_advance;
   logic        estimate_advance_valid;
+  logic        estimate_tmcc_valid;
+  logic        estimate_tmcc_bit;
   logic        estimate_failed;
   logic        estimate_failed_bank;
   logic        estimator_busy;
@@ -211,6 +213,7 @@ module saloum_sync #(
   logic [3:0]  rotation_context;
   logic [15:0] rotation_phase;
   logic [23:0] rotation_slope;
+  logic [15:0] tmcc_advance;
   logic [15:0][23:0] status_freq;
   logic [15:0][23:0] status_drift;
   logic [15:0][31:0] status_phase;
@@ -397,6 +400,7 @@ module saloum_sync #(
     .take_start             (take_start),
     .take_bank              (take_bank),
     .take_context           (take_context),
+    .take_dropped           (flag_overrun),
     .cell_valid             (cell_valid),
     .cell_start             (cell_start),
     .cell_bank              (cell_bank),
@@ -414,6 +418,7 @@ module saloum_sync #(
     .acquire_context        (acquire_context),
     .standard_first_carrier (standard_first_carrier),
     .status_phase           (status_phase),
+    .tmcc_advance           (tmcc_advance),
     .fit_a                  (fit_a),
     .fit_b                  (fit_b),
     .estimate_valid         (estimate_valid),
@@ -423,6 +428,8 @@ module saloum_sync #(
     .estimate_slope         (estimate_slope),
     .estimate_advance       (estimate_advance),
     .estimate_advance_valid (estimate_advance_valid),
+    .estimate_tmcc_valid    (estimate_tmcc_valid),
+    .estimate_tmcc_bit      (estimate_tmcc_bit),
     .estimate_failed        (estimate_failed),
     .estimate_failed_bank   (estimate_failed_bank),
     .estimator_busy         (estimator_busy),
@@ -466,6 +473,7 @@ module saloum_sync #(
     .rotation_context       (rotation_context),
     .rotation_phase         (rotation_phase),
     .rotation_slope         (rotation_slope),
+    .tmcc_advance           (tmcc_advance),
     .corr_valid             (corr_valid),
     .corr_context           (corr_context),
     .corr_freq              (corr_freq),
@@ -611,6 +619,10 @@ module saloum_sync #(
     .cell_carrier           (cell_carrier),
     .cell_end               (cell_end),
     .cell_end_bank          (cell_end_bank),
+    .estimate_valid         (estimate_valid),
+    .estimate_bank          (estimate_bank),
+    .estimate_tmcc_valid    (estimate_tmcc_valid),
+    .estimate_tmcc_bit      (estimate_tmcc_bit),
     .estimate_failed        (estimate_failed),
     .estimate_failed_bank   (estimate_failed_bank),
     .estimator_busy         (estimator_busy),

@@ -3,8 +3,10 @@
 // the new burst's first carrier, or one whose search can be abandoned. A symbol of an
 // acquired context waits for its estimate from the time its first output carrier is written
 // and is then rotated, while a symbol of a context in acquisition is searched once filled if
-// the search is free and no other context in acquisition ranks above it. Each regional gate
-// opens from a copy of the state it needs, registered beside the gate.
+// the search is free and no other context in acquisition ranks above it. An ISDB-Tsb context
+// takes its frame from the TMCC synchronization word in its own decisions, and its searches
+// skip the pilot phases that gave no peak. Each regional gate opens from a copy of the state
+// it needs, registered beside the gate.
 module sequencer (
   input  logic        clk,
   input  logic        reset_n,
@@ -31,6 +33,10 @@ module sequencer (
   input  logic        cell_end_bank,
 
   // Estimator and loops
+  input  logic        estimate_valid,
+  input  logic        estimate_bank,
+  input  logic        estimate_tmcc_valid,
+  input  logic        estimate_tmcc_bit,
   input  logic        estimate_failed,
   input  logic        estimate_failed_bank,
   input  logic        estimator_busy,
@@ -122,6 +128,8 @@ module sequencer (
   logic [15:0]      confirmed;
   logic [15:0][6:0] offset;
   logic [15:0][7:0] position;
+  logic [15:0]      frame_known;
+  logic [15:0][3:0] ruled_out;
   logic [15:0]      never_searched;
   logic [15:0]      acquire_pending;
   logic [15:0]      release_pending;
@@ -136,12 +144,16 @@ module sequencer (
   logic [1:0]       bank_rotation_queued;
   logic [1:0]       bank_standard;
   logic [1:0]       bank_superseded;
+  logic [1:0][7:0]  bank_count;
+  logic [1:0]       bank_count_zero;
+  logic [1:0]       bank_ruled_out;
 
   // Search state
   search_state_t    search_state;
   logic [3:0]       search_context;
   logic [7:0]       search_position;
   logic [7:0]       search_position_before;
+  logic [1:0]       search_count;
   logic [3:0]       last_context;
   logic             last_found;
   logic             result_new_offset;
@@ -272,7 +284,8 @@ module sequencer (
   assign end_context_valid = cell_end && bank_filling[cell_end_bank];
   assign end_context = bank_context[cell_end_bank];
   assign end_wants_search = end_context_valid && context_enable[end_context]
-    && (!acquired[end_context] || search_due[end_context] && bank_frame[cell_end_bank]);
+    && (!acquired[end_context] && !bank_ruled_out[cell_end_bank]
+    || search_due[end_context] && bank_count_zero[cell_end_bank]);
   // A confirming search of an acquired context is not ranked against acquisitions.
   assign end_starts_search = end_wants_search && search_state == SEARCH_IDLE
     && (acquired[end_context] || !outranked[end_context]);
@@ -306,7 +319,7 @@ module sequencer (
   assign result_taken = result_valid && last_found && result_new_offset;
   assign result_frame_length = standard_frame_length[search_standard];
   assign partner = search_context ^ 4'd1;
-  assign partner_shares = result_valid && last_found && result_partner_new_offset;
+  assign partner_shares = result_valid && last_found && result_partner_new_offset && !search_standard;
 
   // Bursts of the pair that start less than 2,048 cycles apart are the two branches of one
   // symbol. The partner's latest symbol is the searched context's latest one, the one
@@ -334,6 +347,9 @@ module sequencer (
       bank_context <= '0;
       bank_offset <= '0;
       bank_frame <= '0;
+      bank_count <= '0;
+      bank_count_zero <= '0;
+      bank_ruled_out <= '0;
       bank_first_carrier <= '0;
       bank_last_carrier <= '0;
     end else begin
@@ -388,7 +404,10 @@ module sequencer (
           bank_standard[bank] <= start_standard;
           bank_context[bank] <= start_context;
           bank_offset[bank] <= offset[start_context];
-          bank_frame[bank] <= acquired[start_context] && start_position == 8'd0;
+          bank_frame[bank] <= frame_known[start_context] && start_position == 8'd0;
+          bank_count[bank] <= start_position;
+          bank_count_zero[bank] <= acquired[start_context] && start_position == 8'd0;
+          bank_ruled_out[bank] <= start_standard && ruled_out[start_context][start_position[1:0]];
           bank_first_carrier[bank] <= standard_first_carrier[start_standard];
           bank_last_carrier[bank] <= standard_last_carrier[start_standard];
         end
@@ -408,6 +427,7 @@ module sequencer (
       search_threshold <= '0;
       search_position <= '0;
       search_position_before <= '0;
+      search_count <= '0;
       last_context <= '0;
       last_found <= 1'b0;
       result_new_offset <= 1'b0;
@@ -462,6 +482,7 @@ module sequencer (
             search_threshold <= context_threshold[end_context];
             search_position <= end_later_symbol ? next_position(8'd0, end_frame_length) : 8'd0;
             search_position_before <= end_later_symbol ? 8'd0 : end_frame_length - 8'd1;
+            search_count <= bank_count[cell_end_bank][1:0];
             if (end_context < 4'd2) begin
               pair_lfsr <= {pair_lfsr[0] ^ pair_lfsr[2] ^ pair_lfsr[3] ^ pair_lfsr[5], pair_lfsr[15:1]};
             end
@@ -513,6 +534,109 @@ module sequencer (
     end
   end
 
+  // TMCC frame start
+  // A decision is shifted into its context's word with the estimate. When sixteen valid
+  // decisions in a row form either synchronization word, the decided symbol is frame position
+  // 16, so its context's count moves by 16 - x modulo the frame one cycle later, x being the
+  // count that the symbol carried in its bank. A start of that context in the same cycle holds
+  // the move for a cycle, so the count needs no bypass. Each context keeps only its last 15
+  // decisions, because the oldest bit of a word is compared once and never shifted again.
+  logic [15:0][14:0] tmcc_word;
+  logic [15:0][4:0]  tmcc_run;
+  logic [3:0]        decision_context;
+  logic [15:0]       decision_word;
+  logic [4:0]        decision_run;
+  logic              decision_match;
+  logic [7:0]        decision_count;
+  logic [7:0]        decision_frame_length;
+  logic              frame_pending;
+  logic [3:0]        frame_context;
+  logic [7:0]        frame_shift;
+  logic [8:0]        frame_shift_wrapped;
+  logic              frame_apply;
+  logic [7:0]        frame_count_plain;
+  logic [9:0]        frame_count_wrapped;
+
+  assign decision_context = bank_context[estimate_bank];
+  assign decision_word = {tmcc_word[decision_context], estimate_tmcc_bit};
+  assign decision_run = tmcc_run[decision_context] == 5'd16 ? 5'd16 : tmcc_run[decision_context] + 5'd1;
+  assign decision_match = estimate_valid && estimate_tmcc_valid && decision_run == 5'd16
+    && (decision_word == 16'h35EE || decision_word == 16'hCA11) && !frame_known[decision_context];
+  assign decision_count = bank_count[estimate_bank];
+  assign decision_frame_length = standard_frame_length[bank_standard[estimate_bank]];
+
+  assign frame_apply = frame_pending && !(start_request && start_context == frame_context);
+  assign frame_count_plain = position[frame_context] + frame_shift;
+  assign frame_count_wrapped = {2'b00, position[frame_context]} + {frame_shift_wrapped[8], frame_shift_wrapped};
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      tmcc_word <= '0;
+      tmcc_run <= '0;
+      ruled_out <= '0;
+      frame_pending <= 1'b0;
+      frame_context <= '0;
+      frame_shift <= '0;
+      frame_shift_wrapped <= '0;
+    end else begin
+      // Word against both forms
+      if (decision_match) begin
+        frame_pending <= 1'b1;
+        frame_context <= decision_context;
+        if (decision_count > 8'd16) begin
+          frame_shift <= 8'd16 - decision_count + decision_frame_length;
+          frame_shift_wrapped <= 9'd16 - {1'b0, decision_count};
+        end else begin
+          frame_shift <= 8'd16 - decision_count;
+          frame_shift_wrapped <= 9'd16 - {1'b0, decision_count} - {1'b0, decision_frame_length};
+        end
+      end else if (frame_apply || context_restart[frame_context]) begin
+        frame_pending <= 1'b0;
+      end
+
+      // Decisions
+      if (estimate_valid) begin
+        if (estimate_tmcc_valid) begin
+          tmcc_word[decision_context] <= decision_word[14:0];
+          tmcc_run[decision_context] <= decision_run;
+        end else begin
+          tmcc_run[decision_context] <= '0;
+        end
+      end
+
+      // Symbols that give no decision
+      if (estimate_failed) begin
+        tmcc_run[bank_context[estimate_failed_bank]] <= '0;
+      end
+      if (start_request && !grant_valid) begin
+        tmcc_run[start_context] <= '0;
+      end
+
+      // Ruled-out pilot phases
+      if (result_valid && !last_found && search_standard && !acquired[search_context]) begin
+        if ((ruled_out[search_context] | 4'(1 << search_count)) == 4'hF) begin
+          ruled_out[search_context] <= '0;
+        end else begin
+          ruled_out[search_context][search_count] <= 1'b1;
+        end
+      end
+
+      // Acquisition and restart
+      if (result_taken) begin
+        ruled_out[search_context] <= '0;
+        if (!acquired[search_context]) begin
+          tmcc_run[search_context] <= '0;
+        end
+      end
+      for (int context_number = 0; context_number < 16; context_number++) begin
+        if (context_restart[context_number]) begin
+          tmcc_run[context_number] <= '0;
+          ruled_out[context_number] <= '0;
+        end
+      end
+    end
+  end
+
   // Context state
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -520,6 +644,7 @@ module sequencer (
       confirmed <= '0;
       offset <= '0;
       position <= '0;
+      frame_known <= '0;
       never_searched <= '1;
       acquire_pending <= '0;
       release_pending <= '0;
@@ -535,10 +660,14 @@ module sequencer (
       end
 
       // Symbols counted at their start
-      // A burst dropped for want of a bank is still a symbol of its frame, so frame
-      // positions and the pair's timing count every start that asks for a bank.
-      if (start_request && acquired[start_context]) begin
+      // A burst dropped for want of a bank is still a symbol of its frame, so symbol
+      // counts and the pair's timing count every start that asks for a bank, in every state.
+      if (start_request) begin
         position[start_context] <= start_position;
+      end
+      if (frame_apply) begin
+        position[frame_context] <= frame_count_wrapped[9] ? frame_count_plain : frame_count_wrapped[7:0];
+        frame_known[frame_context] <= 1'b1;
       end
       if (start_request && start_context < 4'd2) begin
         pair_latest <= start_context[0];
@@ -561,15 +690,22 @@ module sequencer (
         acquired[search_context] <= 1'b1;
         confirmed[search_context] <= acquired[search_context];
         offset[search_context] <= search_offset;
-        position[search_context] <= search_position;
         acquire_pending[search_context] <= 1'b1;
         release_pending[search_context] <= 1'b0;
+        if (!search_standard) begin
+          position[search_context] <= search_position;
+          frame_known[search_context] <= 1'b1;
+        end else if (!acquired[search_context]) begin
+          position[search_context] <= search_position;
+          frame_known[search_context] <= 1'b0;
+        end
       end
       if (partner_shares) begin
         acquired[partner] <= 1'b1;
         confirmed[partner] <= acquired[search_context];
         offset[partner] <= search_offset;
         position[partner] <= partner_position;
+        frame_known[partner] <= 1'b1;
         acquire_pending[partner] <= 1'b1;
         release_pending[partner] <= 1'b0;
       end
@@ -584,7 +720,7 @@ module sequencer (
           never_searched[context_number] <= 1'b1;
           acquired[context_number] <= 1'b0;
           confirmed[context_number] <= 1'b0;
-          position[context_number] <= '0;
+          frame_known[context_number] <= 1'b0;
           acquire_pending[context_number] <= 1'b0;
           release_pending[context_number] <= acquired[context_number];
         end
@@ -627,7 +763,7 @@ module sequencer (
         1'b0,
         offset[context_number],
         5'd0,
-        acquired[context_number],
+        frame_known[context_number],
         tracking_state[context_number],
         acquired[context_number] && !tracking_state[context_number]
       };
@@ -760,6 +896,7 @@ module sequencer (
         || !(in_acquisition[0] || in_acquisition[1]));
       estimate_of_bank_context: assert (!rotation_valid || rotation_context == bank_context[rotation_bank]);
       cordic_exit_counted: assert (!(cell_valid || cell_end) || cordic_busy);
+      frame_of_tracking_context: assert (!frame_apply || acquired[frame_context]);
     end
   end
 
