@@ -75,7 +75,8 @@
       "+test=diversity_fade",
       "+test=same_context",
       "+test=reset_core",
-      "+test=malformed"
+      "+test=malformed",
+      "+test=isdb_frame"
     ]
   },
   "spec": "doc/spec.rst",

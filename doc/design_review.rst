@@ -189,14 +189,15 @@ record under ``runs/``.
      - Continual pilots are the same in every symbol, so they cannot mark the
        ISDB-Tsb frame start or the scattered-pilot phase.
      - serious
-     - None in this design. A pattern that also holds the scattered pilots of
-       one pilot phase makes the peak, and so the pilot phase, unambiguous
-       modulo 4. The start of a 204-symbol frame needs the TMCC
-       synchronization word, which the block does not decode, so
-       ``cell_out_frame`` of an ISDB-Tsb context is right only when the
-       search hits the true frame start.
-     - none
-     - open
+     - The pattern holds the scattered pilots of pilot phase 0, so a peak
+       gives the offset and pilot phase. Each context's frame start comes
+       from the TMCC synchronization word in its own differential
+       decisions, and ``cell_out_frame`` stays low until it is found
+       (*ISDB-Tsb frame and search*). Rows 27 to 33 are the review of this
+       change.
+     - ``+test=isdb_frame`` with the testbench's frame checks, model tests
+       in ``model/test_tmcc.py``
+     - passes
    * - 19
      - A fractional offset near half a carrier aliases in the frequency loop,
        which locks one carrier off.
@@ -290,7 +291,7 @@ record under ``runs/``.
        context. The same check would catch a false first match, which has
        a chance of about 2 in 2^16 in each of the 203 other windows of a
        frame when the TMCC content is random.
-     - ``+test=tmcc_faults`` once it loses a start cell after the frame is
+     - ``+test=isdb_frame`` once it loses a start cell after the frame is
        known, which it does not yet
      - open
    * - 28
@@ -321,10 +322,11 @@ record under ``runs/``.
        the next TMCC word, up to 220 symbols of each context (about 0.28 s
        in mode 3 with a 1/4 guard). The specification states neither.
      - moderate
-     - State the ISDB-Tsb acquisition and frame times against burst
-       spacing beside the table.
-     - ``+test=isdb_search`` and ``+test=workload`` with ISDB-Tsb contexts
-       in acquisition, ``FIGURE search_cycles``
+     - The ISDB-Tsb acquisition and frame times are stated beside the
+       table in *Search and acquisition time*, as derived figures.
+     - ``+test=isdb_frame`` (up to four searches a context) and
+       ``+test=workload`` with ISDB-Tsb contexts in acquisition, ``FIGURE
+       search_cycles``. No run measures the acquisition time
      - open
    * - 30
      - With ``CONTROL.pair`` set on ISDB-Tsb, branch 0 is faded while both
@@ -338,7 +340,8 @@ record under ``runs/``.
      - Share the offset and pilot phase with the partner by the 2,048-cycle
        rule, and the frame in the same way when either branch finds the
        word.
-     - ``+test=tmcc_pair`` with one branch faded, ``+test=diversity_fade``
+     - ``+test=isdb_frame`` once its pair has a faded branch, which it does
+       not yet, ``+test=diversity_fade``
      - open
    * - 31
      - A burst of an ISDB-Tsb context at frame position 8 is dropped before
@@ -348,18 +351,19 @@ record under ``runs/``.
      - minor
      - None. A differential decision needs the previous symbol's phase, and
        the cost is one frame and only before the frame is known.
-     - ``+test=tmcc_faults``, model test
-       ``test_lost_symbol_keeps_the_frame_count``
+     - ``+test=isdb_frame`` (context 7's burst at frame position 10
+       dropped), model test ``test_lost_symbol_keeps_the_frame_count``
      - open
    * - 32
      - The TMCC sum is written as ``cos64[δ_i >> 10]`` with a signed
        ``δ_i``. For ``δ_i`` = −1024 an arithmetic shift gives index −1,
        where the model and the correlator use bits [15:10], index 63.
      - minor
-     - Write the index as ``δ_i[15:10]``, as in *Arithmetic*.
+     - The index is written as ``δ_i[15:10]``, taken as unsigned, as in
+       *Arithmetic* and the RTL.
      - model test ``test_frame_found_from_both_forms`` against the RTL in
-       ``+test=tmcc_phases``
-     - open
+       ``+test=isdb_frame``
+     - passes
    * - 33
      - The confirming search of an ISDB-Tsb context finds a peak at another
        offset. *ISDB-Tsb frame and search* keeps the count and frame, and
@@ -368,10 +372,10 @@ record under ``runs/``.
        counts on at least 32 guard carriers after the last pilot, which is
        only 10 at offset +22.
      - minor
-     - Say that a confirming search that moves the offset is not a new
-       acquisition. Base the loop-budget sentence on the 1,024-cycle
-       contract and on the rule for a start cell that comes before the
-       update.
-     - ``+test=acquire_offset`` with an ISDB-Tsb context re-acquiring one
-       carrier away
+     - A confirming search that moves the offset keeps the count and bit 2,
+       and only an acquisition from state 0 clears them. The loop-budget
+       sentence now rests on one burst of a context holding one symbol, so
+       the context's next start cell comes at least a burst later.
+     - ``+test=acquire_offset`` once an ISDB-Tsb context re-acquires one
+       carrier away in it, which none does yet
      - open

@@ -538,6 +538,14 @@ spacing *S*        bursts until all have acquired   time
                                                     8,000)
 ================== ================================ ===================
 
+The table holds for DRM+. An ISDB-Tsb search finds a peak only on a symbol
+of pilot phase 0, so with the ruled-out phases a context needs up to four
+searches, and all 16 ISDB-Tsb contexts at 1,024 cycles need up to about
+1,024 bursts (8.6 ms) by the same rule. The frame then waits for the next
+TMCC synchronization word, up to 220 symbols of each context (about 0.28 s
+in mode 3 with a guard ratio of 1/4). These figures follow from the rules
+above and were not run on the bench.
+
 At the receiver's average spacing of about 8,000 cycles (an estimate) every
 burst of a context in acquisition is searched. A context acquires at its
 first search that finds a peak. It is searched once more on its first

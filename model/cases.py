@@ -781,12 +781,18 @@ RUNS = {
 TMCC_FRAME = 20
 
 
-def tmcc_session(name, seed, plan, pair=False):
-    """ISDB-Tsb contexts on 20-symbol frames, which hold B0 and the whole word and
-    keep the run short; the rules do not depend on the frame length."""
+def tmcc_session(name, seed):
+    """ISDB-Tsb alone, on 20-symbol frames, which hold B0 and the whole word and keep
+    the run short; the rules do not depend on the frame length."""
     session = Session(name, seed, reg_phase_ps=7300)
     session.frame = [8, TMCC_FRAME]
     setup(session, standards=(ISDB,))
+    return session
+
+
+def tmcc_contexts(session, plan, pair=False):
+    """Enable the plan's contexts. Every enabled context in acquisition takes its turn
+    in the search order, so each group is enabled only when its bursts begin."""
     for c in plan:
         session.configure_context(c, ISDB)
     session.enable(pair=pair)
@@ -794,7 +800,6 @@ def tmcc_session(name, seed, plan, pair=False):
         tx = session.transmitter(c, ISDB, Channel(offset=offset, frequency=0.04, slope=0.0004, noise=50))
         tx.position = position
         tx.first_word = first_word
-    return session
 
 
 def until_framed(session, contexts, t, spacing, limit=400):
@@ -812,44 +817,106 @@ def until_framed(session, contexts, t, spacing, limit=400):
     raise ValueError(f"{session.name}: contexts {set(contexts) - marked} found no frame")
 
 
-def tmcc_phases():
-    """Acquisition mid-frame at each scattered-pilot phase, on both forms of the word."""
-    plan = {2: (5, 0, 3), 3: (6, 1, -5), 4: (7, 0, 11), 5: (12, 1, -20)}
-    session = tmcc_session("tmcc_phases", 131, plan)
-    t = acquire_all(session, plan, session.host_free + 200, rounds=12)
+SEARCH_PLAN = {8: (0, 0, -32), 9: (1, 1, 31), 10: (2, 0, -13), 11: (3, 1, 22)}
+PHASE_PLAN = {2: (5, 0, 3), 3: (6, 1, -5), 4: (7, 0, 11), 5: (12, 1, -20)}
+PAIR_PLAN = {0: (3, 0, 6), 1: (3, 0, 6)}
+FAULT_PLAN = {6: (1, 0, 4), 7: (2, 1, -3)}
+
+
+def record(session, plan):
+    """Keep each context's state and its transmitter's frame position for the model
+    tests, since the core reset at the end of the run clears them."""
+    for c in plan:
+        context = session.block.contexts[c]
+        tx = session.transmitters[c]
+        session.recorded[c] = dict(frame_known=context.frame_known, position=context.position,
+                                   offset=context.offset, true_position=(tx.position - 1) % tx.frame)
+
+
+def search_on_each_phase(session, t):
+    """Acquisition with the first searched symbol of each pilot phase, at the ends of
+    the search range and mid-frame, on both forms of the word."""
+    plan = {**PHASE_PLAN, **SEARCH_PLAN}
+    tmcc_contexts(session, plan)
+    t = max(t, session.host_free + 200)
+    t = acquire_all(session, plan, t, rounds=16)
+    session.idle_until(t)
+    for c, (position, first_word, offset) in plan.items():
+        assert session.block.contexts[c].offset == offset
+        session.expect(regs.ctx_state(c))
+    session.expect(regs.SEARCH_LAST)
+    t = session.host_free + 200
     t = until_framed(session, list(plan), t, 1100)
-    t, _ = round_robin(session, list(plan), t, 2 * len(plan), 1100)
+    t, _ = round_robin(session, list(plan), t, len(plan), 1100)
     session.idle_until(t)
     final_reads(session, plan)
-    return session.finish(t + 500), session
+    record(session, plan)
+    return session.host_free + 200
 
 
-def tmcc_faults():
-    """A malformed burst and a burst dropped for want of a bank inside the word, and
-    a core reset in the middle of it."""
-    plan = {6: (1, 0, 4), 7: (2, 1, -3)}
-    session = tmcc_session("tmcc_faults", 141, plan)
-    t = acquire_all(session, plan, session.host_free + 200, rounds=12)
-    while session.block.contexts[6].position % TMCC_FRAME != 4:
+def pair_in_both_orders(session, t):
+    """The ISDB-Tsb pair, branch 1's burst of a symbol before and after branch 0's."""
+    tmcc_contexts(session, PAIR_PLAN, pair=True)
+    t = max(t, session.host_free + 200)
+    for n in range(400):
+        order = (0, 1) if n % 3 else (1, 0)
+        for c in order:
+            symbol, t = session.burst_when_clear(c, t)
+            t += 1100
+        contexts = session.block.contexts
+        if any(contexts[c].state == 0 for c in (0, 1)):
+            t += 4800
+        if all(contexts[c].frame_known and contexts[c].position == 0 for c in (0, 1)):
+            break
+    else:
+        raise ValueError(f"{session.name}: the pair found no frame")
+    t, _ = round_robin(session, [1, 0], t, 6, 1100)
+    session.idle_until(t)
+    final_reads(session, PAIR_PLAN)
+    record(session, PAIR_PLAN)
+    return session.host_free + 200
+
+
+def faults_inside_the_word(session, t):
+    """A malformed burst and a burst dropped for want of a bank inside the word, and a
+    core reset in the middle of the next one."""
+    plan = FAULT_PLAN
+    tmcc_contexts(session, plan)
+    t = max(t, session.host_free + 200)
+    t = acquire_all(session, plan, t, rounds=12)
+    transmitters = session.transmitters
+    while transmitters[6].position != 4:
         symbol, t = session.burst_when_clear(6, t)
         t += 1100
 
-    # malformed: cut before the last pilot, inside the word
+    # malformed: cut before the last pilot
     symbol, t = session.burst_when_clear(6, t, keep=300)
     t += 1100
 
-    # dropped: three bursts closer than the contract
-    for c in (7, 7, 6):
-        symbol, t = session.burst_when_clear(c, t)
-        t += 497
+    # dropped: context 6 and then 7 end at their last pilots, and the burst of 7
+    # right behind them finds one bank waiting for its estimate and the other
+    # rotating with its reader behind the burst's first carrier
+    while transmitters[7].position != 9:
+        symbol, t = session.burst_when_clear(7, t)
+        t += 1100
+    assert not session.block.contexts[7].frame_known
+    standard = STANDARDS[ISDB]
+    for c in (6, 7):
+        session.burst(c, t, first=standard.first + plan[c][2], keep=standard.carriers)
+        t += standard.carriers
+    session.burst(7, t, first=standard.last + 8, keep=20)
+    dropped = f"burst {len(session.vectors.bursts) - 1} dropped: no free bank"
+    assert dropped in session.block.log, session.block.log[-5:]
     t += 3000
     session.idle_until(t)
     session.expect(regs.FLAGS)
+    session.expect(regs.ctx_state(7))
     session.write(regs.FLAGS, 0x1F)
     t = session.host_free + 200
     t = until_framed(session, [6, 7], t, 1100)
     session.idle_until(t)
     final_reads(session, plan)
+    record(session, plan)
 
     # core reset in the middle of the next word
     t = session.host_free + 200
@@ -869,53 +936,19 @@ def tmcc_faults():
     t = until_framed(session, [6, 7], t, 1100)
     session.idle_until(t)
     final_reads(session, plan)
+    return t
+
+
+def isdb_frame():
+    """ISDB-Tsb contexts from the search on the real map to their frame start, the
+    pair, and faults inside the synchronization word."""
+    session = tmcc_session("isdb_frame", 131)
+    session.recorded = {}
+    t = session.host_free + 200
+    t = search_on_each_phase(session, t)
+    t = pair_in_both_orders(session, t)
+    t = faults_inside_the_word(session, t)
     return session.finish(t + 500), session
 
 
-def tmcc_pair():
-    """The ISDB-Tsb pair, branch 1's burst of a symbol before and after branch 0's."""
-    plan = {0: (3, 0, 6), 1: (3, 0, 6)}
-    session = tmcc_session("tmcc_pair", 151, plan, pair=True)
-    t = session.host_free + 200
-    for n in range(400):
-        order = (0, 1) if n % 3 else (1, 0)
-        for c in order:
-            symbol, t = session.burst_when_clear(c, t)
-            t += 1100
-        contexts = session.block.contexts
-        if any(contexts[c].state == 0 for c in (0, 1)):
-            t += 4800
-        if all(contexts[c].frame_known and contexts[c].position == 0 for c in (0, 1)):
-            break
-    else:
-        raise ValueError("tmcc_pair: the pair found no frame")
-    t, _ = round_robin(session, [1, 0], t, 6, 1100)
-    session.idle_until(t)
-    final_reads(session, plan)
-    return session.finish(t + 500), session
-
-
-def isdb_search():
-    """The integer search on the real map, first searched symbol of each pilot phase."""
-    plan = {8: (0, 0, -32), 9: (1, 1, 31), 10: (2, 0, -13), 11: (3, 1, 22)}
-    session = tmcc_session("isdb_search", 161, plan)
-    t = session.host_free + 200
-    t = acquire_all(session, plan, t, rounds=16)
-    session.idle_until(t)
-    for c, (position, first_word, offset) in plan.items():
-        assert session.block.contexts[c].offset == offset
-        session.expect(regs.ctx_state(c))
-    session.expect(regs.SEARCH_LAST)
-    t = session.host_free + 200
-    t, _ = round_robin(session, list(plan), t, 8, 1100)
-    session.idle_until(t)
-    final_reads(session, plan)
-    return session.finish(t + 500), session
-
-
-RUNS.update({
-    "tmcc_phases": tmcc_phases,
-    "tmcc_faults": tmcc_faults,
-    "tmcc_pair": tmcc_pair,
-    "isdb_search": isdb_search,
-})
+RUNS["isdb_frame"] = isdb_frame

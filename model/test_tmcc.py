@@ -1,5 +1,6 @@
 """ISDB-Tsb frame from the TMCC word, and the search on the real carrier map."""
 
+import functools
 import os
 import sys
 
@@ -16,6 +17,11 @@ def true_count(session, c):
     """Frame position of the context's last symbol as the transmitter sent it."""
     tx = session.transmitters[c]
     return (tx.position - 1) % tx.frame
+
+
+@functools.cache
+def isdb_frame():
+    return cases.isdb_frame()
 
 
 def phases_of(words):
@@ -58,38 +64,53 @@ def test_isdb_alias_net_agreement_over_initial_states():
 
 
 def test_search_ends_right_from_each_pilot_phase():
-    vectors, session = cases.isdb_search()
-    for c, (position, first_word, offset) in {8: (0, 0, -32), 9: (1, 1, 31), 10: (2, 0, -13),
-                                              11: (3, 1, 22)}.items():
-        context = session.block.contexts[c]
-        assert context.offset == offset
-        assert context.position % 4 == true_count(session, c) % 4
+    vectors, session = isdb_frame()
+    first_searched = {}
+    for line in session.block.log:
+        if line.startswith("search of burst") and " from " in line:
+            burst = int(line.split()[3])
+            first_searched.setdefault(vectors.bursts[burst].context, burst)
+    for group in (cases.SEARCH_PLAN, cases.PHASE_PLAN):
+        phases = set()
+        for c, (position, first_word, offset) in group.items():
+            burst = first_searched[c]
+            phases.add((position + sum(1 for b in vectors.bursts[:burst] if b.context == c)) % 4)
+        assert phases == {0, 1, 2, 3}
+    for c, (position, first_word, offset) in cases.SEARCH_PLAN.items():
+        kept = session.recorded[c]
+        assert kept["offset"] == offset
+        assert kept["position"] % 4 == kept["true_position"] % 4
 
 
 def test_frame_found_from_both_forms():
-    vectors, session = cases.tmcc_phases()
+    vectors, session = isdb_frame()
     found = [line for line in session.block.log if "finds TMCC word" in line]
     assert any(line.endswith("35ee") for line in found)
     assert any(line.endswith("ca11") for line in found)
-    for c in (2, 3, 4, 5):
-        context = session.block.contexts[c]
-        assert context.frame_known and context.position == true_count(session, c)
-    marked = [s for s in vectors.east if s.frame]
-    assert marked
+    for c in cases.PHASE_PLAN:
+        kept = session.recorded[c]
+        assert kept["frame_known"] and kept["position"] == kept["true_position"]
+    marked = {s.context for s in vectors.east if s.frame}
+    assert set(cases.PHASE_PLAN) <= marked
 
 
 def test_lost_symbol_keeps_the_frame_count():
-    vectors, session = cases.tmcc_faults()
+    vectors, session = isdb_frame()
     assert any("lost pilot" in line for line in session.block.log)
-    for c in (6, 7):
+    assert any("dropped: no free bank" in line for line in session.block.log)
+    for c in cases.FAULT_PLAN:
+        kept = session.recorded[c]
+        assert kept["frame_known"] and kept["position"] == kept["true_position"]
         assert session.block.contexts[c].position == true_count(session, c)
 
 
 def test_pair_branches_keep_their_own_counts():
-    vectors, session = cases.tmcc_pair()
-    for c in (0, 1):
-        context = session.block.contexts[c]
-        assert context.frame_known and context.position == true_count(session, c)
+    vectors, session = isdb_frame()
+    orders = [tuple(b.context for b in vectors.bursts[n:n + 2]) for n in range(len(vectors.bursts) - 1)]
+    assert (0, 1) in orders and (1, 0) in orders
+    for c in cases.PAIR_PLAN:
+        kept = session.recorded[c]
+        assert kept["frame_known"] and kept["position"] == kept["true_position"]
 
 
 def test_tmcc_entries_keep_their_index():

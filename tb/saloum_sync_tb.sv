@@ -203,6 +203,7 @@ module saloum_sync_tb;
     $display("test %s: %0d bursts, %0d host operations, %0d east cells, %0d correction words, clk_core %0.3f ns",
              test_name, run_words[RUN_BURSTS], run_words[RUN_HOST], run_words[RUN_EAST],
              run_words[RUN_CORR], core_period_ns);
+    prepare_frame_checks();
     if (scan_clock_first) scan_clock_access();
     started = 1'b1;
   end
@@ -388,6 +389,9 @@ module saloum_sync_tb;
         if (fault == FAULT_CONTEXT && i == fault_index) begin
           cell_in_context = burst_context ^ 4'd1;
         end
+        if (i == 0 && cell_in_start) begin
+          note_burst_start(b, int'(burst_context));
+        end
         if (i == last_pilot) begin
           burst_last_pilot_cycle[b] = cycle + 1;
         end
@@ -467,6 +471,7 @@ module saloum_sync_tb;
           symbol_cells_left = 0;
         end
       end else if (cell_out_valid === 1'b1) begin
+        if (!free_outputs && cell_out_start === 1'b1) check_frame_start(int'(cell_out_context), cell_out_frame);
         if (!free_outputs) check_east_cell();
       end else if (cell_out_valid !== 1'b0) begin
         fail($sformatf("cell_out_valid is %b", cell_out_valid));
@@ -517,6 +522,167 @@ module saloum_sync_tb;
     east_index++;
     symbol_cell++;
     symbol_cells_left--;
+  endtask
+
+  // ISDB-Tsb frame starts against the stimulus
+  // Every burst carries one transmitted symbol, so the bursts of a context number
+  // its symbols. The first symbol that the vectors mark as a frame start fixes
+  // frame position 0, and the count runs on from there through dropped, cut and
+  // reset bursts. A context with a burst that lacks its start cell is left out,
+  // because the block's count slips there by design.
+  localparam int WORD_SYMBOLS = 17;
+  localparam int PAIRING_CYCLES = 256;
+  localparam logic [11:0] REG_STD_FRAME_ISDB = 12'h021;
+
+  int frame_length = 0;
+  int frame_contexts = 0;
+  int frame_starts_checked = 0;
+  int frame_reads_checked = 0;
+  bit frame_checks_on = 1'b0;
+  bit frame_checked [16];
+  int burst_position [0:MAX_BURSTS-1];
+  int next_burst_of_context [0:MAX_BURSTS-1];
+  int latest_burst [16];
+  int unsigned latest_start [16];
+  int previous_burst [16];
+  int east_burst [16];
+  int word_run [16];
+  bit word_possible [16];
+  bit frame_marked [16];
+  bit frame_read [16];
+
+  function automatic void prepare_frame_checks();
+    frame_length = int'(last_written(REG_STD_FRAME_ISDB));
+    for (int c = 0; c < 16; c++) begin
+      longint config_word;
+      int anchor;
+      int count;
+      int anchor_count;
+      bit isdb;
+      bit lost_start;
+      latest_burst[c] = -1;
+      previous_burst[c] = -1;
+      latest_start[c] = 0;
+      forget_frame(c);
+
+      // ISDB-Tsb in every configuration that the vectors write
+      isdb = 1'b0;
+      for (int h = 0; h < int'(run_words[RUN_HOST]); h++) begin
+        if (host_ops[h][103:100] == OP_WRITE && host_ops[h][99:88] == 12'(12'h040 + 4 * c)
+            && host_ops[h][56] && host_ops[h][57]) begin
+          isdb = 1'b1;
+        end
+      end
+      anchor = -1;
+      for (int e = 0; e < int'(run_words[RUN_SYMBOLS]) && anchor < 0; e++) begin
+        if (east_symbols[e][61] && int'(east_symbols[e][60:57]) == c) anchor = int'(east_symbols[e][19:0]);
+      end
+      lost_start = 1'b0;
+      anchor_count = 0;
+      count = 0;
+      for (int b = 0; b < int'(run_words[RUN_BURSTS]); b++) begin
+        if (int'(bursts[b][71:68]) == c) begin
+          if (bursts[b][28:26] == FAULT_NO_START) lost_start = 1'b1;
+          if (b == anchor) anchor_count = count;
+          count++;
+        end
+      end
+      frame_checked[c] = isdb && anchor >= 0 && !lost_start && frame_length > 0;
+      if (frame_checked[c]) frame_contexts++;
+
+      count = 0;
+      for (int b = 0; b < int'(run_words[RUN_BURSTS]); b++) begin
+        if (int'(bursts[b][71:68]) == c) begin
+          burst_position[b] = frame_checked[c] ? ((count - anchor_count) % frame_length + frame_length) % frame_length
+                                               : -1;
+          next_burst_of_context[b] = -1;
+          for (int n = b + 1; n < int'(run_words[RUN_BURSTS]); n++) begin
+            if (bursts[n][71:68] == bursts[b][71:68]) begin
+              next_burst_of_context[b] = n;
+              break;
+            end
+          end
+          count++;
+        end
+      end
+    end
+    frame_checks_on = 1'b1;
+  endfunction
+
+  function automatic void forget_frame(input int c);
+    east_burst[c] = -1;
+    word_run[c] = 0;
+    word_possible[c] = 1'b0;
+    frame_marked[c] = 1'b0;
+    frame_read[c] = 1'b0;
+  endfunction
+
+  function automatic void note_burst_start(input int b, input int c);
+    previous_burst[c] = latest_burst[c];
+    latest_burst[c] = b;
+    latest_start[c] = cycle;
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (started && rst_core_n === 1'b0) begin
+      for (int c = 0; c < 16; c++) forget_frame(c);
+    end
+  end
+
+  // A symbol leaves at most a few dozen cycles after its last pilot, while the
+  // context's next burst may already have begun, so the symbol belongs to the
+  // latest burst of its context that started at least PAIRING_CYCLES before.
+  task automatic check_frame_start(input int c, input logic marked);
+    int burst;
+    int position;
+    if (!frame_checks_on || !frame_checked[c]) return;
+    burst = cycle - latest_start[c] >= PAIRING_CYCLES ? latest_burst[c] : previous_burst[c];
+    if (burst < 0) return;
+    position = burst_position[burst];
+
+    // positions 0 to 16 of one frame sent east, with no burst of the context lost between
+    if (position == 0) begin
+      word_run[c] = 1;
+    end else if (position == word_run[c] && east_burst[c] >= 0 && burst == next_burst_of_context[east_burst[c]]) begin
+      word_run[c]++;
+    end else begin
+      word_run[c] = 0;
+    end
+    east_burst[c] = burst;
+
+    if (marked === 1'b1 && position != 0) begin
+      fail($sformatf("frame check: context %0d marks the symbol of burst %0d at frame position %0d",
+                     c, burst, position));
+    end else if (marked === 1'b1 && !word_possible[c]) begin
+      fail($sformatf("frame check: context %0d marks burst %0d before a whole word was sent east since reset",
+                     c, burst));
+    end else if (marked !== 1'b1 && position == 0 && (word_possible[c] || frame_marked[c] || frame_read[c])) begin
+      fail($sformatf("frame check: frame start of context %0d at burst %0d is not marked", c, burst));
+    end
+    if (position == 0) frame_starts_checked++;
+    if (marked === 1'b1) frame_marked[c] = 1'b1;
+    if (word_run[c] == WORD_SYMBOLS) word_possible[c] = 1'b1;
+  endtask
+
+  // CTX_STATE holds the count of the context's last start cell, which is its frame
+  // position while bit 2 is set. A read during which a burst of the context starts
+  // is not judged.
+  task automatic check_frame_read(input int c, input int last_burst, input logic [31:0] value);
+    if (!frame_checks_on || !frame_checked[c] || last_burst < 0 || latest_burst[c] != last_burst) return;
+    frame_reads_checked++;
+    if (value[2] === 1'b1) begin
+      if (!word_possible[c]) begin
+        fail($sformatf("frame check: CTX_STATE of context %0d reads %h, frame known before a whole word was sent east",
+                       c, value));
+      end else if (int'(value[23:16]) != burst_position[last_burst] || value[25:24] !== value[17:16]) begin
+        fail($sformatf("frame check: CTX_STATE of context %0d reads %h, position %0d and phase %0d, but burst %0d is at frame position %0d",
+                       c, value, value[23:16], value[25:24], last_burst, burst_position[last_burst]));
+      end
+      frame_read[c] = 1'b1;
+    end else if (frame_marked[c] || frame_read[c]) begin
+      fail($sformatf("frame check: CTX_STATE of context %0d reads %h, frame unknown after its frame start was marked",
+                     c, value));
+    end
   endtask
 
   // Correction monitor
@@ -710,9 +876,17 @@ module saloum_sync_tb;
       case (code)
         OP_WRITE: begin
           host_transfer(1'b1, address, data, read_value);
+          if (address >= 12'h040 && address < 12'h080 && address[1:0] == 2'd0 && data[2]) begin
+            forget_frame(int'(address[5:2]));
+          end
         end
         OP_READ: begin
+          int last_burst;
+          last_burst = latest_burst[address[5:2]];
           host_read_check(address, data, mask);
+          if (address >= 12'h080 && address < 12'h0C0 && address[1:0] == 2'd0) begin
+            check_frame_read(int'(address[5:2]), last_burst, read_value);
+          end
         end
         OP_POLL: begin
           int tries;
@@ -938,6 +1112,7 @@ module saloum_sync_tb;
     int trials;
 
     run_words[RUN_WATCHDOG] = cycle + 600000;
+    frame_checks_on = 1'b0;
     @(negedge clk_core);
     rst_core_n = 1'b0;
     repeat (8) @(negedge clk_core);
@@ -1076,6 +1251,7 @@ module saloum_sync_tb;
     end
 
     run_words[RUN_WATCHDOG] = cycle + 400000;
+    frame_checks_on = 1'b0;
     free_outputs = 1'b1;
     @(negedge clk_core);
     rst_core_n = 1'b0;
@@ -1174,6 +1350,10 @@ module saloum_sync_tb;
     end
     $display("test %s: %0d cycles, %0d east cells, %0d symbols, %0d correction words checked",
              test_name, cycle, east_index, symbol_index, corr_index);
+    if (frame_contexts != 0) begin
+      $display("frame check: %0d frame starts and %0d CTX_STATE reads of %0d ISDB-Tsb contexts checked",
+               frame_starts_checked, frame_reads_checked, frame_contexts);
+    end
     if (errors == 0 && abort_sweep) abort_sweep_run();
     if (errors == 0 && twin_sweep) twin_sweep_run();
     if (errors != 0) begin
