@@ -659,24 +659,65 @@ estimate) against the 15% allowed.
 Trunk plan
 ----------
 
-``clk_core`` leaves its clock mux at the centre of the south edge, runs along
-the south strip under the SRAM band to both ends, and turns north in each
-zone. The SRAMs block Metal1 to Metal4 across the middle of the outline, so
-this is the way around them. The trunk feeds the five gates at these taps and
-a small ungated branch. The arrivals are planned at the slow corner.
+``clk_core`` leaves its clock mux at the centre of the south edge (x 1,400
+um), runs along the south strip under the SRAM band to both zones, and turns
+north in each. The SRAMs block Metal1 to Metal4 across the middle of the
+outline, so this is the way around them. A ``sg13g2_buf_16`` beside the mux
+drives the branches, which carry one more every 700 um and one at every
+corner and tap. Each tap is the centroid of its region's flops after
+placement in run 007, rounded to 10 um, so each tree below a gate starts in
+the middle of its region.
 
 =============== =========================== =================== =================
 gate            region                      tap (x, y um)       planned arrival
 =============== =========================== =================== =================
-``u_cg_input``  input and buffers           260, 410            1.20 ns
-``u_cg_pilot``  pilot and loops             260, 850            1.20 ns
-``u_cg_corr``   correlator bank             1830, 750           1.20 ns
-``u_cg_rot``    rotator and output          1830, 300           1.20 ns
-``u_cg_reg``    register and pattern load   1050, 80            1.20 ns
+``u_cg_input``  input and buffers           650, 1000           0.95 ns
+``u_cg_pilot``  pilot and loops             650, 670            0.95 ns
+``u_cg_corr``   correlator bank             2450, 660           0.95 ns
+``u_cg_rot``    rotator and output          2450, 1000          0.95 ns
+``u_cg_reg``    register and pattern load   1630, 230           0.95 ns
 =============== =========================== =================== =================
 
-Every SRAM clock pin hangs on its region's tree. ``clk_reg`` enters beside
-the register port, passes its own clock mux and has a small tree of its own.
+The arrivals are planned at the slow corner. The longest branch, 2,010 um
+from the root to the rotator's tap, takes four buffers and reaches the gate
+at 1.09 ns before routing and 0.98 ns after it (run 009). Every other gate
+is padded with ``sg13g2_buf_1`` at its tap to within 0.05 ns below the plan.
+After routing all five arrive within 0.1 ns of 0.95 ns.
+
+Below each gate a ``sg13g2_buf_16`` at the tap drives one ``sg13g2_buf_8``
+for each cluster of the region's clock pins, and the tree builder builds the
+rest below the clusters. The capture flops of each SRAM form a cluster of
+their own, and the SRAM's clock pin joins the deepest net of that cluster's
+tree that has room under the fanout limit of 8, the one nearest to the pin.
+The rest of the region is cut by location into clusters of at most 1,100
+pins. The pilot region, with 5,436 flops and three SRAMs, therefore has
+exactly eight clusters (three of capture rows and five of about 1,060 flops),
+and each of its logic clusters is four levels deep. Its latest pin is reached
+as follows at the slow corner, before routing (run 009):
+
+=================================== ================================ ==============
+stage                               cells                            arrival (ns)
+=================================== ================================ ==============
+clock mux                           ``sg13g2_mux2_2``                0.25
+root and three trunk buffers        ``sg13g2_buf_16``                0.91
+regional gate                       ``sg13g2_slgcp_1``               1.16
+tap buffer, eight clusters          ``sg13g2_buf_16``                1.38
+cluster buffer, 600 um away         ``sg13g2_buf_8``                 1.79
+tree, four levels                   ``buf_16``, ``buf_16``,          2.62
+                                    ``buf_8``, ``buf_4``
+=================================== ================================ ==============
+
+Once the trees are built, each cluster, the ungated branch and the
+``clk_reg`` tree are padded at their root until their earliest flop lies
+within 0.3 ns of the latest ``clk_core`` pin. An SRAM's clock may lead its
+capture flops by up to 0.3 ns, which its read path can use, and each SRAM
+clock pin is padded to lead them by at most 0.1 ns, because the earliest
+SRAM sets one end of the skew. With 0.4 ns and the SRAM clocks a level ahead
+of their capture flops, run 008 ended at 0.547 ns of skew after routing, and
+with these values run 009 at 0.310 ns. The ungated branch hangs on a buffer
+at the nearest tap. ``clk_reg`` enters beside the register port, passes its
+own clock mux and has a small tree of its own, which is padded up to
+``clk_core`` because ``clk_scan`` drives both trees in shift.
 
 ======================================================================= ==============
 clock target                                                            limit
@@ -740,49 +781,81 @@ utilization on that core          51.7%                   1,991,963 um² over 3.
 
 The plan's estimate was about 32,000 instances of 17 um² and a 2,100 x
 1,050 um die. The design came out at about twice that (run record 001),
-and run 006 was laid out on a 2,700 x 1,350 um trial outline at 55.6%. The
-frozen outline applies from the next run.
-
-The floorplan script sizes the die from its cell area setting and moves the
-plan's macros, channels, pins and trunk taps by half the growth, so the
-SRAM band stays centred. It sizes the die rather than the core, which is
-why run 006 stood at 55.6% with the measured 1.29 mm² of cells before the
-clock tree and repair; the frozen outline is set from the routed area.
+and run 006 was laid out on a 2,700 x 1,350 um trial outline at 55.6%.
+From run 007 on, the floorplan script takes the frozen die from its
+settings, and every position below is given on that die. Run 009 measured
+81,072 cells of 1,386,976 um² and 51.6% on it.
 
 Zones
 -----
 
-The SRAMs form a band down the middle, between the logic that feeds them in
-the west and the logic that reads them in the east.
+The SRAMs form a band between the logic that feeds them in the west and the
+logic that reads them in the east, with the register file under them. Only
+flops and SRAMs keep their unit's name after synthesis, so each flop is
+given to its unit's zone and every other cell to the unit that most of its
+loads belong to. We place the band from the zones' sizes. The synthesized
+cells of the west zone's units cover 588,375 um², more than twice the east
+zone's, so the band starts at x 1,200 and the west zone is twice as wide as
+the east.
 
-================ ========================== ===========================================================
-zone             extent (um)                holds
-================ ========================== ===========================================================
-west zone        x 0 to 520                 input stage, vectoring CORDIC, pilot estimator, loop filters
-SRAM band        x 560 to 1,523             the seven macros, the feed channel and the pilot channel
-east zone        x 1,563 to 2,100           correlator, rotator
-south strip      y 0 to 160, under the band register file, register port, sequencer, trunk root
-================ ========================== ===========================================================
+================ ============================== ============== ===============================================
+zone             extent (um)                    cells (um²)    holds
+================ ============================== ============== ===============================================
+west zone        x 0 to 1,150                   588,375        input stage, vectoring CORDIC, pilot estimator,
+                                                               loop filters
+SRAM band        x 1,200 to 2,163, y 456 to top                the seven macros, the feed and pilot channels
+south strip      x 1,190 to 2,800, y 0 to 400   256,416        register file, register port, sequencer, trunk
+                                                               root
+east zone        x 2,213 to 2,800, y 446 to top 258,432        correlator, rotator
+================ ============================== ============== ===============================================
+
+The cell areas are those of the synthesized netlist. Scan, the trees and
+repair add about a quarter (run 009), which fills about 46% of the west
+zone, 51% of the south strip and 59% of the east zone. The south strip also runs under the east zone, so
+that the register file and the sequencer get as much room as the
+correlator and rotator above them. Corridors of 40 um between the zones and
+the band take the cells that belong to no unit, such as the enable copies,
+which move to the gate taps with the tree.
+
+The zones hold only the first global placement, because a zone is closed to
+every cell outside it, and the buffers of timing-driven placement and of
+repair must go anywhere. The timing-driven placement then starts from the
+zoned one. It keeps 96% of the west zone's flops inside it, 76% of the
+south strip's and 70% of the east zone's, most of the rest within 150 um of
+the zone's edge (run 009). Without zones (run 007) the correlator settled in
+the south-west and the pilot region wrapped around the band.
 
 ================= ===================== ============= ===============================
 macro             origin (x, y um)      orientation   pins face
 ================= ===================== ============= ===============================
-``u_sb1``         560, 160              MX            north, into the feed channel
-``u_pat_drm``     1286, 188.5           MX            north, into the feed channel
-``u_sb0``         560, 440              N             south, into the feed channel
-``u_pat_isdb``    1286, 440             N             south, into the feed channel
-``u_pilot_hist``  560, 720              MX            north, into the pilot channel
-``u_pilot_list``  1020, 720             MX            north, into the pilot channel
-``u_loop_state``  560, 975              N             south, into the pilot channel
+``u_sb1``         1200, 455.8           MX            north, into the feed channel
+``u_pat_drm``     1926, 484.23          MX            north, into the feed channel
+``u_sb0``         1200, 765.57          N             south, into the feed channel
+``u_pat_isdb``    1926, 765.57          N             south, into the feed channel
+``u_pilot_hist``  1200, 1025.34         MX            north, into the pilot channel
+``u_pilot_list``  1657.5, 1025.34       MX            north, into the pilot channel
+``u_loop_state``  1200, 1326.68         N             south, into the pilot channel
 ================= ===================== ============= ===============================
 
-The feed channel (y 380 to 440) takes the ports of both banks and both
-patterns, and opens west to the input stage and east to the correlator and
-rotator. The pilot channel (y 911 to 975) takes the history, the pilot list
-and the loop state, and opens west to the pilot and loop logic. Each channel
-holds the capture rows of its SRAMs along their pin edges, and soft
-blockages keep other logic out of the rest of it. Every other gap between
-macros is at least 40 um. Signals route on Metal1 to Metal5.
+The placer moves each origin onto the tracks by up to 0.42 um in x. The
+band is stacked from the core's north edge (y 1,391.04), where the loop
+state sits, down to the banks, so that the south strip gets the rest of the
+height.
+
+The feed channel (y 675.57 to 765.57, 90 um) takes the ports of both banks
+and both patterns, and opens west to the input stage and east to the
+correlator and rotator. The pilot channel (y 1,216.68 to 1,326.68, 110 um)
+takes the history, the pilot list and the loop state, and opens west to the
+pilot and loop logic. It was 64 um in run 006, whose global routing
+overflowed by 155 tracks at its mouth. Each channel holds three rows of
+capture flops along each of its SRAMs' pin edges, and soft blockages keep
+other logic out of the rest of it. The gap between the banks and the
+history is 40 um, and gaps of 100 um or less between macros outside the
+channels are left to the router. Cells keep 2.5 um from a pin edge and 10
+um from the other edges. At 2 um the NWell of the 64x64 store, which reaches
+0.225 um below its outline, stood 1.73 um from the NWell of the row below
+(rule NW.b1 asks for 1.8 um, the marker of run 006), and the DRC of run 009
+found no marker. Signals route on Metal1 to Metal5.
 
 Pins
 ----
@@ -790,11 +863,13 @@ Pins
 ======== ====================================================== ====== ======================================
 side     ports                                                  pins   place
 ======== ====================================================== ====== ======================================
-west     ``cell_in_*``                                          47     y 380 to 440, facing the feed channel
-west     ``corr_*``                                             53     y 860 to 940, facing the pilot channel
-east     ``cell_out_*``                                         48     y 270 to 330, beside the rotator
-south    ``reg_*``, clocks, resets, ``test_mode``, ``scan_*``   102    clocks at the centre, 10 um apart,
-                                                                       ``reg_*`` within 300 um of them
+west     ``cell_in_*``                                          47     y 680 to 765, facing the feed channel
+west     ``corr_*``                                             53     y 1,220 to 1,325, facing the pilot
+                                                                       channel
+east     ``cell_out_*``                                         48     y 680 to 765, facing the feed channel
+south    ``reg_*``, clocks, resets, ``test_mode``, ``scan_*``   102    clocks at the centre (x 1,400), 10 um
+                                                                       apart, ``reg_*`` within 150 um of it,
+                                                                       the rest within 450 um
 ======== ====================================================== ====== ======================================
 
 Pins on the west and east edges are on Metal3 and those on the south edge

@@ -92,11 +92,11 @@ puts "$core_clock: [llength $ungated] ungated pins, [dict size $gates] gates, [l
 # root, gates and enable cones
 # The test mux is too weak for the trunk, so a buffer beside it drives the
 # branches and the root tap.
-set root [plan_point $trunk_root]
+set root $trunk_root
 place_centred $core_mux $root
 set root_net [output_net [new_buffer $trunk_buffer clock_root $root_net $root]]
 dict for {name gate} $gates {
-  set tap [plan_point [dict get $trunk_gates $name tap]]
+  set tap [dict get $trunk_gates $name tap]
   place_centred $gate $tap
   set cone [enable_cone $gate]
   foreach inst $cone {
@@ -111,7 +111,6 @@ dict for {name gate} $gates {
 # tap of the plan, so that each tap has a driver of its own.
 set tap_nets [dict create $root $root_net]
 dict for {branch path} $trunk_branches {
-  set path [lmap point $path {plan_point $point}]
   if {[lindex $path 0] ne $root} {
     error "trunk branch $branch does not start at the root"
   }
@@ -135,7 +134,7 @@ dict for {branch path} $trunk_branches {
 # Ungated pins hang on a buffer at the nearest tap.
 set ungated_nets {}
 dict for {name gate} $gates {
-  set tap [plan_point [dict get $trunk_gates $name tap]]
+  set tap [dict get $trunk_gates $name tap]
   if {![dict exists $tap_nets $tap]} {
     error "tap of $name at $tap is not on the trunk"
   }
@@ -151,7 +150,7 @@ foreach iterm $ungated {
   set nearest ""
   set best inf
   dict for {name gate} $gates {
-    lassign [plan_point [dict get $trunk_gates $name tap]] tap_x tap_y
+    lassign [dict get $trunk_gates $name tap] tap_x tap_y
     set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
     if {$distance < $best} {
       set best $distance
@@ -172,7 +171,7 @@ estimate_parasitics -placement
 dict for {name gate} $gates {
   set plan [dict get $trunk_gates $name arrival]
   set pin [$gate findITerm CLK]
-  set tap [plan_point [dict get $trunk_gates $name tap]]
+  set tap [dict get $trunk_gates $name tap]
   set pads 0
   while {[clock_arrival $pin] < $plan - $trunk_pad_window} {
     set pad clock_pad_${name}_$pads
@@ -188,11 +187,115 @@ dict for {name gate} $gates {
 }
 detailed_placement
 
-# trees below the gates, on the ungated branch and on clk_reg
-set tree_nets [dict values $ungated_nets]
-dict for {name gate} $gates {
-  lappend tree_nets [output_net $gate]
+# tree tops below the gates
+# Each gate drives a buffer at its tap, and that buffer one buffer for each
+# cluster of the region's clock pins. An SRAM's capture flops form a cluster
+# of their own, and the SRAM's clock pin joins that cluster's tree once it is
+# built, so that the two sides of its read path hang on one subtree. The rest
+# of the region is cut by location into clusters of at most
+# region_cluster_size pins.
+proc centroid {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set count [llength $iterms]
+  return [list [microns [expr {round($x / $count)}]] [microns [expr {round($y / $count)}]]]
 }
+
+# Halves along the longer side of the bounding box, in proportion to the
+# number of clusters that each half will hold
+proc split_by_location {iterms size} {
+  set count [llength $iterms]
+  set parts [expr {int(ceil(double($count) / $size))}]
+  if {$parts <= 1} {
+    return [list $iterms]
+  }
+  set points {}
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    lappend points [list [$box xMin] [$box yMin] $iterm]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set points [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+  set first_parts [expr {$parts / 2}]
+  set cut [expr {round(double($count) * $first_parts / $parts)}]
+  set first [lmap point [lrange $points 0 [expr {$cut - 1}]] {lindex $point 2}]
+  set second [lmap point [lrange $points $cut end] {lindex $point 2}]
+  return [concat [split_by_location $first $size] [split_by_location $second $size]]
+}
+
+set cluster_nets {}
+set sram_clusters {}
+set sram_pins {}
+dict for {name gate} $gates {
+  set gate_net [output_net $gate]
+  set sinks [lindex [clock_tree_pins $gate_net] 0]
+  set free [dict create]
+  foreach iterm $sinks {
+    dict set free $iterm 1
+  }
+
+  set clusters {}
+  foreach iterm $sinks {
+    set macro [$iterm getInst]
+    if {[[$macro getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    set captures {}
+    foreach flop [capture_flops $macro] {
+      set clock [$flop findITerm CLK]
+      if {[dict exists $free $clock]} {
+        lappend captures $clock
+        dict unset free $clock
+      }
+    }
+    if {[llength $captures] > 0} {
+      dict unset free $iterm
+      lappend clusters $captures
+      dict set sram_pins $iterm $captures
+    }
+  }
+  set clusters [concat $clusters [split_by_location [dict keys $free] $region_cluster_size]]
+  if {[llength $clusters] > $clock_fanout} {
+    error "$name needs [llength $clusters] clusters, more than the fanout of $clock_fanout"
+  }
+
+  foreach iterm $sinks {
+    $iterm disconnect
+  }
+  set tap [dict get $trunk_gates $name tap]
+  set region_net [output_net [new_buffer $clock_region_buffer clock_region_$name $gate_net $tap]]
+  set index 0
+  set sizes {}
+  foreach members $clusters {
+    set point [centroid $members]
+    set buffer [new_buffer $clock_cluster_buffer clock_cluster_${name}_$index $region_net $point]
+    set net [output_net $buffer]
+    foreach iterm $members {
+      $iterm connect $net
+    }
+    foreach sram [dict keys $sram_pins] {
+      if {[dict get $sram_pins $sram] eq $members} {
+        dict set sram_clusters $sram $net
+      }
+    }
+    lappend cluster_nets $net
+    lappend sizes [llength $members]
+    incr index
+  }
+  puts "$name: [llength $sinks] clock pins in clusters of $sizes"
+}
+detailed_placement
+
+# trees below the clusters, on the ungated branch and on clk_reg
+set tree_nets [concat [dict values $ungated_nets] $cluster_nets]
 lappend tree_nets [output_net [clock_mux $register_clock]]
 # The tool layer may add options of its own tree builder, such as a bound
 # on skew.
@@ -201,17 +304,83 @@ clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
   -sink_clustering_size $clock_fanout {*}$tree_options
 report_cts -out_file [stage_file 7_clock_tree cts.rpt]
 
-# Subtrees whose earliest pin leads the latest pin of clk_core by more than
-# the aim are delayed as a whole at their root.
-estimate_parasitics -placement
-set subtrees [dict values $ungated_nets]
-dict for {name gate} $gates {
-  lappend subtrees [output_net $gate]
+# The tree builder leaves a small cluster unbuffered, beyond the fanout
+# limit, so such a net gets a buffer for each group of pins by location.
+foreach net [concat [dict values $ungated_nets] $cluster_nets] {
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] <= $clock_fanout} {
+    continue
+  }
+  set index 0
+  foreach group [split_by_location $loads $clock_fanout] {
+    set name clock_leaf_[$net getName]_$index
+    insert_buffer -buffer_cell $clock_leaf_buffer -load_pins [lmap iterm $group {timing_pin $iterm}] \
+      -location [centroid $group] -buffer_name $name -net_name $name
+    incr index
+  }
+  puts "[$net getName]: [llength $loads] pins split over $index buffers"
 }
+
+# SRAM clock pins
+# Each SRAM clock pin joins the net nearest to it, among the deepest nets of
+# its capture flops' tree that have room within the fanout limit. The tree
+# builder would hang it on the cluster's root, beside the full top level.
+dict for {iterm root} $sram_clusters {
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set candidates {}
+  set nets [list [list $root 0]]
+  while {[llength $nets] > 0} {
+    lassign [lindex $nets 0] net depth
+    set nets [lrange $nets 1 end]
+    set loads 0
+    set driver ""
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} {
+        set driver [$load getInst]
+      } elseif {[$load isInputSignal]} {
+        incr loads
+        if {[is_clock_repeater [$load getInst]]} {
+          lappend nets [list [output_net [$load getInst]] [expr {$depth + 1}]]
+        }
+      }
+    }
+    if {$loads < $clock_fanout} {
+      lassign [centroid [list [$driver findITerm X]]] x y
+      lappend candidates [list $net $depth [expr {abs([dbu $x] - $pin_x) + abs([dbu $y] - $pin_y)}]]
+    }
+  }
+  if {[llength $candidates] == 0} {
+    error "no net of the tree of [[$iterm getInst] getName] has room for its clock pin"
+  }
+  set deepest [lindex [lsort -integer -decreasing -index 1 $candidates] 0 1]
+  foreach candidate [lsort -integer -index 2 $candidates] {
+    if {[lindex $candidate 1] == $deepest} {
+      set net [lindex $candidate 0]
+      break
+    }
+  }
+  $iterm connect $net
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] joins [$net getName], level $deepest of its tree"
+}
+
+# balance
+# Subtrees whose earliest flop leads the latest pin of clk_core by more than
+# the aim are delayed as a whole at their root. SRAM clock pins are left out
+# here and follow their capture flops below.
+estimate_parasitics -placement
+set subtrees [concat [dict values $ungated_nets] $cluster_nets]
 set latest 0.0
 foreach root $subtrees {
-  dict set subtree_pins $root [lmap iterm [lindex [clock_tree_pins $root] 0] {timing_pin $iterm}]
-  foreach pin [dict get $subtree_pins $root] {
+  set pins {}
+  foreach iterm [lindex [clock_tree_pins $root] 0] {
+    if {![dict exists $sram_pins $iterm]} {
+      lappend pins [timing_pin $iterm]
+    }
+  }
+  dict set subtree_pins $root $pins
+  foreach pin $pins {
     set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
   }
 }
@@ -222,6 +391,20 @@ lappend subtrees $register_root
 dict set subtree_pins $register_root [lmap iterm [lindex [clock_tree_pins $register_root] 0] {timing_pin $iterm}]
 foreach root $subtrees {
   set name [$root getName]
+  # Pads go in front of the buffer that drives the subtree, so that each
+  # one drives a single input.
+  set driver ""
+  set pad_pins {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend pad_pins [timing_pin $iterm]
+    }
+  }
+  if {[is_clock_repeater [$driver getInst]]} {
+    set pad_pins [list [timing_pin [[$driver getInst] findITerm A]]]
+  }
   set pads 0
   while {1} {
     set arrivals [lmap pin [dict get $subtree_pins $root] {get_property $pin arrival_max_rise}]
@@ -229,12 +412,31 @@ foreach root $subtrees {
       break
     }
     set pad clock_balance_${name}_$pads
-    insert_buffer -buffer_cell $trunk_pad_buffer -net $name -buffer_name $pad -net_name $pad
+    insert_buffer -buffer_cell $trunk_pad_buffer -load_pins $pad_pins -location [centroid [list $driver]] \
+      -buffer_name $pad -net_name $pad
     estimate_parasitics -placement
     incr pads
   }
   puts [format "%s: %d pins from %.3f to %.3f ns behind %d pads" $name [llength $arrivals] \
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $pads]
+}
+
+# SRAM clocks
+# An SRAM's clock may lead its capture flops by up to sram_clock_lead, which
+# the read path needs, and is padded where the tree leaves it further ahead.
+dict for {iterm captures} $sram_pins {
+  set pin [timing_pin $iterm]
+  set capture [tcl::mathfunc::min {*}[lmap clock $captures {get_property [timing_pin $clock] arrival_max_rise}]]
+  set pads 0
+  while {[get_property $pin arrival_max_rise] < $capture - $sram_clock_lead} {
+    set pad clock_lead_[regsub -all {\W} [[$iterm getInst] getName] _]_[[$iterm getMTerm] getName]_$pads
+    insert_buffer -buffer_cell $trunk_pad_buffer -load_pins $pin -location [centroid [list $iterm]] \
+      -buffer_name $pad -net_name $pad
+    estimate_parasitics -placement
+    incr pads
+  }
+  puts [format "%s: clock at %.3f ns behind %d pads, its %d capture flops from %.3f ns" [get_full_name $pin] \
+    [get_property $pin arrival_max_rise] $pads [llength $captures] $capture]
 }
 detailed_placement
 protect_clock_trunk

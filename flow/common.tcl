@@ -65,27 +65,6 @@ proc load_constraints {} {
   source $::platform_dir/setRC.tcl
 }
 
-# The plan's coordinates are drawn on its trial outline. On a larger outline
-# the whole plan moves by half the growth, so that the SRAM band stays central.
-proc plan_shift {} {
-  set die [[ord::get_db_block] getDieArea]
-  lassign $::plan_outline width height
-  return [list [expr {([microns [$die dx]] - $width) / 2.0}] [expr {([microns [$die dy]] - $height) / 2.0}]]
-}
-
-proc plan_point {point} {
-  lassign [plan_shift] dx dy
-  lassign $point x y
-  return [list [expr {$x + $dx}] [expr {$y + $dy}]]
-}
-
-# A span along an edge, from the plan
-proc plan_span {edge low high} {
-  lassign [plan_shift] dx dy
-  set shift [expr {$edge in {left right} ? $dy : $dx}]
-  return [list [expr {$low + $shift}] [expr {$high + $shift}]]
-}
-
 # SRAMs by wrapper instance name, wherever the wrapper sits in the hierarchy
 proc sram_instance {wrapper} {
   set found {}
@@ -229,7 +208,6 @@ proc trunk_plan_faults {} {
   set faults {}
   set points {}
   dict for {branch path} $trunk_branches {
-    set path [lmap point $path {plan_point $point}]
     foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
       lappend points $from $to
       lassign [lmap value [concat $from $to] {dbu $value}] x1 y1 x2 y2
@@ -242,7 +220,7 @@ proc trunk_plan_faults {} {
     }
   }
   dict for {gate plan} $trunk_gates {
-    set tap [plan_point [dict get $plan tap]]
+    set tap [dict get $plan tap]
     lassign [lmap value $tap {dbu $value}] x y
     if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
       lappend faults "tap of $gate at $tap is outside the core"
@@ -495,12 +473,17 @@ proc buffer_bare_inputs {} {
   }
 }
 
-# Repair leaves the planned trunk, its pads and the balancing pads alone.
+# Repair leaves the planned trunk, the tree tops and every pad alone.
 proc protect_clock_trunk {} {
   foreach net [[ord::get_db_block] getNets] {
     set name [$net getName]
-    if {![string match clock_root* $name] && ![string match clock_trunk_* $name]
-        && ![string match clock_pad_* $name] && ![string match clock_balance_* $name]} {
+    set planned 0
+    foreach pattern {clock_root* clock_trunk_* clock_pad_* clock_region_* clock_cluster_* clock_balance_* clock_lead_*} {
+      if {[string match $pattern $name]} {
+        set planned 1
+      }
+    }
+    if {!$planned} {
       continue
     }
     set_dont_touch [get_nets $name]

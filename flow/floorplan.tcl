@@ -14,17 +14,8 @@ load_constraints
 set block [ord::get_db_block]
 
 # outline
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] eq "BLOCK"} {
-    set macro_area [expr {$macro_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-  }
-}
-set core_target [expr {($cell_area_estimate + $macro_area) / $utilization}]
-set die_height [expr {round(sqrt($core_target / $aspect_ratio) / $outline_step) * $outline_step}]
-set die_width [expr {$aspect_ratio * $die_height}]
-puts "outline $die_width x $die_height um for [format %.0f $macro_area] um2 of SRAM"
+lassign $die_size die_width die_height
+puts "outline $die_width x $die_height um"
 
 lassign $core_margin margin_bottom margin_top margin_left margin_right
 initialize_floorplan -site $site \
@@ -43,7 +34,6 @@ set core [$block getCoreArea]
 set placed {}
 foreach {wrapper origin} $macro_plan {
   lassign $origin x y orientation
-  lassign [plan_point [list $x $y]] x y
   set inst [sram_instance $wrapper]
 
   # A gap to the core edge narrower than a channel holds neither rows worth
@@ -106,7 +96,7 @@ proc facing_macros {macros low high} {
 
 set channel_boxes {}
 foreach {channel span} $channels {
-  lassign [plan_span left {*}$span] low high
+  lassign $span low high
   lassign [facing_macros $macros $low $high] below above
   if {[llength $below] == 0 || [llength $above] == 0} {
     error "$channel channel ($low to $high um) has no pin edges facing it from both sides"
@@ -224,6 +214,71 @@ foreach wrapper [dict keys $placed] {
   puts "$wrapper: [llength $flops] capture flops in $rows rows along its $side edge"
 }
 
+# zones
+# Only flops and SRAMs carry their unit's name after synthesis. Every other
+# cell takes the unit that most of its loads belong to, working back from
+# the flops, so that a unit's logic goes to its zone with its flops. Cells
+# that reach no flop, and the enable copies, which move to the gate taps,
+# stay free.
+set units {}
+set free {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set type [[$inst getMaster] getType]
+  if {$type eq "BLOCK" || ([is_flop $inst] && ![string match $enable_copy_pattern $name])} {
+    dict set units $inst [lindex [split $name .] 0]
+  } elseif {![is_flop $inst] && [$inst getGroup] eq "NULL"} {
+    lappend free $inst
+  }
+}
+for {set pass 0} {$pass < 40} {incr pass} {
+  set changed 0
+  foreach inst $free {
+    set votes {}
+    set net [output_net $inst]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [dict exists $units $load]} {
+        dict incr votes [dict get $units $load]
+      }
+    }
+    if {[dict size $votes] == 0} {
+      continue
+    }
+    set unit [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    if {![dict exists $units $inst] || [dict get $units $inst] ne $unit} {
+      dict set units $inst $unit
+      incr changed
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+}
+
+dict for {zone plan} $zones {
+  lassign [dict get $plan x] left right
+  lassign [dict get $plan y] bottom top
+  set region [odb::dbRegion_create $block ${zone}_zone]
+  set box [list [expr {max([dbu $left], [$core xMin])}] [expr {max([dbu $bottom], [$core yMin])}] \
+    [expr {min([dbu $right], [$core xMax])}] [expr {min([dbu $top], [$core yMax])}]]
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region ${zone}_zone]
+  set count 0
+  set area 0.0
+  dict for {inst unit} $units {
+    if {$unit in [dict get $plan units] && [$inst getGroup] eq "NULL" && [[$inst getMaster] getType] ne "BLOCK"} {
+      $group addInst $inst
+      incr count
+      set area [expr {$area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
+    }
+  }
+  puts [format "%s zone: %d cells of %.0f um2 from %s" $zone $count $area [join [dict get $plan units] {, }]]
+}
+
 # Soft blockages keep other logic out of the channels but let the legalizer
 # and the repair steps use them.
 dict for {channel box} $channel_boxes {
@@ -271,7 +326,6 @@ foreach pin $clock_pins {
 set placed_pins $clock_pins
 foreach {pattern side} $pin_sides {
   lassign $side edge low high
-  lassign [plan_span $edge $low $high] low high
   set names {}
   foreach bterm [$block getBTerms] {
     if {[string match $pattern [$bterm getName]]} {

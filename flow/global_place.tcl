@@ -13,7 +13,22 @@ foreach {layer adjustment} $routing_adjustment {
 # location at stitching rather than by timing here.
 set scan_enable [get_nets -of_objects [get_ports $scan_enable_port]]
 set_dont_touch $scan_enable
-global_placement -timing_driven -density $place_density
+
+# zones
+# The first placement holds each unit to its zone. The timing-driven one
+# goes on from there without the zones, because their boxes are closed to
+# every other cell, and its buffers and the later repair must go anywhere.
+global_placement -density $place_density
+set block [ord::get_db_block]
+foreach zone [dict keys $zones] {
+  set group [$block findGroup ${zone}_zone]
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy [$block findRegion ${zone}_zone]
+}
+global_placement -timing_driven -routability_driven -incremental -density $place_density
 unset_dont_touch $scan_enable
 
 # The timer lists an endpoint that only a set_max_delay bounds as

@@ -1,4 +1,5 @@
-# Picture of the placed cells, the SRAMs, the channels and the clock trunk.
+# Picture of the placed cells, the SRAMs, the channels and the clock trunk,
+# with the flops coloured by the zone of their unit.
 # Run as: klayout -zz -r flow/picture.py -rd def_file=... -rd lefs=...
 #         -rd top=... -rd out=...
 import re
@@ -7,6 +8,12 @@ import sys
 import pya
 
 TRUNK = re.compile(r"^clock_(root|trunk|pad)")
+ZONES = {
+    "u_input_stage": "west", "u_cordic_vector": "west",
+    "u_pilot_estimator": "west", "u_loop_filters": "west",
+    "u_reg_file": "south", "u_reg_port": "south", "u_sequencer": "south",
+    "u_correlator": "east", "u_rotator": "east",
+}
 # The reader keeps net and instance names under one property key.
 NAME = 1
 
@@ -40,6 +47,7 @@ cells = picture.layer(3, 0)
 srams = picture.layer(4, 0)
 blockages = picture.layer(5, 0)
 canvas.shapes(picture.layer(6, 0)).insert(top_cell.bbox())
+zone_layers = {zone: picture.layer(10 + index, 0) for index, zone in enumerate(("west", "south", "east"))}
 
 blockage = layout.find_layer(pya.LayerInfo("PLACEMENT_BLK"))
 for layer_index in layout.layer_indexes():
@@ -62,6 +70,8 @@ for instance in top_cell.each_inst():
         canvas.shapes(trunk_cells).insert(box.enlarged(4000, 4000))
     elif cell.name.startswith("RM_IHPSG13"):
         canvas.shapes(srams).insert(box)
+    elif name is not None and str(name).split(".")[0] in ZONES and "capture" not in str(name):
+        canvas.shapes(zone_layers[ZONES[str(name).split(".")[0]]]).insert(box)
     else:
         canvas.shapes(cells).insert(box)
 
@@ -71,7 +81,10 @@ view.max_hier_levels = 1
 view.clear_layers()
 styles = [
     (blockages, 0x182838, 0x304860, 9),
-    (cells, 0x808080, 0x808080, 0),
+    (cells, 0x606060, 0x606060, 0),
+    (zone_layers["west"], 0x30a0ff, 0x30a0ff, 0),
+    (zone_layers["south"], 0xff8030, 0xff8030, 0),
+    (zone_layers["east"], 0x50e050, 0x50e050, 0),
     (srams, 0x2050c0, 0x6080ff, 5),
     (trunk_wires, 0xff3020, 0xff3020, 0),
     (trunk_cells, 0xffd000, 0xffd000, 0),

@@ -31,31 +31,32 @@ set design saloum_sync
 set timing_corner slow
 
 # floorplan
-# The outline is sized for the cells plus the SRAMs at 52% of the core, 2:1
-# east to west. The cell area is the 1.29 mm2 that detailed placement
-# measured with scan on the 2100 x 1050 trial, which gives 2700 x 1350. The
-# outline is fixed at RTL freeze from the area measured after routing.
+# The outline is frozen at RTL freeze: 2800 x 1400 um, from the area that run
+# 006 measured after routing at 52% in a 2:1 rectangle.
 set site CoreSite
 set row_height 3.78
-set cell_area_estimate 1.29e6
+set die_size {2800.0 1400.0}
 set utilization 0.52
 set utilization_tolerance 0.05
 set aspect_ratio 2.0
-set outline_step 10.0
 # bottom, top, left and right, on the Metal1 and Metal2 pitches so that
 # rows and tracks line up
 set core_margin {7.56 7.56 7.68 7.68}
 
-# macros, by wrapper instance: origin (um) and orientation, on the plan's outline
-set plan_outline {2100.0 1050.0}
+# macros, by wrapper instance: origin on the die (um) and orientation
+# The band starts at x 1200, so the west zone, which holds more than twice
+# the east zone's logic, is twice as wide. Bottom to top: the banks with the
+# patterns beside them around the feed channel, then the history and the
+# pilot list below the pilot channel and the loop state on the core's north
+# edge.
 set macro_plan {
-  u_sb1        {560.0  160.0 MX}
-  u_pat_drm    {1286.0 188.5 MX}
-  u_sb0        {560.0  440.0 R0}
-  u_pat_isdb   {1286.0 440.0 R0}
-  u_pilot_hist {560.0  720.0 MX}
-  u_pilot_list {1020.0 720.0 MX}
-  u_loop_state {560.0  975.0 R0}
+  u_sb1        {1200.0 455.8   MX}
+  u_pat_drm    {1926.0 484.23  MX}
+  u_sb0        {1200.0 765.57  R0}
+  u_pat_isdb   {1926.0 765.57  R0}
+  u_pilot_hist {1200.0 1025.34 MX}
+  u_pilot_list {1657.5 1025.34 MX}
+  u_loop_state {1200.0 1326.68 R0}
 }
 set macro_gap_min 40.0
 set blocked_gap_max 100.0
@@ -67,19 +68,35 @@ set pin_edge_keepout 2.5
 
 # channels between facing pin edges (y range, um)
 set channels {
-  feed  {380.0 440.0}
-  pilot {911.0 975.0}
+  feed  {675.57 765.57}
+  pilot {1216.68 1326.68}
 }
 set channel_tolerance 1.0
 set capture_density 0.5
 
-# pins
+# zones (x and y ranges on the die, um) and the units that they hold
+# The west zone takes the input and pilot logic at its full height. The
+# south strip runs under the band and the east zone, so that the register
+# file and the sequencer get as much room as the correlator and rotator
+# above them. Corridors of 40 um between the zones and the band take the
+# cells that belong to no zone.
+set zones {
+  west  {x {0 1150}    y {0 1400}    units {u_input_stage u_cordic_vector u_pilot_estimator u_loop_filters}}
+  south {x {1190 2800} y {0 400}     units {u_reg_file u_reg_port u_sequencer}}
+  east  {x {2213 2800} y {445.8 1400} units {u_correlator u_rotator}}
+}
+# The timing-driven placement after the zones moves about a quarter of the
+# east zone's flops out over its edges, most of them by less than 150 um
+# (runs 008 and 009). The floorplan check asks that 65% stay inside.
+set zone_share_min 0.65
+
+# pins, with the span along their edge (um)
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 set pin_sides {
-  cell_in_*  {left  380 440}
-  corr_*     {left  860 940}
-  cell_out_* {right 270 330}
+  cell_in_*  {left  680 765}
+  corr_*     {left  1220 1325}
+  cell_out_* {right 680 765}
 }
 set clock_pins {clk_core clk_reg clk_scan}
 set clock_pin_spacing 10.0
@@ -91,7 +108,11 @@ set south_pin_span 900.0
 set signal_layers Metal2-Metal5
 set track_pitch_x 0.48
 set track_pitch_y 0.42
-set routing_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal2 and Metal3 leave half and 60% of their tracks to global routing.
+# With less, the sequencer in the register strip overflowed by one track in
+# up to four gcells, and the loop state's capture outputs by one track at the
+# pilot channel's mouth.
+set routing_adjustment {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
@@ -128,7 +149,9 @@ set sram_strap_width 2.0
 set sram_strap_pitch 15.0
 
 # placement
-set place_density 0.55
+# At 0.55 the sequencer's corner of the register strip overflowed global
+# routing by a track.
+set place_density 0.5
 set scan_chains 8
 set scan_balance_pct 5.0
 set scan_enable_port scan_en
@@ -152,17 +175,28 @@ set clock_repeaters {sg13g2_buf_* sg13g2_inv_* sg13g2_dlygate*}
 set enable_copy_pattern *enable_copy*
 set enable_cone_depth 3
 set trunk_buffer sg13g2_buf_16
-set trunk_buffer_spacing 450.0
+# A buffer every 700 um keeps the far taps of the 2800 um outline within
+# 1 ns, at a slew well under the limit.
+set trunk_buffer_spacing 700.0
 set trunk_pad_buffer sg13g2_buf_1
-# Padding stops once a gate is this close below its planned arrival. The
-# pilot and loop registers spread over most of the die, so their tree is the
-# deepest, and a gate up to 0.15 ns early keeps its latest pins under the
-# 2.7 ns insertion limit while staying inside the 0.2 ns tolerance.
-set trunk_pad_window 0.15
+# Padding stops once a gate is within 0.05 ns below its planned arrival.
+# Routing brings the gates 0.06 to 0.1 ns earlier than the estimate (run 008).
+set trunk_pad_window 0.05
 set clock_fanout 8
-# Subtrees are padded until all of clk_core lies within this, which leaves
-# room for routing under the 0.6 ns target.
-set clock_skew_aim 0.4
+# Below each gate a buffer at the tap drives one buffer for each cluster of
+# pins. At most 1,100 pins a cluster keeps the pilot region, with its three
+# SRAM clusters, within the fanout of 8, and every cluster four levels deep.
+set clock_region_buffer sg13g2_buf_16
+set clock_cluster_buffer sg13g2_buf_8
+set clock_leaf_buffer sg13g2_buf_4
+set region_cluster_size 1100
+# An SRAM's clock may lead its capture flops by up to 0.3 ns, which its read
+# path uses. Its pin is padded to within 0.1 ns of them, because the earliest
+# SRAM clock sets one end of the skew.
+set sram_clock_lead 0.1
+# Subtrees are padded until all of clk_core lies within this. At 0.4 ns,
+# with the SRAM clocks a level ahead, run 008 ended at 0.55 ns after routing.
+set clock_skew_aim 0.3
 # IHP's SRAMs need about 0.1 ns more hold than their Liberty gives, so their
 # clock pins carry the SDC's 0.05 ns and that margin while hold is repaired.
 set sram_hold_uncertainty 0.15

@@ -39,7 +39,6 @@ set grid [$tech getManufacturingGrid]
 set macros {}
 foreach {wrapper origin} $macro_plan {
   lassign $origin x y orientation
-  lassign [plan_point [list $x $y]] x y
   if {[catch {sram_instance $wrapper} inst]} {
     fail $inst
     continue
@@ -85,7 +84,7 @@ foreach inst $macros {
   lassign [pin_edge $inst] side edge
   set channel ""
   foreach {name span} $channels {
-    lassign [plan_span left {*}$span] low high
+    lassign $span low high
     if {($side eq "north" && abs([microns $edge] - $low) <= $channel_tolerance)
         || ($side eq "south" && abs([microns $edge] - $high) <= $channel_tolerance)} {
       set channel $name
@@ -115,6 +114,28 @@ foreach inst $macros {
     if {$distance > $reach || $distance < 0} {
       fail "[$flop getName] is [format %.1f [microns $distance]] um from the pin edge of [$inst getName]"
     }
+  }
+}
+
+# zones
+dict for {zone plan} $zones {
+  lassign [lmap value [dict get $plan x] {dbu $value}] left right
+  lassign [lmap value [dict get $plan y] {dbu $value}] bottom top
+  set inside 0
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![is_flop $inst] || [string match $enable_copy_pattern $name] || [string match *capture* $name]
+        || [lindex [split $name .] 0] ni [dict get $plan units]} {
+      continue
+    }
+    incr count
+    incr inside [inside [$inst getBBox] $left $bottom $right $top]
+  }
+  set share [expr {$count ? double($inside) / $count : 0.0}]
+  puts [format "%s zone: %d of %d flops inside, %.0f%%" $zone $inside $count [expr {100 * $share}]]
+  if {$share < $zone_share_min} {
+    fail [format "%.0f%% of the flops of the %s zone lie inside it, less than %.0f%%" [expr {100 * $share}] $zone [expr {100 * $zone_share_min}]]
   }
 }
 
@@ -179,9 +200,6 @@ foreach bterm [$block getBTerms] {
     }
   }
   lassign $expected edge low high
-  if {$edge ne "bottom"} {
-    lassign [plan_span $edge $low $high] low high
-  }
   set along [expr {$edge eq "bottom" ? [microns $x] : [microns $y]}]
   set at_edge [switch $edge {
     left {expr {$x - [$die xMin] < [dbu 1.0]}}

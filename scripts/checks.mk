@@ -25,7 +25,7 @@ CHECK_LAYOUT = CHECK_DB=$(CHECK_DB) CHECK_SDC=$(SDC_FUNC) THREADS=$(CHECK_THREAD
 
 CHECKS := check-clocks check-trunk check-outline check-reset check-scan
 
-.PHONY: checks signoff equiv-final clean-chk $(CHECKS) check-parasitics check-chains check-simulator
+.PHONY: checks signoff equiv-final clean-chk $(CHECKS) check-parasitics check-chains check-simulator clock-picture
 
 # Each check runs even when an earlier one fails, and the last line counts them.
 checks:
@@ -66,6 +66,12 @@ check-clocks: check-parasitics
 check-trunk: check-parasitics
 	CHECK_CORNER=slow CHECK_SPEF=$(if $(CHECK_EXTRACTED),$(CHECK_DIR)/slow.spef) CHECK_REPORT=$(CHECK_DIR)/trunk.rst \
 	  $(CHECK_LAYOUT) scripts/trunk_report.tcl 2>&1 | tee $(CHECK_DIR)/trunk.log
+
+# Picture of the clock trees by region
+CLOCK_PICTURE := $(CHECK_DIR)/clock_tree.png
+clock-picture:
+	@mkdir -p $(CHECK_DIR)
+	CHECK_CORNER=slow CHECK_PICTURE=$(CLOCK_PICTURE) $(CHECK_LAYOUT) scripts/clock_view.tcl 2>&1 | tee $(CHECK_DIR)/clock_picture.log
 
 # Utilization and outline
 check-outline:

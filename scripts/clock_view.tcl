@@ -83,3 +83,163 @@ proc regional_gate {iterm} {
   }
   error "clock pin [[$iterm getInst] getName] is not connected"
 }
+
+# Picture of the clock trees
+# Each net is drawn as lines from its driver to its loads, coloured by the
+# region it belongs to, over the SRAMs. The PNG is written from Tcl alone,
+# since the router's shell draws no pictures.
+set region_colours {
+  trunk      {255 255 255}
+  ungated    {160 160 160}
+  u_cg_input {255 200 0}
+  u_cg_pilot {0 200 255}
+  u_cg_corr  {255 80 200}
+  u_cg_rot   {80 255 80}
+  u_cg_reg   {255 110 40}
+  clk_reg    {180 120 255}
+}
+
+proc picture_point {x y} {
+  set die [[ord::get_db_block] getDieArea]
+  set column [expr {int(double($x - [$die xMin]) / [$die dx] * ($::picture_width - 1))}]
+  set row [expr {$::picture_height - 1 - int(double($y - [$die yMin]) / [$die dy] * ($::picture_height - 1))}]
+  return [list $column $row]
+}
+
+proc picture_dot {x y colour {size 1}} {
+  lassign [picture_point $x $y] column row
+  for {set i -$size} {$i <= $size} {incr i} {
+    for {set j -$size} {$j <= $size} {incr j} {
+      set c [expr {$column + $i}]
+      set r [expr {$row + $j}]
+      if {$c >= 0 && $r >= 0 && $c < $::picture_width && $r < $::picture_height} {
+        lset ::pixels $r $c $colour
+      }
+    }
+  }
+}
+
+proc picture_line {x1 y1 x2 y2 colour} {
+  lassign [picture_point $x1 $y1] c1 r1
+  lassign [picture_point $x2 $y2] c2 r2
+  set steps [expr {max(abs($c2 - $c1), abs($r2 - $r1), 1)}]
+  for {set step 0} {$step <= $steps} {incr step} {
+    set c [expr {$c1 + round(double($c2 - $c1) * $step / $steps)}]
+    set r [expr {$r1 + round(double($r2 - $r1) * $step / $steps)}]
+    lset ::pixels $r $c $colour
+  }
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Lines of one net and of the nets below it through repeaters, up to gates
+proc picture_tree {net colour} {
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [inst_centre [$iterm getInst]]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getType] eq "BLOCK"} {
+        set box [$iterm getBBox]
+        set load [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      } else {
+        set load [inst_centre $inst]
+      }
+      picture_line {*}$driver {*}$load $colour
+      if {[is_clock_repeater $inst]} {
+        set next [output_net $inst]
+        if {$next ne "NULL"} {
+          lappend nets $next
+        }
+      }
+    }
+  }
+}
+
+proc write_png {file} {
+  set data ""
+  foreach row $::pixels {
+    append data \x00 [binary format c* [concat {*}$row]]
+  }
+  set channel [open $file wb]
+  puts -nonewline $channel [binary format c8 {137 80 78 71 13 10 26 10}]
+  foreach {type body} [list IHDR [binary format IIccccc $::picture_width $::picture_height 8 2 0 0 0] \
+                             IDAT [zlib compress $data 9] IEND ""] {
+    puts -nonewline $channel [binary format I [string length $body]]
+    puts -nonewline $channel $type$body
+    puts -nonewline $channel [binary format I [zlib crc32 $type$body]]
+  }
+  close $channel
+}
+
+proc clock_picture {file} {
+  set ::picture_width 1400
+  set ::picture_height 700
+  set ::pixels [lrepeat $::picture_height [lrepeat $::picture_width {0 0 0}]]
+  set block [ord::get_db_block]
+
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    set box [$inst getBBox]
+    lassign [picture_point [$box xMin] [$box yMax]] left top
+    lassign [picture_point [$box xMax] [$box yMin]] right bottom
+    for {set r $top} {$r <= $bottom} {incr r} {
+      for {set c $left} {$c <= $right} {incr c} {
+        lset ::pixels $r $c {40 50 80}
+      }
+    }
+  }
+
+  set core_root [output_net [clock_mux $::core_clock]]
+  lassign [clock_tree_pins $core_root] ungated gates
+  picture_tree [output_net [clock_mux $::register_clock]] [dict get $::region_colours clk_reg]
+  picture_tree $core_root [dict get $::region_colours ungated]
+  foreach gate $gates {
+    set name [lindex [split [[$gate getInst] getName] .] 0]
+    picture_tree [output_net [$gate getInst]] [dict get $::region_colours $name]
+  }
+
+  # The trunk is drawn last, from the root through the planned buffers.
+  foreach net [$block getNets] {
+    if {[regexp {^clock_(root|trunk_|pad_)} [$net getName]]} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [inst_centre [$iterm getInst]]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {$driver ne "" && [$iterm isInputSignal]} {
+          picture_line {*}$driver {*}[inst_centre [$iterm getInst]] [dict get $::region_colours trunk]
+        }
+      }
+    }
+  }
+  foreach gate $gates {
+    picture_dot {*}[inst_centre [$gate getInst]] {255 255 255} 3
+  }
+  write_png $file
+  puts "clock tree picture: $file"
+}
+
+if {[info exists ::env(CHECK_PICTURE)]} {
+  clock_picture $::env(CHECK_PICTURE)
+}

@@ -19,7 +19,7 @@ dict for {gate plan} $trunk_gates {
     incr failures
     continue
   }
-  lassign [plan_point [dict get $plan tap]] tap_x tap_y
+  lassign [dict get $plan tap] tap_x tap_y
   set box [$inst getBBox]
   set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
