@@ -120,6 +120,8 @@ check-scan: check-chains check-simulator
 # the target.
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(TOP)
+# --record or --release, for a run that writes runs/signoff.csv or judges the release bars
+SIGNOFF_ARGS ?=
 SIGNOFF_FILES = $(shell python3 -c 'import tomllib; print(" ".join(tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["files"].values()))')
 
 signoff:
@@ -128,7 +130,8 @@ signoff:
 	@rm -f $(CHECK_DIR)/signoff.failed
 	@$(MAKE) --no-print-directory equiv-final || touch $(CHECK_DIR)/signoff.failed
 	@$(MAKE) --no-print-directory checks || touch $(CHECK_DIR)/signoff.failed
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) 2>&1 | tee $(CHECK_DIR)/signoff.log || touch $(CHECK_DIR)/signoff.failed
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(CHECK_DIR)/signoff.log || touch $(CHECK_DIR)/signoff.failed
+	@$(MAKE) --no-print-directory check-views || touch $(CHECK_DIR)/signoff.failed
 	@test ! -e $(CHECK_DIR)/signoff.failed || { echo "FAIL make signoff: see the checks above and $(CHECK_DIR)/signoff.log"; exit 1; }
 
 # Equivalence of the routed and ECO'd netlist with the RTL, with the chains stitched
