@@ -157,9 +157,17 @@ modes.
      - 19.59 mW (clock 5.98, macros 0.58, leakage 0.02)
    * - static IR drop
      - 0.453 mV, 0.038% of the supply
+   * - equivalence of the final netlist with its RTL
+     - proved, with ``scan_en`` held at 0
 
 The drc check itself reports a failure, because the pending row for NW.b1
-now has nothing under it and must be removed. The kit's extra rules and the
+now has nothing under it and must be removed. The GDS was streamed again
+from the same DEF when the views were built, and drc and lvs gave the same
+result on the new file. ``make equiv-final`` compares with the RTL of the
+working tree, which has moved on since this netlist was synthesized, so the
+proof above was run against the RTL of commit "Split the register file's
+read multiplexer over two cycles" (``make equiv`` with that RTL,
+``EQUIV_NETLIST`` set to the final netlist and ``EQUIV_SCAN=1``). The kit's extra rules and the
 density rules were not run (``[decks] extra_rules = false``), and the
 SRAMs' insides are checked by neither deck. The IR drop is fed over the
 TopMetal2 pins, as sign-off does, and leaves out the chip's own grid. The

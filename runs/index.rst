@@ -73,3 +73,30 @@ reports unless the record gives sign-off's.
      - 0
      - 1.390
      - `006_routed.rst`
+   * - 007
+     - detailed placement, 2800 x 1400 die, zones
+     - −0.139 (ideal clocks)
+     - −0.234
+     - not run
+     - not run
+     - not run
+     - 1.35 with scan
+     - `007_zones.rst`
+   * - 008
+     - routed GDS, designed tree
+     - +0.506 (sign-off)
+     - 0
+     - +0.092 (sign-off)
+     - 0
+     - not run
+     - 1.384
+     - `008_clock_tree.rst`
+   * - 009
+     - routed GDS, sign-off timing, layout and decks
+     - +0.230 (sign-off)
+     - 0
+     - +0.087 (sign-off)
+     - 0
+     - 0
+     - 1.387
+     - `009_routed.rst`
