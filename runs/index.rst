@@ -100,3 +100,12 @@ reports unless the record gives sign-off's.
      - 0
      - 1.387
      - `009_routed.rst`
+   * - 010
+     - routed GDS of the final RTL, whole sign-off
+     - +0.334 (sign-off)
+     - 0
+     - +0.086 (sign-off)
+     - 0
+     - 0
+     - 1.450
+     - `010_final_rtl.rst`
