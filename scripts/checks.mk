@@ -122,7 +122,8 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(TOP)
 # --record or --release, for a run that writes runs/signoff.csv or judges the release bars
 SIGNOFF_ARGS ?=
-SIGNOFF_FILES = $(shell python3 -c 'import tomllib; print(" ".join(tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["files"].values()))')
+SIGNOFF_FILES = $(shell python3 -c 'import tomllib; files = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["files"]; \
+  print(" ".join(path.replace("$$build", "$(BUILD_DIR)") for path in files.values()))')
 
 signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_FILES) views
@@ -130,7 +131,7 @@ signoff:
 	@rm -f $(CHECK_DIR)/signoff.failed
 	@$(MAKE) --no-print-directory equiv-final || touch $(CHECK_DIR)/signoff.failed
 	@$(MAKE) --no-print-directory checks || touch $(CHECK_DIR)/signoff.failed
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(CHECK_DIR)/signoff.log || touch $(CHECK_DIR)/signoff.failed
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(CHECK_DIR)/signoff.log || touch $(CHECK_DIR)/signoff.failed
 	@$(MAKE) --no-print-directory check-views || touch $(CHECK_DIR)/signoff.failed
 	@test ! -e $(CHECK_DIR)/signoff.failed || { echo "FAIL make signoff: see the checks above and $(CHECK_DIR)/signoff.log"; exit 1; }
 
