@@ -109,3 +109,12 @@ reports unless the record gives sign-off's.
      - 0
      - 1.450
      - `010_final_rtl.rst`
+   * - 011
+     - make signoff, clean checkout, with the record
+     - +0.334 (sign-off)
+     - 0
+     - +0.086 (sign-off)
+     - 0
+     - 0
+     - 1.450
+     - `011_clean.rst`
