@@ -68,15 +68,15 @@
       "+test=workload",
       "+test=idle_bursts +twin_sweep",
       "+test=acquire_offset",
-      "+test=sram_windows",
+      "+test=sram_windows +bank_threshold",
       "+test=timing_slope",
       "+test=three_bursts +abort_sweep",
       "+test=reset_reg +scan_clock",
       "+test=diversity_fade",
       "+test=same_context",
       "+test=reset_core",
-      "+test=malformed",
-      "+test=isdb_frame"
+      "+test=malformed +order_tail",
+      "+test=isdb_frame +phase_mask"
     ]
   },
   "spec": "doc/spec.rst",

@@ -111,8 +111,9 @@ record under ``runs/``.
      - serious
      - A mux after each synchronizer passes the reset pin when ``test_mode``
        is 1.
-     - scan shift simulation through every chain
-     - planned, after stitching
+     - scan shift simulation through every chain (``make checks``,
+       check-scan), run 010
+     - passes
    * - 10
      - Contexts 0 and 1 arrive back to back and the one search always goes to
        context 0. If that branch is faded, neither acquires.

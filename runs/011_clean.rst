@@ -7,8 +7,8 @@ rebuilt synthesis, every layout stage to GDS and the hand-off views, proved
 the routed and ECO'd netlist equal to the RTL, ran the project's checks,
 the whole sign-off command and the views' consistency check, and wrote
 ``runs/signoff.csv``. It took 32 minutes on four layout threads. The
-layout is that of run 010 to the byte (same picture, same DEF figures),
-since no input of the layout changed.
+layout is that of run 010 (the same cells, wire length, slack and clock
+figures), since no input of the layout changed.
 
 .. image:: 010_final_rtl.png
 

@@ -149,6 +149,9 @@ module saloum_sync_tb;
   bit scan_clock_first = 1'b0;
   bit abort_sweep = 1'b0;
   bit twin_sweep = 1'b0;
+  bit order_tail = 1'b0;
+  bit bank_threshold = 1'b0;
+  bit phase_mask = 1'b0;
   bit free_outputs = 1'b0;
 
   int unsigned burst_last_pilot_cycle [0:MAX_BURSTS-1];
@@ -181,6 +184,9 @@ module saloum_sync_tb;
     scan_clock_first = $test$plusargs("scan_clock");
     abort_sweep = $test$plusargs("abort_sweep");
     twin_sweep = $test$plusargs("twin_sweep");
+    order_tail = $test$plusargs("order_tail");
+    bank_threshold = $test$plusargs("bank_threshold");
+    phase_mask = $test$plusargs("phase_mask");
     void'($value$plusargs("period_ns=%f", core_period_ns));
     case_dir = {"tests/cases/", test_name, "/"};
 
@@ -409,13 +415,15 @@ module saloum_sync_tb;
 
   // Bursts of the testbench's own phases
   // They are queued with their start cycles and driven like the vectors' bursts,
-  // with the cells of a vector burst or, without one, random I and Q.
+  // with the cells of a vector burst or, without one, random I and Q. The last
+  // foreign_tail cells carry the neighbouring context, so they are dropped as out of order.
   typedef struct {
     int unsigned start_cycle;
     logic [3:0]  burst_context;
     int          first_carrier;
     int          count;
     int          pointer;
+    int          foreign_tail;
   } sweep_burst_t;
 
   sweep_burst_t sweep_bursts [$];
@@ -438,7 +446,8 @@ module saloum_sync_tb;
     end
     cell_in_valid = 1'b1;
     cell_in_start = sweep_cell == 0;
-    cell_in_context = sweep_burst.burst_context;
+    cell_in_context = sweep_cells_left <= sweep_burst.foreign_tail ? sweep_burst.burst_context ^ 4'd1
+                                                                   : sweep_burst.burst_context;
     cell_in_carrier = 9'(sweep_burst.first_carrier + sweep_cell);
     cell_in_iq = sweep_burst.pointer < 0 ? $urandom : cells[sweep_burst.pointer + sweep_cell];
     sweep_cell++;
@@ -1082,9 +1091,9 @@ module saloum_sync_tb;
     int unsigned abort_start;
     first = cycle + 32;
     abort_start = first + 511 + sweep_search_cycles + offset;
-    sweep_bursts.push_back('{first, 4'(ABORT_CONTEXT), 0, 512, -1});
-    sweep_bursts.push_back('{abort_start - gap - 512, 4'(ABORT_CONTEXT), 0, 512, -1});
-    sweep_bursts.push_back('{abort_start, 4'(ABORT_CONTEXT), 0, 64, -1});
+    sweep_bursts.push_back('{first, 4'(ABORT_CONTEXT), 0, 512, -1, 0});
+    sweep_bursts.push_back('{abort_start - gap - 512, 4'(ABORT_CONTEXT), 0, 512, -1, 0});
+    sweep_bursts.push_back('{abort_start, 4'(ABORT_CONTEXT), 0, 64, -1, 0});
     wait_for_cycle(abort_start + 300);
     check_search_last(value);
     host_transfer(1'b0, REG_FLAGS, 32'd0, value);
@@ -1128,7 +1137,7 @@ module saloum_sync_tb;
 
     // Length of an undisturbed search
     first = cycle + 32;
-    sweep_bursts.push_back('{first, 4'(ABORT_CONTEXT), 0, 512, -1});
+    sweep_bursts.push_back('{first, 4'(ABORT_CONTEXT), 0, 512, -1, 0});
     wait_for_cycle(first + 600);
     wait_search_idle();
     check_search_last(value);
@@ -1220,7 +1229,7 @@ module saloum_sync_tb;
     int unsigned first;
     first = cycle + 32;
     sweep_bursts.push_back('{first, 4'(twin), int'(bursts[burst][67:59]), int'(bursts[burst][58:49]),
-                             int'(bursts[burst][48:29])});
+                             int'(bursts[burst][48:29]), 0});
     wait_for_cycle(first + int'(bursts[burst][58:49]) + 600);
     wait_search_idle();
     host_transfer(1'b0, 12'(12'h080 + 4 * twin), 32'd0, value);
@@ -1304,11 +1313,11 @@ module saloum_sync_tb;
       corrections_second = free_corrections[TWIN_SECOND];
       corrections_first = free_corrections[TWIN_FIRST];
       first = cycle + 32;
-      sweep_bursts.push_back('{first, 4'(BLOCKER), 0, 8, -1});
+      sweep_bursts.push_back('{first, 4'(BLOCKER), 0, 8, -1, 0});
       sweep_bursts.push_back('{first + 8, 4'(TWIN_FIRST), int'(bursts[burst][67:59]), cells,
-                               int'(bursts[burst][48:29])});
+                               int'(bursts[burst][48:29]), 0});
       sweep_bursts.push_back('{first + 8 + cells, 4'(TWIN_SECOND), int'(bursts[burst][67:59]),
-                               int'(bursts[burst][58:49]), int'(bursts[burst][48:29])});
+                               int'(bursts[burst][58:49]), int'(bursts[burst][48:29]), 0});
       wait_for_cycle(first + 8 + cells + int'(bursts[burst][58:49]) + 600);
       host_transfer(1'b1, REG_FLAGS, 32'h0000_001F, value);
       if (free_corrections[TWIN_SECOND] != corrections_second + 1
@@ -1328,6 +1337,217 @@ module saloum_sync_tb;
     host_transfer(1'b1, REG_CONTROL, 32'd0, value);
     free_outputs = 1'b0;
     $display("twin sweep: twins of context %0d agree over %0d symbols", source, TWIN_SWEEP_CYCLES);
+  endtask
+
+  // Core reset before a phase of the testbench's own
+  task automatic phase_reset(input int unsigned cycles);
+    run_words[RUN_WATCHDOG] = cycle + cycles;
+    frame_checks_on = 1'b0;
+    free_outputs = 1'b1;
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (8) @(negedge clk_core);
+    rst_core_n = 1'b1;
+    repeat (8) @(negedge clk_core);
+  endtask
+
+  // Out-of-order tail
+  // With +order_tail a burst ends with cells of the neighbouring context, which are
+  // dropped. The burst still ends at its gap, so its search must start. With a tail
+  // longer than the CORDIC the end token is the only cell in flight.
+  localparam int TAIL_CONTEXT = 2;
+
+  task automatic order_tail_run();
+    logic [31:0] value;
+    int unsigned first;
+    int tails [6] = '{1, 7, 8, 9, 16, 40};
+
+    phase_reset(200000);
+    host_transfer(1'b1, REG_STD_FRAME, 32'd40, value);
+    host_transfer(1'b1, 12'(12'h040 + 4 * TAIL_CONTEXT), 32'h0000_0001, value);
+    host_transfer(1'b1, 12'(12'h041 + 4 * TAIL_CONTEXT), 32'hFFFF_FFFF, value);
+    host_transfer(1'b1, REG_CONTROL, 32'h0000_0001, value);
+
+    foreach (tails[t]) begin
+      first = cycle + 32;
+      sweep_bursts.push_back('{first, 4'(TAIL_CONTEXT), 0, 64, -1, tails[t]});
+      wait_for_cycle(first + 64 + 200);
+      host_transfer(1'b0, REG_SEARCH, 32'd0, value);
+      if (value[0] !== 1'b1 || int'(value[7:4]) != TAIL_CONTEXT) begin
+        fail($sformatf("SEARCH reads %h after a burst whose last %0d cells were out of order, expected a search of context %0d",
+                       value, tails[t], TAIL_CONTEXT));
+      end
+      wait_search_idle();
+      host_transfer(1'b0, REG_FLAGS, 32'd0, value);
+      if (value[2] !== 1'b1) begin
+        fail($sformatf("FLAGS is %h after %0d cells out of order", value, tails[t]));
+      end
+      host_transfer(1'b1, REG_FLAGS, 32'h0000_001F, value);
+    end
+    host_transfer(1'b1, REG_CONTROL, 32'd0, value);
+    free_outputs = 1'b0;
+    $display("order tail: %0d bursts with out-of-order tails searched", $size(tails));
+  endtask
+
+  // Threshold rule in both banks
+  // With +bank_threshold the threshold at which one set of 512 cells stops giving a
+  // peak is found by halving in bank 0, and the same cells in bank 1 must give a peak
+  // one below it and none at it. A burst goes to bank 0 whenever that one is free, so
+  // the cells reach bank 1 only behind a search that holds bank 0 and ends while
+  // they fill.
+  localparam int THRESHOLD_CONTEXT = 2;
+
+  int unsigned threshold_search_cycles = 0;
+  int threshold_cells = 0;
+
+  task automatic threshold_search(input logic [31:0] threshold, input bit bank_one, output bit found);
+    logic [31:0] value;
+    int unsigned first;
+    if (bank_one) begin
+      host_transfer(1'b1, 12'(12'h041 + 4 * THRESHOLD_CONTEXT), 32'hFFFF_FFFF, value);
+      first = cycle + 32;
+      sweep_bursts.push_back('{first, 4'(THRESHOLD_CONTEXT), 0, 8, -1, 0});
+      sweep_bursts.push_back('{first + 8 + threshold_search_cycles - 300, 4'(THRESHOLD_CONTEXT), 0, 512,
+                               threshold_cells, 0});
+      wait_for_cycle(first + 8 + 100);
+      host_transfer(1'b1, 12'(12'h041 + 4 * THRESHOLD_CONTEXT), threshold, value);
+      wait_for_cycle(first + 8 + threshold_search_cycles + 212 + 200);
+    end else begin
+      host_transfer(1'b1, 12'(12'h041 + 4 * THRESHOLD_CONTEXT), threshold, value);
+      first = cycle + 32;
+      sweep_bursts.push_back('{first, 4'(THRESHOLD_CONTEXT), 0, 512, threshold_cells, 0});
+      wait_for_cycle(first + 512 + 200);
+    end
+    wait_search_idle();
+    host_transfer(1'b0, REG_SEARCH_LAST, 32'd0, value);
+    if (int'(value[27:24]) != THRESHOLD_CONTEXT || int'(value[15:0]) < 512 * int'(value[20:16])) begin
+      fail($sformatf("SEARCH_LAST is %h, expected a full search of context %0d", value, THRESHOLD_CONTEXT));
+    end
+    threshold_search_cycles = value[15:0];
+    found = value[28];
+    host_transfer(1'b0, REG_FLAGS, 32'd0, value);
+    if (value[4] !== 1'b0) begin
+      fail($sformatf("FLAGS is %h, a threshold search was abandoned", value));
+    end
+
+    // back to acquisition after a peak
+    if (found) begin
+      host_transfer(1'b1, 12'(12'h040 + 4 * THRESHOLD_CONTEXT), 32'h0000_0005, value);
+    end
+  endtask
+
+  task automatic bank_threshold_run();
+    logic [31:0] value;
+    longint low;
+    longint high;
+    longint middle;
+    bit found;
+
+    phase_reset(600000);
+
+    // Random cells behind the vectors' own, not a vector symbol. The pilots of a vector
+    // symbol agree with the pattern, and with them a phase bit stuck in one bank left
+    // the power unchanged.
+    threshold_cells = int'(run_words[RUN_CELLS]);
+    for (int i = 0; i < 512; i++) cells[threshold_cells + i] = $urandom;
+
+    host_transfer(1'b1, REG_STD_FRAME, 32'd40, value);
+    host_transfer(1'b1, 12'(12'h040 + 4 * THRESHOLD_CONTEXT), 32'h0000_0001, value);
+    host_transfer(1'b1, REG_CONTROL, 32'h0000_0001, value);
+
+    threshold_search(32'd0, 1'b0, found);
+    if (!found) begin
+      fail("the threshold cells give no peak at CTX_THRESHOLD 0");
+      return;
+    end
+
+    // Power >> 2 lies in (low, high]
+    low = 0;
+    high = 64'hFFFF_FFFF;
+    while (high - low > 1) begin
+      middle = low + (high - low) / 2;
+      threshold_search(32'(middle), 1'b0, found);
+      if (found) low = middle;
+      else high = middle;
+    end
+
+    threshold_search(32'(low), 1'b1, found);
+    if (!found) begin
+      fail($sformatf("the threshold cells give a peak at CTX_THRESHOLD %h in bank 0 but not in bank 1", 32'(low)));
+    end
+    threshold_search(32'(high), 1'b1, found);
+    if (found) begin
+      fail($sformatf("the threshold cells give no peak at CTX_THRESHOLD %h in bank 0 but one in bank 1", 32'(high)));
+    end
+    host_transfer(1'b1, REG_CONTROL, 32'd0, value);
+    free_outputs = 1'b0;
+    $display("bank threshold: power >> 2 of the threshold cells is %0d in both banks", high);
+  endtask
+
+  // Ruled-out pilot phases
+  // With +phase_mask one ISDB-Tsb context in acquisition never finds a peak. Each
+  // character of the schedule is one burst. I comes with no search running and is
+  // checked against the mask that the testbench keeps. B comes during a search, is
+  // not searched, and only moves the count. X is on a ruled-out phase and is followed
+  // at once by Y, which then takes bank 1 because bank 0 is still filling, and Y is
+  // checked as I is.
+  localparam int MASK_CONTEXT = 6;
+
+  task automatic phase_mask_run();
+    logic [31:0] value;
+    int unsigned first;
+    string schedule;
+    logic [3:0] mask;
+    int searched_phase;
+    int searches;
+    bit expected;
+
+    schedule = "IBBBIIBBIXYBXYIII";
+    phase_reset(300000);
+    host_transfer(1'b1, REG_STD_FRAME_ISDB, 32'd40, value);
+    host_transfer(1'b1, 12'(12'h040 + 4 * MASK_CONTEXT), 32'h0000_0003, value);
+    host_transfer(1'b1, 12'(12'h041 + 4 * MASK_CONTEXT), 32'hFFFF_FFFF, value);
+    host_transfer(1'b1, REG_CONTROL, 32'h0000_0001, value);
+
+    mask = 4'd0;
+    searched_phase = -1;
+    searches = 0;
+    for (int i = 0; i < schedule.len(); i++) begin
+      int checked;
+      if (schedule[i] == "Y") continue;
+      if (schedule[i] != "B") begin
+        wait_search_idle();
+        if (searched_phase >= 0) begin
+          mask[searched_phase] = 1'b1;
+          if (mask == 4'hF) mask = 4'd0;
+          searched_phase = -1;
+        end
+      end
+      checked = schedule[i] == "X" ? i + 1 : i;
+      if (schedule[i] == "X" && !mask[i % 4]) begin
+        fail($sformatf("burst %0d of the phase mask schedule is not on a ruled-out phase", i));
+      end
+      first = cycle + 32;
+      sweep_bursts.push_back('{first, 4'(MASK_CONTEXT), 0, 8, -1, 0});
+      if (schedule[i] == "X") sweep_bursts.push_back('{first + 8, 4'(MASK_CONTEXT), 0, 8, -1, 0});
+      wait_for_cycle(first + 8 * (checked - i + 1) + 200);
+      if (schedule[i] != "B") begin
+        expected = !mask[checked % 4];
+        host_transfer(1'b0, REG_SEARCH, 32'd0, value);
+        if (value[0] !== expected || (expected && int'(value[7:4]) != MASK_CONTEXT)) begin
+          fail($sformatf("SEARCH reads %h after burst %0d of the schedule with phases %b ruled out, expected %0s",
+                         value, checked, mask, expected ? "a search" : "no search"));
+        end
+        if (expected) begin
+          searched_phase = checked % 4;
+          searches++;
+        end
+      end
+    end
+    wait_search_idle();
+    host_transfer(1'b1, REG_CONTROL, 32'd0, value);
+    free_outputs = 1'b0;
+    $display("phase mask: %0d bursts, %0d searched", schedule.len(), searches);
   endtask
 
   // Finish
@@ -1356,6 +1576,9 @@ module saloum_sync_tb;
     end
     if (errors == 0 && abort_sweep) abort_sweep_run();
     if (errors == 0 && twin_sweep) twin_sweep_run();
+    if (errors == 0 && order_tail) order_tail_run();
+    if (errors == 0 && bank_threshold) bank_threshold_run();
+    if (errors == 0 && phase_mask) phase_mask_run();
     if (errors != 0) begin
       $display("BENCH FAIL: %0d mismatches in test %s", errors, test_name);
       $error("bench mismatch");
