@@ -269,11 +269,15 @@ record under ``runs/``.
      - open
    * - 26
      - The block is about twice the planned size: 69,812 cells with 8
-       lanes, of which 11,559 registers (runs 001 and 002).
+       lanes, of which 11,559 registers (runs 001 and 002), and 73,364 cells
+       with 12,211 registers after synthesis and 85,048 cells after routing
+       at the release (runs 011 and 012).
      - minor
-     - The outline grows to hold 52% utilization. Reading the status
-       copies from the loop-state store would save about 1,280 registers.
-     - run records 001 to 004
+     - The outline grew to hold 52% utilization at RTL freeze, and the
+       locked cell ceiling holds the design. Reading the status copies from
+       the loop-state store would save about 1,280 registers and is kept for
+       a later area recovery.
+     - run records 001 to 004, 010
      - open
    * - 27
      - An ISDB-Tsb context tracks with its frame known, and the start cell

@@ -11,11 +11,14 @@ port behaviour is specified in *Saloum-SYNC interface* and the design in
 *Saloum-SYNC specification*. These notes give what the chip needs at the
 block's boundary.
 
-Figures name the run that made them. Run 006 is the last run recorded
-under ``runs/``. The *views trial* is a rebuild of the committed flow at
-commit 522411c on the same 2,700 x 1,350 um trial outline, made to build
-and check the views below, and timed by the sign-off command's slack
-check. Figures of the release run replace both once it is made.
+The figures below come from run 012, the release run, unless they say
+otherwise. Run 012 is ``make signoff THREADS=4`` on a clean checkout of
+commit 27bfc7d. It rebuilt synthesis and the layout to GDS on the frozen
+outline, built the views from the final database, and ran sign-off, the
+project's own checks and the views' consistency check. The *views trial*
+is an earlier rebuild of the flow on the 2,700 x 1,350 um trial outline,
+and it is named only for the two findings below that were not measured
+again in run 012.
 
 
 Hand-off views
@@ -53,11 +56,12 @@ Hand-off views
 
 The timing views are made with the cell Liberty of the OpenROAD flow
 platform (release 0.1.3 of the kit's cells), because that is what sign-off
-reads. The kit's own release 0.1.4 times the block 0.12 ns worse at the
-slow corner (views trial), so the chip should time the block with the same
-release. The SPEF views are extracted by OpenROAD with the platform's
-rules, with capacitance 12% up at the slow corner and 12% down at the fast
-corner, as sign-off extracts them.
+reads. On the views trial the kit's own release 0.1.4 timed the block
+0.12 ns worse at the slow corner. That comparison was not repeated on run
+012, and the chip should time the block with the same release as sign-off.
+The SPEF views are extracted by OpenROAD with the platform's rules, with
+capacitance 12% up at the slow corner and 12% down at the fast corner, as
+sign-off extracts them.
 
 ``make check-views`` holds the views to each other and to sign-off. It
 compares the LEF with the DEF (size, site, every pin's direction, layer and
@@ -69,97 +73,103 @@ slack must lie within 2% of the sign-off report of the same DEF
 (``VIEWS_SIGNOFF_REPORT``, by default that of ``make signoff``), and no
 endpoint may be left without a timed path. Last, each Liberty model is
 timed in a wrapper with the functional constraints, and its worst port
-slack must be non-negative and within 10 ps of the flat netlist's. On the
-views trial all eight parts pass, and the worst slacks timed on the views
-agree with sign-off's (see Timing margins) within 0.02% in every mode and
+slack must be non-negative and within 10 ps of the flat netlist's. In run
+012 all eight parts pass, and the worst slacks timed on the views agree
+with sign-off's (see Timing margins) to within 0.1 ps in every mode and
 corner.
 
-Note that the check compares worst slacks only. A fast SPEF with its
-capacitance scaled by 0.70 in place of 0.88 still stayed within 2% of
-sign-off there, and only the model part of the check failed on it.
+Note that the check compares worst slacks only. On the views trial a fast
+SPEF with its capacitance scaled by 0.70 in place of 0.88 still stayed
+within 2% of sign-off, and only the model part of the check failed on it.
 
 
 Outline and pins
 ----------------
 
 The outline is a 2:1 rectangle, long east to west, frozen at 2,800 x
-1,400 um. Run 006 and the views trial were still laid out on the 2,700 x
-1,350 um trial outline. The block routes signals on Metal1 to Metal5 and
-uses TopMetal1 and TopMetal2 for its grid. Its LEF obstructs Metal1 to
-Metal5 and TopMetal1 over the whole outline, with the pins cut out at their
-layer's spacing, so the chip routes nothing over the block on those layers.
-TopMetal2 carries only the supply straps and is left open. The LEF also
-names the core site ``CoreSite``, because a macro without a site can stop
-the chip's detailed placer on hybrid rows.
+1,400 um. In run 012 it holds 85,048 standard cells of 1,450,223 um² and
+the seven SRAMs of 601,848 um² in a core of 3,852,272 um², a utilization
+of 53.3% (the project's outline check). The outline was fixed at 52%, and
+the registers added after the freeze make up the difference. The block
+routes signals on Metal1 to Metal5 and uses TopMetal1 and TopMetal2 for its
+grid. Its LEF obstructs Metal1 to Metal5 and TopMetal1 over the whole
+outline, with the pins cut out at their layer's spacing, so the chip routes
+nothing over the block on those layers. TopMetal2 carries only the supply
+straps and is left open. The LEF also names the core site ``CoreSite``,
+because a macro without a site can stop the chip's detailed placer on
+hybrid rows.
 
 Every signal pin lies on the outline's edge, on Metal3 on the west and east
-edges and on Metal2 on the south edge.
+edges and on Metal2 on the south edge. The cell input and the corrected
+cells face each other across the block, the corrections leave the west
+edge near its north end, and the clocks enter near the centre of the south
+edge.
 
 .. pin table begin
 
 .. Generated by flow/views.tcl: edit the generator, not the table.
 
-This table is generated by ``make integration-pins`` from the final DEF of the views trial.
-Positions are pin centres on its 2700 x 1350 um outline, from the south-west corner.
+This table is generated by ``make integration-pins`` from the final DEF of run 012.
+Positions are pin centres on its 2800 x 1400 um outline, from the south-west corner.
 
 ========================= ========= ===== ===== ====== ====================
 port                      direction width edge  layer  position (um)
 ========================= ========= ===== ===== ====== ====================
-``cell_in_valid``         input     1     west  Metal3 y 530.46
-``cell_in_start``         input     1     west  Metal3 y 531.3
-``cell_in_context[3:0]``  input     4     west  Metal3 y 532.14 to 534.66
-``cell_in_carrier[8:0]``  input     9     west  Metal3 y 535.5 to 569.94
-``cell_in_iq[31:0]``      input     32    west  Metal3 y 541.38 to 589.26
-``corr_valid``            output    1     west  Metal3 y 1010.1
-``corr_context[3:0]``     output    4     west  Metal3 y 1010.94 to 1015.14
-``corr_drift[23:0]``      output    24    west  Metal3 y 1011.78 to 1047.06
-``corr_freq[23:0]``       output    24    west  Metal3 y 1035.3 to 1070.58
-``scan_in[7:0]``          input     8     south Metal2 x 900 to 906.72
-``clk_core``              input     1     south Metal2 x 1340.16
-``clk_reg``               input     1     south Metal2 x 1350.24
-``clk_scan``              input     1     south Metal2 x 1359.84
-``rst_core_n``            input     1     south Metal2 x 1368.48
-``test_mode``             input     1     south Metal2 x 1369.44
-``rst_reg_n``             input     1     south Metal2 x 1384.8
-``reg_wdata[31:0]``       input     32    south Metal2 x 1392.48 to 1461.6
-``reg_addr[11:0]``        input     12    south Metal2 x 1424.16 to 1465.44
-``reg_we``                input     1     south Metal2 x 1466.4
-``reg_rdata[31:0]``       output    32    south Metal2 x 1467.36 to 1498.08
-``reg_req``               input     1     south Metal2 x 1492.32
-``reg_ack``               output    1     south Metal2 x 1499.04
-``scan_en``               input     1     south Metal2 x 1582.56
-``scan_out[7:0]``         output    8     south Metal2 x 1790.88 to 1799.52
-``cell_out_context[3:0]`` output    4     east  Metal3 y 420.42 to 422.94
-``cell_out_frame``        output    1     east  Metal3 y 423.78
-``cell_out_carrier[8:0]`` output    9     east  Metal3 y 432.18 to 455.7
-``cell_out_valid``        output    1     east  Metal3 y 447.3
-``cell_out_start``        output    1     east  Metal3 y 449.82
-``cell_out_iq[31:0]``     output    32    east  Metal3 y 450.66 to 479.22
+``cell_in_carrier[8:0]``  input     9     west  Metal3 y 680.82 to 687.54
+``cell_in_context[3:0]``  input     4     west  Metal3 y 688.38 to 690.9
+``cell_in_start``         input     1     west  Metal3 y 691.74
+``cell_in_valid``         input     1     west  Metal3 y 692.58
+``cell_in_iq[31:0]``      input     32    west  Metal3 y 738.78 to 764.82
+``corr_context[3:0]``     output    4     west  Metal3 y 1220.1 to 1222.62
+``corr_drift[23:0]``      output    24    west  Metal3 y 1223.46 to 1242.78
+``corr_freq[23:0]``       output    24    west  Metal3 y 1243.62 to 1262.94
+``corr_valid``            output    1     west  Metal3 y 1263.78
+``scan_in[7:0]``          input     8     south Metal2 x 950.88 to 957.6
+``scan_en``               input     1     south Metal2 x 1337.76
+``scan_out[7:0]``         output    8     south Metal2 x 1346.4 to 1380
+``clk_core``              input     1     south Metal2 x 1390.08
+``clk_reg``               input     1     south Metal2 x 1400.16
+``clk_scan``              input     1     south Metal2 x 1410.24
+``reg_we``                input     1     south Metal2 x 1474.08
+``reg_wdata[31:0]``       input     32    south Metal2 x 1475.04 to 1505.76
+``rst_core_n``            input     1     south Metal2 x 1476
+``reg_req``               input     1     south Metal2 x 1506.72
+``reg_rdata[31:0]``       output    32    south Metal2 x 1507.68 to 1537.44
+``reg_addr[11:0]``        input     12    south Metal2 x 1538.4 to 1548.96
+``reg_ack``               output    1     south Metal2 x 1549.92
+``test_mode``             input     1     south Metal2 x 1585.44
+``rst_reg_n``             input     1     south Metal2 x 1659.36
+``cell_out_carrier[8:0]`` output    9     east  Metal3 y 680.82 to 690.9
+``cell_out_context[3:0]`` output    4     east  Metal3 y 686.7 to 690.06
+``cell_out_frame``        output    1     east  Metal3 y 691.74
+``cell_out_start``        output    1     east  Metal3 y 692.58
+``cell_out_valid``        output    1     east  Metal3 y 693.42
+``cell_out_iq[31:0]``     output    32    east  Metal3 y 738.78 to 764.82
 ========================= ========= ===== ===== ====== ====================
 
 .. pin table end
-
 
 Supplies
 --------
 
 The block has one supply, VDD and VSS at 1.2 V (1.08 V at the slow
 corner). Its supply pins are the TopMetal2 straps, which run east to west
-across the whole outline, 4 um wide, in pairs of VDD and VSS every 63.06 um
-(22 of each net on the views trial). Short TopMetal1 stubs of the
-north-to-south straps also reach the north and south edges, and the LEF
-gives them as pins too. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are both on
-VDD inside the block.
+across the whole outline, 4 um wide, in pairs of VDD and VSS every
+62.43 um, 23 of each net. The TopMetal1 straps run north to south every
+63.05 um, and their short stubs at the north and south edges, 45 of each
+net on each edge, are pins in the LEF too (run 012, from the LEF). The
+SRAMs' ``VDD!`` and ``VDDARRAY!`` are both on VDD inside the block.
 
 The static drop limit of 3% covers the chip and the block together, since
 their drops add. The block takes one third of it, 10.8 mV at 1.08 V, and the
 chip's grid up to the block's straps the other two thirds. TopMetal2 is the
 top metal, so the chip can reach the straps only at their west and east
 ends, and both ends must be fed. The strap pitch is set so that the block
-stays within its share at a design power of 100 mW. Sign-off, which feeds the
-block over its straps, measured 0.03% on VDD and 0.04% on VSS at the
-workload's 19.2 mW (run 006). That figure leaves out the drop along the
-end-fed straps, which the specification estimates at about 6 mV at 100 mW.
+stays within its share at a design power of 100 mW. Sign-off, which feeds
+the block over its straps, measured a static drop of 0.030% (0.362 mV) on
+VDD and 0.037% (0.441 mV) on VSS at the workload's 21.43 mW at the typical
+corner (run 012). That figure leaves out the drop along the end-fed straps,
+which the specification estimates at about 6 mV at 100 mW.
 
 
 Clocks
@@ -192,10 +202,10 @@ period and a hold uncertainty of 50 ps.
 
 The port budgets count from the mean clock arrival at the port registers,
 so the FFT, the resampler and the equalizer should be clocked that much
-after the block's clock pin. On the views trial the arrival at the register
-nearest the mean is:
+after the block's clock pin. The arrival at the register nearest the mean
+is given below, as the integration constraints of run 012 hold it.
 
-.. list-table:: Clock arrival at the port registers, late and early with the 5% derates (views trial)
+.. list-table:: Clock arrival at the port registers, late and early with the 5% derates (run 012)
    :header-rows: 1
 
    * - clock
@@ -204,16 +214,16 @@ nearest the mean is:
      - fast (ns)
    * - ``clk_core``
      - func
-     - 2.870 and 2.597
-     - 1.220 and 1.104
+     - 2.3864 and 2.1591
+     - 1.0263 and 0.9285
    * - ``clk_reg``
      - func
-     - 2.823 and 2.554
-     - 1.187 and 1.074
+     - 2.4917 and 2.2544
+     - 1.0421 and 0.9429
    * - ``clk_scan``
      - shift
-     - 3.157 and 2.857
-     - 1.323 and 1.197
+     - 2.5683 and 2.3237
+     - 1.0954 and 0.9910
 
 
 Port budgets
@@ -258,10 +268,10 @@ stand alone instead. They give that pin's late and early arrival as numbers
 for each corner, and add them to the input delays and take them off the
 output delays. Set ``corner`` to ``slow`` or ``fast`` before reading either
 file. The Liberty models carry the same budgets in their setup, hold and
-clock-to-output tables. On the views trial the worst port slack through the
-block is:
+clock-to-output tables. The worst port slack through the block, as the
+model part of the views' consistency check timed it, is:
 
-.. list-table:: Worst slack of the port paths, func mode (views trial)
+.. list-table:: Worst slack of the port paths, func mode (run 012)
    :header-rows: 1
 
    * - paths
@@ -270,25 +280,25 @@ block is:
      - fast setup (ns)
      - fast hold (ns)
    * - from the inputs, flat netlist
-     - 1.035
-     - 0.725
-     - 2.796
-     - 0.253
+     - 1.742
+     - 0.622
+     - 3.082
+     - 0.205
    * - from the inputs, Liberty model
-     - 1.039
-     - 0.724
-     - 2.799
-     - 0.252
+     - 1.741
+     - 0.623
+     - 3.081
+     - 0.206
    * - to the outputs, flat netlist
-     - 1.716
-     - 0.481
-     - 2.798
-     - 0.161
+     - 1.924
+     - 0.485
+     - 2.912
+     - 0.160
    * - to the outputs, Liberty model
-     - 1.714
-     - 0.479
-     - 2.797
-     - 0.162
+     - 1.923
+     - 0.485
+     - 2.912
+     - 0.161
 
 
 Register port
@@ -378,14 +388,15 @@ runs from ``scan_in[i]`` to ``scan_out[i]``.
 Chain 0 begins with the 135 ``clk_reg`` flops, followed by a lockup latch
 (``scan_lockup``, ``sg13g2_dllrq_1``, open while its clock is low) and then
 ``clk_core`` flops. No other chain mixes the two domains, and no chain ends
-on a synchronizer's first stage. Repair put no inverting path on any chain
-of the views trial. ``saloum_sync_chains.txt`` lists every chain with its
-ports, length and inversion, then each cell from ``scan_in`` to ``scan_out``
-with its scan input pin (``SCD``, or ``D`` of the latch), cell, functional
-clock, and whether the path into it inverts. The bit shifted in first is
-the first out.
+on a synchronizer's first stage. ``saloum_sync_chains.txt`` lists every
+chain with its ports, length and inversion, then each cell from ``scan_in``
+to ``scan_out`` with its scan input pin (``SCD``, or ``D`` of the latch),
+cell, functional clock, and whether the path into it inverts. The bit
+shifted in first is the first out. In run 012 the chains hold 12,204 flops,
+no path along any chain inverts, and the project's scan shift simulation
+passed every chain with no wrong bit.
 
-.. list-table:: Chains of the views trial
+.. list-table:: Chains of run 012, from ``saloum_sync_chains.txt``
    :header-rows: 1
 
    * - chain
@@ -393,37 +404,37 @@ the first out.
      - head
      - tail
    * - 0
-     - 1,460
-     - ``u_reg_port.reg_rdata[2]``
-     - ``u_correlator.cos_square[30]``
+     - 1,526
+     - ``u_reg_port.reg_rdata[18]``
+     - ``u_reg_file.context_gains[415]``
    * - 1
-     - 1,461
-     - ``u_correlator.cos_high_high[14]``
-     - ``u_reg_file.context_guard_ratio[214]``
+     - 1,525
+     - ``u_reg_file.context_gains[393]``
+     - ``u_pilot_estimator.product_history[15]``
    * - 2
-     - 1,460
-     - ``u_reg_file.context_guard_ratio[215]``
-     - ``u_loop_filters.corr_freq[16]``
+     - 1,526
+     - ``u_pilot_estimator.product_history[13]``
+     - ``u_loop_filters.u1_phase_error[14]``
    * - 3
-     - 1,460
-     - ``u_loop_filters.status_phase[227]``
-     - ``u_loop_filters.u1_gain_frequency[3]``
+     - 1,525
+     - ``u_loop_filters.u1_phase_error[19]``
+     - ``u_pilot_estimator.history_capture[12]``
    * - 4
-     - 1,460
-     - ``u_loop_filters.slot_guard_ratio[15]``
-     - ``u_loop_filters.slot_loop[247]``
+     - 1,526
+     - ``u_pilot_estimator.history_capture[10]``
+     - ``u_rotator.queue_gain[3][8]``
    * - 5
-     - 1,461
-     - ``u_loop_filters.slot_loop[260]``
-     - ``u_pilot_estimator.fit3_u_m2[6]``
+     - 1,525
+     - ``u_rotator.queue_gain[3][10]``
+     - ``u_rotator.u_cordic.tag[1][6]``
    * - 6
-     - 1,460
-     - ``u_pilot_estimator.fit3_u_m2[4]``
-     - ``u_reg_file.standard_last_carrier[10]``
+     - 1,526
+     - ``u_rotator.u_cordic.tag[3][0]``
+     - ``u_reg_file.context_gains[282]``
    * - 7
-     - 1,460
-     - ``u_reg_file.fit_b[85]``
-     - ``u_rotator.u_cordic.stage[1][35]``
+     - 1,525
+     - ``u_reg_file.config_read_stage[25]``
+     - ``u_sequencer.tmcc_word[99]``
 
 Instance names are given here without the suffix that synthesis adds
 (``$_DFFE_PN0P_`` and the like), which the chain file keeps. Only shift is
@@ -464,54 +475,126 @@ test of its own.
 Clock trunk
 -----------
 
-``clk_core`` leaves its clock mux at the centre of the south edge and runs
-along the south strip under the SRAM band to both ends, then north in each
-zone, to five regional gates (``sg13g2_slgcp_1``) and a small ungated
-branch. ``trunk_plan.rst`` gives each gate's tap and planned arrival, and
-``trunk_report.rst`` the measured arrival at each gate's clock pin at the
-slow corner. On the views trial every gate arrives 0.094 to 0.165 ns ahead
-of its planned 1.20 ns, inside the 0.2 ns tolerance, and 10,853 of the
-11,547 ``clk_core`` flops (94.0%) are behind a gate.
+``clk_core`` leaves its clock mux at the trunk root (1400, 40 um), near the
+centre of the south edge, and runs along the south strip under the SRAM
+band to both ends, then north in each zone, to five regional gates
+(``sg13g2_slgcp_1``) and a small ungated branch. A short third branch leads
+from the root to the register gate in the strip. ``trunk_plan.rst`` gives
+each gate's tap and planned arrival, and ``trunk_report.rst`` the measured
+arrival at each gate's clock pin at the slow corner.
+
+.. list-table:: Planned against measured arrival at the regional gates, slow corner (run 012)
+   :header-rows: 1
+
+   * - gate
+     - region
+     - planned tap (um)
+     - placed at (um)
+     - planned (ns)
+     - measured, views (ns)
+     - measured, check (ns)
+     - flops
+   * - ``u_cg_input``
+     - input and buffers
+     - 650, 1000
+     - 651, 1007
+     - 0.95
+     - 0.989 (+0.039)
+     - 0.960 (+0.010)
+     - 600
+   * - ``u_cg_pilot``
+     - pilot and loops
+     - 650, 670
+     - 646, 675
+     - 0.95
+     - 0.865 (−0.085)
+     - 0.842 (−0.108)
+     - 5,505
+   * - ``u_cg_corr``
+     - correlator bank
+     - 2450, 660
+     - 2453, 663
+     - 0.95
+     - 0.894 (−0.056)
+     - 0.868 (−0.082)
+     - 1,468
+   * - ``u_cg_rot``
+     - rotator and output
+     - 2450, 1000
+     - 2457, 1004
+     - 0.95
+     - 1.010 (+0.060)
+     - 0.981 (+0.031)
+     - 1,231
+   * - ``u_cg_reg``
+     - register and pattern load
+     - 1630, 230
+     - 1628, 221
+     - 0.95
+     - 0.994 (+0.044)
+     - 0.988 (+0.038)
+     - 2,118
+
+The views column is ``trunk_report.rst``, timed with the slow SPEF view,
+and the check column is the project's trunk check (``make check-trunk``).
+The check scales the extracted resistance by 1.19 and the capacitance by
+1.09 at the slow corner, where the views scale only the capacitance, by
+1.12, so the two differ by up to 29 ps. Every gate arrives within 0.2 ns of
+its plan in both. The ungated branch holds the other 1,147 ``clk_core``
+flops, so 10,922 of the 12,069 (90.5%) are behind a gate.
+
+The project's clock check measured a ``clk_core`` insertion delay of
+2.531 ns at the slow corner, a ``clk_core`` skew of 0.298 ns (0.107 ns at
+the fast corner) and a ``clk_reg`` skew of 0.024 ns (0.010 ns at the fast
+corner), all on the check's own extraction (run 012).
 
 
 Timing margins
 --------------
 
-.. list-table:: Worst slack of sign-off's slack check (views trial)
+.. list-table:: Worst slack of sign-off's slack check (run 012)
    :header-rows: 1
 
    * - mode
      - slow setup (ns)
      - slow hold (ns)
+     - typical setup (ns)
+     - typical hold (ns)
      - fast setup (ns)
      - fast hold (ns)
    * - func
-     - +0.583
-     - +0.307
-     - +2.796
-     - +0.114
+     - +0.334
+     - +0.310
+     - +2.554
+     - +0.180
+     - +2.913
+     - +0.086
    * - shift
-     - +16.381
-     - +0.307
-     - +17.947
-     - +0.114
+     - +15.921
+     - +0.310
+     - +17.101
+     - +0.180
+     - +17.779
+     - +0.086
 
 
 Limitations
 -----------
 
-The block is not signed off. Its open items are the sign-off command's
-register check against the RTL, one DRC marker at the south edge of
-``u_loop_state``, the ``clk_core`` insertion delay (2.820 ns against
-2.7 ns) and skew (0.741 ns against 0.6 ns) at the slow corner, and the
-utilization of the trial outline (all run 006). The views of both runs
-above were built on the trial outline, and the views of the frozen outline
-are still to come.
+The block is not signed off. Run 012 ended with SIGNOFF OPEN, with 29 of
+the sign-off command's checks passed and its register check against the RTL
+still open. That check pairs the CORDIC's unpacked tag arrays with the
+netlist's flops in reverse stage order, so 2,598 of 12,157 registers and 24
+SRAM address and enable inputs appear to differ, which is recorded as a
+fault of the check. The project's equivalence proof of the routed netlist
+against the RTL, made within run 012 with the chains stitched and
+``scan_en`` held at 0, passed and stands in for it. The kit's extra DRC
+rules and density were not checked, nor the inside of the SRAMs, and the
+power figure leaves out glitch power, because its activity comes from a
+simulation without cell delays.
 
 The open rows of *Saloum-SYNC design review* are these:
 
-* The block cannot tell the ISDB-Tsb frame start from the continual
-  pilots, which are the same in every symbol (row 18).
 * With all 16 contexts in acquisition and bursts at the 1,024-cycle
   minimum, acquiring them all takes 256 bursts (2.15 ms) where 48 would do,
   because searches take turns in rank order (row 21).
@@ -520,8 +603,8 @@ The open rows of *Saloum-SYNC design review* are these:
   previous one and they are unevenly spaced (row 24).
 * A step in the timing slope, such as an FFT window jump, drives
   ``corr_freq`` to its limit for about 25 symbols (row 25).
-* The block is about twice its planned size, about 82,000 placed cells
-  against 32,000 (row 26).
+* The block is about twice its planned size, 85,048 placed cells against
+  the 32,000 of the first plan (row 26, run 012).
 * An ISDB-Tsb context whose frame is known and which loses one start cell
   falls a symbol behind and tracks on data carriers with wrong corrections
   and a wrong ``cell_out_frame``, and the host cannot tell which context to
@@ -530,12 +613,13 @@ The open rows of *Saloum-SYNC design review* are these:
   acquire and then track wrongly, because the unwrap across the wider gaps
   of its pilot pattern fails (row 28).
 * An ISDB-Tsb context needs up to four searches and then up to 220 symbols
-  for its frame, which the acquisition times in the specification leave out
-  (row 29).
+  for its frame. The specification now states these times as derived
+  figures, and no run has measured them (row 29).
 * With ``CONTROL.pair`` set on ISDB-Tsb, a faded branch sends nothing east
   until its own search finds a peak, so diversity does not yet help it
   acquire (row 30).
 * A burst lost at frame position 8 before the frame is known delays the
   frame by one whole frame (row 31).
-* The specification's TMCC sum and its handling of a confirming search at
-  another offset need wording fixes (rows 32 and 33).
+* When the confirming search of an ISDB-Tsb context finds its peak at
+  another offset, the count and frame are kept, but no bench run yet
+  re-acquires a context one carrier away to show it (row 33).
