@@ -14,8 +14,7 @@ figures), since no input of the layout changed.
 
 .. code-block:: text
 
-   eqcheck: Verdict: EQUIVALENT (exit 0) ... registers free (not paired one to one),
-            assuming inputs held at constants: scan_en=0
+   make equiv-final: equivalence exit code 0 (scan_en held at 0, scan_out compared off)
    checks on final.odb: 5 passed, 0 failed
    check-views: 8 passed, 0 failed
    OPEN  rtl          4 of 6 items passed
