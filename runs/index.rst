@@ -118,3 +118,12 @@ reports unless the record gives sign-off's.
      - 0
      - 1.450
      - `011_clean.rst`
+   * - 012
+     - release 1.0: make signoff on a clean checkout, and the release bars
+     - +0.334 (sign-off)
+     - 0
+     - +0.086 (sign-off)
+     - 0
+     - 0
+     - 1.450
+     - `012_release.rst`
