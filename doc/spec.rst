@@ -784,7 +784,9 @@ The plan's estimate was about 32,000 instances of 17 um² and a 2,100 x
 and run 006 was laid out on a 2,700 x 1,350 um trial outline at 55.6%.
 From run 007 on, the floorplan script takes the frozen die from its
 settings, and every position below is given on that die. Run 009 measured
-81,072 cells of 1,386,976 um² and 51.6% on it.
+81,072 cells of 1,386,976 um² and 51.6% on it. The enable copies and the
+TMCC state added 513 registers after freeze, and the release (run 012)
+measures 85,048 cells of 1,450,223 um² and 53.3%.
 
 Zones
 -----
