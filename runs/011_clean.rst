@@ -7,8 +7,9 @@ rebuilt synthesis, every layout stage to GDS and the hand-off views, proved
 the routed and ECO'd netlist equal to the RTL, ran the project's checks,
 the whole sign-off command and the views' consistency check, and wrote
 ``runs/signoff.csv``. It took 32 minutes on four layout threads. The
-layout is that of run 010 (the same cells, wire length, slack and clock
-figures), since no input of the layout changed.
+layout is that of run 010, since no input of the layout changed: the two
+final DEFs are equal byte for byte (``cmp``), and so is the picture that
+the flow draws from them, which is run 010's.
 
 .. image:: 010_final_rtl.png
 

@@ -7,8 +7,11 @@ then ``signoff run signoff/saloum_sync.toml --release`` on the same build.
 It rebuilt synthesis, every layout stage to GDS and the hand-off views,
 proved the routed and ECO'd netlist equal to the RTL, and ran the
 project's checks, the whole sign-off command and the views' consistency
-check. The layout is that of runs 010 and 011, and the sign-off record of
-run 011 holds to the figure.
+check. The layout is that of runs 010 and 011: the three final DEFs are
+equal byte for byte (``cmp``), and the sign-off record of run 011 holds to
+the figure.
+
+.. image:: 012_release.png
 
 .. code-block:: text
 
