@@ -134,15 +134,18 @@ module cordic_vector (
     last_phase     <= last_second.z;
   end
 
-  // Tags alongside
-  logic       tag_valid       [1:STAGES];
-  logic       tag_start       [1:STAGES];
-  logic       tag_bank        [1:STAGES];
-  logic [3:0] tag_context     [1:STAGES];
-  logic [8:0] tag_carrier     [1:STAGES];
-  logic       tag_end         [1:STAGES];
-  logic       tag_end_bank    [1:STAGES];
-  logic [3:0] tag_end_context [1:STAGES];
+  // Tags alongside. The one-bit tags are packed vectors, indexed by stage
+  // like the unpacked multi-bit ones: the sign-off equivalence check pairs
+  // an unpacked array of one-bit registers with the netlist's registers in
+  // reversed position, and a packed vector keeps the pairing by stage.
+  logic [1:STAGES] tag_valid;
+  logic [1:STAGES] tag_start;
+  logic [1:STAGES] tag_bank;
+  logic [3:0]      tag_context     [1:STAGES];
+  logic [8:0]      tag_carrier     [1:STAGES];
+  logic [1:STAGES] tag_end;
+  logic [1:STAGES] tag_end_bank;
+  logic [3:0]      tag_end_context [1:STAGES];
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
