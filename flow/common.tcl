@@ -589,3 +589,219 @@ proc extract_for_timing {stage} {
     read_spef -corner $corner $scaled
   }
 }
+
+# Pin groups whose ports are registered at the pins: {pattern side low high},
+# the span along the edge in um
+proc port_register_groups {} {
+  set die [[ord::get_db_block] getDieArea]
+  set centre [expr {[microns [$die xMax]] / 2.0}]
+  set half [expr {$::register_port_span / 2.0}]
+  set groups {}
+  foreach {pattern side} $::pin_sides {
+    lappend groups [list $pattern {*}$side]
+  }
+  lappend groups [list $::register_port_pins bottom [expr {$centre - $half}] [expr {$centre + $half}]]
+  return $groups
+}
+
+proc is_port_repeater {inst} {
+  return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
+
+# Each signal port of those groups with its register: the flop that takes
+# an input at D, or drives an output from Q, through buffers and delay cells
+# at most. Returns {port group flop} triples; a port with no register, or
+# with more than one, stops the script.
+proc port_registers {} {
+  set groups [port_register_groups]
+  set triples {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    set group -1
+    foreach entry $groups {
+      if {[string match [lindex $entry 0] $name]} {
+        set group [lsearch -exact $groups $entry]
+      }
+    }
+    if {$group < 0 || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      error "port $name is not connected"
+    }
+    set found {}
+    if {[$bterm getIoType] eq "INPUT"} {
+      set nets [list $net]
+      while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          if {[is_flop $inst] && [[$iterm getMTerm] getName] eq "D"} {
+            if {![string match $::enable_copy_pattern [$inst getName]]} {
+              lappend found $inst
+            }
+          } elseif {[is_port_repeater $inst]} {
+            set out [output_net $inst]
+            if {$out ne "NULL"} {
+              lappend nets $out
+            }
+          }
+        }
+      }
+    } else {
+      while {$net ne "NULL"} {
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver $iterm
+          }
+        }
+        if {$driver eq "NULL"} {
+          break
+        }
+        set inst [$driver getInst]
+        if {[is_flop $inst] && [[$driver getMTerm] getName] eq "Q"} {
+          lappend found $inst
+          break
+        }
+        if {![is_port_repeater $inst]} {
+          break
+        }
+        set net [[$inst findITerm A] getNet]
+      }
+    }
+    if {[llength $found] != 1} {
+      error "port $name has [llength $found] port registers"
+    }
+    lappend triples [list $name $group [lindex $found 0]]
+  }
+  return $triples
+}
+
+# A region along each group's span of its edge holds the group's registers.
+# Each register starts beside its own pin, so the placer keeps the order of
+# the pins.
+proc place_port_registers {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row [dbu $::row_height]
+  set groups [port_register_groups]
+  set triples [port_registers]
+  foreach entry $groups {
+    set index [lsearch -exact $groups $entry]
+    lassign $entry pattern side low high
+    set members {}
+    foreach triple $triples {
+      if {[lindex $triple 1] == $index} {
+        lappend members [lindex $triple 2]
+      }
+    }
+    set area 0.0
+    foreach flop $members {
+      set master [$flop getMaster]
+      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    set low [dbu [expr {$low - $::port_register_margin}]]
+    set high [dbu [expr {$high + $::port_register_margin}]]
+    set depth [dbu [expr {$area / $::port_register_density / [microns [expr {$high - $low}]]}]]
+    switch $side {
+      left {
+        set box [list [$core xMin] $low [expr {[$core xMin] + $depth}] $high]
+      }
+      right {
+        set box [list [expr {[$core xMax] - $depth}] $low [$core xMax] $high]
+      }
+      bottom {
+        set depth [expr {($depth + $row - 1) / $row * $row}]
+        set box [list $low [$core yMin] $high [expr {[$core yMin] + $depth}]]
+      }
+      default {
+        error "no port register region on the $side edge"
+      }
+    }
+    set name port_[string trim [regsub -all {\W} $pattern {}] _]
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region $name]
+    lassign $box x_low y_low x_high y_high
+    foreach flop $members {
+      $group addInst $flop
+    }
+    puts [format "%s: %d port registers in %.1f x %.1f um along the %s edge" $name [llength $members] \
+      [microns [expr {$x_high - $x_low}]] [microns [expr {$y_high - $y_low}]] $side]
+  }
+  foreach triple $triples {
+    lassign $triple port index flop
+    set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set region [[$flop getGroup] getRegion]
+    set box [lindex [$region getBoundaries] 0]
+    set x [expr {max([$box xMin], min([$box xMax] - [[$flop getMaster] getWidth], ([$pin xMin] + [$pin xMax]) / 2))}]
+    set y [expr {max([$box yMin], min([$box yMax] - [[$flop getMaster] getHeight], ([$pin yMin] + [$pin yMax]) / 2))}]
+    $flop setLocation $x $y
+  }
+}
+
+# How far each port register reaches from its pin: {port flop distance},
+# the Manhattan distance in um from the pin's centre to the flop's farthest
+# corner
+proc port_register_reach {} {
+  set block [ord::get_db_block]
+  set reach {}
+  foreach triple [port_registers] {
+    lassign $triple port index flop
+    set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set box [$flop getBBox]
+    set dx [expr {max(abs([$box xMin] - $px), abs([$box xMax] - $px))}]
+    set dy [expr {max(abs([$box yMin] - $py), abs([$box yMax] - $py))}]
+    lappend reach [list $port [$flop getName] [microns [expr {$dx + $dy}]]]
+  }
+  return $reach
+}
+
+# Signal pins within their spans: the pin groups on the west and east edges,
+# the register port around the clock pins and the rest of the south edge.
+# The floorplan places them once, and again once the port registers have
+# their places, so that each pin faces its register. The clock pins are
+# fixed and stay.
+proc place_signal_pins {} {
+  set block [ord::get_db_block]
+  set centre [expr {[microns [[$block getDieArea] xMax]] / 2.0}]
+  set placed_pins $::clock_pins
+  foreach {pattern side} $::pin_sides {
+    lassign $side edge low high
+    set names {}
+    foreach bterm [$block getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+      }
+    }
+    set_io_pin_constraint -pin_names $names -region $edge:$low-$high
+    lappend placed_pins {*}$names
+  }
+
+  set register_names {}
+  set other_names {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND} || $name in $placed_pins} {
+      continue
+    }
+    if {[string match $::register_port_pins $name]} {
+      lappend register_names $name
+    } else {
+      lappend other_names $name
+    }
+  }
+  set half [expr {$::register_port_span / 2.0}]
+  set_io_pin_constraint -pin_names $register_names -region bottom:[expr {$centre - $half}]-[expr {$centre + $half}]
+  set half [expr {$::south_pin_span / 2.0}]
+  set_io_pin_constraint -pin_names $other_names -region bottom:[expr {$centre - $half}]-[expr {$centre + $half}]
+  place_pins -hor_layers $::pin_layer_horizontal -ver_layers $::pin_layer_vertical
+}

@@ -323,36 +323,6 @@ foreach pin $clock_pins {
   set offset [expr {$offset + 1}]
 }
 
-set placed_pins $clock_pins
-foreach {pattern side} $pin_sides {
-  lassign $side edge low high
-  set names {}
-  foreach bterm [$block getBTerms] {
-    if {[string match $pattern [$bterm getName]]} {
-      lappend names [$bterm getName]
-    }
-  }
-  set_io_pin_constraint -pin_names $names -region $edge:$low-$high
-  lappend placed_pins {*}$names
-}
-
-set register_names {}
-set other_names {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND} || $name in $placed_pins} {
-    continue
-  }
-  if {[string match $register_port_pins $name]} {
-    lappend register_names $name
-  } else {
-    lappend other_names $name
-  }
-}
-set half [expr {$register_port_span / 2.0}]
-set_io_pin_constraint -pin_names $register_names -region bottom:[expr {$centre - $half}]-[expr {$centre + $half}]
-set half [expr {$south_pin_span / 2.0}]
-set_io_pin_constraint -pin_names $other_names -region bottom:[expr {$centre - $half}]-[expr {$centre + $half}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+place_signal_pins
 
 save_stage 1_floorplan

@@ -28,8 +28,14 @@ foreach zone [dict keys $zones] {
   odb::dbGroup_destroy $group
   odb::dbRegion_destroy [$block findRegion ${zone}_zone]
 }
+# The port registers go to their regions beside the pins, which the zones
+# overlap, and stay there from now on.
+place_port_registers
 global_placement -timing_driven -routability_driven -incremental -density $place_density
 unset_dont_touch $scan_enable
+# The pins were placed before any cell had a place. Placed again within the
+# same spans, each faces its port register.
+place_signal_pins
 
 # The timer lists an endpoint that only a set_max_delay bounds as
 # unconstrained, so each one listed is looked up for a timed path.

@@ -103,6 +103,16 @@ set clock_pin_spacing 10.0
 set register_port_pins {reg_*}
 set register_port_span 300.0
 set south_pin_span 900.0
+# Every signal port of these pin groups is registered right at its pin: its
+# register is placed in a region along the group's span of the edge, deep
+# enough for the registers at this density. The clocks, resets, test_mode and
+# the scan ports are no such ports, and the enable copies at the gate taps
+# are registered away from the pins by design.
+set port_register_density 0.5
+set port_register_margin 10.0
+# A port register's farthest corner may lie this far from its pin (um). The
+# regions are about 55 um deep and reach 10 um past the pin spans.
+set port_register_reach 100.0
 
 # routing
 set signal_layers Metal2-Metal5

@@ -139,6 +139,25 @@ dict for {zone plan} $zones {
   }
 }
 
+# port registers
+# Every signal port of the pin groups is registered right at its pin. A port
+# without exactly one register stops the script, which fails the check.
+set reach [port_register_reach]
+set farthest {none none 0.0}
+foreach entry $reach {
+  lassign $entry port flop distance
+  if {$distance > $port_register_reach} {
+    fail [format "%s is registered %.1f um from its pin, by %s, more than %.0f um" $port $distance $flop $port_register_reach]
+  }
+  if {$distance > [lindex $farthest 2]} {
+    set farthest $entry
+  }
+}
+if {[llength $reach] == 0} {
+  fail "no port registers found"
+}
+puts [format "port registers: %d, the farthest %.1f um from its pin (%s)" [llength $reach] [lindex $farthest 2] [lindex $farthest 0]]
+
 # clock trunk
 foreach fault [trunk_plan_faults] {
   fail $fault

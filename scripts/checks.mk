@@ -23,7 +23,7 @@ CHECK_MODELS = \
 
 CHECK_LAYOUT = CHECK_DB=$(CHECK_DB) CHECK_SDC=$(SDC_FUNC) THREADS=$(CHECK_THREADS) $(LAYOUT) -exit
 
-CHECKS := check-clocks check-trunk check-outline check-reset check-scan
+CHECKS := check-clocks check-trunk check-outline check-floorplan check-reset check-scan
 
 .PHONY: checks signoff equiv-final clean-chk $(CHECKS) check-parasitics check-chains check-simulator clock-picture
 
@@ -77,6 +77,13 @@ clock-picture:
 check-outline:
 	@mkdir -p $(CHECK_DIR)
 	$(CHECK_LAYOUT) scripts/outline.tcl 2>&1 | tee $(CHECK_DIR)/outline.log
+
+# The floorplan check of the layout stages on the database: outline, SRAMs,
+# channels and capture rows, zones, port registers, trunk, keep-outs, pins
+# and scan chains
+check-floorplan:
+	@mkdir -p $(CHECK_DIR)
+	CHECK_DEF=$(CHECK_DB:.odb=.def) openroad -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(CHECK_DIR)/floorplan.log
 
 # Scan chain lengths of the database, as plusargs for the simulations
 check-chains:
