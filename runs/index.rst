@@ -127,3 +127,22 @@ reports unless the record gives sign-off's.
      - 0
      - 1.450
      - `012_release.rst`
+   * - 013
+     - CORDIC tag arrays packed: make signoff on a clean clone, with the
+       record; check-views failed
+     - +0.270 (sign-off)
+     - 0
+     - +0.097 (sign-off)
+     - 4 over the adjusted capacity, none over the real
+     - 0
+     - 1.448
+     - `013_packed_tags.rst`
+   * - 014
+     - port registers at their pins: make signoff on a copy of the tree
+     - +0.446 (sign-off)
+     - 0
+     - +0.080 (sign-off)
+     - 4 over the adjusted capacity, none over the real
+     - 0
+     - 1.472
+     - `014_port_registers.rst`
