@@ -384,3 +384,27 @@ record under ``runs/``.
      - ``+test=acquire_offset`` once an ISDB-Tsb context re-acquires one
        carrier away in it, which none does yet
      - open
+   * - 34
+     - The floorplan gave the port registers no place of their own, and the
+       timing-driven placement put them beside their loads. On the routed
+       layout of release 1.0 (run 012), 164 of the 227 port registers of
+       the four pin groups lay more than 100 um from their pins, the
+       ``cell_in_context`` registers 2.4 mm away, and repair hung buffers
+       up to 1.2 mm from their input pins on the port nets. *Saloum-SYNC
+       specification* and *Saloum-SYNC interface* say that every signal
+       port is registered right at its pin. In run 013 the fast Liberty
+       view gave the worst hold from the inputs as 0.2134 ns, where the
+       flat netlist has 0.1969 ns, and ``check-views`` failed.
+     - major
+     - After the zoned placement, the port registers of the ``cell_in_*``,
+       ``corr_*``, ``cell_out_*`` and ``reg_*`` pins go to a region along
+       their span of the edge, about 55 um deep, and the signal pins are
+       placed again within the same spans once the registers have their
+       places. The floorplan check holds every port register within 100 um
+       of its pin. The enable copies at the gate taps, the scan ports,
+       ``scan_en``, ``test_mode`` and the resets are no such ports.
+     - ``make checks`` (``check-floorplan``) on the routed layout, and the
+       floorplan check that CI runs on the placed one; seen to fail on the
+       layouts of runs 012 (164 ports) and 013 (131). Run 014, and
+       ``check-views``
+     - passes (run 014)
