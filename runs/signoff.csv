@@ -2,18 +2,18 @@ name,figure,value
 saloum_sync,bench_pilot_latency_cycles,27
 saloum_sync,bench_search_cycles,4180
 saloum_sync,bench_search_passes,8
-saloum_sync,cell_area_um2,1.45022e+06
+saloum_sync,cell_area_um2,1.47153e+06
 saloum_sync,core_area_um2,3.85227e+06
 saloum_sync,die_area_um2,3.92e+06
 saloum_sync,die_aspect_ratio,2
 saloum_sync,excepted_endpoints,176
 saloum_sync,exceptions,13
-saloum_sync,hold_slack_ns,0.086436
+saloum_sync,hold_slack_ns,0.079651
 saloum_sync,max_delays_ns,48.203
 saloum_sync,period_ns,8.203
-saloum_sync,power_mw,21.4263
+saloum_sync,power_mw,21.7562
 saloum_sync,search_cycles_per_pass,522.5
-saloum_sync,setup_slack_ns,0.334393
-saloum_sync,synth_cells,73364
+saloum_sync,setup_slack_ns,0.445954
+saloum_sync,synth_cells,73402
 saloum_sync,timed_endpoints,55547
-saloum_sync,wire_length_um,5.10367e+06
+saloum_sync,wire_length_um,5.09546e+06
