@@ -876,7 +876,15 @@ south    ``reg_*``, clocks, resets, ``test_mode``, ``scan_*``   102    clocks at
 
 Pins on the west and east edges are on Metal3 and those on the south edge
 on Metal2. Every signal port is registered right at its pin, with no logic
-between pin and register.
+between pin and register. The registers of the ``cell_in_*``, ``corr_*``,
+``cell_out_*`` and ``reg_*`` ports are held in a region along their group's
+span of the edge, at half density, and the pins are placed within their
+spans once the registers have their places. No port register may lie more
+than 100 um from its pin, counted from the pin's centre to the flop's
+farthest corner. The two copies of ``cell_in_valid`` at the gate taps are
+the exception that *Regional gates* gives. The scan ports, ``scan_en``,
+``test_mode`` and the resets end at the chains, the scan enable tree and
+the synchronizers, and have no port register of this kind.
 
 
 Power grid

@@ -51,7 +51,7 @@ check's reading of unpacked one-bit arrays, as the two ``tool:`` rows said.
 Its note says that 398 compare points, in the CORDIC's first stage, rest on
 20,000 random cycles and not on a proof; the equivalence proof of the
 routed netlist (below) covers them. The two rows leave ``signoff/pending``
-with the next commit.
+in release 1.1 (commit 8b3452e).
 
 What else this run gave
 -----------------------

@@ -146,3 +146,12 @@ reports unless the record gives sign-off's.
      - 0
      - 1.472
      - `014_port_registers.rst`
+   * - 015
+     - release 1.1: make signoff on a clean checkout, and the release bars
+     - +0.446 (sign-off)
+     - 0
+     - +0.080 (sign-off)
+     - 4 over the adjusted capacity, none over the real
+     - 0
+     - 1.472
+     - `015_release.rst`
