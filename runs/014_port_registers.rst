@@ -33,7 +33,15 @@ tell apart at this scale.
    check-views: 8 passed, 0 failed
 
 ``make signoff`` passed. The record check compared the 20 figures of
-``runs/signoff.csv`` (run 011) and passed.
+``runs/signoff.csv`` (run 011) and passed. A second sign-off run on the same
+build, ``signoff run signoff/saloum_sync.toml --record`` with its own
+``--out``, then wrote the ``runs/signoff.csv`` of release 1.1:
+
+.. code-block:: text
+
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS saloum_sync: 28 passed; not applicable: lock, frozen,
+           rebuilt, levels, faults, record
 
 .. list-table:: Port register to pin, the pin's centre to the flop's farthest corner (um), routed layouts
    :header-rows: 1
