@@ -6,13 +6,18 @@ The plan of Saloum-SYNC was reviewed before design work by readers who had
 only the requirements and the plan, and who worked concrete cases through it
 and recomputed its budgets from the kit's Liberty and LEF. Rows 1 to 13 are
 their findings, rows 14 to 19 come from a second reading of the plan, and
-rows from 20 on were found while the design was written. Every fix is part of
-*Saloum-SYNC specification* or *Saloum-SYNC interface*.
+rows from 20 on were found while the design was written. Rows E1 to E5 come
+from the same kind of review of the release 1.2 plan, the functional ECO for
+rows 27 and 28. Every fix is part of *Saloum-SYNC specification* or
+*Saloum-SYNC interface*.
 
 Bench runs are named as the testbench takes them (``+test=NAME``, with its
 vectors in ``tests/cases/NAME``). "Passes" in the status column means that
 the run passed in the sign-off command's bench check on the RTL of the
-commit that last changed this table; rows that rest on layout name the run
+commit that last changed this table, and "passes at the ECO level" that it
+passed in the bench check of level ``saloum_sync_eco1`` on the patched RTL,
+with each case of the release also run alone on the 1.1 RTL by ``make
+eco-cases``; rows that rest on layout name the run
 record under ``runs/``.
 
 .. list-table::
@@ -296,9 +301,16 @@ record under ``runs/``.
        context. The same check would catch a false first match, which has
        a chance of about 2 in 2^16 in each of the 203 other windows of a
        frame when the TMCC content is random.
-     - ``+test=isdb_frame`` once it loses a start cell after the frame is
-       known, which it does not yet
-     - open
+     - Release 1.2 (the ECO level): a run of cells with no burst open is
+       counted as a symbol of its context and named in ``FLAGS[11:8]``,
+       and the word is matched while the frame is known, so that a match
+       at another count confirmed a frame later by the other form moves
+       the count and restarts the loops (*ISDB-Tsb frame and search*).
+       The 1.1 database keeps the fault.
+     - ECO bench cases ``lost_start`` and ``lost_burst`` (played by
+       ``+test=isdb_frame``), each failing on the 1.1 RTL (``make
+       eco-cases``)
+     - passes at the ECO level
    * - 28
      - The new ISDB-Tsb pattern flags carriers exactly 12 apart, so the
        search finds its peak at any timing slope (the model's correlator
@@ -309,15 +321,19 @@ record under ``runs/``.
        a common phase 0.33 turn off, so the context acquires and then
        tracks wrongly. Row 24's ISDB-Tsb limit of 0.03 no longer applies.
      - serious
-     - Unwrap about the previous symbol's slope, as the history difference
-       does, by taking the carrier gap times the slope off each difference
-       before the wrap and adding it back after. The first symbol after an
-       acquisition can take its slope from the angle of the winning lane's
-       sum, which is 12 times the slope modulo a turn for this pattern.
+     - Release 1.2: a step of more than 12 carriers is unwrapped about the
+       same symbol's previous step scaled by the ratio of the gaps, and a
+       shorter step about zero, so every symbol holds on its own to 1/24
+       turn a carrier less noise (*Pilot loops*). Unwrapping about the
+       previous symbol's slope, the first proposal, has the false stable
+       state of row E2. The 1.1 database keeps the fault.
      - model tests ``test_large_timing_slope_keeps_frequency_word_small``
-       and ``test_history_shift_term_removes_the_slope_between_moved_pilots``
-       (expected failures now), ``+test=timing_slope``
-     - open
+       and ``test_history_shift_term_removes_the_slope_between_moved_pilots``,
+       ``+test=timing_slope`` at 0.03 and 0.038 turn a carrier, ECO bench
+       case ``restart_slope`` and model test
+       ``test_isdb_tracks_steady_slopes_up_to_0_04``, each failing on the
+       1.1 RTL or model (``make eco-cases``)
+     - passes at the ECO level
    * - 29
      - The acquisition times in *Search and acquisition time* assume a peak
        at every search. An ISDB-Tsb search finds one only on a symbol of
@@ -408,3 +424,79 @@ record under ``runs/``.
        layouts of runs 012 (164 ports) and 013 (131). Run 014, and
        ``check-views``
      - passes (run 014)
+   * - E1
+     - ISDB-Tsb context 5 knows its frame, and its burst at frame position
+       40 has a one-cycle gap in ``cell_in_valid`` at carrier 300. A rule
+       that counts the first cell with no burst open after a gap counts
+       the burst's own remainder, and the next start again, so the count
+       slips as in row 27. A start flag one cell late slips the same way.
+     - serious
+     - A run that continues the expected carrier of its context's last
+       burst after a gap is that burst's remainder and is not counted, and
+       a start right after a counted run of its context takes the run over
+       without a second count (*Saloum-SYNC interface*, Runs with no
+       burst open).
+     - ECO bench cases ``gap_in_burst`` and ``start_one_cell_late``
+       (ISDB-Tsb, played by ``+test=malformed``) and the DRM+ gap and late
+       start inside ``malformed``. ``start_one_cell_late`` fails on the 1.1
+       RTL. ``gap_in_burst`` passes on both, because 1.1 counts no run at
+       all, and fails on a copy of the patched RTL that counts the
+       remainder
+     - passes at the ECO level
+   * - E2
+     - Context 9 tracks at +0.030 turn a carrier and is restarted onto a
+       station at −0.025, whose first estimate is discarded. Unwrapping
+       about the previous symbol's slope makes every long step one turn
+       high, and the fit returns 0.058, which then reproduces itself with
+       zero residual. A slope step of more than 1/24 turn a carrier enters
+       the same state.
+     - serious
+     - Long steps are unwrapped about the same symbol's previous step
+       scaled by the gap ratio, short ones about zero, so no reference is
+       carried between symbols. The previous slope stays in the history
+       term alone.
+     - ECO bench case ``restart_slope`` (played by ``+test=timing_slope``),
+       model tests ``test_restart_onto_another_slope_with_a_lost_first_estimate``
+       and ``test_isdb_tracks_steady_slopes_up_to_0_04``, each failing on
+       the 1.1 RTL or model
+     - passes at the ECO level
+   * - E3
+     - A whole burst of tracking context 5 is lost upstream at position
+       100. The word completes 120 symbols later and is confirmed 204 after
+       that, and for those 324 symbols the list walks data carriers and
+       the words sent west random-walk the timing slope by about 0.06 turn
+       a carrier.
+     - serious
+     - The estimator sums ``cos64`` of each history difference less the
+       guard term. Below 64 times the number of pilots with a partner, a
+       tracking context's update coasts, its words west stay as they were
+       and ``CTX_STATE[3]`` is set. A confirmed count move restarts the
+       loops as after an acquisition.
+     - ECO bench case ``lost_burst`` (played by ``+test=isdb_frame``),
+       which checks the words west while the pilots are incoherent, and
+       model test ``test_lost_burst_recovers_in_two_frames``, each failing
+       on the 1.1 RTL or model
+     - passes at the ECO level
+   * - E4
+     - Before the frame is known, a false match at count 37 adds 183,
+       which is 3 modulo 4, so the context walks the wrong pilot phase for
+       one to two frames, and again at every acquisition of that station.
+     - moderate
+     - A first match that would move the count by other than a multiple of
+       4 waits as the context's candidate (``CTX_STATE[5]``) and is taken
+       only when the other form confirms it a frame later.
+     - model test ``test_false_first_match_waits_for_its_confirmation``
+       and ECO bench case ``false_word`` (played by ``+test=isdb_frame``),
+       each failing on the 1.1 RTL or model
+     - passes at the ECO level
+   * - E5
+     - Burst B of context 7 follows burst A with no idle cycle and loses
+       its start cell. B's cells are order errors inside A, and the count
+       of context 7 slips.
+     - minor
+     - A cell of another context below the open burst's expected carrier
+       ends that burst as a gap would, and is handled as a cell with no
+       burst open.
+     - ECO bench case ``back_to_back`` (played by ``+test=malformed``),
+       which fails on the 1.1 RTL
+     - passes at the ECO level

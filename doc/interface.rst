@@ -223,7 +223,9 @@ still taken while a bank is free.
 
 The context and the first carrier of a burst are those of its start cell.
 Every later cell is expected at the carrier one above the cell before it,
-counted whether or not that cell was taken.
+counted whether or not that cell was taken. A cell of another context
+below the expected carrier ends the burst as a gap would, because it can
+only belong to a burst whose start cell was lost.
 
 .. list-table:: Input errors
    :header-rows: 1
@@ -235,10 +237,12 @@ counted whether or not that cell was taken.
    * - start with no free bank
      - the whole burst is dropped, ``FLAGS.overrun`` is set
    * - cell with no burst open (no start since the last gap, or since reset) while ``CONTROL.enable`` is 1
-     - the cell is dropped, ``FLAGS.no_start`` is set
+     - the cell is dropped, ``FLAGS.no_start`` is set, and its run may count as a symbol (below)
    * - the same while ``CONTROL.enable`` is 0
      - the cell is ignored, no flag
-   * - cell of an open burst at another carrier than expected, or of another context
+   * - cell of an open burst of another context, below the expected carrier
+     - the burst ends before the cell, as at a gap, and the cell has no burst open
+   * - any other cell of an open burst at another carrier than expected, or of another context
      - the cell is dropped, ``FLAGS.order`` is set, the burst goes on
    * - burst that ends without the last pilot of its list, for a context that has acquired
      - the burst's estimate is discarded, its bank is freed, nothing is sent east, ``FLAGS.lost_pilot`` is set
@@ -249,6 +253,40 @@ meanwhile. After ``rst_core_n`` every register holds its reset value, so
 ``CONTROL.enable`` is 0 and cells are ignored until the host sets it again.
 
 A dropped cell leaves its bank entry as it was.
+
+Runs with no burst open
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Cells with no burst open that come in consecutive cycles and carry one
+context form a run. A cycle without ``cell_in_valid``, a start cell or a
+cell of another context ends the run. The block keeps the context and the
+expected carrier of the last burst, that is of the last start cell,
+whether its burst was taken, refused or ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - outcome
+   * - remainder: the last burst ended at a gap, no start cell and no counted run came since, and the run's first cell has that burst's context and expected carrier
+     - not counted. The expected carrier goes on through the run's cells, so a remainder cut by another gap is still a remainder
+   * - any other run, while ``CONTROL.enable`` and the enable of the run's context are 1
+     - counted at its first cell: the context's symbol count advances by one modulo ``STD_FRAME``, as for a dropped burst, ``FLAGS.lost_start`` is set and ``FLAGS[11:8]`` takes the context
+   * - any other run, with either enable 0
+     - not counted
+   * - start cell of the run's context in the cycle after the last cell of a counted run (a late start)
+     - the start opens its burst as usual but does not advance the count again
+
+Every cell of a run is dropped, with ``FLAGS.no_start`` while
+``CONTROL.enable`` is 1, so the bank entries stay as they were. For
+example, a burst of context 5 from carrier 0 with one idle cycle between
+carriers 299 and 300 ends after carrier 299 (its estimate fails if its
+last pilot comes later), and carriers 300 on are its remainder. The
+count of context 5 advances once, at the start cell. A burst whose start
+flag comes with carrier 1 instead of carrier 0 gives a counted run of one
+cell and a late start, and the count again advances once. Release 1.1
+instead counted no run, so a burst that lost its start cell was not
+counted, and ended an open burst only at a gap or a start cell.
 
 Corrected cells
 ---------------
@@ -261,8 +299,10 @@ context's integer offset (``CTX_STATE.offset``), and leaves with
 ``cell_out_carrier = k``. The first cell has ``cell_out_start``, and also
 ``cell_out_frame`` when the symbol is at frame position 0 and the context
 knows its frame (``CTX_STATE[2]``). Until then ``cell_out_frame`` stays low
-for the context. Symbols of a context that has not acquired are not sent
-east.
+for the context. When the count moves at a found or confirmed
+synchronization word, the new frame position applies from the context's
+next start cell, and ``cell_out_frame`` follows it. Symbols of a context
+that has not acquired are not sent east.
 
 The first corrected cell of a symbol leaves the east register at most 28
 cycles after the symbol's last pilot was in the west input register. This
@@ -270,7 +310,8 @@ holds for every symbol whose burst starts at least 1,024 cycles after the
 start of the burst before it.
 
 Each cell leaves with its phase turned back by the context's estimate of
-common phase and timing slope at that carrier, and its magnitude restored,
+common phase and timing slope at that carrier (the loops' prediction when
+the symbol's update coasts), and its magnitude restored,
 so that a cell received as ``r·exp(jφ)`` leaves as about ``r·exp(j(φ − θ(k)))``
 with ``θ(k) = θ0 + s·(k − first)``. I and Q saturate at ±32767.
 
@@ -279,6 +320,10 @@ Correction words
 
 After each symbol's loop update the block raises ``corr_valid`` for one
 cycle with the context and its new fractional frequency and drift words.
+A coasting update (``CTX_STATE[3]``) sends the words unchanged. The symbol
+whose synchronization-word match confirms a count move sends no words, and
+the first update after the move sends zero words (specification, ISDB-Tsb
+frame and search).
 The words carry only the fractional frequency offset and the sampling
 drift, never the integer offset, which is removed inside the block. Word
 formats are in the specification's loop section.
@@ -316,9 +361,9 @@ clears on read.
      - [0] enable (cells are taken), [1] pair (contexts 0 and 1 are a diversity pair), [7:4] resampler delay in symbols
    * - 0x001
      - FLAGS
-     - W1C
+     - W1C, [11:8] RO
      - 0
-     - [0] overrun, [1] no_start, [2] order, [3] lost_pilot, [4] search_abandoned
+     - [0] overrun, [1] no_start, [2] order, [3] lost_pilot, [4] search_abandoned, [5] lost_start (a run with no burst open was counted as a symbol), [11:8] context of the last such run (written at each count, not cleared by writing 1 to bit 5)
    * - 0x002
      - INFO
      - RO
@@ -373,7 +418,7 @@ clears on read.
      - CTX_STATE
      - RO
      - 0
-     - [1:0] state (0 acquisition, 1 acquired with acquisition gains, 2 tracking), [2] frame known (DRM+: set at acquisition; ISDB-Tsb: set when the TMCC synchronization word is found), [14:8] offset d (signed), [23:16] symbol count of the last symbol, which is its frame position while [2] is set, [25:24] pilot phase
+     - [1:0] state (0 acquisition, 1 acquired with acquisition gains, 2 tracking), [2] frame known (DRM+: set at acquisition; ISDB-Tsb: set when the TMCC synchronization word is found), [3] incoherent (the last loop update coasted), [4] recounted (a confirmed synchronization-word match moved the count since the last restart), [5] a match awaits its confirmation, [14:8] offset d (signed), [23:16] symbol count of the last symbol, which is its frame position while [2] is set, [25:24] pilot phase
    * - 0x081 + 4·c
      - CTX_FREQ
      - RO
@@ -431,7 +476,8 @@ Acquisition and tracking
 A context that is enabled starts in acquisition. Its symbols are buffered
 and searched, but not sent east. Every start cell of an enabled context
 advances its symbol count by one modulo ``STD_FRAME``, whether or not the
-burst gets a bank, and the pilot phase is the count modulo 4. The search
+burst gets a bank, except a late start, and so does every counted run with
+no burst open. The pilot phase is the count modulo 4. The search
 tests the 64 integer offsets from −32 to +31 on one buffered symbol. When
 the best correlation power exceeds ``CTX_THRESHOLD``, the context takes that
 offset as ``d``, the searched symbol's count becomes 0, and the context
@@ -440,6 +486,23 @@ knows its frame once the TMCC synchronization word is found in its own
 decisions, and the symbol that completes the word then has count 16, so the
 next symbol is frame position 17. The rules for the decisions and the word
 are given in the specification (ISDB-Tsb frame and search).
+
+Later matches of the word are compared with the count as well. A match on
+a symbol whose count is not a multiple of 4, before the frame is known, and
+any match at another count once it is known, waits as the context's
+candidate (``CTX_STATE[5]``). The other form of the word at the same count confirms
+it, which moves the count, sets ``CTX_STATE[2]`` and ``CTX_STATE[4]``, and
+restarts the context's loops as an acquisition does, with offset and state
+kept. Once a context's loops run on their tracking gains, a symbol whose
+pilots disagree with the previous symbol's, as they do when the count has
+slipped, makes its loop update coast and sets ``CTX_STATE[3]``
+(specification, Pilot estimator and loop filters).
+
+``CTX_STATE[3]`` follows every loop update of the context, and an
+acquisition, a confirmed move, a restart and the core reset clear it.
+``CTX_STATE[4]`` is cleared only by a restart and the core reset, and
+``CTX_STATE[5]`` by a restart, the core reset, a confirmation and a match
+that needs none.
 
 An ISDB-Tsb search that finds no peak rules out the searched symbol's count
 modulo 4 for its context. A burst of an ISDB-Tsb context in acquisition is
@@ -506,8 +569,10 @@ Meeting requests
      - the second uses the first's updated state
    * - new burst and a running search both need a bank
      - the burst wins, the search is abandoned
-   * - TMCC word completed by a symbol whose context has already started its next burst
+   * - TMCC word completed by a symbol whose context has already started its next burst, or counted a run with no burst open
      - the count moves by the same amount whichever came first, so the frame position applies from the next symbol in both orders
+   * - confirmed count move of a context whose next burst started before the restart reached the loops
+     - as for an acquisition: that symbol is rotated with its update, but sends no words and writes no state, and its history is unusable
    * - branch 1's burst of an OFDM symbol before or after branch 0's, ISDB-Tsb pair
      - no outcome depends on the order, since the branches share no count
    * - burst dropped for want of a bank, of a context in acquisition or tracking
@@ -528,7 +593,7 @@ falls and ends two edges after it rises. The clock must run during a reset.
    * - reset
      - outcome
    * - ``rst_core_n`` alone
-     - every ``clk_core`` register returns to its reset value, both banks are freed, the east and west outputs stop at once, every context returns to acquisition with its symbol count, TMCC decision word and count, ruled-out phases and ``CTX_STATE[2]`` cleared. SRAM contents are kept. The register port holds ``reg_ack`` low until the core is out of reset, and then performs a pending request
+     - every ``clk_core`` register returns to its reset value, both banks are freed, the east and west outputs stop at once, every context returns to acquisition with its symbol count, TMCC decision word and count, candidate match, ruled-out phases and ``CTX_STATE[5:2]`` cleared, ``FLAGS`` reads 0, and the last burst and run are forgotten, so no run after the reset is a remainder or is taken over by a late start. SRAM contents are kept. The register port holds ``reg_ack`` low until the core is out of reset, and then performs a pending request
    * - ``rst_reg_n`` alone
      - the register port returns to idle with ``reg_ack`` low. A core access not yet performed is abandoned; one already performed completes with its result dropped. After the reset the port takes a new request only once the core has lowered its done level
    * - both

@@ -55,11 +55,19 @@ from ``CTX_STATE.offset`` and walks the list of its standard and pilot
 phase. Pilot i is the cell received at carrier ``k_i + d``. Its phase φ_i is
 the vectoring CORDIC's phase of that cell.
 
-For each pilot i, in list order:
+For each pilot i, in list order (TMCC entries are not pilots here, see
+*ISDB-Tsb frame and search*):
 
 1. Pilot error: ``e_i = wrap16(φ_i − r_i)``, in 2^-16 turn.
-2. Unwrap along the carrier index, in 22 bits:
-   ``u_0 = e_0`` and ``u_i = wrap22(u_(i−1) + wrap16(e_i − e_(i−1)))``.
+2. Unwrap along the carrier index, in 22 bits. The step from the pilot
+   before, ``w_i = k_i − k_(i−1)`` carriers long, is taken about a
+   reference ``ρ_i``:
+   ``Δ_i = wrap22(ρ_i + wrap16(e_i − e_(i−1) − ρ_i))``, with ``u_0 = e_0``
+   and ``u_i = wrap22(u_(i−1) + Δ_i)``. The reference of a step of at most
+   12 carriers is 0. A longer step takes the step before it, scaled by the
+   ratio of the gaps: ``ρ_i = Δ_(i−1)`` when ``w_i = w_(i−1)``,
+   ``ρ_i = wrap22(2·Δ_(i−1))`` when ``w_i = 2·w_(i−1)``, and 0 for any other
+   ratio and for the step from the first pilot.
 3. Carrier position: ``x_i = k_i − first``, where first is
    ``STD_CARRIERS.first`` of the standard (10-bit signed).
 4. Sums over all pilots: ``N`` (count), ``Su = Σ u_i`` (28 bits) and
@@ -72,10 +80,33 @@ For each pilot i, in list order:
    holds the slope of the previous symbol's loop update. The sums are
    ``Nh`` (count) and ``Sh = Σ h_i`` (22 bits).
 
-The unwrap follows the phase from pilot to pilot, so it holds while the
-true slope times the spacing of neighbouring pilots stays below half a
-turn. With ISDB-Tsb scattered pilots 12 carriers apart that is a timing
-offset below N/24 samples of an N-point FFT. The shift term removes the
+The unwrap follows the phase from pilot to pilot. It holds while every
+short step stays within half a turn of zero and every long step within
+half a turn of its reference. The DRM+ list steps 8 carriers at a time, so
+it is unwrapped about zero throughout and tracks below 1/16 turn a carrier,
+far above its acquisition limit of about 0.015 (design review, row 24).
+
+The ISDB-Tsb lists step 12 carriers, except across the scattered pilots
+left out beside TMCC carriers (slots 11, 19 and 34), where the gap is 24.
+Each list opens with a 12-carrier step, and each 24-carrier step follows a
+12-carrier one, so it is unwrapped about twice that step. A slope of s
+turn a carrier then puts ``12·s`` plus noise into every short step and
+leaves only noise in the error of a long step, which is its own noise less
+twice that of the step before. The estimate of a symbol therefore holds
+while ``12·s`` plus the noise of one short step stays below half a turn,
+that is below 1/24 turn a carrier (0.0417) less noise. A 12-carrier step
+carries the phase noise of two pilots, about ``1/√ρ`` rad at a pilot
+signal-to-noise ratio ρ. At 20 dB that is 0.016 turn, and a margin of
+five times that leaves 0.035 turn a carrier. At the 37 dB and more of the
+bench's channels the limit is 0.040. Each symbol holds this on its own,
+because the reference comes from the same symbol. No slope is carried
+over, so a stale slope after a restart, or a step of the timing slope,
+cannot hold the fit one twelfth of a turn a carrier away, where a
+reference taken from the previous symbol would reproduce itself with no
+residual. Release 1.1 instead unwrapped every step about zero, so the
+24-carrier gaps of the ISDB-Tsb lists held only below 1/48 turn a carrier.
+
+The shift term removes the
 phase that the previous symbol's slope puts between carrier k − t and
 carrier k, because a scattered pilot moves by t carriers from one symbol to
 the next. A pilot with no partner is left out of ``Sh`` and ``Nh``, but
@@ -142,6 +173,90 @@ so E = 5, M1 = 46603, M2 = 3277 and M3 = 11469. Unwrapped errors of
 ``1000 + 50·x`` give Su = 7600, Sxu = 172800 and T = 675, and the fit
 returns a = 1000 and b = 12797, against an exact slope of 50 · 2^8 = 12800.
 
+Pilot coherence
+---------------
+
+On the right pilot phase every history difference ``h_i`` is the phase
+that the whole symbol turned since the previous one, so they all agree. A
+context whose count has slipped walks the list of another pilot phase, and
+its "pilots" are data carriers whose differences point anywhere. The
+estimator tells the two apart by a coherence sum over the pilots that
+enter ``Sh``:
+
+``C = Σ cos64[wrap16(h_i − g)[15:10]]``
+
+with the correlator's cosine table (the index is taken as unsigned, as in
+the TMCC sum) and ``g = wrap16(d·G)``, the guard term of the loop update
+below. C is 14 bits wide and cannot overflow, since at most 64 terms of at
+most 127 enter it. A symbol is *incoherent* when ``m_valid`` is 1 and
+``C < 64·Nh``, that is when the mean cosine is below about one half. The
+flag goes to the loops with the estimate.
+
+The sum takes the guard term alone and not the whole predicted advance ν of
+the TMCC decision, because a pilot can be the burst's first cell (offset
+−32), while the loop state that holds F arrives several cycles after the
+symbol's first cell. The guard term is formed from the offset and the
+guard ratio within two cycles. With L = 1 every update lands its
+correction at once and leaves F at 0, so g is the whole prediction. With a
+longer resampler delay F is the residual still on its way west, which is
+small once the loops run on their tracking gains.
+
+We set the threshold from the model's channel: gain 8,000, a tracking
+context with an offset of 2 carriers, a fractional offset of 0.05 carrier,
+a timing slope of 0.004 turn a carrier and L = 1, and complex noise for
+pilot signal-to-noise ratios from 7 to 43 dB. Symbols after the loops'
+eighth update count as right. For a slipped count the transmitter drops
+one symbol that the block never sees, and every later symbol counts as
+slipped. The per-pilot cosines of each set, convolved over the list's
+``Nh`` pilots, give the rates below. The bench's channels run at 37 dB
+and above.
+
+.. list-table:: Coherence per symbol, from the model
+   :header-rows: 1
+
+   * - pilot SNR
+     - ISDB-Tsb (Nh = 34), right symbols found incoherent
+     - ISDB-Tsb, slipped symbols found coherent
+     - DRM+ (Nh = 26 or 27), right symbols found incoherent
+     - DRM+, slipped symbols found coherent
+   * - 43 dB
+     - none
+     - 3.4·10^-5
+     - none
+     - 8.5·10^-5
+   * - 20 dB
+     - none
+     - 3.3·10^-5
+     - none
+     - 8.2·10^-5
+   * - 15 dB
+     - none
+     - 3.3·10^-5
+     - none
+     - 9.2·10^-5
+   * - 10 dB
+     - 3·10^-36
+     - 2.9·10^-5
+     - 7·10^-59
+     - 9.6·10^-5
+   * - 7 dB
+     - 2·10^-9
+     - 2.6·10^-5
+     - 4·10^-16
+     - 9.7·10^-5
+
+The mean cosine of a right pilot falls from 127 at 43 dB to 108 (ISDB-Tsb)
+and 114 (DRM+) at 7 dB, and that of a slipped one stays within 4 of 0.
+Each row rests on 31 right and 160 slipped symbols. "None" means that no
+combination of the cosines seen on right pilots falls below the threshold.
+
+A right symbol is therefore practically never found incoherent. A slipped
+ISDB-Tsb context passes as coherent about 3 times in 10^5 symbols, so over
+the up to 424 symbols of the recovery in *ISDB-Tsb frame and search* one of them
+steers the loops with a chance of about 1%. The DRM+ lists have fewer
+pilots with a partner and pass about once in 10^4 symbols. Release 1.1
+had no coherence sum.
+
 Estimate outcome
 ----------------
 
@@ -152,7 +267,9 @@ fails when a pilot that needs its history word reaches the history
 difference before the word could be read, which only a burst much shorter
 than the standard's carriers and guards can cause. A failed
 estimate sets ``FLAGS.lost_pilot``, frees the bank, updates no loop and
-sends nothing east or west.
+sends nothing east or west. An incoherent estimate is complete. Its symbol
+is rotated and sent east, its history is written and its TMCC decision
+taken, and only its loop update may coast (below).
 
 Loop state
 ----------
@@ -241,14 +358,16 @@ taken as 1). Gains are right shifts. The acquisition set
 (``CTX_GAINS[3:0]`` phase, ``[7:4]`` frequency, ``[11:8]`` drift) applies
 while count is below ``CTX_GAINS[31:24]``, and the tracking set
 (``[15:12]``, ``[19:16]``, ``[23:20]``) after that. The shifts are gp, gf
-and gd. The steps are in order:
+and gd. The update *coasts* when its estimate is incoherent and the tracking
+set applies (count at least ``CTX_GAINS[31:24]``). The steps are in order:
 
 1. Guard term: ``g = wrap16(d · G)``, in 2^-16 turn.
 2. Phase and slope. If primed is 0, ``θ = a·2^8`` and ``σ = b·2^8``
    (sign-extended to 32 bits). Otherwise
    ``εp = wrap24(a·2^8 − P)``, ``θ = wrap24(P + (εp >>> gp))``,
-   ``εs = wrap32(b·2^8 − S)`` and ``σ = wrap32(S + (εs >>> gp))``.
-3. Frequency. If primed is 1 and m_valid is 1,
+   ``εs = wrap32(b·2^8 − S)`` and ``σ = wrap32(S + (εs >>> gp))``, where
+   εp and εs are 0 when the update coasts, so that ``θ = P`` and ``σ = S``.
+3. Frequency. If primed is 1, m_valid is 1 and the update does not coast,
    ``μ = wrap16(m − g)`` and ``F1 = F + ((μ·2^8 − F) >>> gf)``, computed in
    25 bits, which cannot leave the 24-bit range. Otherwise ``F1 = F``.
 4. Drift. If primed is 1, ``D1 = sat24(D + (εs >>> gd))``. Otherwise
@@ -257,13 +376,15 @@ and gd. The steps are in order:
    When hold is 1 the pending correction lands:
    ``F2 = sat24(F1 − Pf)`` and ``D2 = sat24(D1 − Pd)``. Otherwise
    ``F2 = F1`` and ``D2 = D1``.
-6. Sending. If hold1 is 0, the residuals are sent west:
+6. Sending. If hold1 is 0 and the update does not coast, the residuals
+   are sent west:
    ``Wf' = sat24(Wf + F2)``, ``Wd' = sat24(Wd + D2)``,
    ``Pf' = Wf' − Wf``, ``Pd' = Wd' − Wd`` and ``hold' = L − 1``. When hold'
    is 0 the correction lands at once: ``F3 = F2 − Pf'`` and
    ``D3 = D2 − Pd'``. Otherwise ``F3 = F2`` and ``D3 = D2``. If hold1 is
-   above 0, nothing is sent: ``Wf' = Wf``, ``Wd' = Wd``, ``Pf' = Pf``,
-   ``Pd' = Pd``, ``hold' = hold1``, ``F3 = F2`` and ``D3 = D2``.
+   above 0, or the update coasts, nothing is sent: ``Wf' = Wf``,
+   ``Wd' = Wd``, ``Pf' = Pf``, ``Pd' = Pd``, ``hold' = hold1``,
+   ``F3 = F2`` and ``D3 = D2``.
 7. Prediction for the context's next symbol:
    ``P' = wrap24(θ + F3 + g·2^8)`` and ``S' = wrap32(σ + D3)``.
 8. ``count' = min(count + 1, 255)`` and primed' = 1. The new state
@@ -283,6 +404,22 @@ symbol n + L − 1 the correction is taken off F and D, so the prediction
 for symbol n + L already expects the smaller residual, and the next
 correction is sent in the same update. With L = 1 every update sends and
 lands at once.
+
+A coasting update takes no error from its symbol. The loops run on their
+predictions, ``P' = θ + F3 + g·2^8`` with ``θ = P``, and the slope advances
+by the drift, while a correction already sent still lands. The words sent
+west stay as they are, so neither the loops nor the resampler follow data
+carriers. The count still steps, so a context that coasts keeps its
+tracking gains. ``CTX_STATE[3]`` shows whether the context's last update
+coasted. Coasting needs the tracking set, because during the acquisition
+set the frequency loop is still pulling in. Until then the history
+differences can turn by up to half a turn from g, and a context held on
+them would never pull in. For the same reason a frequency step of more
+than about 1/6 turn a symbol (0.15 carrier at a DRM+ guard of 1/9, 0.13
+at an ISDB-Tsb guard of 1/4) on a context that runs on its tracking gains
+leaves it coasting for good, with ``CTX_STATE[3]`` set, until the host
+restarts it. Release 1.1 instead updated the loops from every complete
+estimate.
 
 The guard term handles the integer offset, which is corrected inside the
 block and never sent west. The FFT windows of two symbols lie 1 + G useful
@@ -342,9 +479,10 @@ an acquisition sends zero words, which clears any correction that the
 resampler kept from an earlier acquisition.
 
 Every update raises ``corr_valid`` for one cycle with the context and both
-words, also when hold keeps them unchanged. ``CTX_FREQ``, ``CTX_DRIFT`` and
-``CTX_PHASE`` keep their values across an acquisition or release until
-the context's next update, and read 0 after ``rst_core_n``.
+words, also when hold keeps them unchanged or the update coasts.
+``CTX_FREQ``, ``CTX_DRIFT`` and ``CTX_PHASE`` keep their values across an
+acquisition or release until the context's next update, and read 0 after
+``rst_core_n``.
 
 Timing
 ------

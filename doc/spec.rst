@@ -12,8 +12,11 @@ and sends it east. The fractional frequency and drift go back west to the
 resampler. The block is one flat level in IHP SG13G2 at 121.905 MHz, with
 about 32,000 placed instances and seven SRAMs.
 
-What is seen at the ports and registers is specified in *Saloum-SYNC
-interface*, and this page does not repeat it. Figures here come from the
+This page describes release 1.2, which changes how an ISDB-Tsb context
+keeps its symbol count and how pilots are unwrapped. Where a rule changed,
+its section says what release 1.1 does instead. What is seen at the ports
+and registers is specified in *Saloum-SYNC interface*, and this page does
+not repeat it. Figures here come from the
 kit's LEF and Liberty, from our own estimates (marked as such), or from a run
 under ``runs/``. No run has been recorded yet, so every figure that depends on
 the implementation is still an estimate.
@@ -216,9 +219,11 @@ the history like a pilot's error, with a reference of 0, so entry *i* must
 describe the same TMCC carrier in all four pilot phases. A scattered pilot
 whose four positions straddle a TMCC carrier (slots 11, 19 and 34 of the map
 above) is therefore left out of the list, and every entry keeps its index in
-every pilot phase. Note that this leaves gaps of 24 carriers between
-listed pilots, so on ISDB-Tsb the unwrap holds only below a timing slope of
-1/48 turn a carrier, about 0.02, instead of 1/24.
+every pilot phase. This leaves gaps of 24 carriers between listed pilots.
+The unwrap takes each of them about twice the 12-carrier step before it,
+so an ISDB-Tsb symbol is estimated right up to a timing slope of 1/24 turn
+a carrier less noise (*Pilot estimator and loop filters*). Release 1.1
+instead unwrapped them about zero, which held only below 1/48.
 
 For a TMCC entry *i* of a symbol whose history is usable (same rule as the
 history difference in *Pilot estimator and loop filters*), the estimator
@@ -257,20 +262,64 @@ w1           1100101000010001         0xCA11
 The sequencer keeps, per context, a 16-bit decision word and a count of
 valid decisions in a row (5 bits, held at 16). At each loop update of the
 context it shifts the decision into bit 0 of the word and steps the count,
-or clears the count if the symbol gave no valid decision. When the count is
-16, the word equals either form, and the context does not know its frame
-yet, the decided symbol is frame position 16. The sequencer then adds
-16 − *x* modulo ``STD_FRAME`` to the context's symbol count, *x* being the
-count that the decided symbol carried, and sets ``CTX_STATE`` bit 2. A start
-cell of the context that came before the update is shifted with the rest,
-so the frame position applies exactly from the next symbol either way.
-``cell_out_frame`` marks frame position 0 of a context only while bit 2 is
-set.
+or clears the count if the symbol gave no valid decision. A *match* is a
+count of 16 with the word equal to either form. The decided symbol is then
+frame position 16, so a match on a symbol that carried count *x* calls
+for a move of the context's count by 16 − *x* modulo ``STD_FRAME``. What
+the match does depends on the move and on whether the context knows its
+frame (``CTX_STATE`` bit 2):
 
-Once the frame is known, later matches are ignored. A false match in
-tracking would move the pilot phase and break the loops, which is worse
-than keeping a frame that the host can restart. The frame is looked for
-again after an acquisition or a restart.
+.. list-table::
+   :header-rows: 1
+
+   * - match
+     - outcome
+   * - frame known, no move (*x* is 16 modulo ``STD_FRAME``)
+     - the frame is confirmed, and a waiting candidate is dropped
+   * - frame not known, *x* a multiple of 4
+     - taken at once: the count moves, bit 2 is set, a waiting candidate is
+       dropped
+   * - another form than the candidate's, at the candidate's count *x*
+     - confirmed: the count moves, bits 2 and 4 are set, the candidate is
+       dropped, and the loops restart
+   * - any other
+     - becomes the context's candidate, replacing any earlier one, and sets
+       bit 5
+
+The move is added to the count one cycle after the decision. A start cell
+of the context that came before the update is shifted with the rest, so
+the new frame position applies exactly from the next symbol either way.
+``cell_out_frame`` marks frame position 0 of a context only while bit 2 is
+set. ``STD_FRAME`` must be at least 16 for the frame to be found.
+
+A first match at a count that is a multiple of 4 needs no confirmation.
+Its move is then a multiple of 4 too, since both standards' frames are,
+and the searched symbol has already fixed the pilot phase, so a true first
+frame always keeps it. A false first match moves the pilot phase,
+and because the TMCC parameters repeat from frame to frame such a false
+window would come back at every acquisition of the station. It is
+therefore taken only when the other form of the word, which alternates
+from frame to frame, matches at the same count one frame later. The same
+confirmation moves a known frame. A single match never moves it, because a
+false match in tracking would move the pilot phase and break the loops,
+while a match at another count that the next frame confirms means that
+the count has slipped (*Lost symbols*). A false match has a chance of about
+2 in 2^16 in each window of random TMCC content. A false candidate is
+replaced by the next true match, and a confirmation would need the other
+form at the same count a frame later.
+
+A confirmed move restarts the context's loops as an acquisition does. The
+offset, the state and the search history stay, but the loop state becomes
+invalid and the history unusable, so the next update starts afresh and
+sends zero words west, and the acquisition gains apply again
+(``CTX_STATE`` shows state 1 until the count reaches
+``CTX_GAINS[31:24]``). The symbol whose decision confirmed the move is
+already in its update when the restart comes, so it is rotated and sent
+east with that update, but it sends no correction words and leaves
+``CTX_FREQ``, ``CTX_DRIFT`` and ``CTX_PHASE`` as they were.
+
+Release 1.1 instead ignored every match once the frame was known, and took
+every first match at once, whatever its move.
 
 Lost symbols
 ------------
@@ -281,9 +330,49 @@ dropped for want of a bank and a burst that ends without its last pilot. A
 dropped or malformed symbol gives no decision and leaves the history
 unusable, so the symbol after it gives none either. The decision count
 restarts, and a word that contains the lost symbol is not matched, but the
-count and the frame stay right, and the next frame's word is found. A
-burst whose start cell is lost is not seen at all and slips the count by
-one symbol. We do not recover from that inside the block.
+count and the frame stay right, and the next frame's word is found.
+
+A burst whose start cell is lost arrives as a run of cells with no burst
+open, and that run counts as a symbol of the context that its cells carry,
+as a dropped burst does. The cells themselves are dropped. The run must
+not be a piece of a burst that has already been counted, so two cases are
+told apart by the input stage (see *Saloum-SYNC interface*, Cell input):
+
+* A one-cycle gap in the middle of a burst ends the burst, and the cells
+  after it continue its context at its expected carrier. Such a remainder
+  is not counted.
+* A start flag that comes a cell or more late follows the run directly.
+  The run is counted, and the late start opens its burst without counting
+  again.
+
+A burst that loses its start right behind a burst of another context, with
+no gap, shows as cells of another context below the open burst's expected
+carrier. These end the open burst and start a run of their own. After a
+counted run the context's next symbol finds its history two pilot phases
+back and unusable, so it gives no TMCC decision, but the count and the
+frame stay right. After a late start the history stays usable.
+
+A whole burst that is lost before it reaches the block cannot be seen.
+The count then falls one symbol behind, and every later symbol walks the
+list of the wrong pilot phase, whose scattered-pilot entries lie on data
+carriers. Two changes bring such a context back:
+
+1. Its first symbol after the loss still has a usable history, and the
+   pilot coherence of *Pilot estimator and loop filters* finds it
+   incoherent. From then on its loop updates coast, so neither its loops
+   nor the resampler follow the data carriers, and ``CTX_STATE`` bit 3
+   says so.
+2. The TMCC carriers do not move with the pilot phase, so their decisions
+   stay valid and the word matches at count 15. The match becomes the
+   candidate, the next frame's match of the other form confirms it, and
+   the count moves by one, with the loops restarted.
+
+The context is back on its frame and tracking at most 220 symbols plus one
+frame after the loss, 424 symbols at ``STD_FRAME`` 204 (about 0.53 s in
+mode 3 with a guard ratio of 1/4), with the loops coasting until then.
+Release 1.1 instead dropped a run with no burst open without counting it,
+so a lost start cell slipped the count by one, and a slipped count was
+never recovered inside the block.
 
 Search on the real map
 ----------------------
@@ -350,11 +439,12 @@ Reset and restart
 -----------------
 
 The core reset clears the decision word, the decision count, the phase
-mask, the symbol count and ``CTX_STATE`` bit 2 of every context. A restart
-clears the same for its context, except the symbol count, which keeps
-running. An acquisition from state 0 clears the decision count and bit 2.
-A confirming search that moves the offset keeps both, as above. None of this
-state is in an SRAM.
+mask, the symbol count, the candidate match and ``CTX_STATE`` bits 2 to 5
+of every context. A restart clears the same for its context, except the
+symbol count, which keeps running. An acquisition from state 0 clears the
+decision count and bit 2, and every acquisition clears bit 3. A
+confirming search that moves the offset keeps the decision count and bit 2,
+as above. None of this state is in an SRAM.
 
 Loop budget
 -----------
@@ -363,11 +453,19 @@ The TMCC steps are off the angle path. The cosine look-up and the sum run in
 the estimator's accumulate stage beside the history difference, and the last
 TMCC carrier passes at least one cycle before the last pilot, because the
 list ends with the continual pilot at carrier 432. The decision reaches the
-sequencer with the estimate, and the shift, the compare and the count update
-take effect at the loop write-back. Their result is used only from the context's
-next start cell, which is at least one whole burst later, because one burst
-of a context holds one symbol. The budget table above is
-therefore unchanged, at 27 of the 28 edges.
+sequencer with the estimate, and the shift, the compare with both forms and
+with the candidate, and the count update take effect at the loop
+write-back. Their result is used only from the context's next start cell,
+which is at least one whole burst later, because one burst of a context
+holds one symbol.
+
+The pilot coherence sum also runs beside the history difference, and its
+flag reaches the loops with the estimate, where it only selects the errors
+of the first update stage. The unwrap keeps its two cycles, because the gap
+to the pilot before and its ratio to the gap before that are compared when
+the pilot is matched at the CORDIC output. The budget table above is
+therefore unchanged, at 27 of the 28 edges, which the workload run
+measures.
 
 
 Memories

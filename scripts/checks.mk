@@ -25,7 +25,7 @@ CHECK_LAYOUT = CHECK_DB=$(CHECK_DB) CHECK_SDC=$(SDC_FUNC) THREADS=$(CHECK_THREAD
 
 CHECKS := check-clocks check-trunk check-outline check-floorplan check-reset check-scan
 
-.PHONY: checks signoff equiv-final clean-chk $(CHECKS) check-parasitics check-chains check-simulator clock-picture
+.PHONY: checks signoff signoff-level equiv-final clean-chk $(CHECKS) check-parasitics check-chains check-simulator clock-picture
 
 # Each check runs even when an earlier one fails, and the last line counts them.
 checks:
@@ -125,20 +125,32 @@ check-scan: check-chains check-simulator
 # The layout stages rebuild what the configuration names, from synthesis to
 # GDS. The sign-off command and the checks then both run, and either fails
 # the target.
-SIGNOFF_CONFIG := signoff/$(TOP).toml
-SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(TOP)
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(LEVEL)
 # --record or --release, for a run that writes runs/signoff.csv or judges the release bars
 SIGNOFF_ARGS ?=
 SIGNOFF_FILES = $(shell python3 -c 'import tomllib; files = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["files"]; \
   print(" ".join(path.replace("$$build", "$(BUILD_DIR)") for path in files.values()))')
 
+# At the top, make signoff signs off release 1.1 and then the ECO level, and
+# fails if either fails.
+ifeq ($(ECO_LEVEL),)
 signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-level || status=1; \
+	$(MAKE) --no-print-directory eco-signoff-level || status=1; \
+	test $$status -eq 0 || { echo "FAIL make signoff: a level failed, see above"; exit 1; }
+else
+signoff: signoff-level
+endif
+
+signoff-level:
 	$(MAKE) --no-print-directory $(SIGNOFF_FILES) views
 	@mkdir -p $(CHECK_DIR)
 	@rm -f $(CHECK_DIR)/signoff.failed
 	@$(MAKE) --no-print-directory equiv-final || touch $(CHECK_DIR)/signoff.failed
 	@$(MAKE) --no-print-directory checks || touch $(CHECK_DIR)/signoff.failed
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(CHECK_DIR)/signoff.log || touch $(CHECK_DIR)/signoff.failed
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) $(SIGNOFF_DEFINES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(CHECK_DIR)/signoff.log || touch $(CHECK_DIR)/signoff.failed
 	@$(MAKE) --no-print-directory check-views || touch $(CHECK_DIR)/signoff.failed
 	@test ! -e $(CHECK_DIR)/signoff.failed || { echo "FAIL make signoff: see the checks above and $(CHECK_DIR)/signoff.log"; exit 1; }
 
