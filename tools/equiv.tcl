@@ -61,7 +61,14 @@ set copy [open $inputs/netlist.v w]
 puts -nonewline $copy $netlist
 close $copy
 
-file copy $::env(PROVE_STAGES) $inputs/stages
+# Synthesis stages guide the search. An ECO'd netlist holds logic of two synthesis runs, so
+# PROVE_STAGES may name several folders, each copied as a hint of its own.
+set hints {}
+foreach folder $::env(PROVE_STAGES) {
+    set name [expr {[llength $hints] ? "stages_[llength $hints]" : "stages"}]
+    file copy $folder $inputs/$name
+    lappend hints in/$name
+}
 
 # Unknowns in the RTL
 # Where the RTL leaves a value unknown, the netlist may take any value there. The findings
@@ -93,7 +100,7 @@ puts $job "control_rule: off"
 if {$scan} {
     puts $job "constants: {scan_en: 0}"
 }
-puts $job "hints: \['in/stages'\]"
+puts $job "hints: [yaml_list $hints]"
 puts $job "threads: $::env(PROVE_THREADS)"
 puts $job "budget_wall_s: $::env(PROVE_WALL)"
 puts $job "report_json: report.json"
