@@ -54,6 +54,8 @@ SYNTH_STAGES := $(SYN_DIR)/stages
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_SCAN ?= 0
 EQUIV_WALL ?= 7200
+# Synthesis stages that guide the proof; the ECO level adds the 1.1 ones.
+EQUIV_STAGES ?= $(SYNTH_STAGES)
 EQUIV_DIR := $(SYN_DIR)/equiv
 
 # Sign-off on the synthesized netlist until the layout stages give a DEF
@@ -119,7 +121,7 @@ $(EQUIV_DIR)/pass: export PROVE_RTL = $(RTL_FILES)
 $(EQUIV_DIR)/pass: export PROVE_INCLUDES = $(RTL_INCLUDES)
 $(EQUIV_DIR)/pass: export PROVE_PARAMS = $(RTL_PARAMS)
 $(EQUIV_DIR)/pass: export PROVE_NETLIST = $(EQUIV_NETLIST)
-$(EQUIV_DIR)/pass: export PROVE_STAGES = $(SYNTH_STAGES)
+$(EQUIV_DIR)/pass: export PROVE_STAGES = $(EQUIV_STAGES)
 $(EQUIV_DIR)/pass: export PROVE_LIBS = $(KIT_SLOW_LIBS)
 $(EQUIV_DIR)/pass: export PROVE_CLOCKS = $(CLOCKS)
 $(EQUIV_DIR)/pass: export PROVE_SCAN = $(EQUIV_SCAN)

@@ -12,6 +12,9 @@ EARLY_INPUT := $(SYNTH_NETLIST)
 EARLY_OUT := $(SYN_DIR)/early
 EQUIV_NETLIST := $(SYNTH_NETLIST)
 EQUIV_SCAN := 0
+# The ECO'd netlist keeps the 1.1 synthesis's logic outside the patch, so the
+# proof takes the 1.1 synthesis stages as hints as well.
+EQUIV_STAGES := $(SYNTH_STAGES) $(ECO_BASE)/syn/stages
 
 # The logic that the 1.1 database lacks: the cones of the changed and new
 # registers, from the patched netlist against the database's own
@@ -36,8 +39,21 @@ $(PD_DIR)/1_patch.odb: $(ECO_DIFF).tcl | $(ECO_START).odb
 
 $(eval $(call layout_stage,2_route,eco_route,1_patch))
 
-# The timing rounds of the 1.1 flow, unchanged, in both modes
-$(eval $(call layout_stage,3_eco,eco,2_route))
-$(eval $(call layout_stage,4_eco_shift,eco,3_eco,$(SDC_SHIFT)))
-$(PD_DIR)/4_eco_shift.odb: private export MODE_SDC := $(SDC_SHIFT)
-$(eval $(call layout_stage,final,final,4_eco_shift))
+# Timing rounds. The 1.1 flow's round left the patch's cones 0.95 ns short at
+# the slow corner, also when run twice, with weak cells driving nets of
+# 0.15 pF and more, so the functional rounds let repair spend more area
+# (flow/eco_round.tcl). The second acts only if the first leaves a violation.
+# The shift round is the 1.1 flow's own.
+$(eval $(call layout_stage,3_eco,eco_round,2_route,flow/eco.tcl))
+$(eval $(call layout_stage,4_eco_again,eco_round,3_eco,flow/eco.tcl))
+$(eval $(call layout_stage,5_eco_shift,eco,4_eco_again,$(SDC_SHIFT)))
+$(PD_DIR)/5_eco_shift.odb: private export MODE_SDC := $(SDC_SHIFT)
+$(eval $(call layout_stage,final,final,5_eco_shift))
+
+# The frozen table of the level's sign-off and its goals on the change's size
+# come from the patch stage's report, before routing and the timing rounds.
+# ECO_RUN names the run in the file's header.
+.PHONY: frozen-table
+frozen-table: $(PD_DIR)/1_patch.odb
+	@test -n '$(ECO_RUN)' || { echo "FAIL name the run: make eco-frozen-table ECO_RUN=..."; exit 1; }
+	python3 scripts/eco_frozen.py --report $(PD_DIR)/1_patch.rpt --run '$(ECO_RUN)' --out signoff/$(LEVEL).frozen.toml

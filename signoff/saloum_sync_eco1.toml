@@ -1,8 +1,10 @@
-include = "signoff/saloum_sync.limits.toml"
+# The frozen table and the goals on the change's size are generated from the
+# patch (make eco-frozen-table).
+include = ["signoff/saloum_sync.limits.toml", "signoff/saloum_sync_eco1.frozen.toml"]
 design = "designs/saloum_sync_eco1.json"
 
 # Release 1.2: the functional ECO on the routed 1.1 database. Everything
-# below the frozen table and the goals is as in saloum_sync.toml.
+# below is as in saloum_sync.toml.
 
 # ECO build folder, and the 1.1 build that it starts from
 [vars]

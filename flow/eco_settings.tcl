@@ -1,0 +1,38 @@
+# functional ECO
+set eco_prefix eco1_
+
+# Copies of a leaf net are taken through these buffers only. Delay cells are
+# left out, because their outputs are late on purpose.
+set eco_copy_buffers {sg13g2_buf_*}
+
+# Nets with more pins than this (resets, wide selects) do not pull the new
+# cells while they are spread, or every cone would land at the die centre.
+set eco_spread_fanout 16
+set eco_spread_passes 40
+# Target density of the global placer while it spreads the new cells, old
+# cells included
+set eco_place_density 0.7
+
+# A new register is drawn this many times as strongly to the nearest leaf of
+# its clock tree as to its logic.
+set eco_clock_pull 2.0
+# A new register takes a leaf of its tree with room within this reach (um),
+# else a new leaf buffer beside it.
+set eco_clock_reach 60.0
+
+# New loads farther than this (um) from the driver of an existing net are
+# buffered beside the driver.
+set eco_isolation_distance 100.0
+set eco_isolation_buffer sg13g2_buf_2
+
+# cells that the sweep of dead logic never takes
+set eco_kept_masters {sg13g2_slgcp_1 sg13g2_dllrq_1 sg13g2_mux2_2 sg13g2_antennanp}
+# Cells of kept wrappers and the ties of SRAM pins carry their owner's name.
+set eco_kept_names {*.* clock_* clknet_* scan_enable_* scan_out_buffer_* scan_lockup* *_buffer}
+
+# A new register joins a chain at most this many flops longer than the
+# shortest, within the 5% that the floorplan check allows.
+set eco_chain_slack 4
+
+# Percent of area that 1 % of the period is worth in the ECO's timing rounds
+set eco_area_per_period 20
