@@ -463,9 +463,21 @@ The pilot coherence sum also runs beside the history difference, and its
 flag reaches the loops with the estimate, where it only selects the errors
 of the first update stage. The unwrap keeps its two cycles, because the gap
 to the pilot before and its ratio to the gap before that are compared when
-the pilot is matched at the CORDIC output. The budget table above is
-therefore unchanged, at 27 of the 28 edges, which the workload run
+the pilot is matched at the CORDIC output, and the previous error plus the
+scaled previous step, less half a turn, is summed and registered a pilot
+ahead, so the unwrap stage only compares and selects. The budget table
+above is therefore unchanged, at 27 of the 28 edges, which the workload run
 measures.
+
+Two of the new events cross the die between units, and each is registered
+at its source before it crosses. A counted run with no burst open is
+registered in the input stage and moves its context's count one cycle
+after its first cell, so ``FLAGS.lost_start`` and ``FLAGS[11:8]`` show it a
+cycle later. A start cell of another context in that cycle moves its own
+count too, and a late start right behind a one-cell run takes the count
+that the run makes. A match of the synchronization word is registered
+beside the sequencer before it writes the context's candidate, so
+``CTX_STATE[5]`` also shows it a cycle later.
 
 
 Memories

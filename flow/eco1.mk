@@ -41,9 +41,9 @@ $(eval $(call layout_stage,2_route,eco_route,1_patch))
 
 # Timing rounds. The 1.1 flow's round left the patch's cones 0.95 ns short at
 # the slow corner, also when run twice, with weak cells driving nets of
-# 0.15 pF and more, so the functional rounds let repair spend more area
-# (flow/eco_round.tcl). The second acts only if the first leaves a violation.
-# The shift round is the 1.1 flow's own.
+# 0.15 pF and more, so the functional rounds let repair spend more area, on
+# the patch's cells alone (flow/eco_round.tcl). The second acts only if the
+# first leaves a violation. The shift round is the 1.1 flow's own.
 $(eval $(call layout_stage,3_eco,eco_round,2_route,flow/eco.tcl))
 $(eval $(call layout_stage,4_eco_again,eco_round,3_eco,flow/eco.tcl))
 $(eval $(call layout_stage,5_eco_shift,eco,4_eco_again,$(SDC_SHIFT)))

@@ -1,7 +1,10 @@
 # The timing round of flow/eco.tcl for the ECO level, with repair allowed
-# more area for each ps. The patch's cones missed by about 1 ns after the
-# plain rounds, whose repair stops where 1 % of the period costs more than
-# 1.4 % of area, and the cells of a patch weigh little against the block.
+# more area for each ps, and only on the patch's cells. The patch's cones
+# missed by about 1 ns after the plain rounds, whose repair stops where 1 % of
+# the period costs more than 1.4 % of area, and the cells of a patch weigh
+# little against the block. Release 1.1's cells keep their size and place, as
+# the frozen placement and clock tree ask: a first round that could resize
+# them moved 136 of them and a leaf buffer of the clock tree.
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] eco_settings.tcl]
@@ -51,6 +54,13 @@ if {[llength $failing] > 0} {
     }
   }
   remove_fillers
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![string match ${eco_prefix}* [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
   global_route -start_incremental
   repair_design
   repair_timing -setup
@@ -112,6 +122,9 @@ if {[llength $failing] > 0} {
   puts "$stage: $violations router violations, $antennas antenna violations after the ECO"
 
   # The router's patches are lost in extraction, so the database is saved first.
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
   save_stage $stage
   extract_for_timing $stage
 } else {

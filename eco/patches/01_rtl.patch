@@ -11,16 +11,17 @@
  module input_stage (
    input  logic        clk,
    input  logic        reset_n,
-@@ -16,6 +18,8 @@
+@@ -16,6 +18,9 @@
    output logic        start_request,
    output logic [3:0]  start_context,
    output logic [8:0]  start_carrier,
 +  output logic        late_start,
 +  output logic        lost_start,
++  output logic [3:0]  lost_context,
    input  logic        grant_valid,
    input  logic        grant_bank,
    output logic        take_valid,
-@@ -88,6 +92,31 @@
+@@ -88,6 +93,31 @@
    assign follow_cell     = pin_valid & ~pin_start;
    assign follow_in_order = (pin_context == burst_context) & ({1'b0, pin_carrier} == expected_carrier);
  
@@ -46,13 +47,13 @@
 +  assign remainder_first = remainder_cell & ({1'b0, pin_carrier} == expected_carrier);
 +  assign headless_counts = headless_cell & ~run_continues & ~remainder_first & start_accepted;
 +
-+  assign lost_start = headless_counts;
++  assign lost_context = headless_context;
 +  assign late_start = start_cell & headless_open & headless_counted & (headless_context == pin_context);
 +
    // Take decision
    always_comb begin
      take_valid    = 1'b0;
-@@ -103,10 +132,10 @@
+@@ -103,10 +133,10 @@
        take_bank    = grant_bank;
        flag_overrun = ~grant_valid;
      end else if (follow_cell) begin
@@ -65,7 +66,7 @@
          // A cell with no burst open has no context to check, so only
          // CONTROL.enable decides. After a core reset it is 0 and the rest of
          // a cut burst passes without a flag.
-@@ -120,7 +149,7 @@
+@@ -120,7 +150,7 @@
    assign take_iq      = pin_iq;
  
    // End token
@@ -74,7 +75,7 @@
    assign take_end_bank    = burst_bank;
    assign take_end_context = burst_context;
  
-@@ -148,9 +177,36 @@
+@@ -148,9 +178,42 @@
        if (start_request && grant_valid) begin
          burst_bank <= grant_bank;
        end
@@ -88,6 +89,9 @@
    end
  
 +  // Runs with no burst open
++  // A counted run reaches the sequencer a cycle after its first cell, from registers,
++  // because the run decision is too deep to cross the die in the same cycle. The run's
++  // first cell also sets the headless context, which names the run in that cycle.
 +  // The last burst's context and expected carrier stay in the framing registers, so a run
 +  // that continues them after a gap is that burst's remainder and is not counted.
 +  always_ff @(posedge clk or negedge reset_n) begin
@@ -96,12 +100,15 @@
 +      headless_open      <= 1'b0;
 +      headless_context   <= 4'd0;
 +      headless_counted   <= 1'b0;
++      lost_start         <= 1'b0;
 +    end else begin
 +      if (burst_open && !pin_valid) begin
 +        remainder_possible <= 1'b1;
 +      end else if (start_cell || intrude || headless_counts) begin
 +        remainder_possible <= 1'b0;
 +      end
++
++      lost_start <= headless_counts;
 +
 +      headless_open <= headless_cell;
 +      if (headless_cell) begin
@@ -356,28 +363,37 @@
  
    // Reference difference stage
    logic              ref_valid;
-@@ -184,6 +193,8 @@
+@@ -184,6 +193,14 @@
    logic [15:0]       ref_error;
    logic [9:0]        ref_position;
    logic [15:0]       ref_shift;
-+  logic              ref_step_same;
-+  logic              ref_step_double;
++  logic              step_same;
++  logic              step_double;
++  logic [15:0]       base_error;
++  logic [21:0]       base_plain;
++  logic [21:0]       base_same;
++  logic [21:0]       base_double;
++  logic [21:0]       ref_step_base;
++  logic [5:0]        base_turns;
    logic              ref_pops_pair;
    logic              ref_needs_history;
    logic [31:0]       ref_pair_word;
-@@ -207,6 +218,11 @@
+@@ -207,6 +224,14 @@
    logic [5:0]        previous_high;
    logic signed [16:0] error_step;
    logic [5:0]        high_next;
 +  logic [21:0]       step_plain;
-+  logic [21:0]       step_reference;
-+  logic [21:0]       step_excess;
-+  logic [21:0]       step_unwrapped;
++  logic              turn_borrow;
++  logic [5:0]        high_plain;
++  logic [5:0]        high_carry;
++  logic [5:0]        unwrap_turns;
++  logic              unwrap_borrow;
++  logic              unwrap_sign;
 +  logic [21:0]       previous_step;
  
    // Product stage
    logic              product_valid;
-@@ -222,6 +238,8 @@
+@@ -222,6 +247,8 @@
    logic              product_tmcc;
    logic              product_tmcc_first;
    logic signed [7:0] product_tmcc_cosine;
@@ -386,7 +402,7 @@
  
    // Sums
    logic              sum_valid;
-@@ -232,6 +250,7 @@
+@@ -232,6 +259,7 @@
    logic signed [21:0] sum_history;
    logic [6:0]        sum_partners;
    logic [11:0]       tmcc_sum;
@@ -394,7 +410,7 @@
  
    // Fit
    logic [1:0][31:0]   walk_fit_a;
-@@ -252,6 +271,7 @@
+@@ -252,6 +280,7 @@
    logic              fit1_advance_valid;
    logic              fit1_tmcc_valid;
    logic              fit1_tmcc_bit;
@@ -402,7 +418,7 @@
    logic signed [29:0] fit1_t;
    logic signed [27:0] fit1_u;
    logic signed [21:0] fit1_h;
-@@ -266,6 +286,7 @@
+@@ -266,6 +295,7 @@
    logic              fit2_advance_valid;
    logic              fit2_tmcc_valid;
    logic              fit2_tmcc_bit;
@@ -410,7 +426,7 @@
    logic signed [37:0] fit2_t_m1;
    logic signed [37:0] fit2_t_m2;
    logic signed [35:0] fit2_u_m2;
-@@ -277,6 +298,7 @@
+@@ -277,6 +307,7 @@
    logic              fit3_advance_valid;
    logic              fit3_tmcc_valid;
    logic              fit3_tmcc_bit;
@@ -418,7 +434,7 @@
    logic [4:0]        fit3_shift;
    logic signed [45:0] fit3_t_m1;
    logic signed [45:0] fit3_t_m2;
-@@ -337,6 +359,15 @@
+@@ -337,6 +368,15 @@
    assign match = cell_valid && walk_active[cell_bank] && list_valid[cell_bank][0] && cell_context == walk_context[cell_bank] && head_target == {1'b0, cell_carrier};
    assign match_pilot = walk_pilot[cell_bank];
    assign shift_product = $signed(head_word[15:11]) * $signed(walk_slope[cell_bank]);
@@ -434,12 +450,37 @@
  
    // Walkers
    always_ff @(posedge clk or negedge reset_n) begin
-@@ -703,23 +734,23 @@
+@@ -681,6 +721,25 @@
+     end
+   end
+ 
++  // Unwrap base of the matched pilot
++  // The base is the previous pilot's error plus the scaled step before it, less half a
++  // turn. The step's turn count is written a cycle after its low half, and both scaled
++  // sums are registered a cycle after that. This is early enough, because a step longer
++  // than 12 carriers leaves at least 13 cycles between two pilots. A pilot still in the
++  // reference stage writes its error at this edge, so the unscaled base takes that error
++  // directly.
++  always_ff @(posedge clk) begin
++    base_same   <= {6'd0, previous_error} + previous_step - 22'd32768;
++    base_double <= {6'd0, previous_error} + {previous_step[20:0], 1'b0} - 22'd32768;
++  end
++
++  // The gap tests compare the carrier with sums of registers, to keep the
++  // gap's subtractor off the base.
++  assign step_same   = last_gap > 9'd12 && head_word[8:0] == last_carrier + last_gap;
++  assign step_double = last_gap > 9'd6 && !last_gap[8] && head_word[8:0] == last_carrier + {last_gap[7:0], 1'b0};
++  assign base_error  = (ref_valid && !ref_tmcc) ? ref_error : previous_error;
++  assign base_plain  = {6'd0, base_error} - 22'd32768;
++
+   // Reference difference
+   always_ff @(posedge clk or negedge reset_n) begin
+     if (!reset_n) begin
+@@ -703,23 +762,27 @@
      ref_error    <= cell_phase - head_word[31:16];
      ref_position <= {1'b0, head_word[8:0]} - {1'b0, walk_first[match_walker]};
      ref_shift    <= shift_product[18:3];
-+    ref_step_same   <= match_gap > 9'd12 && match_gap == last_gap;
-+    ref_step_double <= match_gap > 9'd12 && !last_gap[8] && match_gap == {last_gap[7:0], 1'b0};
++    ref_step_base <= step_double ? base_double : step_same ? base_same : base_plain;
    end
  
    // TMCC turn since the previous symbol, after the predicted advance
@@ -449,7 +490,9 @@
 -  // error as its low half, so only the turn count needs an adder.
 +  // error as its low half, so only the turn count needs an adder. The step
 +  // is wrapped into half a turn about its reference, and the turns that
-+  // the wrap removes come off the count.
++  // the wrap removes come off the count. The base holds the previous error
++  // plus the reference less half a turn, so those turns are the negated high
++  // part of the base less a borrow from its low part.
    assign error_step = $signed({1'b0, ref_error}) - $signed({1'b0, previous_error});
 -  always_comb begin
 -    if (error_step >= 17'sd32768) begin
@@ -461,22 +504,50 @@
 -    end
 -  end
 +  assign step_plain = 22'(error_step);
-+  assign step_reference = ref_step_double ? {previous_step[20:0], 1'b0} : ref_step_same ? previous_step : 22'd0;
-+  assign step_excess = step_plain - step_reference + 22'd32768;
-+  assign high_next = previous_high - step_excess[21:16];
-+  assign step_unwrapped = {step_plain[21:16] - step_excess[21:16], step_plain[15:0]};
++  // Both counts are summed ahead of the borrow, which only selects one. The step's
++  // count needs a second compare, so it is finished in the next cycle.
++  assign base_turns = ref_step_base[21:16];
++  assign turn_borrow = ref_error < ref_step_base[15:0];
++  assign high_plain = previous_high + base_turns;
++  assign high_carry = previous_high + base_turns + 6'd1;
++  assign high_next = turn_borrow ? high_carry : high_plain;
  
    always_ff @(posedge clk or negedge reset_n) begin
      if (!reset_n) begin
-@@ -732,6 +763,7 @@
+@@ -732,12 +795,22 @@
    always_ff @(posedge clk) begin
      if (ref_valid && !ref_tmcc) begin
        previous_error <= ref_error;
-+      previous_step <= step_unwrapped;
++      previous_step[15:0] <= step_plain[15:0];
        if (ref_first) begin
          previous_high <= {6{ref_error[15]}};
        end else begin
-@@ -835,6 +867,10 @@
+         previous_high <= high_next;
+       end
+     end
++    if (unwrap_valid && !unwrap_tmcc) begin
++      if (unwrap_borrow == unwrap_sign) begin
++        previous_step[21:16] <= unwrap_turns;
++      end else if (unwrap_borrow) begin
++        previous_step[21:16] <= unwrap_turns + 6'd1;
++      end else begin
++        previous_step[21:16] <= unwrap_turns - 6'd1;
++      end
++    end
+     unwrap_walker   <= ref_walker;
+     unwrap_context  <= ref_context;
+     unwrap_first    <= ref_first;
+@@ -748,6 +821,9 @@
+     unwrap_tmcc     <= ref_tmcc;
+     unwrap_tmcc_first <= ref_tmcc_first;
+     unwrap_tmcc_sector <= tmcc_delta[15:10];
++    unwrap_turns    <= base_turns;
++    unwrap_borrow   <= turn_borrow;
++    unwrap_sign     <= error_step[16];
+     if (ref_first) begin
+       unwrap_value <= {{6{ref_error[15]}}, ref_error};
+     end else begin
+@@ -835,6 +911,10 @@
      end
    end
  
@@ -487,7 +558,7 @@
    // Products of position and unwrapped error, split at bit 5
    always_ff @(posedge clk or negedge reset_n) begin
      if (!reset_n) begin
-@@ -857,6 +893,7 @@
+@@ -857,6 +937,7 @@
      product_tmcc    <= unwrap_tmcc;
      product_tmcc_first <= unwrap_tmcc_first;
      product_tmcc_cosine <= cosine(unwrap_tmcc_sector);
@@ -495,7 +566,7 @@
    end
  
    // Sums, restarted by a symbol's first pilot
-@@ -871,6 +908,7 @@
+@@ -871,6 +952,7 @@
    always_ff @(posedge clk) begin
      logic signed [37:0] xu_term;
      logic signed [21:0] history_term;
@@ -503,7 +574,7 @@
      xu_term = 38'(product_high) * 38'sd32 + 38'(product_low);
      history_term = product_partner ? 22'($signed(product_history)) : 22'sd0;
      if (product_valid) begin
-@@ -884,17 +922,20 @@
+@@ -884,17 +966,20 @@
          tmcc_sum <= tmcc_sum + 12'(product_tmcc_cosine);
        end
      end
@@ -524,7 +595,7 @@
        end
      end
    end
-@@ -937,6 +978,8 @@
+@@ -937,6 +1022,8 @@
      fit1_advance_valid <= history_usable[sum_walker] && sum_partners != 7'd0;
      fit1_tmcc_valid    <= history_usable[sum_walker] && walk_tmcc[sum_walker] && !walk_discard[sum_walker];
      fit1_tmcc_bit      <= tmcc_sum[11];
@@ -533,7 +604,7 @@
      fit1_t             <= 30'(sum_xu >>> 8);
      fit1_u             <= sum_u;
      fit1_h             <= sum_history;
-@@ -954,6 +997,7 @@
+@@ -954,6 +1041,7 @@
      fit2_advance_valid <= fit1_advance_valid;
      fit2_tmcc_valid    <= fit1_tmcc_valid;
      fit2_tmcc_bit      <= fit1_tmcc_bit;
@@ -541,7 +612,7 @@
      fit2_t_m1          <= fit1_t_m1;
      fit2_t_m2          <= fit1_t_m2;
      fit2_u_m2          <= fit1_u_m2;
-@@ -968,6 +1012,7 @@
+@@ -968,6 +1056,7 @@
      fit3_advance_valid <= fit2_advance_valid;
      fit3_tmcc_valid    <= fit2_tmcc_valid;
      fit3_tmcc_bit      <= fit2_tmcc_bit;
@@ -549,7 +620,7 @@
      fit3_shift         <= 5'(walk_fit_b[fit2_walker][31:28]) + 5'd4;
      fit3_t_m1          <= 46'(fit1_t_m1) * 46'sd256 + 46'(fit2_t_m1);
      fit3_t_m2          <= 46'(fit1_t_m2) * 46'sd256 + 46'(fit2_t_m2);
-@@ -997,6 +1042,7 @@
+@@ -997,6 +1086,7 @@
      estimate_advance_valid <= fit3_advance_valid;
      estimate_tmcc_valid    <= fit3_tmcc_valid;
      estimate_tmcc_bit      <= fit3_tmcc_bit;
@@ -590,16 +661,17 @@
          standard_first_carrier[standard_index] <= access_data[8:0];
 --- a/rtl/saloum_sync.sv
 +++ b/rtl/saloum_sync.sv
-@@ -133,6 +133,8 @@
+@@ -133,6 +133,9 @@
    logic        start_request;
    logic [3:0]  start_context;
    logic [8:0]  start_carrier;
 +  logic        late_start;
 +  logic        lost_start;
++  logic [3:0]  lost_context;
    logic        grant_valid;
    logic        grant_bank;
    logic        take_valid;
-@@ -197,6 +199,7 @@
+@@ -197,6 +200,7 @@
    logic        estimate_advance_valid;
    logic        estimate_tmcc_valid;
    logic        estimate_tmcc_bit;
@@ -607,7 +679,7 @@
    logic        estimate_failed;
    logic        estimate_failed_bank;
    logic        estimator_busy;
-@@ -214,10 +217,12 @@
+@@ -214,10 +218,12 @@
    logic [15:0] rotation_phase;
    logic [23:0] rotation_slope;
    logic [15:0] tmcc_advance;
@@ -620,7 +692,7 @@
    logic        loops_busy;
  
    // Rotation
-@@ -279,7 +284,9 @@
+@@ -279,7 +285,9 @@
    logic [15:0][31:0] context_threshold;
    logic [15:0][31:0] context_gains;
    logic [4:0]  flags;
@@ -631,16 +703,17 @@
    logic [15:0][31:0] status_state;
    logic [31:0] search_status;
    logic [31:0] search_last;
-@@ -298,6 +305,8 @@
+@@ -298,6 +306,9 @@
      .start_request    (start_request),
      .start_context    (start_context),
      .start_carrier    (start_carrier),
 +    .late_start       (late_start),
 +    .lost_start       (lost_start),
++    .lost_context     (lost_context),
      .grant_valid      (grant_valid),
      .grant_bank       (grant_bank),
      .take_valid       (take_valid),
-@@ -419,6 +428,7 @@
+@@ -419,6 +430,7 @@
      .standard_first_carrier (standard_first_carrier),
      .status_phase           (status_phase),
      .tmcc_advance           (tmcc_advance),
@@ -648,7 +721,7 @@
      .fit_a                  (fit_a),
      .fit_b                  (fit_b),
      .estimate_valid         (estimate_valid),
-@@ -430,6 +440,7 @@
+@@ -430,6 +442,7 @@
      .estimate_advance_valid (estimate_advance_valid),
      .estimate_tmcc_valid    (estimate_tmcc_valid),
      .estimate_tmcc_bit      (estimate_tmcc_bit),
@@ -656,7 +729,7 @@
      .estimate_failed        (estimate_failed),
      .estimate_failed_bank   (estimate_failed_bank),
      .estimator_busy         (estimator_busy),
-@@ -466,6 +477,7 @@
+@@ -466,6 +479,7 @@
      .estimate_slope         (estimate_slope),
      .estimate_advance       (estimate_advance),
      .estimate_advance_valid (estimate_advance_valid),
@@ -664,7 +737,7 @@
      .estimate_failed        (estimate_failed),
      .estimate_failed_bank   (estimate_failed_bank),
      .rotation_valid         (rotation_valid),
-@@ -474,6 +486,7 @@
+@@ -474,6 +488,7 @@
      .rotation_phase         (rotation_phase),
      .rotation_slope         (rotation_slope),
      .tmcc_advance           (tmcc_advance),
@@ -672,7 +745,7 @@
      .corr_valid             (corr_valid),
      .corr_context           (corr_context),
      .corr_freq              (corr_freq),
-@@ -482,6 +495,7 @@
+@@ -482,6 +497,7 @@
      .status_drift           (status_drift),
      .status_phase           (status_phase),
      .context_tracking_gains (context_tracking_gains),
@@ -680,7 +753,7 @@
      .loops_busy             (loops_busy)
    );
  
-@@ -589,6 +603,8 @@
+@@ -589,6 +605,8 @@
      .context_threshold       (context_threshold),
      .context_gains           (context_gains),
      .flags                   (flags),
@@ -689,16 +762,17 @@
      .flags_clear             (flags_clear),
      .status_state            (status_state),
      .status_freq             (status_freq),
-@@ -606,6 +622,8 @@
+@@ -606,6 +624,9 @@
      .start_request          (start_request),
      .start_context          (start_context),
      .start_carrier          (start_carrier),
 +    .late_start             (late_start),
 +    .lost_start             (lost_start),
++    .lost_context           (lost_context),
      .grant_valid            (grant_valid),
      .grant_bank             (grant_bank),
      .take_valid             (take_valid),
-@@ -630,6 +648,7 @@
+@@ -630,6 +651,7 @@
      .rotation_bank          (rotation_bank),
      .rotation_context       (rotation_context),
      .context_tracking_gains (context_tracking_gains),
@@ -706,7 +780,7 @@
      .loops_busy             (loops_busy),
      .acquire_valid          (acquire_valid),
      .acquire_context        (acquire_context),
-@@ -674,6 +693,8 @@
+@@ -674,6 +696,8 @@
      .context_threshold      (context_threshold),
      .flags_clear            (flags_clear),
      .flags                  (flags),
@@ -730,16 +804,17 @@
  module sequencer (
    input  logic        clk,
    input  logic        reset_n,
-@@ -16,6 +18,8 @@
+@@ -16,6 +18,9 @@
    input  logic        start_request,
    input  logic [3:0]  start_context,
    input  logic [8:0]  start_carrier,
 +  input  logic        late_start,
 +  input  logic        lost_start,
++  input  logic [3:0]  lost_context,
    output logic        grant_valid,
    output logic        grant_bank,
    input  logic        take_valid,
-@@ -44,6 +48,7 @@
+@@ -44,6 +49,7 @@
    input  logic        rotation_bank,
    input  logic [3:0]  rotation_context,
    input  logic [15:0] context_tracking_gains,
@@ -747,7 +822,7 @@
    input  logic        loops_busy,
    output logic        acquire_valid,
    output logic [3:0]  acquire_context,
-@@ -94,8 +99,10 @@
+@@ -94,8 +100,10 @@
    input  logic [15:0][31:0] context_threshold,
  
    // Register file
@@ -759,20 +834,34 @@
    output logic [15:0][31:0] status_state,
    output logic [31:0] search_status,
    output logic [31:0] search_last,
-@@ -263,8 +270,10 @@
+@@ -260,11 +268,24 @@
+   logic       start_standard;
+   logic [7:0] start_position;
+   logic       start_of_searched_context;
++  logic       lost_counts_start;
++  logic       lost_standard;
++  logic [7:0] lost_position;
  
    assign grant_abort = grant_valid && !bank_free[grant_bank];
    assign start_standard = context_standard[start_context];
 -  assign start_position = next_position(position[start_context], standard_frame_length[start_standard]);
 -  assign start_of_searched_context = start_request && search_state != SEARCH_IDLE && start_context == search_context;
-+  assign start_position = late_start ? position[start_context]
++  // A counted run arrives a cycle after its first cell. A late start directly behind a
++  // one-cell run meets it here, so it takes the count the run makes in this cycle.
++  assign lost_counts_start = lost_start && lost_context == start_context;
++  assign lost_standard = context_standard[lost_context];
++  assign lost_position = next_position(position[lost_context], standard_frame_length[lost_standard]);
++  assign start_position = late_start && !lost_counts_start ? position[start_context]
 +    : next_position(position[start_context], standard_frame_length[start_standard]);
-+  assign start_of_searched_context = (start_request && !late_start || lost_start) && search_state != SEARCH_IDLE
-+    && start_context == search_context;
++
++  // A search armed in the run's first cycle is in SEARCH_ARM now and has not seen the run
++  assign start_of_searched_context = (start_request && !late_start && search_state != SEARCH_IDLE
++    && start_context == search_context)
++    || (lost_start && (search_state == SEARCH_RUN || search_state == SEARCH_APPLY) && lost_context == search_context);
  
    // First output carrier of each bank, where the rotator starts reading
    logic [1:0][10:0] bank_read_start;
-@@ -543,6 +552,16 @@
+@@ -543,6 +564,21 @@
    // decisions, because the oldest bit of a word is compared once and never shifted again.
    logic [15:0][14:0] tmcc_word;
    logic [15:0][4:0]  tmcc_run;
@@ -786,10 +875,15 @@
 +  logic              decision_direct;
 +  logic              decision_confirmed;
 +  logic              frame_restart;
++  logic              sync_seen;
++  logic              sync_clears;
++  logic [3:0]        sync_context;
++  logic              sync_form;
++  logic [7:0]        sync_count;
    logic [3:0]        decision_context;
    logic [15:0]       decision_word;
    logic [4:0]        decision_run;
-@@ -560,12 +579,24 @@
+@@ -560,12 +596,25 @@
    assign decision_context = bank_context[estimate_bank];
    assign decision_word = {tmcc_word[decision_context], estimate_tmcc_bit};
    assign decision_run = tmcc_run[decision_context] == 5'd16 ? 5'd16 : tmcc_run[decision_context] + 5'd1;
@@ -813,11 +907,12 @@
 +    && candidate_form[decision_context] != decision_form;
 +  assign decision_match = decision_sync && !decision_right && (decision_direct || decision_confirmed);
 +
-+  assign frame_apply = frame_pending && !((start_request || lost_start) && start_context == frame_context);
++  assign frame_apply = frame_pending && !(start_request && start_context == frame_context)
++    && !(lost_start && lost_context == frame_context);
    assign frame_count_plain = position[frame_context] + frame_shift;
    assign frame_count_wrapped = {2'b00, position[frame_context]} + {frame_shift_wrapped[8], frame_shift_wrapped};
  
-@@ -578,11 +609,16 @@
+@@ -578,11 +627,21 @@
        frame_context <= '0;
        frame_shift <= '0;
        frame_shift_wrapped <= '0;
@@ -825,6 +920,11 @@
 +      candidate_valid <= '0;
 +      candidate_form <= '0;
 +      candidate_count <= '0;
++      sync_seen <= 1'b0;
++      sync_clears <= 1'b0;
++      sync_context <= '0;
++      sync_form <= 1'b0;
++      sync_count <= '0;
      end else begin
        // Word against both forms
        if (decision_match) begin
@@ -834,25 +934,33 @@
          if (decision_count > 8'd16) begin
            frame_shift <= 8'd16 - decision_count + decision_frame_length;
            frame_shift_wrapped <= 9'd16 - {1'b0, decision_count};
-@@ -594,6 +630,17 @@
+@@ -594,6 +653,25 @@
          frame_pending <= 1'b0;
        end
  
 +      // Candidate match
-+      if (decision_sync) begin
-+        if (decision_right || decision_match) begin
-+          candidate_valid[decision_context] <= 1'b0;
++      // The outcome is registered and written a cycle later, away from the decision lookups.
++      // A context decides at most once a symbol, so no decision reads a candidate in flight.
++      // A restart in the decision's own cycle drops the write, as it would have cleared it.
++      sync_seen <= decision_sync && !context_restart[decision_context];
++      sync_clears <= decision_right || decision_match;
++      sync_context <= decision_context;
++      sync_form <= decision_form;
++      sync_count <= decision_count;
++      if (sync_seen) begin
++        if (sync_clears) begin
++          candidate_valid[sync_context] <= 1'b0;
 +        end else begin
-+          candidate_valid[decision_context] <= 1'b1;
-+          candidate_form[decision_context] <= decision_form;
-+          candidate_count[decision_context] <= decision_count;
++          candidate_valid[sync_context] <= 1'b1;
++          candidate_form[sync_context] <= sync_form;
++          candidate_count[sync_context] <= sync_count;
 +        end
 +      end
 +
        // Decisions
        if (estimate_valid) begin
          if (estimate_tmcc_valid) begin
-@@ -632,6 +679,7 @@
+@@ -632,6 +710,7 @@
          if (context_restart[context_number]) begin
            tmcc_run[context_number] <= '0;
            ruled_out[context_number] <= '0;
@@ -860,7 +968,7 @@
          end
        end
      end
-@@ -651,6 +699,7 @@
+@@ -651,6 +730,7 @@
        pair_latest <= 1'b0;
        pair_close <= '0;
        pair_gap <= 12'h800;
@@ -868,16 +976,18 @@
      end else begin
        if (issue_release) begin
          release_pending[issue_context] <= 1'b0;
-@@ -662,12 +711,18 @@
+@@ -662,12 +742,21 @@
        // Symbols counted at their start
        // A burst dropped for want of a bank is still a symbol of its frame, so symbol
        // counts and the pair's timing count every start that asks for a bank, in every state.
--      if (start_request) begin
 +      // A headless run counts as such a burst, and the late start that takes it over keeps
 +      // the count it made.
-+      if (start_request || lost_start) begin
+       if (start_request) begin
          position[start_context] <= start_position;
        end
++      if (lost_start) begin
++        position[lost_context] <= lost_position;
++      end
        if (frame_apply) begin
          position[frame_context] <= frame_count_wrapped[9] ? frame_count_plain : frame_count_wrapped[7:0];
          frame_known[frame_context] <= 1'b1;
@@ -888,7 +998,7 @@
        end
        if (start_request && start_context < 4'd2) begin
          pair_latest <= start_context[0];
-@@ -723,6 +778,7 @@
+@@ -723,6 +812,7 @@
            frame_known[context_number] <= 1'b0;
            acquire_pending[context_number] <= 1'b0;
            release_pending[context_number] <= acquired[context_number];
@@ -896,7 +1006,7 @@
          end
        end
      end
-@@ -742,11 +798,23 @@
+@@ -742,11 +832,23 @@
      if (!reset_n) begin
        flags <= '0;
      end else begin
@@ -913,7 +1023,7 @@
 +    end else begin
 +      lost_start_flag <= lost_start_flag & ~flags_clear[5] | lost_start;
 +      if (lost_start) begin
-+        lost_start_context <= start_context;
++        lost_start_context <= lost_context;
 +      end
 +    end
 +  end
@@ -921,7 +1031,7 @@
    // Status words
    // A context reads as tracking once its confirming search is done and the loops have moved
    // to the tracking gains, so a new offset from that search shows state 1 again for a while.
-@@ -762,7 +830,10 @@
+@@ -762,7 +864,10 @@
          position[context_number],
          1'b0,
          offset[context_number],
