@@ -22,10 +22,10 @@ ECO_DIFF := $(PD_DIR)/eco_diff
 ECO_DIFF_INPUTS = flow/eco_diff.py $(SYNTH_NETLIST) $(ECO_START).v $(PD_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(KIT_SRAM_LEFS) $(KIT_CELL_SLOW_LIB)
 
-$(ECO_DIFF).stamp: FORCE $(ECO_START).stamp
+$(ECO_DIFF).stamp: FORCE $(ECO_START).stamp $(SYNTH_NETLIST)
 	$(call stamp,$(ECO_DIFF_INPUTS) $(ECO_START).stamp,$(TOP))
 
-$(ECO_DIFF).tcl: $(ECO_DIFF).stamp | $(SYNTH_NETLIST) $(ECO_START).v
+$(ECO_DIFF).tcl: $(ECO_DIFF).stamp | $(ECO_START).v
 	python3 flow/eco_diff.py --old $(ECO_START).v --new $(SYNTH_NETLIST) \
 	  --lef $(PD_PLATFORM)/lef/sg13g2_stdcell.lef $(KIT_SRAM_LEFS) --liberty $(KIT_CELL_SLOW_LIB) \
 	  --report $(ECO_DIFF).rpt --data $@ | tee $(ECO_DIFF).log
