@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Logic of a patched netlist that the routed database lacks, for the functional ECO."""
 import argparse
+import fnmatch
 import random
 import re
 import sys
@@ -213,7 +214,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="views of the cells and SRAMs, for pin directions")
     parser.add_argument("--liberty", nargs="+", required=True, help="cell library, for the functions")
     parser.add_argument("--patterns", type=int, default=4096, help="random patterns at the leaves")
-    parser.add_argument("--also", nargs="*", default=[], help="registers taken as changed whatever the patterns show")
+    parser.add_argument("--also", nargs="*", default=[],
+                        help="registers taken as changed whatever the patterns show (* is a wildcard)")
     parser.add_argument("--leaves-only", action="store_true", help="copy every cone back to its leaves")
     parser.add_argument("--report", required=True)
     parser.add_argument("--data", required=True, help="Tcl data for the patch stage")
@@ -238,8 +240,12 @@ def main():
     if missing:
         sys.exit(f"eco_diff: SRAMs or kept wrappers that the database lacks: {missing}")
 
+    def forced(name):
+        plain = name.replace("\\", "")
+        return any(fnmatch.fnmatchcase(plain, pattern) for pattern in arguments.also)
+
     changed = sorted(key for key in new_ends if key in old_ends and key[0] not in added
-                     and (new_ends[key] != old_ends[key] or key[0] in arguments.also and key[1] != "CLK"))
+                     and (new_ends[key] != old_ends[key] or forced(key[0]) and key[1] != "CLK"))
     unmatched = sorted(key for key in new_ends if key not in old_ends and key[0] not in added)
     if unmatched:
         sys.exit(f"eco_diff: endpoints with no counterpart in the database: {unmatched[:10]}")

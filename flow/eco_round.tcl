@@ -44,8 +44,10 @@ if {[llength $failing] > 0} {
   # the new and resized cells, and route again the nets whose pins changed.
   set block [ord::get_db_block]
   set cells_before {}
+  set orients_before {}
   foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set orients_before [$inst getName] [$inst getOrient]
   }
   set pins_before {}
   foreach net [$block getNets] {
@@ -67,21 +69,31 @@ if {[llength $failing] > 0} {
   repair_timing -hold
   buffer_bare_inputs
 
-  # Unchanged cells are locked while the new ones are legalized.
+  # Cells that kept their size go back to their places and are locked while
+  # the new ones are legalized. Repair shifts neighbours aside to seat its
+  # buffers, which moved 32 cells of release 1.1 by a site in run 017.
   set locked {}
   set changed {}
+  set restored 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst isFixed]} {
       continue
     }
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      set location [lindex [dict get $cells_before $name] 1]
+      if {$location ne [$inst getLocation]} {
+        $inst setOrient [dict get $orients_before $name]
+        $inst setLocation {*}$location
+        incr restored
+      }
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     } else {
       lappend changed $inst
     }
   }
+  puts "$stage: $restored cells that repair had shifted are back in their places"
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -13,8 +13,9 @@ REASON = (
 )
 
 # Cells that the timing rounds add, by the names that repair gives them. Each must match a
-# change, so only the kinds seen on the patch (run 017) are listed.
-REPAIR_PATTERNS = ["rebuffer*", "fanout*", "hold*", "max_cap*", "load_slew*"]
+# change of the frozen placement or clock tree, so only the kinds that did so on the patch
+# (run 017) are listed: its max_cap and load_slew buffers changed neither.
+REPAIR_PATTERNS = ["rebuffer*", "fanout*", "hold*"]
 
 
 def sections(path):
