@@ -19,16 +19,24 @@ EQUIV_STAGES := $(SYNTH_STAGES) $(ECO_BASE)/syn/stages
 # The logic that the 1.1 database lacks: the cones of the changed and new
 # registers, from the patched netlist against the database's own
 ECO_DIFF := $(PD_DIR)/eco_diff
-ECO_DIFF_INPUTS = flow/eco_diff.py $(SYNTH_NETLIST) $(ECO_START).v $(PD_PLATFORM)/lef/sg13g2_stdcell.lef \
+ECO_DIFF_INPUTS = flow/eco_diff.py flow/eco_forced.txt $(SYNTH_NETLIST) $(ECO_START).v $(PD_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(KIT_SRAM_LEFS) $(KIT_CELL_SLOW_LIB)
 
 $(ECO_DIFF).stamp: FORCE $(ECO_START).stamp $(SYNTH_NETLIST)
-	$(call stamp,$(ECO_DIFF_INPUTS) $(ECO_START).stamp,$(TOP))
+	$(call stamp,$(ECO_DIFF_INPUTS) $(ECO_START).stamp,$(TOP) $(ECO_DIFF_OPTIONS))
+
+# Where an existing net agrees with a net of a cone on the random patterns,
+# the copy stops there and takes it. The patterns miss a change that shows
+# only on one sync word, count or address, so the sign-off proof found 65
+# registers wrong in run 017 (64 of them not seen as changed): those are
+# named in flow/eco_forced.txt, whose cones are copied whatever the patterns
+# show.
+ECO_DIFF_OPTIONS := --also $(shell grep -v '^\#' flow/eco_forced.txt)
 
 $(ECO_DIFF).tcl: $(ECO_DIFF).stamp | $(ECO_START).v
 	python3 flow/eco_diff.py --old $(ECO_START).v --new $(SYNTH_NETLIST) \
 	  --lef $(PD_PLATFORM)/lef/sg13g2_stdcell.lef $(KIT_SRAM_LEFS) --liberty $(KIT_CELL_SLOW_LIB) \
-	  --report $(ECO_DIFF).rpt --data $@ | tee $(ECO_DIFF).log
+	  $(ECO_DIFF_OPTIONS) --report $(ECO_DIFF).rpt --data $@ | tee $(ECO_DIFF).log
 
 # The patch stage starts from the 1.1 database, which only the 1.1 level
 # builds.

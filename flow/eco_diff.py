@@ -270,12 +270,17 @@ def main():
     leaves = {}
     cells = set()
 
-    def take(net):
-        """The cone behind a net of the new netlist, down to leaves and existing nets."""
+    def take(net, exact=False):
+        """The cone behind a net of the new netlist, down to leaves and existing nets.
+
+        An exact cone (of a register named with --also) is copied down to its leaves,
+        because its change is one that the patterns miss, and so may be any net of
+        the same values. A net that another cone took as an existing one is then
+        copied for both."""
         stack = [new.canonical(net)]
         while stack:
             net = stack.pop()
-            if net in leaves:
+            if net in leaves and not (exact and leaves[net][0] == "net"):
                 continue
             if net in new.inputs:
                 leaves[net] = ("port", net)
@@ -285,9 +290,12 @@ def main():
             name, pin = new.driver[net]
             if new.is_leaf(name):
                 leaves[net] = ("pin", new.leaf_key(name), pin)
-            elif new_values[net] in existing:
+            elif name in cells:
+                continue
+            elif not exact and new_values[net] in existing:
                 leaves[net] = ("net", existing[new_values[net]])
-            elif name not in cells:
+            else:
+                leaves.pop(net, None)
                 cells.add(name)
                 stack.extend(new.canonical(input_net) for input_net in new.cells[name][1].values())
 
@@ -299,7 +307,7 @@ def main():
         else:
             net = new.cells[new_registers.get(owner, owner)][1][pin]
             rewired.append(("register" if owner in new_registers else "cell", owner, pin, new.canonical(net)))
-        take(net)
+        take(net, exact=owner != "port" and forced(owner))
     added_cells = []
     for base in added:
         master, inputs, outputs = new.cells[new_registers[base]]

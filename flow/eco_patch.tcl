@@ -63,6 +63,9 @@ proc clock_leaves {gate_net {room 1}} {
   lassign [clock_tree_pins $gate_net] sinks gates repeaters
   set leaves {}
   foreach net [concat [list $gate_net] [lmap inst $repeaters {output_net $inst}]] {
+    if {[$net isDoNotTouch]} {
+      continue
+    }
     set loads 0
     set flops 0
     foreach iterm [$net getITerms] {
@@ -617,8 +620,25 @@ foreach entry $new_registers {
     set leaf [lindex [nearest [clock_leaves $gate_net 0] $here] 0]
     set driver [expr {$leaf eq "" ? "NULL" : [driver_of $leaf]}]
     set leaf_buffer [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
-    if {$leaf_buffer ne "NULL" && [is_clock_repeater $leaf_buffer]
-        && [net_loads [set parent [[clock_input $leaf_buffer] getNet]]] < $clock_fanout} {
+    # The new leaf hangs on the leaf's parent net, or higher up the same
+    # branch where the parent is full, but never above the region's gate.
+    # Inverting repeaters climbed over must pair up, so that the copy of the
+    # leaf's cell gives the leaf's own clock edge.
+    set parent [expr {$leaf_buffer ne "NULL" && [is_clock_repeater $leaf_buffer] ? [[clock_input $leaf_buffer] getNet] : "NULL"}]
+    set inversions 0
+    while {$parent ne "NULL" && $parent ne $gate_net
+           && ([net_loads $parent] >= $clock_fanout || [$parent isDoNotTouch] || $inversions % 2)} {
+      set up [driver_of $parent]
+      if {$up eq "NULL" || ![is_clock_repeater [$up getInst]]} {
+        set parent "NULL"
+        break
+      }
+      if {[string match *inv* [[[$up getInst] getMaster] getName]]} {
+        incr inversions
+      }
+      set parent [[clock_input [$up getInst]] getNet]
+    }
+    if {$parent ne "NULL" && [net_loads $parent] < $clock_fanout && ![$parent isDoNotTouch] && $inversions % 2 == 0} {
       set name ${eco_prefix}clock_$clock_buffers
       set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
       set best [odb::dbNet_create $block ${eco_prefix}net_clock_$clock_buffers]
