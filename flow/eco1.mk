@@ -51,10 +51,11 @@ $(eval $(call layout_stage,2_route,eco_route,1_patch))
 # the slow corner, also when run twice, with weak cells driving nets of
 # 0.15 pF and more, so the functional rounds let repair spend more area, on
 # the patch's cells alone (flow/eco_round.tcl). The second acts only if the
-# first leaves a violation. The shift round is the 1.1 flow's own.
+# first leaves a violation. The shift round is the same, since repair in the
+# 1.1 flow's own round shifted two 1.1 cells there (run 018).
 $(eval $(call layout_stage,3_eco,eco_round,2_route,flow/eco.tcl))
 $(eval $(call layout_stage,4_eco_again,eco_round,3_eco,flow/eco.tcl))
-$(eval $(call layout_stage,5_eco_shift,eco,4_eco_again,$(SDC_SHIFT)))
+$(eval $(call layout_stage,5_eco_shift,eco_round,4_eco_again,flow/eco.tcl $(SDC_SHIFT)))
 $(PD_DIR)/5_eco_shift.odb: private export MODE_SDC := $(SDC_SHIFT)
 $(eval $(call layout_stage,final,final,5_eco_shift))
 

@@ -626,8 +626,15 @@ foreach entry $new_registers {
     # leaf's cell gives the leaf's own clock edge.
     set parent [expr {$leaf_buffer ne "NULL" && [is_clock_repeater $leaf_buffer] ? [[clock_input $leaf_buffer] getNet] : "NULL"}]
     set inversions 0
+    set levels 0
     while {$parent ne "NULL" && $parent ne $gate_net
            && ([net_loads $parent] >= $clock_fanout || [$parent isDoNotTouch] || $inversions % 2)} {
+      # A new load high up the tree lengthens a trunk net: climbing to the
+      # root delayed all five gates by 0.6 to 0.7 ns in run 018.
+      if {[incr levels] > $eco_clock_climb} {
+        set parent "NULL"
+        break
+      }
       set up [driver_of $parent]
       if {$up eq "NULL" || ![is_clock_repeater [$up getInst]]} {
         set parent "NULL"

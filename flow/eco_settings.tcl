@@ -19,6 +19,8 @@ set eco_clock_pull 2.0
 # A new register takes a leaf of its tree with room within this reach (um),
 # else a new leaf buffer beside it.
 set eco_clock_reach 60.0
+# levels that a new leaf may climb above a full leaf's parent
+set eco_clock_climb 2
 
 # New loads farther than this (um) from the driver of an existing net are
 # buffered beside the driver.
