@@ -155,3 +155,35 @@ reports unless the record gives sign-off's.
      - 0
      - 1.472
      - `015_release.rst`
+   * - 016
+     - release 1.2, first functional ECO on the routed 1.1 database:
+       placement of the new cells, timing rounds and a sign-off trial
+       (frozen, equiv and gatesim failed)
+     - +0.446 (sign-off; +0.211 in the flow)
+     - 0
+     - +0.305 (sign-off, slow)
+     - 21 over the adjusted capacity, none over the real
+     - 0
+     - not measured
+     - `016_eco_first.rst`
+   * - 017
+     - release 1.2, retimed patch on a clean clone: ECO through the
+       timing rounds, eco-cases, frozen and equiv checks (65 registers
+       wrong)
+     - +0.184 (sign-off)
+     - 0
+     - +0.007 (sign-off, fast)
+     - 144 over the adjusted capacity, none over the real
+     - 0
+     - not measured
+     - `017_eco_retimed.rst`
+   * - 018
+     - release 1.2, whole cones of rarely changing registers: ECO to GDS,
+       views and the ECO level's sign-off with the record
+     - −0.784 (sign-off)
+     - not recorded
+     - −0.090 (sign-off)
+     - 233 over the adjusted capacity, none over the real
+     - 0
+     - 1.542
+     - `018_eco_forced.rst`
