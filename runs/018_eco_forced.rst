@@ -149,6 +149,14 @@ committed.
      - 0, clean
      - 0, clean
 
+``make eco-check-views`` then passed 6 of 8 parts: the two func timing
+parts failed on "sign-off report ... is of this DEF", because the report
+of the ECO level lists two final DEFs among its inputs, its own and the
+frozen check's start, and the check took both. The fix in ``scripts/check_views.tcl`` takes only the DEF of the level's own
+build folder, and the two parts then passed on the same views, so
+``check-views`` passes 8 of 8 here. The fixed check was not run on a
+report of another DEF.
+
 Not run or not checked here: ``make signoff`` on a fresh clone (the 1.1
 level was not rebuilt, its database being run 015's), the release bars at
 the ECO level, the kit's extra DRC rules, and a bench case for the two

@@ -125,7 +125,7 @@ switch $::env(CHECK_PART) {
     set inputs [dict get $report inputs]
     set signed {}
     dict for {path hash} $inputs {
-      if {[string match *final.def $path]} {
+      if {[string match *$final.def $path]} {
         lappend signed $hash
       }
     }
