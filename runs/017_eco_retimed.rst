@@ -22,6 +22,10 @@ comparison copied 3,396 cells and took 725 existing nets as cut points.
 
 Every case of the release failed on the 1.1 RTL and passed on the patch.
 
+No layout picture of this run is committed: run 018 rebuilt the ECO stages
+in the same build folder before one was drawn. Its layout differs from run
+018's (``018_eco_forced.png``) only in the cones that run 018 copies whole.
+
 Global route ended 144 gcell edges over the adjusted capacity (150 tracks),
 where the router still counted free tracks, and detailed routing ended
 with no violation. The two functional rounds took setup from −4.959 to

@@ -1,8 +1,10 @@
 018: whole cones of rarely changing registers, and the ECO level's sign-off
 ============================================================================
 
-This run is the clean clone of run 017, brought to commit b0db15e with
-``git pull``, with the routed 1.1 database and its synthesis copied from
+This run is the clean clone of run 017, pulled to commit fe37b5a, with the
+ECO scripts, settings and frozen table that commit b0db15e then committed
+copied in from the project's checkout (the same files, compared after the
+commit), and with the routed 1.1 database and its synthesis copied from
 run 015's build as before. It ran ``make eco-layout``, then the ECO
 level's sign-off with ``--record`` (its own ``--out``), ``make
 eco-views``, ``make eco-checks``, ``make eco-equiv-final`` and ``make
