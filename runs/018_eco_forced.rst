@@ -159,6 +159,24 @@ build folder, and the two parts then passed on the same views, so
 ``check-views`` passes 8 of 8 here. The fixed check was not run on a
 report of another DEF.
 
+With ``signoff/pending`` as committed, ``--only slack,clocks`` on the same
+build (its own ``--out``) reads both checks as open on their rows:
+
+.. code-block:: text
+
+   OPEN  slack        33 of 36 items passed, 318 s
+           fail setup/func/slow_1p08V_125C: -0.78375 ns, u_input_stage.pin_context[1]$_DFF_PN0_/Q
+             to u_sequencer.bank_frame[1]$_DFFE_PN0P_/D; 101 of 25444 endpoints miss
+           fail hold/func/fast_1p32V_m40C: -0.061636 ns, u_sequencer.candidate_count[53] to
+             u_sequencer.candidate_count[61]/SCD; 6 endpoints miss
+           fail hold/shift/fast_1p32V_m40C: -0.089896 ns, u_reg_port.host_request to
+             u_request_sync.stage1/D; 7 endpoints miss
+   OPEN  clocks       11 of 13 items passed, 563 s
+
+The worst shift hold miss is on a 1.1 path into a synchronizer, which the
+rounds may not touch since they hold the 1.1 cells; the func one is a new
+scan path between two new registers.
+
 Not run or not checked here: ``make signoff`` on a fresh clone (the 1.1
 level was not rebuilt, its database being run 015's), the release bars at
 the ECO level, the kit's extra DRC rules, and a bench case for the two
