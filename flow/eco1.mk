@@ -19,19 +19,18 @@ EQUIV_STAGES := $(SYNTH_STAGES) $(ECO_BASE)/syn/stages
 # The logic that the 1.1 database lacks: the cones of the changed and new
 # registers, from the patched netlist against the database's own
 ECO_DIFF := $(PD_DIR)/eco_diff
-ECO_DIFF_INPUTS = flow/eco_diff.py flow/eco_forced.txt $(SYNTH_NETLIST) $(ECO_START).v $(PD_PLATFORM)/lef/sg13g2_stdcell.lef \
+ECO_DIFF_INPUTS = flow/eco_diff.py $(SYNTH_NETLIST) $(ECO_START).v $(PD_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(KIT_SRAM_LEFS) $(KIT_CELL_SLOW_LIB)
 
 $(ECO_DIFF).stamp: FORCE $(ECO_START).stamp $(SYNTH_NETLIST)
 	$(call stamp,$(ECO_DIFF_INPUTS) $(ECO_START).stamp,$(TOP) $(ECO_DIFF_OPTIONS))
 
-# Where an existing net agrees with a net of a cone on the random patterns,
-# the copy stops there and takes it. The patterns miss a change that shows
-# only on one sync word, count or address, so the sign-off proof found 65
-# registers wrong in run 017 (64 of them not seen as changed): those are
-# named in flow/eco_forced.txt, whose cones are copied whatever the patterns
-# show.
-ECO_DIFF_OPTIONS := --also $(shell grep -v '^\#' flow/eco_forced.txt)
+# Random patterns miss a change that shows only on one sync word, count or
+# address (64 registers of run 017), so every endpoint that they pass is
+# proved by ABC as well, and so is every existing net that a cone takes as it
+# is. A node left undecided after the conflict limit counts as changed.
+ECO_ABC := yosys-abc
+ECO_DIFF_OPTIONS := --abc $(ECO_ABC) --conflicts 10000
 
 $(ECO_DIFF).tcl: $(ECO_DIFF).stamp | $(ECO_START).v
 	python3 flow/eco_diff.py --old $(ECO_START).v --new $(SYNTH_NETLIST) \
@@ -40,7 +39,7 @@ $(ECO_DIFF).tcl: $(ECO_DIFF).stamp | $(ECO_START).v
 
 # The patch stage starts from the 1.1 database, which only the 1.1 level
 # builds.
-$(eval $(call layout_stage,1_patch,eco_patch,,$(ECO_DIFF).stamp))
+$(eval $(call layout_stage,1_patch,eco_patch,,$(ECO_DIFF).stamp flow/eco_clock.tcl flow/eco_reach.tcl))
 $(PD_DIR)/1_patch.odb: private export ECO_START := $(ECO_START).odb
 $(PD_DIR)/1_patch.odb: private export ECO_DIFF := $(ECO_DIFF).tcl
 $(PD_DIR)/1_patch.odb: $(ECO_DIFF).tcl | $(ECO_START).odb

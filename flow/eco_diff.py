@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
 """Logic of a patched netlist that the routed database lacks, for the functional ECO."""
 import argparse
-import fnmatch
+import os
 import random
 import re
+import subprocess
 import sys
+import tempfile
+import time
 from collections import Counter
 
 CELL_RE = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", re.S)
@@ -136,6 +139,17 @@ class Netlist:
             net = inputs["A"]
         return net
 
+    def leaf_of(self, net):
+        """The name that a leaf net has in both netlists, or None for a net of the logic."""
+        if net in self.inputs:
+            return ("port", net)
+        if net not in self.driver:
+            return ("undriven", net)
+        name, pin = self.driver[net]
+        if self.is_leaf(name):
+            return ("leaf", self.leaf_key(name), pin)
+        return None
+
 
 class Simulation:
     """Bit-parallel values of every net for random values at the leaves. Each leaf gets the
@@ -170,41 +184,154 @@ class Simulation:
             if net in values:
                 stack.pop()
                 continue
-            if net in netlist.inputs:
-                values[net] = self.leaf_value(("port", net))
-            elif net not in netlist.driver:
-                values[net] = self.leaf_value(("undriven", net))
+            leaf = netlist.leaf_of(net)
+            if leaf is not None:
+                values[net] = self.leaf_value(leaf)
             else:
                 name, pin = netlist.driver[net]
                 master, inputs, _ = netlist.cells[name]
-                if netlist.is_leaf(name):
-                    values[net] = self.leaf_value(("leaf", netlist.leaf_key(name), pin))
-                else:
-                    waiting = [input_net for input_net in inputs.values() if input_net not in values]
-                    if waiting:
-                        stack.extend(waiting)
-                        continue
-                    operands = {input_pin: values[input_net] for input_pin, input_net in inputs.items()}
-                    operands["MASK"] = self.mask
-                    values[net] = eval(self.functions[master][pin], {}, operands) & self.mask
+                waiting = [input_net for input_net in inputs.values() if input_net not in values]
+                if waiting:
+                    stack.extend(waiting)
+                    continue
+                operands = {input_pin: values[input_net] for input_pin, input_net in inputs.items()}
+                operands["MASK"] = self.mask
+                values[net] = eval(self.functions[master][pin], {}, operands) & self.mask
             stack.pop()
         return values[net]
 
 
-def endpoints(netlist, values):
+class Proof:
+    """Combinational equivalence of pairs of nets, one of each netlist, with every leaf a
+    free input that both netlists share. The cones go to ABC as one netlist with an XOR
+    output per pair, which SAT sweeping reduces. A pair is proved only where its output
+    becomes constant 0, so a difference and a node that runs out of conflicts are both
+    left unproved."""
+
+    def __init__(self, old, new, functions, abc, conflicts, folder):
+        self.sides = (old, new)
+        self.functions = functions
+        self.abc = abc
+        self.conflicts = conflicts
+        self.folder = folder
+        self.tables = {}
+        self.runs = 0
+        self.seconds = 0.0
+
+    def table(self, master, pin):
+        """The cell output's input pins and the rows of its truth table that give 1."""
+        if (master, pin) not in self.tables:
+            code = self.functions[master][pin]
+            pins = [name for name in code.co_names if name != "MASK"]
+            rows = 1 << len(pins)
+            operands = {"MASK": (1 << rows) - 1}
+            for index, name in enumerate(pins):
+                operands[name] = sum(1 << row for row in range(rows) if row >> index & 1)
+            ones = eval(code, {}, operands) & operands["MASK"]
+            lines = ["".join(str(row >> index & 1) for index in range(len(pins))) + " 1"
+                     for row in range(rows) if ones >> row & 1]
+            if not pins and lines:
+                lines = ["1"]
+            self.tables[(master, pin)] = (pins, lines)
+        return self.tables[(master, pin)]
+
+    def write(self, path, pairs):
+        names = {}
+        inputs = []
+        gates = []
+
+        def node(side, net):
+            netlist = self.sides[side]
+            leaf = netlist.leaf_of(net)
+            key = leaf if leaf is not None else (side, net)
+            if key not in names:
+                names[key] = f"{'i' if leaf is not None else 'on'[side]}{len(names)}"
+                if leaf is not None:
+                    inputs.append(names[key])
+                else:
+                    todo.append(net)
+            return names[key]
+
+        outputs = []
+        for index, (old_net, new_net) in enumerate(pairs):
+            ends = []
+            for side, net in enumerate((old_net, new_net)):
+                todo = []
+                ends.append(node(side, net))
+                netlist = self.sides[side]
+                while todo:
+                    net = todo.pop()
+                    name, pin = netlist.driver[net]
+                    master, cell_inputs, _ = netlist.cells[name]
+                    if pin not in self.functions.get(master, {}):
+                        sys.exit(f"eco_diff: no function for {master}/{pin} of {name}")
+                    pins, lines = self.table(master, pin)
+                    missing = [input_pin for input_pin in pins if input_pin not in cell_inputs]
+                    if missing:
+                        sys.exit(f"eco_diff: {name} leaves {missing} of {master} open")
+                    operands = [node(side, cell_inputs[input_pin]) for input_pin in pins]
+                    gates.append(f".names {' '.join(operands)} {names[(side, net)]}\n" + "".join(line + "\n" for line in lines))
+            outputs.append(f"m{index}")
+            gates.append(f".names {ends[0]} {ends[1]} m{index}\n10 1\n01 1\n")
+
+        with open(path, "w") as blif:
+            blif.write(".model miter\n")
+            for first in range(0, len(inputs), 16):
+                blif.write(f".inputs {' '.join(inputs[first:first + 16])}\n")
+            for first in range(0, len(outputs), 16):
+                blif.write(f".outputs {' '.join(outputs[first:first + 16])}\n")
+            blif.writelines(gates)
+            blif.write(".end\n")
+
+    def prove(self, pairs, label):
+        """One flag a pair, set where the two nets are proved equal."""
+        if not pairs:
+            return []
+        started = time.time()
+        self.runs += 1
+        blif = os.path.join(self.folder, f"miter{self.runs}.blif")
+        aiger = os.path.join(self.folder, f"miter{self.runs}.aig")
+        self.write(blif, pairs)
+        script = f"read_blif {blif}; strash; &get -n; &fraig -x -C {self.conflicts}; &put; write_aiger {aiger}"
+        try:
+            run = subprocess.run([self.abc, "-c", script], capture_output=True, text=True, timeout=1800)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            sys.exit(f"eco_diff: cannot run {self.abc} for the proof of {label}: {error}")
+        log = run.stdout + run.stderr
+        if run.returncode != 0 or re.search(r"^\s*(Error|\*\* )", log, re.M) or not os.path.exists(aiger):
+            sys.exit(f"eco_diff: ABC failed on the proof of {label} (exit {run.returncode}):\n{log[-2000:]}")
+        with open(aiger, "rb") as result:
+            header = result.readline().split()
+            if len(header) < 6 or header[0] != b"aig" or int(header[3]) != 0 or int(header[4]) != len(pairs):
+                sys.exit(f"eco_diff: unexpected result of the proof of {label}: {header}")
+            literals = [result.readline().strip() for _ in pairs]
+        if not all(literal.isdigit() for literal in literals):
+            sys.exit(f"eco_diff: cannot read the outputs of the proof of {label}")
+        os.remove(blif)
+        os.remove(aiger)
+        self.seconds += time.time() - started
+        return [literal == b"0" for literal in literals]
+
+
+def endpoints(netlist):
+    """Register, SRAM and wrapper input pins and output ports, with their nets"""
     found = {}
     for name, (master, inputs, _) in netlist.cells.items():
         if netlist.is_leaf(name):
             for pin, net in inputs.items():
-                found[(netlist.leaf_key(name), pin)] = values[net]
+                found[(netlist.leaf_key(name), pin)] = net
     for port in netlist.outputs:
         if not SCAN_PORTS.match(port):
-            found[("port", port)] = values[port]
+            found[("port", port)] = port
     return found
 
 
 def tcl(word):
     return "{" + str(word) + "}"
+
+
+def tcl_list(words):
+    return "{" + " ".join(tcl(word) for word in words) + "}"
 
 
 def main():
@@ -214,12 +341,13 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="views of the cells and SRAMs, for pin directions")
     parser.add_argument("--liberty", nargs="+", required=True, help="cell library, for the functions")
     parser.add_argument("--patterns", type=int, default=4096, help="random patterns at the leaves")
-    parser.add_argument("--also", nargs="*", default=[],
-                        help="registers taken as changed whatever the patterns show (* is a wildcard)")
+    parser.add_argument("--abc", default="yosys-abc", help="ABC program for the proofs")
+    parser.add_argument("--conflicts", type=int, default=10000, help="SAT conflicts a node before it is left unproved")
     parser.add_argument("--leaves-only", action="store_true", help="copy every cone back to its leaves")
     parser.add_argument("--report", required=True)
     parser.add_argument("--data", required=True, help="Tcl data for the patch stage")
     arguments = parser.parse_args()
+    started = time.time()
 
     directions = read_lef_directions(arguments.lef)
     functions = read_liberty_functions(arguments.liberty)
@@ -228,8 +356,8 @@ def main():
     simulation = Simulation(functions, arguments.patterns)
     old_values = simulation.run(old)
     new_values = simulation.run(new)
-    old_ends = endpoints(old, old_values)
-    new_ends = endpoints(new, new_values)
+    old_ends = endpoints(old)
+    new_ends = endpoints(new)
 
     old_registers = {register_base(name): name for name in old.cells if "$" in name}
     new_registers = {register_base(name): name for name in new.cells if "$" in name}
@@ -239,23 +367,30 @@ def main():
     missing = sorted(name for name in new_leaves if name not in old.cells)
     if missing:
         sys.exit(f"eco_diff: SRAMs or kept wrappers that the database lacks: {missing}")
-
-    def forced(name):
-        plain = name.replace("\\", "")
-        return any(fnmatch.fnmatchcase(plain, pattern) for pattern in arguments.also)
-
-    changed = sorted(key for key in new_ends if key in old_ends and key[0] not in added
-                     and (new_ends[key] != old_ends[key] or forced(key[0]) and key[1] != "CLK"))
     unmatched = sorted(key for key in new_ends if key not in old_ends and key[0] not in added)
     if unmatched:
         sys.exit(f"eco_diff: endpoints with no counterpart in the database: {unmatched[:10]}")
+
+    work = tempfile.TemporaryDirectory(prefix="eco_diff_", dir=os.path.dirname(os.path.abspath(arguments.data)))
+    proof = Proof(old, new, functions, arguments.abc, arguments.conflicts, work.name)
+
+    # changed endpoints
+    # An endpoint that the patterns pass is proved as well, because the patterns miss a
+    # change that shows only on one sync word, count or address.
+    compared = sorted(key for key in new_ends if key[0] not in added)
+    seen = {key for key in compared if new_values[new_ends[key]] != old_values[old_ends[key]]}
+    agreed = [key for key in compared if key not in seen]
+    flags = proof.prove([(old_ends[key], new_ends[key]) for key in agreed], "the endpoints")
+    proved_ends = {key for key, flag in zip(agreed, flags) if flag}
+    changed = sorted(key for key in compared if key not in proved_ends)
+    source = {key: "patterns" if key in seen else "proof" for key in changed}
     reclocked = [key for key in changed if key[1] == "CLK"]
     if reclocked:
         sys.exit(f"eco_diff: registers that change clock are not handled: {reclocked}")
 
-    # Nets of the database that new logic may take as they are: internal nets whose values
+    # Nets of the database that a cone may take as they are: internal nets whose values
     # match and which are neither constant nor nearly so, because a rare function matches
-    # many others on random patterns. The equivalence check of the result proves each use.
+    # many others on random patterns. Each one is then proved.
     existing = {}
     if not arguments.leaves_only:
         floor = arguments.patterns // 64
@@ -269,18 +404,14 @@ def main():
 
     leaves = {}
     cells = set()
+    refused = set()
 
-    def take(net, exact=False):
-        """The cone behind a net of the new netlist, down to leaves and existing nets.
-
-        An exact cone (of a register named with --also) is copied down to its leaves,
-        because its change is one that the patterns miss, and so may be any net of
-        the same values. A net that another cone took as an existing one is then
-        copied for both."""
+    def take(net):
+        """The cone behind a net of the new netlist, down to leaves and existing nets"""
         stack = [new.canonical(net)]
         while stack:
             net = stack.pop()
-            if net in leaves and not (exact and leaves[net][0] == "net"):
+            if net in leaves:
                 continue
             if net in new.inputs:
                 leaves[net] = ("port", net)
@@ -292,23 +423,22 @@ def main():
                 leaves[net] = ("pin", new.leaf_key(name), pin)
             elif name in cells:
                 continue
-            elif not exact and new_values[net] in existing:
+            elif net not in refused and new_values[net] in existing:
                 leaves[net] = ("net", existing[new_values[net]])
             else:
-                leaves.pop(net, None)
                 cells.add(name)
                 stack.extend(new.canonical(input_net) for input_net in new.cells[name][1].values())
 
     rewired = []
     for owner, pin in changed:
         if owner == "port":
-            net = pin
-            rewired.append(("port", pin, new.canonical(net)))
+            rewired.append(("port", pin, new.canonical(pin)))
         else:
             net = new.cells[new_registers.get(owner, owner)][1][pin]
             rewired.append(("register" if owner in new_registers else "cell", owner, pin, new.canonical(net)))
-        take(net, exact=owner != "port" and forced(owner))
+        take(rewired[-1][-1])
     added_cells = []
+    added_inputs = []
     for base in added:
         master, inputs, outputs = new.cells[new_registers[base]]
         pins = {}
@@ -320,16 +450,59 @@ def main():
                     sys.exit(f"eco_diff: the clock of {base} comes from no kept cell")
                 continue
             pins[pin] = new.canonical(net)
+            added_inputs.append((new_registers[base], pin, net))
             take(net)
         pins.update(outputs)
         added_cells.append((new_registers[base], master, pins, clock))
 
+    # cut points
+    # A cut point that is not proved goes, and the copy takes the cell that drives the
+    # cone's net. Its inputs are new candidates, proved in the next round.
+    kept = set()
+    rounds = []
+    while True:
+        candidates = sorted(net for net, leaf in leaves.items() if leaf[0] == "net" and net not in kept)
+        if not candidates:
+            break
+        flags = proof.prove([(leaves[net][1], net) for net in candidates], f"cut point round {len(rounds) + 1}")
+        dropped = [net for net, flag in zip(candidates, flags) if not flag]
+        kept.update(net for net, flag in zip(candidates, flags) if flag)
+        for net in dropped:
+            refused.add(net)
+            del leaves[net]
+        cells_before = len(cells)
+        for net in dropped:
+            take(net)
+        rounds.append((len(candidates), len(candidates) - len(dropped), len(dropped), len(cells) - cells_before))
+
+    # start points of the copied paths into each endpoint
+    def start_points(net):
+        found = set()
+        visited = set()
+        stack = [new.canonical(net)]
+        while stack:
+            net = stack.pop()
+            if net in visited:
+                continue
+            visited.add(net)
+            if net in leaves:
+                found.add(leaves[net])
+                continue
+            name = new.driver[net][0]
+            if name not in cells:
+                sys.exit(f"eco_diff: {net} is neither copied nor taken as it is")
+            stack.extend(new.canonical(input_net) for input_net in new.cells[name][1].values())
+        return sorted(found)
+
+    reach = [(entry[:2] if entry[0] == "port" else entry[:3], start_points(entry[-1])) for entry in rewired]
+    reach += [(("new", name, pin), start_points(net)) for name, pin, net in added_inputs]
+
     with open(arguments.data, "w") as data:
         data.write("# Generated from the netlists of the database and of the patched RTL\n")
-        data.write(f"set eco_removed_registers {{{' '.join(tcl(old_registers[base]) for base in removed)}}}\n")
+        data.write(f"set eco_removed_registers {tcl_list(old_registers[base] for base in removed)}\n")
         data.write("set eco_leaves {}\n")
         for net, leaf in sorted(leaves.items()):
-            data.write(f"dict set eco_leaves {tcl(net)} {{{' '.join(tcl(word) for word in leaf)}}}\n")
+            data.write(f"dict set eco_leaves {tcl(net)} {tcl_list(leaf)}\n")
         data.write("set eco_registers {}\n")
         for name, master, pins, clock in added_cells:
             connections = " ".join(f"{pin} {tcl(net)}" for pin, net in sorted(pins.items()))
@@ -342,40 +515,61 @@ def main():
             data.write(f"lappend eco_cells {{{tcl(name)} {master} {{{' '.join(connections)}}}}}\n")
         data.write("set eco_endpoints {}\n")
         for entry in rewired:
-            data.write(f"lappend eco_endpoints {{{' '.join(tcl(word) for word in entry)}}}\n")
+            data.write(f"lappend eco_endpoints {tcl_list(entry)}\n")
+        data.write("set eco_reach {}\n")
+        for endpoint, starts in reach:
+            data.write(f"lappend eco_reach {{{tcl_list(endpoint)} {{{' '.join(tcl_list(start) for start in starts)}}}}}\n")
 
     changed_registers = sorted({owner for owner, _ in changed if owner in old_registers})
+    by_proof = sorted({owner for owner, pin in changed if owner in old_registers and source[(owner, pin)] == "proof"}
+                      - {owner for owner, pin in changed if source[(owner, pin)] == "patterns"})
     other = [key for key in changed if key[0] not in old_registers]
     kinds = Counter(leaf[0] for leaf in leaves.values())
     lines = [
         f"database netlist {arguments.old}: {len(old.cells)} cells, {len(old_registers)} registers",
         f"patched netlist {arguments.new}: {len(new.cells)} cells, {len(new_registers)} registers",
-        f"compared on {arguments.patterns} random patterns at the leaves",
+        f"compared on {arguments.patterns} random patterns at the leaves, then proved with at most "
+        f"{arguments.conflicts} conflicts a node",
         "",
-        f"{'item':<32} {'count':>6}",
-        f"{'changed registers':<32} {len(changed_registers):>6}",
-        f"{'new registers':<32} {len(added):>6}",
-        f"{'removed registers':<32} {len(removed):>6}",
-        f"{'other changed endpoints':<32} {len(other):>6}",
-        f"{'cells to copy':<32} {len(cells):>6}",
-        f"{'leaf nets':<32} {kinds['pin'] + kinds['port']:>6}",
-        f"{'existing nets taken as they are':<32} {kinds['net']:>6}",
+        f"{'item':<40} {'count':>6}",
+        f"{'endpoints compared':<40} {len(compared):>6}",
+        f"{'endpoints changed on the patterns':<40} {len(seen):>6}",
+        f"{'endpoints changed by the proof alone':<40} {len(changed) - len(seen):>6}",
+        f"{'changed registers':<40} {len(changed_registers):>6}",
+        f"{'changed registers by the proof alone':<40} {len(by_proof):>6}",
+        f"{'new registers':<40} {len(added):>6}",
+        f"{'removed registers':<40} {len(removed):>6}",
+        f"{'other changed endpoints':<40} {len(other):>6}",
+        f"{'cells to copy':<40} {len(cells):>6}",
+        f"{'leaf nets':<40} {kinds['pin'] + kinds['port']:>6}",
+        f"{'cut points kept (proved)':<40} {kinds['net']:>6}",
         "",
-        "changed registers (pins whose cone differs)",
+        "cut point rounds",
+        f"  {'round':>5} {'candidates':>10} {'proved':>7} {'dropped':>7} {'cells added':>11}",
     ]
+    lines.extend(f"  {index:>5} {candidates:>10} {proved:>7} {dropped:>7} {grown:>11}"
+                 for index, (candidates, proved, dropped, grown) in enumerate(rounds, 1))
+    lines.append(f"  {'total':>5} {sum(entry[0] for entry in rounds):>10} {sum(entry[1] for entry in rounds):>7} "
+                 f"{sum(entry[2] for entry in rounds):>7} {sum(entry[3] for entry in rounds):>11}")
+    lines.append(f"{proof.runs} proofs in {proof.seconds:.0f} s, {time.time() - started:.0f} s in all")
+    summary = len(lines)
+    lines += ["", "changed registers (pins whose cone differs, and what found it)"]
     for base in changed_registers:
-        lines.append(f"  {old_registers[base]} {' '.join(pin for owner, pin in changed if owner == base)}")
+        pins = [f"{pin}:{source[(owner, pin)]}" for owner, pin in changed if owner == base]
+        lines.append(f"  {old_registers[base]} {' '.join(pins)}")
     lines.append("new registers (clock from)")
     lines.extend(f"  {name} {master} {clock[0]}/{clock[1]}" for name, master, _, clock in added_cells)
     lines.append("removed registers")
     lines.extend(f"  {old_registers[base]}" for base in removed)
     lines.append("other changed endpoints")
-    lines.extend(f"  {owner}/{pin}" if owner != "port" else f"  port {pin}" for owner, pin in other)
+    lines.extend(f"  {owner}/{pin} {source[(owner, pin)]}" if owner != "port" else f"  port {pin} {source[(owner, pin)]}"
+                 for owner, pin in other)
     lines.append("cells to copy by master")
     lines.extend(f"  {master} {count}" for master, count in sorted(Counter(new.cells[name][0] for name in cells).items()))
     with open(arguments.report, "w") as report:
         report.write("\n".join(lines) + "\n")
-    print("\n".join(lines[:13]))
+    print("\n".join(lines[:summary]))
+    work.cleanup()
 
 
 if __name__ == "__main__":

@@ -22,6 +22,9 @@ set eco_clock_reach 60.0
 # levels that a new leaf may climb above a full leaf's parent
 set eco_clock_climb 2
 
+# Copied paths that start farther than this (um) from their endpoint are reported.
+set eco_reach_limit 1000.0
+
 # New loads farther than this (um) from the driver of an existing net are
 # buffered beside the driver.
 set eco_isolation_distance 100.0

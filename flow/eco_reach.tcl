@@ -1,0 +1,57 @@
+# Copied paths whose start lies far from their end, sourced by the patch stage
+
+if {![info exists eco_reach]} {
+  error "$::env(ECO_DIFF) lists no start points of the copied paths"
+}
+
+# Position and label of an endpoint or start point. Old cells have not moved
+# since release 1.1, and new registers sit where the spreading left them.
+proc reach_point {point} {
+  lassign $point kind name pin
+  set block [ord::get_db_block]
+  switch -- $kind {
+    port {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "port $name is not in the database"
+      }
+      return [list [net_source [$bterm getNet]] $name]
+    }
+    net {
+      set net [$block findNet [db_name $name]]
+      if {$net eq "NULL"} {
+        error "net $name is not in the database"
+      }
+      return [list [net_source $net] $name]
+    }
+    pin - register - cell - new {
+      return [list [centre [leaf_inst $name]] $name/$pin]
+    }
+  }
+  error "unknown point $point"
+}
+
+set limit [dbu $eco_reach_limit]
+set far_paths {}
+set paths 0
+foreach entry $eco_reach {
+  lassign $entry endpoint starts
+  lassign [reach_point $endpoint] end_position end_label
+  foreach start $starts {
+    lassign [reach_point $start] start_position start_label
+    set gap [distance $start_position $end_position]
+    incr paths
+    if {$gap > $limit} {
+      lappend far_paths [list $start_label $end_label [microns $gap]]
+    }
+  }
+}
+
+set channel [open [stage_file $stage reach.rpt] w]
+puts $channel [format "%-56s %-56s %10s" start end "distance (um)"]
+foreach path [lsort -real -decreasing -index 2 $far_paths] {
+  lassign $path start end gap
+  puts $channel [format "%-56s %-56s %10.1f" $start $end $gap]
+}
+close $channel
+puts "$stage: [llength $far_paths] of $paths copied paths start more than $eco_reach_limit um from their endpoint"
