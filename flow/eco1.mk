@@ -4,7 +4,7 @@
 
 ECO_BASE ?= build
 ECO_START := $(ECO_BASE)/pd/final
-PD_COMMON += flow/eco_settings.tcl
+PD_COMMON += flow/eco_settings.tcl flow/extraction.tcl
 
 # CI takes the patched netlist to the early checks and to the proof, since
 # this level has no placement of its own before the patch.
@@ -59,9 +59,14 @@ $(PD_DIR)/5_eco_shift.odb: private export MODE_SDC := $(SDC_SHIFT)
 $(eval $(call layout_stage,final,final,5_eco_shift))
 
 # The frozen table of the level's sign-off and its goals on the change's size
-# come from the patch stage's report, before routing and the timing rounds.
-# ECO_RUN names the run in the file's header.
+# come from the patch stage's report and the rounds' resize budget, before
+# routing and the timing rounds. Once the rounds have run, the table also
+# names the release 1.1 cells that they resized or shifted. ECO_RUN names the
+# run in the file's header.
+ECO_CHANGES := $(PD_DIR)/5_eco_shift.base_changes
+
 .PHONY: frozen-table
 frozen-table: $(PD_DIR)/1_patch.odb
 	@test -n '$(ECO_RUN)' || { echo "FAIL name the run: make eco-frozen-table ECO_RUN=..."; exit 1; }
-	python3 scripts/eco_frozen.py --report $(PD_DIR)/1_patch.rpt --run '$(ECO_RUN)' --out signoff/$(LEVEL).frozen.toml
+	python3 scripts/eco_frozen.py --report $(PD_DIR)/1_patch.rpt --settings flow/eco_settings.tcl \
+	  $(if $(wildcard $(ECO_CHANGES)),--changes $(ECO_CHANGES)) --run '$(ECO_RUN)' --out signoff/$(LEVEL).frozen.toml

@@ -837,6 +837,16 @@ set channel [open [stage_file $stage nets] w]
 puts $channel [join [lsort $changed_nets] \n]
 close $channel
 
+# The release 1.1 cells that stay, for the timing rounds and the frozen table
+set channel [open [stage_file $stage base] w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name]} {
+    puts $channel [list $name [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
+close $channel
+
 set summary [list "$stage against [file tail $::env(ECO_START)]" \
   [format "  %-16s %6d" "cells added" [llength $added]] \
   [format "  %-16s %6d" "cells removed" [llength $removed]] \

@@ -13,6 +13,131 @@ proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
 }
 
+# Cells of release 1.1 that the patch kept, with master and place, as the
+# patch stage listed them
+proc read_base_cells {} {
+  set cells {}
+  set channel [open $::env(PD_DIR)/1_patch.base]
+  while {[gets $channel line] >= 0} {
+    lassign $line name master x y orient
+    dict set cells $name [list $master $x $y $orient]
+  }
+  close $channel
+  if {[dict size $cells] == 0} {
+    error "no release 1.1 cells listed in 1_patch.base"
+  }
+  return $cells
+}
+
+# Release 1.1 cells now resized or moved against release 1.1
+proc base_changes {cells kind} {
+  set block [ord::get_db_block]
+  set found {}
+  dict for {name entry} $cells {
+    lassign $entry master x y
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "release 1.1 cell $name is gone"
+    }
+    if {$kind eq "resized" && [[$inst getMaster] getName] ne $master} {
+      lappend found $name
+    } elseif {$kind eq "moved" && [$inst getLocation] ne [list $x $y]} {
+      lappend found $name
+    }
+  }
+  return $found
+}
+
+# Combinational cells of release 1.1 on the failing setup paths, worst path
+# first, at most count of them
+proc release_on_failing_paths {cells count} {
+  set block [ord::get_db_block]
+  set released {}
+  if {$count <= 0} {
+    return $released
+  }
+  set ends [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 10000 \
+    -endpoint_path_count 1 -sort_by_slack]
+  foreach end $ends {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set name [get_full_name [get_property $pin instance]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || ![dict exists $cells $name] || $name in $released || [$inst isDoNotTouch]
+          || [[$inst getMaster] isBlock] || [is_clock_repeater $inst] || [is_register $inst]
+          || [drives_clock $inst]} {
+        continue
+      }
+      lappend released $name
+      if {[llength $released] >= $count} {
+        return $released
+      }
+    }
+  }
+  return $released
+}
+
+proc is_register {inst} {
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] in {CLK GATE}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Unchanged cells of release 1.1 in the same row as a resized one and
+# within reach of it
+proc row_neighbours {names reach} {
+  set block [ord::get_db_block]
+  set resized {}
+  foreach name $names {
+    set box [[$block findInst $name] getBBox]
+    lappend resized [list [$box xMin] [$box xMax] [$box yMin]]
+  }
+  set found {}
+  if {[llength $resized] == 0} {
+    return $found
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [$inst getName] in $names || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach entry $resized {
+      lassign $entry left right bottom
+      if {[$box yMin] == $bottom && [$box xMax] >= $left - $reach && [$box xMin] <= $right + $reach} {
+        lappend found [$inst getName]
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# Resized and moved cells of release 1.1 so far, for the frozen table
+proc write_base_changes {stage cells} {
+  set channel [open [stage_file $stage base_changes] w]
+  foreach kind {resized moved} {
+    foreach name [base_changes $cells $kind] {
+      puts $channel "$kind $name"
+    }
+  }
+  close $channel
+}
+
 set ::clock_tree_built 1
 read_libraries
 set stage $::env(STAGE)
@@ -56,9 +181,18 @@ if {[llength $failing] > 0} {
     }
   }
   remove_fillers
+
+  # Release 1.1 cells are held, except for cells on failing setup paths,
+  # worst first, up to the budget that the rounds share. The clock tree,
+  # registers and SRAMs of release 1.1 are never released.
+  set base_cells [read_base_cells]
+  set resized_before [llength [base_changes $base_cells resized]]
+  set released [release_on_failing_paths $base_cells [expr {$eco_resize_budget - $resized_before}]]
+  puts "$stage: [llength $released] cells of release 1.1 on failing paths may be resized\
+    ($resized_before resized before, budget $eco_resize_budget)"
   set held {}
   foreach inst [$block getInsts] {
-    if {![string match ${eco_prefix}* [$inst getName]] && ![$inst isDoNotTouch]} {
+    if {[dict exists $base_cells [$inst getName]] && ![$inst isDoNotTouch] && [$inst getName] ni $released} {
       $inst setDoNotTouch 1
       lappend held $inst
     }
@@ -66,12 +200,15 @@ if {[llength $failing] > 0} {
   global_route -start_incremental
   repair_design
   repair_timing -setup
-  repair_timing -hold
+  repair_timing -hold -hold_margin $eco_hold_margin
   buffer_bare_inputs
 
   # Cells that kept their size go back to their places and are locked while
   # the new ones are legalized. Repair shifts neighbours aside to seat its
-  # buffers, which moved 32 cells of release 1.1 by a site in run 017.
+  # buffers, which moved 32 cells of release 1.1 by a site in run 017. Only
+  # the row neighbours of a resized 1.1 cell stay free, so that legalization
+  # can shift them by a few sites.
+  set free_neighbours [row_neighbours [base_changes $base_cells resized] [dbu $eco_shift_reach]]
   set locked {}
   set changed {}
   set restored 0
@@ -87,8 +224,10 @@ if {[llength $failing] > 0} {
         $inst setLocation {*}$location
         incr restored
       }
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+      if {$name ni $free_neighbours} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
     } else {
       lappend changed $inst
     }
@@ -97,6 +236,13 @@ if {[llength $failing] > 0} {
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getName] in $free_neighbours && [dict exists $cells_before $name]
+        && [lindex [dict get $cells_before $name] 1] ne [$inst getLocation]} {
+      lappend changed $inst
+    }
   }
 
   # Nets on changed cells, and nets whose pins changed, lose their wires.
@@ -145,6 +291,7 @@ if {[llength $failing] > 0} {
   }
 }
 
+write_base_changes $stage [read_base_cells]
 report_timing_summary $stage
 # The trunk is planned for the functional clock.
 if {$mode eq "func"} {

@@ -41,3 +41,32 @@ set eco_chain_slack 4
 
 # Percent of area that 1 % of the period is worth in the ECO's timing rounds
 set eco_area_per_period 20
+
+# Extraction as sign-off reads it
+# Sign-off keeps wire resistance nominal at every corner, scales capacitance
+# alone and takes the kit's via resistance (flow/extraction.tcl). With the
+# 1.1 flow's 19% resistance scaling and the database's tenth of the via
+# resistance, a long new clock net of run 018 got a third of sign-off's
+# resistance, and the flow read +0.07 ns of hold on a path where sign-off
+# read -0.06 ns.
+set extraction_scales {slow {1.0 1.12} fast {1.0 0.88}}
+
+source [file join [file dirname [info script]] extraction.tcl]
+
+if {[info procs extract_scaled] eq ""} {
+  rename extract_for_timing extract_scaled
+}
+proc extract_for_timing {stage} {
+  set_cut_resistances
+  extract_scaled $stage
+}
+
+# Timing rounds
+# Setup repair may resize at most this many release 1.1 cells on failing
+# paths over all rounds, and legalization may shift the row neighbours of a
+# resized cell within this reach (um).
+set eco_resize_budget 200
+set eco_shift_reach 3.0
+# The flow reads hold 0.02 to 0.05 ns worse than sign-off on the paths of
+# run 018 that were compared, so the rounds keep only a small margin.
+set eco_hold_margin 0.02

@@ -43,7 +43,7 @@ checks:
 # stage.
 check-parasitics:
 	@mkdir -p $(CHECK_DIR)
-	@$(if $(CHECK_EXTRACTED),source="$(CHECK_DB) $$(stat -c %Y $(CHECK_DB)) $$(sha256sum < scripts/extract.tcl)"; \
+	@$(if $(CHECK_EXTRACTED),source="$(CHECK_DB) $$(stat -c %Y $(CHECK_DB)) $$(cat scripts/extract.tcl flow/extraction.tcl | sha256sum)"; \
 	for corner in $(CHECK_CORNERS); do \
 	  spef=$(CHECK_DIR)/$$corner.spef; \
 	  if [ -f $$spef ] && [ "$$(cat $$spef.source 2>/dev/null)" = "$$source" ]; then continue; fi; \

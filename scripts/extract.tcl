@@ -1,16 +1,13 @@
 # Parasitics of a routed database at one corner, for the clock checks
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source [file join [file dirname [info script]] .. flow common.tcl]
+source [file join [file dirname [info script]] .. flow extraction.tcl]
 
-# The kit's reference extraction rules are nominal. Its min and max rule sets
-# for the other extractors spread about 19% in resistance and 9% in
-# capacitance around their own nominal set, on average over all table
-# entries, so the slow corner scales the nominal result up by that much and
-# the fast corner down. The min and max sets themselves read about a third
-# more delay on the clock trunks than the reference rules, so they are not
-# used directly.
+# The kit's reference extraction rules are nominal. As in sign-off, the slow
+# and fast corners scale capacitance by 12% and keep resistance nominal, and
+# the vias take the technology LEF's resistance.
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-set scales {slow {1.19 1.09} fast {0.81 0.91}}
+set scales {slow {1.0 1.12} fast {1.0 0.88}}
 lassign [dict get $scales $::env(CHECK_CORNER)] resistance_scale capacitance_scale
 
 read_db $::env(CHECK_DB)
@@ -26,6 +23,7 @@ if {!$routed} {
 }
 set_thread_count $threads
 source $platform_dir/setRC.tcl
+set_cut_resistances
 extract_parasitics -ext_model_file $rules
 set nominal $::env(CHECK_SPEF).nominal
 write_spef $nominal
