@@ -51,6 +51,13 @@ set eco_area_per_period 20
 # read -0.06 ns.
 set extraction_scales {slow {1.0 1.12} fast {1.0 0.88}}
 
+# The rounds time the cells with the flow platform's Liberty, which sign-off
+# reads, as the hand-off views do. With the kit's later copy the flow read
+# setup 0.21 ns worse than sign-off on run 018's worst path.
+foreach corner $corners {
+  lset liberty($corner) 0 $platform_dir/lib/[file tail [lindex $liberty($corner) 0]]
+}
+
 source [file join [file dirname [info script]] extraction.tcl]
 
 if {[info procs extract_scaled] eq ""} {
@@ -67,6 +74,7 @@ proc extract_for_timing {stage} {
 # resized cell within this reach (um).
 set eco_resize_budget 200
 set eco_shift_reach 3.0
-# The flow reads hold 0.02 to 0.05 ns worse than sign-off on the paths of
-# run 018 that were compared, so the rounds keep only a small margin.
+# On run 018's final database the rounds' timing read the worst hold 3 ps
+# better than sign-off and the worst setup 58 ps worse, so hold repair keeps a
+# small margin.
 set eco_hold_margin 0.02
