@@ -259,9 +259,11 @@ Runs with no burst open
 
 Cells with no burst open that come in consecutive cycles and carry one
 context form a run. A cycle without ``cell_in_valid``, a start cell or a
-cell of another context ends the run. The block keeps the context and the
-expected carrier of the last burst, that is of the last start cell,
-whether its burst was taken, refused or ignored.
+cell of another context ends the run, and that cycle is the run's end. The
+block keeps the context and the expected carrier of the last burst, that
+is of the last start cell, whether its burst was taken, refused or ignored.
+A run is counted at its end, because only then is it known whether a late
+start takes it over.
 
 .. list-table::
    :header-rows: 1
@@ -270,12 +272,14 @@ whether its burst was taken, refused or ignored.
      - outcome
    * - remainder: the last burst ended at a gap, no start cell and no counted run came since, and the run's first cell has that burst's context and expected carrier
      - not counted. The expected carrier goes on through the run's cells, so a remainder cut by another gap is still a remainder
-   * - any other run, while ``CONTROL.enable`` and the enable of the run's context are 1
-     - counted at its first cell: the context's symbol count advances by one modulo ``STD_FRAME``, as for a dropped burst, ``FLAGS.lost_start`` is set and ``FLAGS[11:8]`` takes the context
-   * - any other run, with either enable 0
+   * - any other run, while ``CONTROL.enable`` and the enable of the run's context are 1 at its first cell, that ends in a gap, a start cell of another context or a cell of another context
+     - counted at its end: the context's symbol count advances by one modulo ``STD_FRAME``, as for a dropped burst, ``FLAGS.lost_start`` is set and ``FLAGS[11:8]`` takes the context. If the run's end is in the west input register in cycle *e*, all three change at the end of cycle *e* + 2 and read the new values from cycle *e* + 3
+   * - the same run ended by a start cell of its own context that is accepted (a late start)
+     - not counted, and no flag but ``FLAGS.no_start`` is set. The start opens its burst and advances the count as any start does, so the symbol counts once, at the start cell
+   * - the same run ended by a start cell of its own context that is ignored, because ``CONTROL.enable`` or the context's enable has been cleared since the run began
+     - counted at its end, as a run ended by a gap
+   * - any other run, with either enable 0 at its first cell
      - not counted
-   * - start cell of the run's context in the cycle after the last cell of a counted run (a late start)
-     - the start opens its burst as usual but does not advance the count again
 
 Every cell of a run is dropped, with ``FLAGS.no_start`` while
 ``CONTROL.enable`` is 1, so the bank entries stay as they were. For
@@ -283,9 +287,14 @@ example, a burst of context 5 from carrier 0 with one idle cycle between
 carriers 299 and 300 ends after carrier 299 (its estimate fails if its
 last pilot comes later), and carriers 300 on are its remainder. The
 count of context 5 advances once, at the start cell. A burst whose start
-flag comes with carrier 1 instead of carrier 0 gives a counted run of one
-cell and a late start, and the count again advances once. Release 1.1
-instead counted no run, so a burst that lost its start cell was not
+flag comes with carrier 1 instead of carrier 0 gives a run of one cell and
+a late start. The count again advances once, at the start cell, and
+``FLAGS`` shows ``no_start`` but not ``lost_start``, as in release
+1.1. A burst of context 5 that loses its start cell and ends at a gap
+is a run of 5 whose end is the gap. If the gap is in the west input
+register in cycle *e*, the count of context 5 reads one higher, and
+``FLAGS[5]`` and ``FLAGS[11:8] = 5`` are set, from cycle *e* + 3. Release
+1.1 instead counted no run, so a burst that lost its start cell was not
 counted, and ended an open burst only at a gap or a start cell.
 
 Corrected cells
@@ -476,8 +485,8 @@ Acquisition and tracking
 A context that is enabled starts in acquisition. Its symbols are buffered
 and searched, but not sent east. Every start cell of an enabled context
 advances its symbol count by one modulo ``STD_FRAME``, whether or not the
-burst gets a bank, except a late start, and so does every counted run with
-no burst open. The pilot phase is the count modulo 4. The search
+burst gets a bank, and so does every counted run with no burst open, at
+its end. The pilot phase is the count modulo 4. The search
 tests the 64 integer offsets from −32 to +31 on one buffered symbol. When
 the best correlation power exceeds ``CTX_THRESHOLD``, the context takes that
 offset as ``d``, the searched symbol's count becomes 0, and the context
@@ -571,6 +580,10 @@ Meeting requests
      - the burst wins, the search is abandoned
    * - TMCC word completed by a symbol whose context has already started its next burst, or counted a run with no burst open
      - the count moves by the same amount whichever came first, so the frame position applies from the next symbol in both orders
+   * - count move from a found or confirmed synchronization word and a counted run of the same context, in the same cycle or in adjacent cycles
+     - each is applied once. In the same cycle the run counts first and the move follows a cycle later, as behind a start cell. In every order the count ends at its old value plus one plus the move, modulo ``STD_FRAME``, and the frame position applies from the context's next start cell
+   * - start cell of a context in the west input register two cycles after the end of a counted run of the same context, so that both counts fall in one cycle
+     - the count advances by two, and the new burst takes the second value, as if the run had counted a cycle earlier. With the start cell one cycle earlier or later each counts in its own cycle, with the same result
    * - confirmed count move of a context whose next burst started before the restart reached the loops
      - as for an acquisition: that symbol is rotated with its update, but sends no words and writes no state, and its history is unusable
    * - branch 1's burst of an OFDM symbol before or after branch 0's, ISDB-Tsb pair
@@ -593,7 +606,7 @@ falls and ends two edges after it rises. The clock must run during a reset.
    * - reset
      - outcome
    * - ``rst_core_n`` alone
-     - every ``clk_core`` register returns to its reset value, both banks are freed, the east and west outputs stop at once, every context returns to acquisition with its symbol count, TMCC decision word and count, candidate match, ruled-out phases and ``CTX_STATE[5:2]`` cleared, ``FLAGS`` reads 0, and the last burst and run are forgotten, so no run after the reset is a remainder or is taken over by a late start. SRAM contents are kept. The register port holds ``reg_ack`` low until the core is out of reset, and then performs a pending request
+     - every ``clk_core`` register returns to its reset value, both banks are freed, the east and west outputs stop at once, every context returns to acquisition with its symbol count, TMCC decision word and count, candidate match, ruled-out phases and ``CTX_STATE[5:2]`` cleared, ``FLAGS`` reads 0, and the last burst and run are forgotten, so no run after the reset is a remainder or is taken over by a late start, and a run that has not reached its count when the reset takes effect is never counted. SRAM contents are kept. The register port holds ``reg_ack`` low until the core is out of reset, and then performs a pending request
    * - ``rst_reg_n`` alone
      - the register port returns to idle with ``reg_ack`` low. A core access not yet performed is abandoned; one already performed completes with its result dropped. After the reset the port takes a new request only once the core has lowered its done level
    * - both

@@ -342,8 +342,15 @@ told apart by the input stage (see *Saloum-SYNC interface*, Cell input):
   after it continue its context at its expected carrier. Such a remainder
   is not counted.
 * A start flag that comes a cell or more late follows the run directly.
-  The run is counted, and the late start opens its burst without counting
-  again.
+  The late start opens its burst and counts the symbol as any start does,
+  and the run is not counted.
+
+The input stage therefore counts a run only when it has ended, because
+until then a start flag of its own context can still follow it. A run
+ended by a gap, by a start cell of another context or by a cell of another
+context counts one symbol. A run ended by an accepted start cell of its
+own context counts nothing, and sets no flag. A late start thus behaves as
+in release 1.1, which dropped the run's cells and counted the start.
 
 A burst that loses its start right behind a burst of another context, with
 no gap, shows as cells of another context below the open burst's expected
@@ -469,15 +476,35 @@ ahead, so the unwrap stage only compares and selects. The budget table
 above is therefore unchanged, at 27 of the 28 edges, which the workload run
 measures.
 
-Two of the new events cross the die between units, and each is registered
-at its source before it crosses. A counted run with no burst open is
-registered in the input stage and moves its context's count one cycle
-after its first cell, so ``FLAGS.lost_start`` and ``FLAGS[11:8]`` show it a
-cycle later. A start cell of another context in that cycle moves its own
-count too, and a late start right behind a one-cell run takes the count
-that the run makes. A match of the synchronization word is registered
-beside the sequencer before it writes the context's candidate, so
-``CTX_STATE[5]`` also shows it a cycle later.
+Two of the new events cross the die between units. The input stage sits
+at the west edge and the sequencer about 2.4 mm away, so a counted run is
+registered in the input stage when it ends and registered again beside the
+sequencer, and only then moves the count. Let the run's end (the gap, start
+cell or cell of another context after its last cell) be in the west input
+register in cycle *e*. The input stage sends the run's context in cycle
+*e* + 1, the sequencer holds it in cycle *e* + 2, and the count,
+``FLAGS.lost_start`` and ``FLAGS[11:8]`` change at the end of that cycle. A
+start cell in the west input register in cycle *s* moves its count at the
+end of cycle *s*, so a run's count and a start's count of one context meet
+when the start cell comes two cycles after the run's end. The sequencer
+then advances the count by two and gives the new burst the second value,
+because the run came first. Nothing of a late start crosses the die,
+because a run that its own start ends is never sent.
+
+A count move from the synchronization word waits one cycle while a start
+cell or a counted run of its context moves the count, so in the same cycle
+the run counts first and the move follows. In adjacent cycles each applies
+in its own cycle. The move adds its amount to whatever the count is, so in
+every order the count ends at its old value plus one plus the move, modulo
+``STD_FRAME``. While a search of the run's context runs or applies its
+result, the run also advances the count that the search will give the
+context, as a start cell does. A run counted after the searched burst has
+ended but before the search has started is not added to it, so if that
+search acquires, the context's count is one short.
+
+A match of the synchronization word is registered beside the sequencer
+before it writes the context's candidate, so ``CTX_STATE[5]`` shows it a
+cycle later.
 
 
 Memories

@@ -1,27 +1,27 @@
 --- a/rtl/input_stage.sv
 +++ b/rtl/input_stage.sv
-@@ -2,7 +2,9 @@
+@@ -2,7 +2,10 @@
  // In the cycle after the pin registers we decide whether the cell is taken,
  // ask the sequencer for a bank at a start cell and flag a dropped cell.
  // A taken cell goes straight to the first CORDIC stage, and the end of a taken
 -// burst follows as a token of its own.
 +// burst follows as a token of its own. A run of cells with no burst open counts
 +// as a symbol of its context unless it continues the last burst where a gap cut
-+// it, and a start flag right behind such a run takes it over without a count.
++// it. The count is sent when the run ends, and dropped when a start flag of the
++// run's own context ends it, so that such a late start counts the symbol alone.
  module input_stage (
    input  logic        clk,
    input  logic        reset_n,
-@@ -16,6 +18,9 @@
+@@ -16,6 +19,8 @@
    output logic        start_request,
    output logic [3:0]  start_context,
    output logic [8:0]  start_carrier,
-+  output logic        late_start,
 +  output logic        lost_start,
 +  output logic [3:0]  lost_context,
    input  logic        grant_valid,
    input  logic        grant_bank,
    output logic        take_valid,
-@@ -88,6 +93,31 @@
+@@ -88,6 +93,33 @@
    assign follow_cell     = pin_valid & ~pin_start;
    assign follow_in_order = (pin_context == burst_context) & ({1'b0, pin_carrier} == expected_carrier);
  
@@ -38,6 +38,8 @@
 +  logic headless_open;
 +  logic [3:0] headless_context;
 +  logic headless_counted;
++  logic run_ends;
++  logic run_taken_over;
 +
 +  assign intrude         = follow_cell & burst_open & (pin_context != burst_context)
 +                         & ({1'b0, pin_carrier} < expected_carrier);
@@ -47,13 +49,13 @@
 +  assign remainder_first = remainder_cell & ({1'b0, pin_carrier} == expected_carrier);
 +  assign headless_counts = headless_cell & ~run_continues & ~remainder_first & start_accepted;
 +
-+  assign lost_context = headless_context;
-+  assign late_start = start_cell & headless_open & headless_counted & (headless_context == pin_context);
++  assign run_ends        = headless_open & headless_counted & ~(headless_cell & run_continues);
++  assign run_taken_over  = start_request & (pin_context == headless_context);
 +
    // Take decision
    always_comb begin
      take_valid    = 1'b0;
-@@ -103,10 +133,10 @@
+@@ -103,10 +135,10 @@
        take_bank    = grant_bank;
        flag_overrun = ~grant_valid;
      end else if (follow_cell) begin
@@ -66,7 +68,7 @@
          // A cell with no burst open has no context to check, so only
          // CONTROL.enable decides. After a core reset it is 0 and the rest of
          // a cut burst passes without a flag.
-@@ -120,7 +150,7 @@
+@@ -120,7 +152,7 @@
    assign take_iq      = pin_iq;
  
    // End token
@@ -75,7 +77,7 @@
    assign take_end_bank    = burst_bank;
    assign take_end_context = burst_context;
  
-@@ -148,9 +178,42 @@
+@@ -148,9 +180,45 @@
        if (start_request && grant_valid) begin
          burst_bank <= grant_bank;
        end
@@ -89,9 +91,8 @@
    end
  
 +  // Runs with no burst open
-+  // A counted run reaches the sequencer a cycle after its first cell, from registers,
-+  // because the run decision is too deep to cross the die in the same cycle. The run's
-+  // first cell also sets the headless context, which names the run in that cycle.
++  // A counted run is held until the cycle after its last cell and then sent from registers.
++  // The sequencer registers it again on its side of the die before it counts.
 +  // The last burst's context and expected carrier stay in the framing registers, so a run
 +  // that continues them after a gap is that burst's remainder and is not counted.
 +  always_ff @(posedge clk or negedge reset_n) begin
@@ -101,6 +102,7 @@
 +      headless_context   <= 4'd0;
 +      headless_counted   <= 1'b0;
 +      lost_start         <= 1'b0;
++      lost_context       <= 4'd0;
 +    end else begin
 +      if (burst_open && !pin_valid) begin
 +        remainder_possible <= 1'b1;
@@ -108,7 +110,10 @@
 +        remainder_possible <= 1'b0;
 +      end
 +
-+      lost_start <= headless_counts;
++      lost_start <= run_ends & ~run_taken_over;
++      if (run_ends) begin
++        lost_context <= headless_context;
++      end
 +
 +      headless_open <= headless_cell;
 +      if (headless_cell) begin
@@ -661,17 +666,16 @@
          standard_first_carrier[standard_index] <= access_data[8:0];
 --- a/rtl/saloum_sync.sv
 +++ b/rtl/saloum_sync.sv
-@@ -133,6 +133,9 @@
+@@ -133,6 +133,8 @@
    logic        start_request;
    logic [3:0]  start_context;
    logic [8:0]  start_carrier;
-+  logic        late_start;
 +  logic        lost_start;
 +  logic [3:0]  lost_context;
    logic        grant_valid;
    logic        grant_bank;
    logic        take_valid;
-@@ -197,6 +200,7 @@
+@@ -197,6 +199,7 @@
    logic        estimate_advance_valid;
    logic        estimate_tmcc_valid;
    logic        estimate_tmcc_bit;
@@ -679,7 +683,7 @@
    logic        estimate_failed;
    logic        estimate_failed_bank;
    logic        estimator_busy;
-@@ -214,10 +218,12 @@
+@@ -214,10 +217,12 @@
    logic [15:0] rotation_phase;
    logic [23:0] rotation_slope;
    logic [15:0] tmcc_advance;
@@ -692,7 +696,7 @@
    logic        loops_busy;
  
    // Rotation
-@@ -279,7 +285,9 @@
+@@ -279,7 +284,9 @@
    logic [15:0][31:0] context_threshold;
    logic [15:0][31:0] context_gains;
    logic [4:0]  flags;
@@ -703,17 +707,16 @@
    logic [15:0][31:0] status_state;
    logic [31:0] search_status;
    logic [31:0] search_last;
-@@ -298,6 +306,9 @@
+@@ -298,6 +305,8 @@
      .start_request    (start_request),
      .start_context    (start_context),
      .start_carrier    (start_carrier),
-+    .late_start       (late_start),
 +    .lost_start       (lost_start),
 +    .lost_context     (lost_context),
      .grant_valid      (grant_valid),
      .grant_bank       (grant_bank),
      .take_valid       (take_valid),
-@@ -419,6 +430,7 @@
+@@ -419,6 +428,7 @@
      .standard_first_carrier (standard_first_carrier),
      .status_phase           (status_phase),
      .tmcc_advance           (tmcc_advance),
@@ -721,7 +724,7 @@
      .fit_a                  (fit_a),
      .fit_b                  (fit_b),
      .estimate_valid         (estimate_valid),
-@@ -430,6 +442,7 @@
+@@ -430,6 +440,7 @@
      .estimate_advance_valid (estimate_advance_valid),
      .estimate_tmcc_valid    (estimate_tmcc_valid),
      .estimate_tmcc_bit      (estimate_tmcc_bit),
@@ -729,7 +732,7 @@
      .estimate_failed        (estimate_failed),
      .estimate_failed_bank   (estimate_failed_bank),
      .estimator_busy         (estimator_busy),
-@@ -466,6 +479,7 @@
+@@ -466,6 +477,7 @@
      .estimate_slope         (estimate_slope),
      .estimate_advance       (estimate_advance),
      .estimate_advance_valid (estimate_advance_valid),
@@ -737,7 +740,7 @@
      .estimate_failed        (estimate_failed),
      .estimate_failed_bank   (estimate_failed_bank),
      .rotation_valid         (rotation_valid),
-@@ -474,6 +488,7 @@
+@@ -474,6 +486,7 @@
      .rotation_phase         (rotation_phase),
      .rotation_slope         (rotation_slope),
      .tmcc_advance           (tmcc_advance),
@@ -745,7 +748,7 @@
      .corr_valid             (corr_valid),
      .corr_context           (corr_context),
      .corr_freq              (corr_freq),
-@@ -482,6 +497,7 @@
+@@ -482,6 +495,7 @@
      .status_drift           (status_drift),
      .status_phase           (status_phase),
      .context_tracking_gains (context_tracking_gains),
@@ -753,7 +756,7 @@
      .loops_busy             (loops_busy)
    );
  
-@@ -589,6 +605,8 @@
+@@ -589,6 +603,8 @@
      .context_threshold       (context_threshold),
      .context_gains           (context_gains),
      .flags                   (flags),
@@ -762,17 +765,16 @@
      .flags_clear             (flags_clear),
      .status_state            (status_state),
      .status_freq             (status_freq),
-@@ -606,6 +624,9 @@
+@@ -606,6 +622,8 @@
      .start_request          (start_request),
      .start_context          (start_context),
      .start_carrier          (start_carrier),
-+    .late_start             (late_start),
 +    .lost_start             (lost_start),
 +    .lost_context           (lost_context),
      .grant_valid            (grant_valid),
      .grant_bank             (grant_bank),
      .take_valid             (take_valid),
-@@ -630,6 +651,7 @@
+@@ -630,6 +648,7 @@
      .rotation_bank          (rotation_bank),
      .rotation_context       (rotation_context),
      .context_tracking_gains (context_tracking_gains),
@@ -780,7 +782,7 @@
      .loops_busy             (loops_busy),
      .acquire_valid          (acquire_valid),
      .acquire_context        (acquire_context),
-@@ -674,6 +696,8 @@
+@@ -674,6 +693,8 @@
      .context_threshold      (context_threshold),
      .flags_clear            (flags_clear),
      .flags                  (flags),
@@ -804,17 +806,16 @@
  module sequencer (
    input  logic        clk,
    input  logic        reset_n,
-@@ -16,6 +18,9 @@
+@@ -16,6 +18,8 @@
    input  logic        start_request,
    input  logic [3:0]  start_context,
    input  logic [8:0]  start_carrier,
-+  input  logic        late_start,
 +  input  logic        lost_start,
 +  input  logic [3:0]  lost_context,
    output logic        grant_valid,
    output logic        grant_bank,
    input  logic        take_valid,
-@@ -44,6 +49,7 @@
+@@ -44,6 +48,7 @@
    input  logic        rotation_bank,
    input  logic [3:0]  rotation_context,
    input  logic [15:0] context_tracking_gains,
@@ -822,7 +823,7 @@
    input  logic        loops_busy,
    output logic        acquire_valid,
    output logic [3:0]  acquire_context,
-@@ -94,8 +100,10 @@
+@@ -94,8 +99,10 @@
    input  logic [15:0][31:0] context_threshold,
  
    // Register file
@@ -834,34 +835,62 @@
    output logic [15:0][31:0] status_state,
    output logic [31:0] search_status,
    output logic [31:0] search_last,
-@@ -260,11 +268,24 @@
-   logic       start_standard;
-   logic [7:0] start_position;
-   logic       start_of_searched_context;
-+  logic       lost_counts_start;
-+  logic       lost_standard;
-+  logic [7:0] lost_position;
+@@ -263,8 +270,41 @@
  
    assign grant_abort = grant_valid && !bank_free[grant_bank];
    assign start_standard = context_standard[start_context];
 -  assign start_position = next_position(position[start_context], standard_frame_length[start_standard]);
--  assign start_of_searched_context = start_request && search_state != SEARCH_IDLE && start_context == search_context;
-+  // A counted run arrives a cycle after its first cell. A late start directly behind a
-+  // one-cell run meets it here, so it takes the count the run makes in this cycle.
-+  assign lost_counts_start = lost_start && lost_context == start_context;
-+  assign lost_standard = context_standard[lost_context];
-+  assign lost_position = next_position(position[lost_context], standard_frame_length[lost_standard]);
-+  assign start_position = late_start && !lost_counts_start ? position[start_context]
++
++  // Counted runs with no burst open
++  // The input stage sends a counted run from a register at its end, and we register it
++  // again here, so only these registers and local state feed the count below.
++  logic       lost_start_local;
++  logic [3:0] lost_context_local;
++  logic       lost_standard;
++  logic [7:0] lost_position;
++  logic [7:0] lost_position_twice;
++  logic       lost_before_start;
++  logic       lost_of_searched_context;
++
++  always_ff @(posedge clk or negedge reset_n) begin
++    if (!reset_n) begin
++      lost_start_local <= 1'b0;
++      lost_context_local <= '0;
++    end else begin
++      lost_start_local <= lost_start;
++      lost_context_local <= lost_context;
++    end
++  end
++
++  assign lost_standard = context_standard[lost_context_local];
++  assign lost_position = next_position(position[lost_context_local], standard_frame_length[lost_standard]);
++  assign lost_position_twice = next_position(lost_position, standard_frame_length[lost_standard]);
++
++  // A start of the same context in the run's counting cycle came after the run, so it takes
++  // the count after the run's. Only the compare with start_context is on the start's path.
++  assign lost_before_start = lost_start_local && lost_context_local == start_context;
++  assign start_position = lost_before_start ? lost_position_twice
 +    : next_position(position[start_context], standard_frame_length[start_standard]);
 +
-+  // A search armed in the run's first cycle is in SEARCH_ARM now and has not seen the run
-+  assign start_of_searched_context = (start_request && !late_start && search_state != SEARCH_IDLE
-+    && start_context == search_context)
-+    || (lost_start && (search_state == SEARCH_RUN || search_state == SEARCH_APPLY) && lost_context == search_context);
+   assign start_of_searched_context = start_request && search_state != SEARCH_IDLE && start_context == search_context;
++  assign lost_of_searched_context = lost_start_local && (search_state == SEARCH_RUN || search_state == SEARCH_APPLY)
++    && lost_context_local == search_context;
  
    // First output carrier of each bank, where the rotator starts reading
    logic [1:0][10:0] bank_read_start;
-@@ -543,6 +564,21 @@
+@@ -438,7 +478,10 @@
+       search_start <= 1'b0;
+       search_abort <= 1'b0;
+ 
+-      if (start_of_searched_context) begin
++      if (start_of_searched_context && lost_of_searched_context) begin
++        search_position <= next_position(next_position(search_position, result_frame_length), result_frame_length);
++        search_position_before <= next_position(search_position, result_frame_length);
++      end else if (start_of_searched_context || lost_of_searched_context) begin
+         search_position <= next_position(search_position, result_frame_length);
+         search_position_before <= search_position;
+       end
+@@ -543,6 +586,21 @@
    // decisions, because the oldest bit of a word is compared once and never shifted again.
    logic [15:0][14:0] tmcc_word;
    logic [15:0][4:0]  tmcc_run;
@@ -883,7 +912,7 @@
    logic [3:0]        decision_context;
    logic [15:0]       decision_word;
    logic [4:0]        decision_run;
-@@ -560,12 +596,25 @@
+@@ -560,12 +618,25 @@
    assign decision_context = bank_context[estimate_bank];
    assign decision_word = {tmcc_word[decision_context], estimate_tmcc_bit};
    assign decision_run = tmcc_run[decision_context] == 5'd16 ? 5'd16 : tmcc_run[decision_context] + 5'd1;
@@ -908,11 +937,11 @@
 +  assign decision_match = decision_sync && !decision_right && (decision_direct || decision_confirmed);
 +
 +  assign frame_apply = frame_pending && !(start_request && start_context == frame_context)
-+    && !(lost_start && lost_context == frame_context);
++    && !(lost_start_local && lost_context_local == frame_context);
    assign frame_count_plain = position[frame_context] + frame_shift;
    assign frame_count_wrapped = {2'b00, position[frame_context]} + {frame_shift_wrapped[8], frame_shift_wrapped};
  
-@@ -578,11 +627,21 @@
+@@ -578,11 +649,21 @@
        frame_context <= '0;
        frame_shift <= '0;
        frame_shift_wrapped <= '0;
@@ -934,7 +963,7 @@
          if (decision_count > 8'd16) begin
            frame_shift <= 8'd16 - decision_count + decision_frame_length;
            frame_shift_wrapped <= 9'd16 - {1'b0, decision_count};
-@@ -594,6 +653,25 @@
+@@ -594,6 +675,25 @@
          frame_pending <= 1'b0;
        end
  
@@ -960,7 +989,7 @@
        // Decisions
        if (estimate_valid) begin
          if (estimate_tmcc_valid) begin
-@@ -632,6 +710,7 @@
+@@ -632,6 +732,7 @@
          if (context_restart[context_number]) begin
            tmcc_run[context_number] <= '0;
            ruled_out[context_number] <= '0;
@@ -968,7 +997,7 @@
          end
        end
      end
-@@ -651,6 +730,7 @@
+@@ -651,6 +752,7 @@
        pair_latest <= 1'b0;
        pair_close <= '0;
        pair_gap <= 12'h800;
@@ -976,18 +1005,18 @@
      end else begin
        if (issue_release) begin
          release_pending[issue_context] <= 1'b0;
-@@ -662,12 +742,21 @@
+@@ -662,12 +764,21 @@
        // Symbols counted at their start
        // A burst dropped for want of a bank is still a symbol of its frame, so symbol
        // counts and the pair's timing count every start that asks for a bank, in every state.
-+      // A headless run counts as such a burst, and the late start that takes it over keeps
-+      // the count it made.
++      // A counted run with no burst open counts as such a burst. The start's write comes
++      // last, because a start of the run's context in the same cycle already holds both counts.
++      if (lost_start_local) begin
++        position[lost_context_local] <= lost_position;
++      end
        if (start_request) begin
          position[start_context] <= start_position;
        end
-+      if (lost_start) begin
-+        position[lost_context] <= lost_position;
-+      end
        if (frame_apply) begin
          position[frame_context] <= frame_count_wrapped[9] ? frame_count_plain : frame_count_wrapped[7:0];
          frame_known[frame_context] <= 1'b1;
@@ -998,7 +1027,7 @@
        end
        if (start_request && start_context < 4'd2) begin
          pair_latest <= start_context[0];
-@@ -723,6 +812,7 @@
+@@ -723,6 +834,7 @@
            frame_known[context_number] <= 1'b0;
            acquire_pending[context_number] <= 1'b0;
            release_pending[context_number] <= acquired[context_number];
@@ -1006,7 +1035,7 @@
          end
        end
      end
-@@ -742,11 +832,23 @@
+@@ -742,11 +854,23 @@
      if (!reset_n) begin
        flags <= '0;
      end else begin
@@ -1021,9 +1050,9 @@
 +      lost_start_flag <= 1'b0;
 +      lost_start_context <= '0;
 +    end else begin
-+      lost_start_flag <= lost_start_flag & ~flags_clear[5] | lost_start;
-+      if (lost_start) begin
-+        lost_start_context <= lost_context;
++      lost_start_flag <= lost_start_flag & ~flags_clear[5] | lost_start_local;
++      if (lost_start_local) begin
++        lost_start_context <= lost_context_local;
 +      end
 +    end
 +  end
@@ -1031,7 +1060,7 @@
    // Status words
    // A context reads as tracking once its confirming search is done and the loops have moved
    // to the tracking gains, so a new offset from that search shows state 1 again for a while.
-@@ -762,7 +864,10 @@
+@@ -762,7 +886,10 @@
          position[context_number],
          1'b0,
          offset[context_number],

@@ -96,7 +96,15 @@
  
      def control(self):
          return self.rw[regs.CONTROL]
-@@ -181,7 +198,7 @@
+@@ -170,6 +187,7 @@
+ 
+     def write(self, t, address, data):
+         self.advance(t)
++        self.check_run(t, address)
+         data &= 0xFFFFFFFF
+         masks = regs.writable_masks()
+         if address in masks:
+@@ -181,7 +199,7 @@
                      context.last_searched = -1
              self.rw[address] = data & masks[address]
          elif address == regs.FLAGS:
@@ -105,7 +113,12 @@
          elif regs.PILOT_LIST <= address < regs.PILOT_LIST + 512:
              words = list(self.pilot_list)
              words[address - regs.PILOT_LIST] = data
-@@ -200,7 +217,7 @@
+@@ -196,11 +214,12 @@
+         """Expected value and mask of a read performed at t."""
+         self.advance(t)
+         self.check_quiet(t, address)
++        self.check_run(t, address)
+         mask = 0xFFFFFFFF
          if address in self.rw:
              return self.rw[address], mask
          if address == regs.FLAGS:
@@ -114,7 +127,18 @@
          if address == regs.INFO:
              return self.lanes | (self.passes << 8), mask
          if address == regs.SEARCH:
-@@ -403,7 +420,7 @@
+@@ -350,7 +369,9 @@
+             self.refused_end = symbol.end
+ 
+     def advance(self, t):
+-        """Complete every search that has surely ended by t."""
++        """Complete every search that has surely ended by t, and end a run that a gap ended."""
++        if t > self.input_end:
++            self.send_run()
+         while self.search is not None and self.search.end[1] <= t:
+             self.complete_search()
+ 
+@@ -403,7 +424,7 @@
                  raise Ambiguous(f"context {c} sent a symbol during its own search")
              # The partner's frame position is only defined when its latest burst
              # carries the same symbol as the searched one.
@@ -123,7 +147,7 @@
                  raise Ambiguous(f"partner {target} is not on the searched symbol of context {c}")
              context.acquire(offset)
  
-@@ -444,6 +461,57 @@
+@@ -444,6 +465,80 @@
              return free[0]
          return None
  
@@ -134,10 +158,12 @@
 +        self.open_burst = None
 +        self.headless = None
 +        self.remainder = None
++        self.held_run = None
++        self.run_window = None
 +
-+    def headless_cells(self, index, c, carrier, cells, stream):
-+        """Cells that come with no burst open, or that end the open burst of another
-+        context below its expected carrier. Returns whether their run is counted."""
++    def headless_cells(self, index, t, c, carrier, cells, stream):
++        """Cells from cycle t that come with no burst open, or that end the open burst of
++        another context below its expected carrier. Returns whether their run is counted."""
 +        if self.open_burst is not None:
 +            open_context, expected = self.open_burst
 +            if open_context == c or carrier >= expected:
@@ -150,6 +176,8 @@
 +        control = self.control()
 +        if control & 1:
 +            self.flags |= regs.FLAG_NO_START
++        if self.headless is None or self.headless[0] != c:
++            self.send_run()
 +        if self.headless is not None and self.headless[0] == c:
 +            counted = self.headless[1]
 +        elif self.remainder is not None and self.remainder == [c, carrier]:
@@ -158,11 +186,14 @@
 +        elif control & 1 and self.config(c) & 1:
 +            counted = True
 +            self.count_headless(index, c, stream)
++            self.run_window = (c, t, -1)
 +        else:
 +            counted = False
 +        if self.remainder is not None and self.remainder[0] == c:
 +            self.remainder[1] += cells
 +        self.headless = (c, counted)
++        if counted:
++            self.run_window = (c, self.run_window[1], t + cells)
 +        return counted
 +
 +    def count_headless(self, index, c, stream):
@@ -174,14 +205,30 @@
 +        context.last_stream = stream
 +        context.last_headless = True
 +        self.remainder = None
-+        self.flags |= regs.FLAG_LOST_START
-+        self.lost_context = c
++        self.held_run = c
 +        self.log.append(f"burst {index}: headless run counted for context {c}")
++
++    def send_run(self):
++        """The held run has ended other than in an accepted start of its context, so the
++        block flags it. The count itself was made at its first cell: the block makes it at
++        the run's end or through the late start, which is the same count for every later
++        symbol, and the reads in between are ambiguous."""
++        if self.held_run is not None:
++            self.flags |= regs.FLAG_LOST_START
++            self.lost_context = self.held_run
++            self.held_run = None
++
++    def check_run(self, t, address):
++        if self.run_window is None:
++            return
++        c, low, high = self.run_window
++        if low <= t <= high + 8 and address in (regs.FLAGS, regs.ctx_state(c)):
++            raise Ambiguous(f"access to {address:03x} at {t} meets a counted run in {low}..{high}")
 +
      # Bursts
  
      def burst(self, index, t, context_index, first_carrier, cells, fault=0, fault_index=0,
-@@ -455,34 +523,75 @@
+@@ -455,34 +550,81 @@
          if t + 1 <= self.reset_end:
              raise Ambiguous(f"burst {index} starts in core reset")
  
@@ -191,6 +238,7 @@
 +                self.remainder = list(self.open_burst)
 +            self.open_burst = None
 +            self.headless = None
++            self.send_run()
 +        elif t < self.input_end:
 +            raise ValueError(f"burst {index} at {t} overlaps the burst before, which ends at {self.input_end}")
 +
@@ -204,7 +252,7 @@
 +                raise ValueError(f"burst {index}: late start at cell {lead} of {len(cells)}")
 +        counted_before = False
 +        if lead:
-+            counted_before = self.headless_cells(index, context_index, first_carrier, lead, stream)
++            counted_before = self.headless_cells(index, t, context_index, first_carrier, lead, stream)
 +            self.input_end = t + lead
 +            if lead == len(cells):
 +                return None
@@ -215,6 +263,11 @@
 +        late = self.headless is not None and self.headless[0] == context_index and self.headless[1]
 +        if lead and not late and counted_before:
 +            raise AssertionError("a counted lead must be taken over by its late start")
++
++        # an accepted late start drops the run's flag, and any other start sends it
++        if late and self.control() & 1 and self.config(context_index) & 1:
++            self.held_run = None
++        self.send_run()
 +
 +        # the start cell opens a burst, taken or not, and ends any remainder
 +        self.headless = None
@@ -227,7 +280,7 @@
 +            self.input_end += 1
 +            self.open_burst = None
 +            self.remainder = [context_index, first_carrier + count]
-+            self.headless_cells(index, context_index, first_carrier + count, len(cells) - count, stream)
++            self.headless_cells(index, t + count + 1, context_index, first_carrier + count, len(cells) - count, stream)
 +
          # ignored cells, then those that are taken, and flags of those that are not
          control = self.control()
@@ -268,7 +321,7 @@
  
          bank = self.choose_bank(t, first_carrier)
          if bank is None:
-@@ -507,7 +616,7 @@
+@@ -507,7 +649,7 @@
  
          end_fill = t + count
          symbol = Symbol(index, context_index, standard_index, t, end_fill, bank, first_carrier, taken,
@@ -277,7 +330,7 @@
          self.bank_symbol[bank] = symbol
          self.symbols.append(symbol)
          context.last_symbol = index
-@@ -554,7 +663,7 @@
+@@ -554,7 +696,7 @@
                  raise Ambiguous(f"burst {symbol.burst} misses pilot {position} but not the last")
              phases.append(arith.bank_entry(symbol.taken[carrier]) & 0xFFFF)
          last_pilot_index = pilots[-1].carrier + d - symbol.first_carrier
@@ -286,7 +339,7 @@
  
          if not complete:
              self.flags |= regs.FLAG_LOST_PILOT
-@@ -571,24 +680,21 @@
+@@ -571,24 +713,21 @@
              history = context.history
          fit_a = self.rw[regs.fit_a(s, q)]
          fit_b = self.rw[regs.fit_b(s, q)]
@@ -317,7 +370,7 @@
          # frame from the TMCC word, from the next symbol on
          frame_mark = context.position == 0 and context.frame_known
          if valid:
-@@ -596,16 +702,33 @@
+@@ -596,16 +735,33 @@
              context.tmcc_run = min(context.tmcc_run + 1, 16)
          else:
              context.tmcc_run = 0
@@ -357,7 +410,7 @@
  
          # rotation
          symbol.estimated = True
-@@ -628,6 +751,35 @@
+@@ -628,6 +784,35 @@
          self.east.append({"burst": symbol.burst, "cells": cells, "cut_ok": False,
                            "pilot_cycle": pilot_cycle, "rotation": start})
  

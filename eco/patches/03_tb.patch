@@ -47,7 +47,7 @@
     * - ``isdb_frame +phase_mask``
       - ISDB-Tsb alone on 20-symbol frames, in three parts. Eight contexts
         acquire, four at offsets −32, +31, −13 and +22 and four mid-frame,
-@@ -147,21 +159,170 @@
+@@ -147,21 +159,319 @@
         position 10 dropped for want of a bank, both before the frame is
         known, and a core reset in the middle of a later word, after which
         both acquire and find their frame again. Then the phase mask
@@ -126,9 +126,9 @@
 +   * - ``start_one_cell_late``
 +     - behind ``malformed``
 +     - the start flag comes with the second cell of an ISDB-Tsb burst. The
-+       headless first cell is counted and flagged, and the start that
-+       follows it is not counted again
-+     - E1
++       one-cell run before it is not counted and sets only
++       ``FLAGS.no_start``, and the start counts the symbol
++     - E1, G4
 +   * - ``back_to_back``
 +     - behind ``malformed``
 +     - a burst of context 7 follows one of context 4 with no idle cycle and
@@ -152,6 +152,49 @@
 +       gap in mid-burst that the run always had, and the ISDB-Tsb burst
 +       without its start cell, which is now counted
 +     - E1
++   * - ``order_run_first``, ``order_same_cycle``, ``order_move_first``
++     - alone
++     - context 5 finds its word on a first match at count 0, which moves
++       its count by 16. Its next burst loses its start and is cut after 4
++       cells, and the run's count reaches the sequencer one cycle before,
++       in the same cycle as, or one cycle after the first cycle in which
++       the move could apply. The count must end at the old count plus one
++       plus 16 in every order
++     - G4
++   * - ``run_meets_start``
++     - alone
++     - a run of context 5 that lost its start is cut after 20 cells, and
++       the next burst of context 5 starts two cycles after the run's end,
++       so both count in one cycle and the count advances by two
++     - G4
++   * - ``run_before_other_start``
++     - alone
++     - a run of context 5 that lost its start is cut after 40 cells, and a
++       burst of context 4 starts in the next cycle. A start cell of another
++       context ends the run, which still counts for context 5
++     - E1, G4
++   * - ``late_start_drm``
++     - alone
++     - the start flag of a DRM+ burst comes with its sixth cell. The start
++       ends the five-cell run and counts the symbol once, and the frame
++       marks stay right for two frames
++     - E1, G4
++   * - ``run_before_search``
++     - alone
++     - the first burst of context 5 is searched and acquires. A run of
++       context 5 that lost its start counts in the cycle after the search
++       was armed, before it starts, so it is not added to the search's
++       count, and the count after the acquisition is one short
++     - closing review, search exclusion
++   * - ``restart_in_decision``
++     - alone
++     - on frames of 240 symbols, a false word makes a candidate of context
++       5 while its frame is known, and ``CTX_CONFIG.restart`` of context 5
++       reaches the sequencer in the cycle of that decision. The restart
++       clears the candidate, so ``CTX_STATE[5]`` must read 0. The restart
++       also meets the symbol's update, which sends no words, as for a
++       confirmed move
++     - closing review, restart gating
 +
 +The model tests of release 1.2 stand in ``model/test_eco.py``: ISDB-Tsb
 +tracking at steady slopes from 0 to 0.04 turn a carrier, the restart of E2
@@ -160,21 +203,114 @@
 +The two tests of row 28 in ``model/test_model.py`` were expected failures
 +and are now plain tests.
 +
-+Each case must fail on release 1.1 and pass on release 1.2. The make
-+include ``eco/cases.mk`` runs every case alone on the RTL of both trees,
-+with the testbench and vectors of the patched tree, and every model test on
-+both models, the released model with the patched test files beside it in a
-+scratch folder::
++The cases played alone are not behind any run of the sign-off bench,
++which has little time to spare (see the cycle counts below). Their vectors
++come from ``python3 model/timing_cases.py`` in the patched tree, which
++places each event from cycle counts of the RTL that it states at its top,
++so a change of the pipeline can move an event off its meeting. The meet
++check below then fails the case instead of letting it pass without
++testing anything.
 +
-+    make -f eco/cases.mk eco-cases RELEASED=../main PATCHED=.
++Each case must fail on release 1.1 and pass on release 1.2. The make
++include ``scripts/eco_cases.mk`` runs every case alone on the RTL of both
++trees, with the testbench and vectors of the patched tree, and every model
++test on both models, the released model with the patched test files beside
++it in a scratch folder::
++
++    make eco-cases
 +
 +It prints one line a case and fails if a case passes on release 1.1 or
-+fails on release 1.2. ``gap_in_burst`` is a guard that must pass on both
-+instead. A gap in mid-burst looks the same at the ports of both releases,
-+because release 1.1 never counts a headless run, and the case keeps the E1
-+fault out of later changes. A copy of the release 1.2 RTL that counts the
-+remainder, as the first draft of the fix did, fails it in the east cells,
-+the correction words, seven register reads and four frame checks.
++fails on release 1.2. A guard must pass on both instead. A gap in
++mid-burst and a late start look the same at the ports of both releases,
++because release 1.1 never counts a run with no burst open and release 1.2
++does not count a run that its own start ends, so ``gap_in_burst``,
++``start_one_cell_late`` and ``late_start_drm`` are guards that keep the E1
++and G4 faults out of later changes. A copy of the release 1.2 RTL that
++counts the remainder, as the first draft of the fix did, fails
++``gap_in_burst`` in the east cells, the correction words, seven register
++reads and four frame checks. ``restart_in_decision`` is a guard because
++release 1.1 never writes a candidate match.
++
++Meet check
++~~~~~~~~~~
++
++A case that tests two events of one context in the same or in adjacent
++cycles is worthless if the events drift apart, and which cycle a frame move
++or a search falls in is set by the pilot pipeline or the end token, not by
++the vectors. Built with ``+define+MEET_CHECK`` on the patched RTL, the
++bench watches the sequencer, and ``+meet=KIND:D`` fails the case with
++``meet check: no KIND at distance D`` unless the second event follows the
++first by exactly D cycles at least once. ``make eco-cases`` runs the
++patched RTL of these cases that way.
++
++.. list-table::
++   :header-rows: 1
++
++   * - case
++     - ``+meet``
++     - first event, second event
++   * - ``order_run_first``
++     - ``run_move:-1``
++     - the first cycle in which the found word could move the count, the
++       counted run reaching the count
++   * - ``order_same_cycle``
++     - ``run_move:0``
++     - as above
++   * - ``order_move_first``
++     - ``run_move:1``
++     - as above
++   * - ``run_meets_start``
++     - ``run_start:0``
++     - the start cell of the context moving its count, the counted run
++   * - ``run_before_search``
++     - ``run_search:1``
++     - the cycle that arms the context's search, the counted run
++   * - ``restart_in_decision``
++     - ``restart_decision:0``
++     - the word decision of the context, ``CTX_CONFIG.restart`` reaching
++       the sequencer
++
++Each passing case prints its meeting, for example ``meet check: run_move of
++context 5 at cycle 106985, distance 0``. The same case with ``+meet=run_move:1``
++fails, and a build without the define fails any ``+meet``.
++
++Mutants of the cases
++~~~~~~~~~~~~~~~~~~~~
++
++``make eco-cases`` also edits a copy of the patched RTL with one ``sed``
++expression a mutant and runs one case on it, which must fail. An
++expression that changes nothing fails too, so a renamed signal cannot let a
++mutant pass unseen. The expressions stand in ``scripts/eco_cases.mk``.
++
++.. list-table::
++   :header-rows: 1
++
++   * - mutant
++     - edit
++     - caught by, first failure
++   * - ``sync_gating``
++     - a registered word match writes the candidate even when its context
++       restarts in the decision's cycle
++     - ``restart_in_decision``, ``CTX_STATE`` reads 0x20 under mask 0x3F
++       against 0
++   * - ``search_arm``
++     - a counted run also moves the search's count in ``SEARCH_ARM``
++     - ``run_before_search``, ``CTX_STATE`` reads 0x01011F01 against
++       0x00001F01
++   * - ``search_any_state``
++     - a counted run moves the search's count in every search state
++     - ``run_before_search``, as above
++   * - ``frame_hold``
++     - a frame move is not held back for a counted run of its context
++     - ``order_same_cycle``, ``CTX_STATE`` reads 0x00101F05 against
++       0x01111F05
++   * - ``start_after_run``
++     - a start cell that counts in the run's cycle takes the count without
++       the run
++     - ``run_meets_start``, correction word 30
++   * - ``own_start``
++     - a start cell of any context takes over a run
++     - ``run_before_other_start``, ``FLAGS`` reads 0x002 against 0x522
 +
 +.. list-table::
 +   :header-rows: 1
@@ -188,9 +324,9 @@
 +     - passes
 +     - ``FLAGS`` reads 0x002 against 0x522
 +   * - ``start_one_cell_late``
-+     - fails
++     - passes (guard)
 +     - passes
-+     - ``FLAGS`` reads 0x002 against 0x522
++     -
 +   * - ``back_to_back``
 +     - fails
 +     - passes
@@ -220,6 +356,19 @@
 +     - passes (guard)
 +     - passes
 +     -
++   * - ``order_run_first``, ``order_same_cycle``, ``order_move_first``,
++       ``run_before_other_start``, ``run_before_search``
++     - fail
++     - pass
++     - ``FLAGS`` reads 0x002 against 0x522
++   * - ``run_meets_start``
++     - fails
++     - passes
++     - correction word 30
++   * - ``late_start_drm``, ``restart_in_decision``
++     - pass (guards)
++     - pass
++     -
 +   * - the six model tests
 +     - fail
 +     - pass
@@ -229,7 +378,7 @@
  
  Frame starts
  ------------
-@@ -170,8 +331,9 @@
+@@ -170,8 +480,9 @@
  start against its own count of the stimulus. Each burst carries one
  transmitted symbol, so the bursts of a context number its symbols, and the
  first symbol that the vectors mark fixes frame position 0. The count then
@@ -241,7 +390,7 @@
  ISDB-Tsb. An east symbol belongs to the latest burst of its context that
  started at least 256 cycles before it, since a context's next burst may
  begin right after the last pilot and before the rotation.
-@@ -205,9 +367,14 @@
+@@ -205,9 +516,14 @@
         until a core reset or restart
       - ``frame check: CTX_STATE of context C reads V, frame unknown``
  
@@ -259,7 +408,7 @@
  starts from the vectors' first mark, that mark is judged only against the
  whole word before it, and a frame start that the model and the RTL both
  place wrongly is not caught by these checks. A read during which a
-@@ -219,7 +386,41 @@
+@@ -219,7 +535,41 @@
  
  The other runs' ISDB-Tsb contexts find no frame, because their frames of 16
  symbols cannot hold the word or, with frames of 204 symbols, the run ends
@@ -302,7 +451,7 @@
  
  Each check was seen to fail once. A copy of the RTL in the build folder
  holds five changes of the sequencer, each behind a define, and each build
-@@ -367,12 +568,24 @@
+@@ -367,12 +717,24 @@
  
  The phases add about 260,000 cycles to ``three_bursts``, 45,000 to
  ``idle_bursts``, 183,000 to ``sram_windows``, 27,000 to ``malformed`` and
@@ -333,7 +482,7 @@
  
  Vector files
  ------------
-@@ -410,6 +623,30 @@
+@@ -410,6 +772,30 @@
     * - ``corr.hex``
       - [51:48] context, [47:24] ``corr_freq``, [23:0] ``corr_drift``
  
@@ -364,7 +513,7 @@
  Timing that the specification bounds
  ------------------------------------
  
-@@ -586,17 +823,72 @@
+@@ -586,17 +972,72 @@
     * - 30, ``loop_filters``: bit 1 of ``16'h7FFF`` inverted in
         ``saturate16``, which ``u6_status_slope`` uses
       - not drawn
@@ -758,7 +907,7 @@
      frame_reads_checked++;
      if (value[2] === 1'b1) begin
        if (!word_possible[c]) begin
-@@ -694,6 +760,61 @@
+@@ -694,6 +760,145 @@
      end
    endtask
  
@@ -817,10 +966,94 @@
 +    end
 +  endtask
 +
++  // Meet check
++  // Some cases of release 1.2 test something only when two events of one context
++  // meet within a cycle or two, at a time that the pilot pipeline, the search or the
++  // register crossing sets. Built with MEET_CHECK on the patched RTL, the bench
++  // watches the sequencer, and +meet=KIND:D fails the case unless the second event
++  // follows the first by exactly D cycles at least once. The second event is a
++  // counted run reaching the count, except in restart_decision.
++  //
++  //   run_move           first cycle in which a found word could move the count
++  //   run_search         cycle in which the context's search is armed
++  //   run_start          start cell of the context moving the count
++  //   restart_decision   word decision of the context, then CTX_CONFIG.restart
++`ifdef MEET_CHECK
++  `define MEET_SEQUENCER dut.u_sequencer
++  `define MEET_RUN (`MEET_SEQUENCER.lost_start_local && `MEET_SEQUENCER.lost_context_local == 4'(c))
++
++  string meet_kind = "";
++  int meet_distance = 0;
++  int meets_seen = 0;
++  int first_event [16];
++  int second_event [16];
++  logic frame_pending_before = 1'b0;
++
++  initial begin
++    string meet;
++    int colon;
++    for (int c = 0; c < 16; c++) begin
++      first_event[c] = -1000;
++      second_event[c] = -1000;
++    end
++    if ($value$plusargs("meet=%s", meet)) begin
++      colon = -1;
++      for (int i = 0; i < meet.len(); i++) if (meet[i] == ":") colon = i;
++      if (colon > 0) begin
++        meet_kind = meet.substr(0, colon - 1);
++        if (meet[colon + 1] == "-") meet_distance = -meet.substr(colon + 2, meet.len() - 1).atoi();
++        else meet_distance = meet.substr(colon + 1, meet.len() - 1).atoi();
++      end
++      if (!(meet_kind inside {"run_move", "run_search", "run_start", "restart_decision"})) begin
++        $display("BENCH FAIL: cannot read +meet=%s", meet);
++        $error("bench setup");
++        $finish;
++      end
++    end
++  end
++
++  task automatic note_meet(input int c, input logic first, input logic second);
++    if (first) first_event[c] = cycle;
++    if (second) second_event[c] = cycle;
++    if ((first || second) && second_event[c] - first_event[c] == meet_distance) begin
++      meets_seen++;
++      $display("meet check: %s of context %0d at cycle %0d, distance %0d", meet_kind, c, cycle, meet_distance);
++    end
++  endtask
++
++  always @(posedge clk_core) begin
++    for (int c = 0; c < 16; c++) begin
++      case (meet_kind)
++        "run_move": note_meet(c, `MEET_SEQUENCER.frame_pending && !frame_pending_before
++                                 && `MEET_SEQUENCER.frame_context == 4'(c), `MEET_RUN);
++        "run_search": note_meet(c, `MEET_SEQUENCER.end_starts_search && `MEET_SEQUENCER.end_context == 4'(c),
++                                `MEET_RUN);
++        "run_start": note_meet(c, `MEET_SEQUENCER.start_request && `MEET_SEQUENCER.start_context == 4'(c),
++                               `MEET_RUN);
++        "restart_decision": note_meet(c, `MEET_SEQUENCER.decision_sync && `MEET_SEQUENCER.decision_context == 4'(c),
++                                      `MEET_SEQUENCER.context_restart[c]);
++        default: ;
++      endcase
++    end
++    frame_pending_before <= `MEET_SEQUENCER.frame_pending;
++  end
++
++  task automatic report_meet_check();
++    if (meet_kind != "" && meets_seen == 0) begin
++      fail($sformatf("meet check: no %s at distance %0d", meet_kind, meet_distance));
++    end
++  endtask
++`else
++  task automatic report_meet_check();
++    string meet;
++    if ($value$plusargs("meet=%s", meet)) fail("meet check: +meet needs a build with MEET_CHECK");
++  endtask
++`endif
++
    // Correction monitor
    // While the outputs run free the words are only kept, the latest of each context.
    int free_corrections [16];
-@@ -717,6 +838,7 @@
+@@ -717,6 +922,7 @@
        fail($sformatf("corr_valid is %b in core reset", corr_valid));
      end
      if (started && core_reset_edges == 0 && cycle > 2) begin
@@ -828,7 +1061,7 @@
        if (corr_valid === 1'b1 && free_outputs) begin
          free_corrections[corr_context]++;
          free_words[corr_context] = {corr_freq, corr_drift};
-@@ -858,8 +980,7 @@
+@@ -858,8 +1064,7 @@
      ack_before = reg_ack === 1'b1;
    end
  
@@ -838,7 +1071,7 @@
      for (int h = 0; h < int'(run_words[RUN_HOST]); h++) begin
        logic [127:0] op;
        int unsigned not_before;
-@@ -877,7 +998,7 @@
+@@ -877,7 +1082,7 @@
        mask = op[55:24];
        argument = op[23:0];
  
@@ -847,7 +1080,7 @@
        if (trace && code != OP_WRITE && code != OP_READ) begin
          $display("trace %0d: host operation %0d (%0d) on %h", cycle, h, code, address);
        end
-@@ -937,7 +1058,7 @@
+@@ -937,7 +1142,7 @@
        end
      end
      host_done = 1'b1;
@@ -856,7 +1089,7 @@
  
    // A write that a register-side reset interrupts before it is performed
    task automatic host_write_cut(input logic [11:0] address, input logic [31:0] data);
-@@ -1120,7 +1241,7 @@
+@@ -1120,7 +1325,7 @@
      bit abandoned;
      int trials;
  
@@ -865,7 +1098,7 @@
      frame_checks_on = 1'b0;
      @(negedge clk_core);
      rst_core_n = 1'b0;
-@@ -1259,7 +1380,7 @@
+@@ -1259,7 +1464,7 @@
        return;
      end
  
@@ -874,7 +1107,7 @@
      frame_checks_on = 1'b0;
      free_outputs = 1'b1;
      @(negedge clk_core);
-@@ -1341,7 +1462,7 @@
+@@ -1341,7 +1546,7 @@
  
    // Core reset before a phase of the testbench's own
    task automatic phase_reset(input int unsigned cycles);
@@ -883,7 +1116,7 @@
      frame_checks_on = 1'b0;
      free_outputs = 1'b1;
      @(negedge clk_core);
-@@ -1550,11 +1671,44 @@
+@@ -1550,11 +1755,44 @@
      $display("phase mask: %0d bursts, %0d searched", schedule.len(), searches);
    endtask
  
@@ -931,7 +1164,7 @@
      if (east_index != int'(run_words[RUN_EAST])) begin
        fail($sformatf("%0d east cells of %0d seen", east_index, run_words[RUN_EAST]));
      end
-@@ -1569,16 +1723,27 @@
+@@ -1569,16 +1807,28 @@
        $display("worst pilot latency at east symbol %0d", worst_latency_symbol);
      end
      $display("test %s: %0d cycles, %0d east cells, %0d symbols, %0d correction words checked",
@@ -947,6 +1180,7 @@
 -    if (errors == 0 && bank_threshold) bank_threshold_run();
 -    if (errors == 0 && phase_mask) phase_mask_run();
 +    report_hold_checks();
++    report_meet_check();
 +  endtask
 +
 +  // Finish
