@@ -19,8 +19,8 @@ EQUIV_STAGES := $(SYNTH_STAGES) $(ECO_BASE)/syn/stages
 # The logic that the 1.1 database lacks: the cones of the changed and new
 # registers, from the patched netlist against the database's own
 ECO_DIFF := $(PD_DIR)/eco_diff
-ECO_DIFF_INPUTS = flow/eco_diff.py $(SYNTH_NETLIST) $(ECO_START).v $(PD_PLATFORM)/lef/sg13g2_stdcell.lef \
-  $(KIT_SRAM_LEFS) $(KIT_CELL_SLOW_LIB)
+ECO_DIFF_INPUTS = flow/eco_diff.py $(SYNTH_NETLIST) $(ECO_START).v $(ECO_START).def \
+  $(PD_PLATFORM)/lef/sg13g2_stdcell.lef $(KIT_SRAM_LEFS) $(KIT_CELL_SLOW_LIB)
 
 $(ECO_DIFF).stamp: FORCE $(ECO_START).stamp $(SYNTH_NETLIST)
 	$(call stamp,$(ECO_DIFF_INPUTS) $(ECO_START).stamp,$(TOP) $(ECO_DIFF_OPTIONS))
@@ -29,11 +29,14 @@ $(ECO_DIFF).stamp: FORCE $(ECO_START).stamp $(SYNTH_NETLIST)
 # address (64 registers of run 017), so every endpoint that they pass is
 # proved by ABC as well, and so is every existing net that a cone takes as it
 # is. A node left undecided after the conflict limit counts as changed.
+# Cut points are tried nearest first to their endpoints in the database's
+# placement, and complemented nets count as well, through a new inverter.
 ECO_ABC := yosys-abc
-ECO_DIFF_OPTIONS := --abc $(ECO_ABC) --conflicts 10000
+ECO_REACH := $(shell sed -n 's/^set eco_reach_limit //p' flow/eco_settings.tcl)
+ECO_DIFF_OPTIONS := --abc $(ECO_ABC) --conflicts 10000 --complements --reach $(ECO_REACH)
 
-$(ECO_DIFF).tcl: $(ECO_DIFF).stamp | $(ECO_START).v
-	python3 flow/eco_diff.py --old $(ECO_START).v --new $(SYNTH_NETLIST) \
+$(ECO_DIFF).tcl: $(ECO_DIFF).stamp | $(ECO_START).v $(ECO_START).def
+	python3 flow/eco_diff.py --old $(ECO_START).v --new $(SYNTH_NETLIST) --def $(ECO_START).def \
 	  --lef $(PD_PLATFORM)/lef/sg13g2_stdcell.lef $(KIT_SRAM_LEFS) --liberty $(KIT_CELL_SLOW_LIB) \
 	  $(ECO_DIFF_OPTIONS) --report $(ECO_DIFF).rpt --data $@ | tee $(ECO_DIFF).log
 

@@ -16,6 +16,7 @@ PORT_RE = re.compile(r"^\s*(input|output)\s+(\[(\d+):(\d+)\]\s+)?(.+)$", re.S)
 BUFFER_RE = re.compile(r"^sg13g2_(buf|dlygate\w*)_\d+$")
 TIE_RE = re.compile(r"^sg13g2_tie(lo|hi)$")
 SCAN_PORTS = re.compile(r"^scan_(out|in|en)(\[|$)")
+INVERTER = "sg13g2_inv_1"
 
 
 def net_name(text):
@@ -44,6 +45,57 @@ def read_lef_directions(paths):
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
     return directions
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if len(words) > 1 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) > 3 and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif macro and words[:2] == ["END", macro]:
+                macro = None
+    return sizes
+
+
+def read_def_locations(path, sizes):
+    """Centre of every placed instance and origin of every placed pin, in um"""
+    locations = {}
+    units = 1000.0
+    section = name = master = None
+    finished = set()
+    with open(path) as source:
+        for line in source:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                units = float(words[3])
+            elif words[0] in ("COMPONENTS", "PINS"):
+                section = words[0]
+            elif words[0] == "END" and section and words[1:2] == [section]:
+                finished.add(section)
+                section = None
+                if len(finished) == 2:
+                    break
+            elif section:
+                if words[0] == "-":
+                    name = words[1].replace("\\", "")
+                    master = words[2] if section == "COMPONENTS" else None
+                for keyword in ("PLACED", "FIXED"):
+                    if keyword in words and name is not None:
+                        index = words.index(keyword)
+                        x = float(words[index + 2]) / units
+                        y = float(words[index + 3]) / units
+                        width, height = sizes.get(master, (0.0, 0.0))
+                        locations[name] = (x + width / 2, y + height / 2)
+    if len(finished) != 2:
+        sys.exit(f"eco_diff: {path} lacks its components or pins")
+    return locations
 
 
 def read_liberty_functions(paths):
@@ -121,6 +173,14 @@ class Netlist:
                 else:
                     inputs[bit] = net
         self.cells[name] = (master, inputs, outputs)
+
+    def loads(self):
+        if not hasattr(self, "load_cells"):
+            self.load_cells = {}
+            for name, (_, inputs, _) in self.cells.items():
+                for net in inputs.values():
+                    self.load_cells.setdefault(net, []).append(name)
+        return self.load_cells
 
     def is_leaf(self, name):
         master = self.cells[name][0]
@@ -204,7 +264,8 @@ class Simulation:
 class Proof:
     """Combinational equivalence of pairs of nets, one of each netlist, with every leaf a
     free input that both netlists share. The cones go to ABC as one netlist with an XOR
-    output per pair, which SAT sweeping reduces. A pair is proved only where its output
+    output per pair (XNOR where the old net is to be the complement of the new one),
+    which SAT sweeping reduces. A pair is proved only where its output
     becomes constant 0, so a difference and a node that runs out of conflicts are both
     left unproved."""
 
@@ -235,7 +296,7 @@ class Proof:
             self.tables[(master, pin)] = (pins, lines)
         return self.tables[(master, pin)]
 
-    def write(self, path, pairs):
+    def write(self, path, pairs, inverted):
         names = {}
         inputs = []
         gates = []
@@ -272,7 +333,8 @@ class Proof:
                     operands = [node(side, cell_inputs[input_pin]) for input_pin in pins]
                     gates.append(f".names {' '.join(operands)} {names[(side, net)]}\n" + "".join(line + "\n" for line in lines))
             outputs.append(f"m{index}")
-            gates.append(f".names {ends[0]} {ends[1]} m{index}\n10 1\n01 1\n")
+            rows = "11 1\n00 1\n" if inverted[index] else "10 1\n01 1\n"
+            gates.append(f".names {ends[0]} {ends[1]} m{index}\n{rows}")
 
         with open(path, "w") as blif:
             blif.write(".model miter\n")
@@ -283,15 +345,16 @@ class Proof:
             blif.writelines(gates)
             blif.write(".end\n")
 
-    def prove(self, pairs, label):
-        """One flag a pair, set where the two nets are proved equal."""
+    def prove(self, pairs, label, inverted=None):
+        """One flag a pair, set where the two nets are proved equal, or complements where
+        the pair is marked inverted."""
         if not pairs:
             return []
         started = time.time()
         self.runs += 1
         blif = os.path.join(self.folder, f"miter{self.runs}.blif")
         aiger = os.path.join(self.folder, f"miter{self.runs}.aig")
-        self.write(blif, pairs)
+        self.write(blif, pairs, inverted or [False] * len(pairs))
         script = f"read_blif {blif}; strash; &get -n; &fraig -x -C {self.conflicts}; &put; write_aiger {aiger}"
         try:
             run = subprocess.run([self.abc, "-c", script], capture_output=True, text=True, timeout=1800)
@@ -311,6 +374,46 @@ class Proof:
         os.remove(aiger)
         self.seconds += time.time() - started
         return [literal == b"0" for literal in literals]
+
+
+def estimate_place(netlist, register, old_location, limit=4000):
+    """Where a new register will stand: the centre of the placed leaves that its output
+    reaches through logic, else of those that its input cone starts from"""
+    loads = netlist.loads()
+    for direction in ("out", "in"):
+        points = []
+        visited = set()
+        if direction == "out":
+            stack = list(netlist.cells[register][2].values())
+        else:
+            stack = list(netlist.cells[register][1].values())
+        while stack and len(visited) < limit:
+            net = stack.pop()
+            if direction == "in":
+                net = netlist.canonical(net)
+            if net in visited:
+                continue
+            visited.add(net)
+            if direction == "out":
+                if net in netlist.outputs:
+                    points.append(old_location(net))
+                for name in loads.get(net, ()):
+                    if netlist.is_leaf(name):
+                        points.append(old_location(name))
+                    else:
+                        stack.extend(netlist.cells[name][2].values())
+            elif net in netlist.inputs:
+                points.append(old_location(net))
+            elif net in netlist.driver:
+                name = netlist.driver[net][0]
+                if netlist.is_leaf(name):
+                    points.append(old_location(name))
+                else:
+                    stack.extend(netlist.cells[name][1].values())
+        points = [point for point in points if point is not None]
+        if points:
+            return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+    return None
 
 
 def endpoints(netlist):
@@ -344,6 +447,13 @@ def main():
     parser.add_argument("--abc", default="yosys-abc", help="ABC program for the proofs")
     parser.add_argument("--conflicts", type=int, default=10000, help="SAT conflicts a node before it is left unproved")
     parser.add_argument("--leaves-only", action="store_true", help="copy every cone back to its leaves")
+    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF of the routed database")
+    parser.add_argument("--candidates", type=int, default=4,
+                        help="cut point candidates a cone net gets in its first round, doubled in each later one")
+    parser.add_argument("--complements", action="store_true",
+                        help="also cut at database nets of complemented values, through a new inverter")
+    parser.add_argument("--reach", type=float, default=1000.0,
+                        help="distance (um) beyond which a kept cut point is listed as far")
     parser.add_argument("--report", required=True)
     parser.add_argument("--data", required=True, help="Tcl data for the patch stage")
     arguments = parser.parse_args()
@@ -351,8 +461,13 @@ def main():
 
     directions = read_lef_directions(arguments.lef)
     functions = read_liberty_functions(arguments.liberty)
+    locations = read_def_locations(arguments.def_file, read_lef_sizes(arguments.lef))
     old = Netlist(arguments.old, directions, functions)
     new = Netlist(arguments.new, directions, functions)
+    unplaced = sorted(name for name in list(old.cells) + list(old.inputs | old.outputs) if name not in locations)
+    if unplaced:
+        sys.exit(f"eco_diff: {len(unplaced)} cells and ports of {arguments.old} have no place in {arguments.def_file}, "
+                 f"such as {unplaced[:5]}")
     simulation = Simulation(functions, arguments.patterns)
     old_values = simulation.run(old)
     new_values = simulation.run(new)
@@ -400,9 +515,20 @@ def main():
             name = old.driver[net][0]
             ones = bin(value).count("1")
             if not old.is_leaf(name) and floor <= ones <= arguments.patterns - floor:
-                existing.setdefault(value, net)
+                existing.setdefault(value, []).append(net)
+
+    # A candidate is a database net and whether it is the complement of the cone net.
+    mask = (1 << arguments.patterns) - 1
+
+    def candidates_of(net):
+        found = [(candidate, False) for candidate in existing.get(new_values[net], ())]
+        if arguments.complements:
+            found += [(candidate, True) for candidate in existing.get(new_values[net] ^ mask, ())]
+        return found
 
     leaves = {}
+    pending = {}
+    inverters = {}
     cells = set()
     refused = set()
 
@@ -411,7 +537,7 @@ def main():
         stack = [new.canonical(net)]
         while stack:
             net = stack.pop()
-            if net in leaves:
+            if net in leaves or net in pending:
                 continue
             if net in new.inputs:
                 leaves[net] = ("port", net)
@@ -423,8 +549,8 @@ def main():
                 leaves[net] = ("pin", new.leaf_key(name), pin)
             elif name in cells:
                 continue
-            elif net not in refused and new_values[net] in existing:
-                leaves[net] = ("net", existing[new_values[net]])
+            elif net not in refused and candidates_of(net):
+                pending[net] = candidates_of(net)
             else:
                 cells.add(name)
                 stack.extend(new.canonical(input_net) for input_net in new.cells[name][1].values())
@@ -455,25 +581,142 @@ def main():
         pins.update(outputs)
         added_cells.append((new_registers[base], master, pins, clock))
 
+    # where the endpoints stand in the database's placement
+    def old_location(name):
+        if "$" in name:
+            name = old_registers.get(register_base(name))
+        return locations.get(name)
+
+    places = {}
+    for entry in rewired:
+        if entry[0] == "port":
+            places.setdefault(entry[-1], []).append(locations.get(entry[1]))
+        elif entry[0] == "register":
+            places.setdefault(entry[-1], []).append(locations.get(old_registers[entry[1]]))
+        else:
+            places.setdefault(entry[-1], []).append(locations.get(entry[1]))
+    estimates = {name: estimate_place(new, name, old_location) for name in {entry[0] for entry in added_inputs}}
+    for name, _, net in added_inputs:
+        places.setdefault(new.canonical(net), []).append(estimates[name])
+
+    def spread():
+        """Extremes of x+y and x-y over the endpoints that use each net of the copy"""
+        extremes = {}
+        for root, points in places.items():
+            points = [point for point in points if point is not None]
+            if not points:
+                continue
+            sums = [x + y for x, y in points]
+            differences = [x - y for x, y in points]
+            here = (min(sums), max(sums), min(differences), max(differences))
+            visited = set()
+            stack = [new.canonical(root)]
+            while stack:
+                net = stack.pop()
+                if net in visited:
+                    continue
+                visited.add(net)
+                low_sum, high_sum, low_difference, high_difference = extremes.get(net, here)
+                extremes[net] = (min(low_sum, here[0]), max(high_sum, here[1]),
+                                 min(low_difference, here[2]), max(high_difference, here[3]))
+                if net in leaves or net in pending or net in inverters or net not in new.driver:
+                    continue
+                name = new.driver[net][0]
+                if name in cells:
+                    stack.extend(new.canonical(input_net) for input_net in new.cells[name][1].values())
+        return extremes
+
+    def reach_of(candidate, extremes):
+        """Manhattan distance from the driver of a database net to the farthest endpoint that uses the cone net"""
+        return farthest(locations.get(old.driver[candidate][0]), extremes)
+
+    def farthest(point, extremes):
+        if point is None:
+            return float("inf")
+        if extremes is None:
+            return 0.0
+        low_sum, high_sum, low_difference, high_difference = extremes
+        return max(point[0] + point[1] - low_sum, high_sum - point[0] - point[1],
+                   point[0] - point[1] - low_difference, high_difference - point[0] + point[1])
+
     # cut points
-    # A cut point that is not proved goes, and the copy takes the cell that drives the
-    # cone's net. Its inputs are new candidates, proved in the next round.
-    kept = set()
+    # Every database net with the cone net's pattern values is a candidate, tried
+    # nearest first to the endpoints that use the cone net, a few a round. The nearest
+    # proved one is kept. A cone net whose candidates all fail is copied, and its
+    # inputs become new cone nets in the next round.
+    attempts = Counter()
     rounds = []
-    while True:
-        candidates = sorted(net for net, leaf in leaves.items() if leaf[0] == "net" and net not in kept)
-        if not candidates:
-            break
-        flags = proof.prove([(leaves[net][1], net) for net in candidates], f"cut point round {len(rounds) + 1}")
-        dropped = [net for net, flag in zip(candidates, flags) if not flag]
-        kept.update(net for net, flag in zip(candidates, flags) if flag)
+    while pending:
+        extremes = spread()
+        pairs = []
+        for net in sorted(pending):
+            remaining = sorted(pending[net], key=lambda candidate: (reach_of(candidate[0], extremes.get(net)), candidate[1],
+                                                                     candidate[0]))
+            size = arguments.candidates << attempts[net]
+            attempts[net] += 1
+            pending[net] = remaining[size:]
+            pairs.extend((candidate, net) for candidate in remaining[:size])
+        flags = proof.prove([(candidate[0], net) for candidate, net in pairs], f"cut point round {len(rounds) + 1}",
+                            [candidate[1] for candidate, _ in pairs])
+        chosen = {}
+        for (candidate, net), flag in zip(pairs, flags):
+            if flag and net not in chosen:
+                chosen[net] = candidate
+        tried = sorted({net for _, net in pairs})
+        dropped = [net for net in tried if net not in chosen and not pending[net]]
+        # A complement takes an inverter of the patch, whose input stands for the
+        # database net under a name of its own.
+        for net, (candidate, complement) in chosen.items():
+            if complement:
+                inverters[net] = candidate
+            else:
+                leaves[net] = ("net", candidate)
+            del pending[net]
         for net in dropped:
             refused.add(net)
-            del leaves[net]
+            del pending[net]
         cells_before = len(cells)
         for net in dropped:
             take(net)
-        rounds.append((len(candidates), len(candidates) - len(dropped), len(dropped), len(cells) - cells_before))
+        rounds.append((len(pairs), len(tried), len(chosen), len(dropped), len(cells) - cells_before))
+
+    # leaf nets near the sink
+    # A register or port output that feeds a far endpoint reaches it through the
+    # database's own repeaters. A copy of it behind them that lies nearer to every
+    # endpoint using the leaf is taken instead, the nearest that is proved.
+    moved = 0
+    if not arguments.leaves_only:
+        extremes = spread()
+        pairs = []
+        for net, leaf in sorted(leaves.items()):
+            if leaf[0] == "port":
+                own = farthest(locations.get(leaf[1]), extremes.get(net))
+            elif leaf[0] == "pin" and leaf[1] not in added:
+                own = farthest(locations.get(old_registers.get(leaf[1], leaf[1])), extremes.get(net))
+            else:
+                continue
+            nearer = [(reach_of(candidate, extremes.get(net)), complement, candidate)
+                      for candidate, complement in candidates_of(net)]
+            pairs.extend(((candidate, complement), net) for gap, complement, candidate in sorted(nearer) if gap < own)
+        flags = proof.prove([(candidate[0], net) for candidate, net in pairs], "the copies of leaf nets",
+                            [candidate[1] for candidate, _ in pairs])
+        chosen = {}
+        for (candidate, net), flag in zip(pairs, flags):
+            if flag and net not in chosen:
+                chosen[net] = candidate
+        for net, (candidate, complement) in chosen.items():
+            if complement:
+                inverters[net] = candidate
+                del leaves[net]
+            else:
+                leaves[net] = ("net", candidate)
+        moved = len(chosen)
+
+    extremes = spread()
+    cuts = [(net, leaf[1]) for net, leaf in leaves.items() if leaf[0] == "net"]
+    cuts += list(inverters.items())
+    far_cuts = sorted((reach_of(candidate, extremes.get(net)), net, candidate) for net, candidate in cuts
+                      if reach_of(candidate, extremes.get(net)) > arguments.reach)
 
     # start points of the copied paths into each endpoint
     def start_points(net):
@@ -487,6 +730,9 @@ def main():
             visited.add(net)
             if net in leaves:
                 found.add(leaves[net])
+                continue
+            if net in inverters:
+                found.add(("net", inverters[net]))
                 continue
             name = new.driver[net][0]
             if name not in cells:
@@ -503,6 +749,8 @@ def main():
         data.write("set eco_leaves {}\n")
         for net, leaf in sorted(leaves.items()):
             data.write(f"dict set eco_leaves {tcl(net)} {tcl_list(leaf)}\n")
+        for candidate in sorted(set(inverters.values())):
+            data.write(f"dict set eco_leaves {tcl('complement_' + candidate)} {tcl_list(('net', candidate))}\n")
         data.write("set eco_registers {}\n")
         for name, master, pins, clock in added_cells:
             connections = " ".join(f"{pin} {tcl(net)}" for pin, net in sorted(pins.items()))
@@ -513,6 +761,9 @@ def main():
             connections = [f"{pin} {tcl(new.canonical(net))}" for pin, net in sorted(inputs.items())]
             connections += [f"{pin} {tcl(net)}" for pin, net in sorted(outputs.items())]
             data.write(f"lappend eco_cells {{{tcl(name)} {master} {{{' '.join(connections)}}}}}\n")
+        for net, candidate in sorted(inverters.items()):
+            data.write(f"lappend eco_cells {{{tcl('complement_' + net)} {INVERTER} "
+                       f"{{A {tcl('complement_' + candidate)} Y {tcl(net)}}}}}\n")
         data.write("set eco_endpoints {}\n")
         for entry in rewired:
             data.write(f"lappend eco_endpoints {tcl_list(entry)}\n")
@@ -543,14 +794,18 @@ def main():
         f"{'cells to copy':<40} {len(cells):>6}",
         f"{'leaf nets':<40} {kinds['pin'] + kinds['port']:>6}",
         f"{'cut points kept (proved)':<40} {kinds['net']:>6}",
+        f"{'cut points at a complement (inverters)':<40} {len(inverters):>6}",
+        f"{'leaf nets taken at a nearer copy':<40} {moved:>6}",
+        f"{'cut points beyond ' + format(arguments.reach, 'g') + ' um of an endpoint':<40} {len(far_cuts):>6}",
         "",
         "cut point rounds",
-        f"  {'round':>5} {'candidates':>10} {'proved':>7} {'dropped':>7} {'cells added':>11}",
+        f"  {'round':>5} {'candidates':>10} {'nets':>6} {'proved':>7} {'dropped':>7} {'cells added':>11}",
     ]
-    lines.extend(f"  {index:>5} {candidates:>10} {proved:>7} {dropped:>7} {grown:>11}"
-                 for index, (candidates, proved, dropped, grown) in enumerate(rounds, 1))
-    lines.append(f"  {'total':>5} {sum(entry[0] for entry in rounds):>10} {sum(entry[1] for entry in rounds):>7} "
-                 f"{sum(entry[2] for entry in rounds):>7} {sum(entry[3] for entry in rounds):>11}")
+    lines.extend(f"  {index:>5} {candidates:>10} {nets:>6} {proved:>7} {dropped:>7} {grown:>11}"
+                 for index, (candidates, nets, proved, dropped, grown) in enumerate(rounds, 1))
+    lines.append(f"  {'total':>5} {sum(entry[0] for entry in rounds):>10} {sum(entry[1] for entry in rounds):>6} "
+                 f"{sum(entry[2] for entry in rounds):>7} {sum(entry[3] for entry in rounds):>7} "
+                 f"{sum(entry[4] for entry in rounds):>11}")
     lines.append(f"{proof.runs} proofs in {proof.seconds:.0f} s, {time.time() - started:.0f} s in all")
     summary = len(lines)
     lines += ["", "changed registers (pins whose cone differs, and what found it)"]
@@ -564,6 +819,8 @@ def main():
     lines.append("other changed endpoints")
     lines.extend(f"  {owner}/{pin} {source[(owner, pin)]}" if owner != "port" else f"  port {pin} {source[(owner, pin)]}"
                  for owner, pin in other)
+    lines.append("cut points beyond reach (distance um, cone net, database net)")
+    lines.extend(f"  {gap:.0f} {net} {candidate}" for gap, net, candidate in far_cuts)
     lines.append("cells to copy by master")
     lines.extend(f"  {master} {count}" for master, count in sorted(Counter(new.cells[name][0] for name in cells).items()))
     with open(arguments.report, "w") as report:

@@ -47,11 +47,39 @@ foreach entry $eco_reach {
   }
 }
 
+# Register groups drop the bit index and the cell suffix. An existing net
+# taken as a cut point is a group of its own.
+proc reach_group {label} {
+  if {[string first / $label] < 0} {
+    return "net $label"
+  }
+  set name [lindex [split [lindex [split $label /] 0] {$}] 0]
+  return [regsub -all {\[[0-9]+\]} $name {}]
+}
+
+set groups {}
+foreach path $far_paths {
+  lassign $path start end gap
+  set key [list [reach_group $start] [reach_group $end]]
+  if {[dict exists $groups $key]} {
+    lassign [dict get $groups $key] count longest
+    dict set groups $key [list [incr count] [expr {max($longest, $gap)}]]
+  } else {
+    dict set groups $key [list 1 $gap]
+  }
+}
+
 set channel [open [stage_file $stage reach.rpt] w]
 puts $channel [format "%-56s %-56s %10s" start end "distance (um)"]
 foreach path [lsort -real -decreasing -index 2 $far_paths] {
   lassign $path start end gap
   puts $channel [format "%-56s %-56s %10.1f" $start $end $gap]
+}
+puts $channel ""
+puts $channel [format "%-56s %-56s %6s %10s" "start group" "end group" paths "most (um)"]
+foreach {key entry} [lsort -integer -decreasing -stride 2 -index {1 0} $groups] {
+  lassign $entry count longest
+  puts $channel [format "%-56s %-56s %6d %10.1f" {*}$key $count $longest]
 }
 close $channel
 puts "$stage: [llength $far_paths] of $paths copied paths start more than $eco_reach_limit um from their endpoint"
