@@ -80,6 +80,23 @@ proc release_on_failing_paths {cells count} {
   return $released
 }
 
+# A net driven by a release 1.1 cell or by a port
+proc drives_base_net {net cells} {
+  if {[llength [$net getBTerms]] > 0} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return 1
+      }
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [dict exists $cells [[$iterm getInst] getName]]
+    }
+  }
+  return 0
+}
+
 proc is_register {inst} {
   foreach mterm [[$inst getMaster] getMTerms] {
     if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] in {CLK GATE}} {
@@ -199,6 +216,28 @@ if {[llength $failing] > 0} {
   }
   global_route -start_incremental
   repair_design
+
+  # Slow wires of the patch
+  # A copied cone of a wide read mux can string its gates across the die.
+  # Repair set such ends apart as out of reach (status_read_stage[4] at
+  # -3.2 ns, with weak gates on 130 fF and 2.3 ns slews), so the patch's
+  # nets are first repaired to a tighter slew, with the nets of release 1.1
+  # held. The limit holds for this call only: a limit above Liberty's then
+  # leaves Liberty's own.
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![$net isDoNotTouch] && [drives_base_net $net $base_cells]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  set_max_transition $eco_patch_slew [current_design]
+  repair_design
+  set_max_transition 10.0 [current_design]
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+
   repair_timing -setup
   repair_timing -hold -hold_margin $eco_hold_margin
   buffer_bare_inputs

@@ -40,12 +40,16 @@ set shapes_before [wire_shapes]
 
 remove_fillers
 global_route -start_incremental
+# Clock nets of release 1.1 keep their wires, and the router adds only the
+# stub to a new pin. Routed again, the register tap's ungated top net came
+# back with 1322 ohm against 813 and moved the 1.1 flops below it by 118 ps.
 set cut 0
 foreach net $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cut
+  if {[$net getWire] eq "NULL" || ([$net getSigType] eq "CLOCK" && ![string match ${eco_prefix}* [$net getName]])} {
+    continue
   }
+  odb::dbWire_destroy [$net getWire]
+  incr cut
 }
 global_route -end_incremental
 puts "$stage: [llength $nets] nets changed by the patch, $cut of them lost their wires"

@@ -16,11 +16,48 @@ set eco_place_density 0.7
 # A new register is drawn this many times as strongly to the nearest leaf of
 # its clock tree as to its logic.
 set eco_clock_pull 2.0
-# A new register takes a leaf of its tree with room within this reach (um),
-# else a new leaf buffer beside it.
+# A new register may join a 1.1 leaf with room within this reach (um), and a
+# scan enable leaf likewise.
 set eco_clock_reach 60.0
-# levels that a new leaf may climb above a full leaf's parent
-set eco_clock_climb 2
+# A join stands only if no 1.1 sink on the leaf moves by more than this (ns,
+# slow corner, estimated wires). The leaf is routed again, and a join that
+# the estimate put at 8 ps moved its sinks by 19 ps after routing.
+set eco_clock_join_shift 0.004
+
+# New branches: a top buffer beside the region's top buffer, on its top net,
+# a chain of repeaters from the tap to each group of new leaves, and the leaf
+# buffers. Leaves hold at most clock_fanout registers within
+# eco_clock_leaf_span (um, half perimeter), and each chain's group of leaves
+# lies within eco_clock_group_span. With the 1.1 tree's buf_4 leaves and
+# buf_8 repeaters, the branch of 192 sequencer registers at the register tap
+# took 0.63 ns against the 0.53 ns that its 1.1 flops leave.
+set eco_clock_branch_buffer sg13g2_buf_16
+set eco_clock_leaf_buffer sg13g2_buf_8
+set eco_clock_repeater_spacing 600.0
+set eco_clock_leaf_span 80.0
+set eco_clock_group_span 300.0
+# The top buffer is the strongest of the list, strongest first, whose input
+# moves the 1.1 buffers on the top net by at most eco_clock_top_shift (ns),
+# measured against the reference cell on the same spot. A region with
+# eco_clock_head_room (ns) between its top net and its 1.1 flops takes the
+# weakest, and a branch buffer behind it. The buf_16 on the register
+# region's top net, for one new register, moved its 1.1 flops by up to 37 ps
+# after routing.
+set eco_clock_top_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set eco_clock_top_shift 0.012
+set eco_clock_top_reference sg13g2_dlygate4sd1_1
+set eco_clock_head_room 0.8
+# An ungated top net takes a branch only if its 1.1 flops arrive at least
+# this long after it (ns), about three buffers. At the input and rotator
+# taps the ungated flops hang on the ungated buffer's output itself.
+set eco_clock_branch_delay_min 0.3
+# delay of one stage of a branch at the slow corner (ns), for the choice
+# between ungated top nets
+set eco_clock_stage_delay 0.15
+# Pads, longest first, until a chain's earliest register is within the
+# window below its region's mean 1.1 flop arrival (ns)
+set eco_clock_pads {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_4}
+set eco_clock_pad_window 0.03
 
 # Copied paths that start farther than this (um) from their endpoint are reported.
 set eco_reach_limit 1000.0
@@ -78,3 +115,6 @@ set eco_shift_reach 3.0
 # better than sign-off and the worst setup 58 ps worse, so hold repair keeps a
 # small margin.
 set eco_hold_margin 0.02
+# Slew limit (ns) of the patch's nets in the rounds' first repair, about
+# what a buf_2 gives at the end of 300 um at the slow corner
+set eco_patch_slew 0.6

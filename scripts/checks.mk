@@ -24,8 +24,11 @@ CHECK_MODELS = \
 CHECK_LAYOUT = CHECK_DB=$(CHECK_DB) CHECK_SDC=$(SDC_FUNC) THREADS=$(CHECK_THREADS) $(LAYOUT) -exit
 
 CHECKS := check-clocks check-trunk check-outline check-floorplan check-reset check-scan
+ifneq ($(ECO_LEVEL),)
+CHECKS += check-arrivals
+endif
 
-.PHONY: checks signoff signoff-level equiv-final clean-chk $(CHECKS) check-parasitics check-chains check-simulator clock-picture
+.PHONY: checks signoff signoff-level equiv-final clean-chk $(CHECKS) check-arrivals check-parasitics check-chains check-simulator clock-picture
 
 # Each check runs even when an earlier one fails, and the last line counts them.
 checks:
@@ -66,6 +69,27 @@ check-clocks: check-parasitics
 check-trunk: check-parasitics
 	CHECK_CORNER=slow CHECK_SPEF=$(if $(CHECK_EXTRACTED),$(CHECK_DIR)/slow.spef) CHECK_REPORT=$(CHECK_DIR)/trunk.rst \
 	  $(CHECK_LAYOUT) scripts/trunk_report.tcl 2>&1 | tee $(CHECK_DIR)/trunk.log
+
+# Clock arrival of every sink of the start database on the ECO database, at
+# both corners, with the layout stages' extraction on both
+ARRIVAL_BASE_DB ?= $(ECO_BASE)/pd/final.odb
+check-arrivals:
+	@mkdir -p $(CHECK_DIR)
+	@test -f $(CHECK_ROUTED_DB) || { echo "FAIL $(CHECK_ROUTED_DB) is missing"; exit 1; }
+	@status=0; \
+	for corner in $(CHECK_CORNERS); do \
+	  PD_DIR=$(CHECK_DIR) ARRIVAL_SETTINGS="$(PD_COMMON)" FUNC_SDC=$(SDC_FUNC) CHECK_CORNER=$$corner CHECK_DB=$(ARRIVAL_BASE_DB) \
+	    ARRIVAL_STAGE=arrivals_start ARRIVAL_OUT=$(CHECK_DIR)/arrivals_start_$$corner.tsv THREADS=$(CHECK_THREADS) \
+	    $(LAYOUT) -exit scripts/clock_arrivals.tcl > $(CHECK_DIR)/arrivals_start_$$corner.log 2>&1 \
+	    || { echo "FAIL no arrivals from $(ARRIVAL_BASE_DB), see $(CHECK_DIR)/arrivals_start_$$corner.log"; status=1; continue; }; \
+	  PD_DIR=$(CHECK_DIR) ARRIVAL_SETTINGS="$(PD_COMMON)" FUNC_SDC=$(SDC_FUNC) CHECK_CORNER=$$corner CHECK_DB=$(CHECK_ROUTED_DB) \
+	    ARRIVAL_STAGE=arrivals ARRIVAL_OUT=$(CHECK_DIR)/arrivals_$$corner.tsv ARRIVAL_REFERENCE=$(CHECK_DIR)/arrivals_start_$$corner.tsv \
+	    THREADS=$(CHECK_THREADS) $(LAYOUT) -exit scripts/clock_arrivals.tcl > $(CHECK_DIR)/arrivals_$$corner.log 2>&1 || status=1; \
+	  sed -n '/clock pins compared/,$$p' $(CHECK_DIR)/arrivals_$$corner.log; \
+	  grep -q '^clock arrivals of the reference kept' $(CHECK_DIR)/arrivals_$$corner.log || status=1; \
+	done; \
+	test $$status -eq 0 || echo "FAIL clock arrivals of $(notdir $(ARRIVAL_BASE_DB)) on $(notdir $(CHECK_ROUTED_DB)), see $(CHECK_DIR)/arrivals_*.log"; \
+	exit $$status
 
 # Picture of the clock trees by region
 CLOCK_PICTURE := $(CHECK_DIR)/clock_tree.png
