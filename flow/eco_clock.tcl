@@ -244,6 +244,33 @@ set chains {}
 set clock_buffers 0
 dict for {top points} $branches {
   lassign [dict get $branch_roots $top] name root_buffer target
+
+  # A top net with no room under the fanout limit takes the branch one level
+  # down, on the net of the 1.1 buffer below it with the most room. The pilot
+  # region's top net drove 9 loads otherwise, against sign-off's limit of 8.
+  while {[llength [input_loads $top]] >= $clock_fanout} {
+    set best ""
+    set best_room 0
+    foreach iterm [input_loads $top] {
+      set inst [$iterm getInst]
+      if {![is_clock_repeater $inst]} {
+        continue
+      }
+      set child [output_net $inst]
+      set room [expr {$clock_fanout - [llength [input_loads $child]]}]
+      if {$best eq "" || $room > $best_room} {
+        set best $child
+        set best_room $room
+        set best_buffer $inst
+      }
+    }
+    if {$best eq ""} {
+      error "[$top getName] is full and drives no clock buffer to take the branch of $name"
+    }
+    puts "$name: [$top getName] is full, so the branch starts on [$best getName]"
+    set top $best
+    set root_buffer $best_buffer
+  }
   set tap [centre $root_buffer]
   # The top nets below the gates are kept from repair, so the flag is lifted
   # for the one new load.

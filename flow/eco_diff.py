@@ -718,10 +718,13 @@ def main():
     far_cuts = sorted((reach_of(candidate, extremes.get(net)), net, candidate) for net, candidate in cuts
                       if reach_of(candidate, extremes.get(net)) > arguments.reach)
 
-    # start points of the copied paths into each endpoint
+    # start points of the copied paths into each endpoint, and whether any
+    # copied cell lies on them: a register or proven net read through wires
+    # and buffers alone is a connection, not a copied path
     def start_points(net):
         found = set()
         visited = set()
+        through_logic = False
         stack = [new.canonical(net)]
         while stack:
             net = stack.pop()
@@ -737,11 +740,12 @@ def main():
             name = new.driver[net][0]
             if name not in cells:
                 sys.exit(f"eco_diff: {net} is neither copied nor taken as it is")
+            through_logic = True
             stack.extend(new.canonical(input_net) for input_net in new.cells[name][1].values())
-        return sorted(found)
+        return sorted(found), "logic" if through_logic else "wire"
 
-    reach = [(entry[:2] if entry[0] == "port" else entry[:3], start_points(entry[-1])) for entry in rewired]
-    reach += [(("new", name, pin), start_points(net)) for name, pin, net in added_inputs]
+    reach = [(entry[:2] if entry[0] == "port" else entry[:3], *start_points(entry[-1])) for entry in rewired]
+    reach += [(("new", name, pin), *start_points(net)) for name, pin, net in added_inputs]
 
     with open(arguments.data, "w") as data:
         data.write("# Generated from the netlists of the database and of the patched RTL\n")
@@ -768,8 +772,8 @@ def main():
         for entry in rewired:
             data.write(f"lappend eco_endpoints {tcl_list(entry)}\n")
         data.write("set eco_reach {}\n")
-        for endpoint, starts in reach:
-            data.write(f"lappend eco_reach {{{tcl_list(endpoint)} {{{' '.join(tcl_list(start) for start in starts)}}}}}\n")
+        for endpoint, starts, kind in reach:
+            data.write(f"lappend eco_reach {{{tcl_list(endpoint)} {{{' '.join(tcl_list(start) for start in starts)}}} {kind}}}\n")
 
     changed_registers = sorted({owner for owner, _ in changed if owner in old_registers})
     by_proof = sorted({owner for owner, pin in changed if owner in old_registers and source[(owner, pin)] == "proof"}

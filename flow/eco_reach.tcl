@@ -33,15 +33,21 @@ proc reach_point {point} {
 
 set limit [dbu $eco_reach_limit]
 set far_paths {}
+set far_wires {}
 set paths 0
 foreach entry $eco_reach {
-  lassign $entry endpoint starts
+  lassign $entry endpoint starts kind
+  if {$kind ni {logic wire}} {
+    error "$::env(ECO_DIFF) gives no kind of path into $endpoint"
+  }
   lassign [reach_point $endpoint] end_position end_label
   foreach start $starts {
     lassign [reach_point $start] start_position start_label
     set gap [distance $start_position $end_position]
     incr paths
-    if {$gap > $limit} {
+    if {$gap > $limit && $kind eq "wire"} {
+      lappend far_wires [list $start_label $end_label [microns $gap]]
+    } elseif {$gap > $limit} {
       lappend far_paths [list $start_label $end_label [microns $gap]]
     }
   }
@@ -81,5 +87,12 @@ foreach {key entry} [lsort -integer -decreasing -stride 2 -index {1 0} $groups] 
   lassign $entry count longest
   puts $channel [format "%-56s %-56s %6d %10.1f" {*}$key $count $longest]
 }
+puts $channel ""
+puts $channel "connections with no copied cell, longer than the limit"
+foreach path [lsort -real -decreasing -index 2 $far_wires] {
+  lassign $path start end gap
+  puts $channel [format "%-56s %-56s %10.1f" $start $end $gap]
+}
 close $channel
-puts "$stage: [llength $far_paths] of $paths copied paths start more than $eco_reach_limit um from their endpoint"
+puts "$stage: [llength $far_paths] of $paths copied paths start more than $eco_reach_limit um from their endpoint,\
+  and [llength $far_wires] connections with no copied cell are longer"

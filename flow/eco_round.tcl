@@ -215,7 +215,9 @@ if {[llength $failing] > 0} {
     }
   }
   global_route -start_incremental
-  repair_design
+  # A 1.1 net that took new loads read 300.8 fF in sign-off against its limit
+  # of 300 (run 019's first layout), so the limits keep a margin here.
+  repair_design -cap_margin $eco_limit_margin -slew_margin $eco_limit_margin
 
   # Slow wires of the patch
   # A copied cone of a wide read mux can string its gates across the die.
@@ -310,7 +312,7 @@ if {[llength $failing] > 0} {
 
   lassign [split $signal_layers -] bottom_layer top_layer
   tee -variable route_log [list detailed_route -output_drc [stage_file $stage drc.rpt] \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1]
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -first_nets [base_clock_nets] -verbose 1]
   set violations [route_violations $route_log]
   filler_placement $fill_cells
   check_placement -verbose

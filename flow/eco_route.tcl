@@ -57,7 +57,7 @@ puts "$stage: [llength $nets] nets changed by the patch, $cut of them lost their
 proc route {stage} {
   lassign [split $::signal_layers -] bottom_layer top_layer
   tee -variable route_log [list detailed_route -output_drc [stage_file $stage drc.rpt] \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1]
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -first_nets [base_clock_nets] -verbose 1]
   return [route_violations $route_log]
 }
 set violations [route $stage]

@@ -115,6 +115,25 @@ set eco_shift_reach 3.0
 # better than sign-off and the worst setup 58 ps worse, so hold repair keeps a
 # small margin.
 set eco_hold_margin 0.02
+# Percent of Liberty's slew and capacitance limits that the rounds keep in
+# hand, for the difference between the flow's extraction and sign-off's
+set eco_limit_margin 5
 # Slew limit (ns) of the patch's nets in the rounds' first repair, about
 # what a buf_2 gives at the end of 300 um at the slow corner
 set eco_patch_slew 0.6
+
+# Clock wires of release 1.1
+# The router moved the wires of 59 unchanged 1.1 clock nets to make way for
+# the patch's nets, and dont_touch did not stop it; their sinks then arrived
+# up to 40 ps later. The 1.1 clock nets go to the router as first nets, which
+# give way last and keep other wires at a distance.
+proc base_clock_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && [$net getWire] ne "NULL"
+        && ![string match ${::eco_prefix}* [$net getName]]} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
