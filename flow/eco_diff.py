@@ -537,7 +537,8 @@ def main():
         stack = [new.canonical(net)]
         while stack:
             net = stack.pop()
-            if net in leaves or net in pending:
+            # a net cut at a complement in an earlier round keeps its inverter
+            if net in leaves or net in pending or net in inverters:
                 continue
             if net in new.inputs:
                 leaves[net] = ("port", net)
@@ -711,6 +712,10 @@ def main():
             else:
                 leaves[net] = ("net", candidate)
         moved = len(chosen)
+
+    twice = sorted(set(leaves) & set(inverters))
+    if twice:
+        sys.exit(f"eco_diff: nets cut both as they are and at a complement: {twice[:5]}")
 
     extremes = spread()
     cuts = [(net, leaf[1]) for net, leaf in leaves.items() if leaf[0] == "net"]
