@@ -468,13 +468,15 @@ holds one symbol.
 
 The pilot coherence sum also runs beside the history difference, and its
 flag reaches the loops with the estimate, where it only selects the errors
-of the first update stage. The unwrap keeps its two cycles, because the gap
-to the pilot before and its ratio to the gap before that are compared when
-the pilot is matched at the CORDIC output, and the previous error plus the
+of the first update stage. The unwrap keeps its two cycles. The gap to the
+pilot before and its ratio to the gap before that are compared when the
+pilot is matched at the CORDIC output, and the previous error plus the
 scaled previous step, less half a turn, is summed and registered a pilot
-ahead, so the unwrap stage only compares and selects. The budget table
-above is therefore unchanged, at 27 of the 28 edges, which the workload run
-measures.
+ahead. The pilot's turn count is then finished in the match cycle, beside
+the reference registers, and registered with its error. The unwrap stage
+sits about 1.3 mm from those registers, so it takes the unwrapped error from
+them as it is and adds no logic of its own. The budget table above is
+therefore unchanged, at 27 of the 28 edges, which the workload run measures.
 
 Two of the new events cross the die between units. The input stage sits
 at the west edge and the sequencer about 2.4 mm away, so a counted run is
@@ -488,8 +490,9 @@ start cell in the west input register in cycle *s* moves its count at the
 end of cycle *s*, so a run's count and a start's count of one context meet
 when the start cell comes two cycles after the run's end. The sequencer
 then advances the count by two and gives the new burst the second value,
-because the run came first. Nothing of a late start crosses the die,
-because a run that its own start ends is never sent.
+because the run came first. The start takes part only through its own
+context's write enable, which release 1.1 already forms. Nothing of a late
+start crosses the die, because a run that its own start ends is never sent.
 
 A count move from the synchronization word waits one cycle while a start
 cell or a counted run of its context moves the count, so in the same cycle

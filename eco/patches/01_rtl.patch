@@ -368,7 +368,7 @@
  
    // Reference difference stage
    logic              ref_valid;
-@@ -184,6 +193,14 @@
+@@ -184,6 +193,20 @@
    logic [15:0]       ref_error;
    logic [9:0]        ref_position;
    logic [15:0]       ref_shift;
@@ -378,27 +378,29 @@
 +  logic [21:0]       base_plain;
 +  logic [21:0]       base_same;
 +  logic [21:0]       base_double;
-+  logic [21:0]       ref_step_base;
-+  logic [5:0]        base_turns;
++  logic [21:0]       match_base;
++  logic [15:0]       match_error;
++  logic              match_borrow;
++  logic [5:0]        high_before;
++  logic [5:0]        high_plain;
++  logic [5:0]        high_carry;
++  logic [5:0]        ref_high;
++  logic [5:0]        last_high;
    logic              ref_pops_pair;
    logic              ref_needs_history;
    logic [31:0]       ref_pair_word;
-@@ -207,6 +224,14 @@
-   logic [5:0]        previous_high;
-   logic signed [16:0] error_step;
-   logic [5:0]        high_next;
-+  logic [21:0]       step_plain;
-+  logic              turn_borrow;
-+  logic [5:0]        high_plain;
-+  logic [5:0]        high_carry;
-+  logic [5:0]        unwrap_turns;
-+  logic              unwrap_borrow;
-+  logic              unwrap_sign;
+@@ -204,9 +227,7 @@
+   logic [5:0]        unwrap_tmcc_sector;
+   logic [15:0]       tmcc_delta;
+   logic [15:0]       previous_error;
+-  logic [5:0]        previous_high;
+-  logic signed [16:0] error_step;
+-  logic [5:0]        high_next;
 +  logic [21:0]       previous_step;
  
    // Product stage
    logic              product_valid;
-@@ -222,6 +247,8 @@
+@@ -222,6 +243,8 @@
    logic              product_tmcc;
    logic              product_tmcc_first;
    logic signed [7:0] product_tmcc_cosine;
@@ -407,15 +409,15 @@
  
    // Sums
    logic              sum_valid;
-@@ -232,6 +259,7 @@
+@@ -232,6 +255,7 @@
    logic signed [21:0] sum_history;
    logic [6:0]        sum_partners;
    logic [11:0]       tmcc_sum;
-+  logic signed [13:0] coherence_sum;
++  logic signed [15:0] coherence_sum;
  
    // Fit
    logic [1:0][31:0]   walk_fit_a;
-@@ -252,6 +280,7 @@
+@@ -252,6 +276,7 @@
    logic              fit1_advance_valid;
    logic              fit1_tmcc_valid;
    logic              fit1_tmcc_bit;
@@ -423,7 +425,7 @@
    logic signed [29:0] fit1_t;
    logic signed [27:0] fit1_u;
    logic signed [21:0] fit1_h;
-@@ -266,6 +295,7 @@
+@@ -266,6 +291,7 @@
    logic              fit2_advance_valid;
    logic              fit2_tmcc_valid;
    logic              fit2_tmcc_bit;
@@ -431,7 +433,7 @@
    logic signed [37:0] fit2_t_m1;
    logic signed [37:0] fit2_t_m2;
    logic signed [35:0] fit2_u_m2;
-@@ -277,6 +307,7 @@
+@@ -277,6 +303,7 @@
    logic              fit3_advance_valid;
    logic              fit3_tmcc_valid;
    logic              fit3_tmcc_bit;
@@ -439,7 +441,7 @@
    logic [4:0]        fit3_shift;
    logic signed [45:0] fit3_t_m1;
    logic signed [45:0] fit3_t_m2;
-@@ -337,6 +368,15 @@
+@@ -337,6 +364,15 @@
    assign match = cell_valid && walk_active[cell_bank] && list_valid[cell_bank][0] && cell_context == walk_context[cell_bank] && head_target == {1'b0, cell_carrier};
    assign match_pilot = walk_pilot[cell_bank];
    assign shift_product = $signed(head_word[15:11]) * $signed(walk_slope[cell_bank]);
@@ -455,17 +457,16 @@
  
    // Walkers
    always_ff @(posedge clk or negedge reset_n) begin
-@@ -681,6 +721,25 @@
+@@ -681,6 +717,36 @@
      end
    end
  
 +  // Unwrap base of the matched pilot
 +  // The base is the previous pilot's error plus the scaled step before it, less half a
-+  // turn. The step's turn count is written a cycle after its low half, and both scaled
-+  // sums are registered a cycle after that. This is early enough, because a step longer
-+  // than 12 carriers leaves at least 13 cycles between two pilots. A pilot still in the
-+  // reference stage writes its error at this edge, so the unscaled base takes that error
-+  // directly.
++  // turn. Both scaled sums are registered a cycle after the step. This is early enough,
++  // because a step longer than 12 carriers leaves at least 13 cycles between two pilots.
++  // A pilot still in the reference stage writes its error at this edge, so the unscaled
++  // base takes that error directly.
 +  always_ff @(posedge clk) begin
 +    base_same   <= {6'd0, previous_error} + previous_step - 22'd32768;
 +    base_double <= {6'd0, previous_error} + {previous_step[20:0], 1'b0} - 22'd32768;
@@ -477,15 +478,35 @@
 +  assign step_double = last_gap > 9'd6 && !last_gap[8] && head_word[8:0] == last_carrier + {last_gap[7:0], 1'b0};
 +  assign base_error  = (ref_valid && !ref_tmcc) ? ref_error : previous_error;
 +  assign base_plain  = {6'd0, base_error} - 22'd32768;
++  assign match_base  = step_double ? base_double : step_same ? base_same : base_plain;
++
++  // Turn count of the matched pilot
++  // The step is wrapped into half a turn about the base, so the turns that the wrap
++  // removes are the high part of the base plus a borrow from its low part. The count is
++  // finished here, beside the reference registers, because the unwrap stage sits far
++  // from them and takes the unwrapped error from registers alone.
++  assign match_error  = cell_phase - head_word[31:16];
++  assign match_borrow = match_error < match_base[15:0];
++  assign high_before  = (ref_valid && !ref_tmcc) ? ref_high : last_high;
++  assign high_plain   = high_before + match_base[21:16];
++  assign high_carry   = high_before + match_base[21:16] + 6'd1;
 +
    // Reference difference
    always_ff @(posedge clk or negedge reset_n) begin
      if (!reset_n) begin
-@@ -703,23 +762,27 @@
-     ref_error    <= cell_phase - head_word[31:16];
+@@ -700,27 +766,21 @@
+     ref_last     <= head_last;
+     ref_pilot    <= match_pilot;
+     ref_partner  <= !head_word[10];
+-    ref_error    <= cell_phase - head_word[31:16];
++    ref_error    <= match_error;
      ref_position <= {1'b0, head_word[8:0]} - {1'b0, walk_first[match_walker]};
      ref_shift    <= shift_product[18:3];
-+    ref_step_base <= step_double ? base_double : step_same ? base_same : base_plain;
++    if (!walk_fitted[match_walker]) begin
++      ref_high <= {6{match_error[15]}};
++    end else begin
++      ref_high <= match_borrow ? high_carry : high_plain;
++    end
    end
  
    // TMCC turn since the previous symbol, after the predicted advance
@@ -493,12 +514,7 @@
  
    // History difference and unwrap. The unwrapped error keeps the new
 -  // error as its low half, so only the turn count needs an adder.
-+  // error as its low half, so only the turn count needs an adder. The step
-+  // is wrapped into half a turn about its reference, and the turns that
-+  // the wrap removes come off the count. The base holds the previous error
-+  // plus the reference less half a turn, so those turns are the negated high
-+  // part of the base less a borrow from its low part.
-   assign error_step = $signed({1'b0, ref_error}) - $signed({1'b0, previous_error});
+-  assign error_step = $signed({1'b0, ref_error}) - $signed({1'b0, previous_error});
 -  always_comb begin
 -    if (error_step >= 17'sd32768) begin
 -      high_next = previous_high - 6'd1;
@@ -508,51 +524,39 @@
 -      high_next = previous_high;
 -    end
 -  end
-+  assign step_plain = 22'(error_step);
-+  // Both counts are summed ahead of the borrow, which only selects one. The step's
-+  // count needs a second compare, so it is finished in the next cycle.
-+  assign base_turns = ref_step_base[21:16];
-+  assign turn_borrow = ref_error < ref_step_base[15:0];
-+  assign high_plain = previous_high + base_turns;
-+  assign high_carry = previous_high + base_turns + 6'd1;
-+  assign high_next = turn_borrow ? high_carry : high_plain;
- 
+-
++  // error as its low half and the turn count of the reference stage above it.
    always_ff @(posedge clk or negedge reset_n) begin
      if (!reset_n) begin
-@@ -732,12 +795,22 @@
+       unwrap_valid <= 1'b0;
+@@ -732,11 +792,8 @@
    always_ff @(posedge clk) begin
      if (ref_valid && !ref_tmcc) begin
        previous_error <= ref_error;
-+      previous_step[15:0] <= step_plain[15:0];
-       if (ref_first) begin
-         previous_high <= {6{ref_error[15]}};
-       end else begin
-         previous_high <= high_next;
-       end
+-      if (ref_first) begin
+-        previous_high <= {6{ref_error[15]}};
+-      end else begin
+-        previous_high <= high_next;
+-      end
++      last_high      <= ref_high;
++      previous_step  <= {ref_high, ref_error} - {last_high, previous_error};
      end
-+    if (unwrap_valid && !unwrap_tmcc) begin
-+      if (unwrap_borrow == unwrap_sign) begin
-+        previous_step[21:16] <= unwrap_turns;
-+      end else if (unwrap_borrow) begin
-+        previous_step[21:16] <= unwrap_turns + 6'd1;
-+      end else begin
-+        previous_step[21:16] <= unwrap_turns - 6'd1;
-+      end
-+    end
      unwrap_walker   <= ref_walker;
      unwrap_context  <= ref_context;
-     unwrap_first    <= ref_first;
-@@ -748,6 +821,9 @@
+@@ -748,11 +805,7 @@
      unwrap_tmcc     <= ref_tmcc;
      unwrap_tmcc_first <= ref_tmcc_first;
      unwrap_tmcc_sector <= tmcc_delta[15:10];
-+    unwrap_turns    <= base_turns;
-+    unwrap_borrow   <= turn_borrow;
-+    unwrap_sign     <= error_step[16];
-     if (ref_first) begin
-       unwrap_value <= {{6{ref_error[15]}}, ref_error};
-     end else begin
-@@ -835,6 +911,10 @@
+-    if (ref_first) begin
+-      unwrap_value <= {{6{ref_error[15]}}, ref_error};
+-    end else begin
+-      unwrap_value <= {high_next, ref_error};
+-    end
++    unwrap_value    <= {ref_high, ref_error};
+   end
+ 
+   // Pilot errors into the history, two to a word
+@@ -835,6 +888,10 @@
      end
    end
  
@@ -563,7 +567,7 @@
    // Products of position and unwrapped error, split at bit 5
    always_ff @(posedge clk or negedge reset_n) begin
      if (!reset_n) begin
-@@ -857,6 +937,7 @@
+@@ -857,6 +914,7 @@
      product_tmcc    <= unwrap_tmcc;
      product_tmcc_first <= unwrap_tmcc_first;
      product_tmcc_cosine <= cosine(unwrap_tmcc_sector);
@@ -571,19 +575,21 @@
    end
  
    // Sums, restarted by a symbol's first pilot
-@@ -871,6 +952,7 @@
+@@ -871,6 +929,7 @@
    always_ff @(posedge clk) begin
      logic signed [37:0] xu_term;
      logic signed [21:0] history_term;
-+    logic signed [13:0] coherence_term;
++    logic signed [15:0] coherence_term;
      xu_term = 38'(product_high) * 38'sd32 + 38'(product_low);
      history_term = product_partner ? 22'($signed(product_history)) : 22'sd0;
      if (product_valid) begin
-@@ -884,17 +966,20 @@
+@@ -884,17 +943,22 @@
          tmcc_sum <= tmcc_sum + 12'(product_tmcc_cosine);
        end
      end
-+    coherence_term = product_partner ? 14'(product_coherence_cosine) : 14'sd0;
++    // Each partner adds its cosine less half of full scale, so the sign of the sum alone
++    // tells an incoherent symbol and the sum never reads the partner count.
++    coherence_term = product_partner ? 16'(product_coherence_cosine) - 16'sd64 : 16'sd0;
      if (product_valid && !product_tmcc) begin
        if (product_first) begin
          sum_u        <= 28'(product_value);
@@ -600,24 +606,23 @@
        end
      end
    end
-@@ -937,6 +1022,8 @@
+@@ -937,6 +1001,7 @@
      fit1_advance_valid <= history_usable[sum_walker] && sum_partners != 7'd0;
      fit1_tmcc_valid    <= history_usable[sum_walker] && walk_tmcc[sum_walker] && !walk_discard[sum_walker];
      fit1_tmcc_bit      <= tmcc_sum[11];
-+    fit1_incoherent    <= history_usable[sum_walker] && sum_partners != 7'd0
-+                          && coherence_sum < $signed({1'b0, sum_partners, 6'd0});
++    fit1_incoherent    <= coherence_sum[15];
      fit1_t             <= 30'(sum_xu >>> 8);
      fit1_u             <= sum_u;
      fit1_h             <= sum_history;
-@@ -954,6 +1041,7 @@
+@@ -954,6 +1019,7 @@
      fit2_advance_valid <= fit1_advance_valid;
      fit2_tmcc_valid    <= fit1_tmcc_valid;
      fit2_tmcc_bit      <= fit1_tmcc_bit;
-+    fit2_incoherent    <= fit1_incoherent;
++    fit2_incoherent    <= fit1_advance_valid && fit1_incoherent;
      fit2_t_m1          <= fit1_t_m1;
      fit2_t_m2          <= fit1_t_m2;
      fit2_u_m2          <= fit1_u_m2;
-@@ -968,6 +1056,7 @@
+@@ -968,6 +1034,7 @@
      fit3_advance_valid <= fit2_advance_valid;
      fit3_tmcc_valid    <= fit2_tmcc_valid;
      fit3_tmcc_bit      <= fit2_tmcc_bit;
@@ -625,7 +630,7 @@
      fit3_shift         <= 5'(walk_fit_b[fit2_walker][31:28]) + 5'd4;
      fit3_t_m1          <= 46'(fit1_t_m1) * 46'sd256 + 46'(fit2_t_m1);
      fit3_t_m2          <= 46'(fit1_t_m2) * 46'sd256 + 46'(fit2_t_m2);
-@@ -997,6 +1086,7 @@
+@@ -997,6 +1064,7 @@
      estimate_advance_valid <= fit3_advance_valid;
      estimate_tmcc_valid    <= fit3_tmcc_valid;
      estimate_tmcc_bit      <= fit3_tmcc_bit;
@@ -835,11 +840,15 @@
    output logic [15:0][31:0] status_state,
    output logic [31:0] search_status,
    output logic [31:0] search_last,
-@@ -263,8 +270,41 @@
+@@ -259,12 +266,57 @@
+   logic       grant_abort;
+   logic       start_standard;
+   logic [7:0] start_position;
++  logic [7:0] start_count;
+   logic       start_of_searched_context;
  
    assign grant_abort = grant_valid && !bank_free[grant_bank];
    assign start_standard = context_standard[start_context];
--  assign start_position = next_position(position[start_context], standard_frame_length[start_standard]);
 +
 +  // Counted runs with no burst open
 +  // The input stage sends a counted run from a register at its end, and we register it
@@ -849,6 +858,8 @@
 +  logic       lost_standard;
 +  logic [7:0] lost_position;
 +  logic [7:0] lost_position_twice;
++  logic [15:0] start_select;
++  logic [15:0] lost_select;
 +  logic       lost_before_start;
 +  logic       lost_of_searched_context;
 +
@@ -867,10 +878,19 @@
 +  assign lost_position_twice = next_position(lost_position, standard_frame_length[lost_standard]);
 +
 +  // A start of the same context in the run's counting cycle came after the run, so it takes
-+  // the count after the run's. Only the compare with start_context is on the start's path.
-+  assign lost_before_start = lost_start_local && lost_context_local == start_context;
-+  assign start_position = lost_before_start ? lost_position_twice
-+    : next_position(position[start_context], standard_frame_length[start_standard]);
++  // the count after the run's. The start enters only through its own context's enable, which
++  // arrives from the west edge in this cycle, so the run's side is decoded from local registers.
+   assign start_position = next_position(position[start_context], standard_frame_length[start_standard]);
++
++  always_comb begin
++    for (int c = 0; c < 16; c++) begin
++      start_select[c] = start_request && start_context == 4'(c);
++      lost_select[c] = lost_start_local && lost_context_local == 4'(c);
++    end
++  end
++
++  assign lost_before_start = |(start_select & lost_select);
++  assign start_count = lost_before_start ? lost_position_twice : start_position;
 +
    assign start_of_searched_context = start_request && search_state != SEARCH_IDLE && start_context == search_context;
 +  assign lost_of_searched_context = lost_start_local && (search_state == SEARCH_RUN || search_state == SEARCH_APPLY)
@@ -878,7 +898,22 @@
  
    // First output carrier of each bank, where the rotator starts reading
    logic [1:0][10:0] bank_read_start;
-@@ -438,7 +478,10 @@
+@@ -404,10 +456,10 @@
+           bank_standard[bank] <= start_standard;
+           bank_context[bank] <= start_context;
+           bank_offset[bank] <= offset[start_context];
+-          bank_frame[bank] <= frame_known[start_context] && start_position == 8'd0;
+-          bank_count[bank] <= start_position;
+-          bank_count_zero[bank] <= acquired[start_context] && start_position == 8'd0;
+-          bank_ruled_out[bank] <= start_standard && ruled_out[start_context][start_position[1:0]];
++          bank_frame[bank] <= frame_known[start_context] && start_count == 8'd0;
++          bank_count[bank] <= start_count;
++          bank_count_zero[bank] <= acquired[start_context] && start_count == 8'd0;
++          bank_ruled_out[bank] <= start_standard && ruled_out[start_context][start_count[1:0]];
+           bank_first_carrier[bank] <= standard_first_carrier[start_standard];
+           bank_last_carrier[bank] <= standard_last_carrier[start_standard];
+         end
+@@ -438,7 +490,10 @@
        search_start <= 1'b0;
        search_abort <= 1'b0;
  
@@ -890,7 +925,7 @@
          search_position <= next_position(search_position, result_frame_length);
          search_position_before <= search_position;
        end
-@@ -543,6 +586,21 @@
+@@ -543,6 +598,21 @@
    // decisions, because the oldest bit of a word is compared once and never shifted again.
    logic [15:0][14:0] tmcc_word;
    logic [15:0][4:0]  tmcc_run;
@@ -912,7 +947,7 @@
    logic [3:0]        decision_context;
    logic [15:0]       decision_word;
    logic [4:0]        decision_run;
-@@ -560,12 +618,25 @@
+@@ -560,12 +630,25 @@
    assign decision_context = bank_context[estimate_bank];
    assign decision_word = {tmcc_word[decision_context], estimate_tmcc_bit};
    assign decision_run = tmcc_run[decision_context] == 5'd16 ? 5'd16 : tmcc_run[decision_context] + 5'd1;
@@ -941,7 +976,7 @@
    assign frame_count_plain = position[frame_context] + frame_shift;
    assign frame_count_wrapped = {2'b00, position[frame_context]} + {frame_shift_wrapped[8], frame_shift_wrapped};
  
-@@ -578,11 +649,21 @@
+@@ -578,11 +661,21 @@
        frame_context <= '0;
        frame_shift <= '0;
        frame_shift_wrapped <= '0;
@@ -963,7 +998,7 @@
          if (decision_count > 8'd16) begin
            frame_shift <= 8'd16 - decision_count + decision_frame_length;
            frame_shift_wrapped <= 9'd16 - {1'b0, decision_count};
-@@ -594,6 +675,25 @@
+@@ -594,6 +687,25 @@
          frame_pending <= 1'b0;
        end
  
@@ -989,7 +1024,7 @@
        // Decisions
        if (estimate_valid) begin
          if (estimate_tmcc_valid) begin
-@@ -632,6 +732,7 @@
+@@ -632,6 +744,7 @@
          if (context_restart[context_number]) begin
            tmcc_run[context_number] <= '0;
            ruled_out[context_number] <= '0;
@@ -997,7 +1032,7 @@
          end
        end
      end
-@@ -651,6 +752,7 @@
+@@ -651,6 +764,7 @@
        pair_latest <= 1'b0;
        pair_close <= '0;
        pair_gap <= 12'h800;
@@ -1005,17 +1040,22 @@
      end else begin
        if (issue_release) begin
          release_pending[issue_context] <= 1'b0;
-@@ -662,12 +764,21 @@
+@@ -662,12 +776,24 @@
        // Symbols counted at their start
        // A burst dropped for want of a bank is still a symbol of its frame, so symbol
        // counts and the pair's timing count every start that asks for a bank, in every state.
-+      // A counted run with no burst open counts as such a burst. The start's write comes
-+      // last, because a start of the run's context in the same cycle already holds both counts.
-+      if (lost_start_local) begin
-+        position[lost_context_local] <= lost_position;
-+      end
-       if (start_request) begin
-         position[start_context] <= start_position;
+-      if (start_request) begin
+-        position[start_context] <= start_position;
++      // A counted run with no burst open counts as such a burst, and a start of the run's
++      // context in the same cycle takes both counts.
++      for (int c = 0; c < 16; c++) begin
++        if (start_select[c] && lost_before_start) begin
++          position[c] <= lost_position_twice;
++        end else if (start_select[c]) begin
++          position[c] <= start_position;
++        end else if (lost_select[c]) begin
++          position[c] <= lost_position;
++        end
        end
        if (frame_apply) begin
          position[frame_context] <= frame_count_wrapped[9] ? frame_count_plain : frame_count_wrapped[7:0];
@@ -1027,7 +1067,7 @@
        end
        if (start_request && start_context < 4'd2) begin
          pair_latest <= start_context[0];
-@@ -723,6 +834,7 @@
+@@ -723,6 +849,7 @@
            frame_known[context_number] <= 1'b0;
            acquire_pending[context_number] <= 1'b0;
            release_pending[context_number] <= acquired[context_number];
@@ -1035,7 +1075,7 @@
          end
        end
      end
-@@ -742,11 +854,23 @@
+@@ -742,11 +869,23 @@
      if (!reset_n) begin
        flags <= '0;
      end else begin
@@ -1060,7 +1100,7 @@
    // Status words
    // A context reads as tracking once its confirming search is done and the loops have moved
    // to the tracking gains, so a new offset from that search shows state 1 again for a while.
-@@ -762,7 +886,10 @@
+@@ -762,7 +901,10 @@
          position[context_number],
          1'b0,
          offset[context_number],
