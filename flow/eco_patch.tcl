@@ -429,11 +429,81 @@ proc mean_position {inst fixed_only} {
   }
   return [expr {$count > 0 ? [list [expr {$x / $count}] [expr {$y / $count}] $count] : ""}]
 }
+
+# A new register that takes its data straight from another register is the
+# far end of a crossing, registered beside its sink, so it starts at the mean
+# of the registers that it feeds and stays there while the cones settle. At
+# the mean of its driver the sequencer's copy of a counted run sat beside the
+# input stage, and 881 copied paths started from it more than 1 mm from
+# their ends.
+proc receives_register {inst} {
+  set data [$inst findITerm D]
+  if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+    return 0
+  }
+  foreach other [[$data getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [expr {[[$other getInst] findITerm CLK] ne "NULL"}]
+    }
+  }
+  return 0
+}
+# Mean place of the registers and old cells that a register's output reaches
+# through new logic: the loads' own places follow their drivers, so they give
+# no anchor.
+proc mean_of_sinks {inst} {
+  set x 0
+  set y 0
+  set count 0
+  set seen [dict create $inst 1]
+  set queue [list $inst]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set load [$other getInst]
+        if {![$other isInputSignal] || [dict exists $seen $load]} {
+          continue
+        }
+        dict set seen $load 1
+        if {[is_new $load] && [$load findITerm CLK] eq "NULL"} {
+          lappend queue $load
+        } elseif {![is_new $load]} {
+          lassign [centre $load] px py
+          incr x $px
+          incr y $py
+          incr count
+        }
+      }
+    }
+  }
+  return [expr {$count > 0 ? [list [expr {$x / $count}] [expr {$y / $count}]] : ""}]
+}
+set receivers {}
+foreach entry $new_registers {
+  set inst [lindex $entry 0]
+  if {[receives_register $inst]} {
+    lappend receivers $inst
+  }
+}
+
 set die [$block getDieArea]
 set middle [list [expr {([$die xMin] + [$die xMax]) / 2}] [expr {([$die yMin] + [$die yMax]) / 2}]]
 foreach inst $added {
   set start [mean_position $inst 1]
   dict set position $inst [expr {$start eq "" ? $middle : [lrange $start 0 1]}]
+}
+set anchored {}
+foreach inst $receivers {
+  set sinks [mean_of_sinks $inst]
+  if {$sinks ne ""} {
+    dict set position $inst $sinks
+    dict set anchored $inst 1
+  }
 }
 
 # A new register is also drawn to the nearest leaf of its gate's tree, more
@@ -452,6 +522,9 @@ foreach entry $new_registers {
 
 for {set pass 0} {$pass < $eco_spread_passes} {incr pass} {
   foreach inst $added {
+    if {[dict exists $anchored $inst]} {
+      continue
+    }
     set next [mean_position $inst 0]
     if {[dict exists $clock_points $inst] && [llength [dict get $clock_points $inst]] > 0} {
       set here [dict get $position $inst]
@@ -477,13 +550,14 @@ foreach inst $added {
 # spreading
 # Cones settle on top of each other where their logic meets, which the router
 # cannot take. The global placer spreads the new cells from those places by
-# wire length and density, with every old cell fixed. A first run spread them
+# wire length and density, with every old cell and the far ends of the
+# crossings fixed. A first run spread them
 # by bins of room alone, which routed but pushed cells of dense units hundreds
 # of um away and missed setup by 7 ns. The placer's timing-driven mode is left
 # off: its repair rewires old nets of the routed database.
 set held {}
 foreach inst [$block getInsts] {
-  if {![is_new $inst] && [$inst isPlaced] && ![$inst isFixed]} {
+  if {(![is_new $inst] || [dict exists $anchored $inst]) && [$inst isPlaced] && ![$inst isFixed]} {
     lappend held $inst
     $inst setPlacementStatus LOCKED
   }
@@ -498,6 +572,7 @@ foreach inst $added {
 }
 puts [format "%s: %d new cells spread by the global placer, %.1f um from their start on average" \
   $stage [llength $added] [microns [expr {$spread / max(1, [llength $added])}]]]
+puts "$stage: [dict size $anchored] new registers take their data straight from a register and start among the registers that they feed"
 
 # nearest copies of the leaf nets
 # Repair has buffered many leaf nets. Each new load takes the copy whose
