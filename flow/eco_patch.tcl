@@ -866,18 +866,10 @@ puts "$stage: chains of [join [dict values $chain_length] { }] flops"
 # copied paths that cross the die
 source [file join [file dirname [info script]] eco_reach.tcl]
 
-# Unchanged cells are locked while the new ones are legalized.
-set locked {}
-foreach inst [$block getInsts] {
-  if {![$inst isFixed] && ![is_new $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+# Unchanged cells are locked while the new ones are legalized, clear of the
+# 1.1 clock wires that the router will hold.
+set blocked [place_clear_of_wires $added [base_clock_nets]]
+puts "$stage: new cells legalized clear of $blocked Metal2 clock wires"
 check_placement -verbose
 check_supplies
 

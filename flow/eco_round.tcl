@@ -286,6 +286,11 @@ if {[llength $failing] > 0} {
     }
   }
 
+  # The round's new cells, and resized cells of the patch, move off the 1.1
+  # clock wires that the router holds.
+  set new_cells [lmap inst $changed {expr {[dict exists $base_cells [$inst getName]] ? [continue] : $inst}}]
+  place_clear_of_wires $new_cells [base_clock_nets]
+
   # Nets on changed cells, and nets whose pins changed, lose their wires.
   set nets {}
   foreach inst $changed {
@@ -311,8 +316,8 @@ if {[llength $failing] > 0} {
   global_route -end_incremental
 
   lassign [split $signal_layers -] bottom_layer top_layer
-  tee -variable route_log [list detailed_route -output_drc [stage_file $stage drc.rpt] \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -first_nets [base_clock_nets] -verbose 1]
+  set route_log [route_holding_wires [base_clock_nets $nets] [list -output_drc [stage_file $stage drc.rpt] \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1]]
   set violations [route_violations $route_log]
   filler_placement $fill_cells
   check_placement -verbose

@@ -54,10 +54,17 @@ foreach net $nets {
 global_route -end_incremental
 puts "$stage: [llength $nets] nets changed by the patch, $cut of them lost their wires"
 
+set changed {}
+foreach name $names {
+  dict set changed $name 1
+}
+set held [base_clock_nets $changed]
+puts "$stage: [llength $held] clock nets of release 1.1 keep their wires"
+
 proc route {stage} {
   lassign [split $::signal_layers -] bottom_layer top_layer
-  tee -variable route_log [list detailed_route -output_drc [stage_file $stage drc.rpt] \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -first_nets [base_clock_nets] -verbose 1]
+  set route_log [route_holding_wires $::held [list -output_drc [stage_file $stage drc.rpt] \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1]]
   return [route_violations $route_log]
 }
 set violations [route $stage]
@@ -91,11 +98,19 @@ puts "$stage: $violations router violations, $antennas antenna violations"
 
 # The router may move wires of neighbouring nets too, so every net counts.
 set rerouted 0
-dict for {name shape} [wire_shapes] {
+set shapes_after [wire_shapes]
+dict for {name shape} $shapes_after {
   if {![dict exists $shapes_before $name] || [dict get $shapes_before $name] ne $shape} {
     incr rerouted
   }
 }
 puts "$stage: $rerouted nets with new or changed wires, [llength $nets] of them changed by the patch"
+set moved_clocks {}
+foreach net $held {
+  if {[dict get $shapes_before [$net getName]] ne [dict get $shapes_after [$net getName]]} {
+    lappend moved_clocks [$net getName]
+  }
+}
+puts "$stage: [llength $moved_clocks] held clock nets with changed wires [lrange $moved_clocks 0 4]"
 
 save_stage $stage

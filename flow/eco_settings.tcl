@@ -44,7 +44,7 @@ set eco_clock_group_span 300.0
 # region's top net, for one new register, moved its 1.1 flops by up to 37 ps
 # after routing.
 set eco_clock_top_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
-set eco_clock_top_shift 0.012
+set eco_clock_top_shift 0.006
 set eco_clock_top_reference sg13g2_dlygate4sd1_1
 set eco_clock_head_room 0.8
 # An ungated top net takes a branch only if its 1.1 flops arrive at least
@@ -123,17 +123,124 @@ set eco_limit_margin 5
 set eco_patch_slew 0.6
 
 # Clock wires of release 1.1
-# The router moved the wires of 59 unchanged 1.1 clock nets to make way for
-# the patch's nets, and dont_touch did not stop it; their sinks then arrived
-# up to 40 ps later. The 1.1 clock nets go to the router as first nets, which
-# give way last and keep other wires at a distance.
-proc base_clock_nets {} {
-  set names {}
+# The router moves loaded wires to make way for new ones, and first_nets and
+# dont_touch did not stop it: 56 unchanged 1.1 clock nets came back with new
+# jogs and vias, and their sinks arrived up to 21 ps later. With every 1.1
+# clock wire FIXED the wires stayed, but first_nets then no longer kept new
+# wires at a distance: a 1.1 leaf driver's net read 0.18 pF against 0.11 at
+# the slow corner, mostly coupling. So each route is a trial with the 1.1
+# clock nets as first nets. Where it moves one of their wires, the trial is
+# taken back and that net is FIXED in the next one, until a trial moves none.
+proc base_clock_nets {{changed {}}} {
+  set nets {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && [$net getWire] ne "NULL"
-        && ![string match ${::eco_prefix}* [$net getName]]} {
-      lappend names [$net getName]
+        && ![string match ${::eco_prefix}* [$net getName]] && ![dict exists $changed [$net getName]]} {
+      lappend nets $net
     }
   }
-  return $names
+  return $nets
+}
+
+proc wire_signature {name} {
+  set wire [[[ord::get_db_block] findNet $name] getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set box [$wire getBBox]
+  return [list [$wire getLength] [$wire length] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc set_wire_type {names type} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    [$block findNet $name] setWireType $type
+  }
+}
+
+# A fixed wire can still shut in a pin that the route needs (DRT-0073). The
+# nets fixed last are then left free and counted.
+proc route_holding_wires {nets options {passes 6}} {
+  set names [lmap net $nets {$net getName}]
+  set first [lmap net [base_clock_nets] {$net getName}]
+  set before {}
+  foreach name $names {
+    dict set before $name [wire_signature $name]
+  }
+  set fixed {}
+  set added {}
+  set free {}
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    begin_trial
+    set_wire_type $fixed FIXED
+    if {[catch {tee -variable log [list detailed_route {*}$options -first_nets $first]} message]} {
+      end_trial -undo
+      if {![string match *DRT-0073* $message] || [llength $added] == 0} {
+        error $message
+      }
+      puts "route pass $pass: a pin is shut in, so [join $added { }] stay free"
+      lappend free {*}$added
+      set fixed [lmap name $fixed {expr {$name in $added ? [continue] : $name}}]
+      set added {}
+      continue
+    }
+    set_wire_type $fixed ROUTED
+    set moved [lmap name $names {expr {$name in $free || [wire_signature $name] eq [dict get $before $name] ? [continue] : $name}}]
+    puts "route pass $pass: [llength $fixed] 1.1 clock nets fixed, [llength $moved] moved"
+    if {[llength $moved] == 0} {
+      end_trial -keep
+      if {[llength $free] > 0} {
+        puts "[llength $free] 1.1 clock nets left free: [join $free { }]"
+      }
+      return $log
+    }
+    end_trial -undo
+    lappend fixed {*}$moved
+    set added $moved
+  }
+  error "the router still moved 1.1 clock wires after $passes passes, such as [lrange $moved 0 4]"
+}
+
+proc clock_wire_boxes {nets layer} {
+  set boxes {}
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net $nets {
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq $layer} {
+        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# Legalizes the given cells with every other cell locked, off the Metal2
+# wires of the given nets
+proc place_clear_of_wires {cells nets} {
+  set block [ord::get_db_block]
+  set blockages {}
+  foreach box [clock_wire_boxes $nets Metal2] {
+    lappend blockages [odb::dbBlockage_create $block {*}$box]
+  }
+  set free {}
+  foreach inst $cells {
+    dict set free $inst 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed] && [$inst isPlaced] && ![dict exists $free $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  return [llength $blockages]
 }
