@@ -8,7 +8,8 @@ and recomputed its budgets from the kit's Liberty and LEF. Rows 1 to 13 are
 their findings, rows 14 to 19 come from a second reading of the plan, and
 rows from 20 on were found while the design was written. Rows E1 to E5 come
 from the same kind of review of the release 1.2 plan, the functional ECO for
-rows 27 and 28. Every fix is part of *Saloum-SYNC specification* or
+rows 27 and 28, and rows G1 to G4 from a review of the plan for closing that
+ECO after its first layouts (runs 016 to 018). Every fix is part of *Saloum-SYNC specification* or
 *Saloum-SYNC interface*.
 
 Bench runs are named as the testbench takes them (``+test=NAME``, with its
@@ -499,4 +500,86 @@ record under ``runs/``.
        burst open.
      - ECO bench case ``back_to_back`` (played by ``+test=malformed``),
        which fails on the 1.1 RTL
+     - passes at the ECO level
+   * - 35
+     - The ECO's timing rounds read hold 0.11 ns better than sign-off on run
+       018's database. On ``candidate_count[53]`` to ``[61]`` (a scan path
+       between two new registers on distant new clock leaves) the flow read
+       +0.069 ns and sign-off -0.062 ns.
+     - serious
+     - Two causes, found by reading sign-off's parasitics into the flow's
+       own session. The database carries a tenth of the via resistance of
+       the kit's technology LEF, and the flow scaled wire resistance by 19%
+       at the corners where sign-off keeps it nominal: a long new clock net
+       had a third of sign-off's resistance. The flow also timed cells with
+       the kit's later Liberty, which read the worst setup path 0.21 ns
+       slower than sign-off's. The ECO rounds and the project's clock checks
+       now take the LEF's via resistance and scale capacitance alone, and
+       the rounds read the flow platform's Liberty, as sign-off and the
+       hand-off views do. On that database the flow then reads hold 3 ps
+       better and setup 58 ps worse than sign-off, and the rounds keep a
+       hold margin of 0.02 ns.
+     - run 019: the flow's last round against sign-off on the same
+       database
+     - passes (run 019)
+   * - G1
+     - The worst new flop of run 018 (``u_sequencer.candidate_count[8]``,
+       3.090 ns) is ungated, like most new sequencer flops, so no regional
+       gate's tree is its own. Hanging about ten new leaves on a 1.1 leaf
+       parent 800 um away adds 116 fF and moves that parent's 1.1 sinks by
+       about 73 ps, and the new flops arrive 0.19 ns after their region's
+       leaves, against 0.15 ns of insertion headroom.
+     - serious
+     - New flops get leaf buffers of their own at the centre of their
+       groups, driven through a chain of repeaters by one new buffer on
+       their region's top net (below the region's gate, or the ungated
+       buffer at a tap), and padded to the region's mean 1.1 flop arrival.
+       A full top net passes the branch to the 1.1 buffer below it with the
+       most room. No trunk net or gate input takes a load.
+     - the project's clock check (insertion, skew, gate arrivals) and
+       ``check-arrivals`` on the ECO database, and sign-off's clock slew
+     - see run 019
+   * - G2
+     - One new flop 100 um from a 1.1 ``buf_4`` leaf adds 14.5 fF of wire
+       and a 2.75 fF pin, which moves every sink on that leaf by 22 ps at
+       the slow corner, and two such flops by 44 ps.
+     - moderate
+     - A new flop joins a 1.1 leaf only where the timer shows that no sink
+       on it moves by more than 4 ps on estimated wires (a join estimated
+       at 8 ps measured 19 ps after routing). The rest take new leaves.
+     - ``check-arrivals`` (every 1.1 sink within 20 ps of release 1.1 at
+       both corners), seen to fail on run 018 (714 ps)
+     - see run 019
+   * - G3
+     - ``frame_known`` changes only on a 16-bit sync-word match, so the
+       random patterns find its new input equal to the old and cut there.
+       The proof then lists it, and copying past every cut point takes the
+       1.1 term ``frame_apply``, whose start points are the west-edge port
+       registers 2.4 mm away: the shape of run 018's -0.784 ns path.
+     - serious
+     - Every endpoint that the patterns pass is proved by register, and the
+       changed set is the union. Every cut point is proved too, tried
+       nearest to its endpoints first, and an unproved one is dropped so
+       that the copy descends one level a round. The patch stage reports
+       every copied path that starts more than 1 mm from its endpoint.
+     - the patch stage's reach report, ``make eco-equiv-final`` and
+       sign-off's equivalence check on the ECO database
+     - see run 019
+   * - G4
+     - Context 5 at count 39 with its start flag one cell late: cell 0 is
+       counted as a headless run, the start sets the count to 40, the run,
+       two registers deep, then adds one to give 41, and the late start
+       reaches the sequencer only after both. The count is off by one
+       modulo 4, row 27's failure in its commonest form.
+     - serious
+     - The input stage holds a counted run until it ends and sends it only
+       if the run does not end in an accepted start of its own context, so
+       a late start counts once, through its start, and nothing of it
+       crosses the die. The run is registered at the input stage and again
+       beside the sequencer.
+     - ECO bench cases ``start_one_cell_late``, ``late_start_drm``,
+       ``run_before_other_start``, ``run_meets_start``, ``order_run_first``,
+       ``order_same_cycle`` and ``order_move_first`` under ``make
+       eco-cases``, with the changed copies ``own_start``, ``frame_hold``
+       and ``start_after_run`` of the patched RTL each failing a case
      - passes at the ECO level
