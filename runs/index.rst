@@ -187,3 +187,15 @@ reports unless the record gives sign-off's.
      - 0
      - 1.542
      - `018_eco_forced.rst`
+   * - 019
+     - release 1.2, closing the ECO level: proofs of changed registers and
+       cut points, retimed crossings, new clock branches, held 1.1 clock
+       wires; ECO to GDS and the ECO level's sign-off with the record
+     - +0.067 (sign-off)
+     - 0
+     - +0.085 (sign-off)
+     - 685 over the adjusted capacity before the incremental route's
+       reroute passes
+     - 0
+     - 1.530
+     - `019_eco_closed.rst`
