@@ -538,7 +538,8 @@ record under ``runs/``.
        most room. No trunk net or gate input takes a load.
      - the project's clock check (insertion, skew, gate arrivals) and
        ``check-arrivals`` on the ECO database, and sign-off's clock slew
-     - see run 019
+     - passes (runs 019 and 020: 2.629 ns, 0.361 ns, gates within 0.063 ns
+       of plan, slew 58 ps) but for the arrivals of row G2
    * - G2
      - One new flop 100 um from a 1.1 ``buf_4`` leaf adds 14.5 fF of wire
        and a 2.75 fF pin, which moves every sink on that leaf by 22 ps at
@@ -549,7 +550,9 @@ record under ``runs/``.
        at 8 ps measured 19 ps after routing). The rest take new leaves.
      - ``check-arrivals`` (every 1.1 sink within 20 ps of release 1.1 at
        both corners), seen to fail on run 018 (714 ps)
-     - see run 019
+     - open: the joins pass (4 ps), but coupling from new wires beside the
+       held 1.1 clock wires moves 975 sinks by up to 39.7 ps at the slow
+       corner (run 019; ``signoff/pending``)
    * - G3
      - ``frame_known`` changes only on a 16-bit sync-word match, so the
        random patterns find its new input equal to the old and cut there.
@@ -564,7 +567,9 @@ record under ``runs/``.
        every copied path that starts more than 1 mm from its endpoint.
      - the patch stage's reach report, ``make eco-equiv-final`` and
        sign-off's equivalence check on the ECO database
-     - see run 019
+     - the proofs pass (run 019); the reach report lists 72 paths, each a
+       copy of a 1.1 same-cycle crossing, which stay open in
+       ``signoff/pending``
    * - G4
      - Context 5 at count 39 with its start flag one cell late: cell 0 is
        counted as a headless run, the start sets the count to 40, the run,

@@ -513,7 +513,7 @@
  Timing that the specification bounds
  ------------------------------------
  
-@@ -586,17 +972,72 @@
+@@ -586,17 +972,76 @@
     * - 30, ``loop_filters``: bit 1 of ``16'h7FFF`` inverted in
         ``saturate16``, which ``u6_status_slope`` uses
       - not drawn
@@ -566,7 +566,10 @@
 +control logic. One new mutant survived, and ``false_word`` was written for
 +it. With that case the check gives 28 of 30 (93.3%) and 19 of 20 (95.0%),
 +with one mutant of the draw over all modules proved equivalent and
-+replaced. Coverage is 97.6% of lines and 96.4% of branches.
++replaced. Coverage is 97.6% of lines and 96.4% of branches. On the patch
++of run 019, which retimes the counted run's crossing, the whole sign-off
++run gives 28 of 30 and 19 of 20 again, with the same three survivors, and
++coverage of 97.4% of lines and 96.2% of branches.
 +
 +.. list-table::
 +   :header-rows: 1
@@ -587,7 +590,8 @@
 +   * - 26, ``loop_filters``: the ``2'd1`` item of the word decode inverted
 +     - survives
 +     - argued equivalent above (23 of release 1.1)
-+   * - 102 (control), ``pilot_estimator``: ``estimate_valid`` never reset
++   * - 102 (control; 105 on the patch of run 019), ``pilot_estimator``:
++       ``estimate_valid`` never reset
 +     - survives
 +     - argued equivalent above (103 of release 1.1)
 +
