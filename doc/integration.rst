@@ -15,22 +15,23 @@ Release 1.2
 -----------
 
 Release 1.2 changes the function as an ECO on the routed 1.1 database (the
-specification says what changed at each rule). For the chip, the
-boundary stays as it was: the frozen check of the ECO level holds the
-ports, the pin shapes and their order, the outline, the place of every
-1.1 cell and the clock tree of every 1.1 register to the 1.1 database, so
-the LEF's pins and the pin table below still hold. ``make eco-views``
-builds the views of release 1.2 from the ECO database into
+specification says what changed at each rule). The sign-off command passes
+it (run 020); one of the project's own clock targets, below, is missed. For the chip, the boundary stays as it was: the frozen check of the
+ECO level holds the ports, the pin shapes and their order, the outline, the
+place of every 1.1 cell and the clock tree of every 1.1 register to the 1.1
+database, so the LEF's pins and the pin table below still hold. ``make
+eco-views`` builds the views of release 1.2 from the ECO database into
 ``build/eco1/pd/views/``, and ``make eco-check-views`` checks them as for
-1.1. What moves is inside: the cell count, the scan chains (each gains
-about 46 flops), the timing models' figures and the clock arrivals at the
-new registers. In run 018 the ECO level's netlist holds the cones of 422 changed and 371
-new registers, 6,085 cells added and 2,723 removed by the patch stage, and
-the eight chains hold 1,568 to 1,573 flops; the scan ports and their order
-are as in 1.1. That database misses setup in the functional mode by about
-0.9 ns and the clock insertion and skew targets (3.09 ns and 0.90 ns at new
-registers on distant clock leaves), so it is not signed off, and the chip
-should keep the views of release 1.1 below until the ECO level closes.
+1.1. What moves is inside: the cell count, the scan chains (each gains about
+45 flops), the timing models' figures and the clock arrivals at the new
+registers. In run 020 the ECO level's netlist holds the cones of 317 changed
+and 364 new registers, with 5,278 cells added and 1,246 removed, and the
+eight chains hold 1,566 to 1,571 flops; the scan ports and their order are
+as in 1.1. Setup meets by 0.067 ns and hold by 0.085 ns in sign-off. The
+clocks of 975 release 1.1 registers arrive 20 to 39.7 ps later than in
+release 1.1 at the slow corner (coupling from new wires beside the held 1.1
+clock wires), which the port timing of the 1.2 views already includes, so
+the chip should take both the views and the SDC of release 1.2 together.
 
 The figures below come from run 015, the run of release 1.1, unless they
 say otherwise. Run 015 is ``make signoff THREADS=4`` on a clean checkout of

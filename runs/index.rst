@@ -199,3 +199,14 @@ reports unless the record gives sign-off's.
      - 0
      - 1.530
      - `019_eco_closed.rst`
+   * - 020
+     - release 1.2: make signoff with the release bars on a clean clone of
+       6d52be7 (SIGNOFF PASS at both levels; the ECO level's arrival check
+       fails)
+     - +0.067 (sign-off, ECO level)
+     - 0
+     - +0.085 (sign-off, ECO level)
+     - as run 019
+     - 0
+     - 1.530
+     - `020_release.rst`
