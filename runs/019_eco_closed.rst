@@ -1,8 +1,8 @@
 019: closing the ECO level
 =========================
 
-This run closes the ECO level of release 1.2 on the routed 1.1 database of
-run 015. It covers the layouts made while the causes of run 018's misses
+This run takes the ECO level of release 1.2, on the routed 1.1 database of
+run 015, to SIGNOFF PASS, with one project check still open. It covers the layouts made while the causes of run 018's misses
 were worked on, each judged at global route and after the first timing
 round in the flow's own timing, and the last one, built in the project's
 own build folder from the files of commit 3e4f8a9 and judged by the whole
