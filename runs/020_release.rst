@@ -12,6 +12,11 @@ pull. The ECO level's synthesized netlist and final DEF and netlist are
 equal byte for byte (``cmp``) to those of run 019, so the ECO database is
 run 019's.
 
+.. image:: 019_eco_closed.png
+
+The picture is that database (run 019's, equal to this run's) with the cells
+that the patch added marked.
+
 Release 1.1, level ``saloum_sync``:
 
 .. code-block:: text
