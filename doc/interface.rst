@@ -332,7 +332,8 @@ cycle with the context and its new fractional frequency and drift words.
 A coasting update (``CTX_STATE[3]``) sends the words unchanged. The symbol
 whose synchronization-word match confirms a count move sends no words, and
 the first update after the move sends zero words (specification, ISDB-Tsb
-frame and search).
+frame and search). A restart of the context can also stop the words of a
+symbol that is in its update (Meeting requests below).
 The words carry only the fractional frequency offset and the sampling
 drift, never the integer offset, which is removed inside the block. Word
 formats are in the specification's loop section.
@@ -494,7 +495,10 @@ enters state 1. A DRM+ context then knows its frame. An ISDB-Tsb context
 knows its frame once the TMCC synchronization word is found in its own
 decisions, and the symbol that completes the word then has count 16, so the
 next symbol is frame position 17. The rules for the decisions and the word
-are given in the specification (ISDB-Tsb frame and search).
+are given in the specification (ISDB-Tsb frame and search). Start cells
+and counted runs of a context that come while it is searched count on from
+its searched symbol, so the count after an acquisition is that of the
+context's latest symbol, with the exceptions given under Meeting requests.
 
 Later matches of the word are compared with the count as well. A match on
 a symbol whose count is not a multiple of 4, before the frame is known, and
@@ -554,7 +558,8 @@ since both branches carry the same transmitted symbol.
 
 After ``CTX_CONFIG.restart`` the context is in state 0, and its
 ``CTX_STATE`` offset and frame position are not defined until it acquires
-again.
+again. A burst of the context that is still in the block when the restart
+takes effect goes on as given under Meeting requests.
 
 Meeting requests
 ----------------
@@ -572,8 +577,12 @@ Meeting requests
      - performed in a cycle in which the estimator does not read the list
    * - host write of a pattern or pilot-list entry that a running search or symbol uses
      - the order is free: the search or symbol sees either the old or the new word
-   * - host write of a configuration register during a burst or search
+   * - host write of a configuration register during a burst or search, other than ``CTX_CONFIG.restart``
      - takes effect from the next symbol or search
+   * - ``CTX_CONFIG.restart`` of a context while a burst of that context is in the block
+     - let the burst's start cell, last pilot and end be in the west input register in cycles *s*, *p* and *b*, and let the restart take effect in cycle *r*, the cycle after the block performs the write. From *r* = *s* + 8 on, the symbol is rotated with its own loop update and sent east in full. With *r* up to *p* + 19 it sends no correction words and leaves ``CTX_FREQ``, ``CTX_DRIFT`` and ``CTX_PHASE`` as they were, and later than that its words come as usual in cycle *p* + 23. With *r* up to *b* + 7 the burst is then searched as one of a context in acquisition, and from *b* + 8 on it is not. ``CTX_STATE[5:2]`` read 0 after the restart in every order. Release 1.2 misses this for a synchronization-word match that is taken or confirmed in cycle *r*, which still sets ``CTX_STATE[2]``, and for *r* from *s* to *s* + 7, which leaves the burst's bank waiting until the core reset (specification, Reset and restart)
+   * - start cell or counted run of a context while its own search is armed, runs or applies its result
+     - the count that the search gives the context advances with it, so an acquisition leaves the count of the context's latest symbol, the searched one being 0. With the searched burst's end in the west input register in cycle *b*, a counted run is added only when its end is there in cycle *b* + 8 or later, so that it counts while the search runs. An earlier run is not added, and the count is then one short. In release 1.2 a start cell of contexts 2 to 15, or a counted run of any context, that counts in the cycle in which the result is applied is lost as well (specification, Loop budget)
    * - two symbols of one context, the second before the first's loop update is written back
      - the second uses the first's updated state
    * - new burst and a running search both need a bank

@@ -453,6 +453,44 @@ decision count and bit 2, and every acquisition clears bit 3. A
 confirming search that moves the offset keeps the decision count and bit 2,
 as above. None of this state is in an SRAM.
 
+A restart from the host takes effect in the cycle after the block performs
+the write of ``CTX_CONFIG.restart``, and from that cycle the context is in
+acquisition. A burst of the context that started earlier can still be in
+the block then. Let that burst's start cell, last pilot and end be in the
+west input register in cycles *s*, *p* and *b*, and let the restart take
+effect in cycle *r*. From *r* = *s* + 8 on, the burst's first cells have
+reached the pilot estimator and the loops, and its symbol goes on as
+follows:
+
+* It is rotated with its own loop update and sent east in full.
+* With *r* up to *p* + 19 it sends no correction words and leaves
+  ``CTX_FREQ``, ``CTX_DRIFT`` and ``CTX_PHASE`` as they were, as the
+  symbol of a confirmed move does. Later than that its words leave as
+  usual, in cycle *p* + 23.
+* With *r* up to *b* + 7 its search has not been armed, so the burst ends
+  as one of a context in acquisition and is searched under the usual
+  rules. The context can acquire on that very symbol. From *b* + 8 on it
+  is not searched.
+* Whatever its TMCC decision, ``CTX_STATE`` bits 2 to 5 read 0 after the
+  restart. A match in cycle *r* itself is dropped too, although the
+  candidate or the count move that it makes is written a cycle after the
+  decision.
+
+For example, a restart in the cycle of the symbol's TMCC decision,
+*p* + 16, sends the symbol east without words, leaves ``CTX_STATE[5:0]``
+at 0, and the burst, which ends later, is searched. The host cannot choose
+*r*, so a restart written during a burst of the context can give any of
+these outcomes.
+
+Release 1.2 misses two parts of this. A match in cycle *r* that is taken
+at once or confirms a candidate still moves the count a cycle later and
+sets ``CTX_STATE[2]``, and a confirmation also sets ``CTX_STATE[4]``, on
+a context that is now in acquisition. The sequencer's own assertion on
+frame moves reports it. A match that only becomes the candidate is dropped
+as it should be. And with *r* from *s* to *s* + 7 the burst's bank has gone
+to a tracked symbol whose estimate never starts, so the bank stays waiting
+until the core reset, and only the other bank takes bursts.
+
 Loop budget
 -----------
 
@@ -499,11 +537,27 @@ cell or a counted run of its context moves the count, so in the same cycle
 the run counts first and the move follows. In adjacent cycles each applies
 in its own cycle. The move adds its amount to whatever the count is, so in
 every order the count ends at its old value plus one plus the move, modulo
-``STD_FRAME``. While a search of the run's context runs or applies its
-result, the run also advances the count that the search will give the
-context, as a start cell does. A run counted after the searched burst has
-ended but before the search has started is not added to it, so if that
-search acquires, the context's count is one short.
+``STD_FRAME``.
+
+A search keeps the count that it will give its context if it acquires. The
+searched symbol counts 0, and every later start cell of the context moves
+the search's count on from the searched burst's end, as it moves the
+context's own count. A counted run moves it only once the search runs. Let
+the searched burst's end be in the west input register in cycle *b*. The
+search is armed in cycle *b* + 8 and runs from *b* + 10, and a run whose end
+is in the west input register in cycle *e* counts in *e* + 2. The run is
+therefore added when *e* is *b* + 8 or later. With *e* up to *b* + 7 it is
+not added, so if that search acquires, the context's count is one short.
+Such a run needs a burst of the context to start within a few cycles of the
+searched burst's end, which the 1,024-cycle spacing of the burst contract
+rules out.
+
+The search's count is applied to the context in the cycle after the search
+ends, and a start cell or counted run of the context in that same cycle must
+be added to it. Release 1.2 misses this for a start cell of contexts 2 to
+15 and for a counted run of any context, which are lost in that cycle, so
+the count is one short. A start cell of context 0 or 1 holds the result
+back a cycle and is counted.
 
 A match of the synchronization word is registered beside the sequencer
 before it writes the context's candidate, so ``CTX_STATE[5]`` shows it a

@@ -8,7 +8,30 @@
  from standards import DRM, ISDB, SYNC_WORDS, TMCC_SHIFT
  
  
-@@ -56,19 +57,34 @@
+@@ -33,6 +34,17 @@
+ SEARCH_START_LATEST = 520
+ LFSR_RESET = 0xACE1
+ 
++# Cycles that the specification gives exactly, from an event in the west input register:
++# a burst's end to the cycle that arms its search and to the first cycle of the running
++# search, a counted run's end to its count, and a last pilot to the last cycle in which a
++# restart drops that symbol's words. A restart less than START_TO_LOOPS cycles after a start
++# cell of its context leaves that burst's bank waiting in the RTL, so it is not modelled.
++END_TO_SEARCH_ARM = 8
++END_TO_SEARCH_RUN = 10
++RUN_END_TO_COUNT = 2
++PILOT_TO_RESTART = 19
++START_TO_LOOPS = 8
++
+ 
+ @dataclass
+ class Context:
+@@ -51,24 +63,38 @@
+     ctx_phase: int = 0
+     update_window: tuple = (-1, -1)
+     last_searched: int = -1
+-    last_symbol: int = -1
+     last_stream: int = None
      tmcc_word: int = 0
      tmcc_run: int = 0
      ruled_out: int = 0
@@ -47,7 +70,7 @@
  
      def acquire_isdb(self, offset, keep_count):
          """ISDB-Tsb takes its frame from the TMCC word, so a search moves only the
-@@ -78,20 +94,18 @@
+@@ -78,20 +104,18 @@
          if not keep_count:
              self.position = 0
              self.frame_known = False
@@ -72,15 +95,24 @@
  
      def advance_count(self, frame):
          self.position = (self.position + 1) % frame if frame else 0
-@@ -119,6 +133,7 @@
+@@ -119,6 +143,8 @@
      last_pilot_index: int = None
      stream: int = None
      position: int = 0
 +    lead: int = 0
++    tracked: bool = False
  
  
  @dataclass
-@@ -153,6 +168,7 @@
+@@ -129,6 +155,7 @@
+     phases: list
+     pattern: list
+     threshold: int
++    later: list = field(default_factory=list)
+ 
+ 
+ class Block:
+@@ -153,6 +180,7 @@
      def reset_registers(self):
          self.rw = {address: 0 for address in regs.writable_masks()}
          self.flags = 0
@@ -88,7 +120,7 @@
          self.search_last = 0
          self.contexts = [Context(c) for c in range(16)]
          self.bank_symbol = [None, None]
-@@ -161,6 +177,7 @@
+@@ -161,6 +189,7 @@
          self.completed_after = -1
          self.refused_end = -1000
          self.lfsr = LFSR_RESET
@@ -96,24 +128,32 @@
  
      def control(self):
          return self.rw[regs.CONTROL]
-@@ -170,6 +187,7 @@
+@@ -168,8 +197,11 @@
+     def config(self, c):
+         return self.rw[regs.ctx_config(c)]
  
-     def write(self, t, address, data):
+-    def write(self, t, address, data):
++    def write(self, t, address, data, performed=None):
++        """Host write that ends at t and takes effect in a cycle of performed, a window that
++        is a single cycle where the case knows it."""
          self.advance(t)
 +        self.check_run(t, address)
          data &= 0xFFFFFFFF
          masks = regs.writable_masks()
          if address in masks:
-@@ -181,7 +199,7 @@
+@@ -180,8 +212,10 @@
+                 if data & 1 and (data & 4 or not self.rw[address] & 1):
                      context.last_searched = -1
              self.rw[address] = data & masks[address]
++            if 0x040 <= address < 0x080 and address % 4 == 0 and data & 4:
++                self.restart(self.contexts[(address - 0x040) // 4], performed or (t, t))
          elif address == regs.FLAGS:
 -            self.flags &= ~data & 0x1F
 +            self.flags &= ~data & 0x3F
          elif regs.PILOT_LIST <= address < regs.PILOT_LIST + 512:
              words = list(self.pilot_list)
              words[address - regs.PILOT_LIST] = data
-@@ -196,11 +214,12 @@
+@@ -196,11 +230,12 @@
          """Expected value and mask of a read performed at t."""
          self.advance(t)
          self.check_quiet(t, address)
@@ -127,7 +167,7 @@
          if address == regs.INFO:
              return self.lanes | (self.passes << 8), mask
          if address == regs.SEARCH:
-@@ -350,7 +369,9 @@
+@@ -350,7 +385,9 @@
              self.refused_end = symbol.end
  
      def advance(self, t):
@@ -138,16 +178,111 @@
          while self.search is not None and self.search.end[1] <= t:
              self.complete_search()
  
-@@ -403,7 +424,7 @@
-                 raise Ambiguous(f"context {c} sent a symbol during its own search")
+@@ -377,35 +414,95 @@
+         context = self.contexts[c]
+         if symbol.research:
+             if found and offset != context.offset:
+-                self.acquire(c, offset, symbol)
++                self.acquire(search, offset)
+             else:
+                 context.state = 2
+         elif found:
+-            self.acquire(c, offset, symbol)
++            self.acquire(search, offset)
+         elif symbol.standard == ISDB and context.state == 0:
+             context.ruled_out |= 1 << (symbol.position % 4)
+             if context.ruled_out == 0xF:
+                 context.ruled_out = 0
+ 
+ 
+-    def acquire(self, c, offset, symbol):
++    def acquire(self, search, offset):
++        """The searched symbol counts 0, and each later symbol of its context that the
++        search counted moves the count on from there."""
++        symbol = search.symbol
++        c = symbol.context
++        if any(search.end[0] <= cycle <= search.end[1] for cycle in search.later):
++            raise Ambiguous(f"a symbol of context {c} meets the end of its search")
++
++        # a run still open counts after the result
++        later = len(search.later) + int(self.held_run == c)
++        frame = self.rw[regs.std_frame(symbol.standard)]
+         if symbol.standard == ISDB:
+-            if self.contexts[c].last_symbol != symbol.burst:
+-                raise Ambiguous(f"context {c} sent a symbol during its own search")
+             self.contexts[c].acquire_isdb(offset, symbol.research)
++            if not symbol.research:
++                for n in range(later):
++                    self.contexts[c].advance_count(frame)
+             return
+         targets = [c]
+         if self.control() & 2 and c in (0, 1):
+             targets = [0, 1]
+         for target in targets:
+             context = self.contexts[target]
+-            if target == c and context.last_symbol != symbol.burst:
+-                raise Ambiguous(f"context {c} sent a symbol during its own search")
              # The partner's frame position is only defined when its latest burst
              # carries the same symbol as the searched one.
 -            if target != c and context.last_stream != symbol.stream:
-+            if target != c and (context.last_stream != symbol.stream or context.last_headless):
++            if target != c and (context.last_stream != symbol.stream or context.last_headless
++                                or later):
                  raise Ambiguous(f"partner {target} is not on the searched symbol of context {c}")
              context.acquire(offset)
++        for n in range(later):
++            self.contexts[c].advance_count(frame)
++
++    def count_in_search(self, c, cycle, run=False):
++        """A later symbol of the searched context, counted in cycle, moves the count that
++        the search gives it. A counted run does so only once the search runs."""
++        search = self.search
++        if search is None or search.symbol.context != c:
++            return
++        if run and cycle < search.symbol.end + 1 + END_TO_SEARCH_RUN:
++            self.log.append(f"run of context {c} counted at {cycle}, before its search runs")
++            return
++        search.later.append(cycle)
++
++    def restart(self, context, performed):
++        """CTX_CONFIG.restart, taking effect in a cycle of performed. A symbol of the context
++        that is still in its loop update is rotated as before, but its words are dropped when
++        the restart comes by PILOT_TO_RESTART cycles after its last pilot, and a burst whose
++        search is not armed yet ends as a burst of a context in acquisition."""
++        low, high = performed
++        context.restart_window = performed
++        for symbol in reversed(self.symbols):
++            if symbol.context != context.index or not symbol.tracked:
++                continue
++            pilot = symbol.pilot_cycle if symbol.pilot_cycle is not None else symbol.start
++            armed = symbol.end + 1 + END_TO_SEARCH_ARM
++            if low >= armed and low > pilot + PILOT_TO_RESTART:
++                break
++            if low != high:
++                raise Ambiguous(f"restart of context {context.index} in {low}..{high} meets "
++                                f"burst {symbol.burst}")
++            if low < symbol.start + 1 + START_TO_LOOPS or symbol.research:
++                raise Ambiguous(f"restart of context {context.index} at {low} meets the start "
++                                f"or search of burst {symbol.burst}")
++
++            # words
++            entry = next((e for e in self.corrections if e.get("burst") == symbol.burst), None)
++            if entry is not None and low <= pilot + PILOT_TO_RESTART:
++                self.corrections.remove(entry)
++                context.ctx_freq, context.ctx_drift, context.ctx_phase = entry["before"]
++                self.log.append(f"restart at {low} drops the words of burst {symbol.burst}")
++
++            # search at the burst's end
++            if low < armed:
++                if self.symbols[-1] is not symbol or \
++                        self.completed_searches and self.completed_searches[-1][5][1] >= symbol.end:
++                    raise Ambiguous(f"restart of context {context.index}: the search may have "
++                                    f"changed since the end of burst {symbol.burst}")
++                symbol.candidate = self.requesting(context.index)
++                self.written(symbol)
  
-@@ -444,6 +465,80 @@
+     def abandon(self, t):
+         search = self.search
+@@ -444,6 +541,80 @@
              return free[0]
          return None
  
@@ -201,7 +336,6 @@
 +        context = self.contexts[c]
 +        standard_index = (self.config(c) >> 1) & 1
 +        context.advance_count(self.rw[regs.std_frame(standard_index)])
-+        context.last_symbol = index
 +        context.last_stream = stream
 +        context.last_headless = True
 +        self.remainder = None
@@ -216,6 +350,7 @@
 +        if self.held_run is not None:
 +            self.flags |= regs.FLAG_LOST_START
 +            self.lost_context = self.held_run
++            self.count_in_search(self.held_run, self.input_end + 1 + RUN_END_TO_COUNT, run=True)
 +            self.held_run = None
 +
 +    def check_run(self, t, address):
@@ -228,7 +363,7 @@
      # Bursts
  
      def burst(self, index, t, context_index, first_carrier, cells, fault=0, fault_index=0,
-@@ -455,34 +550,81 @@
+@@ -455,41 +626,88 @@
          if t + 1 <= self.reset_end:
              raise Ambiguous(f"burst {index} starts in core reset")
  
@@ -315,13 +450,21 @@
 -        context.advance_count(self.rw[regs.std_frame(standard_index)])
 +        if t <= context.restart_window[1]:
 +            raise Ambiguous(f"burst {index} at {t} meets the loop restart of context {context_index}")
++        self.count_in_search(context_index, t + 1)
 +        if not late:
 +            context.advance_count(self.rw[regs.std_frame(standard_index)])
 +        context.last_headless = False
  
          bank = self.choose_bank(t, first_carrier)
          if bank is None:
-@@ -507,7 +649,7 @@
+             self.flags |= regs.FLAG_OVERRUN
+             context.history_ok = False
+             context.tmcc_run = 0
+-            context.last_symbol = index
+             context.last_stream = stream
+             self.log.append(f"burst {index} dropped: no free bank")
+             return None
+@@ -507,16 +725,16 @@
  
          end_fill = t + count
          symbol = Symbol(index, context_index, standard_index, t, end_fill, bank, first_carrier, taken,
@@ -329,8 +472,18 @@
 +                        received=count, stream=stream, position=context.position, lead=lead)
          self.bank_symbol[bank] = symbol
          self.symbols.append(symbol)
-         context.last_symbol = index
-@@ -554,7 +696,7 @@
+-        context.last_symbol = index
+         context.last_stream = stream
+ 
+         if context.state == 0:
+             ruled_out = standard_index == ISDB and context.ruled_out >> (context.position % 4) & 1
+             symbol.candidate = self.requesting(context_index) and not ruled_out
+         else:
++            symbol.tracked = True
+             self.track(symbol, context, standard, t)
+         self.written(symbol)
+         return symbol
+@@ -554,7 +772,7 @@
                  raise Ambiguous(f"burst {symbol.burst} misses pilot {position} but not the last")
              phases.append(arith.bank_entry(symbol.taken[carrier]) & 0xFFFF)
          last_pilot_index = pilots[-1].carrier + d - symbol.first_carrier
@@ -339,7 +492,7 @@
  
          if not complete:
              self.flags |= regs.FLAG_LOST_PILOT
-@@ -571,24 +713,21 @@
+@@ -571,24 +789,21 @@
              history = context.history
          fit_a = self.rw[regs.fit_a(s, q)]
          fit_b = self.rw[regs.fit_b(s, q)]
@@ -370,7 +523,7 @@
          # frame from the TMCC word, from the next symbol on
          frame_mark = context.position == 0 and context.frame_known
          if valid:
-@@ -596,16 +735,33 @@
+@@ -596,16 +811,35 @@
              context.tmcc_run = min(context.tmcc_run + 1, 16)
          else:
              context.tmcc_run = 0
@@ -396,6 +549,7 @@
 +            context.restart_loops()
 +            context.restart_window = (pilot_cycle, pilot_cycle + PILOT_TO_UPDATE[1])
 +        else:
++            before = (context.ctx_freq, context.ctx_drift, context.ctx_phase)
 +            context.loop = update.state
 +            context.loop_valid = True
 +            context.ctx_freq = update.corr_freq
@@ -406,11 +560,12 @@
 +                self.log.append(f"burst {symbol.burst}: context {c} is incoherent and coasts")
 +            context.tracking_gains = update.state.count >= (gains >> 24) & 0xFF
 +            self.corrections.append({"context": c, "freq": update.corr_freq, "drift": update.corr_drift,
-+                                     "window": context.update_window})
++                                     "window": context.update_window, "burst": symbol.burst,
++                                     "before": before})
  
          # rotation
          symbol.estimated = True
-@@ -628,6 +784,35 @@
+@@ -628,6 +862,35 @@
          self.east.append({"burst": symbol.burst, "cells": cells, "cut_ok": False,
                            "pilot_cycle": pilot_cycle, "rotation": start})
  
@@ -961,6 +1116,24 @@
  
  PILOT_LIST = 0x400
  PATTERN = [0x800, 0xA00]
+--- a/model/session.py
++++ b/model/session.py
+@@ -74,11 +74,13 @@
+         busy = self.block.search is not None or self.block.bank_symbol != [None, None]
+         return HOST_SRAM_OP if address >= 0x400 and busy else HOST_OP
+ 
+-    def write(self, address, data, at=None, duration=None):
++    def write(self, address, data, at=None, duration=None, performed=None):
++        """performed is the cycle in which the write takes effect, where the case knows it
++        from the RTL. Without it the write may take effect in any cycle of its operation."""
+         if duration is None:
+             duration = self.access_time(address)
+         window = self.operation(vec.OP_WRITE, address, data, at=at, duration=duration)
+-        self.block.write(window[1], address, data)
++        self.block.write(window[1], address, data, (performed, performed) if performed is not None else window)
+         return window
+ 
+     def expect(self, address, at=None, duration=None):
 --- a/model/test_model.py
 +++ b/model/test_model.py
 @@ -208,9 +208,6 @@

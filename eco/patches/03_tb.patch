@@ -47,7 +47,7 @@
     * - ``isdb_frame +phase_mask``
       - ISDB-Tsb alone on 20-symbol frames, in three parts. Eight contexts
         acquire, four at offsets −32, +31, −13 and +22 and four mid-frame,
-@@ -147,21 +159,319 @@
+@@ -147,21 +159,321 @@
         position 10 dropped for want of a bank, both before the frame is
         known, and a core reset in the middle of a later word, after which
         both acquire and find their frame again. Then the phase mask
@@ -192,8 +192,10 @@
 +       5 while its frame is known, and ``CTX_CONFIG.restart`` of context 5
 +       reaches the sequencer in the cycle of that decision. The restart
 +       clears the candidate, so ``CTX_STATE[5]`` must read 0. The restart
-+       also meets the symbol's update, which sends no words, as for a
-+       confirmed move
++       also meets the symbol's update, so the symbol is sent east without
++       words, and its burst, which ends after the restart, is searched as
++       one of a context in acquisition. ``SEARCH_LAST`` and ``CTX_STATE``
++       are read after that search, which acquires the context again
 +     - closing review, restart gating
 +
 +The model tests of release 1.2 stand in ``model/test_eco.py``: ISDB-Tsb
@@ -378,7 +380,7 @@
  
  Frame starts
  ------------
-@@ -170,8 +480,9 @@
+@@ -170,8 +482,9 @@
  start against its own count of the stimulus. Each burst carries one
  transmitted symbol, so the bursts of a context number its symbols, and the
  first symbol that the vectors mark fixes frame position 0. The count then
@@ -390,7 +392,7 @@
  ISDB-Tsb. An east symbol belongs to the latest burst of its context that
  started at least 256 cycles before it, since a context's next burst may
  begin right after the last pilot and before the rotation.
-@@ -205,9 +516,14 @@
+@@ -205,9 +518,14 @@
         until a core reset or restart
       - ``frame check: CTX_STATE of context C reads V, frame unknown``
  
@@ -408,7 +410,7 @@
  starts from the vectors' first mark, that mark is judged only against the
  whole word before it, and a frame start that the model and the RTL both
  place wrongly is not caught by these checks. A read during which a
-@@ -219,7 +535,41 @@
+@@ -219,7 +537,41 @@
  
  The other runs' ISDB-Tsb contexts find no frame, because their frames of 16
  symbols cannot hold the word or, with frames of 204 symbols, the run ends
@@ -451,7 +453,7 @@
  
  Each check was seen to fail once. A copy of the RTL in the build folder
  holds five changes of the sequencer, each behind a define, and each build
-@@ -367,12 +717,24 @@
+@@ -367,12 +719,24 @@
  
  The phases add about 260,000 cycles to ``three_bursts``, 45,000 to
  ``idle_bursts``, 183,000 to ``sram_windows``, 27,000 to ``malformed`` and
@@ -482,7 +484,7 @@
  
  Vector files
  ------------
-@@ -410,6 +772,30 @@
+@@ -410,6 +774,30 @@
     * - ``corr.hex``
       - [51:48] context, [47:24] ``corr_freq``, [23:0] ``corr_drift``
  
@@ -513,7 +515,7 @@
  Timing that the specification bounds
  ------------------------------------
  
-@@ -586,17 +972,76 @@
+@@ -586,17 +974,76 @@
     * - 30, ``loop_filters``: bit 1 of ``16'h7FFF`` inverted in
         ``saturate16``, which ``u6_status_slope`` uses
       - not drawn

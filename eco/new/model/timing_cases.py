@@ -31,8 +31,9 @@ LAST_CELL_TO_ARM = 10
 # A host write of CTX_CONFIG reaches the sequencer about WRITE_TO_RESTART cycles after
 # the cycle of its operation in host.hex, in steps of the clk_reg period. In
 # restart_in_decision the candidate burst comes RESTART_LEAD cycles early, which puts its
-# decision on a cycle that the write reaches at that run's clk_reg phase. A word's
-# decision comes a cycle before its move.
+# decision on a cycle that the write reaches at that run's clk_reg phase. The model bounds a
+# write only by its operation, so the case gives it that cycle, which the meet check holds.
+# A word's decision comes a cycle before its move.
 WRITE_TO_RESTART = 29
 RESTART_LEAD = -1
 PILOT_TO_DECISION = PILOT_TO_MOVE - 1
@@ -97,7 +98,9 @@ def false_word_frames(session, tx):
 def restart_in_decision():
     """Context 5 knows its frame of 240 symbols, and a false word at count 32 makes a
     candidate. CTX_CONFIG.restart of context 5 lands in the cycle of that decision,
-    so the restart clears the candidate and the match must not write it afterwards."""
+    so the restart clears the candidate and the match must not write it afterwards.
+    The symbol is still in its update, so it is sent east without words, and its burst
+    ends after the restart and is searched, which acquires the context again."""
     session = Session("restart_in_decision", 153, reg_phase_ps=11900)
     session.frame = [8, 240]
     setup(session, standards=(ISDB,))
@@ -120,15 +123,17 @@ def restart_in_decision():
     symbol = session.burst(5, start)
     decision = start + symbol.last_pilot_index + PILOT_TO_DECISION
     session.write(regs.ctx_config(5), regs.config_word(True, ISDB, 16384, restart=True),
-                  at=decision - WRITE_TO_RESTART)
+                  at=decision - WRITE_TO_RESTART, performed=decision)
 
-    # The restart reaches the loops before the symbol's update is written back, so the
-    # symbol is sent east but sends no words, as for a confirmed move (specification,
-    # Synchronization word). The model writes the update first, so its words are dropped.
-    word = session.block.corrections.pop()
-    assert word["context"] == 5
     # offset and count are undefined after a restart
     session.operation(vec.OP_READ, regs.ctx_state(5), session.block.contexts[5].state_word(), 0x3F)
+
+    search = session.block.search
+    if search is None or search.symbol is not symbol:
+        raise ValueError("restart_in_decision: the restarted burst is not searched")
+    session.idle_until(search.end[1] + 200)
+    session.expect(regs.SEARCH_LAST)
+    session.expect(regs.ctx_state(5))
     return session.finish(session.host_free + 500), session
 
 
@@ -191,16 +196,11 @@ def run_before_search():
     tmcc_contexts(session, {5: (16, 1, 31)})
     t = session.host_free + 200
     symbol = session.burst(5, t)
-    searched = session.block.contexts[5].last_symbol
     if session.block.search is None or session.block.search.symbol is not symbol:
         raise ValueError("run_before_search: the first burst is not searched")
     run_cells = 4
     armed = t + len(session.vectors.bursts[-1].cells) - 1 + LAST_CELL_TO_ARM + 1
     session.burst(5, armed - RUN_END_TO_COUNT - run_cells, fault=vec.FAULT_NO_START, keep=run_cells)
-    # The model takes a later symbol of the searched context as ambiguous. This run
-    # counts before the search starts, so for the search the searched burst is still the
-    # context's last symbol.
-    session.block.contexts[5].last_symbol = searched
     t += 8000
     session.idle_until(t)
     session.expect(regs.FLAGS)
