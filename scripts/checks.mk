@@ -28,7 +28,7 @@ ifneq ($(ECO_LEVEL),)
 CHECKS += check-arrivals
 endif
 
-.PHONY: checks signoff signoff-level equiv-final clean-chk $(CHECKS) check-arrivals check-parasitics check-chains check-simulator clock-picture
+.PHONY: checks signoff signoff-level equiv-final clean-chk $(CHECKS) check-arrivals check-parasitics check-chains check-simulator clock-picture clock-coupling full-deck
 
 # Each check runs even when an earlier one fails, and the last line counts them.
 checks:
@@ -90,6 +90,31 @@ check-arrivals:
 	done; \
 	test $$status -eq 0 || echo "FAIL clock arrivals of $(notdir $(ARRIVAL_BASE_DB)) on $(notdir $(CHECK_ROUTED_DB)), see $(CHECK_DIR)/arrivals_*.log"; \
 	exit $$status
+
+# Capacitance that the ECO database adds on the clock nets of the start
+# database, by neighbour net and layer, and the share of each clock pin's
+# arrival change that it explains. It reads the tables of check-arrivals,
+# which fails while pins move, so that check is run first and is no
+# prerequisite. The start level's SPEF comes from its own check-parasitics.
+ifneq ($(ECO_LEVEL),)
+COUPLING_DIR := $(CHECK_DIR)/clock_coupling
+COUPLING_CORNER ?= slow
+clock-coupling: check-parasitics
+	@mkdir -p $(COUPLING_DIR)
+	python3 scripts/clock_coupling.py --base $(ECO_BASE) --eco $(BUILD_DIR) --out $(COUPLING_DIR) \
+	  --layout "$(LAYOUT)" --settings "$(PD_COMMON)" --sdc $(SDC_FUNC) --corner $(COUPLING_CORNER) \
+	  --threads $(CHECK_THREADS) 2>&1 | tee $(COUPLING_DIR)/clock_coupling.log
+endif
+
+# The kit's full rule deck, extra rules included, on the level's final GDS.
+# The release bars leave the extra rules out above 10,000 cells, so this runs
+# the sign-off command's rule check alone with them, in a folder of its own.
+# The extra rules run on one core and take over an hour at this size.
+FULL_DECK_OUT ?= $(CHECK_DIR)/full_deck
+full-deck:
+	@mkdir -p $(CHECK_DIR)
+	signoff run signoff/saloum_sync.full_deck.toml --only drc -D build=$(BUILD_DIR) -j $(THREADS) \
+	  --out $(FULL_DECK_OUT) 2>&1 | tee $(CHECK_DIR)/full_deck.log
 
 # Picture of the clock trees by region
 CLOCK_PICTURE := $(CHECK_DIR)/clock_tree.png
