@@ -142,7 +142,7 @@ proc top_net {inst gate_name} {
 
 # joins to 1.1 leaves
 # Each register first takes the nearest leaf of its own tree with room within
-# eco_clock_reach. The timer then compares each such leaf's 1.1 sinks with
+# eco_clock_join_reach. The timer then compares each such leaf's 1.1 sinks with
 # their arrival before, and the farthest new register leaves any leaf whose
 # sinks moved by more than eco_clock_join_shift, until none does.
 set joins {}
@@ -168,7 +168,7 @@ foreach entry $new_registers {
       set best_distance $gap
     }
   }
-  if {$best ne "" && $best_distance <= [dbu $eco_clock_reach]} {
+  if {$best ne "" && $best_distance <= [dbu $eco_clock_join_reach]} {
     dict lappend joins $best [list $inst $best_distance]
     dict incr room $best -1
   }

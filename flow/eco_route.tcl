@@ -61,6 +61,13 @@ foreach name $names {
 set held [base_clock_nets $changed]
 puts "$stage: [llength $held] clock nets of release 1.1 keep their wires"
 
+# Every route here keeps the tracks beside the held 1.1 clock wires free
+# (route_holding_wires in eco_settings.tcl): the nearest legal track on each
+# side of each clock wire on Metal2 to Metal5 is blocked while the router
+# runs, leaving room only at the pins that the new wires must reach, and the
+# stage reports the wires that still lie beside or along a clock wire. In
+# release 1.2 the new wires took those tracks, and their coupling made 975
+# 1.1 clock pins arrive more than 20 ps late at the slow corner.
 proc route {stage} {
   lassign [split $::signal_layers -] bottom_layer top_layer
   set route_log [route_holding_wires $::held [list -output_drc [stage_file $stage drc.rpt] \

@@ -16,9 +16,14 @@ set eco_place_density 0.7
 # A new register is drawn this many times as strongly to the nearest leaf of
 # its clock tree as to its logic.
 set eco_clock_pull 2.0
-# A new register may join a 1.1 leaf with room within this reach (um), and a
-# scan enable leaf likewise.
+# A new register may join a scan enable leaf of 1.1 with room within this
+# reach (um).
 set eco_clock_reach 60.0
+# A new register may join a 1.1 clock leaf with room within this reach (um).
+# Release 1.2's two joins, each estimated under 4 ps, kept six 1.1 sinks of
+# leaf 26 of the register tap 23 ps late after routing, with the coupling of
+# the patch's wires taken out, so no register joins a 1.1 leaf.
+set eco_clock_join_reach 0.0
 # A join stands only if no 1.1 sink on the leaf moves by more than this (ns,
 # slow corner, estimated wires). The leaf is routed again, and a join that
 # the estimate put at 8 ps moved its sinks by 19 ps after routing.
@@ -167,6 +172,53 @@ proc route_holding_wires {nets options {passes 6}} {
   foreach name $names {
     dict set before $name [wire_signature $name]
   }
+  set wires_before [wire_lengths]
+  report_clock_tracks [base_clock_nets] [routed_nets] {} 1
+  set beside_before $::clock_track_wires
+  # 1.1 clock nets that the caller leaves out of the held ones gained pins
+  set kept {}
+  foreach name $names {
+    dict set kept $name 1
+  }
+  set joined [lmap net [base_clock_nets] {expr {[dict exists $kept [$net getName]] ? [continue] : $net}}]
+  set blockages [block_clock_tracks [base_clock_nets] $joined]
+  set status [catch {route_trials $names $first $before $options $passes} log]
+  release_clock_tracks $blockages
+  if {$status} {
+    error $log
+  }
+  set routed {}
+  dict for {name length} [wire_lengths] {
+    if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $length} {
+      lappend routed [[ord::get_db_block] findNet $name]
+    }
+  }
+  set ::clock_track_figures [report_clock_tracks [base_clock_nets] $routed $beside_before]
+  return $log
+}
+
+proc routed_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc wire_lengths {} {
+  set lengths {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {![$net isSpecial] && $wire ne "NULL"} {
+      dict set lengths [$net getName] [list [$wire getLength] [$wire length]]
+    }
+  }
+  return $lengths
+}
+
+proc route_trials {names first before options passes} {
   set fixed {}
   set added {}
   set free {}
@@ -243,4 +295,383 @@ proc place_clear_of_wires {cells nets} {
     odb::dbBlockage_destroy $blockage
   }
   return [llength $blockages]
+}
+
+# Free tracks beside the 1.1 clock wires
+# Release 1.2's route put new wires on the tracks next to held 1.1 clock
+# wires, and the coupling moved 975 1.1 clock pins by more than 20 ps at the
+# slow corner. Before each ECO route, the nearest legal track on either side
+# of every held clock wire on Metal2 to Metal5 is blocked wherever it is still
+# empty, so that no wire routed in the ECO can take it. Wires already there
+# keep their place (with spacing around them), and so do the pins of the nets
+# still to be routed. The blockages are removed after the route, before the
+# database is written.
+set clock_track_layers {Metal2 Metal3 Metal4 Metal5}
+# Pins of unrouted nets keep this much room (um) free of blockages, for
+# their access vias and stubs, on the layers that reach a Metal1 pin (via1
+# onto Metal2, via2 onto Metal3). Above them a blocked track costs no pin
+# access, and a hole there would let any net's wire beside a clock wire.
+set clock_track_pin_room 0.6
+set clock_track_pin_layers {Metal2 Metal3}
+# A new wire may run parallel over or under a held clock wire, on the next
+# layer, for at most this length (um).
+set clock_track_overlap_limit 2.0
+# The blockage stays this far (um) off the clock wire's side of its track, so
+# that a via pad, 0.045 um wider than the wire on each side, can still land
+# on the clock wire. Without it no stub could reach a 1.1 clock net on Metal3
+# or Metal5 (0.42 um pitch), and the router took up and rerouted the register
+# tap's top net when its new branch buffer joined it.
+set clock_track_pad_room 0.05
+
+proc track_grid {layer} {
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    lassign [$grid getGridPatternY 0] origin count step
+  } else {
+    lassign [$grid getGridPatternX 0] origin count step
+  }
+  return [list $origin $step]
+}
+
+# Box of a shape as {layer along_low along_high across_low across_high} in
+# the preferred direction of its layer
+proc oriented_box {layer x1 y1 x2 y2} {
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    return [list [$layer getName] $x1 $x2 $y1 $y2]
+  }
+  return [list [$layer getName] $y1 $y2 $x1 $x2]
+}
+
+# Nearest legal free track on either side of each clock wire that runs in
+# its layer's direction
+proc clock_track_bands {nets} {
+  set tech [[ord::get_db] getTech]
+  set bands {}
+  set pad_room [dbu $::clock_track_pad_room]
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach name $::clock_track_layers {
+    set layer [$tech findLayer $name]
+    dict set geometry $name [list {*}[track_grid $layer] [$layer getWidth] [$layer getSpacing]]
+  }
+  foreach net $nets {
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [$shape getTechLayer]
+      set name [$layer getName]
+      if {$name ni $::clock_track_layers} {
+        continue
+      }
+      lassign [oriented_box $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] name low high across_low across_high
+      if {$high - $low < $across_high - $across_low} {
+        continue
+      }
+      lassign [dict get $geometry $name] origin step width spacing
+      set half [expr {$width / 2}]
+      set above [expr {$origin + $step * int(ceil(double($across_high + $spacing + $half - $origin) / $step))}]
+      set below [expr {$origin + $step * int(floor(double($across_low - $spacing - $half - $origin) / $step))}]
+      lappend bands [list $name $low $high [expr {$above - $half + $pad_room}] [expr {$above + $half}] [$net getName]]
+      lappend bands [list $name $low $high [expr {$below - $half}] [expr {$below + $half - $pad_room}] [$net getName]]
+    }
+  }
+  return $bands
+}
+
+# Every shape of the routing layers that a band must leave alone: wires and
+# vias of all nets, supplies included, SRAMs, and the pins of unrouted nets
+# and of the routed nets in 'joined', which have new pins to reach
+proc clock_track_keepouts {{joined {}}} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set keepouts {}
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  set room [dbu $::clock_track_pin_room]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          set layers {}
+          if {[$box isVia]} {
+            set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+            set layers [list [$via getBottomLayer] [$via getTopLayer]]
+          } else {
+            set layers [list [$box getTechLayer]]
+          }
+          foreach layer $layers {
+            lappend keepouts [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+      continue
+    }
+    if {[$net getWire] eq "NULL" || $net in $joined} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        foreach iterm [$net getITerms] {
+          set box [$iterm getBBox]
+          foreach name $::clock_track_pin_layers {
+            lappend keepouts [list $name [expr {[$box xMin] - $room}] [expr {[$box yMin] - $room}] \
+              [expr {[$box xMax] + $room}] [expr {[$box yMax] + $room}]]
+          }
+        }
+      }
+      if {[$net getWire] eq "NULL"} {
+        continue
+      }
+    }
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        set layers [list [$via getBottomLayer] [$via getTopLayer]]
+      } else {
+        set layers [list [$shape getTechLayer]]
+      }
+      foreach layer $layers {
+        lappend keepouts [list [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      foreach name $::clock_track_layers {
+        lappend keepouts [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $keepouts
+}
+
+# Blocks the free parts of the bands of the given clock nets and returns the
+# blockages. The nets in 'joined' keep their wires but have new pins.
+proc block_clock_tracks {nets {joined {}}} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set tile [dbu 10.0]
+  set bands [clock_track_bands $nets]
+
+  # keep-outs by layer and tile, in the layer's own direction
+  set index {}
+  foreach keepout [clock_track_keepouts $joined] {
+    lassign $keepout name x1 y1 x2 y2
+    if {$name ni $::clock_track_layers} {
+      continue
+    }
+    set layer [$tech findLayer $name]
+    set spacing [$layer getSpacing]
+    set end_spacing [expr {$spacing + [$layer getWidth]}]
+    lassign [oriented_box $layer $x1 $y1 $x2 $y2] name low high across_low across_high
+    set entry [list [expr {$low - $end_spacing}] [expr {$high + $end_spacing}] \
+      [expr {$across_low - $spacing}] [expr {$across_high + $spacing}]]
+    for {set a [expr {[lindex $entry 2] / $tile}]} {$a <= [lindex $entry 3] / $tile} {incr a} {
+      for {set b [expr {[lindex $entry 0] / $tile}]} {$b <= [lindex $entry 1] / $tile} {incr b} {
+        dict lappend index "$name,$a,$b" $entry
+      }
+    }
+  }
+
+  set blockages {}
+  set length 0
+  foreach band $bands {
+    lassign $band name low high across_low across_high
+    set pieces [list [list $low $high]]
+    set seen {}
+    for {set a [expr {$across_low / $tile}]} {$a <= $across_high / $tile} {incr a} {
+      for {set b [expr {$low / $tile}]} {$b <= $high / $tile} {incr b} {
+        if {![dict exists $index "$name,$a,$b"]} {
+          continue
+        }
+        foreach entry [dict get $index "$name,$a,$b"] {
+          lassign $entry cut_low cut_high keep_low keep_high
+          if {$keep_high <= $across_low || $keep_low >= $across_high || $cut_high <= $low || $cut_low >= $high} {
+            continue
+          }
+          set left {}
+          foreach piece $pieces {
+            lassign $piece piece_low piece_high
+            if {$cut_high <= $piece_low || $cut_low >= $piece_high} {
+              lappend left $piece
+              continue
+            }
+            if {$cut_low > $piece_low} {
+              lappend left [list $piece_low $cut_low]
+            }
+            if {$cut_high < $piece_high} {
+              lappend left [list $cut_high $piece_high]
+            }
+          }
+          set pieces $left
+        }
+      }
+    }
+    set layer [$tech findLayer $name]
+    foreach piece $pieces {
+      lassign $piece piece_low piece_high
+      if {$piece_high - $piece_low < [$layer getWidth]} {
+        continue
+      }
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        set box [list $piece_low $across_low $piece_high $across_high]
+      } else {
+        set box [list $across_low $piece_low $across_high $piece_high]
+      }
+      lappend blockages [odb::dbObstruction_create $block $layer {*}$box]
+      incr length [expr {$piece_high - $piece_low}]
+    }
+  }
+  puts "clock tracks: [llength $bands] tracks beside [llength $nets] 1.1 clock nets,\
+    [llength $blockages] blockages of [format %.0f [microns $length]] um"
+  return $blockages
+}
+
+proc release_clock_tracks {blockages} {
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+}
+
+# Wires of the given nets on the blocked tracks beside held clock wires, and
+# runs over or under a held clock wire on the next layer, along it. Wires
+# listed in 'before' (from an earlier call's ::clock_track_wires) were there
+# before the route and are not counted. A wire beside a clock wire within the
+# pin room of one of its own net's pins is counted as a stub.
+proc report_clock_tracks {held nets {before {}} {quiet 0}} {
+  set tech [[ord::get_db] getTech]
+  set tile [dbu 10.0]
+  set index {}
+  foreach band [clock_track_bands $held] {
+    lassign $band name low high across_low across_high
+    for {set b [expr {$low / $tile}]} {$b <= $high / $tile} {incr b} {
+      dict lappend index "beside,$name,$b,[expr {$across_low / $tile}]" [lrange $band 1 4]
+    }
+  }
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net $held {
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ni $::clock_track_layers} {
+        continue
+      }
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      for {set x [expr {[lindex $box 0] / $tile}]} {$x <= [lindex $box 2] / $tile} {incr x} {
+        for {set y [expr {[lindex $box 1] / $tile}]} {$y <= [lindex $box 3] / $tile} {incr y} {
+          dict lappend index "clock,[[$shape getTechLayer] getName],$x,$y" $box
+        }
+      }
+    }
+  }
+
+  set beside 0
+  set beside_length 0
+  set stubs 0
+  set beside_nets {}
+  set overlaps {}
+  set ::clock_track_wires {}
+  set room [dbu $::clock_track_pin_room]
+  foreach net $nets {
+    if {[$net getWire] eq "NULL"} {
+      continue
+    }
+    set pins [lmap iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      list [expr {[$box xMin] - $room}] [expr {[$box yMin] - $room}] [expr {[$box xMax] + $room}] [expr {[$box yMax] + $room}]
+    }]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [$shape getTechLayer]
+      set name [$layer getName]
+      if {$name ni $::clock_track_layers} {
+        continue
+      }
+      lassign [oriented_box $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] name low high across_low across_high
+      set found {}
+      for {set b [expr {$low / $tile}]} {$b <= $high / $tile} {incr b} {
+        for {set a [expr {$across_low / $tile}]} {$a <= $across_high / $tile} {incr a} {
+          if {![dict exists $index "beside,$name,$b,$a"]} {
+            continue
+          }
+          foreach band [dict get $index "beside,$name,$b,$a"] {
+            lassign $band band_low band_high band_across_low band_across_high
+            set run [expr {min($high, $band_high) - max($low, $band_low)}]
+            if {$run > 0 && $across_low < $band_across_high && $across_high > $band_across_low} {
+              dict set found $band $run
+            }
+          }
+        }
+      }
+      set key [list [$net getName] $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {[dict size $found] > 0} {
+        dict set ::clock_track_wires $key 1
+      }
+      if {[dict exists $before $key]} {
+        continue
+      }
+      dict for {band run} $found {
+        incr beside
+        incr beside_length $run
+        dict set beside_nets [$net getName] 1
+        foreach pin $pins {
+          lassign $pin x1 y1 x2 y2
+          if {[$shape xMin] < $x2 && [$shape xMax] > $x1 && [$shape yMin] < $y2 && [$shape yMax] > $y1} {
+            incr stubs
+            break
+          }
+        }
+      }
+
+      # next layers, along the clock wire
+      set level [$layer getRoutingLevel]
+      foreach other [list [expr {$level - 1}] [expr {$level + 1}]] {
+        set neighbour [$tech findRoutingLayer $other]
+        if {$neighbour eq "NULL" || [$neighbour getName] ni $::clock_track_layers} {
+          continue
+        }
+        set seen {}
+        for {set x [expr {[$shape xMin] / $tile}]} {$x <= [$shape xMax] / $tile} {incr x} {
+          for {set y [expr {[$shape yMin] / $tile}]} {$y <= [$shape yMax] / $tile} {incr y} {
+            if {![dict exists $index "clock,[$neighbour getName],$x,$y"]} {
+              continue
+            }
+            foreach box [dict get $index "clock,[$neighbour getName],$x,$y"] {
+              if {[dict exists $seen $box]} {
+                continue
+              }
+              dict set seen $box 1
+              lassign $box x1 y1 x2 y2
+              set dx [expr {min($x2, [$shape xMax]) - max($x1, [$shape xMin])}]
+              set dy [expr {min($y2, [$shape yMax]) - max($y1, [$shape yMin])}]
+              if {$dx <= 0 || $dy <= 0} {
+                continue
+              }
+              # a crossing covers no more than the wider of the two widths
+              set run [expr {[$neighbour getDirection] eq "HORIZONTAL" ? $dx : $dy}]
+              lappend overlaps [list $run [$net getName] [$neighbour getName]]
+            }
+          }
+        }
+      }
+    }
+  }
+  set limit [dbu $::clock_track_overlap_limit]
+  set runs [lsort -integer -decreasing -index 0 $overlaps]
+  set longest [expr {[llength $runs] ? [lindex $runs 0 0] : 0}]
+  set over [llength [lmap run $runs {expr {[lindex $run 0] > $limit ? 1 : [continue]}}]]
+  if {$quiet} {
+    return
+  }
+  puts "clock tracks: [dict size $beside_nets] of [llength $nets] nets with $beside new wires beside held clock wires\
+    ([format %.1f [microns $beside_length]] um, $stubs of them stubs at their own pins), longest run over or under\
+    one [format %.2f [microns $longest]] um, $over runs over [format %.1f $::clock_track_overlap_limit] um"
+  foreach run [lrange $runs 0 4] {
+    puts "  [format %.2f [microns [lindex $run 0]]] um: [lindex $run 1] along a clock wire on [lindex $run 2]"
+  }
+  return [list $beside $beside_length $stubs $longest $over]
 }
