@@ -181,7 +181,34 @@ proc route_holding_wires {nets options {passes 6}} {
     dict set kept $name 1
   }
   set joined [lmap net [base_clock_nets] {expr {[dict exists $kept [$net getName]] ? [continue] : $net}}]
-  set blockages [block_clock_tracks [base_clock_nets] $joined]
+
+  # joined 1.1 clock nets first
+  # The router lays a net with a new or lost pin anew, and beside blocked
+  # tracks the register tap's top net came back 47 fF heavier. So a first
+  # route, without blockages, joins those nets as release 1.2 did. Their
+  # wires are then held with the others, every other wire of that route is
+  # taken up, and the second route keeps the tracks clear.
+  if {[llength $joined] > 0} {
+    route_trials $names $first $before $options $passes
+    set block [ord::get_db_block]
+    set taken 0
+    dict for {name length} [wire_lengths] {
+      set net [$block findNet $name]
+      if {$net in $joined || ([dict exists $wires_before $name] && [dict get $wires_before $name] eq $length)} {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr taken
+    }
+    foreach net $joined {
+      lappend names [$net getName]
+      dict set before [$net getName] [wire_signature [$net getName]]
+    }
+    puts "clock tracks: [llength $joined] 1.1 clock nets with new or lost pins joined without blockages,\
+      $taken other nets taken up again"
+  }
+
+  set blockages [block_clock_tracks [base_clock_nets]]
   set status [catch {route_trials $names $first $before $options $passes} log]
   release_clock_tracks $blockages
   if {$status} {
@@ -189,8 +216,9 @@ proc route_holding_wires {nets options {passes 6}} {
   }
   set routed {}
   dict for {name length} [wire_lengths] {
-    if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne $length} {
-      lappend routed [[ord::get_db_block] findNet $name]
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ni $joined && (![dict exists $wires_before $name] || [dict get $wires_before $name] ne $length)} {
+      lappend routed $net
     }
   }
   set ::clock_track_figures [report_clock_tracks [base_clock_nets] $routed $beside_before]
