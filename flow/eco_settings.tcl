@@ -47,9 +47,11 @@ set eco_clock_group_span 300.0
 # eco_clock_head_room (ns) between its top net and its 1.1 flops takes the
 # weakest, and a branch buffer behind it. The buf_16 on the register
 # region's top net, for one new register, moved its 1.1 flops by up to 37 ps
-# after routing.
+# after routing, and a buf_8 put at 4.6 ps on the correlator tap's ungated
+# top net moved its worst 1.1 flop by 9.5 ps (release 1.2), so the bound is
+# about a third of the 20 ps that a 1.1 flop may move.
 set eco_clock_top_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
-set eco_clock_top_shift 0.006
+set eco_clock_top_shift 0.003
 set eco_clock_top_reference sg13g2_dlygate4sd1_1
 set eco_clock_head_room 0.8
 # An ungated top net takes a branch only if its 1.1 flops arrive at least
@@ -208,20 +210,35 @@ proc route_holding_wires {nets options {passes 6}} {
       $taken other nets taken up again"
   }
 
-  set blockages [block_clock_tracks [base_clock_nets]]
-  set status [catch {route_trials $names $first $before $options $passes} log]
-  release_clock_tracks $blockages
-  if {$status} {
-    error $log
-  }
-  set routed {}
-  dict for {name length} [wire_lengths] {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net ni $joined && (![dict exists $wires_before $name] || [dict get $wires_before $name] ne $length)} {
-      lappend routed $net
+  set block [ord::get_db_block]
+  for {set round 0} {1} {incr round} {
+    set blockages [block_clock_tracks [base_clock_nets]]
+    set status [catch {route_trials $names $first $before $options $passes} log]
+    release_clock_tracks $blockages
+    if {$status} {
+      error $log
     }
+    set routed {}
+    dict for {name length} [wire_lengths] {
+      set net [$block findNet $name]
+      if {$net ni $joined && (![dict exists $wires_before $name] || [dict get $wires_before $name] ne $length)} {
+        lappend routed $net
+      }
+    }
+    set ::clock_track_figures [report_clock_tracks [base_clock_nets] $routed $beside_before]
+
+    # Pins of the nets still to be routed keep room on Metal2 and Metal3,
+    # and another net can take a track beside a clock wire there. Such nets
+    # are routed once more, when only their own pins keep room.
+    if {[dict size $::clock_track_offenders] == 0 || $round == $::clock_track_rounds} {
+      break
+    }
+    foreach name [dict keys $::clock_track_offenders] {
+      odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    puts "clock tracks: [dict size $::clock_track_offenders] nets with wires beside clock wires away from\
+      their own pins routed again"
   }
-  set ::clock_track_figures [report_clock_tracks [base_clock_nets] $routed $beside_before]
   return $log
 }
 
@@ -341,6 +358,14 @@ set clock_track_layers {Metal2 Metal3 Metal4 Metal5}
 # access, and a hole there would let any net's wire beside a clock wire.
 set clock_track_pin_room 0.6
 set clock_track_pin_layers {Metal2 Metal3}
+# Clock nets above the leaves keep this many tracks free on either side.
+# With one, the patch's wires on the second track still added 20 fF to the
+# correlator tap's first tree net, which moves every sink below it, where a
+# leaf's coupling moves only its own flops.
+set clock_track_upper_tracks 2
+# Routes after the first for the nets whose wires lie beside a clock wire
+# away from their own pins
+set clock_track_rounds 2
 # A new wire may run parallel over or under a held clock wire, on the next
 # layer, for at most this length (um).
 set clock_track_overlap_limit 2.0
@@ -370,9 +395,29 @@ proc oriented_box {layer x1 y1 x2 y2} {
   return [list [$layer getName] $y1 $y2 $x1 $x2]
 }
 
+# A net that drives only clock buffers and gates
+proc upper_clock_net {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set driven 0
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+        set driven 1
+      }
+    }
+    if {!$driven} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Nearest legal free track on either side of each clock wire that runs in
-# its layer's direction
-proc clock_track_bands {nets} {
+# its layer's direction, and with 'all' the further tracks that a net above
+# the leaves keeps free
+proc clock_track_bands {nets {all 0}} {
   set tech [[ord::get_db] getTech]
   set bands {}
   set pad_room [dbu $::clock_track_pad_room]
@@ -383,6 +428,7 @@ proc clock_track_bands {nets} {
     dict set geometry $name [list {*}[track_grid $layer] [$layer getWidth] [$layer getSpacing]]
   }
   foreach net $nets {
+    set tracks [expr {$all && [upper_clock_net $net] ? $::clock_track_upper_tracks : 1}]
     $shapes begin [$net getWire]
     while {[$shapes next $shape]} {
       if {[$shape isVia]} {
@@ -403,6 +449,11 @@ proc clock_track_bands {nets} {
       set below [expr {$origin + $step * int(floor(double($across_low - $spacing - $half - $origin) / $step))}]
       lappend bands [list $name $low $high [expr {$above - $half + $pad_room}] [expr {$above + $half}] [$net getName]]
       lappend bands [list $name $low $high [expr {$below - $half}] [expr {$below + $half - $pad_room}] [$net getName]]
+      for {set track 1} {$track < $tracks} {incr track} {
+        set offset [expr {$track * $step}]
+        lappend bands [list $name $low $high [expr {$above + $offset - $half}] [expr {$above + $offset + $half}] [$net getName]]
+        lappend bands [list $name $low $high [expr {$below - $offset - $half}] [expr {$below - $offset + $half}] [$net getName]]
+      }
     }
   }
   return $bands
@@ -480,7 +531,7 @@ proc block_clock_tracks {nets {joined {}}} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set tile [dbu 10.0]
-  set bands [clock_track_bands $nets]
+  set bands [clock_track_bands $nets 1]
 
   # keep-outs by layer and tile, in the layer's own direction
   set index {}
@@ -600,6 +651,7 @@ proc report_clock_tracks {held nets {before {}} {quiet 0}} {
   set beside_nets {}
   set overlaps {}
   set ::clock_track_wires {}
+  set ::clock_track_offenders {}
   set room [dbu $::clock_track_pin_room]
   foreach net $nets {
     if {[$net getWire] eq "NULL"} {
@@ -642,16 +694,22 @@ proc report_clock_tracks {held nets {before {}} {quiet 0}} {
       if {[dict exists $before $key]} {
         continue
       }
+      set stub 0
+      foreach pin $pins {
+        lassign $pin x1 y1 x2 y2
+        if {[$shape xMin] < $x2 && [$shape xMax] > $x1 && [$shape yMin] < $y2 && [$shape yMax] > $y1} {
+          set stub 1
+          break
+        }
+      }
       dict for {band run} $found {
         incr beside
         incr beside_length $run
         dict set beside_nets [$net getName] 1
-        foreach pin $pins {
-          lassign $pin x1 y1 x2 y2
-          if {[$shape xMin] < $x2 && [$shape xMax] > $x1 && [$shape yMin] < $y2 && [$shape yMax] > $y1} {
-            incr stubs
-            break
-          }
+        if {$stub} {
+          incr stubs
+        } else {
+          dict set ::clock_track_offenders [$net getName] 1
         }
       }
 

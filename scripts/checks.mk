@@ -100,6 +100,7 @@ ifneq ($(ECO_LEVEL),)
 COUPLING_DIR := $(CHECK_DIR)/clock_coupling
 COUPLING_CORNER ?= slow
 clock-coupling: check-parasitics
+	$(MAKE) --no-print-directory ECO_LEVEL= BUILD_DIR=$(ECO_BASE) DESIGN_JSON=design.json SIGNOFF_DEFINES= check-parasitics
 	@mkdir -p $(COUPLING_DIR)
 	python3 scripts/clock_coupling.py --base $(ECO_BASE) --eco $(BUILD_DIR) --out $(COUPLING_DIR) \
 	  --layout "$(LAYOUT)" --settings "$(PD_COMMON)" --sdc $(SDC_FUNC) --corner $(COUPLING_CORNER) \
