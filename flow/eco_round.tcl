@@ -180,6 +180,7 @@ if {[string trim $limits_log] ne ""} {
   lappend failing limits
 }
 puts "$stage: before the ECO: [expr {[llength $failing] ? [join $failing {, }] : {no violations}}]"
+set start_setup [worst_slack -max -scene slow]
 
 if {[llength $failing] > 0} {
   # One round on the routed design: repair on the extracted wires, move only
@@ -240,7 +241,15 @@ if {[llength $failing] > 0} {
     $net setDoNotTouch 0
   }
 
-  repair_timing -setup
+  # Near closure a round changes a few cells at a time. The full repair of
+  # a round that started 0.067 ns short added 489 buffers in the sequencer,
+  # and seating them moved a launching register by 87 um, which left the
+  # round 0.84 ns short.
+  if {$start_setup > -$eco_few_cells_miss} {
+    repair_timing -setup -few_cells
+  } else {
+    repair_timing -setup
+  }
   repair_timing -hold -hold_margin $eco_hold_margin
   buffer_bare_inputs
 

@@ -122,6 +122,9 @@ set eco_shift_reach 3.0
 # better than sign-off and the worst setup 58 ps worse, so hold repair keeps a
 # small margin.
 set eco_hold_margin 0.02
+# A round that starts within this setup miss (ns) repairs a few cells at a
+# time.
+set eco_few_cells_miss 0.3
 # Percent of Liberty's slew and capacitance limits that the rounds keep in
 # hand, for the difference between the flow's extraction and sign-off's
 set eco_limit_margin 5
