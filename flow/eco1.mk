@@ -52,12 +52,15 @@ $(eval $(call layout_stage,2_route,eco_route,1_patch))
 # Timing rounds. The 1.1 flow's round left the patch's cones 0.95 ns short at
 # the slow corner, also when run twice, with weak cells driving nets of
 # 0.15 pF and more, so the functional rounds let repair spend more area, on
-# the patch's cells alone (flow/eco_round.tcl). The second acts only if the
-# first leaves a violation. The shift round is the same, since repair in the
-# 1.1 flow's own round shifted two 1.1 cells there (run 018).
+# the patch's cells alone (flow/eco_round.tcl). The later ones act only if
+# the one before leaves a violation. Beside the free clock tracks the second
+# round still ended 0.106 ns short on a path of 1.1 cells, so there is a
+# third. The shift round is the same, since repair in the 1.1 flow's own
+# round shifted two 1.1 cells there (run 018).
 $(eval $(call layout_stage,3_eco,eco_round,2_route,flow/eco.tcl))
 $(eval $(call layout_stage,4_eco_again,eco_round,3_eco,flow/eco.tcl))
-$(eval $(call layout_stage,5_eco_shift,eco_round,4_eco_again,flow/eco.tcl $(SDC_SHIFT)))
+$(eval $(call layout_stage,4_eco_last,eco_round,4_eco_again,flow/eco.tcl))
+$(eval $(call layout_stage,5_eco_shift,eco_round,4_eco_last,flow/eco.tcl $(SDC_SHIFT)))
 $(PD_DIR)/5_eco_shift.odb: private export MODE_SDC := $(SDC_SHIFT)
 $(eval $(call layout_stage,final,final,5_eco_shift))
 
