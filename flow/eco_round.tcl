@@ -49,7 +49,9 @@ proc base_changes {cells kind} {
 }
 
 # Combinational cells of release 1.1 on the failing setup paths, worst path
-# first, at most count of them
+# first, at most count of them. Buffers and inverters count unless they drive
+# a clock net: with every buffer and inverter held, no round could size up
+# the inv_2 that drove 275 fF on the last failing path.
 proc release_on_failing_paths {cells count} {
   set block [ord::get_db_block]
   set released {}
@@ -67,8 +69,7 @@ proc release_on_failing_paths {cells count} {
       set name [get_full_name [get_property $pin instance]]
       set inst [$block findInst $name]
       if {$inst eq "NULL" || ![dict exists $cells $name] || $name in $released || [$inst isDoNotTouch]
-          || [[$inst getMaster] isBlock] || [is_clock_repeater $inst] || [is_register $inst]
-          || [drives_clock $inst]} {
+          || [[$inst getMaster] isBlock] || [is_register $inst] || [drives_clock $inst]} {
         continue
       }
       lappend released $name
