@@ -242,6 +242,10 @@ proc route_holding_wires {nets options {passes 6}} {
     puts "clock tracks: [dict size $::clock_track_offenders] nets with wires beside clock wires away from\
       their own pins routed again"
   }
+  lassign $::clock_track_figures beside length stubs longest over
+  if {$over > 0} {
+    error "$over new wires run over or under a held clock wire for more than $::clock_track_overlap_limit um"
+  }
   return $log
 }
 
@@ -370,8 +374,11 @@ set clock_track_upper_tracks 2
 # away from their own pins
 set clock_track_rounds 2
 # A new wire may run parallel over or under a held clock wire, on the next
-# layer, for at most this length (um).
-set clock_track_overlap_limit 2.0
+# layer, for at most this length (um), or the route stage fails. Such a run
+# couples far less for each um than a wire on the next track, where the
+# coupling report fits 0.09 fF/um and finds no term for overlap, so a few um
+# are allowed. The router's jogs reach about 3 um.
+set clock_track_overlap_limit 4.0
 # The blockage stays this far (um) off the clock wire's side of its track, so
 # that a via pad, 0.045 um wider than the wire on each side, can still land
 # on the clock wire. Without it no stub could reach a 1.1 clock net on Metal3
