@@ -10,14 +10,18 @@ REASON = (
     "its new registers under their RTL names, buffers that keep the new loads off existing nets, "
     "new leaf buffers of the clock and scan enable trees, and the buffers and resized cells of "
     "the timing rounds that follow (repair names). It removes the cells of the replaced cones, "
-    "which nothing reads any more. Release 1.1 cells listed by name after them were resized by "
-    "setup repair on a failing path, or shifted by a few sites beside such a cell, as each "
-    "entry's comment says. Every other cell, pin and the clock tree stay as in release 1.1."
+    "which nothing reads any more. Release 1.1 cells listed by name after them were moved: "
+    "resized by setup repair on a failing path and seated again, or shifted by a few sites "
+    "beside such a cell, as each entry's comment says. Release 1.1 cells that were only resized "
+    "keep their place, which is all that the frozen placement holds. Every other cell, pin and "
+    "the clock tree stay as in release 1.1."
 )
 CHANGE_REASONS = {
     "resized": "resized by setup repair on a failing path",
     "moved": "shifted in its row beside a resized cell",
 }
+# A resized cell that moved was seated again by the legalizer, not shifted beside another.
+RESIZED_AND_MOVED = "resized by setup repair on a failing path and seated again"
 
 # Cells that the timing rounds add, by the names that repair gives them. Each must match a
 # change of the frozen placement or clock tree, so only the kinds that did so on the patch
@@ -64,14 +68,20 @@ def setting(path, name):
 
 
 def base_changes(path):
-    notes = {}
+    kinds = {}
     with open(path) as changes:
         for line in changes:
             words = line.split()
             if len(words) != 2 or words[0] not in CHANGE_REASONS:
                 sys.exit(f"{path}: cannot read {line.strip()!r}")
             kind, name = words
-            notes[name] = ", ".join(filter(None, [notes.get(name), CHANGE_REASONS[kind]]))
+            kinds.setdefault(name, set()).add(kind)
+    # Only a moved cell is a change of the frozen placement; a cell that was
+    # only resized keeps its place and must not be listed.
+    notes = {}
+    for name, found in kinds.items():
+        if "moved" in found:
+            notes[name] = RESIZED_AND_MOVED if "resized" in found else CHANGE_REASONS["moved"]
     return notes
 
 
@@ -126,7 +136,7 @@ def main():
                               ("nets_rerouted", rerouted_goal)):
             out.write(f'[[goal]]\nfigure = "{figure}"\nmax = {bound}\n\n')
     print(f"{options.out}: {len(patterns)} added-cell patterns, {len(names)} removed cells, "
-          f"{len(changes)} changed release 1.1 cells")
+          f"{len(changes)} moved release 1.1 cells")
 
 
 if __name__ == "__main__":
