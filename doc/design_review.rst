@@ -302,7 +302,8 @@ record under ``runs/``.
        context. The same check would catch a false first match, which has
        a chance of about 2 in 2^16 in each of the 203 other windows of a
        frame when the TMCC content is random.
-     - Release 1.2 (the ECO level): a run of cells with no burst open is
+
+       Release 1.2 (the ECO level): a run of cells with no burst open is
        counted as a symbol of its context and named in ``FLAGS[11:8]``,
        and the word is matched while the frame is known, so that a match
        at another count confirmed a frame later by the other form moves
@@ -550,9 +551,11 @@ record under ``runs/``.
        at 8 ps measured 19 ps after routing). The rest take new leaves.
      - ``check-arrivals`` (every 1.1 sink within 20 ps of release 1.1 at
        both corners), seen to fail on run 018 (714 ps)
-     - open: the joins pass (4 ps), but coupling from new wires beside the
-       held 1.1 clock wires moves 975 sinks by up to 39.7 ps at the slow
-       corner (run 019; ``signoff/pending``)
+     - passes from release 1.3 (run 022: 0 pins over 20 ps, worst 15.1 ps
+       at the slow corner and 6.2 ps at the fast one); release 1.2 missed
+       it on coupling from new wires beside the held 1.1 clock wires (975
+       sinks, up to 39.7 ps, runs 019 and 021), and no new register joins a
+       1.1 leaf any more (row 39)
    * - G3
      - ``frame_known`` changes only on a 16-bit sync-word match, so the
        random patterns find its new input equal to the old and cut there.
@@ -588,3 +591,85 @@ record under ``runs/``.
        eco-cases``, with the changed copies ``own_start``, ``frame_hold``
        and ``start_after_run`` of the patched RTL each failing a case
      - passes at the ECO level
+   * - 36
+     - Release 1.2: a host restart that takes effect in cycle *r*, with the
+       context's burst start in the west input register in cycle *s* and
+       *r* from *s* to *s* + 7. The burst's bank has already gone to a
+       tracked symbol whose estimate never starts, so the bank waits until
+       the core reset and only the other bank takes bursts.
+     - serious
+     - None in release 1.3, whose RTL is release 1.2's. The outcome is
+       stated in *Saloum-SYNC specification* (host restart) with this
+       release's miss.
+     - none yet: found by reasoning while the model was brought to the
+       specification; no bench case plays it
+     - open (release 1.2 RTL)
+   * - 37
+     - Release 1.2: a start cell of contexts 2 to 15, or a counted run of
+       any context, in the cycle after the context's search ends, when the
+       search's count is applied. The start or run is lost, so the count is
+       one short. A start of context 0 or 1 holds the result back a cycle
+       and is counted.
+     - serious
+     - None in release 1.3. The outcome is stated in *Saloum-SYNC
+       specification* (frame count) with this release's miss.
+     - none yet: found by reasoning while the model was brought to the
+       specification
+     - open (release 1.2 RTL)
+   * - 38
+     - Release 1.2: a sync-word match in the very cycle of a host restart
+       that is taken at once or confirms a candidate still moves the count
+       a cycle later and sets ``CTX_STATE[2]`` (and ``[4]`` on a
+       confirmation) on a context that is now in acquisition. The
+       sequencer's own assertion on frame moves reports it.
+     - moderate
+     - None in release 1.3. The outcome is stated in *Saloum-SYNC
+       specification* (host restart) with this release's miss. The two
+       generated cases of the restart and of a run counted during its own
+       search (``restart_in_decision``, ``run_before_search``) check the
+       specified outcome and pass, so neither plays this cycle.
+     - none yet
+     - open (release 1.2 RTL)
+   * - 39
+     - Track-clear route, first try: the router lays a 1.1 clock net that
+       gains or loses a pin anew. Beside the blocked tracks the register
+       tap's ungated top net came back with 95 wire pieces for 50, and 403
+       of its sinks arrived more than 20 ps late, by up to 84.5 ps at the
+       slow corner.
+     - serious
+     - The 1.1 clock nets with new or lost pins are joined first by a
+       route without blockages, as in release 1.2, and then held with the
+       other 1.1 clock nets while the patch's nets are routed beside
+       blocked tracks. No new register joins a 1.1 leaf.
+     - ``check-arrivals`` and the route stage's count of changed held
+       clock nets (run 022)
+     - passes (run 022)
+   * - 40
+     - With one free track beside every held clock wire, the patch's wires
+       on the second track still added 20 fF to the correlator tap's first
+       tree net, and the new branch's buf_8 added 8 fF of pin load to its
+       top net, which the patch stage had put at 4.6 ps: 911 pins over 20
+       ps, worst 35.8 ps, all below that tap.
+     - serious
+     - Clock nets that drive only clock buffers and gates keep two free
+       tracks on either side, since their coupling moves every sink below
+       them, and a top buffer may move the 1.1 buffers on its top net by 3
+       ps in the estimate instead of 6 (a buf_4 there).
+     - ``check-arrivals``, the clock check and ``make eco-clock-coupling``
+       (run 022)
+     - passes (run 022: worst 15.1 ps; insertion 2.686 ns)
+   * - 41
+     - Beside the free tracks the patch's sequencer paths are slower. The
+       second timing round then started 0.07 to 0.15 ns short, and its full
+       repair added 489 buffers around the sequencer, whose seating moved a
+       launching register by 87 um (-0.99 ns). The rounds also never freed
+       1.1 buffers and inverters on failing paths, so the inv_2 that drove
+       275 fF on ``acquired[9]`` to ``search_threshold[1]`` could not be
+       sized (sign-off -0.071 ns).
+     - serious
+     - A round that starts within 0.3 ns of closure changes a few cells at
+       a time, a third round runs if the second leaves a miss, and only
+       1.1 cells that drive a clock net stay held among the cells on
+       failing paths.
+     - sign-off's slack check on the ECO database (run 022)
+     - passes (run 022: setup +0.065 ns, hold +0.082 ns)
