@@ -11,27 +11,37 @@ port behaviour is specified in *Saloum-SYNC interface* and the design in
 *Saloum-SYNC specification*. These notes give what the chip needs at the
 block's boundary.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 changes the function as an ECO on the routed 1.1 database (the
-specification says what changed at each rule). The sign-off command passes
-it (run 020); one of the project's own clock targets, below, is missed. For the chip, the boundary stays as it was: the frozen check of the
-ECO level holds the ports, the pin shapes and their order, the outline, the
-place of every 1.1 cell and the clock tree of every 1.1 register to the 1.1
-database, so the LEF's pins and the pin table below still hold. ``make
-eco-views`` builds the views of release 1.2 from the ECO database into
-``build/eco1/pd/views/``, and ``make eco-check-views`` checks them as for
-1.1. What moves is inside: the cell count, the scan chains (each gains about
-45 flops), the timing models' figures and the clock arrivals at the new
-registers. In run 020 the ECO level's netlist holds the cones of 317 changed
-and 364 new registers, with 5,278 cells added and 1,246 removed, and the
-eight chains hold 1,566 to 1,571 flops; the scan ports and their order are
-as in 1.1. Setup meets by 0.067 ns and hold by 0.085 ns in sign-off. The
-clocks of 975 release 1.1 registers arrive 20 to 39.7 ps later than in
-release 1.1 at the slow corner (coupling from new wires beside the held 1.1
-clock wires), which the port timing of the 1.2 views already includes, so
-the chip should take both the views and the SDC of release 1.2 together.
+Release 1.2 changed the function as an ECO on the routed 1.1 database (the
+specification says what changed at each rule), and release 1.3 reroutes
+that ECO so that its new wires keep a track clear of the 1.1 clock wires.
+The sign-off command passes both levels with the release bars, and every
+project target is met (run 024). For the chip, the boundary stays as it
+was: the frozen check of the ECO level holds the ports, the pin shapes and
+their order, the outline, the place of every 1.1 cell but three that
+setup repair resized and seated again, and the clock tree of every 1.1
+register to the 1.1 database, so the LEF's pins and the pin table below
+still hold. ``make eco-views`` builds the views of release 1.3 from the
+ECO database into ``build/eco1/pd/views/``, and ``make eco-check-views``
+checks them as for 1.1. What moves is inside: the cell count, the scan
+chains (each gains about 45 flops), the timing models' figures and the
+clock arrivals at the new registers. In run 024 the ECO level's netlist
+holds the cones of 317 changed and 364 new registers, with 5,300 cells
+added and 1,246 removed, and the eight chains hold 1,566 to 1,571 flops;
+the scan ports and their order are as in 1.1. Setup meets by 0.065 ns and
+hold by 0.082 ns in sign-off. The clocks of release 1.1's registers
+arrive at most 15.1 ps later than in release 1.1 at the slow corner, which
+the port timing of the 1.3 views already includes, so the chip should take
+the views and the SDC of release 1.3 together.
+
+Fill and the kit's density rules are left to the chip. The block's GDS
+holds no metal or active fill, and the sign-off command's rule check does
+not judge density; the chip's fill must keep out of nothing in the block
+but its SRAMs, which the kit's views cover. With that exception, the kit's
+full rule deck, extra rules included, found no marker on the final GDS of
+either level (run 023).
 
 The figures below come from run 015, the run of release 1.1, unless they
 say otherwise. Run 015 is ``make signoff THREADS=4`` on a clean checkout of
@@ -616,14 +626,16 @@ Timing margins
 Limitations
 -----------
 
-The block is signed off at release 1.1. Run 015 ended with SIGNOFF PASS,
-every check of the sign-off command passing, and the release bars printed
-SIGNOFF PASS on the same build. The project's equivalence proof of the
-routed netlist against the RTL, made within run 015 with the chains
-stitched and ``scan_en`` held at 0, passed as well. The kit's extra DRC
-rules and density were not checked, nor the inside of the SRAMs, and the
-power figure leaves out glitch power, because its activity comes from a
-simulation without cell delays. Global routing ended with one track over
+The block is signed off at release 1.1 and at release 1.3. Run 015 ended
+with SIGNOFF PASS, every check of the sign-off command passing, and the
+release bars printed SIGNOFF PASS on the same build. The project's
+equivalence proof of the routed netlist against the RTL, made within run
+015 with the chains stitched and ``scan_en`` held at 0, passed as well. Run
+024 rebuilt release 1.1 from an empty build folder with the same figures
+and signed off both levels again. The kit's extra DRC rules found nothing
+on either level (run 023). Density was not checked, nor the inside of the
+SRAMs, and the power figure leaves out glitch power, because its activity
+comes from a simulation without cell delays. Global routing ended with one track over
 its adjusted capacity on four gcell edges south of the SRAM band, where
 the router still counted free tracks, and detailed routing had no
 violation.
@@ -658,3 +670,10 @@ The open rows of *Saloum-SYNC design review* are these:
 * When the confirming search of an ISDB-Tsb context finds its peak at
   another offset, the count and frame are kept, but no bench run yet
   re-acquires a context one carrier away to show it (row 33).
+* In release 1.2 and 1.3 (the ECO level), a host restart in the first
+  eight cycles of a burst of its context leaves that burst's bank waiting
+  until the core reset (row 36), a start or counted run of a context in
+  the cycle in which its search's count is applied is lost, so the count
+  is one short (row 37), and a sync-word match in the cycle of a restart
+  still moves the count (row 38). The specification states each as a miss
+  of the ECO's RTL.

@@ -210,3 +210,48 @@ reports unless the record gives sign-off's.
      - 0
      - 1.530
      - `020_release.rst`
+   * - 021
+     - release 1.2's database rebuilt at commit 6d52be7 with the clock
+       coupling report: arrival check and coupling by neighbour and layer;
+       two guards fed bad inputs
+     - as run 019
+     - 0
+     - as run 019
+     - as run 019
+     - 0
+     - 1.530
+     - `021_coupling_measured.rst`
+   * - 022
+     - release 1.3, the ECO route a track clear of the 1.1 clock wires:
+       seven layouts from commits 28dcb42 to 841494d, the last with the
+       ECO level's sign-off and ``--record`` (frozen failed on a table
+       error, then passed alone)
+     - +0.065 (sign-off)
+     - 0
+     - +0.082 (sign-off)
+     - 667 over the adjusted capacity before the incremental route's
+       reroute passes
+     - 0
+     - 1.530
+     - `022_track_clear.rst`
+   * - 023
+     - the kit's full rule deck, extra rules included, on the final GDS of
+       release 1.1 and of the ECO level (sign-off's rule check alone)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0 at both levels
+     - as runs 015 and 022
+     - `023_full_deck.rst`
+   * - 024
+     - release 1.3: make signoff with the release bars on a clean clone of
+       035e39d with an empty build folder (SIGNOFF PASS at both levels,
+       every project check passing)
+     - +0.065 (sign-off, ECO level; +0.446 at release 1.1)
+     - 0
+     - +0.082 (sign-off, ECO level; +0.080 at release 1.1)
+     - as run 022
+     - 0
+     - 1.530
+     - `024_release.rst`
