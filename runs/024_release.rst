@@ -130,4 +130,6 @@ them on the same layouts), density and fill, which are left to the chip,
 the inside of the SRAMs, glitch power and a memory test of the SRAMs. The
 documents, the run records and ``tools/README.rst`` were brought to
 release 1.3 in commits after 035e39d, which change no file that the build
-reads.
+reads. They also change ``signoff/pending``, but only in rows under the
+project's own keys (without a colon), which the sign-off command does not
+judge.
