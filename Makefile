@@ -11,6 +11,12 @@ SRAM_MACROS := \
   RM_IHPSG13_1P_512x16_c2_bm_bist \
   RM_IHPSG13_1P_64x64_c2_bm_bist
 
+# The kit and the open flow's platform lie where the machine puts them, also
+# for a run in an environment that does not name them.
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
 include tools/tools.mk
 
 SHELL := bash
