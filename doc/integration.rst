@@ -68,8 +68,8 @@ Hand-off views
      - the routed block merged with the kit's cell and SRAM layouts, top
        cell ``saloum_sync``
    * - ``saloum_sync.lef``
-     - abstract with size and site, every pin as the DEF places it, and
-       obstructions (see Outline and pins)
+     - abstract with size and site, every pin as the DEF places it with
+       its antenna areas, and obstructions (see Outline and pins)
    * - ``saloum_sync_slow.lib``, ``saloum_sync_fast.lib``
      - timing models of the functional mode at 1.08 V and 125 °C, and at
        1.32 V and −40 °C (−55 °C for the SRAMs), each written in a session
@@ -98,8 +98,9 @@ sign-off extracts them.
 
 ``make check-views`` holds the views to each other and to sign-off. It
 compares the LEF with the DEF (size, site, every pin's direction, layer and
-shapes, and the obstructions), the GDS with the DEF (top cell, outline and
-the seven SRAMs), and each Liberty model's pins with the netlist's ports.
+shapes, the antenna areas of every signal pin, and the obstructions), the
+GDS with the DEF (top cell, outline and the seven SRAMs), and each Liberty
+model's pins with the netlist's ports.
 It then times the netlist with its SPEF and the integration constraints in
 a fresh OpenROAD session for each mode and corner. The worst setup and hold
 slack must lie within 2% of the sign-off report of the same DEF
@@ -133,6 +134,16 @@ nothing over the block on those layers. TopMetal2 carries only the supply
 straps and is left open. The LEF also names the core site ``CoreSite``,
 because a macro without a site can stop the chip's detailed placer on
 hybrid rows.
+
+Each signal pin of the LEF carries the antenna areas of its net inside the
+block, as the layout tool's abstract writer gives them: the gate area
+behind each input and the diffusion area of the driver behind each output,
+with the block's own metal and cut areas on that net and its largest
+cumulative ratio. The chip's antenna check and repair see the block's
+gates and drivers only through these. ``make check-views`` fails if a
+signal pin lacks its gate area (input) or diffusion area (output). On the
+views of run 025, at both levels, all 108 inputs and 142 outputs carry
+them.
 
 Every signal pin lies on the outline's edge, on Metal3 on the west and east
 edges and on Metal2 on the south edge. The cell input and the corrected

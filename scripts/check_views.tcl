@@ -85,6 +85,54 @@ switch $::env(CHECK_PART) {
     result [expr {[llength $extra] == 0}] "[dict size $pins] LEF pins, [llength $extra] without a DEF port [lrange $extra 0 9]"
     result [expr {[llength $differ] == 0}] "[llength $differ] pins differ from the DEF in direction, layer or shape [lrange $differ 0 9]"
 
+    # Antenna areas: the chip's antenna check and repair see the gates
+    # behind an input and the drivers behind an output only through these.
+    # They are read from the LEF's text, line by line.
+    set channel [open $views/$design.lef]
+    set lines [split [read $channel] \n]
+    close $channel
+    set pin_lines {}
+    set name {}
+    foreach line $lines {
+      if {[regexp {^  PIN (\S+)$} $line -> name]} {
+        dict set pin_lines $name {}
+      } elseif {$name ne {} && $line eq "  END $name"} {
+        set name {}
+      } elseif {$name ne {} && [regexp {^    (\w+) (\S+)} $line -> key value]} {
+        dict lappend pin_lines $name $key $value
+      }
+    }
+    set signal 0
+    set bare {}
+    dict for {name keys} $pin_lines {
+      set use [expr {[dict exists $keys USE] ? [dict get $keys USE] : "SIGNAL"}]
+      if {$use in {POWER GROUND}} {
+        continue
+      }
+      if {![dict exists $keys DIRECTION]} {
+        error "pin $name of $views/$design.lef has no DIRECTION"
+      }
+      incr signal
+      set gate [expr {[dict exists $keys ANTENNAGATEAREA] && [dict get $keys ANTENNAGATEAREA] > 0}]
+      set diff [expr {[dict exists $keys ANTENNADIFFAREA] && [dict get $keys ANTENNADIFFAREA] > 0}]
+      switch [dict get $keys DIRECTION] {
+        INPUT {set ok $gate}
+        OUTPUT {set ok $diff}
+        default {set ok [expr {$gate && $diff}]}
+      }
+      if {!$ok} {
+        lappend bare $name
+      }
+    }
+    set signal_ports 0
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] ni {POWER GROUND}} {
+        incr signal_ports
+      }
+    }
+    result [expr {$signal > 0 && $signal == $signal_ports && [llength $bare] == 0}] \
+      "$signal signal pins in the LEF's text for $signal_ports signal ports in the DEF, [llength $bare] without the gate area (inputs) or diffusion area (outputs) of their net [lrange $bare 0 9]"
+
     # obstructions
     set covered {}
     foreach box [$master getObstructions] {
