@@ -255,3 +255,14 @@ reports unless the record gives sign-off's.
      - 0
      - 1.530
      - `024_release.rst`
+   * - 025
+     - release 1.3 again: make signoff with the release bars on a clean
+       clone of 69d9a37 in a bare environment (SIGNOFF PASS at both
+       levels, every project check passing, every figure as run 024)
+     - +0.065 (sign-off, ECO level; +0.446 at release 1.1)
+     - 0
+     - +0.082 (sign-off, ECO level; +0.080 at release 1.1)
+     - as run 022
+     - 0
+     - 1.530
+     - `025_release_rerun.rst`
