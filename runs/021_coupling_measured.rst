@@ -12,7 +12,12 @@ coupling report of commit 188f308 (``make eco-clock-coupling``) added, in a
 build folder that started with a copy of the routed 1.1 build of commit
 28dcb42, whose 1.1 stages are those of run 015 (their content stamps
 matched, so no 1.1 layout stage ran). The arrival check gave run 019's
-figures exactly, so the database is run 019's:
+figures exactly, so the database is run 019's.
+
+.. image:: 019_eco_closed.png
+
+The picture is run 019's, whose database this run rebuilt and measured.
+The rebuild and the check gave:
 
 .. code-block:: text
 

@@ -19,6 +19,11 @@ whose 1.1 stages are those of run 015, and the ECO level's is that of run
 GDS differs from run 024's only in the dates of its library and structure
 headers.
 
+.. image:: 022_track_clear.png
+
+The picture is run 022's, the ECO level's layout whose GDS this run
+checked; release 1.1's layout is run 015's (``015_release.png``).
+
 The deck splits into the base rules (front end, back end and wells) and six
 parts of extra rules, each part on one core:
 
