@@ -16,6 +16,7 @@ from dataclasses import dataclass, field
 import arith
 import loops
 import registers as regs
+import vectors as vec
 from standards import DRM, ISDB, SYNC_WORDS, TMCC_SHIFT
 
 
@@ -32,6 +33,17 @@ PILOT_TO_UPDATE = (10, 50)
 RESET_SYNC = 2
 SEARCH_START_LATEST = 520
 LFSR_RESET = 0xACE1
+
+# Cycles that the specification gives exactly, from an event in the west input register:
+# a burst's end to the cycle that arms its search and to the first cycle of the running
+# search, a counted run's end to its count, and a last pilot to the last cycle in which a
+# restart drops that symbol's words. A restart less than START_TO_LOOPS cycles after a start
+# cell of its context leaves that burst's bank waiting in the RTL, so it is not modelled.
+END_TO_SEARCH_ARM = 8
+END_TO_SEARCH_RUN = 10
+RUN_END_TO_COUNT = 2
+PILOT_TO_RESTART = 19
+START_TO_LOOPS = 8
 
 
 @dataclass
@@ -51,24 +63,38 @@ class Context:
     ctx_phase: int = 0
     update_window: tuple = (-1, -1)
     last_searched: int = -1
-    last_symbol: int = -1
     last_stream: int = None
     tmcc_word: int = 0
     tmcc_run: int = 0
     ruled_out: int = 0
+    candidate: tuple = None
+    recounted: bool = False
+    incoherent: bool = False
+    tracking_gains: bool = True
+    last_headless: bool = False
+    restart_window: tuple = (-1, -1)
 
     def state_word(self):
+        state = 1 if self.state == 2 and not self.tracking_gains else self.state
         return ((self.position % 4) << 24) | ((self.position & 0xFF) << 16) \
-            | ((self.offset & 0x7F) << 8) | (int(self.frame_known) << 2) | self.state
+            | ((self.offset & 0x7F) << 8) | (int(self.candidate is not None) << 5) \
+            | (int(self.recounted) << 4) | (int(self.incoherent) << 3) \
+            | (int(self.frame_known) << 2) | state
+
+    def restart_loops(self):
+        """Loop state invalid and history unusable, as at an acquisition."""
+        self.loop_valid = False
+        self.loop = loops.LoopState()
+        self.history_ok = False
+        self.incoherent = False
+        self.tracking_gains = False
 
     def acquire(self, offset):
         self.state = 1
         self.frame_known = True
         self.offset = offset
         self.position = 0
-        self.loop_valid = False
-        self.loop = loops.LoopState()
-        self.history_ok = False
+        self.restart_loops()
 
     def acquire_isdb(self, offset, keep_count):
         """ISDB-Tsb takes its frame from the TMCC word, so a search moves only the
@@ -78,20 +104,18 @@ class Context:
         if not keep_count:
             self.position = 0
             self.frame_known = False
-        self.loop_valid = False
-        self.loop = loops.LoopState()
-        self.history_ok = False
+        self.restart_loops()
         self.tmcc_run = 0
         self.ruled_out = 0
 
     def release(self):
         self.state = 0
         self.frame_known = False
-        self.loop_valid = False
-        self.loop = loops.LoopState()
-        self.history_ok = False
+        self.restart_loops()
         self.tmcc_run = 0
         self.ruled_out = 0
+        self.candidate = None
+        self.recounted = False
 
     def advance_count(self, frame):
         self.position = (self.position + 1) % frame if frame else 0
@@ -119,6 +143,8 @@ class Symbol:
     last_pilot_index: int = None
     stream: int = None
     position: int = 0
+    lead: int = 0
+    tracked: bool = False
 
 
 @dataclass
@@ -129,6 +155,7 @@ class Search:
     phases: list
     pattern: list
     threshold: int
+    later: list = field(default_factory=list)
 
 
 class Block:
@@ -153,6 +180,7 @@ class Block:
     def reset_registers(self):
         self.rw = {address: 0 for address in regs.writable_masks()}
         self.flags = 0
+        self.lost_context = 0
         self.search_last = 0
         self.contexts = [Context(c) for c in range(16)]
         self.bank_symbol = [None, None]
@@ -161,6 +189,7 @@ class Block:
         self.completed_after = -1
         self.refused_end = -1000
         self.lfsr = LFSR_RESET
+        self.reset_framing()
 
     def control(self):
         return self.rw[regs.CONTROL]
@@ -168,8 +197,11 @@ class Block:
     def config(self, c):
         return self.rw[regs.ctx_config(c)]
 
-    def write(self, t, address, data):
+    def write(self, t, address, data, performed=None):
+        """Host write that ends at t and takes effect in a cycle of performed, a window that
+        is a single cycle where the case knows it."""
         self.advance(t)
+        self.check_run(t, address)
         data &= 0xFFFFFFFF
         masks = regs.writable_masks()
         if address in masks:
@@ -180,8 +212,10 @@ class Block:
                 if data & 1 and (data & 4 or not self.rw[address] & 1):
                     context.last_searched = -1
             self.rw[address] = data & masks[address]
+            if 0x040 <= address < 0x080 and address % 4 == 0 and data & 4:
+                self.restart(self.contexts[(address - 0x040) // 4], performed or (t, t))
         elif address == regs.FLAGS:
-            self.flags &= ~data & 0x1F
+            self.flags &= ~data & 0x3F
         elif regs.PILOT_LIST <= address < regs.PILOT_LIST + 512:
             words = list(self.pilot_list)
             words[address - regs.PILOT_LIST] = data
@@ -196,11 +230,12 @@ class Block:
         """Expected value and mask of a read performed at t."""
         self.advance(t)
         self.check_quiet(t, address)
+        self.check_run(t, address)
         mask = 0xFFFFFFFF
         if address in self.rw:
             return self.rw[address], mask
         if address == regs.FLAGS:
-            return self.flags, mask
+            return self.flags | (self.lost_context << 8), mask
         if address == regs.INFO:
             return self.lanes | (self.passes << 8), mask
         if address == regs.SEARCH:
@@ -350,7 +385,9 @@ class Block:
             self.refused_end = symbol.end
 
     def advance(self, t):
-        """Complete every search that has surely ended by t."""
+        """Complete every search that has surely ended by t, and end a run that a gap ended."""
+        if t > self.input_end:
+            self.send_run()
         while self.search is not None and self.search.end[1] <= t:
             self.complete_search()
 
@@ -377,35 +414,95 @@ class Block:
         context = self.contexts[c]
         if symbol.research:
             if found and offset != context.offset:
-                self.acquire(c, offset, symbol)
+                self.acquire(search, offset)
             else:
                 context.state = 2
         elif found:
-            self.acquire(c, offset, symbol)
+            self.acquire(search, offset)
         elif symbol.standard == ISDB and context.state == 0:
             context.ruled_out |= 1 << (symbol.position % 4)
             if context.ruled_out == 0xF:
                 context.ruled_out = 0
 
 
-    def acquire(self, c, offset, symbol):
+    def acquire(self, search, offset):
+        """The searched symbol counts 0, and each later symbol of its context that the
+        search counted moves the count on from there."""
+        symbol = search.symbol
+        c = symbol.context
+        if any(search.end[0] <= cycle <= search.end[1] for cycle in search.later):
+            raise Ambiguous(f"a symbol of context {c} meets the end of its search")
+
+        # a run still open counts after the result
+        later = len(search.later) + int(self.held_run == c)
+        frame = self.rw[regs.std_frame(symbol.standard)]
         if symbol.standard == ISDB:
-            if self.contexts[c].last_symbol != symbol.burst:
-                raise Ambiguous(f"context {c} sent a symbol during its own search")
             self.contexts[c].acquire_isdb(offset, symbol.research)
+            if not symbol.research:
+                for n in range(later):
+                    self.contexts[c].advance_count(frame)
             return
         targets = [c]
         if self.control() & 2 and c in (0, 1):
             targets = [0, 1]
         for target in targets:
             context = self.contexts[target]
-            if target == c and context.last_symbol != symbol.burst:
-                raise Ambiguous(f"context {c} sent a symbol during its own search")
             # The partner's frame position is only defined when its latest burst
             # carries the same symbol as the searched one.
-            if target != c and context.last_stream != symbol.stream:
+            if target != c and (context.last_stream != symbol.stream or context.last_headless
+                                or later):
                 raise Ambiguous(f"partner {target} is not on the searched symbol of context {c}")
             context.acquire(offset)
+        for n in range(later):
+            self.contexts[c].advance_count(frame)
+
+    def count_in_search(self, c, cycle, run=False):
+        """A later symbol of the searched context, counted in cycle, moves the count that
+        the search gives it. A counted run does so only once the search runs."""
+        search = self.search
+        if search is None or search.symbol.context != c:
+            return
+        if run and cycle < search.symbol.end + 1 + END_TO_SEARCH_RUN:
+            self.log.append(f"run of context {c} counted at {cycle}, before its search runs")
+            return
+        search.later.append(cycle)
+
+    def restart(self, context, performed):
+        """CTX_CONFIG.restart, taking effect in a cycle of performed. A symbol of the context
+        that is still in its loop update is rotated as before, but its words are dropped when
+        the restart comes by PILOT_TO_RESTART cycles after its last pilot, and a burst whose
+        search is not armed yet ends as a burst of a context in acquisition."""
+        low, high = performed
+        context.restart_window = performed
+        for symbol in reversed(self.symbols):
+            if symbol.context != context.index or not symbol.tracked:
+                continue
+            pilot = symbol.pilot_cycle if symbol.pilot_cycle is not None else symbol.start
+            armed = symbol.end + 1 + END_TO_SEARCH_ARM
+            if low >= armed and low > pilot + PILOT_TO_RESTART:
+                break
+            if low != high:
+                raise Ambiguous(f"restart of context {context.index} in {low}..{high} meets "
+                                f"burst {symbol.burst}")
+            if low < symbol.start + 1 + START_TO_LOOPS or symbol.research:
+                raise Ambiguous(f"restart of context {context.index} at {low} meets the start "
+                                f"or search of burst {symbol.burst}")
+
+            # words
+            entry = next((e for e in self.corrections if e.get("burst") == symbol.burst), None)
+            if entry is not None and low <= pilot + PILOT_TO_RESTART:
+                self.corrections.remove(entry)
+                context.ctx_freq, context.ctx_drift, context.ctx_phase = entry["before"]
+                self.log.append(f"restart at {low} drops the words of burst {symbol.burst}")
+
+            # search at the burst's end
+            if low < armed:
+                if self.symbols[-1] is not symbol or \
+                        self.completed_searches and self.completed_searches[-1][5][1] >= symbol.end:
+                    raise Ambiguous(f"restart of context {context.index}: the search may have "
+                                    f"changed since the end of burst {symbol.burst}")
+                symbol.candidate = self.requesting(context.index)
+                self.written(symbol)
 
     def abandon(self, t):
         search = self.search
@@ -444,6 +541,80 @@ class Block:
             return free[0]
         return None
 
+    # Framing of the west input
+
+    def reset_framing(self):
+        self.input_end = -1
+        self.open_burst = None
+        self.headless = None
+        self.remainder = None
+        self.held_run = None
+        self.run_window = None
+
+    def headless_cells(self, index, t, c, carrier, cells, stream):
+        """Cells from cycle t that come with no burst open, or that end the open burst of
+        another context below its expected carrier. Returns whether their run is counted."""
+        if self.open_burst is not None:
+            open_context, expected = self.open_burst
+            if open_context == c or carrier >= expected:
+                raise ValueError(f"burst {index}: headless cells inside the open burst of context "
+                                 f"{open_context} are not modelled")
+            self.open_burst = None
+            self.remainder = None
+            self.headless = None
+
+        control = self.control()
+        if control & 1:
+            self.flags |= regs.FLAG_NO_START
+        if self.headless is None or self.headless[0] != c:
+            self.send_run()
+        if self.headless is not None and self.headless[0] == c:
+            counted = self.headless[1]
+        elif self.remainder is not None and self.remainder == [c, carrier]:
+            counted = False
+            self.log.append(f"burst {index}: remainder of context {c}'s last burst")
+        elif control & 1 and self.config(c) & 1:
+            counted = True
+            self.count_headless(index, c, stream)
+            self.run_window = (c, t, -1)
+        else:
+            counted = False
+        if self.remainder is not None and self.remainder[0] == c:
+            self.remainder[1] += cells
+        self.headless = (c, counted)
+        if counted:
+            self.run_window = (c, self.run_window[1], t + cells)
+        return counted
+
+    def count_headless(self, index, c, stream):
+        """A headless run of context c counts as a symbol of it, as a dropped burst does."""
+        context = self.contexts[c]
+        standard_index = (self.config(c) >> 1) & 1
+        context.advance_count(self.rw[regs.std_frame(standard_index)])
+        context.last_stream = stream
+        context.last_headless = True
+        self.remainder = None
+        self.held_run = c
+        self.log.append(f"burst {index}: headless run counted for context {c}")
+
+    def send_run(self):
+        """The held run has ended other than in an accepted start of its context, so the
+        block flags it. The count itself was made at its first cell: the block makes it at
+        the run's end or through the late start, which is the same count for every later
+        symbol, and the reads in between are ambiguous."""
+        if self.held_run is not None:
+            self.flags |= regs.FLAG_LOST_START
+            self.lost_context = self.held_run
+            self.count_in_search(self.held_run, self.input_end + 1 + RUN_END_TO_COUNT, run=True)
+            self.held_run = None
+
+    def check_run(self, t, address):
+        if self.run_window is None:
+            return
+        c, low, high = self.run_window
+        if low <= t <= high + 8 and address in (regs.FLAGS, regs.ctx_state(c)):
+            raise Ambiguous(f"access to {address:03x} at {t} meets a counted run in {low}..{high}")
+
     # Bursts
 
     def burst(self, index, t, context_index, first_carrier, cells, fault=0, fault_index=0,
@@ -455,41 +626,88 @@ class Block:
         if t + 1 <= self.reset_end:
             raise Ambiguous(f"burst {index} starts in core reset")
 
+        # a cycle without a cell since the last burst closes it, leaving a possible remainder
+        if t > self.input_end:
+            if self.open_burst is not None:
+                self.remainder = list(self.open_burst)
+            self.open_burst = None
+            self.headless = None
+            self.send_run()
+        elif t < self.input_end:
+            raise ValueError(f"burst {index} at {t} overlaps the burst before, which ends at {self.input_end}")
+
+        # cells before the start flag
+        lead = 0
+        if fault == vec.FAULT_NO_START:
+            lead = len(cells)
+        elif fault == vec.FAULT_LATE_START:
+            lead = fault_index
+            if not 1 <= lead < len(cells):
+                raise ValueError(f"burst {index}: late start at cell {lead} of {len(cells)}")
+        counted_before = False
+        if lead:
+            counted_before = self.headless_cells(index, t, context_index, first_carrier, lead, stream)
+            self.input_end = t + lead
+            if lead == len(cells):
+                return None
+            t += lead
+            first_carrier += lead
+            cells = cells[lead:]
+            fault = vec.FAULT_NONE
+        late = self.headless is not None and self.headless[0] == context_index and self.headless[1]
+        if lead and not late and counted_before:
+            raise AssertionError("a counted lead must be taken over by its late start")
+
+        # an accepted late start drops the run's flag, and any other start sends it
+        if late and self.control() & 1 and self.config(context_index) & 1:
+            self.held_run = None
+        self.send_run()
+
+        # the start cell opens a burst, taken or not, and ends any remainder
+        self.headless = None
+        self.remainder = None
+        self.open_burst = [context_index, first_carrier + len(cells)]
+        self.input_end = t + len(cells)
+        count = len(cells)
+        if fault == vec.FAULT_GAP and fault_index < len(cells):
+            count = fault_index
+            self.input_end += 1
+            self.open_burst = None
+            self.remainder = [context_index, first_carrier + count]
+            self.headless_cells(index, t + count + 1, context_index, first_carrier + count, len(cells) - count, stream)
+
         # ignored cells, then those that are taken, and flags of those that are not
         control = self.control()
         config = self.config(context_index)
         if not control & 1:
             self.log.append(f"burst {index} ignored")
             return None
-        if fault == 1:
-            self.flags |= regs.FLAG_NO_START
-            return None
         if not config & 1:
             self.log.append(f"burst {index} ignored")
             return None
-        count = len(cells)
-        if fault == 4:
-            count = fault_index
-            if count < len(cells):
-                self.flags |= regs.FLAG_NO_START
         taken = {}
         for i in range(count):
-            if fault in (2, 3) and i == fault_index:
+            if fault in (vec.FAULT_CARRIER, vec.FAULT_CONTEXT) and i == fault_index:
                 self.flags |= regs.FLAG_ORDER
                 continue
             taken[first_carrier + i] = cells[i]
 
-        # every start of an enabled context advances its count, bank or not
+        # every start of an enabled context advances its count, bank or not, except a late
+        # start, whose headless run has already counted
         standard_index = (config >> 1) & 1
         context = self.contexts[context_index]
-        context.advance_count(self.rw[regs.std_frame(standard_index)])
+        if t <= context.restart_window[1]:
+            raise Ambiguous(f"burst {index} at {t} meets the loop restart of context {context_index}")
+        self.count_in_search(context_index, t + 1)
+        if not late:
+            context.advance_count(self.rw[regs.std_frame(standard_index)])
+        context.last_headless = False
 
         bank = self.choose_bank(t, first_carrier)
         if bank is None:
             self.flags |= regs.FLAG_OVERRUN
             context.history_ok = False
             context.tmcc_run = 0
-            context.last_symbol = index
             context.last_stream = stream
             self.log.append(f"burst {index} dropped: no free bank")
             return None
@@ -507,16 +725,16 @@ class Block:
 
         end_fill = t + count
         symbol = Symbol(index, context_index, standard_index, t, end_fill, bank, first_carrier, taken,
-                        received=count, stream=stream, position=context.position)
+                        received=count, stream=stream, position=context.position, lead=lead)
         self.bank_symbol[bank] = symbol
         self.symbols.append(symbol)
-        context.last_symbol = index
         context.last_stream = stream
 
         if context.state == 0:
             ruled_out = standard_index == ISDB and context.ruled_out >> (context.position % 4) & 1
             symbol.candidate = self.requesting(context_index) and not ruled_out
         else:
+            symbol.tracked = True
             self.track(symbol, context, standard, t)
         self.written(symbol)
         return symbol
@@ -554,7 +772,7 @@ class Block:
                 raise Ambiguous(f"burst {symbol.burst} misses pilot {position} but not the last")
             phases.append(arith.bank_entry(symbol.taken[carrier]) & 0xFFFF)
         last_pilot_index = pilots[-1].carrier + d - symbol.first_carrier
-        symbol.last_pilot_index = last_pilot_index if complete else None
+        symbol.last_pilot_index = last_pilot_index + symbol.lead if complete else None
 
         if not complete:
             self.flags |= regs.FLAG_LOST_PILOT
@@ -571,24 +789,21 @@ class Block:
             history = context.history
         fit_a = self.rw[regs.fit_a(s, q)]
         fit_b = self.rw[regs.fit_b(s, q)]
-        estimate = loops.estimate(pilots, phases, first, fit_a, fit_b, history, sigma_prev)
+        config = self.config(c)
+        estimate = loops.estimate(pilots, phases, first, fit_a, fit_b, history, sigma_prev,
+                                  loops.guard_term(d, config >> 16))
 
         state = context.loop if context.loop_valid else loops.LoopState()
         control = self.control()
-        config = self.config(c)
+        gains = self.rw[regs.ctx_gains(c)]
         advance = loops.predicted_advance(state, d, config >> 16)
         valid, bit = loops.tmcc_decision(pilots, estimate.errors, history, advance)
-        update = loops.loop_update(state, estimate, d, config >> 16,
-                                   self.rw[regs.ctx_gains(c)], (control >> 4) & 0xF)
+        update = loops.loop_update(state, estimate, d, config >> 16, gains, (control >> 4) & 0xF)
         research = context.state == 1 and self.research_due(c)
-        context.loop = update.state
-        context.loop_valid = True
         context.history = estimate.errors
         context.history_phase = q
         context.history_ok = True
-        context.ctx_freq = update.corr_freq
-        context.ctx_drift = update.corr_drift
-        context.ctx_phase = update.ctx_phase
+
         # frame from the TMCC word, from the next symbol on
         frame_mark = context.position == 0 and context.frame_known
         if valid:
@@ -596,16 +811,35 @@ class Block:
             context.tmcc_run = min(context.tmcc_run + 1, 16)
         else:
             context.tmcc_run = 0
-        if context.tmcc_run == 16 and context.tmcc_word in SYNC_WORDS and not context.frame_known:
-            context.position = (context.position + 16 - symbol.position) % frame if frame else 0
-            context.frame_known = True
-            self.log.append(f"burst {symbol.burst}: context {c} finds TMCC word {context.tmcc_word:04x}")
+        restart = False
+        if context.tmcc_run == 16 and context.tmcc_word in SYNC_WORDS:
+            restart = self.sync_word(symbol, context, frame)
 
         pilot_cycle = symbol.start + last_pilot_index + 1
         symbol.pilot_cycle = pilot_cycle
         context.update_window = (pilot_cycle + PILOT_TO_UPDATE[0], pilot_cycle + PILOT_TO_UPDATE[1])
-        self.corrections.append({"context": c, "freq": update.corr_freq, "drift": update.corr_drift,
-                                 "window": context.update_window})
+
+        # a count move restarts the loops before this symbol's own update is written back,
+        # so the update only turns the symbol
+        if restart:
+            if research:
+                raise Ambiguous(f"burst {symbol.burst}: a count move meets the confirming search")
+            context.restart_loops()
+            context.restart_window = (pilot_cycle, pilot_cycle + PILOT_TO_UPDATE[1])
+        else:
+            before = (context.ctx_freq, context.ctx_drift, context.ctx_phase)
+            context.loop = update.state
+            context.loop_valid = True
+            context.ctx_freq = update.corr_freq
+            context.ctx_drift = update.corr_drift
+            context.ctx_phase = update.ctx_phase
+            context.incoherent = update.coast
+            if update.coast:
+                self.log.append(f"burst {symbol.burst}: context {c} is incoherent and coasts")
+            context.tracking_gains = update.state.count >= (gains >> 24) & 0xFF
+            self.corrections.append({"context": c, "freq": update.corr_freq, "drift": update.corr_drift,
+                                     "window": context.update_window, "burst": symbol.burst,
+                                     "before": before})
 
         # rotation
         symbol.estimated = True
@@ -627,6 +861,35 @@ class Block:
         self.rotation_free = (start[0] + len(cells), start[1] + len(cells))
         self.east.append({"burst": symbol.burst, "cells": cells, "cut_ok": False,
                           "pilot_cycle": pilot_cycle, "rotation": start})
+
+    def sync_word(self, symbol, context, frame):
+        """A match of either synchronization word on the symbol of count x. Returns whether
+        it moves the count of a context that knows its frame or confirms a first match
+        that is not a multiple of 4, which restarts the loops."""
+        c = context.index
+        x = symbol.position
+        form = SYNC_WORDS.index(context.tmcc_word)
+        if context.frame_known and frame and (16 - x) % frame == 0:
+            context.candidate = None
+            return False
+        direct = not context.frame_known and x % 4 == 0
+        confirmed = context.candidate is not None and context.candidate[0] == x \
+            and context.candidate[1] != form
+        if not direct and not confirmed:
+            context.candidate = (x, form)
+            self.log.append(f"burst {symbol.burst}: context {c} TMCC word {context.tmcc_word:04x} "
+                            f"at count {x} awaits confirmation")
+            return False
+        context.candidate = None
+        context.position = (context.position + 16 - x) % frame if frame else 0
+        context.frame_known = True
+        if direct:
+            self.log.append(f"burst {symbol.burst}: context {c} finds TMCC word {context.tmcc_word:04x}")
+            return False
+        context.recounted = True
+        self.log.append(f"burst {symbol.burst}: context {c} confirms TMCC word "
+                        f"{context.tmcc_word:04x} at count {x} and moves its count")
+        return True
 
     def finish(self, t):
         self.advance(t)

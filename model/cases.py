@@ -4,8 +4,8 @@ import arith
 import registers as regs
 import vectors as vec
 from block import SEARCH_PASS
-from session import HOST_OP, Session
-from standards import DRM, ISDB, STANDARDS
+from session import HOST_OP, Session, gains_word
+from standards import DRM, ISDB, STANDARDS, SYNC_WORDS
 from stimulus import Channel
 
 HOST_OP_AFTER_RESET = 2 * HOST_OP
@@ -276,11 +276,14 @@ def sram_windows():
 # Run 5
 
 def timing_slope():
-    """A large timing slope from the start, with no frequency error."""
+    """Large timing slopes from the start, with no frequency error: ISDB-Tsb at 0.03
+    and 0.038 turn a carrier is past the 1/48 at which the 24-carrier gaps of
+    release 1.1 unwrap wrongly. Then the slope field of CTX_PHASE is driven past
+    its positive end."""
     session = Session("timing_slope", 55, reg_phase_ps=9900)
     session.frame = [8, 16]
     setup(session)
-    plan = {6: (DRM, 2, 0.012), 11: (ISDB, -4, 0.02)}
+    plan = {6: (DRM, 2, 0.012), 11: (ISDB, -4, 0.02), 12: (ISDB, 5, 0.03), 13: (ISDB, 7, 0.038)}
     for c, (standard, offset, slope) in plan.items():
         session.configure_context(c, standard)
     session.enable()
@@ -288,14 +291,42 @@ def timing_slope():
         session.transmitter(c, standard, Channel(offset=offset, slope=slope, noise=60)).position = 0
     t = session.host_free + 200
     t = acquire_all(session, plan, t, rounds=12)
-    t, _ = round_robin(session, list(plan), t, 44, 1100, jitter=200)
+    t, _ = round_robin(session, list(plan), t, 64, 1100, jitter=200)
     session.idle_until(t)
     final_reads(session, plan)
-    for c in plan:
+    for c, (standard, offset, slope) in plan.items():
         words = [e["freq"] for e in session.block.corrections if e["context"] == c]
-        worst = max(abs(arith.wrap(word, 24)) for word in words[-20:])
+        worst = max(abs(arith.wrap(word, 24)) for word in words[-8:])
         assert worst < 0.002 * 2 ** 24, f"frequency word of context {c} reaches {worst}"
+        estimate = arith.wrap(session.block.contexts[c].ctx_phase >> 16, 16) / 2 ** 19
+        assert abs(estimate - slope) < 0.002, f"context {c} tracks a slope of {estimate:.4f}"
+    t = slope_saturation(session, 6, session.host_free + 200)
     return session.finish(t + 500), session
+
+
+def slope_saturation(session, c, t):
+    """The slope field of CTX_PHASE saturates at its positive end. With the fit
+    constants of the specification the DRM+ unwrap over 8 carriers keeps the fitted
+    slope below 1/16 turn a carrier, the field's end, so the host writes each DRM+
+    FIT_B with its exponent 3 lower, which scales the fitted slope by 8, and the
+    context at 0.012 reads as about 0.1. The phase gain shift is 0, so the slope
+    follows the fit at once, and the drift gain shift 15 keeps the drift words
+    from steering the slope back."""
+    session.idle_until(t)
+    session.write(regs.ctx_gains(c), gains_word((0, 3, 15), (0, 5, 15), 6))
+    for q in range(4):
+        session.write(regs.fit_b(DRM, q), session.block.rw[regs.fit_b(DRM, q)] - (3 << 28))
+    t = session.host_free + 200
+    saturated = 0
+    for n in range(5):
+        symbol, t = session.burst_when_clear(c, t)
+        t += 1100
+        session.idle_until(t)
+        saturated += session.expect(regs.ctx_phase(c)) >> 16 == 0x7FFF
+        t = session.host_free + 200
+    assert saturated >= 3, "slope_saturation: the slope field does not saturate"
+    final_reads(session, [c])
+    return session.host_free + 200
 
 
 # Run 6
@@ -690,9 +721,9 @@ def reset_core():
 # Run 11
 
 def malformed():
-    """Input errors: no start flag, carriers out of order, a change of context
-    inside a burst, a gap, a burst cut before its last pilot, and bursts while
-    the block or the context is disabled."""
+    """Input errors: no start flag, a start flag one cell late, carriers out of
+    order, a change of context inside a burst, a gap, a burst cut before its last
+    pilot, and bursts while the block or the context is disabled."""
     session = Session("malformed", 121, reg_phase_ps=1900)
     session.frame = [8, 16]
     setup(session)
@@ -705,7 +736,8 @@ def malformed():
     t = acquire_all(session, plan, session.host_free + 200)
 
     cases_list = [
-        (0, dict(fault=vec.FAULT_NO_START), regs.FLAG_NO_START),
+        (0, dict(fault=vec.FAULT_NO_START), regs.FLAG_NO_START | regs.FLAG_LOST_START),
+        (9, dict(fault=vec.FAULT_LATE_START, fault_index=1), regs.FLAG_NO_START | regs.FLAG_LOST_START),
         (9, dict(fault=vec.FAULT_CARRIER, fault_index=3), regs.FLAG_ORDER),
         (0, dict(fault=vec.FAULT_CONTEXT, fault_index=490), regs.FLAG_ORDER),
         (9, dict(fault=vec.FAULT_GAP, fault_index=100), regs.FLAG_NO_START | regs.FLAG_LOST_PILOT),
@@ -952,3 +984,249 @@ def isdb_frame():
 
 
 RUNS["isdb_frame"] = isdb_frame
+
+
+# Release 1.2: ISDB-Tsb count and unwrap
+# Each case is a session of its own, so that the bench can play it alone after a
+# power-on reset, or behind the run that it belongs to.
+
+def eco_session(name, seed, standards=(ISDB,)):
+    session = Session(name, seed, reg_phase_ps=11900)
+    session.frame = [8, TMCC_FRAME]
+    setup(session, standards=standards)
+    return session
+
+
+def lose_burst(session, c, t):
+    """The context's next symbol is lost before the block. The transmitter moves on,
+    and the vectors keep a burst of no cells so that the bench counts the symbol."""
+    tx = session.transmitters[c]
+    tx.symbol(tx.position)
+    tx.position = (tx.position + 1) % tx.frame
+    session.at(t)
+    session.spacing_ok[len(session.vectors.bursts)] = True
+    session.vectors.bursts.append(vec.Burst(t, c, 0, []))
+
+
+def framed_isdb(session, plan, t):
+    """ISDB-Tsb contexts of the plan acquired, with their frame found."""
+    session.idle_until(t)
+    tmcc_contexts(session, plan)
+    t = acquire_all(session, plan, max(t, session.host_free + 200), rounds=16)
+    return until_framed(session, list(plan), t, 1100)
+
+
+def to_position(session, c, position, t, spacing=1100):
+    """Bursts of context c until its transmitter's next symbol is at the frame position."""
+    while session.transmitters[c].position != position:
+        symbol, t = session.burst_when_clear(c, t)
+        t += spacing
+    return t
+
+
+def check_count(session, c):
+    """The generator refuses a case whose context does not end on the transmitter's
+    count with its frame known."""
+    context = session.block.contexts[c]
+    tx = session.transmitters[c]
+    true_position = (tx.position - 1) % tx.frame
+    if not context.frame_known or context.position != true_position:
+        raise ValueError(f"{session.name}: context {c} ends at count {context.position}, "
+                         f"frame known {context.frame_known}, on symbol {true_position}")
+
+
+def lost_start():
+    """Row 27: context 5 knows its frame and loses the start cell of its burst at
+    frame position 7. The headless burst is counted, so the count, the pilot phase
+    and cell_out_frame stay right."""
+    session = eco_session("lost_start", 141)
+    t = framed_isdb(session, {5: (16, 0, 6)}, session.host_free + 200)
+    t = to_position(session, 5, 7, t)
+    session.burst(5, t, fault=vec.FAULT_NO_START)
+    t += 1100
+    session.idle_until(t)
+    session.expect(regs.FLAGS)
+    session.expect(regs.ctx_state(5))
+    session.write(regs.FLAGS, 0x3F)
+    t = session.host_free + 200
+    t, _ = round_robin(session, [5], t, TMCC_FRAME - 4, 1100)
+    session.idle_until(t)
+    final_reads(session, [5])
+    check_count(session, 5)
+    return session.finish(t + 500), session
+
+
+def gap_in_burst():
+    """E1: a one-cycle gap at cell 300 of a burst of context 5, which knows its frame.
+    The cells after the gap are the burst's own remainder and are not counted as a
+    symbol. The malformed run has the same for DRM+."""
+    session = eco_session("gap_in_burst", 142)
+    t = framed_isdb(session, {5: (16, 1, -4)}, session.host_free + 200)
+    symbol, t = session.burst_when_clear(5, t, fault=vec.FAULT_GAP, fault_index=300)
+    t += 1100
+    session.idle_until(t)
+    session.expect(regs.FLAGS)
+    session.expect(regs.ctx_state(5))
+    session.write(regs.FLAGS, 0x3F)
+    t = session.host_free + 200
+    t, _ = round_robin(session, [5], t, TMCC_FRAME, 1100)
+    session.idle_until(t)
+    final_reads(session, [5])
+    check_count(session, 5)
+    return session.finish(t + 500), session
+
+
+def start_one_cell_late():
+    """E1: a start flag one cell late on a burst of context 5, which knows its frame.
+    The headless first cell is counted and flagged, and the start right behind it
+    takes the count over, so the symbol is counted once. The malformed run has the
+    same for DRM+."""
+    session = eco_session("start_one_cell_late", 143)
+    t = framed_isdb(session, {5: (16, 0, 2)}, session.host_free + 200)
+    symbol, t = session.burst_when_clear(5, t, fault=vec.FAULT_LATE_START, fault_index=1)
+    t += 1100
+    session.idle_until(t)
+    session.expect(regs.FLAGS)
+    session.expect(regs.ctx_state(5))
+    session.write(regs.FLAGS, 0x3F)
+    t = session.host_free + 200
+    t, _ = round_robin(session, [5], t, TMCC_FRAME, 1100)
+    session.idle_until(t)
+    final_reads(session, [5])
+    check_count(session, 5)
+    return session.finish(t + 500), session
+
+
+def back_to_back():
+    """E5: a burst of context 7 follows one of context 4 with no idle cycle and loses
+    its start cell. Its first cell lies below the open burst's next carrier, so it
+    ends that burst and counts for context 7."""
+    session = eco_session("back_to_back", 144)
+    t = framed_isdb(session, {4: (16, 1, 3), 7: (12, 0, -9)}, session.host_free + 200)
+    t = to_position(session, 7, 9, t)
+    t += 2000
+    first = session.burst(4, t)
+    t += len(session.vectors.bursts[-1].cells)
+    session.burst(7, t, fault=vec.FAULT_NO_START)
+    t += 3000
+    session.idle_until(t)
+    session.expect(regs.FLAGS)
+    session.expect(regs.ctx_state(4))
+    session.expect(regs.ctx_state(7))
+    session.write(regs.FLAGS, 0x3F)
+    t = session.host_free + 200
+    t, _ = round_robin(session, [7, 4], t, 28, 1100)
+    session.idle_until(t)
+    final_reads(session, [4, 7])
+    check_count(session, 4)
+    check_count(session, 7)
+    assert first is not None
+    return session.finish(t + 500), session
+
+
+def lost_burst():
+    """E3: a whole burst of tracking context 5 is lost upstream at frame position 14.
+    Its pilots are incoherent from the next symbol on, so its loops and west words
+    hold, until a word match at the slipped count, confirmed a frame later by the
+    other form, moves the count and restarts the loops."""
+    session = eco_session("lost_burst", 145)
+    t = framed_isdb(session, {5: (16, 1, -2)}, session.host_free + 200)
+    t = to_position(session, 5, 14, t)
+    lose_burst(session, 5, t)
+    t += 1100
+    for n in range(3):
+        symbol, t = session.burst_when_clear(5, t)
+        t += 1100
+    session.idle_until(t)
+    session.expect(regs.ctx_state(5))
+    session.expect(regs.ctx_freq(5))
+    t = session.host_free + 200
+    for frame in range(2):
+        t, _ = round_robin(session, [5], t, TMCC_FRAME, 1100)
+        session.idle_until(t)
+        session.expect(regs.ctx_state(5))
+        t = session.host_free + 200
+    t, _ = round_robin(session, [5], t, 6, 1100)
+    session.idle_until(t)
+    final_reads(session, [5])
+    check_count(session, 5)
+    return session.finish(t + 500), session
+
+
+def restart_slope():
+    """E2: context 9 tracks at +0.030 turn a carrier, is restarted onto a station at
+    -0.025, and the first estimate after the new acquisition is discarded (burst
+    cut before its last pilot). The second symbol must not unwrap about the stale
+    slope."""
+    session = eco_session("restart_slope", 146)
+    session.configure_context(9, ISDB)
+    session.enable()
+    tx = session.transmitter(9, ISDB, Channel(offset=5, frequency=0.02, slope=0.030, noise=50))
+    tx.position = 0
+    t = acquire_all(session, {9: None}, session.host_free + 200, rounds=16)
+    t, _ = round_robin(session, [9], t, 12, 1100)
+    session.idle_until(t)
+    session.expect(regs.ctx_phase(9))
+    session.write(regs.ctx_config(9), regs.config_word(True, ISDB, 16384, restart=True))
+    tx.slope = -0.025
+    tx.channel.offset = -7
+    t = acquire_all(session, {9: None}, session.host_free + 200, rounds=16)
+    symbol, t = session.burst_when_clear(9, t, keep=300)
+    t += 1100
+    session.idle_until(t)
+    session.expect(regs.FLAGS)
+    session.write(regs.FLAGS, 0x3F)
+    t = session.host_free + 200
+    t, _ = round_robin(session, [9], t, 24, 1100)
+    session.idle_until(t)
+    final_reads(session, [9])
+    slope = arith.wrap(session.block.contexts[9].ctx_phase >> 16, 16) / 2 ** 19
+    assert abs(slope + 0.025) < 0.002, f"restart_slope: context 9 tracks a slope of {slope:.4f}"
+    return session.finish(t + 500), session
+
+
+def false_word():
+    """E4 while the frame is known, on frames of 240 symbols: the TMCC content holds
+    form w0 at frame positions 17 to 32 in every frame, as repeating parameters
+    would. Context 5 finds its frame from the true word at position 16, and the
+    false word then matches at count 32, which must wait for a confirmation by the
+    other form (CTX_STATE[5]) and move nothing. Count 32 is also the one at which
+    the count plus STD_FRAME reaches 272, whose low eight bits are the right count
+    16, so the right-count test must use all nine bits of that sum."""
+    session = Session("false_word", 149, reg_phase_ps=11900)
+    session.frame = [8, 240]
+    setup(session, standards=(ISDB,))
+    tmcc_contexts(session, {5: (236, 0, 3)})
+    tx = session.transmitters[5]
+    content = [int(b) for b in session.rng.integers(0, 2, 223)]
+    form = [(SYNC_WORDS[0] >> (15 - i)) & 1 for i in range(16)]
+    for frame_index in range(3):
+        word = SYNC_WORDS[(tx.first_word + frame_index) % 2]
+        bits = [0] + [(word >> (15 - i)) & 1 for i in range(16)]
+        tx.frame_bits[frame_index] = bits + form + content[:207]
+    context = session.block.contexts[5]
+    t = acquire_all(session, {5: None}, session.host_free + 200, rounds=16)
+    while not context.frame_known:
+        symbol, t = session.burst_when_clear(5, t)
+        t += 1100
+    t = to_position(session, 5, 34, t)
+    session.idle_until(t)
+    session.expect(regs.ctx_state(5))
+    assert context.candidate is not None, "false_word: the false word leaves no candidate"
+    t = session.host_free + 200
+    t, _ = round_robin(session, [5], t, 4, 1100)
+    session.idle_until(t)
+    final_reads(session, [5])
+    check_count(session, 5)
+    return session.finish(t + 500), session
+
+
+RUNS.update({
+    "false_word": false_word,
+    "lost_start": lost_start,
+    "gap_in_burst": gap_in_burst,
+    "start_one_cell_late": start_one_cell_late,
+    "back_to_back": back_to_back,
+    "lost_burst": lost_burst,
+    "restart_slope": restart_slope,
+})

@@ -61,13 +61,35 @@ class Estimate:
     m: int
     m_valid: bool
     errors: list
+    coherence: int = 0
+    incoherent: bool = False
 
 
-def estimate(pilots, phases, first, fit_a, fit_b, history, sigma_prev):
+# Steps between fit pilots up to this many carriers are unwrapped about zero
+SHORT_STEP = 12
+
+# A symbol is incoherent when its coherence sum stays below this much per pilot
+# with a partner, that is below a mean cosine of about one half
+COHERENCE_SHARE = 64
+
+
+def unwrap_reference(gap, previous_gap, previous_step):
+    """Expected unwrapped step of a long gap: the step before, scaled by the gap ratio."""
+    if gap <= SHORT_STEP or not previous_gap:
+        return 0
+    if gap == previous_gap:
+        return previous_step
+    if gap == 2 * previous_gap:
+        return wrap(2 * previous_step, 22)
+    return 0
+
+
+def estimate(pilots, phases, first, fit_a, fit_b, history, sigma_prev, guard=0):
     """Fit of one symbol.
 
     pilots are the list words' fields in list order, phases the CORDIC phases of
-    their cells, history the previous symbol's errors or None when unusable.
+    their cells, history the previous symbol's errors or None when unusable, and
+    guard the loops' guard term g, against which the coherence sum is taken.
     """
     m1 = fit_a & 0xFFFF
     m2 = (fit_a >> 16) & 0xFFFF
@@ -81,8 +103,12 @@ def estimate(pilots, phases, first, fit_a, fit_b, history, sigma_prev):
     sum_xu = 0
     count_h = 0
     sum_h = 0
+    coherence = 0
     u = 0
     previous_error = None
+    previous_carrier = None
+    previous_gap = 0
+    previous_step = 0
     for i, (pilot, phase) in enumerate(zip(pilots, phases)):
         # TMCC entries keep their phase in the history and stay out of the fit
         if pilot.tmcc:
@@ -92,9 +118,17 @@ def estimate(pilots, phases, first, fit_a, fit_b, history, sigma_prev):
         error = wrap(phase - pilot.reference, 16)
         if previous_error is None:
             u = error
+            previous_gap = 0
+            previous_step = 0
         else:
-            u = wrap(u + wrap(error - previous_error, 16), 22)
+            gap = pilot.carrier - previous_carrier
+            reference = unwrap_reference(gap, previous_gap, previous_step)
+            step = wrap(reference + wrap(error - previous_error - reference, 16), 22)
+            u = wrap(u + step, 22)
+            previous_gap = gap
+            previous_step = step
         previous_error = error
+        previous_carrier = pilot.carrier
         errors.append(error)
         x = wrap(pilot.carrier - first, 10)
         count += 1
@@ -106,12 +140,19 @@ def estimate(pilots, phases, first, fit_a, fit_b, history, sigma_prev):
             h = wrap(error - previous - ((pilot.shift * sigma_prev) >> 3), 16)
             count_h += 1
             sum_h = wrap(sum_h + h, 22)
+            coherence += COS_TABLE[((h - guard) & 0xFFFF) >> 10]
 
     t = sum_xu >> 8
     b = wrap(((t * m1) >> (e + 4)) - ((sum_u * m2) >> (e + 4)), 24)
     a = wrap(((sum_u * m3) >> 14) - ((t * m2) >> (e + 4)), 16)
     m = wrap((sum_h * m4) >> 11, 16)
-    return Estimate(a, b, m, history is not None and count_h > 0, errors)
+    m_valid = history is not None and count_h > 0
+    incoherent = m_valid and coherence < COHERENCE_SHARE * count_h
+    return Estimate(a, b, m, m_valid, errors, coherence, incoherent)
+
+
+def guard_term(offset, guard):
+    return wrap(offset * guard, 16)
 
 
 def predicted_advance(state, offset, guard):
@@ -161,6 +202,7 @@ class Update:
     corr_freq: int = 0
     corr_drift: int = 0
     ctx_phase: int = 0
+    coast: bool = False
 
 
 def gain_shifts(gains, count):
@@ -169,10 +211,16 @@ def gain_shifts(gains, count):
     return (gains >> 12) & 0xF, (gains >> 16) & 0xF, (gains >> 20) & 0xF
 
 
+def coasts(state, est, gains):
+    """An incoherent symbol holds the loops once they run on the tracking gains."""
+    return est.incoherent and state.count >= (gains >> 24) & 0xFF
+
+
 def loop_update(state, est, offset, guard, gains, delay):
     """One symbol's update; returns the outputs and the state to write back."""
     big_l = delay if delay else 1
     gp, gf, gd = gain_shifts(gains, state.count)
+    coast = coasts(state, est, gains)
 
     # guard term
     g = wrap(offset * guard, 16)
@@ -184,13 +232,15 @@ def loop_update(state, est, offset, guard, gains, delay):
         eps_s = 0
     else:
         eps_p = wrap((est.a << 8) - state.p, 24)
-        theta = wrap(state.p + (eps_p >> gp), 24)
         eps_s = wrap((est.b << 8) - state.s, 32)
+        if coast:
+            eps_p = eps_s = 0
+        theta = wrap(state.p + (eps_p >> gp), 24)
         sigma = wrap(state.s + (eps_s >> gp), 32)
 
     # frequency
     f1 = state.f
-    if state.primed and est.m_valid:
+    if state.primed and est.m_valid and not coast:
         mu = wrap(est.m - g, 16)
         f1 = state.f + (((mu << 8) - state.f) >> gf)
         assert -(1 << 23) <= f1 < (1 << 23)
@@ -207,7 +257,7 @@ def loop_update(state, est, offset, guard, gains, delay):
         f2, d2 = f1, d1
 
     # sending
-    if hold1 == 0:
+    if hold1 == 0 and not coast:
         wf = sat(state.wf + f2, 24)
         wd = sat(state.wd + d2, 24)
         pf = wf - state.wf
@@ -235,7 +285,7 @@ def loop_update(state, est, offset, guard, gains, delay):
         pf=pf,
         pd=pd,
     )
-    update = Update(theta, sigma, new)
+    update = Update(theta, sigma, new, coast=coast)
     update.rotation_phase = (theta >> 8) & 0xFFFF
     update.rotation_slope = (sigma >> 8) & 0xFFFFFF
     update.corr_freq = wf & 0xFFFFFF

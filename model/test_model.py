@@ -208,9 +208,6 @@ def test_guard_ratio_step_settles_at_zero_fraction():
     assert max(abs(w[0]) for w in words[-20:]) < 0.005 * 2 ** 24
 
 
-@pytest.mark.xfail(strict=True, reason="listed miss: the ISDB-Tsb pilot list leaves out the three "
-                   "scattered pilots beside TMCC carriers, so its 24-carrier gaps unwrap only below "
-                   "a slope of about 0.02 turn a carrier (design review)")
 def test_large_timing_slope_keeps_frequency_word_small():
     """A timing slope from acquisition on, and no frequency error. Without the shift
     term the ISDB-Tsb case would send about 0.07 turn a symbol west."""
@@ -220,9 +217,6 @@ def test_large_timing_slope_keeps_frequency_word_small():
         assert max(abs(w[0]) for w in words[-20:]) < 0.002 * 2 ** 24
 
 
-@pytest.mark.xfail(strict=True, reason="listed miss: the ISDB-Tsb pilot list leaves out the three "
-                   "scattered pilots beside TMCC carriers, so its 24-carrier gaps unwrap only below "
-                   "a slope of about 0.02 turn a carrier (design review)")
 def test_history_shift_term_removes_the_slope_between_moved_pilots():
     """Scattered pilots move by t carriers a symbol. A steady slope s puts s*t
     between a pilot and its previous position, and the shift term takes it out of

@@ -2,7 +2,10 @@
 // In the cycle after the pin registers we decide whether the cell is taken,
 // ask the sequencer for a bank at a start cell and flag a dropped cell.
 // A taken cell goes straight to the first CORDIC stage, and the end of a taken
-// burst follows as a token of its own.
+// burst follows as a token of its own. A run of cells with no burst open counts
+// as a symbol of its context unless it continues the last burst where a gap cut
+// it. The count is sent when the run ends, and dropped when a start flag of the
+// run's own context ends it, so that such a late start counts the symbol alone.
 module input_stage (
   input  logic        clk,
   input  logic        reset_n,
@@ -16,6 +19,8 @@ module input_stage (
   output logic        start_request,
   output logic [3:0]  start_context,
   output logic [8:0]  start_carrier,
+  output logic        lost_start,
+  output logic [3:0]  lost_context,
   input  logic        grant_valid,
   input  logic        grant_bank,
   output logic        take_valid,
@@ -88,6 +93,33 @@ module input_stage (
   assign follow_cell     = pin_valid & ~pin_start;
   assign follow_in_order = (pin_context == burst_context) & ({1'b0, pin_carrier} == expected_carrier);
 
+  // Cells with no burst open
+  // A cell of another context below the open burst's expected carrier belongs to a
+  // burst that lost its start, so it ends the open burst as a gap would.
+  logic intrude;
+  logic headless_cell;
+  logic run_continues;
+  logic remainder_cell;
+  logic remainder_first;
+  logic headless_counts;
+  logic remainder_possible;
+  logic headless_open;
+  logic [3:0] headless_context;
+  logic headless_counted;
+  logic run_ends;
+  logic run_taken_over;
+
+  assign intrude         = follow_cell & burst_open & (pin_context != burst_context)
+                         & ({1'b0, pin_carrier} < expected_carrier);
+  assign headless_cell   = follow_cell & (~burst_open | intrude);
+  assign run_continues   = headless_open & (headless_context == pin_context);
+  assign remainder_cell  = remainder_possible & (pin_context == burst_context);
+  assign remainder_first = remainder_cell & ({1'b0, pin_carrier} == expected_carrier);
+  assign headless_counts = headless_cell & ~run_continues & ~remainder_first & start_accepted;
+
+  assign run_ends        = headless_open & headless_counted & ~(headless_cell & run_continues);
+  assign run_taken_over  = start_request & (pin_context == headless_context);
+
   // Take decision
   always_comb begin
     take_valid    = 1'b0;
@@ -103,10 +135,10 @@ module input_stage (
       take_bank    = grant_bank;
       flag_overrun = ~grant_valid;
     end else if (follow_cell) begin
-      if (burst_open && burst_taken) begin
+      if (burst_open && burst_taken && !intrude) begin
         take_valid = follow_in_order;
         flag_order = ~follow_in_order;
-      end else if (!burst_open) begin
+      end else if (headless_cell) begin
         // A cell with no burst open has no context to check, so only
         // CONTROL.enable decides. After a core reset it is 0 and the rest of
         // a cut burst passes without a flag.
@@ -120,7 +152,7 @@ module input_stage (
   assign take_iq      = pin_iq;
 
   // End token
-  assign take_end         = burst_open & burst_taken & (~pin_valid | pin_start);
+  assign take_end         = burst_open & burst_taken & (~pin_valid | pin_start | intrude);
   assign take_end_bank    = burst_bank;
   assign take_end_context = burst_context;
 
@@ -148,8 +180,44 @@ module input_stage (
       if (start_request && grant_valid) begin
         burst_bank <= grant_bank;
       end
-    end else if (burst_open && !expected_carrier[9]) begin
+    end else if (intrude) begin
+      burst_open  <= 1'b0;
+      burst_taken <= 1'b0;
+    end else if ((burst_open || remainder_cell) && !expected_carrier[9]) begin
       expected_carrier <= expected_carrier + 10'd1;
+    end
+  end
+
+  // Runs with no burst open
+  // A counted run is held until the cycle after its last cell and then sent from registers.
+  // The sequencer registers it again on its side of the die before it counts.
+  // The last burst's context and expected carrier stay in the framing registers, so a run
+  // that continues them after a gap is that burst's remainder and is not counted.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      remainder_possible <= 1'b0;
+      headless_open      <= 1'b0;
+      headless_context   <= 4'd0;
+      headless_counted   <= 1'b0;
+      lost_start         <= 1'b0;
+      lost_context       <= 4'd0;
+    end else begin
+      if (burst_open && !pin_valid) begin
+        remainder_possible <= 1'b1;
+      end else if (start_cell || intrude || headless_counts) begin
+        remainder_possible <= 1'b0;
+      end
+
+      lost_start <= run_ends & ~run_taken_over;
+      if (run_ends) begin
+        lost_context <= headless_context;
+      end
+
+      headless_open <= headless_cell;
+      if (headless_cell) begin
+        headless_context <= pin_context;
+        headless_counted <= run_continues ? headless_counted : headless_counts;
+      end
     end
   end
 

@@ -6,7 +6,9 @@
 // slope go to the rotator from the second stage, and the new state is
 // written back in place and then to the loop-state store. The phase advance
 // that the loops predict for the latest symbol goes to the estimator for its
-// TMCC decision.
+// TMCC decision. A symbol that the estimator finds incoherent, once the loops
+// run on their tracking gains, coasts: its errors are taken as zero and it
+// sends nothing new west.
 module loop_filters (
   input  logic        clk,
   input  logic        reset_n,
@@ -38,6 +40,7 @@ module loop_filters (
   input  logic [23:0] estimate_slope,
   input  logic [15:0] estimate_advance,
   input  logic        estimate_advance_valid,
+  input  logic        estimate_incoherent,
   input  logic        estimate_failed,
   input  logic        estimate_failed_bank,
 
@@ -48,8 +51,9 @@ module loop_filters (
   output logic [15:0] rotation_phase,
   output logic [23:0] rotation_slope,
 
-  // predicted advance of the latest symbol
+  // predicted advance of the latest symbol, and each bank's guard term
   output logic [15:0] tmcc_advance,
+  output logic [1:0][15:0] bank_guard_term,
 
   // west port registers
   output logic        corr_valid,
@@ -62,6 +66,7 @@ module loop_filters (
   output logic [15:0][23:0] status_drift,
   output logic [15:0][31:0] status_phase,
   output logic [15:0]       context_tracking_gains,
+  output logic [15:0]       context_incoherent,
   output logic              loops_busy
 );
 
@@ -130,6 +135,7 @@ module loop_filters (
   logic [1:0][23:0]        slot_estimate_slope;
   logic [1:0][15:0]        slot_estimate_advance;
   logic [1:0]              slot_estimate_advance_valid;
+  logic [1:0]              slot_estimate_incoherent;
 
   logic              start;
   logic              start_slot;
@@ -140,6 +146,8 @@ module loop_filters (
   logic [23:0]       update_slope;
   logic [15:0]       update_advance;
   logic              update_advance_valid;
+  logic              update_incoherent;
+  logic              update_coast;
   logic              update_slot;
   logic              forward;
   logic              forward_slot;
@@ -170,6 +178,7 @@ module loop_filters (
   logic [31:0]       u1_slope_error;
   logic [15:0]       u1_advance;
   logic              u1_advance_valid;
+  logic              u1_coast;
   logic [23:0]       u1_measured_phase;
   logic [31:0]       u1_measured_slope;
   logic              u2_valid;
@@ -180,6 +189,12 @@ module loop_filters (
   logic signed [24:0] u2_frequency_error;
   logic              u2_frequency_update;
   logic [23:0]       u2_drift;
+  logic              u2_coast;
+  logic              u3_coast;
+  logic              u4_coast;
+  logic              u5_coast;
+  logic              u6_coast;
+  logic              u7_coast;
   logic              u3_valid;
   logic              u3_slot;
   logic [23:0]       u3_theta;
@@ -269,13 +284,18 @@ module loop_filters (
       update_slope         = slot_estimate_slope[update_slot];
       update_advance       = slot_estimate_advance[update_slot];
       update_advance_valid = slot_estimate_advance_valid[update_slot];
+      update_incoherent    = slot_estimate_incoherent[update_slot];
     end else begin
       update_phase         = estimate_phase;
       update_slope         = estimate_slope;
       update_advance       = estimate_advance;
       update_advance_valid = estimate_advance_valid;
+      update_incoherent    = estimate_incoherent;
     end
   end
+
+  // The predicted advance is trusted only once the loops have left their acquisition gains
+  assign update_coast = update_incoherent && slot_loop[update_slot].count >= slot_gains[update_slot][31:24];
 
   // Slot control
   always_ff @(posedge clk or negedge reset_n) begin
@@ -289,6 +309,7 @@ module loop_filters (
       slot_writes   <= '0;
       state_valid   <= '0;
       context_tracking_gains <= '0;
+      context_incoherent <= '0;
     end else begin
       for (int s = 0; s < 2; s++) begin
         if (start && start_slot == 1'(s)) begin
@@ -366,12 +387,14 @@ module loop_filters (
         if ((acquire_valid && acquire_context == 4'(c)) || (release_valid && release_context == 4'(c))) begin
           state_valid[c] <= 1'b0;
           context_tracking_gains[c] <= 1'b0;
+          context_incoherent[c] <= 1'b0;
         end else begin
           if (write_want && slot_writes[write_slot] == 3'd3 && slot_context[write_slot] == 4'(c) && !slot_discard[write_slot]) begin
             state_valid[c] <= 1'b1;
           end
           if (u7_valid && !slot_discard[u7_slot] && slot_context[u7_slot] == 4'(c)) begin
             context_tracking_gains[c] <= u7_loop.count >= slot_gains[u7_slot][31:24];
+            context_incoherent[c] <= u7_coast;
           end
         end
       end
@@ -434,6 +457,7 @@ module loop_filters (
         slot_estimate_slope[s]         <= estimate_slope;
         slot_estimate_advance[s]       <= estimate_advance;
         slot_estimate_advance_valid[s] <= estimate_advance_valid;
+        slot_estimate_incoherent[s]    <= estimate_incoherent;
       end
     end
   end
@@ -452,6 +476,8 @@ module loop_filters (
       tmcc_advance <= slot_loop[advance_slot].frequency[23:8] + slot_guard_term[advance_slot];
     end
   end
+
+  assign bank_guard_term = slot_guard_term;
 
   // Loop-state store: write-back first, then loads
   always_comb begin
@@ -543,10 +569,11 @@ module loop_filters (
     end
     u1_measured_phase <= {update_phase, 8'd0};
     u1_measured_slope <= {update_slope, 8'd0};
-    u1_phase_error    <= {update_phase, 8'd0} - loop.phase;
-    u1_slope_error    <= {update_slope, 8'd0} - loop.slope;
+    u1_phase_error    <= update_coast ? 24'd0 : {update_phase, 8'd0} - loop.phase;
+    u1_slope_error    <= update_coast ? 32'd0 : {update_slope, 8'd0} - loop.slope;
     u1_advance        <= update_advance - slot_guard_term[update_slot];
-    u1_advance_valid  <= update_advance_valid;
+    u1_advance_valid  <= update_advance_valid && !update_coast;
+    u1_coast          <= update_coast;
   end
 
   // Update stage 2: angle and slope of this symbol, drift
@@ -574,6 +601,7 @@ module loop_filters (
     end
     u2_frequency_error  <= 25'($signed({u1_advance, 8'd0})) - 25'($signed(loop.frequency));
     u2_frequency_update <= loop.primed && u1_advance_valid;
+    u2_coast            <= u1_coast;
   end
 
   assign rotation_valid = u2_valid;
@@ -612,8 +640,9 @@ module loop_filters (
     end
     u3_land  <= loop.hold == 4'd1;
     hold_after = (loop.hold == 4'd0) ? 4'd0 : loop.hold - 4'd1;
-    u3_send  <= hold_after == 4'd0;
-    u3_hold  <= (hold_after == 4'd0) ? delay_minus_one : hold_after;
+    u3_send  <= hold_after == 4'd0 && !u2_coast;
+    u3_hold  <= (hold_after == 4'd0 && !u2_coast) ? delay_minus_one : hold_after;
+    u3_coast <= u2_coast;
   end
 
   // Update stage 4: landing of the frequency correction, drift word
@@ -633,6 +662,7 @@ module loop_filters (
     u4_sigma <= u3_sigma;
     u4_send  <= u3_send;
     u4_hold  <= u3_hold;
+    u4_coast <= u3_coast;
     u4_drift <= u3_drift_landed;
     if (u3_land) begin
       u4_frequency <= saturate24(34'($signed(u3_frequency)) - 34'($signed(loop.pending_frequency)));
@@ -663,6 +693,7 @@ module loop_filters (
     u5_sigma         <= u4_sigma;
     u5_send          <= u4_send;
     u5_hold          <= u4_hold;
+    u5_coast         <= u4_coast;
     u5_frequency     <= u4_frequency;
     u5_west_drift    <= u4_west_drift;
     if (u4_send) begin
@@ -695,6 +726,7 @@ module loop_filters (
     u6_theta          <= u5_theta;
     u6_drift          <= u5_drift;
     u6_hold           <= u5_hold;
+    u6_coast          <= u5_coast;
     u6_west_frequency <= u5_west_frequency;
     u6_west_drift     <= u5_west_drift;
     u6_pending_drift  <= u5_pending_drift;
@@ -735,6 +767,7 @@ module loop_filters (
     loop_state_t loop;
     loop = slot_loop[u6_slot];
     u7_slot <= u6_slot;
+    u7_coast <= u6_coast;
     u7_loop.phase             <= u6_theta + u6_frequency + {slot_guard_term[u6_slot], 8'd0};
     u7_loop.slope             <= u6_slope_next;
     u7_loop.primed            <= 1'b1;

@@ -7,6 +7,10 @@
 // through a three-stage fit with the host-supplied constants. TMCC entries
 // ride the same pipeline outside the fit, and their differences from the
 // previous symbol, less the loops' predicted advance, sum to one decision.
+// A step of more than 12 carriers between pilots is unwrapped about the step
+// before it, scaled by the ratio of the gaps. The pilots' history differences,
+// less the loops' guard term, sum to a coherence that tells a symbol walked on
+// the wrong pilot phase.
 module pilot_estimator (
   input  logic        clk,
   input  logic        reset_n,
@@ -39,6 +43,7 @@ module pilot_estimator (
   input  logic [1:0][8:0]   standard_first_carrier,
   input  logic [15:0][31:0] status_phase,
   input  logic [15:0]       tmcc_advance,
+  input  logic [1:0][15:0]  bank_guard_term,
 
   // fit constants
   input  logic [1:0][3:0][31:0] fit_a,
@@ -54,6 +59,7 @@ module pilot_estimator (
   output logic        estimate_advance_valid,
   output logic        estimate_tmcc_valid,
   output logic        estimate_tmcc_bit,
+  output logic        estimate_incoherent,
 
   // outcome to the sequencer and the loop filters
   output logic        estimate_failed,
@@ -169,6 +175,9 @@ module pilot_estimator (
   logic              head_tmcc;
   logic [5:0]        match_pilot;
   logic signed [20:0] shift_product;
+  logic [8:0]        match_gap;
+  logic [8:0]        last_carrier;
+  logic [8:0]        last_gap;
 
   // Reference difference stage
   logic              ref_valid;
@@ -184,6 +193,20 @@ module pilot_estimator (
   logic [15:0]       ref_error;
   logic [9:0]        ref_position;
   logic [15:0]       ref_shift;
+  logic              step_same;
+  logic              step_double;
+  logic [15:0]       base_error;
+  logic [21:0]       base_plain;
+  logic [21:0]       base_same;
+  logic [21:0]       base_double;
+  logic [21:0]       match_base;
+  logic [15:0]       match_error;
+  logic              match_borrow;
+  logic [5:0]        high_before;
+  logic [5:0]        high_plain;
+  logic [5:0]        high_carry;
+  logic [5:0]        ref_high;
+  logic [5:0]        last_high;
   logic              ref_pops_pair;
   logic              ref_needs_history;
   logic [31:0]       ref_pair_word;
@@ -204,9 +227,7 @@ module pilot_estimator (
   logic [5:0]        unwrap_tmcc_sector;
   logic [15:0]       tmcc_delta;
   logic [15:0]       previous_error;
-  logic [5:0]        previous_high;
-  logic signed [16:0] error_step;
-  logic [5:0]        high_next;
+  logic [21:0]       previous_step;
 
   // Product stage
   logic              product_valid;
@@ -222,6 +243,8 @@ module pilot_estimator (
   logic              product_tmcc;
   logic              product_tmcc_first;
   logic signed [7:0] product_tmcc_cosine;
+  logic [15:0]       coherence_delta;
+  logic signed [7:0] product_coherence_cosine;
 
   // Sums
   logic              sum_valid;
@@ -232,6 +255,7 @@ module pilot_estimator (
   logic signed [21:0] sum_history;
   logic [6:0]        sum_partners;
   logic [11:0]       tmcc_sum;
+  logic signed [15:0] coherence_sum;
 
   // Fit
   logic [1:0][31:0]   walk_fit_a;
@@ -252,6 +276,7 @@ module pilot_estimator (
   logic              fit1_advance_valid;
   logic              fit1_tmcc_valid;
   logic              fit1_tmcc_bit;
+  logic              fit1_incoherent;
   logic signed [29:0] fit1_t;
   logic signed [27:0] fit1_u;
   logic signed [21:0] fit1_h;
@@ -266,6 +291,7 @@ module pilot_estimator (
   logic              fit2_advance_valid;
   logic              fit2_tmcc_valid;
   logic              fit2_tmcc_bit;
+  logic              fit2_incoherent;
   logic signed [37:0] fit2_t_m1;
   logic signed [37:0] fit2_t_m2;
   logic signed [35:0] fit2_u_m2;
@@ -277,6 +303,7 @@ module pilot_estimator (
   logic              fit3_advance_valid;
   logic              fit3_tmcc_valid;
   logic              fit3_tmcc_bit;
+  logic              fit3_incoherent;
   logic [4:0]        fit3_shift;
   logic signed [45:0] fit3_t_m1;
   logic signed [45:0] fit3_t_m2;
@@ -337,6 +364,15 @@ module pilot_estimator (
   assign match = cell_valid && walk_active[cell_bank] && list_valid[cell_bank][0] && cell_context == walk_context[cell_bank] && head_target == {1'b0, cell_carrier};
   assign match_pilot = walk_pilot[cell_bank];
   assign shift_product = $signed(head_word[15:11]) * $signed(walk_slope[cell_bank]);
+  assign match_gap = head_word[8:0] - last_carrier;
+
+  // Gaps between fitted pilots, for the unwrap of the next pilot
+  always_ff @(posedge clk) begin
+    if (match && !head_tmcc) begin
+      last_carrier <= head_word[8:0];
+      last_gap <= walk_fitted[match_walker] ? match_gap : 9'd0;
+    end
+  end
 
   // Walkers
   always_ff @(posedge clk or negedge reset_n) begin
@@ -681,6 +717,36 @@ module pilot_estimator (
     end
   end
 
+  // Unwrap base of the matched pilot
+  // The base is the previous pilot's error plus the scaled step before it, less half a
+  // turn. Both scaled sums are registered a cycle after the step. This is early enough,
+  // because a step longer than 12 carriers leaves at least 13 cycles between two pilots.
+  // A pilot still in the reference stage writes its error at this edge, so the unscaled
+  // base takes that error directly.
+  always_ff @(posedge clk) begin
+    base_same   <= {6'd0, previous_error} + previous_step - 22'd32768;
+    base_double <= {6'd0, previous_error} + {previous_step[20:0], 1'b0} - 22'd32768;
+  end
+
+  // The gap tests compare the carrier with sums of registers, to keep the
+  // gap's subtractor off the base.
+  assign step_same   = last_gap > 9'd12 && head_word[8:0] == last_carrier + last_gap;
+  assign step_double = last_gap > 9'd6 && !last_gap[8] && head_word[8:0] == last_carrier + {last_gap[7:0], 1'b0};
+  assign base_error  = (ref_valid && !ref_tmcc) ? ref_error : previous_error;
+  assign base_plain  = {6'd0, base_error} - 22'd32768;
+  assign match_base  = step_double ? base_double : step_same ? base_same : base_plain;
+
+  // Turn count of the matched pilot
+  // The step is wrapped into half a turn about the base, so the turns that the wrap
+  // removes are the high part of the base plus a borrow from its low part. The count is
+  // finished here, beside the reference registers, because the unwrap stage sits far
+  // from them and takes the unwrapped error from registers alone.
+  assign match_error  = cell_phase - head_word[31:16];
+  assign match_borrow = match_error < match_base[15:0];
+  assign high_before  = (ref_valid && !ref_tmcc) ? ref_high : last_high;
+  assign high_plain   = high_before + match_base[21:16];
+  assign high_carry   = high_before + match_base[21:16] + 6'd1;
+
   // Reference difference
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -700,27 +766,21 @@ module pilot_estimator (
     ref_last     <= head_last;
     ref_pilot    <= match_pilot;
     ref_partner  <= !head_word[10];
-    ref_error    <= cell_phase - head_word[31:16];
+    ref_error    <= match_error;
     ref_position <= {1'b0, head_word[8:0]} - {1'b0, walk_first[match_walker]};
     ref_shift    <= shift_product[18:3];
+    if (!walk_fitted[match_walker]) begin
+      ref_high <= {6{match_error[15]}};
+    end else begin
+      ref_high <= match_borrow ? high_carry : high_plain;
+    end
   end
 
   // TMCC turn since the previous symbol, after the predicted advance
   assign tmcc_delta = ref_error - ref_stored - tmcc_advance;
 
   // History difference and unwrap. The unwrapped error keeps the new
-  // error as its low half, so only the turn count needs an adder.
-  assign error_step = $signed({1'b0, ref_error}) - $signed({1'b0, previous_error});
-  always_comb begin
-    if (error_step >= 17'sd32768) begin
-      high_next = previous_high - 6'd1;
-    end else if (error_step < -17'sd32768) begin
-      high_next = previous_high + 6'd1;
-    end else begin
-      high_next = previous_high;
-    end
-  end
-
+  // error as its low half and the turn count of the reference stage above it.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       unwrap_valid <= 1'b0;
@@ -732,11 +792,8 @@ module pilot_estimator (
   always_ff @(posedge clk) begin
     if (ref_valid && !ref_tmcc) begin
       previous_error <= ref_error;
-      if (ref_first) begin
-        previous_high <= {6{ref_error[15]}};
-      end else begin
-        previous_high <= high_next;
-      end
+      last_high      <= ref_high;
+      previous_step  <= {ref_high, ref_error} - {last_high, previous_error};
     end
     unwrap_walker   <= ref_walker;
     unwrap_context  <= ref_context;
@@ -748,11 +805,7 @@ module pilot_estimator (
     unwrap_tmcc     <= ref_tmcc;
     unwrap_tmcc_first <= ref_tmcc_first;
     unwrap_tmcc_sector <= tmcc_delta[15:10];
-    if (ref_first) begin
-      unwrap_value <= {{6{ref_error[15]}}, ref_error};
-    end else begin
-      unwrap_value <= {high_next, ref_error};
-    end
+    unwrap_value    <= {ref_high, ref_error};
   end
 
   // Pilot errors into the history, two to a word
@@ -835,6 +888,10 @@ module pilot_estimator (
     end
   end
 
+  // Pilot turn since the previous symbol, after the guard term, which is known
+  // from the symbol's first cell on
+  assign coherence_delta = unwrap_history - bank_guard_term[unwrap_walker];
+
   // Products of position and unwrapped error, split at bit 5
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -857,6 +914,7 @@ module pilot_estimator (
     product_tmcc    <= unwrap_tmcc;
     product_tmcc_first <= unwrap_tmcc_first;
     product_tmcc_cosine <= cosine(unwrap_tmcc_sector);
+    product_coherence_cosine <= cosine(coherence_delta[15:10]);
   end
 
   // Sums, restarted by a symbol's first pilot
@@ -871,6 +929,7 @@ module pilot_estimator (
   always_ff @(posedge clk) begin
     logic signed [37:0] xu_term;
     logic signed [21:0] history_term;
+    logic signed [15:0] coherence_term;
     xu_term = 38'(product_high) * 38'sd32 + 38'(product_low);
     history_term = product_partner ? 22'($signed(product_history)) : 22'sd0;
     if (product_valid) begin
@@ -884,17 +943,22 @@ module pilot_estimator (
         tmcc_sum <= tmcc_sum + 12'(product_tmcc_cosine);
       end
     end
+    // Each partner adds its cosine less half of full scale, so the sign of the sum alone
+    // tells an incoherent symbol and the sum never reads the partner count.
+    coherence_term = product_partner ? 16'(product_coherence_cosine) - 16'sd64 : 16'sd0;
     if (product_valid && !product_tmcc) begin
       if (product_first) begin
         sum_u        <= 28'(product_value);
         sum_xu       <= xu_term;
         sum_history  <= history_term;
         sum_partners <= 7'(product_partner);
+        coherence_sum <= coherence_term;
       end else begin
         sum_u        <= sum_u + 28'(product_value);
         sum_xu       <= sum_xu + xu_term;
         sum_history  <= sum_history + history_term;
         sum_partners <= sum_partners + 7'(product_partner);
+        coherence_sum <= coherence_sum + coherence_term;
       end
     end
   end
@@ -937,6 +1001,7 @@ module pilot_estimator (
     fit1_advance_valid <= history_usable[sum_walker] && sum_partners != 7'd0;
     fit1_tmcc_valid    <= history_usable[sum_walker] && walk_tmcc[sum_walker] && !walk_discard[sum_walker];
     fit1_tmcc_bit      <= tmcc_sum[11];
+    fit1_incoherent    <= coherence_sum[15];
     fit1_t             <= 30'(sum_xu >>> 8);
     fit1_u             <= sum_u;
     fit1_h             <= sum_history;
@@ -954,6 +1019,7 @@ module pilot_estimator (
     fit2_advance_valid <= fit1_advance_valid;
     fit2_tmcc_valid    <= fit1_tmcc_valid;
     fit2_tmcc_bit      <= fit1_tmcc_bit;
+    fit2_incoherent    <= fit1_advance_valid && fit1_incoherent;
     fit2_t_m1          <= fit1_t_m1;
     fit2_t_m2          <= fit1_t_m2;
     fit2_u_m2          <= fit1_u_m2;
@@ -968,6 +1034,7 @@ module pilot_estimator (
     fit3_advance_valid <= fit2_advance_valid;
     fit3_tmcc_valid    <= fit2_tmcc_valid;
     fit3_tmcc_bit      <= fit2_tmcc_bit;
+    fit3_incoherent    <= fit2_incoherent;
     fit3_shift         <= 5'(walk_fit_b[fit2_walker][31:28]) + 5'd4;
     fit3_t_m1          <= 46'(fit1_t_m1) * 46'sd256 + 46'(fit2_t_m1);
     fit3_t_m2          <= 46'(fit1_t_m2) * 46'sd256 + 46'(fit2_t_m2);
@@ -997,6 +1064,7 @@ module pilot_estimator (
     estimate_advance_valid <= fit3_advance_valid;
     estimate_tmcc_valid    <= fit3_tmcc_valid;
     estimate_tmcc_bit      <= fit3_tmcc_bit;
+    estimate_incoherent    <= fit3_incoherent;
     estimate_slope         <= slope_plus[23:0] - slope_minus[23:0];
     estimate_phase         <= fit3_u_m3[29:14] - phase_minus[15:0];
     estimate_advance       <= fit3_h_m4[26:11];

@@ -50,7 +50,9 @@ module reg_file #(
   output logic [15:0][31:0] context_threshold,
   output logic [15:0][31:0] context_gains,
   input  logic [4:0]  flags,
-  output logic [4:0]  flags_clear,
+  input  logic        lost_start_flag,
+  input  logic [3:0]  lost_start_context,
+  output logic [5:0]  flags_clear,
   input  logic [15:0][31:0] status_state,
   input  logic [15:0][23:0] status_freq,
   input  logic [15:0][23:0] status_drift,
@@ -132,7 +134,7 @@ module reg_file #(
     if (access_address == 12'h000) begin
       control_read = {24'd0, resampler_delay, 2'd0, pair_enable, accept_enable};
     end else if (access_address == 12'h001) begin
-      control_read = {27'd0, flags};
+      control_read = {20'd0, lost_start_context, 2'd0, lost_start_flag, flags};
     end else if (access_address == 12'h002) begin
       control_read = INFO_WORD;
     end else if (access_address == 12'h003) begin
@@ -367,7 +369,7 @@ module reg_file #(
         resampler_delay <= access_data[7:4];
       end
       if (register_write && access_address == 12'h001) begin
-        flags_clear <= access_data[4:0];
+        flags_clear <= access_data[5:0];
       end
       if (register_write && select_standard && standard_word == 4'd0) begin
         standard_first_carrier[standard_index] <= access_data[8:0];

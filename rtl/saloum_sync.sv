@@ -133,6 +133,8 @@ module saloum_sync #(
   logic        start_request;
   logic [3:0]  start_context;
   logic [8:0]  start_carrier;
+  logic        lost_start;
+  logic [3:0]  lost_context;
   logic        grant_valid;
   logic        grant_bank;
   logic        take_valid;
@@ -197,6 +199,7 @@ module saloum_sync #(
   logic        estimate_advance_valid;
   logic        estimate_tmcc_valid;
   logic        estimate_tmcc_bit;
+  logic        estimate_incoherent;
   logic        estimate_failed;
   logic        estimate_failed_bank;
   logic        estimator_busy;
@@ -214,10 +217,12 @@ module saloum_sync #(
   logic [15:0] rotation_phase;
   logic [23:0] rotation_slope;
   logic [15:0] tmcc_advance;
+  logic [1:0][15:0] bank_guard_term;
   logic [15:0][23:0] status_freq;
   logic [15:0][23:0] status_drift;
   logic [15:0][31:0] status_phase;
   logic [15:0] context_tracking_gains;
+  logic [15:0] context_incoherent;
   logic        loops_busy;
 
   // Rotation
@@ -279,7 +284,9 @@ module saloum_sync #(
   logic [15:0][31:0] context_threshold;
   logic [15:0][31:0] context_gains;
   logic [4:0]  flags;
-  logic [4:0]  flags_clear;
+  logic        lost_start_flag;
+  logic [3:0]  lost_start_context;
+  logic [5:0]  flags_clear;
   logic [15:0][31:0] status_state;
   logic [31:0] search_status;
   logic [31:0] search_last;
@@ -298,6 +305,8 @@ module saloum_sync #(
     .start_request    (start_request),
     .start_context    (start_context),
     .start_carrier    (start_carrier),
+    .lost_start       (lost_start),
+    .lost_context     (lost_context),
     .grant_valid      (grant_valid),
     .grant_bank       (grant_bank),
     .take_valid       (take_valid),
@@ -419,6 +428,7 @@ module saloum_sync #(
     .standard_first_carrier (standard_first_carrier),
     .status_phase           (status_phase),
     .tmcc_advance           (tmcc_advance),
+    .bank_guard_term        (bank_guard_term),
     .fit_a                  (fit_a),
     .fit_b                  (fit_b),
     .estimate_valid         (estimate_valid),
@@ -430,6 +440,7 @@ module saloum_sync #(
     .estimate_advance_valid (estimate_advance_valid),
     .estimate_tmcc_valid    (estimate_tmcc_valid),
     .estimate_tmcc_bit      (estimate_tmcc_bit),
+    .estimate_incoherent    (estimate_incoherent),
     .estimate_failed        (estimate_failed),
     .estimate_failed_bank   (estimate_failed_bank),
     .estimator_busy         (estimator_busy),
@@ -466,6 +477,7 @@ module saloum_sync #(
     .estimate_slope         (estimate_slope),
     .estimate_advance       (estimate_advance),
     .estimate_advance_valid (estimate_advance_valid),
+    .estimate_incoherent    (estimate_incoherent),
     .estimate_failed        (estimate_failed),
     .estimate_failed_bank   (estimate_failed_bank),
     .rotation_valid         (rotation_valid),
@@ -474,6 +486,7 @@ module saloum_sync #(
     .rotation_phase         (rotation_phase),
     .rotation_slope         (rotation_slope),
     .tmcc_advance           (tmcc_advance),
+    .bank_guard_term        (bank_guard_term),
     .corr_valid             (corr_valid),
     .corr_context           (corr_context),
     .corr_freq              (corr_freq),
@@ -482,6 +495,7 @@ module saloum_sync #(
     .status_drift           (status_drift),
     .status_phase           (status_phase),
     .context_tracking_gains (context_tracking_gains),
+    .context_incoherent     (context_incoherent),
     .loops_busy             (loops_busy)
   );
 
@@ -589,6 +603,8 @@ module saloum_sync #(
     .context_threshold       (context_threshold),
     .context_gains           (context_gains),
     .flags                   (flags),
+    .lost_start_flag         (lost_start_flag),
+    .lost_start_context      (lost_start_context),
     .flags_clear             (flags_clear),
     .status_state            (status_state),
     .status_freq             (status_freq),
@@ -606,6 +622,8 @@ module saloum_sync #(
     .start_request          (start_request),
     .start_context          (start_context),
     .start_carrier          (start_carrier),
+    .lost_start             (lost_start),
+    .lost_context           (lost_context),
     .grant_valid            (grant_valid),
     .grant_bank             (grant_bank),
     .take_valid             (take_valid),
@@ -630,6 +648,7 @@ module saloum_sync #(
     .rotation_bank          (rotation_bank),
     .rotation_context       (rotation_context),
     .context_tracking_gains (context_tracking_gains),
+    .context_incoherent     (context_incoherent),
     .loops_busy             (loops_busy),
     .acquire_valid          (acquire_valid),
     .acquire_context        (acquire_context),
@@ -674,6 +693,8 @@ module saloum_sync #(
     .context_threshold      (context_threshold),
     .flags_clear            (flags_clear),
     .flags                  (flags),
+    .lost_start_flag        (lost_start_flag),
+    .lost_start_context     (lost_start_context),
     .status_state           (status_state),
     .search_status          (search_status),
     .search_last            (search_last),

@@ -5,8 +5,10 @@
 // and is then rotated, while a symbol of a context in acquisition is searched once filled if
 // the search is free and no other context in acquisition ranks above it. An ISDB-Tsb context
 // takes its frame from the TMCC synchronization word in its own decisions, and its searches
-// skip the pilot phases that gave no peak. Each regional gate opens from a copy of the state
-// it needs, registered beside the gate.
+// skip the pilot phases that gave no peak. A match of the word at another count moves a known
+// frame, and a first match that would change the pilot phase sets one, only once the other
+// form matches at the same count a frame later, and such a move restarts the context's loops.
+// Each regional gate opens from a copy of the state it needs, registered beside the gate.
 module sequencer (
   input  logic        clk,
   input  logic        reset_n,
@@ -16,6 +18,8 @@ module sequencer (
   input  logic        start_request,
   input  logic [3:0]  start_context,
   input  logic [8:0]  start_carrier,
+  input  logic        lost_start,
+  input  logic [3:0]  lost_context,
   output logic        grant_valid,
   output logic        grant_bank,
   input  logic        take_valid,
@@ -44,6 +48,7 @@ module sequencer (
   input  logic        rotation_bank,
   input  logic [3:0]  rotation_context,
   input  logic [15:0] context_tracking_gains,
+  input  logic [15:0] context_incoherent,
   input  logic        loops_busy,
   output logic        acquire_valid,
   output logic [3:0]  acquire_context,
@@ -94,8 +99,10 @@ module sequencer (
   input  logic [15:0][31:0] context_threshold,
 
   // Register file
-  input  logic [4:0]  flags_clear,
+  input  logic [5:0]  flags_clear,
   output logic [4:0]  flags,
+  output logic        lost_start_flag,
+  output logic [3:0]  lost_start_context,
   output logic [15:0][31:0] status_state,
   output logic [31:0] search_status,
   output logic [31:0] search_last,
@@ -259,12 +266,57 @@ module sequencer (
   logic       grant_abort;
   logic       start_standard;
   logic [7:0] start_position;
+  logic [7:0] start_count;
   logic       start_of_searched_context;
 
   assign grant_abort = grant_valid && !bank_free[grant_bank];
   assign start_standard = context_standard[start_context];
+
+  // Counted runs with no burst open
+  // The input stage sends a counted run from a register at its end, and we register it
+  // again here, so only these registers and local state feed the count below.
+  logic       lost_start_local;
+  logic [3:0] lost_context_local;
+  logic       lost_standard;
+  logic [7:0] lost_position;
+  logic [7:0] lost_position_twice;
+  logic [15:0] start_select;
+  logic [15:0] lost_select;
+  logic       lost_before_start;
+  logic       lost_of_searched_context;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      lost_start_local <= 1'b0;
+      lost_context_local <= '0;
+    end else begin
+      lost_start_local <= lost_start;
+      lost_context_local <= lost_context;
+    end
+  end
+
+  assign lost_standard = context_standard[lost_context_local];
+  assign lost_position = next_position(position[lost_context_local], standard_frame_length[lost_standard]);
+  assign lost_position_twice = next_position(lost_position, standard_frame_length[lost_standard]);
+
+  // A start of the same context in the run's counting cycle came after the run, so it takes
+  // the count after the run's. The start enters only through its own context's enable, which
+  // arrives from the west edge in this cycle, so the run's side is decoded from local registers.
   assign start_position = next_position(position[start_context], standard_frame_length[start_standard]);
+
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      start_select[c] = start_request && start_context == 4'(c);
+      lost_select[c] = lost_start_local && lost_context_local == 4'(c);
+    end
+  end
+
+  assign lost_before_start = |(start_select & lost_select);
+  assign start_count = lost_before_start ? lost_position_twice : start_position;
+
   assign start_of_searched_context = start_request && search_state != SEARCH_IDLE && start_context == search_context;
+  assign lost_of_searched_context = lost_start_local && (search_state == SEARCH_RUN || search_state == SEARCH_APPLY)
+    && lost_context_local == search_context;
 
   // First output carrier of each bank, where the rotator starts reading
   logic [1:0][10:0] bank_read_start;
@@ -404,10 +456,10 @@ module sequencer (
           bank_standard[bank] <= start_standard;
           bank_context[bank] <= start_context;
           bank_offset[bank] <= offset[start_context];
-          bank_frame[bank] <= frame_known[start_context] && start_position == 8'd0;
-          bank_count[bank] <= start_position;
-          bank_count_zero[bank] <= acquired[start_context] && start_position == 8'd0;
-          bank_ruled_out[bank] <= start_standard && ruled_out[start_context][start_position[1:0]];
+          bank_frame[bank] <= frame_known[start_context] && start_count == 8'd0;
+          bank_count[bank] <= start_count;
+          bank_count_zero[bank] <= acquired[start_context] && start_count == 8'd0;
+          bank_ruled_out[bank] <= start_standard && ruled_out[start_context][start_count[1:0]];
           bank_first_carrier[bank] <= standard_first_carrier[start_standard];
           bank_last_carrier[bank] <= standard_last_carrier[start_standard];
         end
@@ -438,7 +490,10 @@ module sequencer (
       search_start <= 1'b0;
       search_abort <= 1'b0;
 
-      if (start_of_searched_context) begin
+      if (start_of_searched_context && lost_of_searched_context) begin
+        search_position <= next_position(next_position(search_position, result_frame_length), result_frame_length);
+        search_position_before <= next_position(search_position, result_frame_length);
+      end else if (start_of_searched_context || lost_of_searched_context) begin
         search_position <= next_position(search_position, result_frame_length);
         search_position_before <= search_position;
       end
@@ -543,6 +598,21 @@ module sequencer (
   // decisions, because the oldest bit of a word is compared once and never shifted again.
   logic [15:0][14:0] tmcc_word;
   logic [15:0][4:0]  tmcc_run;
+  logic [15:0]       candidate_valid;
+  logic [15:0]       candidate_form;
+  logic [15:0][7:0]  candidate_count;
+  logic [15:0]       recounted;
+  logic              decision_sync;
+  logic              decision_form;
+  logic              decision_right;
+  logic              decision_direct;
+  logic              decision_confirmed;
+  logic              frame_restart;
+  logic              sync_seen;
+  logic              sync_clears;
+  logic [3:0]        sync_context;
+  logic              sync_form;
+  logic [7:0]        sync_count;
   logic [3:0]        decision_context;
   logic [15:0]       decision_word;
   logic [4:0]        decision_run;
@@ -560,12 +630,25 @@ module sequencer (
   assign decision_context = bank_context[estimate_bank];
   assign decision_word = {tmcc_word[decision_context], estimate_tmcc_bit};
   assign decision_run = tmcc_run[decision_context] == 5'd16 ? 5'd16 : tmcc_run[decision_context] + 5'd1;
-  assign decision_match = estimate_valid && estimate_tmcc_valid && decision_run == 5'd16
-    && (decision_word == 16'h35EE || decision_word == 16'hCA11) && !frame_known[decision_context];
   assign decision_count = bank_count[estimate_bank];
   assign decision_frame_length = standard_frame_length[bank_standard[estimate_bank]];
 
-  assign frame_apply = frame_pending && !(start_request && start_context == frame_context);
+  // A match on count 16 (modulo the frame) confirms a known frame. A first frame that moves the
+  // count by a multiple of 4 keeps the searched pilot phase and is taken at once. Any other
+  // match waits as the context's candidate until the other form matches at the same count.
+  // The two forms differ in their last bit.
+  assign decision_sync = estimate_valid && estimate_tmcc_valid && decision_run == 5'd16
+    && (decision_word == 16'h35EE || decision_word == 16'hCA11);
+  assign decision_form = decision_word[0];
+  assign decision_right = frame_known[decision_context]
+    && (decision_count == 8'd16 || {1'b0, decision_count} + {1'b0, decision_frame_length} == 9'd16);
+  assign decision_direct = !frame_known[decision_context] && decision_count[1:0] == 2'd0;
+  assign decision_confirmed = candidate_valid[decision_context] && candidate_count[decision_context] == decision_count
+    && candidate_form[decision_context] != decision_form;
+  assign decision_match = decision_sync && !decision_right && (decision_direct || decision_confirmed);
+
+  assign frame_apply = frame_pending && !(start_request && start_context == frame_context)
+    && !(lost_start_local && lost_context_local == frame_context);
   assign frame_count_plain = position[frame_context] + frame_shift;
   assign frame_count_wrapped = {2'b00, position[frame_context]} + {frame_shift_wrapped[8], frame_shift_wrapped};
 
@@ -578,11 +661,21 @@ module sequencer (
       frame_context <= '0;
       frame_shift <= '0;
       frame_shift_wrapped <= '0;
+      frame_restart <= 1'b0;
+      candidate_valid <= '0;
+      candidate_form <= '0;
+      candidate_count <= '0;
+      sync_seen <= 1'b0;
+      sync_clears <= 1'b0;
+      sync_context <= '0;
+      sync_form <= 1'b0;
+      sync_count <= '0;
     end else begin
       // Word against both forms
       if (decision_match) begin
         frame_pending <= 1'b1;
         frame_context <= decision_context;
+        frame_restart <= !decision_direct;
         if (decision_count > 8'd16) begin
           frame_shift <= 8'd16 - decision_count + decision_frame_length;
           frame_shift_wrapped <= 9'd16 - {1'b0, decision_count};
@@ -592,6 +685,25 @@ module sequencer (
         end
       end else if (frame_apply || context_restart[frame_context]) begin
         frame_pending <= 1'b0;
+      end
+
+      // Candidate match
+      // The outcome is registered and written a cycle later, away from the decision lookups.
+      // A context decides at most once a symbol, so no decision reads a candidate in flight.
+      // A restart in the decision's own cycle drops the write, as it would have cleared it.
+      sync_seen <= decision_sync && !context_restart[decision_context];
+      sync_clears <= decision_right || decision_match;
+      sync_context <= decision_context;
+      sync_form <= decision_form;
+      sync_count <= decision_count;
+      if (sync_seen) begin
+        if (sync_clears) begin
+          candidate_valid[sync_context] <= 1'b0;
+        end else begin
+          candidate_valid[sync_context] <= 1'b1;
+          candidate_form[sync_context] <= sync_form;
+          candidate_count[sync_context] <= sync_count;
+        end
       end
 
       // Decisions
@@ -632,6 +744,7 @@ module sequencer (
         if (context_restart[context_number]) begin
           tmcc_run[context_number] <= '0;
           ruled_out[context_number] <= '0;
+          candidate_valid[context_number] <= 1'b0;
         end
       end
     end
@@ -651,6 +764,7 @@ module sequencer (
       pair_latest <= 1'b0;
       pair_close <= '0;
       pair_gap <= 12'h800;
+      recounted <= '0;
     end else begin
       if (issue_release) begin
         release_pending[issue_context] <= 1'b0;
@@ -662,12 +776,24 @@ module sequencer (
       // Symbols counted at their start
       // A burst dropped for want of a bank is still a symbol of its frame, so symbol
       // counts and the pair's timing count every start that asks for a bank, in every state.
-      if (start_request) begin
-        position[start_context] <= start_position;
+      // A counted run with no burst open counts as such a burst, and a start of the run's
+      // context in the same cycle takes both counts.
+      for (int c = 0; c < 16; c++) begin
+        if (start_select[c] && lost_before_start) begin
+          position[c] <= lost_position_twice;
+        end else if (start_select[c]) begin
+          position[c] <= start_position;
+        end else if (lost_select[c]) begin
+          position[c] <= lost_position;
+        end
       end
       if (frame_apply) begin
         position[frame_context] <= frame_count_wrapped[9] ? frame_count_plain : frame_count_wrapped[7:0];
         frame_known[frame_context] <= 1'b1;
+        if (frame_restart) begin
+          acquire_pending[frame_context] <= 1'b1;
+          recounted[frame_context] <= 1'b1;
+        end
       end
       if (start_request && start_context < 4'd2) begin
         pair_latest <= start_context[0];
@@ -723,6 +849,7 @@ module sequencer (
           frame_known[context_number] <= 1'b0;
           acquire_pending[context_number] <= 1'b0;
           release_pending[context_number] <= acquired[context_number];
+          recounted[context_number] <= 1'b0;
         end
       end
     end
@@ -742,8 +869,20 @@ module sequencer (
     if (!reset_n) begin
       flags <= '0;
     end else begin
-      flags <= flags & ~flags_clear
+      flags <= flags & ~flags_clear[4:0]
         | {search_abandon, estimate_failed, flag_order, flag_no_start, flag_overrun};
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      lost_start_flag <= 1'b0;
+      lost_start_context <= '0;
+    end else begin
+      lost_start_flag <= lost_start_flag & ~flags_clear[5] | lost_start_local;
+      if (lost_start_local) begin
+        lost_start_context <= lost_context_local;
+      end
     end
   end
 
@@ -762,7 +901,10 @@ module sequencer (
         position[context_number],
         1'b0,
         offset[context_number],
-        5'd0,
+        2'd0,
+        candidate_valid[context_number],
+        recounted[context_number],
+        context_incoherent[context_number],
         frame_known[context_number],
         tracking_state[context_number],
         acquired[context_number] && !tracking_state[context_number]

@@ -27,6 +27,7 @@ module saloum_sync_tb;
   localparam logic [2:0] FAULT_CARRIER = 3'd2;
   localparam logic [2:0] FAULT_CONTEXT = 3'd3;
   localparam logic [2:0] FAULT_GAP = 3'd4;
+  localparam logic [2:0] FAULT_LATE_START = 3'd5;
 
   // Run words
   localparam int RUN_END_CYCLE = 0;
@@ -61,6 +62,9 @@ module saloum_sync_tb;
 
   string test_name;
   string case_dir;
+  string cases_root = "tests/cases";
+  string case_names [$];
+  string only_case;
 
   // Clocks and resets
   real core_period_ns = 8.203;
@@ -153,6 +157,11 @@ module saloum_sync_tb;
   bit bank_threshold = 1'b0;
   bit phase_mask = 1'b0;
   bit free_outputs = 1'b0;
+  bit west_vectors = 1'b0;
+
+  // Vector cycles count from the start of their case
+  int unsigned base_cycle = 0;
+  int unsigned watchdog_cycle = 0;
 
   int unsigned burst_last_pilot_cycle [0:MAX_BURSTS-1];
   int unsigned burst_end_cycle [0:MAX_BURSTS-1];
@@ -174,22 +183,12 @@ module saloum_sync_tb;
     end
   endtask
 
-  // Load the run
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
-    void'($value$plusargs("max_errors=%d", max_errors));
-    trace = $test$plusargs("trace");
-    scan_clock_first = $test$plusargs("scan_clock");
-    abort_sweep = $test$plusargs("abort_sweep");
-    twin_sweep = $test$plusargs("twin_sweep");
-    order_tail = $test$plusargs("order_tail");
-    bank_threshold = $test$plusargs("bank_threshold");
-    phase_mask = $test$plusargs("phase_mask");
-    void'($value$plusargs("period_ns=%f", core_period_ns));
-    case_dir = {"tests/cases/", test_name, "/"};
-
+  // Load a case
+  // A run plays its own vectors and then the cases of +then=NAME,NAME, each from a
+  // power-on reset of both domains. +only=NAME plays that case alone.
+  task automatic load_case(input string name);
+    test_name = name;
+    case_dir = {cases_root, "/", name, "/"};
     for (int i = 0; i < 16; i++) run_words[i] = 32'd0;
     $readmemh({case_dir, "run.hex"}, run_words);
     $readmemh({case_dir, "bursts.hex"}, bursts);
@@ -205,11 +204,58 @@ module saloum_sync_tb;
       $error("no vectors");
       $finish;
     end
-    reg_phase_ns = real'(run_words[RUN_REG_PHASE_PS]) / 1000.0;
     $display("test %s: %0d bursts, %0d host operations, %0d east cells, %0d correction words, clk_core %0.3f ns",
              test_name, run_words[RUN_BURSTS], run_words[RUN_HOST], run_words[RUN_EAST],
              run_words[RUN_CORR], core_period_ns);
+    east_index = 0;
+    symbol_index = 0;
+    symbol_cells_left = 0;
+    corr_index = 0;
+    free_outputs = 1'b0;
+    west_done = 1'b0;
+    host_done = 1'b0;
+    resets_done = 1'b0;
     prepare_frame_checks();
+    prepare_hold_checks();
+  endtask
+
+  function automatic void split_names(input string list);
+    int from;
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i > from) case_names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endfunction
+
+  initial begin
+    string then_list;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    void'($value$plusargs("max_errors=%d", max_errors));
+    trace = $test$plusargs("trace");
+    scan_clock_first = $test$plusargs("scan_clock");
+    abort_sweep = $test$plusargs("abort_sweep");
+    twin_sweep = $test$plusargs("twin_sweep");
+    order_tail = $test$plusargs("order_tail");
+    bank_threshold = $test$plusargs("bank_threshold");
+    phase_mask = $test$plusargs("phase_mask");
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    // The ECO level keeps its vectors in the patched tree under the build folder.
+    void'($value$plusargs("cases=%s", cases_root));
+    if ($value$plusargs("only=%s", only_case)) begin
+      case_names.push_back(only_case);
+      scan_clock_first = 1'b0;
+    end else begin
+      case_names.push_back(test_name);
+      if ($value$plusargs("then=%s", then_list)) split_names(then_list);
+    end
+
+    load_case(case_names[0]);
+    reg_phase_ns = real'(run_words[RUN_REG_PHASE_PS]) / 1000.0;
     if (scan_clock_first) scan_clock_access();
     started = 1'b1;
   end
@@ -306,7 +352,7 @@ module saloum_sync_tb;
 
   // Watchdog
   always @(negedge clk_core) begin
-    if (started && cycle > run_words[RUN_WATCHDOG]) begin
+    if (started && cycle > watchdog_cycle) begin
       $display("watchdog: west %0d, host %0d, resets %0d done, east %0d of %0d, corrections %0d of %0d",
                west_done, host_done, resets_done, east_index, run_words[RUN_EAST],
                corr_index, run_words[RUN_CORR]);
@@ -318,12 +364,11 @@ module saloum_sync_tb;
   // Resets
   // The first pulse is the power-on reset of both domains. Each entry gives the
   // cycle at which a pin falls, which pins, and the pulse length in clk_core cycles.
-  initial begin
-    wait (started);
+  task automatic play_resets();
     for (int r = 0; r < int'(run_words[RUN_RESETS]); r++) begin
       logic [63:0] entry;
       entry = resets[r];
-      while (cycle < entry[63:40]) @(negedge clk_core);
+      while (cycle < base_cycle + entry[63:40]) @(negedge clk_core);
       if (trace) $display("trace %0d: reset %b for %0d cycles", cycle, entry[37:36], entry[31:0]);
       if (entry[36]) rst_core_n = 1'b0;
       if (entry[37]) rst_reg_n = 1'b0;
@@ -332,7 +377,7 @@ module saloum_sync_tb;
       if (entry[37]) rst_reg_n = 1'b1;
     end
     resets_done = 1'b1;
-  end
+  endtask
 
   // West driver
   // Cells are driven after the falling edge, so a cell driven in cycle n is in the
@@ -345,8 +390,8 @@ module saloum_sync_tb;
     cell_in_iq = $urandom;
   endtask
 
-  initial begin
-    wait (started);
+  task automatic play_west();
+    west_vectors = 1'b1;
     @(negedge clk_core);
     drive_idle();
     for (int b = 0; b < int'(run_words[RUN_BURSTS]); b++) begin
@@ -371,13 +416,14 @@ module saloum_sync_tb;
       last_pilot = int'(burst[15:6]);
       burst_last_pilot_cycle[b] = 0;
 
-      if (cycle > start_cycle) begin
+      if (cycle > base_cycle + start_cycle) begin
         fail($sformatf("burst %0d cannot start at cycle %0d", b, start_cycle));
       end
-      while (cycle < start_cycle) begin
+      while (cycle < base_cycle + start_cycle) begin
         @(negedge clk_core);
         drive_idle();
       end
+      if (count == 0) note_lost_burst(b, int'(burst_context));
 
       for (int i = 0; i < count; i++) begin
         if (fault == FAULT_GAP && i == fault_index) begin
@@ -385,7 +431,7 @@ module saloum_sync_tb;
           @(negedge clk_core);
         end
         cell_in_valid = 1'b1;
-        cell_in_start = (i == 0) && (fault != FAULT_NO_START);
+        cell_in_start = fault == FAULT_LATE_START ? i == fault_index : (i == 0) && (fault != FAULT_NO_START);
         cell_in_context = burst_context;
         cell_in_carrier = 9'(first_carrier + i);
         cell_in_iq = cells[pointer + i];
@@ -395,7 +441,7 @@ module saloum_sync_tb;
         if (fault == FAULT_CONTEXT && i == fault_index) begin
           cell_in_context = burst_context ^ 4'd1;
         end
-        if (i == 0 && cell_in_start) begin
+        if (i == 0) begin
           note_burst_start(b, int'(burst_context));
         end
         if (i == last_pilot) begin
@@ -407,10 +453,11 @@ module saloum_sync_tb;
       drive_idle();
     end
     west_done = 1'b1;
-    forever begin
-      @(negedge clk_core);
-      drive_sweep_cell();
-    end
+    west_vectors = 1'b0;
+  endtask
+
+  always @(negedge clk_core) begin
+    if (started && !west_vectors) drive_sweep_cell();
   end
 
   // Bursts of the testbench's own phases
@@ -536,9 +583,8 @@ module saloum_sync_tb;
   // ISDB-Tsb frame starts against the stimulus
   // Every burst carries one transmitted symbol, so the bursts of a context number
   // its symbols. The first symbol that the vectors mark as a frame start fixes
-  // frame position 0, and the count runs on from there through dropped, cut and
-  // reset bursts. A context with a burst that lacks its start cell is left out,
-  // because the block's count slips there by design.
+  // frame position 0, and the count runs on from there through dropped, cut,
+  // headless, lost and reset bursts, because the transmitter does.
   localparam int WORD_SYMBOLS = 17;
   localparam int PAIRING_CYCLES = 256;
   localparam logic [11:0] REG_STD_FRAME_ISDB = 12'h021;
@@ -559,16 +605,28 @@ module saloum_sync_tb;
   bit word_possible [16];
   bit frame_marked [16];
   bit frame_read [16];
+  bit frame_suspended [16];
+
+  // Held correction words after a lost burst
+  bit hold_used = 1'b0;
+  bit hold_active [16];
+  bit hold_known [16];
+  bit hold_restarted [16];
+  bit corr_seen [16];
+  int held_words [16];
+  logic [47:0] hold_word [16];
+  logic [47:0] last_corr_word [16];
 
   function automatic void prepare_frame_checks();
     frame_length = int'(last_written(REG_STD_FRAME_ISDB));
+    frame_contexts = 0;
+    frame_starts_checked = 0;
+    frame_reads_checked = 0;
     for (int c = 0; c < 16; c++) begin
-      longint config_word;
       int anchor;
       int count;
       int anchor_count;
       bit isdb;
-      bit lost_start;
       latest_burst[c] = -1;
       previous_burst[c] = -1;
       latest_start[c] = 0;
@@ -586,17 +644,15 @@ module saloum_sync_tb;
       for (int e = 0; e < int'(run_words[RUN_SYMBOLS]) && anchor < 0; e++) begin
         if (east_symbols[e][61] && int'(east_symbols[e][60:57]) == c) anchor = int'(east_symbols[e][19:0]);
       end
-      lost_start = 1'b0;
       anchor_count = 0;
       count = 0;
       for (int b = 0; b < int'(run_words[RUN_BURSTS]); b++) begin
         if (int'(bursts[b][71:68]) == c) begin
-          if (bursts[b][28:26] == FAULT_NO_START) lost_start = 1'b1;
           if (b == anchor) anchor_count = count;
           count++;
         end
       end
-      frame_checked[c] = isdb && anchor >= 0 && !lost_start && frame_length > 0;
+      frame_checked[c] = isdb && anchor >= 0 && frame_length > 0;
       if (frame_checked[c]) frame_contexts++;
 
       count = 0;
@@ -619,6 +675,8 @@ module saloum_sync_tb;
   endfunction
 
   function automatic void forget_frame(input int c);
+    frame_suspended[c] = 1'b0;
+    hold_active[c] = 1'b0;
     east_burst[c] = -1;
     word_run[c] = 0;
     word_possible[c] = 1'b0;
@@ -644,7 +702,7 @@ module saloum_sync_tb;
   task automatic check_frame_start(input int c, input logic marked);
     int burst;
     int position;
-    if (!frame_checks_on || !frame_checked[c]) return;
+    if (!frame_checks_on || !frame_checked[c] || frame_suspended[c]) return;
     burst = cycle - latest_start[c] >= PAIRING_CYCLES ? latest_burst[c] : previous_burst[c];
     if (burst < 0) return;
     position = burst_position[burst];
@@ -678,6 +736,14 @@ module saloum_sync_tb;
   // is not judged.
   task automatic check_frame_read(input int c, input int last_burst, input logic [31:0] value);
     if (!frame_checks_on || !frame_checked[c] || last_burst < 0 || latest_burst[c] != last_burst) return;
+    if (frame_suspended[c] && value[4] === 1'b1) begin
+      frame_suspended[c] = 1'b0;
+      word_possible[c] = 1'b1;
+      east_burst[c] = -1;
+      word_run[c] = 0;
+      $display("frame check: context %0d recounted, judged again from burst %0d", c, last_burst);
+    end
+    if (frame_suspended[c]) return;
     frame_reads_checked++;
     if (value[2] === 1'b1) begin
       if (!word_possible[c]) begin
@@ -693,6 +759,145 @@ module saloum_sync_tb;
                      c, value));
     end
   endtask
+
+  // Bursts lost upstream
+  // A burst of no cells stands for a symbol that never reached the block, so the
+  // block's count is one behind until a confirmed synchronization word moves it.
+  // Until a read of CTX_STATE shows bit 4 the frame checks leave the context alone.
+  // The pilots are incoherent all that time, so every correction word of the
+  // context must repeat the last one before the loss, until the restart after the
+  // recount sends zero words.
+  function automatic void prepare_hold_checks();
+    hold_used = 1'b0;
+    for (int c = 0; c < 16; c++) begin
+      hold_active[c] = 1'b0;
+      hold_restarted[c] = 1'b0;
+      corr_seen[c] = 1'b0;
+      held_words[c] = 0;
+    end
+  endfunction
+
+  function automatic void note_lost_burst(input int b, input int c);
+    hold_used = 1'b1;
+    hold_active[c] = 1'b1;
+    hold_known[c] = corr_seen[c];
+    hold_word[c] = last_corr_word[c];
+    hold_restarted[c] = 1'b0;
+    if (frame_checked[c]) frame_suspended[c] = 1'b1;
+    if (trace) $display("trace %0d: burst %0d of context %0d lost upstream", cycle, b, c);
+  endfunction
+
+  task automatic check_held_word(input int c, input logic [47:0] word);
+    if (hold_active[c]) begin
+      if (word == 48'd0) begin
+        hold_active[c] = 1'b0;
+        hold_restarted[c] = 1'b1;
+      end else if (hold_known[c] && word !== hold_word[c]) begin
+        fail($sformatf("hold check: context %0d sends freq %h drift %h after its lost burst, expected the held freq %h drift %h",
+                       c, word[47:24], word[23:0], hold_word[c][47:24], hold_word[c][23:0]));
+      end else begin
+        held_words[c]++;
+      end
+    end
+    last_corr_word[c] = word;
+    corr_seen[c] = 1'b1;
+  endtask
+
+  task automatic report_hold_checks();
+    if (!hold_used) return;
+    for (int c = 0; c < 16; c++) begin
+      if (hold_active[c]) begin
+        fail($sformatf("hold check: context %0d never restarted its loops after its lost burst", c));
+      end else if (hold_restarted[c]) begin
+        $display("hold check: context %0d repeated its words %0d times after its lost burst, then restarted",
+                 c, held_words[c]);
+      end
+    end
+  endtask
+
+  // Meet check
+  // Some cases of release 1.2 test something only when two events of one context
+  // meet within a cycle or two, at a time that the pilot pipeline, the search or the
+  // register crossing sets. Built with MEET_CHECK on the patched RTL, the bench
+  // watches the sequencer, and +meet=KIND:D fails the case unless the second event
+  // follows the first by exactly D cycles at least once. The second event is a
+  // counted run reaching the count, except in restart_decision.
+  //
+  //   run_move           first cycle in which a found word could move the count
+  //   run_search         cycle in which the context's search is armed
+  //   run_start          start cell of the context moving the count
+  //   restart_decision   word decision of the context, then CTX_CONFIG.restart
+`ifdef MEET_CHECK
+  `define MEET_SEQUENCER dut.u_sequencer
+  `define MEET_RUN (`MEET_SEQUENCER.lost_start_local && `MEET_SEQUENCER.lost_context_local == 4'(c))
+
+  string meet_kind = "";
+  int meet_distance = 0;
+  int meets_seen = 0;
+  int first_event [16];
+  int second_event [16];
+  logic frame_pending_before = 1'b0;
+
+  initial begin
+    string meet;
+    int colon;
+    for (int c = 0; c < 16; c++) begin
+      first_event[c] = -1000;
+      second_event[c] = -1000;
+    end
+    if ($value$plusargs("meet=%s", meet)) begin
+      colon = -1;
+      for (int i = 0; i < meet.len(); i++) if (meet[i] == ":") colon = i;
+      if (colon > 0) begin
+        meet_kind = meet.substr(0, colon - 1);
+        if (meet[colon + 1] == "-") meet_distance = -meet.substr(colon + 2, meet.len() - 1).atoi();
+        else meet_distance = meet.substr(colon + 1, meet.len() - 1).atoi();
+      end
+      if (!(meet_kind inside {"run_move", "run_search", "run_start", "restart_decision"})) begin
+        $display("BENCH FAIL: cannot read +meet=%s", meet);
+        $error("bench setup");
+        $finish;
+      end
+    end
+  end
+
+  task automatic note_meet(input int c, input logic first, input logic second);
+    if (first) first_event[c] = cycle;
+    if (second) second_event[c] = cycle;
+    if ((first || second) && second_event[c] - first_event[c] == meet_distance) begin
+      meets_seen++;
+      $display("meet check: %s of context %0d at cycle %0d, distance %0d", meet_kind, c, cycle, meet_distance);
+    end
+  endtask
+
+  always @(posedge clk_core) begin
+    for (int c = 0; c < 16; c++) begin
+      case (meet_kind)
+        "run_move": note_meet(c, `MEET_SEQUENCER.frame_pending && !frame_pending_before
+                                 && `MEET_SEQUENCER.frame_context == 4'(c), `MEET_RUN);
+        "run_search": note_meet(c, `MEET_SEQUENCER.end_starts_search && `MEET_SEQUENCER.end_context == 4'(c),
+                                `MEET_RUN);
+        "run_start": note_meet(c, `MEET_SEQUENCER.start_request && `MEET_SEQUENCER.start_context == 4'(c),
+                               `MEET_RUN);
+        "restart_decision": note_meet(c, `MEET_SEQUENCER.decision_sync && `MEET_SEQUENCER.decision_context == 4'(c),
+                                      `MEET_SEQUENCER.context_restart[c]);
+        default: ;
+      endcase
+    end
+    frame_pending_before <= `MEET_SEQUENCER.frame_pending;
+  end
+
+  task automatic report_meet_check();
+    if (meet_kind != "" && meets_seen == 0) begin
+      fail($sformatf("meet check: no %s at distance %0d", meet_kind, meet_distance));
+    end
+  endtask
+`else
+  task automatic report_meet_check();
+    string meet;
+    if ($value$plusargs("meet=%s", meet)) fail("meet check: +meet needs a build with MEET_CHECK");
+  endtask
+`endif
 
   // Correction monitor
   // While the outputs run free the words are only kept, the latest of each context.
@@ -717,6 +922,7 @@ module saloum_sync_tb;
       fail($sformatf("corr_valid is %b in core reset", corr_valid));
     end
     if (started && core_reset_edges == 0 && cycle > 2) begin
+      if (corr_valid === 1'b1) check_held_word(int'(corr_context), {corr_freq, corr_drift});
       if (corr_valid === 1'b1 && free_outputs) begin
         free_corrections[corr_context]++;
         free_words[corr_context] = {corr_freq, corr_drift};
@@ -858,8 +1064,7 @@ module saloum_sync_tb;
     ack_before = reg_ack === 1'b1;
   end
 
-  initial begin
-    wait (started);
+  task automatic play_host();
     for (int h = 0; h < int'(run_words[RUN_HOST]); h++) begin
       logic [127:0] op;
       int unsigned not_before;
@@ -877,7 +1082,7 @@ module saloum_sync_tb;
       mask = op[55:24];
       argument = op[23:0];
 
-      while (cycle < not_before) @(negedge clk_reg);
+      while (cycle < base_cycle + not_before) @(negedge clk_reg);
       if (trace && code != OP_WRITE && code != OP_READ) begin
         $display("trace %0d: host operation %0d (%0d) on %h", cycle, h, code, address);
       end
@@ -937,7 +1142,7 @@ module saloum_sync_tb;
       end
     end
     host_done = 1'b1;
-  end
+  endtask
 
   // A write that a register-side reset interrupts before it is performed
   task automatic host_write_cut(input logic [11:0] address, input logic [31:0] data);
@@ -1120,7 +1325,7 @@ module saloum_sync_tb;
     bit abandoned;
     int trials;
 
-    run_words[RUN_WATCHDOG] = cycle + 600000;
+    watchdog_cycle = cycle + 600000;
     frame_checks_on = 1'b0;
     @(negedge clk_core);
     rst_core_n = 1'b0;
@@ -1259,7 +1464,7 @@ module saloum_sync_tb;
       return;
     end
 
-    run_words[RUN_WATCHDOG] = cycle + 400000;
+    watchdog_cycle = cycle + 400000;
     frame_checks_on = 1'b0;
     free_outputs = 1'b1;
     @(negedge clk_core);
@@ -1341,7 +1546,7 @@ module saloum_sync_tb;
 
   // Core reset before a phase of the testbench's own
   task automatic phase_reset(input int unsigned cycles);
-    run_words[RUN_WATCHDOG] = cycle + cycles;
+    watchdog_cycle = cycle + cycles;
     frame_checks_on = 1'b0;
     free_outputs = 1'b1;
     @(negedge clk_core);
@@ -1550,11 +1755,44 @@ module saloum_sync_tb;
     $display("phase mask: %0d bursts, %0d searched", schedule.len(), searches);
   endtask
 
-  // Finish
+  // Drivers of the vectors, started once a case
+  int case_number = -1;
+
   initial begin
-    wait (started);
+    int played = -1;
+    forever begin
+      wait (case_number > played);
+      played = case_number;
+      play_resets();
+    end
+  end
+
+  initial begin
+    int played = -1;
+    forever begin
+      wait (case_number > played);
+      played = case_number;
+      play_west();
+    end
+  end
+
+  initial begin
+    int played = -1;
+    forever begin
+      wait (case_number > played);
+      played = case_number;
+      play_host();
+    end
+  end
+
+  // Play one case
+  task automatic play_case(input int index);
+    if (index > 0) load_case(case_names[index]);
+    base_cycle = cycle;
+    watchdog_cycle = base_cycle + run_words[RUN_WATCHDOG];
+    case_number = index;
     wait (west_done && host_done && resets_done);
-    while (cycle < run_words[RUN_END_CYCLE]) @(negedge clk_core);
+    while (cycle < base_cycle + run_words[RUN_END_CYCLE]) @(negedge clk_core);
     if (east_index != int'(run_words[RUN_EAST])) begin
       fail($sformatf("%0d east cells of %0d seen", east_index, run_words[RUN_EAST]));
     end
@@ -1569,16 +1807,28 @@ module saloum_sync_tb;
       $display("worst pilot latency at east symbol %0d", worst_latency_symbol);
     end
     $display("test %s: %0d cycles, %0d east cells, %0d symbols, %0d correction words checked",
-             test_name, cycle, east_index, symbol_index, corr_index);
+             test_name, cycle - base_cycle, east_index, symbol_index, corr_index);
     if (frame_contexts != 0) begin
       $display("frame check: %0d frame starts and %0d CTX_STATE reads of %0d ISDB-Tsb contexts checked",
                frame_starts_checked, frame_reads_checked, frame_contexts);
     end
-    if (errors == 0 && abort_sweep) abort_sweep_run();
-    if (errors == 0 && twin_sweep) twin_sweep_run();
-    if (errors == 0 && order_tail) order_tail_run();
-    if (errors == 0 && bank_threshold) bank_threshold_run();
-    if (errors == 0 && phase_mask) phase_mask_run();
+    report_hold_checks();
+    report_meet_check();
+  endtask
+
+  // Finish
+  // The run's own phases follow its vectors, and the cases of +then follow them.
+  initial begin
+    wait (started);
+    play_case(0);
+    if (only_case.len() == 0) begin
+      if (errors == 0 && abort_sweep) abort_sweep_run();
+      if (errors == 0 && twin_sweep) twin_sweep_run();
+      if (errors == 0 && order_tail) order_tail_run();
+      if (errors == 0 && bank_threshold) bank_threshold_run();
+      if (errors == 0 && phase_mask) phase_mask_run();
+    end
+    for (int i = 1; i < case_names.size() && errors == 0; i++) play_case(i);
     if (errors != 0) begin
       $display("BENCH FAIL: %0d mismatches in test %s", errors, test_name);
       $error("bench mismatch");
