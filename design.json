@@ -69,14 +69,14 @@
       "+test=idle_bursts +twin_sweep",
       "+test=acquire_offset",
       "+test=sram_windows +bank_threshold",
-      "+test=timing_slope",
+      "+test=timing_slope +then=restart_slope",
       "+test=three_bursts +abort_sweep",
       "+test=reset_reg +scan_clock",
       "+test=diversity_fade",
       "+test=same_context",
       "+test=reset_core",
-      "+test=malformed +order_tail",
-      "+test=isdb_frame +phase_mask"
+      "+test=malformed +order_tail +then=gap_in_burst,start_one_cell_late,back_to_back",
+      "+test=isdb_frame +phase_mask +then=lost_start,lost_burst,false_word"
     ]
   },
   "spec": "doc/spec.rst",
