@@ -1,13 +1,19 @@
 // Integer offset search over the buffered symbol.
 // Each pass streams the bank once, addresses 0 to 511, and broadcasts every
-// phase to LANES lanes. The pattern is read LANES - 1 steps ahead of the
-// bank and shifted down a delay line, so lane j meets the pattern word of
-// offset p*LANES + j - 32. While the next pass fills its delay line, a
-// shared squarer walks the lanes of the pass just finished and keeps the
-// best power. Host access to the searched standard's pattern takes the one
-// spare cycle between passes.
+// phase to LANES lanes in COPIES copies, copy h turned by -COPY_SLOPE[h] per
+// address, so that each lane correlates the symbol at every copy's timing
+// slope. The pattern is read LANES - 1 steps ahead of the bank and shifted
+// down a delay line, so lane j meets the pattern word of offset
+// p*LANES + j - 32. While the next pass fills its delay line, a shared
+// squarer walks copy 0 of the lanes of the pass just finished, and then the
+// other copies, which were latched as the walk began, and keeps the best
+// power. Host access to the searched standard's pattern takes the one spare
+// cycle between passes.
 module correlator #(
-  parameter int LANES = 16
+  parameter int LANES = 16,
+  parameter int COPIES = 3,
+  parameter logic [COPIES-1:0][15:0] COPY_SLOPE = {16'hF917, 16'h06E9, 16'h0000},
+  localparam int COPY_BITS = COPIES > 1 ? $clog2(COPIES) : 1
 ) (
   input  logic        clk,
   input  logic        reset_n,
@@ -31,6 +37,7 @@ module correlator #(
   output logic        search_done,
   output logic        search_found,
   output logic [6:0]  search_offset,
+  output logic [COPY_BITS-1:0] search_copy,
   output logic [4:0]  search_pass,
   output logic [15:0] last_search_cycles,
   output logic [4:0]  last_search_passes,
@@ -89,21 +96,30 @@ module correlator #(
   logic [15:0] pattern_capture_drm;
   logic [15:0] pattern_capture_isdb;
 
-  // Broadcast and delay line
+  // Slope copies, broadcast and delay line
+  logic [COPIES-1:0][15:0] copy_turn;
+  logic [15:0] capture_phase_word;
   logic        broadcast_valid;
   logic        broadcast_first;
   logic        broadcast_end;
-  logic [15:0] broadcast_phase;
+  logic [COPIES-1:0][15:0] broadcast_phase;
   logic [LANES-1:0]       delay_flag;
   logic [LANES-1:0][11:0] delay_difference;
-  logic        lane_settle;
   logic        lane_done;
-  logic signed [LANES-1:0][17:0] lane_cos;
-  logic signed [LANES-1:0][17:0] lane_sin;
+  logic [LANES-1:0][COPIES-1:0][17:0] lane_cos;
+  logic [LANES-1:0][COPIES-1:0][17:0] lane_sin;
+
+  // Lane sums as the walk reads them: copy 0 from the lanes, the others held
+  logic [COPIES-1:0][LANES-1:0][17:0] walk_source_cos;
+  logic [COPIES-1:0][LANES-1:0][17:0] walk_source_sin;
+  logic                                hold_load;
 
   // Walk and squarer
   logic                 walking;
   logic [WALK_BITS-1:0] walk_lane;
+  logic [COPY_BITS-1:0] walk_copy;
+  logic                 walk_lane_last;
+  logic                 walk_copy_last;
   logic [4:0]           walk_pass;
   logic signed [17:0]   walk_cos;
   logic signed [17:0]   walk_sin;
@@ -113,14 +129,17 @@ module correlator #(
   logic [15:0] cos_magnitude;
   logic [15:0] sin_magnitude;
   logic [6:0]  square_offset;
+  logic [COPY_BITS-1:0] square_copy;
   logic        partial_valid;
   logic        partial_final;
   logic [6:0]  partial_offset;
+  logic [COPY_BITS-1:0] partial_copy;
   logic [5:0][11:0] cos_partial;
   logic [5:0][11:0] sin_partial;
   logic        product_valid;
   logic        product_final;
   logic [6:0]  product_offset;
+  logic [COPY_BITS-1:0] product_copy;
   logic [15:0] cos_high_high;
   logic [15:0] cos_high_low;
   logic [15:0] cos_low_low;
@@ -130,21 +149,26 @@ module correlator #(
   logic        sum_valid;
   logic        sum_final;
   logic [6:0]  sum_offset;
+  logic [COPY_BITS-1:0] sum_copy;
   logic [31:0] cos_square;
   logic [31:0] sin_square;
   logic        half_valid;
   logic        half_final;
   logic [6:0]  half_offset;
+  logic [COPY_BITS-1:0] half_copy;
   logic [16:0] power_low;
   logic [16:0] power_high;
   logic        power_valid;
   logic        power_final;
   logic [6:0]  power_offset;
+  logic [COPY_BITS-1:0] power_copy;
   logic [33:0] power;
+  logic        power_wins;
   logic        finishing;
   logic        have_best;
   logic [33:0] best_power;
   logic [6:0]  best_offset;
+  logic [COPY_BITS-1:0] best_copy;
 
   // Host access
   logic        host_serviced;
@@ -374,16 +398,42 @@ module correlator #(
   end
 
   always_ff @(posedge clk) begin
-    broadcast_phase     <= search_bank ? search_capture1[15:0] : search_capture0[15:0];
     delay_difference[0] <= search_standard ? pattern_capture_isdb[11:0] : pattern_capture_drm[11:0];
     for (int j = 1; j < LANES; j++) begin
       delay_difference[j] <= delay_difference[j-1];
     end
   end
 
+  // Slope copies
+  // Each copy's turn is its slope times the address in the capture row. The
+  // turned phases are registered as one bus beside the head of the delay
+  // line, so both reach the lanes in the same cycle. A copy of zero slope
+  // has no accumulator.
+  assign capture_phase_word = search_bank ? search_capture1[15:0] : search_capture0[15:0];
+
+  for (genvar h = 0; h < COPIES; h++) begin : g_copy
+    if (COPY_SLOPE[h] == 16'd0) begin : g_level
+      assign copy_turn[h] = '0;
+    end else begin : g_turned
+      always_ff @(posedge clk) begin
+        if (sample_first) begin
+          copy_turn[h] <= '0;
+        end else begin
+          copy_turn[h] <= copy_turn[h] + COPY_SLOPE[h];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      broadcast_phase[h] <= capture_phase_word - copy_turn[h];
+    end
+  end
+
   // Lanes
   for (genvar j = 0; j < LANES; j++) begin : g_lane
-    correlator_lane u_lane (
+    correlator_lane #(
+      .COPIES (COPIES)
+    ) u_lane (
       .clk                (clk),
       .reset_n            (reset_n),
       .step_valid         (broadcast_valid),
@@ -396,48 +446,80 @@ module correlator #(
     );
   end
 
-  // The walk reads lane j at the edge after its last sum, and lane j is
-  // cleared by the next pass no earlier than that edge. A lane's sum lags
-  // its broadcast by three edges.
+  // A lane's sum lags its broadcast by two edges. The walk starts at the
+  // edge after the last sum and reads copy 0 of lane j j cycles later, while
+  // the next pass clears every lane nine cycles after the walk starts. The
+  // other copies are latched at the end of the walk's first cycle and read
+  // after copy 0, which makes the last pass 8 * (COPIES - 1) cycles longer.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      lane_settle <= 1'b0;
-      lane_done   <= 1'b0;
+      lane_done <= 1'b0;
     end else begin
-      lane_settle <= broadcast_end && !search_abort;
-      lane_done   <= lane_settle && !search_abort;
+      lane_done <= broadcast_end && !search_abort;
     end
   end
 
-  // Walk the lanes of the finished pass
+  // Walk the lanes of the finished pass, copy by copy
+  assign walk_lane_last = walk_lane == WALK_BITS'(LANES - 1);
+  assign walk_copy_last = walk_copy == COPY_BITS'(COPIES - 1);
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       walking    <= 1'b0;
       walk_lane  <= '0;
+      walk_copy  <= '0;
       walk_pass  <= '0;
     end else if (search_abort || search_start) begin
       walking    <= 1'b0;
       walk_lane  <= '0;
+      walk_copy  <= '0;
       walk_pass  <= '0;
     end else if (lane_done) begin
       walking   <= 1'b1;
       walk_lane <= '0;
+      walk_copy <= '0;
     end else if (walking) begin
-      if (walk_lane == WALK_BITS'(LANES - 1)) begin
-        walking   <= 1'b0;
-        walk_pass <= walk_pass + 5'd1;
+      if (walk_lane_last) begin
+        walk_lane <= '0;
+        walk_copy <= walk_copy + 1'b1;
+        if (walk_copy_last) begin
+          walking   <= 1'b0;
+          walk_pass <= walk_pass + 5'd1;
+        end
+      end else begin
+        walk_lane <= walk_lane + 1'b1;
       end
-      walk_lane <= walk_lane + 1'b1;
+    end
+  end
+
+  // Held copies
+  assign hold_load = walking && walk_copy == '0 && walk_lane == '0;
+
+  for (genvar h = 0; h < COPIES; h++) begin : g_source
+    for (genvar j = 0; j < LANES; j++) begin : g_lane
+      if (h == 0) begin : g_direct
+        assign walk_source_cos[h][j] = lane_cos[j][h];
+        assign walk_source_sin[h][j] = lane_sin[j][h];
+      end else begin : g_held
+        always_ff @(posedge clk) begin
+          if (hold_load) begin
+            walk_source_cos[h][j] <= lane_cos[j][h];
+            walk_source_sin[h][j] <= lane_sin[j][h];
+          end
+        end
+      end
     end
   end
 
   always_comb begin
-    walk_cos = lane_cos[0];
-    walk_sin = lane_sin[0];
-    for (int j = 1; j < LANES; j++) begin
-      if (walk_lane == WALK_BITS'(j)) begin
-        walk_cos = lane_cos[j];
-        walk_sin = lane_sin[j];
+    walk_cos = walk_source_cos[0][0];
+    walk_sin = walk_source_sin[0][0];
+    for (int h = 0; h < COPIES; h++) begin
+      for (int j = 0; j < LANES; j++) begin
+        if (walk_copy == COPY_BITS'(h) && walk_lane == WALK_BITS'(j)) begin
+          walk_cos = walk_source_cos[h][j];
+          walk_sin = walk_source_sin[h][j];
+        end
       end
     end
   end
@@ -452,7 +534,7 @@ module correlator #(
       square_final <= 1'b0;
     end else begin
       square_valid <= walking && !search_abort && (walk_offset <= 8'sd31);
-      square_final <= walking && !search_abort && (walk_lane == WALK_BITS'(LANES - 1)) && (walk_pass == 5'(PASSES - 1));
+      square_final <= walking && !search_abort && walk_lane_last && walk_copy_last && (walk_pass == 5'(PASSES - 1));
     end
   end
 
@@ -460,6 +542,7 @@ module correlator #(
     cos_magnitude <= walk_cos[17] ? 16'(-walk_cos) : 16'(walk_cos);
     sin_magnitude <= walk_sin[17] ? 16'(-walk_sin) : 16'(walk_sin);
     square_offset <= walk_offset[6:0];
+    square_copy   <= walk_copy;
   end
 
   // Squarer stage 2: byte by nibble products of each square
@@ -487,6 +570,7 @@ module correlator #(
     sin_partial[4] <= sin_magnitude[7:0] * sin_magnitude[7:4];
     sin_partial[5] <= sin_magnitude[7:0] * sin_magnitude[3:0];
     partial_offset <= square_offset;
+    partial_copy   <= square_copy;
   end
 
   // Squarer stage 3: byte by byte products
@@ -508,6 +592,7 @@ module correlator #(
     sin_high_low   <= {sin_partial[2], 4'd0} + {4'd0, sin_partial[3]};
     sin_low_low    <= {sin_partial[4], 4'd0} + {4'd0, sin_partial[5]};
     product_offset <= partial_offset;
+    product_copy   <= partial_copy;
   end
 
   // Squarer stage 4: squares
@@ -525,6 +610,7 @@ module correlator #(
     cos_square <= {cos_high_high, 16'd0} + {7'd0, cos_high_low, 9'd0} + {16'd0, cos_low_low};
     sin_square <= {sin_high_high, 16'd0} + {7'd0, sin_high_low, 9'd0} + {16'd0, sin_low_low};
     sum_offset <= product_offset;
+    sum_copy   <= product_copy;
   end
 
   // Squarer stage 5: halves of the power, the high half without the carry
@@ -542,6 +628,7 @@ module correlator #(
     power_low   <= {1'b0, cos_square[15:0]} + {1'b0, sin_square[15:0]};
     power_high  <= {1'b0, cos_square[31:16]} + {1'b0, sin_square[31:16]};
     half_offset <= sum_offset;
+    half_copy   <= sum_copy;
   end
 
   // Squarer stage 6: power
@@ -558,21 +645,28 @@ module correlator #(
   always_ff @(posedge clk) begin
     power        <= {1'b0, power_high + {16'd0, power_low[16]}, power_low[15:0]};
     power_offset <= half_offset;
+    power_copy   <= half_copy;
   end
 
-  // Best so far; a later lane must be strictly stronger, so the smaller
-  // offset wins a tie
+  // Best so far
+  // At equal power the smaller offset wins, and at the same offset the copy
+  // walked first, which is the copy nearer zero slope.
+  assign power_wins = !have_best || power > best_power
+    || power == best_power && $signed(power_offset) < $signed(best_offset);
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       have_best   <= 1'b0;
       best_power  <= '0;
       best_offset <= '0;
+      best_copy   <= '0;
     end else if (search_start) begin
       have_best <= 1'b0;
-    end else if (power_valid && (!have_best || power > best_power)) begin
+    end else if (power_valid && power_wins) begin
       have_best   <= 1'b1;
       best_power  <= power;
       best_offset <= power_offset;
+      best_copy   <= power_copy;
     end
   end
 
@@ -591,6 +685,7 @@ module correlator #(
       search_done        <= 1'b0;
       search_found       <= 1'b0;
       search_offset      <= '0;
+      search_copy        <= '0;
       search_pass        <= '0;
       last_search_cycles <= '0;
       last_search_passes <= '0;
@@ -606,6 +701,7 @@ module correlator #(
         search_done        <= 1'b1;
         search_found       <= have_best && (best_power[33:2] > search_threshold);
         search_offset      <= best_offset;
+        search_copy        <= best_copy;
         last_search_cycles <= cycle_count;
         last_search_passes <= 5'(PASSES);
       end

@@ -1,35 +1,24 @@
-// One candidate offset of the correlator bank
-module correlator_lane (
-  input  logic               clk,
-  input  logic               reset_n,
-  input  logic               step_valid,
-  input  logic               step_first,
-  input  logic [15:0]        phase,
-  input  logic               pattern_flag,
-  input  logic [11:0]        pattern_difference,
-  output logic signed [17:0] sum_cos,
-  output logic signed [17:0] sum_sin
+// One candidate offset of the correlator bank, with an accumulator pair per slope copy
+module correlator_lane #(
+  parameter int COPIES = 3
+) (
+  input  logic                          clk,
+  input  logic                          reset_n,
+  input  logic                          step_valid,
+  input  logic                          step_first,
+  input  logic [COPIES-1:0][15:0]       phase,
+  input  logic                          pattern_flag,
+  input  logic [11:0]                   pattern_difference,
+  output logic [COPIES-1:0][17:0]       sum_cos,
+  output logic [COPIES-1:0][17:0]       sum_sin
 );
 
-  logic [15:0] last_phase;
-  logic        have_last;
-  logic [15:0] error;
-  logic [5:0]  error_sector;
-  logic        contribute;
-  logic        clear;
-  logic [5:0]  sector;
-  logic [3:0]  fine;
-  logic [3:0]  mirror;
-  logic [6:0]  cos_magnitude;
-  logic [6:0]  sin_magnitude;
-  logic        cos_negative;
-  logic        sin_negative;
-  logic signed [7:0]  cos_term;
-  logic signed [7:0]  sin_term;
-  logic signed [7:0]  cos_value;
-  logic signed [7:0]  sin_value;
-  logic        add_value;
-  logic        restart;
+  logic                    have_last;
+  logic                    contribute;
+  logic                    clear;
+  logic [COPIES-1:0][15:0] last_phase;
+  logic [COPIES-1:0][15:0] error;
+  logic [COPIES-1:0][5:0]  error_sector;
 
   // First quadrant of round(127 cos(2 pi (i + 0.5) / 64))
   function automatic logic [6:0] quadrant_cos(input logic [3:0] index);
@@ -53,7 +42,13 @@ module correlator_lane (
     endcase
   endfunction
 
-  // Phase error against the pattern
+  // Sum plus or minus a table magnitude, the negation folded into the adder's carry
+  function automatic logic [17:0] add_term(input logic [17:0] sum, input logic [6:0] magnitude,
+                                           input logic negative);
+    return sum + ({11'd0, magnitude} ^ {18{negative}}) + 18'(negative);
+  endfunction
+
+  // Phase error against the pattern, per copy
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       have_last  <= 1'b0;
@@ -70,79 +65,70 @@ module correlator_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step_valid && pattern_flag) begin
-      last_phase <= phase;
+  for (genvar h = 0; h < COPIES; h++) begin : g_copy
+    logic [5:0] sector;
+    logic [3:0] fine;
+    logic [3:0] mirror;
+    logic [6:0] cos_magnitude;
+    logic [6:0] sin_magnitude;
+    logic       cos_negative;
+    logic       sin_negative;
+
+    assign error[h] = phase[h] - last_phase[h] - {pattern_difference, 4'd0};
+
+    always_ff @(posedge clk) begin
+      if (step_valid && pattern_flag) begin
+        last_phase[h] <= phase[h];
+      end
+      error_sector[h] <= error[h][15:10];
     end
-    error_sector <= error[15:10];
-  end
 
-  assign error = phase - last_phase - {pattern_difference, 4'd0};
+    // Table by quadrant
+    assign sector = error_sector[h];
+    assign fine = sector[3:0];
+    assign mirror = 4'd15 - fine;
 
-  // Table by quadrant
-  assign sector = error_sector;
-  assign fine = sector[3:0];
-  assign mirror = 4'd15 - fine;
-
-  always_comb begin
-    case (sector[5:4])
-      2'd0: begin
-        cos_magnitude = quadrant_cos(fine);
-        sin_magnitude = quadrant_cos(mirror);
-        cos_negative  = 1'b0;
-        sin_negative  = 1'b0;
-      end
-      2'd1: begin
-        cos_magnitude = quadrant_cos(mirror);
-        sin_magnitude = quadrant_cos(fine);
-        cos_negative  = 1'b1;
-        sin_negative  = 1'b0;
-      end
-      2'd2: begin
-        cos_magnitude = quadrant_cos(fine);
-        sin_magnitude = quadrant_cos(mirror);
-        cos_negative  = 1'b1;
-        sin_negative  = 1'b1;
-      end
-      default: begin
-        cos_magnitude = quadrant_cos(mirror);
-        sin_magnitude = quadrant_cos(fine);
-        cos_negative  = 1'b0;
-        sin_negative  = 1'b1;
-      end
-    endcase
-  end
-
-  assign cos_term = cos_negative ? -$signed({1'b0, cos_magnitude}) : $signed({1'b0, cos_magnitude});
-  assign sin_term = sin_negative ? -$signed({1'b0, sin_magnitude}) : $signed({1'b0, sin_magnitude});
-
-  // Table values
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      add_value <= 1'b0;
-      restart   <= 1'b0;
-    end else begin
-      add_value <= contribute;
-      restart   <= clear;
+    always_comb begin
+      case (sector[5:4])
+        2'd0: begin
+          cos_magnitude = quadrant_cos(fine);
+          sin_magnitude = quadrant_cos(mirror);
+          cos_negative  = 1'b0;
+          sin_negative  = 1'b0;
+        end
+        2'd1: begin
+          cos_magnitude = quadrant_cos(mirror);
+          sin_magnitude = quadrant_cos(fine);
+          cos_negative  = 1'b1;
+          sin_negative  = 1'b0;
+        end
+        2'd2: begin
+          cos_magnitude = quadrant_cos(fine);
+          sin_magnitude = quadrant_cos(mirror);
+          cos_negative  = 1'b1;
+          sin_negative  = 1'b1;
+        end
+        default: begin
+          cos_magnitude = quadrant_cos(mirror);
+          sin_magnitude = quadrant_cos(fine);
+          cos_negative  = 1'b0;
+          sin_negative  = 1'b1;
+        end
+      endcase
     end
-  end
 
-  always_ff @(posedge clk) begin
-    cos_value <= cos_term;
-    sin_value <= sin_term;
-  end
-
-  // Accumulate
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      sum_cos <= '0;
-      sum_sin <= '0;
-    end else if (restart) begin
-      sum_cos <= '0;
-      sum_sin <= '0;
-    end else if (add_value) begin
-      sum_cos <= sum_cos + {{10{cos_value[7]}}, cos_value};
-      sum_sin <= sum_sin + {{10{sin_value[7]}}, sin_value};
+    // Accumulate
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        sum_cos[h] <= '0;
+        sum_sin[h] <= '0;
+      end else if (clear) begin
+        sum_cos[h] <= '0;
+        sum_sin[h] <= '0;
+      end else if (contribute) begin
+        sum_cos[h] <= add_term(sum_cos[h], cos_magnitude, cos_negative);
+        sum_sin[h] <= add_term(sum_sin[h], sin_magnitude, sin_negative);
+      end
     end
   end
 

@@ -176,6 +176,12 @@ module saloum_sync #(
   logic [31:0] rotate_capture1;
 
   // Search
+  // Slope copies in turns per carrier (2^-16), nearest zero slope first:
+  // 0, +0.027 and -0.027
+  localparam int COPIES = 3;
+  localparam int COPY_BITS = $clog2(COPIES);
+  localparam logic [COPIES-1:0][15:0] COPY_SLOPE = {16'hF917, 16'h06E9, 16'h0000};
+
   logic        search_start;
   logic        search_abort;
   logic        search_bank;
@@ -185,6 +191,7 @@ module saloum_sync #(
   logic        search_done;
   logic        search_found;
   logic [6:0]  search_offset;
+  logic [COPY_BITS-1:0] search_copy;
   logic [4:0]  search_pass;
   logic [15:0] last_search_cycles;
   logic [4:0]  last_search_passes;
@@ -371,7 +378,9 @@ module saloum_sync #(
 
   // Search
   correlator #(
-    .LANES (LANES)
+    .LANES      (LANES),
+    .COPIES     (COPIES),
+    .COPY_SLOPE (COPY_SLOPE)
   ) u_correlator (
     .clk                     (clk_corr_region),
     .reset_n                 (core_reset_n),
@@ -389,6 +398,7 @@ module saloum_sync #(
     .search_done             (search_done),
     .search_found            (search_found),
     .search_offset           (search_offset),
+    .search_copy             (search_copy),
     .search_pass             (search_pass),
     .last_search_cycles      (last_search_cycles),
     .last_search_passes      (last_search_passes),
