@@ -10,8 +10,14 @@
 // A step of more than 12 carriers between pilots is unwrapped about the step
 // before it, scaled by the ratio of the gaps. The pilots' history differences,
 // less the loops' guard term, sum to a coherence that tells a symbol walked on
-// the wrong pilot phase.
-module pilot_estimator (
+// the wrong pilot phase. For a DRM+ candidate, each step between neighbouring
+// pilots less its copy's slope over the gap sums to a second coherence, and a
+// symbol that fails it leaves as a rejected estimate.
+module pilot_estimator #(
+  parameter int COPIES = 3,
+  parameter logic [COPIES-1:0][15:0] COPY_SLOPE = {16'hF917, 16'h06E9, 16'h0000},
+  localparam int COPY_BITS = COPIES > 1 ? $clog2(COPIES) : 1
+) (
   input  logic        clk,
   input  logic        reset_n,
 
@@ -38,6 +44,8 @@ module pilot_estimator (
   input  logic [15:0][6:0]  context_offset,
   input  logic [15:0]       context_standard,
   input  logic [15:0][1:0]  context_pilot_phase,
+  input  logic [15:0]       context_candidate,
+  input  logic [15:0][COPY_BITS-1:0] context_copy,
   input  logic              acquire_valid,
   input  logic [3:0]        acquire_context,
   input  logic [1:0][8:0]   standard_first_carrier,
@@ -64,6 +72,7 @@ module pilot_estimator (
   // outcome to the sequencer and the loop filters
   output logic        estimate_failed,
   output logic        estimate_failed_bank,
+  output logic        estimate_rejected,
   output logic        estimator_busy,
 
   // host access to the pilot list
@@ -99,6 +108,8 @@ module pilot_estimator (
   logic [1:0]        walk_fitted;
   logic [1:0]        walk_tmcc;
   logic              walk_older;
+  logic [1:0]        walk_candidate;
+  logic [1:0][COPY_BITS-1:0] walk_copy;
 
   // List queues
   logic [1:0][3:0]        list_valid;
@@ -176,6 +187,7 @@ module pilot_estimator (
   logic [5:0]        match_pilot;
   logic signed [20:0] shift_product;
   logic [8:0]        match_gap;
+  logic [15:0]       match_turn;
   logic [8:0]        last_carrier;
   logic [8:0]        last_gap;
 
@@ -193,6 +205,8 @@ module pilot_estimator (
   logic [15:0]       ref_error;
   logic [9:0]        ref_position;
   logic [15:0]       ref_shift;
+  logic [15:0]       ref_turn;
+  logic [15:0]       step_delta;
   logic              step_same;
   logic              step_double;
   logic [15:0]       base_error;
@@ -228,6 +242,8 @@ module pilot_estimator (
   logic [15:0]       tmcc_delta;
   logic [15:0]       previous_error;
   logic [21:0]       previous_step;
+  logic              unwrap_step;
+  logic [5:0]        unwrap_step_sector;
 
   // Product stage
   logic              product_valid;
@@ -245,6 +261,8 @@ module pilot_estimator (
   logic signed [7:0] product_tmcc_cosine;
   logic [15:0]       coherence_delta;
   logic signed [7:0] product_coherence_cosine;
+  logic              product_step;
+  logic signed [7:0] product_step_cosine;
 
   // Sums
   logic              sum_valid;
@@ -256,6 +274,8 @@ module pilot_estimator (
   logic [6:0]        sum_partners;
   logic [11:0]       tmcc_sum;
   logic signed [15:0] coherence_sum;
+  logic signed [15:0] step_sum;
+  logic              step_seen;
 
   // Fit
   logic [1:0][31:0]   walk_fit_a;
@@ -277,6 +297,7 @@ module pilot_estimator (
   logic              fit1_tmcc_valid;
   logic              fit1_tmcc_bit;
   logic              fit1_incoherent;
+  logic              fit1_rejected;
   logic signed [29:0] fit1_t;
   logic signed [27:0] fit1_u;
   logic signed [21:0] fit1_h;
@@ -311,6 +332,7 @@ module pilot_estimator (
   logic signed [43:0] fit3_u_m3;
   logic signed [34:0] fit3_h_m4;
   logic [1:0]        fail_pending;
+  logic [1:0]        reject_pending;
 
   // round(127 cos(2 pi (i + 0.5) / 64)), the correlator's table
   function automatic logic signed [7:0] cosine(input logic [5:0] sector);
@@ -365,6 +387,16 @@ module pilot_estimator (
   assign match_pilot = walk_pilot[cell_bank];
   assign shift_product = $signed(head_word[15:11]) * $signed(walk_slope[cell_bank]);
   assign match_gap = head_word[8:0] - last_carrier;
+
+  // Turn of the walker's slope copy over the gap, modulo one turn
+  always_comb begin
+    match_turn = '0;
+    for (int h = 0; h < COPIES; h++) begin
+      if (walk_copy[match_walker] == COPY_BITS'(h)) begin
+        match_turn = 16'(match_gap * COPY_SLOPE[h]);
+      end
+    end
+  end
 
   // Gaps between fitted pilots, for the unwrap of the next pilot
   always_ff @(posedge clk) begin
@@ -438,6 +470,8 @@ module pilot_estimator (
         walk_phase[w]    <= context_pilot_phase[start_context];
         walk_offset[w]   <= {{3{context_offset[start_context][6]}}, context_offset[start_context]};
         walk_first[w]    <= standard_first_carrier[context_standard[start_context]];
+        walk_candidate[w] <= context_candidate[start_context];
+        walk_copy[w]     <= context_copy[start_context];
       end
       walk_slope[w] <= status_phase[walk_context[w]][31:16];
     end
@@ -769,6 +803,7 @@ module pilot_estimator (
     ref_error    <= match_error;
     ref_position <= {1'b0, head_word[8:0]} - {1'b0, walk_first[match_walker]};
     ref_shift    <= shift_product[18:3];
+    ref_turn     <= match_turn;
     if (!walk_fitted[match_walker]) begin
       ref_high <= {6{match_error[15]}};
     end else begin
@@ -778,6 +813,9 @@ module pilot_estimator (
 
   // TMCC turn since the previous symbol, after the predicted advance
   assign tmcc_delta = ref_error - ref_stored - tmcc_advance;
+
+  // Step from the previous fitted pilot, less the copy's turn over the gap
+  assign step_delta = ref_error - previous_error - ref_turn;
 
   // History difference and unwrap. The unwrapped error keeps the new
   // error as its low half and the turn count of the reference stage above it.
@@ -805,6 +843,8 @@ module pilot_estimator (
     unwrap_tmcc     <= ref_tmcc;
     unwrap_tmcc_first <= ref_tmcc_first;
     unwrap_tmcc_sector <= tmcc_delta[15:10];
+    unwrap_step     <= !ref_tmcc && !ref_first;
+    unwrap_step_sector <= step_delta[15:10];
     unwrap_value    <= {ref_high, ref_error};
   end
 
@@ -915,6 +955,8 @@ module pilot_estimator (
     product_tmcc_first <= unwrap_tmcc_first;
     product_tmcc_cosine <= cosine(unwrap_tmcc_sector);
     product_coherence_cosine <= cosine(coherence_delta[15:10]);
+    product_step    <= unwrap_step;
+    product_step_cosine <= cosine(unwrap_step_sector);
   end
 
   // Sums, restarted by a symbol's first pilot
@@ -930,6 +972,7 @@ module pilot_estimator (
     logic signed [37:0] xu_term;
     logic signed [21:0] history_term;
     logic signed [15:0] coherence_term;
+    logic signed [15:0] step_term;
     xu_term = 38'(product_high) * 38'sd32 + 38'(product_low);
     history_term = product_partner ? 22'($signed(product_history)) : 22'sd0;
     if (product_valid) begin
@@ -946,6 +989,7 @@ module pilot_estimator (
     // Each partner adds its cosine less half of full scale, so the sign of the sum alone
     // tells an incoherent symbol and the sum never reads the partner count.
     coherence_term = product_partner ? 16'(product_coherence_cosine) - 16'sd64 : 16'sd0;
+    step_term = product_step ? 16'(product_step_cosine) - 16'sd64 : 16'sd0;
     if (product_valid && !product_tmcc) begin
       if (product_first) begin
         sum_u        <= 28'(product_value);
@@ -953,12 +997,16 @@ module pilot_estimator (
         sum_history  <= history_term;
         sum_partners <= 7'(product_partner);
         coherence_sum <= coherence_term;
+        step_sum     <= step_term;
+        step_seen    <= product_step;
       end else begin
         sum_u        <= sum_u + 28'(product_value);
         sum_xu       <= sum_xu + xu_term;
         sum_history  <= sum_history + history_term;
         sum_partners <= sum_partners + 7'(product_partner);
         coherence_sum <= coherence_sum + coherence_term;
+        step_sum     <= step_sum + step_term;
+        step_seen    <= step_seen || product_step;
       end
     end
   end
@@ -989,7 +1037,7 @@ module pilot_estimator (
       fit3_valid <= 1'b0;
     end else begin
       fit1_valid <= sum_valid;
-      fit2_valid <= fit1_valid && !fit1_broken;
+      fit2_valid <= fit1_valid && !fit1_broken && !fit1_rejected;
       fit3_valid <= fit2_valid;
     end
   end
@@ -1002,6 +1050,7 @@ module pilot_estimator (
     fit1_tmcc_valid    <= history_usable[sum_walker] && walk_tmcc[sum_walker] && !walk_discard[sum_walker];
     fit1_tmcc_bit      <= tmcc_sum[11];
     fit1_incoherent    <= coherence_sum[15];
+    fit1_rejected      <= walk_candidate[sum_walker] && (step_sum[15] || !step_seen);
     fit1_t             <= 30'(sum_xu >>> 8);
     fit1_u             <= sum_u;
     fit1_h             <= sum_history;
@@ -1080,31 +1129,41 @@ module pilot_estimator (
     || fit1_valid || fit2_valid || fit3_valid || estimate_valid
     || |fail_pending || estimate_failed || list_host_done;
 
-  // Failures: burst end before the last pilot, or a history word too late
+  // Failures: burst end before the last pilot, a history word too late, or a
+  // candidate's step coherence below the bar
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       fail_pending         <= '0;
+      reject_pending       <= '0;
       estimate_failed      <= 1'b0;
       estimate_failed_bank <= 1'b0;
+      estimate_rejected    <= 1'b0;
     end else begin
       logic [1:0] pending;
+      logic [1:0] rejected;
       pending = fail_pending;
+      rejected = reject_pending;
       for (int w = 0; w < 2; w++) begin
         if (cell_end && cell_end_bank == 1'(w) && walk_active[w]) begin
           pending[w] = 1'b1;
         end
       end
-      if (fit1_valid && fit1_broken) begin
+      if (fit1_valid && (fit1_broken || fit1_rejected)) begin
         pending[fit1_walker] = 1'b1;
+        rejected[fit1_walker] = !fit1_broken;
       end
       estimate_failed <= |pending;
       estimate_failed_bank <= !pending[0];
+      estimate_rejected <= pending[0] ? rejected[0] : pending[1] && rejected[1];
       if (pending[0]) begin
         pending[0] = 1'b0;
+        rejected[0] = 1'b0;
       end else begin
         pending[1] = 1'b0;
+        rejected[1] = 1'b0;
       end
       fail_pending <= pending;
+      reject_pending <= rejected;
     end
   end
 

@@ -209,6 +209,7 @@ module saloum_sync #(
   logic        estimate_incoherent;
   logic        estimate_failed;
   logic        estimate_failed_bank;
+  logic        estimate_rejected;
   logic        estimator_busy;
   logic        acquire_valid;
   logic [3:0]  acquire_context;
@@ -218,6 +219,8 @@ module saloum_sync #(
   logic [15:0] context_tracking;
   logic [15:0][6:0] context_offset;
   logic [15:0][1:0] context_pilot_phase;
+  logic [15:0] context_candidate;
+  logic [15:0][COPY_BITS-1:0] context_copy;
   logic        rotation_valid;
   logic        rotation_bank;
   logic [3:0]  rotation_context;
@@ -412,7 +415,10 @@ module saloum_sync #(
   );
 
   // Pilots and loops
-  pilot_estimator u_pilot_estimator (
+  pilot_estimator #(
+    .COPIES     (COPIES),
+    .COPY_SLOPE (COPY_SLOPE)
+  ) u_pilot_estimator (
     .clk                    (clk_pilot_region),
     .reset_n                (core_reset_n),
     .take_valid             (take_valid),
@@ -433,6 +439,8 @@ module saloum_sync #(
     .context_offset         (context_offset),
     .context_standard       (context_standard),
     .context_pilot_phase    (context_pilot_phase),
+    .context_candidate      (context_candidate),
+    .context_copy           (context_copy),
     .acquire_valid          (acquire_valid),
     .acquire_context        (acquire_context),
     .standard_first_carrier (standard_first_carrier),
@@ -453,6 +461,7 @@ module saloum_sync #(
     .estimate_incoherent    (estimate_incoherent),
     .estimate_failed        (estimate_failed),
     .estimate_failed_bank   (estimate_failed_bank),
+    .estimate_rejected      (estimate_rejected),
     .estimator_busy         (estimator_busy),
     .list_host_request      (list_host_request),
     .list_host_write        (list_host_write),
@@ -625,7 +634,9 @@ module saloum_sync #(
   );
 
   // Scheduling and enables
-  sequencer u_sequencer (
+  sequencer #(
+    .COPY_BITS (COPY_BITS)
+  ) u_sequencer (
     .clk                    (clk_core_root),
     .reset_n                (core_reset_n),
     .reset_pin_n            (rst_core_n),
@@ -653,6 +664,7 @@ module saloum_sync #(
     .estimate_tmcc_bit      (estimate_tmcc_bit),
     .estimate_failed        (estimate_failed),
     .estimate_failed_bank   (estimate_failed_bank),
+    .estimate_rejected      (estimate_rejected),
     .estimator_busy         (estimator_busy),
     .rotation_valid         (rotation_valid),
     .rotation_bank          (rotation_bank),
@@ -668,6 +680,8 @@ module saloum_sync #(
     .context_tracking       (context_tracking),
     .context_offset         (context_offset),
     .context_pilot_phase    (context_pilot_phase),
+    .context_candidate      (context_candidate),
+    .context_copy           (context_copy),
     .bank_waiting           (bank_waiting),
     .bank_context           (bank_context),
     .bank_offset            (bank_offset),
@@ -689,6 +703,7 @@ module saloum_sync #(
     .search_done            (search_done),
     .search_found           (search_found),
     .search_offset          (search_offset),
+    .search_copy            (search_copy),
     .search_pass            (search_pass),
     .last_search_cycles     (last_search_cycles),
     .last_search_passes     (last_search_passes),

@@ -8,8 +8,12 @@
 // skip the pilot phases that gave no peak. A match of the word at another count moves a known
 // frame, and a first match that would change the pilot phase sets one, only once the other
 // form matches at the same count a frame later, and such a move restarts the context's loops.
+// A DRM+ peak makes its context a candidate, which its next estimated symbol confirms or sends
+// back to acquisition, and a diversity partner takes the offset only at the confirmation.
 // Each regional gate opens from a copy of the state it needs, registered beside the gate.
-module sequencer (
+module sequencer #(
+  parameter int COPY_BITS = 2
+) (
   input  logic        clk,
   input  logic        reset_n,
   input  logic        reset_pin_n,
@@ -43,6 +47,7 @@ module sequencer (
   input  logic        estimate_tmcc_bit,
   input  logic        estimate_failed,
   input  logic        estimate_failed_bank,
+  input  logic        estimate_rejected,
   input  logic        estimator_busy,
   input  logic        rotation_valid,
   input  logic        rotation_bank,
@@ -58,6 +63,8 @@ module sequencer (
   output logic [15:0] context_tracking,
   output logic [15:0][6:0] context_offset,
   output logic [15:0][1:0] context_pilot_phase,
+  output logic [15:0] context_candidate,
+  output logic [15:0][COPY_BITS-1:0] context_copy,
 
   // Rotator
   output logic [1:0]  bank_waiting,
@@ -83,6 +90,7 @@ module sequencer (
   input  logic        search_done,
   input  logic        search_found,
   input  logic [6:0]  search_offset,
+  input  logic [COPY_BITS-1:0] search_copy,
   input  logic [4:0]  search_pass,
   input  logic [15:0] last_search_cycles,
   input  logic [4:0]  last_search_passes,
@@ -133,6 +141,8 @@ module sequencer (
   // Context state
   logic [15:0]      acquired;
   logic [15:0]      confirmed;
+  logic [15:0]      candidate;
+  logic [15:0][COPY_BITS-1:0] copy;
   logic [15:0][6:0] offset;
   logic [15:0][7:0] position;
   logic [15:0]      frame_known;
@@ -159,12 +169,11 @@ module sequencer (
   search_state_t    search_state;
   logic [3:0]       search_context;
   logic [7:0]       search_position;
-  logic [7:0]       search_position_before;
   logic [1:0]       search_count;
   logic [3:0]       last_context;
   logic             last_found;
+  logic [COPY_BITS-1:0] last_copy;
   logic             result_new_offset;
-  logic             result_partner_new_offset;
 
   function automatic logic [7:0] next_position(input logic [7:0] current, input logic [7:0] length);
     return current + 8'd1 == length ? 8'd0 : current + 8'd1;
@@ -359,27 +368,75 @@ module sequencer (
   logic       result_taken;
   logic       result_hold;
   logic [7:0] result_frame_length;
-  logic [3:0] partner;
-  logic       partner_shares;
-  logic       partner_latest;
-  logic       partner_same_symbol;
-  logic [7:0] partner_position;
 
   assign result_done = search_done && search_state == SEARCH_RUN;
   assign result_hold = start_request && start_context < 4'd2;
   assign result_valid = search_state == SEARCH_APPLY && !result_hold;
   assign result_taken = result_valid && last_found && result_new_offset;
   assign result_frame_length = standard_frame_length[search_standard];
-  assign partner = search_context ^ 4'd1;
-  assign partner_shares = result_valid && last_found && result_partner_new_offset && !search_standard;
 
-  // Bursts of the pair that start less than 2,048 cycles apart are the two branches of one
-  // symbol. The partner's latest symbol is the searched context's latest one, the one
-  // after it, or the one before it.
+  // DRM+ candidates
+  // The estimate of a candidate's next walked symbol confirms it, and a rejected or failed
+  // estimate, a burst dropped for want of a bank, or a counted run drops it. A dropped
+  // candidate returns to acquisition as after a restart, and ranks as not yet searched.
+  logic        confirm_valid;
+  logic [3:0]  confirm_context;
+  logic [15:0] candidate_drop;
+
+  assign confirm_context = bank_context[estimate_bank];
+  assign confirm_valid = estimate_valid && candidate[confirm_context];
+
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      candidate_drop[c] = candidate[c] && (
+        estimate_failed && bank_context[estimate_failed_bank] == 4'(c)
+        || start_select[c] && !grant_valid
+        || lost_select[c]);
+    end
+  end
+
+  // Pair follow
+  // With the pair bit set, the partner of a confirmed branch takes its offset and frame a
+  // cycle later, and waits out a cycle in which context 0 or 1 starts or counts a run, so
+  // its count needs no bypass. Bursts of the pair that start less than 2,048 cycles apart
+  // are the two branches of one symbol, so the partner's latest symbol is the confirmed
+  // branch's latest one, the one after it, or the one before it.
+  logic       follow_pending;
+  logic       follow_source;
+  logic       follow_hold;
+  logic       follow_valid;
+  logic [3:0] partner;
+  logic [3:0] source;
+  logic       partner_latest;
+  logic       partner_same_symbol;
+  logic [7:0] source_length;
+  logic [7:0] partner_position;
+
+  assign source = {3'd0, follow_source};
+  assign partner = {3'd0, !follow_source};
+  assign follow_hold = start_request && start_context < 4'd2
+    || lost_start_local && lost_context_local < 4'd2;
+  assign follow_valid = follow_pending && !follow_hold;
+  assign source_length = standard_frame_length[1'b0];
   assign partner_latest = pair_latest == partner[0];
-  assign partner_same_symbol = partner_latest ? pair_close[partner[0]] : pair_close[search_context[0]];
-  assign partner_position = partner_same_symbol ? search_position
-    : partner_latest ? next_position(search_position, result_frame_length) : search_position_before;
+  assign partner_same_symbol = partner_latest ? pair_close[partner[0]] : pair_close[source[0]];
+  assign partner_position = partner_same_symbol ? position[source]
+    : partner_latest ? next_position(position[source], source_length)
+    : position[source] == 8'd0 ? source_length - 8'd1 : position[source] - 8'd1;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      follow_pending <= 1'b0;
+      follow_source <= 1'b0;
+    end else begin
+      if (confirm_valid && pair_enable && confirm_context < 4'd2 && !candidate_drop[confirm_context]) begin
+        follow_pending <= 1'b1;
+        follow_source <= confirm_context[0];
+      end else if (follow_valid || !pair_enable || context_restart[source] || !acquired[source]) begin
+        follow_pending <= 1'b0;
+      end
+    end
+  end
 
   // Abandoned search
   logic search_abandon;
@@ -478,12 +535,11 @@ module sequencer (
       search_standard <= 1'b0;
       search_threshold <= '0;
       search_position <= '0;
-      search_position_before <= '0;
       search_count <= '0;
       last_context <= '0;
       last_found <= 1'b0;
+      last_copy <= '0;
       result_new_offset <= 1'b0;
-      result_partner_new_offset <= 1'b0;
       older <= '1;
       pair_lfsr <= 16'hACE1;
     end else begin
@@ -492,10 +548,8 @@ module sequencer (
 
       if (start_of_searched_context && lost_of_searched_context) begin
         search_position <= next_position(next_position(search_position, result_frame_length), result_frame_length);
-        search_position_before <= next_position(search_position, result_frame_length);
       end else if (start_of_searched_context || lost_of_searched_context) begin
         search_position <= next_position(search_position, result_frame_length);
-        search_position_before <= search_position;
       end
 
       case (search_state)
@@ -512,9 +566,8 @@ module sequencer (
           if (result_done) begin
             last_context <= search_context;
             last_found <= search_found;
+            last_copy <= search_copy;
             result_new_offset <= !acquired[search_context] || offset[search_context] != search_offset;
-            result_partner_new_offset <= pair_enable && search_context < 4'd2
-              && (!acquired[partner] || offset[partner] != search_offset);
             search_state <= SEARCH_APPLY;
           end else if (search_abandon) begin
             search_abort <= 1'b1;
@@ -536,7 +589,6 @@ module sequencer (
             search_standard <= bank_standard[cell_end_bank];
             search_threshold <= context_threshold[end_context];
             search_position <= end_later_symbol ? next_position(8'd0, end_frame_length) : 8'd0;
-            search_position_before <= end_later_symbol ? 8'd0 : end_frame_length - 8'd1;
             search_count <= bank_count[cell_end_bank][1:0];
             if (end_context < 4'd2) begin
               pair_lfsr <= {pair_lfsr[0] ^ pair_lfsr[2] ^ pair_lfsr[3] ^ pair_lfsr[5], pair_lfsr[15:1]};
@@ -741,7 +793,7 @@ module sequencer (
         end
       end
       for (int context_number = 0; context_number < 16; context_number++) begin
-        if (context_restart[context_number]) begin
+        if (context_restart[context_number] || candidate_drop[context_number]) begin
           tmcc_run[context_number] <= '0;
           ruled_out[context_number] <= '0;
           candidate_valid[context_number] <= 1'b0;
@@ -755,6 +807,8 @@ module sequencer (
     if (!reset_n) begin
       acquired <= '0;
       confirmed <= '0;
+      candidate <= '0;
+      copy <= '0;
       offset <= '0;
       position <= '0;
       frame_known <= '0;
@@ -820,20 +874,41 @@ module sequencer (
         release_pending[search_context] <= 1'b0;
         if (!search_standard) begin
           position[search_context] <= search_position;
-          frame_known[search_context] <= 1'b1;
+          frame_known[search_context] <= 1'b0;
+          candidate[search_context] <= 1'b1;
+          copy[search_context] <= last_copy;
         end else if (!acquired[search_context]) begin
           position[search_context] <= search_position;
           frame_known[search_context] <= 1'b0;
         end
       end
-      if (partner_shares) begin
+
+      // Candidate outcome
+      if (confirm_valid) begin
+        candidate[confirm_context] <= 1'b0;
+        frame_known[confirm_context] <= 1'b1;
+      end
+      if (follow_valid) begin
         acquired[partner] <= 1'b1;
-        confirmed[partner] <= acquired[search_context];
-        offset[partner] <= search_offset;
+        confirmed[partner] <= confirmed[source];
+        candidate[partner] <= 1'b0;
+        offset[partner] <= offset[source];
         position[partner] <= partner_position;
         frame_known[partner] <= 1'b1;
         acquire_pending[partner] <= 1'b1;
         release_pending[partner] <= 1'b0;
+      end
+      for (int c = 0; c < 16; c++) begin
+        if (candidate_drop[c]) begin
+          never_searched[c] <= 1'b1;
+          acquired[c] <= 1'b0;
+          confirmed[c] <= 1'b0;
+          candidate[c] <= 1'b0;
+          frame_known[c] <= 1'b0;
+          acquire_pending[c] <= 1'b0;
+          release_pending[c] <= 1'b1;
+          recounted[c] <= 1'b0;
+        end
       end
 
       // Restart back to acquisition
@@ -846,6 +921,7 @@ module sequencer (
           never_searched[context_number] <= 1'b1;
           acquired[context_number] <= 1'b0;
           confirmed[context_number] <= 1'b0;
+          candidate[context_number] <= 1'b0;
           frame_known[context_number] <= 1'b0;
           acquire_pending[context_number] <= 1'b0;
           release_pending[context_number] <= acquired[context_number];
@@ -857,6 +933,8 @@ module sequencer (
 
   assign context_tracking = acquired;
   assign context_offset = offset;
+  assign context_candidate = candidate;
+  assign context_copy = copy;
 
   always_comb begin
     for (int context_number = 0; context_number < 16; context_number++) begin
@@ -870,7 +948,7 @@ module sequencer (
       flags <= '0;
     end else begin
       flags <= flags & ~flags_clear[4:0]
-        | {search_abandon, estimate_failed, flag_order, flag_no_start, flag_overrun};
+        | {search_abandon, estimate_failed && !estimate_rejected, flag_order, flag_no_start, flag_overrun};
     end
   end
 
@@ -906,14 +984,14 @@ module sequencer (
         recounted[context_number],
         context_incoherent[context_number],
         frame_known[context_number],
-        tracking_state[context_number],
-        acquired[context_number] && !tracking_state[context_number]
+        tracking_state[context_number] || candidate[context_number],
+        candidate[context_number] || acquired[context_number] && !tracking_state[context_number]
       };
     end
   end
 
   assign search_status = {19'd0, search_pass, search_context, 3'd0, search_state != SEARCH_IDLE};
-  assign search_last = {3'd0, last_found, last_context, 3'd0, last_search_passes, last_search_cycles};
+  assign search_last = {3'(last_copy), last_found, last_context, 3'd0, last_search_passes, last_search_cycles};
 
   // Cells in the CORDIC
   // A cell or end token taken into the CORDIC leaves it after a fixed 8 edges, so a count
