@@ -40,31 +40,65 @@ Correlator
 ----------
 
 Pass p gives lane j the offset ``d = p·LANES + j − 32``. A pass reads bank
-addresses m = 0 to 511 in order, and lane j takes at m the phase φ(m) and
-the pattern word ``P(m − d)`` of the context's standard. An address outside
-0 to 511 counts as a word with its flag clear. A lane whose d exceeds +31
-is masked and takes part in nothing.
+addresses m = 0 to 511 in order and broadcasts the stored phase φ(m) in
+*H* = 3 slope copies. Copy h carries ``φ_h(m) = φ(m) − acc_h(m)`` (16 bits),
+where ``acc_h`` starts at 0 for m = 0 and adds the copy's slope word
+``s_h`` at each address, so ``acc_h(m) = s_h·m`` modulo 2^16. The slope
+words, in 2^-16 turn a carrier, are:
 
-Each lane keeps ``last`` (16 bits), a flag ``have_last``, and accumulators
-``C_cos`` and ``C_sin`` (18-bit signed), all cleared at the start of a
-pass. At each m whose pattern word has bit 15 set:
+===== ======== ===========================
+copy  ``s_h``  slope (turn a carrier)
+===== ======== ===========================
+0     0        0
+1     +1769    +0.02699
+2     −1769    −0.02699
+===== ======== ===========================
 
-1. if ``have_last`` is set, ``e = φ(m) − last − 16·P[11:0]`` (16 bits),
-   ``i = e[15:10]``, ``C_cos += cos_table[i]``, ``C_sin += sin_table[i]``;
-2. ``last = φ(m)``, ``have_last = 1``.
+Lane j takes at m the copies φ_h(m) and the pattern word ``P(m − d)`` of
+the context's standard. An address outside 0 to 511 counts as a word with
+its flag clear. A lane whose d exceeds +31 is masked and takes part in
+nothing.
+
+Each lane keeps, per copy, ``last_h`` (16 bits), and accumulators
+``C_cos_h`` and ``C_sin_h`` (18-bit signed), and one flag ``have_last``, all
+cleared at the start of a pass. At each m whose pattern word has bit 15 set,
+for every copy h:
+
+1. if ``have_last`` is set, ``e = φ_h(m) − last_h − 16·P[11:0]`` (16 bits),
+   ``i = e[15:10]``, ``C_cos_h += cos_table[i]``, ``C_sin_h += sin_table[i]``;
+2. ``last_h = φ_h(m)``;
+
+and then ``have_last = 1``.
 
 ``cos_table[i] = round(127·cos(2π(i + 0.5)/64))`` and
 ``sin_table[i] = round(127·sin(2π(i + 0.5)/64))``.
 
-After the pass each unmasked lane's power is ``C_cos² + C_sin²`` (34 bits).
-Over the whole search the lane with the largest power wins; at equal power
-the smaller offset wins. The search reports that offset, and finds a peak
-when ``power >> 2`` is above the context's 32-bit threshold.
+After the pass each unmasked lane's power in copy h is
+``C_cos_h² + C_sin_h²`` (34 bits). Over the whole search the (offset, copy)
+with the largest power wins. At equal power the smaller offset wins, and at
+equal offset the lower copy number, so copy 0 before copy 1 before copy 2.
+The search reports that offset and copy, and finds a peak when
+``power >> 2`` is above the context's 32-bit threshold.
 
 Because each lane compares a carrier's phase with the previous flagged
 carrier's, reference cells need not be adjacent. This serves the DRM+ time
 reference cells and the lone ISDB-Tsb continual pilots alike, and the
-common phase of the symbol cancels.
+common phase of the symbol cancels. A copy turns the difference between
+flagged carriers m' and m by −s_h·(m − m'), which removes a timing slope of
+s_h from every difference whatever its span.
+
+Step sum
+--------
+
+The confirmation of a DRM+ candidate uses the candidate's copy slope
+``s_h``. For fit pilots in list order (TMCC entries skipped), with carrier
+k_i and error e_i against the reference as the estimator forms it, every
+pilot after the first gives ``g = k_i − k_(i−1)`` and
+``t = e_i − e_(i−1) − ((g·8·s_h) >>> 3)`` (16 bits). The step sum is the sum
+of ``cos_table[t[15:10]]`` over those pilots, and the candidate holds when
+the sum is at least 64 times their number. ``8·s_h`` is the copy's slope in
+the unit of ``CTX_PHASE[31:16]`` (2^-19 turn a carrier), so the product is
+formed as the history shift term is.
 
 Rotator
 -------

@@ -381,6 +381,25 @@ Release 1.1 instead dropped a run with no burst open without counting it,
 so a lost start cell slipped the count by one, and a slipped count was
 never recovered inside the block.
 
+Slope-tolerant search
+---------------------
+
+A timing slope *s* turns the difference between two reference cells by *s*
+times their distance. The DRM+ references are unevenly spaced, so their
+differences turn by different amounts and the DRM+ peak falls with the
+slope. The correlator therefore searches three slope copies of the
+symbol: copy 0 at zero slope, copy 1 at +1769 and copy 2 at −1769 in 2^-16
+turn a carrier (±0.027). Each copy turns bank address *m* by −s·*m* with
+one phase accumulator beside the bank read, and every lane keeps ``last``,
+``C_cos`` and ``C_sin`` per copy (*Arithmetic*, Correlator). The best
+(offset, copy) of the whole search wins, the smaller offset and then the
+lower copy at equal power. ``SEARCH_LAST[30:29]`` reports the copy.
+
+The host loads ``CTX_THRESHOLD`` with 1,300,000 for DRM+ and 2,150,000 for
+ISDB-Tsb. A DRM+ peak is a candidate until the context's next symbol
+confirms it by its step sum (*Arithmetic*, Step sum). Until then
+``CTX_STATE[1:0]`` reads 3 and the context sends nothing east or west.
+
 Search on the real map
 ----------------------
 

@@ -10,6 +10,11 @@ COS_TABLE = [round(127 * math.cos(2 * math.pi * (i + 0.5) / 64)) for i in range(
 SIN_TABLE = [round(127 * math.sin(2 * math.pi * (i + 0.5) / 64)) for i in range(64)]
 
 
+# Slope copies of the search in 2^-16 turn a carrier: copy 0 at zero slope, then each
+# positive slope before its negative
+COPY_SLOPES = [0, 1769, -1769]
+
+
 def wrap(value, bits):
     """Two's complement value of the low bits."""
     value &= (1 << bits) - 1
@@ -140,20 +145,35 @@ def correlate(phases, pattern, d):
     return c_cos, c_sin
 
 
-def search(phases, pattern, lanes):
+def copy_phases(phases, slope):
+    """Phases of one slope copy: address m turned by -slope*m, slope in 2^-16 turn a carrier."""
+    return [(phase - slope * m) & 0xFFFF for m, phase in enumerate(phases)]
+
+
+def search_copies(phases, pattern, lanes, slopes=None):
+    """Best (offset, copy) and its power over the whole search. At equal power the
+    smaller offset wins, and then the lower copy number."""
+    if slopes is None:
+        slopes = COPY_SLOPES
+    best = (-1, None, None)
+    for h, slope in enumerate(slopes):
+        turned = copy_phases(phases, slope)
+        for row in lane_offsets(lanes):
+            for d in row:
+                if d is None:
+                    continue
+                c_cos, c_sin = correlate(turned, pattern, d)
+                power = c_cos * c_cos + c_sin * c_sin
+                if power > best[0] or (power == best[0] and (d, h) < (best[1], best[2])):
+                    best = (power, d, h)
+    power, offset, copy = best
+    return offset, copy, power
+
+
+def search(phases, pattern, lanes, slopes=None):
     """Best offset and its power over the whole search, as the correlator reports them."""
-    best_power = -1
-    best_offset = None
-    for row in lane_offsets(lanes):
-        for d in row:
-            if d is None:
-                continue
-            c_cos, c_sin = correlate(phases, pattern, d)
-            power = c_cos * c_cos + c_sin * c_sin
-            if power > best_power or (power == best_power and d < best_offset):
-                best_power = power
-                best_offset = d
-    return best_offset, best_power
+    offset, _, power = search_copies(phases, pattern, lanes, slopes)
+    return offset, power
 
 
 def peak_found(power, threshold):

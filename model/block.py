@@ -73,6 +73,7 @@ class Context:
     tracking_gains: bool = True
     last_headless: bool = False
     restart_window: tuple = (-1, -1)
+    seed_slope: int = 0
 
     def state_word(self):
         state = 1 if self.state == 2 and not self.tracking_gains else self.state
@@ -404,30 +405,31 @@ class Block:
                     raise Ambiguous(f"search of burst {symbol.burst} reads unknown bank entry {m}")
         pattern = [w if w is not None else 0 for w in search.pattern]
         phases = [p if p is not None else 0 for p in search.phases]
-        offset, power = arith.search(phases, pattern, self.lanes)
+        offset, copy, power = arith.search_copies(phases, pattern, self.lanes)
         found = arith.peak_found(power, search.threshold)
         c = symbol.context
-        self.search_last = (int(found) << 28) | (c << 24) | (self.passes << 16)
+        self.search_last = (copy << 29) | (int(found) << 28) | (c << 24) | (self.passes << 16)
         self.log.append(f"search of burst {symbol.burst} ends {search.end}: offset {offset} "
-                        f"power {power} found {found}")
-        self.completed_searches.append((symbol.burst, c, offset, power, found, search.end))
+                        f"copy {copy} power {power} found {found}")
+        self.completed_searches.append((symbol.burst, c, offset, power, found, search.end, copy))
         context = self.contexts[c]
         if symbol.research:
             if found and offset != context.offset:
-                self.acquire(search, offset)
+                self.acquire(search, offset, copy)
             else:
                 context.state = 2
         elif found:
-            self.acquire(search, offset)
+            self.acquire(search, offset, copy)
         elif symbol.standard == ISDB and context.state == 0:
             context.ruled_out |= 1 << (symbol.position % 4)
             if context.ruled_out == 0xF:
                 context.ruled_out = 0
 
 
-    def acquire(self, search, offset):
+    def acquire(self, search, offset, copy=0):
         """The searched symbol counts 0, and each later symbol of its context that the
-        search counted moves the count on from there."""
+        search counted moves the count on from there. A DRM+ peak is only a candidate
+        until the context's next symbol confirms it."""
         symbol = search.symbol
         c = symbol.context
         if any(search.end[0] <= cycle <= search.end[1] for cycle in search.later):
@@ -442,19 +444,53 @@ class Block:
                 for n in range(later):
                     self.contexts[c].advance_count(frame)
             return
-        targets = [c]
-        if self.control() & 2 and c in (0, 1):
-            targets = [0, 1]
-        for target in targets:
-            context = self.contexts[target]
-            # The partner's frame position is only defined when its latest burst
-            # carries the same symbol as the searched one.
-            if target != c and (context.last_stream != symbol.stream or context.last_headless
-                                or later):
-                raise Ambiguous(f"partner {target} is not on the searched symbol of context {c}")
-            context.acquire(offset)
+        self.candidate(search, offset, copy, later, frame)
+
+    def candidate(self, search, offset, copy, later, frame):
+        """A DRM+ peak: the context holds the offset and the copy's slope, counts from the
+        searched symbol, and sends nothing until its next symbol confirms the peak."""
+        symbol = search.symbol
+        context = self.contexts[symbol.context]
+        context.acquire(offset)
+        context.state = 3
+        context.frame_known = False
+        context.seed_slope = arith.COPY_SLOPES[copy]
         for n in range(later):
-            self.contexts[c].advance_count(frame)
+            context.advance_count(frame)
+        self.log.append(f"context {symbol.context}: candidate at offset {offset}, copy {copy}")
+
+    def confirm(self, symbol, context, estimate, pilots):
+        """The step sum of the candidate's next symbol decides. Returns whether it holds."""
+        total, count = loops.step_coherence(pilots, estimate.errors, context.seed_slope)
+        c = context.index
+        if count == 0 or total < loops.COHERENCE_SHARE * count:
+            self.drop_candidate(context, f"step sum {total} over {count} steps")
+            return False
+        context.state = 1
+        context.frame_known = True
+        self.log.append(f"burst {symbol.burst}: context {c} confirms its candidate, step sum {total}")
+        if self.control() & 2 and c in (0, 1):
+            self.pair_follows(symbol, context)
+        return True
+
+    def drop_candidate(self, context, reason):
+        context.release()
+        context.last_searched = -1
+        self.log.append(f"context {context.index} drops its candidate: {reason}")
+
+    def pair_follows(self, symbol, context):
+        """The partner of a confirmed DRM+ pair branch takes the offset and the frame."""
+        partner = self.contexts[1 - context.index]
+        if partner.last_headless or self.search is not None and self.search.symbol.context == partner.index:
+            raise Ambiguous(f"partner {partner.index} is not on a known symbol")
+        if partner.last_stream == symbol.stream:
+            position = context.position
+        elif partner.last_stream == symbol.stream - 1:
+            position = context.position - 1
+        else:
+            raise Ambiguous(f"partner {partner.index} is not on the confirmed symbol of context {context.index}")
+        partner.acquire(context.offset)
+        partner.position = position % self.rw[regs.std_frame(DRM)]
 
     def count_in_search(self, c, cycle, run=False):
         """A later symbol of the searched context, counted in cycle, moves the count that
@@ -595,6 +631,8 @@ class Block:
         context.last_headless = True
         self.remainder = None
         self.held_run = c
+        if context.state == 3:
+            self.drop_candidate(context, f"a run of burst {index} counted")
         self.log.append(f"burst {index}: headless run counted for context {c}")
 
     def send_run(self):
@@ -710,6 +748,8 @@ class Block:
             context.tmcc_run = 0
             context.last_stream = stream
             self.log.append(f"burst {index} dropped: no free bank")
+            if context.state == 3:
+                self.drop_candidate(context, f"burst {index} was dropped")
             return None
         old = self.bank_symbol[bank]
         if old is not None:
@@ -780,6 +820,8 @@ class Block:
             context.tmcc_run = 0
             self.bank_symbol[symbol.bank] = None
             self.log.append(f"burst {symbol.burst}: lost pilot")
+            if context.state == 3:
+                self.drop_candidate(context, f"burst {symbol.burst} lost a pilot")
             return
 
         sigma_prev = arith.wrap(context.ctx_phase >> 16, 16)
@@ -792,6 +834,16 @@ class Block:
         config = self.config(c)
         estimate = loops.estimate(pilots, phases, first, fit_a, fit_b, history, sigma_prev,
                                   loops.guard_term(d, config >> 16))
+
+        # a rejected candidate's symbol holds its bank until the estimate and is not rotated
+        if context.state == 3 and not self.confirm(symbol, context, estimate, pilots):
+            pilot_cycle = symbol.start + last_pilot_index + 1
+            symbol.pilot_cycle = pilot_cycle
+            symbol.estimated = True
+            symbol.rotation = (pilot_cycle + PILOT_TO_ROTATION[0], pilot_cycle + PILOT_TO_ROTATION[1])
+            symbol.rotation_cells = 0
+            context.update_window = (pilot_cycle + PILOT_TO_UPDATE[0], pilot_cycle + PILOT_TO_UPDATE[1])
+            return
 
         state = context.loop if context.loop_valid else loops.LoopState()
         control = self.control()

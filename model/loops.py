@@ -151,6 +151,24 @@ def estimate(pilots, phases, first, fit_a, fit_b, history, sigma_prev, guard=0):
     return Estimate(a, b, m, m_valid, errors, coherence, incoherent)
 
 
+def step_coherence(pilots, errors, slope):
+    """Sum of cos64 of each step between neighbouring fit pilots less the step that the
+    slope (2^-16 turn a carrier) gives over their gap, and the number of steps."""
+    total = 0
+    count = 0
+    previous = None
+    for pilot, error in zip(pilots, errors):
+        if pilot.tmcc:
+            continue
+        if previous is not None:
+            gap = pilot.carrier - previous[0]
+            step = wrap(error - previous[1] - ((gap * (slope << 3)) >> 3), 16)
+            total += COS_TABLE[(step & 0xFFFF) >> 10]
+            count += 1
+        previous = (pilot.carrier, error)
+    return total, count
+
+
 def guard_term(offset, guard):
     return wrap(offset * guard, 16)
 

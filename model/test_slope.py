@@ -3,12 +3,12 @@
 import os
 import sys
 
-import pytest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import arith  # noqa: E402
 import registers as regs  # noqa: E402
+from false_tail import RELEASE_13_POWER  # noqa: E402
 from cases import setup  # noqa: E402
 from session import THRESHOLD, Session, gains_word  # noqa: E402
 from standards import DRM, ISDB, STANDARDS  # noqa: E402
@@ -24,8 +24,8 @@ OFFSET = {DRM: 2, ISDB: -4}
 
 
 def peak_at(standard, slope, offset=3, noise=0.0, seed=1):
-    """Correlation power of a frame-start symbol at its true offset, and the search's
-    own best offset and power."""
+    """Correlation power of a frame-start symbol at its true offset on the copy of zero
+    slope, and the search's own best offset and power."""
     tx = Transmitter(STANDARDS[standard], Channel(offset=offset, slope=slope, noise=noise), seed)
     words, _ = tx.symbol(0)
     phases = [arith.bank_entry(w) & 0xFFFF for w in words] + [0] * (512 - len(words))
@@ -88,7 +88,7 @@ def test_drm_peak_falls_with_slope():
     assert 8_500_000 < figures[0.0] < 8_600_000
     assert 5_650_000 < figures[0.015] < 5_750_000
     assert 2_650_000 < figures[0.03] < 2_750_000
-    assert figures[0.015] < 4 * THRESHOLD[DRM] < figures[0.0]
+    assert figures[0.015] < RELEASE_13_POWER < figures[0.0]
 
 
 def test_isdb_peak_holds_at_every_slope():
@@ -97,9 +97,6 @@ def test_isdb_peak_holds_at_every_slope():
     assert min(powers) > 0.98 * max(powers)
 
 
-@pytest.mark.xfail(strict=True, reason="release 1.3 search: the DRM+ peak at the true offset "
-                   "falls below the threshold above a slope of about 0.015 turn a carrier, "
-                   "because the reference carriers are unevenly spaced")
 def test_drm_acquires_and_tracks_across_the_sweep():
     misses = {slope: cause for slope, cause in sweep(DRM).items() if cause}
     assert not misses, "; ".join(f"{slope:+.3f}: {cause}" for slope, cause in misses.items())

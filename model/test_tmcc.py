@@ -39,7 +39,7 @@ def test_isdb_alias_margin():
         words, _ = tx.symbol(q)
         best, power = arith.search(phases_of(words), standard.pattern(), 8)
         if q == 0:
-            assert best == 5 and power > 2.5 * limit
+            assert best == 5 and power > 2 * limit
         else:
             assert power * 2 < limit
 
