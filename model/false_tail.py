@@ -117,6 +117,18 @@ def tail_plain(threshold, n, draws=2_000_000, seed=2):
     return p, math.sqrt(max(p, 1.0 / draws) / draws)
 
 
+def step_pass(steps):
+    """Probability that a step sum of random steps reaches 64 per step, exactly, from
+    the distribution of the sum of uniformly chosen cosine table entries."""
+    size = 127 * steps
+    distribution = np.zeros(2 * size + 1)
+    distribution[size] = 1.0
+    for _ in range(steps):
+        distribution = sum(np.roll(distribution, value) for value in arith.COS_TABLE) / 64
+    values = np.arange(-size, size + 1)
+    return float(distribution[values >= 64 * steps].sum())
+
+
 def per_search(p_trial, trials):
     return -math.expm1(trials * math.log1p(-p_trial))
 
@@ -135,6 +147,7 @@ def main():
         plain = tail_plain(power, n)[0] if power <= 3_500_000 else float("nan")
         print(f"{power:>12,} {saddle:>12.3e} {tilted:>12.3e} {error / tilted:>9.1%} {plain:>12.3e}")
 
+    print(f"step sum of 25 random steps passes with {step_pass(25):.3e}")
     release = per_search(tail_saddlepoint(RELEASE_13_POWER, n), 64)
     print(f"release 1.3, 64 trials at {RELEASE_13_POWER:,}: {release:.3e} a search")
     trials = 64 * args.copies

@@ -35,17 +35,22 @@ def peak_at(standard, slope, offset=3, noise=0.0, seed=1):
     return c_cos * c_cos + c_sin * c_sin, best, power
 
 
-def slope_run(standard, slope):
-    """One context from acquisition through 24 tracked symbols. Returns the cause of a
-    miss, or None."""
+def slope_session(standard, slope, offset=None):
     session = Session(f"slope {standard} {slope}", 23)
     session.frame = [8, 16]
     setup(session, standards=(standard,))
     session.configure_context(CONTEXT, standard, gains=gains_word((1, 1, 4), (2, 3, 6), 6))
     session.enable()
-    tx = session.transmitter(CONTEXT, standard, Channel(offset=OFFSET[standard], slope=slope, noise=NOISE))
+    offset = OFFSET[standard] if offset is None else offset
+    tx = session.transmitter(CONTEXT, standard, Channel(offset=offset, slope=slope, noise=NOISE))
     tx.position = 1
-    context = session.block.contexts[CONTEXT]
+    return session, tx, session.block.contexts[CONTEXT]
+
+
+def slope_run(standard, slope):
+    """One context from acquisition through 24 tracked symbols. Returns the cause of a
+    miss, or None."""
+    session, tx, context = slope_session(standard, slope)
     t = session.host_free + 200
     for _ in range(3 * session.frame[standard]):
         session.burst(CONTEXT, t)
