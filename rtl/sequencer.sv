@@ -164,10 +164,12 @@ module sequencer #(
   logic [1:0][7:0]  bank_count;
   logic [1:0]       bank_count_zero;
   logic [1:0]       bank_ruled_out;
+  logic [1:0]       bank_candidate;
 
   // Search state
   search_state_t    search_state;
   logic [3:0]       search_context;
+  logic             search_research;
   logic [7:0]       search_position;
   logic [1:0]       search_count;
   logic [3:0]       last_context;
@@ -345,7 +347,7 @@ module sequencer #(
   assign end_context_valid = cell_end && bank_filling[cell_end_bank];
   assign end_context = bank_context[cell_end_bank];
   assign end_wants_search = end_context_valid && context_enable[end_context]
-    && (!acquired[end_context] && !bank_ruled_out[cell_end_bank]
+    && (!acquired[end_context] && !bank_ruled_out[cell_end_bank] && !bank_candidate[cell_end_bank]
     || search_due[end_context] && bank_count_zero[cell_end_bank]);
   // A confirming search of an acquired context is not ranked against acquisitions.
   assign end_starts_search = end_wants_search && search_state == SEARCH_IDLE
@@ -363,6 +365,8 @@ module sequencer #(
   // The result is applied in a cycle after done, from offset comparisons registered at
   // done, to keep the context lookups and the state update in separate cycles. It waits
   // out a cycle with a grant to context 0 or 1, so the positions below need no bypass.
+  // An acquisition search whose context has meanwhile followed its diversity partner
+  // changes nothing.
   logic       result_done;
   logic       result_valid;
   logic       result_taken;
@@ -459,6 +463,7 @@ module sequencer #(
       bank_count <= '0;
       bank_count_zero <= '0;
       bank_ruled_out <= '0;
+      bank_candidate <= '0;
       bank_first_carrier <= '0;
       bank_last_carrier <= '0;
     end else begin
@@ -506,6 +511,13 @@ module sequencer #(
           bank_superseded[bank] <= 1'b1;
         end
 
+        // A burst that starts while its context is a candidate is not searched, also when
+        // its own estimate drops the candidate before the burst ends, unless the host
+        // restarts the context.
+        if (context_restart[bank_context[bank]]) begin
+          bank_candidate[bank] <= 1'b0;
+        end
+
         if (grant_valid && grant_bank == 1'(bank)) begin
           bank_superseded[bank] <= 1'b0;
           bank_filling[bank] <= 1'b1;
@@ -517,6 +529,7 @@ module sequencer #(
           bank_count[bank] <= start_count;
           bank_count_zero[bank] <= acquired[start_context] && start_count == 8'd0;
           bank_ruled_out[bank] <= start_standard && ruled_out[start_context][start_count[1:0]];
+          bank_candidate[bank] <= candidate[start_context];
           bank_first_carrier[bank] <= standard_first_carrier[start_standard];
           bank_last_carrier[bank] <= standard_last_carrier[start_standard];
         end
@@ -540,6 +553,7 @@ module sequencer #(
       last_found <= 1'b0;
       last_copy <= '0;
       result_new_offset <= 1'b0;
+      search_research <= 1'b0;
       older <= '1;
       pair_lfsr <= 16'hACE1;
     end else begin
@@ -567,7 +581,7 @@ module sequencer #(
             last_context <= search_context;
             last_found <= search_found;
             last_copy <= search_copy;
-            result_new_offset <= !acquired[search_context] || offset[search_context] != search_offset;
+            result_new_offset <= search_research ? offset[search_context] != search_offset : !acquired[search_context];
             search_state <= SEARCH_APPLY;
           end else if (search_abandon) begin
             search_abort <= 1'b1;
@@ -586,6 +600,7 @@ module sequencer #(
             search_state <= SEARCH_ARM;
             search_bank <= cell_end_bank;
             search_context <= end_context;
+            search_research <= acquired[end_context];
             search_standard <= bank_standard[cell_end_bank];
             search_threshold <= context_threshold[end_context];
             search_position <= end_later_symbol ? next_position(8'd0, end_frame_length) : 8'd0;
@@ -863,7 +878,7 @@ module sequencer #(
       end
 
       // Search outcome
-      if (result_valid && acquired[search_context]) begin
+      if (result_valid && search_research && acquired[search_context]) begin
         confirmed[search_context] <= 1'b1;
       end
       if (result_taken) begin
