@@ -418,7 +418,7 @@ class Block:
                 self.acquire(search, offset, copy)
             else:
                 context.state = 2
-        elif found:
+        elif found and context.state == 0:
             self.acquire(search, offset, copy)
         elif symbol.standard == ISDB and context.state == 0:
             context.ruled_out |= 1 << (symbol.position % 4)
@@ -479,9 +479,10 @@ class Block:
         self.log.append(f"context {context.index} drops its candidate: {reason}")
 
     def pair_follows(self, symbol, context):
-        """The partner of a confirmed DRM+ pair branch takes the offset and the frame."""
+        """The partner of a confirmed DRM+ pair branch takes the offset and the frame. A
+        search of the partner that is still running then changes nothing when it ends."""
         partner = self.contexts[1 - context.index]
-        if partner.last_headless or self.search is not None and self.search.symbol.context == partner.index:
+        if partner.last_headless:
             raise Ambiguous(f"partner {partner.index} is not on a known symbol")
         if partner.last_stream == symbol.stream:
             position = context.position

@@ -236,3 +236,11 @@ def test_first_tracked_isdb_symbol_seeds_zero(monkeypatch):
         partners = sum(1 for p in STANDARDS[ISDB].fit_pilots(1) if not p.no_partner)
         assert second.coherence > 0.95 * 127 * partners, f"offset {offset}: {second.coherence}"
         assert abs(arith.wrap(context.ctx_phase >> 16, 16)) < 0.001 * 2 ** 19
+
+
+def test_slope_cases_hold_their_own_checks():
+    """Each generated case asserts its acquisition, frame and tracked slope."""
+    import slope_cases
+    for name, case in slope_cases.CASES.items():
+        vectors, session = case()
+        assert vectors.east, name
