@@ -135,26 +135,35 @@ def per_search(p_trial, trials):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--differences", type=int, default=23)
     parser.add_argument("--copies", type=int, default=len(arith.COPY_SLOPES))
+    parser.add_argument("--draws", type=int, default=200_000, help="tilted draws a threshold")
     args = parser.parse_args()
-    n = args.differences
+    drm = 23
+    isdb = 36
 
     print(f"{'power':>12} {'saddlepoint':>12} {'tilted':>12} {'error':>9} {'plain':>12}")
-    for power in (1_500_000, 2_500_000, 3_500_000, 4_000_000, 5_000_000, 6_000_004, 7_000_000):
-        saddle = tail_saddlepoint(power, n)
-        tilted, error = tail_tilted(power, n)
-        plain = tail_plain(power, n)[0] if power <= 3_500_000 else float("nan")
+    for power in (1_500_000, 2_500_000, 3_500_000, 5_200_004, 6_000_004, 7_000_000):
+        saddle = tail_saddlepoint(power, drm)
+        tilted, error = tail_tilted(power, drm, draws=args.draws)
+        plain = tail_plain(power, drm)[0] if power <= 3_500_000 else float("nan")
         print(f"{power:>12,} {saddle:>12.3e} {tilted:>12.3e} {error / tilted:>9.1%} {plain:>12.3e}")
 
-    print(f"step sum of 25 random steps passes with {step_pass(25):.3e}")
-    release = per_search(tail_saddlepoint(RELEASE_13_POWER, n), 64)
-    print(f"release 1.3, 64 trials at {RELEASE_13_POWER:,}: {release:.3e} a search")
     trials = 64 * args.copies
-    print(f"{trials} trials a search:")
-    for register in range(1_000_000, 1_700_001, 50_000):
-        power = 4 * register + 4
-        print(f"  CTX_THRESHOLD {register:>9,}: {per_search(tail_saddlepoint(power, n), trials):.3e} a search")
+    steps = 25
+    random_pass = step_pass(steps)
+    print(f"step sum of {steps} random steps reaches 64 a step: {random_pass:.3e}")
+    for name, n, old, new in (("DRM+", drm, 1_500_000, 1_300_000), ("ISDB-Tsb", isdb, 2_000_000, 2_150_000)):
+        release = per_search(tail_saddlepoint(4 * old + 4, n), 64)
+        candidate = per_search(tail_saddlepoint(4 * new + 4, n), trials)
+        print(f"{name}: release 1.3 at {old:,}, 64 trials: {release:.3e} a search; "
+              f"{new:,}, {trials} trials: {candidate:.3e} a search")
+        if n == drm:
+            frame_start = candidate * (63 / 64 * random_pass + 1 / 64 / 4)
+            print(f"  false frame start after the step sum: {frame_start:.3e} a search, "
+                  f"{39 * frame_start:.3e} for 39 searches")
+    for register in range(1_100_000, 1_600_001, 100_000):
+        candidate = per_search(tail_saddlepoint(4 * register + 4, drm), trials)
+        print(f"  DRM+ CTX_THRESHOLD {register:>9,}: {candidate:.3e} a search")
 
 
 if __name__ == "__main__":
