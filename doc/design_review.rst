@@ -260,11 +260,16 @@ record under ``runs/``.
        spaced and the correlator compares each with the previous one. Row
        4's case, 0.39 rad (0.062 turn) a carrier, therefore cannot acquire.
      - serious
-     - None yet. Tracking at such slopes works once acquired; the search
-       would need a slope pre-correction or adjacent-pair differences.
-     - ``+test=timing_slope`` uses 0.012 and 0.03 turn a carrier, inside
-       the limit
-     - open
+     - Release 2.0 searches three slope copies (0 and ±0.027 turn a
+       carrier) and confirms a DRM+ peak by the step sum of the next
+       symbol, so both standards acquire to ±0.04 (specification,
+       Slope-tolerant search). Row 4's 0.062 stays out of reach, because
+       ISDB-Tsb pilots 12 carriers apart cannot track beyond 1/24.
+     - model tests ``test_drm_acquires_and_tracks_across_the_sweep`` and
+       ``test_isdb_acquires_and_tracks_across_the_sweep``;
+       ``+test=slope_drm_plus`` and ``+test=slope_isdb_plus`` with their
+       follow-on cases
+     - model passes, RTL open
    * - 25
      - A step in the timing slope (an FFT window jump) drives ``corr_freq``
        to its limit for about 25 symbols, because the history difference

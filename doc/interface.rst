@@ -388,7 +388,7 @@ clears on read.
      - SEARCH_LAST
      - RO
      - 0
-     - [15:0] cycles of the last completed search, [20:16] its passes, [27:24] its context, [28] found
+     - [15:0] cycles of the last completed search, [20:16] its passes, [27:24] its context, [28] found, [30:29] slope copy of the best power (0 zero slope, 1 positive, 2 negative)
    * - 0x010 + 16·s
      - STD_CARRIERS
      - RW
@@ -418,7 +418,7 @@ clears on read.
      - CTX_THRESHOLD
      - RW
      - 0
-     - search threshold on the correlation power
+     - search threshold: a peak needs ``power >> 2`` above it. Load 1,300,000 for DRM+ and 2,150,000 for ISDB-Tsb
    * - 0x042 + 4·c
      - CTX_GAINS
      - RW
@@ -428,7 +428,7 @@ clears on read.
      - CTX_STATE
      - RO
      - 0
-     - [1:0] state (0 acquisition, 1 acquired with acquisition gains, 2 tracking), [2] frame known (DRM+: set at acquisition; ISDB-Tsb: set when the TMCC synchronization word is found), [3] incoherent (the last loop update coasted), [4] recounted (a confirmed synchronization-word match moved the count since the last restart), [5] a match awaits its confirmation, [14:8] offset d (signed), [23:16] symbol count of the last symbol, which is its frame position while [2] is set, [25:24] pilot phase
+     - [1:0] state (0 acquisition, 1 acquired with acquisition gains, 2 tracking, 3 DRM+ candidate awaiting its confirmation), [2] frame known (DRM+: set when the candidate is confirmed; ISDB-Tsb: set when the TMCC synchronization word is found), [3] incoherent (the last loop update coasted), [4] recounted (a confirmed synchronization-word match moved the count since the last restart), [5] a match awaits its confirmation, [14:8] offset d (signed), [23:16] symbol count of the last symbol, which is its frame position while [2] is set, [25:24] pilot phase
    * - 0x081 + 4·c
      - CTX_FREQ
      - RO
@@ -488,10 +488,17 @@ and searched, but not sent east. Every start cell of an enabled context
 advances its symbol count by one modulo ``STD_FRAME``, whether or not the
 burst gets a bank, and so does every counted run with no burst open, at
 its end. The pilot phase is the count modulo 4. The search
-tests the 64 integer offsets from −32 to +31 on one buffered symbol. When
-the best correlation power exceeds ``CTX_THRESHOLD``, the context takes that
-offset as ``d``, the searched symbol's count becomes 0, and the context
-enters state 1. A DRM+ context then knows its frame. An ISDB-Tsb context
+tests the 64 integer offsets from −32 to +31 on one buffered symbol, each
+in three slope copies. When the best correlation power exceeds
+``CTX_THRESHOLD``, the context takes that offset as ``d`` and the searched
+symbol's count becomes 0. An ISDB-Tsb context enters state 1. A DRM+
+context enters state 3 and sends nothing east or west until its next
+symbol confirms the peak (specification, Slope-tolerant search). If that
+symbol's pilots agree, the context enters state 1 and knows its frame, and
+the symbol is the first one sent east, with its words sent west. If they
+do not, or the next symbol gives no estimate (dropped, without its last
+pilot, or a counted run), the context returns to state 0 with
+``CTX_STATE[5:2]`` cleared and nothing sent. An ISDB-Tsb context
 knows its frame once the TMCC synchronization word is found in its own
 decisions, and the symbol that completes the word then has count 16, so the
 next symbol is frame position 17. The rules for the decisions and the word

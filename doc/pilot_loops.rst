@@ -84,7 +84,7 @@ The unwrap follows the phase from pilot to pilot. It holds while every
 short step stays within half a turn of zero and every long step within
 half a turn of its reference. The DRM+ list steps 8 carriers at a time, so
 it is unwrapped about zero throughout and tracks below 1/16 turn a carrier,
-far above its acquisition limit of about 0.015 (design review, row 24).
+above the 0.04 to which the slope copies of the search acquire.
 
 The ISDB-Tsb lists step 12 carriers, except across the scattered pilots
 left out beside TMCC carriers (slots 11, 19 and 34), where the gap is 24.

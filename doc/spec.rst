@@ -12,9 +12,12 @@ and sends it east. The fractional frequency and drift go back west to the
 resampler. The block is one flat level in IHP SG13G2 at 121.905 MHz, with
 about 32,000 placed instances and seven SRAMs.
 
-This page describes release 1.2, which changes how an ISDB-Tsb context
-keeps its symbol count and how pilots are unwrapped. Where a rule changed,
-its section says what release 1.1 does instead. What is seen at the ports
+This page describes release 2.0, whose search tolerates timing slopes
+(*Slope-tolerant search*) and confirms a DRM+ peak before the context
+acquires. The rest of the function is that of release 1.2, which changed
+how an ISDB-Tsb context keeps its symbol count and how pilots are
+unwrapped. Where a rule changed, its section says what the earlier release
+does instead. What is seen at the ports
 and registers is specified in *Saloum-SYNC interface*, and this page does
 not repeat it. Figures here come from the
 kit's LEF and Liberty, from our own estimates (marked as such), or from a run
@@ -384,21 +387,147 @@ never recovered inside the block.
 Slope-tolerant search
 ---------------------
 
-A timing slope *s* turns the difference between two reference cells by *s*
-times their distance. The DRM+ references are unevenly spaced, so their
-differences turn by different amounts and the DRM+ peak falls with the
-slope. The correlator therefore searches three slope copies of the
-symbol: copy 0 at zero slope, copy 1 at +1769 and copy 2 at −1769 in 2^-16
-turn a carrier (±0.027). Each copy turns bank address *m* by −s·*m* with
-one phase accumulator beside the bank read, and every lane keeps ``last``,
-``C_cos`` and ``C_sin`` per copy (*Arithmetic*, Correlator). The best
-(offset, copy) of the whole search wins, the smaller offset and then the
-lower copy at equal power. ``SEARCH_LAST[30:29]`` reports the copy.
+A timing slope *s* (turn a carrier, from an FFT window a few samples off)
+turns the difference between two reference cells *m* carriers apart by
+*s·m*. The ISDB-Tsb references are all 12 carriers apart, so every
+difference turns alike and the power does not change. The DRM+ references
+lie 2 to about 30 carriers apart on the model's map, so their differences
+turn by different amounts and the peak falls. Release 1.3 searched at zero
+slope alone and lost the DRM+ peak above about 0.015, which stopped DRM+
+acquisition there although tracking holds to 0.04.
 
-The host loads ``CTX_THRESHOLD`` with 1,300,000 for DRM+ and 2,150,000 for
-ISDB-Tsb. A DRM+ peak is a candidate until the context's next symbol
-confirms it by its step sum (*Arithmetic*, Step sum). Until then
-``CTX_STATE[1:0]`` reads 3 and the context sends nothing east or west.
+The correlator therefore searches three slope copies of the symbol. Copy
+*h* turns bank address *m* by −*s_h·m*, using one phase accumulator per
+copy beside the bank read, and every lane keeps ``last``, ``C_cos`` and
+``C_sin`` per copy (*Arithmetic*, Correlator). The correction depends on
+the address alone, so it is right for a difference of any span. The best
+(offset, copy) of the whole search wins. At equal power the smaller offset
+wins, then the lower copy number, and ``SEARCH_LAST[30:29]`` reports the
+copy.
+
+====== ============= ===================
+copy   word *s_h*    slope
+====== ============= ===================
+0      0             0
+1      +1769         +0.027 turn a carrier
+2      −1769         −0.027 turn a carrier
+====== ============= ===================
+
+With copies at 0 and ±*a*, the worst point lies midway between two copies
+(*a*/2) or at the range's end (0.04 − *a*), which balance at *a* = 0.027.
+The table gives the noise-free DRM+ power at the true offset on the model's
+map (model test ``test_search_takes_the_nearest_copy_at_the_true_offset``
+and a print of the same powers, commit ecd6630). Release 1.3's DRM+ rule
+needed 6,000,004.
+
+=============== ============== ============== ============== ==========
+slope           copy 0         copy 1         copy 2         winner
+=============== ============== ============== ============== ==========
+0               8,536,597      3,204,626      3,204,626      0
++0.0135         6,203,408      6,203,408      1,655,560      0
++0.027          3,204,626      8,551,285      377,369        1
++0.04           1,794,290      6,389,986      433,540        1
+=============== ============== ============== ============== ==========
+
+Negative slopes mirror the table with copies 1 and 2 exchanged. The worst
+power from −0.04 to +0.04 is 6,203,408, midway between copies. Five copies
+at 0, ±0.02 and ±0.04 would keep 7,195,172, but cost two more sets of
+``last``, ``C_cos`` and ``C_sin`` in every lane (832 registers at 8 lanes),
+and three copies with the confirmation below meet the target. An
+ISDB-Tsb search gives the same power in every copy but for the table's
+rounding (within 3%).
+
+Thresholds
+~~~~~~~~~~
+
+On a DRM+ symbol without time references, the 23 differences of an
+(offset, copy) fall on data, pilots and guard cells, so each trial's sum is
+that of 23 random entries of the cosine and sine tables (mean power about
+371,000). A search makes 64·*H* = 192 such trials. We compute the tail of
+one trial's power with a saddlepoint density integrated over the tail, and
+check it with exponentially tilted Monte Carlo (within 6%) and with plain
+Monte Carlo where that has hits (``python3 model/false_tail.py``, commit
+ecd6630). On 240 DRM+ symbols of the model at random slopes and offsets the
+46,080 trial powers follow this tail (model test
+``test_false_rate_on_symbols_without_references``).
+
+==================================== ================== ===================
+case                                 trials a search    false peak a search
+==================================== ================== ===================
+release 1.3, ``CTX_THRESHOLD`` 1.5 M 64                 6.7·10^-8
+DRM+, ``CTX_THRESHOLD`` 1,300,000    192                9.0·10^-6
+DRM+ after the step sum              192                3.6·10^-8
+ISDB-Tsb release 1.3, 2,000,000      64                 1.6·10^-5
+ISDB-Tsb, 2,150,000                  192                1.3·10^-5
+==================================== ================== ===================
+
+A DRM+ peak found at 1,300,000 (a power of at least 5,200,004) is only a
+candidate. A false candidate lands at a wrong offset 63 times in 64, where
+the step sum below passes with probability 1.3·10^-4, and at the true
+offset once in 64, where it passes whenever the searched symbol's count
+has the pilot phase of a frame start (at most one symbol in four). That
+gives 3.6·10^-8 false frame starts a search, below release 1.3's, and
+1.4·10^-6 for the 39 symbols without time references of a 40-symbol
+frame. The worst true peak is 19% above the threshold. ISDB-Tsb has no
+confirmation, so its threshold is raised to 2,150,000 to keep the rate a
+search below release 1.3's. Its noise-free peak (20.9 M) stays 2.4 times
+above it and its largest alias at another pilot phase (2.4 M) 3.5 times
+below. The host must load these two values.
+
+At the noise of the bench's timing-slope case (60 on a gain of 8,000), 70
+frame-start symbols at 0, ±0.0135, ±0.027 and ±0.04 with a fractional
+offset of ±0.45 were all found at the true offset and confirmed by the next
+symbol (model test ``test_detection_at_the_bench_noise``, commit ecd6630).
+No false peak is expected at that noise in a run of the bench.
+
+Confirmation
+~~~~~~~~~~~~
+
+When a DRM+ search finds a peak, the context takes the offset and the
+searched symbol's count 0 as an acquisition does, but enters state 3
+(candidate) with its frame unknown, and the sequencer keeps the winning
+copy. The context's next symbol is walked by the estimator at that offset
+as the first symbol after an acquisition is. Its step sum adds ``cos64`` of
+each step between neighbouring pilots less the copy's slope over their
+gap, and the candidate holds when the sum reaches 64 a step, the share
+that the coherence sum of release 1.2 uses (*Arithmetic*, Step sum).
+
+* If it holds, the context enters state 1 with its frame known, and the
+  symbol goes on as the first tracked symbol of release 1.3: its loop
+  update runs, its words go west and the symbol is rotated and sent east.
+  On a diversity pair the partner takes the offset and the count then,
+  and a search of the partner that is still running changes nothing.
+* If it fails, the context returns to acquisition as after a restart
+  (``CTX_STATE[5:2]`` cleared, loops invalid), the symbol is not rotated,
+  no words go west, and its bank is free once the estimate is done.
+* A next symbol that gives no estimate rejects the candidate too: a burst
+  dropped for want of a bank, a burst that ends without its last pilot,
+  and a counted run with no burst open.
+
+So until its candidate holds, a context sends nothing east or west. The
+history sum of release 1.2 cannot decide here: it needs the previous
+symbol's pilots, which the searched symbol does not give, and it turns
+with the fractional frequency, which is not yet corrected (a fraction of
+0.45 puts the history differences near half a turn). The step sum compares
+pilots within one symbol, so common phase and fractional frequency cancel,
+and it reuses the history term's shift multiply and the coherence sum's
+table and accumulator.
+
+The winning copy's slope serves the step sum alone. It does not seed the
+loops or ``CTX_PHASE``: the confirming symbol has no usable history, its own
+fit gives the first update its slope, and the first symbol with a history
+takes its previous-slope term from that update, as in release 1.3. An
+ISDB-Tsb context has no candidate state and seeds nothing (zero), so a
+copy that wins by rounding cannot offset its history differences (model test ``test_first_tracked_isdb_symbol_seeds_zero``).
+
+Every context of either standard then acquires at the true offset, DRM+ on
+its frame-start symbol, and tracks at every constant slope from −0.04 to
++0.04 in steps of 0.005 at the bench's noise (model tests
+``test_drm_acquires_and_tracks_across_the_sweep`` and
+``test_isdb_acquires_and_tracks_across_the_sweep``, commit ecd6630). Release
+1.3 failed the DRM+ sweep from ±0.015 outward, with no peak. ISDB-Tsb holds
+to 1/24 turn a carrier, beyond which pilots 12 carriers apart cannot tell a
+slope from one 1/12 away.
 
 Search on the real map
 ----------------------
@@ -428,10 +557,12 @@ At the aliased offsets of the other phases the net agreement (agreeing less
 disagreeing differences) stays at or below 13 of 36 for the PRBS initial
 states that we tried (model test
 ``test_isdb_alias_net_agreement_over_initial_states``). We load
-``CTX_THRESHOLD`` with 2,000,000 for ISDB-Tsb, so a peak needs a power above
-8,000,000. That is 2.6 times below the noise-free peak and 3.3 times above
-the largest power that another offset or pilot phase gives. A search therefore never ends at
-an aliased offset, and it finds no peak on a symbol of pilot phase 1, 2 or 3.
+``CTX_THRESHOLD`` with 2,150,000 for ISDB-Tsb (*Slope-tolerant search*), so a
+peak needs a power of at least 8,600,004. That is 2.4 times below the
+noise-free peak and 3.5 times above the largest power that another offset
+or pilot phase gives, in every slope copy, because all the differences span
+12 carriers. A search therefore never ends at an aliased offset, and it
+finds no peak on a symbol of pilot phase 1, 2 or 3.
 
 That leaves a hazard of its own. Searches take turns, so a context can be
 searched on every second or fourth symbol and never on one of pilot phase 0.
@@ -723,47 +854,70 @@ burst that is not searched frees its bank, and its context waits for a
 later symbol.
 
 A search reads its bank once per pass, ``ceil(64/LANES)`` passes of at most
-540 cycles each (sign-off goal ``search_cycles_per_pass``). At 8 lanes a
-pass takes 522 cycles and a search 4,180 (workload run of the bench). A
-search starts once its burst has been written, at most about 520 cycles
-after the burst's start, so it holds its bank for at most about
-520 + 540·``ceil(64/LANES)`` cycles from that start, 4,840 at 8 lanes.
-Under the 1,024-cycle contract the other bank is always free, or rotating
-with its reader ahead, when a burst starts, so a search is abandoned only
-by bursts that come closer than the contract.
+*P* = 540 cycles each (sign-off goal ``search_cycles_per_pass``), 8 passes
+at 8 lanes. The copies do not lengthen a pass, because each copy's powers
+are squared without holding the lanes. A search is armed 8 cycles and runs
+10 cycles after its burst's last cell, so with a burst of *L* cells that
+starts in cycle 0 it ends by *L* + 10 + 8·*P*, at most 4,842 cycles for a
+full 512-cell burst.
 
-What limits acquisition is that searches take turns. The next burst can be
-searched only if it is written after the search ends, which at an even
-spacing *S* needs *S* ≥ 540·``ceil(64/LANES)`` (4,320 at 8 lanes). Below
-that, a context whose burst comes while the search is busy waits for its
-turn in rank order, and with bursts that cycle through the contexts its
-turn comes round once in every 16 bursts. For all 16 contexts in
-acquisition at once, bursts in turn, 8 lanes and a peak at every search,
-these rules give:
+A search completes under the 1,024-cycle contract. A new burst takes the
+bank that is not searched whenever that bank is free or its rotation reader
+is ahead of the new burst's first carrier, and at 1,024 cycles or more it
+always is. That bank holds the previous burst, which started at least
+1,024 cycles earlier. If that burst was tracked, its rotation began by its
+last pilot plus 42 cycles and reads one cell a cycle, so it is ahead. If
+not, its bank was freed at its end, or at its estimate for a rejected DRM+
+candidate. A searched bank is therefore taken, and its search abandoned,
+only by bursts that come closer than the contract. The earlier releases'
+rule of about 2,700 cycles to the burst after next, derived for 16 lanes,
+no longer applies.
 
-================== ================================ ===================
-spacing *S*        bursts until all have acquired   time
-================== ================================ ===================
-1,024              256                              2.15 ms
-4,000              256                              8.4 ms
-4,320 and more     16                               16·S (0.57 ms at
-                                                    4,320, 1.05 ms at
-                                                    8,000)
-================== ================================ ===================
+What limits acquisition is that searches take turns. A burst can be
+searched only if its last cell is written after the previous search ends,
+so at an even spacing *S* one burst in ``ceil((8·P + 10)/S)`` can be
+searched, every burst from *S* = 4,330 on. Which of them is searched
+depends on the ranking. The table gives the outcome at 8 lanes and
+*P* = 540 for bursts that cycle through 16 contexts in turn:
 
-The table holds for DRM+. An ISDB-Tsb search finds a peak only on a symbol
-of pilot phase 0, so with the ruled-out phases a context needs up to four
-searches, and all 16 ISDB-Tsb contexts at 1,024 cycles need up to about
-1,024 bursts (8.6 ms) by the same rule. The frame then waits for the next
-TMCC synchronization word, up to 220 symbols of each context (about 0.28 s
-in mode 3 with a guard ratio of 1/4). These figures follow from the rules
-above and were not run on the bench.
+========= =============== ===================== ============================
+spacing   bursts a search one context in        16 contexts in acquisition
+*S*                       acquisition
+========= =============== ===================== ============================
+1,024     5               every burst searched  one search in 16 bursts
+2,200     2               every burst searched  one search in 16 bursts
+4,330     1               every burst searched  every burst searched
+8,000     1               every burst searched  every burst searched
+========= =============== ===================== ============================
 
-At the receiver's average spacing of about 8,000 cycles (an estimate) every
-burst of a context in acquisition is searched. A context acquires at its
-first search that finds a peak. It is searched once more on its first
-frame-start symbol after ``CTX_GAINS[31:24]`` symbols, so that an offset
-near half a carrier cannot leave it one carrier off.
+A single context in acquisition among 16 sends one burst in 16, at least
+16,384 cycles apart, so each of its bursts is written after the previous
+search ends and is searched. With all 16 in acquisition and fewer
+searchable bursts than contexts, the next searchable burst is searched only
+if its context ranks first, which happens once in 16 bursts.
+
+A DRM+ context acquires when its frame-start symbol is searched and the next
+symbol confirms the candidate. When every burst of it is searched, that
+takes at most one frame plus one symbol of the context, 41 symbols at
+``STD_FRAME`` 40. The confirmation adds that one symbol to release 1.3's
+time, and it delays nothing else, because the confirming symbol is walked
+by the estimator in its ordinary slot. A false candidate (9·10^-6 a search
+at the specification's threshold) costs the search of the confirming
+symbol, which delays acquisition by one frame only if that symbol was the
+frame start. When searches reach a context only every 16 of its symbols,
+as with 16 DRM+ contexts in acquisition at once, the searched frame
+positions step by 16 modulo 40 and only the least-recently-searched order
+and the foreground priority move them onto a frame start. An ISDB-Tsb
+context finds its peak on a symbol of pilot phase 0, so with the ruled-out
+phases it needs up to four searches, and then waits for the next TMCC
+synchronization word, up to 220 symbols (about 0.28 s in mode 3 with a
+guard ratio of 1/4). These figures follow from the rules above and were not
+run on the bench.
+
+A context that has acquired is searched once more on its first frame-start
+symbol after ``CTX_GAINS[31:24]`` symbols, so that an offset near half a
+carrier cannot leave it one carrier off. A DRM+ peak at another offset on
+that search makes a new candidate, with the same confirmation.
 
 The workload run prints ``FIGURE search_cycles`` and ``FIGURE search_passes``.
 
