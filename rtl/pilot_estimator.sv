@@ -10,9 +10,9 @@
 // A step of more than 12 carriers between pilots is unwrapped about the step
 // before it, scaled by the ratio of the gaps. The pilots' history differences,
 // less the loops' guard term, sum to a coherence that tells a symbol walked on
-// the wrong pilot phase. For a DRM+ candidate, each step between neighbouring
-// pilots less its copy's slope over the gap sums to a second coherence, and a
-// symbol that fails it leaves as a rejected estimate.
+// the wrong pilot phase. For a DRM+ candidate, which has no history, the same
+// sum takes each step between neighbouring pilots less the candidate's copy
+// slope over the gap, and a symbol that fails it leaves as a rejected estimate.
 module pilot_estimator #(
   parameter int COPIES = 3,
   parameter logic [COPIES-1:0][15:0] COPY_SLOPE = {16'hF917, 16'h06E9, 16'h0000},
@@ -262,7 +262,7 @@ module pilot_estimator #(
   logic [15:0]       coherence_delta;
   logic signed [7:0] product_coherence_cosine;
   logic              product_step;
-  logic signed [7:0] product_step_cosine;
+  logic              product_counted;
 
   // Sums
   logic              sum_valid;
@@ -274,7 +274,6 @@ module pilot_estimator #(
   logic [6:0]        sum_partners;
   logic [11:0]       tmcc_sum;
   logic signed [15:0] coherence_sum;
-  logic signed [15:0] step_sum;
   logic              step_seen;
 
   // Fit
@@ -954,9 +953,14 @@ module pilot_estimator #(
     product_tmcc    <= unwrap_tmcc;
     product_tmcc_first <= unwrap_tmcc_first;
     product_tmcc_cosine <= cosine(unwrap_tmcc_sector);
-    product_coherence_cosine <= cosine(coherence_delta[15:10]);
     product_step    <= unwrap_step;
-    product_step_cosine <= cosine(unwrap_step_sector);
+    if (walk_candidate[unwrap_walker]) begin
+      product_coherence_cosine <= cosine(unwrap_step_sector);
+      product_counted <= unwrap_step;
+    end else begin
+      product_coherence_cosine <= cosine(coherence_delta[15:10]);
+      product_counted <= unwrap_partner;
+    end
   end
 
   // Sums, restarted by a symbol's first pilot
@@ -972,7 +976,6 @@ module pilot_estimator #(
     logic signed [37:0] xu_term;
     logic signed [21:0] history_term;
     logic signed [15:0] coherence_term;
-    logic signed [15:0] step_term;
     xu_term = 38'(product_high) * 38'sd32 + 38'(product_low);
     history_term = product_partner ? 22'($signed(product_history)) : 22'sd0;
     if (product_valid) begin
@@ -986,10 +989,10 @@ module pilot_estimator #(
         tmcc_sum <= tmcc_sum + 12'(product_tmcc_cosine);
       end
     end
-    // Each partner adds its cosine less half of full scale, so the sign of the sum alone
-    // tells an incoherent symbol and the sum never reads the partner count.
-    coherence_term = product_partner ? 16'(product_coherence_cosine) - 16'sd64 : 16'sd0;
-    step_term = product_step ? 16'(product_step_cosine) - 16'sd64 : 16'sd0;
+    // Each partner, or each step of a candidate, adds its cosine less half of full scale,
+    // so the sign of the sum alone tells an incoherent symbol or a rejected candidate, and
+    // the sum never reads the partner or step count.
+    coherence_term = product_counted ? 16'(product_coherence_cosine) - 16'sd64 : 16'sd0;
     if (product_valid && !product_tmcc) begin
       if (product_first) begin
         sum_u        <= 28'(product_value);
@@ -997,7 +1000,6 @@ module pilot_estimator #(
         sum_history  <= history_term;
         sum_partners <= 7'(product_partner);
         coherence_sum <= coherence_term;
-        step_sum     <= step_term;
         step_seen    <= product_step;
       end else begin
         sum_u        <= sum_u + 28'(product_value);
@@ -1005,7 +1007,6 @@ module pilot_estimator #(
         sum_history  <= sum_history + history_term;
         sum_partners <= sum_partners + 7'(product_partner);
         coherence_sum <= coherence_sum + coherence_term;
-        step_sum     <= step_sum + step_term;
         step_seen    <= step_seen || product_step;
       end
     end
@@ -1050,7 +1051,7 @@ module pilot_estimator #(
     fit1_tmcc_valid    <= history_usable[sum_walker] && walk_tmcc[sum_walker] && !walk_discard[sum_walker];
     fit1_tmcc_bit      <= tmcc_sum[11];
     fit1_incoherent    <= coherence_sum[15];
-    fit1_rejected      <= walk_candidate[sum_walker] && (step_sum[15] || !step_seen);
+    fit1_rejected      <= walk_candidate[sum_walker] && (coherence_sum[15] || !step_seen);
     fit1_t             <= 30'(sum_xu >>> 8);
     fit1_u             <= sum_u;
     fit1_h             <= sum_history;
