@@ -510,8 +510,9 @@ symbol's pilots, which the searched symbol does not give, and it turns
 with the fractional frequency, which is not yet corrected (a fraction of
 0.45 puts the history differences near half a turn). The step sum compares
 pilots within one symbol, so common phase and fractional frequency cancel,
-and it reuses the history term's shift multiply and the coherence sum's
-table and accumulator.
+and it reuses the coherence sum's table and accumulator, which the
+confirming symbol leaves idle. The copy's turn over each gap comes from a
+multiply by the copy's constant slope word, formed as the pilot is matched.
 
 The winning copy's slope serves the step sum alone. It does not seed the
 loops or ``CTX_PHASE``: the confirming symbol has no usable history, its own
@@ -856,7 +857,14 @@ later symbol.
 A search reads its bank once per pass, ``ceil(64/LANES)`` passes of at most
 *P* = 540 cycles each (sign-off goal ``search_cycles_per_pass``), 8 passes
 at 8 lanes. The copies do not lengthen a pass, because each copy's powers
-are squared without holding the lanes. A search is armed 8 cycles and runs
+are squared without holding the lanes. The squarer walks copy 0 of the eight
+lanes in the eight cycles before the next pass clears them, as in release
+1.3, and copies 1 and 2 from a row of registers that takes every lane's sums
+as the walk starts. The walk of one pass thus overlaps the next pass, and
+only the search's last pass grows, by 16 cycles: the workload run gives
+4,195 cycles in 8 passes (524.4 a pass) against 4,180 for release 1.3
+(``signoff run signoff/saloum_sync.toml --only lock,design,bench`` on commit
+9d66a7c). A search is armed 8 cycles and runs
 10 cycles after its burst's last cell, so with a burst of *L* cells that
 starts in cycle 0 it ends by *L* + 10 + 8·*P*, at most 4,842 cycles for a
 full 512-cell burst.
