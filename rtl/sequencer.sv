@@ -672,7 +672,9 @@ module sequencer (
       sync_count <= '0;
     end else begin
       // Word against both forms
-      if (decision_match) begin
+      // A restart in the decision's own cycle drops the move, because the context is in
+      // acquisition from the next cycle and a pending move would set its frame.
+      if (decision_match && !context_restart[decision_context]) begin
         frame_pending <= 1'b1;
         frame_context <= decision_context;
         frame_restart <= !decision_direct;
