@@ -353,7 +353,7 @@ module sequencer (
   // Search result
   // The result is applied in a cycle after done, from offset comparisons registered at
   // done, to keep the context lookups and the state update in separate cycles. It waits
-  // out a cycle with a grant to context 0 or 1, so the positions below need no bypass.
+  // out a cycle with a grant to context 0 or 1, so the pair's positions below need no bypass.
   logic       result_done;
   logic       result_valid;
   logic       result_taken;
@@ -380,6 +380,24 @@ module sequencer (
   assign partner_same_symbol = partner_latest ? pair_close[partner[0]] : pair_close[search_context[0]];
   assign partner_position = partner_same_symbol ? search_position
     : partner_latest ? next_position(search_position, result_frame_length) : search_position_before;
+
+  // Searched context's count
+  // The result writes the count with this cycle's start or run of the context already in it,
+  // because the result overrides the count update of that cycle.
+  logic [7:0] search_position_next;
+  logic [7:0] search_position_before_next;
+
+  always_comb begin
+    search_position_next = search_position;
+    search_position_before_next = search_position_before;
+    if (start_of_searched_context && lost_of_searched_context) begin
+      search_position_next = next_position(next_position(search_position, result_frame_length), result_frame_length);
+      search_position_before_next = next_position(search_position, result_frame_length);
+    end else if (start_of_searched_context || lost_of_searched_context) begin
+      search_position_next = next_position(search_position, result_frame_length);
+      search_position_before_next = search_position;
+    end
+  end
 
   // Abandoned search
   logic search_abandon;
@@ -490,13 +508,8 @@ module sequencer (
       search_start <= 1'b0;
       search_abort <= 1'b0;
 
-      if (start_of_searched_context && lost_of_searched_context) begin
-        search_position <= next_position(next_position(search_position, result_frame_length), result_frame_length);
-        search_position_before <= next_position(search_position, result_frame_length);
-      end else if (start_of_searched_context || lost_of_searched_context) begin
-        search_position <= next_position(search_position, result_frame_length);
-        search_position_before <= search_position;
-      end
+      search_position <= search_position_next;
+      search_position_before <= search_position_before_next;
 
       case (search_state)
         SEARCH_ARM: begin
@@ -821,10 +834,10 @@ module sequencer (
         acquire_pending[search_context] <= 1'b1;
         release_pending[search_context] <= 1'b0;
         if (!search_standard) begin
-          position[search_context] <= search_position;
+          position[search_context] <= search_position_next;
           frame_known[search_context] <= 1'b1;
         end else if (!acquired[search_context]) begin
-          position[search_context] <= search_position;
+          position[search_context] <= search_position_next;
           frame_known[search_context] <= 1'b0;
         end
       end
