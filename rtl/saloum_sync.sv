@@ -628,6 +628,7 @@ module saloum_sync #(
     .grant_bank             (grant_bank),
     .take_valid             (take_valid),
     .take_end               (take_end),
+    .take_end_bank          (take_end_bank),
     .taken_burst_next       (taken_burst_next),
     .flag_overrun           (flag_overrun),
     .flag_no_start          (flag_no_start),

@@ -24,6 +24,7 @@ module sequencer (
   output logic        grant_bank,
   input  logic        take_valid,
   input  logic        take_end,
+  input  logic        take_end_bank,
   input  logic        taken_burst_next,
   input  logic        flag_overrun,
   input  logic        flag_no_start,
@@ -154,6 +155,9 @@ module sequencer (
   logic [1:0][7:0]  bank_count;
   logic [1:0]       bank_count_zero;
   logic [1:0]       bank_ruled_out;
+  logic [1:0]       bank_ended;
+  logic [1:0]       bank_run_later;
+  logic [1:0]       bank_run_now;
 
   // Search state
   search_state_t    search_state;
@@ -315,8 +319,7 @@ module sequencer (
   assign start_count = lost_before_start ? lost_position_twice : start_position;
 
   assign start_of_searched_context = start_request && search_state != SEARCH_IDLE && start_context == search_context;
-  assign lost_of_searched_context = lost_start_local && (search_state == SEARCH_RUN || search_state == SEARCH_APPLY)
-    && lost_context_local == search_context;
+  assign lost_of_searched_context = lost_start_local && search_state != SEARCH_IDLE && lost_context_local == search_context;
 
   // First output carrier of each bank, where the rotator starts reading
   logic [1:0][10:0] bank_read_start;
@@ -343,11 +346,21 @@ module sequencer (
     && (acquired[end_context] || !outranked[end_context]);
 
   // The end token trails the next start cell through the CORDIC, so the context's next
-  // burst may already have been granted when the search is armed.
+  // burst may already have been granted when the search is armed. A run of the context that
+  // ended after the burst can have been counted by then too.
   logic       end_later_symbol;
+  logic       end_later_run;
   logic [7:0] end_frame_length;
 
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      bank_run_now[bank] = lost_start_local && lost_context_local == bank_context[bank]
+        && bank_ended[bank] && bank_filling[bank];
+    end
+  end
+
   assign end_later_symbol = bank_superseded[cell_end_bank] || start_request && start_context == end_context;
+  assign end_later_run = bank_run_later[cell_end_bank] || bank_run_now[cell_end_bank];
   assign end_frame_length = standard_frame_length[bank_standard[cell_end_bank]];
 
   // Search result
@@ -420,6 +433,8 @@ module sequencer (
       bank_count <= '0;
       bank_count_zero <= '0;
       bank_ruled_out <= '0;
+      bank_ended <= '0;
+      bank_run_later <= '0;
       bank_first_carrier <= '0;
       bank_last_carrier <= '0;
     end else begin
@@ -467,8 +482,18 @@ module sequencer (
           bank_superseded[bank] <= 1'b1;
         end
 
+        // Runs counted after the burst's end at the west edge
+        if (take_end && take_end_bank == 1'(bank)) begin
+          bank_ended[bank] <= 1'b1;
+        end
+        if (bank_run_now[bank]) begin
+          bank_run_later[bank] <= 1'b1;
+        end
+
         if (grant_valid && grant_bank == 1'(bank)) begin
           bank_superseded[bank] <= 1'b0;
+          bank_ended[bank] <= 1'b0;
+          bank_run_later[bank] <= 1'b0;
           bank_filling[bank] <= 1'b1;
           bank_rotate_wanted[bank] <= acquired[start_context];
           bank_standard[bank] <= start_standard;
@@ -548,8 +573,16 @@ module sequencer (
             search_context <= end_context;
             search_standard <= bank_standard[cell_end_bank];
             search_threshold <= context_threshold[end_context];
-            search_position <= end_later_symbol ? next_position(8'd0, end_frame_length) : 8'd0;
-            search_position_before <= end_later_symbol ? 8'd0 : end_frame_length - 8'd1;
+            if (end_later_symbol && end_later_run) begin
+              search_position <= next_position(next_position(8'd0, end_frame_length), end_frame_length);
+              search_position_before <= next_position(8'd0, end_frame_length);
+            end else if (end_later_symbol || end_later_run) begin
+              search_position <= next_position(8'd0, end_frame_length);
+              search_position_before <= 8'd0;
+            end else begin
+              search_position <= 8'd0;
+              search_position_before <= end_frame_length - 8'd1;
+            end
             search_count <= bank_count[cell_end_bank][1:0];
             if (end_context < 4'd2) begin
               pair_lfsr <= {pair_lfsr[0] ^ pair_lfsr[2] ^ pair_lfsr[3] ^ pair_lfsr[5], pair_lfsr[15:1]};
