@@ -634,6 +634,7 @@ module saloum_sync #(
     .flag_no_start          (flag_no_start),
     .flag_order             (flag_order),
     .cell_valid             (cell_valid),
+    .cell_start             (cell_start),
     .cell_bank              (cell_bank),
     .cell_carrier           (cell_carrier),
     .cell_end               (cell_end),

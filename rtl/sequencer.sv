@@ -32,6 +32,7 @@ module sequencer (
 
   // CORDIC output
   input  logic        cell_valid,
+  input  logic        cell_start,
   input  logic        cell_bank,
   input  logic [8:0]  cell_carrier,
   input  logic        cell_end,
@@ -451,6 +452,14 @@ module sequencer (
             bank_rotate_wanted[bank] <= 1'b0;
             bank_waiting[bank] <= 1'b1;
           end
+        end
+
+        // The loops take a symbol only if its context still tracks when the start cell leaves
+        // the CORDIC. A restart before that leaves no estimate to come, so the burst goes on
+        // as one of a context in acquisition and its bank does not wait.
+        if (cell_valid && cell_start && cell_bank == 1'(bank) && !acquired[bank_context[bank]]) begin
+          bank_rotate_wanted[bank] <= 1'b0;
+          bank_waiting[bank] <= 1'b0;
         end
 
         // A symbol filled behind the reader can have its estimate before the rotator has
@@ -1089,5 +1098,11 @@ module sequencer (
       frame_of_tracking_context: assert (!frame_apply || acquired[frame_context]);
     end
   end
+
+  untracked_symbol_not_waited: assert property (
+    @(posedge clk) disable iff (!reset_n || !reset_pin_n)
+      cell_valid && cell_start && !acquired[bank_context[cell_bank]]
+      |=> !bank_rotate_wanted[$past(cell_bank)] && !bank_waiting[$past(cell_bank)]
+  );
 
 endmodule
