@@ -458,9 +458,17 @@ the write of ``CTX_CONFIG.restart``, and from that cycle the context is in
 acquisition. A burst of the context that started earlier can still be in
 the block then. Let that burst's start cell, last pilot and end be in the
 west input register in cycles *s*, *p* and *b*, and let the restart take
-effect in cycle *r*. From *r* = *s* + 8 on, the burst's first cells have
-reached the pilot estimator and the loops, and its symbol goes on as
-follows:
+effect in cycle *r*.
+
+With *r* up to *s* + 7 the start cell reaches the pilot estimator after the
+restart, so the whole burst is one of a context in acquisition. Nothing of
+it is sent east, it sends no correction words, ``CTX_FREQ``, ``CTX_DRIFT``
+and ``CTX_PHASE`` keep their values, and it is searched at its end under the
+usual rules. Its bank is then free again exactly as after any burst of a
+context in acquisition, so both banks keep taking bursts.
+
+From *r* = *s* + 8 on, the burst's first cells have reached the pilot
+estimator and the loops, and its symbol goes on as follows:
 
 * It is rotated with its own loop update and sent east in full.
 * With *r* up to *p* + 19 it sends no correction words and leaves
@@ -474,7 +482,9 @@ follows:
 * Whatever its TMCC decision, ``CTX_STATE`` bits 2 to 5 read 0 after the
   restart. A match in cycle *r* itself is dropped too, although the
   candidate or the count move that it makes is written a cycle after the
-  decision.
+  decision. This holds for a match that would become the candidate, for
+  one taken at once and for one that confirms a candidate: none of them
+  moves the count or sets bit 2 or bit 4.
 
 For example, a restart in the cycle of the symbol's TMCC decision,
 *p* + 16, sends the symbol east without words, leaves ``CTX_STATE[5:0]``
@@ -482,14 +492,9 @@ at 0, and the burst, which ends later, is searched. The host cannot choose
 *r*, so a restart written during a burst of the context can give any of
 these outcomes.
 
-Release 1.2 misses two parts of this. A match in cycle *r* that is taken
-at once or confirms a candidate still moves the count a cycle later and
-sets ``CTX_STATE[2]``, and a confirmation also sets ``CTX_STATE[4]``, on
-a context that is now in acquisition. The sequencer's own assertion on
-frame moves reports it. A match that only becomes the candidate is dropped
-as it should be. And with *r* from *s* to *s* + 7 the burst's bank has gone
-to a tracked symbol whose estimate never starts, so the bank stays waiting
-until the core reset, and only the other bank takes bursts.
+The bench cases ``restart_at_start`` (*r* = *s* + 3, followed by bursts
+that need both banks) and ``restart_in_match`` (a first match taken at
+once in cycle *r*) check these two outcomes.
 
 Loop budget
 -----------
@@ -540,24 +545,23 @@ every order the count ends at its old value plus one plus the move, modulo
 ``STD_FRAME``.
 
 A search keeps the count that it will give its context if it acquires. The
-searched symbol counts 0, and every later start cell of the context moves
-the search's count on from the searched burst's end, as it moves the
-context's own count. A counted run moves it only once the search runs. Let
-the searched burst's end be in the west input register in cycle *b*. The
-search is armed in cycle *b* + 8 and runs from *b* + 10, and a run whose end
-is in the west input register in cycle *e* counts in *e* + 2. The run is
-therefore added when *e* is *b* + 8 or later. With *e* up to *b* + 7 it is
-not added, so if that search acquires, the context's count is one short.
-Such a run needs a burst of the context to start within a few cycles of the
-searched burst's end, which the 1,024-cycle spacing of the burst contract
-rules out.
+searched symbol counts 0, and every later start cell or counted run of the
+context moves the search's count on from the searched burst's end, as it
+moves the context's own count. Let the searched burst's end be in the west
+input register in cycle *b*. The search is armed in cycle *b* + 8 and runs
+from *b* + 10, and a run whose end is in the west input register in cycle
+*e* counts in *e* + 2. A run is added wherever it counts against these
+cycles, so a run that ends in *b* + 7 and counts in *b* + 9, while the
+search is armed but not yet running, still leaves the context on the
+transmitter's count (bench case ``run_before_search``).
 
 The search's count is applied to the context in the cycle after the search
-ends, and a start cell or counted run of the context in that same cycle must
-be added to it. Release 1.2 misses this for a start cell of contexts 2 to
-15 and for a counted run of any context, which are lost in that cycle, so
-the count is one short. A start cell of context 0 or 1 holds the result
-back a cycle and is counted.
+ends, and a start cell or counted run of the context that counts in that
+same cycle is added to it, so the count again ends on the transmitter's
+(bench case ``run_at_search_result``). A start cell of context 0 or 1 in
+that cycle holds the result back a cycle instead. The burst of a start cell
+that counts before the result is applied is one of a context in
+acquisition, so it is neither rotated nor searched.
 
 A match of the synchronization word is registered beside the sequencer
 before it writes the context's candidate, so ``CTX_STATE[5]`` shows it a
