@@ -76,7 +76,10 @@
       "+test=same_context",
       "+test=reset_core",
       "+test=malformed +order_tail +then=gap_in_burst,start_one_cell_late,back_to_back",
-      "+test=isdb_frame +phase_mask +then=lost_start,lost_burst,false_word"
+      "+test=isdb_frame +phase_mask +then=lost_start,lost_burst,false_word",
+      "+test=run_before_search +then=run_at_search_result",
+      "+test=restart_at_start +period_ns=8.2",
+      "+test=restart_in_match +period_ns=8.2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -35,13 +35,13 @@ SEARCH_START_LATEST = 520
 LFSR_RESET = 0xACE1
 
 # Cycles that the specification gives exactly, from an event in the west input register:
-# a burst's end to the cycle that arms its search and to the first cycle of the running
-# search, a counted run's end to its count, and a last pilot to the last cycle in which a
-# restart drops that symbol's words. A restart less than START_TO_LOOPS cycles after a start
-# cell of its context leaves that burst's bank waiting in the RTL, so it is not modelled.
+# a burst's end to the cycle that arms its search, a counted run's end to its count, a last
+# pilot to the symbol's TMCC decision and to the last cycle in which a restart drops that
+# symbol's words, and a start cell to the first cycle in which a restart leaves the symbol
+# tracked.
 END_TO_SEARCH_ARM = 8
-END_TO_SEARCH_RUN = 10
 RUN_END_TO_COUNT = 2
+PILOT_TO_DECISION = 16
 PILOT_TO_RESTART = 19
 START_TO_LOOPS = 8
 
@@ -145,6 +145,8 @@ class Symbol:
     position: int = 0
     lead: int = 0
     tracked: bool = False
+    moved_count: bool = False
+    rotation_free_before: tuple = None
 
 
 @dataclass
@@ -430,8 +432,10 @@ class Block:
         search counted moves the count on from there."""
         symbol = search.symbol
         c = symbol.context
-        if any(search.end[0] <= cycle <= search.end[1] for cycle in search.later):
-            raise Ambiguous(f"a symbol of context {c} meets the end of its search")
+        # A run counts the same whichever side of the result it falls, but a start
+        # near the result opens a burst that is tracked or not.
+        if any(search.end[0] <= cycle <= search.end[1] for cycle, run in search.later if not run):
+            raise Ambiguous(f"a start of context {c} meets the end of its search")
 
         # a run still open counts after the result
         later = len(search.later) + int(self.held_run == c)
@@ -457,15 +461,12 @@ class Block:
             self.contexts[c].advance_count(frame)
 
     def count_in_search(self, c, cycle, run=False):
-        """A later symbol of the searched context, counted in cycle, moves the count that
-        the search gives it. A counted run does so only once the search runs."""
+        """A later symbol of the searched context, a start cell or a counted run, moves the
+        count that the search gives it, from the searched burst's end to the result."""
         search = self.search
         if search is None or search.symbol.context != c:
             return
-        if run and cycle < search.symbol.end + 1 + END_TO_SEARCH_RUN:
-            self.log.append(f"run of context {c} counted at {cycle}, before its search runs")
-            return
-        search.later.append(cycle)
+        search.later.append((cycle, run))
 
     def restart(self, context, performed):
         """CTX_CONFIG.restart, taking effect in a cycle of performed. A symbol of the context
@@ -481,12 +482,20 @@ class Block:
             armed = symbol.end + 1 + END_TO_SEARCH_ARM
             if low >= armed and low > pilot + PILOT_TO_RESTART:
                 break
+            loops_reached = symbol.start + 1 + START_TO_LOOPS
+            if symbol.start + 1 <= low and high < loops_reached and not symbol.research:
+                self.untrack(symbol, context)
+                break
             if low != high:
                 raise Ambiguous(f"restart of context {context.index} in {low}..{high} meets "
                                 f"burst {symbol.burst}")
-            if low < symbol.start + 1 + START_TO_LOOPS or symbol.research:
+            if low < loops_reached or symbol.research:
                 raise Ambiguous(f"restart of context {context.index} at {low} meets the start "
                                 f"or search of burst {symbol.burst}")
+
+            # a match in the restart's own cycle or later moves no count
+            if symbol.moved_count and low <= pilot + PILOT_TO_DECISION:
+                context.position = symbol.position
 
             # words
             entry = next((e for e in self.corrections if e.get("burst") == symbol.burst), None)
@@ -503,6 +512,30 @@ class Block:
                                     f"changed since the end of burst {symbol.burst}")
                 symbol.candidate = self.requesting(context.index)
                 self.written(symbol)
+
+    def untrack(self, symbol, context):
+        """A restart before the symbol's start cell reaches the loops: the whole burst is one
+        of a context in acquisition, so nothing of it goes east or west, and it ends as a
+        search candidate."""
+        if self.symbols[-1] is not symbol:
+            raise Ambiguous(f"restart of context {context.index}: burst {symbol.burst} is not the latest")
+        self.east = [entry for entry in self.east if entry["burst"] != symbol.burst]
+        if symbol.rotation_free_before is not None:
+            self.rotation_free = symbol.rotation_free_before
+        entry = next((e for e in self.corrections if e.get("burst") == symbol.burst), None)
+        if entry is not None:
+            self.corrections.remove(entry)
+            context.ctx_freq, context.ctx_drift, context.ctx_phase = entry["before"]
+        context.position = symbol.position
+        context.update_window = (-1, -1)
+        symbol.tracked = False
+        symbol.estimated = False
+        symbol.rotation = None
+        symbol.pilot_cycle = None
+        symbol.last_pilot_index = None
+        self.log.append(f"restart of context {context.index} untracks burst {symbol.burst}")
+        symbol.candidate = self.requesting(context.index)
+        self.written(symbol)
 
     def abandon(self, t):
         search = self.search
@@ -696,7 +729,10 @@ class Block:
         # start, whose headless run has already counted
         standard_index = (config >> 1) & 1
         context = self.contexts[context_index]
-        if t <= context.restart_window[1]:
+        # a restart that comes before the start cell reaches the loops has already made
+        # this a burst of a context in acquisition
+        low, high = context.restart_window
+        if t <= high and not t + 1 <= low <= high < t + 1 + START_TO_LOOPS:
             raise Ambiguous(f"burst {index} at {t} meets the loop restart of context {context_index}")
         self.count_in_search(context_index, t + 1)
         if not late:
@@ -814,6 +850,7 @@ class Block:
         restart = False
         if context.tmcc_run == 16 and context.tmcc_word in SYNC_WORDS:
             restart = self.sync_word(symbol, context, frame)
+            symbol.moved_count = context.position != symbol.position
 
         pilot_cycle = symbol.start + last_pilot_index + 1
         symbol.pilot_cycle = pilot_cycle
@@ -858,6 +895,7 @@ class Block:
         symbol.rotation = start
         symbol.rotation_cells = len(cells)
         symbol.reader_first = first + d
+        symbol.rotation_free_before = self.rotation_free
         self.rotation_free = (start[0] + len(cells), start[1] + len(cells))
         self.east.append({"burst": symbol.burst, "cells": cells, "cut_ok": False,
                           "pilot_cycle": pilot_cycle, "rotation": start})

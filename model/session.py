@@ -75,12 +75,17 @@ class Session:
         return HOST_SRAM_OP if address >= 0x400 and busy else HOST_OP
 
     def write(self, address, data, at=None, duration=None, performed=None):
-        """performed is the cycle in which the write takes effect, where the case knows it
-        from the RTL. Without it the write may take effect in any cycle of its operation."""
+        """performed is the cycle, or the window of cycles, in which the write takes effect,
+        where the case knows it from the RTL. Without it the write may take effect in any
+        cycle of its operation."""
         if duration is None:
             duration = self.access_time(address)
         window = self.operation(vec.OP_WRITE, address, data, at=at, duration=duration)
-        self.block.write(window[1], address, data, (performed, performed) if performed is not None else window)
+        if performed is None:
+            performed = window
+        elif not isinstance(performed, tuple):
+            performed = (performed, performed)
+        self.block.write(window[1], address, data, performed)
         return window
 
     def expect(self, address, at=None, duration=None):

@@ -2,6 +2,7 @@
 """Bench cases of release 1.2 whose events meet in one cycle of the block."""
 
 import argparse
+import math
 import os
 import sys
 
@@ -38,7 +39,44 @@ WRITE_TO_RESTART = 29
 RESTART_LEAD = -1
 PILOT_TO_DECISION = PILOT_TO_MOVE - 1
 
+# The result of a search at 8 lanes is applied ARM_TO_RESULT cycles after its cycle in
+# SEARCH_ARM.
+ARM_TO_RESULT = 4183
+
+# A write's request rises three clk_reg falling edges after the first one at which the
+# bench has reached the operation's cycle. The port takes it at the next rising edge and
+# raises its own request at the one after, and the restart takes effect REQUEST_TO_RESTART
+# cycles after the core cycle of that edge. Cases that rely on this run alone with
+# +period_ns=8.2, which both simulators resolve exactly, so that the two clocks keep the
+# same phase in every run.
+CORE_PERIOD_NS = 8.2
+REG_PERIOD_NS = 40.0
+REQUEST_TO_RESTART = 5
+EXACT_PERIOD = "+period_ns=8.2"
+
 ORDERS = {"order_run_first": -1, "order_same_cycle": 0, "order_move_first": 1}
+
+
+def core_cycle_at(time_ns):
+    return math.floor((time_ns / (CORE_PERIOD_NS / 2) + 1) / 2)
+
+
+def restart_cycle(session, operation):
+    """Cycle in which a restart written by a host operation at cycle operation takes effect."""
+    phase = session.vectors.reg_phase_ps / 1000
+    edge = max(1, math.floor((operation * CORE_PERIOD_NS - phase) / REG_PERIOD_NS) - 2)
+    while core_cycle_at(phase + edge * REG_PERIOD_NS) < operation:
+        edge += 1
+    request = phase + (edge + 3) * REG_PERIOD_NS
+    return core_cycle_at(request + 1.5 * REG_PERIOD_NS) + REQUEST_TO_RESTART
+
+
+def restart_operation(session, target, slack=0):
+    """Latest host operation cycle whose restart takes effect within slack cycles of target."""
+    for operation in range(target, target - 60, -1):
+        if abs(restart_cycle(session, operation) - target) <= slack:
+            return operation
+    return None
 
 
 def word_burst(session, c, t, spacing=1100):
@@ -186,29 +224,137 @@ def run_before_other_start():
     return session.finish(t + 500), session
 
 
-def run_before_search():
-    """The first burst of context 5 in acquisition is searched and finds its peak. A
-    short run of context 5 that lost its start follows it, and its count comes in the
-    cycle in which the search is armed but has not started. The run is not added to
-    the count that the search gives, so the count after the acquisition is one short
-    of the transmitter's."""
-    session = eco_session("run_before_search", 156)
+def check_count_since(session, c, searched):
+    """The generator refuses a case whose context does not count every symbol since the
+    searched one, which counts 0."""
+    tx = session.transmitters[c]
+    expected = (tx.position - 1 - searched) % tx.frame
+    if session.block.contexts[c].position != expected:
+        raise ValueError(f"{session.name}: context {c} ends at count {session.block.contexts[c].position}, "
+                         f"not {expected}")
+
+
+def run_in_search(name, seed, meet):
+    """The first burst of context 5 in acquisition is searched and finds its peak. A short
+    run of context 5 that lost its start follows, and its count comes meet cycles after
+    the cycle in which the search is in SEARCH_ARM. The run is added to the count that the
+    search gives, so the context ends on the transmitter's count."""
+    session = eco_session(name, seed)
     tmcc_contexts(session, {5: (16, 1, 31)})
     t = session.host_free + 200
+    searched = session.transmitters[5].position
     symbol = session.burst(5, t)
     if session.block.search is None or session.block.search.symbol is not symbol:
-        raise ValueError("run_before_search: the first burst is not searched")
+        raise ValueError(f"{name}: the first burst is not searched")
     run_cells = 4
     armed = t + len(session.vectors.bursts[-1].cells) - 1 + LAST_CELL_TO_ARM + 1
-    session.burst(5, armed - RUN_END_TO_COUNT - run_cells, fault=vec.FAULT_NO_START, keep=run_cells)
-    t += 8000
+    session.burst(5, armed + meet - RUN_END_TO_COUNT - run_cells, fault=vec.FAULT_NO_START, keep=run_cells)
+    t = max(t + 8000, armed + meet + 1500)
     session.idle_until(t)
     session.expect(regs.FLAGS)
     session.expect(regs.ctx_state(5))
     if session.block.contexts[5].state == 0:
-        raise ValueError("run_before_search: context 5 did not acquire")
+        raise ValueError(f"{name}: context 5 did not acquire")
     t = session.host_free + 200
     t, _ = round_robin(session, [5], t, 6, 1100)
+    session.idle_until(t)
+    final_reads(session, [5])
+    check_count_since(session, 5, searched)
+    return session.finish(t + 500), session
+
+
+def run_before_search():
+    """Row 37's neighbour: the run counts while the search is armed, before it runs."""
+    return run_in_search("run_before_search", 156, 0)
+
+
+def run_at_search_result():
+    """Row 37: the run counts in the cycle in which the search's result is applied."""
+    return run_in_search("run_at_search_result", 158, ARM_TO_RESULT)
+
+
+def restart_at_start():
+    """Row 36: contexts 5 and 7 track, and CTX_CONFIG.restart of context 5 takes effect
+    three cycles after the start cell of its burst. The burst is one of a context in
+    acquisition: nothing of it goes east or west, it is searched, and its bank is free
+    again afterwards. Once context 5 has acquired again, context 9 enters acquisition and
+    its first burst is searched, so the bursts of contexts 5 and 7 during that search need
+    the other bank."""
+    session = eco_session("restart_at_start", 159)
+    tmcc_contexts(session, {5: (16, 1, 31), 7: (3, 0, -9)})
+    t = acquire_all(session, {5: None, 7: None}, session.host_free + 200, rounds=16)
+    t, _ = round_robin(session, [5, 7], t, 6, 1100)
+    session.idle_until(t)
+    start = session.host_free + 200
+    operation = restart_operation(session, start + 1 + 3, slack=1)
+    session.idle_until(operation - 1)
+    restart = restart_cycle(session, operation)
+    session.write(regs.ctx_config(5), regs.config_word(True, ISDB, 16384, restart=True),
+                  at=operation, performed=(restart - 1, restart + 1))
+    symbol = session.burst(5, start)
+    if symbol is None or symbol.tracked or session.block.search is None \
+            or session.block.search.symbol is not symbol:
+        raise ValueError("restart_at_start: the restarted burst is tracked or not searched")
+    session.operation(vec.OP_READ, regs.ctx_state(5), session.block.contexts[5].state_word(), 0x3F)
+    t = acquire_all(session, {5: None}, session.host_free + 3000, rounds=16)
+    session.idle_until(t)
+    session.expect(regs.FLAGS)
+    session.write(regs.FLAGS, 0x3F)
+    t = session.host_free + 200
+    tmcc_contexts(session, {9: (0, 0, 5)})
+    t = session.host_free + 200
+    searched = session.burst(9, t)
+    if session.block.search is None or session.block.search.symbol is not searched:
+        raise ValueError("restart_at_start: the burst of context 9 is not searched")
+    t, _ = round_robin(session, [7, 5], t + 1100, 4, 1100)
+    session.idle_until(t)
+    session.block.advance(t)
+    if session.block.abandoned_searches or session.block.contexts[9].state == 0:
+        raise ValueError("restart_at_start: the search of context 9 does not end in a peak")
+    t, _ = round_robin(session, [5, 7, 9], session.host_free + 200, 6, 1100)
+    session.idle_until(t)
+    final_reads(session, [5, 7, 9])
+    return session.finish(t + 500), session
+
+
+def restart_in_match():
+    """Row 38: context 5 has acquired and finds its word on a first match at count 4,
+    which is taken at once. CTX_CONFIG.restart of context 5 takes effect in the cycle of
+    that decision, so the match must move no count and leave CTX_STATE[2] clear. The
+    symbol is still in its update, so it is sent east without words, and its burst is
+    searched, which acquires the context again."""
+    session = eco_session("restart_in_match", 160)
+    tmcc_contexts(session, {5: (12, 1, -5)})
+    t = acquire_all(session, {5: None}, session.host_free + 200, rounds=16)
+
+    # bursts far enough apart that the confirming search at count 0 ends before the word
+    start = word_burst(session, 5, t, spacing=1600)
+    for lead in range(0, -8, -1):
+        saved = session.snapshot()
+        symbol = session.burst(5, start + lead)
+        if not session.block.contexts[5].frame_known:
+            raise ValueError("restart_in_match: the burst does not complete the word")
+        decision = start + lead + symbol.last_pilot_index + PILOT_TO_DECISION
+        operation = restart_operation(session, decision)
+        if operation is not None and operation >= session.host_free:
+            break
+        session.restore(saved)
+    else:
+        raise ValueError("restart_in_match: no host cycle reaches the decision")
+    session.write(regs.ctx_config(5), regs.config_word(True, ISDB, 16384, restart=True),
+                  at=operation, performed=decision)
+
+    # offset and count are undefined after a restart
+    session.operation(vec.OP_READ, regs.ctx_state(5), session.block.contexts[5].state_word(), 0x3F)
+
+    search = session.block.search
+    if search is None or search.symbol is not symbol:
+        raise ValueError("restart_in_match: the restarted burst is not searched")
+    session.idle_until(search.end[1] + 200)
+    session.expect(regs.SEARCH_LAST)
+    session.expect(regs.ctx_state(5))
+    t = session.host_free + 200
+    t, _ = round_robin(session, [5], t, 4, 1100)
     session.idle_until(t)
     final_reads(session, [5])
     return session.finish(t + 500), session
@@ -248,7 +394,10 @@ CASES.update({
     "run_before_other_start": run_before_other_start,
     "late_start_drm": late_start_drm,
     "run_before_search": run_before_search,
+    "run_at_search_result": run_at_search_result,
     "restart_in_decision": restart_in_decision,
+    "restart_at_start": restart_at_start,
+    "restart_in_match": restart_in_match,
 })
 
 
