@@ -598,12 +598,13 @@ record under ``runs/``.
        tracked symbol whose estimate never starts, so the bank waits until
        the core reset and only the other bank takes bursts.
      - serious
-     - None in release 1.3, whose RTL is release 1.2's. The outcome is
-       stated in *Saloum-SYNC specification* (host restart) with this
-       release's miss.
-     - none yet: found by reasoning while the model was brought to the
-       specification; no bench case plays it
-     - open (release 1.2 RTL)
+     - Release 2.0: with *r* up to *s* + 7 the whole burst is one of a
+       context in acquisition, searched at its end, with nothing sent east
+       or west, and its bank is free again as after any such burst
+       (*Saloum-SYNC specification*, Reset and restart).
+     - bench case ``restart_at_start`` (*r* = *s* + 3, then two
+       back-to-back bursts that need both banks)
+     - the case fails on release 1.3's RTL
    * - 37
      - Release 1.2: a start cell of contexts 2 to 15, or a counted run of
        any context, in the cycle after the context's search ends, when the
@@ -611,11 +612,15 @@ record under ``runs/``.
        one short. A start of context 0 or 1 holds the result back a cycle
        and is counted.
      - serious
-     - None in release 1.3. The outcome is stated in *Saloum-SYNC
-       specification* (frame count) with this release's miss.
-     - none yet: found by reasoning while the model was brought to the
-       specification
-     - open (release 1.2 RTL)
+     - Release 2.0: a start cell or counted run of the context that counts
+       in the cycle in which the result is applied is added to the
+       search's count (*Saloum-SYNC specification*, Loop budget). The same
+       holds for a run that counts before the search is armed, which
+       release 1.2 did not add either.
+     - bench cases ``run_at_search_result`` (a counted run in the result's
+       cycle) and ``run_before_search`` (a run counted while the search is
+       armed)
+     - both cases fail on release 1.3's RTL
    * - 38
      - Release 1.2: a sync-word match in the very cycle of a host restart
        that is taken at once or confirms a candidate still moves the count
@@ -623,13 +628,14 @@ record under ``runs/``.
        confirmation) on a context that is now in acquisition. The
        sequencer's own assertion on frame moves reports it.
      - moderate
-     - None in release 1.3. The outcome is stated in *Saloum-SYNC
-       specification* (host restart) with this release's miss. The two
-       generated cases of the restart and of a run counted during its own
-       search (``restart_in_decision``, ``run_before_search``) check the
-       specified outcome and pass, so neither plays this cycle.
-     - none yet
-     - open (release 1.2 RTL)
+     - Release 2.0: a match in cycle *r* is dropped whatever it would have
+       done, so it moves no count and sets neither bit
+       (*Saloum-SYNC specification*, Reset and restart). The case
+       ``restart_in_decision`` plays a match that only becomes the
+       candidate, which release 1.2 already drops.
+     - bench case ``restart_in_match`` (a first match taken at once in
+       cycle *r*)
+     - the case fails on release 1.3's RTL
    * - 39
      - Track-clear route, first try: the router lays a 1.1 clock net that
        gains or loses a pin anew. Beside the blocked tracks the register
