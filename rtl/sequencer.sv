@@ -372,6 +372,7 @@ module sequencer (
   logic       result_valid;
   logic       result_taken;
   logic       result_hold;
+  logic [2:0] result_wait;
   logic [7:0] result_frame_length;
   logic [3:0] partner;
   logic       partner_shares;
@@ -380,7 +381,7 @@ module sequencer (
   logic [7:0] partner_position;
 
   assign result_done = search_done && search_state == SEARCH_RUN;
-  assign result_hold = start_request && start_context < 4'd2;
+  assign result_hold = start_request && start_context < 4'd2 || result_wait != 3'd0;
   assign result_valid = search_state == SEARCH_APPLY && !result_hold;
   assign result_taken = result_valid && last_found && result_new_offset;
   assign result_frame_length = standard_frame_length[search_standard];
@@ -532,6 +533,7 @@ module sequencer (
       search_position <= '0;
       search_position_before <= '0;
       search_count <= '0;
+      result_wait <= '0;
       last_context <= '0;
       last_found <= 1'b0;
       result_new_offset <= 1'b0;
@@ -544,6 +546,15 @@ module sequencer (
 
       search_position <= search_position_next;
       search_position_before <= search_position_before_next;
+
+      // The estimator takes a symbol as tracked a cycle after its start and the loops do so eight
+      // cycles after it, so an acquisition between the two would leave a loop slot waiting for an
+      // estimate that never comes. A start of the searched pair holds the result for seven cycles.
+      if (start_request && search_state != SEARCH_IDLE && start_context[3:1] == search_context[3:1]) begin
+        result_wait <= 3'd7;
+      end else if (result_wait != 3'd0) begin
+        result_wait <= result_wait - 3'd1;
+      end
 
       case (search_state)
         SEARCH_ARM: begin
@@ -1098,6 +1109,12 @@ module sequencer (
       frame_of_tracking_context: assert (!frame_apply || acquired[frame_context]);
     end
   end
+
+  estimator_and_loops_agree: assert property (
+    @(posedge clk) disable iff (!reset_n || !reset_pin_n)
+      $past(start_request, 8) && ($past(acquired, 7) & 16'(1 << $past(start_context, 8))) == '0
+      |-> (acquired & 16'(1 << $past(start_context, 8))) == '0
+  );
 
   untracked_symbol_not_waited: assert property (
     @(posedge clk) disable iff (!reset_n || !reset_pin_n)
