@@ -77,6 +77,7 @@ all: synth
 # Project checks of the targets that sign-off does not measure
 include scripts/checks.mk
 include scripts/views.mk
+include scripts/cases.mk
 ifneq ($(ECO_LEVEL),)
 include scripts/eco_cases.mk
 endif

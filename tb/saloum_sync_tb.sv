@@ -816,17 +816,19 @@ module saloum_sync_tb;
   endtask
 
   // Meet check
-  // Some cases of release 1.2 test something only when two events of one context
-  // meet within a cycle or two, at a time that the pilot pipeline, the search or the
-  // register crossing sets. Built with MEET_CHECK on the patched RTL, the bench
-  // watches the sequencer, and +meet=KIND:D fails the case unless the second event
-  // follows the first by exactly D cycles at least once. The second event is a
-  // counted run reaching the count, except in restart_decision.
+  // Some cases test something only when two events of one context meet within a
+  // cycle or two, at a time that the pilot pipeline, the search or the register
+  // crossing sets. Built with MEET_CHECK, the bench watches the sequencer, and
+  // +meet=KIND:D fails the case unless the second event follows the first by exactly
+  // D cycles at least once. The second event is a counted run reaching the count,
+  // except in the two restart kinds.
   //
   //   run_move           first cycle in which a found word could move the count
   //   run_search         cycle in which the context's search is armed
   //   run_start          start cell of the context moving the count
+  //   result_run         cycle in which the context's search result is applied
   //   restart_decision   word decision of the context, then CTX_CONFIG.restart
+  //   start_restart      start cell of the context, then CTX_CONFIG.restart
 `ifdef MEET_CHECK
   `define MEET_SEQUENCER dut.u_sequencer
   `define MEET_RUN (`MEET_SEQUENCER.lost_start_local && `MEET_SEQUENCER.lost_context_local == 4'(c))
@@ -853,7 +855,8 @@ module saloum_sync_tb;
         if (meet[colon + 1] == "-") meet_distance = -meet.substr(colon + 2, meet.len() - 1).atoi();
         else meet_distance = meet.substr(colon + 1, meet.len() - 1).atoi();
       end
-      if (!(meet_kind inside {"run_move", "run_search", "run_start", "restart_decision"})) begin
+      if (!(meet_kind inside {"run_move", "run_search", "run_start", "result_run", "restart_decision",
+                              "start_restart"})) begin
         $display("BENCH FAIL: cannot read +meet=%s", meet);
         $error("bench setup");
         $finish;
@@ -879,8 +882,12 @@ module saloum_sync_tb;
                                 `MEET_RUN);
         "run_start": note_meet(c, `MEET_SEQUENCER.start_request && `MEET_SEQUENCER.start_context == 4'(c),
                                `MEET_RUN);
+        "result_run": note_meet(c, `MEET_SEQUENCER.result_valid && `MEET_SEQUENCER.search_context == 4'(c),
+                                `MEET_RUN);
         "restart_decision": note_meet(c, `MEET_SEQUENCER.decision_sync && `MEET_SEQUENCER.decision_context == 4'(c),
                                       `MEET_SEQUENCER.context_restart[c]);
+        "start_restart": note_meet(c, `MEET_SEQUENCER.start_request && `MEET_SEQUENCER.start_context == 4'(c),
+                                   `MEET_SEQUENCER.context_restart[c]);
         default: ;
       endcase
     end

@@ -1,0 +1,122 @@
+# Bench cases of release 2.0 on release 1.3's RTL and on the working RTL
+# Each case runs alone (+only=NAME) with the testbench and vectors of this tree and
+# the options of its entry in design.json, once on the RTL of release 1.3, taken
+# from git, and once on rtl/. A case must fail on release 1.3 and pass on rtl/. A
+# guard is a case of release 1.2 that release 1.3 already passes, so it must pass
+# on both. A case of CASES_MEET (NAME:KIND:D) also runs rtl/ with the bench's meet
+# check, which fails it unless its two events met as planned.
+
+ifeq ($(ECO_LEVEL),)
+
+CASES_DIR := $(BUILD_DIR)/cases
+CASES_REFERENCE_COMMIT := ccbfec5
+CASES_REFERENCE_DIR := $(CASES_DIR)/release_1.3
+CASES_BENCH := tb/saloum_sync_tb.sv
+
+CASES_FIXED := restart_at_start run_at_search_result restart_in_match run_before_search
+CASES_GUARDS := order_run_first order_same_cycle order_move_first run_meets_start run_before_other_start \
+  late_start_drm restart_in_decision gap_in_burst start_one_cell_late
+CASES_MEET := order_run_first:run_move:-1 order_same_cycle:run_move:0 order_move_first:run_move:1 \
+  run_meets_start:run_start:0 run_before_search:run_search:1 run_at_search_result:result_run:0 \
+  restart_in_decision:restart_decision:0 restart_at_start:start_restart:2 restart_in_match:restart_decision:0
+
+# Options of a case, from the design.json entry that plays it, without +test and +then
+CASES_OPTIONS = python3 -c 'import json, sys; entries = [e.split() for e in json.load(open("design.json"))["bench"]["plusargs"]]; \
+  named = lambda words: ",".join(w[6:] for w in words if w[:6] in ("+test=", "+then=")).split(","); \
+  hits = [words for words in entries if sys.argv[1] in named(words)]; \
+  print(" ".join(w for w in (hits[0] if hits else []) if w[:6] not in ("+test=", "+then=")))'
+
+# Mutants of rtl/ that a case must catch: FILE is edited with the sed expression EDIT in
+# a copy of rtl/, and CASE must fail on the copy. An edit that changes nothing fails too,
+# so a renamed signal cannot pass unseen.
+CASES_MUTANTS := sync_gating frame_hold start_after_run own_start
+CASES_MUTANT_FILE_sync_gating := sequencer.sv
+CASES_MUTANT_EDIT_sync_gating := s/sync_seen <= decision_sync && !context_restart\[decision_context\];/sync_seen <= decision_sync;/
+CASES_MUTANT_CASE_sync_gating := restart_in_decision
+CASES_MUTANT_FILE_frame_hold := sequencer.sv
+CASES_MUTANT_EDIT_frame_hold := s/    && !(lost_start_local && lost_context_local == frame_context);/    ;/
+CASES_MUTANT_CASE_frame_hold := order_same_cycle
+CASES_MUTANT_FILE_start_after_run := sequencer.sv
+CASES_MUTANT_EDIT_start_after_run := s/assign lost_before_start = .*;/assign lost_before_start = 1'"'"'b0;/
+CASES_MUTANT_CASE_start_after_run := run_meets_start
+CASES_MUTANT_FILE_own_start := input_stage.sv
+CASES_MUTANT_EDIT_own_start := s/assign run_taken_over  = start_request & (pin_context == headless_context);/assign run_taken_over  = start_request;/
+CASES_MUTANT_CASE_own_start := run_before_other_start
+
+.PHONY: cases cases-bench cases-mutants cases-reference
+
+cases:
+	@status=0; \
+	$(MAKE) --no-print-directory cases-bench || status=1; \
+	$(MAKE) --no-print-directory cases-mutants || status=1; \
+	exit $$status
+
+# Release 1.3's RTL, with the file list of its own design file
+cases-reference:
+	@rm -rf $(CASES_REFERENCE_DIR)
+	@mkdir -p $(CASES_REFERENCE_DIR)
+	git archive $(CASES_REFERENCE_COMMIT) rtl design.json | tar -x -C $(CASES_REFERENCE_DIR)
+
+# A run passes when its log ends the bench with BENCH PASS.
+cases-bench: check-simulator cases-reference
+	@mkdir -p $(CASES_DIR)/bench
+	@files=$$(cd $(CASES_REFERENCE_DIR) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'); \
+	printf '%s\n' $(CHECK_MODELS) $$(printf '$(CASES_REFERENCE_DIR)/%s\n' $$files) $(CASES_BENCH) > $(CASES_DIR)/bench/reference.f
+	@printf '%s\n' $(CHECK_MODELS) $(RTL_FILES) $(CASES_BENCH) > $(CASES_DIR)/bench/working.f
+	@printf '%s\n' +define+MEET_CHECK $(CHECK_MODELS) $(RTL_FILES) $(CASES_BENCH) > $(CASES_DIR)/bench/meet.f
+	@status=0; \
+	for name in $(CASES_FIXED) $(CASES_GUARDS); do \
+	  options=$$($(CASES_OPTIONS) $$name); \
+	  events=$$(printf '%s\n' $(CASES_MEET) | sed -n "s/^$$name://p"); meet=PASS; \
+	  for tree in reference working meet; do \
+	    if [ $$tree = meet ] && [ -z "$$events" ]; then continue; fi; \
+	    log=$(CASES_DIR)/bench/$$name.$$tree.log; \
+	    extra=; [ $$tree = meet ] && extra=+meet=$$events; \
+	    $(call SIMULATE_TB,saloum_sync_tb,$(CASES_DIR)/bench/$$tree.f) +cases=tests/cases +only=$$name \
+	      $$options $$extra > $$log 2>&1; \
+	    if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then eval $$tree=PASS; else eval $$tree=FAIL; fi; \
+	  done; \
+	  case " $(CASES_GUARDS) " in \
+	    *" $$name "*) \
+	      echo "case $$name: release 1.3 $$reference, rtl/ $$working$${events:+, meet check $$events $$meet} (guard, must pass on both)"; \
+	      [ $$reference = PASS ] && [ $$working = PASS ] || status=1;; \
+	    *) \
+	      if [ $$reference = FAIL ]; then note="(expected)"; else note="(unexpected)"; status=1; fi; \
+	      echo "case $$name: release 1.3 $$reference $$note, rtl/ $$working$${events:+, meet check $$events $$meet}"; \
+	      [ $$reference = FAIL ] && grep -m 2 'MISMATCH\|ERROR:' $(CASES_DIR)/bench/$$name.reference.log | sed 's/^/  release 1.3: /'; \
+	      [ $$working = PASS ] || status=1;; \
+	  esac; \
+	  if [ $$meet = FAIL ]; then \
+	    echo "  meet check $$events: $$(grep -m 1 'meet check\|BENCH FAIL' $(CASES_DIR)/bench/$$name.meet.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+cases-mutants:
+	@status=0; \
+	for mutant in $(CASES_MUTANTS); do \
+	  $(MAKE) --no-print-directory cases-mutant-$$mutant || status=1; \
+	done; \
+	exit $$status
+
+cases-mutant-%: check-simulator
+	@folder=$(CASES_DIR)/mutants/$*; \
+	source=$(filter %/$(CASES_MUTANT_FILE_$*),$(RTL_FILES)); \
+	rm -rf $$folder; \
+	mkdir -p $$folder/rtl; \
+	cp $(RTL_FILES) $$folder/rtl/; \
+	sed -e '$(CASES_MUTANT_EDIT_$*)' $$source > $$folder/rtl/$(CASES_MUTANT_FILE_$*); \
+	if [ -z "$$source" ] || cmp -s $$source $$folder/rtl/$(CASES_MUTANT_FILE_$*); then \
+	  echo "mutant $*: the edit changes nothing in $(CASES_MUTANT_FILE_$*)"; \
+	  exit 1; \
+	fi; \
+	printf '%s\n' $(CHECK_MODELS) $(addprefix $$folder/rtl/,$(notdir $(RTL_FILES))) $(CASES_BENCH) > $$folder/mutant.f; \
+	log=$$folder/$(CASES_MUTANT_CASE_$*).log; \
+	$(call SIMULATE_TB,saloum_sync_tb,$$folder/mutant.f) +cases=tests/cases +only=$(CASES_MUTANT_CASE_$*) > $$log 2>&1; \
+	if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	  echo "mutant $*: $(CASES_MUTANT_CASE_$*) passes, not caught"; \
+	  exit 1; \
+	fi; \
+	echo "mutant $*: caught by $(CASES_MUTANT_CASE_$*): $$(grep -m 1 'MISMATCH\|BENCH FAIL' $$log)"
+
+endif
