@@ -72,14 +72,11 @@
       "+test=timing_slope +then=restart_slope",
       "+test=three_bursts +abort_sweep",
       "+test=reset_reg +scan_clock",
-      "+test=diversity_fade",
-      "+test=same_context",
-      "+test=reset_core",
+      "+test=diversity_fade +then=same_context",
+      "+test=reset_core +then=run_before_search,run_at_search_result",
       "+test=malformed +order_tail +then=gap_in_burst,start_one_cell_late,back_to_back",
       "+test=isdb_frame +phase_mask +then=lost_start,lost_burst,false_word",
-      "+test=run_before_search +then=run_at_search_result",
-      "+test=restart_at_start +period_ns=8.2",
-      "+test=restart_in_match +period_ns=8.2"
+      "+test=restart_at_start +period_ns=8.2 +then=restart_in_match"
     ]
   },
   "spec": "doc/spec.rst",

@@ -62,13 +62,17 @@ def core_cycle_at(time_ns):
 
 
 def restart_cycle(session, operation):
-    """Cycle in which a restart written by a host operation at cycle operation takes effect."""
+    """Cycle in which a restart written by a host operation at cycle operation takes effect.
+    A case played behind another counts its cycles from its start cycle, while clk_reg
+    keeps the phase of the run's first case."""
     phase = session.vectors.reg_phase_ps / 1000
+    start = session.vectors.start_cycle
+    operation += start
     edge = max(1, math.floor((operation * CORE_PERIOD_NS - phase) / REG_PERIOD_NS) - 2)
     while core_cycle_at(phase + edge * REG_PERIOD_NS) < operation:
         edge += 1
     request = phase + (edge + 3) * REG_PERIOD_NS
-    return core_cycle_at(request + 1.5 * REG_PERIOD_NS) + REQUEST_TO_RESTART
+    return core_cycle_at(request + 1.5 * REG_PERIOD_NS) + REQUEST_TO_RESTART - start
 
 
 def restart_operation(session, target, slack=0):
@@ -322,8 +326,11 @@ def restart_in_match():
     which is taken at once. CTX_CONFIG.restart of context 5 takes effect in the cycle of
     that decision, so the match must move no count and leave CTX_STATE[2] clear. The
     symbol is still in its update, so it is sent east without words, and its burst is
-    searched, which acquires the context again."""
+    searched, which acquires the context again. The case is played behind
+    restart_at_start, whose clk_reg phase it keeps."""
+    behind = restart_at_start()[0].end_cycle
     session = eco_session("restart_in_match", 160)
+    session.vectors.start_cycle = behind
     tmcc_contexts(session, {5: (12, 1, -5)})
     t = acquire_all(session, {5: None}, session.host_free + 200, rounds=16)
 

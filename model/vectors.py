@@ -82,6 +82,7 @@ class RunVectors:
     watchdog: int = 0
     reg_phase_ps: int = 0
     figures: bool = False
+    start_cycle: int = 0
     bursts: list = field(default_factory=list)
     host: list = field(default_factory=list)
     resets: list = field(default_factory=list)
@@ -112,6 +113,7 @@ class RunVectors:
         run[8] = len(self.resets)
         run[9] = self.watchdog or self.end_cycle + 20000
         run[10] = int(self.figures)
+        run[11] = self.start_cycle
 
         def dump(name, words, digits):
             with open(os.path.join(folder, name), "w") as handle:

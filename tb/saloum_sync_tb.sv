@@ -41,6 +41,7 @@ module saloum_sync_tb;
   localparam int RUN_RESETS = 8;
   localparam int RUN_WATCHDOG = 9;
   localparam int RUN_FIGURES = 10;
+  localparam int RUN_START = 11;
 
   // Registers that the testbench's own phases use
   localparam logic [11:0] REG_CONTROL = 12'h000;
@@ -1795,6 +1796,18 @@ module saloum_sync_tb;
   // Play one case
   task automatic play_case(input int index);
     if (index > 0) load_case(case_names[index]);
+
+    // A case whose register writes rely on the phase of clk_reg names the cycle at which
+    // it starts. Played first it waits for that cycle, and behind another case it must
+    // start there.
+    if (run_words[RUN_START] != 0) begin
+      watchdog_cycle = run_words[RUN_START] + run_words[RUN_WATCHDOG];
+      if (index == 0) while (cycle < run_words[RUN_START]) @(negedge clk_core);
+      if (cycle != run_words[RUN_START]) begin
+        fail($sformatf("case %s starts at cycle %0d, not at cycle %0d as its vectors assume",
+                       case_names[index], cycle, run_words[RUN_START]));
+      end
+    end
     base_cycle = cycle;
     watchdog_cycle = base_cycle + run_words[RUN_WATCHDOG];
     case_number = index;
