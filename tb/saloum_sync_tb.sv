@@ -41,6 +41,7 @@ module saloum_sync_tb;
   localparam int RUN_RESETS = 8;
   localparam int RUN_WATCHDOG = 9;
   localparam int RUN_FIGURES = 10;
+  localparam int RUN_START = 11;
 
   // Registers that the testbench's own phases use
   localparam logic [11:0] REG_CONTROL = 12'h000;
@@ -816,17 +817,19 @@ module saloum_sync_tb;
   endtask
 
   // Meet check
-  // Some cases of release 1.2 test something only when two events of one context
-  // meet within a cycle or two, at a time that the pilot pipeline, the search or the
-  // register crossing sets. Built with MEET_CHECK on the patched RTL, the bench
-  // watches the sequencer, and +meet=KIND:D fails the case unless the second event
-  // follows the first by exactly D cycles at least once. The second event is a
-  // counted run reaching the count, except in restart_decision.
+  // Some cases test something only when two events of one context meet within a
+  // cycle or two, at a time that the pilot pipeline, the search or the register
+  // crossing sets. Built with MEET_CHECK, the bench watches the sequencer, and
+  // +meet=KIND:D fails the case unless the second event follows the first by exactly
+  // D cycles at least once. The second event is a counted run reaching the count,
+  // except in the two restart kinds.
   //
   //   run_move           first cycle in which a found word could move the count
   //   run_search         cycle in which the context's search is armed
   //   run_start          start cell of the context moving the count
+  //   result_run         cycle in which the context's search result is applied
   //   restart_decision   word decision of the context, then CTX_CONFIG.restart
+  //   start_restart      start cell of the context, then CTX_CONFIG.restart
 `ifdef MEET_CHECK
   `define MEET_SEQUENCER dut.u_sequencer
   `define MEET_RUN (`MEET_SEQUENCER.lost_start_local && `MEET_SEQUENCER.lost_context_local == 4'(c))
@@ -853,7 +856,8 @@ module saloum_sync_tb;
         if (meet[colon + 1] == "-") meet_distance = -meet.substr(colon + 2, meet.len() - 1).atoi();
         else meet_distance = meet.substr(colon + 1, meet.len() - 1).atoi();
       end
-      if (!(meet_kind inside {"run_move", "run_search", "run_start", "restart_decision"})) begin
+      if (!(meet_kind inside {"run_move", "run_search", "run_start", "result_run", "restart_decision",
+                              "start_restart"})) begin
         $display("BENCH FAIL: cannot read +meet=%s", meet);
         $error("bench setup");
         $finish;
@@ -879,8 +883,12 @@ module saloum_sync_tb;
                                 `MEET_RUN);
         "run_start": note_meet(c, `MEET_SEQUENCER.start_request && `MEET_SEQUENCER.start_context == 4'(c),
                                `MEET_RUN);
+        "result_run": note_meet(c, `MEET_SEQUENCER.result_valid && `MEET_SEQUENCER.search_context == 4'(c),
+                                `MEET_RUN);
         "restart_decision": note_meet(c, `MEET_SEQUENCER.decision_sync && `MEET_SEQUENCER.decision_context == 4'(c),
                                       `MEET_SEQUENCER.context_restart[c]);
+        "start_restart": note_meet(c, `MEET_SEQUENCER.start_request && `MEET_SEQUENCER.start_context == 4'(c),
+                                   `MEET_SEQUENCER.context_restart[c]);
         default: ;
       endcase
     end
@@ -1788,6 +1796,18 @@ module saloum_sync_tb;
   // Play one case
   task automatic play_case(input int index);
     if (index > 0) load_case(case_names[index]);
+
+    // A case whose register writes rely on the phase of clk_reg names the cycle at which
+    // it starts. Played first it waits for that cycle, and behind another case it must
+    // start there.
+    if (run_words[RUN_START] != 0) begin
+      watchdog_cycle = run_words[RUN_START] + run_words[RUN_WATCHDOG];
+      if (index == 0) while (cycle < run_words[RUN_START]) @(negedge clk_core);
+      if (cycle != run_words[RUN_START]) begin
+        fail($sformatf("case %s starts at cycle %0d, not at cycle %0d as its vectors assume",
+                       case_names[index], cycle, run_words[RUN_START]));
+      end
+    end
     base_cycle = cycle;
     watchdog_cycle = base_cycle + run_words[RUN_WATCHDOG];
     case_number = index;
