@@ -603,8 +603,9 @@ record under ``runs/``.
        or west, and its bank is free again as after any such burst
        (*Saloum-SYNC specification*, Reset and restart).
      - bench case ``restart_at_start`` (*r* = *s* + 3, then two
-       back-to-back bursts that need both banks)
-     - the case fails on release 1.3's RTL
+       back-to-back bursts that need both banks), and the sequencer's
+       assertion ``untracked_symbol_not_waited``
+     - passes on release 2.0's RTL, fails on release 1.3's
    * - 37
      - Release 1.2: a start cell of contexts 2 to 15, or a counted run of
        any context, in the cycle after the context's search ends, when the
@@ -620,7 +621,7 @@ record under ``runs/``.
      - bench cases ``run_at_search_result`` (a counted run in the result's
        cycle) and ``run_before_search`` (a run counted while the search is
        armed)
-     - both cases fail on release 1.3's RTL
+     - both pass on release 2.0's RTL and fail on release 1.3's
    * - 38
      - Release 1.2: a sync-word match in the very cycle of a host restart
        that is taken at once or confirms a candidate still moves the count
@@ -634,8 +635,9 @@ record under ``runs/``.
        ``restart_in_decision`` plays a match that only becomes the
        candidate, which release 1.2 already drops.
      - bench case ``restart_in_match`` (a first match taken at once in
-       cycle *r*)
-     - the case fails on release 1.3's RTL
+       cycle *r*) and the sequencer's assertion
+       ``frame_of_tracking_context``
+     - passes on release 2.0's RTL, fails on release 1.3's
    * - 39
      - Track-clear route, first try: the router lays a 1.1 clock net that
        gains or loses a pin anew. Beside the blocked tracks the register
@@ -679,3 +681,26 @@ record under ``runs/``.
        failing paths.
      - sign-off's slack check on the ECO database (run 022)
      - passes (run 022: setup +0.065 ns, hold +0.082 ns)
+   * - 42
+     - Release 1.2: a start cell of the searched context, or of its partner
+       in a pair, one to six cycles before the search's result makes the
+       context acquire. The estimator takes the symbol as untracked a cycle
+       after its start, but the loops take it as tracked when its start cell
+       leaves the CORDIC eight cycles after it. The loop slot then waits for
+       an estimate that never comes, the context's next symbol waits behind
+       it, and once both banks wait every burst of every context is dropped
+       until the core reset. A start of context 0 or 1 in the result's own
+       cycle, which holds the result a cycle, does the same when the next
+       symbol takes the other bank.
+     - serious
+     - A start of the searched pair holds the result for seven cycles, so
+       the context acquires either before the estimator takes the symbol
+       or after the loops do, and the symbol is untracked in both
+       (*Saloum-SYNC specification*, Loop budget).
+     - the sequencer's assertion ``estimator_and_loops_agree``. No bench
+       case yet, because the model does not predict a start that meets the
+       end of its search.
+     - fixed in release 2.0's RTL. A sweep of starts from eight cycles
+       before to one after the result, run on the simulator with vectors
+       that were not committed, left no stuck slot, and the assertion
+       fired on the RTL without the hold.

@@ -686,5 +686,6 @@ The open rows of *Saloum-SYNC design review* are these:
   until the core reset (row 36), a start or counted run of a context in
   the cycle in which its search's count is applied is lost, so the count
   is one short (row 37), and a sync-word match in the cycle of a restart
-  still moves the count (row 38). The specification states each as a miss
-  of the ECO's RTL.
+  still moves the count (row 38). Release 2.0's RTL corrects all three, and
+  also a start of the searched context just before its result, which could
+  stop every context (row 42).

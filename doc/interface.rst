@@ -582,7 +582,7 @@ Meeting requests
    * - ``CTX_CONFIG.restart`` of a context while a burst of that context is in the block
      - let the burst's start cell, last pilot and end be in the west input register in cycles *s*, *p* and *b*, and let the restart take effect in cycle *r*, the cycle after the block performs the write. With *r* up to *s* + 7 the whole burst is one of a context in acquisition: nothing of it goes east or west, it is searched at its end under the usual rules, and its bank is free again as after any such burst. From *r* = *s* + 8 on, the symbol is rotated with its own loop update and sent east in full. With *r* up to *p* + 19 it sends no correction words and leaves ``CTX_FREQ``, ``CTX_DRIFT`` and ``CTX_PHASE`` as they were, and later than that its words come as usual in cycle *p* + 23. With *r* up to *b* + 7 the burst is then searched as one of a context in acquisition, and from *b* + 8 on it is not. ``CTX_STATE[5:2]`` read 0 after the restart in every order, also when a synchronization-word match in cycle *r* would have been taken at once or confirmed a candidate (specification, Reset and restart)
    * - start cell or counted run of a context after its searched burst has ended and up to the cycle in which its search result is applied
-     - the count that the search gives the context advances with it, so an acquisition leaves the count of the context's latest symbol, the searched one being 0. This holds for every start cell and counted run after the searched burst's end, also one that counts before the search is armed or in the cycle in which the result is applied. A start cell of context 0 or 1 in that cycle holds the result back a cycle (specification, Loop budget)
+     - the count that the search gives the context advances with it, so an acquisition leaves the count of the context's latest symbol, the searched one being 0. This holds for every start cell and counted run after the searched burst's end, also one that counts before the search is armed or in the cycle in which the result is applied. A start cell of the searched context or of its pair partner holds the result for the seven cycles after it, and a start cell of context 0 or 1 in the result's cycle holds it too (specification, Loop budget)
    * - two symbols of one context, the second before the first's loop update is written back
      - the second uses the first's updated state
    * - new burst and a running search both need a bank

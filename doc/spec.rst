@@ -559,9 +559,20 @@ The search's count is applied to the context in the cycle after the search
 ends, and a start cell or counted run of the context that counts in that
 same cycle is added to it, so the count again ends on the transmitter's
 (bench case ``run_at_search_result``). A start cell of context 0 or 1 in
-that cycle holds the result back a cycle instead. The burst of a start cell
+that cycle holds the result back instead. The burst of a start cell
 that counts before the result is applied is one of a context in
-acquisition, so it is neither rotated nor searched.
+acquisition, so it is neither rotated nor searched, and one of contexts 2
+to 15 that counts in the result's own cycle is tracked.
+
+The estimator decides whether a symbol is tracked a cycle after its start
+cell, and the loops decide when the start cell leaves the CORDIC eight
+cycles after it. A start cell of the searched context or of its pair partner
+therefore holds the result for the seven cycles after it, so that both see
+the same state. Without the hold, an acquisition between the two would
+leave a loop slot waiting for an estimate that never comes, and the
+context's later symbols, and in the end both banks, would wait behind it.
+For example, a start cell of context 5 three cycles before its result
+moves the result five cycles later, to the eighth cycle after the start.
 
 A match of the synchronization word is registered beside the sequencer
 before it writes the context's candidate, so ``CTX_STATE[5]`` shows it a
