@@ -2,8 +2,6 @@
 
 TOP := saloum_sync
 THREADS ?= 4
-# The release 1.2 ECO runs the same targets as level saloum_sync_eco1 (below).
-LEVEL := $(TOP)$(if $(ECO_LEVEL),_$(ECO_LEVEL))
 
 SRAM_MACROS := \
   RM_IHPSG13_2P_512x32_c2_bm_bist \
@@ -24,8 +22,7 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 # Sources
-# The ECO level reads the patched tree's design file (ECO_LEVEL below).
-DESIGN_JSON ?= design.json
+DESIGN_JSON := design.json
 ifneq ($(wildcard $(DESIGN_JSON)),)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("inc") or []))')
@@ -60,8 +57,6 @@ SYNTH_STAGES := $(SYN_DIR)/stages
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_SCAN ?= 0
 EQUIV_WALL ?= 7200
-# Synthesis stages that guide the proof; the ECO level adds the 1.1 ones.
-EQUIV_STAGES ?= $(SYNTH_STAGES)
 EQUIV_DIR := $(SYN_DIR)/equiv
 
 # Sign-off on the synthesized netlist until the layout stages give a DEF
@@ -77,9 +72,6 @@ all: synth
 # Project checks of the targets that sign-off does not measure
 include scripts/checks.mk
 include scripts/views.mk
-ifneq ($(ECO_LEVEL),)
-include scripts/eco_cases.mk
-endif
 
 # Stage stamps
 # A stamp holds one hash of a stage's input files and settings. It is rewritten only when
@@ -127,7 +119,7 @@ $(EQUIV_DIR)/pass: export PROVE_RTL = $(RTL_FILES)
 $(EQUIV_DIR)/pass: export PROVE_INCLUDES = $(RTL_INCLUDES)
 $(EQUIV_DIR)/pass: export PROVE_PARAMS = $(RTL_PARAMS)
 $(EQUIV_DIR)/pass: export PROVE_NETLIST = $(EQUIV_NETLIST)
-$(EQUIV_DIR)/pass: export PROVE_STAGES = $(EQUIV_STAGES)
+$(EQUIV_DIR)/pass: export PROVE_STAGES = $(SYNTH_STAGES)
 $(EQUIV_DIR)/pass: export PROVE_LIBS = $(KIT_SLOW_LIBS)
 $(EQUIV_DIR)/pass: export PROVE_CLOCKS = $(CLOCKS)
 $(EQUIV_DIR)/pass: export PROVE_SCAN = $(EQUIV_SCAN)
@@ -144,61 +136,16 @@ equiv: $(EQUIV_DIR)/pass
 
 # Constraints and taps against the sign-off limits
 early: $(EARLY_INPUT)
-	signoff run signoff/$(LEVEL).toml -D build=$(BUILD_DIR) $(SIGNOFF_DEFINES) --early $(EARLY_INPUT) --out $(EARLY_OUT)
+	signoff run signoff/$(TOP).toml -D build=$(BUILD_DIR) --early $(EARLY_INPUT) --out $(EARLY_OUT)
 
 clean-syn:
 	rm -rf $(SYN_DIR)
 
-# Release 1.2 functional ECO
-# The patch set in eco/ applies to a copy of the 1.1 tree in the build
-# folder. The ECO level then runs this Makefile's own targets in a make of
-# its own, on the patched tree's design file, in a build folder of its own,
-# with layout stages that start from the routed 1.1 database (flow/eco1.mk).
-ifeq ($(ECO_LEVEL),)
-ECO_NAME := eco1
-ECO_BUILD := $(BUILD_DIR)/$(ECO_NAME)
-ECO_SRC := $(ECO_BUILD)/src
-ECO_TREE := rtl tb model tests
-ECO_PATCHES := $(sort $(wildcard eco/patches/*.patch))
-ECO_NEW := $(sort $(shell find eco/new -type f 2>/dev/null))
-ECO_SOURCES = $(sort $(shell find $(ECO_TREE) -type f -not -path '*/__pycache__/*' -not -path '*/.pytest_cache/*'))
-ECO_MAKE = $(MAKE) --no-print-directory ECO_LEVEL=$(ECO_NAME) BUILD_DIR=$(ECO_BUILD) ECO_BASE=$(BUILD_DIR) \
-  DESIGN_JSON=designs/$(TOP)_$(ECO_NAME).json SIGNOFF_DEFINES="-D base=$(BUILD_DIR)"
-
-.PHONY: eco-src
-
-$(ECO_SRC).stamp: FORCE
-	$(call stamp,$(ECO_SOURCES) $(ECO_PATCHES) $(ECO_NEW),$(ECO_TREE))
-
-$(ECO_SRC)/applied: $(ECO_SRC).stamp
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_TREE) $(ECO_SRC)/
-	find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
-	set -e; for patch in $(ECO_PATCHES); do \
-	  echo "applying $$patch"; \
-	  patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch --quiet < $$patch; \
-	done
-	$(if $(ECO_NEW),cp -r eco/new/. $(ECO_SRC)/)
-	touch $@
-
-eco-src: $(ECO_SRC)/applied
-
-# make eco-TARGET makes TARGET at the ECO level, for example eco-synth,
-# eco-layout, eco-views, eco-checks or eco-signoff.
-eco-%: eco-src
-	$(ECO_MAKE) $*
-endif
-
 # Continuous integration
 # Each step runs even when an earlier one fails, and the last line counts them.
-# The ECO level's steps run in its own make (eco-% above), on the patched tree.
 CI_STEPS := ci-model ci-function ci-place ci-floorplan ci-early ci-equiv
-ifeq ($(ECO_LEVEL),)
-CI_STEPS += eco-ci-model eco-ci-function eco-ci-cases eco-ci-early eco-ci-equiv
-endif
 
-.PHONY: ci $(filter-out eco-%,$(CI_STEPS))
+.PHONY: ci $(CI_STEPS)
 
 ci:
 	@passed=0; failed=0; \
@@ -210,10 +157,10 @@ ci:
 	test $$failed -eq 0
 
 ci-model:
-	python3 -m pytest -q $(MODEL_DIR)
+	python3 -m pytest -q -p no:cacheprovider $(MODEL_DIR)
 
 ci-function:
-	signoff run signoff/$(LEVEL).toml -D build=$(BUILD_DIR) $(SIGNOFF_DEFINES) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD_DIR)/ci/function
+	signoff run signoff/$(TOP).toml -D build=$(BUILD_DIR) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD_DIR)/ci/function
 
 ci-place: place
 

@@ -36,8 +36,6 @@ $(PD_DIR)/$(1).odb: $(PD_DIR)/$(1).stamp | $(if $(3),$(PD_DIR)/$(3).odb)
 $(PD_DIR)/$(1).def $(PD_DIR)/$(1).v: $(PD_DIR)/$(1).odb ;
 endef
 
-# The ECO level starts from the routed 1.1 database and has stages of its own.
-ifeq ($(ECO_LEVEL),)
 $(eval $(call layout_stage,1_floorplan,floorplan,,$(PD_NETLIST) $(SDC_FUNC) $(SDC_HELPER_DIR)/sdc.tcl flow/trunk_plan.tcl))
 $(eval $(call layout_stage,2_grid,grid,1_floorplan))
 $(eval $(call layout_stage,3_scan_swap,scan_swap,2_grid))
@@ -58,9 +56,6 @@ $(eval $(call layout_stage,10_eco,eco,9_detail_route))
 $(eval $(call layout_stage,11_eco_shift,eco,10_eco,$(SDC_SHIFT)))
 $(PD_DIR)/11_eco_shift.odb: private export MODE_SDC := $(SDC_SHIFT)
 $(eval $(call layout_stage,final,final,11_eco_shift))
-else
-include flow/$(ECO_LEVEL).mk
-endif
 
 # GDS
 # The DEF's vias are named after the flow platform's technology LEF, so the

@@ -24,11 +24,8 @@ CHECK_MODELS = \
 CHECK_LAYOUT = CHECK_DB=$(CHECK_DB) CHECK_SDC=$(SDC_FUNC) THREADS=$(CHECK_THREADS) $(LAYOUT) -exit
 
 CHECKS := check-clocks check-trunk check-outline check-floorplan check-reset check-scan
-ifneq ($(ECO_LEVEL),)
-CHECKS += check-arrivals
-endif
 
-.PHONY: checks signoff signoff-level equiv-final clean-chk $(CHECKS) check-arrivals check-parasitics check-chains check-simulator clock-picture clock-coupling full-deck
+.PHONY: checks signoff equiv-final clean-chk $(CHECKS) check-parasitics check-chains check-simulator clock-picture full-deck
 
 # Each check runs even when an earlier one fails, and the last line counts them.
 checks:
@@ -70,44 +67,7 @@ check-trunk: check-parasitics
 	CHECK_CORNER=slow CHECK_SPEF=$(if $(CHECK_EXTRACTED),$(CHECK_DIR)/slow.spef) CHECK_REPORT=$(CHECK_DIR)/trunk.rst \
 	  $(CHECK_LAYOUT) scripts/trunk_report.tcl 2>&1 | tee $(CHECK_DIR)/trunk.log
 
-# Clock arrival of every sink of the start database on the ECO database, at
-# both corners, with the layout stages' extraction on both
-ARRIVAL_BASE_DB ?= $(ECO_BASE)/pd/final.odb
-check-arrivals:
-	@mkdir -p $(CHECK_DIR)
-	@test -f $(CHECK_ROUTED_DB) || { echo "FAIL $(CHECK_ROUTED_DB) is missing"; exit 1; }
-	@status=0; \
-	for corner in $(CHECK_CORNERS); do \
-	  PD_DIR=$(CHECK_DIR) ARRIVAL_SETTINGS="$(PD_COMMON)" FUNC_SDC=$(SDC_FUNC) CHECK_CORNER=$$corner CHECK_DB=$(ARRIVAL_BASE_DB) \
-	    ARRIVAL_STAGE=arrivals_start ARRIVAL_OUT=$(CHECK_DIR)/arrivals_start_$$corner.tsv THREADS=$(CHECK_THREADS) \
-	    $(LAYOUT) -exit scripts/clock_arrivals.tcl > $(CHECK_DIR)/arrivals_start_$$corner.log 2>&1 \
-	    || { echo "FAIL no arrivals from $(ARRIVAL_BASE_DB), see $(CHECK_DIR)/arrivals_start_$$corner.log"; status=1; continue; }; \
-	  PD_DIR=$(CHECK_DIR) ARRIVAL_SETTINGS="$(PD_COMMON)" FUNC_SDC=$(SDC_FUNC) CHECK_CORNER=$$corner CHECK_DB=$(CHECK_ROUTED_DB) \
-	    ARRIVAL_STAGE=arrivals ARRIVAL_OUT=$(CHECK_DIR)/arrivals_$$corner.tsv ARRIVAL_REFERENCE=$(CHECK_DIR)/arrivals_start_$$corner.tsv \
-	    THREADS=$(CHECK_THREADS) $(LAYOUT) -exit scripts/clock_arrivals.tcl > $(CHECK_DIR)/arrivals_$$corner.log 2>&1 || status=1; \
-	  sed -n '/clock pins compared/,$$p' $(CHECK_DIR)/arrivals_$$corner.log; \
-	  grep -q '^clock arrivals of the reference kept' $(CHECK_DIR)/arrivals_$$corner.log || status=1; \
-	done; \
-	test $$status -eq 0 || echo "FAIL clock arrivals of $(notdir $(ARRIVAL_BASE_DB)) on $(notdir $(CHECK_ROUTED_DB)), see $(CHECK_DIR)/arrivals_*.log"; \
-	exit $$status
-
-# Capacitance that the ECO database adds on the clock nets of the start
-# database, by neighbour net and layer, and the share of each clock pin's
-# arrival change that it explains. It reads the tables of check-arrivals,
-# which fails while pins move, so that check is run first and is no
-# prerequisite. The start level's SPEF comes from its own check-parasitics.
-ifneq ($(ECO_LEVEL),)
-COUPLING_DIR := $(CHECK_DIR)/clock_coupling
-COUPLING_CORNER ?= slow
-clock-coupling: check-parasitics
-	$(MAKE) --no-print-directory ECO_LEVEL= BUILD_DIR=$(ECO_BASE) DESIGN_JSON=design.json SIGNOFF_DEFINES= check-parasitics
-	@mkdir -p $(COUPLING_DIR)
-	python3 scripts/clock_coupling.py --base $(ECO_BASE) --eco $(BUILD_DIR) --out $(COUPLING_DIR) \
-	  --layout "$(LAYOUT)" --settings "$(PD_COMMON)" --sdc $(SDC_FUNC) --corner $(COUPLING_CORNER) \
-	  --threads $(CHECK_THREADS) 2>&1 | tee $(COUPLING_DIR)/clock_coupling.log
-endif
-
-# The kit's full rule deck, extra rules included, on the level's final GDS.
+# The kit's full rule deck, extra rules included, on the final GDS.
 # The release bars leave the extra rules out above 10,000 cells, so this runs
 # the sign-off command's rule check alone with them, in a folder of its own.
 # The extra rules run on one core and take over an hour at this size.
@@ -175,36 +135,24 @@ check-scan: check-chains check-simulator
 # The layout stages rebuild what the configuration names, from synthesis to
 # GDS. The sign-off command and the checks then both run, and either fails
 # the target.
-SIGNOFF_CONFIG := signoff/$(LEVEL).toml
-SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(LEVEL)
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_OUT ?= $(BUILD_DIR)/signoff/$(TOP)
 # --record or --release, for a run that writes runs/signoff.csv or judges the release bars
 SIGNOFF_ARGS ?=
 SIGNOFF_FILES = $(shell python3 -c 'import tomllib; files = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["files"]; \
   print(" ".join(path.replace("$$build", "$(BUILD_DIR)") for path in files.values()))')
 
-# At the top, make signoff signs off release 1.1 and then the ECO level, and
-# fails if either fails.
-ifeq ($(ECO_LEVEL),)
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-level || status=1; \
-	$(MAKE) --no-print-directory eco-signoff-level || status=1; \
-	test $$status -eq 0 || { echo "FAIL make signoff: a level failed, see above"; exit 1; }
-else
-signoff: signoff-level
-endif
-
-signoff-level:
 	$(MAKE) --no-print-directory $(SIGNOFF_FILES) views
 	@mkdir -p $(CHECK_DIR)
 	@rm -f $(CHECK_DIR)/signoff.failed
 	@$(MAKE) --no-print-directory equiv-final || touch $(CHECK_DIR)/signoff.failed
 	@$(MAKE) --no-print-directory checks || touch $(CHECK_DIR)/signoff.failed
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) $(SIGNOFF_DEFINES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(CHECK_DIR)/signoff.log || touch $(CHECK_DIR)/signoff.failed
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(CHECK_DIR)/signoff.log || touch $(CHECK_DIR)/signoff.failed
 	@$(MAKE) --no-print-directory check-views || touch $(CHECK_DIR)/signoff.failed
 	@test ! -e $(CHECK_DIR)/signoff.failed || { echo "FAIL make signoff: see the checks above and $(CHECK_DIR)/signoff.log"; exit 1; }
 
-# Equivalence of the routed and ECO'd netlist with the RTL, with the chains stitched
+# Equivalence of the final netlist with the RTL, with the chains stitched
 equiv-final: $(PD_DIR)/final.v
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(PD_DIR)/final.v EQUIV_SCAN=1 EQUIV_DIR=$(PD_DIR)/equiv_final
 

@@ -1,10 +1,9 @@
-# The kit's full rule deck, extra rules included, on a level's final GDS.
-# saloum_sync.toml and saloum_sync_eco1.toml run the rules as at a release,
-# which leaves the extra ones out above 10,000 cells, and a setting of an
-# included file can't be changed, so this file repeats what the deck check
-# reads: the files and the SRAMs. It serves only 'make full-deck' (release
-# 1.1) and 'make eco-full-deck' (the ECO level), which run its rule check
-# alone, each into a folder of its own.
+# The kit's full rule deck, extra rules included, on the final GDS.
+# saloum_sync.toml runs the rules as at a release, which leaves the extra
+# ones out above 10,000 cells, and a setting of an included file can't be
+# changed, so this file repeats what the deck check reads: the files and the
+# SRAMs. It serves only 'make full-deck', which runs its rule check alone,
+# into a folder of its own.
 include = "signoff/saloum_sync.limits.toml"
 design = "design.json"
 
