@@ -61,32 +61,9 @@ set copy [open $inputs/netlist.v w]
 puts -nonewline $copy $netlist
 close $copy
 
-# Synthesis stages guide the search. An ECO'd netlist holds logic of two synthesis runs, so
-# PROVE_STAGES may name several folders, each copied as a hint of its own.
-# Each folder's hints.lec names its middle netlists, and the checker takes a name once, so
-# those of the second folder on are renamed with the folder's name.
-set hints {}
-foreach folder $::env(PROVE_STAGES) {
-    set name [expr {[llength $hints] ? "stages_[llength $hints]" : "stages"}]
-    file copy $folder $inputs/$name
-    if {[llength $hints] && [file exists $inputs/$name/hints.lec]} {
-        set source [open $inputs/$name/hints.lec]
-        set lines [split [read $source] \n]
-        close $source
-        set renamed {}
-        foreach line $lines {
-            switch -- [lindex $line 0] {
-                middle {set line [lreplace $line 1 1 ${name}_[lindex $line 1]]}
-                guide {set line [concat guide [lmap middle [lrange $line 1 end] {string cat ${name}_ $middle}]]}
-            }
-            lappend renamed $line
-        }
-        set target [open $inputs/$name/hints.lec w]
-        puts -nonewline $target [join $renamed \n]
-        close $target
-    }
-    lappend hints in/$name
-}
+# Synthesis stages guide the search
+file copy $::env(PROVE_STAGES) $inputs/stages
+set hints [list in/stages]
 
 # Unknowns in the RTL
 # Where the RTL leaves a value unknown, the netlist may take any value there. The findings
