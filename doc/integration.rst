@@ -23,9 +23,10 @@ was: the frozen check of the ECO level holds the ports, the pin shapes and
 their order, the outline, the place of every 1.1 cell but three that
 setup repair resized and seated again, and the clock tree of every 1.1
 register to the 1.1 database, so the LEF's pins and the pin table below
-still hold. ``make eco-views`` builds the views of release 1.3 from the
-ECO database into ``build/eco1/pd/views/``, and ``make eco-check-views``
-checks them as for 1.1. What moves is inside: the cell count, the scan
+still hold. At the release commit (tag ``v1.3``), ``make eco-views``
+builds the views of release 1.3 from the ECO database into
+``build/eco1/pd/views/``, and ``make eco-check-views`` checks them as for
+1.1. The head of the tree no longer has these targets. What moves is inside: the cell count, the scan
 chains (each gains about 45 flops), the timing models' figures and the
 clock arrivals at the new registers. In run 024 the ECO level's netlist
 holds the cones of 317 changed and 364 new registers, with 5,300 cells
