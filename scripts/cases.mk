@@ -6,8 +6,6 @@
 # on both. A case of CASES_MEET (NAME:KIND:D) also runs rtl/ with the bench's meet
 # check, which fails it unless its two events met as planned.
 
-ifeq ($(ECO_LEVEL),)
-
 CASES_DIR := $(BUILD_DIR)/cases
 CASES_REFERENCE_COMMIT := ccbfec5
 CASES_REFERENCE_DIR := $(CASES_DIR)/release_1.3
@@ -118,5 +116,3 @@ cases-mutant-%: check-simulator
 	  exit 1; \
 	fi; \
 	echo "mutant $*: caught by $(CASES_MUTANT_CASE_$*): $$(grep -m 1 'MISMATCH\|BENCH FAIL' $$log)"
-
-endif
