@@ -68,7 +68,7 @@ EQUIV_DIR := $(SYN_DIR)/equiv
 EARLY_INPUT ?= $(SYNTH_NETLIST)
 EARLY_OUT ?= $(SYN_DIR)/early
 
-.PHONY: all synth equiv early clean-syn FORCE
+.PHONY: all synth area equiv early clean-syn FORCE
 all: synth
 
 # Layout stages
@@ -114,6 +114,15 @@ $(SYNTH_NETLIST): $(SYN_DIR)/synth.stamp
 	cat $(SYN_DIR)/summary.txt
 
 synth: $(SYNTH_NETLIST)
+
+# Synthesized area by unit, and by register group in the largest units
+AREA_GROUPS := u_loop_filters u_pilot_estimator u_reg_file
+$(SYN_DIR)/area_by_unit.txt: $(SYNTH_NETLIST) scripts/area_by_unit.py
+	python3 scripts/area_by_unit.py --netlist $(SYNTH_NETLIST) --liberty $(KIT_SLOW_LIBS) \
+	  $(addprefix --groups ,$(AREA_GROUPS)) > $@
+	head -n 25 $@
+
+area: $(SYN_DIR)/area_by_unit.txt
 
 # Equivalence with the RTL
 EQUIV_INPUTS = $(RTL_FILES) $(EQUIV_NETLIST) tools/equiv.tcl
