@@ -348,7 +348,11 @@ a read. The host then lowers ``reg_req``, and the block lowers ``reg_ack``.
 Address and data stay stable until ``reg_ack`` rises. A write's data reads
 back on the next read of that address. An access takes about ten
 ``clk_reg`` cycles when its target is free, and up to one search pass
-(about 540 ``clk_core`` cycles) more when it waits for an SRAM.
+(about 540 ``clk_core`` cycles) more when it waits for an SRAM. Reads of
+``CTX_FREQ``, ``CTX_DRIFT`` and ``CTX_PHASE`` come from the loop-state SRAM
+and take up to 30 ``clk_core`` cycles longer than a register read, since
+they wait for a cycle with no loop update, write-back or state load in
+progress (Meeting requests below).
 
 Registers
 ---------
@@ -579,6 +583,8 @@ Meeting requests
      - the order is free: the search or symbol sees either the old or the new word
    * - host write of a configuration register during a burst or search, other than ``CTX_CONFIG.restart``
      - takes effect from the next symbol or search
+   * - host read of ``CTX_FREQ``, ``CTX_DRIFT`` or ``CTX_PHASE`` during the loop update of any context
+     - the read waits until that update has been written back, and returns its values for the updated context
    * - ``CTX_CONFIG.restart`` of a context while a burst of that context is in the block
      - let the burst's start cell, last pilot and end be in the west input register in cycles *s*, *p* and *b*, and let the restart take effect in cycle *r*, the cycle after the block performs the write. From *r* = *s* + 8 on, the symbol is rotated with its own loop update and sent east in full. With *r* up to *p* + 19 it sends no correction words and leaves ``CTX_FREQ``, ``CTX_DRIFT`` and ``CTX_PHASE`` as they were, and later than that its words come as usual in cycle *p* + 23. With *r* up to *b* + 7 the burst is then searched as one of a context in acquisition, and from *b* + 8 on it is not. ``CTX_STATE[5:2]`` read 0 after the restart in every order. Release 1.2 misses this for a synchronization-word match that is taken or confirmed in cycle *r*, which still sets ``CTX_STATE[2]``, and for *r* from *s* to *s* + 7, which leaves the burst's bank waiting until the core reset (specification, Reset and restart)
    * - start cell or counted run of a context while its own search is armed, runs or applies its result

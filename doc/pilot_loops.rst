@@ -320,6 +320,10 @@ Each context has four 64-bit words in the loop-state store at address
      - [47:24]
      - Wd, drift word sent west
      - as ``corr_drift``
+   * - 2
+     - [63:48]
+     - θ[23:8] of the last update, the common phase of ``CTX_PHASE``
+     - 2^-16 turn
    * - 3
      - [23:0]
      - Pf, frequency correction on its way west
@@ -345,8 +349,10 @@ pending corrections and count, with the offset d that the search found,
 which the loops take from ``CTX_STATE.offset``. A release returns the
 context to acquisition and stops its updates. A symbol of the context that
 is already past its first cell when the acquisition or release comes is
-still rotated with its update, but its state is not written back, its west
-words are not sent and the status registers keep their values.
+still rotated with its update. If the acquisition or release comes before
+the update sends its west words, they are not sent, nothing is written back
+and the status words keep their values. If it comes later, the words are
+sent and written back as usual, but the valid flag stays clear.
 
 Loop update
 -----------
@@ -483,6 +489,16 @@ words, also when hold keeps them unchanged or the update coasts.
 ``CTX_FREQ``, ``CTX_DRIFT`` and ``CTX_PHASE`` keep their values across an
 acquisition or release until the context's next update, and read 0 after
 ``rst_core_n``.
+
+The status words live in the loop-state store, not in registers: the host
+reads Wf and Wd and the common phase from word 2, and only the slope half
+of ``CTX_PHASE`` is kept in a register per context, because the estimator
+reads it as σ_prev for every pilot. A read is served in a cycle in which no
+update or write-back of any context is in progress and no state is being
+loaded, so it sees every update that has been written back and never half
+of one. The store keeps its words through ``rst_core_n``, so a flag per
+context, cleared by the reset and set by the context's first write of word
+2, makes a context without one read 0.
 
 Timing
 ------

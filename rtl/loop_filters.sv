@@ -8,7 +8,9 @@
 // that the loops predict for the latest symbol goes to the estimator for its
 // TMCC decision. A symbol that the estimator finds incoherent, once the loops
 // run on their tracking gains, coasts: its errors are taken as zero and it
-// sends nothing new west.
+// sends nothing new west. The host's status words are read from the store,
+// in a cycle in which no update is in flight, so a read sees every update
+// that has finished and none in part.
 module loop_filters (
   input  logic        clk,
   input  logic        reset_n,
@@ -61,10 +63,16 @@ module loop_filters (
   output logic [23:0] corr_freq,
   output logic [23:0] corr_drift,
 
+  // host status reads
+  input  logic        status_host_request,
+  input  logic [3:0]  status_host_context,
+  input  logic [1:0]  status_host_word,
+  output logic        status_host_taken,
+  output logic        status_host_done,
+  output logic [31:0] status_host_read_data,
+
   // status
-  output logic [15:0][23:0] status_freq,
-  output logic [15:0][23:0] status_drift,
-  output logic [15:0][31:0] status_phase,
+  output logic [15:0][15:0] context_slope,
   output logic [15:0]       context_tracking_gains,
   output logic [15:0]       context_incoherent,
   output logic              loops_busy
@@ -92,6 +100,7 @@ module loop_filters (
     logic [23:0] west_drift;
     logic [23:0] pending_frequency;
     logic [23:0] pending_drift;
+    logic [15:0] common_phase;
   } loop_state_t;
 
   function automatic logic [23:0] saturate24(input logic signed [33:0] value);
@@ -168,6 +177,13 @@ module loop_filters (
   logic [2:0]        read_tag_slot;
   logic [2:0][1:0]   read_tag_word;
 
+  // Host status reads
+  logic              update_quiet;
+  logic              status_issue;
+  logic              status_serviced;
+  logic [2:0]        status_tag;
+  logic [15:0]       status_known;
+
   // Update pipeline
   logic              u1_valid;
   logic              u1_slot;
@@ -238,6 +254,7 @@ module loop_filters (
   logic [15:0]       u6_status_slope;
   logic              u7_valid;
   logic              u7_slot;
+  logic              u7_reported;
   loop_state_t       u7_loop;
 
   logic [3:0]        delay_minus_one;
@@ -368,7 +385,7 @@ module loop_filters (
             end
             SLOT_UPDATING: begin
               if (u7_valid && u7_slot == 1'(s)) begin
-                slot_state[s] <= slot_discard[s] ? SLOT_IDLE : SLOT_WRITING;
+                slot_state[s] <= u7_reported ? SLOT_WRITING : SLOT_IDLE;
               end
             end
             SLOT_WRITING: begin
@@ -440,6 +457,7 @@ module loop_filters (
             2'd2: begin
               slot_loop[s].west_frequency <= state_capture[23:0];
               slot_loop[s].west_drift     <= state_capture[47:24];
+              slot_loop[s].common_phase   <= state_capture[63:48];
             end
             default: begin
               slot_loop[s].pending_frequency <= state_capture[23:0];
@@ -500,15 +518,39 @@ module loop_filters (
     end
   end
 
+  // Host reads wait for the loads, and for every update and write-back to finish
+  always_comb begin
+    update_quiet = 1'b1;
+    for (int s = 0; s < 2; s++) begin
+      if (slot_state[s] == SLOT_UPDATING || slot_state[s] == SLOT_WRITING) begin
+        update_quiet = 1'b0;
+      end
+    end
+  end
+
+  assign status_issue = status_host_request && !status_serviced && !(|status_tag) && !status_host_done && !read_want && update_quiet;
+  // Taken pulse for the register file, one cycle after the issuing edge
+  assign status_host_taken = status_tag[0];
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      store_enable   <= 1'b0;
-      store_write    <= 1'b0;
-      read_tag_valid <= '0;
+      store_enable    <= 1'b0;
+      store_write     <= 1'b0;
+      read_tag_valid  <= '0;
+      status_tag      <= '0;
+      status_serviced <= 1'b0;
+      status_host_done <= 1'b0;
     end else begin
-      store_enable   <= write_want || read_want;
-      store_write    <= write_want;
-      read_tag_valid <= {read_tag_valid[1:0], read_want};
+      store_enable    <= write_want || read_want || status_issue;
+      store_write     <= write_want;
+      read_tag_valid  <= {read_tag_valid[1:0], read_want};
+      status_tag      <= {status_tag[1:0], status_issue};
+      status_host_done <= status_tag[2];
+      if (status_tag[2]) begin
+        status_serviced <= 1'b1;
+      end else if (!status_host_request) begin
+        status_serviced <= 1'b0;
+      end
     end
   end
 
@@ -522,9 +564,11 @@ module loop_filters (
       case (slot_writes[write_slot][1:0])
         2'd0: store_write_data <= {7'd0, written.primed, written.slope, written.phase};
         2'd1: store_write_data <= {4'd0, written.count, written.hold, written.drift, written.frequency};
-        2'd2: store_write_data <= {16'd0, written.west_drift, written.west_frequency};
+        2'd2: store_write_data <= {written.common_phase, written.west_drift, written.west_frequency};
         default: store_write_data <= {16'd0, written.pending_drift, written.pending_frequency};
       endcase
+    end else if (status_issue) begin
+      store_address <= {status_host_context, 2'd2};
     end else begin
       store_address <= {slot_context[read_slot], slot_reads[read_slot][1:0]};
     end
@@ -541,6 +585,19 @@ module loop_filters (
 
   always_ff @(posedge clk) begin
     state_capture <= store_read_data;
+  end
+
+  // Status word for the host
+  // The store keeps its words through a core reset, so a context that has written no
+  // state since then reads 0, as a cleared register would.
+  always_ff @(posedge clk) begin
+    if (status_tag[2]) begin
+      case (status_host_word)
+        2'd1: status_host_read_data <= {8'd0, status_known[status_host_context] ? state_capture[23:0] : 24'd0};
+        2'd2: status_host_read_data <= {8'd0, status_known[status_host_context] ? state_capture[47:24] : 24'd0};
+        default: status_host_read_data <= {context_slope[status_host_context], status_known[status_host_context] ? state_capture[63:48] : 16'd0};
+      endcase
+    end
   end
 
   // Update stage 1: errors against the prediction
@@ -768,6 +825,7 @@ module loop_filters (
     loop = slot_loop[u6_slot];
     u7_slot <= u6_slot;
     u7_coast <= u6_coast;
+    u7_reported <= !slot_discard[u6_slot];
     u7_loop.phase             <= u6_theta + u6_frequency + {slot_guard_term[u6_slot], 8'd0};
     u7_loop.slope             <= u6_slope_next;
     u7_loop.primed            <= 1'b1;
@@ -779,21 +837,26 @@ module loop_filters (
     u7_loop.west_drift        <= u6_west_drift;
     u7_loop.pending_frequency <= u6_pending_frequency;
     u7_loop.pending_drift     <= u6_pending_drift;
+    u7_loop.common_phase      <= u6_theta[23:8];
   end
 
   // Status of each context, kept across acquisitions
+  // An update that is reported here is also written back, even when a restart discards
+  // it in the next cycle, because the host reads its words from the store.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      status_freq  <= '0;
-      status_drift <= '0;
-      status_phase <= '0;
-    end else if (u6_valid && !slot_discard[u6_slot]) begin
-      status_freq[slot_context[u6_slot]]  <= u6_west_frequency;
-      status_drift[slot_context[u6_slot]] <= u6_west_drift;
-      status_phase[slot_context[u6_slot]] <= {u6_status_slope, u6_theta[23:8]};
+      context_slope <= '0;
+      status_known  <= '0;
+    end else begin
+      if (u6_valid && !slot_discard[u6_slot]) begin
+        context_slope[slot_context[u6_slot]] <= u6_status_slope;
+      end
+      if (write_want && slot_writes[write_slot] == 3'd2) begin
+        status_known[slot_context[write_slot]] <= 1'b1;
+      end
     end
   end
 
-  assign loops_busy = slot_state[0] != SLOT_IDLE || slot_state[1] != SLOT_IDLE || |read_tag_valid || u1_valid || u2_valid || u3_valid || u4_valid || u5_valid || u6_valid || u7_valid || corr_valid;
+  assign loops_busy = slot_state[0] != SLOT_IDLE || slot_state[1] != SLOT_IDLE || |read_tag_valid || |status_tag || status_host_done || u1_valid || u2_valid || u3_valid || u4_valid || u5_valid || u6_valid || u7_valid || corr_valid;
 
 endmodule

@@ -41,7 +41,7 @@ module pilot_estimator (
   input  logic              acquire_valid,
   input  logic [3:0]        acquire_context,
   input  logic [1:0][8:0]   standard_first_carrier,
-  input  logic [15:0][31:0] status_phase,
+  input  logic [15:0][15:0] context_slope,
   input  logic [15:0]       tmcc_advance,
   input  logic [1:0][15:0]  bank_guard_term,
 
@@ -439,7 +439,7 @@ module pilot_estimator (
         walk_offset[w]   <= {{3{context_offset[start_context][6]}}, context_offset[start_context]};
         walk_first[w]    <= standard_first_carrier[context_standard[start_context]];
       end
-      walk_slope[w] <= status_phase[walk_context[w]][31:16];
+      walk_slope[w] <= context_slope[walk_context[w]];
     end
   end
 

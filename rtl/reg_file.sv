@@ -3,7 +3,8 @@
 // are performed in the next cycle, while an SRAM-window access waits until the sequencer
 // reports the owning region's gate open and is then offered on the unit's host port. The
 // offer is withdrawn as soon as the request falls, and an access that the unit had already
-// taken is seen through to its done pulse with its result dropped.
+// taken is seen through to its done pulse with its result dropped. Reads of the loop status
+// words go the same way to the loop filters, which keep them in the loop-state store.
 module reg_file #(
   parameter int LANES = 16
 ) (
@@ -35,6 +36,12 @@ module reg_file #(
   input  logic        list_host_taken,
   input  logic        list_host_done,
   input  logic [31:0] list_host_read_data,
+  output logic        status_host_request,
+  output logic [3:0]  status_host_context,
+  output logic [1:0]  status_host_word,
+  input  logic        status_host_taken,
+  input  logic        status_host_done,
+  input  logic [31:0] status_host_read_data,
   output logic        accept_enable,
   output logic        pair_enable,
   output logic [3:0]  resampler_delay,
@@ -54,9 +61,6 @@ module reg_file #(
   input  logic [3:0]  lost_start_context,
   output logic [5:0]  flags_clear,
   input  logic [15:0][31:0] status_state,
-  input  logic [15:0][23:0] status_freq,
-  input  logic [15:0][23:0] status_drift,
-  input  logic [15:0][31:0] status_phase,
   input  logic [31:0] search_status,
   input  logic [31:0] search_last
 );
@@ -84,8 +88,10 @@ module reg_file #(
   // Address decode
   logic       new_pattern;
   logic       new_list;
+  logic       new_status;
   logic       select_pattern;
   logic       select_list;
+  logic       select_status;
   logic       select_standard;
   logic       select_context_config;
   logic       select_context_status;
@@ -97,9 +103,11 @@ module reg_file #(
 
   assign new_pattern = host_address[11:10] == 2'b10;
   assign new_list = host_address[11:9] == 3'b010;
+  assign new_status = host_address[11:6] == 6'd2 && host_address[1:0] != 2'd0 && !host_write;
 
   assign select_pattern = access_address[11:10] == 2'b10;
   assign select_list = access_address[11:9] == 3'b010;
+  assign select_status = access_address[11:6] == 6'd2 && access_address[1:0] != 2'd0 && !access_write;
   assign select_standard = access_address[11:6] == 6'd0 && access_address[5] != access_address[4];
   assign select_context_config = access_address[11:6] == 6'd1;
   assign select_context_status = access_address[11:6] == 6'd2;
@@ -168,14 +176,9 @@ module reg_file #(
     endcase
   end
 
-  always_comb begin
-    case (context_word)
-      2'd0: status_read = status_state[context_index];
-      2'd1: status_read = {8'd0, status_freq[context_index]};
-      2'd2: status_read = {8'd0, status_drift[context_index]};
-      default: status_read = status_phase[context_index];
-    endcase
-  end
+  // Only CTX_STATE is read here. The other status words are read through the loop filters,
+  // and a write to them, which is ignored, comes here.
+  assign status_read = context_word == 2'd0 ? status_state[context_index] : '0;
 
   always_comb begin
     if (select_context_status) begin
@@ -227,8 +230,10 @@ module reg_file #(
   logic window_done;
 
   assign register_write = state == HOST_REGISTER && host_request_sync && access_write;
-  assign taken_now = window_taken || select_pattern && pattern_host_taken || select_list && list_host_taken;
-  assign window_done = select_pattern && pattern_host_done || select_list && list_host_done;
+  assign taken_now = window_taken || select_pattern && pattern_host_taken || select_list && list_host_taken
+    || select_status && status_host_taken;
+  assign window_done = select_pattern && pattern_host_done || select_list && list_host_done
+    || select_status && status_host_done;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -250,8 +255,9 @@ module reg_file #(
             access_address <= host_address;
             access_data <= host_write_data;
             pattern_host_pending <= new_pattern;
-            list_host_pending <= new_list;
-            state <= new_pattern || new_list ? HOST_WINDOW_WAIT : HOST_REGISTER;
+            // The loop-state store sits behind the pilot gate, as the pilot list does
+            list_host_pending <= new_list || new_status;
+            state <= new_pattern || new_list || new_status ? HOST_WINDOW_WAIT : HOST_REGISTER;
           end
         end
 
@@ -278,7 +284,7 @@ module reg_file #(
             pattern_host_pending <= 1'b0;
             list_host_pending <= 1'b0;
             state <= HOST_IDLE;
-          end else if (select_pattern && pattern_host_open || select_list && list_host_open) begin
+          end else if (select_pattern && pattern_host_open || (select_list || select_status) && list_host_open) begin
             window_offered <= 1'b1;
             window_taken <= 1'b0;
             state <= HOST_WINDOW_ISSUED;
@@ -294,6 +300,8 @@ module reg_file #(
               host_read_data <= '0;
             end else if (select_pattern) begin
               host_read_data <= {16'd0, pattern_host_read_data};
+            end else if (select_status) begin
+              host_read_data <= status_host_read_data;
             end else begin
               host_read_data <= list_host_read_data;
             end
@@ -348,6 +356,9 @@ module reg_file #(
   assign list_host_write = access_write;
   assign list_host_address = access_address[8:0];
   assign list_host_write_data = access_data;
+  assign status_host_request = window_offered && select_status && host_request_sync;
+  assign status_host_context = context_index;
+  assign status_host_word = context_word;
 
   // Global and per-standard registers
   always_ff @(posedge clk or negedge reset_n) begin
@@ -418,9 +429,9 @@ module reg_file #(
   // values can show reset_n high before the reset has acted.
   always @(posedge clk) begin
     if (reset_n && reset_pin_n) begin
-      one_window: assert (!(pattern_host_request && list_host_request));
-      window_pulse_expected: assert (!(pattern_host_taken || pattern_host_done || list_host_taken || list_host_done)
-        || state == HOST_WINDOW_ISSUED || state == HOST_WINDOW_DRAIN);
+      one_window: assert ($countones({pattern_host_request, list_host_request, status_host_request}) <= 1);
+      window_pulse_expected: assert (!(pattern_host_taken || pattern_host_done || list_host_taken || list_host_done
+        || status_host_taken || status_host_done) || state == HOST_WINDOW_ISSUED || state == HOST_WINDOW_DRAIN);
     end
   end
 

@@ -218,9 +218,13 @@ module saloum_sync #(
   logic [23:0] rotation_slope;
   logic [15:0] tmcc_advance;
   logic [1:0][15:0] bank_guard_term;
-  logic [15:0][23:0] status_freq;
-  logic [15:0][23:0] status_drift;
-  logic [15:0][31:0] status_phase;
+  logic [15:0][15:0] context_slope;
+  logic        status_host_request;
+  logic [3:0]  status_host_context;
+  logic [1:0]  status_host_word;
+  logic        status_host_taken;
+  logic        status_host_done;
+  logic [31:0] status_host_read_data;
   logic [15:0] context_tracking_gains;
   logic [15:0] context_incoherent;
   logic        loops_busy;
@@ -426,7 +430,7 @@ module saloum_sync #(
     .acquire_valid          (acquire_valid),
     .acquire_context        (acquire_context),
     .standard_first_carrier (standard_first_carrier),
-    .status_phase           (status_phase),
+    .context_slope          (context_slope),
     .tmcc_advance           (tmcc_advance),
     .bank_guard_term        (bank_guard_term),
     .fit_a                  (fit_a),
@@ -491,9 +495,13 @@ module saloum_sync #(
     .corr_context           (corr_context),
     .corr_freq              (corr_freq),
     .corr_drift             (corr_drift),
-    .status_freq            (status_freq),
-    .status_drift           (status_drift),
-    .status_phase           (status_phase),
+    .status_host_request    (status_host_request),
+    .status_host_context    (status_host_context),
+    .status_host_word       (status_host_word),
+    .status_host_taken      (status_host_taken),
+    .status_host_done       (status_host_done),
+    .status_host_read_data  (status_host_read_data),
+    .context_slope          (context_slope),
     .context_tracking_gains (context_tracking_gains),
     .context_incoherent     (context_incoherent),
     .loops_busy             (loops_busy)
@@ -588,6 +596,12 @@ module saloum_sync #(
     .list_host_taken         (list_host_taken),
     .list_host_done          (list_host_done),
     .list_host_read_data     (list_host_read_data),
+    .status_host_request     (status_host_request),
+    .status_host_context     (status_host_context),
+    .status_host_word        (status_host_word),
+    .status_host_taken       (status_host_taken),
+    .status_host_done        (status_host_done),
+    .status_host_read_data   (status_host_read_data),
     .accept_enable           (accept_enable),
     .pair_enable             (pair_enable),
     .resampler_delay         (resampler_delay),
@@ -607,9 +621,6 @@ module saloum_sync #(
     .lost_start_context      (lost_start_context),
     .flags_clear             (flags_clear),
     .status_state            (status_state),
-    .status_freq             (status_freq),
-    .status_drift            (status_drift),
-    .status_phase            (status_phase),
     .search_status           (search_status),
     .search_last             (search_last)
   );
