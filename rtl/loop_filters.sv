@@ -2,9 +2,10 @@
 // Each bank has a slot that loads its context's four loop-state words when
 // the symbol's first cell leaves the CORDIC, or takes them from the other
 // slot when that slot holds an update of the same context still to be
-// written back. The estimate runs down a seven-stage update, the angle and
-// slope go to the rotator from the second stage, and the new state is
-// written back in place and then to the loop-state store. The phase advance
+// written back. The estimate runs down a seven-stage update that works on
+// the slot in place: the second stage replaces the predictions with this
+// symbol's angle and slope, which go to the rotator, and the sixth writes
+// the new state, which then goes to the loop-state store. The phase advance
 // that the loops predict for the latest symbol goes to the estimator for its
 // TMCC decision. A symbol that the estimator finds incoherent, once the loops
 // run on their tracking gains, coasts: its errors are taken as zero and it
@@ -160,7 +161,7 @@ module loop_filters (
   logic              update_slot;
   logic              forward;
   logic              forward_slot;
-  loop_state_t       forward_loop;
+  logic [1:0]        take_other;
 
   // Loop-state store port
   logic              write_want;
@@ -195,13 +196,9 @@ module loop_filters (
   logic [15:0]       u1_advance;
   logic              u1_advance_valid;
   logic              u1_coast;
-  logic [23:0]       u1_measured_phase;
-  logic [31:0]       u1_measured_slope;
   logic              u2_valid;
   logic              u2_slot;
   logic [3:0]        u2_gain_frequency;
-  logic [23:0]       u2_theta;
-  logic [31:0]       u2_sigma;
   logic signed [24:0] u2_frequency_error;
   logic              u2_frequency_update;
   logic [23:0]       u2_drift;
@@ -213,8 +210,6 @@ module loop_filters (
   logic              u7_coast;
   logic              u3_valid;
   logic              u3_slot;
-  logic [23:0]       u3_theta;
-  logic [31:0]       u3_sigma;
   logic [23:0]       u3_frequency;
   logic [23:0]       u3_drift_landed;
   logic              u3_land;
@@ -222,8 +217,6 @@ module loop_filters (
   logic [3:0]        u3_hold;
   logic              u4_valid;
   logic              u4_slot;
-  logic [23:0]       u4_theta;
-  logic [31:0]       u4_sigma;
   logic [23:0]       u4_frequency;
   logic [23:0]       u4_drift;
   logic [23:0]       u4_west_drift;
@@ -231,8 +224,6 @@ module loop_filters (
   logic [3:0]        u4_hold;
   logic              u5_valid;
   logic              u5_slot;
-  logic [23:0]       u5_theta;
-  logic [31:0]       u5_sigma;
   logic [23:0]       u5_frequency;
   logic [23:0]       u5_drift;
   logic [23:0]       u5_west_frequency;
@@ -242,8 +233,6 @@ module loop_filters (
   logic [3:0]        u5_hold;
   logic              u6_valid;
   logic              u6_slot;
-  logic [23:0]       u6_theta;
-  logic [31:0]       u6_slope_next;
   logic [23:0]       u6_frequency;
   logic [23:0]       u6_drift;
   logic [23:0]       u6_west_frequency;
@@ -252,10 +241,12 @@ module loop_filters (
   logic [23:0]       u6_pending_drift;
   logic [3:0]        u6_hold;
   logic [15:0]       u6_status_slope;
+  logic [23:0]       theta;
+  logic [31:0]       sigma;
+  loop_state_t       next_loop;
   logic              u7_valid;
   logic              u7_slot;
   logic              u7_reported;
-  loop_state_t       u7_loop;
 
   logic [3:0]        delay_minus_one;
   logic              advance_slot;
@@ -269,7 +260,6 @@ module loop_filters (
   always_comb begin
     forward = 1'b0;
     forward_slot = 1'b0;
-    forward_loop = u7_loop;
     if (u7_valid && slot_state[1-u7_slot] == SLOT_WAITING) begin
       forward = 1'b1;
       forward_slot = !u7_slot;
@@ -278,8 +268,16 @@ module loop_filters (
       if (slot_failed[s] && slot_state[s] == SLOT_READY && slot_state[1-s] == SLOT_WAITING) begin
         forward = 1'b1;
         forward_slot = 1'(1 - s);
-        forward_loop = slot_loop[s];
       end
+    end
+  end
+
+  // A slot takes the other slot's state at a start behind it or at a forward
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      take_other[s] = start && start_slot == 1'(s) && start_other_match
+          && (slot_state[1-s] == SLOT_WRITING || (u7_valid && u7_slot == 1'(1 - s)))
+        || !(start && start_slot == 1'(s)) && forward && forward_slot == 1'(s);
     end
   end
 
@@ -410,7 +408,7 @@ module loop_filters (
             state_valid[c] <= 1'b1;
           end
           if (u7_valid && !slot_discard[u7_slot] && slot_context[u7_slot] == 4'(c)) begin
-            context_tracking_gains[c] <= u7_loop.count >= slot_gains[u7_slot][31:24];
+            context_tracking_gains[c] <= slot_loop[u7_slot].count >= slot_gains[u7_slot][31:24];
             context_incoherent[c] <= u7_coast;
           end
         end
@@ -421,25 +419,25 @@ module loop_filters (
   // Slot data
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
+      if (take_other[s]) begin
+        slot_loop[s] <= slot_loop[1-s];
+      end
       if (start && start_slot == 1'(s)) begin
         slot_context[s]     <= cell_context;
         slot_offset[s]      <= context_offset[cell_context];
         slot_guard_ratio[s] <= context_guard_ratio[cell_context];
         slot_gains[s]       <= context_gains[cell_context];
         slot_delay[s]       <= resampler_delay;
-        if (start_other_match && slot_state[1-s] == SLOT_WRITING) begin
-          slot_loop[s] <= slot_loop[1-s];
-        end else if (start_other_match && u7_valid && u7_slot == 1'(1 - s)) begin
-          slot_loop[s] <= u7_loop;
-        end else if (!state_valid[cell_context]) begin
+        if (!take_other[s] && !state_valid[cell_context]) begin
           slot_loop[s] <= '0;
         end
       end else begin
-        if (forward && forward_slot == 1'(s)) begin
-          slot_loop[s] <= forward_loop;
+        if (u1_valid && u1_slot == 1'(s)) begin
+          slot_loop[s].phase <= theta;
+          slot_loop[s].slope <= sigma;
         end
-        if (u7_valid && u7_slot == 1'(s)) begin
-          slot_loop[s] <= u7_loop;
+        if (u6_valid && u6_slot == 1'(s)) begin
+          slot_loop[s] <= next_loop;
         end
         if (read_tag_valid[2] && read_tag_slot[2] == 1'(s) && slot_state[s] == SLOT_LOADING) begin
           case (read_tag_word[2])
@@ -624,10 +622,9 @@ module loop_filters (
       u1_gain_frequency <= gains[19:16];
       u1_gain_drift     <= gains[23:20];
     end
-    u1_measured_phase <= {update_phase, 8'd0};
-    u1_measured_slope <= {update_slope, 8'd0};
-    u1_phase_error    <= update_coast ? 24'd0 : {update_phase, 8'd0} - loop.phase;
-    u1_slope_error    <= update_coast ? 32'd0 : {update_slope, 8'd0} - loop.slope;
+    // An unprimed slot holds zero predictions, so its errors are the measurements
+    u1_phase_error    <= update_coast && loop.primed ? 24'd0 : {update_phase, 8'd0} - loop.phase;
+    u1_slope_error    <= update_coast && loop.primed ? 32'd0 : {update_slope, 8'd0} - loop.slope;
     u1_advance        <= update_advance - slot_guard_term[update_slot];
     u1_advance_valid  <= update_advance_valid && !update_coast;
     u1_coast          <= update_coast;
@@ -642,18 +639,28 @@ module loop_filters (
     end
   end
 
+  // The slot keeps this symbol's angle and slope in place of its predictions, which no
+  // later stage reads, until stage 6 writes the new state.
+  always_comb begin
+    loop_state_t loop;
+    loop = slot_loop[u1_slot];
+    if (loop.primed) begin
+      theta = loop.phase + 24'($signed(u1_phase_error) >>> u1_gain_phase);
+      sigma = loop.slope + 32'($signed(u1_slope_error) >>> u1_gain_phase);
+    end else begin
+      theta = u1_phase_error;
+      sigma = u1_slope_error;
+    end
+  end
+
   always_ff @(posedge clk) begin
     loop_state_t loop;
     loop = slot_loop[u1_slot];
     u2_slot           <= u1_slot;
     u2_gain_frequency <= u1_gain_frequency;
     if (loop.primed) begin
-      u2_theta <= loop.phase + 24'($signed(u1_phase_error) >>> u1_gain_phase);
-      u2_sigma <= loop.slope + 32'($signed(u1_slope_error) >>> u1_gain_phase);
       u2_drift <= saturate24(34'($signed(loop.drift)) + 34'($signed(u1_slope_error) >>> u1_gain_drift));
     end else begin
-      u2_theta <= u1_measured_phase;
-      u2_sigma <= u1_measured_slope;
       u2_drift <= loop.drift;
     end
     u2_frequency_error  <= 25'($signed({u1_advance, 8'd0})) - 25'($signed(loop.frequency));
@@ -664,8 +671,8 @@ module loop_filters (
   assign rotation_valid = u2_valid;
   assign rotation_bank = u2_slot;
   assign rotation_context = slot_context[u2_slot];
-  assign rotation_phase = u2_theta[23:8];
-  assign rotation_slope = u2_sigma[31:8];
+  assign rotation_phase = slot_loop[u2_slot].phase[23:8];
+  assign rotation_slope = slot_loop[u2_slot].slope[31:8];
 
   // Update stage 3: frequency, landing of the drift correction
   assign delay_minus_one = (slot_delay[u2_slot] == 4'd0) ? 4'd0 : slot_delay[u2_slot] - 4'd1;
@@ -683,8 +690,6 @@ module loop_filters (
     logic [3:0] hold_after;
     loop = slot_loop[u2_slot];
     u3_slot  <= u2_slot;
-    u3_theta <= u2_theta;
-    u3_sigma <= u2_sigma;
     if (u2_frequency_update) begin
       u3_frequency <= loop.frequency + 24'(u2_frequency_error >>> u2_gain_frequency);
     end else begin
@@ -715,8 +720,6 @@ module loop_filters (
     loop_state_t loop;
     loop = slot_loop[u3_slot];
     u4_slot  <= u3_slot;
-    u4_theta <= u3_theta;
-    u4_sigma <= u3_sigma;
     u4_send  <= u3_send;
     u4_hold  <= u3_hold;
     u4_coast <= u3_coast;
@@ -746,8 +749,6 @@ module loop_filters (
     loop_state_t loop;
     loop = slot_loop[u4_slot];
     u5_slot          <= u4_slot;
-    u5_theta         <= u4_theta;
-    u5_sigma         <= u4_sigma;
     u5_send          <= u4_send;
     u5_hold          <= u4_hold;
     u5_coast         <= u4_coast;
@@ -780,15 +781,12 @@ module loop_filters (
     loop_state_t loop;
     loop = slot_loop[u5_slot];
     u6_slot           <= u5_slot;
-    u6_theta          <= u5_theta;
     u6_drift          <= u5_drift;
     u6_hold           <= u5_hold;
     u6_coast          <= u5_coast;
     u6_west_frequency <= u5_west_frequency;
     u6_west_drift     <= u5_west_drift;
     u6_pending_drift  <= u5_pending_drift;
-    u6_slope_next     <= u5_sigma + 32'($signed(u5_drift));
-    u6_status_slope   <= saturate16(19'($signed(u5_sigma) >>> 13));
     if (u5_send) begin
       u6_pending_frequency <= u5_west_frequency - loop.west_frequency;
     end else begin
@@ -820,24 +818,29 @@ module loop_filters (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The slot holds theta and sigma here, and takes the new state at this edge
+  always_comb begin
     loop_state_t loop;
     loop = slot_loop[u6_slot];
+    next_loop.phase             = loop.phase + u6_frequency + {slot_guard_term[u6_slot], 8'd0};
+    next_loop.slope             = loop.slope + 32'($signed(u6_drift));
+    next_loop.primed            = 1'b1;
+    next_loop.frequency         = u6_frequency;
+    next_loop.drift             = u6_drift;
+    next_loop.hold              = u6_hold;
+    next_loop.count             = (loop.count == 8'hFF) ? 8'hFF : loop.count + 8'd1;
+    next_loop.west_frequency    = u6_west_frequency;
+    next_loop.west_drift        = u6_west_drift;
+    next_loop.pending_frequency = u6_pending_frequency;
+    next_loop.pending_drift     = u6_pending_drift;
+    next_loop.common_phase      = loop.phase[23:8];
+    u6_status_slope             = saturate16(19'($signed(loop.slope) >>> 13));
+  end
+
+  always_ff @(posedge clk) begin
     u7_slot <= u6_slot;
     u7_coast <= u6_coast;
     u7_reported <= !slot_discard[u6_slot];
-    u7_loop.phase             <= u6_theta + u6_frequency + {slot_guard_term[u6_slot], 8'd0};
-    u7_loop.slope             <= u6_slope_next;
-    u7_loop.primed            <= 1'b1;
-    u7_loop.frequency         <= u6_frequency;
-    u7_loop.drift             <= u6_drift;
-    u7_loop.hold              <= u6_hold;
-    u7_loop.count             <= (loop.count == 8'hFF) ? 8'hFF : loop.count + 8'd1;
-    u7_loop.west_frequency    <= u6_west_frequency;
-    u7_loop.west_drift        <= u6_west_drift;
-    u7_loop.pending_frequency <= u6_pending_frequency;
-    u7_loop.pending_drift     <= u6_pending_drift;
-    u7_loop.common_phase      <= u6_theta[23:8];
   end
 
   // Status of each context, kept across acquisitions
