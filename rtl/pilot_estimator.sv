@@ -90,7 +90,7 @@ module pilot_estimator (
   logic [1:0][3:0]   walk_context;
   logic [1:0]        walk_standard;
   logic [1:0][1:0]   walk_phase;
-  logic [1:0][9:0]   walk_offset;
+  logic [1:0][6:0]   walk_offset;
   logic [1:0][8:0]   walk_first;
   logic [1:0][15:0]  walk_slope;
   logic [1:0]        walk_discard;
@@ -147,18 +147,15 @@ module pilot_estimator (
   logic [31:0]            history_capture;
 
   // History write buffer
-  logic [1:0]        write_valid;
-  logic [1:0][8:0]   write_address;
-  logic [1:0][31:0]  write_data;
-  logic [1:0]        write_final;
-  logic [1:0]        write_set_valid;
-  logic [1:0]        write_walker;
-  logic [1:0][3:0]   write_context;
-  logic [1:0][1:0]   write_phase;
+  logic              write_valid;
+  logic [8:0]        write_address;
+  logic [31:0]       write_data;
+  logic              write_final;
+  logic              write_set_valid;
+  logic              write_walker;
+  logic [3:0]        write_context;
+  logic [1:0]        write_phase;
   logic              write_issue;
-  logic [1:0]        write_valid_after_issue;
-  logic [1:0]        write_valid_next;
-  logic              write_slot;
   logic              write_push;
   logic [8:0]        push_address;
   logic [31:0]       push_data;
@@ -357,7 +354,7 @@ module pilot_estimator (
 
   // Match at the CORDIC output
   assign head_word = list_word[cell_bank][0];
-  assign head_target = {1'b0, head_word[8:0]} + walk_offset[cell_bank];
+  assign head_target = {1'b0, head_word[8:0]} + {{3{walk_offset[cell_bank][6]}}, walk_offset[cell_bank]};
   assign head_last = head_word[9];
   assign head_tmcc = list_tmcc[cell_bank][0];
   assign match_walker = cell_bank;
@@ -422,7 +419,7 @@ module pilot_estimator (
           if (ref_valid && ref_walker == 1'(w) && ref_needs_history && !(history_decided[w] && history_queue_valid[w][0])) begin
             walk_broken[w] <= 1'b1;
           end
-          if (write_issue && write_final[0] && write_walker[0] == 1'(w)) begin
+          if (write_issue && write_final && write_walker == 1'(w)) begin
             history_busy[w] <= 1'b0;
           end
         end
@@ -436,7 +433,7 @@ module pilot_estimator (
         walk_context[w]  <= start_context;
         walk_standard[w] <= context_standard[start_context];
         walk_phase[w]    <= context_pilot_phase[start_context];
-        walk_offset[w]   <= {{3{context_offset[start_context][6]}}, context_offset[start_context]};
+        walk_offset[w]   <= context_offset[start_context];
         walk_first[w]    <= standard_first_carrier[context_standard[start_context]];
       end
       walk_slope[w] <= context_slope[walk_context[w]];
@@ -611,7 +608,7 @@ module pilot_estimator (
     end
   end
 
-  assign write_issue = write_valid[0];
+  assign write_issue = write_valid;
   assign history_read_grant = !write_issue && |history_want;
 
   always_ff @(posedge clk or negedge reset_n) begin
@@ -648,8 +645,8 @@ module pilot_estimator (
 
   always_ff @(posedge clk) begin
     if (write_issue) begin
-      history_address    <= write_address[0];
-      history_write_data <= write_data[0];
+      history_address    <= write_address;
+      history_write_data <= write_data;
     end else begin
       history_address <= {walk_context[history_grant_walker], history_next[history_grant_walker][4:0]};
     end
@@ -823,34 +820,20 @@ module pilot_estimator (
     end
   end
 
-  // Two-entry write buffer, entry 0 goes first
-  always_comb begin
-    if (write_issue) begin
-      write_valid_after_issue = {1'b0, write_valid[1]};
-    end else begin
-      write_valid_after_issue = write_valid;
-    end
-    write_slot = write_valid_after_issue[0];
-    write_valid_next = write_valid_after_issue;
-    if (write_push) begin
-      write_valid_next[write_slot] = 1'b1;
-    end
-  end
-
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      write_valid       <= '0;
+      write_valid       <= 1'b0;
       history_valid     <= '0;
       history_phase     <= '0;
     end else begin
-      write_valid <= write_valid_next;
+      write_valid <= write_push;
 
       for (int c = 0; c < 16; c++) begin
         if (!context_tracking[c] || (acquire_valid && acquire_context == 4'(c))) begin
           history_valid[c] <= 1'b0;
-        end else if (write_issue && write_final[0] && write_context[0] == 4'(c)) begin
-          history_valid[c] <= write_set_valid[0];
-          history_phase[c] <= write_phase[0];
+        end else if (write_issue && write_final && write_context == 4'(c)) begin
+          history_valid[c] <= write_set_valid;
+          history_phase[c] <= write_phase;
         end
       end
       for (int w = 0; w < 2; w++) begin
@@ -868,23 +851,16 @@ module pilot_estimator (
     if (ref_valid && !ref_pilot[0]) begin
       pending_low <= ref_error;
     end
-    if (write_issue) begin
-      write_address[0]   <= write_address[1];
-      write_data[0]      <= write_data[1];
-      write_final[0]     <= write_final[1];
-      write_set_valid[0] <= write_set_valid[1];
-      write_walker[0]    <= write_walker[1];
-      write_context[0]   <= write_context[1];
-      write_phase[0]     <= write_phase[1];
-    end
+    // A pushed pair is written in the next cycle, ahead of every read, so one entry
+    // is enough
     if (write_push) begin
-      write_address[write_slot]   <= push_address;
-      write_data[write_slot]      <= push_data;
-      write_final[write_slot]     <= push_final;
-      write_set_valid[write_slot] <= push_set_valid;
-      write_walker[write_slot]    <= ref_walker;
-      write_context[write_slot]   <= ref_context;
-      write_phase[write_slot]     <= ref_phase;
+      write_address   <= push_address;
+      write_data      <= push_data;
+      write_final     <= push_final;
+      write_set_valid <= push_set_valid;
+      write_walker    <= ref_walker;
+      write_context   <= ref_context;
+      write_phase     <= ref_phase;
     end
   end
 
@@ -1075,7 +1051,7 @@ module pilot_estimator (
   // stage and failure pulse has finished, also after the symbol's cells have left the
   // CORDIC. The SRAM enables are included because each macro acts one edge after them.
   assign estimator_busy = start_seen || |walk_active || |history_busy || |list_tag_valid
-    || |history_tag_valid || list_enable || history_enable || |write_valid
+    || |history_tag_valid || list_enable || history_enable || write_valid
     || ref_valid || unwrap_valid || product_valid || sum_valid
     || fit1_valid || fit2_valid || fit3_valid || estimate_valid
     || |fail_pending || estimate_failed || list_host_done;
