@@ -124,17 +124,16 @@ module reg_file #(
 
   // Read data
   // The read multiplexer gathers status from every unit across the die, so it is split over
-  // two cycles: each group's word is registered first, then the group is chosen.
+  // two cycles: the global and per-standard word and the per-context word are registered
+  // first, then one of them is chosen.
   logic [31:0] control_read;
   logic [31:0] standard_read;
-  logic [31:0] config_read;
-  logic [31:0] status_read;
-  logic [31:0] control_read_stage;
-  logic [31:0] standard_read_stage;
-  logic [31:0] config_read_stage;
-  logic [31:0] status_read_stage;
-  logic [1:0]  read_group;
-  logic [1:0]  read_group_stage;
+  logic [15:0][31:0] context_words;
+  logic [31:0] context_read;
+  logic [31:0] local_read_stage;
+  logic [31:0] context_read_stage;
+  logic        context_group;
+  logic        context_group_stage;
   logic [31:0] register_read;
 
   always_comb begin
@@ -167,55 +166,41 @@ module reg_file #(
     end
   end
 
+  // Each context's word is chosen first, so one multiplexer over the contexts serves both
+  // the configuration and the status. Only CTX_STATE is read here: the other status words
+  // are read through the loop filters, and a write to them, which is ignored, comes here.
   always_comb begin
-    case (context_word)
-      2'd0: config_read = {context_guard_ratio[context_index], 14'd0, context_standard[context_index], context_enable[context_index]};
-      2'd1: config_read = context_threshold[context_index];
-      2'd2: config_read = context_gains[context_index];
-      default: config_read = '0;
-    endcase
-  end
-
-  // Only CTX_STATE is read here. The other status words are read through the loop filters,
-  // and a write to them, which is ignored, comes here.
-  assign status_read = context_word == 2'd0 ? status_state[context_index] : '0;
-
-  always_comb begin
-    if (select_context_status) begin
-      read_group = 2'd3;
-    end else if (select_context_config) begin
-      read_group = 2'd2;
-    end else if (select_standard) begin
-      read_group = 2'd1;
-    end else begin
-      read_group = 2'd0;
+    for (int c = 0; c < 16; c++) begin
+      if (select_context_status) begin
+        context_words[c] = context_word == 2'd0 ? status_state[c] : '0;
+      end else begin
+        case (context_word)
+          2'd0: context_words[c] = {context_guard_ratio[c], 14'd0, context_standard[c], context_enable[c]};
+          2'd1: context_words[c] = context_threshold[c];
+          2'd2: context_words[c] = context_gains[c];
+          default: context_words[c] = '0;
+        endcase
+      end
     end
   end
 
+  assign context_read = context_words[context_index];
+  assign context_group = select_context_status || select_context_config;
+
+  // The global and per-standard words never overlap, so they share one register
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      control_read_stage <= '0;
-      standard_read_stage <= '0;
-      config_read_stage <= '0;
-      status_read_stage <= '0;
-      read_group_stage <= '0;
+      local_read_stage <= '0;
+      context_read_stage <= '0;
+      context_group_stage <= 1'b0;
     end else if (state == HOST_REGISTER) begin
-      control_read_stage <= control_read;
-      standard_read_stage <= standard_read;
-      config_read_stage <= config_read;
-      status_read_stage <= status_read;
-      read_group_stage <= read_group;
+      local_read_stage <= control_read | standard_read;
+      context_read_stage <= context_read;
+      context_group_stage <= context_group;
     end
   end
 
-  always_comb begin
-    case (read_group_stage)
-      2'd0: register_read = control_read_stage;
-      2'd1: register_read = standard_read_stage;
-      2'd2: register_read = config_read_stage;
-      default: register_read = status_read_stage;
-    endcase
-  end
+  assign register_read = context_group_stage ? context_read_stage : local_read_stage;
 
   // Access sequence
   // The offer on a unit's host port is gated by the synchronized request itself, so no unit
