@@ -141,11 +141,6 @@ module loop_filters (
   logic [1:0][2:0]         slot_received;
   logic [1:0][2:0]         slot_writes;
   logic [1:0]              slot_estimate;
-  logic [1:0][15:0]        slot_estimate_phase;
-  logic [1:0][23:0]        slot_estimate_slope;
-  logic [1:0][15:0]        slot_estimate_advance;
-  logic [1:0]              slot_estimate_advance_valid;
-  logic [1:0]              slot_estimate_incoherent;
 
   logic              start;
   logic              start_slot;
@@ -294,20 +289,16 @@ module loop_filters (
       start_update[1] = 1'b1;
     end
     update_slot = start_update[1];
-    if (slot_estimate[update_slot]) begin
-      update_phase         = slot_estimate_phase[update_slot];
-      update_slope         = slot_estimate_slope[update_slot];
-      update_advance       = slot_estimate_advance[update_slot];
-      update_advance_valid = slot_estimate_advance_valid[update_slot];
-      update_incoherent    = slot_estimate_incoherent[update_slot];
-    end else begin
-      update_phase         = estimate_phase;
-      update_slope         = estimate_slope;
-      update_advance       = estimate_advance;
-      update_advance_valid = estimate_advance_valid;
-      update_incoherent    = estimate_incoherent;
-    end
   end
+
+  // A slot that is not ready when its estimate comes takes it later from the estimator,
+  // which holds it. The next estimate belongs to a later symbol, whose pilots come after
+  // this one's, and by then the slot has loaded or been forwarded its state.
+  assign update_phase         = estimate_phase;
+  assign update_slope         = estimate_slope;
+  assign update_advance       = estimate_advance;
+  assign update_advance_valid = estimate_advance_valid;
+  assign update_incoherent    = estimate_incoherent;
 
   // The predicted advance is trusted only once the loops have left their acquisition gains
   assign update_coast = update_incoherent && slot_loop[update_slot].count >= slot_gains[update_slot][31:24];
@@ -468,13 +459,6 @@ module loop_filters (
         end
       end
       slot_guard_term[s] <= 16'($signed(slot_offset[s]) * $signed({1'b0, slot_guard_ratio[s]}));
-      if (estimate_valid && estimate_bank == 1'(s)) begin
-        slot_estimate_phase[s]         <= estimate_phase;
-        slot_estimate_slope[s]         <= estimate_slope;
-        slot_estimate_advance[s]       <= estimate_advance;
-        slot_estimate_advance_valid[s] <= estimate_advance_valid;
-        slot_estimate_incoherent[s]    <= estimate_incoherent;
-      end
     end
   end
 
@@ -856,6 +840,25 @@ module loop_filters (
       end
       if (write_want && slot_writes[write_slot] == 3'd2) begin
         status_known[slot_context[write_slot]] <= 1'b1;
+      end
+    end
+  end
+
+  // Update checks
+  // They also wait for a reset, because a simulation that starts from random register
+  // values can show reset_n high before the reset has acted.
+  bit reset_seen;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_n && reset_seen) begin
+      for (int s = 0; s < 2; s++) begin
+        held_estimate_kept: assert (!(estimate_valid && slot_estimate[s] && slot_state[s] != SLOT_IDLE && !slot_failed[s]));
       end
     end
   end

@@ -1035,15 +1035,19 @@ module pilot_estimator (
     slope_plus  = fit3_t_m1 >>> fit3_shift;
     slope_minus = fit3_u_m2 >>> fit3_shift;
     phase_minus = fit3_t_m2 >>> fit3_shift;
-    estimate_bank          <= fit3_walker;
-    estimate_context       <= fit3_context;
-    estimate_advance_valid <= fit3_advance_valid;
-    estimate_tmcc_valid    <= fit3_tmcc_valid;
-    estimate_tmcc_bit      <= fit3_tmcc_bit;
-    estimate_incoherent    <= fit3_incoherent;
-    estimate_slope         <= slope_plus[23:0] - slope_minus[23:0];
-    estimate_phase         <= fit3_u_m3[29:14] - phase_minus[15:0];
-    estimate_advance       <= fit3_h_m4[26:11];
+    // The estimate is held until the next one, because a slot that is still loading or
+    // waiting for its state takes it later.
+    if (fit3_valid) begin
+      estimate_bank          <= fit3_walker;
+      estimate_context       <= fit3_context;
+      estimate_advance_valid <= fit3_advance_valid;
+      estimate_tmcc_valid    <= fit3_tmcc_valid;
+      estimate_tmcc_bit      <= fit3_tmcc_bit;
+      estimate_incoherent    <= fit3_incoherent;
+      estimate_slope         <= slope_plus[23:0] - slope_minus[23:0];
+      estimate_phase         <= fit3_u_m3[29:14] - phase_minus[15:0];
+      estimate_advance       <= fit3_h_m4[26:11];
+    end
   end
 
   // Clock demand
