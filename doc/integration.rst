@@ -23,9 +23,10 @@ was: the frozen check of the ECO level holds the ports, the pin shapes and
 their order, the outline, the place of every 1.1 cell but three that
 setup repair resized and seated again, and the clock tree of every 1.1
 register to the 1.1 database, so the LEF's pins and the pin table below
-still hold. ``make eco-views`` builds the views of release 1.3 from the
-ECO database into ``build/eco1/pd/views/``, and ``make eco-check-views``
-checks them as for 1.1. What moves is inside: the cell count, the scan
+still hold. At the release commit (tag ``v1.3``), ``make eco-views``
+builds the views of release 1.3 from the ECO database into
+``build/eco1/pd/views/``, and ``make eco-check-views`` checks them as for
+1.1. The head of the tree no longer has these targets. What moves is inside: the cell count, the scan
 chains (each gains about 45 flops), the timing models' figures and the
 clock arrivals at the new registers. In run 024 the ECO level's netlist
 holds the cones of 317 changed and 364 new registers, with 5,300 cells
@@ -686,5 +687,6 @@ The open rows of *Saloum-SYNC design review* are these:
   until the core reset (row 36), a start or counted run of a context in
   the cycle in which its search's count is applied is lost, so the count
   is one short (row 37), and a sync-word match in the cycle of a restart
-  still moves the count (row 38). The specification states each as a miss
-  of the ECO's RTL.
+  still moves the count (row 38). Release 2.0's RTL corrects all three, and
+  also a start of the searched context just before its result, which could
+  stop every context (row 42).

@@ -2,13 +2,16 @@
 // Each bank has a slot that loads its context's four loop-state words when
 // the symbol's first cell leaves the CORDIC, or takes them from the other
 // slot when that slot holds an update of the same context still to be
-// written back. The estimate runs down a seven-stage update, the angle and
-// slope go to the rotator from the second stage, and the new state is
-// written back in place and then to the loop-state store. The phase advance
+// written back. The estimate runs down a seven-stage update that works on
+// the slot in place: the second stage replaces the predictions with this
+// symbol's angle and slope, which go to the rotator, and the sixth writes
+// the new state, which then goes to the loop-state store. The phase advance
 // that the loops predict for the latest symbol goes to the estimator for its
 // TMCC decision. A symbol that the estimator finds incoherent, once the loops
 // run on their tracking gains, coasts: its errors are taken as zero and it
-// sends nothing new west.
+// sends nothing new west. The host's status words are read from the store,
+// in a cycle in which no update is in flight, so a read sees every update
+// that has finished and none in part.
 module loop_filters (
   input  logic        clk,
   input  logic        reset_n,
@@ -61,10 +64,16 @@ module loop_filters (
   output logic [23:0] corr_freq,
   output logic [23:0] corr_drift,
 
+  // host status reads
+  input  logic        status_host_request,
+  input  logic [3:0]  status_host_context,
+  input  logic [1:0]  status_host_word,
+  output logic        status_host_taken,
+  output logic        status_host_done,
+  output logic [31:0] status_host_read_data,
+
   // status
-  output logic [15:0][23:0] status_freq,
-  output logic [15:0][23:0] status_drift,
-  output logic [15:0][31:0] status_phase,
+  output logic [15:0][15:0] context_slope,
   output logic [15:0]       context_tracking_gains,
   output logic [15:0]       context_incoherent,
   output logic              loops_busy
@@ -92,6 +101,7 @@ module loop_filters (
     logic [23:0] west_drift;
     logic [23:0] pending_frequency;
     logic [23:0] pending_drift;
+    logic [15:0] common_phase;
   } loop_state_t;
 
   function automatic logic [23:0] saturate24(input logic signed [33:0] value);
@@ -131,11 +141,6 @@ module loop_filters (
   logic [1:0][2:0]         slot_received;
   logic [1:0][2:0]         slot_writes;
   logic [1:0]              slot_estimate;
-  logic [1:0][15:0]        slot_estimate_phase;
-  logic [1:0][23:0]        slot_estimate_slope;
-  logic [1:0][15:0]        slot_estimate_advance;
-  logic [1:0]              slot_estimate_advance_valid;
-  logic [1:0]              slot_estimate_incoherent;
 
   logic              start;
   logic              start_slot;
@@ -151,7 +156,7 @@ module loop_filters (
   logic              update_slot;
   logic              forward;
   logic              forward_slot;
-  loop_state_t       forward_loop;
+  logic [1:0]        take_other;
 
   // Loop-state store port
   logic              write_want;
@@ -168,6 +173,13 @@ module loop_filters (
   logic [2:0]        read_tag_slot;
   logic [2:0][1:0]   read_tag_word;
 
+  // Host status reads
+  logic              update_quiet;
+  logic              status_issue;
+  logic              status_serviced;
+  logic [2:0]        status_tag;
+  logic [15:0]       status_known;
+
   // Update pipeline
   logic              u1_valid;
   logic              u1_slot;
@@ -179,13 +191,9 @@ module loop_filters (
   logic [15:0]       u1_advance;
   logic              u1_advance_valid;
   logic              u1_coast;
-  logic [23:0]       u1_measured_phase;
-  logic [31:0]       u1_measured_slope;
   logic              u2_valid;
   logic              u2_slot;
   logic [3:0]        u2_gain_frequency;
-  logic [23:0]       u2_theta;
-  logic [31:0]       u2_sigma;
   logic signed [24:0] u2_frequency_error;
   logic              u2_frequency_update;
   logic [23:0]       u2_drift;
@@ -197,8 +205,6 @@ module loop_filters (
   logic              u7_coast;
   logic              u3_valid;
   logic              u3_slot;
-  logic [23:0]       u3_theta;
-  logic [31:0]       u3_sigma;
   logic [23:0]       u3_frequency;
   logic [23:0]       u3_drift_landed;
   logic              u3_land;
@@ -206,8 +212,6 @@ module loop_filters (
   logic [3:0]        u3_hold;
   logic              u4_valid;
   logic              u4_slot;
-  logic [23:0]       u4_theta;
-  logic [31:0]       u4_sigma;
   logic [23:0]       u4_frequency;
   logic [23:0]       u4_drift;
   logic [23:0]       u4_west_drift;
@@ -215,8 +219,6 @@ module loop_filters (
   logic [3:0]        u4_hold;
   logic              u5_valid;
   logic              u5_slot;
-  logic [23:0]       u5_theta;
-  logic [31:0]       u5_sigma;
   logic [23:0]       u5_frequency;
   logic [23:0]       u5_drift;
   logic [23:0]       u5_west_frequency;
@@ -226,8 +228,6 @@ module loop_filters (
   logic [3:0]        u5_hold;
   logic              u6_valid;
   logic              u6_slot;
-  logic [23:0]       u6_theta;
-  logic [31:0]       u6_slope_next;
   logic [23:0]       u6_frequency;
   logic [23:0]       u6_drift;
   logic [23:0]       u6_west_frequency;
@@ -236,9 +236,12 @@ module loop_filters (
   logic [23:0]       u6_pending_drift;
   logic [3:0]        u6_hold;
   logic [15:0]       u6_status_slope;
+  logic [23:0]       theta;
+  logic [31:0]       sigma;
+  loop_state_t       next_loop;
   logic              u7_valid;
   logic              u7_slot;
-  loop_state_t       u7_loop;
+  logic              u7_reported;
 
   logic [3:0]        delay_minus_one;
   logic              advance_slot;
@@ -252,7 +255,6 @@ module loop_filters (
   always_comb begin
     forward = 1'b0;
     forward_slot = 1'b0;
-    forward_loop = u7_loop;
     if (u7_valid && slot_state[1-u7_slot] == SLOT_WAITING) begin
       forward = 1'b1;
       forward_slot = !u7_slot;
@@ -261,8 +263,16 @@ module loop_filters (
       if (slot_failed[s] && slot_state[s] == SLOT_READY && slot_state[1-s] == SLOT_WAITING) begin
         forward = 1'b1;
         forward_slot = 1'(1 - s);
-        forward_loop = slot_loop[s];
       end
+    end
+  end
+
+  // A slot takes the other slot's state at a start behind it or at a forward
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      take_other[s] = start && start_slot == 1'(s) && start_other_match
+          && (slot_state[1-s] == SLOT_WRITING || (u7_valid && u7_slot == 1'(1 - s)))
+        || !(start && start_slot == 1'(s)) && forward && forward_slot == 1'(s);
     end
   end
 
@@ -279,20 +289,16 @@ module loop_filters (
       start_update[1] = 1'b1;
     end
     update_slot = start_update[1];
-    if (slot_estimate[update_slot]) begin
-      update_phase         = slot_estimate_phase[update_slot];
-      update_slope         = slot_estimate_slope[update_slot];
-      update_advance       = slot_estimate_advance[update_slot];
-      update_advance_valid = slot_estimate_advance_valid[update_slot];
-      update_incoherent    = slot_estimate_incoherent[update_slot];
-    end else begin
-      update_phase         = estimate_phase;
-      update_slope         = estimate_slope;
-      update_advance       = estimate_advance;
-      update_advance_valid = estimate_advance_valid;
-      update_incoherent    = estimate_incoherent;
-    end
   end
+
+  // A slot that is not ready when its estimate comes takes it later from the estimator,
+  // which holds it. The next estimate belongs to a later symbol, whose pilots come after
+  // this one's, and by then the slot has loaded or been forwarded its state.
+  assign update_phase         = estimate_phase;
+  assign update_slope         = estimate_slope;
+  assign update_advance       = estimate_advance;
+  assign update_advance_valid = estimate_advance_valid;
+  assign update_incoherent    = estimate_incoherent;
 
   // The predicted advance is trusted only once the loops have left their acquisition gains
   assign update_coast = update_incoherent && slot_loop[update_slot].count >= slot_gains[update_slot][31:24];
@@ -368,7 +374,7 @@ module loop_filters (
             end
             SLOT_UPDATING: begin
               if (u7_valid && u7_slot == 1'(s)) begin
-                slot_state[s] <= slot_discard[s] ? SLOT_IDLE : SLOT_WRITING;
+                slot_state[s] <= u7_reported ? SLOT_WRITING : SLOT_IDLE;
               end
             end
             SLOT_WRITING: begin
@@ -393,7 +399,7 @@ module loop_filters (
             state_valid[c] <= 1'b1;
           end
           if (u7_valid && !slot_discard[u7_slot] && slot_context[u7_slot] == 4'(c)) begin
-            context_tracking_gains[c] <= u7_loop.count >= slot_gains[u7_slot][31:24];
+            context_tracking_gains[c] <= slot_loop[u7_slot].count >= slot_gains[u7_slot][31:24];
             context_incoherent[c] <= u7_coast;
           end
         end
@@ -404,25 +410,25 @@ module loop_filters (
   // Slot data
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
+      if (take_other[s]) begin
+        slot_loop[s] <= slot_loop[1-s];
+      end
       if (start && start_slot == 1'(s)) begin
         slot_context[s]     <= cell_context;
         slot_offset[s]      <= context_offset[cell_context];
         slot_guard_ratio[s] <= context_guard_ratio[cell_context];
         slot_gains[s]       <= context_gains[cell_context];
         slot_delay[s]       <= resampler_delay;
-        if (start_other_match && slot_state[1-s] == SLOT_WRITING) begin
-          slot_loop[s] <= slot_loop[1-s];
-        end else if (start_other_match && u7_valid && u7_slot == 1'(1 - s)) begin
-          slot_loop[s] <= u7_loop;
-        end else if (!state_valid[cell_context]) begin
+        if (!take_other[s] && !state_valid[cell_context]) begin
           slot_loop[s] <= '0;
         end
       end else begin
-        if (forward && forward_slot == 1'(s)) begin
-          slot_loop[s] <= forward_loop;
+        if (u1_valid && u1_slot == 1'(s)) begin
+          slot_loop[s].phase <= theta;
+          slot_loop[s].slope <= sigma;
         end
-        if (u7_valid && u7_slot == 1'(s)) begin
-          slot_loop[s] <= u7_loop;
+        if (u6_valid && u6_slot == 1'(s)) begin
+          slot_loop[s] <= next_loop;
         end
         if (read_tag_valid[2] && read_tag_slot[2] == 1'(s) && slot_state[s] == SLOT_LOADING) begin
           case (read_tag_word[2])
@@ -440,6 +446,7 @@ module loop_filters (
             2'd2: begin
               slot_loop[s].west_frequency <= state_capture[23:0];
               slot_loop[s].west_drift     <= state_capture[47:24];
+              slot_loop[s].common_phase   <= state_capture[63:48];
             end
             default: begin
               slot_loop[s].pending_frequency <= state_capture[23:0];
@@ -452,13 +459,6 @@ module loop_filters (
         end
       end
       slot_guard_term[s] <= 16'($signed(slot_offset[s]) * $signed({1'b0, slot_guard_ratio[s]}));
-      if (estimate_valid && estimate_bank == 1'(s)) begin
-        slot_estimate_phase[s]         <= estimate_phase;
-        slot_estimate_slope[s]         <= estimate_slope;
-        slot_estimate_advance[s]       <= estimate_advance;
-        slot_estimate_advance_valid[s] <= estimate_advance_valid;
-        slot_estimate_incoherent[s]    <= estimate_incoherent;
-      end
     end
   end
 
@@ -500,15 +500,39 @@ module loop_filters (
     end
   end
 
+  // Host reads wait for the loads, and for every update and write-back to finish
+  always_comb begin
+    update_quiet = 1'b1;
+    for (int s = 0; s < 2; s++) begin
+      if (slot_state[s] == SLOT_UPDATING || slot_state[s] == SLOT_WRITING) begin
+        update_quiet = 1'b0;
+      end
+    end
+  end
+
+  assign status_issue = status_host_request && !status_serviced && !(|status_tag) && !status_host_done && !read_want && update_quiet;
+  // Taken pulse for the register file, one cycle after the issuing edge
+  assign status_host_taken = status_tag[0];
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      store_enable   <= 1'b0;
-      store_write    <= 1'b0;
-      read_tag_valid <= '0;
+      store_enable    <= 1'b0;
+      store_write     <= 1'b0;
+      read_tag_valid  <= '0;
+      status_tag      <= '0;
+      status_serviced <= 1'b0;
+      status_host_done <= 1'b0;
     end else begin
-      store_enable   <= write_want || read_want;
-      store_write    <= write_want;
-      read_tag_valid <= {read_tag_valid[1:0], read_want};
+      store_enable    <= write_want || read_want || status_issue;
+      store_write     <= write_want;
+      read_tag_valid  <= {read_tag_valid[1:0], read_want};
+      status_tag      <= {status_tag[1:0], status_issue};
+      status_host_done <= status_tag[2];
+      if (status_tag[2]) begin
+        status_serviced <= 1'b1;
+      end else if (!status_host_request) begin
+        status_serviced <= 1'b0;
+      end
     end
   end
 
@@ -522,9 +546,11 @@ module loop_filters (
       case (slot_writes[write_slot][1:0])
         2'd0: store_write_data <= {7'd0, written.primed, written.slope, written.phase};
         2'd1: store_write_data <= {4'd0, written.count, written.hold, written.drift, written.frequency};
-        2'd2: store_write_data <= {16'd0, written.west_drift, written.west_frequency};
+        2'd2: store_write_data <= {written.common_phase, written.west_drift, written.west_frequency};
         default: store_write_data <= {16'd0, written.pending_drift, written.pending_frequency};
       endcase
+    end else if (status_issue) begin
+      store_address <= {status_host_context, 2'd2};
     end else begin
       store_address <= {slot_context[read_slot], slot_reads[read_slot][1:0]};
     end
@@ -541,6 +567,19 @@ module loop_filters (
 
   always_ff @(posedge clk) begin
     state_capture <= store_read_data;
+  end
+
+  // Status word for the host
+  // The store keeps its words through a core reset, so a context that has written no
+  // state since then reads 0, as a cleared register would.
+  always_ff @(posedge clk) begin
+    if (status_tag[2]) begin
+      case (status_host_word)
+        2'd1: status_host_read_data <= {8'd0, status_known[status_host_context] ? state_capture[23:0] : 24'd0};
+        2'd2: status_host_read_data <= {8'd0, status_known[status_host_context] ? state_capture[47:24] : 24'd0};
+        default: status_host_read_data <= {context_slope[status_host_context], status_known[status_host_context] ? state_capture[63:48] : 16'd0};
+      endcase
+    end
   end
 
   // Update stage 1: errors against the prediction
@@ -567,10 +606,9 @@ module loop_filters (
       u1_gain_frequency <= gains[19:16];
       u1_gain_drift     <= gains[23:20];
     end
-    u1_measured_phase <= {update_phase, 8'd0};
-    u1_measured_slope <= {update_slope, 8'd0};
-    u1_phase_error    <= update_coast ? 24'd0 : {update_phase, 8'd0} - loop.phase;
-    u1_slope_error    <= update_coast ? 32'd0 : {update_slope, 8'd0} - loop.slope;
+    // An unprimed slot holds zero predictions, so its errors are the measurements
+    u1_phase_error    <= update_coast && loop.primed ? 24'd0 : {update_phase, 8'd0} - loop.phase;
+    u1_slope_error    <= update_coast && loop.primed ? 32'd0 : {update_slope, 8'd0} - loop.slope;
     u1_advance        <= update_advance - slot_guard_term[update_slot];
     u1_advance_valid  <= update_advance_valid && !update_coast;
     u1_coast          <= update_coast;
@@ -585,18 +623,28 @@ module loop_filters (
     end
   end
 
+  // The slot keeps this symbol's angle and slope in place of its predictions, which no
+  // later stage reads, until stage 6 writes the new state.
+  always_comb begin
+    loop_state_t loop;
+    loop = slot_loop[u1_slot];
+    if (loop.primed) begin
+      theta = loop.phase + 24'($signed(u1_phase_error) >>> u1_gain_phase);
+      sigma = loop.slope + 32'($signed(u1_slope_error) >>> u1_gain_phase);
+    end else begin
+      theta = u1_phase_error;
+      sigma = u1_slope_error;
+    end
+  end
+
   always_ff @(posedge clk) begin
     loop_state_t loop;
     loop = slot_loop[u1_slot];
     u2_slot           <= u1_slot;
     u2_gain_frequency <= u1_gain_frequency;
     if (loop.primed) begin
-      u2_theta <= loop.phase + 24'($signed(u1_phase_error) >>> u1_gain_phase);
-      u2_sigma <= loop.slope + 32'($signed(u1_slope_error) >>> u1_gain_phase);
       u2_drift <= saturate24(34'($signed(loop.drift)) + 34'($signed(u1_slope_error) >>> u1_gain_drift));
     end else begin
-      u2_theta <= u1_measured_phase;
-      u2_sigma <= u1_measured_slope;
       u2_drift <= loop.drift;
     end
     u2_frequency_error  <= 25'($signed({u1_advance, 8'd0})) - 25'($signed(loop.frequency));
@@ -607,8 +655,8 @@ module loop_filters (
   assign rotation_valid = u2_valid;
   assign rotation_bank = u2_slot;
   assign rotation_context = slot_context[u2_slot];
-  assign rotation_phase = u2_theta[23:8];
-  assign rotation_slope = u2_sigma[31:8];
+  assign rotation_phase = slot_loop[u2_slot].phase[23:8];
+  assign rotation_slope = slot_loop[u2_slot].slope[31:8];
 
   // Update stage 3: frequency, landing of the drift correction
   assign delay_minus_one = (slot_delay[u2_slot] == 4'd0) ? 4'd0 : slot_delay[u2_slot] - 4'd1;
@@ -626,8 +674,6 @@ module loop_filters (
     logic [3:0] hold_after;
     loop = slot_loop[u2_slot];
     u3_slot  <= u2_slot;
-    u3_theta <= u2_theta;
-    u3_sigma <= u2_sigma;
     if (u2_frequency_update) begin
       u3_frequency <= loop.frequency + 24'(u2_frequency_error >>> u2_gain_frequency);
     end else begin
@@ -658,8 +704,6 @@ module loop_filters (
     loop_state_t loop;
     loop = slot_loop[u3_slot];
     u4_slot  <= u3_slot;
-    u4_theta <= u3_theta;
-    u4_sigma <= u3_sigma;
     u4_send  <= u3_send;
     u4_hold  <= u3_hold;
     u4_coast <= u3_coast;
@@ -689,8 +733,6 @@ module loop_filters (
     loop_state_t loop;
     loop = slot_loop[u4_slot];
     u5_slot          <= u4_slot;
-    u5_theta         <= u4_theta;
-    u5_sigma         <= u4_sigma;
     u5_send          <= u4_send;
     u5_hold          <= u4_hold;
     u5_coast         <= u4_coast;
@@ -723,15 +765,12 @@ module loop_filters (
     loop_state_t loop;
     loop = slot_loop[u5_slot];
     u6_slot           <= u5_slot;
-    u6_theta          <= u5_theta;
     u6_drift          <= u5_drift;
     u6_hold           <= u5_hold;
     u6_coast          <= u5_coast;
     u6_west_frequency <= u5_west_frequency;
     u6_west_drift     <= u5_west_drift;
     u6_pending_drift  <= u5_pending_drift;
-    u6_slope_next     <= u5_sigma + 32'($signed(u5_drift));
-    u6_status_slope   <= saturate16(19'($signed(u5_sigma) >>> 13));
     if (u5_send) begin
       u6_pending_frequency <= u5_west_frequency - loop.west_frequency;
     end else begin
@@ -763,37 +802,67 @@ module loop_filters (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The slot holds theta and sigma here, and takes the new state at this edge
+  always_comb begin
     loop_state_t loop;
     loop = slot_loop[u6_slot];
+    next_loop.phase             = loop.phase + u6_frequency + {slot_guard_term[u6_slot], 8'd0};
+    next_loop.slope             = loop.slope + 32'($signed(u6_drift));
+    next_loop.primed            = 1'b1;
+    next_loop.frequency         = u6_frequency;
+    next_loop.drift             = u6_drift;
+    next_loop.hold              = u6_hold;
+    next_loop.count             = (loop.count == 8'hFF) ? 8'hFF : loop.count + 8'd1;
+    next_loop.west_frequency    = u6_west_frequency;
+    next_loop.west_drift        = u6_west_drift;
+    next_loop.pending_frequency = u6_pending_frequency;
+    next_loop.pending_drift     = u6_pending_drift;
+    next_loop.common_phase      = loop.phase[23:8];
+    u6_status_slope             = saturate16(19'($signed(loop.slope) >>> 13));
+  end
+
+  always_ff @(posedge clk) begin
     u7_slot <= u6_slot;
     u7_coast <= u6_coast;
-    u7_loop.phase             <= u6_theta + u6_frequency + {slot_guard_term[u6_slot], 8'd0};
-    u7_loop.slope             <= u6_slope_next;
-    u7_loop.primed            <= 1'b1;
-    u7_loop.frequency         <= u6_frequency;
-    u7_loop.drift             <= u6_drift;
-    u7_loop.hold              <= u6_hold;
-    u7_loop.count             <= (loop.count == 8'hFF) ? 8'hFF : loop.count + 8'd1;
-    u7_loop.west_frequency    <= u6_west_frequency;
-    u7_loop.west_drift        <= u6_west_drift;
-    u7_loop.pending_frequency <= u6_pending_frequency;
-    u7_loop.pending_drift     <= u6_pending_drift;
+    u7_reported <= !slot_discard[u6_slot];
   end
 
   // Status of each context, kept across acquisitions
+  // An update that is reported here is also written back, even when a restart discards
+  // it in the next cycle, because the host reads its words from the store.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      status_freq  <= '0;
-      status_drift <= '0;
-      status_phase <= '0;
-    end else if (u6_valid && !slot_discard[u6_slot]) begin
-      status_freq[slot_context[u6_slot]]  <= u6_west_frequency;
-      status_drift[slot_context[u6_slot]] <= u6_west_drift;
-      status_phase[slot_context[u6_slot]] <= {u6_status_slope, u6_theta[23:8]};
+      context_slope <= '0;
+      status_known  <= '0;
+    end else begin
+      if (u6_valid && !slot_discard[u6_slot]) begin
+        context_slope[slot_context[u6_slot]] <= u6_status_slope;
+      end
+      if (write_want && slot_writes[write_slot] == 3'd2) begin
+        status_known[slot_context[write_slot]] <= 1'b1;
+      end
     end
   end
 
-  assign loops_busy = slot_state[0] != SLOT_IDLE || slot_state[1] != SLOT_IDLE || |read_tag_valid || u1_valid || u2_valid || u3_valid || u4_valid || u5_valid || u6_valid || u7_valid || corr_valid;
+  // Update checks
+  // They also wait for a reset, because a simulation that starts from random register
+  // values can show reset_n high before the reset has acted.
+  bit reset_seen;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_n && reset_seen) begin
+      for (int s = 0; s < 2; s++) begin
+        held_estimate_kept: assert (!(estimate_valid && slot_estimate[s] && slot_state[s] != SLOT_IDLE && !slot_failed[s]));
+      end
+    end
+  end
+
+  assign loops_busy = slot_state[0] != SLOT_IDLE || slot_state[1] != SLOT_IDLE || |read_tag_valid || |status_tag || status_host_done || u1_valid || u2_valid || u3_valid || u4_valid || u5_valid || u6_valid || u7_valid || corr_valid;
 
 endmodule

@@ -28,6 +28,7 @@ module sequencer #(
   output logic        grant_bank,
   input  logic        take_valid,
   input  logic        take_end,
+  input  logic        take_end_bank,
   input  logic        taken_burst_next,
   input  logic        flag_overrun,
   input  logic        flag_no_start,
@@ -35,6 +36,7 @@ module sequencer #(
 
   // CORDIC output
   input  logic        cell_valid,
+  input  logic        cell_start,
   input  logic        cell_bank,
   input  logic [8:0]  cell_carrier,
   input  logic        cell_end,
@@ -165,6 +167,9 @@ module sequencer #(
   logic [1:0]       bank_count_zero;
   logic [1:0]       bank_ruled_out;
   logic [1:0]       bank_candidate;
+  logic [1:0]       bank_ended;
+  logic [1:0]       bank_run_later;
+  logic [1:0]       bank_run_now;
 
   // Search state
   search_state_t    search_state;
@@ -326,8 +331,7 @@ module sequencer #(
   assign start_count = lost_before_start ? lost_position_twice : start_position;
 
   assign start_of_searched_context = start_request && search_state != SEARCH_IDLE && start_context == search_context;
-  assign lost_of_searched_context = lost_start_local && (search_state == SEARCH_RUN || search_state == SEARCH_APPLY)
-    && lost_context_local == search_context;
+  assign lost_of_searched_context = lost_start_local && search_state != SEARCH_IDLE && lost_context_local == search_context;
 
   // First output carrier of each bank, where the rotator starts reading
   logic [1:0][10:0] bank_read_start;
@@ -354,27 +358,38 @@ module sequencer #(
     && (acquired[end_context] || !outranked[end_context]);
 
   // The end token trails the next start cell through the CORDIC, so the context's next
-  // burst may already have been granted when the search is armed.
+  // burst may already have been granted when the search is armed. A run of the context that
+  // ended after the burst can have been counted by then too.
   logic       end_later_symbol;
+  logic       end_later_run;
   logic [7:0] end_frame_length;
 
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      bank_run_now[bank] = lost_start_local && lost_context_local == bank_context[bank]
+        && bank_ended[bank] && bank_filling[bank];
+    end
+  end
+
   assign end_later_symbol = bank_superseded[cell_end_bank] || start_request && start_context == end_context;
+  assign end_later_run = bank_run_later[cell_end_bank] || bank_run_now[cell_end_bank];
   assign end_frame_length = standard_frame_length[bank_standard[cell_end_bank]];
 
   // Search result
   // The result is applied in a cycle after done, from offset comparisons registered at
   // done, to keep the context lookups and the state update in separate cycles. It waits
-  // out a cycle with a grant to context 0 or 1, so the positions below need no bypass.
-  // An acquisition search whose context has meanwhile followed its diversity partner
-  // changes nothing.
+  // out a cycle with a grant to context 0 or 1, and the seven cycles after a start of the
+  // searched pair (result_wait). An acquisition search whose context has meanwhile followed
+  // its diversity partner changes nothing.
   logic       result_done;
   logic       result_valid;
   logic       result_taken;
   logic       result_hold;
+  logic [2:0] result_wait;
   logic [7:0] result_frame_length;
 
   assign result_done = search_done && search_state == SEARCH_RUN;
-  assign result_hold = start_request && start_context < 4'd2;
+  assign result_hold = start_request && start_context < 4'd2 || result_wait != 3'd0;
   assign result_valid = search_state == SEARCH_APPLY && !result_hold;
   assign result_taken = result_valid && last_found && result_new_offset;
   assign result_frame_length = standard_frame_length[search_standard];
@@ -404,9 +419,11 @@ module sequencer #(
   // cycle later, and waits out a cycle in which context 0 or 1 starts or counts a run, so
   // its count needs no bypass. Bursts of the pair that start less than 2,048 cycles apart
   // are the two branches of one symbol, so the partner's latest symbol is the confirmed
-  // branch's latest one, the one after it, or the one before it.
+  // branch's latest one, the one after it, or the one before it. The partner acquires, so
+  // it also waits out the seven cycles after a start of the pair, as the result does.
   logic       follow_pending;
   logic       follow_source;
+  logic [2:0] follow_wait;
   logic       follow_hold;
   logic       follow_valid;
   logic [3:0] partner;
@@ -419,7 +436,8 @@ module sequencer #(
   assign source = {3'd0, follow_source};
   assign partner = {3'd0, !follow_source};
   assign follow_hold = start_request && start_context < 4'd2
-    || lost_start_local && lost_context_local < 4'd2;
+    || lost_start_local && lost_context_local < 4'd2
+    || follow_wait != 3'd0;
   assign follow_valid = follow_pending && !follow_hold;
   assign source_length = standard_frame_length[1'b0];
   assign partner_latest = pair_latest == partner[0];
@@ -432,13 +450,34 @@ module sequencer #(
     if (!reset_n) begin
       follow_pending <= 1'b0;
       follow_source <= 1'b0;
+      follow_wait <= '0;
     end else begin
+      if (start_request && start_context < 4'd2) begin
+        follow_wait <= 3'd7;
+      end else if (follow_wait != 3'd0) begin
+        follow_wait <= follow_wait - 3'd1;
+      end
+
       if (confirm_valid && pair_enable && confirm_context < 4'd2 && !candidate_drop[confirm_context]) begin
         follow_pending <= 1'b1;
         follow_source <= confirm_context[0];
       end else if (follow_valid || !pair_enable || context_restart[source] || !acquired[source]) begin
         follow_pending <= 1'b0;
       end
+    end
+  end
+
+  // Searched context's count
+  // The result writes the count with this cycle's start or run of the context already in it,
+  // because the result overrides the count update of that cycle.
+  logic [7:0] search_position_next;
+
+  always_comb begin
+    search_position_next = search_position;
+    if (start_of_searched_context && lost_of_searched_context) begin
+      search_position_next = next_position(next_position(search_position, result_frame_length), result_frame_length);
+    end else if (start_of_searched_context || lost_of_searched_context) begin
+      search_position_next = next_position(search_position, result_frame_length);
     end
   end
 
@@ -464,6 +503,8 @@ module sequencer #(
       bank_count_zero <= '0;
       bank_ruled_out <= '0;
       bank_candidate <= '0;
+      bank_ended <= '0;
+      bank_run_later <= '0;
       bank_first_carrier <= '0;
       bank_last_carrier <= '0;
     end else begin
@@ -480,6 +521,14 @@ module sequencer #(
             bank_rotate_wanted[bank] <= 1'b0;
             bank_waiting[bank] <= 1'b1;
           end
+        end
+
+        // The loops take a symbol only if its context still tracks when the start cell leaves
+        // the CORDIC. A restart before that leaves no estimate to come, so the burst goes on
+        // as one of a context in acquisition and its bank does not wait.
+        if (cell_valid && cell_start && cell_bank == 1'(bank) && !acquired[bank_context[bank]]) begin
+          bank_rotate_wanted[bank] <= 1'b0;
+          bank_waiting[bank] <= 1'b0;
         end
 
         // A symbol filled behind the reader can have its estimate before the rotator has
@@ -518,8 +567,18 @@ module sequencer #(
           bank_candidate[bank] <= 1'b0;
         end
 
+        // Runs counted after the burst's end at the west edge
+        if (take_end && take_end_bank == 1'(bank)) begin
+          bank_ended[bank] <= 1'b1;
+        end
+        if (bank_run_now[bank]) begin
+          bank_run_later[bank] <= 1'b1;
+        end
+
         if (grant_valid && grant_bank == 1'(bank)) begin
           bank_superseded[bank] <= 1'b0;
+          bank_ended[bank] <= 1'b0;
+          bank_run_later[bank] <= 1'b0;
           bank_filling[bank] <= 1'b1;
           bank_rotate_wanted[bank] <= acquired[start_context];
           bank_standard[bank] <= start_standard;
@@ -549,6 +608,7 @@ module sequencer #(
       search_threshold <= '0;
       search_position <= '0;
       search_count <= '0;
+      result_wait <= '0;
       last_context <= '0;
       last_found <= 1'b0;
       last_copy <= '0;
@@ -560,10 +620,15 @@ module sequencer #(
       search_start <= 1'b0;
       search_abort <= 1'b0;
 
-      if (start_of_searched_context && lost_of_searched_context) begin
-        search_position <= next_position(next_position(search_position, result_frame_length), result_frame_length);
-      end else if (start_of_searched_context || lost_of_searched_context) begin
-        search_position <= next_position(search_position, result_frame_length);
+      search_position <= search_position_next;
+
+      // The estimator takes a symbol as tracked a cycle after its start and the loops do so eight
+      // cycles after it, so an acquisition between the two would leave a loop slot waiting for an
+      // estimate that never comes. A start of the searched pair holds the result for seven cycles.
+      if (start_request && search_state != SEARCH_IDLE && start_context[3:1] == search_context[3:1]) begin
+        result_wait <= 3'd7;
+      end else if (result_wait != 3'd0) begin
+        result_wait <= result_wait - 3'd1;
       end
 
       case (search_state)
@@ -603,7 +668,13 @@ module sequencer #(
             search_research <= acquired[end_context];
             search_standard <= bank_standard[cell_end_bank];
             search_threshold <= context_threshold[end_context];
-            search_position <= end_later_symbol ? next_position(8'd0, end_frame_length) : 8'd0;
+            if (end_later_symbol && end_later_run) begin
+              search_position <= next_position(next_position(8'd0, end_frame_length), end_frame_length);
+            end else if (end_later_symbol || end_later_run) begin
+              search_position <= next_position(8'd0, end_frame_length);
+            end else begin
+              search_position <= 8'd0;
+            end
             search_count <= bank_count[cell_end_bank][1:0];
             if (end_context < 4'd2) begin
               pair_lfsr <= {pair_lfsr[0] ^ pair_lfsr[2] ^ pair_lfsr[3] ^ pair_lfsr[5], pair_lfsr[15:1]};
@@ -739,7 +810,9 @@ module sequencer #(
       sync_count <= '0;
     end else begin
       // Word against both forms
-      if (decision_match) begin
+      // A restart in the decision's own cycle drops the move, because the context is in
+      // acquisition from the next cycle and a pending move would set its frame.
+      if (decision_match && !context_restart[decision_context]) begin
         frame_pending <= 1'b1;
         frame_context <= decision_context;
         frame_restart <= !decision_direct;
@@ -888,12 +961,12 @@ module sequencer #(
         acquire_pending[search_context] <= 1'b1;
         release_pending[search_context] <= 1'b0;
         if (!search_standard) begin
-          position[search_context] <= search_position;
+          position[search_context] <= search_position_next;
           frame_known[search_context] <= 1'b0;
           candidate[search_context] <= 1'b1;
           copy[search_context] <= last_copy;
         end else if (!acquired[search_context]) begin
-          position[search_context] <= search_position;
+          position[search_context] <= search_position_next;
           frame_known[search_context] <= 1'b0;
         end
       end
@@ -1134,5 +1207,17 @@ module sequencer #(
       frame_of_tracking_context: assert (!frame_apply || acquired[frame_context]);
     end
   end
+
+  estimator_and_loops_agree: assert property (
+    @(posedge clk) disable iff (!reset_n || !reset_pin_n)
+      $past(start_request, 8) && ($past(acquired, 7) & 16'(1 << $past(start_context, 8))) == '0
+      |-> (acquired & 16'(1 << $past(start_context, 8))) == '0
+  );
+
+  untracked_symbol_not_waited: assert property (
+    @(posedge clk) disable iff (!reset_n || !reset_pin_n)
+      cell_valid && cell_start && !acquired[bank_context[cell_bank]]
+      |=> !bank_rotate_wanted[$past(cell_bank)] && !bank_waiting[$past(cell_bank)]
+  );
 
 endmodule
