@@ -41,7 +41,7 @@ PILOT_TO_DECISION = PILOT_TO_MOVE - 1
 
 # The result of a search at 8 lanes is applied ARM_TO_RESULT cycles after its cycle in
 # SEARCH_ARM.
-ARM_TO_RESULT = 4183
+ARM_TO_RESULT = 4198
 
 # A write's request rises three clk_reg falling edges after the first one at which the
 # bench has reached the operation's cycle. The port takes it at the next rising edge and
