@@ -40,8 +40,9 @@ RESTART_LEAD = -1
 PILOT_TO_DECISION = PILOT_TO_MOVE - 1
 
 # The result of a search at 8 lanes is applied ARM_TO_RESULT cycles after its cycle in
-# SEARCH_ARM.
+# SEARCH_ARM. Release 1.3's search, without the slope copies, applies it 15 cycles earlier.
 ARM_TO_RESULT = 4198
+ARM_TO_RESULT_RELEASE_1_3 = 4183
 
 # A write's request rises three clk_reg falling edges after the first one at which the
 # bench has reached the operation's cycle. The port takes it at the next rising edge and
@@ -273,8 +274,37 @@ def run_before_search():
 
 
 def run_at_search_result():
-    """Row 37: the run counts in the cycle in which the search's result is applied."""
-    return run_in_search("run_at_search_result", 158, ARM_TO_RESULT)
+    """Row 37: the run counts in the cycle in which the search's result is applied. The
+    first search, of context 5, has its run in that cycle of the working RTL, which the
+    meet check holds. The second, of context 6, has its run in that cycle of release 1.3,
+    where the count was lost. On the working RTL that run counts while the search still
+    runs, so both contexts must end on the transmitter's count."""
+    name = "run_at_search_result"
+    session = eco_session(name, 158)
+    tmcc_contexts(session, {5: (16, 1, 31), 6: (16, 1, -17)})
+    run_cells = 4
+    t = session.host_free + 200
+    searched = {}
+    for c, meet in ((5, ARM_TO_RESULT), (6, ARM_TO_RESULT_RELEASE_1_3)):
+        searched[c] = session.transmitters[c].position
+        symbol = session.burst(c, t)
+        if session.block.search is None or session.block.search.symbol is not symbol:
+            raise ValueError(f"{name}: the first burst of context {c} is not searched")
+        armed = t + len(session.vectors.bursts[-1].cells) - 1 + LAST_CELL_TO_ARM + 1
+        session.burst(c, armed + meet - RUN_END_TO_COUNT - run_cells, fault=vec.FAULT_NO_START, keep=run_cells)
+        t = max(t + 8000, armed + meet + 1500)
+        session.idle_until(t)
+        session.expect(regs.FLAGS)
+        session.expect(regs.ctx_state(c))
+        if session.block.contexts[c].state == 0:
+            raise ValueError(f"{name}: context {c} did not acquire")
+        t = session.host_free + 200
+    t, _ = round_robin(session, [5, 6], t, 6, 1100)
+    session.idle_until(t)
+    final_reads(session, [5, 6])
+    for c in (5, 6):
+        check_count_since(session, c, searched[c])
+    return session.finish(t + 500), session
 
 
 def restart_at_start():
