@@ -266,10 +266,10 @@ record under ``runs/``.
        Slope-tolerant search). Row 4's 0.062 stays out of reach, because
        ISDB-Tsb pilots 12 carriers apart cannot track beyond 1/24.
      - model tests ``test_drm_acquires_and_tracks_across_the_sweep`` and
-       ``test_isdb_acquires_and_tracks_across_the_sweep``;
-       ``+test=slope_drm_plus`` and ``+test=slope_isdb_plus`` with their
-       follow-on cases
-     - model passes, RTL open
+       ``test_isdb_acquires_and_tracks_across_the_sweep``; the DRM+ slope
+       cases and ``false_candidate_drm`` behind ``+test=acquire_offset``,
+       the ISDB-Tsb slope cases behind ``+test=timing_slope``
+     - passes
    * - 25
      - A step in the timing slope (an FFT window jump) drives ``corr_freq``
        to its limit for about 25 symbols, because the history difference
