@@ -73,7 +73,7 @@
       "+test=three_bursts +abort_sweep",
       "+test=reset_reg +scan_clock",
       "+test=diversity_fade +then=same_context",
-      "+test=reset_core +then=run_before_search,run_at_search_result",
+      "+test=reset_core +then=run_before_search,run_at_search_result,start_before_result",
       "+test=malformed +order_tail +then=gap_in_burst,start_one_cell_late,back_to_back",
       "+test=isdb_frame +phase_mask +then=lost_start,lost_burst,false_word",
       "+test=restart_at_start +period_ns=8.2 +then=restart_in_match"

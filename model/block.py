@@ -158,6 +158,7 @@ class Search:
     pattern: list
     threshold: int
     later: list = field(default_factory=list)
+    exact: bool = False
 
 
 class Block:
@@ -346,6 +347,28 @@ class Block:
             self.step_lfsr()
         self.log.append(f"search of burst {symbol.burst} (context {symbol.context}) from {start}")
 
+    def pin_search_result(self, cycle):
+        """The running search's result is applied in cycle, which the case knows from the RTL.
+        Its end window then closes to that cycle, so a start near it can be predicted."""
+        search = self.search
+        if search is None or not search.end[0] <= cycle <= search.end[1]:
+            raise ValueError(f"result cycle {cycle} lies outside the search's end window")
+        search.end = (cycle, cycle)
+        search.exact = True
+
+    def hold_result(self, c, cycle):
+        """A start cell of the searched context or of its pair partner in cycle holds a
+        result due in the next seven cycles until the eighth, so that the estimator and the
+        loops both take the start's burst as one of a context in acquisition."""
+        search = self.search
+        if search is None or search.symbol.context >> 1 != c >> 1:
+            return
+        if search.symbol.context != c and not (self.control() & 2 and c in (0, 1)):
+            return
+        if search.exact and cycle < search.end[0] <= cycle + 7:
+            search.end = (cycle + 8, cycle + 8)
+            self.log.append(f"start of context {c} at {cycle} holds the search result to {cycle + 8}")
+
     def step_lfsr(self):
         s = self.lfsr
         feedback = (s ^ (s >> 2) ^ (s >> 3) ^ (s >> 5)) & 1
@@ -374,6 +397,11 @@ class Block:
         if not symbol.candidate:
             return
         self.advance(symbol.end)
+
+        # a search that acquired the context while the burst was written leaves it unsearched
+        if not symbol.research and self.contexts[symbol.context].state != 0:
+            symbol.candidate = False
+            return
         if self.search is not None and self.search.end[0] <= symbol.end + FILL_TO_SEARCH[1]:
             raise Ambiguous(f"burst {symbol.burst} is written at {symbol.end} while a search "
                             f"may be ending {self.search.end}")
@@ -734,6 +762,7 @@ class Block:
         low, high = context.restart_window
         if t <= high and not t + 1 <= low <= high < t + 1 + START_TO_LOOPS:
             raise Ambiguous(f"burst {index} at {t} meets the loop restart of context {context_index}")
+        self.hold_result(context_index, t + 1)
         self.count_in_search(context_index, t + 1)
         if not late:
             context.advance_count(self.rw[regs.std_frame(standard_index)])

@@ -43,6 +43,10 @@ PILOT_TO_DECISION = PILOT_TO_MOVE - 1
 # SEARCH_ARM.
 ARM_TO_RESULT = 4183
 
+# A start cell of the searched context that counts START_LEAD cycles before the result is
+# held by it, as in the specification's example.
+START_LEAD = 3
+
 # A write's request rises three clk_reg falling edges after the first one at which the
 # bench has reached the operation's cycle. The port takes it at the next rising edge and
 # raises its own request at the one after, and the restart takes effect REQUEST_TO_RESTART
@@ -277,6 +281,40 @@ def run_at_search_result():
     return run_in_search("run_at_search_result", 158, ARM_TO_RESULT)
 
 
+def start_before_result():
+    """Row 42: the first burst of context 5 in acquisition is searched and finds its peak,
+    and the next burst of context 5 starts so that its start cell counts three cycles
+    before the result. The start holds the result until the eighth cycle after it, so the
+    burst is one of a context in acquisition, neither rotated nor searched, and its start
+    is added to the search's count. The bursts after it take both banks in turn and are
+    tracked."""
+    session = eco_session("start_before_result", 161)
+    tmcc_contexts(session, {5: (16, 1, 31)})
+    t = session.host_free + 200
+    searched = session.transmitters[5].position
+    symbol = session.burst(5, t)
+    if session.block.search is None or session.block.search.symbol is not symbol:
+        raise ValueError("start_before_result: the first burst is not searched")
+    armed = t + len(session.vectors.bursts[-1].cells) - 1 + LAST_CELL_TO_ARM + 1
+    result = armed + ARM_TO_RESULT
+    session.block.pin_search_result(result)
+    start = result - START_LEAD - 1
+    held = session.burst(5, start)
+    if held is None or held.tracked or session.block.search is not None \
+            or session.block.contexts[5].state == 0:
+        raise ValueError("start_before_result: the burst is tracked or the context did not acquire")
+    t = start + 1100
+    session.idle_until(t)
+    session.expect(regs.FLAGS)
+    session.expect(regs.ctx_state(5))
+    t = session.host_free + 200
+    t, _ = round_robin(session, [5], t, 6, 1100)
+    session.idle_until(t)
+    final_reads(session, [5])
+    check_count_since(session, 5, searched)
+    return session.finish(t + 500), session
+
+
 def restart_at_start():
     """Row 36: contexts 5 and 7 track, and CTX_CONFIG.restart of context 5 takes effect
     three cycles after the start cell of its burst. The burst is one of a context in
@@ -402,6 +440,7 @@ CASES.update({
     "late_start_drm": late_start_drm,
     "run_before_search": run_before_search,
     "run_at_search_result": run_at_search_result,
+    "start_before_result": start_before_result,
     "restart_in_decision": restart_in_decision,
     "restart_at_start": restart_at_start,
     "restart_in_match": restart_in_match,

@@ -11,12 +11,13 @@ CASES_REFERENCE_COMMIT := ccbfec5
 CASES_REFERENCE_DIR := $(CASES_DIR)/release_1.3
 CASES_BENCH := tb/saloum_sync_tb.sv
 
-CASES_FIXED := restart_at_start run_at_search_result restart_in_match run_before_search
+CASES_FIXED := restart_at_start run_at_search_result restart_in_match run_before_search start_before_result
 CASES_GUARDS := order_run_first order_same_cycle order_move_first run_meets_start run_before_other_start \
   late_start_drm restart_in_decision gap_in_burst start_one_cell_late
 CASES_MEET := order_run_first:run_move:-1 order_same_cycle:run_move:0 order_move_first:run_move:1 \
   run_meets_start:run_start:0 run_before_search:run_search:1 run_at_search_result:result_run:0 \
-  restart_in_decision:restart_decision:0 restart_at_start:start_restart:2 restart_in_match:restart_decision:0
+  restart_in_decision:restart_decision:0 restart_at_start:start_restart:2 restart_in_match:restart_decision:0 \
+  start_before_result:start_result:8
 
 # Options of a case, from the design.json entry that plays it, without +test and +then
 CASES_OPTIONS = python3 -c 'import json, sys; entries = [e.split() for e in json.load(open("design.json"))["bench"]["plusargs"]]; \
@@ -27,7 +28,7 @@ CASES_OPTIONS = python3 -c 'import json, sys; entries = [e.split() for e in json
 # Mutants of rtl/ that a case must catch: FILE is edited with the sed expression EDIT in
 # a copy of rtl/, and CASE must fail on the copy. An edit that changes nothing fails too,
 # so a renamed signal cannot pass unseen.
-CASES_MUTANTS := sync_gating frame_hold start_after_run own_start
+CASES_MUTANTS := sync_gating frame_hold start_after_run own_start result_hold
 CASES_MUTANT_FILE_sync_gating := sequencer.sv
 CASES_MUTANT_EDIT_sync_gating := s/sync_seen <= decision_sync && !context_restart\[decision_context\];/sync_seen <= decision_sync;/
 CASES_MUTANT_CASE_sync_gating := restart_in_decision
@@ -40,6 +41,9 @@ CASES_MUTANT_CASE_start_after_run := run_meets_start
 CASES_MUTANT_FILE_own_start := input_stage.sv
 CASES_MUTANT_EDIT_own_start := s/assign run_taken_over  = start_request & (pin_context == headless_context);/assign run_taken_over  = start_request;/
 CASES_MUTANT_CASE_own_start := run_before_other_start
+CASES_MUTANT_FILE_result_hold := sequencer.sv
+CASES_MUTANT_EDIT_result_hold := s/result_wait <= 3'"'"'d7;/result_wait <= 3'"'"'d0;/
+CASES_MUTANT_CASE_result_hold := start_before_result
 
 .PHONY: cases cases-bench cases-mutants cases-reference
 

@@ -822,7 +822,7 @@ module saloum_sync_tb;
   // crossing sets. Built with MEET_CHECK, the bench watches the sequencer, and
   // +meet=KIND:D fails the case unless the second event follows the first by exactly
   // D cycles at least once. The second event is a counted run reaching the count,
-  // except in the two restart kinds.
+  // except in the two restart kinds and start_result.
   //
   //   run_move           first cycle in which a found word could move the count
   //   run_search         cycle in which the context's search is armed
@@ -830,6 +830,7 @@ module saloum_sync_tb;
   //   result_run         cycle in which the context's search result is applied
   //   restart_decision   word decision of the context, then CTX_CONFIG.restart
   //   start_restart      start cell of the context, then CTX_CONFIG.restart
+  //   start_result       start cell of the context, then its search result applied
 `ifdef MEET_CHECK
   `define MEET_SEQUENCER dut.u_sequencer
   `define MEET_RUN (`MEET_SEQUENCER.lost_start_local && `MEET_SEQUENCER.lost_context_local == 4'(c))
@@ -857,7 +858,7 @@ module saloum_sync_tb;
         else meet_distance = meet.substr(colon + 1, meet.len() - 1).atoi();
       end
       if (!(meet_kind inside {"run_move", "run_search", "run_start", "result_run", "restart_decision",
-                              "start_restart"})) begin
+                              "start_restart", "start_result"})) begin
         $display("BENCH FAIL: cannot read +meet=%s", meet);
         $error("bench setup");
         $finish;
@@ -889,6 +890,8 @@ module saloum_sync_tb;
                                       `MEET_SEQUENCER.context_restart[c]);
         "start_restart": note_meet(c, `MEET_SEQUENCER.start_request && `MEET_SEQUENCER.start_context == 4'(c),
                                    `MEET_SEQUENCER.context_restart[c]);
+        "start_result": note_meet(c, `MEET_SEQUENCER.start_request && `MEET_SEQUENCER.start_context == 4'(c),
+                                  `MEET_SEQUENCER.result_valid && `MEET_SEQUENCER.search_context == 4'(c));
         default: ;
       endcase
     end
