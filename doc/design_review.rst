@@ -15,11 +15,15 @@ ECO after its first layouts (runs 016 to 018). Every fix is part of *Saloum-SYNC
 Bench runs are named as the testbench takes them (``+test=NAME``, with its
 vectors in ``tests/cases/NAME``). "Passes" in the status column means that
 the run passed in the sign-off command's bench check on the RTL of the
-commit that last changed this table, and "passes at the ECO level" that it
-passed in the bench check of level ``saloum_sync_eco1`` on the patched RTL,
-with each case of the release also run alone on the 1.1 RTL by ``make
-eco-cases``; rows that rest on layout name the run
-record under ``runs/``.
+commit that last changed this table. A bench case is played either behind a
+run of that check or alone by ``make cases``, which plays every case of
+release 2.0 on release 1.3's RTL, where it must fail, and on ``rtl/``, where
+it must pass, and the earlier cases that it does not find in a run as
+guards that must pass on both. "Passes at the ECO level" is a result of
+release 1.2, which was checked on level ``saloum_sync_eco1`` with its
+patched RTL, each of its cases also run alone on the 1.1 RTL. That level
+is retired and its RTL is now ``rtl/``. Rows that rest on layout name the
+run record under ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -309,9 +313,9 @@ record under ``runs/``.
        at another count confirmed a frame later by the other form moves
        the count and restarts the loops (*ISDB-Tsb frame and search*).
        The 1.1 database keeps the fault.
-     - ECO bench cases ``lost_start`` and ``lost_burst`` (played by
-       ``+test=isdb_frame``), each failing on the 1.1 RTL (``make
-       eco-cases``)
+     - bench cases ``lost_start`` and ``lost_burst`` (played by
+       ``+test=isdb_frame`` in the bench check), each failing on the 1.1
+       RTL
      - passes at the ECO level
    * - 28
      - The new ISDB-Tsb pattern flags carriers exactly 12 apart, so the
@@ -331,10 +335,10 @@ record under ``runs/``.
        state of row E2. The 1.1 database keeps the fault.
      - model tests ``test_large_timing_slope_keeps_frequency_word_small``
        and ``test_history_shift_term_removes_the_slope_between_moved_pilots``,
-       ``+test=timing_slope`` at 0.03 and 0.038 turn a carrier, ECO bench
-       case ``restart_slope`` and model test
-       ``test_isdb_tracks_steady_slopes_up_to_0_04``, each failing on the
-       1.1 RTL or model (``make eco-cases``)
+       ``+test=timing_slope`` at 0.03 and 0.038 turn a carrier, bench
+       case ``restart_slope`` (played by ``+test=timing_slope``) and model
+       test ``test_isdb_tracks_steady_slopes_up_to_0_04``, each failing on
+       the 1.1 RTL or model
      - passes at the ECO level
    * - 29
      - The acquisition times in *Search and acquisition time* assume a peak
@@ -438,12 +442,12 @@ record under ``runs/``.
        a start right after a counted run of its context takes the run over
        without a second count (*Saloum-SYNC interface*, Runs with no
        burst open).
-     - ECO bench cases ``gap_in_burst`` and ``start_one_cell_late``
-       (ISDB-Tsb, played by ``+test=malformed``) and the DRM+ gap and late
-       start inside ``malformed``. ``start_one_cell_late`` fails on the 1.1
-       RTL. ``gap_in_burst`` passes on both, because 1.1 counts no run at
-       all, and fails on a copy of the patched RTL that counts the
-       remainder
+     - bench cases ``gap_in_burst`` and ``start_one_cell_late``
+       (ISDB-Tsb, played by ``+test=malformed`` and as guards by ``make
+       cases``) and the DRM+ gap and late start inside ``malformed``.
+       ``start_one_cell_late`` fails on the 1.1 RTL. ``gap_in_burst``
+       passes on both, because 1.1 counts no run at all, and fails on a
+       copy of the release 1.2 RTL that counts the remainder
      - passes at the ECO level
    * - E2
      - Context 9 tracks at +0.030 turn a carrier and is restarted onto a
@@ -457,7 +461,7 @@ record under ``runs/``.
        scaled by the gap ratio, short ones about zero, so no reference is
        carried between symbols. The previous slope stays in the history
        term alone.
-     - ECO bench case ``restart_slope`` (played by ``+test=timing_slope``),
+     - bench case ``restart_slope`` (played by ``+test=timing_slope``),
        model tests ``test_restart_onto_another_slope_with_a_lost_first_estimate``
        and ``test_isdb_tracks_steady_slopes_up_to_0_04``, each failing on
        the 1.1 RTL or model
@@ -474,7 +478,7 @@ record under ``runs/``.
        tracking context's update coasts, its words west stay as they were
        and ``CTX_STATE[3]`` is set. A confirmed count move restarts the
        loops as after an acquisition.
-     - ECO bench case ``lost_burst`` (played by ``+test=isdb_frame``),
+     - bench case ``lost_burst`` (played by ``+test=isdb_frame``),
        which checks the words west while the pilots are incoherent, and
        model test ``test_lost_burst_recovers_in_two_frames``, each failing
        on the 1.1 RTL or model
@@ -488,7 +492,7 @@ record under ``runs/``.
        4 waits as the context's candidate (``CTX_STATE[5]``) and is taken
        only when the other form confirms it a frame later.
      - model test ``test_false_first_match_waits_for_its_confirmation``
-       and ECO bench case ``false_word`` (played by ``+test=isdb_frame``),
+       and bench case ``false_word`` (played by ``+test=isdb_frame``),
        each failing on the 1.1 RTL or model
      - passes at the ECO level
    * - E5
@@ -499,7 +503,7 @@ record under ``runs/``.
      - A cell of another context below the open burst's expected carrier
        ends that burst as a gap would, and is handled as a cell with no
        burst open.
-     - ECO bench case ``back_to_back`` (played by ``+test=malformed``),
+     - bench case ``back_to_back`` (played by ``+test=malformed``),
        which fails on the 1.1 RTL
      - passes at the ECO level
    * - 35
@@ -585,11 +589,12 @@ record under ``runs/``.
        a late start counts once, through its start, and nothing of it
        crosses the die. The run is registered at the input stage and again
        beside the sequencer.
-     - ECO bench cases ``start_one_cell_late``, ``late_start_drm``,
+     - bench cases ``start_one_cell_late``, ``late_start_drm``,
        ``run_before_other_start``, ``run_meets_start``, ``order_run_first``,
-       ``order_same_cycle`` and ``order_move_first`` under ``make
-       eco-cases``, with the changed copies ``own_start``, ``frame_hold``
-       and ``start_after_run`` of the patched RTL each failing a case
+       ``order_same_cycle`` and ``order_move_first``, played alone by
+       ``make cases`` as guards, with the changed copies ``own_start``,
+       ``frame_hold`` and ``start_after_run`` of ``rtl/`` each failing a
+       case
      - passes at the ECO level
    * - 36
      - Release 1.2: a host restart that takes effect in cycle *r*, with the
@@ -697,10 +702,12 @@ record under ``runs/``.
        the context acquires either before the estimator takes the symbol
        or after the loops do, and the symbol is untracked in both
        (*Saloum-SYNC specification*, Loop budget).
-     - the sequencer's assertion ``estimator_and_loops_agree``. No bench
-       case yet, because the model does not predict a start that meets the
-       end of its search.
-     - fixed in release 2.0's RTL. A sweep of starts from eight cycles
-       before to one after the result, run on the simulator with vectors
-       that were not committed, left no stuck slot, and the assertion
-       fired on the RTL without the hold.
+     - bench case ``start_before_result`` (a start three cycles before the
+       result, played behind ``+test=reset_core`` and by ``make cases`` with
+       the meet check ``start_result:8``), the ``make cases`` mutant
+       ``result_hold``, which removes the hold and fails the case, and the
+       sequencer's assertion ``estimator_and_loops_agree``
+     - passes on release 2.0's RTL, fails on release 1.3's. A sweep of
+       starts from eight cycles before to one after the result, run on the
+       simulator with vectors that were not committed, left no stuck slot,
+       and the assertion fired on the RTL without the hold.
