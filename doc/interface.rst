@@ -348,7 +348,11 @@ a read. The host then lowers ``reg_req``, and the block lowers ``reg_ack``.
 Address and data stay stable until ``reg_ack`` rises. A write's data reads
 back on the next read of that address. An access takes about ten
 ``clk_reg`` cycles when its target is free, and up to one search pass
-(about 540 ``clk_core`` cycles) more when it waits for an SRAM.
+(about 540 ``clk_core`` cycles) more when it waits for an SRAM. Reads of
+``CTX_FREQ``, ``CTX_DRIFT`` and ``CTX_PHASE`` come from the loop-state SRAM
+and take up to 30 ``clk_core`` cycles longer than a register read, since
+they wait for a cycle with no loop update, write-back or state load in
+progress (Meeting requests below).
 
 Registers
 ---------
@@ -388,7 +392,7 @@ clears on read.
      - SEARCH_LAST
      - RO
      - 0
-     - [15:0] cycles of the last completed search, [20:16] its passes, [27:24] its context, [28] found
+     - [15:0] cycles of the last completed search, [20:16] its passes, [27:24] its context, [28] found, [30:29] slope copy of the best power (0 zero slope, 1 positive, 2 negative)
    * - 0x010 + 16·s
      - STD_CARRIERS
      - RW
@@ -418,7 +422,7 @@ clears on read.
      - CTX_THRESHOLD
      - RW
      - 0
-     - search threshold on the correlation power
+     - search threshold: a peak needs ``power >> 2`` above it. Load 1,300,000 for DRM+ and 2,150,000 for ISDB-Tsb
    * - 0x042 + 4·c
      - CTX_GAINS
      - RW
@@ -428,7 +432,7 @@ clears on read.
      - CTX_STATE
      - RO
      - 0
-     - [1:0] state (0 acquisition, 1 acquired with acquisition gains, 2 tracking), [2] frame known (DRM+: set at acquisition; ISDB-Tsb: set when the TMCC synchronization word is found), [3] incoherent (the last loop update coasted), [4] recounted (a confirmed synchronization-word match moved the count since the last restart), [5] a match awaits its confirmation, [14:8] offset d (signed), [23:16] symbol count of the last symbol, which is its frame position while [2] is set, [25:24] pilot phase
+     - [1:0] state (0 acquisition, 1 acquired with acquisition gains, 2 tracking, 3 DRM+ candidate awaiting its confirmation), [2] frame known (DRM+: set when the candidate is confirmed; ISDB-Tsb: set when the TMCC synchronization word is found), [3] incoherent (the last loop update coasted), [4] recounted (a confirmed synchronization-word match moved the count since the last restart), [5] a match awaits its confirmation, [14:8] offset d (signed), [23:16] symbol count of the last symbol, which is its frame position while [2] is set, [25:24] pilot phase
    * - 0x081 + 4·c
      - CTX_FREQ
      - RO
@@ -488,10 +492,17 @@ and searched, but not sent east. Every start cell of an enabled context
 advances its symbol count by one modulo ``STD_FRAME``, whether or not the
 burst gets a bank, and so does every counted run with no burst open, at
 its end. The pilot phase is the count modulo 4. The search
-tests the 64 integer offsets from −32 to +31 on one buffered symbol. When
-the best correlation power exceeds ``CTX_THRESHOLD``, the context takes that
-offset as ``d``, the searched symbol's count becomes 0, and the context
-enters state 1. A DRM+ context then knows its frame. An ISDB-Tsb context
+tests the 64 integer offsets from −32 to +31 on one buffered symbol, each
+in three slope copies. When the best correlation power exceeds
+``CTX_THRESHOLD``, the context takes that offset as ``d`` and the searched
+symbol's count becomes 0. An ISDB-Tsb context enters state 1. A DRM+
+context enters state 3 and sends nothing east or west until its next
+symbol confirms the peak (specification, Slope-tolerant search). If that
+symbol's pilots agree, the context enters state 1 and knows its frame, and
+the symbol is the first one sent east, with its words sent west. If they
+do not, or the next symbol gives no estimate (dropped, without its last
+pilot, or a counted run), the context returns to state 0 with
+``CTX_STATE[5:2]`` cleared and nothing sent. An ISDB-Tsb context
 knows its frame once the TMCC synchronization word is found in its own
 decisions, and the symbol that completes the word then has count 16, so the
 next symbol is frame position 17. The rules for the decisions and the word
@@ -579,6 +590,8 @@ Meeting requests
      - the order is free: the search or symbol sees either the old or the new word
    * - host write of a configuration register during a burst or search, other than ``CTX_CONFIG.restart``
      - takes effect from the next symbol or search
+   * - host read of ``CTX_FREQ``, ``CTX_DRIFT`` or ``CTX_PHASE`` during the loop update of any context
+     - the read waits until that update has been written back, and returns its values for the updated context
    * - ``CTX_CONFIG.restart`` of a context while a burst of that context is in the block
      - let the burst's start cell, last pilot and end be in the west input register in cycles *s*, *p* and *b*, and let the restart take effect in cycle *r*, the cycle after the block performs the write. With *r* up to *s* + 7 the whole burst is one of a context in acquisition: nothing of it goes east or west, it is searched at its end under the usual rules, and its bank is free again as after any such burst. From *r* = *s* + 8 on, the symbol is rotated with its own loop update and sent east in full. With *r* up to *p* + 19 it sends no correction words and leaves ``CTX_FREQ``, ``CTX_DRIFT`` and ``CTX_PHASE`` as they were, and later than that its words come as usual in cycle *p* + 23. With *r* up to *b* + 7 the burst is then searched as one of a context in acquisition, and from *b* + 8 on it is not. ``CTX_STATE[5:2]`` read 0 after the restart in every order, also when a synchronization-word match in cycle *r* would have been taken at once or confirmed a candidate (specification, Reset and restart)
    * - start cell or counted run of a context after its searched burst has ended and up to the cycle in which its search result is applied
