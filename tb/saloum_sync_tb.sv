@@ -1248,7 +1248,9 @@ module saloum_sync_tb;
   // SEARCH_LAST against the port-side window of the search
   // The search cannot start before the searched burst's last cell, and it has
   // finished by the poll that saw its result, so its cycle count lies between
-  // 512 per pass and that window.
+  // 512 per pass and that window. A pass takes at most SEARCH_PASS_MAX cycles.
+  localparam int SEARCH_PASS_MAX = 540;
+
   task automatic host_search_figure(input logic [31:0] expected, input logic [31:0] mask,
                                     input int unsigned burst);
     int unsigned cycles;
@@ -1264,6 +1266,9 @@ module saloum_sync_tb;
              burst, cycles, passes, window);
     if (cycles < passes * 512 || cycles > window) begin
       fail($sformatf("SEARCH_LAST cycles %0d outside [%0d, %0d]", cycles, passes * 512, window));
+    end
+    if (passes == 0 || cycles > passes * SEARCH_PASS_MAX) begin
+      fail($sformatf("SEARCH_LAST cycles %0d in %0d passes, over %0d a pass", cycles, passes, SEARCH_PASS_MAX));
     end
   endtask
 
