@@ -11,7 +11,9 @@ CASES_REFERENCE_COMMIT := ccbfec5
 CASES_REFERENCE_DIR := $(CASES_DIR)/release_1.3
 CASES_BENCH := tb/saloum_sync_tb.sv
 
-CASES_FIXED := restart_at_start run_at_search_result restart_in_match run_before_search start_before_result
+CASES_FIXED := restart_at_start run_at_search_result restart_in_match run_before_search start_before_result \
+  slope_drm_plus slope_drm_minus slope_drm_between slope_isdb_plus slope_isdb_minus slope_isdb_between \
+  false_candidate_drm
 CASES_GUARDS := order_run_first order_same_cycle order_move_first run_meets_start run_before_other_start \
   late_start_drm restart_in_decision gap_in_burst start_one_cell_late
 CASES_MEET := order_run_first:run_move:-1 order_same_cycle:run_move:0 order_move_first:run_move:1 \
