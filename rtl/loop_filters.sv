@@ -4,8 +4,9 @@
 // slot when that slot holds an update of the same context still to be
 // written back. The estimate runs down a seven-stage update that works on
 // the slot in place: the second stage replaces the predictions with this
-// symbol's angle and slope, which go to the rotator, and the sixth writes
-// the new state, which then goes to the loop-state store. The phase advance
+// symbol's angle and slope, which go to the rotator, the next stages replace
+// each residual and west word as they finish it, and the last writes the new
+// predictions, after which the state goes to the loop-state store. The phase advance
 // that the loops predict for the latest symbol goes to the estimator for its
 // TMCC decision. A symbol that the estimator finds incoherent, once the loops
 // run on their tracking gains, coasts: its errors are taken as zero and it
@@ -196,7 +197,6 @@ module loop_filters (
   logic [3:0]        u2_gain_frequency;
   logic signed [24:0] u2_frequency_error;
   logic              u2_frequency_update;
-  logic [23:0]       u2_drift;
   logic              u2_coast;
   logic              u3_coast;
   logic              u4_coast;
@@ -205,36 +205,29 @@ module loop_filters (
   logic              u7_coast;
   logic              u3_valid;
   logic              u3_slot;
-  logic [23:0]       u3_frequency;
-  logic [23:0]       u3_drift_landed;
   logic              u3_land;
   logic              u3_send;
-  logic [3:0]        u3_hold;
   logic              u4_valid;
   logic              u4_slot;
-  logic [23:0]       u4_frequency;
-  logic [23:0]       u4_drift;
-  logic [23:0]       u4_west_drift;
   logic              u4_send;
-  logic [3:0]        u4_hold;
   logic              u5_valid;
   logic              u5_slot;
-  logic [23:0]       u5_frequency;
-  logic [23:0]       u5_drift;
-  logic [23:0]       u5_west_frequency;
-  logic [23:0]       u5_west_drift;
-  logic [23:0]       u5_pending_drift;
   logic              u5_send;
-  logic [3:0]        u5_hold;
   logic              u6_valid;
   logic              u6_slot;
-  logic [23:0]       u6_frequency;
-  logic [23:0]       u6_drift;
-  logic [23:0]       u6_west_frequency;
-  logic [23:0]       u6_west_drift;
-  logic [23:0]       u6_pending_frequency;
-  logic [23:0]       u6_pending_drift;
-  logic [3:0]        u6_hold;
+  logic [1:0][23:0]  slot_next_frequency;
+  logic [23:0]       drift_integrated;
+  logic [23:0]       drift_landed;
+  logic [3:0]        hold_next;
+  logic              send_next;
+  logic [23:0]       frequency_tracked;
+  logic [23:0]       frequency_landed;
+  logic [23:0]       west_drift_next;
+  logic [23:0]       pending_drift_next;
+  logic [23:0]       drift_sent;
+  logic [23:0]       west_frequency_next;
+  logic [23:0]       pending_frequency_next;
+  logic [23:0]       frequency_sent;
   logic [15:0]       u6_status_slope;
   logic [23:0]       theta;
   logic [31:0]       sigma;
@@ -426,9 +419,33 @@ module loop_filters (
         if (u1_valid && u1_slot == 1'(s)) begin
           slot_loop[s].phase <= theta;
           slot_loop[s].slope <= sigma;
+          slot_loop[s].drift <= drift_integrated;
+        end
+        if (u2_valid && u2_slot == 1'(s)) begin
+          slot_loop[s].drift <= drift_landed;
+          slot_loop[s].hold  <= hold_next;
+          slot_next_frequency[s] <= frequency_tracked;
+        end
+        if (u3_valid && u3_slot == 1'(s)) begin
+          slot_next_frequency[s] <= frequency_landed;
+          slot_loop[s].west_drift    <= west_drift_next;
+          slot_loop[s].pending_drift <= pending_drift_next;
+        end
+        if (u4_valid && u4_slot == 1'(s)) begin
+          slot_loop[s].drift             <= drift_sent;
+          slot_loop[s].west_frequency    <= west_frequency_next;
+          slot_loop[s].pending_frequency <= pending_frequency_next;
+        end
+        if (u5_valid && u5_slot == 1'(s)) begin
+          slot_next_frequency[s] <= frequency_sent;
         end
         if (u6_valid && u6_slot == 1'(s)) begin
-          slot_loop[s] <= next_loop;
+          slot_loop[s].phase        <= next_loop.phase;
+          slot_loop[s].slope        <= next_loop.slope;
+          slot_loop[s].primed       <= 1'b1;
+          slot_loop[s].frequency    <= slot_next_frequency[s];
+          slot_loop[s].count        <= next_loop.count;
+          slot_loop[s].common_phase <= next_loop.common_phase;
         end
         if (read_tag_valid[2] && read_tag_slot[2] == 1'(s) && slot_state[s] == SLOT_LOADING) begin
           case (read_tag_word[2])
@@ -623,30 +640,29 @@ module loop_filters (
     end
   end
 
-  // The slot keeps this symbol's angle and slope in place of its predictions, which no
-  // later stage reads, until stage 6 writes the new state.
+  // From here on the update works on its slot in place. The slot keeps this symbol's angle
+  // and slope in place of its predictions, and each residual and west word is replaced as
+  // soon as no later stage reads its old value. Only the frequency goes to a field of its
+  // own until stage 7, because the predicted advance reads the slot's frequency throughout.
   always_comb begin
     loop_state_t loop;
     loop = slot_loop[u1_slot];
     if (loop.primed) begin
       theta = loop.phase + 24'($signed(u1_phase_error) >>> u1_gain_phase);
       sigma = loop.slope + 32'($signed(u1_slope_error) >>> u1_gain_phase);
+      drift_integrated = saturate24(34'($signed(loop.drift)) + 34'($signed(u1_slope_error) >>> u1_gain_drift));
     end else begin
       theta = u1_phase_error;
       sigma = u1_slope_error;
+      drift_integrated = loop.drift;
     end
   end
 
   always_ff @(posedge clk) begin
     loop_state_t loop;
     loop = slot_loop[u1_slot];
-    u2_slot           <= u1_slot;
-    u2_gain_frequency <= u1_gain_frequency;
-    if (loop.primed) begin
-      u2_drift <= saturate24(34'($signed(loop.drift)) + 34'($signed(u1_slope_error) >>> u1_gain_drift));
-    end else begin
-      u2_drift <= loop.drift;
-    end
+    u2_slot             <= u1_slot;
+    u2_gain_frequency   <= u1_gain_frequency;
     u2_frequency_error  <= 25'($signed({u1_advance, 8'd0})) - 25'($signed(loop.frequency));
     u2_frequency_update <= loop.primed && u1_advance_valid;
     u2_coast            <= u1_coast;
@@ -669,29 +685,36 @@ module loop_filters (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     loop_state_t loop;
     logic [3:0] hold_after;
     loop = slot_loop[u2_slot];
-    u3_slot  <= u2_slot;
     if (u2_frequency_update) begin
-      u3_frequency <= loop.frequency + 24'(u2_frequency_error >>> u2_gain_frequency);
+      frequency_tracked = loop.frequency + 24'(u2_frequency_error >>> u2_gain_frequency);
     end else begin
-      u3_frequency <= loop.frequency;
+      frequency_tracked = loop.frequency;
     end
     if (loop.hold == 4'd1) begin
-      u3_drift_landed <= saturate24(34'($signed(u2_drift)) - 34'($signed(loop.pending_drift)));
+      drift_landed = saturate24(34'($signed(loop.drift)) - 34'($signed(loop.pending_drift)));
     end else begin
-      u3_drift_landed <= u2_drift;
+      drift_landed = loop.drift;
     end
-    u3_land  <= loop.hold == 4'd1;
     hold_after = (loop.hold == 4'd0) ? 4'd0 : loop.hold - 4'd1;
-    u3_send  <= hold_after == 4'd0 && !u2_coast;
-    u3_hold  <= (hold_after == 4'd0 && !u2_coast) ? delay_minus_one : hold_after;
+    send_next = hold_after == 4'd0 && !u2_coast;
+    hold_next = send_next ? delay_minus_one : hold_after;
+  end
+
+  always_ff @(posedge clk) begin
+    u3_slot  <= u2_slot;
+    u3_land  <= slot_loop[u2_slot].hold == 4'd1;
+    u3_send  <= send_next;
     u3_coast <= u2_coast;
   end
 
   // Update stage 4: landing of the frequency correction, drift word
+  // The pending drift is the sent word less the old one, which is the residual itself
+  // unless the sum saturates. At the limit it is the limit less the old word, whose
+  // +0x7FFFFF form is the old word with its low 23 bits inverted.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       u4_valid <= 1'b0;
@@ -700,24 +723,37 @@ module loop_filters (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     loop_state_t loop;
+    logic signed [24:0] sum;
+    logic [23:0] to_limit;
     loop = slot_loop[u3_slot];
+    if (u3_land) begin
+      frequency_landed = saturate24(34'($signed(slot_next_frequency[u3_slot])) - 34'($signed(loop.pending_frequency)));
+    end else begin
+      frequency_landed = slot_next_frequency[u3_slot];
+    end
+    sum = 25'($signed(loop.west_drift)) + 25'($signed(loop.drift));
+    to_limit = {loop.west_drift[23], ~loop.west_drift[22:0]};
+    if (!u3_send) begin
+      west_drift_next    = loop.west_drift;
+      pending_drift_next = loop.pending_drift;
+    end else if (sum > 25'sd8388607) begin
+      west_drift_next    = 24'h7FFFFF;
+      pending_drift_next = to_limit;
+    end else if (sum < -25'sd8388608) begin
+      west_drift_next    = 24'h800000;
+      pending_drift_next = to_limit + 24'd1;
+    end else begin
+      west_drift_next    = sum[23:0];
+      pending_drift_next = loop.drift;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     u4_slot  <= u3_slot;
     u4_send  <= u3_send;
-    u4_hold  <= u3_hold;
     u4_coast <= u3_coast;
-    u4_drift <= u3_drift_landed;
-    if (u3_land) begin
-      u4_frequency <= saturate24(34'($signed(u3_frequency)) - 34'($signed(loop.pending_frequency)));
-    end else begin
-      u4_frequency <= u3_frequency;
-    end
-    if (u3_send) begin
-      u4_west_drift <= saturate24(34'($signed(loop.west_drift)) + 34'($signed(u3_drift_landed)));
-    end else begin
-      u4_west_drift <= loop.west_drift;
-    end
   end
 
   // Update stage 5: frequency word, drift after a correction that lands at once
@@ -729,30 +765,42 @@ module loop_filters (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     loop_state_t loop;
+    logic signed [24:0] sum;
+    logic [23:0] frequency;
+    logic [23:0] to_limit;
     loop = slot_loop[u4_slot];
-    u5_slot          <= u4_slot;
-    u5_send          <= u4_send;
-    u5_hold          <= u4_hold;
-    u5_coast         <= u4_coast;
-    u5_frequency     <= u4_frequency;
-    u5_west_drift    <= u4_west_drift;
-    if (u4_send) begin
-      u5_west_frequency <= saturate24(34'($signed(loop.west_frequency)) + 34'($signed(u4_frequency)));
-      u5_pending_drift  <= u4_west_drift - loop.west_drift;
+    frequency = slot_next_frequency[u4_slot];
+    if (u4_send && loop.hold == 4'd0) begin
+      drift_sent = loop.drift - loop.pending_drift;
     end else begin
-      u5_west_frequency <= loop.west_frequency;
-      u5_pending_drift  <= loop.pending_drift;
+      drift_sent = loop.drift;
     end
-    if (u4_send && u4_hold == 4'd0) begin
-      u5_drift <= u4_drift - (u4_west_drift - loop.west_drift);
+    sum = 25'($signed(loop.west_frequency)) + 25'($signed(frequency));
+    to_limit = {loop.west_frequency[23], ~loop.west_frequency[22:0]};
+    if (!u4_send) begin
+      west_frequency_next    = loop.west_frequency;
+      pending_frequency_next = loop.pending_frequency;
+    end else if (sum > 25'sd8388607) begin
+      west_frequency_next    = 24'h7FFFFF;
+      pending_frequency_next = to_limit;
+    end else if (sum < -25'sd8388608) begin
+      west_frequency_next    = 24'h800000;
+      pending_frequency_next = to_limit + 24'd1;
     end else begin
-      u5_drift <= u4_drift;
+      west_frequency_next    = sum[23:0];
+      pending_frequency_next = frequency;
     end
   end
 
-  // Update stage 6: frequency after a correction that lands at once, slope prediction
+  always_ff @(posedge clk) begin
+    u5_slot  <= u4_slot;
+    u5_send  <= u4_send;
+    u5_coast <= u4_coast;
+  end
+
+  // Update stage 6: frequency after a correction that lands at once
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       u6_valid <= 1'b0;
@@ -761,26 +809,19 @@ module loop_filters (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     loop_state_t loop;
     loop = slot_loop[u5_slot];
-    u6_slot           <= u5_slot;
-    u6_drift          <= u5_drift;
-    u6_hold           <= u5_hold;
-    u6_coast          <= u5_coast;
-    u6_west_frequency <= u5_west_frequency;
-    u6_west_drift     <= u5_west_drift;
-    u6_pending_drift  <= u5_pending_drift;
-    if (u5_send) begin
-      u6_pending_frequency <= u5_west_frequency - loop.west_frequency;
+    if (u5_send && loop.hold == 4'd0) begin
+      frequency_sent = slot_next_frequency[u5_slot] - loop.pending_frequency;
     end else begin
-      u6_pending_frequency <= loop.pending_frequency;
+      frequency_sent = slot_next_frequency[u5_slot];
     end
-    if (u5_send && u5_hold == 4'd0) begin
-      u6_frequency <= u5_frequency - (u5_west_frequency - loop.west_frequency);
-    end else begin
-      u6_frequency <= u5_frequency;
-    end
+  end
+
+  always_ff @(posedge clk) begin
+    u6_slot  <= u5_slot;
+    u6_coast <= u5_coast;
   end
 
   // Update stage 7: phase prediction, new state, west words and status
@@ -796,8 +837,8 @@ module loop_filters (
       corr_valid <= u6_valid && !slot_discard[u6_slot];
       if (u6_valid) begin
         corr_context <= slot_context[u6_slot];
-        corr_freq    <= u6_west_frequency;
-        corr_drift   <= u6_west_drift;
+        corr_freq    <= slot_loop[u6_slot].west_frequency;
+        corr_drift   <= slot_loop[u6_slot].west_drift;
       end
     end
   end
@@ -806,17 +847,10 @@ module loop_filters (
   always_comb begin
     loop_state_t loop;
     loop = slot_loop[u6_slot];
-    next_loop.phase             = loop.phase + u6_frequency + {slot_guard_term[u6_slot], 8'd0};
-    next_loop.slope             = loop.slope + 32'($signed(u6_drift));
-    next_loop.primed            = 1'b1;
-    next_loop.frequency         = u6_frequency;
-    next_loop.drift             = u6_drift;
-    next_loop.hold              = u6_hold;
+    next_loop                   = loop;
+    next_loop.phase             = loop.phase + slot_next_frequency[u6_slot] + {slot_guard_term[u6_slot], 8'd0};
+    next_loop.slope             = loop.slope + 32'($signed(loop.drift));
     next_loop.count             = (loop.count == 8'hFF) ? 8'hFF : loop.count + 8'd1;
-    next_loop.west_frequency    = u6_west_frequency;
-    next_loop.west_drift        = u6_west_drift;
-    next_loop.pending_frequency = u6_pending_frequency;
-    next_loop.pending_drift     = u6_pending_drift;
     next_loop.common_phase      = loop.phase[23:8];
     u6_status_slope             = saturate16(19'($signed(loop.slope) >>> 13));
   end
