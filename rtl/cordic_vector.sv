@@ -18,6 +18,7 @@ module cordic_vector (
   output logic        cell_valid,
   output logic        cell_start,
   output logic        cell_bank,
+  output logic        cell_bank_next,
   output logic [3:0]  cell_context,
   output logic [8:0]  cell_carrier,
   output logic [15:0] cell_magnitude,
@@ -185,6 +186,7 @@ module cordic_vector (
   assign cell_valid       = tag_valid[STAGES];
   assign cell_start       = tag_start[STAGES];
   assign cell_bank        = tag_bank[STAGES];
+  assign cell_bank_next   = tag_bank[STAGES - 1];
   assign cell_context     = tag_context[STAGES];
   assign cell_carrier     = tag_carrier[STAGES];
   assign cell_magnitude   = last_magnitude;

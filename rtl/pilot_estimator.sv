@@ -26,6 +26,7 @@ module pilot_estimator (
   input  logic        cell_valid,
   input  logic        cell_start,
   input  logic        cell_bank,
+  input  logic        cell_bank_next,
   input  logic [3:0]  cell_context,
   input  logic [8:0]  cell_carrier,
   input  logic [15:0] cell_phase,
@@ -92,7 +93,7 @@ module pilot_estimator (
   logic [1:0][1:0]   walk_phase;
   logic [1:0][6:0]   walk_offset;
   logic [1:0][8:0]   walk_first;
-  logic [1:0][15:0]  walk_slope;
+  logic [15:0]       match_slope;
   logic [1:0]        walk_discard;
   logic [1:0]        walk_broken;
   logic [1:0][5:0]   walk_pilot;
@@ -360,7 +361,7 @@ module pilot_estimator (
   assign match_walker = cell_bank;
   assign match = cell_valid && walk_active[cell_bank] && list_valid[cell_bank][0] && cell_context == walk_context[cell_bank] && head_target == {1'b0, cell_carrier};
   assign match_pilot = walk_pilot[cell_bank];
-  assign shift_product = $signed(head_word[15:11]) * $signed(walk_slope[cell_bank]);
+  assign shift_product = $signed(head_word[15:11]) * $signed(match_slope);
   assign match_gap = head_word[8:0] - last_carrier;
 
   // Gaps between fitted pilots, for the unwrap of the next pilot
@@ -436,8 +437,13 @@ module pilot_estimator (
         walk_offset[w]   <= context_offset[start_context];
         walk_first[w]    <= standard_first_carrier[context_standard[start_context]];
       end
-      walk_slope[w] <= context_slope[walk_context[w]];
     end
+  end
+
+  // Previous slope of the walker whose cell leaves the CORDIC next, one register for both
+  // walkers because only the cell at the output is matched
+  always_ff @(posedge clk) begin
+    match_slope <= context_slope[walk_context[cell_bank_next]];
   end
 
   // List reads: the walker with fewer words in hand goes first

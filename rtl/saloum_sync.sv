@@ -155,6 +155,7 @@ module saloum_sync #(
   logic        cell_valid;
   logic        cell_start;
   logic        cell_bank;
+  logic        cell_bank_next;
   logic [3:0]  cell_context;
   logic [8:0]  cell_carrier;
   logic [15:0] cell_magnitude;
@@ -343,6 +344,7 @@ module saloum_sync #(
     .cell_valid       (cell_valid),
     .cell_start       (cell_start),
     .cell_bank        (cell_bank),
+    .cell_bank_next   (cell_bank_next),
     .cell_context     (cell_context),
     .cell_carrier     (cell_carrier),
     .cell_magnitude   (cell_magnitude),
@@ -417,6 +419,7 @@ module saloum_sync #(
     .cell_valid             (cell_valid),
     .cell_start             (cell_start),
     .cell_bank              (cell_bank),
+    .cell_bank_next         (cell_bank_next),
     .cell_context           (cell_context),
     .cell_carrier           (cell_carrier),
     .cell_phase             (cell_phase),
