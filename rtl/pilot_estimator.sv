@@ -290,11 +290,6 @@ module pilot_estimator (
   logic              fit2_tmcc_valid;
   logic              fit2_tmcc_bit;
   logic              fit2_incoherent;
-  logic signed [37:0] fit2_t_m1;
-  logic signed [37:0] fit2_t_m2;
-  logic signed [35:0] fit2_u_m2;
-  logic signed [35:0] fit2_u_m3;
-  logic signed [28:0] fit2_h_m4;
   logic              fit3_valid;
   logic              fit3_walker;
   logic [3:0]        fit3_context;
@@ -302,7 +297,7 @@ module pilot_estimator (
   logic              fit3_tmcc_valid;
   logic              fit3_tmcc_bit;
   logic              fit3_incoherent;
-  logic [4:0]        fit3_shift;
+  logic [3:0]        fit3_exponent;
   logic signed [45:0] fit3_t_m1;
   logic signed [45:0] fit3_t_m2;
   logic signed [43:0] fit3_u_m2;
@@ -1002,14 +997,11 @@ module pilot_estimator (
     fit2_tmcc_valid    <= fit1_tmcc_valid;
     fit2_tmcc_bit      <= fit1_tmcc_bit;
     fit2_incoherent    <= fit1_advance_valid && fit1_incoherent;
-    fit2_t_m1          <= fit1_t_m1;
-    fit2_t_m2          <= fit1_t_m2;
-    fit2_u_m2          <= fit1_u_m2;
-    fit2_u_m3          <= fit1_u_m3;
-    fit2_h_m4          <= fit1_h_m4;
   end
 
   // Fit stage 3: whole products
+  // The stage 3 registers keep the low-byte products for a cycle and then add the
+  // high-byte products to them.
   always_ff @(posedge clk) begin
     fit3_walker        <= fit2_walker;
     fit3_context       <= fit2_context;
@@ -1017,12 +1009,20 @@ module pilot_estimator (
     fit3_tmcc_valid    <= fit2_tmcc_valid;
     fit3_tmcc_bit      <= fit2_tmcc_bit;
     fit3_incoherent    <= fit2_incoherent;
-    fit3_shift         <= 5'(walk_fit_b[fit2_walker][31:28]) + 5'd4;
-    fit3_t_m1          <= 46'(fit1_t_m1) * 46'sd256 + 46'(fit2_t_m1);
-    fit3_t_m2          <= 46'(fit1_t_m2) * 46'sd256 + 46'(fit2_t_m2);
-    fit3_u_m2          <= 44'(fit1_u_m2) * 44'sd256 + 44'(fit2_u_m2);
-    fit3_u_m3          <= 44'(fit1_u_m3) * 44'sd256 + 44'(fit2_u_m3);
-    fit3_h_m4          <= 35'(fit1_h_m4) * 35'sd64 + 35'(fit2_h_m4);
+    fit3_exponent      <= walk_fit_b[fit2_walker][31:28];
+    if (fit2_valid) begin
+      fit3_t_m1 <= 46'(fit1_t_m1) * 46'sd256 + fit3_t_m1;
+      fit3_t_m2 <= 46'(fit1_t_m2) * 46'sd256 + fit3_t_m2;
+      fit3_u_m2 <= 44'(fit1_u_m2) * 44'sd256 + fit3_u_m2;
+      fit3_u_m3 <= 44'(fit1_u_m3) * 44'sd256 + fit3_u_m3;
+      fit3_h_m4 <= 35'(fit1_h_m4) * 35'sd64 + fit3_h_m4;
+    end else begin
+      fit3_t_m1 <= 46'(fit1_t_m1);
+      fit3_t_m2 <= 46'(fit1_t_m2);
+      fit3_u_m2 <= 44'(fit1_u_m2);
+      fit3_u_m3 <= 44'(fit1_u_m3);
+      fit3_h_m4 <= 35'(fit1_h_m4);
+    end
   end
 
   // Fit stage 4: shifts and differences
@@ -1038,9 +1038,11 @@ module pilot_estimator (
     logic signed [45:0] slope_plus;
     logic signed [43:0] slope_minus;
     logic signed [45:0] phase_minus;
-    slope_plus  = fit3_t_m1 >>> fit3_shift;
-    slope_minus = fit3_u_m2 >>> fit3_shift;
-    phase_minus = fit3_t_m2 >>> fit3_shift;
+    // The fixed part of the shift goes first, so that synthesis sees which product bits
+    // can reach the estimate.
+    slope_plus  = (fit3_t_m1 >>> 4) >>> fit3_exponent;
+    slope_minus = (fit3_u_m2 >>> 4) >>> fit3_exponent;
+    phase_minus = (fit3_t_m2 >>> 4) >>> fit3_exponent;
     // The estimate is held until the next one, because a slot that is still loading or
     // waiting for its state takes it later.
     if (fit3_valid) begin
