@@ -93,3 +93,12 @@ This pipeline also has eight register stages of two iterations. The
 pre-rotation only flips z's top bit and picks +4·g or −4·g, both formed
 while the rotator waits, and the last stage's saturated result is the east
 output register itself.
+
+Here z converges, and its stage registers keep only the bits that it can
+still reach. If z lies in [−L, H] before iteration i, it lies in
+[−max(a, L − a), max(H − a, a − 1)] after it, with a = ``atan[i]``. Starting
+from [−16384, 16383] after the pre-rotation, this gives [−4836, 4835] after
+iteration 1, [−1297, 1296] after 3, [−326, 325] after 5, [−82, 81] after 7,
+[−21, 20] after 9, [−6, 5] after 11 and [−2, 1] after 13, so stage k
+(k = 1 to 7) keeps the low 16 − 2k bits of z and reads them back
+sign-extended.

@@ -92,13 +92,34 @@ module cordic_rotate (
                                     : {in_angle[14], in_angle[14:0]} - atan_entry(0);
 
   // Iteration stages
+  // z converges on zero, so stage k keeps only its low 16 - 2k bits and reads
+  // them back sign-extended. After iteration i, z lies within about atan[i] of
+  // zero, for example in [-2, 1] after iteration 13, which stage 7 holds in 2 bits.
   vector_t stage [1:STAGES-1];
 
-  always_ff @(posedge clk) begin
-    stage[1] <= rotate_step(after_first, 1);
-    for (int index = 2; index < STAGES; index++) begin
-      stage[index] <= rotate_step(rotate_step(stage[index - 1], 2 * index - 2), 2 * index - 1);
+  for (genvar index = 1; index < STAGES; index++) begin : stage_register
+    localparam int Z_WIDTH = 16 - 2 * index;
+
+    vector_t                   next;
+    logic signed [19:0]        x;
+    logic signed [19:0]        y;
+    logic signed [Z_WIDTH-1:0] z;
+
+    if (index == 1) begin : first
+      assign next = rotate_step(after_first, 1);
+    end else begin : later
+      assign next = rotate_step(rotate_step(stage[index - 1], 2 * index - 2), 2 * index - 1);
     end
+
+    always_ff @(posedge clk) begin
+      x <= next.x;
+      y <= next.y;
+      z <= next.z[Z_WIDTH-1:0];
+    end
+
+    assign stage[index].x = x;
+    assign stage[index].y = y;
+    assign stage[index].z = {{(16 - Z_WIDTH){z[Z_WIDTH-1]}}, z};
   end
 
   // Last stage and east registers
