@@ -33,6 +33,12 @@ iterations of a 20-bit add and select take about 9 ns at the slow corner
 carry-in joins the first iteration's adders, and the sign of y for
 iteration 0 follows from Q directly.
 
+No iteration reads z, so the stages carry the fold and the direction of
+each iteration instead of z, and the last stage forms the phase as the
+fold's half turn less the sum of all table entries plus twice the entries
+of the iterations that added theirs. The sum is taken modulo 2^16 like z,
+so it is the same phase bit for bit.
+
 The bank entry of a cell is ``{magnitude[15:0], phase[15:0]}`` at the
 address given by its carrier.
 

@@ -82,7 +82,6 @@ module cordic_vector (
   logic               y_negative;
   logic               negate_q_in_x;
   logic               negate_i_in_y;
-  logic        [15:0] fold_phase;
   logic signed [17:0] wide_i;
   logic signed [17:0] wide_q;
   logic signed [17:0] first_x;
@@ -107,22 +106,67 @@ module cordic_vector (
 
   assign after_first.x = {first_x, 2'b00};
   assign after_first.y = {first_y, 2'b00};
-  assign fold_phase    = fold ? 16'h8000 : 16'h0000;
-  assign after_first.z = y_negative ? fold_phase - atan_entry(0) : fold_phase + atan_entry(0);
+  assign after_first.z = '0;
 
   // Iteration stages
+  // z never steers an iteration, so the stages carry only the fold and the
+  // direction of each iteration, and the last stage sums the table entries. The
+  // sum is taken modulo 2^16 as z is, so it equals z bit for bit.
   vector_t     stage [1:STAGES-1];
   logic [15:0] last_magnitude;
   logic [15:0] last_phase;
   vector_t     last_first;
   vector_t     last_second;
+  logic [15:0] phase_sum;
 
-  always_ff @(posedge clk) begin
-    stage[1] <= vector_step(after_first, 1);
-    for (int index = 2; index < STAGES; index++) begin
-      stage[index] <= vector_step(vector_step(stage[index - 1], 2 * index - 2), 2 * index - 1);
+  for (genvar index = 1; index < STAGES; index++) begin : stage_register
+    vector_t               middle;
+    vector_t               next;
+    logic signed [19:0]    x;
+    logic signed [19:0]    y;
+    logic [2*index:0]      turns;
+
+    if (index == 1) begin : first
+      assign middle = after_first;
+      assign next = vector_step(after_first, 1);
+      always_ff @(posedge clk) begin
+        turns <= {fold, !y_negative, !middle.y[19]};
+      end
+    end else begin : later
+      assign middle = vector_step(stage[index - 1], 2 * index - 2);
+      assign next = vector_step(middle, 2 * index - 1);
+      always_ff @(posedge clk) begin
+        turns <= {stage_register[index - 1].turns, !stage[index - 1].y[19], !middle.y[19]};
+      end
     end
+
+    always_ff @(posedge clk) begin
+      x <= next.x;
+      y <= next.y;
+    end
+
+    assign stage[index].x = x;
+    assign stage[index].y = y;
+    assign stage[index].z = '0;
   end
+
+  // Phase: the fold's half turn, less every table entry, plus twice the entry
+  // of each iteration that turned by +atan. Iteration 15's entry is 0. The
+  // terms go in pairs into one sum, so synthesis builds a tree rather than a
+  // chain of fifteen adders.
+  function automatic logic [15:0] pair_term(input int step, input logic [1:0] positive);
+    return (positive[1] ? 16'(2 * atan_entry(step)) : 16'd0)
+         + (positive[0] ? 16'(2 * atan_entry(step + 1)) : 16'd0);
+  endfunction
+
+  logic [15:0] positive;
+
+  assign positive  = {stage_register[STAGES - 1].turns[2*STAGES-3:0], !stage[STAGES - 1].y[19], 1'b0};
+  assign phase_sum = {stage_register[STAGES - 1].turns[2*STAGES-2], 15'd0} - 16'd18182
+                   + pair_term(0, positive[15:14]) + pair_term(2, positive[13:12])
+                   + pair_term(4, positive[11:10]) + pair_term(6, positive[9:8])
+                   + pair_term(8, positive[7:6]) + pair_term(10, positive[5:4])
+                   + pair_term(12, positive[3:2]) + pair_term(14, positive[1:0]);
 
   // Last stage
   // x stays below 2^19 for any input, so x >>> 3 never exceeds 65535 and the
@@ -132,7 +176,7 @@ module cordic_vector (
 
   always_ff @(posedge clk) begin
     last_magnitude <= last_second.x[18:3];
-    last_phase     <= last_second.z;
+    last_phase     <= phase_sum;
   end
 
   // Tags alongside. The one-bit tags are packed vectors, indexed by stage
