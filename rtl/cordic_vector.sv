@@ -119,12 +119,18 @@ module cordic_vector (
   vector_t     last_second;
   logic [15:0] phase_sum;
 
+  // y shrinks as x grows, so stage k keeps only the bits of y that it can
+  // reach and reads them back sign-extended. With u = x >>> i before iteration
+  // i, |y| <= 2u + i holds at every iteration from 1 on, and x stays below 2^19,
+  // so y needs 22 - 2k bits at stage k. At stage 1, |y| is at most 4 * 32768.
   for (genvar index = 1; index < STAGES; index++) begin : stage_register
-    vector_t               middle;
-    vector_t               next;
-    logic signed [19:0]    x;
-    logic signed [19:0]    y;
-    logic [2*index:0]      turns;
+    localparam int Y_WIDTH = (index == 1) ? 19 : 22 - 2 * index;
+
+    vector_t                   middle;
+    vector_t                   next;
+    logic signed [19:0]        x;
+    logic signed [Y_WIDTH-1:0] y;
+    logic [2*index:0]          turns;
 
     if (index == 1) begin : first
       assign middle = after_first;
@@ -142,11 +148,11 @@ module cordic_vector (
 
     always_ff @(posedge clk) begin
       x <= next.x;
-      y <= next.y;
+      y <= next.y[Y_WIDTH-1:0];
     end
 
     assign stage[index].x = x;
-    assign stage[index].y = y;
+    assign stage[index].y = {{(20 - Y_WIDTH){y[Y_WIDTH-1]}}, y};
     assign stage[index].z = '0;
   end
 
