@@ -311,7 +311,10 @@ knows its frame (``CTX_STATE[2]``). Until then ``cell_out_frame`` stays low
 for the context. When the count moves at a found or confirmed
 synchronization word, the new frame position applies from the context's
 next start cell, and ``cell_out_frame`` follows it. Symbols of a context
-that has not acquired are not sent east.
+that has not acquired are not sent east. While ``cell_out_valid`` is low,
+``cell_out_start`` and ``cell_out_frame`` are low and ``cell_out_context``
+and ``cell_out_carrier`` keep the last cell's values (0 after
+``rst_core_n``).
 
 The first corrected cell of a symbol leaves the east register at most 28
 cycles after the symbol's last pilot was in the west input register. This

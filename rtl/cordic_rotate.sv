@@ -3,6 +3,9 @@
 // angle in the left half plane starts from -4g with its top bit flipped, and
 // since y starts at 0, iteration 0 only picks +4g or -4g for y. The last
 // stage saturates I and Q, and its registers are the east port registers.
+// Only the start flags ride along: a symbol's cells leave on consecutive
+// cycles with consecutive carriers, so the last stage counts the carrier from
+// the stream's first one and takes the stream's context with the start cell.
 module cordic_rotate (
   input  logic        clk,
   input  logic        reset_n,
@@ -10,11 +13,16 @@ module cordic_rotate (
   input  logic [15:0] in_angle,
   input  logic [15:0] in_gain,
   input  logic [16:0] in_gain_negative,
-  input  logic [14:0] in_tag,
+  input  logic [1:0]  in_tag,
+  input  logic [3:0]  stream_context,
+  input  logic [8:0]  stream_first_carrier,
   output logic        out_valid,
   output logic [15:0] out_i,
   output logic [15:0] out_q,
-  output logic [14:0] out_tag,
+  output logic [1:0]  out_tag,
+  output logic [3:0]  out_context,
+  output logic [8:0]  out_carrier,
+  output logic        start_in_flight,
   output logic        pipeline_busy
 );
 
@@ -141,21 +149,42 @@ module cordic_rotate (
     end
   end
 
-  // Valid bits and tags
+  // Valid bits, start flags and the east context and carrier
   logic [STAGES:1] valid;
-  logic [14:0]     tag [1:STAGES];
+  logic [1:0]      tag [1:STAGES];
+  logic [3:0]      east_context;
+  logic [8:0]      east_carrier;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      valid <= '0;
+      valid        <= '0;
+      east_context <= 4'd0;
+      east_carrier <= 9'd0;
       for (int index = 1; index <= STAGES; index++) begin
-        tag[index] <= 15'd0;
+        tag[index] <= 2'd0;
       end
     end else begin
       valid  <= {valid[STAGES-1:1], in_valid};
       tag[1] <= in_tag;
       for (int index = 2; index <= STAGES; index++) begin
         tag[index] <= tag[index - 1];
+      end
+      if (valid[STAGES-1] && tag[STAGES-1][0]) begin
+        east_context <= stream_context;
+        east_carrier <= stream_first_carrier;
+      end else if (valid[STAGES-1]) begin
+        east_carrier <= east_carrier + 9'd1;
+      end
+    end
+  end
+
+  // The stream's context and first carrier may change once its start cell is
+  // in the last stage, not before.
+  always_comb begin
+    start_in_flight = 1'b0;
+    for (int index = 1; index < STAGES - 1; index++) begin
+      if (valid[index] && tag[index][0]) begin
+        start_in_flight = 1'b1;
       end
     end
   end
@@ -164,6 +193,8 @@ module cordic_rotate (
   assign out_i         = result_i;
   assign out_q         = result_q;
   assign out_tag       = tag[STAGES];
+  assign out_context   = east_context;
+  assign out_carrier   = east_carrier;
   assign pipeline_busy = |valid;
 
 endmodule

@@ -358,18 +358,26 @@ module rotator (
   // the way. -g is formed from the queue's head while the cell waits there, so
   // the CORDIC's fold only picks +4g or -4g.
   logic        subtract_valid;
-  logic [14:0] subtract_tag;
+  logic [1:0]  subtract_tag;
+  logic [3:0]  east_context;
+  logic [8:0]  east_first_carrier;
   logic [15:0] subtract_angle;
   logic [15:0] subtract_gain;
   logic [16:0] subtract_gain_negative;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
-      subtract_valid <= 1'b0;
-      subtract_tag   <= 15'd0;
+      subtract_valid     <= 1'b0;
+      subtract_tag       <= 2'd0;
+      east_context       <= 4'd0;
+      east_first_carrier <= 9'd0;
     end else begin
       subtract_valid <= pop;
-      subtract_tag   <= {pop_first & stream_frame, pop_first, stream_context, out_carrier};
+      subtract_tag   <= {pop_first & stream_frame, pop_first};
+      if (pop_first) begin
+        east_context       <= stream_context;
+        east_first_carrier <= out_carrier;
+      end
     end
   end
 
@@ -383,29 +391,37 @@ module rotator (
   logic        rotated_valid;
   logic [15:0] rotated_i;
   logic [15:0] rotated_q;
-  logic [14:0] rotated_tag;
+  logic [1:0]  rotated_tag;
+  logic [3:0]  rotated_context;
+  logic [8:0]  rotated_carrier;
+  logic        start_in_flight;
   logic        cordic_busy;
 
   cordic_rotate u_cordic (
-    .clk              (clk),
-    .reset_n          (reset_n),
-    .in_valid         (subtract_valid),
-    .in_angle         (subtract_angle),
-    .in_gain          (subtract_gain),
-    .in_gain_negative (subtract_gain_negative),
-    .in_tag           (subtract_tag),
-    .out_valid        (rotated_valid),
-    .out_i            (rotated_i),
-    .out_q            (rotated_q),
-    .out_tag          (rotated_tag),
-    .pipeline_busy    (cordic_busy)
+    .clk                  (clk),
+    .reset_n              (reset_n),
+    .in_valid             (subtract_valid),
+    .in_angle             (subtract_angle),
+    .in_gain              (subtract_gain),
+    .in_gain_negative     (subtract_gain_negative),
+    .in_tag               (subtract_tag),
+    .stream_context       (east_context),
+    .stream_first_carrier (east_first_carrier),
+    .out_valid            (rotated_valid),
+    .out_i                (rotated_i),
+    .out_q                (rotated_q),
+    .out_tag              (rotated_tag),
+    .out_context          (rotated_context),
+    .out_carrier          (rotated_carrier),
+    .start_in_flight      (start_in_flight),
+    .pipeline_busy        (cordic_busy)
   );
 
   assign cell_out_valid   = rotated_valid;
-  assign cell_out_frame   = rotated_tag[14];
-  assign cell_out_start   = rotated_tag[13];
-  assign cell_out_context = rotated_tag[12:9];
-  assign cell_out_carrier = rotated_tag[8:0];
+  assign cell_out_frame   = rotated_tag[1];
+  assign cell_out_start   = rotated_tag[0];
+  assign cell_out_context = rotated_context;
+  assign cell_out_carrier = rotated_carrier;
   assign cell_out_iq      = {rotated_i, rotated_q};
 
   assign rotate_busy = (state != IDLE) | (|pending) | rotate_read | sram_valid | capture_valid
@@ -436,6 +452,13 @@ module rotator (
   one_estimate_per_bank : assert property (
     @(posedge clk) disable iff (!reset_n || !reset_seen)
       !rotation_valid || !pending[rotation_bank]
+  );
+
+  // The next stream's first pop comes at least eight cycles after this one's last,
+  // by which time this one's start cell has reached the CORDIC's last stage.
+  start_reaches_last_stage : assert property (
+    @(posedge clk) disable iff (!reset_n || !reset_seen)
+      !pop_first || (!(subtract_valid && subtract_tag[0]) && !start_in_flight)
   );
 
   start_only_when_valid : assert property (
