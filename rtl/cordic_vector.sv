@@ -123,12 +123,13 @@ module cordic_vector (
   // reach and reads them back sign-extended. With u = x >>> i before iteration
   // i, |y| <= 2u + i holds at every iteration from 1 on, and x stays below 2^19,
   // so y needs 22 - 2k bits at stage k. At stage 1, |y| is at most 4 * 32768.
+  // x starts at 4|I| and never falls, so its sign bit is always 0 and is not kept.
   for (genvar index = 1; index < STAGES; index++) begin : stage_register
     localparam int Y_WIDTH = (index == 1) ? 19 : 22 - 2 * index;
 
     vector_t                   middle;
     vector_t                   next;
-    logic signed [19:0]        x;
+    logic [18:0]               x;
     logic signed [Y_WIDTH-1:0] y;
     logic [2*index:0]          turns;
 
@@ -147,11 +148,11 @@ module cordic_vector (
     end
 
     always_ff @(posedge clk) begin
-      x <= next.x;
+      x <= next.x[18:0];
       y <= next.y[Y_WIDTH-1:0];
     end
 
-    assign stage[index].x = x;
+    assign stage[index].x = {1'b0, x};
     assign stage[index].y = {{(20 - Y_WIDTH){y[Y_WIDTH-1]}}, y};
     assign stage[index].z = '0;
   end
