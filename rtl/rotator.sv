@@ -41,9 +41,8 @@ module rotator (
   localparam int QUEUE_BITS  = $clog2(QUEUE_DEPTH);
   localparam logic [QUEUE_BITS:0] QUEUE_FULL = QUEUE_DEPTH[QUEUE_BITS:0];
 
-  // 24167 / 32768 is 2 / K^2, split as 94 * 256 + 103
-  localparam logic [6:0] GAIN_HIGH = 7'd94;
-  localparam logic [6:0] GAIN_LOW  = 7'd103;
+  // 24167 / 32768 is 2 / K^2
+  localparam logic [14:0] GAIN = 15'd24167;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -230,28 +229,25 @@ module rotator (
   end
 
   // Gain compensation
-  // g = (m * 24167) >> 15 over two stages: the bank choice and both partial
-  // products, then their sum.
+  // g = (m * 24167) >> 15 over two stages: the bank choice, then the product.
   logic [31:0] captured;
-  logic [22:0] product_high;
-  logic [22:0] product_low;
+  logic [15:0] product_magnitude;
   logic [15:0] product_phase;
-  logic [30:0] product_sum;
+  logic [30:0] product;
   logic [15:0] gain;
   logic [15:0] gain_phase;
 
   assign captured = capture_bank ? rotate_capture1 : rotate_capture0;
 
   always_ff @(posedge clk) begin
-    product_high  <= captured[31:16] * GAIN_HIGH;
-    product_low   <= captured[31:16] * GAIN_LOW;
-    product_phase <= captured[15:0];
+    product_magnitude <= captured[31:16];
+    product_phase     <= captured[15:0];
   end
 
-  assign product_sum = {product_high, 8'd0} + {8'd0, product_low};
+  assign product = product_magnitude * GAIN;
 
   always_ff @(posedge clk) begin
-    gain       <= product_sum[30:15];
+    gain       <= product[30:15];
     gain_phase <= product_phase;
   end
 
