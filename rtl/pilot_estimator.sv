@@ -119,7 +119,6 @@ module pilot_estimator (
   logic                   list_enable;
   logic                   list_write;
   logic [8:0]             list_address;
-  logic [31:0]            list_write_data;
   logic [31:0]            list_read_data;
   logic [31:0]            list_capture;
   logic                   list_host_serviced;
@@ -513,7 +512,6 @@ module pilot_estimator (
   end
 
   always_ff @(posedge clk) begin
-    list_write_data <= list_host_write_data;
     if (list_grant) begin
       list_address <= {walk_standard[list_grant_walker], walk_phase[list_grant_walker], list_next[list_grant_walker][5:0]};
     end else begin
@@ -524,12 +522,14 @@ module pilot_estimator (
     end
   end
 
+  // The register file holds the host's write data for the whole access, so it goes to
+  // the list without a register of its own
   sram_512x32 u_pilot_list (
     .clk        (clk),
     .enable     (list_enable),
     .write      (list_write),
     .address    (list_address),
-    .write_data (list_write_data),
+    .write_data (list_host_write_data),
     .read_data  (list_read_data)
   );
 
