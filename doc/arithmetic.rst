@@ -33,6 +33,20 @@ iterations of a 20-bit add and select take about 9 ns at the slow corner
 carry-in joins the first iteration's adders, and the sign of y for
 iteration 0 follows from Q directly.
 
+No iteration reads z, so the stages carry the fold and the direction of
+each iteration instead of z, and the last stage forms the phase as the
+fold's half turn less the sum of all table entries plus twice the entries
+of the iterations that added theirs. The sum is taken modulo 2^16 like z,
+so it is the same phase bit for bit.
+
+The stages also keep only the bits of y that it can reach. With
+``u = x >>> i`` before iteration i, ``|y| ≤ 2u + i`` holds from iteration 1
+on: it holds at iteration 1 because ``|y| ≤ x`` there, an iteration leaves
+``|y| ≤ u + c`` from ``|y| ≤ 2u + c``, and the next u is at least half of
+this one, rounded down. Since x stays below 2^19, stage k (k = 2 to 7) keeps
+22 − 2k bits of y, and stage 1 keeps 19 because |y| is at most 4·32768
+there. Each stage reads y back sign-extended.
+
 The bank entry of a cell is ``{magnitude[15:0], phase[15:0]}`` at the
 address given by its carrier.
 
@@ -127,3 +141,12 @@ This pipeline also has eight register stages of two iterations. The
 pre-rotation only flips z's top bit and picks +4·g or −4·g, both formed
 while the rotator waits, and the last stage's saturated result is the east
 output register itself.
+
+Here z converges, and its stage registers keep only the bits that it can
+still reach. If z lies in [−L, H] before iteration i, it lies in
+[−max(a, L − a), max(H − a, a − 1)] after it, with a = ``atan[i]``. Starting
+from [−16384, 16383] after the pre-rotation, this gives [−4836, 4835] after
+iteration 1, [−1297, 1296] after 3, [−326, 325] after 5, [−82, 81] after 7,
+[−21, 20] after 9, [−6, 5] after 11 and [−2, 1] after 13, so stage k
+(k = 1 to 7) keeps the low 16 − 2k bits of z and reads them back
+sign-extended.

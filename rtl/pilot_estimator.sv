@@ -32,6 +32,7 @@ module pilot_estimator #(
   input  logic        cell_valid,
   input  logic        cell_start,
   input  logic        cell_bank,
+  input  logic        cell_bank_next,
   input  logic [3:0]  cell_context,
   input  logic [8:0]  cell_carrier,
   input  logic [15:0] cell_phase,
@@ -101,7 +102,7 @@ module pilot_estimator #(
   logic [1:0][1:0]   walk_phase;
   logic [1:0][6:0]   walk_offset;
   logic [1:0][8:0]   walk_first;
-  logic [1:0][15:0]  walk_slope;
+  logic [15:0]       match_slope;
   logic [1:0]        walk_discard;
   logic [1:0]        walk_broken;
   logic [1:0][5:0]   walk_pilot;
@@ -129,7 +130,6 @@ module pilot_estimator #(
   logic                   list_enable;
   logic                   list_write;
   logic [8:0]             list_address;
-  logic [31:0]            list_write_data;
   logic [31:0]            list_read_data;
   logic [31:0]            list_capture;
   logic                   list_host_serviced;
@@ -309,11 +309,6 @@ module pilot_estimator #(
   logic              fit2_tmcc_valid;
   logic              fit2_tmcc_bit;
   logic              fit2_incoherent;
-  logic signed [37:0] fit2_t_m1;
-  logic signed [37:0] fit2_t_m2;
-  logic signed [35:0] fit2_u_m2;
-  logic signed [35:0] fit2_u_m3;
-  logic signed [28:0] fit2_h_m4;
   logic              fit3_valid;
   logic              fit3_walker;
   logic [3:0]        fit3_context;
@@ -321,7 +316,7 @@ module pilot_estimator #(
   logic              fit3_tmcc_valid;
   logic              fit3_tmcc_bit;
   logic              fit3_incoherent;
-  logic [4:0]        fit3_shift;
+  logic [3:0]        fit3_exponent;
   logic signed [45:0] fit3_t_m1;
   logic signed [45:0] fit3_t_m2;
   logic signed [43:0] fit3_u_m2;
@@ -381,7 +376,7 @@ module pilot_estimator #(
   assign match_walker = cell_bank;
   assign match = cell_valid && walk_active[cell_bank] && list_valid[cell_bank][0] && cell_context == walk_context[cell_bank] && head_target == {1'b0, cell_carrier};
   assign match_pilot = walk_pilot[cell_bank];
-  assign shift_product = $signed(head_word[15:11]) * $signed(walk_slope[cell_bank]);
+  assign shift_product = $signed(head_word[15:11]) * $signed(match_slope);
   assign match_gap = head_word[8:0] - last_carrier;
 
   // Turn of the walker's slope copy over the gap, modulo one turn
@@ -469,8 +464,13 @@ module pilot_estimator #(
         walk_candidate[w] <= context_candidate[start_context];
         walk_copy[w]     <= context_copy[start_context];
       end
-      walk_slope[w] <= context_slope[walk_context[w]];
     end
+  end
+
+  // Previous slope of the walker whose cell leaves the CORDIC next, one register for both
+  // walkers because only the cell at the output is matched
+  always_ff @(posedge clk) begin
+    match_slope <= context_slope[walk_context[cell_bank_next]];
   end
 
   // List reads: the walker with fewer words in hand goes first
@@ -545,7 +545,6 @@ module pilot_estimator #(
   end
 
   always_ff @(posedge clk) begin
-    list_write_data <= list_host_write_data;
     if (list_grant) begin
       list_address <= {walk_standard[list_grant_walker], walk_phase[list_grant_walker], list_next[list_grant_walker][5:0]};
     end else begin
@@ -556,12 +555,14 @@ module pilot_estimator #(
     end
   end
 
+  // The register file holds the host's write data for the whole access, so it goes to
+  // the list without a register of its own
   sram_512x32 u_pilot_list (
     .clk        (clk),
     .enable     (list_enable),
     .write      (list_write),
     .address    (list_address),
-    .write_data (list_write_data),
+    .write_data (list_host_write_data),
     .read_data  (list_read_data)
   );
 
@@ -1046,14 +1047,11 @@ module pilot_estimator #(
     fit2_tmcc_valid    <= fit1_tmcc_valid;
     fit2_tmcc_bit      <= fit1_tmcc_bit;
     fit2_incoherent    <= fit1_advance_valid && fit1_incoherent;
-    fit2_t_m1          <= fit1_t_m1;
-    fit2_t_m2          <= fit1_t_m2;
-    fit2_u_m2          <= fit1_u_m2;
-    fit2_u_m3          <= fit1_u_m3;
-    fit2_h_m4          <= fit1_h_m4;
   end
 
   // Fit stage 3: whole products
+  // The stage 3 registers keep the low-byte products for a cycle and then add the
+  // high-byte products to them.
   always_ff @(posedge clk) begin
     fit3_walker        <= fit2_walker;
     fit3_context       <= fit2_context;
@@ -1061,12 +1059,20 @@ module pilot_estimator #(
     fit3_tmcc_valid    <= fit2_tmcc_valid;
     fit3_tmcc_bit      <= fit2_tmcc_bit;
     fit3_incoherent    <= fit2_incoherent;
-    fit3_shift         <= 5'(walk_fit_b[fit2_walker][31:28]) + 5'd4;
-    fit3_t_m1          <= 46'(fit1_t_m1) * 46'sd256 + 46'(fit2_t_m1);
-    fit3_t_m2          <= 46'(fit1_t_m2) * 46'sd256 + 46'(fit2_t_m2);
-    fit3_u_m2          <= 44'(fit1_u_m2) * 44'sd256 + 44'(fit2_u_m2);
-    fit3_u_m3          <= 44'(fit1_u_m3) * 44'sd256 + 44'(fit2_u_m3);
-    fit3_h_m4          <= 35'(fit1_h_m4) * 35'sd64 + 35'(fit2_h_m4);
+    fit3_exponent      <= walk_fit_b[fit2_walker][31:28];
+    if (fit2_valid) begin
+      fit3_t_m1 <= 46'(fit1_t_m1) * 46'sd256 + fit3_t_m1;
+      fit3_t_m2 <= 46'(fit1_t_m2) * 46'sd256 + fit3_t_m2;
+      fit3_u_m2 <= 44'(fit1_u_m2) * 44'sd256 + fit3_u_m2;
+      fit3_u_m3 <= 44'(fit1_u_m3) * 44'sd256 + fit3_u_m3;
+      fit3_h_m4 <= 35'(fit1_h_m4) * 35'sd64 + fit3_h_m4;
+    end else begin
+      fit3_t_m1 <= 46'(fit1_t_m1);
+      fit3_t_m2 <= 46'(fit1_t_m2);
+      fit3_u_m2 <= 44'(fit1_u_m2);
+      fit3_u_m3 <= 44'(fit1_u_m3);
+      fit3_h_m4 <= 35'(fit1_h_m4);
+    end
   end
 
   // Fit stage 4: shifts and differences
@@ -1082,9 +1088,11 @@ module pilot_estimator #(
     logic signed [45:0] slope_plus;
     logic signed [43:0] slope_minus;
     logic signed [45:0] phase_minus;
-    slope_plus  = fit3_t_m1 >>> fit3_shift;
-    slope_minus = fit3_u_m2 >>> fit3_shift;
-    phase_minus = fit3_t_m2 >>> fit3_shift;
+    // The fixed part of the shift goes first, so that synthesis sees which product bits
+    // can reach the estimate.
+    slope_plus  = (fit3_t_m1 >>> 4) >>> fit3_exponent;
+    slope_minus = (fit3_u_m2 >>> 4) >>> fit3_exponent;
+    phase_minus = (fit3_t_m2 >>> 4) >>> fit3_exponent;
     // The estimate is held until the next one, because a slot that is still loading or
     // waiting for its state takes it later.
     if (fit3_valid) begin
