@@ -75,6 +75,8 @@ module correlator #(
   logic        sample_valid;
   logic        sample_phase;
   logic        sample_first;
+  logic        sample_bank;
+  logic        capture_bank;
   logic        sample_in_range;
   logic        sample_end;
   logic        capture_valid;
@@ -268,9 +270,11 @@ module correlator #(
 
   always_ff @(posedge clk) begin
     sample_first     <= issue_first;
+    sample_bank      <= search_read_bank;
     sample_in_range  <= issue_in_range;
     sample_end       <= issue_end;
     capture_first    <= sample_first;
+    capture_bank     <= sample_bank;
     capture_in_range <= sample_in_range;
     capture_end      <= sample_end;
   end
@@ -409,7 +413,9 @@ module correlator #(
   // turned phases are registered as one bus beside the head of the delay
   // line, so both reach the lanes in the same cycle. A copy of zero slope
   // has no accumulator.
-  assign capture_phase_word = search_bank ? search_capture1[15:0] : search_capture0[15:0];
+  // The bank tag travels with the read, so the select is a local register
+  // beside the capture row and not the sequencer's bank bit across the die.
+  assign capture_phase_word = capture_bank ? search_capture1[15:0] : search_capture0[15:0];
 
   for (genvar h = 0; h < COPIES; h++) begin : g_copy
     if (COPY_SLOPE[h] == 16'd0) begin : g_level
