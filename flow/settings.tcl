@@ -44,19 +44,20 @@ set aspect_ratio 2.0
 set core_margin {7.56 7.56 7.68 7.68}
 
 # macros, by wrapper instance: origin on the die (um) and orientation
-# The band starts at x 1200, so the west zone, which holds more than twice
-# the east zone's logic, is twice as wide. Bottom to top: the banks with the
+# The band starts at x 950. Release 2.0's slope copies grew the correlator
+# while the loop filters shrank, so the band moved 250 um west of release
+# 1.3's x 1200 to give the east zone the room. Bottom to top: the banks with the
 # patterns beside them around the feed channel, then the history and the
 # pilot list below the pilot channel and the loop state on the core's north
 # edge.
 set macro_plan {
-  u_sb1        {1200.0 455.8   MX}
-  u_pat_drm    {1926.0 484.23  MX}
-  u_sb0        {1200.0 765.57  R0}
-  u_pat_isdb   {1926.0 765.57  R0}
-  u_pilot_hist {1200.0 1025.34 MX}
-  u_pilot_list {1657.5 1025.34 MX}
-  u_loop_state {1200.0 1326.68 R0}
+  u_sb1        {950.0  455.8   MX}
+  u_pat_drm    {1676.0 484.23  MX}
+  u_sb0        {950.0  765.57  R0}
+  u_pat_isdb   {1676.0 765.57  R0}
+  u_pilot_hist {950.0  1025.34 MX}
+  u_pilot_list {1407.5 1025.34 MX}
+  u_loop_state {950.0  1326.68 R0}
 }
 set macro_gap_min 40.0
 set blocked_gap_max 100.0
@@ -81,9 +82,9 @@ set capture_density 0.5
 # above them. Corridors of 40 um between the zones and the band take the
 # cells that belong to no zone.
 set zones {
-  west  {x {0 1150}    y {0 1400}    units {u_input_stage u_cordic_vector u_pilot_estimator u_loop_filters}}
-  south {x {1190 2800} y {0 400}     units {u_reg_file u_reg_port u_sequencer}}
-  east  {x {2213 2800} y {445.8 1400} units {u_correlator u_rotator}}
+  west  {x {0 900}     y {0 1400}    units {u_input_stage u_cordic_vector u_pilot_estimator u_loop_filters}}
+  south {x {940 2800}  y {0 400}     units {u_reg_file u_reg_port u_sequencer}}
+  east  {x {1963 2800} y {445.8 1400} units {u_correlator u_rotator}}
 }
 # The timing-driven placement after the zones moves about a quarter of the
 # east zone's flops out over its edges, most of them by less than 150 um

@@ -1,13 +1,15 @@
 # clk_core trunk plan
 # Positions are in um on the die, arrivals in ns at the slow corner. Each
-# tap is the centroid of its region's flops after the zoned placement.
+# tap is the centroid of its region's flops after placement, rounded to 10
+# um. The pilot tap sits 30 um south of its centroid, on the corner where the
+# west branch turns to the input tap.
 
 set trunk_gates {
-  u_cg_input {region "input and buffers"         tap {650 1000}  arrival 0.95}
-  u_cg_pilot {region "pilot and loops"           tap {650 670}   arrival 0.95}
-  u_cg_corr  {region "correlator bank"           tap {2450 660}  arrival 0.95}
-  u_cg_rot   {region "rotator and output"        tap {2450 1000} arrival 0.95}
-  u_cg_reg   {region "register and pattern load" tap {1630 230}  arrival 0.95}
+  u_cg_input {region "input and buffers"         tap {370 770}   arrival 0.95}
+  u_cg_pilot {region "pilot and loops"           tap {550 770}   arrival 0.95}
+  u_cg_corr  {region "correlator bank"           tap {2330 950}  arrival 0.95}
+  u_cg_rot   {region "rotator and output"        tap {2240 600}  arrival 0.95}
+  u_cg_reg   {region "register and pattern load" tap {1130 210}  arrival 0.95}
 }
 set trunk_arrival_tolerance 0.2
 
@@ -16,7 +18,7 @@ set trunk_arrival_tolerance 0.2
 # north in each zone. Each branch is a path of points from the root.
 set trunk_root {1400 40}
 set trunk_branches {
-  west  {{1400 40} {650 40} {650 670} {650 1000}}
-  east  {{1400 40} {2450 40} {2450 660} {2450 1000}}
-  strip {{1400 40} {1630 40} {1630 230}}
+  west  {{1400 40} {550 40} {550 770} {370 770}}
+  east  {{1400 40} {2240 40} {2240 600} {2330 600} {2330 950}}
+  strip {{1400 40} {1130 40} {1130 210}}
 }
