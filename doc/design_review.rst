@@ -9,8 +9,9 @@ their findings, rows 14 to 19 come from a second reading of the plan, and
 rows from 20 on were found while the design was written. Rows E1 to E5 come
 from the same kind of review of the release 1.2 plan, the functional ECO for
 rows 27 and 28, and rows G1 to G4 from a review of the plan for closing that
-ECO after its first layouts (runs 016 to 018). Every fix is part of *Saloum-SYNC specification* or
-*Saloum-SYNC interface*.
+ECO after its first layouts (runs 016 to 018), and rows S1 to S6 from a
+review of the release 2.0 plan. Every fix is part of *Saloum-SYNC
+specification* or *Saloum-SYNC interface*.
 
 Bench runs are named as the testbench takes them (``+test=NAME``, with its
 vectors in ``tests/cases/NAME``). "Passes" in the status column means that
@@ -716,3 +717,77 @@ run record under ``runs/``.
        starts from eight cycles before to one after the result, run on the
        simulator with vectors that were not committed, left no stuck slot,
        and the assertion fired on the RTL without the hold.
+   * - S1
+     - Release 2.0 plan: a DRM+ threshold set between the typical false
+       power and the worst true peak of three copies (about 3.5 M) is passed
+       by about one trial in 30,000 on a symbol without time references.
+       With 64 x 3 trials a search, about 0.6% of such searches would end in
+       a frame start at a random offset, and about 18% of acquisitions would
+       lock falsely first.
+     - serious
+     - The thresholds come from the tail of the false power over 64·H
+       trials (``model/false_tail.py``, saddlepoint and tilted simulation),
+       and a DRM+ peak is only a candidate that the step sum of the
+       context's next symbol confirms or rejects. Nothing goes east or west
+       before the confirmation (*Saloum-SYNC specification*, Search).
+     - model tests ``test_false_frame_start_no_more_likely_than_release_13``,
+       ``test_false_rate_on_symbols_without_references`` and
+       ``test_step_sum_rejects_wrong_offsets``; bench cases
+       ``false_candidate_drm``, ``slope_drm_plus`` and ``slope_drm_minus``
+       (``make cases``)
+     - passes. The false rates rest on random phasors, checked against
+       model symbols at moderate powers only
+   * - S2
+     - Release 2.0 plan: one shared squarer for eight lanes of three copies
+       lengthens a pass past 540 cycles.
+     - moderate
+     - The squarer walks copy 0 as in release 1.3, and copies 1 and 2 from
+       a row of registers that takes every lane's sums as the walk starts,
+       so only the search's last pass grows, by 16 cycles.
+     - the bench fails a run whose ``SEARCH_LAST`` gives more than 540
+       cycles a pass; workload run's ``FIGURE search_cycles``
+     - passes: 4,195 cycles in 8 passes, 524.4 a pass (bench check on
+       commit 668ce89)
+   * - S3
+     - Release 2.0 plan: turning a broadcast difference stream by the copy's
+       slope decorrelates the copies.
+     - moderate
+     - A pass broadcasts the stored phase, each copy turned by its slope
+       times the bank address, and each lane keeps its last phase per copy.
+     - model tests ``test_each_copy_peaks_at_its_own_slope``,
+       ``test_search_takes_the_nearest_copy_at_the_true_offset`` and the
+       sweep in ``model/test_slope.py``; the six slope cases
+     - passes
+   * - S4
+     - Release 2.0 plan: the search completion rule of about 2,700 cycles
+       was derived for 16 lanes and no longer holds at 8.
+     - moderate
+     - The specification derives search completion and acquisition time
+       for 8 lanes and 540-cycle passes, with a new burst taking the bank
+       that is not searched when it is free or its reader is ahead
+       (*Saloum-SYNC specification*, Search and acquisition time).
+     - ``model/test_workload.py`` holds the workload's stretches at the
+       minimum and the average spacing to the derived rules; the bench
+       reads ``FLAGS`` after every stretch
+     - passes
+   * - S5
+     - Release 2.0 plan: the copies on the fixed outline bring utilization
+       to about 58% against the requirement of 52%.
+     - moderate
+     - The host reads loop status from the loop-state store, the loop
+       update runs in place, and the estimator, the CORDICs and the rotator
+       keep only the bits that reach an output. Synthesis fell from
+       1,213,859 to 1,036,159 um² before the copies, which added about
+       167,000 um².
+     - the floorplan check's utilization line and sign-off's cell area
+     - open: 53.9% after routing (run 026); see ``utilization`` in
+       ``signoff/pending``
+   * - S6
+     - Release 2.0 plan: an ISDB-Tsb winning copy carries no slope, and
+       seeding its table-rounding slope would cut the first tracked
+       symbol's coherence.
+     - minor
+     - No copy seeds the loops or the estimator's previous slope; a DRM+
+       copy's slope enters only the confirmation's step sum.
+     - model test ``test_first_tracked_isdb_symbol_seeds_zero``
+     - passes

@@ -1058,24 +1058,27 @@ north in each. The SRAMs block Metal1 to Metal4 across the middle of the
 outline, so this is the way around them. A ``sg13g2_buf_16`` beside the mux
 drives the branches, which carry one more every 700 um and one at every
 corner and tap. Each tap is the centroid of its region's flops after
-placement in run 007, rounded to 10 um, so each tree below a gate starts in
-the middle of its region.
+placement, rounded to 10 um, so each tree below a gate starts in the middle
+of its region. Release 2.0 took the taps again from its own placement (run
+026), since the band moved west and the correlator grew. The correlator's
+flops now gather north of the rotator's, and the pilot tap sits 30 um south
+of its centroid, on the corner where the west branch turns to the input tap.
 
 =============== =========================== =================== =================
 gate            region                      tap (x, y um)       planned arrival
 =============== =========================== =================== =================
-``u_cg_input``  input and buffers           650, 1000           0.95 ns
-``u_cg_pilot``  pilot and loops             650, 670            0.95 ns
-``u_cg_corr``   correlator bank             2450, 660           0.95 ns
-``u_cg_rot``    rotator and output          2450, 1000          0.95 ns
-``u_cg_reg``    register and pattern load   1630, 230           0.95 ns
+``u_cg_input``  input and buffers           370, 770            0.95 ns
+``u_cg_pilot``  pilot and loops             550, 770            0.95 ns
+``u_cg_corr``   correlator bank             2330, 950           0.95 ns
+``u_cg_rot``    rotator and output          2240, 600           0.95 ns
+``u_cg_reg``    register and pattern load   1130, 210           0.95 ns
 =============== =========================== =================== =================
 
-The arrivals are planned at the slow corner. The longest branch, 2,010 um
-from the root to the rotator's tap, takes four buffers and reaches the gate
-at 1.09 ns before routing and 0.98 ns after it (run 009). Every other gate
-is padded with ``sg13g2_buf_1`` at its tap to within 0.05 ns below the plan.
-After routing all five arrive within 0.1 ns of 0.95 ns.
+The arrivals are planned at the slow corner. The longest branch, 1,840 um
+from the root to the correlator's tap, reaches its gate at 1.149 ns before
+routing, and every other gate is padded with ``sg13g2_buf_1`` at its tap to
+within 0.05 ns below the plan where it arrives early. After routing the
+five gates arrive between +0.020 and +0.139 ns of the plan (run 026).
 
 Below each gate a ``sg13g2_buf_16`` at the tap drives one ``sg13g2_buf_8``
 for each cluster of the region's clock pins, and the tree builder builds the
@@ -1181,6 +1184,14 @@ settings, and every position below is given on that die. Run 009 measured
 TMCC state added 513 registers after freeze, and the release (run 012)
 measures 85,048 cells of 1,450,223 um² and 53.3%.
 
+Release 2.0 keeps the outline. Its slope copies add about 167,000 um² of
+synthesized cells to the correlator, and two rounds of recovery in the
+other units take about 183,000 um² out, so synthesis gives 1,209,834 um²
+against release 1.3's 1,213,859 um² (``make synth`` and ``make area`` on
+commit 668ce89). The first routed pass of release 2.0 (run 026) measures
+92,139 cells and 53.9%, which is above the requirement of 52%. What limits
+the recovery is listed in ``signoff/pending`` (``utilization``).
+
 Zones
 -----
 
@@ -1188,25 +1199,28 @@ The SRAMs form a band between the logic that feeds them in the west and the
 logic that reads them in the east, with the register file under them. Only
 flops and SRAMs keep their unit's name after synthesis, so each flop is
 given to its unit's zone and every other cell to the unit that most of its
-loads belong to. We place the band from the zones' sizes. The synthesized
-cells of the west zone's units cover 588,375 um², more than twice the east
-zone's, so the band starts at x 1,200 and the west zone is twice as wide as
-the east.
+loads belong to. We place the band from the zones' sizes. In release 1.3 the
+west zone's units held more than twice the east zone's cells and the band
+started at x 1,200. Release 2.0's slope copies more than doubled the
+correlator while the loop filters and the vectoring CORDIC shrank, so the
+band moved 250 um west to x 950, and the east zone is now 837 um wide
+instead of 587 um.
 
 ================ ============================== ============== ===============================================
 zone             extent (um)                    cells (um²)    holds
 ================ ============================== ============== ===============================================
-west zone        x 0 to 1,150                   588,375        input stage, vectoring CORDIC, pilot estimator,
+west zone        x 0 to 900                     479,557        input stage, vectoring CORDIC, pilot estimator,
                                                                loop filters
-SRAM band        x 1,200 to 2,163, y 456 to top                the seven macros, the feed and pilot channels
-south strip      x 1,190 to 2,800, y 0 to 400   256,416        register file, register port, sequencer, trunk
+SRAM band        x 950 to 1,913, y 456 to top                  the seven macros, the feed and pilot channels
+south strip      x 940 to 2,800, y 0 to 400     315,647        register file, register port, sequencer, trunk
                                                                root
-east zone        x 2,213 to 2,800, y 446 to top 258,432        correlator, rotator
+east zone        x 1,963 to 2,800, y 446 to top 408,785        correlator, rotator
 ================ ============================== ============== ===============================================
 
-The cell areas are those of the synthesized netlist. Scan, the trees and
-repair add about a quarter (run 009), which fills about 46% of the west
-zone, 51% of the south strip and 59% of the east zone. The south strip also runs under the east zone, so
+The cell areas are those of the synthesized netlist of commit 668ce89
+(``make area``). Scan, the trees and repair add about a fifth (run 026),
+which fills about 46% of the west zone, 51% of the south strip and 61% of
+the east zone. The south strip also runs under the east zone, so
 that the register file and the sequencer get as much room as the
 correlator and rotator above them. Corridors of 40 um between the zones and
 the band take the cells that belong to no unit, such as the enable copies,
@@ -1215,21 +1229,21 @@ which move to the gate taps with the tree.
 The zones hold only the first global placement, because a zone is closed to
 every cell outside it, and the buffers of timing-driven placement and of
 repair must go anywhere. The timing-driven placement then starts from the
-zoned one. It keeps 96% of the west zone's flops inside it, 76% of the
-south strip's and 70% of the east zone's, most of the rest within 150 um of
-the zone's edge (run 009). Without zones (run 007) the correlator settled in
+zoned one. In release 2.0 it keeps 95% of the west zone's flops inside
+it, 74% of the south strip's and 79% of the east zone's (run 026), most of
+the rest within 150 um of the zone's edge, as in run 009. Without zones (run 007) the correlator settled in
 the south-west and the pilot region wrapped around the band.
 
 ================= ===================== ============= ===============================
 macro             origin (x, y um)      orientation   pins face
 ================= ===================== ============= ===============================
-``u_sb1``         1200, 455.8           MX            north, into the feed channel
-``u_pat_drm``     1926, 484.23          MX            north, into the feed channel
-``u_sb0``         1200, 765.57          N             south, into the feed channel
-``u_pat_isdb``    1926, 765.57          N             south, into the feed channel
-``u_pilot_hist``  1200, 1025.34         MX            north, into the pilot channel
-``u_pilot_list``  1657.5, 1025.34       MX            north, into the pilot channel
-``u_loop_state``  1200, 1326.68         N             south, into the pilot channel
+``u_sb1``         950, 455.8            MX            north, into the feed channel
+``u_pat_drm``     1676, 484.23          MX            north, into the feed channel
+``u_sb0``         950, 765.57           N             south, into the feed channel
+``u_pat_isdb``    1676, 765.57          N             south, into the feed channel
+``u_pilot_hist``  950, 1025.34          MX            north, into the pilot channel
+``u_pilot_list``  1407.5, 1025.34       MX            north, into the pilot channel
+``u_loop_state``  950, 1326.68          N             south, into the pilot channel
 ================= ===================== ============= ===============================
 
 The placer moves each origin onto the tracks by up to 0.42 um in x. The
