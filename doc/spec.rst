@@ -397,8 +397,7 @@ slope alone and lost the DRM+ peak above about 0.015, which stopped DRM+
 acquisition there although tracking holds to 0.04.
 
 The correlator therefore searches three slope copies of the symbol. Copy
-*h* turns bank address *m* by −*s_h·m*, using one phase accumulator per
-copy beside the bank read, and every lane keeps ``last``, ``C_cos`` and
+*h* turns bank address *m* by −*s_h·m*, and every lane keeps ``C_cos`` and
 ``C_sin`` per copy (*Arithmetic*, Correlator). The correction depends on
 the address alone, so it is right for a difference of any span. The best
 (offset, copy) of the whole search wins. At equal power the smaller offset
@@ -412,6 +411,18 @@ copy   word *s_h*    slope
 1      +1769         +0.027 turn a carrier
 2      −1769         −0.027 turn a carrier
 ====== ============= ===================
+
+The lanes form the copies from one phase. A lane keeps a single ``last``,
+that of copy 0, and a turned copy's error is copy 0's error less *s_h*
+times the addresses since the previous flagged pattern word. That turn is
+formed once, where the pattern word enters the delay line, and travels down
+the line with the word. Copies 1 and 2 have opposite slope words, so one
+16-bit turn serves both (copy 1 subtracts it, copy 2 adds it). Because
+*s_h·m* − *s_h·m'* = *s_h*·(*m* − *m'*) modulo 2^16, the error is the
+arithmetic's own, bit for bit. For example, with flagged words at addresses
+40 and 43 the word at 43 carries 3 × 1769 = 5307, and a lane whose copy 0
+error there is 1000 gives copy 1 the error 1000 − 5307 = 61229 and copy 2
+the error 6307, both modulo 2^16.
 
 With copies at 0 and ±*a*, the worst point lies midway between two copies
 (*a*/2) or at the range's end (0.04 − *a*), which balance at *a* = 0.027.

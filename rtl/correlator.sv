@@ -1,9 +1,9 @@
 // Integer offset search over the buffered symbol.
 // Each pass streams the bank once, addresses 0 to 511, and broadcasts every
-// phase to LANES lanes in COPIES copies, copy h turned by -COPY_SLOPE[h] per
-// address, so that each lane correlates the symbol at every copy's timing
-// slope. The pattern is read LANES - 1 steps ahead of the bank and shifted
-// down a delay line, so lane j meets the pattern word of offset
+// phase to LANES lanes, which correlate it in COPIES copies, copy h turned by
+// -COPY_SLOPE[h] per address, one copy for each timing slope. The pattern is
+// read LANES - 1 steps ahead of the bank and shifted down a delay line with
+// the turn over its span, so lane j meets the pattern word of offset
 // p*LANES + j - 32. While the next pass fills its delay line, a shared
 // squarer walks copy 0 of the lanes of the pass just finished, and then the
 // other copies, which were latched as the walk began, and keeps the best
@@ -13,7 +13,8 @@ module correlator #(
   parameter int LANES = 16,
   parameter int COPIES = 3,
   parameter logic [COPIES-1:0][15:0] COPY_SLOPE = {16'hF917, 16'h06E9, 16'h0000},
-  localparam int COPY_BITS = COPIES > 1 ? $clog2(COPIES) : 1
+  localparam int COPY_BITS = COPIES > 1 ? $clog2(COPIES) : 1,
+  localparam logic [15:0] TURN_SLOPE = COPIES > 1 ? COPY_SLOPE[1] : 16'd0
 ) (
   input  logic        clk,
   input  logic        reset_n,
@@ -98,15 +99,16 @@ module correlator #(
   logic [15:0] pattern_capture_drm;
   logic [15:0] pattern_capture_isdb;
 
-  // Slope copies, broadcast and delay line
-  logic [COPIES-1:0][15:0] copy_turn;
+  // Broadcast and delay line
   logic [15:0] capture_phase_word;
   logic        broadcast_valid;
   logic        broadcast_first;
   logic        broadcast_end;
-  logic [COPIES-1:0][15:0] broadcast_phase;
+  logic [15:0] broadcast_phase;
   logic [LANES-1:0]       delay_flag;
   logic [LANES-1:0][11:0] delay_difference;
+  logic [15:0]            span_turn;
+  logic [LANES-1:0][15:0] delay_turn;
   logic        lane_done;
   logic [LANES-1:0][COPIES-1:0][17:0] lane_cos;
   logic [LANES-1:0][COPIES-1:0][17:0] lane_sin;
@@ -408,37 +410,35 @@ module correlator #(
     end
   end
 
-  // Slope copies
-  // Each copy's turn is its slope times the address in the capture row. The
-  // turned phases are registered as one bus beside the head of the delay
-  // line, so both reach the lanes in the same cycle. A copy of zero slope
-  // has no accumulator.
+  // Turn over each pattern word's span
+  // A word's turn is TURN_SLOPE times the addresses since the previous flagged
+  // word. It travels down the delay line beside the word, and each lane takes
+  // it from its own phase error in every turned copy, in place of a phase per
+  // copy. A turn that follows no flagged word of the pass is never used,
+  // because the lane has no last phase then.
+  assign span_turn = (delay_flag[0] ? 16'd0 : delay_turn[0]) + TURN_SLOPE;
+
+  always_ff @(posedge clk) begin
+    delay_turn[0] <= span_turn;
+    for (int j = 1; j < LANES; j++) begin
+      delay_turn[j] <= delay_turn[j-1];
+    end
+  end
+
+  // Broadcast phase
   // The bank tag travels with the read, so the select is a local register
   // beside the capture row and not the sequencer's bank bit across the die.
   assign capture_phase_word = capture_bank ? search_capture1[15:0] : search_capture0[15:0];
 
-  for (genvar h = 0; h < COPIES; h++) begin : g_copy
-    if (COPY_SLOPE[h] == 16'd0) begin : g_level
-      assign copy_turn[h] = '0;
-    end else begin : g_turned
-      always_ff @(posedge clk) begin
-        if (sample_first) begin
-          copy_turn[h] <= '0;
-        end else begin
-          copy_turn[h] <= copy_turn[h] + COPY_SLOPE[h];
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      broadcast_phase[h] <= capture_phase_word - copy_turn[h];
-    end
+  always_ff @(posedge clk) begin
+    broadcast_phase <= capture_phase_word;
   end
 
   // Lanes
   for (genvar j = 0; j < LANES; j++) begin : g_lane
     correlator_lane #(
-      .COPIES (COPIES)
+      .COPIES     (COPIES),
+      .COPY_SLOPE (COPY_SLOPE)
     ) u_lane (
       .clk                (clk),
       .reset_n            (reset_n),
@@ -447,6 +447,7 @@ module correlator #(
       .phase              (broadcast_phase),
       .pattern_flag       (delay_flag[j]),
       .pattern_difference (delay_difference[j]),
+      .pattern_turn       (delay_turn[j]),
       .sum_cos            (lane_cos[j]),
       .sum_sin            (lane_sin[j])
     );

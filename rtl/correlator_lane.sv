@@ -1,14 +1,21 @@
-// One candidate offset of the correlator bank, with an accumulator pair per slope copy
+// One candidate offset of the correlator bank, with an accumulator pair per slope copy.
+// The lane keeps the level copy's last phase alone. A turned copy's error is the
+// level error less the copy's turn over the span since the previous flagged
+// word, which the delay line brings with the pattern word, so every copy sees
+// exactly the error of a phase turned at each address.
 module correlator_lane #(
-  parameter int COPIES = 3
+  parameter int COPIES = 3,
+  parameter logic [COPIES-1:0][15:0] COPY_SLOPE = {16'hF917, 16'h06E9, 16'h0000},
+  localparam logic [15:0] TURN_SLOPE = COPIES > 1 ? COPY_SLOPE[1] : 16'd0
 ) (
   input  logic                          clk,
   input  logic                          reset_n,
   input  logic                          step_valid,
   input  logic                          step_first,
-  input  logic [COPIES-1:0][15:0]       phase,
+  input  logic [15:0]                   phase,
   input  logic                          pattern_flag,
   input  logic [11:0]                   pattern_difference,
+  input  logic [15:0]                   pattern_turn,
   output logic [COPIES-1:0][17:0]       sum_cos,
   output logic [COPIES-1:0][17:0]       sum_sin
 );
@@ -16,7 +23,8 @@ module correlator_lane #(
   logic                    have_last;
   logic                    contribute;
   logic                    clear;
-  logic [COPIES-1:0][15:0] last_phase;
+  logic [15:0]             last_phase;
+  logic [15:0]             level_error;
   logic [COPIES-1:0][15:0] error;
   logic [COPIES-1:0][5:0]  error_sector;
 
@@ -65,6 +73,14 @@ module correlator_lane #(
     end
   end
 
+  assign level_error = phase - last_phase - {pattern_difference, 4'd0};
+
+  always_ff @(posedge clk) begin
+    if (step_valid && pattern_flag) begin
+      last_phase <= phase;
+    end
+  end
+
   for (genvar h = 0; h < COPIES; h++) begin : g_copy
     logic [5:0] sector;
     logic [3:0] fine;
@@ -74,12 +90,18 @@ module correlator_lane #(
     logic       cos_negative;
     logic       sin_negative;
 
-    assign error[h] = phase[h] - last_phase[h] - {pattern_difference, 4'd0};
+    // Copies 1 and 2 have opposite slopes, so one turn serves both
+    if (COPY_SLOPE[h] == 16'd0) begin : g_level
+      assign error[h] = level_error;
+    end else if (COPY_SLOPE[h] == TURN_SLOPE) begin : g_turned
+      assign error[h] = level_error - pattern_turn;
+    end else if (COPY_SLOPE[h] == 16'(-TURN_SLOPE)) begin : g_mirrored
+      assign error[h] = level_error + pattern_turn;
+    end else begin : g_unsupported
+      $error("correlator_lane: every slope copy must be 0 or plus or minus COPY_SLOPE[1]");
+    end
 
     always_ff @(posedge clk) begin
-      if (step_valid && pattern_flag) begin
-        last_phase[h] <= phase[h];
-      end
       error_sector[h] <= error[h][15:10];
     end
 
