@@ -74,6 +74,7 @@ synthesize -stages $out/stages
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
 report_checks -path_count 4 > $out/paths.txt
+report_checks -path_count 4 -to [get_cells -quiet {u_correlator.*}] > $out/correlator_paths.txt
 report_check_types > $out/design_rules.txt
 report_worst_slack -digits 3 > $out/worst_slack.txt
 write_register_record -flat $out/registers.tsv
