@@ -6,8 +6,8 @@
 // the turn over its span, so lane j meets the pattern word of offset
 // p*LANES + j - 32. While the next pass fills its delay line, a shared
 // squarer walks copy 0 of the lanes of the pass just finished, and then the
-// other copies, which were latched as the walk began, and keeps the best
-// power. Host access to the searched standard's pattern takes the one spare
+// other copies from a row that takes them before the lanes clear and shifts
+// one value a cycle to the squarer, and keeps the best power. Host access to the searched standard's pattern takes the one spare
 // cycle between passes.
 module correlator #(
   parameter int LANES = 16,
@@ -113,10 +113,10 @@ module correlator #(
   logic [LANES-1:0][COPIES-1:0][17:0] lane_cos;
   logic [LANES-1:0][COPIES-1:0][17:0] lane_sin;
 
-  // Lane sums as the walk reads them: copy 0 from the lanes, the others held
-  logic [COPIES-1:0][LANES-1:0][17:0] walk_source_cos;
-  logic [COPIES-1:0][LANES-1:0][17:0] walk_source_sin;
-  logic                                hold_load;
+  // Held copies, in walk order
+  logic [(COPIES-1)*LANES-1:0][17:0] hold_cos;
+  logic [(COPIES-1)*LANES-1:0][17:0] hold_sin;
+  logic                              hold_load;
 
   // Walk and squarer
   logic                 walking;
@@ -456,8 +456,8 @@ module correlator #(
   // A lane's sum lags its broadcast by two edges. The walk starts at the
   // edge after the last sum and reads copy 0 of lane j j cycles later, while
   // the next pass clears every lane nine cycles after the walk starts. The
-  // other copies are latched at the end of the walk's first cycle and read
-  // after copy 0, which makes the last pass 8 * (COPIES - 1) cycles longer.
+  // other copies are taken into the hold row at the end of copy 0's walk and
+  // read after it, which makes the last pass 8 * (COPIES - 1) cycles longer.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       lane_done <= 1'b0;
@@ -500,34 +500,37 @@ module correlator #(
   end
 
   // Held copies
-  assign hold_load = walking && walk_copy == '0 && walk_lane == '0;
+  // The row loads in the last cycle of copy 0's walk, before the next pass
+  // clears the lanes, and shifts one place a cycle after that. The walk's
+  // head is thus always the next held value, and no wide select is needed.
+  assign hold_load = walking && walk_copy == '0 && walk_lane_last;
 
-  for (genvar h = 0; h < COPIES; h++) begin : g_source
-    for (genvar j = 0; j < LANES; j++) begin : g_lane
-      if (h == 0) begin : g_direct
-        assign walk_source_cos[h][j] = lane_cos[j][h];
-        assign walk_source_sin[h][j] = lane_sin[j][h];
-      end else begin : g_held
-        always_ff @(posedge clk) begin
-          if (hold_load) begin
-            walk_source_cos[h][j] <= lane_cos[j][h];
-            walk_source_sin[h][j] <= lane_sin[j][h];
-          end
+  if (COPIES > 1) begin : g_hold
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < (COPIES - 1) * LANES; k++) begin
+        if (hold_load) begin
+          hold_cos[k] <= lane_cos[k % LANES][k / LANES + 1];
+          hold_sin[k] <= lane_sin[k % LANES][k / LANES + 1];
+        end else if (k < (COPIES - 1) * LANES - 1) begin
+          hold_cos[k] <= hold_cos[k+1];
+          hold_sin[k] <= hold_sin[k+1];
         end
       end
     end
   end
 
   always_comb begin
-    walk_cos = walk_source_cos[0][0];
-    walk_sin = walk_source_sin[0][0];
-    for (int h = 0; h < COPIES; h++) begin
-      for (int j = 0; j < LANES; j++) begin
-        if (walk_copy == COPY_BITS'(h) && walk_lane == WALK_BITS'(j)) begin
-          walk_cos = walk_source_cos[h][j];
-          walk_sin = walk_source_sin[h][j];
-        end
+    walk_cos = lane_cos[0][0];
+    walk_sin = lane_sin[0][0];
+    for (int j = 1; j < LANES; j++) begin
+      if (walk_lane == WALK_BITS'(j)) begin
+        walk_cos = lane_cos[j][0];
+        walk_sin = lane_sin[j][0];
       end
+    end
+    if (COPIES > 1 && walk_copy != '0) begin
+      walk_cos = hold_cos[0];
+      walk_sin = hold_sin[0];
     end
   end
 
