@@ -889,7 +889,9 @@ at 8 lanes. The copies do not lengthen a pass, because each copy's powers
 are squared without holding the lanes. The squarer walks copy 0 of the eight
 lanes in the eight cycles before the next pass clears them, as in release
 1.3, and copies 1 and 2 from a row of registers that takes every lane's sums
-in the last of those cycles and then shifts one sum a cycle to the squarer. The walk of one pass thus overlaps the next pass, and
+in the last of those cycles and then shifts one sum a cycle to the squarer.
+The squarer keeps six stages, the second of which only delays, so the
+result keeps its cycle. The walk of one pass thus overlaps the next pass, and
 only the search's last pass grows, by 16 cycles: the workload run gives
 4,195 cycles in 8 passes (524.4 a pass) against 4,180 for release 1.3
 (``signoff run signoff/saloum_sync.toml --only lock,design,bench`` on commit

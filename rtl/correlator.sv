@@ -138,8 +138,8 @@ module correlator #(
   logic        partial_final;
   logic [6:0]  partial_offset;
   logic [COPY_BITS-1:0] partial_copy;
-  logic [5:0][11:0] cos_partial;
-  logic [5:0][11:0] sin_partial;
+  logic [15:0] cos_held_magnitude;
+  logic [15:0] sin_held_magnitude;
   logic        product_valid;
   logic        product_final;
   logic [6:0]  product_offset;
@@ -555,7 +555,10 @@ module correlator #(
     square_copy   <= walk_copy;
   end
 
-  // Squarer stage 2: byte by nibble products of each square
+  // Squarer stage 2: magnitudes held
+  // The stage only delays. The walk cannot start later without the next pass
+  // clearing the lanes first, and the result keeps its cycle, so the squarer
+  // keeps six stages although products of whole bytes fit one.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       partial_valid <= 1'b0;
@@ -567,20 +570,10 @@ module correlator #(
   end
 
   always_ff @(posedge clk) begin
-    cos_partial[0] <= cos_magnitude[15:8] * cos_magnitude[15:12];
-    cos_partial[1] <= cos_magnitude[15:8] * cos_magnitude[11:8];
-    cos_partial[2] <= cos_magnitude[15:8] * cos_magnitude[7:4];
-    cos_partial[3] <= cos_magnitude[15:8] * cos_magnitude[3:0];
-    cos_partial[4] <= cos_magnitude[7:0] * cos_magnitude[7:4];
-    cos_partial[5] <= cos_magnitude[7:0] * cos_magnitude[3:0];
-    sin_partial[0] <= sin_magnitude[15:8] * sin_magnitude[15:12];
-    sin_partial[1] <= sin_magnitude[15:8] * sin_magnitude[11:8];
-    sin_partial[2] <= sin_magnitude[15:8] * sin_magnitude[7:4];
-    sin_partial[3] <= sin_magnitude[15:8] * sin_magnitude[3:0];
-    sin_partial[4] <= sin_magnitude[7:0] * sin_magnitude[7:4];
-    sin_partial[5] <= sin_magnitude[7:0] * sin_magnitude[3:0];
-    partial_offset <= square_offset;
-    partial_copy   <= square_copy;
+    cos_held_magnitude <= cos_magnitude;
+    sin_held_magnitude <= sin_magnitude;
+    partial_offset     <= square_offset;
+    partial_copy       <= square_copy;
   end
 
   // Squarer stage 3: byte by byte products
@@ -595,12 +588,12 @@ module correlator #(
   end
 
   always_ff @(posedge clk) begin
-    cos_high_high  <= {cos_partial[0], 4'd0} + {4'd0, cos_partial[1]};
-    cos_high_low   <= {cos_partial[2], 4'd0} + {4'd0, cos_partial[3]};
-    cos_low_low    <= {cos_partial[4], 4'd0} + {4'd0, cos_partial[5]};
-    sin_high_high  <= {sin_partial[0], 4'd0} + {4'd0, sin_partial[1]};
-    sin_high_low   <= {sin_partial[2], 4'd0} + {4'd0, sin_partial[3]};
-    sin_low_low    <= {sin_partial[4], 4'd0} + {4'd0, sin_partial[5]};
+    cos_high_high  <= cos_held_magnitude[15:8] * cos_held_magnitude[15:8];
+    cos_high_low   <= cos_held_magnitude[15:8] * cos_held_magnitude[7:0];
+    cos_low_low    <= cos_held_magnitude[7:0] * cos_held_magnitude[7:0];
+    sin_high_high  <= sin_held_magnitude[15:8] * sin_held_magnitude[15:8];
+    sin_high_low   <= sin_held_magnitude[15:8] * sin_held_magnitude[7:0];
+    sin_low_low    <= sin_held_magnitude[7:0] * sin_held_magnitude[7:0];
     product_offset <= partial_offset;
     product_copy   <= partial_copy;
   end
