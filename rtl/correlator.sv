@@ -1,19 +1,20 @@
 // Integer offset search over the buffered symbol.
 // Each pass streams the bank once, addresses 0 to 511, and broadcasts every
-// phase to LANES lanes in COPIES copies, copy h turned by -COPY_SLOPE[h] per
-// address, so that each lane correlates the symbol at every copy's timing
-// slope. The pattern is read LANES - 1 steps ahead of the bank and shifted
-// down a delay line, so lane j meets the pattern word of offset
+// phase to LANES lanes, which correlate it in COPIES copies, copy h turned by
+// -COPY_SLOPE[h] per address, one copy for each timing slope. The pattern is
+// read LANES - 1 steps ahead of the bank and shifted down a delay line with
+// the turn over its span, so lane j meets the pattern word of offset
 // p*LANES + j - 32. While the next pass fills its delay line, a shared
 // squarer walks copy 0 of the lanes of the pass just finished, and then the
-// other copies, which were latched as the walk began, and keeps the best
-// power. Host access to the searched standard's pattern takes the one spare
+// other copies from a row that takes them before the lanes clear and shifts
+// one value a cycle to the squarer, and keeps the best power. Host access to the searched standard's pattern takes the one spare
 // cycle between passes.
 module correlator #(
   parameter int LANES = 16,
   parameter int COPIES = 3,
   parameter logic [COPIES-1:0][15:0] COPY_SLOPE = {16'hF917, 16'h06E9, 16'h0000},
-  localparam int COPY_BITS = COPIES > 1 ? $clog2(COPIES) : 1
+  localparam int COPY_BITS = COPIES > 1 ? $clog2(COPIES) : 1,
+  localparam logic [15:0] TURN_SLOPE = COPIES > 1 ? COPY_SLOPE[1] : 16'd0
 ) (
   input  logic        clk,
   input  logic        reset_n,
@@ -98,23 +99,24 @@ module correlator #(
   logic [15:0] pattern_capture_drm;
   logic [15:0] pattern_capture_isdb;
 
-  // Slope copies, broadcast and delay line
-  logic [COPIES-1:0][15:0] copy_turn;
+  // Broadcast and delay line
   logic [15:0] capture_phase_word;
   logic        broadcast_valid;
   logic        broadcast_first;
   logic        broadcast_end;
-  logic [COPIES-1:0][15:0] broadcast_phase;
+  logic [15:0] broadcast_phase;
   logic [LANES-1:0]       delay_flag;
   logic [LANES-1:0][11:0] delay_difference;
+  logic [15:0]            span_turn;
+  logic [LANES-1:0][15:0] delay_turn;
   logic        lane_done;
   logic [LANES-1:0][COPIES-1:0][17:0] lane_cos;
   logic [LANES-1:0][COPIES-1:0][17:0] lane_sin;
 
-  // Lane sums as the walk reads them: copy 0 from the lanes, the others held
-  logic [COPIES-1:0][LANES-1:0][17:0] walk_source_cos;
-  logic [COPIES-1:0][LANES-1:0][17:0] walk_source_sin;
-  logic                                hold_load;
+  // Held copies, in walk order
+  logic [(COPIES-1)*LANES-1:0][17:0] hold_cos;
+  logic [(COPIES-1)*LANES-1:0][17:0] hold_sin;
+  logic                              hold_load;
 
   // Walk and squarer
   logic                 walking;
@@ -136,8 +138,8 @@ module correlator #(
   logic        partial_final;
   logic [6:0]  partial_offset;
   logic [COPY_BITS-1:0] partial_copy;
-  logic [5:0][11:0] cos_partial;
-  logic [5:0][11:0] sin_partial;
+  logic [15:0] cos_held_magnitude;
+  logic [15:0] sin_held_magnitude;
   logic        product_valid;
   logic        product_final;
   logic [6:0]  product_offset;
@@ -408,37 +410,35 @@ module correlator #(
     end
   end
 
-  // Slope copies
-  // Each copy's turn is its slope times the address in the capture row. The
-  // turned phases are registered as one bus beside the head of the delay
-  // line, so both reach the lanes in the same cycle. A copy of zero slope
-  // has no accumulator.
+  // Turn over each pattern word's span
+  // A word's turn is TURN_SLOPE times the addresses since the previous flagged
+  // word. It travels down the delay line beside the word, and each lane takes
+  // it from its own phase error in every turned copy, in place of a phase per
+  // copy. A turn that follows no flagged word of the pass is never used,
+  // because the lane has no last phase then.
+  assign span_turn = (delay_flag[0] ? 16'd0 : delay_turn[0]) + TURN_SLOPE;
+
+  always_ff @(posedge clk) begin
+    delay_turn[0] <= span_turn;
+    for (int j = 1; j < LANES; j++) begin
+      delay_turn[j] <= delay_turn[j-1];
+    end
+  end
+
+  // Broadcast phase
   // The bank tag travels with the read, so the select is a local register
   // beside the capture row and not the sequencer's bank bit across the die.
   assign capture_phase_word = capture_bank ? search_capture1[15:0] : search_capture0[15:0];
 
-  for (genvar h = 0; h < COPIES; h++) begin : g_copy
-    if (COPY_SLOPE[h] == 16'd0) begin : g_level
-      assign copy_turn[h] = '0;
-    end else begin : g_turned
-      always_ff @(posedge clk) begin
-        if (sample_first) begin
-          copy_turn[h] <= '0;
-        end else begin
-          copy_turn[h] <= copy_turn[h] + COPY_SLOPE[h];
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      broadcast_phase[h] <= capture_phase_word - copy_turn[h];
-    end
+  always_ff @(posedge clk) begin
+    broadcast_phase <= capture_phase_word;
   end
 
   // Lanes
   for (genvar j = 0; j < LANES; j++) begin : g_lane
     correlator_lane #(
-      .COPIES (COPIES)
+      .COPIES     (COPIES),
+      .COPY_SLOPE (COPY_SLOPE)
     ) u_lane (
       .clk                (clk),
       .reset_n            (reset_n),
@@ -447,6 +447,7 @@ module correlator #(
       .phase              (broadcast_phase),
       .pattern_flag       (delay_flag[j]),
       .pattern_difference (delay_difference[j]),
+      .pattern_turn       (delay_turn[j]),
       .sum_cos            (lane_cos[j]),
       .sum_sin            (lane_sin[j])
     );
@@ -455,8 +456,8 @@ module correlator #(
   // A lane's sum lags its broadcast by two edges. The walk starts at the
   // edge after the last sum and reads copy 0 of lane j j cycles later, while
   // the next pass clears every lane nine cycles after the walk starts. The
-  // other copies are latched at the end of the walk's first cycle and read
-  // after copy 0, which makes the last pass 8 * (COPIES - 1) cycles longer.
+  // other copies are taken into the hold row at the end of copy 0's walk and
+  // read after it, which makes the last pass 8 * (COPIES - 1) cycles longer.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       lane_done <= 1'b0;
@@ -499,34 +500,37 @@ module correlator #(
   end
 
   // Held copies
-  assign hold_load = walking && walk_copy == '0 && walk_lane == '0;
+  // The row loads in the last cycle of copy 0's walk, before the next pass
+  // clears the lanes, and shifts one place a cycle after that. The walk's
+  // head is thus always the next held value, and no wide select is needed.
+  assign hold_load = walking && walk_copy == '0 && walk_lane_last;
 
-  for (genvar h = 0; h < COPIES; h++) begin : g_source
-    for (genvar j = 0; j < LANES; j++) begin : g_lane
-      if (h == 0) begin : g_direct
-        assign walk_source_cos[h][j] = lane_cos[j][h];
-        assign walk_source_sin[h][j] = lane_sin[j][h];
-      end else begin : g_held
-        always_ff @(posedge clk) begin
-          if (hold_load) begin
-            walk_source_cos[h][j] <= lane_cos[j][h];
-            walk_source_sin[h][j] <= lane_sin[j][h];
-          end
+  if (COPIES > 1) begin : g_hold
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < (COPIES - 1) * LANES; k++) begin
+        if (hold_load) begin
+          hold_cos[k] <= lane_cos[k % LANES][k / LANES + 1];
+          hold_sin[k] <= lane_sin[k % LANES][k / LANES + 1];
+        end else if (k < (COPIES - 1) * LANES - 1) begin
+          hold_cos[k] <= hold_cos[k+1];
+          hold_sin[k] <= hold_sin[k+1];
         end
       end
     end
   end
 
   always_comb begin
-    walk_cos = walk_source_cos[0][0];
-    walk_sin = walk_source_sin[0][0];
-    for (int h = 0; h < COPIES; h++) begin
-      for (int j = 0; j < LANES; j++) begin
-        if (walk_copy == COPY_BITS'(h) && walk_lane == WALK_BITS'(j)) begin
-          walk_cos = walk_source_cos[h][j];
-          walk_sin = walk_source_sin[h][j];
-        end
+    walk_cos = lane_cos[0][0];
+    walk_sin = lane_sin[0][0];
+    for (int j = 1; j < LANES; j++) begin
+      if (walk_lane == WALK_BITS'(j)) begin
+        walk_cos = lane_cos[j][0];
+        walk_sin = lane_sin[j][0];
       end
+    end
+    if (COPIES > 1 && walk_copy != '0) begin
+      walk_cos = hold_cos[0];
+      walk_sin = hold_sin[0];
     end
   end
 
@@ -551,7 +555,10 @@ module correlator #(
     square_copy   <= walk_copy;
   end
 
-  // Squarer stage 2: byte by nibble products of each square
+  // Squarer stage 2: magnitudes held
+  // The stage only delays. The walk cannot start later without the next pass
+  // clearing the lanes first, and the result keeps its cycle, so the squarer
+  // keeps six stages although products of whole bytes fit one.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       partial_valid <= 1'b0;
@@ -563,20 +570,10 @@ module correlator #(
   end
 
   always_ff @(posedge clk) begin
-    cos_partial[0] <= cos_magnitude[15:8] * cos_magnitude[15:12];
-    cos_partial[1] <= cos_magnitude[15:8] * cos_magnitude[11:8];
-    cos_partial[2] <= cos_magnitude[15:8] * cos_magnitude[7:4];
-    cos_partial[3] <= cos_magnitude[15:8] * cos_magnitude[3:0];
-    cos_partial[4] <= cos_magnitude[7:0] * cos_magnitude[7:4];
-    cos_partial[5] <= cos_magnitude[7:0] * cos_magnitude[3:0];
-    sin_partial[0] <= sin_magnitude[15:8] * sin_magnitude[15:12];
-    sin_partial[1] <= sin_magnitude[15:8] * sin_magnitude[11:8];
-    sin_partial[2] <= sin_magnitude[15:8] * sin_magnitude[7:4];
-    sin_partial[3] <= sin_magnitude[15:8] * sin_magnitude[3:0];
-    sin_partial[4] <= sin_magnitude[7:0] * sin_magnitude[7:4];
-    sin_partial[5] <= sin_magnitude[7:0] * sin_magnitude[3:0];
-    partial_offset <= square_offset;
-    partial_copy   <= square_copy;
+    cos_held_magnitude <= cos_magnitude;
+    sin_held_magnitude <= sin_magnitude;
+    partial_offset     <= square_offset;
+    partial_copy       <= square_copy;
   end
 
   // Squarer stage 3: byte by byte products
@@ -591,12 +588,12 @@ module correlator #(
   end
 
   always_ff @(posedge clk) begin
-    cos_high_high  <= {cos_partial[0], 4'd0} + {4'd0, cos_partial[1]};
-    cos_high_low   <= {cos_partial[2], 4'd0} + {4'd0, cos_partial[3]};
-    cos_low_low    <= {cos_partial[4], 4'd0} + {4'd0, cos_partial[5]};
-    sin_high_high  <= {sin_partial[0], 4'd0} + {4'd0, sin_partial[1]};
-    sin_high_low   <= {sin_partial[2], 4'd0} + {4'd0, sin_partial[3]};
-    sin_low_low    <= {sin_partial[4], 4'd0} + {4'd0, sin_partial[5]};
+    cos_high_high  <= cos_held_magnitude[15:8] * cos_held_magnitude[15:8];
+    cos_high_low   <= cos_held_magnitude[15:8] * cos_held_magnitude[7:0];
+    cos_low_low    <= cos_held_magnitude[7:0] * cos_held_magnitude[7:0];
+    sin_high_high  <= sin_held_magnitude[15:8] * sin_held_magnitude[15:8];
+    sin_high_low   <= sin_held_magnitude[15:8] * sin_held_magnitude[7:0];
+    sin_low_low    <= sin_held_magnitude[7:0] * sin_held_magnitude[7:0];
     product_offset <= partial_offset;
     product_copy   <= partial_copy;
   end
