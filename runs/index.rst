@@ -266,3 +266,14 @@ reports unless the record gives sign-off's.
      - 0
      - 1.530
      - `025_release_rerun.rst`
+   * - 026
+     - release 2.0, first routed pass: placement trials that moved the SRAM
+       band west, then layout and make signoff on 3d737c7 (every sign-off
+       check but the record passes; RTL freeze)
+     - +0.554 (sign-off; -0.220 at placement)
+     - 0
+     - +0.065 (sign-off)
+     - 5 tracks over the adjusted capacity
+     - 0
+     - 1.475
+     - `026_first_route.rst`
