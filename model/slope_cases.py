@@ -105,6 +105,65 @@ def false_candidate_drm():
     return session.finish(session.host_free + 500), session
 
 
+def rule_copy_drm():
+    """Two DRM+ contexts with one transmitter seed send the same frame-start cells, at the
+    slope and offset where copy 1 of lane 4 holds the best power. With CTX_THRESHOLD at
+    power >> 2 the first finds no peak, and one below it the second finds the peak, so a
+    change of that power in either direction shows at the ports. A third context then
+    makes a false candidate whose next symbol is walked in bank 1, because a search of
+    the first context holds bank 0, and rejected there."""
+    session = Session("rule_copy_drm", 172, reg_phase_ps=11700)
+    session.frame = [8, 16]
+    setup(session, standards=(DRM,))
+    first, second, false = 6, 7, 8
+    for c in (first, second, false):
+        session.configure_context(c, DRM)
+    session.enable()
+    for c in (first, second):
+        tx = session.transmitter(c, DRM, Channel(offset=4, frequency=0.12, slope=0.022, noise=60),
+                                 seed=17200)
+        tx.position = 0
+    t = session.host_free + 200
+
+    # the same cells on either side of the rule
+    powers = []
+    for c, found in ((first, False), (second, True)):
+        t = threshold_at(session, c, t, found)
+        symbol, t = session.burst_when_clear(c, t)
+        search_reads(session, c, symbol)
+        burst, context, offset, power, peak, end, copy = session.block.completed_searches[-1]
+        powers.append(power)
+        if context != c or offset != 4 or copy != 1 or peak != found:
+            raise ValueError(f"rule_copy_drm: context {c} searched to offset {offset}, copy {copy}, "
+                             f"peak {peak}")
+        t = max(t + SPACING, session.host_free + 200)
+    if powers[0] != powers[1]:
+        raise ValueError("rule_copy_drm: the two searches differ in power")
+
+    # a false candidate rejected in bank 1
+    tx = session.transmitter(false, DRM, Channel(offset=-6, frequency=-0.2, slope=0.02, noise=60))
+    tx.position = 3
+    t = threshold_at(session, false, t, True)
+    context = session.block.contexts[false]
+    symbol, t = session.burst_when_clear(false, t)
+    search_reads(session, false, symbol)
+    if context.state != 3 or context.offset == -6:
+        raise ValueError(f"rule_copy_drm: no false candidate (state {context.state}, "
+                         f"offset {context.offset})")
+    t = max(t + SPACING, session.host_free + 200)
+    holder, t = session.burst_when_clear(first, t, keep=8)
+    symbol, t = session.burst_when_clear(false, t + 1100)
+    if symbol.bank != 1 or holder.bank != 0 or context.state != 0:
+        raise ValueError(f"rule_copy_drm: the candidate's next symbol went to bank {symbol.bank} "
+                         f"(state {context.state})")
+    session.idle_until(context.update_window[1] + 200)
+    session.expect(regs.ctx_state(false))
+    final_reads(session, [first, second, false])
+    if session.block.flags & regs.FLAG_LOST_PILOT:
+        raise ValueError("rule_copy_drm: the rejection set FLAGS.lost_pilot")
+    return session.finish(session.host_free + 500), session
+
+
 CASES = {
     "slope_drm_plus": lambda: slope_case("slope_drm_plus", DRM, 0.04, -9, 161, 2300),
     "slope_drm_minus": lambda: slope_case("slope_drm_minus", DRM, -0.04, 13, 162, 19100),
@@ -113,6 +172,7 @@ CASES = {
     "slope_isdb_minus": lambda: slope_case("slope_isdb_minus", ISDB, -0.04, -11, 165, 4500),
     "slope_isdb_between": lambda: slope_case("slope_isdb_between", ISDB, -0.0135, 0, 166, 33500),
     "false_candidate_drm": false_candidate_drm,
+    "rule_copy_drm": rule_copy_drm,
 }
 
 
