@@ -172,6 +172,10 @@ CASES = {
     "slope_isdb_minus": lambda: slope_case("slope_isdb_minus", ISDB, -0.04, -11, 165, 4500),
     "slope_isdb_between": lambda: slope_case("slope_isdb_between", ISDB, -0.0135, 0, 166, 33500),
     "false_candidate_drm": false_candidate_drm,
+}
+
+# Cases without an acquisition of their own, which test_slope_vectors.py leaves out
+RULE_CASES = {
     "rule_copy_drm": rule_copy_drm,
 }
 
@@ -183,8 +187,9 @@ def main():
     parser.add_argument("--log", action="store_true", help="print the model's event log")
     args = parser.parse_args()
     RUNS.update(CASES)
+    RUNS.update(RULE_CASES)
     vec.GENERATOR = "python3 model/slope_cases.py"
-    sys.argv = [sys.argv[0], "--cases", args.cases, "--only", *(args.only or CASES)]
+    sys.argv = [sys.argv[0], "--cases", args.cases, "--only", *(args.only or [*CASES, *RULE_CASES])]
     if args.log:
         sys.argv.append("--log")
     saloum_model.main()
