@@ -67,7 +67,7 @@
     "plusargs": [
       "+test=workload",
       "+test=idle_bursts +twin_sweep",
-      "+test=acquire_offset +then=slope_drm_plus,slope_drm_minus,slope_drm_between,false_candidate_drm",
+      "+test=acquire_offset +then=slope_drm_plus,slope_drm_minus,slope_drm_between,false_candidate_drm,rule_copy_drm",
       "+test=sram_windows +bank_threshold",
       "+test=timing_slope +then=restart_slope,slope_isdb_plus,slope_isdb_minus,slope_isdb_between",
       "+test=three_bursts +abort_sweep",

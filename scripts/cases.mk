@@ -13,7 +13,7 @@ CASES_BENCH := tb/saloum_sync_tb.sv
 
 CASES_FIXED := restart_at_start run_at_search_result restart_in_match run_before_search start_before_result \
   slope_drm_plus slope_drm_minus slope_drm_between slope_isdb_plus slope_isdb_minus slope_isdb_between \
-  false_candidate_drm
+  false_candidate_drm rule_copy_drm
 CASES_GUARDS := order_run_first order_same_cycle order_move_first run_meets_start run_before_other_start \
   late_start_drm restart_in_decision gap_in_burst start_one_cell_late
 CASES_MEET := order_run_first:run_move:-1 order_same_cycle:run_move:0 order_move_first:run_move:1 \
@@ -30,7 +30,7 @@ CASES_OPTIONS = python3 -c 'import json, sys; entries = [e.split() for e in json
 # Mutants of rtl/ that a case must catch: FILE is edited with the sed expression EDIT in
 # a copy of rtl/, and CASE must fail on the copy. An edit that changes nothing fails too,
 # so a renamed signal cannot pass unseen.
-CASES_MUTANTS := sync_gating frame_hold start_after_run own_start result_hold
+CASES_MUTANTS := sync_gating frame_hold start_after_run own_start result_hold copy_lane_bit reject_bank
 CASES_MUTANT_FILE_sync_gating := sequencer.sv
 CASES_MUTANT_EDIT_sync_gating := s/sync_seen <= decision_sync && !context_restart\[decision_context\];/sync_seen <= decision_sync;/
 CASES_MUTANT_CASE_sync_gating := restart_in_decision
@@ -46,6 +46,12 @@ CASES_MUTANT_CASE_own_start := run_before_other_start
 CASES_MUTANT_FILE_result_hold := sequencer.sv
 CASES_MUTANT_EDIT_result_hold := s/result_wait <= 3'"'"'d7;/result_wait <= 3'"'"'d0;/
 CASES_MUTANT_CASE_result_hold := start_before_result
+CASES_MUTANT_FILE_copy_lane_bit := correlator.sv
+CASES_MUTANT_EDIT_copy_lane_bit := s/walk_cos = walk_source_cos\[h\]\[j\];/walk_cos = walk_source_cos[h][j] ^ 18'"'"'(h == 1 \&\& j == 4 ? 4 : 0);/
+CASES_MUTANT_CASE_copy_lane_bit := rule_copy_drm
+CASES_MUTANT_FILE_reject_bank := pilot_estimator.sv
+CASES_MUTANT_EDIT_reject_bank := s/rejected\[fit1_walker\] = !fit1_broken;/if (!fit1_walker) rejected[0] = !fit1_broken;/
+CASES_MUTANT_CASE_reject_bank := rule_copy_drm
 
 .PHONY: cases cases-bench cases-mutants cases-reference
 
