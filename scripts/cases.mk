@@ -47,7 +47,7 @@ CASES_MUTANT_FILE_result_hold := sequencer.sv
 CASES_MUTANT_EDIT_result_hold := s/result_wait <= 3'"'"'d7;/result_wait <= 3'"'"'d0;/
 CASES_MUTANT_CASE_result_hold := start_before_result
 CASES_MUTANT_FILE_copy_lane_bit := correlator.sv
-CASES_MUTANT_EDIT_copy_lane_bit := s/walk_cos = walk_source_cos\[h\]\[j\];/walk_cos = walk_source_cos[h][j] ^ 18'"'"'(h == 1 \&\& j == 4 ? 4 : 0);/
+CASES_MUTANT_EDIT_copy_lane_bit := s/hold_cos\[k\] <= lane_cos\[k % LANES\]\[k \/ LANES + 1\];/hold_cos[k] <= lane_cos[k % LANES][k \/ LANES + 1] ^ 18'"'"'(k == 4 ? 4 : 0);/
 CASES_MUTANT_CASE_copy_lane_bit := rule_copy_drm
 CASES_MUTANT_FILE_reject_bank := pilot_estimator.sv
 CASES_MUTANT_EDIT_reject_bank := s/rejected\[fit1_walker\] = !fit1_broken;/if (!fit1_walker) rejected[0] = !fit1_broken;/
