@@ -1080,18 +1080,22 @@ of its centroid, on the corner where the west branch turns to the input tap.
 =============== =========================== =================== =================
 gate            region                      tap (x, y um)       planned arrival
 =============== =========================== =================== =================
-``u_cg_input``  input and buffers           370, 770            0.95 ns
-``u_cg_pilot``  pilot and loops             550, 770            0.95 ns
-``u_cg_corr``   correlator bank             2330, 950           0.95 ns
-``u_cg_rot``    rotator and output          2240, 600           0.95 ns
-``u_cg_reg``    register and pattern load   1130, 210           0.95 ns
+``u_cg_input``  input and buffers           370, 770            1.05 ns
+``u_cg_pilot``  pilot and loops             550, 770            1.05 ns
+``u_cg_corr``   correlator bank             2330, 950           1.05 ns
+``u_cg_rot``    rotator and output          2240, 600           1.05 ns
+``u_cg_reg``    register and pattern load   1130, 210           1.05 ns
 =============== =========================== =================== =================
 
 The arrivals are planned at the slow corner. The longest branch, 1,840 um
-from the root to the correlator's tap, reaches its gate at 1.149 ns before
-routing, and every other gate is padded with ``sg13g2_buf_1`` at its tap to
-within 0.05 ns below the plan where it arrives early. After routing the
-five gates arrive between +0.020 and +0.139 ns of the plan (run 026).
+from the root to the correlator's tap, reaches its gate at about 1.15 ns
+before routing, and every other gate is padded with ``sg13g2_buf_1`` at its
+tap to within 0.05 ns below the plan where it arrives early. With the plan
+at 0.95 ns, as in release 1.3, the five gates arrived between +0.020 and
++0.158 ns of it after routing (run 026), two of them within 0.05 ns of the
+tolerance. At 1.05 ns they arrive between -0.057 and +0.065 ns of the plan,
+and the insertion delay fell from 2.537 to 2.482 ns (a trial layout of
+commit baa9b8a with this plan, before run 027).
 
 Below each gate a ``sg13g2_buf_16`` at the tap drives one ``sg13g2_buf_8``
 for each cluster of the region's clock pins, and the tree builder builds the

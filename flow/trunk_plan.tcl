@@ -5,11 +5,11 @@
 # west branch turns to the input tap.
 
 set trunk_gates {
-  u_cg_input {region "input and buffers"         tap {370 770}   arrival 0.95}
-  u_cg_pilot {region "pilot and loops"           tap {550 770}   arrival 0.95}
-  u_cg_corr  {region "correlator bank"           tap {2330 950}  arrival 0.95}
-  u_cg_rot   {region "rotator and output"        tap {2240 600}  arrival 0.95}
-  u_cg_reg   {region "register and pattern load" tap {1130 210}  arrival 0.95}
+  u_cg_input {region "input and buffers"         tap {370 770}   arrival 1.05}
+  u_cg_pilot {region "pilot and loops"           tap {550 770}   arrival 1.05}
+  u_cg_corr  {region "correlator bank"           tap {2330 950}  arrival 1.05}
+  u_cg_rot   {region "rotator and output"        tap {2240 600}  arrival 1.05}
+  u_cg_reg   {region "register and pattern load" tap {1130 210}  arrival 1.05}
 }
 set trunk_arrival_tolerance 0.2
 
