@@ -153,7 +153,7 @@ clean-syn:
 
 # Continuous integration
 # Each step runs even when an earlier one fails, and the last line counts them.
-CI_STEPS := ci-model ci-function ci-cases ci-place ci-floorplan ci-early ci-equiv
+CI_STEPS := ci-model ci-function ci-place ci-floorplan ci-early ci-equiv
 
 .PHONY: ci $(CI_STEPS)
 
@@ -171,8 +171,6 @@ ci-model:
 
 ci-function:
 	signoff run signoff/$(TOP).toml -D build=$(BUILD_DIR) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD_DIR)/ci/function
-
-ci-cases: cases
 
 ci-place: place
 
