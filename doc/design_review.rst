@@ -776,11 +776,13 @@ run record under ``runs/``.
      - moderate
      - The host reads loop status from the loop-state store, the loop
        update runs in place, and the estimator, the CORDICs and the rotator
-       keep only the bits that reach an output. Synthesis fell from
-       1,213,859 to 1,036,159 um² before the copies, which added about
-       167,000 um².
+       keep only the bits that reach an output, and the correlator's copies
+       share one last phase a lane and a shifted hold row. Synthesis ends
+       at 1,171,121 um² with the copies, against release 1.3's 1,213,859
+       um².
      - the floorplan check's utilization line and sign-off's cell area
-     - open: 53.9% after routing (run 026); see ``utilization`` in
+     - open: 53.9% at the first routed pass (run 026), and 52.8% after
+       the correlator's own recovery (run 027); see ``utilization`` in
        ``signoff/pending``
    * - S6
      - Release 2.0 plan: an ISDB-Tsb winning copy carries no slope, and

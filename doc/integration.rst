@@ -11,31 +11,40 @@ port behaviour is specified in *Saloum-SYNC interface* and the design in
 *Saloum-SYNC specification*. These notes give what the chip needs at the
 block's boundary.
 
-Release 1.3
+Release 2.0
 -----------
 
-Release 1.2 changed the function as an ECO on the routed 1.1 database (the
-specification says what changed at each rule), and release 1.3 reroutes
-that ECO so that its new wires keep a track clear of the 1.1 clock wires.
-The sign-off command passes both levels with the release bars, and every
-project target is met (run 024). For the chip, the boundary stays as it
-was: the frozen check of the ECO level holds the ports, the pin shapes and
-their order, the outline, the place of every 1.1 cell but three that
-setup repair resized and seated again, and the clock tree of every 1.1
-register to the 1.1 database, so the LEF's pins and the pin table below
-still hold. At the release commit (tag ``v1.3``), ``make eco-views``
-builds the views of release 1.3 from the ECO database into
-``build/eco1/pd/views/``, and ``make eco-check-views`` checks them as for
-1.1. The head of the tree no longer has these targets. What moves is inside: the cell count, the scan
-chains (each gains about 45 flops), the timing models' figures and the
-clock arrivals at the new registers. In run 024 the ECO level's netlist
-holds the cones of 317 changed and 364 new registers, with 5,300 cells
-added and 1,246 removed, and the eight chains hold 1,566 to 1,571 flops;
-the scan ports and their order are as in 1.1. Setup meets by 0.065 ns and
-hold by 0.082 ns in sign-off. The clocks of release 1.1's registers
-arrive at most 15.1 ps later than in release 1.1 at the slow corner, which
-the port timing of the 1.3 views already includes, so the chip should take
-the views and the SDC of release 1.3 together.
+Release 2.0 is a new RTL revision, built from synthesis on the same outline
+with the same pins, supplies, clocks, modes and register map. For the chip
+the boundary stays as it was: the LEF's outline and pins and the pin table
+below still hold, and the scan ports and their order are unchanged. What
+the chip sees change is this:
+
+* The host programs new search thresholds (``CTX_THRESHOLD``): 1,300,000
+  for DRM+ and 2,150,000 for ISDB-Tsb, against release 1.3's 1,500,000 and
+  2,000,000. The searches now try three slope copies, and the values keep
+  a false frame start per search no more likely than in release 1.3.
+* A DRM+ peak makes a candidate, which the context's next symbol confirms
+  or rejects. ``CTX_STATE[1:0]`` reads 3 while a candidate waits, nothing of
+  that context goes east or west before the confirmation, and a DRM+ context
+  therefore acquires one symbol later than in release 1.3.
+  ``SEARCH_LAST[30:29]`` gives the slope copy of the best power.
+* Reads of ``CTX_FREQ``, ``CTX_DRIFT`` and ``CTX_PHASE`` come from the
+  loop-state store and wait for a cycle without a loop update, up to 30
+  more ``clk_core`` cycles, as pattern reads already do. The register
+  port's four-phase handshake absorbs the wait.
+* ``cell_out_context`` and ``cell_out_carrier`` hold the last cell's values
+  while ``cell_out_valid`` is low.
+* The release 1.2 faults that release 1.3 kept are fixed (*Saloum-SYNC
+  design review*, rows 36 to 38 and 42).
+
+Inside, the SRAM band moved 250 um west, the zones and the trunk taps
+followed, and every view is built again from release 2.0's final database
+by ``make views``. The timing models, the arrival views and the chains
+view therefore differ from release 1.3's, and the chip takes the views and
+the SDC of release 2.0 together. The eight chains hold 1,394 or 1,395 flops each (run 027).
+Release 1.3 stays buildable from its own commit (tag ``v1.3``), whose
+``make eco-views`` builds its views.
 
 Fill and the kit's density rules are left to the chip. The block's GDS
 holds no metal or active fill, and the sign-off command's rule check does
@@ -540,7 +549,7 @@ from the root to the register gate in the strip. ``trunk_plan.rst`` gives
 each gate's tap and planned arrival, and ``trunk_report.rst`` the measured
 arrival at each gate's clock pin at the slow corner.
 
-.. list-table:: Planned against measured arrival at the regional gates, slow corner (run 015)
+.. list-table:: Planned against measured arrival at the regional gates, slow corner (release 2.0, run 027)
    :header-rows: 1
 
    * - gate
@@ -548,68 +557,61 @@ arrival at each gate's clock pin at the slow corner.
      - planned tap (um)
      - placed at (um)
      - planned (ns)
-     - measured, views (ns)
      - measured, check (ns)
      - flops
    * - ``u_cg_input``
      - input and buffers
-     - 650, 1000
-     - 663, 1004
-     - 0.95
-     - 1.007 (+0.057)
-     - 0.976 (+0.026)
-     - 600
+     - 370, 770
+     - 371, 773
+     - 1.05
+     - 1.097 (+0.047)
+     - 501
    * - ``u_cg_pilot``
      - pilot and loops
-     - 650, 670
-     - 654, 667
-     - 0.95
-     - 0.885 (−0.065)
-     - 0.856 (−0.094)
-     - 5,505
+     - 550, 770
+     - 543, 765
+     - 1.05
+     - 0.987 (−0.063)
+     - 3,413
    * - ``u_cg_corr``
      - correlator bank
-     - 2450, 660
-     - 2450, 648
-     - 0.95
-     - 0.885 (−0.065)
-     - 0.858 (−0.092)
-     - 1,468
+     - 2330, 950
+     - 2334, 943
+     - 1.05
+     - 1.100 (+0.050)
+     - 2,575
    * - ``u_cg_rot``
      - rotator and output
-     - 2450, 1000
-     - 2454, 996
-     - 0.95
-     - 1.003 (+0.053)
-     - 0.973 (+0.023)
-     - 1,231
+     - 2240, 600
+     - 2239, 614
+     - 1.05
+     - 0.987 (−0.063)
+     - 1,062
    * - ``u_cg_reg``
      - register and pattern load
-     - 1630, 230
-     - 1632, 236
-     - 0.95
-     - 0.974 (+0.024)
-     - 0.963 (+0.013)
-     - 2,118
+     - 1130, 210
+     - 1125, 195
+     - 1.05
+     - 1.102 (+0.052)
+     - 2,054
 
-The views column is ``trunk_report.rst``, timed with the slow SPEF view,
-and the check column is the project's trunk check (``make check-trunk``).
-The check scales the extracted resistance by 1.19 and the capacitance by
-1.09 at the slow corner, where the views scale only the capacitance, by
-1.12, so the two differ by up to 31 ps. Every gate arrives within 0.2 ns of
-its plan in both. The ungated branch holds the other 1,147 ``clk_core``
-flops, so 10,922 of the 12,069 (90.5%) are behind a gate.
+The check column is the project's trunk check (``make check-trunk``), which
+scales the extracted resistance by 1.19 and the capacitance by 1.09 at the
+slow corner. Every gate arrives within 0.2 ns of its plan. The ungated
+branch holds the other 1,417 ``clk_core`` flops, so 9,605 of the 11,022
+(87.1%) are behind a gate. Release 1.3's taps and figures are in its own
+commit's notes (run 015 and run 024).
 
 The project's clock check measured a ``clk_core`` insertion delay of
-2.550 ns at the slow corner, a ``clk_core`` skew of 0.347 ns (0.143 ns at
-the fast corner) and a ``clk_reg`` skew of 0.020 ns (0.009 ns at the fast
-corner), all on the check's own extraction (run 015).
+2.482 ns at the slow corner, a ``clk_core`` skew of 0.326 ns (0.163 ns at
+the fast corner) and a ``clk_reg`` skew of 0.053 ns (0.024 ns at the fast
+corner), all on the check's own extraction (run 027).
 
 
 Timing margins
 --------------
 
-.. list-table:: Worst slack of sign-off's slack check (run 015)
+.. list-table:: Worst slack of sign-off's slack check (release 2.0, run 027)
    :header-rows: 1
 
    * - mode
@@ -620,57 +622,44 @@ Timing margins
      - fast setup (ns)
      - fast hold (ns)
    * - func
-     - +0.446
-     - +0.303
-     - +2.637
-     - +0.169
-     - +2.941
-     - +0.080
+     - +0.488
+     - +0.259
+     - +2.661
+     - +0.134
+     - +2.930
+     - +0.060
    * - shift
-     - +17.051
-     - +0.303
-     - +17.753
-     - +0.169
-     - +18.145
-     - +0.080
+     - +16.708
+     - +0.115
+     - +17.606
+     - +0.087
+     - +18.095
+     - +0.052
 
 
 Limitations
 -----------
 
-The block is signed off at release 1.1 and at release 1.3. Run 015 ended
-with SIGNOFF PASS, every check of the sign-off command passing, and the
-release bars printed SIGNOFF PASS on the same build. The project's
-equivalence proof of the routed netlist against the RTL, made within run
-015 with the chains stitched and ``scan_en`` held at 0, passed as well. Run
-024 rebuilt release 1.1 from an empty build folder with the same figures
-and signed off both levels again. The kit's extra DRC rules found nothing
-on either level (run 023). Density was not checked, nor the inside of the
-SRAMs, and the power figure leaves out glitch power, because its activity
-comes from a simulation without cell delays. Global routing ended with one track over
-its adjusted capacity on four gcell edges south of the SRAM band, where
-the router still counted free tracks, and detailed routing had no
-violation.
+Release 1.3 is the signed-off release until release 2.0's release run
+passes (``README.rst`` names the runs). Release 2.0's run 027 ended with
+SIGNOFF PASS, every check of the sign-off command passing, and the project's
+equivalence proof of the routed netlist against the RTL passed within it.
+Density was not checked, nor the inside of the SRAMs, and the power figure
+leaves out glitch power, because its activity comes from a simulation
+without cell delays. The kit's extra DRC rules were not run on release
+2.0's GDS. Global routing ended with 8 tracks over their adjusted capacity,
+where the router still counted free tracks, and detailed routing had no
+violation (run 027). Utilization is 52.8% against the requirement of 52%.
 
 The open rows of *Saloum-SYNC design review* are these:
 
 * With all 16 contexts in acquisition and bursts at the 1,024-cycle
   minimum, acquiring them all takes 256 bursts (2.15 ms) where 48 would do,
   because searches take turns in rank order (row 21).
-* Acquisition fails above a timing slope of about 0.015 turn a carrier in
-  DRM+, because the correlator compares each reference carrier with the
-  previous one and they are unevenly spaced (row 24).
 * A step in the timing slope, such as an FFT window jump, drives
   ``corr_freq`` to its limit for about 25 symbols (row 25).
-* The block is about twice its planned size, 85,666 placed cells against
-  the 32,000 of the first plan (row 26, run 015).
-* An ISDB-Tsb context whose frame is known and which loses one start cell
-  falls a symbol behind and tracks on data carriers with wrong corrections
-  and a wrong ``cell_out_frame``, and the host cannot tell which context to
-  restart (row 27).
-* At a timing slope above 1/48 turn a carrier an ISDB-Tsb context can
-  acquire and then track wrongly, because the unwrap across the wider gaps
-  of its pilot pattern fails (row 28).
+* The block is about three times its planned size, 89,087 placed cells
+  against the 32,000 of the first plan (row 26, run 027).
 * An ISDB-Tsb context needs up to four searches and then up to 220 symbols
   for its frame. The specification now states these times as derived
   figures, and no run has measured them (row 29).
@@ -682,11 +671,9 @@ The open rows of *Saloum-SYNC design review* are these:
 * When the confirming search of an ISDB-Tsb context finds its peak at
   another offset, the count and frame are kept, but no bench run yet
   re-acquires a context one carrier away to show it (row 33).
-* In release 1.2 and 1.3 (the ECO level), a host restart in the first
-  eight cycles of a burst of its context leaves that burst's bank waiting
-  until the core reset (row 36), a start or counted run of a context in
-  the cycle in which its search's count is applied is lost, so the count
-  is one short (row 37), and a sync-word match in the cycle of a restart
-  still moves the count (row 38). Release 2.0's RTL corrects all three, and
-  also a start of the searched context just before its result, which could
-  stop every context (row 42).
+* Release 1.2 and 1.3 (the ECO level) lost a bank after a host restart in
+  the first eight cycles of a burst (row 36), lost a start or counted run
+  in the cycle of a search's count (row 37) and moved the count on a
+  sync-word match in the cycle of a restart (row 38). Release 2.0 corrects
+  all three, and a start of the searched context just before its result,
+  which could stop every context (row 42).

@@ -277,3 +277,14 @@ reports unless the record gives sign-off's.
      - 0
      - 1.475
      - `026_first_route.rst`
+   * - 027
+     - release 2.0: make signoff with --record on 3d2442a after the
+       correlator's area recovery and the gate plan at 1.05 ns (SIGNOFF
+       PASS, every project check passing)
+     - +0.488 (sign-off)
+     - 0
+     - +0.052 (sign-off)
+     - 8 tracks over the adjusted capacity
+     - 0
+     - 1.431
+     - `027_record.rst`
