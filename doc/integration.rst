@@ -52,11 +52,11 @@ holds no metal or active fill, and the sign-off command's rule check does
 not judge density; the chip's fill must keep out of nothing in the block
 but its SRAMs, which the kit's views cover. With that exception, the kit's
 full rule deck, extra rules included, found no marker on the final GDS of
-either level (run 023).
+release 1.1 or of the ECO level (run 023).
 
-The figures below come from run 015, the run of release 1.1, unless they
-say otherwise. Run 015 is ``make signoff THREADS=4`` on a clean checkout of
-commit 8b3452e. It rebuilt synthesis and the layout to GDS on the frozen
+The figures below come from run 027, the record run of release 2.0, unless
+they say otherwise. Run 027 is ``make signoff THREADS=4 SIGNOFF_ARGS=--record``
+on commit 3d2442a. It rebuilt synthesis and the layout to GDS on the frozen
 outline, built the views from the final database, and ran sign-off, the
 project's own checks and the views' consistency check. The *views trial*
 is an earlier rebuild of the flow on the 2,700 x 1,350 um trial outline,
@@ -101,8 +101,8 @@ The timing views are made with the cell Liberty of the OpenROAD flow
 platform (release 0.1.3 of the kit's cells), because that is what sign-off
 reads. On the views trial the kit's own release 0.1.4 timed the block
 0.12 ns worse at the slow corner. That comparison was not repeated on
-runs 012 or 015, and the chip should time the block with the same release
-as sign-off.
+any later run, and the chip should time the block with the same release as
+sign-off.
 The SPEF views are extracted by OpenROAD with the platform's rules, with
 capacitance 12% up at the slow corner and 12% down at the fast corner, as
 sign-off extracts them.
@@ -119,10 +119,11 @@ slack must lie within 2% of the sign-off report of the same DEF
 endpoint may be left without a timed path. Last, each Liberty model is
 timed in a wrapper with the functional constraints, and its worst port
 slack must be non-negative and within 10 ps of the flat netlist's. In run
-015 all eight parts pass, and the worst slacks timed on the views agree
+027 all eight parts pass. The worst setup slacks timed on the views agree
 with sign-off's (see Timing margins) to within 0.1 ps in every mode and
-corner. In run 013, before the port registers sat at their pins, the fast
-model part failed: a 1.15 mm input port net made the model's worst hold
+corner, and the worst hold slacks to within 0.8 ps (1.6%, shift mode at
+the fast corner). In run 013, before the port registers sat at their pins,
+the fast model part failed: a 1.15 mm input port net made the model's worst hold
 from the inputs 16.5 ps more optimistic than the flat netlist's.
 
 Note that the check compares worst slacks only. On the views trial a fast
@@ -134,12 +135,12 @@ Outline and pins
 ----------------
 
 The outline is a 2:1 rectangle, long east to west, frozen at 2,800 x
-1,400 um. In run 015 it holds 85,666 standard cells of 1,471,529 um² and
+1,400 um. In run 027 it holds 89,087 standard cells of 1,430,966 um² and
 the seven SRAMs of 601,848 um² in a core of 3,852,272 um², a utilization
-of 53.8% (the project's outline check). The outline was fixed at 52%, and
-the registers added after the freeze make up the difference. The block
-routes signals on Metal1 to Metal5 and uses TopMetal1 and TopMetal2 for its
-grid. Its LEF obstructs Metal1 to Metal5 and TopMetal1 over the whole
+of 52.8% (the project's outline check). The outline was fixed at 52%, and
+release 2.0's slope copies, less the area recovered since, make up the
+difference. The block routes signals on Metal1 to Metal5 and uses
+TopMetal1 and TopMetal2 for its grid. Its LEF obstructs Metal1 to Metal5 and TopMetal1 over the whole
 outline, with the pins cut out at their layer's spacing, so the chip routes
 nothing over the block on those layers. TopMetal2 carries only the supply
 straps and is left open. The LEF also names the core site ``CoreSite``,
@@ -153,8 +154,7 @@ with the block's own metal and cut areas on that net and its largest
 cumulative ratio. The chip's antenna check and repair see the block's
 gates and drivers only through these. ``make check-views`` fails if a
 signal pin lacks its gate area (input) or diffusion area (output). On the
-views of run 025, at both levels, all 108 inputs and 142 outputs carry
-them.
+views of run 027, all 108 inputs and 142 outputs carry them.
 
 Every signal pin lies on the outline's edge, on Metal3 on the west and east
 edges and on Metal2 on the south edge. The cell input and the corrected
@@ -164,13 +164,14 @@ edge. The register of each ``cell_in_*``, ``corr_*``, ``cell_out_*`` and
 ``reg_*`` port sits in a region along its group's span of the edge, and
 the pins are placed within their spans once the registers have their
 places, so each faces its register and the bits of a bus are not in index
-order. The LEF gives every pin. In run 015 the farthest of the 227 port
-registers lies 85.7 um from its pin, measured from the pin's centre to the
-flop's farthest corner; the project's floorplan check allows 100 um. The
-scan ports, ``scan_en``, ``test_mode`` and the resets lead to the chains,
-the scan enable tree and the synchronizers, which are placed by their
-logic, and the two copies of ``cell_in_valid`` at the input and pilot gate
-taps are registered away from the pin by design.
+order. The LEF gives every pin. In run 027 the farthest of the 227 port
+registers (``cell_out_carrier[8]``) lies 89.9 um from its pin, measured
+from the pin's centre to the flop's farthest corner, and the project's
+floorplan check allows 100 um. The scan ports, ``scan_en``, ``test_mode``
+and the resets lead to the chains, the scan enable tree and the
+synchronizers, which are placed by their logic, and the two copies of
+``cell_in_valid`` at the input and pilot gate taps are registered away
+from the pin by design.
 
 .. pin table begin
 
@@ -224,7 +225,7 @@ corner). Its supply pins are the TopMetal2 straps, which run east to west
 across the whole outline, 4 um wide, in pairs of VDD and VSS every
 62.43 um, 23 of each net. The TopMetal1 straps run north to south every
 63.05 um, and their short stubs at the north and south edges, 45 of each
-net on each edge, are pins in the LEF too (run 015, from the LEF). The
+net on each edge, are pins in the LEF too (run 027, from the LEF). The
 SRAMs' ``VDD!`` and ``VDDARRAY!`` are both on VDD inside the block.
 
 The static drop limit of 3% covers the chip and the block together, since
@@ -233,9 +234,9 @@ chip's grid up to the block's straps the other two thirds. TopMetal2 is the
 top metal, so the chip can reach the straps only at their west and east
 ends, and both ends must be fed. The strap pitch is set so that the block
 stays within its share at a design power of 100 mW. Sign-off, which feeds
-the block over its straps, measured a static drop of 0.034% (0.403 mV) on
-VDD and 0.035% (0.419 mV) on VSS at the workload's 21.76 mW at the typical
-corner (run 015). That figure leaves out the drop along the end-fed straps,
+the block over its straps, measured a static drop of 0.037% (0.448 mV) on
+VDD and 0.032% (0.388 mV) on VSS at the workload's 23.06 mW at the typical
+corner (run 027). That figure leaves out the drop along the end-fed straps,
 which the specification estimates at about 6 mV at 100 mW.
 
 
@@ -270,9 +271,9 @@ period and a hold uncertainty of 50 ps.
 The port budgets count from the mean clock arrival at the port registers,
 so the FFT, the resampler and the equalizer should be clocked that much
 after the block's clock pin. The arrival at the register nearest the mean
-is given below, as the integration constraints of run 015 hold it.
+is given below, as the integration constraints of run 027 hold it.
 
-.. list-table:: Clock arrival at the port registers, late and early with the 5% derates (run 015)
+.. list-table:: Clock arrival at the port registers, late and early with the 5% derates (run 027)
    :header-rows: 1
 
    * - clock
@@ -281,16 +282,16 @@ is given below, as the integration constraints of run 015 hold it.
      - fast (ns)
    * - ``clk_core``
      - func
-     - 2.3999 and 2.1713
-     - 1.0360 and 0.9373
+     - 2.2783 and 2.0613
+     - 0.9899 and 0.8956
    * - ``clk_reg``
      - func
-     - 2.5366 and 2.2950
-     - 1.0701 and 0.9682
+     - 2.4167 and 2.1865
+     - 0.9902 and 0.8959
    * - ``clk_scan``
      - shift
-     - 2.5347 and 2.2933
-     - 1.0910 and 0.9871
+     - 2.4163 and 2.1862
+     - 1.0451 and 0.9456
 
 
 Port budgets
@@ -338,7 +339,7 @@ file. The Liberty models carry the same budgets in their setup, hold and
 clock-to-output tables. The worst port slack through the block, as the
 model part of the views' consistency check timed it, is:
 
-.. list-table:: Worst slack of the port paths, func mode (run 015)
+.. list-table:: Worst slack of the port paths, func mode (run 027)
    :header-rows: 1
 
    * - paths
@@ -347,25 +348,25 @@ model part of the views' consistency check timed it, is:
      - fast setup (ns)
      - fast hold (ns)
    * - from the inputs, flat netlist
-     - 1.9339
-     - 0.5997
-     - 3.1172
-     - 0.1822
+     - 1.9127
+     - 0.2598
+     - 3.1516
+     - 0.0605
    * - from the inputs, Liberty model
-     - 1.9349
-     - 0.6016
-     - 3.1182
-     - 0.1820
+     - 1.9137
+     - 0.2645
+     - 3.1519
+     - 0.0607
    * - to the outputs, flat netlist
-     - 2.0862
-     - 0.3733
-     - 2.9409
-     - 0.1214
+     - 2.1097
+     - 0.4489
+     - 2.9297
+     - 0.1541
    * - to the outputs, Liberty model
-     - 2.0858
-     - 0.3720
-     - 2.9405
-     - 0.1225
+     - 2.1097
+     - 0.4474
+     - 2.9277
+     - 0.1551
 
 
 Register port
@@ -459,11 +460,11 @@ on a synchronizer's first stage. ``saloum_sync_chains.txt`` lists every
 chain with its ports, length and inversion, then each cell from ``scan_in``
 to ``scan_out`` with its scan input pin (``SCD``, or ``D`` of the latch),
 cell, functional clock, and whether the path into it inverts. The bit
-shifted in first is the first out. In run 015 the chains hold 12,204 flops,
+shifted in first is the first out. In run 027 the chains hold 11,157 flops,
 no path along any chain inverts, and the project's scan shift simulation
 passed every chain with no wrong bit.
 
-.. list-table:: Chains of run 015, from ``saloum_sync_chains.txt``
+.. list-table:: Chains of run 027, from ``saloum_sync_chains.txt``
    :header-rows: 1
 
    * - chain
@@ -471,37 +472,37 @@ passed every chain with no wrong bit.
      - head
      - tail
    * - 0
-     - 1,526
-     - ``u_reg_port.write_data_pin[15]``
-     - ``u_reg_file.context_gains[117]``
+     - 1,395
+     - ``u_reg_port.reg_rdata[25]``
+     - ``u_reg_file.context_threshold[327]``
    * - 1
-     - 1,525
-     - ``u_reg_file.context_gains[78]``
-     - ``u_loop_filters.slot_gains[32]``
+     - 1,394
+     - ``u_reg_file.context_threshold[295]``
+     - ``u_loop_filters.slot_gains[40]``
    * - 2
-     - 1,526
-     - ``u_loop_filters.slot_gains[0]``
-     - ``u_cordic_vector.stage[1][36]``
+     - 1,395
+     - ``u_loop_filters.slot_gains[42]``
+     - ``u_loop_filters.slot_loop[399]``
    * - 3
-     - 1,525
-     - ``u_cordic_vector.stage[1][37]``
-     - ``u_pilot_estimator.write_data[55]``
+     - 1,395
+     - ``u_loop_filters.slot_next_frequency[1]``
+     - ``u_rotator.gain[9]``
    * - 4
-     - 1,526
-     - ``u_pilot_estimator.write_data[4]``
-     - ``u_rotator.queue_gain[1][7]``
+     - 1,394
+     - ``u_rotator.gain[3]``
+     - ``u_correlator.g_lane[4].u_lane.sum_cos[28]``
    * - 5
-     - 1,525
-     - ``u_rotator.queue_gain[5][11]``
-     - ``u_correlator.half_offset[6]``
+     - 1,395
+     - ``u_correlator.g_lane[4].u_lane.sum_cos[27]``
+     - ``u_correlator.sin_square[3]``
    * - 6
-     - 1,526
-     - ``u_correlator.half_offset[5]``
-     - ``u_reg_file.context_guard_ratio[219]``
+     - 1,394
+     - ``u_correlator.sin_held_magnitude[12]``
+     - ``u_reg_file.context_threshold[291]``
    * - 7
-     - 1,525
-     - ``u_reg_file.context_guard_ratio[200]``
-     - ``u_sequencer.tmcc_word[220]``
+     - 1,395
+     - ``u_reg_file.context_threshold[436]``
+     - ``u_sequencer.tmcc_word[204]``
 
 Instance names are given here without the suffix that synthesis adds
 (``$_DFFE_PN0P_`` and the like), which the chain file keeps. Only shift is
