@@ -559,6 +559,7 @@ arrival at each gate's clock pin at the slow corner.
      - planned tap (um)
      - placed at (um)
      - planned (ns)
+     - measured, views (ns)
      - measured, check (ns)
      - flops
    * - ``u_cg_input``
@@ -567,6 +568,7 @@ arrival at each gate's clock pin at the slow corner.
      - 371, 773
      - 1.05
      - 1.097 (+0.047)
+     - 1.103 (+0.053)
      - 501
    * - ``u_cg_pilot``
      - pilot and loops
@@ -574,6 +576,7 @@ arrival at each gate's clock pin at the slow corner.
      - 543, 765
      - 1.05
      - 0.987 (−0.063)
+     - 0.993 (−0.057)
      - 3,413
    * - ``u_cg_corr``
      - correlator bank
@@ -581,6 +584,7 @@ arrival at each gate's clock pin at the slow corner.
      - 2334, 943
      - 1.05
      - 1.100 (+0.050)
+     - 1.106 (+0.056)
      - 2,575
    * - ``u_cg_rot``
      - rotator and output
@@ -588,6 +592,7 @@ arrival at each gate's clock pin at the slow corner.
      - 2239, 614
      - 1.05
      - 0.987 (−0.063)
+     - 0.993 (−0.057)
      - 1,062
    * - ``u_cg_reg``
      - register and pattern load
@@ -595,14 +600,19 @@ arrival at each gate's clock pin at the slow corner.
      - 1125, 195
      - 1.05
      - 1.102 (+0.052)
+     - 1.115 (+0.065)
      - 2,054
 
-The check column is the project's trunk check (``make check-trunk``), which
-scales the extracted resistance by 1.19 and the capacitance by 1.09 at the
-slow corner. Every gate arrives within 0.2 ns of its plan. The ungated
-branch holds the other 1,417 ``clk_core`` flops, so 9,605 of the 11,022
-(87.1%) are behind a gate. Release 1.3's taps and figures are in its own
-commit's notes (run 015 and run 024).
+The views column is ``trunk_report.rst``, timed with the slow SPEF view,
+which OpenROAD extracts from the final DEF. The check column is the
+project's trunk check (``make check-trunk``), which extracts the final
+database with the layout tool and takes the via resistances from the
+technology LEF. Both keep the resistance as extracted and scale the
+capacitance by 1.12 at the slow corner, and the two differ by up to 13 ps.
+Every gate arrives within 0.2 ns of its plan in both. The ungated branch
+holds the other 1,417 ``clk_core`` flops, so 9,605 of the 11,022 (87.1%)
+are behind a gate. Release 1.3's taps and figures are in its own commit's
+notes (run 015 and run 024).
 
 The project's clock check measured a ``clk_core`` insertion delay of
 2.482 ns at the slow corner, a ``clk_core`` skew of 0.326 ns (0.163 ns at
