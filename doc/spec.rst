@@ -1091,10 +1091,11 @@ The arrivals are planned at the slow corner. The longest branch, 1,840 um
 from the root to the correlator's tap, reaches its gate at about 1.15 ns
 before routing, and every other gate is padded with ``sg13g2_buf_1`` at its
 tap to within 0.05 ns below the plan where it arrives early. With the plan
-at 0.95 ns, as in release 1.3, the five gates arrived between +0.020 and
-+0.158 ns of it after routing (run 026), two of them within 0.05 ns of the
-tolerance. At 1.05 ns they arrive between -0.063 and +0.052 ns of the plan,
-and the insertion delay fell from 2.537 to 2.482 ns (run 027).
+at 0.95 ns, as in release 1.3, the five gates arrived between +0.038 and
++0.163 ns of it after routing (run 026, ``make check-trunk``), two of them
+within 0.05 ns of the tolerance. At 1.05 ns they arrive between -0.057 and
++0.065 ns of the plan, and the insertion delay fell from 2.537 to 2.482 ns
+(run 027).
 
 Below each gate a ``sg13g2_buf_16`` at the tap drives one ``sg13g2_buf_8``
 for each cluster of the region's clock pins, and the tree builder builds the

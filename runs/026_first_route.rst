@@ -45,8 +45,8 @@ of the trunk plan are the flop centroids of that placement.
 .. code-block:: text
 
    9_detail_route: 0 router violations, 0 antenna violations
-   u_cg_input  370, 770   361, 781   14   0.95   1.108   +0.158   501    ok
-   u_cg_corr   2330, 950  2332, 943  7    0.95   1.102   +0.152   2879   ok
+   u_cg_input  370, 770   361, 781   14   0.95   1.113   +0.163   501    ok
+   u_cg_corr   2330, 950  2332, 943  7    0.95   1.108   +0.158   2879   ok
    clk_core insertion delay 2.537 ns at u_sequencer.flags[3]$_DFF_PN0_/CLK
    clk_core: 9909 of 11326 flops behind a regional gate, 87.5%
    PASS scan shift through 8 chains of up to 1433 flops
@@ -81,7 +81,7 @@ its own. The proof of the final netlist exited 0.
      - 2.537 ns, 0.350 and 0.151 ns
    * - gate arrival against the plan, flops gated
      - -0.063 to +0.059 ns, 89.0%
-     - +0.032 to +0.158 ns, 87.5%
+     - +0.038 to +0.163 ns, 87.5%
    * - placed cells, utilization
      - 89,720, 55.3%
      - 92,132, 53.9%
@@ -97,7 +97,8 @@ its own. The proof of the final netlist exited 0.
 
 Utilization is 1.9 points over the requirement of 52%. The correlator's
 own recovery (commit baa9b8a) followed from this figure, after freeze. Two
-gates arrive within 0.05 ns of the 0.2 ns tolerance, which the next run
-looks at.
+gates arrive within 0.05 ns of the 0.2 ns tolerance in the project's
+trunk check (the lines above), which the next run looks at. The views' own
+trunk report, timed with the views' slow SPEF, reads 5 to 10 ps earlier.
 
 Not run here: the kit's extra DRC rules and the release bars.

@@ -15,15 +15,15 @@ copy's correction carried down the pattern delay line, and the hold row of
 copies 1 and 2 shifts into the squarer instead of being selected. The
 correlator fell from 293,362 to 258,068 um² of synthesized cells and the
 block to 1,171,121 um², with the search's results and cycles unchanged.
-And run 026's input and correlator gates arrived +0.158 and +0.152 ns
+And run 026's input and correlator gates arrived +0.163 and +0.158 ns
 after a plan of 0.95 ns, within 0.05 ns of the tolerance, because their
 branches are the longest. The plan is now 1.05 ns for every gate, and the
 others are padded up to it.
 
 .. code-block:: text
 
-   u_cg_input  input and buffers  370, 770  371, 773  3  1.05  1.097  +0.047  501   ok
-   u_cg_pilot  pilot and loops    550, 770  543, 765  8  1.05  0.987  -0.063  3413  ok
+   u_cg_pilot  pilot and loops            550, 770  543, 765  8   1.05  0.993  -0.057  3413  ok
+   u_cg_reg    register and pattern load  1130, 210  1125, 195  16  1.05  1.115  +0.065  2054  ok
    clk_core insertion delay 2.482 ns at u_cordic_vector.tag_end_bank[1]$_DFF_PN0_/CLK
    clk_core: 9605 of 11022 flops behind a regional gate, 87.1%
    PASS scan shift through 8 chains of up to 1395 flops
@@ -55,10 +55,10 @@ others are padded up to it.
      - 2.686 ns, 0.423 and 0.230 ns
      - 2.537 ns, 0.350 and 0.151 ns
      - 2.482 ns, 0.326 and 0.163 ns
-   * - gates against the plan
+   * - gates against the plan (``make check-trunk``)
      - -0.063 to +0.059 ns
-     - +0.032 to +0.158 ns
-     - -0.063 to +0.052 ns
+     - +0.038 to +0.163 ns
+     - -0.057 to +0.065 ns
    * - placed cells, utilization
      - 89,720, 55.3%
      - 92,132, 53.9%
