@@ -652,10 +652,12 @@ Timing margins
 Limitations
 -----------
 
-Release 1.3 is the signed-off release until release 2.0's release run
-passes (``README.rst`` names the runs). Release 2.0's run 027 ended with
-SIGNOFF PASS, every check of the sign-off command passing, and the project's
+Release 2.0 is signed off (commit bf5e393, tag ``v2.0``). Run 028 rebuilt
+it from an empty build folder with the release bars and ended with SIGNOFF
+PASS, every check of the sign-off command passing, and the project's
 equivalence proof of the routed netlist against the RTL passed within it.
+Its layout is run 027's byte for byte, so the figures of these notes hold
+for it.
 Density was not checked, nor the inside of the SRAMs, and the power figure
 leaves out glitch power, because its activity comes from a simulation
 without cell delays. The kit's extra DRC rules were not run on release

@@ -288,3 +288,14 @@ reports unless the record gives sign-off's.
      - 0
      - 1.431
      - `027_record.rst`
+   * - 028
+     - release 2.0: make signoff with the release bars on a clean clone of
+       bf5e393 with an empty build folder in a bare environment (SIGNOFF
+       PASS, every project check passing, every figure as run 027)
+     - +0.488 (sign-off)
+     - 0
+     - +0.052 (sign-off)
+     - as run 027
+     - 0
+     - 1.431
+     - `028_release.rst`
