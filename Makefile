@@ -73,6 +73,7 @@ all: synth
 include scripts/checks.mk
 include scripts/views.mk
 include scripts/cases.mk
+include scripts/proofs.mk
 
 # Stage stamps
 # A stamp holds one hash of a stage's input files and settings. It is rewritten only when
