@@ -8,6 +8,7 @@ EQUIV_TOOL := eqcheck
 
 SYNTHESIZE = $(SYNTH_TOOL) tools/synth.tcl
 PROVE = tclsh tools/equiv.tcl
+PROVE_MUTANT = tclsh tools/mutant.tcl
 SIMULATE = $(SIM_TOOL) sim
 LAYOUT = $(LAYOUT_TOOL)
 
