@@ -4,7 +4,8 @@
 # a reset, with every input free. The equivalence checker proves it through
 # $(PROVE_MUTANT). An entry with PROOF_OPEN_MODELS_NAME is proved instead by a sequential
 # miter with ABC (tb/proofs/miter.tcl), from a start of zeros, with those kit models read
-# as RTL. A proof passes only on the answer that its entry expects: equivalent for a
+# as RTL. ABC runs in the proof's folder, because an undecided proof leaves its reduced
+# miter (sm01.aig) in the working folder. A proof passes only on the answer that its entry expects: equivalent for a
 # mutant, different for a control, whose edit is a real change. An edit that changes
 # nothing fails, as does any other answer.
 
@@ -116,7 +117,7 @@ proof-%:
 	  PROOF_GATE="$$(printf "$$folder/rtl/%s " $(notdir $(RTL_FILES)))" \
 	    yosys -q -l $$folder/miter.log -c tb/proofs/miter.tcl > /dev/null 2>&1 || echo "no answer: the miter was not built" > $$folder/answer; \
 	  if [ ! -f $$folder/answer ]; then \
-	    timeout $(PROOF_OPEN_TIMEOUT) yosys-abc -c "read_aiger $$folder/miter.aig; print_stats; dprove -v" > $$folder/prove.log 2>&1; \
+	    (cd $$folder && timeout $(PROOF_OPEN_TIMEOUT) yosys-abc -c "read_aiger miter.aig; print_stats; dprove -v" > prove.log 2>&1); \
 	    code=$$?; \
 	    if grep -q 'Networks are equivalent' $$folder/prove.log; then echo equivalent; \
 	    elif grep -qi 'Networks are not equivalent\|asserted in frame' $$folder/prove.log; then echo different; \
