@@ -793,3 +793,19 @@ run record under ``runs/``.
        copy's slope enters only the confirmation's step sum.
      - model test ``test_first_tracked_isdb_symbol_seeds_zero``
      - passes
+   * - 43
+     - Release 2.0: a burst of one cell of a tracking context frees its
+       bank two cycles after its start, so a new start in that bank can
+       come eleven cycles after it. On slot 1, whose reads wait behind slot
+       0's write-back and load, up to three words of the cut load are then
+       still in flight. The new load counts them, is ready after its own
+       word 1 and drops its word 3, so with ``CONTROL[7:4]`` of 2 or more
+       the context's next correction word is wrong.
+     - serious
+     - None yet. The RTL is frozen at release 2.0, and a fix needs the
+       load to drop words tagged with the cut start.
+     - a trial outside the bench on copies of ``rtl/`` with a print-only
+       probe (freq 0x093609 against 0x0938A8 for context 6); no bench case,
+       because the model does not yet decide the bank of the short burst
+     - open (``loop-load-cut`` in ``signoff/pending``); found while
+       mutant 27 was examined, after the release
