@@ -51,8 +51,9 @@ Fill and the kit's density rules are left to the chip. The block's GDS
 holds no metal or active fill, and the sign-off command's rule check does
 not judge density; the chip's fill must keep out of nothing in the block
 but its SRAMs, which the kit's views cover. With that exception, the kit's
-full rule deck, extra rules included, found no marker on the final GDS of
-release 1.1 or of the ECO level (run 023).
+full rule deck, extra rules included, found no marker on release 2.0's
+final GDS (``make full-deck`` on run 027's GDS, whose layout run 028
+rebuilt byte for byte), as on release 1.1 and the ECO level (run 023).
 
 The figures below come from run 027, the record run of release 2.0, unless
 they say otherwise. Run 027 is ``make signoff THREADS=4 SIGNOFF_ARGS=--record``
@@ -660,8 +661,8 @@ Its layout is run 027's byte for byte, so the figures of these notes hold
 for it.
 Density was not checked, nor the inside of the SRAMs, and the power figure
 leaves out glitch power, because its activity comes from a simulation
-without cell delays. The kit's extra DRC rules were not run on release
-2.0's GDS. Global routing ended with 8 tracks over their adjusted capacity,
+without cell delays. The kit's full rule deck found no marker on the
+final GDS. Global routing ended with 8 tracks over their adjusted capacity,
 where the router still counted free tracks, and detailed routing had no
 violation (run 027). Utilization is 52.8% against the requirement of 52%.
 

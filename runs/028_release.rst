@@ -69,11 +69,18 @@ release 2.0 is signed off.
      - 97.3% and 96.1%, 93.3%, 90.0%
    * - the kit's full rule deck
      - 0 markers (run 023)
-     - see below
+     - 0 markers (``make full-deck`` on run 027's GDS)
 
-The kit's full rule deck runs on run 027's GDS in the project's build
-folder (``make full-deck``), whose layout this run rebuilt byte for byte;
-its result is added below when it ends.
+The kit's full rule deck, extra rules included, ran once on the final
+layout: ``make full-deck THREADS=4`` on run 027's GDS in the project's
+build folder, whose DEF this run rebuilt byte for byte. It took 46
+minutes and found no marker:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2786 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x16_c2_bm_bist, ... (the kit's)
+           note: density was not checked
 
 Not checked: fill and the density rules, which are left to the chip, the
 inside of the SRAMs and glitch power. Utilization stays 0.8 points over
