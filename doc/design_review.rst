@@ -780,7 +780,8 @@ run record under ``runs/``.
        share one last phase a lane and a shifted hold row. Synthesis ends
        at 1,171,121 um² with the copies, against release 1.3's 1,213,859
        um².
-     - the floorplan check's utilization line and sign-off's cell area
+     - the floorplan check's utilization line, sign-off's cell area, and
+       the synthesis report by unit before and after (``runs/029_area_by_unit.rst``)
      - open: 53.9% at the first routed pass (run 026), and 52.8% after
        the correlator's own recovery (run 027); see ``utilization`` in
        ``signoff/pending``

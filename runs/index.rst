@@ -291,7 +291,8 @@ reports unless the record gives sign-off's.
    * - 028
      - release 2.0: make signoff with the release bars on a clean clone of
        bf5e393 with an empty build folder in a bare environment (SIGNOFF
-       PASS, every project check passing, every figure as run 027)
+       PASS, every project check passing, every figure as run 027), and
+       the kit's full rule deck on the same layout (0 markers)
      - +0.488 (sign-off)
      - 0
      - +0.052 (sign-off)
@@ -299,3 +300,14 @@ reports unless the record gives sign-off's.
      - 0
      - 1.431
      - `028_release.rst`
+   * - 029
+     - synthesis by unit of release 1.3's folded tree (ccbfec5), the first
+       routed RTL (668ce89) and the release RTL (3d2442a), behind the area
+       recovery
+     - +0.167 / +0.151 / +0.210 (synthesis)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1.214 / 1.210 / 1.171 (synthesized)
+     - `029_area_by_unit.rst`
