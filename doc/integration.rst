@@ -382,8 +382,8 @@ lowers ``reg_req``, and the block lowers ``reg_ack``. Only the request and
 done levels cross between the two clocks, each through a two-flop
 synchronizer, and the address, data and read data are held while the level
 that enables them is up. An access takes about ten ``clk_reg`` cycles, and
-up to one search pass (about 540 ``clk_core`` cycles) more when it waits
-for an SRAM.
+up to one search pass (520 ``clk_core`` cycles at the 8 lanes of this
+build) more when it waits for an SRAM.
 
 
 West port contract

@@ -351,7 +351,8 @@ a read. The host then lowers ``reg_req``, and the block lowers ``reg_ack``.
 Address and data stay stable until ``reg_ack`` rises. A write's data reads
 back on the next read of that address. An access takes about ten
 ``clk_reg`` cycles when its target is free, and up to one search pass
-(about 540 ``clk_core`` cycles) more when it waits for an SRAM. Reads of
+(512 + ``LANES`` ``clk_core`` cycles, 520 in this build) more when it waits
+for an SRAM. Reads of
 ``CTX_FREQ``, ``CTX_DRIFT`` and ``CTX_PHASE`` come from the loop-state SRAM
 and take up to 30 ``clk_core`` cycles longer than a register read, since
 they wait for a cycle with no loop update, write-back or state load in
@@ -554,14 +555,16 @@ between contexts 0 and 1 is instead bit 0 of a 16-bit LFSR: 0 puts context
 reset and steps once each time a search of context 0 or 1 starts, as
 ``s = (s >> 1) | ((s[0] ^ s[2] ^ s[3] ^ s[5]) << 15)``. A fixed alternation
 would search the two branches on symbols of fixed parity, so with an even
-frame length one branch would never be searched on its frame start. A search needs
-its bank for about ``passes × 540`` cycles. A new burst takes the other
+frame length one branch would never be searched on its frame start. A search runs
+for ``passes·(512 + LANES) + 3·LANES + 11`` cycles, where ``passes`` is
+``INFO[12:8]`` (4,195 at 8 lanes, as ``SEARCH_LAST[15:0]`` reports), and
+holds its bank from its burst's end until it ends. A new burst takes the other
 bank when that one is free, so at the 1,024-cycle spacing a search
 completes as long as the other bank frees within 1,024 cycles. If a new
 burst finds the other bank busy and needs the searched one, the search is
 abandoned, ``FLAGS.search_abandoned`` is set, and the context is searched
 again on a later symbol. Because searches take turns, at most one search
-starts every ``passes × 540`` cycles.
+starts in that many cycles.
 
 With ``CONTROL.pair`` set, an offset and frame start found on context 0 or
 1 of the DRM+ standard apply to both. For ISDB-Tsb each branch acquires on

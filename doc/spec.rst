@@ -883,22 +883,36 @@ then the least recently searched, with an LFSR ordering a diversity pair. A
 burst that is not searched frees its bank, and its context waits for a
 later symbol.
 
-A search reads its bank once per pass, ``ceil(64/LANES)`` passes of at most
-*P* = 540 cycles each (sign-off goal ``search_cycles_per_pass``), 8 passes
-at 8 lanes. The copies do not lengthen a pass, because each copy's powers
-are squared without holding the lanes. The squarer walks copy 0 of the eight
-lanes in the eight cycles before the next pass clears them, as in release
-1.3, and copies 1 and 2 from a row of registers that takes every lane's sums
-in the last of those cycles and then shifts one sum a cycle to the squarer.
-The squarer keeps six stages, the second of which only delays, so the
-result keeps its cycle. The walk of one pass thus overlaps the next pass, and
-only the search's last pass grows, by 16 cycles: the workload run gives
-4,195 cycles in 8 passes (524.4 a pass) against 4,180 for release 1.3
-(``signoff run signoff/saloum_sync.toml --only lock,design,bench`` on commit
-9d66a7c). A search is armed 8 cycles and runs
-10 cycles after its burst's last cell, so with a burst of *L* cells that
-starts in cycle 0 it ends by *L* + 10 + 8·*P*, at most 4,842 cycles for a
-full 512-cell burst.
+A search reads its bank once per pass, in ``ceil(64/LANES)`` passes, 8 at
+8 lanes. A pass fills the pattern delay line in ``LANES`` − 1 steps, then
+broadcasts the 512 bank addresses, and leaves one cycle for the host before
+the next pass, so it takes 512 + ``LANES`` cycles. The copies do not
+lengthen a pass, because each copy's powers are squared without holding the
+lanes. The squarer walks copy 0 of the lanes while the next pass fills its
+delay line, as in release 1.3, and copies 1 and 2 from a row of registers
+that takes every lane's sums in the last cycle of that walk and then shifts
+one sum a cycle to the squarer. The squarer keeps six stages, the second of
+which only delays, so the result keeps its cycle. The walk of one pass thus
+overlaps the next pass, and only the search's last pass grows, by the walk
+of all three copies and the squarer. Counting the correlator's steps, a
+search takes
+
+   *T* = ``ceil(64/LANES)`` · (512 + ``LANES``) + 3 · ``LANES`` + 11 cycles.
+
+At 8 lanes that is 4,195 cycles in 8 passes (524.4 a pass), which the
+workload run measures, against 4,180 for release 1.3 (``signoff run
+signoff/saloum_sync.toml --only lock,design,bench`` on commit 9d66a7c). The
+sign-off goal ``search_cycles_per_pass`` holds this build to *P* = 540
+cycles a pass, and the times below use *P* for it. The mean pass grows with
+the lanes, so the formula gives 2,171 cycles in 4 passes (542.8 a pass) at
+16 lanes and 1,691 cycles in 3 passes (563.7 a pass) at 24. Above 15 lanes
+the mean pass is longer than 540 cycles, and a build with more lanes needs
+a goal of its own.
+
+A search is armed 8 cycles and runs 10 cycles after its burst's end, and
+holds the burst's bank until it ends. With a burst of *L* cells that starts
+in cycle 0 it ends by *L* + 10 + *T*, at most 4,842 cycles for a full
+512-cell burst at 8 lanes with *T* = 8·*P*, and 2,213 cycles at 24 lanes.
 
 A search completes under the 1,024-cycle contract. A new burst takes the
 bank that is not searched whenever that bank is free or its rotation reader
@@ -914,10 +928,12 @@ no longer applies.
 
 What limits acquisition is that searches take turns. A burst can be
 searched only if its last cell is written after the previous search ends,
-so at an even spacing *S* one burst in ``ceil((8·P + 10)/S)`` can be
-searched, every burst from *S* = 4,330 on. Which of them is searched
-depends on the ranking. The table gives the outcome at 8 lanes and
-*P* = 540 for bursts that cycle through 16 contexts in turn:
+so at an even spacing *S* one burst in ``ceil((T + 10)/S)`` can be
+searched, and every burst from *S* = *T* + 10 on. That spacing is 4,330
+cycles at 8 lanes with *T* = 8·*P*, and 2,181 at 16 lanes and 1,701 at 24
+by the formula above. Which of the bursts is searched depends on the
+ranking. The table gives the outcome at 8 lanes and *P* = 540 for bursts
+that cycle through 16 contexts in turn:
 
 ========= =============== ===================== ============================
 spacing   bursts a search one context in        16 contexts in acquisition
