@@ -233,7 +233,7 @@ only belong to a burst whose start cell was lost.
    * - case
      - outcome
    * - start cell while ``CONTROL.enable`` is 0, or of a context whose ``CTX_CONFIG.enable`` is 0
-     - the burst is ignored, with every cell up to the next start, and no flag is set
+     - the burst is ignored up to its end, and no flag is set
    * - start with no free bank
      - the whole burst is dropped, ``FLAGS.overrun`` is set
    * - cell with no burst open (no start since the last gap, or since reset) while ``CONTROL.enable`` is 1
@@ -325,7 +325,8 @@ Each cell leaves with its phase turned back by the context's estimate of
 common phase and timing slope at that carrier (the loops' prediction when
 the symbol's update coasts), and its magnitude restored,
 so that a cell received as ``r·exp(jφ)`` leaves as about ``r·exp(j(φ − θ(k)))``
-with ``θ(k) = θ0 + s·(k − first)``. I and Q saturate at ±32767.
+with ``θ(k) = θ0 + s·(k − first)``. I and Q saturate at −32768 and
+32767.
 
 Correction words
 ----------------
@@ -361,8 +362,8 @@ progress (Meeting requests below).
 Registers
 ---------
 
-Word addresses. Unlisted addresses read 0 and ignore writes. No register
-clears on read.
+Word addresses. Unlisted addresses read 0 and ignore writes, and so do
+bits that a register's row does not list. No register clears on read.
 
 .. list-table::
    :header-rows: 1
@@ -376,7 +377,7 @@ clears on read.
      - CONTROL
      - RW
      - 0
-     - [0] enable (cells are taken), [1] pair (contexts 0 and 1 are a diversity pair), [7:4] resampler delay in symbols
+     - [0] enable (cells are taken), [1] pair (contexts 0 and 1 are a diversity pair, which needs both on one standard), [7:4] resampler delay in symbols
    * - 0x001
      - FLAGS
      - W1C, [11:8] RO
@@ -406,7 +407,7 @@ clears on read.
      - STD_FRAME
      - RW
      - 0
-     - [7:0] symbols per frame
+     - [7:0] symbols per frame. At 0, its reset value, counts run modulo 256
    * - 0x012 + 16·s + 2·q
      - FIT_A
      - RW
@@ -495,7 +496,11 @@ A context that is enabled starts in acquisition. Its symbols are buffered
 and searched, but not sent east. Every start cell of an enabled context
 advances its symbol count by one modulo ``STD_FRAME``, whether or not the
 burst gets a bank, and so does every counted run with no burst open, at
-its end. The pilot phase is the count modulo 4. The search
+its end. The count that follows *c* is (*c* + 1) modulo ``STD_FRAME`` also
+when the host has lowered ``STD_FRAME`` to *c* or below. For example, a
+context at count 10 whose ``STD_FRAME`` is then written to 8 counts its
+next symbol 3. The pilot phase is the
+count modulo 4. The search
 tests the 64 integer offsets from −32 to +31 on one buffered symbol, each
 in three slope copies. When the best correlation power exceeds
 ``CTX_THRESHOLD``, the context takes that offset as ``d`` and the searched
