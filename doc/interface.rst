@@ -539,28 +539,84 @@ that needs none.
 
 An ISDB-Tsb search that finds no peak rules out the searched symbol's count
 modulo 4 for its context. A burst of an ISDB-Tsb context in acquisition is
-not a search candidate while its count modulo 4 is ruled out. When all four
-are ruled out the mask clears, and an acquisition, a restart or the core
-reset clears it too.
+not searched when its count modulo 4 is ruled out at the burst's end, that
+is by the mask as it stands when the burst's search would be armed, eight
+cycles after the end. A ruling, a restart or a clearing that comes while
+the burst is still arriving therefore counts for it. When all four are
+ruled out the mask clears, and an acquisition, a restart or the core reset
+clears it too.
 
-After ``CTX_GAINS[31:24]`` symbols in state 1 the context is searched once
-more, on a symbol of count 0. A peak at another offset restarts state 1 with
-the new offset, and an ISDB-Tsb context keeps its count and frame through
-it. Either way the context then enters state 2, with the tracking gains. Writing
-``CTX_CONFIG.restart`` returns a context to acquisition.
+A context that has acquired is searched once more, on a symbol of count 0
+whose own loop update is the context's ``CTX_GAINS[31:24]``-th update or a
+later one. The first such symbol that ends while no search runs is
+searched, and this search is not ranked against acquisitions. A count-0
+symbol whose estimate fails has no loop update, so its bank is freed as for
+any failed estimate and the search waits for a later count-0 symbol. A
+search that finds no peak, or its peak at the context's own offset, leaves
+the context as it is. A peak at another offset moves the context to the
+new offset:
 
-Only one search runs at a time. When a burst of a context in acquisition
-has been written and no search runs, the burst is searched unless another
-context in acquisition ranks above its own. Contexts 0 and 1 rank above
-every other context; within each group the context searched least recently
-ranks first, and contexts not searched since they entered acquisition rank
-first of all, by context number. With ``CONTROL.pair`` set, the order
-between contexts 0 and 1 is instead bit 0 of a 16-bit LFSR: 0 puts context
-0 first and 1 puts context 1 first. The LFSR is set to 0xACE1 by the core
-reset and steps once each time a search of context 0 or 1 starts, as
+* An ISDB-Tsb context restarts state 1 and keeps its count and frame.
+* A DRM+ context becomes a candidate again. ``CTX_STATE`` shows state 3
+  with the new offset and ``CTX_STATE[2]`` cleared, and the searched symbol
+  counts 0. The context's next estimate confirms or rejects the candidate
+  as after a first search. That is the first estimate of the context that
+  completes after the result, also when its symbol was already in the
+  estimator when the result came and was walked at the old offset. A
+  confirmation sets ``CTX_STATE[2]`` again, and a rejection returns the
+  context to state 0.
+
+A symbol of the context that is already in its estimate when the result
+moves the offset keeps its history and its old offset, and goes on as a
+symbol in flight at an acquisition does (specification, Pilot estimator and
+loop filters). Either way the context enters state 2 once the search is
+done and its loops run on the tracking gains, which after a new offset
+takes ``CTX_GAINS[31:24]`` more updates. Writing ``CTX_CONFIG.restart``
+returns a context to acquisition.
+
+Only one search runs at a time, and contexts in acquisition rank for it.
+Contexts 0 and 1 rank above every other context. Within each group, the
+contexts not searched since they entered acquisition rank first, by context
+number, and the others follow with the context searched least recently
+first. A context enters acquisition when it is enabled, at every
+``CTX_CONFIG.restart`` (also one of a context already in acquisition), when
+its DRM+ candidate is rejected, and at the core reset. With
+``CONTROL.pair`` set, the order between contexts 0 and 1 is instead bit 0
+of a 16-bit LFSR: 0 puts context 0 first and 1 puts context 1 first. The
+LFSR is set to 0xACE1 by the core reset and steps once each time a search
+of context 0 or 1 starts, as
 ``s = (s >> 1) | ((s[0] ^ s[2] ^ s[3] ^ s[5]) << 15)``. A fixed alternation
 would search the two branches on symbols of fixed parity, so with an even
-frame length one branch would never be searched on its frame start. A search runs
+frame length one branch would never be searched on its frame start.
+
+When a burst of a context in acquisition has been written and no search
+runs, the burst is searched unless both of these hold:
+
+* another context in acquisition that ranks above the burst's own context
+  is waiting,
+* the burst's own context is not passed over.
+
+Such a burst is refused for rank. A context is waiting from the end of any
+of its bursts that ends while it is in acquisition and is not searched,
+whatever the reason (a search ran at its end, it was refused for rank, its
+search was abandoned, it was dropped for want of a bank or its ISDB-Tsb
+phase was ruled out), until a search of the context starts. A context is
+passed over from a refusal for rank of one of its bursts until a search of
+it starts. Entering acquisition clears both, and so does ``CONTROL.enable``
+going to 1. Only enabled contexts count here, and only while
+``CONTROL.enable`` is 1, so a burst that ends while ``CONTROL.enable`` is 0
+is searched whenever no search runs. A context in state 3 is not in
+acquisition. The decision is taken when the burst's search would be armed,
+eight cycles after its end.
+
+No context's burst is therefore refused for rank twice in a row. After one
+refusal, the context's next burst that is written while no search runs is
+searched, whichever contexts are silent, never acquire or rank above it. A
+context that sends no bursts, or whose every burst since it entered
+acquisition was searched, is never waiting, so it keeps no burst from its
+search.
+
+A search runs
 for ``passes·(512 + LANES) + 3·LANES + 11`` cycles, where ``passes`` is
 ``INFO[12:8]`` (4,195 at 8 lanes, as ``SEARCH_LAST[15:0]`` reports), and
 holds its bank from its burst's end until it ends. A new burst takes the other
@@ -574,9 +630,12 @@ starts in that many cycles.
 With ``CONTROL.pair`` set, an offset and frame start found on context 0 or
 1 of the DRM+ standard apply to both. For ISDB-Tsb each branch acquires on
 its own search and finds its own frame, and the pair bit only orders the
-searches. The partner's symbol that becomes frame position 0 is the
-one whose burst started less than 2,048 cycles from the searched burst,
-since both branches carry the same transmitted symbol.
+searches. The two branches' bursts of one symbol must start less than
+2,048 cycles apart. The partner's symbol that becomes frame position 0 is
+its burst that started less than 2,048 cycles from the searched burst,
+since both branches carry the same transmitted symbol, and its later
+symbols count on from it whatever bursts of either branch come before the
+confirmation.
 
 After ``CTX_CONFIG.restart`` the context is in state 0, and its
 ``CTX_STATE`` offset and frame position are not defined until it acquires

@@ -877,11 +877,24 @@ malformed burst never holds a bank.
 Search and acquisition time
 ---------------------------
 
-One search runs at a time. The ranking of contexts for it is given in
-*Saloum-SYNC interface* (Acquisition and tracking): contexts 0 and 1 first,
-then the least recently searched, with an LFSR ordering a diversity pair. A
-burst that is not searched frees its bank, and its context waits for a
-later symbol.
+One search runs at a time. The ranking of contexts for it, and the rule
+that decides whether a burst is searched, are given in *Saloum-SYNC
+interface* (Acquisition and tracking). Contexts 0 and 1 rank first, then
+the least recently searched, with an LFSR ordering a diversity pair, and a
+burst written while no search runs is refused for rank only when a context
+that ranks above its own is waiting and its own context has not been
+passed over. A burst that is not searched frees its bank at its end, and
+its context waits for a later symbol.
+
+The rule keeps contexts 0 and 1 first whenever they have a burst to
+search, and lets no context starve another. A context can hold back
+another context's burst only while it is waiting itself, that is after a
+burst of its own ended unsearched, and only once in a row, because the
+refused context is then passed over and its next burst written while no
+search runs is searched. The bound does not depend on how many contexts
+rank above it or why they have not acquired. A context that sends nothing,
+or whose every burst was searched, is never waiting and holds back no one,
+so a tuner without a station costs the others nothing.
 
 A search reads its bank once per pass, in ``ceil(64/LANES)`` passes, 8 at
 8 lanes. A pass fills the pattern delay line in ``LANES`` − 1 steps, then
@@ -926,7 +939,15 @@ only by bursts that come closer than the contract. The earlier releases'
 rule of about 2,700 cycles to the burst after next, derived for 16 lanes,
 no longer applies.
 
-What limits acquisition is that searches take turns. A burst can be
+What limits acquisition is that searches take turns. The acquisition
+times below hold only for a context whose own bursts are at least one
+search apart, *T* + 10 cycles from one burst's end to the next's. The
+symbol period of either standard is over a millisecond, more than 100,000
+cycles, so every real channel meets this by far. Closer bursts of one
+context are searched only in part. At 8 lanes a lone context with bursts
+1,100 cycles apart has at most one burst in four searched, the searched
+DRM+ frame positions then step by four or more, and its frame start may
+never be searched. A burst can be
 searched only if its last cell is written after the previous search ends,
 so at an even spacing *S* one burst in ``ceil((T + 10)/S)`` can be
 searched, and every burst from *S* = *T* + 10 on. That spacing is 4,330
@@ -939,17 +960,23 @@ that cycle through 16 contexts in turn:
 spacing   bursts a search one context in        16 contexts in acquisition
 *S*                       acquisition
 ========= =============== ===================== ============================
-1,024     5               every burst searched  one search in 16 bursts
-2,200     2               every burst searched  one search in 16 bursts
+1,024     5               every burst searched  FIGURE
+2,200     2               every burst searched  FIGURE
 4,330     1               every burst searched  every burst searched
 8,000     1               every burst searched  every burst searched
 ========= =============== ===================== ============================
 
 A single context in acquisition among 16 sends one burst in 16, at least
 16,384 cycles apart, so each of its bursts is written after the previous
-search ends and is searched. With all 16 in acquisition and fewer
-searchable bursts than contexts, the next searchable burst is searched only
-if its context ranks first, which happens once in 16 bursts.
+search ends and is searched. With all 16 in acquisition at 4,330 cycles
+or more, every burst is written after the previous search ends, so no
+burst ends while a search runs, no context becomes waiting, and every
+burst is searched. The column holds for DRM+ contexts. An ISDB-Tsb burst
+of a ruled-out phase is not searched, so its context is waiting until its
+next search, and every context that it ranks above can have one burst
+refused for rank in that time. At 1,024 and 2,200 cycles fewer bursts can
+be searched than there are contexts, and the table gives the share of
+bursts searched that the model finds under the rule.
 
 A DRM+ context acquires when its frame-start symbol is searched and the next
 symbol confirms the candidate. When every burst of it is searched, that
@@ -959,10 +986,11 @@ time, and it delays nothing else, because the confirming symbol is walked
 by the estimator in its ordinary slot. A false candidate (9·10^-6 a search
 at the specification's threshold) costs the search of the confirming
 symbol, which delays acquisition by one frame only if that symbol was the
-frame start. When searches reach a context only every 16 of its symbols,
-as with 16 DRM+ contexts in acquisition at once, the searched frame
-positions step by 16 modulo 40 and only the least-recently-searched order
-and the foreground priority move them onto a frame start. An ISDB-Tsb
+frame start. When searches reach a context only every *n* of its
+symbols, as with 16 DRM+ contexts in acquisition at the shorter spacings,
+the searched frame positions step by *n* modulo ``STD_FRAME``, and when *n*
+and the frame length share a factor only the ranking moves them onto a
+frame start. An ISDB-Tsb
 context finds its peak on a symbol of pilot phase 0, so with the ruled-out
 phases it needs up to four searches, and then waits for the next TMCC
 synchronization word, up to 220 symbols (about 0.28 s in mode 3 with a
