@@ -512,10 +512,15 @@ that the coherence sum of release 1.2 uses (*Arithmetic*, Step sum).
   (``CTX_STATE[5:2]`` cleared, loops invalid), the symbol is not rotated,
   no words go west, and its bank is free once the estimate is done.
 * A next symbol that gives no estimate rejects the candidate too: a burst
-  dropped for want of a bank, a burst that ends without its last pilot,
-  and a counted run with no burst open.
+  dropped for want of a bank, at its start cell, a burst that ends without
+  its last pilot, at its end, and a counted run with no burst open, when
+  it counts. The context's next burst is then one of a context in
+  acquisition, also when its start cell is in the very cycle of that end,
+  so it is not rotated and is searched under the usual rules.
 
-So until its candidate holds, a context sends nothing east or west. The
+The burst that confirms or rejects a candidate is never searched, also when
+it rejects it. So until its candidate holds, a context sends nothing east
+or west. The
 history sum of release 1.2 cannot decide here: it needs the previous
 symbol's pilots, which the searched symbol does not give, and it turns
 with the fractional frequency, which is not yet corrected (a fraction of
@@ -582,7 +587,9 @@ The search rule is changed for ISDB-Tsb contexts to avoid it. The sequencer
 keeps a 4-bit mask of ruled-out phases per context, indexed by the symbol
 count modulo 4. A search that completes without a peak sets the bit of the
 searched symbol's count. A burst of a context in acquisition is a search
-candidate only if its bit is clear. When all four bits are set they are
+candidate only if its bit is clear at the burst's end, when its search
+would be armed, so a ruling, a restart or a clearing that comes while the
+burst arrives counts for it. When all four bits are set they are
 cleared together, and acquisition, a restart and the core reset clear the
 mask. A steady signal is therefore acquired within four searches, whatever
 the pilot phase of the first searched symbol. The mask does not apply to
@@ -861,18 +868,32 @@ free                        no reader needs the bank                       filli
 filling                     a burst is being written                       waiting, once the first carrier to be sent east is written
                                                                            (context that has acquired), or searching or free at the
                                                                            end of the burst (context in acquisition)
-waiting for its estimate    the symbol's estimate is being formed          rotating, at ``rotation_valid``
-rotating                    port B feeds the rotator, one cell a cycle     free, after the last active carrier
+waiting for its estimate    the symbol's estimate is being formed          rotating, at ``rotation_valid``, or free at the end of a burst
+                                                                           that ends without its last pilot
+rotating                    port B feeds the rotator, one cell a cycle     free, after the last active carrier, also when it is the only one
 searching                   port A feeds the correlator                    free, at the end of the search or when it is abandoned
 =========================== ============================================== ==============================================================
 
-A new burst takes a free bank. A rotating bank whose reader is ahead of the
-new burst's first carrier counts as free, because a writer that moves at the
-reader's rate cannot overtake it. A searching bank is taken only when the
-other bank is not free, and the search is then abandoned. With no bank to
-take, the burst is dropped. A burst of an acquired context that ends without
-its last pilot frees its bank at once and its estimate is discarded, so a
-malformed burst never holds a bank.
+A new burst takes a free bank, and of two free banks it takes bank 0. A
+rotating bank whose reader is ahead of the new burst's first carrier counts
+as free, because a writer that moves at the reader's rate cannot overtake
+it. A searching bank is taken only when the other bank is not free, and the
+search is then abandoned. With no bank to take, the burst is dropped. A
+burst of an acquired context that ends without its last pilot frees its
+bank at once and its estimate is discarded, so a malformed burst never
+holds a bank.
+
+A burst's end counts for the bank in the cycle in which the end is in the
+west input register, although the burst's last cells are still in the
+vectoring CORDIC. A start cell in that cycle, including one that ends the
+burst, or in any later cycle therefore finds the bank in the state that
+the end leaves: free when the burst is of a context in acquisition and is
+not searched, or ended without its last pilot, searching when its search
+is armed, and rotating or waiting for its estimate otherwise. For example, a burst of a context in
+acquisition that ends while another context's search runs in the other
+bank cannot be searched, so a start cell right at its end takes its bank
+and the search goes on. Cells written behind the end keep their order,
+because the new burst's cells pass the same CORDIC after them.
 
 Search and acquisition time
 ---------------------------
@@ -997,10 +1018,16 @@ synchronization word, up to 220 symbols (about 0.28 s in mode 3 with a
 guard ratio of 1/4). These figures follow from the rules above and were not
 run on the bench.
 
-A context that has acquired is searched once more on its first frame-start
-symbol after ``CTX_GAINS[31:24]`` symbols, so that an offset near half a
-carrier cannot leave it one carrier off. A DRM+ peak at another offset on
-that search makes a new candidate, with the same confirmation.
+A context that has acquired is searched once more, so that an offset near
+half a carrier cannot leave it one carrier off. That search takes the first
+symbol of count 0 whose own loop update is the ``CTX_GAINS[31:24]``-th or a
+later one and that ends while no search runs, and it is not ranked. A
+count-0 symbol whose estimate fails has no loop update, so its bank is
+freed and a later count-0 symbol is searched. A DRM+ peak at another offset
+on that search makes a new candidate at the new offset, with
+``CTX_STATE`` state 3 and bit 2 cleared, and the context's next completed
+estimate confirms or rejects it, also that of a symbol that was already in
+the estimator when the result came.
 
 The workload run prints ``FIGURE search_cycles`` and ``FIGURE search_passes``.
 
