@@ -663,13 +663,15 @@ Meeting requests
    * - host read of ``CTX_FREQ``, ``CTX_DRIFT`` or ``CTX_PHASE`` during the loop update of any context
      - the read waits until that update has been written back, and returns its values for the updated context
    * - ``CTX_CONFIG.restart`` of a context while a burst of that context is in the block
-     - let the burst's start cell, last pilot and end be in the west input register in cycles *s*, *p* and *b*, and let the restart take effect in cycle *r*, the cycle after the block performs the write. With *r* up to *s* + 7 the whole burst is one of a context in acquisition: nothing of it goes east or west, it is searched at its end under the usual rules, and its bank is free again as after any such burst. From *r* = *s* + 8 on, the symbol is rotated with its own loop update and sent east in full. With *r* up to *p* + 19 it sends no correction words and leaves ``CTX_FREQ``, ``CTX_DRIFT`` and ``CTX_PHASE`` as they were, and later than that its words come as usual in cycle *p* + 23. With *r* up to *b* + 7 the burst is then searched as one of a context in acquisition, and from *b* + 8 on it is not. ``CTX_STATE[5:2]`` read 0 after the restart in every order, also when a synchronization-word match in cycle *r* would have been taken at once or confirmed a candidate (specification, Reset and restart)
+     - let the burst's start cell, last pilot and end be in the west input register in cycles *s*, *p* and *b*, and let the restart take effect in cycle *r*, the cycle after the block performs the write. With *r* up to *s* + 7 the whole burst is one of a context in acquisition: nothing of it goes east or west, it is searched at its end under the usual rules, and its bank is free again as after any such burst. From *r* = *s* + 8 on, the symbol is rotated with its own loop update and sent east in full, and its estimate is formed as without the restart, with the previous symbol's pilot errors as history where they are usable. With *r* up to *p* + 19 it sends no correction words and leaves ``CTX_FREQ``, ``CTX_DRIFT`` and ``CTX_PHASE`` as they were, and later than that its words come as usual in cycle *p* + 23. With *r* up to *b* + 7 the burst is then searched as one of a context in acquisition, and from *b* + 8 on it is not. ``CTX_STATE[5:2]`` read 0 after the restart in every order, also when a synchronization-word match in cycle *r* would have been taken at once or confirmed a candidate (specification, Reset and restart)
    * - start cell or counted run of a context after its searched burst has ended and up to the cycle in which its search result is applied
-     - the count that the search gives the context advances with it, so an acquisition leaves the count of the context's latest symbol, the searched one being 0. This holds for every start cell and counted run after the searched burst's end, also one that counts before the search is armed or in the cycle in which the result is applied. A start cell of the searched context or of its pair partner holds the result for the seven cycles after it, and a start cell of context 0 or 1 in the result's cycle holds it too (specification, Loop budget)
+     - the count that the search gives the context advances with it, so an acquisition leaves the count of the context's latest symbol, the searched one being 0. This holds for every start cell and counted run after the searched burst's end, also one that counts before the search is armed or in the cycle in which the result is applied. A start cell of the searched context or of its pair partner holds the result for the seven cycles after it, and a start cell of context 0 or 1 in the result's cycle holds it too (specification, Loop budget). A start cell of contexts 2 to 15 in the result's own cycle is tracked with the offset, frame and count that the result gives. A symbol of the context that is tracked after the acquisition leaves its pilot errors as history for its next symbol, whatever the distance of its start from the result
    * - two symbols of one context, the second before the first's loop update is written back
      - the second uses the first's updated state
    * - new burst and a running search both need a bank
      - the burst wins, the search is abandoned
+   * - search abandoned by a start cell in the cycle in which another burst's search would be armed
+     - the order is free: that burst may or may not be searched
    * - TMCC word completed by a symbol whose context has already started its next burst, or counted a run with no burst open
      - the count moves by the same amount whichever came first, so the frame position applies from the next symbol in both orders
    * - count move from a found or confirmed synchronization word and a counted run of the same context, in the same cycle or in adjacent cycles
@@ -684,6 +686,8 @@ Meeting requests
      - its context's count advances, it gives no TMCC decision, and the next symbol gives none either
    * - three bursts in a row with the third starting before any bank is free
      - the third is dropped with ``FLAGS.overrun``; a bank whose rotation reader is ahead of the new burst's first carrier counts as free
+   * - host write of 1 to a ``FLAGS`` bit in the cycle in which the block sets that bit
+     - the bit stays set
 
 Resets
 ------
@@ -698,7 +702,7 @@ falls and ends two edges after it rises. The clock must run during a reset.
    * - reset
      - outcome
    * - ``rst_core_n`` alone
-     - every ``clk_core`` register returns to its reset value, both banks are freed, the east and west outputs stop at once, every context returns to acquisition with its symbol count, TMCC decision word and count, candidate match, ruled-out phases and ``CTX_STATE[5:2]`` cleared, ``FLAGS`` reads 0, and the last burst and run are forgotten, so no run after the reset is a remainder or is taken over by a late start, and a run that has not reached its count when the reset takes effect is never counted. SRAM contents are kept. The register port holds ``reg_ack`` low until the core is out of reset, and then performs a pending request
+     - every ``clk_core`` register returns to its reset value, both banks are freed, the east and west outputs stop at once, every context returns to acquisition with its symbol count, TMCC decision word and count, candidate match, ruled-out phases and ``CTX_STATE[5:2]`` cleared, ``FLAGS`` reads 0, and the last burst and run are forgotten, so no run after the reset is a remainder or is taken over by a late start, and a run that has not reached its count when the reset takes effect is never counted. SRAM contents are kept. The register port holds ``reg_ack`` low until the core is out of reset, and then performs a pending request. A request that the core performed before the reset stays pending while ``reg_req`` is high, so it is performed again, and a read then returns the register's value after the reset
    * - ``rst_reg_n`` alone
      - the register port returns to idle with ``reg_ack`` low. A core access not yet performed is abandoned; one already performed completes with its result dropped. After the reset the port takes a new request only once the core has lowered its done level
    * - both

@@ -655,6 +655,14 @@ estimator and the loops, and its symbol goes on as follows:
   one taken at once and for one that confirms a candidate: none of them
   moves the count or sets bit 2 or bit 4.
 
+A search of the context that is armed or running when the restart takes
+effect goes on, and its result is applied as that of a search of a context
+in acquisition, because a burst of the context up to *b* + 7 may still give
+an acquisition. A peak therefore acquires the context, and an ISDB-Tsb
+search without one rules out its phase in the mask that the restart
+cleared. Only a second search whose peak lies at the offset that the
+context held before the restart changes nothing.
+
 For example, a restart in the cycle of the symbol's TMCC decision,
 *p* + 16, sends the symbol east without words, leaves ``CTX_STATE[5:0]``
 at 0, and the burst, which ends later, is searched. The host cannot choose
@@ -730,8 +738,11 @@ same cycle is added to it, so the count again ends on the transmitter's
 (bench case ``run_at_search_result``). A start cell of context 0 or 1 in
 that cycle holds the result back instead. The burst of a start cell
 that counts before the result is applied is one of a context in
-acquisition, so it is neither rotated nor searched, and one of contexts 2
-to 15 that counts in the result's own cycle is tracked.
+acquisition, so it is neither rotated nor searched. One of contexts 2 to
+15 that counts in the result's own cycle is tracked with the offset, frame
+and count that the result gives, and its bank waits for its estimate as
+that of any tracked symbol, so its first corrected cell keeps the bound of
+28 cycles.
 
 The estimator decides whether a symbol is tracked a cycle after its start
 cell, and the loops decide when the start cell leaves the CORDIC eight
@@ -742,9 +753,15 @@ leave a loop slot waiting for an estimate that never comes, and the
 context's later symbols, and in the end both banks, would wait behind it.
 For example, a start cell of context 5 three cycles before its result
 moves the result five cycles later, to the eighth cycle after the start.
-When a DRM+ branch of a diversity pair is confirmed, its partner acquires
-later, so that acquisition waits out the same seven cycles after a start
-cell of either branch.
+
+A DRM+ candidate is confirmed in cycle *p* + 16, where *p* is the cycle in
+which its confirming symbol's last pilot is in the west input register,
+and ``CTX_STATE`` shows state 1 from *p* + 17. With ``CONTROL.pair`` set,
+the partner acquires a cycle later, in *p* + 17, unless that cycle holds
+it. A start cell or counted run of context 0 or 1 in that cycle holds it,
+and so do the seven cycles after a start cell of either branch, as for a
+search result. The partner then acquires in the first cycle that holds
+nothing.
 
 A match of the synchronization word is registered beside the sequencer
 before it writes the context's candidate, so ``CTX_STATE[5]`` shows it a
