@@ -10,8 +10,9 @@ rows from 20 on were found while the design was written. Rows E1 to E5 come
 from the same kind of review of the release 1.2 plan, the functional ECO for
 rows 27 and 28, and rows G1 to G4 from a review of the plan for closing that
 ECO after its first layouts (runs 016 to 018), and rows S1 to S6 from a
-review of the release 2.0 plan. Every fix is part of *Saloum-SYNC
-specification* or *Saloum-SYNC interface*.
+review of the release 2.0 plan. Rows 44 to 54 are faults of release 2.0
+seen at its ports and in its repair flow, which release 2.1 mends. Every
+fix is part of *Saloum-SYNC specification* or *Saloum-SYNC interface*.
 
 Bench runs are named as the testbench takes them (``+test=NAME``, with its
 vectors in ``tests/cases/NAME``). "Passes" in the status column means that
@@ -810,3 +811,197 @@ run record under ``runs/``.
        because the model does not yet decide the bank of the short burst
      - open (``loop-load-cut`` in ``signoff/pending``); found while
        mutant 27 was examined, after the release
+   * - 44
+     - Release 2.0: an ISDB-Tsb context in acquisition, 512-cell bursts
+       1,114 cycles apart at 8 lanes. A search without a peak ends after
+       the next searchable burst has started, and that burst's phase was
+       judged at its start cell, so it is searched on a phase that is
+       ruled out by its end, and each such search delays the acquisition by
+       one search. A restart that takes effect between the start
+       cell and the end leaves the burst judged by the mask that the
+       restart cleared, so it is never searched.
+     - serious
+     - Release 2.1: a burst's phase is judged by the mask at its end, when
+       its search would be armed, so a ruling, a restart or a clearing
+       that comes while the burst arrives counts for it (*Saloum-SYNC
+       interface*, Acquisition and tracking).
+     - bench cases ``ruled_out_at_end`` (a ruling between start and end)
+       and ``restart_clears_mask`` (a restart between *s* + 140 and
+       *s* + 500), at ``LANES`` 8 and 24
+     - fixed in release 2.1: fails on release 2.0's RTL and passes on
+       release 2.1's in the bench check on commit FIGURE
+   * - 45
+     - Release 2.0: a burst's bank stays held until its end token leaves
+       the vectoring CORDIC, eight cycles after its last cell, and a burst
+       of an acquired context that ends without its last pilot holds its
+       bank until its estimate fails. A start cell that cuts a burst of a
+       context in acquisition, or comes up to eight cycles after it, while
+       a search runs in the other bank then takes the searched bank, and
+       the search is abandoned. The same happens after a tracked burst that
+       lost its last pilot, and beside a rotating bank whose reader is
+       ahead of the new burst's first carrier. Only bursts closer than the
+       1,024-cycle contract meet it, and searches are lost, no data.
+     - moderate
+     - Release 2.1: a burst's end hands on its bank in the cycle of the end
+       in the west input register, free, searching, waiting or rotating,
+       and a burst without its last pilot frees its bank there
+       (*Saloum-SYNC specification*, Bank states).
+     - bench cases ``cut_burst_frees_bank`` (a cut or a start 1 to 8
+       cycles after the last cell), ``lost_pilot_frees_bank`` (a start 0
+       to 8 cycles after a burst of 20 to 400 cells) and
+       ``rotating_bank_at_gap`` (a reader 35 to 87 carriers ahead), at
+       ``LANES`` 8 and 24
+     - fixed in release 2.1: fails on release 2.0's RTL and passes on
+       release 2.1's in the bench check on commit FIGURE
+   * - 46
+     - Release 2.0: ``STD_CARRIERS`` with first and last on the same
+       carrier, its value after ``rst_core_n`` among them. A tracked
+       symbol rotates its one cell, but the rotator reads it ahead of the
+       estimate and returns to idle without marking the rotation done, so
+       the bank stays rotating. After two such symbols both banks are held
+       until the core reset, and every later burst is dropped with
+       ``FLAGS.overrun``.
+     - serious
+     - Release 2.1: a rotation of one carrier frees its bank after that
+       carrier like any other rotation (*Saloum-SYNC specification*, Bank
+       states).
+     - bench case ``one_carrier_rotation`` (two one-cell symbols, then two
+       bursts back to back), at ``LANES`` 8 and 24
+     - fixed in release 2.1: fails on release 2.0's RTL and passes on
+       release 2.1's in the bench check on commit FIGURE
+   * - 47
+     - Release 2.0: a burst is refused whenever an enabled context in
+       acquisition ranks above its own, whether or not that context has a
+       burst to search or can ever acquire. A silent context 2 keeps
+       context 10 from every search, and with all 16 DRM+ contexts in
+       acquisition and no station anywhere, bursts 4,330 or 8,000 cycles
+       apart give FIGURE searches in 40 bursts, all of contexts 0 and 1.
+     - serious
+     - Release 2.1: a burst is refused for rank only while a context that
+       ranks above its own is waiting, after a burst of its own went
+       unsearched, and its own context has not been passed over. No
+       context's burst is refused twice in a row, and a silent context
+       holds back none (*Saloum-SYNC interface*, Acquisition and
+       tracking; *Saloum-SYNC specification*, Search and acquisition
+       time).
+     - bench cases ``silent_context_rank`` (a silent context 2 beside a
+       context 10 a search apart, also after one search of the silent
+       context) and ``sixteen_without_station`` (every burst searched, by
+       ``SEARCH_LAST[27:24]``), at ``LANES`` 8 and 24; the model's rows
+       for 16 contexts at 1,024 and 2,200 cycles
+     - fixed in release 2.1: fails on release 2.0's RTL and passes on
+       release 2.1's in the bench check on commit FIGURE
+   * - 48
+     - Release 2.0: a tracked context past its ``CTX_GAINS[31:24]``
+       updates, whose next count-0 symbol starts at carrier 300 or ends at
+       carrier 299. The estimate fails with ``FLAGS.lost_pilot``, and the
+       second search still runs on the bank, which holds part of a symbol
+       and stale cells, so it can find a peak at another offset and move
+       the context.
+     - serious
+     - Release 2.1: the second search takes only a count-0 symbol whose
+       own loop update is the ``CTX_GAINS[31:24]``-th or later, so a
+       failed estimate frees its bank and a later count-0 symbol is
+       searched (*Saloum-SYNC interface*, Acquisition and tracking).
+     - bench case ``second_search_failed_estimate`` (a start at carrier 300
+       and an end at carrier 299), at ``LANES`` 8 and 24
+     - fixed in release 2.1: fails on release 2.0's RTL and passes on
+       release 2.1's in the bench check on commit FIGURE
+   * - 49
+     - Release 2.0: a DRM+ context acquired with ``STD_FRAME`` 16, and the
+       host writes 8 between two symbols while the count is 8 to 15. The
+       count returns to 0 only when the count plus one equals the frame
+       length, so it runs on to 255 before it returns to 0, and until then
+       there is no frame mark and no count-0 symbol.
+     - moderate
+     - Release 2.1: the next count is (*c* + 1) modulo ``STD_FRAME`` also
+       when the frame length has been lowered to *c* or below
+       (*Saloum-SYNC interface*, Acquisition and tracking).
+     - bench case ``frame_length_lowered`` (count 10 gives 3 after the
+       write), at ``LANES`` 8 and 24
+     - fixed in release 2.1: fails on release 2.0's RTL and passes on
+       release 2.1's in the bench check on commit FIGURE
+   * - 50
+     - Release 2.0: a DRM+ candidate whose next burst has 1 to 150 cells,
+       followed *g* cycles after its last cell by a 512-cell burst. The
+       candidate is dropped only when the estimate fails, some cycles
+       after the end, so a burst that starts before then is either rotated
+       and sent east with the candidate's state or neither sent east nor
+       searched.
+     - serious
+     - Release 2.1: a burst without its last pilot rejects the candidate at
+       its end, so the next burst, also one that starts in the cycle of
+       that end, is one of a context in acquisition and is searched under
+       the usual rules (*Saloum-SYNC specification*, Confirmation).
+     - bench case ``candidate_failed_next`` (*g* from 0 to 10), at
+       ``LANES`` 8 and 24
+     - fixed in release 2.1: fails on release 2.0's RTL and passes on
+       release 2.1's in the bench check on commit FIGURE
+   * - 51
+     - Release 2.0, 24 lanes: contexts 0 and 1 DRM+ with ``CONTROL.pair``
+       set and context 1's copy 600 cycles behind context 0's. The partner
+       takes its count at the confirmation from the pair's last two starts,
+       so when context 1's copy of the confirming symbol starts 18 to 30
+       cycles after the confirming symbol's last pilot it is taken for the
+       searched symbol. Context 1 then counts 2 where context 0 counts 1,
+       sends the symbol east with the pilots of the wrong phase, and its
+       words run away while it reads acquired with its frame known.
+     - serious
+     - Release 2.1: the partner's frame position 0 is its burst that
+       started less than 2,048 cycles from the searched burst, whatever
+       starts of either branch come before the confirmation
+       (*Saloum-SYNC interface*, Acquisition and tracking).
+     - bench case ``pair_frame_partner_24`` (``LANES`` 24)
+     - fixed in release 2.1: fails on release 2.0's RTL and passes on
+       release 2.1's in the bench check on commit FIGURE
+   * - 52
+     - Release 2.0: an ISDB-Tsb context 2 to 15 that held offset −9 is
+       restarted, its frame-start burst is searched with a peak at +18, and
+       its next burst has its start cell in the result's own cycle. The
+       grant takes the bank's state from before the result, so the bank
+       does not wait for the estimate, the first corrected cell leaves
+       FIGURE cycles after the last pilot, and the cells sent as carrier
+       *k* are those received at carrier *k* − 9.
+     - serious
+     - Release 2.1: a start cell of contexts 2 to 15 in the result's own
+       cycle is tracked with the offset, frame and count that the result
+       gives, and its bank waits for its estimate (*Saloum-SYNC
+       specification*, Loop budget).
+     - bench case ``start_at_result_cycle`` (a burst 2,200 or more cycles
+       after the one before), at ``LANES`` 8 and 24, and the pilot latency
+       figure
+     - fixed in release 2.1: fails on release 2.0's RTL and passes on
+       release 2.1's in the bench check on commit FIGURE
+   * - 53
+     - Release 2.0: the host reads INFO, and ``rst_core_n`` falls 100 to
+       260 ns after ``reg_req`` rose, once the core has performed the read,
+       for 2 to 6 ``clk_core`` cycles. The core reset clears the held read
+       word while the done and ready levels still reach ``clk_reg`` through
+       their synchronizers, so for falls in a window of FIGURE
+       ``clk_core`` cycles ``reg_ack`` rises during the reset with
+       ``reg_rdata`` 0x00000000. The reasons given for the two waived
+       crossings of ``core_ready`` and the read word do not hold then.
+     - moderate
+     - Release 2.1: ``reg_ack`` stays low until the core is out of reset,
+       and a request that the core performed before the reset is performed
+       again after it (*Saloum-SYNC interface*, Resets). The waivers'
+       reasons hold under the reset.
+     - bench case ``read_near_core_reset`` (0x00000808 at 8 lanes and
+       0x00000318 at 24), and sign-off's crossing check
+     - fixed in release 2.1: fails on release 2.0's RTL and passes on
+       release 2.1's in the bench check on commit FIGURE
+   * - 54
+     - Release 2.0: the ECO stage decides from the flow's own extraction
+       whether to repair. That extraction scales resistance by ±19% at the
+       corners and keeps the database's tenth of the via resistance, while
+       sign-off keeps nominal resistance with the technology LEF's vias and
+       scales capacitance by 12%. On run 018's database it read +0.07 ns of
+       hold where sign-off read −0.06 ns (commit c739614).
+     - moderate
+     - Release 2.1: the repair extraction equals sign-off's, nominal
+       resistance with the technology LEF's vias and capacitance scaled by
+       1.12, as in the project's extraction and view scripts, so the
+       layout is repaired against what sign-off judges.
+     - the layout of release 2.1 (run FIGURE), whose ECO stage reads
+       FIGURE ns of hold where sign-off reads FIGURE ns
+     - fixed in release 2.1 (run FIGURE)
