@@ -219,7 +219,9 @@ A burst is one symbol of one context. Its cells arrive one per cycle with
 first with ``cell_in_start``. A burst holds at most 512 cells and ends at
 the first cycle without ``cell_in_valid`` or at the next start. The FFT
 starts bursts at least 1,024 cycles apart. Bursts closer than that are
-still taken while a bank is free.
+still taken while a bank is free, and a burst's end frees its bank, or
+leaves it to its search or its rotation, in the cycle in which the end is
+in the west input register (specification, Bank states).
 
 The context and the first carrier of a burst are those of its start cell.
 Every later cell is expected at the carrier one above the cell before it,
@@ -509,9 +511,12 @@ context enters state 3 and sends nothing east or west until its next
 symbol confirms the peak (specification, Slope-tolerant search). If that
 symbol's pilots agree, the context enters state 1 and knows its frame, and
 the symbol is the first one sent east, with its words sent west. If they
-do not, or the next symbol gives no estimate (dropped, without its last
-pilot, or a counted run), the context returns to state 0 with
-``CTX_STATE[5:2]`` cleared and nothing sent. An ISDB-Tsb context
+do not, or the next symbol gives no estimate, the context returns to state
+0 with ``CTX_STATE[5:2]`` cleared and nothing sent. A dropped burst does so
+at its start cell, a burst without its last pilot at its end, and a counted
+run when it counts, so a burst that starts from then on, also in the cycle
+of that end, is one of a context in acquisition (specification,
+Confirmation). An ISDB-Tsb context
 knows its frame once the TMCC synchronization word is found in its own
 decisions, and the symbol that completes the word then has count 16, so the
 next symbol is frame position 17. The rules for the decisions and the word
