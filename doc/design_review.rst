@@ -233,11 +233,12 @@ run record under ``runs/``.
      - Searches take turns in rank order, and a burst whose context is
        outranked by a waiting context is not searched. With 16 contexts in
        acquisition and bursts 1,024 cycles apart, acquisition of all takes
-       256 bursts (2.15 ms), where 48 would do. Note that no search is
+       FIGURE bursts, where 48 would do. Note that no search is
        abandoned at this spacing, since the other bank is always free.
      - minor
      - None yet. The order keeps the guarantee of row 10, and at spacings of
-       2,160 cycles and more every burst in acquisition is searched.
+       one search or more (4,330 cycles at 8 lanes) every burst in
+       acquisition is searched.
      - ``+test=workload``, ``FIGURE search_cycles`` and ``search_passes``
      - open
    * - 22

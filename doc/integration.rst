@@ -669,8 +669,8 @@ violation (run 027). Utilization is 52.8% against the requirement of 52%.
 The open rows of *Saloum-SYNC design review* are these:
 
 * With all 16 contexts in acquisition and bursts at the 1,024-cycle
-  minimum, acquiring them all takes 256 bursts (2.15 ms) where 48 would do,
-  because searches take turns in rank order (row 21).
+  minimum, acquiring them all takes FIGURE bursts where 48 would do,
+  because searches take turns (row 21).
 * A step in the timing slope, such as an FFT window jump, drives
   ``corr_freq`` to its limit for about 25 symbols (row 25).
 * The block is about three times its planned size, 89,087 placed cells
