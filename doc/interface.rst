@@ -501,9 +501,8 @@ burst gets a bank, and so does every counted run with no burst open, at
 its end. The count that follows *c* is (*c* + 1) modulo ``STD_FRAME`` also
 when the host has lowered ``STD_FRAME`` to *c* or below. For example, a
 context at count 10 whose ``STD_FRAME`` is then written to 8 counts its
-next symbol 3. The pilot phase is the
-count modulo 4. The search
-tests the 64 integer offsets from −32 to +31 on one buffered symbol, each
+next symbol 3. The pilot phase is the count modulo 4. The search tests the
+64 integer offsets from −32 to +31 on one buffered symbol, each
 in three slope copies. When the best correlation power exceeds
 ``CTX_THRESHOLD``, the context takes that offset as ``d`` and the searched
 symbol's count becomes 0. An ISDB-Tsb context enters state 1. A DRM+
@@ -557,7 +556,7 @@ later one. The first such symbol that ends while no search runs is
 searched, and this search is not ranked against acquisitions. A count-0
 symbol whose estimate fails has no loop update, so its bank is freed as for
 any failed estimate and the search waits for a later count-0 symbol. A
-search that finds no peak, or its peak at the context's own offset, leaves
+search that finds no peak, or finds it at the context's own offset, leaves
 the context as it is. A peak at another offset moves the context to the
 new offset:
 
@@ -585,7 +584,8 @@ contexts not searched since they entered acquisition rank first, by context
 number, and the others follow with the context searched least recently
 first. A context enters acquisition when it is enabled, at every
 ``CTX_CONFIG.restart`` (also one of a context already in acquisition), when
-its DRM+ candidate is rejected, and at the core reset. With
+its DRM+ candidate is rejected, and at the core reset, so a restarted
+context ranks as not searched. With
 ``CONTROL.pair`` set, the order between contexts 0 and 1 is instead bit 0
 of a 16-bit LFSR: 0 puts context 0 first and 1 puts context 1 first. The
 LFSR is set to 0xACE1 by the core reset and steps once each time a search
@@ -603,9 +603,9 @@ runs, the burst is searched unless both of these hold:
 
 Such a burst is refused for rank. A context is waiting from the end of any
 of its bursts that ends while it is in acquisition and is not searched,
-whatever the reason (a search ran at its end, it was refused for rank, its
-search was abandoned, it was dropped for want of a bank or its ISDB-Tsb
-phase was ruled out), until a search of the context starts. A context is
+whatever the reason (a search was running at its end, it was refused for
+rank, its search was abandoned, it was dropped for want of a bank or its
+ISDB-Tsb phase was ruled out), until a search of the context starts. A context is
 passed over from a refusal for rank of one of its bursts until a search of
 it starts. Entering acquisition clears both, and so does ``CONTROL.enable``
 going to 1. Only enabled contexts count here, and only while
@@ -621,11 +621,10 @@ context that sends no bursts, or whose every burst since it entered
 acquisition was searched, is never waiting, so it keeps no burst from its
 search.
 
-A search runs
-for ``passes·(512 + LANES) + 3·LANES + 11`` cycles, where ``passes`` is
-``INFO[12:8]`` (4,195 at 8 lanes, as ``SEARCH_LAST[15:0]`` reports), and
-holds its bank from its burst's end until it ends. A new burst takes the other
-bank when that one is free, so at the 1,024-cycle spacing a search
+A search runs for ``passes·(512 + LANES) + 3·LANES + 11`` cycles, where
+``passes`` is ``INFO[12:8]`` (4,195 at 8 lanes, as ``SEARCH_LAST[15:0]``
+reports), and holds its bank from its burst's end until it ends. A new
+burst takes the other bank when that one is free, so at the 1,024-cycle spacing a search
 completes as long as the other bank frees within 1,024 cycles. If a new
 burst finds the other bank busy and needs the searched one, the search is
 abandoned, ``FLAGS.search_abandoned`` is set, and the context is searched
