@@ -12,19 +12,19 @@ and sends it east. The fractional frequency and drift go back west to the
 resampler. The block is one flat level in IHP SG13G2 at 121.905 MHz, with
 about 32,000 placed instances and seven SRAMs.
 
-This page describes release 2.1. Its function is that of release 2.0,
-whose search tolerates timing slopes (*Slope-tolerant search*) and confirms
-a DRM+ peak before the context acquires, with a search ranking that no
-context can block (*Search and acquisition time*) and the faults of rows
-44 to 54 of *Saloum-SYNC design review* mended. The rest of the function is
+This page describes release 2.1. Its function is that of release 2.0, whose
+search tolerates timing slopes (*Slope-tolerant search*) and confirms a
+DRM+ peak before the context acquires, with a search ranking that no
+context can block (*Search and acquisition time*) and the faults of rows 44
+to 54 of *Saloum-SYNC design review* mended. The rest of the function is
 that of release 1.2, which changed how an ISDB-Tsb context keeps its symbol
 count and how pilots are unwrapped. Where a rule changed up to release 2.0,
-its section says what the earlier release does instead. What is seen at the ports
-and registers is specified in *Saloum-SYNC interface*, and this page does
-not repeat it. Figures here come from the
-kit's LEF and Liberty, from our own estimates (marked as such), or from a run
-under ``runs/``. No run has been recorded yet, so every figure that depends on
-the implementation is still an estimate.
+its section says what the earlier release does instead. What is seen at the
+ports and registers is specified in *Saloum-SYNC interface*, and this page
+does not repeat it. Figures here come from the kit's LEF and Liberty, from
+our own estimates (marked as such), or from a run under ``runs/``. No run
+has been recorded yet, so every figure that depends on the implementation
+is still an estimate.
 
 
 Function
@@ -522,13 +522,12 @@ that the coherence sum of release 1.2 uses (*Arithmetic*, Step sum).
 
 The burst that confirms or rejects a candidate is never searched, also when
 it rejects it. So until its candidate holds, a context sends nothing east
-or west. The
-history sum of release 1.2 cannot decide here: it needs the previous
-symbol's pilots, which the searched symbol does not give, and it turns
-with the fractional frequency, which is not yet corrected (a fraction of
-0.45 puts the history differences near half a turn). The step sum compares
-pilots within one symbol, so common phase and fractional frequency cancel,
-and it reuses the coherence sum's table and accumulator, which the
+or west. The history sum of release 1.2 cannot decide here: it needs the
+previous symbol's pilots, which the searched symbol does not give, and it
+turns with the fractional frequency, which is not yet corrected (a fraction
+of 0.45 puts the history differences near half a turn). The step sum
+compares pilots within one symbol, so common phase and fractional frequency
+cancel, and it reuses the coherence sum's table and accumulator, which the
 confirming symbol leaves idle. The copy's turn over each gap comes from a
 multiply by the copy's constant slope word, formed as the pilot is matched.
 
@@ -905,14 +904,14 @@ holds a bank.
 A burst's end counts for the bank in the cycle in which the end is in the
 west input register, although the burst's last cells are still in the
 vectoring CORDIC. A start cell in that cycle, including one that ends the
-burst, or in any later cycle therefore finds the bank in the state that
-the end leaves: free when the burst is of a context in acquisition and is
-not searched, or ended without its last pilot, searching when its search
-is armed, and rotating or waiting for its estimate otherwise. For example, a burst of a context in
-acquisition that ends while another context's search runs in the other
-bank cannot be searched, so a start cell right at its end takes its bank
-and the search goes on. Cells written behind the end keep their order,
-because the new burst's cells pass the same CORDIC after them.
+burst, or in any later cycle therefore finds the bank in the state that the
+end leaves: free when the burst is of a context in acquisition and is not
+searched, or ended without its last pilot, searching when its search is
+armed, and rotating or waiting for its estimate otherwise. For example, a
+burst of a context in acquisition that ends while another context's search
+runs in the other bank cannot be searched, so a start cell right at its end
+takes its bank and the search goes on. Cells written behind the end keep
+their order, because the new burst's cells pass the same CORDIC after them.
 
 Search and acquisition time
 ---------------------------
@@ -979,22 +978,21 @@ only by bursts that come closer than the contract. The earlier releases'
 rule of about 2,700 cycles to the burst after next, derived for 16 lanes,
 no longer applies.
 
-What limits acquisition is that searches take turns. The acquisition
-times below hold only for a context whose own bursts are at least one
-search apart, *T* + 10 cycles from one burst's end to the next's. The
-symbol period of either standard is over a millisecond, more than 100,000
-cycles, so every real channel meets this by far. Closer bursts of one
-context are searched only in part. At 8 lanes a lone context with bursts
-1,100 cycles apart has at most one burst in four searched, the searched
-DRM+ frame positions then step by four or more, and its frame start may
-never be searched. A burst can be
-searched only if its last cell is written after the previous search ends,
-so at an even spacing *S* one burst in ``ceil((T + 10)/S)`` can be
-searched, and every burst from *S* = *T* + 10 on. That spacing is 4,330
-cycles at 8 lanes with *T* = 8·*P*, and 2,181 at 16 lanes and 1,701 at 24
-by the formula above. Which of the bursts is searched depends on the
-ranking. The table gives the outcome at 8 lanes and *P* = 540 for bursts
-that cycle through 16 contexts in turn:
+What limits acquisition is that searches take turns. The acquisition times
+below hold only for a context whose own bursts are at least one search
+apart, *T* + 10 cycles from one burst's end to the next's. The symbol
+period of either standard is over a millisecond, more than 100,000 cycles,
+so every real channel meets this by far. Closer bursts of one context are
+searched only in part. At 8 lanes a lone context with bursts 1,100 cycles
+apart has at most one burst in four searched, the searched DRM+ frame
+positions then step by four or more, and its frame start may never be
+searched. A burst can be searched only if its last cell is written after
+the previous search ends, so at an even spacing *S* one burst in ``ceil((T
++ 10)/S)`` can be searched, and every burst from *S* = *T* + 10 on. That
+spacing is 4,330 cycles at 8 lanes with *T* = 8·*P*, and 2,181 at 16 lanes
+and 1,701 at 24 by the formula above. Which of the bursts is searched
+depends on the ranking. The table gives the outcome at 8 lanes and *P* =
+540 for bursts that cycle through 16 contexts in turn:
 
 ========= =============== ===================== ============================
 spacing   bursts a search one context in        16 contexts in acquisition
@@ -1018,24 +1016,23 @@ refused for rank in that time. At 1,024 and 2,200 cycles fewer bursts can
 be searched than there are contexts, and the table gives the share of
 bursts searched that the model finds under the rule.
 
-A DRM+ context acquires when its frame-start symbol is searched and the next
-symbol confirms the candidate. When every burst of it is searched, that
-takes at most one frame plus one symbol of the context, 41 symbols at
+A DRM+ context acquires when its frame-start symbol is searched and the
+next symbol confirms the candidate. When every burst of it is searched,
+that takes at most one frame plus one symbol of the context, 41 symbols at
 ``STD_FRAME`` 40. The confirmation adds that one symbol to release 1.3's
 time, and it delays nothing else, because the confirming symbol is walked
 by the estimator in its ordinary slot. A false candidate (9·10^-6 a search
 at the specification's threshold) costs the search of the confirming
 symbol, which delays acquisition by one frame only if that symbol was the
-frame start. When searches reach a context only every *n* of its
-symbols, as with 16 DRM+ contexts in acquisition at the shorter spacings,
-the searched frame positions step by *n* modulo ``STD_FRAME``, and when *n*
-and the frame length share a factor only the ranking moves them onto a
-frame start. An ISDB-Tsb
-context finds its peak on a symbol of pilot phase 0, so with the ruled-out
-phases it needs up to four searches, and then waits for the next TMCC
-synchronization word, up to 220 symbols (about 0.28 s in mode 3 with a
-guard ratio of 1/4). These figures follow from the rules above and were not
-run on the bench.
+frame start. When searches reach a context only every *n* of its symbols,
+as with 16 DRM+ contexts in acquisition at the shorter spacings, the
+searched frame positions step by *n* modulo ``STD_FRAME``, and when *n* and
+the frame length share a factor only the ranking moves them onto a frame
+start. An ISDB-Tsb context finds its peak on a symbol of pilot phase 0, so
+with the ruled-out phases it needs up to four searches, and then waits for
+the next TMCC synchronization word, up to 220 symbols (about 0.28 s in mode
+3 with a guard ratio of 1/4). These figures follow from the rules above and
+were not run on the bench.
 
 A context that has acquired is searched once more, so that an offset near
 half a carrier cannot leave it one carrier off. That search takes the first
