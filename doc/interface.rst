@@ -219,7 +219,9 @@ A burst is one symbol of one context. Its cells arrive one per cycle with
 first with ``cell_in_start``. A burst holds at most 512 cells and ends at
 the first cycle without ``cell_in_valid`` or at the next start. The FFT
 starts bursts at least 1,024 cycles apart. Bursts closer than that are
-still taken while a bank is free.
+still taken while a bank is free, and a burst's end frees its bank, or
+leaves it to its search or its rotation, in the cycle in which the end is
+in the west input register (specification, Bank states).
 
 The context and the first carrier of a burst are those of its start cell.
 Every later cell is expected at the carrier one above the cell before it,
@@ -233,7 +235,7 @@ only belong to a burst whose start cell was lost.
    * - case
      - outcome
    * - start cell while ``CONTROL.enable`` is 0, or of a context whose ``CTX_CONFIG.enable`` is 0
-     - the burst is ignored, with every cell up to the next start, and no flag is set
+     - the burst is ignored up to its end, and no flag is set
    * - start with no free bank
      - the whole burst is dropped, ``FLAGS.overrun`` is set
    * - cell with no burst open (no start since the last gap, or since reset) while ``CONTROL.enable`` is 1
@@ -325,7 +327,8 @@ Each cell leaves with its phase turned back by the context's estimate of
 common phase and timing slope at that carrier (the loops' prediction when
 the symbol's update coasts), and its magnitude restored,
 so that a cell received as ``r·exp(jφ)`` leaves as about ``r·exp(j(φ − θ(k)))``
-with ``θ(k) = θ0 + s·(k − first)``. I and Q saturate at ±32767.
+with ``θ(k) = θ0 + s·(k − first)``. I and Q saturate at −32768 and
+32767.
 
 Correction words
 ----------------
@@ -351,7 +354,8 @@ a read. The host then lowers ``reg_req``, and the block lowers ``reg_ack``.
 Address and data stay stable until ``reg_ack`` rises. A write's data reads
 back on the next read of that address. An access takes about ten
 ``clk_reg`` cycles when its target is free, and up to one search pass
-(about 540 ``clk_core`` cycles) more when it waits for an SRAM. Reads of
+(512 + ``LANES`` ``clk_core`` cycles, 520 in this build) more when it waits
+for an SRAM. Reads of
 ``CTX_FREQ``, ``CTX_DRIFT`` and ``CTX_PHASE`` come from the loop-state SRAM
 and take up to 30 ``clk_core`` cycles longer than a register read, since
 they wait for a cycle with no loop update, write-back or state load in
@@ -360,8 +364,8 @@ progress (Meeting requests below).
 Registers
 ---------
 
-Word addresses. Unlisted addresses read 0 and ignore writes. No register
-clears on read.
+Word addresses. Unlisted addresses read 0 and ignore writes, and so do
+bits that a register's row does not list. No register clears on read.
 
 .. list-table::
    :header-rows: 1
@@ -375,7 +379,7 @@ clears on read.
      - CONTROL
      - RW
      - 0
-     - [0] enable (cells are taken), [1] pair (contexts 0 and 1 are a diversity pair), [7:4] resampler delay in symbols
+     - [0] enable (cells are taken), [1] pair (contexts 0 and 1 are a diversity pair, which needs both on one standard), [7:4] resampler delay in symbols
    * - 0x001
      - FLAGS
      - W1C, [11:8] RO
@@ -405,7 +409,7 @@ clears on read.
      - STD_FRAME
      - RW
      - 0
-     - [7:0] symbols per frame
+     - [7:0] symbols per frame. At 0, its reset value, counts run modulo 256
    * - 0x012 + 16·s + 2·q
      - FIT_A
      - RW
@@ -494,8 +498,11 @@ A context that is enabled starts in acquisition. Its symbols are buffered
 and searched, but not sent east. Every start cell of an enabled context
 advances its symbol count by one modulo ``STD_FRAME``, whether or not the
 burst gets a bank, and so does every counted run with no burst open, at
-its end. The pilot phase is the count modulo 4. The search
-tests the 64 integer offsets from −32 to +31 on one buffered symbol, each
+its end. The count that follows *c* is (*c* + 1) modulo ``STD_FRAME`` also
+when the host has lowered ``STD_FRAME`` to *c* or below. For example, a
+context at count 10 whose ``STD_FRAME`` is then written to 8 counts its
+next symbol 3. The pilot phase is the count modulo 4. The search tests the
+64 integer offsets from −32 to +31 on one buffered symbol, each
 in three slope copies. When the best correlation power exceeds
 ``CTX_THRESHOLD``, the context takes that offset as ``d`` and the searched
 symbol's count becomes 0. An ISDB-Tsb context enters state 1. A DRM+
@@ -503,9 +510,12 @@ context enters state 3 and sends nothing east or west until its next
 symbol confirms the peak (specification, Slope-tolerant search). If that
 symbol's pilots agree, the context enters state 1 and knows its frame, and
 the symbol is the first one sent east, with its words sent west. If they
-do not, or the next symbol gives no estimate (dropped, without its last
-pilot, or a counted run), the context returns to state 0 with
-``CTX_STATE[5:2]`` cleared and nothing sent. An ISDB-Tsb context
+do not, or the next symbol gives no estimate, the context returns to state
+0 with ``CTX_STATE[5:2]`` cleared and nothing sent. A dropped burst does so
+at its start cell, a burst without its last pilot at its end, and a counted
+run when it counts, so a burst that starts from then on, also in the cycle
+of that end, is one of a context in acquisition (specification,
+Confirmation). An ISDB-Tsb context
 knows its frame once the TMCC synchronization word is found in its own
 decisions, and the symbol that completes the word then has count 16, so the
 next symbol is frame position 17. The rules for the decisions and the word
@@ -533,42 +543,103 @@ that needs none.
 
 An ISDB-Tsb search that finds no peak rules out the searched symbol's count
 modulo 4 for its context. A burst of an ISDB-Tsb context in acquisition is
-not a search candidate while its count modulo 4 is ruled out. When all four
-are ruled out the mask clears, and an acquisition, a restart or the core
-reset clears it too.
+not searched when its count modulo 4 is ruled out at the burst's end, that
+is by the mask as it stands when the burst's search would be armed, eight
+cycles after the end. A ruling, a restart or a clearing that comes while
+the burst is still arriving therefore counts for it. When all four are
+ruled out the mask clears, and an acquisition, a restart or the core reset
+clears it too.
 
-After ``CTX_GAINS[31:24]`` symbols in state 1 the context is searched once
-more, on a symbol of count 0. A peak at another offset restarts state 1 with
-the new offset, and an ISDB-Tsb context keeps its count and frame through
-it. Either way the context then enters state 2, with the tracking gains. Writing
-``CTX_CONFIG.restart`` returns a context to acquisition.
+A context that has acquired is searched once more, on a symbol of count 0
+whose own loop update is the context's ``CTX_GAINS[31:24]``-th update or a
+later one. The first such symbol that ends while no search runs is
+searched, and this search is not ranked against acquisitions. A count-0
+symbol whose estimate fails has no loop update, so its bank is freed as for
+any failed estimate and the search waits for a later count-0 symbol. A
+search that finds no peak, or finds it at the context's own offset, leaves
+the context as it is. A peak at another offset moves the context to the
+new offset:
 
-Only one search runs at a time. When a burst of a context in acquisition
-has been written and no search runs, the burst is searched unless another
-context in acquisition ranks above its own. Contexts 0 and 1 rank above
-every other context; within each group the context searched least recently
-ranks first, and contexts not searched since they entered acquisition rank
-first of all, by context number. With ``CONTROL.pair`` set, the order
-between contexts 0 and 1 is instead bit 0 of a 16-bit LFSR: 0 puts context
-0 first and 1 puts context 1 first. The LFSR is set to 0xACE1 by the core
-reset and steps once each time a search of context 0 or 1 starts, as
+* An ISDB-Tsb context restarts state 1 and keeps its count and frame.
+* A DRM+ context becomes a candidate again. ``CTX_STATE`` shows state 3
+  with the new offset and ``CTX_STATE[2]`` cleared, and the searched symbol
+  counts 0. The context's next estimate confirms or rejects the candidate
+  as after a first search. That is the first estimate of the context that
+  completes after the result, also when its symbol was already in the
+  estimator when the result came and was walked at the old offset. A
+  confirmation sets ``CTX_STATE[2]`` again, and a rejection returns the
+  context to state 0.
+
+A symbol of the context that is already in its estimate when the result
+moves the offset keeps its history and its old offset, and goes on as a
+symbol in flight at an acquisition does (specification, Pilot estimator and
+loop filters). Either way the context enters state 2 once the search is
+done and its loops run on the tracking gains, which after a new offset
+takes ``CTX_GAINS[31:24]`` more updates. Writing ``CTX_CONFIG.restart``
+returns a context to acquisition.
+
+Only one search runs at a time, and contexts in acquisition rank for it.
+Contexts 0 and 1 rank above every other context. Within each group, the
+contexts not searched since they entered acquisition rank first, by context
+number, and the others follow with the context searched least recently
+first. A context enters acquisition when it is enabled, at every
+``CTX_CONFIG.restart`` (also one of a context already in acquisition), when
+its DRM+ candidate is rejected, and at the core reset, so a restarted
+context ranks as not searched. With
+``CONTROL.pair`` set, the order between contexts 0 and 1 is instead bit 0
+of a 16-bit LFSR: 0 puts context 0 first and 1 puts context 1 first. The
+LFSR is set to 0xACE1 by the core reset and steps once each time a search
+of context 0 or 1 starts, as
 ``s = (s >> 1) | ((s[0] ^ s[2] ^ s[3] ^ s[5]) << 15)``. A fixed alternation
 would search the two branches on symbols of fixed parity, so with an even
-frame length one branch would never be searched on its frame start. A search needs
-its bank for about ``passes × 540`` cycles. A new burst takes the other
-bank when that one is free, so at the 1,024-cycle spacing a search
+frame length one branch would never be searched on its frame start.
+
+When a burst of a context in acquisition has been written and no search
+runs, the burst is searched unless both of these hold:
+
+* another context in acquisition that ranks above the burst's own context
+  is waiting,
+* the burst's own context is not passed over.
+
+Such a burst is refused for rank. A context is waiting from the end of any
+of its bursts that ends while it is in acquisition and is not searched,
+whatever the reason (a search was running at its end, it was refused for
+rank, its search was abandoned, it was dropped for want of a bank or its
+ISDB-Tsb phase was ruled out), until a search of the context starts. A context is
+passed over from a refusal for rank of one of its bursts until a search of
+it starts. Entering acquisition clears both, and so does ``CONTROL.enable``
+going to 1. Only enabled contexts count here, and only while
+``CONTROL.enable`` is 1, so a burst that ends while ``CONTROL.enable`` is 0
+is searched whenever no search runs. A context in state 3 is not in
+acquisition. The decision is taken when the burst's search would be armed,
+eight cycles after its end.
+
+No context's burst is therefore refused for rank twice in a row. After one
+refusal, the context's next burst that is written while no search runs is
+searched, whichever contexts are silent, never acquire or rank above it. A
+context that sends no bursts, or whose every burst since it entered
+acquisition was searched, is never waiting, so it keeps no burst from its
+search.
+
+A search runs for ``passes·(512 + LANES) + 3·LANES + 11`` cycles, where
+``passes`` is ``INFO[12:8]`` (4,195 at 8 lanes, as ``SEARCH_LAST[15:0]``
+reports), and holds its bank from its burst's end until it ends. A new
+burst takes the other bank when that one is free, so at the 1,024-cycle spacing a search
 completes as long as the other bank frees within 1,024 cycles. If a new
 burst finds the other bank busy and needs the searched one, the search is
 abandoned, ``FLAGS.search_abandoned`` is set, and the context is searched
 again on a later symbol. Because searches take turns, at most one search
-starts every ``passes × 540`` cycles.
+starts in that many cycles.
 
 With ``CONTROL.pair`` set, an offset and frame start found on context 0 or
 1 of the DRM+ standard apply to both. For ISDB-Tsb each branch acquires on
 its own search and finds its own frame, and the pair bit only orders the
-searches. The partner's symbol that becomes frame position 0 is the
-one whose burst started less than 2,048 cycles from the searched burst,
-since both branches carry the same transmitted symbol.
+searches. The two branches' bursts of one symbol must start less than
+2,048 cycles apart. The partner's symbol that becomes frame position 0 is
+its burst that started less than 2,048 cycles from the searched burst,
+since both branches carry the same transmitted symbol, and its later
+symbols count on from it whatever bursts of either branch come before the
+confirmation.
 
 After ``CTX_CONFIG.restart`` the context is in state 0, and its
 ``CTX_STATE`` offset and frame position are not defined until it acquires
@@ -596,13 +667,15 @@ Meeting requests
    * - host read of ``CTX_FREQ``, ``CTX_DRIFT`` or ``CTX_PHASE`` during the loop update of any context
      - the read waits until that update has been written back, and returns its values for the updated context
    * - ``CTX_CONFIG.restart`` of a context while a burst of that context is in the block
-     - let the burst's start cell, last pilot and end be in the west input register in cycles *s*, *p* and *b*, and let the restart take effect in cycle *r*, the cycle after the block performs the write. With *r* up to *s* + 7 the whole burst is one of a context in acquisition: nothing of it goes east or west, it is searched at its end under the usual rules, and its bank is free again as after any such burst. From *r* = *s* + 8 on, the symbol is rotated with its own loop update and sent east in full. With *r* up to *p* + 19 it sends no correction words and leaves ``CTX_FREQ``, ``CTX_DRIFT`` and ``CTX_PHASE`` as they were, and later than that its words come as usual in cycle *p* + 23. With *r* up to *b* + 7 the burst is then searched as one of a context in acquisition, and from *b* + 8 on it is not. ``CTX_STATE[5:2]`` read 0 after the restart in every order, also when a synchronization-word match in cycle *r* would have been taken at once or confirmed a candidate (specification, Reset and restart)
+     - let the burst's start cell, last pilot and end be in the west input register in cycles *s*, *p* and *b*, and let the restart take effect in cycle *r*, the cycle after the block performs the write. With *r* up to *s* + 7 the whole burst is one of a context in acquisition: nothing of it goes east or west, it is searched at its end under the usual rules, and its bank is free again as after any such burst. From *r* = *s* + 8 on, the symbol is rotated with its own loop update and sent east in full, and its estimate is formed as without the restart, with the previous symbol's pilot errors as history where they are usable. With *r* up to *p* + 19 it sends no correction words and leaves ``CTX_FREQ``, ``CTX_DRIFT`` and ``CTX_PHASE`` as they were, and later than that its words come as usual in cycle *p* + 23. With *r* up to *b* + 7 the burst is then searched as one of a context in acquisition, and from *b* + 8 on it is not. ``CTX_STATE[5:2]`` read 0 after the restart in every order, also when a synchronization-word match in cycle *r* would have been taken at once or confirmed a candidate (specification, Reset and restart)
    * - start cell or counted run of a context after its searched burst has ended and up to the cycle in which its search result is applied
-     - the count that the search gives the context advances with it, so an acquisition leaves the count of the context's latest symbol, the searched one being 0. This holds for every start cell and counted run after the searched burst's end, also one that counts before the search is armed or in the cycle in which the result is applied. A start cell of the searched context or of its pair partner holds the result for the seven cycles after it, and a start cell of context 0 or 1 in the result's cycle holds it too (specification, Loop budget)
+     - the count that the search gives the context advances with it, so an acquisition leaves the count of the context's latest symbol, the searched one being 0. This holds for every start cell and counted run after the searched burst's end, also one that counts before the search is armed or in the cycle in which the result is applied. A start cell of the searched context or of its pair partner holds the result for the seven cycles after it, and a start cell of context 0 or 1 in the result's cycle holds it too (specification, Loop budget). A start cell of contexts 2 to 15 in the result's own cycle is tracked with the offset, frame and count that the result gives. A symbol of the context that is tracked after the acquisition leaves its pilot errors as history for its next symbol, whatever the distance of its start from the result
    * - two symbols of one context, the second before the first's loop update is written back
      - the second uses the first's updated state
    * - new burst and a running search both need a bank
      - the burst wins, the search is abandoned
+   * - search abandoned by a start cell in the cycle in which another burst's search would be armed
+     - the order is free: that burst may or may not be searched
    * - TMCC word completed by a symbol whose context has already started its next burst, or counted a run with no burst open
      - the count moves by the same amount whichever came first, so the frame position applies from the next symbol in both orders
    * - count move from a found or confirmed synchronization word and a counted run of the same context, in the same cycle or in adjacent cycles
@@ -617,6 +690,8 @@ Meeting requests
      - its context's count advances, it gives no TMCC decision, and the next symbol gives none either
    * - three bursts in a row with the third starting before any bank is free
      - the third is dropped with ``FLAGS.overrun``; a bank whose rotation reader is ahead of the new burst's first carrier counts as free
+   * - host write of 1 to a ``FLAGS`` bit in the cycle in which the block sets that bit
+     - the bit stays set
 
 Resets
 ------
@@ -631,7 +706,7 @@ falls and ends two edges after it rises. The clock must run during a reset.
    * - reset
      - outcome
    * - ``rst_core_n`` alone
-     - every ``clk_core`` register returns to its reset value, both banks are freed, the east and west outputs stop at once, every context returns to acquisition with its symbol count, TMCC decision word and count, candidate match, ruled-out phases and ``CTX_STATE[5:2]`` cleared, ``FLAGS`` reads 0, and the last burst and run are forgotten, so no run after the reset is a remainder or is taken over by a late start, and a run that has not reached its count when the reset takes effect is never counted. SRAM contents are kept. The register port holds ``reg_ack`` low until the core is out of reset, and then performs a pending request
+     - every ``clk_core`` register returns to its reset value, both banks are freed, the east and west outputs stop at once, every context returns to acquisition with its symbol count, TMCC decision word and count, candidate match, ruled-out phases and ``CTX_STATE[5:2]`` cleared, ``FLAGS`` reads 0, and the last burst and run are forgotten, so no run after the reset is a remainder or is taken over by a late start, and a run that has not reached its count when the reset takes effect is never counted. SRAM contents are kept. The register port holds ``reg_ack`` low until the core is out of reset, and then performs a pending request. A request that the core performed before the reset stays pending while ``reg_req`` is high, so it is performed again, and a read then returns the register's value after the reset
    * - ``rst_reg_n`` alone
      - the register port returns to idle with ``reg_ack`` low. A core access not yet performed is abandoned; one already performed completes with its result dropped. After the reset the port takes a new request only once the core has lowered its done level
    * - both

@@ -12,17 +12,19 @@ and sends it east. The fractional frequency and drift go back west to the
 resampler. The block is one flat level in IHP SG13G2 at 121.905 MHz, with
 about 32,000 placed instances and seven SRAMs.
 
-This page describes release 2.0, whose search tolerates timing slopes
-(*Slope-tolerant search*) and confirms a DRM+ peak before the context
-acquires. The rest of the function is that of release 1.2, which changed
-how an ISDB-Tsb context keeps its symbol count and how pilots are
-unwrapped. Where a rule changed, its section says what the earlier release
-does instead. What is seen at the ports
-and registers is specified in *Saloum-SYNC interface*, and this page does
-not repeat it. Figures here come from the
-kit's LEF and Liberty, from our own estimates (marked as such), or from a run
-under ``runs/``. No run has been recorded yet, so every figure that depends on
-the implementation is still an estimate.
+This page describes release 2.1. Its function is that of release 2.0, whose
+search tolerates timing slopes (*Slope-tolerant search*) and confirms a
+DRM+ peak before the context acquires, with a search ranking that no
+context can block (*Search and acquisition time*) and the faults of rows 44
+to 54 of *Saloum-SYNC design review* mended. The rest of the function is
+that of release 1.2, which changed how an ISDB-Tsb context keeps its symbol
+count and how pilots are unwrapped. Where a rule changed up to release 2.0,
+its section says what the earlier release does instead. What is seen at the
+ports and registers is specified in *Saloum-SYNC interface*, and this page
+does not repeat it. Figures here come from the kit's LEF and Liberty, from
+our own estimates (marked as such), or from a run under ``runs/``. No run
+has been recorded yet, so every figure that depends on the implementation
+is still an estimate.
 
 
 Function
@@ -512,16 +514,20 @@ that the coherence sum of release 1.2 uses (*Arithmetic*, Step sum).
   (``CTX_STATE[5:2]`` cleared, loops invalid), the symbol is not rotated,
   no words go west, and its bank is free once the estimate is done.
 * A next symbol that gives no estimate rejects the candidate too: a burst
-  dropped for want of a bank, a burst that ends without its last pilot,
-  and a counted run with no burst open.
+  dropped for want of a bank, at its start cell, a burst that ends without
+  its last pilot, at its end, and a counted run with no burst open, when
+  it counts. The context's next burst is then one of a context in
+  acquisition, also when its start cell is in the very cycle of that end,
+  so it is not rotated and is searched under the usual rules.
 
-So until its candidate holds, a context sends nothing east or west. The
-history sum of release 1.2 cannot decide here: it needs the previous
-symbol's pilots, which the searched symbol does not give, and it turns
-with the fractional frequency, which is not yet corrected (a fraction of
-0.45 puts the history differences near half a turn). The step sum compares
-pilots within one symbol, so common phase and fractional frequency cancel,
-and it reuses the coherence sum's table and accumulator, which the
+The burst that confirms or rejects a candidate is never searched, also when
+it rejects it. So until its candidate holds, a context sends nothing east
+or west. The history sum of release 1.2 cannot decide here: it needs the
+previous symbol's pilots, which the searched symbol does not give, and it
+turns with the fractional frequency, which is not yet corrected (a fraction
+of 0.45 puts the history differences near half a turn). The step sum
+compares pilots within one symbol, so common phase and fractional frequency
+cancel, and it reuses the coherence sum's table and accumulator, which the
 confirming symbol leaves idle. The copy's turn over each gap comes from a
 multiply by the copy's constant slope word, formed as the pilot is matched.
 
@@ -582,7 +588,9 @@ The search rule is changed for ISDB-Tsb contexts to avoid it. The sequencer
 keeps a 4-bit mask of ruled-out phases per context, indexed by the symbol
 count modulo 4. A search that completes without a peak sets the bit of the
 searched symbol's count. A burst of a context in acquisition is a search
-candidate only if its bit is clear. When all four bits are set they are
+candidate only if its bit is clear at the burst's end, when its search
+would be armed, so a ruling, a restart or a clearing that comes while the
+burst arrives counts for it. When all four bits are set they are
 cleared together, and acquisition, a restart and the core reset clear the
 mask. A steady signal is therefore acquired within four searches, whatever
 the pilot phase of the first searched symbol. The mask does not apply to
@@ -647,6 +655,14 @@ estimator and the loops, and its symbol goes on as follows:
   decision. This holds for a match that would become the candidate, for
   one taken at once and for one that confirms a candidate: none of them
   moves the count or sets bit 2 or bit 4.
+
+A search of the context that is armed or running when the restart takes
+effect goes on, and its result is applied as that of a search of a context
+in acquisition, because a burst of the context up to *b* + 7 may still give
+an acquisition. A peak therefore acquires the context, and an ISDB-Tsb
+search without one rules out its phase in the mask that the restart
+cleared. Only a second search whose peak lies at the offset that the
+context held before the restart changes nothing.
 
 For example, a restart in the cycle of the symbol's TMCC decision,
 *p* + 16, sends the symbol east without words, leaves ``CTX_STATE[5:0]``
@@ -723,8 +739,11 @@ same cycle is added to it, so the count again ends on the transmitter's
 (bench case ``run_at_search_result``). A start cell of context 0 or 1 in
 that cycle holds the result back instead. The burst of a start cell
 that counts before the result is applied is one of a context in
-acquisition, so it is neither rotated nor searched, and one of contexts 2
-to 15 that counts in the result's own cycle is tracked.
+acquisition, so it is neither rotated nor searched. One of contexts 2 to
+15 that counts in the result's own cycle is tracked with the offset, frame
+and count that the result gives, and its bank waits for its estimate as
+that of any tracked symbol, so its first corrected cell keeps the bound of
+28 cycles.
 
 The estimator decides whether a symbol is tracked a cycle after its start
 cell, and the loops decide when the start cell leaves the CORDIC eight
@@ -735,9 +754,15 @@ leave a loop slot waiting for an estimate that never comes, and the
 context's later symbols, and in the end both banks, would wait behind it.
 For example, a start cell of context 5 three cycles before its result
 moves the result five cycles later, to the eighth cycle after the start.
-When a DRM+ branch of a diversity pair is confirmed, its partner acquires
-later, so that acquisition waits out the same seven cycles after a start
-cell of either branch.
+
+A DRM+ candidate is confirmed in cycle *p* + 16, where *p* is the cycle in
+which its confirming symbol's last pilot is in the west input register,
+and ``CTX_STATE`` shows state 1 from *p* + 17. With ``CONTROL.pair`` set,
+the partner acquires a cycle later, in *p* + 17, unless that cycle holds
+it. A start cell or counted run of context 0 or 1 in that cycle holds it,
+and so do the seven cycles after a start cell of either branch, as for a
+search result. The partner then acquires in the first cycle that holds
+nothing.
 
 A match of the synchronization word is registered beside the sequencer
 before it writes the context's candidate, so ``CTX_STATE[5]`` shows it a
@@ -861,44 +886,85 @@ free                        no reader needs the bank                       filli
 filling                     a burst is being written                       waiting, once the first carrier to be sent east is written
                                                                            (context that has acquired), or searching or free at the
                                                                            end of the burst (context in acquisition)
-waiting for its estimate    the symbol's estimate is being formed          rotating, at ``rotation_valid``
-rotating                    port B feeds the rotator, one cell a cycle     free, after the last active carrier
+waiting for its estimate    the symbol's estimate is being formed          rotating, at ``rotation_valid``, or free at the end of a burst
+                                                                           that ends without its last pilot
+rotating                    port B feeds the rotator, one cell a cycle     free, after the last active carrier, also when it is the only one
 searching                   port A feeds the correlator                    free, at the end of the search or when it is abandoned
 =========================== ============================================== ==============================================================
 
-A new burst takes a free bank. A rotating bank whose reader is ahead of the
-new burst's first carrier counts as free, because a writer that moves at the
-reader's rate cannot overtake it. A searching bank is taken only when the
-other bank is not free, and the search is then abandoned. With no bank to
-take, the burst is dropped. A burst of an acquired context that ends without
-its last pilot frees its bank at once and its estimate is discarded, so a
-malformed burst never holds a bank.
+A new burst takes a free bank, and of two free banks it takes bank 0. A
+rotating bank whose reader is ahead of the new burst's first carrier counts
+as free, because a writer that moves at the reader's rate cannot overtake
+it. A searching bank is taken only when the other bank is not free, and the
+search is then abandoned. With no bank to take, the burst is dropped. A
+burst of an acquired context that ends without its last pilot frees its
+bank at once and its estimate is discarded, so a malformed burst never
+holds a bank.
+
+A burst's end counts for the bank in the cycle in which the end is in the
+west input register, although the burst's last cells are still in the
+vectoring CORDIC. A start cell in that cycle, including one that ends the
+burst, or in any later cycle therefore finds the bank in the state that the
+end leaves: free when the burst is of a context in acquisition and is not
+searched, or ended without its last pilot, searching when its search is
+armed, and rotating or waiting for its estimate otherwise. For example, a
+burst of a context in acquisition that ends while another context's search
+runs in the other bank cannot be searched, so a start cell right at its end
+takes its bank and the search goes on. Cells written behind the end keep
+their order, because the new burst's cells pass the same CORDIC after them.
 
 Search and acquisition time
 ---------------------------
 
-One search runs at a time. The ranking of contexts for it is given in
-*Saloum-SYNC interface* (Acquisition and tracking): contexts 0 and 1 first,
-then the least recently searched, with an LFSR ordering a diversity pair. A
-burst that is not searched frees its bank, and its context waits for a
-later symbol.
+One search runs at a time. The ranking of contexts for it, and the rule
+that decides whether a burst is searched, are given in *Saloum-SYNC
+interface* (Acquisition and tracking). Contexts 0 and 1 rank first, then
+the least recently searched, with an LFSR ordering a diversity pair, and a
+burst written while no search runs is refused for rank only when a context
+that ranks above its own is waiting and its own context has not been
+passed over. A burst that is not searched frees its bank at its end, and
+its context waits for a later symbol.
 
-A search reads its bank once per pass, ``ceil(64/LANES)`` passes of at most
-*P* = 540 cycles each (sign-off goal ``search_cycles_per_pass``), 8 passes
-at 8 lanes. The copies do not lengthen a pass, because each copy's powers
-are squared without holding the lanes. The squarer walks copy 0 of the eight
-lanes in the eight cycles before the next pass clears them, as in release
-1.3, and copies 1 and 2 from a row of registers that takes every lane's sums
-in the last of those cycles and then shifts one sum a cycle to the squarer.
-The squarer keeps six stages, the second of which only delays, so the
-result keeps its cycle. The walk of one pass thus overlaps the next pass, and
-only the search's last pass grows, by 16 cycles: the workload run gives
-4,195 cycles in 8 passes (524.4 a pass) against 4,180 for release 1.3
-(``signoff run signoff/saloum_sync.toml --only lock,design,bench`` on commit
-9d66a7c). A search is armed 8 cycles and runs
-10 cycles after its burst's last cell, so with a burst of *L* cells that
-starts in cycle 0 it ends by *L* + 10 + 8·*P*, at most 4,842 cycles for a
-full 512-cell burst.
+The rule keeps contexts 0 and 1 first whenever they have a burst to
+search, and lets no context starve another. A context can hold back
+another context's burst only while it is waiting itself, that is after a
+burst of its own ended unsearched, and only once in a row, because the
+refused context is then passed over and its next burst written while no
+search runs is searched. The bound does not depend on how many contexts
+rank above it or why they have not acquired. A context that sends nothing,
+or whose every burst was searched, is never waiting and holds back no one,
+so a tuner without a station costs the others nothing.
+
+A search reads its bank once per pass, in ``ceil(64/LANES)`` passes, 8 at
+8 lanes. A pass fills the pattern delay line in ``LANES`` − 1 steps, then
+broadcasts the 512 bank addresses, and leaves one cycle for the host before
+the next pass, so it takes 512 + ``LANES`` cycles. The copies do not
+lengthen a pass, because each copy's powers are squared without holding the
+lanes. The squarer walks copy 0 of the lanes while the next pass fills its
+delay line, as in release 1.3, and copies 1 and 2 from a row of registers
+that takes every lane's sums in the last cycle of that walk and then shifts
+one sum a cycle to the squarer. The squarer keeps six stages, the second of
+which only delays, so the result keeps its cycle. The walk of one pass thus
+overlaps the next pass, and only the search's last pass grows, by the walk
+of all three copies and the squarer. Counting the correlator's steps, a
+search takes
+
+   *T* = ``ceil(64/LANES)`` · (512 + ``LANES``) + 3 · ``LANES`` + 11 cycles.
+
+At 8 lanes that is 4,195 cycles in 8 passes (524.4 a pass), which the
+workload run measures, against 4,180 for release 1.3 (``signoff run
+signoff/saloum_sync.toml --only lock,design,bench`` on commit 9d66a7c). The
+sign-off goal ``search_cycles_per_pass`` holds this build to *P* = 540
+cycles a pass, and the times below use *P* for it. The mean pass grows with
+the lanes, so the formula gives 2,171 cycles in 4 passes (542.8 a pass) at
+16 lanes and 1,691 cycles in 3 passes (563.7 a pass) at 24. Above 15 lanes
+the mean pass is longer than 540 cycles, and a build with more lanes needs
+a goal of its own.
+
+A search is armed 8 cycles and runs 10 cycles after its burst's end, and
+holds the burst's bank until it ends. With a burst of *L* cells that starts
+in cycle 0 it ends by *L* + 10 + *T*, at most 4,842 cycles for a full
+512-cell burst at 8 lanes with *T* = 8·*P*, and 2,213 cycles at 24 lanes.
 
 A search completes under the 1,024-cycle contract. A new burst takes the
 bank that is not searched whenever that bank is free or its rotation reader
@@ -912,51 +978,72 @@ only by bursts that come closer than the contract. The earlier releases'
 rule of about 2,700 cycles to the burst after next, derived for 16 lanes,
 no longer applies.
 
-What limits acquisition is that searches take turns. A burst can be
-searched only if its last cell is written after the previous search ends,
-so at an even spacing *S* one burst in ``ceil((8·P + 10)/S)`` can be
-searched, every burst from *S* = 4,330 on. Which of them is searched
-depends on the ranking. The table gives the outcome at 8 lanes and
-*P* = 540 for bursts that cycle through 16 contexts in turn:
+What limits acquisition is that searches take turns. The acquisition times
+below hold only for a context whose own bursts are at least one search
+apart, *T* + 10 cycles from one burst's end to the next's. The symbol
+period of either standard is over a millisecond, more than 100,000 cycles,
+so every real channel meets this by far. Closer bursts of one context are
+searched only in part. At 8 lanes a lone context with bursts 1,100 cycles
+apart has at most one burst in four searched, the searched DRM+ frame
+positions then step by four or more, and its frame start may never be
+searched. A burst can be searched only if its last cell is written after
+the previous search ends, so at an even spacing *S* one burst in ``ceil((T
++ 10)/S)`` can be searched, and every burst from *S* = *T* + 10 on. That
+spacing is 4,330 cycles at 8 lanes with *T* = 8·*P*, and 2,181 at 16 lanes
+and 1,701 at 24 by the formula above. Which of the bursts is searched
+depends on the ranking. The table gives the outcome at 8 lanes and *P* =
+540 for bursts that cycle through 16 contexts in turn:
 
 ========= =============== ===================== ============================
 spacing   bursts a search one context in        16 contexts in acquisition
 *S*                       acquisition
 ========= =============== ===================== ============================
-1,024     5               every burst searched  one search in 16 bursts
-2,200     2               every burst searched  one search in 16 bursts
+1,024     5               every burst searched  FIGURE
+2,200     2               every burst searched  FIGURE
 4,330     1               every burst searched  every burst searched
 8,000     1               every burst searched  every burst searched
 ========= =============== ===================== ============================
 
 A single context in acquisition among 16 sends one burst in 16, at least
 16,384 cycles apart, so each of its bursts is written after the previous
-search ends and is searched. With all 16 in acquisition and fewer
-searchable bursts than contexts, the next searchable burst is searched only
-if its context ranks first, which happens once in 16 bursts.
+search ends and is searched. With all 16 in acquisition at 4,330 cycles
+or more, every burst is written after the previous search ends, so no
+burst ends while a search runs, no context becomes waiting, and every
+burst is searched. The column holds for DRM+ contexts. An ISDB-Tsb burst
+of a ruled-out phase is not searched, so its context is waiting until its
+next search, and every context that it ranks above can have one burst
+refused for rank in that time. At 1,024 and 2,200 cycles fewer bursts can
+be searched than there are contexts, and the table gives the share of
+bursts searched that the model finds under the rule.
 
-A DRM+ context acquires when its frame-start symbol is searched and the next
-symbol confirms the candidate. When every burst of it is searched, that
-takes at most one frame plus one symbol of the context, 41 symbols at
+A DRM+ context acquires when its frame-start symbol is searched and the
+next symbol confirms the candidate. When every burst of it is searched,
+that takes at most one frame plus one symbol of the context, 41 symbols at
 ``STD_FRAME`` 40. The confirmation adds that one symbol to release 1.3's
 time, and it delays nothing else, because the confirming symbol is walked
 by the estimator in its ordinary slot. A false candidate (9·10^-6 a search
 at the specification's threshold) costs the search of the confirming
 symbol, which delays acquisition by one frame only if that symbol was the
-frame start. When searches reach a context only every 16 of its symbols,
-as with 16 DRM+ contexts in acquisition at once, the searched frame
-positions step by 16 modulo 40 and only the least-recently-searched order
-and the foreground priority move them onto a frame start. An ISDB-Tsb
-context finds its peak on a symbol of pilot phase 0, so with the ruled-out
-phases it needs up to four searches, and then waits for the next TMCC
-synchronization word, up to 220 symbols (about 0.28 s in mode 3 with a
-guard ratio of 1/4). These figures follow from the rules above and were not
-run on the bench.
+frame start. When searches reach a context only every *n* of its symbols,
+as with 16 DRM+ contexts in acquisition at the shorter spacings, the
+searched frame positions step by *n* modulo ``STD_FRAME``, and when *n* and
+the frame length share a factor only the ranking moves them onto a frame
+start. An ISDB-Tsb context finds its peak on a symbol of pilot phase 0, so
+with the ruled-out phases it needs up to four searches, and then waits for
+the next TMCC synchronization word, up to 220 symbols (about 0.28 s in mode
+3 with a guard ratio of 1/4). These figures follow from the rules above and
+were not run on the bench.
 
-A context that has acquired is searched once more on its first frame-start
-symbol after ``CTX_GAINS[31:24]`` symbols, so that an offset near half a
-carrier cannot leave it one carrier off. A DRM+ peak at another offset on
-that search makes a new candidate, with the same confirmation.
+A context that has acquired is searched once more, so that an offset near
+half a carrier cannot leave it one carrier off. That search takes the first
+symbol of count 0 whose own loop update is the ``CTX_GAINS[31:24]``-th or a
+later one and that ends while no search runs, and it is not ranked. A
+count-0 symbol whose estimate fails has no loop update, so its bank is
+freed and a later count-0 symbol is searched. A DRM+ peak at another offset
+on that search makes a new candidate at the new offset, with
+``CTX_STATE`` state 3 and bit 2 cleared, and the context's next completed
+estimate confirms or rejects it, also that of a symbol that was already in
+the estimator when the result came.
 
 The workload run prints ``FIGURE search_cycles`` and ``FIGURE search_passes``.
 
