@@ -142,6 +142,7 @@ module rotator (
   logic                  issue;
   logic                  issue_last;
   logic                  pop;
+  logic                  pop_last;
 
   assign issue      = read_active & (credit_count < QUEUE_FULL) & ~abandon;
   assign issue_last = issue & (next_address == last_address);
@@ -180,12 +181,14 @@ module rotator (
       end
 
       // The bank is released only once its estimate is in, even when a
-      // short symbol was read completely ahead of it.
+      // short symbol was read completely ahead of it. A one-carrier symbol
+      // pops its only cell in the estimate's own cycle and never streams, so
+      // that pop releases it, with the pulse in the cycle after the estimate.
       if (abandon) begin
         done_owed <= 1'b0;
       end else if (issue_last && !started) begin
         done_owed <= 1'b1;
-      end else if ((issue_last || done_owed) && started) begin
+      end else if ((issue_last || done_owed) && (started || pop_last)) begin
         done_owed   <= 1'b0;
         rotate_done <= 1'b1;
       end
@@ -299,7 +302,6 @@ module rotator (
   logic [23:0] slope;
   logic [23:0] angle_base;
   logic [23:0] angle_step;
-  logic        pop_last;
 
   assign pop_first = (state == FETCH) & (queue_count != 0)
                    & (pending[active_bank] | rotation_arrives[active_bank]);
