@@ -83,7 +83,12 @@ module pilot_estimator #(
   input  logic [31:0] list_host_write_data,
   output logic        list_host_taken,
   output logic        list_host_done,
-  output logic [31:0] list_host_read_data
+  output logic [31:0] list_host_read_data,
+
+  // last pilot of each list, as the host wrote it
+  output logic [1:0][3:0]      list_last_known,
+  output logic [1:0][3:0][8:0] list_last_carrier,
+  output logic                 list_written
 );
 
   // Per-context history state
@@ -111,6 +116,8 @@ module pilot_estimator #(
   logic              walk_older;
   logic [1:0]        walk_candidate;
   logic [1:0][COPY_BITS-1:0] walk_copy;
+  logic [1:0]        walk_live;
+  logic [1:0]        walk_cut;
 
   // List queues
   logic [1:0][3:0]        list_valid;
@@ -125,6 +132,7 @@ module pilot_estimator #(
   logic                   list_grant_walker;
   logic                   list_grant;
   logic [2:0]             list_tag_valid;
+  logic [2:0]             list_tag_cut;
   logic [2:0]             list_tag_walker;
   logic [2:0]             list_tag_host;
   logic                   list_enable;
@@ -149,6 +157,7 @@ module pilot_estimator #(
   logic                   history_grant_walker;
   logic                   history_read_grant;
   logic [2:0]             history_tag_valid;
+  logic [2:0]             history_tag_cut;
   logic [2:0]             history_tag_walker;
   logic                   history_enable;
   logic                   history_write;
@@ -374,7 +383,7 @@ module pilot_estimator #(
   assign head_last = head_word[9];
   assign head_tmcc = list_tmcc[cell_bank][0];
   assign match_walker = cell_bank;
-  assign match = cell_valid && walk_active[cell_bank] && list_valid[cell_bank][0] && cell_context == walk_context[cell_bank] && head_target == {1'b0, cell_carrier};
+  assign match = cell_valid && (walk_live[cell_bank] || cell_start) && !(start_seen && start_bank == cell_bank) && walk_active[cell_bank] && list_valid[cell_bank][0] && cell_context == walk_context[cell_bank] && head_target == {1'b0, cell_carrier};
   assign match_pilot = walk_pilot[cell_bank];
   assign shift_product = $signed(head_word[15:11]) * $signed(match_slope);
   assign match_gap = head_word[8:0] - last_carrier;
@@ -398,6 +407,30 @@ module pilot_estimator #(
   end
 
   // Walkers
+  // A bank can be granted again while the last cells of its previous burst are still in
+  // the CORDIC, so a walk takes cells only from its own start cell on. A walk that is
+  // still short of its last pilot when the next start of its bank comes has lost that
+  // pilot, and it fails as at the end of its burst.
+  always_comb begin
+    for (int w = 0; w < 2; w++) begin
+      walk_cut[w] = start_seen && start_bank == 1'(w) && walk_active[w];
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      walk_live <= '0;
+    end else begin
+      for (int w = 0; w < 2; w++) begin
+        if (start_seen && start_bank == 1'(w)) begin
+          walk_live[w] <= 1'b0;
+        end else if (cell_valid && cell_start && cell_bank == 1'(w)) begin
+          walk_live[w] <= 1'b1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       walk_active  <= '0;
@@ -497,6 +530,16 @@ module pilot_estimator #(
     end
   end
 
+  // Reads in flight for a walker that starts a new symbol are of its old walk, and dropped
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      list_tag_cut[i] = start_seen && list_tag_valid[i] && !list_tag_host[i] && list_tag_walker[i] == start_bank;
+      history_tag_cut[i] = start_seen && history_tag_valid[i] && history_tag_walker[i] == start_bank;
+    end
+    list_tag_cut[2] = start_seen && list_grant && list_grant_walker == start_bank;
+    history_tag_cut[2] = start_seen && history_read_grant && history_grant_walker == start_bank;
+  end
+
   assign list_host_busy = |(list_tag_valid & list_tag_host) || list_host_done;
   // Taken pulse for the register file, one cycle after the issuing edge
   assign list_host_taken = list_tag_valid[0] && list_tag_host[0];
@@ -516,7 +559,7 @@ module pilot_estimator #(
     end else begin
       list_enable        <= list_grant || list_host_issue;
       list_write         <= !list_grant && list_host_issue && list_host_write;
-      list_tag_valid     <= {list_tag_valid[1:0], list_grant || list_host_issue};
+      list_tag_valid     <= {list_tag_valid[1:0] & ~list_tag_cut[1:0], (list_grant || list_host_issue) && !list_tag_cut[2]};
       list_tag_host      <= {list_tag_host[1:0], !list_grant};
       list_tag_walker    <= {list_tag_walker[1:0], list_grant_walker};
       list_host_done     <= list_tag_valid[2] && list_tag_host[2];
@@ -657,7 +700,7 @@ module pilot_estimator #(
     end else begin
       history_enable     <= write_issue || history_read_grant;
       history_write      <= write_issue;
-      history_tag_valid  <= {history_tag_valid[1:0], history_read_grant};
+      history_tag_valid  <= {history_tag_valid[1:0] & ~history_tag_cut[1:0], history_read_grant && !history_tag_cut[2]};
       history_tag_walker <= {history_tag_walker[1:0], history_grant_walker};
       for (int w = 0; w < 2; w++) begin
         if (start_seen && start_bank == 1'(w)) begin
@@ -877,7 +920,7 @@ module pilot_estimator #(
         end
       end
       for (int w = 0; w < 2; w++) begin
-        if (cell_end && cell_end_bank == 1'(w) && walk_active[w]) begin
+        if (cell_end && cell_end_bank == 1'(w) && walk_active[w] || walk_cut[w]) begin
           history_valid[walk_context[w]] <= 1'b0;
         end
       end
@@ -1108,6 +1151,37 @@ module pilot_estimator #(
     end
   end
 
+  // Last pilot of each list
+  // A write with the last-entry flag keeps the lowest such carrier, since a walk stops at
+  // the first flagged entry and the list rises in carrier. Any other write to the list
+  // leaves its last pilot unknown until a flagged entry is written again.
+  logic       list_host_writes;
+  logic       list_host_standard;
+  logic [1:0] list_host_phase;
+
+  assign list_host_writes = list_host_issue && list_host_write;
+  assign list_host_standard = list_host_address[8];
+  assign list_host_phase = list_host_address[7:6];
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      list_last_known <= '0;
+      list_last_carrier <= '0;
+      list_written <= 1'b0;
+    end else begin
+      list_written <= list_host_writes;
+      if (list_host_writes) begin
+        if (!list_host_write_data[9]) begin
+          list_last_known[list_host_standard][list_host_phase] <= 1'b0;
+        end else if (!list_last_known[list_host_standard][list_host_phase]
+            || list_host_write_data[8:0] < list_last_carrier[list_host_standard][list_host_phase]) begin
+          list_last_known[list_host_standard][list_host_phase] <= 1'b1;
+          list_last_carrier[list_host_standard][list_host_phase] <= list_host_write_data[8:0];
+        end
+      end
+    end
+  end
+
   // Clock demand
   // The pilot gate must stay open until every walker, queue read, history write, fit
   // stage and failure pulse has finished, also after the symbol's cells have left the
@@ -1116,7 +1190,7 @@ module pilot_estimator #(
     || |history_tag_valid || list_enable || history_enable || write_valid
     || ref_valid || unwrap_valid || product_valid || sum_valid
     || fit1_valid || fit2_valid || fit3_valid || estimate_valid
-    || |fail_pending || estimate_failed || list_host_done;
+    || |fail_pending || estimate_failed || list_host_done || list_written;
 
   // Failures: burst end before the last pilot, a history word too late, or a
   // candidate's step coherence below the bar
@@ -1133,7 +1207,7 @@ module pilot_estimator #(
       pending = fail_pending;
       rejected = reject_pending;
       for (int w = 0; w < 2; w++) begin
-        if (cell_end && cell_end_bank == 1'(w) && walk_active[w]) begin
+        if (cell_end && cell_end_bank == 1'(w) && walk_active[w] || walk_cut[w]) begin
           pending[w] = 1'b1;
         end
       end

@@ -163,6 +163,10 @@ module saloum_sync #(
   logic        cell_end;
   logic        cell_end_bank;
   logic [3:0]  cell_end_context;
+  logic        cell_end_current;
+  logic [1:0][3:0]      list_last_known;
+  logic [1:0][3:0][8:0] list_last_carrier;
+  logic        list_written;
 
   // Bank ports
   logic        search_read;
@@ -439,7 +443,7 @@ module saloum_sync #(
     .cell_context           (cell_context),
     .cell_carrier           (cell_carrier),
     .cell_phase             (cell_phase),
-    .cell_end               (cell_end),
+    .cell_end               (cell_end_current),
     .cell_end_bank          (cell_end_bank),
     .cell_end_context       (cell_end_context),
     .context_tracking       (context_tracking),
@@ -476,7 +480,10 @@ module saloum_sync #(
     .list_host_write_data   (list_host_write_data),
     .list_host_taken        (list_host_taken),
     .list_host_done         (list_host_done),
-    .list_host_read_data    (list_host_read_data)
+    .list_host_read_data    (list_host_read_data),
+    .list_last_known        (list_last_known),
+    .list_last_carrier      (list_last_carrier),
+    .list_written           (list_written)
   );
 
   loop_filters u_loop_filters (
@@ -662,6 +669,8 @@ module saloum_sync #(
     .grant_valid            (grant_valid),
     .grant_bank             (grant_bank),
     .take_valid             (take_valid),
+    .take_bank              (take_bank),
+    .take_carrier           (take_carrier),
     .take_end               (take_end),
     .take_end_bank          (take_end_bank),
     .taken_burst_next       (taken_burst_next),
@@ -674,6 +683,7 @@ module saloum_sync #(
     .cell_carrier           (cell_carrier),
     .cell_end               (cell_end),
     .cell_end_bank          (cell_end_bank),
+    .cell_end_current       (cell_end_current),
     .estimate_valid         (estimate_valid),
     .estimate_bank          (estimate_bank),
     .estimate_tmcc_valid    (estimate_tmcc_valid),
@@ -682,6 +692,9 @@ module saloum_sync #(
     .estimate_failed_bank   (estimate_failed_bank),
     .estimate_rejected      (estimate_rejected),
     .estimator_busy         (estimator_busy),
+    .list_last_known        (list_last_known),
+    .list_last_carrier      (list_last_carrier),
+    .list_written           (list_written),
     .rotation_valid         (rotation_valid),
     .rotation_bank          (rotation_bank),
     .rotation_context       (rotation_context),

@@ -27,6 +27,8 @@ module sequencer #(
   output logic        grant_valid,
   output logic        grant_bank,
   input  logic        take_valid,
+  input  logic        take_bank,
+  input  logic [8:0]  take_carrier,
   input  logic        take_end,
   input  logic        take_end_bank,
   input  logic        taken_burst_next,
@@ -41,6 +43,7 @@ module sequencer #(
   input  logic [8:0]  cell_carrier,
   input  logic        cell_end,
   input  logic        cell_end_bank,
+  output logic        cell_end_current,
 
   // Estimator and loops
   input  logic        estimate_valid,
@@ -51,6 +54,9 @@ module sequencer #(
   input  logic        estimate_failed_bank,
   input  logic        estimate_rejected,
   input  logic        estimator_busy,
+  input  logic [1:0][3:0]      list_last_known,
+  input  logic [1:0][3:0][8:0] list_last_carrier,
+  input  logic        list_written,
   input  logic        rotation_valid,
   input  logic        rotation_bank,
   input  logic [3:0]  rotation_context,
@@ -133,6 +139,10 @@ module sequencer #(
   output logic        core_ready
 );
 
+  // A cell or end token taken into the CORDIC leaves it after a fixed 8 edges. The latency
+  // must follow the stage count of cordic_vector.
+  localparam int CORDIC_LATENCY = 8;
+
   typedef enum logic [1:0] {
     SEARCH_IDLE,
     SEARCH_ARM,
@@ -170,6 +180,11 @@ module sequencer #(
   logic [1:0]       bank_ended;
   logic [1:0]       bank_run_later;
   logic [1:0]       bank_run_now;
+  logic [1:0][3:0]  bank_recent;
+  logic [1:0]       bank_started;
+  logic [1:0]       bank_last_known;
+  logic [1:0][9:0]  bank_last_pilot;
+  logic [1:0]       bank_pilot_seen;
 
   // Search state
   search_state_t    search_state;
@@ -257,24 +272,68 @@ module sequencer #(
   // with the writer behind. The rotator's position is trusted only while it is issuing
   // reads of that bank, because it still holds an older position between an estimate and
   // the first read of the bank.
+  //
+  // A burst ends at the west edge, eight cycles before its end token leaves the CORDIC. From
+  // then on its bank is given up at once if the burst will not be searched, or if it is a
+  // tracked burst that missed the cell of its last pilot, which the walk then cannot match.
+  // A tracked burst is given up only once its start cell has left the CORDIC, so the loops
+  // already hold its slot when its failure comes. Cells and end tokens of a bank that leave
+  // the CORDIC within eight cycles of its grant belong to the bank's previous burst
+  // (bank_recent), and no state of the new burst takes them.
   logic [1:0] bank_searched;
   logic [1:0] reader_clear;
   logic [1:0] bank_free;
   logic [1:0] bank_abortable;
+  logic [1:0] bank_west_end;
+  logic [1:0] bank_arriving;
+  logic [1:0] bank_tracked;
+  logic [1:0] bank_lost_pilot;
+  logic [1:0] bank_cut;
+  logic [1:0] bank_unsearched;
+  logic [1:0] bank_held;
+  logic [1:0] bank_own_cells;
+  logic [1:0] bank_own_end;
+  logic [1:0] bank_end;
+  logic [1:0] bank_failed;
+
+  // Bursts that will not be searched
+  // This follows the search choice at the end token, evaluated in the current cycle.
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      logic [3:0] owner;
+      owner = bank_context[bank];
+      bank_unsearched[bank] = search_state != SEARCH_IDLE || !context_enable[owner]
+        || !(!acquired[owner] && !bank_ruled_out[bank] && !bank_candidate[bank] && !outranked[owner]
+        || search_due[owner] && bank_count_zero[bank]);
+    end
+  end
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
+      bank_own_cells[bank] = bank_recent[bank] <= 4'd1;
+      bank_own_end[bank] = bank_recent[bank] == 4'd0;
+      bank_end[bank] = cell_end && cell_end_bank == 1'(bank) && bank_own_end[bank]
+        && !(grant_valid && grant_bank == 1'(bank));
+      bank_failed[bank] = estimate_failed && estimate_failed_bank == 1'(bank) && bank_own_end[bank];
+      bank_west_end[bank] = bank_ended[bank] || take_end && take_end_bank == 1'(bank);
+      bank_arriving[bank] = bank_filling[bank] && !bank_west_end[bank];
+      bank_tracked[bank] = bank_rotate_wanted[bank] || bank_waiting[bank];
+      bank_lost_pilot[bank] = bank_west_end[bank] && bank_tracked[bank] && bank_last_known[bank]
+        && !bank_pilot_seen[bank];
+      bank_cut[bank] = bank_lost_pilot[bank] && bank_started[bank];
+      bank_held[bank] = bank_arriving[bank] || bank_filling[bank] && !bank_unsearched[bank] && !bank_cut[bank]
+        || bank_tracked[bank] && !bank_cut[bank];
       bank_searched[bank] = (search_state == SEARCH_ARM || search_state == SEARCH_RUN)
         && search_bank == 1'(bank);
       reader_clear[bank] = !bank_rotating[bank]
         || !bank_rotation_queued[bank] && rotate_read && rotate_read_bank == 1'(bank)
         && rotate_position > start_carrier;
-      bank_free[bank] = !bank_filling[bank] && !bank_rotate_wanted[bank] && !bank_waiting[bank]
-        && !bank_searched[bank] && reader_clear[bank];
-      bank_abortable[bank] = !bank_filling[bank] && !bank_rotate_wanted[bank] && !bank_waiting[bank]
-        && bank_searched[bank] && reader_clear[bank];
+      bank_free[bank] = !bank_held[bank] && !bank_searched[bank] && reader_clear[bank];
+      bank_abortable[bank] = !bank_held[bank] && bank_searched[bank] && reader_clear[bank];
     end
   end
+
+  assign cell_end_current = cell_end && bank_own_end[cell_end_bank];
 
   assign grant_valid = start_request && (|bank_free || |bank_abortable);
   assign grant_bank = bank_free[0] ? 1'b0 : bank_free[1] ? 1'b1 : !bank_abortable[0];
@@ -348,7 +407,7 @@ module sequencer #(
   logic       end_wants_search;
   logic       end_starts_search;
 
-  assign end_context_valid = cell_end && bank_filling[cell_end_bank];
+  assign end_context_valid = bank_end[cell_end_bank] && bank_filling[cell_end_bank];
   assign end_context = bank_context[cell_end_bank];
   assign end_wants_search = end_context_valid && context_enable[end_context]
     && (!acquired[end_context] && !bank_ruled_out[cell_end_bank] && !bank_candidate[cell_end_bank]
@@ -408,7 +467,8 @@ module sequencer #(
   always_comb begin
     for (int c = 0; c < 16; c++) begin
       candidate_drop[c] = candidate[c] && (
-        estimate_failed && bank_context[estimate_failed_bank] == 4'(c)
+        estimate_failed && bank_own_end[estimate_failed_bank] && bank_context[estimate_failed_bank] == 4'(c)
+        || take_end && bank_lost_pilot[take_end_bank] && bank_context[take_end_bank] == 4'(c)
         || start_select[c] && !grant_valid
         || lost_select[c]);
     end
@@ -481,6 +541,29 @@ module sequencer #(
     end
   end
 
+  // State of the starting context as its next cycle holds it
+  // A search result or a candidate drop in the start's own cycle is taken into the grant,
+  // because the estimator reads the context a cycle after the start and the loops eight.
+  logic       start_result;
+  logic       start_result_counts;
+  logic       start_tracked;
+  logic       start_candidate;
+  logic       start_frame_known;
+  logic [6:0] start_offset;
+  logic [7:0] start_written_count;
+  logic [9:0] start_last_pilot;
+
+  assign start_result = result_taken && search_context == start_context;
+  assign start_result_counts = start_result && (!search_standard || !acquired[search_context]);
+  assign start_tracked = (acquired[start_context] || start_result) && !candidate_drop[start_context];
+  assign start_candidate = (candidate[start_context] || start_result && !search_standard)
+    && !candidate_drop[start_context];
+  assign start_frame_known = frame_known[start_context] && !start_result_counts;
+  assign start_offset = start_result ? search_offset : offset[start_context];
+  assign start_written_count = start_result_counts ? search_position_next : start_count;
+  assign start_last_pilot = {1'b0, list_last_carrier[start_standard][start_written_count[1:0]]}
+    + {{3{start_offset[6]}}, start_offset};
+
   // Abandoned search
   logic search_abandon;
 
@@ -507,15 +590,37 @@ module sequencer #(
       bank_run_later <= '0;
       bank_first_carrier <= '0;
       bank_last_carrier <= '0;
+      bank_recent <= '0;
+      bank_started <= '0;
+      bank_last_known <= '0;
+      bank_last_pilot <= '0;
+      bank_pilot_seen <= '0;
     end else begin
       for (int bank = 0; bank < 2; bank++) begin
-        if (cell_valid && cell_bank == 1'(bank) && bank_filling[bank] && bank_rotate_wanted[bank]
+        if (bank_recent[bank] != 4'd0) begin
+          bank_recent[bank] <= bank_recent[bank] - 4'd1;
+        end
+
+        if (cell_valid && cell_start && cell_bank == 1'(bank) && bank_own_cells[bank]) begin
+          bank_started[bank] <= 1'b1;
+        end
+
+        // Cell of the last pilot taken
+        if (take_valid && take_bank == 1'(bank) && {1'b0, take_carrier} == bank_last_pilot[bank]) begin
+          bank_pilot_seen[bank] <= 1'b1;
+        end
+        if (list_written) begin
+          bank_last_known[bank] <= 1'b0;
+        end
+
+        if (cell_valid && cell_bank == 1'(bank) && bank_own_cells[bank] && bank_filling[bank]
+            && bank_rotate_wanted[bank]
             && $signed({2'b00, cell_carrier}) >= $signed(bank_read_start[bank])) begin
           bank_rotate_wanted[bank] <= 1'b0;
           bank_waiting[bank] <= 1'b1;
         end
 
-        if (cell_end && cell_end_bank == 1'(bank)) begin
+        if (bank_end[bank]) begin
           bank_filling[bank] <= 1'b0;
           if (bank_rotate_wanted[bank]) begin
             bank_rotate_wanted[bank] <= 1'b0;
@@ -526,7 +631,8 @@ module sequencer #(
         // The loops take a symbol only if its context still tracks when the start cell leaves
         // the CORDIC. A restart before that leaves no estimate to come, so the burst goes on
         // as one of a context in acquisition and its bank does not wait.
-        if (cell_valid && cell_start && cell_bank == 1'(bank) && !acquired[bank_context[bank]]) begin
+        if (cell_valid && cell_start && cell_bank == 1'(bank) && bank_own_cells[bank]
+            && !acquired[bank_context[bank]]) begin
           bank_rotate_wanted[bank] <= 1'b0;
           bank_waiting[bank] <= 1'b0;
         end
@@ -543,7 +649,9 @@ module sequencer #(
           end
         end
 
-        if (estimate_failed && estimate_failed_bank == 1'(bank)) begin
+        // A failure of the bank's previous burst, which gave the bank up at its end, comes
+        // within the first cycles after the grant and is not this burst's.
+        if (bank_failed[bank] || bank_cut[bank]) begin
           bank_rotate_wanted[bank] <= 1'b0;
           bank_waiting[bank] <= 1'b0;
         end
@@ -579,16 +687,21 @@ module sequencer #(
           bank_superseded[bank] <= 1'b0;
           bank_ended[bank] <= 1'b0;
           bank_run_later[bank] <= 1'b0;
+          bank_recent[bank] <= 4'(CORDIC_LATENCY);
+          bank_started[bank] <= 1'b0;
+          bank_last_known[bank] <= list_last_known[start_standard][start_written_count[1:0]];
+          bank_last_pilot[bank] <= start_last_pilot;
+          bank_pilot_seen[bank] <= {1'b0, start_carrier} == start_last_pilot;
           bank_filling[bank] <= 1'b1;
-          bank_rotate_wanted[bank] <= acquired[start_context];
+          bank_rotate_wanted[bank] <= start_tracked;
           bank_standard[bank] <= start_standard;
           bank_context[bank] <= start_context;
-          bank_offset[bank] <= offset[start_context];
-          bank_frame[bank] <= frame_known[start_context] && start_count == 8'd0;
-          bank_count[bank] <= start_count;
-          bank_count_zero[bank] <= acquired[start_context] && start_count == 8'd0;
+          bank_offset[bank] <= start_offset;
+          bank_frame[bank] <= start_frame_known && start_written_count == 8'd0;
+          bank_count[bank] <= start_written_count;
+          bank_count_zero[bank] <= start_tracked && start_written_count == 8'd0;
           bank_ruled_out[bank] <= start_standard && ruled_out[start_context][start_count[1:0]];
-          bank_candidate[bank] <= candidate[start_context];
+          bank_candidate[bank] <= start_candidate;
           bank_first_carrier[bank] <= standard_first_carrier[start_standard];
           bank_last_carrier[bank] <= standard_last_carrier[start_standard];
         end
@@ -857,8 +970,13 @@ module sequencer #(
       end
 
       // Symbols that give no decision
-      if (estimate_failed) begin
+      if (estimate_failed && bank_own_end[estimate_failed_bank]) begin
         tmcc_run[bank_context[estimate_failed_bank]] <= '0;
+      end
+      for (int bank = 0; bank < 2; bank++) begin
+        if (take_end && take_end_bank == 1'(bank) && bank_lost_pilot[bank]) begin
+          tmcc_run[bank_context[bank]] <= '0;
+        end
       end
       if (start_request && !grant_valid) begin
         tmcc_run[start_context] <= '0;
@@ -1082,10 +1200,7 @@ module sequencer #(
   assign search_last = {3'(last_copy), last_found, last_context, 3'd0, last_search_passes, last_search_cycles};
 
   // Cells in the CORDIC
-  // A cell or end token taken into the CORDIC leaves it after a fixed 8 edges, so a count
-  // loaded at each take is nonzero exactly while the CORDIC holds one. The latency must
-  // follow the stage count of cordic_vector.
-  localparam int CORDIC_LATENCY = 8;
+  // A count loaded at each take is nonzero exactly while the CORDIC holds a cell or token.
 
   logic       cordic_entry;
   logic [3:0] cordic_remaining;
@@ -1195,8 +1310,10 @@ module sequencer #(
   // values can show reset_n high before the reset has acted.
   always @(posedge clk) begin
     if (reset_n && reset_pin_n) begin
-      grant_of_free_bank: assert (!grant_valid
-        || !bank_filling[grant_bank] && !bank_waiting[grant_bank] && !bank_rotate_wanted[grant_bank]);
+      grant_of_free_bank: assert (!grant_valid || !bank_arriving[grant_bank]
+        && (bank_cut[grant_bank] || !bank_waiting[grant_bank] && !bank_rotate_wanted[grant_bank]));
+      estimate_of_held_bank: assert (!rotation_valid
+        || bank_waiting[rotation_bank] || bank_rotate_wanted[rotation_bank]);
       one_search: assert (!search_start || !search_busy);
       search_not_written: assert (!(|(bank_searched & bank_filling)));
       one_event: assert (!(acquire_valid && release_valid));
