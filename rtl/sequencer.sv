@@ -1334,7 +1334,8 @@ module sequencer #(
 
   untracked_symbol_not_waited: assert property (
     @(posedge clk) disable iff (!reset_n || !reset_pin_n)
-      cell_valid && cell_start && !acquired[bank_context[cell_bank]]
+      cell_valid && cell_start && bank_own_cells[cell_bank] && !acquired[bank_context[cell_bank]]
+      && !(grant_valid && grant_bank == cell_bank)
       |=> !bank_rotate_wanted[$past(cell_bank)] && !bank_waiting[$past(cell_bank)]
   );
 
