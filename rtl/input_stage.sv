@@ -21,6 +21,8 @@ module input_stage (
   output logic [8:0]  start_carrier,
   output logic        lost_start,
   output logic [3:0]  lost_context,
+  output logic        drop_end,
+  output logic [3:0]  drop_end_context,
   input  logic        grant_valid,
   input  logic        grant_bank,
   output logic        take_valid,
@@ -69,6 +71,7 @@ module input_stage (
   // owns a bank and produces an end token.
   logic       burst_open;
   logic       burst_taken;
+  logic       burst_dropped;
   logic       burst_bank;
   logic [3:0] burst_context;
   logic [9:0] expected_carrier;
@@ -156,6 +159,17 @@ module input_stage (
   assign take_end_bank    = burst_bank;
   assign take_end_context = burst_context;
 
+  // End of a burst refused a bank, sent from a register as the counted runs are
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      drop_end         <= 1'b0;
+      drop_end_context <= 4'd0;
+    end else begin
+      drop_end         <= burst_open & burst_dropped & (~pin_valid | pin_start | intrude);
+      drop_end_context <= burst_context;
+    end
+  end
+
   // Taken burst after the next edge
   // The input gate's copy of this covers the cycle of the end token, which comes only while
   // a taken burst is open.
@@ -166,23 +180,27 @@ module input_stage (
     if (!reset_n) begin
       burst_open       <= 1'b0;
       burst_taken      <= 1'b0;
+      burst_dropped    <= 1'b0;
       burst_bank       <= 1'b0;
       burst_context    <= 4'd0;
       expected_carrier <= 10'd0;
     end else if (!pin_valid) begin
-      burst_open  <= 1'b0;
-      burst_taken <= 1'b0;
+      burst_open    <= 1'b0;
+      burst_taken   <= 1'b0;
+      burst_dropped <= 1'b0;
     end else if (pin_start) begin
       burst_open       <= 1'b1;
       burst_taken      <= start_request & grant_valid;
+      burst_dropped    <= start_request & ~grant_valid;
       burst_context    <= pin_context;
       expected_carrier <= {1'b0, pin_carrier} + 10'd1;
       if (start_request && grant_valid) begin
         burst_bank <= grant_bank;
       end
     end else if (intrude) begin
-      burst_open  <= 1'b0;
-      burst_taken <= 1'b0;
+      burst_open    <= 1'b0;
+      burst_taken   <= 1'b0;
+      burst_dropped <= 1'b0;
     end else if ((burst_open || remainder_cell) && !expected_carrier[9]) begin
       expected_carrier <= expected_carrier + 10'd1;
     end

@@ -135,6 +135,8 @@ module saloum_sync #(
   logic [8:0]  start_carrier;
   logic        lost_start;
   logic [3:0]  lost_context;
+  logic        drop_end;
+  logic [3:0]  drop_end_context;
   logic        grant_valid;
   logic        grant_bank;
   logic        take_valid;
@@ -322,6 +324,8 @@ module saloum_sync #(
     .start_carrier    (start_carrier),
     .lost_start       (lost_start),
     .lost_context     (lost_context),
+    .drop_end         (drop_end),
+    .drop_end_context (drop_end_context),
     .grant_valid      (grant_valid),
     .grant_bank       (grant_bank),
     .take_valid       (take_valid),
@@ -659,6 +663,8 @@ module saloum_sync #(
     .start_carrier          (start_carrier),
     .lost_start             (lost_start),
     .lost_context           (lost_context),
+    .drop_end               (drop_end),
+    .drop_end_context       (drop_end_context),
     .grant_valid            (grant_valid),
     .grant_bank             (grant_bank),
     .take_valid             (take_valid),

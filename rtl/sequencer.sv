@@ -3,7 +3,8 @@
 // the new burst's first carrier, or one whose search can be abandoned. A symbol of an
 // acquired context waits for its estimate from the time its first output carrier is written
 // and is then rotated, while a symbol of a context in acquisition is searched once filled if
-// the search is free and no other context in acquisition ranks above it. An ISDB-Tsb context
+// the search is free, unless a waiting context in acquisition ranks above it and its own
+// context was not passed over for rank since its last search. An ISDB-Tsb context
 // takes its frame from the TMCC synchronization word in its own decisions, and its searches
 // skip the pilot phases that gave no peak. A match of the word at another count moves a known
 // frame, and a first match that would change the pilot phase sets one, only once the other
@@ -24,6 +25,8 @@ module sequencer #(
   input  logic [8:0]  start_carrier,
   input  logic        lost_start,
   input  logic [3:0]  lost_context,
+  input  logic        drop_end,
+  input  logic [3:0]  drop_end_context,
   output logic        grant_valid,
   output logic        grant_bank,
   input  logic        take_valid,
@@ -150,10 +153,11 @@ module sequencer #(
   logic [15:0]      frame_known;
   logic [15:0][3:0] ruled_out;
   logic [15:0]      never_searched;
+  logic [15:0]      waiting;
+  logic [15:0]      passed_over;
   logic [15:0]      acquire_pending;
   logic [15:0]      release_pending;
   logic             pair_latest;
-  logic [1:0]       pair_close;
   logic [11:0]      pair_gap;
 
   // Bank state
@@ -165,11 +169,14 @@ module sequencer #(
   logic [1:0]       bank_superseded;
   logic [1:0][7:0]  bank_count;
   logic [1:0]       bank_count_zero;
-  logic [1:0]       bank_ruled_out;
   logic [1:0]       bank_candidate;
   logic [1:0]       bank_ended;
   logic [1:0]       bank_run_later;
   logic [1:0]       bank_run_now;
+  logic [1:0]       bank_estimated;
+  logic [1:0]       bank_search_owed;
+  logic [1:0][1:0]  bank_owed_later;
+  logic [1:0][2:0]  bank_pair_delta;
 
   // Search state
   search_state_t    search_state;
@@ -182,8 +189,11 @@ module sequencer #(
   logic [COPY_BITS-1:0] last_copy;
   logic             result_new_offset;
 
+  // Symbol counts
+  // A count at or above a frame length that the host has just lowered wraps to 0 at the
+  // next symbol. Length 0 counts modulo 256.
   function automatic logic [7:0] next_position(input logic [7:0] current, input logic [7:0] length);
-    return current + 8'd1 == length ? 8'd0 : current + 8'd1;
+    return current >= length - 8'd1 ? 8'd0 : current + 8'd1;
   endfunction
 
   // Search order
@@ -210,6 +220,7 @@ module sequencer #(
 
   logic [15:0] search_due;
   logic [15:0] in_acquisition;
+  logic [15:0] rank_waiting;
   logic [15:0] outranked;
 
   always_comb begin
@@ -221,14 +232,17 @@ module sequencer #(
     end
   end
 
-  // A context is outranked by any other context in acquisition of a higher group (contexts
-  // 0 and 1 first) or of its own group and ahead of it in that group. With the pair bit set,
-  // bit 0 of the pair LFSR alone orders contexts 0 and 1.
+  assign rank_waiting = in_acquisition & waiting;
+
+  // A context is outranked by any other waiting context in acquisition of a higher group
+  // (contexts 0 and 1 first) or of its own group and ahead of it in that group. With the pair
+  // bit set, bit 0 of the pair LFSR alone orders contexts 0 and 1. Only a context with a
+  // burst left unsearched since its last search is waiting, so a silent one outranks nobody.
   always_comb begin
     for (int candidate = 0; candidate < 16; candidate++) begin
       outranked[candidate] = 1'b0;
       for (int other = 0; other < 16; other++) begin
-        if (other != candidate && in_acquisition[other]) begin
+        if (other != candidate && rank_waiting[other]) begin
           if (other < 2 && candidate >= 2) begin
             outranked[candidate] = 1'b1;
           end else if (other < 2 && candidate < 2 && pair_enable) begin
@@ -342,24 +356,11 @@ module sequencer #(
     end
   end
 
-  // Fill end and search choice
-  logic       end_context_valid;
-  logic [3:0] end_context;
-  logic       end_wants_search;
-  logic       end_starts_search;
-
-  assign end_context_valid = cell_end && bank_filling[cell_end_bank];
-  assign end_context = bank_context[cell_end_bank];
-  assign end_wants_search = end_context_valid && context_enable[end_context]
-    && (!acquired[end_context] && !bank_ruled_out[cell_end_bank] && !bank_candidate[cell_end_bank]
-    || search_due[end_context] && bank_count_zero[cell_end_bank]);
-  // A confirming search of an acquired context is not ranked against acquisitions.
-  assign end_starts_search = end_wants_search && search_state == SEARCH_IDLE
-    && (acquired[end_context] || !outranked[end_context]);
-
   // The end token trails the next start cell through the CORDIC, so the context's next
   // burst may already have been granted when the search is armed. A run of the context that
   // ended after the burst can have been counted by then too.
+  logic       end_context_valid;
+  logic [3:0] end_context;
   logic       end_later_symbol;
   logic       end_later_run;
   logic [7:0] end_frame_length;
@@ -374,6 +375,64 @@ module sequencer #(
   assign end_later_symbol = bank_superseded[cell_end_bank] || start_request && start_context == end_context;
   assign end_later_run = bank_run_later[cell_end_bank] || bank_run_now[cell_end_bank];
   assign end_frame_length = standard_frame_length[bank_standard[cell_end_bank]];
+
+  // Fill end and search choice
+  // The ruled-out phases are read from the mask at the end, so a ruling, a restart or the
+  // mask's clearing after the start cell all count. A confirming search needs the symbol's
+  // estimate, and one still to come at the end arms the search when it completes.
+  logic       end_ruled_out;
+  logic       end_estimated;
+  logic       end_research;
+  logic       end_research_owed;
+  logic       end_wants_search;
+  logic       end_starts_search;
+  logic       end_refused;
+
+  assign end_context_valid = cell_end && bank_filling[cell_end_bank];
+  assign end_context = bank_context[cell_end_bank];
+  assign end_ruled_out = bank_standard[cell_end_bank] && ruled_out[end_context][bank_count[cell_end_bank][1:0]];
+  assign end_estimated = bank_estimated[cell_end_bank] || estimate_valid && estimate_bank == cell_end_bank;
+  assign end_research = end_context_valid && context_enable[end_context]
+    && search_due[end_context] && bank_count_zero[cell_end_bank];
+  assign end_research_owed = end_research && !end_estimated;
+  assign end_wants_search = end_context_valid && context_enable[end_context]
+    && !acquired[end_context] && !end_ruled_out && !bank_candidate[cell_end_bank]
+    || end_research && end_estimated;
+
+  // A confirming search of an acquired context is not ranked against acquisitions.
+  assign end_starts_search = end_wants_search && search_state == SEARCH_IDLE
+    && (acquired[end_context] || !outranked[end_context] || passed_over[end_context]);
+  assign end_refused = end_wants_search && search_state == SEARCH_IDLE
+    && !acquired[end_context] && outranked[end_context] && !passed_over[end_context];
+
+  // Confirming search armed by its estimate
+  // The bank counts the context's start cells and runs from the burst's end on, so the
+  // search counts on from the searched symbol as one armed at the end does.
+  logic       owed_starts_search;
+  logic [3:0] owed_context;
+  logic [2:0] owed_later;
+  logic [7:0] owed_position;
+  logic       arm_search;
+  logic       arm_bank;
+  logic [3:0] arm_context;
+
+  assign owed_context = bank_context[estimate_bank];
+  assign owed_starts_search = estimate_valid && bank_search_owed[estimate_bank] && !end_starts_search
+    && search_state == SEARCH_IDLE && context_enable[owed_context] && search_due[owed_context];
+  assign owed_later = 3'(bank_owed_later[estimate_bank]) + 3'(start_select[owed_context])
+    + 3'(lost_select[owed_context]);
+
+  always_comb begin
+    owed_position = 8'd0;
+    for (int later = 1; later < 6; later++) begin
+      if (owed_later >= 3'(later)) begin
+        owed_position = next_position(owed_position, standard_frame_length[bank_standard[estimate_bank]]);
+      end
+    end
+  end
+  assign arm_search = end_starts_search || owed_starts_search;
+  assign arm_bank = end_starts_search ? cell_end_bank : estimate_bank;
+  assign arm_context = bank_context[arm_bank];
 
   // Search result
   // The result is applied in a cycle after done, from offset comparisons registered at
@@ -417,10 +476,12 @@ module sequencer #(
   // Pair follow
   // With the pair bit set, the partner of a confirmed branch takes its offset and frame a
   // cycle later, and waits out a cycle in which context 0 or 1 starts or counts a run, so
-  // its count needs no bypass. Bursts of the pair that start less than 2,048 cycles apart
-  // are the two branches of one symbol, so the partner's latest symbol is the confirmed
-  // branch's latest one, the one after it, or the one before it. The partner acquires, so
-  // it also waits out the seven cycles after a start of the pair, as the result does.
+  // its count needs no bypass. The partner's burst that started less than 2,048 cycles from
+  // the searched one carries the same symbol and becomes its frame position 0, so the
+  // partner's count is the branch's count plus the symbols that the partner counted after
+  // that burst less those that the branch counted after the searched one (follow_delta).
+  // The partner acquires, so it also waits out the seven cycles after a start of the pair,
+  // as the result does.
   logic       follow_pending;
   logic       follow_source;
   logic [2:0] follow_wait;
@@ -428,10 +489,10 @@ module sequencer #(
   logic       follow_valid;
   logic [3:0] partner;
   logic [3:0] source;
-  logic       partner_latest;
-  logic       partner_same_symbol;
   logic [7:0] source_length;
+  logic signed [9:0] partner_sum;
   logic [7:0] partner_position;
+  logic [1:0][2:0] follow_delta;
 
   assign source = {3'd0, follow_source};
   assign partner = {3'd0, !follow_source};
@@ -440,30 +501,17 @@ module sequencer #(
     || follow_wait != 3'd0;
   assign follow_valid = follow_pending && !follow_hold;
   assign source_length = standard_frame_length[1'b0];
-  assign partner_latest = pair_latest == partner[0];
-  assign partner_same_symbol = partner_latest ? pair_close[partner[0]] : pair_close[source[0]];
-  assign partner_position = partner_same_symbol ? position[source]
-    : partner_latest ? next_position(position[source], source_length)
-    : position[source] == 8'd0 ? source_length - 8'd1 : position[source] - 8'd1;
+  assign partner_sum = $signed({2'b00, position[source]}) + 10'(signed'(follow_delta[follow_source]));
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      follow_pending <= 1'b0;
-      follow_source <= 1'b0;
-      follow_wait <= '0;
+  always_comb begin
+    if (source_length == 8'd0) begin
+      partner_position = partner_sum[7:0];
+    end else if (partner_sum < 0) begin
+      partner_position = 8'(partner_sum + $signed({2'b00, source_length}));
+    end else if (partner_sum >= $signed({2'b00, source_length})) begin
+      partner_position = 8'(partner_sum - $signed({2'b00, source_length}));
     end else begin
-      if (start_request && start_context < 4'd2) begin
-        follow_wait <= 3'd7;
-      end else if (follow_wait != 3'd0) begin
-        follow_wait <= follow_wait - 3'd1;
-      end
-
-      if (confirm_valid && pair_enable && confirm_context < 4'd2 && !candidate_drop[confirm_context]) begin
-        follow_pending <= 1'b1;
-        follow_source <= confirm_context[0];
-      end else if (follow_valid || !pair_enable || context_restart[source] || !acquired[source]) begin
-        follow_pending <= 1'b0;
-      end
+      partner_position = partner_sum[7:0];
     end
   end
 
@@ -486,6 +534,134 @@ module sequencer #(
 
   assign search_abandon = grant_abort && !result_done;
 
+  // Symbols of the pair after a searched burst
+  // Each bank starts from 0 when the partner started less than 2,048 cycles before its
+  // burst and from -1 otherwise, so that the partner's next symbol is then frame position
+  // 0. It adds each later symbol of the partner and takes off each of its own branch, start
+  // cells and counted runs alike. A search of context 0 or 1 hands its bank's count to the
+  // branch, which goes on counting up to the follow.
+  logic [1:0][1:0] pair_symbols;
+
+  always_comb begin
+    for (int branch = 0; branch < 2; branch++) begin
+      pair_symbols[branch] = 2'(start_select[branch]) + 2'(lost_select[branch]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      bank_pair_delta <= '0;
+      follow_delta <= '0;
+    end else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        if (grant_valid && grant_bank == 1'(bank)) begin
+          bank_pair_delta[bank] <= pair_latest != start_context[0] && !pair_gap[11] ? 3'd0 : 3'h7;
+        end else begin
+          bank_pair_delta[bank] <= bank_pair_delta[bank] + 3'(pair_symbols[!bank_context[bank][0]])
+            - 3'(pair_symbols[bank_context[bank][0]]);
+        end
+      end
+      for (int branch = 0; branch < 2; branch++) begin
+        if (arm_search && arm_context == 4'(branch)) begin
+          follow_delta[branch] <= bank_pair_delta[arm_bank] + 3'(pair_symbols[1 - branch])
+            - 3'(pair_symbols[branch]);
+        end else begin
+          follow_delta[branch] <= follow_delta[branch] + 3'(pair_symbols[1 - branch])
+            - 3'(pair_symbols[branch]);
+        end
+      end
+    end
+  end
+
+  // Search wants of each bank
+  logic [1:0][2:0] owed_later_next;
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      owed_later_next[bank] = 3'(bank_owed_later[bank]) + 3'(start_select[bank_context[bank]])
+        + 3'(lost_select[bank_context[bank]]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      bank_estimated <= '0;
+      bank_search_owed <= '0;
+      bank_owed_later <= '0;
+    end else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        if (estimate_valid && estimate_bank == 1'(bank)) begin
+          bank_estimated[bank] <= 1'b1;
+        end
+        bank_owed_later[bank] <= owed_later_next[bank][2] ? 2'd3 : owed_later_next[bank][1:0];
+        if (end_research_owed && cell_end_bank == 1'(bank)) begin
+          bank_search_owed[bank] <= 1'b1;
+          bank_owed_later[bank] <= 2'(end_later_symbol) + 2'(end_later_run);
+        end
+        if (estimate_valid && estimate_bank == 1'(bank)
+            || estimate_failed && estimate_failed_bank == 1'(bank)) begin
+          bank_search_owed[bank] <= 1'b0;
+        end
+        if (grant_valid && grant_bank == 1'(bank)) begin
+          bank_estimated[bank] <= 1'b0;
+          bank_search_owed[bank] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Search rank
+  // A context is waiting from the end of a burst of it that ended in acquisition without a
+  // search, and passed over from a burst refused for rank, both until a search of it starts
+  // or it enters acquisition again. A search abandoned for its bank leaves its burst
+  // unsearched, so it makes its context waiting too.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      waiting <= '0;
+      passed_over <= '0;
+    end else begin
+      for (int c = 0; c < 16; c++) begin
+        if (arm_search && arm_context == 4'(c)) begin
+          waiting[c] <= 1'b0;
+          passed_over[c] <= 1'b0;
+        end
+        if (in_acquisition[c] && (end_context_valid && end_context == 4'(c) && !end_starts_search
+            || drop_end && drop_end_context == 4'(c)
+            || search_abandon && !search_research && search_context == 4'(c))) begin
+          waiting[c] <= 1'b1;
+        end
+        if (end_refused && end_context == 4'(c)) begin
+          passed_over[c] <= 1'b1;
+        end
+        if (!accept_enable || !context_enable[c] || context_restart[c] || candidate_drop[c]) begin
+          waiting[c] <= 1'b0;
+          passed_over[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      follow_pending <= 1'b0;
+      follow_source <= 1'b0;
+      follow_wait <= '0;
+    end else begin
+      if (start_request && start_context < 4'd2) begin
+        follow_wait <= 3'd7;
+      end else if (follow_wait != 3'd0) begin
+        follow_wait <= follow_wait - 3'd1;
+      end
+
+      if (confirm_valid && pair_enable && confirm_context < 4'd2 && !candidate_drop[confirm_context]) begin
+        follow_pending <= 1'b1;
+        follow_source <= confirm_context[0];
+      end else if (follow_valid || !pair_enable || context_restart[source] || !acquired[source]) begin
+        follow_pending <= 1'b0;
+      end
+    end
+  end
+
   // Bank state
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -501,7 +677,6 @@ module sequencer #(
       bank_frame <= '0;
       bank_count <= '0;
       bank_count_zero <= '0;
-      bank_ruled_out <= '0;
       bank_candidate <= '0;
       bank_ended <= '0;
       bank_run_later <= '0;
@@ -587,7 +762,6 @@ module sequencer #(
           bank_frame[bank] <= frame_known[start_context] && start_count == 8'd0;
           bank_count[bank] <= start_count;
           bank_count_zero[bank] <= acquired[start_context] && start_count == 8'd0;
-          bank_ruled_out[bank] <= start_standard && ruled_out[start_context][start_count[1:0]];
           bank_candidate[bank] <= candidate[start_context];
           bank_first_carrier[bank] <= standard_first_carrier[start_standard];
           bank_last_carrier[bank] <= standard_last_carrier[start_standard];
@@ -661,30 +835,32 @@ module sequencer #(
         end
 
         default: begin
-          if (end_starts_search) begin
+          if (arm_search) begin
             search_state <= SEARCH_ARM;
-            search_bank <= cell_end_bank;
-            search_context <= end_context;
-            search_research <= acquired[end_context];
-            search_standard <= bank_standard[cell_end_bank];
-            search_threshold <= context_threshold[end_context];
-            if (end_later_symbol && end_later_run) begin
+            search_bank <= arm_bank;
+            search_context <= arm_context;
+            search_research <= acquired[arm_context];
+            search_standard <= bank_standard[arm_bank];
+            search_threshold <= context_threshold[arm_context];
+            if (end_starts_search && end_later_symbol && end_later_run) begin
               search_position <= next_position(next_position(8'd0, end_frame_length), end_frame_length);
-            end else if (end_later_symbol || end_later_run) begin
+            end else if (end_starts_search && (end_later_symbol || end_later_run)) begin
               search_position <= next_position(8'd0, end_frame_length);
-            end else begin
+            end else if (end_starts_search) begin
               search_position <= 8'd0;
+            end else begin
+              search_position <= owed_position;
             end
-            search_count <= bank_count[cell_end_bank][1:0];
-            if (end_context < 4'd2) begin
+            search_count <= bank_count[arm_bank][1:0];
+            if (arm_context < 4'd2) begin
               pair_lfsr <= {pair_lfsr[0] ^ pair_lfsr[2] ^ pair_lfsr[3] ^ pair_lfsr[5], pair_lfsr[15:1]};
             end
             for (int low = 0; low < 16; low++) begin
               for (int high = low + 1; high < 16; high++) begin
-                if (end_context == 4'(high)) begin
+                if (arm_context == 4'(high)) begin
                   older[pair_index(low, high)] <= 1'b1;
                 end
-                if (end_context == 4'(low)) begin
+                if (arm_context == 4'(low)) begin
                   older[pair_index(low, high)] <= 1'b0;
                 end
               end
@@ -904,7 +1080,6 @@ module sequencer #(
       acquire_pending <= '0;
       release_pending <= '0;
       pair_latest <= 1'b0;
-      pair_close <= '0;
       pair_gap <= 12'h800;
       recounted <= '0;
     end else begin
@@ -939,15 +1114,14 @@ module sequencer #(
       end
       if (start_request && start_context < 4'd2) begin
         pair_latest <= start_context[0];
-        pair_close[start_context[0]] <= !pair_gap[11] && pair_latest != start_context[0];
         pair_gap <= '0;
       end else if (!pair_gap[11]) begin
         pair_gap <= pair_gap + 12'd1;
       end
 
       // Searched since entering acquisition
-      if (end_starts_search) begin
-        never_searched[end_context] <= 1'b0;
+      if (arm_search) begin
+        never_searched[arm_context] <= 1'b0;
       end
 
       // Search outcome
@@ -1201,7 +1375,7 @@ module sequencer #(
       search_not_written: assert (!(|(bank_searched & bank_filling)));
       one_event: assert (!(acquire_valid && release_valid));
       foreground_first: assert (!end_starts_search || acquired[end_context] || end_context < 4'd2
-        || !(in_acquisition[0] || in_acquisition[1]));
+        || passed_over[end_context] || !(rank_waiting[0] || rank_waiting[1]));
       estimate_of_bank_context: assert (!rotation_valid || rotation_context == bank_context[rotation_bank]);
       cordic_exit_counted: assert (!(cell_valid || cell_end) || cordic_busy);
       frame_of_tracking_context: assert (!frame_apply || acquired[frame_context]);
