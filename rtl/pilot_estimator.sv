@@ -87,7 +87,7 @@ module pilot_estimator #(
 
   // last pilot of each list, as the host wrote it
   output logic [1:0][3:0]      list_last_known,
-  output logic [1:0][8:0]      list_last_carrier,
+  output logic [1:0][3:0][8:0] list_last_carrier,
   output logic                 list_written
 );
 
@@ -1152,9 +1152,9 @@ module pilot_estimator #(
   end
 
   // Last pilot of each list
-  // Each standard keeps the lowest carrier ever written with the last-entry flag, which
-  // lies at or below the last pilot of each of its four lists. A list's bound holds from a
-  // flagged write to it until any other write to it.
+  // A write with the last-entry flag keeps the lowest such carrier, since a walk stops at
+  // the first flagged entry and the list rises in carrier. Any other write to the list
+  // leaves its last pilot unknown until a flagged entry is written again.
   logic       list_host_writes;
   logic       list_host_standard;
   logic [1:0] list_host_phase;
@@ -1166,18 +1166,17 @@ module pilot_estimator #(
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       list_last_known <= '0;
-      list_last_carrier <= '1;
+      list_last_carrier <= '0;
       list_written <= 1'b0;
     end else begin
       list_written <= list_host_writes;
       if (list_host_writes) begin
         if (!list_host_write_data[9]) begin
           list_last_known[list_host_standard][list_host_phase] <= 1'b0;
-        end else begin
+        end else if (!list_last_known[list_host_standard][list_host_phase]
+            || list_host_write_data[8:0] < list_last_carrier[list_host_standard][list_host_phase]) begin
           list_last_known[list_host_standard][list_host_phase] <= 1'b1;
-          if (list_host_write_data[8:0] < list_last_carrier[list_host_standard]) begin
-            list_last_carrier[list_host_standard] <= list_host_write_data[8:0];
-          end
+          list_last_carrier[list_host_standard][list_host_phase] <= list_host_write_data[8:0];
         end
       end
     end

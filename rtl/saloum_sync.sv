@@ -167,7 +167,7 @@ module saloum_sync #(
   logic [3:0]  cell_end_context;
   logic        cell_end_current;
   logic [1:0][3:0]      list_last_known;
-  logic [1:0][8:0]      list_last_carrier;
+  logic [1:0][3:0][8:0] list_last_carrier;
   logic        list_written;
 
   // Bank ports

@@ -58,7 +58,7 @@ module sequencer #(
   input  logic        estimate_rejected,
   input  logic        estimator_busy,
   input  logic [1:0][3:0]      list_last_known,
-  input  logic [1:0][8:0]      list_last_carrier,
+  input  logic [1:0][3:0][8:0] list_last_carrier,
   input  logic        list_written,
   input  logic        rotation_valid,
   input  logic        rotation_bank,
@@ -289,8 +289,7 @@ module sequencer #(
   //
   // A burst ends at the west edge, eight cycles before its end token leaves the CORDIC. From
   // then on its bank is given up at once if the burst will not be searched, or if it is a
-  // tracked burst that took no cell from the lowest last pilot of its standard's lists up,
-  // so that its walk cannot reach its own last pilot.
+  // tracked burst that missed the cell of its last pilot, which the walk then cannot match.
   // A tracked burst is given up only once its start cell has left the CORDIC, so the loops
   // already hold its slot when its failure comes. Cells and end tokens of a bank that leave
   // the CORDIC within eight cycles of its grant belong to the bank's previous burst
@@ -611,7 +610,7 @@ module sequencer #(
   assign start_frame_known = frame_known[start_context] && !start_result_counts;
   assign start_offset = start_result ? search_offset : offset[start_context];
   assign start_written_count = start_result_counts ? search_position_next : start_count;
-  assign start_last_pilot = {1'b0, list_last_carrier[start_standard]}
+  assign start_last_pilot = {1'b0, list_last_carrier[start_standard][start_written_count[1:0]]}
     + {{3{start_offset[6]}}, start_offset};
 
   // Abandoned search
@@ -783,8 +782,8 @@ module sequencer #(
           bank_started[bank] <= 1'b1;
         end
 
-        // Cell of the last pilot, or one above it, taken
-        if (take_valid && take_bank == 1'(bank) && {1'b0, take_carrier} >= bank_last_pilot[bank]) begin
+        // Cell of the last pilot taken
+        if (take_valid && take_bank == 1'(bank) && {1'b0, take_carrier} == bank_last_pilot[bank]) begin
           bank_pilot_seen[bank] <= 1'b1;
         end
         if (list_written) begin
@@ -869,7 +868,7 @@ module sequencer #(
           bank_started[bank] <= 1'b0;
           bank_last_known[bank] <= list_last_known[start_standard][start_written_count[1:0]];
           bank_last_pilot[bank] <= start_last_pilot;
-          bank_pilot_seen[bank] <= {1'b0, start_carrier} >= start_last_pilot;
+          bank_pilot_seen[bank] <= {1'b0, start_carrier} == start_last_pilot;
           bank_filling[bank] <= 1'b1;
           bank_rotate_wanted[bank] <= start_tracked;
           bank_standard[bank] <= start_standard;
