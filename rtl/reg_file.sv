@@ -227,7 +227,6 @@ module reg_file #(
       access_address <= '0;
       access_data <= '0;
       host_done <= 1'b0;
-      host_read_data <= '0;
       pattern_host_pending <= 1'b0;
       list_host_pending <= 1'b0;
       window_offered <= 1'b0;
@@ -258,7 +257,6 @@ module reg_file #(
           if (!host_request_sync) begin
             state <= HOST_IDLE;
           end else begin
-            host_read_data <= access_write ? '0 : register_read;
             host_done <= 1'b1;
             state <= HOST_DONE;
           end
@@ -281,15 +279,6 @@ module reg_file #(
             window_offered <= 1'b0;
             pattern_host_pending <= 1'b0;
             list_host_pending <= 1'b0;
-            if (access_write) begin
-              host_read_data <= '0;
-            end else if (select_pattern) begin
-              host_read_data <= {16'd0, pattern_host_read_data};
-            end else if (select_status) begin
-              host_read_data <= status_host_read_data;
-            end else begin
-              host_read_data <= list_host_read_data;
-            end
             host_done <= host_request_sync;
             state <= host_request_sync ? HOST_DONE : HOST_IDLE;
           end else if (!host_request_sync) begin
@@ -331,6 +320,34 @@ module reg_file #(
   end
 
   assign host_busy = state != HOST_IDLE;
+
+  // Read data for the port
+  // The core reset leaves the word as the last access wrote it, because the port can still be
+  // loading it at the clk_reg edge at which the reset takes effect.
+  logic        read_data_load;
+  logic [31:0] read_data_next;
+
+  assign read_data_load = state == HOST_REGISTER_READ && host_request_sync || state == HOST_WINDOW_ISSUED && window_done;
+
+  always_comb begin
+    if (access_write) begin
+      read_data_next = '0;
+    end else if (state == HOST_REGISTER_READ) begin
+      read_data_next = register_read;
+    end else if (select_pattern) begin
+      read_data_next = {16'd0, pattern_host_read_data};
+    end else if (select_status) begin
+      read_data_next = status_host_read_data;
+    end else begin
+      read_data_next = list_host_read_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_data_load) begin
+      host_read_data <= read_data_next;
+    end
+  end
 
   // Window ports
   assign pattern_host_request = window_offered && select_pattern && host_request_sync;

@@ -3,10 +3,12 @@
 // the address and data held beside it. The core answers with a done level and held read
 // data, and we raise reg_ack from the synchronized done. A new request waits until done
 // is seen low, so a result left over from before a reset of this side is never taken.
+// The core's ready level holds the handshake in reset while the core is in reset.
 module reg_port (
   input  logic        clk,
   input  logic        reset_n,
   input  logic        reset_pin_n,
+  input  logic        test_mode,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [11:0] reg_addr,
@@ -50,9 +52,8 @@ module reg_port (
     end
   end
 
-  // Levels from the core
+  // Done level from the core
   logic done_sync;
-  logic ready_sync;
 
   sync_cell u_done_sync (
     .clk      (clk),
@@ -61,12 +62,25 @@ module reg_port (
     .data_out (done_sync)
   );
 
+  // Core out of reset
+  // core_ready clears both stages at the clk_core edge at which the core's reset takes effect,
+  // and the handshake below is reset with them, so no stale done in the other synchronizer can
+  // raise reg_ack while the core is in reset. The stages release two clk_reg edges after
+  // core_ready rises. In test mode neither follows core_ready, which shifts as a scan flop.
+  logic ready_clear_n;
+  logic ready_sync;
+  logic handshake_reset_n;
+
+  assign ready_clear_n = core_ready || test_mode;
+
   sync_cell u_ready_sync (
     .clk      (clk),
-    .reset_n  (reset_n),
-    .data_in  (core_ready),
+    .reset_n  (ready_clear_n),
+    .data_in  (1'b1),
     .data_out (ready_sync)
   );
+
+  assign handshake_reset_n = reset_n && (ready_sync || test_mode);
 
   // Done synchronizer settling
   // The synchronizer reads 0 for two edges after a reset of this side whatever the core's
@@ -82,26 +96,25 @@ module reg_port (
   end
 
   // Handshake
-  // An acknowledged access whose core is reset before the host lowers reg_req goes back to
-  // waiting with the request level still up, and the core performs it again once it is out
-  // of reset. No register clears on read, so the repeat does no harm.
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  // An access whose core is reset before the host lowers reg_req, acknowledged or not, goes
+  // back to idle with the request level still up, and the core performs it again once it is
+  // out of reset. No register clears on read, so the repeat does no harm.
+  logic take_request;
+  logic take_done;
+
+  assign take_request = state == PORT_IDLE && request_pin && done_settled[1] && !done_sync;
+  assign take_done = state == PORT_REQUEST && request_pin && done_sync;
+
+  always_ff @(posedge clk or negedge handshake_reset_n) begin
+    if (!handshake_reset_n) begin
       state <= PORT_IDLE;
       host_request <= 1'b0;
-      host_write <= 1'b0;
-      host_address <= '0;
-      host_write_data <= '0;
       reg_ack <= 1'b0;
-      reg_rdata <= '0;
     end else begin
       case (state)
         PORT_IDLE: begin
-          if (request_pin && done_settled[1] && !done_sync) begin
+          if (take_request) begin
             host_request <= 1'b1;
-            host_write <= write_pin;
-            host_address <= address_pin;
-            host_write_data <= write_data_pin;
             state <= PORT_REQUEST;
           end
         end
@@ -110,9 +123,8 @@ module reg_port (
           if (!request_pin) begin
             host_request <= 1'b0;
             state <= PORT_IDLE;
-          end else if (done_sync && ready_sync) begin
+          end else if (take_done) begin
             reg_ack <= 1'b1;
-            reg_rdata <= host_read_data;
             state <= PORT_ACK;
           end
         end
@@ -122,9 +134,6 @@ module reg_port (
             reg_ack <= 1'b0;
             host_request <= 1'b0;
             state <= PORT_IDLE;
-          end else if (!ready_sync) begin
-            reg_ack <= 1'b0;
-            state <= PORT_REQUEST;
           end
         end
 
@@ -132,6 +141,25 @@ module reg_port (
           state <= PORT_IDLE;
         end
       endcase
+    end
+  end
+
+  // Held access and read data
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      host_write <= 1'b0;
+      host_address <= '0;
+      host_write_data <= '0;
+      reg_rdata <= '0;
+    end else begin
+      if (take_request) begin
+        host_write <= write_pin;
+        host_address <= address_pin;
+        host_write_data <= write_data_pin;
+      end
+      if (take_done) begin
+        reg_rdata <= host_read_data;
+      end
     end
   end
 

@@ -565,6 +565,7 @@ module saloum_sync #(
     .clk             (clk_reg_root),
     .reset_n         (reg_reset_n),
     .reset_pin_n     (rst_reg_n),
+    .test_mode       (test_mode),
     .reg_req         (reg_req),
     .reg_we          (reg_we),
     .reg_addr        (reg_addr),

@@ -58,7 +58,7 @@ reason = "the four-phase request and done levels cross through two-flop synchron
 [[crossing]]
 scheme = "reset"
 from = ["u_sequencer.core_ready"]
-reason = "the core's out-of-reset level crosses to the register port through a two-flop synchronizer, so the port holds reg_ack low while the core is in reset"
+reason = "the core's ready level clears the port's two-flop synchronizer at once, at the clk_core edge at which the core reset takes effect, and rises through it two clk_reg edges after the core is out of reset. The synchronizer's output holds the port's handshake in reset, so reg_ack is low for the whole core reset and a pending request is performed again after it"
 
 [[crossing]]
 scheme = "qualified"
@@ -69,7 +69,7 @@ reason = "the captured direction, address and data are held while the request le
 scheme = "qualified"
 from = ["u_reg_file.host_read_data"]
 to = ["u_reg_port.reg_rdata"]
-reason = "the read data is held while the done level is up, and the port loads it only after the synchronized done has risen"
+reason = "the read data is written with the rising done level and the core reset leaves it, so it changes only in a later access, which starts after the port has seen done low and raised a new request. The port loads it only while the synchronized done is up"
 
 # scan ports in func
 # The functional SDC keeps the scan ports timed at half a clk_core period, or of clk_reg for
