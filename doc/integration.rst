@@ -606,10 +606,12 @@ arrival at each gate's clock pin at the slow corner.
 
 The views column is ``trunk_report.rst``, timed with the slow SPEF view,
 which OpenROAD extracts from the final DEF. The check column is the
-project's trunk check (``make check-trunk``), which extracts the final
-database with the layout tool and takes the via resistances from the
-technology LEF. Both keep the resistance as extracted and scale the
-capacitance by 1.12 at the slow corner, and the two differ by up to 13 ps.
+project's trunk check (``make check-trunk``), which in run 027 extracted
+the final database with the layout tool and the technology LEF's via
+resistances, and the two differ by up to 13 ps. Both kept the resistance
+as extracted and scaled the capacitance by 1.12 at the slow corner. The
+check, the layout's own timing and the views now take one extraction, the
+one that sign-off makes (``flow/extract.tcl``).
 Every gate arrives within 0.2 ns of its plan in both. The ungated branch
 holds the other 1,417 ``clk_core`` flops, so 9,605 of the 11,022 (87.1%)
 are behind a gate. Release 1.3's taps and figures are in its own commit's

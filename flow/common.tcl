@@ -558,35 +558,21 @@ proc route_overflow {report} {
 }
 
 # Parasitics of the routed wires, handed to the timer through a SPEF file
-# for each corner. The extraction rules are nominal, so each corner's copy
-# is scaled in its header units by extraction_scales.
+# for each corner. They are extracted from a DEF of the database in a session
+# of their own, as the checks, the views and sign-off extract them.
 proc extract_for_timing {stage} {
-  extract_parasitics -ext_model_file $::extraction_rules
-  set nominal [stage_file $stage spef]
-  write_spef $nominal
+  set def [stage_file $stage extract.def]
+  write_def $def
+  set paths {}
   foreach corner $::corners {
-    lassign [dict get $::extraction_scales $corner] resistance capacitance
-    set input [open $nominal]
-    set scaled [stage_file $stage $corner.spef]
-    set output [open $scaled w]
-    set units 0
-    while {$units < 2 && [gets $input line] >= 0} {
-      if {$line eq "*R_UNIT 1 OHM"} {
-        set line "*R_UNIT $resistance OHM"
-        incr units
-      } elseif {$line eq "*C_UNIT 1 PF"} {
-        set line "*C_UNIT $capacitance PF"
-        incr units
-      }
-      puts $output $line
-    }
-    fcopy $input $output
-    close $input
-    close $output
-    if {$units != 2} {
-      error "$nominal has no plain R_UNIT and C_UNIT lines to scale"
-    }
-    read_spef -corner $corner $scaled
+    dict set paths $corner [stage_file $stage $corner.spef]
+  }
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEFS) $paths
+  exec openroad -no_splash -exit $::flow_dir/extract.tcl > [stage_file $stage extract.log] 2>@1
+  file delete $def
+  dict for {corner path} $paths {
+    read_spef -corner $corner $path
   }
 }
 

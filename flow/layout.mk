@@ -3,7 +3,7 @@
 PD_DIR := $(BUILD_DIR)/pd
 # A run on a copy of the netlist gives PD_NETLIST on the command line.
 PD_NETLIST ?= $(SYNTH_NETLIST)
-PD_COMMON := flow/settings.tcl flow/common.tcl
+PD_COMMON := flow/settings.tcl flow/common.tcl flow/extract.tcl
 PD_PLACED := $(PD_DIR)/6_detail_place
 PD_PICTURE := $(PD_DIR)/$(TOP).png
 PD_SETTINGS = $(TOP) $(PDK_ROOT) $(FLOW_HOME) $(LAYOUT_VERSION)
@@ -101,10 +101,11 @@ $(VIEWS_DIR)/$(TOP)_chains.txt: $(PD_DIR)/views.stamp | $(PD_DIR)/final.odb
 	@mkdir -p $(@D)
 	$(VIEW_ENV) VIEW=chains $(LAYOUT) -exit -log $@.log flow/views.tcl
 
-# Both corners come from one extraction, by OpenROAD (see flow/views.tcl).
+# Both corners come from one extraction, the one that sign-off makes.
 $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(TOP)_%.spef) &: $(PD_DIR)/views.stamp | $(PD_DIR)/final.def
 	@mkdir -p $(@D)
-	$(VIEW_ENV) VIEW=parasitics openroad -no_splash -exit flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/parasitics.log
+	EXTRACT_DEF=$(PD_DIR)/final.def EXTRACT_SPEFS="$(foreach corner,$(VIEW_CORNERS),$(corner) $(VIEWS_DIR)/$(TOP)_$(corner).spef)" \
+	  THREADS=$(THREADS) openroad -no_splash -exit flow/extract.tcl 2>&1 | tee $(VIEWS_DIR)/parasitics.log
 
 # Clock arrival at the port registers, for one mode (the stem's first word)
 # at one corner. The files stay, since they name the reference pins.

@@ -127,12 +127,14 @@ set routing_adjustment {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
-set extraction_rules $platform_dir/IHP_rcx_patterns.rules
-# The rules are nominal. The slow and fast corners scale resistance by the
-# kit's spread of its min and max rule sets (19%) and capacitance by the 12%
-# that sign-off applies, so that repair sees what sign-off and the project's
-# clock checks see.
-set extraction_scales {slow {1.19 1.12} fast {0.81 0.88}}
+
+# parasitics
+# Every extraction of the flow, the checks and the views is the one that
+# sign-off makes. Its rules are the kit's nominal ones, resistance stays
+# nominal, and capacitance is scaled by the spread of the kit's other rule
+# sets.
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set capacitance_scales {slow 1.12 fast 0.88}
 
 # grid
 # Power estimate for the strap pitch: about 70 mW of logic and clock for

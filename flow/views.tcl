@@ -11,11 +11,6 @@ foreach corner $corners {
   lset liberty($corner) 0 $platform_dir/lib/[file tail [lindex $liberty($corner) 0]]
 }
 
-# Sign-off times the slow corner with 12% more capacitance than the nominal
-# rules give and the fast corner with 12% less, and leaves the resistance as
-# extracted. The SPEF views follow it, not the flow's own extraction_scales.
-set capacitance_scales {slow 1.12 fast 0.88}
-
 proc load_corner {corner} {
   define_corners $corner
   foreach file $::liberty($corner) {
@@ -142,32 +137,6 @@ switch $::env(VIEW) {
       error "the abstract has no SIZE"
     }
     write_file $views/$design.lef $text
-  }
-
-  parasitics {
-    # The layout tool's own extraction timed the block 7% away from sign-off
-    # at the slow corner, so this view is extracted by OpenROAD from the DEF.
-    read_lef $tech_lef
-    read_lef $cell_lef
-    foreach master $sram_masters {
-      read_lef $kit_ref/sg13g2_sram/lef/$master.lef
-    }
-    read_def $final.def
-    set_thread_count $threads
-    extract_parasitics -ext_model_file $extraction_rules
-    set nominal $views/$design.nominal.spef
-    write_spef $nominal
-
-    # corner scaling in the SPEF header
-    set text [read_file $nominal]
-    file delete $nominal
-    foreach corner $corners {
-      set scale [dict get $capacitance_scales $corner]
-      if {![regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $scale PF\n" scaled]} {
-        error "the SPEF header has no plain C_UNIT line to scale"
-      }
-      write_file $views/${design}_$corner.spef $scaled
-    }
   }
 
   arrival {

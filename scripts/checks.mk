@@ -38,20 +38,20 @@ checks:
 	test $$failed -eq 0
 
 # Parasitics of the routed database, one SPEF a corner
-# A SPEF is kept while the database and the script that made it are the same.
-# The database is no prerequisite, so that the checks never start a layout
-# stage.
+# The SPEF files are kept while the database and the scripts that made them
+# are the same. The database is no prerequisite, so that the checks never
+# start a layout stage.
+CHECK_SPEFS = $(foreach corner,$(CHECK_CORNERS),$(corner) $(CHECK_DIR)/$(corner).spef)
+
 check-parasitics:
 	@mkdir -p $(CHECK_DIR)
-	@$(if $(CHECK_EXTRACTED),source="$(CHECK_DB) $$(stat -c %Y $(CHECK_DB)) $$(cat scripts/extract.tcl flow/extraction.tcl | sha256sum)"; \
-	for corner in $(CHECK_CORNERS); do \
-	  spef=$(CHECK_DIR)/$$corner.spef; \
-	  if [ -f $$spef ] && [ "$$(cat $$spef.source 2>/dev/null)" = "$$source" ]; then continue; fi; \
-	  rm -f $$spef $$spef.source; \
-	  CHECK_CORNER=$$corner CHECK_SPEF=$$spef $(CHECK_LAYOUT) scripts/extract.tcl \
-	    2>&1 | tee $(CHECK_DIR)/extract_$$corner.log || exit 1; \
-	  echo "$$source" > $$spef.source; \
-	done,echo "$(notdir $(CHECK_DB)) is not routed and its parasitics are estimated")
+	@$(if $(CHECK_EXTRACTED),source="$(CHECK_DB:.odb=.def) $$(stat -c %Y $(CHECK_DB:.odb=.def)) $$(cat flow/extract.tcl flow/settings.tcl | sha256sum)"; \
+	if [ "$$(cat $(CHECK_DIR)/spef.source 2>/dev/null)" != "$$source" ]; then \
+	  rm -f $(CHECK_DIR)/spef.source; \
+	  EXTRACT_DEF=$(CHECK_DB:.odb=.def) EXTRACT_SPEFS="$(CHECK_SPEFS)" THREADS=$(CHECK_THREADS) \
+	    openroad -no_splash -exit flow/extract.tcl 2>&1 | tee $(CHECK_DIR)/extract.log || exit 1; \
+	  echo "$$source" > $(CHECK_DIR)/spef.source; \
+	fi,echo "$(notdir $(CHECK_DB)) is not routed and its parasitics are estimated")
 
 # Insertion delay, skew and gated share
 check-clocks: check-parasitics
