@@ -63,6 +63,8 @@ class Context:
     ctx_phase: int = 0
     update_window: tuple = (-1, -1)
     last_searched: int = -1
+    waiting: bool = False
+    passed_over: bool = False
     last_stream: int = None
     tmcc_word: int = 0
     tmcc_run: int = 0
@@ -120,6 +122,12 @@ class Context:
 
     def advance_count(self, frame):
         self.position = (self.position + 1) % frame if frame else 0
+
+    def enter_acquisition(self):
+        """Ranks as not searched since it entered acquisition, neither waiting nor passed over."""
+        self.last_searched = -1
+        self.waiting = False
+        self.passed_over = False
 
 
 @dataclass
@@ -209,15 +217,17 @@ class Block:
         data &= 0xFFFFFFFF
         masks = regs.writable_masks()
         if address in masks:
+            acquiring = False
             if 0x040 <= address < 0x080 and address % 4 == 0:
                 context = self.contexts[(address - 0x040) // 4]
+                acquiring = context.state == 0
                 if data & 4:
                     context.release()
                 if data & 1 and (data & 4 or not self.rw[address] & 1):
-                    context.last_searched = -1
+                    context.enter_acquisition()
             self.rw[address] = data & masks[address]
             if 0x040 <= address < 0x080 and address % 4 == 0 and data & 4:
-                self.restart(self.contexts[(address - 0x040) // 4], performed or (t, t))
+                self.restart(self.contexts[(address - 0x040) // 4], performed or (t, t), acquiring)
         elif address == regs.FLAGS:
             self.flags &= ~data & 0x3F
         elif regs.PILOT_LIST <= address < regs.PILOT_LIST + 512:
@@ -343,7 +353,10 @@ class Block:
         self.search = Search(symbol, start, end, phases, list(self.pattern[symbol.standard]),
                              self.rw[regs.ctx_threshold(symbol.context)])
         symbol.candidate = False
-        self.contexts[symbol.context].last_searched = start[0]
+        context = self.contexts[symbol.context]
+        context.last_searched = start[0]
+        context.waiting = False
+        context.passed_over = False
         if symbol.context in (0, 1):
             self.step_lfsr()
         self.log.append(f"search of burst {symbol.burst} (context {symbol.context}) from {start}")
@@ -387,33 +400,51 @@ class Block:
             return (self.lfsr & 1) == a
         return (self.contexts[a].last_searched, a) < (self.contexts[b].last_searched, b)
 
-    def outranked(self, c):
-        """Another context waiting for a search ranks above c."""
+    def refused_for_rank(self, c):
+        """A context in acquisition that ranks above c is waiting, and c is not passed over."""
+        if self.contexts[c].passed_over:
+            return False
         return any(self.ranks_above(other, c) for other in range(16)
-                   if other != c and self.requesting(other))
+                   if other != c and self.requesting(other) and self.contexts[other].waiting)
+
+    def not_searched(self, symbol):
+        """A burst of a context in acquisition ended without its search, so the context waits."""
+        if not symbol.research and self.requesting(symbol.context):
+            self.contexts[symbol.context].waiting = True
 
     def written(self, symbol):
-        """A burst has been written: it gets the search if none runs and no waiting context
-        outranks it, as things stand once its last cell is in the bank."""
+        """A burst has been written: it gets the search if none runs and it is not refused
+        for rank, as things stand once its last cell is in the bank. The ruled-out phases
+        are those at the burst's end."""
         if not symbol.candidate:
             return
         self.advance(symbol.end)
 
         # a search that acquired the context while the burst was written leaves it unsearched
-        if not symbol.research and self.contexts[symbol.context].state != 0:
+        context = self.contexts[symbol.context]
+        if not symbol.research and context.state != 0:
             symbol.candidate = False
+            return
+        if not symbol.research and symbol.standard == ISDB \
+                and context.ruled_out >> (symbol.position % 4) & 1:
+            symbol.candidate = False
+            self.not_searched(symbol)
             return
         if self.search is not None and self.search.end[0] <= symbol.end + FILL_TO_SEARCH[1]:
             raise Ambiguous(f"burst {symbol.burst} is written at {symbol.end} while a search "
                             f"may be ending {self.search.end}")
-        if not symbol.research and self.outranked(symbol.context):
-            symbol.candidate = False
-            return
-        if self.search is None:
-            self.start_search(symbol, (symbol.end, symbol.end))
-        else:
+        if self.search is not None:
             symbol.candidate = False
             self.refused_end = symbol.end
+            self.not_searched(symbol)
+            return
+        if not symbol.research and self.refused_for_rank(symbol.context):
+            symbol.candidate = False
+            context.passed_over = True
+            self.not_searched(symbol)
+            self.log.append(f"burst {symbol.burst} refused for rank")
+            return
+        self.start_search(symbol, (symbol.end, symbol.end))
 
     def advance(self, t):
         """Complete every search that has surely ended by t, and end a run that a gap ended."""
@@ -507,7 +538,7 @@ class Block:
 
     def drop_candidate(self, context, reason):
         context.release()
-        context.last_searched = -1
+        context.enter_acquisition()
         self.log.append(f"context {context.index} drops its candidate: {reason}")
 
     def pair_follows(self, symbol, context):
@@ -533,13 +564,16 @@ class Block:
             return
         search.later.append((cycle, run))
 
-    def restart(self, context, performed):
+    def restart(self, context, performed, acquiring=False):
         """CTX_CONFIG.restart, taking effect in a cycle of performed. A symbol of the context
         that is still in its loop update is rotated as before, but its words are dropped when
         the restart comes by PILOT_TO_RESTART cycles after its last pilot, and a burst whose
-        search is not armed yet ends as a burst of a context in acquisition."""
+        search is not armed yet ends as a burst of a context in acquisition. A context that
+        was already in acquisition has no loops to restart, so a start near the restart has
+        one outcome."""
         low, high = performed
-        context.restart_window = performed
+        if not acquiring:
+            context.restart_window = performed
         for symbol in reversed(self.symbols):
             if symbol.context != context.index or not symbol.tracked:
                 continue
@@ -610,6 +644,7 @@ class Block:
             raise Ambiguous(f"burst at {t} frees the search while the burst written at "
                             f"{self.refused_end} may still be taken")
         self.search = None
+        self.not_searched(search.symbol)
         self.flags |= regs.FLAG_SEARCH_ABANDONED
         self.abandoned_searches.append((search.symbol.burst, search.symbol.context, t))
         self.log.append(f"search of burst {search.symbol.burst} abandoned at {t}")
@@ -629,8 +664,11 @@ class Block:
         raise Ambiguous(f"bank {bank} at {t}: rotation of burst {symbol.burst} from {symbol.rotation}")
 
     def choose_bank(self, t, first_carrier):
-        """A free bank that no search reads, else a searched one, else none."""
+        """A free bank that no search reads, else a searched one, else none. Bank 0 goes first,
+        so bank 1 need not be known when bank 0 is free and not searched."""
         searched = self.search.symbol.bank if self.search is not None else None
+        if searched != 0 and self.bank_free(0, t, first_carrier):
+            return 0
         free = [bank for bank in (0, 1) if self.bank_free(bank, t, first_carrier)]
         plain = [bank for bank in free if bank != searched]
         if plain:
@@ -816,6 +854,8 @@ class Block:
             self.log.append(f"burst {index} dropped: no free bank")
             if context.state == 3:
                 self.drop_candidate(context, f"burst {index} was dropped")
+            if self.requesting(context_index):
+                context.waiting = True
             return None
         old = self.bank_symbol[bank]
         if old is not None:
@@ -837,8 +877,7 @@ class Block:
         context.last_stream = stream
 
         if context.state == 0:
-            ruled_out = standard_index == ISDB and context.ruled_out >> (context.position % 4) & 1
-            symbol.candidate = self.requesting(context_index) and not ruled_out
+            symbol.candidate = self.requesting(context_index)
         else:
             symbol.tracked = True
             self.track(symbol, context, standard, t)
