@@ -218,6 +218,10 @@ class Block:
         masks = regs.writable_masks()
         if address in masks:
             acquiring = False
+            if address == regs.CONTROL and data & 1 and not self.control() & 1:
+                for context in self.contexts:
+                    context.waiting = False
+                    context.passed_over = False
             if 0x040 <= address < 0x080 and address % 4 == 0:
                 context = self.contexts[(address - 0x040) // 4]
                 acquiring = context.state == 0
