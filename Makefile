@@ -154,7 +154,7 @@ clean-syn:
 
 # Continuous integration
 # Each step runs even when an earlier one fails, and the last line counts them.
-CI_STEPS := ci-model ci-function ci-place ci-floorplan ci-early ci-equiv
+CI_STEPS := ci-model ci-function ci-lanes ci-place ci-floorplan ci-early ci-equiv
 
 .PHONY: ci $(CI_STEPS)
 
@@ -172,6 +172,9 @@ ci-model:
 
 ci-function:
 	signoff run signoff/$(TOP).toml -D build=$(BUILD_DIR) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD_DIR)/ci/function
+
+# The sign-off bench runs the default lane count only
+ci-lanes: cases-lanes
 
 ci-place: place
 

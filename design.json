@@ -69,13 +69,13 @@
       "+test=idle_bursts +twin_sweep",
       "+test=acquire_offset +then=slope_drm_plus,slope_drm_minus,slope_drm_between,false_candidate_drm,rule_copy_drm",
       "+test=sram_windows +bank_threshold",
-      "+test=timing_slope +then=restart_slope,slope_isdb_plus,slope_isdb_minus,slope_isdb_between",
-      "+test=three_bursts +abort_sweep",
+      "+test=timing_slope +then=restart_slope,slope_isdb_plus,slope_isdb_minus,slope_isdb_between,second_search_failed_estimate",
+      "+test=three_bursts +abort_sweep +then=silent_context_rank,sixteen_without_station",
       "+test=reset_reg +scan_clock",
-      "+test=diversity_fade +then=same_context",
+      "+test=diversity_fade +then=same_context,frame_length_lowered",
       "+test=reset_core +then=run_before_search,run_at_search_result,start_before_result",
       "+test=malformed +order_tail +then=gap_in_burst,start_one_cell_late,back_to_back",
-      "+test=isdb_frame +phase_mask +then=lost_start,lost_burst,false_word",
+      "+test=isdb_frame +phase_mask +then=lost_start,lost_burst,false_word,ruled_out_at_end,restart_clears_mask",
       "+test=restart_at_start +period_ns=8.2 +then=restart_in_match"
     ]
   },

@@ -1,7 +1,7 @@
-# Bench cases of release 2.0 on release 1.3's RTL and on the working RTL
+# Bench cases of releases 2.0 and 2.1 on the RTL of the release before and on the working RTL
 # Each case runs alone (+only=NAME) with the testbench and vectors of this tree and
-# the options of its entry in design.json, once on the RTL of release 1.3, taken
-# from git, and once on rtl/. A case must fail on release 1.3 and pass on rtl/. A
+# the options of its entry in design.json, once on the RTL of the release before, taken
+# from git, and once on rtl/. A case must fail on the release before and pass on rtl/. A
 # guard is a case of release 1.2 that release 1.3 already passes, so it must pass
 # on both. A case of CASES_MEET (NAME:KIND:D) also runs rtl/ with the bench's meet
 # check, which fails it unless its two events met as planned.
@@ -20,6 +20,15 @@ CASES_MEET := order_run_first:run_move:-1 order_same_cycle:run_move:0 order_move
   run_meets_start:run_start:0 run_before_search:run_search:1 run_at_search_result:result_run:0 \
   restart_in_decision:restart_decision:0 restart_at_start:start_restart:2 restart_in_match:restart_decision:0 \
   start_before_result:start_result:8
+
+# Cases of release 2.1 on release 2.0's RTL. Those of CASES_LANES_21 are written with
+# --lanes 24 and run on 24-lane builds of both RTLs, through the bench's lane wrapper.
+CASES_RELEASE_COMMIT := bf5e393
+CASES_RELEASE_DIR := $(CASES_DIR)/release_2.0
+CASES_FIXED_21 += ruled_out_at_end restart_clears_mask silent_context_rank sixteen_without_station \
+  second_search_failed_estimate frame_length_lowered
+CASES_LANES_21 += pair_frame_partner_24
+CASES_LANES_BENCH := tb/saloum_sync_tb_lanes.sv
 
 # Options of a case, from the design.json entry that plays it, without +test and +then
 CASES_OPTIONS = python3 -c 'import json, sys; entries = [e.split() for e in json.load(open("design.json"))["bench"]["plusargs"]]; \
@@ -53,11 +62,24 @@ CASES_MUTANT_FILE_reject_bank := pilot_estimator.sv
 CASES_MUTANT_EDIT_reject_bank := s/rejected\[fit1_walker\] = !fit1_broken;/if (!fit1_walker) rejected[0] = !fit1_broken;/
 CASES_MUTANT_CASE_reject_bank := rule_copy_drm
 
-.PHONY: cases cases-bench cases-mutants cases-reference
+# Mutants of the release 2.1 ranking and second search, one line each
+CASES_MUTANTS += rank_silent rank_passed_over research_estimate
+CASES_MUTANT_FILE_rank_silent := sequencer.sv
+CASES_MUTANT_EDIT_rank_silent := s/assign rank_waiting = in_acquisition & waiting;/assign rank_waiting = in_acquisition;/
+CASES_MUTANT_CASE_rank_silent := silent_context_rank
+CASES_MUTANT_FILE_rank_passed_over := sequencer.sv
+CASES_MUTANT_EDIT_rank_passed_over := s/ || !outranked\[end_context\] || passed_over\[end_context\]);/ || !outranked[end_context]);/
+CASES_MUTANT_CASE_rank_passed_over := workload
+CASES_MUTANT_FILE_research_estimate := sequencer.sv
+CASES_MUTANT_EDIT_research_estimate := s/    || end_research && end_estimated;/    || end_research;/
+CASES_MUTANT_CASE_research_estimate := second_search_failed_estimate
+
+.PHONY: cases cases-bench cases-bench-21 cases-lanes cases-mutants cases-reference cases-release
 
 cases:
 	@status=0; \
 	$(MAKE) --no-print-directory cases-bench || status=1; \
+	$(MAKE) --no-print-directory cases-bench-21 || status=1; \
 	$(MAKE) --no-print-directory cases-mutants || status=1; \
 	exit $$status
 
@@ -66,6 +88,12 @@ cases-reference:
 	@rm -rf $(CASES_REFERENCE_DIR)
 	@mkdir -p $(CASES_REFERENCE_DIR)
 	git archive $(CASES_REFERENCE_COMMIT) rtl design.json | tar -x -C $(CASES_REFERENCE_DIR)
+
+# Release 2.0's RTL, with the file list of its own design file
+cases-release:
+	@rm -rf $(CASES_RELEASE_DIR)
+	@mkdir -p $(CASES_RELEASE_DIR)
+	git archive $(CASES_RELEASE_COMMIT) rtl design.json | tar -x -C $(CASES_RELEASE_DIR)
 
 # A run passes when its log ends the bench with BENCH PASS.
 cases-bench: check-simulator cases-reference
@@ -98,6 +126,49 @@ cases-bench: check-simulator cases-reference
 	  esac; \
 	  if [ $$meet = FAIL ]; then \
 	    echo "  meet check $$events: $$(grep -m 1 'meet check\|BENCH FAIL' $(CASES_DIR)/bench/$$name.meet.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+cases-bench-21: check-simulator cases-release
+	@mkdir -p $(CASES_DIR)/bench_21
+	@files=$$(cd $(CASES_RELEASE_DIR) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'); \
+	printf '%s\n' $(CHECK_MODELS) $$(printf '$(CASES_RELEASE_DIR)/%s\n' $$files) $(CASES_BENCH) > $(CASES_DIR)/bench_21/release.f; \
+	printf '%s\n' $(CHECK_MODELS) $$(printf '$(CASES_RELEASE_DIR)/%s\n' $$files) $(CASES_BENCH) $(CASES_LANES_BENCH) \
+	  > $(CASES_DIR)/bench_21/release_lanes.f
+	@printf '%s\n' $(CHECK_MODELS) $(RTL_FILES) $(CASES_BENCH) > $(CASES_DIR)/bench_21/working.f
+	@printf '%s\n' $(CHECK_MODELS) $(RTL_FILES) $(CASES_BENCH) $(CASES_LANES_BENCH) > $(CASES_DIR)/bench_21/working_lanes.f
+	@status=0; \
+	for name in $(CASES_FIXED_21) $(CASES_LANES_21); do \
+	  top=saloum_sync_tb; lists=; lanes=; \
+	  case " $(CASES_LANES_21) " in *" $$name "*) top=saloum_sync_tb_lanes; lists=_lanes; lanes=", 24 lanes";; esac; \
+	  options=$$($(CASES_OPTIONS) $$name); \
+	  for tree in release working; do \
+	    log=$(CASES_DIR)/bench_21/$$name.$$tree.log; \
+	    $(call SIMULATE_TB,$$top,$(CASES_DIR)/bench_21/$$tree$$lists.f) +cases=tests/cases +only=$$name \
+	      $$options > $$log 2>&1; \
+	    if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then eval $$tree=PASS; else eval $$tree=FAIL; fi; \
+	  done; \
+	  if [ $$release = FAIL ]; then note="(expected)"; else note="(unexpected)"; status=1; fi; \
+	  echo "case $$name$$lanes: release 2.0 $$release $$note, rtl/ $$working"; \
+	  [ $$release = FAIL ] && grep -m 2 'MISMATCH\|ERROR:' $(CASES_DIR)/bench_21/$$name.release.log | sed 's/^/  release 2.0: /'; \
+	  [ $$working = PASS ] || status=1; \
+	done; \
+	exit $$status
+
+# The 24-lane cases on rtl/ alone, which needs no history and so runs in CI
+cases-lanes: check-simulator
+	@mkdir -p $(CASES_DIR)/lanes
+	@printf '%s\n' $(CHECK_MODELS) $(RTL_FILES) $(CASES_BENCH) $(CASES_LANES_BENCH) > $(CASES_DIR)/lanes/working.f
+	@status=0; \
+	for name in $(CASES_LANES_21); do \
+	  log=$(CASES_DIR)/lanes/$$name.log; \
+	  if [ ! -f tests/cases/$$name/run.hex ]; then echo "case $$name: no vectors"; status=1; continue; fi; \
+	  $(call SIMULATE_TB,saloum_sync_tb_lanes,$(CASES_DIR)/lanes/working.f) +cases=tests/cases +only=$$name > $$log 2>&1; \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "case $$name, 24 lanes: rtl/ PASS"; \
+	  else \
+	    echo "case $$name, 24 lanes: rtl/ FAIL: $$(grep -m 1 'MISMATCH\|ERROR:\|error' $$log)"; status=1; \
 	  fi; \
 	done; \
 	exit $$status
