@@ -16,6 +16,9 @@ NO_PEAK = 0xFFFFFFFF
 # spacing: (searched bursts in the first 16, searched in the steady period, its length)
 ALL_IN_ACQUISITION = {1024: (1, 16, 96), 2200: (1, 16, 48), 4330: (16, 16, 16), 8000: (16, 16, 16)}
 
+# spacing: bursts until every context has been searched once
+ALL_SEARCHED_BY = {1024: 163, 2200: 47, 4330: 16, 8000: 16}
+
 
 def table_session(all_in_acquisition):
     """16 DRM+ contexts. Either all of them stay in acquisition, with thresholds that no peak
@@ -87,6 +90,17 @@ def test_sixteen_contexts_in_acquisition(exact_timing, spacing):
     assert sum(searched for _, searched in outcome[:16]) == first
     assert steady_share(outcome, period) == steady
     assert {c for c, searched in outcome if searched} == set(range(16))
+    assert all_searched_by(outcome) == ALL_SEARCHED_BY[spacing]
+
+
+def all_searched_by(outcome):
+    seen = set()
+    for n, (c, searched) in enumerate(outcome):
+        if searched:
+            seen.add(c)
+        if len(seen) == 16:
+            return n + 1
+    return None
 
 
 def test_table_check_fails_on_a_wrong_share():
