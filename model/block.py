@@ -431,8 +431,8 @@ class Block:
             return
         if not symbol.research and symbol.standard == ISDB \
                 and context.ruled_out >> (symbol.position % 4) & 1:
+            # a ruled-out phase asks for no search, so the context does not wait
             symbol.candidate = False
-            self.not_searched(symbol)
             return
         if self.search is not None and self.search.end[0] <= symbol.end + FILL_TO_SEARCH[1]:
             raise Ambiguous(f"burst {symbol.burst} is written at {symbol.end} while a search "
