@@ -801,6 +801,12 @@ class Block:
         low, high = context.restart_window
         if t <= high and not t + 1 <= low <= high < t + 1 + START_TO_LOOPS:
             raise Ambiguous(f"burst {index} at {t} meets the loop restart of context {context_index}")
+        # a start of the searched context in the cycle in which its result is applied takes
+        # the state that the result writes, except on contexts 0 and 1
+        search = self.search
+        if search is not None and search.exact and search.end[0] == t + 1 \
+                and search.symbol.context == context_index and context_index >= 2:
+            self.complete_search()
         self.hold_result(context_index, t + 1)
         self.count_in_search(context_index, t + 1)
         if not late:

@@ -99,6 +99,19 @@ class Session:
         self.operation(vec.OP_READ, address, value, mask, at=at, duration=duration)
         return value
 
+    def read_near_core_reset(self, address, fall_ps, length, at=None):
+        """A read whose rst_core_n pulse of length cycles falls fall_ps after reg_req rises,
+        which the bench places against clk_reg. The read must return the value of the
+        register as it is after the reset."""
+        start = max(self.host_free, at if at is not None else 0)
+
+        # the pulse lies somewhere inside the operation
+        self.block.core_reset(start, 2 * HOST_OP)
+        value, mask = self.block.read(start + 2 * HOST_OP, address)
+        self.operation(vec.OP_READ_NEAR_CORE_RESET, address, value, mask, (fall_ps << 4) | length,
+                       at=at, duration=2 * HOST_OP)
+        return value
+
     def poll(self, address, value, mask, tries=400, at=None):
         window = self.operation(vec.OP_POLL, address, value, mask, tries, at=at,
                                 duration=HOST_OP * tries)
@@ -148,8 +161,9 @@ class Session:
         return tx
 
     def burst(self, c, t, fault=vec.FAULT_NONE, fault_index=0, first=0, cells=None,
-              keep=None, position=None):
-        """Send the context's next symbol at cycle t; keep limits the burst to its first cells."""
+              keep=None, position=None, pad=0):
+        """Send the context's next symbol at cycle t; keep limits the burst to its first cells,
+        and pad adds random cells after its last."""
         self.at(t)
         tx = self.transmitters[c]
         standard = tx.standard
@@ -162,6 +176,8 @@ class Session:
             words = words[first:first + (keep if keep is not None else len(words))]
         else:
             words = cells
+        if pad:
+            words = list(words) + [int(w) for w in self.rng.integers(0, 1 << 32, pad)]
         if not words:
             raise ValueError(f"{self.name}: empty burst")
         index = len(self.vectors.bursts)

@@ -20,6 +20,7 @@ module saloum_sync_tb;
   localparam logic [3:0] OP_READ_IN_CORE_RESET = 4'd7;
   localparam logic [3:0] OP_SEARCH_FIGURE = 4'd8;
   localparam logic [3:0] OP_READ_OVER_CORE_RESET = 4'd9;
+  localparam logic [3:0] OP_READ_NEAR_CORE_RESET = 4'd10;
 
   // Burst faults
   localparam logic [2:0] FAULT_NONE = 3'd0;
@@ -1144,6 +1145,9 @@ module saloum_sync_tb;
         OP_READ_OVER_CORE_RESET: begin
           host_read_over_core_reset(address, data, mask, 32'(argument));
         end
+        OP_READ_NEAR_CORE_RESET: begin
+          host_read_near_core_reset(address, data, mask, argument);
+        end
         default: begin
           fail($sformatf("bad host operation %h", op));
         end
@@ -1222,6 +1226,72 @@ module saloum_sync_tb;
     while (rst_core_n !== 1'b0) @(negedge clk_reg);
     while (rst_core_n !== 1'b1) @(negedge clk_reg);
     wait_ack_and_check(address, expected_after, mask);
+  endtask
+
+  // A read with a short rst_core_n pulse that falls a set time after reg_req rises, in ps in
+  // argument[23:4], and lasts argument[3:0] clk_core cycles. The core is in reset from the
+  // second clk_core edge after the fall to the second after the rise. The acknowledge must
+  // rise at a clk_reg edge before that or after it, never inside, and bring the read data.
+  realtime core_reset_in = 0;
+  realtime core_reset_out = 0;
+  realtime reg_edge_time = 0;
+
+  always @(posedge clk_reg) reg_edge_time = $realtime;
+
+  task automatic pulse_core_reset(input realtime delay, input int length);
+    #(delay);
+    rst_core_n = 1'b0;
+    core_reset_out = 0;
+    repeat (2) @(posedge clk_core);
+    core_reset_in = $realtime;
+    repeat (length - 2) @(posedge clk_core);
+    rst_core_n = 1'b1;
+    repeat (2) @(posedge clk_core);
+    core_reset_out = $realtime;
+  endtask
+
+  task automatic host_read_near_core_reset(input logic [11:0] address, input logic [31:0] expected,
+                                           input logic [31:0] mask, input int unsigned argument);
+    realtime delay;
+    int length;
+    int waited;
+    delay = real'(argument >> 4) / 1000.0;
+    length = int'(argument & 32'hF);
+    host_setup(1'b0, address, 32'd0);
+    host_busy = 1'b1;
+    reg_req = 1'b1;
+    core_reset_in = 0;
+    core_reset_out = 0;
+    fork
+      pulse_core_reset(delay, length);
+    join_none
+    waited = 0;
+    while (reg_ack !== 1'b1) begin
+      @(negedge clk_reg);
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("no acknowledge for read of %h", address));
+        break;
+      end
+    end
+    if (core_reset_in != 0 && reg_edge_time >= core_reset_in
+        && (core_reset_out == 0 || reg_edge_time <= core_reset_out)) begin
+      fail($sformatf("reg_ack of the read of %h rose at %0t, inside the core reset from %0t",
+                     address, reg_edge_time, core_reset_in));
+    end
+    read_value = reg_rdata;
+    if (trace) begin
+      $display("trace %0d: read %h near a core reset %0.1f ns after the request gives %h",
+               cycle, address, delay, read_value);
+    end
+    if ((read_value & mask) !== (expected & mask)) begin
+      fail($sformatf("read of %h with a core reset %0.1f ns after the request: expected %h under mask %h, got %h",
+                     address, delay, expected, mask, read_value));
+    end
+    reg_req = 1'b0;
+    wait fork;
+    while (reg_ack !== 1'b0) @(negedge clk_reg);
+    host_busy = 1'b0;
   endtask
 
   task automatic wait_ack_and_check(input logic [11:0] address, input logic [31:0] expected,

@@ -1,0 +1,365 @@
+#!/usr/bin/env python3
+"""Bench cases of release 2.1: bank release at a burst's end, one-cell rotations, a failed
+confirmation, a start in the result's cycle and a read that meets the core reset."""
+
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import registers as regs  # noqa: E402
+import saloum_model  # noqa: E402
+import vectors as vec  # noqa: E402
+from block import SEARCH_PASS  # noqa: E402
+from cases import RUNS, acquire_all, eco_session, final_reads, round_robin, tmcc_contexts  # noqa: E402
+from session import Session, gains_word  # noqa: E402
+from standards import DRM, ISDB, STANDARDS  # noqa: E402
+from stimulus import Channel  # noqa: E402
+from timing_cases import ARM_TO_RESULT, LAST_CELL_TO_ARM  # noqa: E402
+
+NO_PEAK = 0xFFFFFFFF
+
+# Loop gains with no confirming search, so that a tracked context stays in state 1
+NO_RESEARCH = gains_word((2, 3, 6), (3, 5, 8), 255)
+
+
+def searched(session, symbol, name):
+    search = session.block.search
+    if search is None or search.symbol is not symbol:
+        raise ValueError(f"{name}: burst {symbol.burst if symbol else None} is not searched")
+    return search
+
+
+def after_search(session, search, name, abandoned=False):
+    """Idle until the search has surely ended and check that it was not abandoned."""
+    t = search.end[1] + 200
+    session.block.advance(t)
+    lost = [entry for entry in session.block.abandoned_searches if entry[0] == search.symbol.burst]
+    if bool(lost) != abandoned:
+        raise ValueError(f"{name}: the search of burst {search.symbol.burst} is abandoned: {lost}")
+    session.idle_until(t)
+    return t
+
+
+# Item 2: a burst's bank at its end
+
+CUT_CELLS = (1, 2, 3, 100, 277, 400, 511)
+END_GAPS = range(0, 9)
+
+
+def cut_burst_frees_bank():
+    """A DRM+ context in acquisition that never finds a peak. Its burst A is searched in
+    bank 0, its burst B fills bank 1 while the search runs, and its burst C starts inside
+    B, cutting it after 1 to 511 cells, or 0 to 8 idle cycles after B's 512th cell. B
+    cannot be searched, so bank 1 is free at its end and C takes it: the search of A
+    completes and FLAGS.search_abandoned stays clear."""
+    name = "cut_burst_frees_bank"
+    session = eco_session(name, 172, standards=(DRM,))
+    session.configure_context(3, DRM, threshold=NO_PEAK)
+    session.enable()
+    session.transmitter(3, DRM, Channel(offset=2, frequency=0.05, noise=60))
+    t = session.host_free + 200
+    trials = [(cells, None) for cells in CUT_CELLS] + [(512, gap) for gap in END_GAPS]
+    for cells, gap in trials:
+        first = session.burst(3, t)
+        search = searched(session, first, name)
+        if first.bank != 0:
+            raise ValueError(f"{name}: burst A is in bank {first.bank}")
+        start = t + 1100
+        session.burst(3, start, cells=[int(w) for w in session.rng.integers(0, 1 << 32, cells)])
+        session.burst(3, start + cells + (gap or 0))
+        if session.block.symbols[-1].bank != 1:
+            raise ValueError(f"{name}: burst C does not take bank 1")
+        t = after_search(session, search, name)
+        session.expect(regs.SEARCH_LAST)
+        session.expect(regs.FLAGS)
+        t = session.host_free + 200
+    session.idle_until(t)
+    final_reads(session, [3])
+    return session.finish(session.host_free + 200), session
+
+
+LOST_PILOT_CELLS = (20, 200, 400)
+
+
+def lost_pilot_frees_bank():
+    """ISDB-Tsb context 5 tracks, context 9 is in acquisition and never finds a peak. While
+    a search of context 9 holds bank 0, a burst B of context 5 of 20 to 400 cells ends
+    without its last pilot in bank 1, and the next burst of context 5 starts 0 to 8 idle
+    cycles after B's last cell. B's bank is free at once, so the next burst takes it and
+    the search completes."""
+    name = "lost_pilot_frees_bank"
+    session = eco_session(name, 173)
+    tmcc_contexts(session, {5: (3, 0, -6)})
+    session.configure_context(5, ISDB, gains=NO_RESEARCH)
+    t = acquire_all(session, {5: None}, session.host_free + 200, rounds=16)
+    t, _ = round_robin(session, [5], t, 3, 1100)
+    session.idle_until(t)
+    session.configure_context(9, ISDB, threshold=NO_PEAK)
+    session.transmitter(9, ISDB, Channel(offset=4, frequency=0.02, noise=60))
+    t = session.host_free + 200
+    trials = [(LOST_PILOT_CELLS[n % len(LOST_PILOT_CELLS)], gap) for n, gap in enumerate(END_GAPS)]
+    trials += [(cells, 0) for cells in LOST_PILOT_CELLS]
+    while trials:
+        held = session.burst(9, t)
+        search = searched(session, held, name)
+        if held.bank != 0:
+            raise ValueError(f"{name}: the searched burst is in bank {held.bank}")
+        start = t + 1100
+        for cells, gap in trials[:3]:
+            cut = session.burst(5, start, keep=cells)
+            if cut is None or cut.last_pilot_index is not None or cut.bank != 1:
+                raise ValueError(f"{name}: the cut burst at {start} keeps its last pilot or is not in bank 1")
+            session.burst(5, start + cells + gap)
+            if session.block.symbols[-1].bank != 1:
+                raise ValueError(f"{name}: the burst after the cut one does not take bank 1")
+            start += cells + gap + 1100
+        trials = trials[3:]
+        t = after_search(session, search, name)
+        t = max(t, start)
+        session.idle_until(t)
+        session.expect(regs.SEARCH_LAST)
+        session.expect(regs.FLAGS)
+        session.write(regs.FLAGS, 0x3F)
+        t = session.host_free + 200
+    t, _ = round_robin(session, [5], t, 2, 1100)
+    session.idle_until(t)
+    final_reads(session, [5, 9])
+    return session.finish(session.host_free + 200), session
+
+
+def rotating_bank_at_gap():
+    """ISDB-Tsb context 5 tracks at offset -9, context 9 is in acquisition and never finds
+    a peak. While a search of context 9 holds bank 0, burst T1 of context 5 with 512 cells
+    fills bank 1 and is rotating when T2 of context 5 starts 0 to 8 idle cycles after
+    T1's last cell. The rotation reader is ahead of carrier 0, so T2 takes T1's bank at
+    every gap and the search completes."""
+    name = "rotating_bank_at_gap"
+    session = eco_session(name, 174)
+    tmcc_contexts(session, {5: (3, 0, -9)})
+    session.configure_context(5, ISDB, gains=NO_RESEARCH)
+    t = acquire_all(session, {5: None}, session.host_free + 200, rounds=16)
+    t, _ = round_robin(session, [5], t, 3, 1100)
+    session.idle_until(t)
+    session.configure_context(9, ISDB, threshold=NO_PEAK)
+    session.transmitter(9, ISDB, Channel(offset=4, frequency=0.02, noise=60))
+    t = session.host_free + 200
+    gaps = list(END_GAPS)
+    cells = STANDARDS[ISDB].burst_cells
+    while gaps:
+        held = session.burst(9, t)
+        search = searched(session, held, name)
+        start = t + 600
+        for gap in gaps[:2]:
+            first = session.burst(5, start, pad=512 - cells)
+            if first.bank != 1:
+                raise ValueError(f"{name}: T1 is in bank {first.bank}")
+            second = session.burst(5, start + 512 + gap)
+            if second is None or second.bank != 1:
+                raise ValueError(f"{name}: T2 does not take T1's bank")
+            start += 512 + gap + 1300
+        gaps = gaps[2:]
+        t = after_search(session, search, name)
+        t = max(t, start)
+        session.idle_until(t)
+        session.expect(regs.SEARCH_LAST)
+        session.expect(regs.FLAGS)
+        t = session.host_free + 200
+    t, _ = round_robin(session, [5], t, 2, 1100)
+    session.idle_until(t)
+    final_reads(session, [5, 9])
+    return session.finish(session.host_free + 200), session
+
+
+# Item 3: a rotation of one carrier
+
+ONE_CARRIERS = (0, 1, 250, 464)
+
+
+def one_carrier_rotation():
+    """ISDB-Tsb context 5 tracks at offset +5. STD_CARRIERS of ISDB-Tsb is set to first =
+    last = k, and two symbols are each sent east as one cell. The carriers are restored,
+    and a burst that ends right after its last pilot is followed at once by another, which
+    needs the other bank. Each bank must be free after its one-cell rotation."""
+    name = "one_carrier_rotation"
+    session = eco_session(name, 175)
+    tmcc_contexts(session, {5: (3, 0, 5)})
+    session.configure_context(5, ISDB, gains=NO_RESEARCH)
+    t = acquire_all(session, {5: None}, session.host_free + 200, rounds=16)
+    t, _ = round_robin(session, [5], t, 3, 1100)
+    standard = STANDARDS[ISDB]
+    for k in ONE_CARRIERS:
+        session.idle_until(t)
+        session.write(regs.std_carriers(ISDB), (k << 16) | k)
+        t = session.host_free + 200
+        t, _ = round_robin(session, [5], t, 2, 1100)
+        session.idle_until(t)
+        session.write(regs.std_carriers(ISDB), standard.carriers_word())
+        t = session.host_free + 200
+        keep = standard.last + 5 + 1
+        first = session.burst(5, t, keep=keep)
+        second = session.burst(5, t + keep)
+        if first is None or second is None or first.bank == second.bank:
+            raise ValueError(f"{name}: the bursts after k = {k} do not take both banks")
+        t += 1100
+        session.idle_until(t)
+        session.expect(regs.FLAGS)
+        t = session.host_free + 200
+        t, _ = round_robin(session, [5], t, 1, 1100)
+    session.idle_until(t)
+    final_reads(session, [5])
+    return session.finish(session.host_free + 200), session
+
+
+# Item 7: a candidate whose next symbol gives no estimate
+
+FAILED_GAPS = range(0, 11)
+FAILED_CELLS = (1, 150, 40, 2, 100, 75, 10, 149, 120, 60, 5)
+
+
+def candidate_failed_next():
+    """A DRM+ context's frame start is searched and becomes a candidate. Its next burst has
+    1 to 150 cells and ends without its last pilot, which rejects the candidate, and the
+    following burst of 512 cells starts g = 0 to 10 idle cycles after that burst's last
+    cell. At every g nothing is sent east and the burst is searched as one of a context
+    in acquisition."""
+    name = "candidate_failed_next"
+    session = eco_session(name, 176, standards=(DRM,))
+    session.configure_context(3, DRM)
+    session.enable()
+    tx = session.transmitter(3, DRM, Channel(offset=3, frequency=0.05, noise=60))
+    tx.position = 0
+    frame = session.frame[DRM]
+    cells = STANDARDS[DRM].burst_cells
+    t = session.host_free + 200
+    for gap, short in zip(FAILED_GAPS, FAILED_CELLS):
+        while tx.position != 0:
+            session.burst(3, t, keep=8)
+            t += 300
+        session.block.advance(t)
+        if session.block.search is not None:
+            t = session.block.search.end[1] + 200
+        start = session.burst(3, t)
+        search = searched(session, start, name)
+        t = after_search(session, search, name)
+        if session.block.contexts[3].state != 3:
+            raise ValueError(f"{name}: the frame start gives no candidate")
+        session.expect(regs.ctx_state(3))
+        t = session.host_free + 200
+        session.burst(3, t, keep=short)
+        if session.block.contexts[3].state != 0:
+            raise ValueError(f"{name}: the cut burst leaves the candidate")
+        following = session.burst(3, t + short + gap, pad=512 - cells)
+        search = searched(session, following, name)
+        session.expect(regs.SEARCH, at=search.start[1] + 150)
+        t = following.end + 300
+        while tx.position != 0 and t < search.end[0] - 400:
+            session.burst(3, t, keep=8)
+            t += 300
+        t = after_search(session, search, name)
+        session.expect(regs.SEARCH_LAST)
+        session.expect(regs.FLAGS)
+        session.write(regs.FLAGS, 0x3F)
+        t = session.host_free + 200
+    session.idle_until(t)
+    final_reads(session, [3])
+    return session.finish(session.host_free + 200), session
+
+
+# Item 9: a start in the result's cycle
+
+def start_at_result_cycle():
+    """ISDB-Tsb context 5 has acquired at offset -9 and is restarted, and its station moves
+    to +18. The burst that acquires it again is searched with its result pinned to the
+    RTL's cycle, and the start cell of the next burst, 4,700 cycles later, is in the
+    west input register in that cycle. The burst is tracked with the new offset, so its
+    cells come from carrier k + 18, and its first cell leaves within 28 cycles of its
+    last pilot."""
+    name = "start_at_result_cycle"
+    session = eco_session(name, 177)
+    tmcc_contexts(session, {5: (3, 0, -9)})
+    t = acquire_all(session, {5: None}, session.host_free + 200, rounds=16)
+    t, _ = round_robin(session, [5], t, 3, 1100)
+    session.idle_until(t)
+    session.write(regs.ctx_config(5), regs.config_word(True, ISDB, 16384, restart=True))
+    session.transmitters[5].channel.offset = 18
+    t = session.host_free + 200
+    spacing = max(3500, 900 + session.block.passes * 560)
+    for attempt in range(16):
+        saved = session.snapshot()
+        symbol = session.burst(5, t)
+        search = searched(session, symbol, name)
+        session.block.advance(search.end[1] + 10)
+        if session.block.contexts[5].state != 0:
+            session.restore(saved)
+            break
+        t += spacing
+    else:
+        raise ValueError(f"{name}: context 5 does not acquire again")
+    symbol = session.burst(5, t)
+    search = searched(session, symbol, name)
+    armed = t + len(session.vectors.bursts[-1].cells) - 1 + LAST_CELL_TO_ARM + 1
+    result = armed + ARM_TO_RESULT
+    session.block.pin_search_result(result)
+    tracked = session.burst(5, result - 1)
+    if tracked is None or not tracked.tracked or session.block.contexts[5].offset != 18:
+        raise ValueError(f"{name}: the burst in the result's cycle is not tracked at +18")
+    t = result - 1 + 1100
+    session.idle_until(t)
+    session.expect(regs.ctx_state(5))
+    t = session.host_free + 200
+    t, _ = round_robin(session, [5], t, 4, 1100)
+    session.idle_until(t)
+    final_reads(session, [5])
+    return session.finish(session.host_free + 200), session
+
+
+# Register port
+
+READ_FALLS_NS = range(100, 262, 2)
+READ_PULSES = (2, 3, 4, 5, 6)
+
+
+def read_near_core_reset():
+    """INFO is read while rst_core_n pulses low for 2 to 6 clk_core cycles, the pulse
+    falling 100 to 260 ns after reg_req rises in steps of 2 ns. CONTROL, written before
+    each read, must read 0 afterwards, so every pulse did reset the core."""
+    session = Session("read_near_core_reset", 171, reg_phase_ps=3100)
+    session.power_on()
+    for n, fall in enumerate(READ_FALLS_NS):
+        session.write(regs.CONTROL, 0x10 * (1 + n % 15))
+        session.read_near_core_reset(regs.INFO, fall * 1000, READ_PULSES[n % len(READ_PULSES)])
+        session.expect(regs.CONTROL)
+    return session.finish(session.host_free + 200), session
+
+
+CASES = {
+    "cut_burst_frees_bank": cut_burst_frees_bank,
+    "lost_pilot_frees_bank": lost_pilot_frees_bank,
+    "rotating_bank_at_gap": rotating_bank_at_gap,
+    "one_carrier_rotation": one_carrier_rotation,
+    "candidate_failed_next": candidate_failed_next,
+    "start_at_result_cycle": start_at_result_cycle,
+    "read_near_core_reset": read_near_core_reset,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--cases", default="tests/cases", help="folder of the vector files")
+    parser.add_argument("--only", nargs="*", help="cases to write, all by default")
+    parser.add_argument("--lanes", type=int, default=regs.LANES, help="correlator lanes of the build")
+    parser.add_argument("--log", action="store_true", help="print the model's event log")
+    args = parser.parse_args()
+    RUNS.update(CASES)
+    vec.GENERATOR = "python3 model/bank_cases.py"
+    sys.argv = [sys.argv[0], "--cases", args.cases, "--lanes", str(args.lanes),
+                "--only", *(args.only or CASES)]
+    if args.log:
+        sys.argv.append("--log")
+    saloum_model.main()
+
+
+if __name__ == "__main__":
+    main()

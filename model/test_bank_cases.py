@@ -1,0 +1,49 @@
+"""The cases of model/bank_cases.py hold the outcomes that they are written for."""
+
+import bank_cases
+import registers as regs
+import vectors as vec
+from timing_cases import ARM_TO_RESULT, LAST_CELL_TO_ARM
+
+
+def test_bank_cases_lose_no_search():
+    for build in (bank_cases.cut_burst_frees_bank, bank_cases.lost_pilot_frees_bank,
+                  bank_cases.rotating_bank_at_gap, bank_cases.one_carrier_rotation):
+        vectors, session = build()
+        assert not session.block.abandoned_searches, vectors.name
+        assert not any(op.code == vec.OP_READ and op.address == regs.FLAGS
+                       and op.data & (regs.FLAG_OVERRUN | regs.FLAG_SEARCH_ABANDONED)
+                       for op in vectors.host), vectors.name
+
+
+def test_one_carrier_symbols_go_east():
+    vectors, session = bank_cases.one_carrier_rotation()
+    single = [symbol.first for symbol in vectors.east if len(symbol.cells) == 1]
+    assert single == [k for k in bank_cases.ONE_CARRIERS for _ in range(2)]
+
+
+def test_failed_candidate_sends_nothing_and_is_searched_again():
+    vectors, session = bank_cases.candidate_failed_next()
+    assert not vectors.east and not vectors.corrections
+    long_bursts = [b for b, burst in enumerate(vectors.bursts) if len(burst.cells) == 512]
+    searched = {entry[0] for entry in session.block.completed_searches}
+    assert len(long_bursts) == len(bank_cases.FAILED_GAPS)
+    assert all(b in searched for b in long_bursts)
+
+
+def test_start_in_result_cycle_is_tracked_at_the_new_offset():
+    vectors, session = bank_cases.start_at_result_cycle()
+    found = [entry for entry in session.block.completed_searches if entry[4]]
+    burst = found[-1][0]
+    assert found[-1][2] == 18
+    searched = vectors.bursts[burst]
+    result = searched.cycle + len(searched.cells) - 1 + LAST_CELL_TO_ARM + 1 + ARM_TO_RESULT
+    assert vectors.bursts[burst + 1].cycle + 1 == result
+    assert any(symbol.burst == burst + 1 for symbol in vectors.east)
+
+
+def test_reads_near_core_reset_expect_info():
+    vectors, session = bank_cases.read_near_core_reset()
+    reads = [op for op in vectors.host if op.code == vec.OP_READ_NEAR_CORE_RESET]
+    assert len(reads) == len(bank_cases.READ_FALLS_NS)
+    assert all(op.data == regs.LANES | (-(-64 // regs.LANES) << 8) for op in reads)
