@@ -66,15 +66,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=idle_bursts +twin_sweep",
-      "+test=acquire_offset +then=slope_drm_plus,slope_drm_minus,slope_drm_between,false_candidate_drm,rule_copy_drm",
+      "+test=idle_bursts +twin_sweep +then=one_carrier_rotation",
+      "+test=acquire_offset +then=slope_drm_plus,slope_drm_minus,slope_drm_between,false_candidate_drm,rule_copy_drm,candidate_failed_next",
       "+test=sram_windows +bank_threshold",
       "+test=timing_slope +then=restart_slope,slope_isdb_plus,slope_isdb_minus,slope_isdb_between",
-      "+test=three_bursts +abort_sweep",
-      "+test=reset_reg +scan_clock",
+      "+test=three_bursts +abort_sweep +then=cut_burst_frees_bank,rotating_bank_at_gap",
+      "+test=reset_reg +scan_clock +then=read_near_core_reset",
       "+test=diversity_fade +then=same_context",
-      "+test=reset_core +then=run_before_search,run_at_search_result,start_before_result",
-      "+test=malformed +order_tail +then=gap_in_burst,start_one_cell_late,back_to_back",
+      "+test=reset_core +then=run_before_search,run_at_search_result,start_before_result,start_at_result_cycle",
+      "+test=malformed +order_tail +then=gap_in_burst,start_one_cell_late,back_to_back,lost_pilot_frees_bank",
       "+test=isdb_frame +phase_mask +then=lost_start,lost_burst,false_word",
       "+test=restart_at_start +period_ns=8.2 +then=restart_in_match"
     ]

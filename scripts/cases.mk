@@ -21,6 +21,11 @@ CASES_MEET := order_run_first:run_move:-1 order_same_cycle:run_move:0 order_move
   restart_in_decision:restart_decision:0 restart_at_start:start_restart:2 restart_in_match:restart_decision:0 \
   start_before_result:start_result:8
 
+# Cases of release 2.1 that must fail on release 2.0's RTL and pass on rtl/
+CASES_FIXED_21 += cut_burst_frees_bank lost_pilot_frees_bank rotating_bank_at_gap one_carrier_rotation
+CASES_FIXED_21 += candidate_failed_next start_at_result_cycle read_near_core_reset
+CASES_MEET += start_at_result_cycle:start_result:0
+
 # Options of a case, from the design.json entry that plays it, without +test and +then
 CASES_OPTIONS = python3 -c 'import json, sys; entries = [e.split() for e in json.load(open("design.json"))["bench"]["plusargs"]]; \
   named = lambda words: ",".join(w[6:] for w in words if w[:6] in ("+test=", "+then=")).split(","); \
