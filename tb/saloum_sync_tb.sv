@@ -1235,6 +1235,7 @@ module saloum_sync_tb;
   realtime core_reset_in = 0;
   realtime core_reset_out = 0;
   realtime reg_edge_time = 0;
+  bit core_pulse_done = 1'b0;
 
   always @(posedge clk_reg) reg_edge_time = $realtime;
 
@@ -1248,6 +1249,7 @@ module saloum_sync_tb;
     rst_core_n = 1'b1;
     repeat (2) @(posedge clk_core);
     core_reset_out = $realtime;
+    core_pulse_done = 1'b1;
   endtask
 
   task automatic host_read_near_core_reset(input logic [11:0] address, input logic [31:0] expected,
@@ -1262,6 +1264,7 @@ module saloum_sync_tb;
     reg_req = 1'b1;
     core_reset_in = 0;
     core_reset_out = 0;
+    core_pulse_done = 1'b0;
     fork
       pulse_core_reset(delay, length);
     join_none
@@ -1289,7 +1292,7 @@ module saloum_sync_tb;
                      address, delay, expected, mask, read_value));
     end
     reg_req = 1'b0;
-    wait fork;
+    wait (core_pulse_done);
     while (reg_ack !== 1'b0) @(negedge clk_reg);
     host_busy = 1'b0;
   endtask
