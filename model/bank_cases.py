@@ -66,7 +66,7 @@ def cut_burst_frees_bank():
         search = searched(session, first, name)
         if first.bank != 0:
             raise ValueError(f"{name}: burst A is in bank {first.bank}")
-        start = t + 1100
+        start = t + 600
         session.burst(3, start, cells=[int(w) for w in session.rng.integers(0, 1 << 32, cells)])
         session.burst(3, start + cells + (gap or 0))
         if session.block.symbols[-1].bank != 1:
@@ -106,8 +106,10 @@ def lost_pilot_frees_bank():
         search = searched(session, held, name)
         if held.bank != 0:
             raise ValueError(f"{name}: the searched burst is in bank {held.bank}")
-        start = t + 1100
-        for cells, gap in trials[:3]:
+        start = t + 600
+        full = STANDARDS[ISDB].burst_cells
+        while trials and start + trials[0][0] + trials[0][1] + full + 200 < search.end[0]:
+            cells, gap = trials.pop(0)
             cut = session.burst(5, start, keep=cells)
             if cut is None or cut.last_pilot_index is not None or cut.bank != 1:
                 raise ValueError(f"{name}: the cut burst at {start} keeps its last pilot or is not in bank 1")
@@ -115,7 +117,6 @@ def lost_pilot_frees_bank():
             if session.block.symbols[-1].bank != 1:
                 raise ValueError(f"{name}: the burst after the cut one does not take bank 1")
             start += cells + gap + 1100
-        trials = trials[3:]
         t = after_search(session, search, name)
         t = max(t, start)
         session.idle_until(t)
@@ -151,7 +152,8 @@ def rotating_bank_at_gap():
         held = session.burst(9, t)
         search = searched(session, held, name)
         start = t + 600
-        for gap in gaps[:2]:
+        while gaps and start + 512 + gaps[0] + cells + 200 < search.end[0]:
+            gap = gaps.pop(0)
             first = session.burst(5, start, pad=512 - cells)
             if first.bank != 1:
                 raise ValueError(f"{name}: T1 is in bank {first.bank}")
@@ -159,7 +161,6 @@ def rotating_bank_at_gap():
             if second is None or second.bank != 1:
                 raise ValueError(f"{name}: T2 does not take T1's bank")
             start += 512 + gap + 1300
-        gaps = gaps[2:]
         t = after_search(session, search, name)
         t = max(t, start)
         session.idle_until(t)
@@ -269,6 +270,11 @@ def candidate_failed_next():
 
 # Item 9: a start in the result's cycle
 
+# Cycles from SEARCH_ARM to the applied result, measured on release 2.0's RTL. The meet
+# check start_result:0 fails the case if the RTL moves them.
+ARM_TO_RESULT_BY_LANES = {8: ARM_TO_RESULT, 24: 1694}
+
+
 def start_at_result_cycle():
     """ISDB-Tsb context 5 has acquired at offset -9 and is restarted, and its station moves
     to +18. The burst that acquires it again is searched with its result pinned to the
@@ -300,7 +306,9 @@ def start_at_result_cycle():
     symbol = session.burst(5, t)
     search = searched(session, symbol, name)
     armed = t + len(session.vectors.bursts[-1].cells) - 1 + LAST_CELL_TO_ARM + 1
-    result = armed + ARM_TO_RESULT
+    if session.block.lanes not in ARM_TO_RESULT_BY_LANES:
+        raise ValueError(f"{name}: the result's cycle is not known at {session.block.lanes} lanes")
+    result = armed + ARM_TO_RESULT_BY_LANES[session.block.lanes]
     session.block.pin_search_result(result)
     tracked = session.burst(5, result - 1)
     if tracked is None or not tracked.tracked or session.block.contexts[5].offset != 18:
