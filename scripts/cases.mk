@@ -58,6 +58,27 @@ CASES_MUTANT_FILE_reject_bank := pilot_estimator.sv
 CASES_MUTANT_EDIT_reject_bank := s/rejected\[fit1_walker\] = !fit1_broken;/if (!fit1_walker) rejected[0] = !fit1_broken;/
 CASES_MUTANT_CASE_reject_bank := rule_copy_drm
 
+# Mutants of the release 2.1 mends that undo one of them in a single line
+CASES_MUTANTS += bank_unsearched lost_pilot_bank reader_at_end one_cell_done candidate_at_end start_result_state
+CASES_MUTANT_FILE_bank_unsearched := sequencer.sv
+CASES_MUTANT_EDIT_bank_unsearched := s/bank_filling\[bank\] && !bank_unsearched\[bank\] && !bank_cut\[bank\]/bank_filling[bank]/
+CASES_MUTANT_CASE_bank_unsearched := cut_burst_frees_bank
+CASES_MUTANT_FILE_lost_pilot_bank := sequencer.sv
+CASES_MUTANT_EDIT_lost_pilot_bank := s/bank_cut\[bank\] = bank_lost_pilot\[bank\] && bank_started\[bank\];/bank_cut[bank] = 1'"'"'b0;/
+CASES_MUTANT_CASE_lost_pilot_bank := lost_pilot_frees_bank
+CASES_MUTANT_FILE_reader_at_end := sequencer.sv
+CASES_MUTANT_EDIT_reader_at_end := s/bank_arriving\[bank\] = bank_filling\[bank\] && !bank_west_end\[bank\];/bank_arriving[bank] = bank_filling[bank];/
+CASES_MUTANT_CASE_reader_at_end := rotating_bank_at_gap
+CASES_MUTANT_FILE_one_cell_done := rotator.sv
+CASES_MUTANT_EDIT_one_cell_done := s/(started || pop_last)) begin/started) begin/
+CASES_MUTANT_CASE_one_cell_done := one_carrier_rotation
+CASES_MUTANT_FILE_candidate_at_end := sequencer.sv
+CASES_MUTANT_EDIT_candidate_at_end := s/|| take_end && bank_lost_pilot\[take_end_bank\] && bank_context\[take_end_bank\] == 4'"'"'(c)//
+CASES_MUTANT_CASE_candidate_at_end := candidate_failed_next
+CASES_MUTANT_FILE_start_result_state := sequencer.sv
+CASES_MUTANT_EDIT_start_result_state := s/assign start_result = result_taken && search_context == start_context;/assign start_result = 1'"'"'b0;/
+CASES_MUTANT_CASE_start_result_state := start_at_result_cycle
+
 .PHONY: cases cases-bench cases-mutants cases-reference
 
 cases:
