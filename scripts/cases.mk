@@ -59,7 +59,7 @@ CASES_MUTANT_EDIT_reject_bank := s/rejected\[fit1_walker\] = !fit1_broken;/if (!
 CASES_MUTANT_CASE_reject_bank := rule_copy_drm
 
 # Mutants of the release 2.1 mends that undo one of them in a single line
-CASES_MUTANTS += bank_unsearched lost_pilot_bank reader_at_end one_cell_done candidate_at_end start_result_state
+CASES_MUTANTS += bank_unsearched lost_pilot_bank reader_at_end one_cell_done candidate_at_end start_result_state port_ready
 CASES_MUTANT_FILE_bank_unsearched := sequencer.sv
 CASES_MUTANT_EDIT_bank_unsearched := s/bank_filling\[bank\] && !bank_unsearched\[bank\] && !bank_cut\[bank\]/bank_filling[bank]/
 CASES_MUTANT_CASE_bank_unsearched := cut_burst_frees_bank
@@ -78,6 +78,9 @@ CASES_MUTANT_CASE_candidate_at_end := candidate_failed_next
 CASES_MUTANT_FILE_start_result_state := sequencer.sv
 CASES_MUTANT_EDIT_start_result_state := s/assign start_result = result_taken && search_context == start_context;/assign start_result = 1'"'"'b0;/
 CASES_MUTANT_CASE_start_result_state := start_at_result_cycle
+CASES_MUTANT_FILE_port_ready := reg_port.sv
+CASES_MUTANT_EDIT_port_ready := s/assign handshake_reset_n = reset_n && (ready_sync || test_mode);/assign handshake_reset_n = reset_n;/
+CASES_MUTANT_CASE_port_ready := read_near_core_reset
 
 .PHONY: cases cases-bench cases-mutants cases-reference
 
