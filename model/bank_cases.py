@@ -224,7 +224,8 @@ def candidate_failed_next():
     1 to 150 cells and ends without its last pilot, which rejects the candidate, and the
     following burst of 512 cells starts g = 0 to 10 idle cycles after that burst's last
     cell. At every g nothing is sent east and the burst is searched as one of a context
-    in acquisition."""
+    in acquisition. The bursts up to the next frame start are whole symbols, so that a
+    search of one reads none of the cells that an earlier burst left in its bank."""
     name = "candidate_failed_next"
     session = eco_session(name, 176, standards=(DRM,))
     session.configure_context(3, DRM)
@@ -236,7 +237,7 @@ def candidate_failed_next():
     t = session.host_free + 200
     for gap, short in zip(FAILED_GAPS, FAILED_CELLS):
         while tx.position != 0:
-            session.burst(3, t, keep=8)
+            session.burst(3, t)
             t += 300
         session.block.advance(t)
         if session.block.search is not None:
@@ -256,7 +257,7 @@ def candidate_failed_next():
         session.expect(regs.SEARCH, at=search.start[1] + 150)
         t = following.end + 300
         while tx.position != 0 and t < search.end[0] - 400:
-            session.burst(3, t, keep=8)
+            session.burst(3, t)
             t += 300
         t = after_search(session, search, name)
         session.expect(regs.SEARCH_LAST)
