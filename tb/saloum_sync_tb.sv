@@ -1352,6 +1352,11 @@ module saloum_sync_tb;
   // the third burst's start and the second burst's end is found at the ports
   // first, because the specification only bounds where a search ends.
   localparam int ABORT_CONTEXT = 2;
+  localparam int ABORT_HOLDER = 6;
+
+  int abort_source_bursts [$];
+  int abort_frame = 0;
+  int abort_trials = 0;
 
   int unsigned sweep_passes = 0;
   int unsigned sweep_search_cycles = 0;
@@ -1383,10 +1388,24 @@ module saloum_sync_tb;
     logic [31:0] value;
     int unsigned first;
     int unsigned abort_start;
+    int burst;
+    int position;
+    int phase;
+    int cells;
+
+    // The holder's burst ends at its last pilot, so its bank waits for the estimate
+    burst = abort_source_bursts[1 + abort_trials % (abort_source_bursts.size() - 1)];
+    abort_trials++;
+    host_transfer(1'b0, 12'(12'h080 + 4 * ABORT_HOLDER), 32'd0, value);
+    position = int'(value[23:16]);
+    phase = abort_frame == 0 ? 0 : ((position + 1) % abort_frame) % 4;
+    cells = last_pilot_carrier(0, phase) + int'($signed(value[14:8])) - int'(bursts[burst][67:59]) + 1;
+
     first = cycle + 32;
     abort_start = first + 511 + sweep_search_cycles + offset;
     sweep_bursts.push_back('{first, 4'(ABORT_CONTEXT), 0, 512, -1, 0});
-    sweep_bursts.push_back('{abort_start - gap - 512, 4'(ABORT_CONTEXT), 0, 512, -1, 0});
+    sweep_bursts.push_back('{abort_start - gap - cells, 4'(ABORT_HOLDER), int'(bursts[burst][67:59]), cells,
+                             int'(bursts[burst][48:29]), 0});
     sweep_bursts.push_back('{abort_start, 4'(ABORT_CONTEXT), 0, 64, -1, 0});
     wait_for_cycle(abort_start + 300);
     check_search_last(value);
@@ -1397,6 +1416,9 @@ module saloum_sync_tb;
     abandoned = value[4];
     if (abandoned) host_transfer(1'b1, REG_FLAGS, 32'h0000_0010, value);
     wait_search_idle();
+
+    // The search after the abandoned one is the third burst's
+    if (abandoned) check_search_last(value);
     if (trace) begin
       $display("trace %0d: third burst %0d cycles after the search's length, second burst %0d cycles before it, %s",
                cycle, offset, gap, abandoned ? "abandoned" : "completed");
@@ -1406,6 +1428,8 @@ module saloum_sync_tb;
   task automatic abort_sweep_run();
     logic [31:0] value;
     int unsigned first;
+    int source;
+    longint word;
     int low;
     int high;
     int middle;
@@ -1422,10 +1446,49 @@ module saloum_sync_tb;
     rst_core_n = 1'b1;
     repeat (8) @(negedge clk_core);
 
-    host_transfer(1'b1, REG_STD_FRAME, 32'd40, value);
+    // A burst of a context in acquisition gives its bank up at its end while another is
+    // searched, so the bank beside the search is held by a tracked DRM+ context, set up as
+    // the vectors' first DRM+ context and acquired on its first burst
+    source = -1;
+    for (int b = 0; b < int'(run_words[RUN_BURSTS]) && source < 0; b++) begin
+      word = last_written(12'(12'h040 + 4 * int'(bursts[b][71:68])));
+      if (word >= 0 && word[0] && !word[1]) source = int'(bursts[b][71:68]);
+    end
+    abort_source_bursts.delete();
+    for (int b = 0; b < int'(run_words[RUN_BURSTS]); b++) begin
+      if (int'(bursts[b][71:68]) == source && bursts[b][28:26] == FAULT_NONE) abort_source_bursts.push_back(b);
+    end
+    if (source < 0 || abort_source_bursts.size() < 3) begin
+      fail("the abort sweep needs a DRM+ context with three bursts in the vectors");
+      return;
+    end
+    free_outputs = 1'b1;
+    for (int h = 0; h < int'(run_words[RUN_HOST]); h++) begin
+      if (host_ops[h][103:100] == OP_WRITE && host_ops[h][99:88] >= 12'h010 && host_ops[h][99:88] < 12'h040) begin
+        host_transfer(1'b1, host_ops[h][99:88], host_ops[h][87:56], value);
+      end
+    end
+    host_transfer(1'b1, 12'(12'h040 + 4 * ABORT_HOLDER), 32'(last_written(12'(12'h040 + 4 * source))) & ~32'h4, value);
+    host_transfer(1'b1, 12'(12'h041 + 4 * ABORT_HOLDER), 32'(last_written(12'(12'h041 + 4 * source))), value);
+    host_transfer(1'b1, 12'(12'h042 + 4 * ABORT_HOLDER), 32'(last_written(12'(12'h042 + 4 * source))) | 32'hFF00_0000,
+                  value);
+    host_transfer(1'b1, REG_CONTROL, 32'h0000_0001, value);
+    host_transfer(1'b0, REG_STD_FRAME, 32'd0, value);
+    abort_frame = int'(value[7:0]);
+    abort_trials = 0;
+    twin_acquire(ABORT_HOLDER, abort_source_bursts[0]);
+    first = cycle + 32;
+    sweep_bursts.push_back('{first, 4'(ABORT_HOLDER), int'(bursts[abort_source_bursts[1]][67:59]),
+                             int'(bursts[abort_source_bursts[1]][58:49]), int'(bursts[abort_source_bursts[1]][48:29]), 0});
+    wait_for_cycle(first + 1200);
+    host_transfer(1'b0, 12'(12'h080 + 4 * ABORT_HOLDER), 32'd0, value);
+    if (value[1:0] != 2'd1 && value[1:0] != 2'd2) begin
+      fail($sformatf("the abort sweep's holding context %0d does not track: CTX_STATE %h", ABORT_HOLDER, value));
+      return;
+    end
+
     host_transfer(1'b1, 12'(12'h040 + 4 * ABORT_CONTEXT), 32'h0000_0001, value);
     host_transfer(1'b1, 12'(12'h041 + 4 * ABORT_CONTEXT), 32'hFFFF_FFFF, value);
-    host_transfer(1'b1, REG_CONTROL, 32'h0000_0001, value);
     host_transfer(1'b0, REG_INFO, 32'd0, value);
     sweep_passes = value[12:8];
 
@@ -1477,6 +1540,7 @@ module saloum_sync_tb;
       end
     end
     host_transfer(1'b1, REG_CONTROL, 32'd0, value);
+    free_outputs = 1'b0;
     $display("abort sweep: searches of %0d cycles, last abandoning start at %0d, %0d aborts near the end",
              sweep_search_cycles, last_offset, trials);
   endtask
