@@ -80,15 +80,16 @@ def cut_burst_frees_bank():
     return session.finish(session.host_free + 200), session
 
 
-LOST_PILOT_CELLS = (20, 200, 400)
+LOST_PILOT_CELLS = (1, 8, 20, 200, 400)
 
 
 def lost_pilot_frees_bank():
     """ISDB-Tsb context 5 tracks, context 9 is in acquisition and never finds a peak. While
-    a search of context 9 holds bank 0, a burst B of context 5 of 20 to 400 cells ends
+    a search of context 9 holds bank 0, a burst B of context 5 of 1 to 400 cells ends
     without its last pilot in bank 1, and the next burst of context 5 starts 0 to 8 idle
     cycles after B's last cell. B's bank is free at once, so the next burst takes it and
-    the search completes."""
+    the search completes. Bursts of fewer cells than the CORDIC has stages end before
+    their start cell has left it."""
     name = "lost_pilot_frees_bank"
     session = eco_session(name, 173)
     tmcc_contexts(session, {5: (3, 0, -6)})
