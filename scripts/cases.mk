@@ -29,6 +29,9 @@ CASES_FIXED_21 += ruled_out_at_end restart_clears_mask silent_context_rank sixte
   second_search_failed_estimate frame_length_lowered
 CASES_LANES_21 += pair_frame_partner_24
 CASES_LANES_BENCH := tb/saloum_sync_tb_lanes.sv
+CASES_FIXED_21 += cut_burst_frees_bank lost_pilot_frees_bank rotating_bank_at_gap one_carrier_rotation
+CASES_FIXED_21 += candidate_failed_next start_at_result_cycle read_near_core_reset
+CASES_MEET += start_at_result_cycle:start_result:0
 
 # Options of a case, from the design.json entry that plays it, without +test and +then
 CASES_OPTIONS = python3 -c 'import json, sys; entries = [e.split() for e in json.load(open("design.json"))["bench"]["plusargs"]]; \
@@ -73,6 +76,30 @@ CASES_MUTANT_CASE_rank_passed_over := workload
 CASES_MUTANT_FILE_research_estimate := sequencer.sv
 CASES_MUTANT_EDIT_research_estimate := s/    || end_research && end_estimated;/    || end_research;/
 CASES_MUTANT_CASE_research_estimate := second_search_failed_estimate
+
+# Mutants of the release 2.1 mends that undo one of them in a single line
+CASES_MUTANTS += bank_unsearched lost_pilot_bank reader_at_end one_cell_done candidate_at_end start_result_state port_ready
+CASES_MUTANT_FILE_bank_unsearched := sequencer.sv
+CASES_MUTANT_EDIT_bank_unsearched := s/bank_filling\[bank\] && !bank_unsearched\[bank\] && !bank_cut\[bank\]/bank_filling[bank]/
+CASES_MUTANT_CASE_bank_unsearched := cut_burst_frees_bank
+CASES_MUTANT_FILE_lost_pilot_bank := sequencer.sv
+CASES_MUTANT_EDIT_lost_pilot_bank := s/bank_cut\[bank\] = bank_lost_pilot\[bank\] && bank_started\[bank\];/bank_cut[bank] = 1'"'"'b0;/
+CASES_MUTANT_CASE_lost_pilot_bank := lost_pilot_frees_bank
+CASES_MUTANT_FILE_reader_at_end := sequencer.sv
+CASES_MUTANT_EDIT_reader_at_end := s/bank_arriving\[bank\] = bank_filling\[bank\] && !bank_west_end\[bank\];/bank_arriving[bank] = bank_filling[bank];/
+CASES_MUTANT_CASE_reader_at_end := rotating_bank_at_gap
+CASES_MUTANT_FILE_one_cell_done := rotator.sv
+CASES_MUTANT_EDIT_one_cell_done := s/(started || pop_last)) begin/started) begin/
+CASES_MUTANT_CASE_one_cell_done := one_carrier_rotation
+CASES_MUTANT_FILE_candidate_at_end := sequencer.sv
+CASES_MUTANT_EDIT_candidate_at_end := s/|| take_end && bank_lost_pilot\[take_end_bank\] && bank_context\[take_end_bank\] == 4'"'"'(c)//
+CASES_MUTANT_CASE_candidate_at_end := candidate_failed_next
+CASES_MUTANT_FILE_start_result_state := sequencer.sv
+CASES_MUTANT_EDIT_start_result_state := s/assign start_result = result_taken && search_context == start_context;/assign start_result = 1'"'"'b0;/
+CASES_MUTANT_CASE_start_result_state := start_at_result_cycle
+CASES_MUTANT_FILE_port_ready := reg_port.sv
+CASES_MUTANT_EDIT_port_ready := s/assign handshake_reset_n = reset_n && (ready_sync || test_mode);/assign handshake_reset_n = reset_n;/
+CASES_MUTANT_CASE_port_ready := read_near_core_reset
 
 .PHONY: cases cases-bench cases-bench-21 cases-lanes cases-mutants cases-reference cases-release
 
