@@ -48,6 +48,10 @@ module reg_file #(
   output logic [1:0][8:0] standard_first_carrier,
   output logic [1:0][8:0] standard_last_carrier,
   output logic [1:0][7:0] standard_frame_length,
+  output logic        frame_length_write,
+  output logic        frame_length_standard,
+  output logic [7:0]  frame_length_value,
+  input  logic        count_reduce_busy,
   output logic [1:0][3:0][31:0] fit_a,
   output logic [1:0][3:0][31:0] fit_b,
   output logic [15:0] context_enable,
@@ -234,7 +238,7 @@ module reg_file #(
     end else begin
       case (state)
         HOST_IDLE: begin
-          if (host_request_sync) begin
+          if (host_request_sync && !count_reduce_busy) begin
             access_write <= host_write;
             access_address <= host_address;
             access_data <= host_write_data;
@@ -253,10 +257,12 @@ module reg_file #(
           end
         end
 
+        // A write that lowers STD_FRAME is acknowledged once the sequencer has reduced the
+        // counts above the new length, so that the host reads them reduced.
         HOST_REGISTER_READ: begin
           if (!host_request_sync) begin
             state <= HOST_IDLE;
-          end else begin
+          end else if (!count_reduce_busy) begin
             host_done <= 1'b1;
             state <= HOST_DONE;
           end
@@ -362,6 +368,10 @@ module reg_file #(
   assign status_host_context = context_index;
   assign status_host_word = context_word;
 
+  assign frame_length_write = register_write && select_standard && standard_word == 4'd1;
+  assign frame_length_standard = standard_index;
+  assign frame_length_value = access_data[7:0];
+
   // Global and per-standard registers
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -388,7 +398,7 @@ module reg_file #(
         standard_first_carrier[standard_index] <= access_data[8:0];
         standard_last_carrier[standard_index] <= access_data[24:16];
       end
-      if (register_write && select_standard && standard_word == 4'd1) begin
+      if (frame_length_write) begin
         standard_frame_length[standard_index] <= access_data[7:0];
       end
       if (register_write && select_standard && select_fit && !standard_word[0]) begin

@@ -296,6 +296,10 @@ module saloum_sync #(
   logic [1:0][8:0] standard_first_carrier;
   logic [1:0][8:0] standard_last_carrier;
   logic [1:0][7:0] standard_frame_length;
+  logic        frame_length_write;
+  logic        frame_length_standard;
+  logic [7:0]  frame_length_value;
+  logic        count_reduce_busy;
   logic [1:0][3:0][31:0] fit_a;
   logic [1:0][3:0][31:0] fit_b;
   logic [15:0] context_enable;
@@ -642,6 +646,10 @@ module saloum_sync #(
     .standard_first_carrier  (standard_first_carrier),
     .standard_last_carrier   (standard_last_carrier),
     .standard_frame_length   (standard_frame_length),
+    .frame_length_write      (frame_length_write),
+    .frame_length_standard   (frame_length_standard),
+    .frame_length_value      (frame_length_value),
+    .count_reduce_busy       (count_reduce_busy),
     .fit_a                   (fit_a),
     .fit_b                   (fit_b),
     .context_enable          (context_enable),
@@ -748,6 +756,10 @@ module saloum_sync #(
     .standard_first_carrier (standard_first_carrier),
     .standard_last_carrier  (standard_last_carrier),
     .standard_frame_length  (standard_frame_length),
+    .frame_length_write     (frame_length_write),
+    .frame_length_standard  (frame_length_standard),
+    .frame_length_value     (frame_length_value),
+    .count_reduce_busy      (count_reduce_busy),
     .context_enable         (context_enable),
     .context_standard       (context_standard),
     .context_restart        (context_restart),

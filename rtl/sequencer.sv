@@ -112,6 +112,10 @@ module sequencer #(
   input  logic [1:0][8:0] standard_first_carrier,
   input  logic [1:0][8:0] standard_last_carrier,
   input  logic [1:0][7:0] standard_frame_length,
+  input  logic        frame_length_write,
+  input  logic        frame_length_standard,
+  input  logic [7:0]  frame_length_value,
+  output logic        count_reduce_busy,
   input  logic [15:0] context_enable,
   input  logic [15:0] context_standard,
   input  logic [15:0] context_restart,
@@ -205,11 +209,35 @@ module sequencer #(
   logic             result_new_offset;
 
   // Symbol counts
-  // A count at or above a frame length that the host has just lowered wraps to 0 at the
-  // next symbol. Length 0 counts modulo 256.
+  // Every count is below the length that it counts with, so a wrap at the last count is
+  // exact. Length 0 counts modulo 256.
   function automatic logic [7:0] next_position(input logic [7:0] current, input logic [7:0] length);
     return current >= length - 8'd1 ? 8'd0 : current + 8'd1;
   endfunction
+
+  // Counts above a lowered frame length
+  // Slots 0 to 15 are the contexts' counts and slot 16 the running search's count. A slot
+  // that may hold a count at or above a newly lowered length goes on counting with the old
+  // length until its count is replaced by the remainder, one slot at a time.
+  logic [16:0]      reduce_pending;
+  logic [7:0]       reduce_length;
+  logic             reduce_standard;
+  logic [15:0]      position_written;
+  logic             frame_length_lowered;
+  logic [16:0]      reduce_mark;
+  logic             reduce_running;
+  logic [4:0]       reduce_slot;
+  logic [4:0]       reduce_first;
+  logic [2:0]       reduce_step;
+  logic [7:0]       reduce_remainder;
+  logic             reduce_disturbed;
+  logic [7:0]       reduce_divisor;
+  logic [7:0]       reduce_value;
+  logic [8:0]       reduce_trial;
+  logic [7:0]       reduce_next;
+  logic             reduce_slot_written;
+  logic             reduce_done;
+  logic             search_count_written;
 
   // Search order
   // The upper triangle of the recency matrix is kept, one bit for each pair of contexts
@@ -385,14 +413,19 @@ module sequencer #(
     end
   end
 
+  logic [7:0] lost_length;
+  logic [7:0] start_length;
+
   assign lost_standard = context_standard[lost_context_local];
-  assign lost_position = next_position(position[lost_context_local], standard_frame_length[lost_standard]);
-  assign lost_position_twice = next_position(lost_position, standard_frame_length[lost_standard]);
+  assign lost_length = reduce_pending[lost_context_local] ? reduce_length : standard_frame_length[lost_standard];
+  assign lost_position = next_position(position[lost_context_local], lost_length);
+  assign lost_position_twice = next_position(lost_position, lost_length);
 
   // A start of the same context in the run's counting cycle came after the run, so it takes
   // the count after the run's. The start enters only through its own context's enable, which
   // arrives from the west edge in this cycle, so the run's side is decoded from local registers.
-  assign start_position = next_position(position[start_context], standard_frame_length[start_standard]);
+  assign start_length = reduce_pending[start_context] ? reduce_length : standard_frame_length[start_standard];
+  assign start_position = next_position(position[start_context], start_length);
 
   always_comb begin
     for (int c = 0; c < 16; c++) begin
@@ -434,7 +467,8 @@ module sequencer #(
 
   assign end_later_symbol = bank_superseded[cell_end_bank] || start_request && start_context == end_context;
   assign end_later_run = bank_run_later[cell_end_bank] || bank_run_now[cell_end_bank];
-  assign end_frame_length = standard_frame_length[bank_standard[cell_end_bank]];
+  assign end_frame_length = reduce_pending[end_context] ? reduce_length
+    : standard_frame_length[bank_standard[cell_end_bank]];
 
   // Fill end and search choice
   // The ruled-out phases are read from the mask at the end, so a ruling, a restart or the
@@ -482,11 +516,16 @@ module sequencer #(
   assign owed_later = 3'(bank_owed_later[estimate_bank]) + 3'(start_select[owed_context])
     + 3'(lost_select[owed_context]);
 
+  logic [7:0] owed_length;
+
+  assign owed_length = reduce_pending[owed_context] ? reduce_length
+    : standard_frame_length[bank_standard[estimate_bank]];
+
   always_comb begin
     owed_position = 8'd0;
     for (int later = 1; later < 6; later++) begin
       if (owed_later >= 3'(later)) begin
-        owed_position = next_position(owed_position, standard_frame_length[bank_standard[estimate_bank]]);
+        owed_position = next_position(owed_position, owed_length);
       end
     end
   end
@@ -497,8 +536,8 @@ module sequencer #(
   // Search result
   // The result is applied in a cycle after done, from offset comparisons registered at
   // done, to keep the context lookups and the state update in separate cycles. It waits
-  // out a cycle with a grant to context 0 or 1, and the seven cycles after a start of the
-  // searched pair (result_wait). An acquisition search whose context has meanwhile followed
+  // out a cycle with a grant to context 0 or 1, the seven cycles after a start of the
+  // searched pair (result_wait) and a reduction of counts. An acquisition search whose context has meanwhile followed
   // its diversity partner changes nothing.
   logic       result_done;
   logic       result_valid;
@@ -508,10 +547,10 @@ module sequencer #(
   logic [7:0] result_frame_length;
 
   assign result_done = search_done && search_state == SEARCH_RUN;
-  assign result_hold = start_request && start_context < 4'd2 || result_wait != 3'd0;
+  assign result_hold = start_request && start_context < 4'd2 || result_wait != 3'd0 || count_reduce_busy;
   assign result_valid = search_state == SEARCH_APPLY && !result_hold;
   assign result_taken = result_valid && last_found && result_new_offset;
-  assign result_frame_length = standard_frame_length[search_standard];
+  assign result_frame_length = reduce_pending[16] ? reduce_length : standard_frame_length[search_standard];
 
   // DRM+ candidates
   // The estimate of a candidate's next walked symbol confirms it, and a rejected or failed
@@ -537,7 +576,7 @@ module sequencer #(
   // Pair follow
   // With the pair bit set, the partner of a confirmed branch takes its offset and frame a
   // cycle later, and waits out a cycle in which context 0 or 1 starts or counts a run, so
-  // its count needs no bypass. The partner's burst that started less than 2,048 cycles from
+  // its count needs no bypass. It also waits out a reduction of counts. The partner's burst that started less than 2,048 cycles from
   // the searched one carries the same symbol and becomes its frame position 0, so the
   // partner's count is the branch's count plus the symbols that the partner counted after
   // that burst less those that the branch counted after the searched one (follow_delta).
@@ -559,7 +598,7 @@ module sequencer #(
   assign partner = {3'd0, !follow_source};
   assign follow_hold = start_request && start_context < 4'd2
     || lost_start_local && lost_context_local < 4'd2
-    || follow_wait != 3'd0;
+    || follow_wait != 3'd0 || count_reduce_busy;
   assign follow_valid = follow_pending && !follow_hold;
   assign source_length = standard_frame_length[1'b0];
   assign partner_sum = $signed({2'b00, position[source]}) + 10'(signed'(follow_delta[follow_source]));
@@ -910,6 +949,9 @@ module sequencer #(
       search_abort <= 1'b0;
 
       search_position <= search_position_next;
+      if (reduce_done && reduce_slot == 5'd16) begin
+        search_position <= reduce_next;
+      end
 
       // The estimator takes a symbol as tracked a cycle after its start and the loops do so eight
       // cycles after it, so an acquisition between the two would leave a loop slot waiting for an
@@ -1060,7 +1102,8 @@ module sequencer #(
   assign decision_word = {tmcc_word[decision_context], estimate_tmcc_bit};
   assign decision_run = tmcc_run[decision_context] == 5'd16 ? 5'd16 : tmcc_run[decision_context] + 5'd1;
   assign decision_count = bank_count[estimate_bank];
-  assign decision_frame_length = standard_frame_length[bank_standard[estimate_bank]];
+  assign decision_frame_length = reduce_pending[decision_context] ? reduce_length
+    : standard_frame_length[bank_standard[estimate_bank]];
 
   // A match on count 16 (modulo the frame) confirms a known frame. A first frame that moves the
   // count by a multiple of 4 keeps the searched pilot phase and is taken at once. Any other
@@ -1186,6 +1229,96 @@ module sequencer #(
     end
   end
 
+  // Reduction of counts
+  // A write that lowers STD_FRAME marks every count of the standard that may be at or above
+  // the new length, the search's count included. The marked slots are reduced one at a time
+  // by a restoring division over eight cycles, from the live count, and the remainder is
+  // written only if the count did not change meanwhile, else the slot is tried again.
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      position_written[c] = start_select[c] || lost_select[c]
+        || frame_apply && frame_context == 4'(c)
+        || result_taken && search_context == 4'(c) && (!search_standard || !acquired[search_context])
+        || follow_valid && partner == 4'(c);
+    end
+  end
+
+  assign search_count_written = start_of_searched_context || lost_of_searched_context || arm_search;
+
+  assign frame_length_lowered = frame_length_value != 8'd0
+    && (standard_frame_length[frame_length_standard] == 8'd0
+    || frame_length_value < standard_frame_length[frame_length_standard]);
+
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      reduce_mark[c] = context_standard[c] == frame_length_standard
+        && (position[c] >= frame_length_value || position_written[c]
+        || frame_pending && frame_context == 4'(c));
+    end
+    reduce_mark[16] = search_state != SEARCH_IDLE && search_standard == frame_length_standard
+      || arm_search && bank_standard[arm_bank] == frame_length_standard;
+  end
+
+  always_comb begin
+    reduce_first = 5'd0;
+    for (int slot = 16; slot >= 0; slot--) begin
+      if (reduce_pending[slot]) begin
+        reduce_first = 5'(slot);
+      end
+    end
+  end
+
+  assign reduce_divisor = standard_frame_length[reduce_standard];
+  assign reduce_value = reduce_slot[4] ? search_position : position[reduce_slot[3:0]];
+  assign reduce_trial = {reduce_remainder, reduce_value[reduce_step]};
+  assign reduce_next = reduce_trial >= {1'b0, reduce_divisor} ? 8'(reduce_trial - {1'b0, reduce_divisor})
+    : reduce_trial[7:0];
+  assign reduce_slot_written = reduce_slot[4] ? search_count_written : position_written[reduce_slot[3:0]]
+    || frame_pending && frame_context == reduce_slot[3:0];
+  assign reduce_done = reduce_running && reduce_step == 3'd0 && !reduce_disturbed && !reduce_slot_written;
+  assign count_reduce_busy = |reduce_pending;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      reduce_pending <= '0;
+      reduce_length <= '0;
+      reduce_standard <= 1'b0;
+      reduce_running <= 1'b0;
+      reduce_slot <= '0;
+      reduce_step <= '0;
+      reduce_remainder <= '0;
+      reduce_disturbed <= 1'b0;
+    end else begin
+      if (frame_length_write && frame_length_lowered) begin
+        reduce_pending <= reduce_mark;
+        reduce_length <= standard_frame_length[frame_length_standard];
+        reduce_standard <= frame_length_standard;
+      end else begin
+        if (reduce_done) begin
+          reduce_pending[reduce_slot] <= 1'b0;
+        end
+        if (arm_search) begin
+          reduce_pending[16] <= reduce_pending[arm_context];
+        end
+      end
+
+      if (reduce_running) begin
+        reduce_remainder <= reduce_next;
+        reduce_disturbed <= reduce_disturbed || reduce_slot_written;
+        reduce_step <= reduce_step - 3'd1;
+        if (reduce_step == 3'd0) begin
+          reduce_running <= 1'b0;
+        end
+      end else if (|reduce_pending) begin
+        reduce_running <= 1'b1;
+        reduce_slot <= reduce_first;
+        reduce_step <= 3'd7;
+        reduce_remainder <= '0;
+        reduce_disturbed <= 1'b0;
+      end
+    end
+  end
+
   // Context state
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -1216,6 +1349,9 @@ module sequencer #(
       // A counted run with no burst open counts as such a burst, and a start of the run's
       // context in the same cycle takes both counts.
       for (int c = 0; c < 16; c++) begin
+        if (reduce_done && reduce_slot == 5'(c)) begin
+          position[c] <= reduce_next;
+        end
         if (start_select[c] && lost_before_start) begin
           position[c] <= lost_position_twice;
         end else if (start_select[c]) begin
