@@ -121,7 +121,7 @@ class Context:
         self.recounted = False
 
     def advance_count(self, frame):
-        self.position = (self.position + 1) % frame if frame else 0
+        self.position = (self.position + 1) % (frame or 256)
 
     def enter_acquisition(self):
         """Ranks as not searched since it entered acquisition, neither waiting nor passed over."""
@@ -230,6 +230,12 @@ class Block:
                 if data & 1 and (data & 4 or not self.rw[address] & 1):
                     context.enter_acquisition()
             self.rw[address] = data & masks[address]
+            # a lowered frame length reduces the counts of its standard before the write is acknowledged
+            for s in (DRM, ISDB):
+                if address == regs.std_frame(s) and self.rw[address]:
+                    for context in self.contexts:
+                        if (self.config(context.index) >> 1) & 1 == s:
+                            context.position %= self.rw[address]
             if 0x040 <= address < 0x080 and address % 4 == 0 and data & 4:
                 self.restart(self.contexts[(address - 0x040) // 4], performed or (t, t), acquiring)
         elif address == regs.FLAGS:
@@ -558,7 +564,7 @@ class Block:
         else:
             raise Ambiguous(f"partner {partner.index} is not on the confirmed symbol of context {context.index}")
         partner.acquire(context.offset)
-        partner.position = position % self.rw[regs.std_frame(DRM)]
+        partner.position = position % (self.rw[regs.std_frame(DRM)] or 256)
 
     def count_in_search(self, c, cycle, run=False):
         """A later symbol of the searched context, a start cell or a counted run, moves the
