@@ -247,7 +247,18 @@ only belong to a burst whose start cell was lost.
    * - any other cell of an open burst at another carrier than expected, or of another context
      - the cell is dropped, ``FLAGS.order`` is set, the burst goes on
    * - burst that ends without the last pilot of its list, for a context that has acquired
-     - the burst's estimate is discarded, its bank is freed, nothing is sent east, ``FLAGS.lost_pilot`` is set
+     - the burst's estimate is discarded, its bank is freed at its end (below), nothing is sent east, ``FLAGS.lost_pilot`` is set
+
+The block knows the last pilot of each pilot list (standard and pilot
+phase) from the host's write of that list's entry with the last-entry flag.
+From that write on, until a word without the flag is written to the list, a
+burst of a context that has acquired and misses its last pilot frees its
+bank at its end. The
+core reset clears this knowledge while the pilot list keeps its words, so
+after ``rst_core_n``, and while a list has had no flagged entry written
+since, such a burst frees its bank at its failed estimate, nine cycles after
+its end. Writing each list's flagged entry again after the core reset
+restores the release at the end.
 
 ``CONTROL.enable`` and the context enables are read at start cells, so a
 burst that has been opened runs to its end whatever the host writes
@@ -515,11 +526,13 @@ do not, or the next symbol gives no estimate, the context returns to state
 at its start cell, a burst without its last pilot at its end, and a counted
 run when it counts, so a burst that starts from then on, also in the cycle
 of that end, is one of a context in acquisition (specification,
-Confirmation). An ISDB-Tsb context
-knows its frame once the TMCC synchronization word is found in its own
-decisions, and the symbol that completes the word then has count 16, so the
-next symbol is frame position 17. The rules for the decisions and the word
-are given in the specification (ISDB-Tsb frame and search). Start cells
+Confirmation). While the list's last pilot is not known (Cell input), the
+burst without it rejects the candidate at its failed estimate instead, nine
+cycles after its end. An ISDB-Tsb context knows its frame once the TMCC
+synchronization word is found in its own decisions, and the symbol that
+completes the word then has count 16, so the next symbol is frame position
+17. The rules for the decisions and the word are given in the
+specification (ISDB-Tsb frame and search). Start cells
 and counted runs of a context that come while it is searched count on from
 its searched symbol, so the count after an acquisition is that of the
 context's latest symbol, with the exceptions given under Meeting requests.
@@ -603,16 +616,20 @@ runs, the burst is searched unless both of these hold:
 
 Such a burst is refused for rank. A context is waiting from the end of any
 of its bursts that ends while it is in acquisition and is not searched,
-whatever the reason (a search was running at its end, it was refused for
-rank, its search was abandoned, it was dropped for want of a bank or its
-ISDB-Tsb phase was ruled out), until a search of the context starts. A context is
-passed over from a refusal for rank of one of its bursts until a search of
-it starts. Entering acquisition clears both, and so does ``CONTROL.enable``
-going to 1. Only enabled contexts count here, and only while
-``CONTROL.enable`` is 1, so a burst that ends while ``CONTROL.enable`` is 0
-is searched whenever no search runs. A context in state 3 is not in
-acquisition. The decision is taken when the burst's search would be armed,
-eight cycles after its end.
+whatever the reason (a search was still running at the decision, it was
+refused for rank, its search was abandoned or it was dropped for want of a
+bank), until a search of the context starts. The exception is an ISDB-Tsb
+burst of a ruled-out phase, which asks for no search and so leaves its
+context as it was. A context is passed over from a refusal for rank of one
+of its bursts until a search of it starts. Entering acquisition clears
+both, and so does ``CONTROL.enable`` going to 1. Only enabled contexts
+count here, and only while ``CONTROL.enable`` is 1, so a burst that ends
+while ``CONTROL.enable`` is 0 is searched whenever no search runs. A
+context in state 3 is not in acquisition. The decision is taken when the
+burst's search would be armed, eight cycles after its end. A burst whose
+end comes while a search runs gives its bank up at its end. If the running
+search has ended by the decision and no start cell has taken the bank, the
+burst is searched.
 
 No context's burst is therefore refused for rank twice in a row. After one
 refusal, the context's next burst that is written while no search runs is
