@@ -44,7 +44,7 @@ The stages also keep only the bits of y that it can reach. With
 on: it holds at iteration 1 because ``|y| ≤ x`` there, an iteration leaves
 ``|y| ≤ u + c`` from ``|y| ≤ 2u + c``, and the next u is at least half of
 this one, rounded down. Since x stays below 2^19, stage k (k = 2 to 7) keeps
-22 − 2k bits of y, and stage 1 keeps 19 because |y| is at most 4·32768
+22 − 2k bits of y, and stage 1 keeps 19 because ``|y|`` is at most 4·32768
 there. Each stage reads y back sign-extended.
 
 The bank entry of a cell is ``{magnitude[15:0], phase[15:0]}`` at the
