@@ -257,8 +257,9 @@ bank at its end. The
 core reset clears this knowledge while the pilot list keeps its words, so
 after ``rst_core_n``, and while a list has had no flagged entry written
 since, such a burst frees its bank at its failed estimate, nine cycles after
-its end. Writing each list's flagged entry again after the core reset
-restores the release at the end.
+its end. So does a burst that is in the block while the host writes any
+word of the pilot list. Writing each list's flagged entry again after the
+core reset restores the release at the end.
 
 ``CONTROL.enable`` and the context enables are read at start cells, so a
 burst that has been opened runs to its end whatever the host writes

@@ -887,7 +887,8 @@ filling                     a burst is being written                       waiti
                                                                            (context that has acquired), or searching or free at the
                                                                            end of the burst (context in acquisition)
 waiting for its estimate    the symbol's estimate is being formed          rotating, at ``rotation_valid``, or free at the end of a burst
-                                                                           that ends without its last pilot
+                                                                           that ends without its last pilot (at the failed estimate
+                                                                           while its list's last pilot is not known)
 rotating                    port B feeds the rotator, one cell a cycle     free, after the last active carrier, also when it is the only one
 searching                   port A feeds the correlator                    free, at the end of the search or when it is abandoned
 =========================== ============================================== ==============================================================
@@ -896,10 +897,21 @@ A new burst takes a free bank, and of two free banks it takes bank 0. A
 rotating bank whose reader is ahead of the new burst's first carrier counts
 as free, because a writer that moves at the reader's rate cannot overtake
 it. A searching bank is taken only when the other bank is not free, and the
-search is then abandoned. With no bank to take, the burst is dropped. A
-burst of an acquired context that ends without its last pilot frees its
-bank at once and its estimate is discarded, so a malformed burst never
-holds a bank.
+search is then abandoned. With no bank to take, the burst is dropped.
+
+A burst of an acquired context that ends without its last pilot has its
+estimate discarded and frees its bank at its end, so a malformed burst
+never holds a bank. The sequencer learns the last pilot of each list
+(standard and pilot phase) from the host's write of that list's entry with
+the last-entry flag, and keeps the lowest such carrier, because the walk
+stops at the first flagged entry. A burst that has not taken the cell at
+that carrier, moved by the context's offset, when it ends lacks the last
+pilot. The knowledge holds from that write until a word without the flag
+is written to the list. The core reset clears it while the pilot list
+keeps its words, so after ``rst_core_n``, and while a list has had no
+flagged entry written since, such a burst frees its bank at its failed
+estimate, nine cycles after its end. So does a burst that is in the block
+while the host writes any word of the pilot list.
 
 A burst's end counts for the bank in the cycle in which the end is in the
 west input register, although the burst's last cells are still in the
@@ -907,11 +919,13 @@ vectoring CORDIC. A start cell in that cycle, including one that ends the
 burst, or in any later cycle therefore finds the bank in the state that the
 end leaves: free when the burst is of a context in acquisition and is not
 searched, or ended without its last pilot, searching when its search is
-armed, and rotating or waiting for its estimate otherwise. For example, a
-burst of a context in acquisition that ends while another context's search
-runs in the other bank cannot be searched, so a start cell right at its end
-takes its bank and the search goes on. Cells written behind the end keep
-their order, because the new burst's cells pass the same CORDIC after them.
+armed, and rotating or waiting for its estimate otherwise. A burst of a
+context in acquisition whose end comes while a search runs gives its bank
+up at its end, so a start cell right at its end takes that bank and the
+running search goes on. The search decision is taken eight cycles after
+the end. If the running search has ended by then and no start has taken
+the bank, the burst is searched. Cells written behind the end keep their
+order, because the new burst's cells pass the same CORDIC after them.
 
 Search and acquisition time
 ---------------------------
@@ -994,27 +1008,39 @@ and 1,701 at 24 by the formula above. Which of the bursts is searched
 depends on the ranking. The table gives the outcome at 8 lanes and *P* =
 540 for bursts that cycle through 16 contexts in turn:
 
-========= =============== ===================== ============================
-spacing   bursts a search one context in        16 contexts in acquisition
-*S*                       acquisition
-========= =============== ===================== ============================
-1,024     5               every burst searched  FIGURE
-2,200     2               every burst searched  FIGURE
-4,330     1               every burst searched  every burst searched
-8,000     1               every burst searched  every burst searched
-========= =============== ===================== ============================
+========= =============== ===================== =============================== ================
+spacing   bursts a search one context in        16 contexts in acquisition      all 16 searched
+*S*                       acquisition                                           once by burst
+========= =============== ===================== =============================== ================
+1,024     5               every burst searched  one in the first 16 bursts,     163
+                                                then 16 in 96 (one in 6)
+2,200     2               every burst searched  one in the first 16 bursts,     47
+                                                then 16 in 48 (one in 3)
+4,330     1               every burst searched  every burst searched            16
+8,000     1               every burst searched  every burst searched            16
+========= =============== ===================== =============================== ================
 
 A single context in acquisition among 16 sends one burst in 16, at least
 16,384 cycles apart, so each of its bursts is written after the previous
 search ends and is searched. With all 16 in acquisition at 4,330 cycles
 or more, every burst is written after the previous search ends, so no
 burst ends while a search runs, no context becomes waiting, and every
-burst is searched. The column holds for DRM+ contexts. An ISDB-Tsb burst
-of a ruled-out phase is not searched, so its context is waiting until its
-next search, and every context that it ranks above can have one burst
-refused for rank in that time. At 1,024 and 2,200 cycles fewer bursts can
-be searched than there are contexts, and the table gives the share of
-bursts searched that the model finds under the rule.
+burst is searched. This holds for both standards, because an ISDB-Tsb
+burst of a ruled-out phase asks for no search and leaves its context not
+waiting, so every burst that is a search candidate is searched. At 1,024
+and 2,200 cycles fewer bursts can be searched than there are contexts. In
+the first 16 bursts only the first is searched, because every later one
+ends while that search runs, and from then on the waiting and passed-over
+marks share the searches out so that each context is searched in turn.
+
+The table's last two columns come from the reference model
+(``model/test_acquisition.py``, which asserts these rows, at commit
+0f0955d), with the bursts cycling through 16 DRM+ contexts whose threshold
+no peak reaches, 540 cycles a pass and the search armed 10 cycles after
+each burst's last cell. With a peak at every search, the 16 DRM+ contexts
+at 1,024 cycles are all searched once by burst 96 and all acquired by burst
+112, where release 2.0's rule needed 256 and 272 (the model at commit
+23d069b).
 
 A DRM+ context acquires when its frame-start symbol is searched and the
 next symbol confirms the candidate. When every burst of it is searched,
