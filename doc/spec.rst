@@ -1029,9 +1029,11 @@ burst is searched. This holds for both standards, because an ISDB-Tsb
 burst of a ruled-out phase asks for no search and leaves its context not
 waiting, so every burst that is a search candidate is searched. At 1,024
 and 2,200 cycles fewer bursts can be searched than there are contexts. In
-the first 16 bursts only the first is searched, because every later one
-ends while that search runs, and from then on the waiting and passed-over
-marks share the searches out so that each context is searched in turn.
+the first 16 bursts only the first is searched. Each later one either ends
+while that search runs or is refused for rank, because a context of lower
+number that ranks above it is then waiting. From then on the waiting and
+passed-over marks share the searches out, so every context is searched in
+turn.
 
 The table's last two columns come from the reference model
 (``model/test_acquisition.py``, which asserts these rows, at commit
