@@ -942,7 +942,8 @@ its context waits for a later symbol.
 The rule keeps contexts 0 and 1 first whenever they have a burst to
 search, and lets no context starve another. A context can hold back
 another context's burst only while it is waiting itself, that is after a
-burst of its own ended unsearched, and only once in a row, because the
+burst of its own ended unsearched (a ruled-out ISDB-Tsb phase does not
+count), and only once in a row, because the
 refused context is then passed over and its next burst written while no
 search runs is searched. The bound does not depend on how many contexts
 rank above it or why they have not acquired. A context that sends nothing,
