@@ -230,16 +230,20 @@ run record under ``runs/``.
      - ``+test=idle_bursts`` and every run that rotates or searches
      - passes
    * - 21
-     - Searches take turns in rank order, and a burst whose context is
-       outranked by a waiting context is not searched. With 16 contexts in
-       acquisition and bursts 1,024 cycles apart, acquisition of all takes
-       FIGURE bursts, where 48 would do. Note that no search is
-       abandoned at this spacing, since the other bank is always free.
+     - Searches take turns in rank order. With 16 DRM+ contexts in
+       acquisition, a peak at every search and bursts 1,024 cycles apart,
+       all are searched once by burst 96 and all acquired by burst 112,
+       where 48 would do. Release 2.0's rule needed 256 and 272 bursts (the
+       reference model at commit 23d069b). Note that no search is abandoned
+       at this spacing, since the other bank is always free.
      - minor
-     - None yet. The order keeps the guarantee of row 10, and at spacings of
-       one search or more (4,330 cycles at 8 lanes) every burst in
-       acquisition is searched.
-     - ``+test=workload``, ``FIGURE search_cycles`` and ``search_passes``
+     - Release 2.1 shares the searches out by the waiting and passed-over
+       rule (row 47), and the order keeps the guarantee of row 10. At
+       spacings of one search or more (4,330 cycles at 8 lanes) every burst
+       in acquisition is searched. The rest is the search's length.
+     - ``+test=workload``, ``FIGURE search_cycles`` and ``search_passes``;
+       the acquisition table's rows in ``model/test_acquisition.py``
+       (commit 0f0955d)
      - open
    * - 22
      - Three CORDIC iterations of a 20-bit add and select take about 9 ns at
@@ -829,8 +833,11 @@ run record under ``runs/``.
      - bench cases ``ruled_out_at_end`` (a ruling between start and end)
        and ``restart_clears_mask`` (a restart between *s* + 140 and
        *s* + 500), at ``LANES`` 8 and 24
-     - fixed in release 2.1: fails on release 2.0's RTL and passes on
-       release 2.1's in the bench check on commit FIGURE
+     - fixed in release 2.1. On release 2.0's RTL ``ruled_out_at_end``
+       first fails with ``SEARCH`` reading 0x051 against 0 under mask 0x001,
+       because burst 5 is searched, and ``restart_clears_mask`` with
+       ``SEARCH`` reading 0x750 against 0x151 under mask 0x1FF1. Both pass
+       on release 2.1's RTL (``make cases-bench-21`` on commit 7eca0bd)
    * - 45
      - Release 2.0: a burst's bank stays held until its end token leaves
        the vectoring CORDIC, eight cycles after its last cell, and a burst
@@ -845,15 +852,22 @@ run record under ``runs/``.
      - moderate
      - Release 2.1: a burst's end hands on its bank in the cycle of the end
        in the west input register, free, searching, waiting or rotating,
-       and a burst without its last pilot frees its bank there
+       and a burst without its last pilot frees its bank there once the
+       host has written its list's entry with the last-entry flag
        (*Saloum-SYNC specification*, Bank states).
      - bench cases ``cut_burst_frees_bank`` (a cut or a start 1 to 8
        cycles after the last cell), ``lost_pilot_frees_bank`` (a start 0
        to 8 cycles after a burst of 20 to 400 cells) and
        ``rotating_bank_at_gap`` (a reader 35 to 87 carriers ahead), at
        ``LANES`` 8 and 24
-     - fixed in release 2.1: fails on release 2.0's RTL and passes on
-       release 2.1's in the bench check on commit FIGURE
+     - FIGURE. On release 2.0's RTL ``cut_burst_frees_bank`` first fails
+       with ``FLAGS`` reading 0x010 (``search_abandoned``) against 0 after B
+       is cut after one cell, ``lost_pilot_frees_bank`` with
+       ``SEARCH_LAST`` reading 0x15081063 against 0x29080000, then
+       ``FLAGS`` 0x018 against 0x008, and ``rotating_bank_at_gap`` with the
+       same ``SEARCH_LAST`` read. The release of bursts of 1 to 8 cells
+       that end without their last pilot is being completed
+       (``short-lost-pilot`` in ``signoff/pending``)
    * - 46
      - Release 2.0: ``STD_CARRIERS`` with first and last on the same
        carrier, its value after ``rst_core_n`` among them. A tracked
@@ -868,15 +882,16 @@ run record under ``runs/``.
        states).
      - bench case ``one_carrier_rotation`` (two one-cell symbols, then two
        bursts back to back), at ``LANES`` 8 and 24
-     - fixed in release 2.1: fails on release 2.0's RTL and passes on
-       release 2.1's in the bench check on commit FIGURE
+     - fixed in release 2.1. On release 2.0's RTL the case first fails with
+       ``FLAGS`` reading 0x001 (overrun) against 0 after *k* = 0, and again
+       after every later *k*. It passes on release 2.1's RTL (``make cases-bench-21`` on commit 7eca0bd)
    * - 47
      - Release 2.0: a burst is refused whenever an enabled context in
        acquisition ranks above its own, whether or not that context has a
        burst to search or can ever acquire. A silent context 2 keeps
        context 10 from every search, and with all 16 DRM+ contexts in
        acquisition and no station anywhere, bursts 4,330 or 8,000 cycles
-       apart give FIGURE searches in 40 bursts, all of contexts 0 and 1.
+       apart are searched only for contexts 0 and 1.
      - serious
      - Release 2.1: a burst is refused for rank only while a context that
        ranks above its own is waiting, after a burst of its own went
@@ -890,8 +905,13 @@ run record under ``runs/``.
        context) and ``sixteen_without_station`` (every burst searched, by
        ``SEARCH_LAST[27:24]``), at ``LANES`` 8 and 24; the model's rows
        for 16 contexts at 1,024 and 2,200 cycles
-     - fixed in release 2.1: fails on release 2.0's RTL and passes on
-       release 2.1's in the bench check on commit FIGURE
+     - fixed in release 2.1. On release 2.0's RTL ``silent_context_rank``
+       first fails with ``SEARCH_LAST`` reading 0 against 0x4A080000 under
+       mask 0xFFFF0000, because no search starts, and
+       ``sixteen_without_station`` with ``SEARCH_LAST`` reading 0x21081063
+       against 0x22080000, because the burst of context 2 is refused and
+       context 1 was the last searched. Both pass on release 2.1's RTL
+       (``make cases-bench-21`` on commit 7eca0bd)
    * - 48
      - Release 2.0: a tracked context past its ``CTX_GAINS[31:24]``
        updates, whose next count-0 symbol starts at carrier 300 or ends at
@@ -906,8 +926,9 @@ run record under ``runs/``.
        searched (*Saloum-SYNC interface*, Acquisition and tracking).
      - bench case ``second_search_failed_estimate`` (a start at carrier 300
        and an end at carrier 299), at ``LANES`` 8 and 24
-     - fixed in release 2.1: fails on release 2.0's RTL and passes on
-       release 2.1's in the bench check on commit FIGURE
+     - fixed in release 2.1. On release 2.0's RTL the case first fails with
+       ``SEARCH`` reading 0x071 against 0 under mask 0x001, a search of the
+       cut symbol. It passes on release 2.1's RTL (``make cases-bench-21`` on commit 7eca0bd)
    * - 49
      - Release 2.0: a DRM+ context acquired with ``STD_FRAME`` 16, and the
        host writes 8 between two symbols while the count is 8 to 15. The
@@ -920,8 +941,12 @@ run record under ``runs/``.
        (*Saloum-SYNC interface*, Acquisition and tracking).
      - bench case ``frame_length_lowered`` (count 10 gives 3 after the
        write), at ``LANES`` 8 and 24
-     - fixed in release 2.1: fails on release 2.0's RTL and passes on
-       release 2.1's in the bench check on commit FIGURE
+     - open. On release 2.0's RTL the case first fails with ``CTX_STATE``
+       of context 12 reading 0x010D0606 against 0x01050606, count 13 where
+       the frame of 8 gives 5. On release 2.1's RTL it still fails, earlier
+       and in another field, with correction word 26 of context 12 giving
+       freq 0x107248 and drift 0xFE9C6A against 0x10A340 and 0xFFFEDE
+       (``make cases-bench-21`` on commit 7eca0bd)
    * - 50
      - Release 2.0: a DRM+ candidate whose next burst has 1 to 150 cells,
        followed *g* cycles after its last cell by a 512-cell burst. The
@@ -936,8 +961,10 @@ run record under ``runs/``.
        the usual rules (*Saloum-SYNC specification*, Confirmation).
      - bench case ``candidate_failed_next`` (*g* from 0 to 10), at
        ``LANES`` 8 and 24
-     - fixed in release 2.1: fails on release 2.0's RTL and passes on
-       release 2.1's in the bench check on commit FIGURE
+     - fixed in release 2.1. On release 2.0's RTL the case first fails at
+       *g* = 0 with ``unexpected east cell: start 1 context 3 carrier 32``,
+       the failed candidate's symbol rotated and sent east. It passes on
+       release 2.1's RTL (``make cases-bench-21`` on commit 7eca0bd)
    * - 51
      - Release 2.0, 24 lanes: contexts 0 and 1 DRM+ with ``CONTROL.pair``
        set and context 1's copy 600 cycles behind context 0's. The partner
@@ -953,15 +980,17 @@ run record under ``runs/``.
        starts of either branch come before the confirmation
        (*Saloum-SYNC interface*, Acquisition and tracking).
      - bench case ``pair_frame_partner_24`` (``LANES`` 24)
-     - fixed in release 2.1: fails on release 2.0's RTL and passes on
-       release 2.1's in the bench check on commit FIGURE
+     - fixed in release 2.1. On release 2.0's RTL the case first fails at
+       east cell 639, the first of context 1's copy of the confirming
+       symbol, with I/Q 0x0E4C1B9C against 0xE28509E1. It passes on release
+       2.1's RTL (``make cases-bench-21`` on commit 7eca0bd)
    * - 52
      - Release 2.0: an ISDB-Tsb context 2 to 15 that held offset −9 is
        restarted, its frame-start burst is searched with a peak at +18, and
        its next burst has its start cell in the result's own cycle. The
        grant takes the bank's state from before the result, so the bank
        does not wait for the estimate, the first corrected cell leaves
-       FIGURE cycles after the last pilot, and the cells sent as carrier
+       35 cycles after the last pilot, and the cells sent as carrier
        *k* are those received at carrier *k* − 9.
      - serious
      - Release 2.1: a start cell of contexts 2 to 15 in the result's own
@@ -971,16 +1000,20 @@ run record under ``runs/``.
      - bench case ``start_at_result_cycle`` (a burst 2,200 or more cycles
        after the one before), at ``LANES`` 8 and 24, and the pilot latency
        figure
-     - fixed in release 2.1: fails on release 2.0's RTL and passes on
-       release 2.1's in the bench check on commit FIGURE
+     - FIGURE. On release 2.0's RTL the case first fails with
+       ``east symbol 4 starts 35 cycles after its last pilot``, then every
+       cell of it from
+       the old offset. The history of a start in the result's cycle, which
+       the next symbol's estimate needs, is being completed
+       (``result-cycle-history`` in ``signoff/pending``)
    * - 53
      - Release 2.0: the host reads INFO, and ``rst_core_n`` falls 100 to
        260 ns after ``reg_req`` rose, once the core has performed the read,
        for 2 to 6 ``clk_core`` cycles. The core reset clears the held read
        word while the done and ready levels still reach ``clk_reg`` through
-       their synchronizers, so for falls in a window of FIGURE
-       ``clk_core`` cycles ``reg_ack`` rises during the reset with
-       ``reg_rdata`` 0x00000000. The reasons given for the two waived
+       their synchronizers, so for falls from 126 to 204 ns after the
+       request (about ten ``clk_core`` cycles) ``reg_ack`` rises with
+       ``reg_rdata`` 0x00000000, in half of them inside the reset. The reasons given for the two waived
        crossings of ``core_ready`` and the read word do not hold then.
      - moderate
      - Release 2.1: ``reg_ack`` stays low until the core is out of reset,
@@ -989,8 +1022,10 @@ run record under ``runs/``.
        reasons hold under the reset.
      - bench case ``read_near_core_reset`` (0x00000808 at 8 lanes and
        0x00000318 at 24), and sign-off's crossing check
-     - fixed in release 2.1: fails on release 2.0's RTL and passes on
-       release 2.1's in the bench check on commit FIGURE
+     - fixed in release 2.1. On release 2.0's RTL the case first fails with
+       ``read of 002 with a core reset 126.0 ns after the request: expected
+       00000808 under mask ffffffff, got 00000000``, and with
+       ``+max_errors=500`` 36 of its 81 falls fail. It passes on release 2.1's RTL (``make cases-bench-21`` on commit 7eca0bd)
    * - 54
      - Release 2.0: the ECO stage decides from the flow's own extraction
        whether to repair. That extraction scales resistance by ±19% at the
@@ -999,10 +1034,19 @@ run record under ``runs/``.
        scales capacitance by 12%. On run 018's database it read +0.07 ns of
        hold where sign-off read −0.06 ns (commit c739614).
      - moderate
-     - Release 2.1: the repair extraction equals sign-off's, nominal
-       resistance with the technology LEF's vias and capacitance scaled by
-       1.12, as in the project's extraction and view scripts, so the
-       layout is repaired against what sign-off judges.
+     - Release 2.1: one script (``flow/extract.tcl``) extracts for the
+       routing and ECO stages, the parasitics check and the views, with
+       sign-off's rules: nominal resistance with the technology LEF's vias,
+       and capacitance scaled by 1.12 and 0.88. On release 2.0's netlist
+       laid out again by this flow (commit 26f6c4b), the ECO stage reads a
+       worst slack of 0.413 ns for functional setup at the slow corner,
+       0.058 ns for functional hold at the fast corner and 0.225 ns for
+       shift hold at the slow corner, against sign-off's 0.488, 0.082 and
+       0.151 ns. The old extraction read 0.438, 0.028 and 0.158 ns on the
+       same database. The rest of the
+       difference comes from the cell library, because the layout times
+       with the kit's cell Liberty and sign-off with the flow platform's
+       copy of it.
      - the layout of release 2.1 (run FIGURE), whose ECO stage reads
        FIGURE ns of hold where sign-off reads FIGURE ns
      - fixed in release 2.1 (run FIGURE)
