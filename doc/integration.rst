@@ -11,6 +11,47 @@ port behaviour is specified in *Saloum-SYNC interface* and the design in
 *Saloum-SYNC specification*. These notes give what the chip needs at the
 block's boundary.
 
+Release 2.1
+-----------
+
+Release 2.1 mends faults of release 2.0 at the ports, with the same
+outline, ports, supplies, clocks, modes and register map. The host
+programs the block as before. What the chip sees change is this:
+
+* A burst is refused its search for rank only while a context that ranks
+  above its own is waiting, after a burst of its own went unsearched, and
+  its own context has not been passed over. No context's burst is refused
+  twice in a row, so a tuner without a station, or one that never
+  acquires, holds back no other context. Contexts 0 and 1 still rank first
+  when they have a burst to search. An ISDB-Tsb burst of a ruled-out pilot
+  phase is judged at its end and leaves its context not waiting.
+* A burst's end hands its bank on in the cycle in which the end is in the
+  west input register, so a start cell that cuts a burst, or comes a few
+  cycles after it, no longer abandons a running search. A tracked burst
+  that misses its last pilot frees its bank at its end once the host has
+  written its list's entry with the last-entry flag, and at its failed
+  estimate after ``rst_core_n`` until that entry is written again (for
+  bursts of 1 to 8 cells see *Saloum-SYNC design review*, row 45). A
+  rotation of one carrier frees its bank.
+* A DRM+ candidate whose next burst ends without its last pilot is
+  rejected at that end, under the same condition on the flagged entry, so
+  the burst after it is one of a context in acquisition and is searched
+  under the usual rules.
+* The second search of an acquired context waits for a count-0 symbol whose
+  estimate completes, and a count above a lowered ``STD_FRAME`` returns
+  into the frame at the next symbol.
+* The frame of a DRM+ pair partner comes from its burst that started less
+  than 2,048 cycles from the searched burst.
+* A start of contexts 2 to 15 in the cycle of its search result is tracked
+  at the new offset.
+* ``reg_ack`` stays low for the whole core reset, and a request that the
+  core performed before the reset is performed again after it, so a read
+  met by ``rst_core_n`` returns the register's value after the reset.
+
+The layout is built again, and its repair now extracts the routed wires
+by sign-off's rules. The chip takes release 2.1's views and SDC together.
+Pins, views and layout figures: FIGURE.
+
 Release 2.0
 -----------
 
@@ -670,9 +711,10 @@ violation (run 027). Utilization is 52.8% against the requirement of 52%.
 
 The open rows of *Saloum-SYNC design review* are these:
 
-* With all 16 contexts in acquisition and bursts at the 1,024-cycle
-  minimum, acquiring them all takes FIGURE bursts where 48 would do,
-  because searches take turns (row 21).
+* With all 16 DRM+ contexts in acquisition, a peak at every search and
+  bursts at the 1,024-cycle minimum, all are searched once by burst 96 and
+  all acquired by burst 112, where 48 would do, because searches take turns
+  (row 21).
 * A step in the timing slope, such as an FFT window jump, drives
   ``corr_freq`` to its limit for about 25 symbols (row 25).
 * The block is about three times its planned size, 89,087 placed cells
