@@ -918,7 +918,8 @@ west input register, although the burst's last cells are still in the
 vectoring CORDIC. A start cell in that cycle, including one that ends the
 burst, or in any later cycle therefore finds the bank in the state that the
 end leaves: free when the burst is of a context in acquisition and is not
-searched, or ended without its last pilot, searching when its search is
+searched, or ended without a last pilot that the sequencer knows (above),
+searching when its search is
 armed, and rotating or waiting for its estimate otherwise. A burst of a
 context in acquisition whose end comes while a search runs gives its bank
 up at its end, so a start cell right at its end takes that bank and the
