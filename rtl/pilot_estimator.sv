@@ -49,6 +49,7 @@ module pilot_estimator #(
   input  logic [15:0][COPY_BITS-1:0] context_copy,
   input  logic              acquire_valid,
   input  logic [3:0]        acquire_context,
+  input  logic [1:0]        acquire_keep,
   input  logic [1:0][8:0]   standard_first_carrier,
   input  logic [15:0][15:0] context_slope,
   input  logic [15:0]       tmcc_advance,
@@ -472,7 +473,10 @@ module pilot_estimator #(
             walk_active[w]  <= 1'b0;
             history_busy[w] <= 1'b0;
           end
-          if (acquire_valid && acquire_context == walk_context[w]) begin
+          // A walk granted with the acquisition's state keeps its errors, unless it has
+          // already decided to use the history from before the acquisition.
+          if (acquire_valid && acquire_context == walk_context[w]
+              && !(acquire_keep[w] && !(history_decided[w] && history_usable[w]))) begin
             walk_discard[w] <= 1'b1;
           end
           if (ref_valid && ref_walker == 1'(w) && ref_needs_history && !(history_decided[w] && history_queue_valid[w][0])) begin
@@ -710,7 +714,8 @@ module pilot_estimator #(
         end else begin
           if (walk_active[w] && !history_decided[w] && !history_blocked[w]) begin
             history_decided[w] <= 1'b1;
-            history_usable[w]  <= history_valid[walk_context[w]] && history_phase[walk_context[w]] == walk_phase[w] - 2'd1 && !walk_discard[w];
+            history_usable[w]  <= history_valid[walk_context[w]] && history_phase[walk_context[w]] == walk_phase[w] - 2'd1 && !walk_discard[w]
+              && !(acquire_valid && acquire_context == walk_context[w]);
           end
           if (history_read_grant && history_grant_walker == 1'(w)) begin
             history_next[w] <= history_next[w] + 6'd1;

@@ -220,6 +220,7 @@ module saloum_sync #(
   logic        estimator_busy;
   logic        acquire_valid;
   logic [3:0]  acquire_context;
+  logic [1:0]  acquire_keep;
   logic [6:0]  acquire_offset;
   logic        release_valid;
   logic [3:0]  release_context;
@@ -458,6 +459,7 @@ module saloum_sync #(
     .context_copy           (context_copy),
     .acquire_valid          (acquire_valid),
     .acquire_context        (acquire_context),
+    .acquire_keep           (acquire_keep),
     .standard_first_carrier (standard_first_carrier),
     .context_slope          (context_slope),
     .tmcc_advance           (tmcc_advance),
@@ -710,6 +712,7 @@ module saloum_sync #(
     .loops_busy             (loops_busy),
     .acquire_valid          (acquire_valid),
     .acquire_context        (acquire_context),
+    .acquire_keep           (acquire_keep),
     .acquire_offset         (acquire_offset),
     .release_valid          (release_valid),
     .release_context        (release_context),

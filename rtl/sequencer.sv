@@ -68,6 +68,7 @@ module sequencer #(
   input  logic        loops_busy,
   output logic        acquire_valid,
   output logic [3:0]  acquire_context,
+  output logic [1:0]  acquire_keep,
   output logic [6:0]  acquire_offset,
   output logic        release_valid,
   output logic [3:0]  release_context,
@@ -185,6 +186,7 @@ module sequencer #(
   logic [1:0]       bank_run_now;
   logic [1:0][3:0]  bank_recent;
   logic [1:0]       bank_started;
+  logic [1:0]       bank_fresh;
   logic [1:0]       bank_last_known;
   logic [1:0][9:0]  bank_last_pilot;
   logic [1:0]       bank_pilot_seen;
@@ -1002,17 +1004,40 @@ module sequencer #(
     end
   end
 
+  // Bursts granted ahead of their acquisition's event
+  // A start in the result's cycle, or while its context's acquisition waits for its event,
+  // is granted with the new state, so the event marks its bank and the estimator keeps that
+  // walk's pilot errors. A walk granted before the result is discarded at the event.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      bank_fresh <= '0;
+    end else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        if (grant_valid && grant_bank == 1'(bank)) begin
+          bank_fresh[bank] <= start_result
+            || acquire_pending[start_context] && !(issue_acquire && issue_context == start_context);
+        end else if (issue_acquire && issue_context == bank_context[bank]) begin
+          bank_fresh[bank] <= 1'b0;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       acquire_valid <= 1'b0;
       acquire_context <= '0;
       acquire_offset <= '0;
+      acquire_keep <= '0;
       release_valid <= 1'b0;
       release_context <= '0;
     end else begin
       acquire_valid <= issue_acquire;
       acquire_context <= issue_context;
       acquire_offset <= offset[issue_context];
+      for (int bank = 0; bank < 2; bank++) begin
+        acquire_keep[bank] <= bank_fresh[bank] && bank_context[bank] == issue_context;
+      end
       release_valid <= issue_release;
       release_context <= issue_context;
     end
