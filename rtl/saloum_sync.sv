@@ -165,6 +165,7 @@ module saloum_sync #(
   logic        cell_end;
   logic        cell_end_bank;
   logic [3:0]  cell_end_context;
+  logic        cell_start_current;
   logic        cell_end_current;
   logic [1:0][3:0]      list_last_known;
   logic [1:0][3:0][8:0] list_last_carrier;
@@ -442,7 +443,7 @@ module saloum_sync #(
     .take_context           (take_context),
     .take_dropped           (flag_overrun),
     .cell_valid             (cell_valid),
-    .cell_start             (cell_start),
+    .cell_start             (cell_start_current),
     .cell_bank              (cell_bank),
     .cell_bank_next         (cell_bank_next),
     .cell_context           (cell_context),
@@ -496,7 +497,7 @@ module saloum_sync #(
     .clk                    (clk_pilot_region),
     .reset_n                (core_reset_n),
     .cell_valid             (cell_valid),
-    .cell_start             (cell_start),
+    .cell_start             (cell_start_current),
     .cell_bank              (cell_bank),
     .cell_context           (cell_context),
     .context_tracking       (context_tracking),
@@ -692,6 +693,7 @@ module saloum_sync #(
     .cell_carrier           (cell_carrier),
     .cell_end               (cell_end),
     .cell_end_bank          (cell_end_bank),
+    .cell_start_current     (cell_start_current),
     .cell_end_current       (cell_end_current),
     .estimate_valid         (estimate_valid),
     .estimate_bank          (estimate_bank),

@@ -46,6 +46,7 @@ module sequencer #(
   input  logic [8:0]  cell_carrier,
   input  logic        cell_end,
   input  logic        cell_end_bank,
+  output logic        cell_start_current,
   output logic        cell_end_current,
 
   // Estimator and loops
@@ -185,7 +186,6 @@ module sequencer #(
   logic [1:0]       bank_run_later;
   logic [1:0]       bank_run_now;
   logic [1:0][3:0]  bank_recent;
-  logic [1:0]       bank_started;
   logic [1:0]       bank_fresh;
   logic [1:0]       bank_last_known;
   logic [1:0][9:0]  bank_last_pilot;
@@ -292,10 +292,11 @@ module sequencer #(
   // A burst ends at the west edge, eight cycles before its end token leaves the CORDIC. From
   // then on its bank is given up at once if the burst will not be searched, or if it is a
   // tracked burst that missed the cell of its last pilot, which the walk then cannot match.
-  // A tracked burst is given up only once its start cell has left the CORDIC, so the loops
-  // already hold its slot when its failure comes. Cells and end tokens of a bank that leave
-  // the CORDIC within eight cycles of its grant belong to the bank's previous burst
-  // (bank_recent), and no state of the new burst takes them.
+  // Cells, start cells and end tokens of a bank that leave the CORDIC within eight cycles of
+  // its grant belong to the bank's previous burst (bank_recent), and no state of the new
+  // burst takes them. The estimator and the loops see only the filtered start cell, so a
+  // short tracked burst whose bank is granted again before its start cell has left the CORDIC
+  // never takes a loop slot, and its walk fails when the new start cuts it.
   logic [1:0] bank_searched;
   logic [1:0] reader_clear;
   logic [1:0] bank_free;
@@ -337,7 +338,7 @@ module sequencer #(
       bank_tracked[bank] = bank_rotate_wanted[bank] || bank_waiting[bank];
       bank_lost_pilot[bank] = bank_west_end[bank] && bank_tracked[bank] && bank_last_known[bank]
         && !bank_pilot_seen[bank];
-      bank_cut[bank] = bank_lost_pilot[bank] && bank_started[bank];
+      bank_cut[bank] = bank_lost_pilot[bank];
       bank_held[bank] = bank_arriving[bank] || bank_filling[bank] && !bank_unsearched[bank] && !bank_cut[bank]
         || bank_tracked[bank] && !bank_cut[bank];
       bank_searched[bank] = (search_state == SEARCH_ARM || search_state == SEARCH_RUN)
@@ -350,6 +351,7 @@ module sequencer #(
     end
   end
 
+  assign cell_start_current = cell_start && bank_own_cells[cell_bank];
   assign cell_end_current = cell_end && bank_own_end[cell_end_bank];
 
   assign grant_valid = start_request && (|bank_free || |bank_abortable);
@@ -770,7 +772,6 @@ module sequencer #(
       bank_first_carrier <= '0;
       bank_last_carrier <= '0;
       bank_recent <= '0;
-      bank_started <= '0;
       bank_last_known <= '0;
       bank_last_pilot <= '0;
       bank_pilot_seen <= '0;
@@ -778,10 +779,6 @@ module sequencer #(
       for (int bank = 0; bank < 2; bank++) begin
         if (bank_recent[bank] != 4'd0) begin
           bank_recent[bank] <= bank_recent[bank] - 4'd1;
-        end
-
-        if (cell_valid && cell_start && cell_bank == 1'(bank) && bank_own_cells[bank]) begin
-          bank_started[bank] <= 1'b1;
         end
 
         // Cell of the last pilot taken
@@ -867,7 +864,6 @@ module sequencer #(
           bank_ended[bank] <= 1'b0;
           bank_run_later[bank] <= 1'b0;
           bank_recent[bank] <= 4'(CORDIC_LATENCY);
-          bank_started[bank] <= 1'b0;
           bank_last_known[bank] <= list_last_known[start_standard][start_written_count[1:0]];
           bank_last_pilot[bank] <= start_last_pilot;
           bank_pilot_seen[bank] <= {1'b0, start_carrier} == start_last_pilot;

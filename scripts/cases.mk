@@ -83,7 +83,7 @@ CASES_MUTANT_FILE_bank_unsearched := sequencer.sv
 CASES_MUTANT_EDIT_bank_unsearched := s/bank_filling\[bank\] && !bank_unsearched\[bank\] && !bank_cut\[bank\]/bank_filling[bank]/
 CASES_MUTANT_CASE_bank_unsearched := cut_burst_frees_bank
 CASES_MUTANT_FILE_lost_pilot_bank := sequencer.sv
-CASES_MUTANT_EDIT_lost_pilot_bank := s/bank_cut\[bank\] = bank_lost_pilot\[bank\] && bank_started\[bank\];/bank_cut[bank] = 1'"'"'b0;/
+CASES_MUTANT_EDIT_lost_pilot_bank := s/bank_cut\[bank\] = bank_lost_pilot\[bank\];/bank_cut[bank] = 1'"'"'b0;/
 CASES_MUTANT_CASE_lost_pilot_bank := lost_pilot_frees_bank
 CASES_MUTANT_FILE_reader_at_end := sequencer.sv
 CASES_MUTANT_EDIT_reader_at_end := s/bank_arriving\[bank\] = bank_filling\[bank\] && !bank_west_end\[bank\];/bank_arriving[bank] = bank_filling[bank];/
