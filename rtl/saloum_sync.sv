@@ -165,6 +165,7 @@ module saloum_sync #(
   logic        cell_end;
   logic        cell_end_bank;
   logic [3:0]  cell_end_context;
+  logic        cell_start_current;
   logic        cell_end_current;
   logic [1:0][3:0]      list_last_known;
   logic [1:0][3:0][8:0] list_last_carrier;
@@ -220,6 +221,7 @@ module saloum_sync #(
   logic        estimator_busy;
   logic        acquire_valid;
   logic [3:0]  acquire_context;
+  logic [1:0]  acquire_keep;
   logic [6:0]  acquire_offset;
   logic        release_valid;
   logic [3:0]  release_context;
@@ -445,7 +447,7 @@ module saloum_sync #(
     .take_context           (take_context),
     .take_dropped           (flag_overrun),
     .cell_valid             (cell_valid),
-    .cell_start             (cell_start),
+    .cell_start             (cell_start_current),
     .cell_bank              (cell_bank),
     .cell_bank_next         (cell_bank_next),
     .cell_context           (cell_context),
@@ -462,6 +464,7 @@ module saloum_sync #(
     .context_copy           (context_copy),
     .acquire_valid          (acquire_valid),
     .acquire_context        (acquire_context),
+    .acquire_keep           (acquire_keep),
     .standard_first_carrier (standard_first_carrier),
     .context_slope          (context_slope),
     .tmcc_advance           (tmcc_advance),
@@ -498,7 +501,7 @@ module saloum_sync #(
     .clk                    (clk_pilot_region),
     .reset_n                (core_reset_n),
     .cell_valid             (cell_valid),
-    .cell_start             (cell_start),
+    .cell_start             (cell_start_current),
     .cell_bank              (cell_bank),
     .cell_context           (cell_context),
     .context_tracking       (context_tracking),
@@ -698,6 +701,7 @@ module saloum_sync #(
     .cell_carrier           (cell_carrier),
     .cell_end               (cell_end),
     .cell_end_bank          (cell_end_bank),
+    .cell_start_current     (cell_start_current),
     .cell_end_current       (cell_end_current),
     .estimate_valid         (estimate_valid),
     .estimate_bank          (estimate_bank),
@@ -718,6 +722,7 @@ module saloum_sync #(
     .loops_busy             (loops_busy),
     .acquire_valid          (acquire_valid),
     .acquire_context        (acquire_context),
+    .acquire_keep           (acquire_keep),
     .acquire_offset         (acquire_offset),
     .release_valid          (release_valid),
     .release_context        (release_context),

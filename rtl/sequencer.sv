@@ -46,6 +46,7 @@ module sequencer #(
   input  logic [8:0]  cell_carrier,
   input  logic        cell_end,
   input  logic        cell_end_bank,
+  output logic        cell_start_current,
   output logic        cell_end_current,
 
   // Estimator and loops
@@ -68,6 +69,7 @@ module sequencer #(
   input  logic        loops_busy,
   output logic        acquire_valid,
   output logic [3:0]  acquire_context,
+  output logic [1:0]  acquire_keep,
   output logic [6:0]  acquire_offset,
   output logic        release_valid,
   output logic [3:0]  release_context,
@@ -188,7 +190,7 @@ module sequencer #(
   logic [1:0]       bank_run_later;
   logic [1:0]       bank_run_now;
   logic [1:0][3:0]  bank_recent;
-  logic [1:0]       bank_started;
+  logic [1:0]       bank_fresh;
   logic [1:0]       bank_last_known;
   logic [1:0][9:0]  bank_last_pilot;
   logic [1:0]       bank_pilot_seen;
@@ -318,10 +320,11 @@ module sequencer #(
   // A burst ends at the west edge, eight cycles before its end token leaves the CORDIC. From
   // then on its bank is given up at once if the burst will not be searched, or if it is a
   // tracked burst that missed the cell of its last pilot, which the walk then cannot match.
-  // A tracked burst is given up only once its start cell has left the CORDIC, so the loops
-  // already hold its slot when its failure comes. Cells and end tokens of a bank that leave
-  // the CORDIC within eight cycles of its grant belong to the bank's previous burst
-  // (bank_recent), and no state of the new burst takes them.
+  // Cells, start cells and end tokens of a bank that leave the CORDIC within eight cycles of
+  // its grant belong to the bank's previous burst (bank_recent), and no state of the new
+  // burst takes them. The estimator and the loops see only the filtered start cell, so a
+  // short tracked burst whose bank is granted again before its start cell has left the CORDIC
+  // never takes a loop slot, and its walk fails when the new start cuts it.
   logic [1:0] bank_searched;
   logic [1:0] reader_clear;
   logic [1:0] bank_free;
@@ -363,7 +366,7 @@ module sequencer #(
       bank_tracked[bank] = bank_rotate_wanted[bank] || bank_waiting[bank];
       bank_lost_pilot[bank] = bank_west_end[bank] && bank_tracked[bank] && bank_last_known[bank]
         && !bank_pilot_seen[bank];
-      bank_cut[bank] = bank_lost_pilot[bank] && bank_started[bank];
+      bank_cut[bank] = bank_lost_pilot[bank];
       bank_held[bank] = bank_arriving[bank] || bank_filling[bank] && !bank_unsearched[bank] && !bank_cut[bank]
         || bank_tracked[bank] && !bank_cut[bank];
       bank_searched[bank] = (search_state == SEARCH_ARM || search_state == SEARCH_RUN)
@@ -376,6 +379,7 @@ module sequencer #(
     end
   end
 
+  assign cell_start_current = cell_start && bank_own_cells[cell_bank];
   assign cell_end_current = cell_end && bank_own_end[cell_end_bank];
 
   assign grant_valid = start_request && (|bank_free || |bank_abortable);
@@ -807,7 +811,6 @@ module sequencer #(
       bank_first_carrier <= '0;
       bank_last_carrier <= '0;
       bank_recent <= '0;
-      bank_started <= '0;
       bank_last_known <= '0;
       bank_last_pilot <= '0;
       bank_pilot_seen <= '0;
@@ -815,10 +818,6 @@ module sequencer #(
       for (int bank = 0; bank < 2; bank++) begin
         if (bank_recent[bank] != 4'd0) begin
           bank_recent[bank] <= bank_recent[bank] - 4'd1;
-        end
-
-        if (cell_valid && cell_start && cell_bank == 1'(bank) && bank_own_cells[bank]) begin
-          bank_started[bank] <= 1'b1;
         end
 
         // Cell of the last pilot taken
@@ -904,7 +903,6 @@ module sequencer #(
           bank_ended[bank] <= 1'b0;
           bank_run_later[bank] <= 1'b0;
           bank_recent[bank] <= 4'(CORDIC_LATENCY);
-          bank_started[bank] <= 1'b0;
           bank_last_known[bank] <= list_last_known[start_standard][start_written_count[1:0]];
           bank_last_pilot[bank] <= start_last_pilot;
           bank_pilot_seen[bank] <= {1'b0, start_carrier} == start_last_pilot;
@@ -1044,17 +1042,40 @@ module sequencer #(
     end
   end
 
+  // Bursts granted ahead of their acquisition's event
+  // A start in the result's cycle, or while its context's acquisition waits for its event,
+  // is granted with the new state, so the event marks its bank and the estimator keeps that
+  // walk's pilot errors. A walk granted before the result is discarded at the event.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      bank_fresh <= '0;
+    end else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        if (grant_valid && grant_bank == 1'(bank)) begin
+          bank_fresh[bank] <= start_result
+            || acquire_pending[start_context] && !(issue_acquire && issue_context == start_context);
+        end else if (issue_acquire && issue_context == bank_context[bank]) begin
+          bank_fresh[bank] <= 1'b0;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       acquire_valid <= 1'b0;
       acquire_context <= '0;
       acquire_offset <= '0;
+      acquire_keep <= '0;
       release_valid <= 1'b0;
       release_context <= '0;
     end else begin
       acquire_valid <= issue_acquire;
       acquire_context <= issue_context;
       acquire_offset <= offset[issue_context];
+      for (int bank = 0; bank < 2; bank++) begin
+        acquire_keep[bank] <= bank_fresh[bank] && bank_context[bank] == issue_context;
+      end
       release_valid <= issue_release;
       release_context <= issue_context;
     end
