@@ -233,8 +233,8 @@ run record under ``runs/``.
      - Searches take turns in rank order. With 16 DRM+ contexts in
        acquisition, a peak at every search and bursts 1,024 cycles apart,
        all are searched once by burst 96 and all acquired by burst 112,
-       where 48 would do. Release 2.0's rule needed 256 and 272 bursts (the
-       reference model at commit 23d069b). Note that no search is abandoned
+       where 48 would do (``model/test_acquisition.py``). Release 2.0's rule
+       needed 256 and 272 bursts (the reference model at commit 23d069b). Note that no search is abandoned
        at this spacing, since the other bank is always free.
      - minor
      - Release 2.1 shares the searches out by the waiting and passed-over

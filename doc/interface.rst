@@ -436,7 +436,7 @@ bits that a register's row does not list. No register clears on read.
      - CTX_CONFIG
      - RW
      - 0
-     - context c: [0] enable, [1] standard, [2] restart (write 1: back to acquisition; reads 0), [31:16] guard ratio in 2^-16
+     - context c: [0] enable, [1] standard, [2] restart (write 1: back to acquisition; reads 0), [31:16] guard ratio in 2^-16. [1] may change only while [0] is 0 or in a write that sets [2], and the count is then not defined until the context acquires
    * - 0x041 + 4·c
      - CTX_THRESHOLD
      - RW
@@ -513,7 +513,16 @@ burst gets a bank, and so does every counted run with no burst open, at
 its end. The count that follows *c* is (*c* + 1) modulo ``STD_FRAME`` also
 when the host has lowered ``STD_FRAME`` to *c* or below. For example, a
 context at count 10 whose ``STD_FRAME`` is then written to 8 counts its
-next symbol 3. The pilot phase is the count modulo 4. The search tests the
+next symbol 3. Such a write reduces each count of its standard that is at or
+above the new length to its remainder before ``reg_ack`` rises, so from the
+acknowledge on ``CTX_STATE[23:16]`` reads 2 in the example and ``[25:24]``
+follows it. The acknowledge then waits 9 ``clk_core`` cycles for each such
+count, at most 17 of them (16 contexts and a running search), and 9 more
+each time one of them changes in the meantime. A search result or a pair
+partner's follow that falls in the wait is applied after it, and a start
+cell or counted run in the wait is counted with either length, which gives
+the same count once the wait ends. Raising ``STD_FRAME`` or writing 0 adds
+no wait. The pilot phase is the count modulo 4. The search tests the
 64 integer offsets from −32 to +31 on one buffered symbol, each
 in three slope copies. When the best correlation power exceeds
 ``CTX_THRESHOLD``, the context takes that offset as ``d`` and the searched

@@ -1041,10 +1041,10 @@ The table's last two columns come from the reference model
 (``model/test_acquisition.py``, which asserts these rows, at commit
 0f0955d), with the bursts cycling through 16 DRM+ contexts whose threshold
 no peak reaches, 540 cycles a pass and the search armed 10 cycles after
-each burst's last cell. With a peak at every search, the 16 DRM+ contexts
-at 1,024 cycles are all searched once by burst 96 and all acquired by burst
-112, where release 2.0's rule needed 256 and 272 (the model at commit
-23d069b).
+each burst's last cell. With a peak at every search (a frame of one
+symbol), the 16 DRM+ contexts at 1,024 cycles are all searched once by
+burst 96 and all acquired by burst 112, which the same test asserts, where
+release 2.0's rule needed 256 and 272 (the model at commit 23d069b).
 
 A DRM+ context acquires when its frame-start symbol is searched and the
 next symbol confirms the candidate. When every burst of it is searched,

@@ -108,3 +108,36 @@ def test_table_check_fails_on_a_wrong_share():
     assert steady_share(outcome, 96) == 16
     with pytest.raises(AssertionError):
         steady_share([(n % 16, n % 7 == 0) for n in range(192)], 96)
+
+
+# Review row 21: a peak at every search (frame of 1), bursts 1,024 cycles apart
+ROW_21 = (96, 112)
+
+
+def row_21_session():
+    session = Session("row21", 5)
+    session.frame = [1, 16]
+    setup(session, standards=(DRM,))
+    for c in range(16):
+        session.configure_context(c, DRM)
+    session.enable()
+    for c in range(16):
+        session.transmitter(c, DRM, Channel(offset=c % 7 - 3, noise=60)).position = 0
+    return session, session.host_free + 200
+
+
+def test_sixteen_contexts_acquire_by_row_21_figures(exact_timing):
+    session, t = row_21_session()
+    searched = set()
+    all_searched = None
+    for n in range(1200):
+        symbol = session.burst(n % 16, t)
+        if session.block.search is not None and session.block.search.symbol is symbol:
+            searched.add(n % 16)
+        if all_searched is None and len(searched) == 16:
+            all_searched = n + 1
+        if all(session.block.contexts[k].state in (1, 2) for k in range(16)):
+            assert (all_searched, n + 1) == ROW_21
+            return
+        t += 1024
+    pytest.fail("not every context acquired in 1,200 bursts")

@@ -165,21 +165,28 @@ cases-bench-21: check-simulator cases-release
 	  > $(CASES_DIR)/bench_21/release_lanes.f
 	@printf '%s\n' $(CHECK_MODELS) $(RTL_FILES) $(CASES_BENCH) > $(CASES_DIR)/bench_21/working.f
 	@printf '%s\n' $(CHECK_MODELS) $(RTL_FILES) $(CASES_BENCH) $(CASES_LANES_BENCH) > $(CASES_DIR)/bench_21/working_lanes.f
+	@printf '%s\n' +define+MEET_CHECK $(CHECK_MODELS) $(RTL_FILES) $(CASES_BENCH) > $(CASES_DIR)/bench_21/meet.f
 	@status=0; \
 	for name in $(CASES_FIXED_21) $(CASES_LANES_21); do \
 	  top=saloum_sync_tb; lists=; lanes=; \
 	  case " $(CASES_LANES_21) " in *" $$name "*) top=saloum_sync_tb_lanes; lists=_lanes; lanes=", 24 lanes";; esac; \
 	  options=$$($(CASES_OPTIONS) $$name); \
-	  for tree in release working; do \
+	  events=$$(printf '%s\n' $(CASES_MEET) | sed -n "s/^$$name://p"); meet=PASS; \
+	  for tree in release working meet; do \
+	    if [ $$tree = meet ] && [ -z "$$events" ]; then continue; fi; \
 	    log=$(CASES_DIR)/bench_21/$$name.$$tree.log; \
+	    extra=; [ $$tree = meet ] && extra=+meet=$$events; \
 	    $(call SIMULATE_TB,$$top,$(CASES_DIR)/bench_21/$$tree$$lists.f) +cases=tests/cases +only=$$name \
-	      $$options > $$log 2>&1; \
+	      $$options $$extra > $$log 2>&1; \
 	    if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then eval $$tree=PASS; else eval $$tree=FAIL; fi; \
 	  done; \
 	  if [ $$release = FAIL ]; then note="(expected)"; else note="(unexpected)"; status=1; fi; \
-	  echo "case $$name$$lanes: release 2.0 $$release $$note, rtl/ $$working"; \
+	  echo "case $$name$$lanes: release 2.0 $$release $$note, rtl/ $$working$${events:+, meet check $$events $$meet}"; \
 	  [ $$release = FAIL ] && grep -m 2 'MISMATCH\|ERROR:' $(CASES_DIR)/bench_21/$$name.release.log | sed 's/^/  release 2.0: /'; \
 	  [ $$working = PASS ] || status=1; \
+	  if [ $$meet = FAIL ]; then \
+	    echo "  meet check $$events: $$(grep -m 1 'meet check\|BENCH FAIL' $(CASES_DIR)/bench_21/$$name.meet.log)"; status=1; \
+	  fi; \
 	done; \
 	exit $$status
 
