@@ -832,7 +832,7 @@ run record under ``runs/``.
        interface*, Acquisition and tracking).
      - bench cases ``ruled_out_at_end`` (a ruling between start and end)
        and ``restart_clears_mask`` (a restart between *s* + 140 and
-       *s* + 500), at ``LANES`` 8 and 24
+       *s* + 500), at ``LANES`` 8
      - fixed in release 2.1. On release 2.0's RTL ``ruled_out_at_end``
        first fails with ``SEARCH`` reading 0x051 against 0 under mask 0x001,
        because burst 5 is searched, and ``restart_clears_mask`` with
@@ -859,15 +859,15 @@ run record under ``runs/``.
        cycles after the last cell), ``lost_pilot_frees_bank`` (a start 0
        to 8 cycles after a burst of 20 to 400 cells) and
        ``rotating_bank_at_gap`` (a reader 35 to 87 carriers ahead), at
-       ``LANES`` 8 and 24
-     - FIGURE. On release 2.0's RTL ``cut_burst_frees_bank`` first fails
+       ``LANES`` 8
+     - fixed in release 2.1. On release 2.0's RTL ``cut_burst_frees_bank`` first fails
        with ``FLAGS`` reading 0x010 (``search_abandoned``) against 0 after B
        is cut after one cell, ``lost_pilot_frees_bank`` with
        ``SEARCH_LAST`` reading 0x15081063 against 0x29080000, then
        ``FLAGS`` 0x018 against 0x008, and ``rotating_bank_at_gap`` with the
-       same ``SEARCH_LAST`` read. The release of bursts of 1 to 8 cells
-       that end without their last pilot is being completed
-       (``short-lost-pilot`` in ``signoff/pending``)
+       same ``SEARCH_LAST`` read. The three cases pass on release 2.1's
+       RTL (``make cases`` on commit d1f39b0), also with bursts of 1 and 8
+       cells
    * - 46
      - Release 2.0: ``STD_CARRIERS`` with first and last on the same
        carrier, its value after ``rst_core_n`` among them. A tracked
@@ -881,7 +881,7 @@ run record under ``runs/``.
        carrier like any other rotation (*Saloum-SYNC specification*, Bank
        states).
      - bench case ``one_carrier_rotation`` (two one-cell symbols, then two
-       bursts back to back), at ``LANES`` 8 and 24
+       bursts back to back), at ``LANES`` 8
      - fixed in release 2.1. On release 2.0's RTL the case first fails with
        ``FLAGS`` reading 0x001 (overrun) against 0 after *k* = 0, and again
        after every later *k*. It passes on release 2.1's RTL (``make cases-bench-21`` on commit 7eca0bd)
@@ -903,7 +903,7 @@ run record under ``runs/``.
      - bench cases ``silent_context_rank`` (a silent context 2 beside a
        context 10 a search apart, also after one search of the silent
        context) and ``sixteen_without_station`` (every burst searched, by
-       ``SEARCH_LAST[27:24]``), at ``LANES`` 8 and 24; the model's rows
+       ``SEARCH_LAST[27:24]``), at ``LANES`` 8; the model's rows
        for 16 contexts at 1,024 and 2,200 cycles
      - fixed in release 2.1. On release 2.0's RTL ``silent_context_rank``
        first fails with ``SEARCH_LAST`` reading 0 against 0x4A080000 under
@@ -925,7 +925,7 @@ run record under ``runs/``.
        failed estimate frees its bank and a later count-0 symbol is
        searched (*Saloum-SYNC interface*, Acquisition and tracking).
      - bench case ``second_search_failed_estimate`` (a start at carrier 300
-       and an end at carrier 299), at ``LANES`` 8 and 24
+       and an end at carrier 299), at ``LANES`` 8
      - fixed in release 2.1. On release 2.0's RTL the case first fails with
        ``SEARCH`` reading 0x071 against 0 under mask 0x001, a search of the
        cut symbol. It passes on release 2.1's RTL (``make cases-bench-21`` on commit 7eca0bd)
@@ -940,7 +940,7 @@ run record under ``runs/``.
        when the frame length has been lowered to *c* or below
        (*Saloum-SYNC interface*, Acquisition and tracking).
      - bench case ``frame_length_lowered`` (count 10 gives 3 after the
-       write), at ``LANES`` 8 and 24
+       write), at ``LANES`` 8
      - open. On release 2.0's RTL the case first fails with ``CTX_STATE``
        of context 12 reading 0x010D0606 against 0x01050606, count 13 where
        the frame of 8 gives 5. On release 2.1's RTL it still fails, earlier
@@ -960,7 +960,7 @@ run record under ``runs/``.
        that end, is one of a context in acquisition and is searched under
        the usual rules (*Saloum-SYNC specification*, Confirmation).
      - bench case ``candidate_failed_next`` (*g* from 0 to 10), at
-       ``LANES`` 8 and 24
+       ``LANES`` 8
      - fixed in release 2.1. On release 2.0's RTL the case first fails at
        *g* = 0 with ``unexpected east cell: start 1 context 3 carrier 32``,
        the failed candidate's symbol rotated and sent east. It passes on
@@ -998,14 +998,14 @@ run record under ``runs/``.
        gives, and its bank waits for its estimate (*Saloum-SYNC
        specification*, Loop budget).
      - bench case ``start_at_result_cycle`` (a burst 2,200 or more cycles
-       after the one before), at ``LANES`` 8 and 24, and the pilot latency
+       after the one before), at ``LANES`` 8, and the pilot latency
        figure
-     - FIGURE. On release 2.0's RTL the case first fails with
+     - fixed in release 2.1. On release 2.0's RTL the case first fails with
        ``east symbol 4 starts 35 cycles after its last pilot``, then every
        cell of it from
-       the old offset. The history of a start in the result's cycle, which
-       the next symbol's estimate needs, is being completed
-       (``result-cycle-history`` in ``signoff/pending``)
+       the old offset. The case passes on release 2.1's RTL, with the meet
+       check ``start_result:0`` (``make cases`` on commit d1f39b0, and its
+       meet check by ``make cases-bench-21`` on commit 5ee7b9b)
    * - 53
      - Release 2.0: the host reads INFO, and ``rst_core_n`` falls 100 to
        260 ns after ``reg_req`` rose, once the core has performed the read,
