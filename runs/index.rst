@@ -311,3 +311,14 @@ reports unless the record gives sign-off's.
      - n/a
      - 1.214 / 1.210 / 1.171 (synthesized)
      - `029_area_by_unit.rst`
+   * - 030
+     - release 2.1, first routed pass: make signoff on d1f39b0 (every
+       sign-off check but record, which holds release 2.0's figures, and
+       every project check passing)
+     - +0.203 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - 12 tracks over the adjusted capacity
+     - 0
+     - 1.491
+     - `030_first_route.rst`
