@@ -1047,6 +1047,10 @@ run record under ``runs/``.
        difference comes from the cell library, because the layout times
        with the kit's cell Liberty and sign-off with the flow platform's
        copy of it.
-     - the layout of release 2.1 (run FIGURE), whose ECO stage reads
-       FIGURE ns of hold where sign-off reads FIGURE ns
-     - fixed in release 2.1 (run FIGURE)
+     - the layout of release 2.1 (run 030), whose ECO stage reads
+       0.020 ns of functional hold at the fast corner where sign-off reads
+       0.056 ns, 0.069 ns of setup at the slow corner against 0.203 ns,
+       and 0.002 and 0.081 ns of shift hold against 0.051 and 0.170 ns
+     - fixed in release 2.1 (run 030): the ECO stage now reads every
+       figure more pessimistically than sign-off, so it repairs at least
+       what sign-off would fail

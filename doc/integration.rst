@@ -50,7 +50,11 @@ programs the block as before. What the chip sees change is this:
 
 The layout is built again, and its repair now extracts the routed wires
 by sign-off's rules. The chip takes release 2.1's views and SDC together.
-Pins, views and layout figures: FIGURE.
+The block's ports, the 252 pins and the pin plan are those of release 2.0
+(no port of ``rtl/saloum_sync.sv`` changed), and the views' check passed on the first routed layout (run 030,
+``check-views: 8 passed``). The clock's insertion delay is 2.573 ns at the
+slow corner in that run, against 2.482 ns in release 2.0, so a top that
+balanced its tree to release 2.0's views must take the new ones.
 
 Release 2.0
 -----------
