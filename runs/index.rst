@@ -322,3 +322,13 @@ reports unless the record gives sign-off's.
      - 0
      - 1.491
      - `030_first_route.rst`
+   * - 031
+     - release 2.1, record: make signoff with --record on 2eae1f3, run
+       030's layout (SIGNOFF PASS, runs/signoff.csv written)
+     - +0.203 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - as run 030
+     - 0
+     - 1.491
+     - `031_record.rst`
