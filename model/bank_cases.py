@@ -174,6 +174,63 @@ def rotating_bank_at_gap():
     return session.finish(session.host_free + 200), session
 
 
+ABANDON_GAPS = (0, 1, 4, 8)
+
+
+def abandon_in_bank_1():
+    """ISDB-Tsb context 5 tracks at offset -9, context 9 is in acquisition and never finds
+    a peak. A burst T1 of context 5 ends at its last pilot in bank 0 and is followed at once
+    by a burst A of context 9, so A fills bank 1 and is searched there. Once T1's rotation
+    is done, T2 of context 5 also ends at its last pilot in bank 0, and a burst B of context
+    9 starts 0 to 8 idle cycles later. Bank 0 waits for T2's estimate, so B takes bank 1:
+    the search of A is abandoned, FLAGS.search_abandoned is set and B is searched."""
+    name = "abandon_in_bank_1"
+    session = eco_session(name, 178)
+    tmcc_contexts(session, {5: (3, 0, -9)})
+    session.configure_context(5, ISDB, gains=NO_RESEARCH)
+    t = acquire_all(session, {5: None}, session.host_free + 200, rounds=16)
+    t, _ = round_robin(session, [5], t, 3, 1100)
+    session.idle_until(t)
+    session.configure_context(9, ISDB, threshold=NO_PEAK)
+    session.transmitter(9, ISDB, Channel(offset=4, frequency=0.02, noise=60))
+    t = session.host_free + 200
+    keep = STANDARDS[ISDB].last - 9 + 1
+    for gap in ABANDON_GAPS:
+        first = session.burst(5, t, keep=keep)
+        if first is None or first.bank != 0 or first.last_pilot_index is None:
+            raise ValueError(f"{name}: T1 does not end at its last pilot in bank 0")
+        held = session.burst(9, t + keep)
+        search = searched(session, held, name)
+        if held.bank != 1:
+            raise ValueError(f"{name}: A is in bank {held.bank}")
+
+        # T2 once bank 0 is free again, then B behind it
+        start = max(held.end, first.rotation[1] + first.rotation_cells) + 100
+        second = session.burst(5, start, keep=keep)
+        if second is None or second.bank != 0 or session.block.search is not search:
+            raise ValueError(f"{name}: T2 does not take bank 0 under the search of A")
+        late = session.burst(9, start + keep + gap)
+        if late is None or late.bank != 1:
+            raise ValueError(f"{name}: B does not take bank 1")
+        lost = session.block.abandoned_searches
+        if not lost or lost[-1][0] != held.burst:
+            raise ValueError(f"{name}: the search of A is not abandoned")
+        again = searched(session, late, name)
+
+        t = after_search(session, again, name)
+        session.expect(regs.FLAGS)
+        session.write(regs.FLAGS, 0x3F)
+        session.expect(regs.SEARCH_LAST)
+
+        # restart context 9 so that no phase of it stays ruled out
+        session.write(regs.ctx_config(9), session.block.rw[regs.ctx_config(9)] | 4)
+        t = session.host_free + 200
+        t, _ = round_robin(session, [5], t, 1, 1100)
+    session.idle_until(t)
+    final_reads(session, [5, 9])
+    return session.finish(session.host_free + 200), session
+
+
 # Item 3: a rotation of one carrier
 
 ONE_CARRIERS = (0, 1, 250, 464)
@@ -348,6 +405,7 @@ CASES = {
     "cut_burst_frees_bank": cut_burst_frees_bank,
     "lost_pilot_frees_bank": lost_pilot_frees_bank,
     "rotating_bank_at_gap": rotating_bank_at_gap,
+    "abandon_in_bank_1": abandon_in_bank_1,
     "one_carrier_rotation": one_carrier_rotation,
     "candidate_failed_next": candidate_failed_next,
     "start_at_result_cycle": start_at_result_cycle,

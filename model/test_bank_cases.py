@@ -16,6 +16,18 @@ def test_bank_cases_lose_no_search():
                        for op in vectors.host), vectors.name
 
 
+def test_search_in_bank_1_is_abandoned_for_each_gap():
+    vectors, session = bank_cases.abandon_in_bank_1()
+    block = session.block
+    abandoned = [entry[0] for entry in block.abandoned_searches]
+    assert len(abandoned) == len(bank_cases.ABANDON_GAPS)
+    assert all(block.symbols[[s.burst for s in block.symbols].index(b)].bank == 1 for b in abandoned)
+    flags = [op.data for op in vectors.host if op.code == vec.OP_READ and op.address == regs.FLAGS]
+    assert flags[:len(abandoned)] == [regs.FLAG_SEARCH_ABANDONED] * len(abandoned)
+    completed = {entry[0] for entry in block.completed_searches}
+    assert all(b + 2 in completed for b in abandoned)
+
+
 def test_one_carrier_symbols_go_east():
     vectors, session = bank_cases.one_carrier_rotation()
     single = [symbol.first for symbol in vectors.east if len(symbol.cells) == 1]
