@@ -70,7 +70,7 @@
       "+test=acquire_offset +then=slope_drm_plus,slope_drm_minus,slope_drm_between,false_candidate_drm,rule_copy_drm,candidate_failed_next",
       "+test=sram_windows +bank_threshold",
       "+test=timing_slope +then=restart_slope,slope_isdb_plus,slope_isdb_minus,slope_isdb_between,second_search_failed_estimate",
-      "+test=three_bursts +abort_sweep +then=silent_context_rank,sixteen_without_station,cut_burst_frees_bank,rotating_bank_at_gap",
+      "+test=three_bursts +abort_sweep +then=silent_context_rank,sixteen_without_station,cut_burst_frees_bank,rotating_bank_at_gap,abandon_in_bank_1",
       "+test=reset_reg +scan_clock +then=read_near_core_reset",
       "+test=diversity_fade +then=same_context,frame_length_lowered",
       "+test=reset_core +then=run_before_search,run_at_search_result,start_before_result,start_at_result_cycle",

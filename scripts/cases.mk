@@ -101,6 +101,13 @@ CASES_MUTANT_FILE_port_ready := reg_port.sv
 CASES_MUTANT_EDIT_port_ready := s/assign handshake_reset_n = reset_n && (ready_sync || test_mode);/assign handshake_reset_n = reset_n;/
 CASES_MUTANT_CASE_port_ready := read_near_core_reset
 
+# A search in bank 1 that a new burst may abandon, which no other case plays. Release
+# 2.0 abandons it as well, so the case is not among those that must fail there.
+CASES_MUTANTS += abort_bank_1
+CASES_MUTANT_FILE_abort_bank_1 := sequencer.sv
+CASES_MUTANT_EDIT_abort_bank_1 := s/\(bank_abortable\[bank\] = .*\)reader_clear\[bank\];/\1(bank == 0 ? reader_clear[bank] : 1'"'"'b0);/
+CASES_MUTANT_CASE_abort_bank_1 := abandon_in_bank_1
+
 .PHONY: cases cases-bench cases-bench-21 cases-lanes cases-mutants cases-reference cases-release
 
 cases:
