@@ -11,6 +11,51 @@ port behaviour is specified in *Saloum-SYNC interface* and the design in
 *Saloum-SYNC specification*. These notes give what the chip needs at the
 block's boundary.
 
+Release 2.1
+-----------
+
+Release 2.1 mends faults of release 2.0 at the ports, with the same
+outline, ports, supplies, clocks, modes and register map. The host
+programs the block as before. What the chip sees change is this:
+
+* A burst is refused its search for rank only while a context that ranks
+  above its own is waiting, after a burst of its own went unsearched, and
+  its own context has not been passed over. No context's burst is refused
+  twice in a row, so a tuner without a station, or one that never
+  acquires, holds back no other context. Contexts 0 and 1 still rank first
+  when they have a burst to search. An ISDB-Tsb burst of a ruled-out pilot
+  phase is judged at its end and leaves its context not waiting.
+* A burst's end hands its bank on in the cycle in which the end is in the
+  west input register, so a start cell that cuts a burst, or comes a few
+  cycles after it, no longer abandons a running search. A tracked burst
+  that misses its last pilot frees its bank at its end once the host has
+  written its list's entry with the last-entry flag, and at its failed
+  estimate after ``rst_core_n`` until that entry is written again (for
+  bursts of 1 to 8 cells see *Saloum-SYNC design review*, row 45). A
+  rotation of one carrier frees its bank.
+* A DRM+ candidate whose next burst ends without its last pilot is
+  rejected at that end, under the same condition on the flagged entry, so
+  the burst after it is one of a context in acquisition and is searched
+  under the usual rules.
+* The second search of an acquired context waits for a count-0 symbol whose
+  estimate completes, and a count above a lowered ``STD_FRAME`` returns
+  into the frame at the next symbol.
+* The frame of a DRM+ pair partner comes from its burst that started less
+  than 2,048 cycles from the searched burst.
+* A start of contexts 2 to 15 in the cycle of its search result is tracked
+  at the new offset.
+* ``reg_ack`` stays low for the whole core reset, and a request that the
+  core performed before the reset is performed again after it, so a read
+  met by ``rst_core_n`` returns the register's value after the reset.
+
+The layout is built again, and its repair now extracts the routed wires
+by sign-off's rules. The chip takes release 2.1's views and SDC together.
+The block's ports, the 252 pins and the pin plan are those of release 2.0
+(no port of ``rtl/saloum_sync.sv`` changed), and the views' check passed on the first routed layout (run 030,
+``check-views: 8 passed``). The clock's insertion delay is 2.573 ns at the
+slow corner in that run, against 2.482 ns in release 2.0, so a top that
+balanced its tree to release 2.0's views must take the new ones.
+
 Release 2.0
 -----------
 
@@ -606,10 +651,12 @@ arrival at each gate's clock pin at the slow corner.
 
 The views column is ``trunk_report.rst``, timed with the slow SPEF view,
 which OpenROAD extracts from the final DEF. The check column is the
-project's trunk check (``make check-trunk``), which extracts the final
-database with the layout tool and takes the via resistances from the
-technology LEF. Both keep the resistance as extracted and scale the
-capacitance by 1.12 at the slow corner, and the two differ by up to 13 ps.
+project's trunk check (``make check-trunk``), which in run 027 extracted
+the final database with the layout tool and the technology LEF's via
+resistances, and the two differ by up to 13 ps. Both kept the resistance
+as extracted and scaled the capacitance by 1.12 at the slow corner. The
+check, the layout's own timing and the views now take one extraction, the
+one that sign-off makes (``flow/extract.tcl``).
 Every gate arrives within 0.2 ns of its plan in both. The ungated branch
 holds the other 1,417 ``clk_core`` flops, so 9,605 of the 11,022 (87.1%)
 are behind a gate. Release 1.3's taps and figures are in its own commit's
@@ -668,9 +715,10 @@ violation (run 027). Utilization is 52.8% against the requirement of 52%.
 
 The open rows of *Saloum-SYNC design review* are these:
 
-* With all 16 contexts in acquisition and bursts at the 1,024-cycle
-  minimum, acquiring them all takes FIGURE bursts where 48 would do,
-  because searches take turns (row 21).
+* With all 16 DRM+ contexts in acquisition, a peak at every search and
+  bursts at the 1,024-cycle minimum, all are searched once by burst 96 and
+  all acquired by burst 112, where 48 would do, because searches take turns
+  (row 21).
 * A step in the timing slope, such as an FFT window jump, drives
   ``corr_freq`` to its limit for about 25 symbols (row 25).
 * The block is about three times its planned size, 89,087 placed cells

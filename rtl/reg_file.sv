@@ -48,6 +48,10 @@ module reg_file #(
   output logic [1:0][8:0] standard_first_carrier,
   output logic [1:0][8:0] standard_last_carrier,
   output logic [1:0][7:0] standard_frame_length,
+  output logic        frame_length_write,
+  output logic        frame_length_standard,
+  output logic [7:0]  frame_length_value,
+  input  logic        count_reduce_busy,
   output logic [1:0][3:0][31:0] fit_a,
   output logic [1:0][3:0][31:0] fit_b,
   output logic [15:0] context_enable,
@@ -227,7 +231,6 @@ module reg_file #(
       access_address <= '0;
       access_data <= '0;
       host_done <= 1'b0;
-      host_read_data <= '0;
       pattern_host_pending <= 1'b0;
       list_host_pending <= 1'b0;
       window_offered <= 1'b0;
@@ -235,7 +238,7 @@ module reg_file #(
     end else begin
       case (state)
         HOST_IDLE: begin
-          if (host_request_sync) begin
+          if (host_request_sync && !count_reduce_busy) begin
             access_write <= host_write;
             access_address <= host_address;
             access_data <= host_write_data;
@@ -254,11 +257,12 @@ module reg_file #(
           end
         end
 
+        // A write that lowers STD_FRAME is acknowledged once the sequencer has reduced the
+        // counts above the new length, so that the host reads them reduced.
         HOST_REGISTER_READ: begin
           if (!host_request_sync) begin
             state <= HOST_IDLE;
-          end else begin
-            host_read_data <= access_write ? '0 : register_read;
+          end else if (!count_reduce_busy) begin
             host_done <= 1'b1;
             state <= HOST_DONE;
           end
@@ -281,15 +285,6 @@ module reg_file #(
             window_offered <= 1'b0;
             pattern_host_pending <= 1'b0;
             list_host_pending <= 1'b0;
-            if (access_write) begin
-              host_read_data <= '0;
-            end else if (select_pattern) begin
-              host_read_data <= {16'd0, pattern_host_read_data};
-            end else if (select_status) begin
-              host_read_data <= status_host_read_data;
-            end else begin
-              host_read_data <= list_host_read_data;
-            end
             host_done <= host_request_sync;
             state <= host_request_sync ? HOST_DONE : HOST_IDLE;
           end else if (!host_request_sync) begin
@@ -332,6 +327,34 @@ module reg_file #(
 
   assign host_busy = state != HOST_IDLE;
 
+  // Read data for the port
+  // The core reset leaves the word as the last access wrote it, because the port can still be
+  // loading it at the clk_reg edge at which the reset takes effect.
+  logic        read_data_load;
+  logic [31:0] read_data_next;
+
+  assign read_data_load = state == HOST_REGISTER_READ && host_request_sync || state == HOST_WINDOW_ISSUED && window_done;
+
+  always_comb begin
+    if (access_write) begin
+      read_data_next = '0;
+    end else if (state == HOST_REGISTER_READ) begin
+      read_data_next = register_read;
+    end else if (select_pattern) begin
+      read_data_next = {16'd0, pattern_host_read_data};
+    end else if (select_status) begin
+      read_data_next = status_host_read_data;
+    end else begin
+      read_data_next = list_host_read_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_data_load) begin
+      host_read_data <= read_data_next;
+    end
+  end
+
   // Window ports
   assign pattern_host_request = window_offered && select_pattern && host_request_sync;
   assign list_host_request = window_offered && select_list && host_request_sync;
@@ -344,6 +367,10 @@ module reg_file #(
   assign status_host_request = window_offered && select_status && host_request_sync;
   assign status_host_context = context_index;
   assign status_host_word = context_word;
+
+  assign frame_length_write = register_write && select_standard && standard_word == 4'd1;
+  assign frame_length_standard = standard_index;
+  assign frame_length_value = access_data[7:0];
 
   // Global and per-standard registers
   always_ff @(posedge clk or negedge reset_n) begin
@@ -371,7 +398,7 @@ module reg_file #(
         standard_first_carrier[standard_index] <= access_data[8:0];
         standard_last_carrier[standard_index] <= access_data[24:16];
       end
-      if (register_write && select_standard && standard_word == 4'd1) begin
+      if (frame_length_write) begin
         standard_frame_length[standard_index] <= access_data[7:0];
       end
       if (register_write && select_standard && select_fit && !standard_word[0]) begin

@@ -135,6 +135,8 @@ module saloum_sync #(
   logic [8:0]  start_carrier;
   logic        lost_start;
   logic [3:0]  lost_context;
+  logic        drop_end;
+  logic [3:0]  drop_end_context;
   logic        grant_valid;
   logic        grant_bank;
   logic        take_valid;
@@ -163,6 +165,11 @@ module saloum_sync #(
   logic        cell_end;
   logic        cell_end_bank;
   logic [3:0]  cell_end_context;
+  logic        cell_start_current;
+  logic        cell_end_current;
+  logic [1:0][3:0]      list_last_known;
+  logic [1:0][3:0][8:0] list_last_carrier;
+  logic        list_written;
 
   // Bank ports
   logic        search_read;
@@ -214,6 +221,7 @@ module saloum_sync #(
   logic        estimator_busy;
   logic        acquire_valid;
   logic [3:0]  acquire_context;
+  logic [1:0]  acquire_keep;
   logic [6:0]  acquire_offset;
   logic        release_valid;
   logic [3:0]  release_context;
@@ -290,6 +298,10 @@ module saloum_sync #(
   logic [1:0][8:0] standard_first_carrier;
   logic [1:0][8:0] standard_last_carrier;
   logic [1:0][7:0] standard_frame_length;
+  logic        frame_length_write;
+  logic        frame_length_standard;
+  logic [7:0]  frame_length_value;
+  logic        count_reduce_busy;
   logic [1:0][3:0][31:0] fit_a;
   logic [1:0][3:0][31:0] fit_b;
   logic [15:0] context_enable;
@@ -322,6 +334,8 @@ module saloum_sync #(
     .start_carrier    (start_carrier),
     .lost_start       (lost_start),
     .lost_context     (lost_context),
+    .drop_end         (drop_end),
+    .drop_end_context (drop_end_context),
     .grant_valid      (grant_valid),
     .grant_bank       (grant_bank),
     .take_valid       (take_valid),
@@ -433,13 +447,13 @@ module saloum_sync #(
     .take_context           (take_context),
     .take_dropped           (flag_overrun),
     .cell_valid             (cell_valid),
-    .cell_start             (cell_start),
+    .cell_start             (cell_start_current),
     .cell_bank              (cell_bank),
     .cell_bank_next         (cell_bank_next),
     .cell_context           (cell_context),
     .cell_carrier           (cell_carrier),
     .cell_phase             (cell_phase),
-    .cell_end               (cell_end),
+    .cell_end               (cell_end_current),
     .cell_end_bank          (cell_end_bank),
     .cell_end_context       (cell_end_context),
     .context_tracking       (context_tracking),
@@ -450,6 +464,7 @@ module saloum_sync #(
     .context_copy           (context_copy),
     .acquire_valid          (acquire_valid),
     .acquire_context        (acquire_context),
+    .acquire_keep           (acquire_keep),
     .standard_first_carrier (standard_first_carrier),
     .context_slope          (context_slope),
     .tmcc_advance           (tmcc_advance),
@@ -476,14 +491,17 @@ module saloum_sync #(
     .list_host_write_data   (list_host_write_data),
     .list_host_taken        (list_host_taken),
     .list_host_done         (list_host_done),
-    .list_host_read_data    (list_host_read_data)
+    .list_host_read_data    (list_host_read_data),
+    .list_last_known        (list_last_known),
+    .list_last_carrier      (list_last_carrier),
+    .list_written           (list_written)
   );
 
   loop_filters u_loop_filters (
     .clk                    (clk_pilot_region),
     .reset_n                (core_reset_n),
     .cell_valid             (cell_valid),
-    .cell_start             (cell_start),
+    .cell_start             (cell_start_current),
     .cell_bank              (cell_bank),
     .cell_context           (cell_context),
     .context_tracking       (context_tracking),
@@ -565,6 +583,7 @@ module saloum_sync #(
     .clk             (clk_reg_root),
     .reset_n         (reg_reset_n),
     .reset_pin_n     (rst_reg_n),
+    .test_mode       (test_mode),
     .reg_req         (reg_req),
     .reg_we          (reg_we),
     .reg_addr        (reg_addr),
@@ -630,6 +649,10 @@ module saloum_sync #(
     .standard_first_carrier  (standard_first_carrier),
     .standard_last_carrier   (standard_last_carrier),
     .standard_frame_length   (standard_frame_length),
+    .frame_length_write      (frame_length_write),
+    .frame_length_standard   (frame_length_standard),
+    .frame_length_value      (frame_length_value),
+    .count_reduce_busy       (count_reduce_busy),
     .fit_a                   (fit_a),
     .fit_b                   (fit_b),
     .context_enable          (context_enable),
@@ -659,9 +682,13 @@ module saloum_sync #(
     .start_carrier          (start_carrier),
     .lost_start             (lost_start),
     .lost_context           (lost_context),
+    .drop_end               (drop_end),
+    .drop_end_context       (drop_end_context),
     .grant_valid            (grant_valid),
     .grant_bank             (grant_bank),
     .take_valid             (take_valid),
+    .take_bank              (take_bank),
+    .take_carrier           (take_carrier),
     .take_end               (take_end),
     .take_end_bank          (take_end_bank),
     .taken_burst_next       (taken_burst_next),
@@ -674,6 +701,8 @@ module saloum_sync #(
     .cell_carrier           (cell_carrier),
     .cell_end               (cell_end),
     .cell_end_bank          (cell_end_bank),
+    .cell_start_current     (cell_start_current),
+    .cell_end_current       (cell_end_current),
     .estimate_valid         (estimate_valid),
     .estimate_bank          (estimate_bank),
     .estimate_tmcc_valid    (estimate_tmcc_valid),
@@ -682,6 +711,9 @@ module saloum_sync #(
     .estimate_failed_bank   (estimate_failed_bank),
     .estimate_rejected      (estimate_rejected),
     .estimator_busy         (estimator_busy),
+    .list_last_known        (list_last_known),
+    .list_last_carrier      (list_last_carrier),
+    .list_written           (list_written),
     .rotation_valid         (rotation_valid),
     .rotation_bank          (rotation_bank),
     .rotation_context       (rotation_context),
@@ -690,6 +722,7 @@ module saloum_sync #(
     .loops_busy             (loops_busy),
     .acquire_valid          (acquire_valid),
     .acquire_context        (acquire_context),
+    .acquire_keep           (acquire_keep),
     .acquire_offset         (acquire_offset),
     .release_valid          (release_valid),
     .release_context        (release_context),
@@ -728,6 +761,10 @@ module saloum_sync #(
     .standard_first_carrier (standard_first_carrier),
     .standard_last_carrier  (standard_last_carrier),
     .standard_frame_length  (standard_frame_length),
+    .frame_length_write     (frame_length_write),
+    .frame_length_standard  (frame_length_standard),
+    .frame_length_value     (frame_length_value),
+    .count_reduce_busy      (count_reduce_busy),
     .context_enable         (context_enable),
     .context_standard       (context_standard),
     .context_restart        (context_restart),

@@ -3,7 +3,8 @@
 // the new burst's first carrier, or one whose search can be abandoned. A symbol of an
 // acquired context waits for its estimate from the time its first output carrier is written
 // and is then rotated, while a symbol of a context in acquisition is searched once filled if
-// the search is free and no other context in acquisition ranks above it. An ISDB-Tsb context
+// the search is free, unless a waiting context in acquisition ranks above it and its own
+// context was not passed over for rank since its last search. An ISDB-Tsb context
 // takes its frame from the TMCC synchronization word in its own decisions, and its searches
 // skip the pilot phases that gave no peak. A match of the word at another count moves a known
 // frame, and a first match that would change the pilot phase sets one, only once the other
@@ -24,9 +25,13 @@ module sequencer #(
   input  logic [8:0]  start_carrier,
   input  logic        lost_start,
   input  logic [3:0]  lost_context,
+  input  logic        drop_end,
+  input  logic [3:0]  drop_end_context,
   output logic        grant_valid,
   output logic        grant_bank,
   input  logic        take_valid,
+  input  logic        take_bank,
+  input  logic [8:0]  take_carrier,
   input  logic        take_end,
   input  logic        take_end_bank,
   input  logic        taken_burst_next,
@@ -41,6 +46,8 @@ module sequencer #(
   input  logic [8:0]  cell_carrier,
   input  logic        cell_end,
   input  logic        cell_end_bank,
+  output logic        cell_start_current,
+  output logic        cell_end_current,
 
   // Estimator and loops
   input  logic        estimate_valid,
@@ -51,6 +58,9 @@ module sequencer #(
   input  logic        estimate_failed_bank,
   input  logic        estimate_rejected,
   input  logic        estimator_busy,
+  input  logic [1:0][3:0]      list_last_known,
+  input  logic [1:0][3:0][8:0] list_last_carrier,
+  input  logic        list_written,
   input  logic        rotation_valid,
   input  logic        rotation_bank,
   input  logic [3:0]  rotation_context,
@@ -59,6 +69,7 @@ module sequencer #(
   input  logic        loops_busy,
   output logic        acquire_valid,
   output logic [3:0]  acquire_context,
+  output logic [1:0]  acquire_keep,
   output logic [6:0]  acquire_offset,
   output logic        release_valid,
   output logic [3:0]  release_context,
@@ -103,6 +114,10 @@ module sequencer #(
   input  logic [1:0][8:0] standard_first_carrier,
   input  logic [1:0][8:0] standard_last_carrier,
   input  logic [1:0][7:0] standard_frame_length,
+  input  logic        frame_length_write,
+  input  logic        frame_length_standard,
+  input  logic [7:0]  frame_length_value,
+  output logic        count_reduce_busy,
   input  logic [15:0] context_enable,
   input  logic [15:0] context_standard,
   input  logic [15:0] context_restart,
@@ -133,6 +148,10 @@ module sequencer #(
   output logic        core_ready
 );
 
+  // A cell or end token taken into the CORDIC leaves it after a fixed 8 edges. The latency
+  // must follow the stage count of cordic_vector.
+  localparam int CORDIC_LATENCY = 8;
+
   typedef enum logic [1:0] {
     SEARCH_IDLE,
     SEARCH_ARM,
@@ -150,10 +169,11 @@ module sequencer #(
   logic [15:0]      frame_known;
   logic [15:0][3:0] ruled_out;
   logic [15:0]      never_searched;
+  logic [15:0]      waiting;
+  logic [15:0]      passed_over;
   logic [15:0]      acquire_pending;
   logic [15:0]      release_pending;
   logic             pair_latest;
-  logic [1:0]       pair_close;
   logic [11:0]      pair_gap;
 
   // Bank state
@@ -165,11 +185,19 @@ module sequencer #(
   logic [1:0]       bank_superseded;
   logic [1:0][7:0]  bank_count;
   logic [1:0]       bank_count_zero;
-  logic [1:0]       bank_ruled_out;
   logic [1:0]       bank_candidate;
   logic [1:0]       bank_ended;
   logic [1:0]       bank_run_later;
   logic [1:0]       bank_run_now;
+  logic [1:0][3:0]  bank_recent;
+  logic [1:0]       bank_fresh;
+  logic [1:0]       bank_last_known;
+  logic [1:0][9:0]  bank_last_pilot;
+  logic [1:0]       bank_pilot_seen;
+  logic [1:0]       bank_estimated;
+  logic [1:0]       bank_search_owed;
+  logic [1:0][1:0]  bank_owed_later;
+  logic [1:0][2:0]  bank_pair_delta;
 
   // Search state
   search_state_t    search_state;
@@ -182,9 +210,36 @@ module sequencer #(
   logic [COPY_BITS-1:0] last_copy;
   logic             result_new_offset;
 
+  // Symbol counts
+  // Every count is below the length that it counts with, so a wrap at the last count is
+  // exact. Length 0 counts modulo 256.
   function automatic logic [7:0] next_position(input logic [7:0] current, input logic [7:0] length);
-    return current + 8'd1 == length ? 8'd0 : current + 8'd1;
+    return current >= length - 8'd1 ? 8'd0 : current + 8'd1;
   endfunction
+
+  // Counts above a lowered frame length
+  // Slots 0 to 15 are the contexts' counts and slot 16 the running search's count. A slot
+  // that may hold a count at or above a newly lowered length goes on counting with the old
+  // length until its count is replaced by the remainder, one slot at a time.
+  logic [16:0]      reduce_pending;
+  logic [7:0]       reduce_length;
+  logic             reduce_standard;
+  logic [15:0]      position_written;
+  logic             frame_length_lowered;
+  logic [16:0]      reduce_mark;
+  logic             reduce_running;
+  logic [4:0]       reduce_slot;
+  logic [4:0]       reduce_first;
+  logic [2:0]       reduce_step;
+  logic [7:0]       reduce_remainder;
+  logic             reduce_disturbed;
+  logic [7:0]       reduce_divisor;
+  logic [7:0]       reduce_value;
+  logic [8:0]       reduce_trial;
+  logic [7:0]       reduce_next;
+  logic             reduce_slot_written;
+  logic             reduce_done;
+  logic             search_count_written;
 
   // Search order
   // The upper triangle of the recency matrix is kept, one bit for each pair of contexts
@@ -210,6 +265,7 @@ module sequencer #(
 
   logic [15:0] search_due;
   logic [15:0] in_acquisition;
+  logic [15:0] rank_waiting;
   logic [15:0] outranked;
 
   always_comb begin
@@ -221,14 +277,17 @@ module sequencer #(
     end
   end
 
-  // A context is outranked by any other context in acquisition of a higher group (contexts
-  // 0 and 1 first) or of its own group and ahead of it in that group. With the pair bit set,
-  // bit 0 of the pair LFSR alone orders contexts 0 and 1.
+  assign rank_waiting = in_acquisition & waiting;
+
+  // A context is outranked by any other waiting context in acquisition of a higher group
+  // (contexts 0 and 1 first) or of its own group and ahead of it in that group. With the pair
+  // bit set, bit 0 of the pair LFSR alone orders contexts 0 and 1. Only a context with a
+  // burst left unsearched since its last search is waiting, so a silent one outranks nobody.
   always_comb begin
     for (int candidate = 0; candidate < 16; candidate++) begin
       outranked[candidate] = 1'b0;
       for (int other = 0; other < 16; other++) begin
-        if (other != candidate && in_acquisition[other]) begin
+        if (other != candidate && rank_waiting[other]) begin
           if (other < 2 && candidate >= 2) begin
             outranked[candidate] = 1'b1;
           end else if (other < 2 && candidate < 2 && pair_enable) begin
@@ -257,24 +316,71 @@ module sequencer #(
   // with the writer behind. The rotator's position is trusted only while it is issuing
   // reads of that bank, because it still holds an older position between an estimate and
   // the first read of the bank.
+  //
+  // A burst ends at the west edge, eight cycles before its end token leaves the CORDIC. From
+  // then on its bank is given up at once if the burst will not be searched, or if it is a
+  // tracked burst that missed the cell of its last pilot, which the walk then cannot match.
+  // Cells, start cells and end tokens of a bank that leave the CORDIC within eight cycles of
+  // its grant belong to the bank's previous burst (bank_recent), and no state of the new
+  // burst takes them. The estimator and the loops see only the filtered start cell, so a
+  // short tracked burst whose bank is granted again before its start cell has left the CORDIC
+  // never takes a loop slot, and its walk fails when the new start cuts it.
   logic [1:0] bank_searched;
   logic [1:0] reader_clear;
   logic [1:0] bank_free;
   logic [1:0] bank_abortable;
+  logic [1:0] bank_west_end;
+  logic [1:0] bank_arriving;
+  logic [1:0] bank_tracked;
+  logic [1:0] bank_lost_pilot;
+  logic [1:0] bank_cut;
+  logic [1:0] bank_unsearched;
+  logic [1:0] bank_held;
+  logic [1:0] bank_own_cells;
+  logic [1:0] bank_own_end;
+  logic [1:0] bank_end;
+  logic [1:0] bank_failed;
+
+  // Bursts that will not be searched
+  // This follows the search choice at the end token, evaluated in the current cycle.
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      logic [3:0] owner;
+      owner = bank_context[bank];
+      bank_unsearched[bank] = search_state != SEARCH_IDLE || !context_enable[owner]
+        || !(!acquired[owner] && !(bank_standard[bank] && ruled_out[owner][bank_count[bank][1:0]])
+        && !bank_candidate[bank] && (!outranked[owner] || passed_over[owner])
+        || search_due[owner] && bank_count_zero[bank]);
+    end
+  end
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
+      bank_own_cells[bank] = bank_recent[bank] <= 4'd1;
+      bank_own_end[bank] = bank_recent[bank] == 4'd0;
+      bank_end[bank] = cell_end && cell_end_bank == 1'(bank) && bank_own_end[bank]
+        && !(grant_valid && grant_bank == 1'(bank));
+      bank_failed[bank] = estimate_failed && estimate_failed_bank == 1'(bank) && bank_own_end[bank];
+      bank_west_end[bank] = bank_ended[bank] || take_end && take_end_bank == 1'(bank);
+      bank_arriving[bank] = bank_filling[bank] && !bank_west_end[bank];
+      bank_tracked[bank] = bank_rotate_wanted[bank] || bank_waiting[bank];
+      bank_lost_pilot[bank] = bank_west_end[bank] && bank_tracked[bank] && bank_last_known[bank]
+        && !bank_pilot_seen[bank];
+      bank_cut[bank] = bank_lost_pilot[bank];
+      bank_held[bank] = bank_arriving[bank] || bank_filling[bank] && !bank_unsearched[bank] && !bank_cut[bank]
+        || bank_tracked[bank] && !bank_cut[bank];
       bank_searched[bank] = (search_state == SEARCH_ARM || search_state == SEARCH_RUN)
         && search_bank == 1'(bank);
       reader_clear[bank] = !bank_rotating[bank]
         || !bank_rotation_queued[bank] && rotate_read && rotate_read_bank == 1'(bank)
         && rotate_position > start_carrier;
-      bank_free[bank] = !bank_filling[bank] && !bank_rotate_wanted[bank] && !bank_waiting[bank]
-        && !bank_searched[bank] && reader_clear[bank];
-      bank_abortable[bank] = !bank_filling[bank] && !bank_rotate_wanted[bank] && !bank_waiting[bank]
-        && bank_searched[bank] && reader_clear[bank];
+      bank_free[bank] = !bank_held[bank] && !bank_searched[bank] && reader_clear[bank];
+      bank_abortable[bank] = !bank_held[bank] && bank_searched[bank] && reader_clear[bank];
     end
   end
+
+  assign cell_start_current = cell_start && bank_own_cells[cell_bank];
+  assign cell_end_current = cell_end && bank_own_end[cell_end_bank];
 
   assign grant_valid = start_request && (|bank_free || |bank_abortable);
   assign grant_bank = bank_free[0] ? 1'b0 : bank_free[1] ? 1'b1 : !bank_abortable[0];
@@ -311,14 +417,19 @@ module sequencer #(
     end
   end
 
+  logic [7:0] lost_length;
+  logic [7:0] start_length;
+
   assign lost_standard = context_standard[lost_context_local];
-  assign lost_position = next_position(position[lost_context_local], standard_frame_length[lost_standard]);
-  assign lost_position_twice = next_position(lost_position, standard_frame_length[lost_standard]);
+  assign lost_length = reduce_pending[lost_context_local] ? reduce_length : standard_frame_length[lost_standard];
+  assign lost_position = next_position(position[lost_context_local], lost_length);
+  assign lost_position_twice = next_position(lost_position, lost_length);
 
   // A start of the same context in the run's counting cycle came after the run, so it takes
   // the count after the run's. The start enters only through its own context's enable, which
   // arrives from the west edge in this cycle, so the run's side is decoded from local registers.
-  assign start_position = next_position(position[start_context], standard_frame_length[start_standard]);
+  assign start_length = reduce_pending[start_context] ? reduce_length : standard_frame_length[start_standard];
+  assign start_position = next_position(position[start_context], start_length);
 
   always_comb begin
     for (int c = 0; c < 16; c++) begin
@@ -342,24 +453,11 @@ module sequencer #(
     end
   end
 
-  // Fill end and search choice
-  logic       end_context_valid;
-  logic [3:0] end_context;
-  logic       end_wants_search;
-  logic       end_starts_search;
-
-  assign end_context_valid = cell_end && bank_filling[cell_end_bank];
-  assign end_context = bank_context[cell_end_bank];
-  assign end_wants_search = end_context_valid && context_enable[end_context]
-    && (!acquired[end_context] && !bank_ruled_out[cell_end_bank] && !bank_candidate[cell_end_bank]
-    || search_due[end_context] && bank_count_zero[cell_end_bank]);
-  // A confirming search of an acquired context is not ranked against acquisitions.
-  assign end_starts_search = end_wants_search && search_state == SEARCH_IDLE
-    && (acquired[end_context] || !outranked[end_context]);
-
   // The end token trails the next start cell through the CORDIC, so the context's next
   // burst may already have been granted when the search is armed. A run of the context that
   // ended after the burst can have been counted by then too.
+  logic       end_context_valid;
+  logic [3:0] end_context;
   logic       end_later_symbol;
   logic       end_later_run;
   logic [7:0] end_frame_length;
@@ -373,13 +471,77 @@ module sequencer #(
 
   assign end_later_symbol = bank_superseded[cell_end_bank] || start_request && start_context == end_context;
   assign end_later_run = bank_run_later[cell_end_bank] || bank_run_now[cell_end_bank];
-  assign end_frame_length = standard_frame_length[bank_standard[cell_end_bank]];
+  assign end_frame_length = reduce_pending[end_context] ? reduce_length
+    : standard_frame_length[bank_standard[cell_end_bank]];
+
+  // Fill end and search choice
+  // The ruled-out phases are read from the mask at the end, so a ruling, a restart or the
+  // mask's clearing after the start cell all count. A confirming search needs the symbol's
+  // estimate, and one still to come at the end arms the search when it completes.
+  logic       end_ruled_out;
+  logic       end_estimated;
+  logic       end_research;
+  logic       end_research_owed;
+  logic       end_wants_search;
+  logic       end_starts_search;
+  logic       end_refused;
+
+  assign end_context_valid = bank_end[cell_end_bank] && bank_filling[cell_end_bank];
+  assign end_context = bank_context[cell_end_bank];
+  assign end_ruled_out = bank_standard[cell_end_bank] && ruled_out[end_context][bank_count[cell_end_bank][1:0]];
+  assign end_estimated = bank_estimated[cell_end_bank] || estimate_valid && estimate_bank == cell_end_bank;
+  assign end_research = end_context_valid && context_enable[end_context]
+    && search_due[end_context] && bank_count_zero[cell_end_bank];
+  assign end_research_owed = end_research && !end_estimated;
+  assign end_wants_search = end_context_valid && context_enable[end_context]
+    && !acquired[end_context] && !end_ruled_out && !bank_candidate[cell_end_bank]
+    || end_research && end_estimated;
+
+  // A confirming search of an acquired context is not ranked against acquisitions.
+  assign end_starts_search = end_wants_search && search_state == SEARCH_IDLE
+    && (acquired[end_context] || !outranked[end_context] || passed_over[end_context]);
+  assign end_refused = end_wants_search && search_state == SEARCH_IDLE
+    && !acquired[end_context] && outranked[end_context] && !passed_over[end_context];
+
+  // Confirming search armed by its estimate
+  // The bank counts the context's start cells and runs from the burst's end on, so the
+  // search counts on from the searched symbol as one armed at the end does.
+  logic       owed_starts_search;
+  logic [3:0] owed_context;
+  logic [2:0] owed_later;
+  logic [7:0] owed_position;
+  logic       arm_search;
+  logic       arm_bank;
+  logic [3:0] arm_context;
+
+  assign owed_context = bank_context[estimate_bank];
+  assign owed_starts_search = estimate_valid && bank_search_owed[estimate_bank] && !end_starts_search
+    && search_state == SEARCH_IDLE && context_enable[owed_context] && search_due[owed_context];
+  assign owed_later = 3'(bank_owed_later[estimate_bank]) + 3'(start_select[owed_context])
+    + 3'(lost_select[owed_context]);
+
+  logic [7:0] owed_length;
+
+  assign owed_length = reduce_pending[owed_context] ? reduce_length
+    : standard_frame_length[bank_standard[estimate_bank]];
+
+  always_comb begin
+    owed_position = 8'd0;
+    for (int later = 1; later < 6; later++) begin
+      if (owed_later >= 3'(later)) begin
+        owed_position = next_position(owed_position, owed_length);
+      end
+    end
+  end
+  assign arm_search = end_starts_search || owed_starts_search;
+  assign arm_bank = end_starts_search ? cell_end_bank : estimate_bank;
+  assign arm_context = bank_context[arm_bank];
 
   // Search result
   // The result is applied in a cycle after done, from offset comparisons registered at
   // done, to keep the context lookups and the state update in separate cycles. It waits
-  // out a cycle with a grant to context 0 or 1, and the seven cycles after a start of the
-  // searched pair (result_wait). An acquisition search whose context has meanwhile followed
+  // out a cycle with a grant to context 0 or 1, the seven cycles after a start of the
+  // searched pair (result_wait) and a reduction of counts. An acquisition search whose context has meanwhile followed
   // its diversity partner changes nothing.
   logic       result_done;
   logic       result_valid;
@@ -389,10 +551,10 @@ module sequencer #(
   logic [7:0] result_frame_length;
 
   assign result_done = search_done && search_state == SEARCH_RUN;
-  assign result_hold = start_request && start_context < 4'd2 || result_wait != 3'd0;
+  assign result_hold = start_request && start_context < 4'd2 || result_wait != 3'd0 || count_reduce_busy;
   assign result_valid = search_state == SEARCH_APPLY && !result_hold;
   assign result_taken = result_valid && last_found && result_new_offset;
-  assign result_frame_length = standard_frame_length[search_standard];
+  assign result_frame_length = reduce_pending[16] ? reduce_length : standard_frame_length[search_standard];
 
   // DRM+ candidates
   // The estimate of a candidate's next walked symbol confirms it, and a rejected or failed
@@ -408,7 +570,8 @@ module sequencer #(
   always_comb begin
     for (int c = 0; c < 16; c++) begin
       candidate_drop[c] = candidate[c] && (
-        estimate_failed && bank_context[estimate_failed_bank] == 4'(c)
+        estimate_failed && bank_own_end[estimate_failed_bank] && bank_context[estimate_failed_bank] == 4'(c)
+        || take_end && bank_lost_pilot[take_end_bank] && bank_context[take_end_bank] == 4'(c)
         || start_select[c] && !grant_valid
         || lost_select[c]);
     end
@@ -417,10 +580,12 @@ module sequencer #(
   // Pair follow
   // With the pair bit set, the partner of a confirmed branch takes its offset and frame a
   // cycle later, and waits out a cycle in which context 0 or 1 starts or counts a run, so
-  // its count needs no bypass. Bursts of the pair that start less than 2,048 cycles apart
-  // are the two branches of one symbol, so the partner's latest symbol is the confirmed
-  // branch's latest one, the one after it, or the one before it. The partner acquires, so
-  // it also waits out the seven cycles after a start of the pair, as the result does.
+  // its count needs no bypass. It also waits out a reduction of counts. The partner's burst that started less than 2,048 cycles from
+  // the searched one carries the same symbol and becomes its frame position 0, so the
+  // partner's count is the branch's count plus the symbols that the partner counted after
+  // that burst less those that the branch counted after the searched one (follow_delta).
+  // The partner acquires, so it also waits out the seven cycles after a start of the pair,
+  // as the result does.
   logic       follow_pending;
   logic       follow_source;
   logic [2:0] follow_wait;
@@ -428,23 +593,181 @@ module sequencer #(
   logic       follow_valid;
   logic [3:0] partner;
   logic [3:0] source;
-  logic       partner_latest;
-  logic       partner_same_symbol;
   logic [7:0] source_length;
+  logic signed [9:0] partner_sum;
   logic [7:0] partner_position;
+  logic [1:0][2:0] follow_delta;
 
   assign source = {3'd0, follow_source};
   assign partner = {3'd0, !follow_source};
   assign follow_hold = start_request && start_context < 4'd2
     || lost_start_local && lost_context_local < 4'd2
-    || follow_wait != 3'd0;
+    || follow_wait != 3'd0 || count_reduce_busy;
   assign follow_valid = follow_pending && !follow_hold;
   assign source_length = standard_frame_length[1'b0];
-  assign partner_latest = pair_latest == partner[0];
-  assign partner_same_symbol = partner_latest ? pair_close[partner[0]] : pair_close[source[0]];
-  assign partner_position = partner_same_symbol ? position[source]
-    : partner_latest ? next_position(position[source], source_length)
-    : position[source] == 8'd0 ? source_length - 8'd1 : position[source] - 8'd1;
+  assign partner_sum = $signed({2'b00, position[source]}) + 10'(signed'(follow_delta[follow_source]));
+
+  always_comb begin
+    if (source_length == 8'd0) begin
+      partner_position = partner_sum[7:0];
+    end else if (partner_sum < 0) begin
+      partner_position = 8'(partner_sum + $signed({2'b00, source_length}));
+    end else if (partner_sum >= $signed({2'b00, source_length})) begin
+      partner_position = 8'(partner_sum - $signed({2'b00, source_length}));
+    end else begin
+      partner_position = partner_sum[7:0];
+    end
+  end
+
+  // Searched context's count
+  // The result writes the count with this cycle's start or run of the context already in it,
+  // because the result overrides the count update of that cycle.
+  logic [7:0] search_position_next;
+
+  always_comb begin
+    search_position_next = search_position;
+    if (start_of_searched_context && lost_of_searched_context) begin
+      search_position_next = next_position(next_position(search_position, result_frame_length), result_frame_length);
+    end else if (start_of_searched_context || lost_of_searched_context) begin
+      search_position_next = next_position(search_position, result_frame_length);
+    end
+  end
+
+  // State of the starting context as its next cycle holds it
+  // A search result or a candidate drop in the start's own cycle is taken into the grant,
+  // because the estimator reads the context a cycle after the start and the loops eight.
+  logic       start_result;
+  logic       start_result_counts;
+  logic       start_tracked;
+  logic       start_candidate;
+  logic       start_frame_known;
+  logic [6:0] start_offset;
+  logic [7:0] start_written_count;
+  logic [9:0] start_last_pilot;
+
+  assign start_result = result_taken && search_context == start_context;
+  assign start_result_counts = start_result && (!search_standard || !acquired[search_context]);
+  assign start_tracked = (acquired[start_context] || start_result) && !candidate_drop[start_context];
+  assign start_candidate = (candidate[start_context] || start_result && !search_standard)
+    && !candidate_drop[start_context];
+  assign start_frame_known = frame_known[start_context] && !start_result_counts;
+  assign start_offset = start_result ? search_offset : offset[start_context];
+  assign start_written_count = start_result_counts ? search_position_next : start_count;
+  assign start_last_pilot = {1'b0, list_last_carrier[start_standard][start_written_count[1:0]]}
+    + {{3{start_offset[6]}}, start_offset};
+
+  // Abandoned search
+  logic search_abandon;
+
+  assign search_abandon = grant_abort && !result_done;
+
+  // Symbols of the pair after a searched burst
+  // Each bank starts from 0 when the partner started less than 2,048 cycles before its
+  // burst and from -1 otherwise, so that the partner's next symbol is then frame position
+  // 0. It adds each later symbol of the partner and takes off each of its own branch, start
+  // cells and counted runs alike. A search of context 0 or 1 hands its bank's count to the
+  // branch, which goes on counting up to the follow.
+  logic [1:0][1:0] pair_symbols;
+
+  always_comb begin
+    for (int branch = 0; branch < 2; branch++) begin
+      pair_symbols[branch] = 2'(start_select[branch]) + 2'(lost_select[branch]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      bank_pair_delta <= '0;
+      follow_delta <= '0;
+    end else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        if (grant_valid && grant_bank == 1'(bank)) begin
+          bank_pair_delta[bank] <= pair_latest != start_context[0] && !pair_gap[11] ? 3'd0 : 3'h7;
+        end else begin
+          bank_pair_delta[bank] <= bank_pair_delta[bank] + 3'(pair_symbols[!bank_context[bank][0]])
+            - 3'(pair_symbols[bank_context[bank][0]]);
+        end
+      end
+      for (int branch = 0; branch < 2; branch++) begin
+        if (arm_search && arm_context == 4'(branch)) begin
+          follow_delta[branch] <= bank_pair_delta[arm_bank] + 3'(pair_symbols[1 - branch])
+            - 3'(pair_symbols[branch]);
+        end else begin
+          follow_delta[branch] <= follow_delta[branch] + 3'(pair_symbols[1 - branch])
+            - 3'(pair_symbols[branch]);
+        end
+      end
+    end
+  end
+
+  // Search wants of each bank
+  logic [1:0][2:0] owed_later_next;
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      owed_later_next[bank] = 3'(bank_owed_later[bank]) + 3'(start_select[bank_context[bank]])
+        + 3'(lost_select[bank_context[bank]]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      bank_estimated <= '0;
+      bank_search_owed <= '0;
+      bank_owed_later <= '0;
+    end else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        if (estimate_valid && estimate_bank == 1'(bank)) begin
+          bank_estimated[bank] <= 1'b1;
+        end
+        bank_owed_later[bank] <= owed_later_next[bank][2] ? 2'd3 : owed_later_next[bank][1:0];
+        if (end_research_owed && cell_end_bank == 1'(bank)) begin
+          bank_search_owed[bank] <= 1'b1;
+          bank_owed_later[bank] <= 2'(end_later_symbol) + 2'(end_later_run);
+        end
+        if (estimate_valid && estimate_bank == 1'(bank)
+            || estimate_failed && estimate_failed_bank == 1'(bank)) begin
+          bank_search_owed[bank] <= 1'b0;
+        end
+        if (grant_valid && grant_bank == 1'(bank)) begin
+          bank_estimated[bank] <= 1'b0;
+          bank_search_owed[bank] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Search rank
+  // A context is waiting from the end of a burst of it that ended in acquisition without a
+  // search, and passed over from a burst refused for rank, both until a search of it starts
+  // or it enters acquisition again. A search abandoned for its bank leaves its burst
+  // unsearched, so it makes its context waiting too.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      waiting <= '0;
+      passed_over <= '0;
+    end else begin
+      for (int c = 0; c < 16; c++) begin
+        if (arm_search && arm_context == 4'(c)) begin
+          waiting[c] <= 1'b0;
+          passed_over[c] <= 1'b0;
+        end
+        if (in_acquisition[c] && (end_context_valid && end_context == 4'(c) && !end_starts_search
+            && !end_ruled_out
+            || drop_end && drop_end_context == 4'(c)
+            || search_abandon && !search_research && search_context == 4'(c))) begin
+          waiting[c] <= 1'b1;
+        end
+        if (end_refused && end_context == 4'(c)) begin
+          passed_over[c] <= 1'b1;
+        end
+        if (!accept_enable || !context_enable[c] || context_restart[c] || candidate_drop[c]) begin
+          waiting[c] <= 1'b0;
+          passed_over[c] <= 1'b0;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -467,25 +790,6 @@ module sequencer #(
     end
   end
 
-  // Searched context's count
-  // The result writes the count with this cycle's start or run of the context already in it,
-  // because the result overrides the count update of that cycle.
-  logic [7:0] search_position_next;
-
-  always_comb begin
-    search_position_next = search_position;
-    if (start_of_searched_context && lost_of_searched_context) begin
-      search_position_next = next_position(next_position(search_position, result_frame_length), result_frame_length);
-    end else if (start_of_searched_context || lost_of_searched_context) begin
-      search_position_next = next_position(search_position, result_frame_length);
-    end
-  end
-
-  // Abandoned search
-  logic search_abandon;
-
-  assign search_abandon = grant_abort && !result_done;
-
   // Bank state
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -501,21 +805,37 @@ module sequencer #(
       bank_frame <= '0;
       bank_count <= '0;
       bank_count_zero <= '0;
-      bank_ruled_out <= '0;
       bank_candidate <= '0;
       bank_ended <= '0;
       bank_run_later <= '0;
       bank_first_carrier <= '0;
       bank_last_carrier <= '0;
+      bank_recent <= '0;
+      bank_last_known <= '0;
+      bank_last_pilot <= '0;
+      bank_pilot_seen <= '0;
     end else begin
       for (int bank = 0; bank < 2; bank++) begin
-        if (cell_valid && cell_bank == 1'(bank) && bank_filling[bank] && bank_rotate_wanted[bank]
+        if (bank_recent[bank] != 4'd0) begin
+          bank_recent[bank] <= bank_recent[bank] - 4'd1;
+        end
+
+        // Cell of the last pilot taken
+        if (take_valid && take_bank == 1'(bank) && {1'b0, take_carrier} == bank_last_pilot[bank]) begin
+          bank_pilot_seen[bank] <= 1'b1;
+        end
+        if (list_written) begin
+          bank_last_known[bank] <= 1'b0;
+        end
+
+        if (cell_valid && cell_bank == 1'(bank) && bank_own_cells[bank] && bank_filling[bank]
+            && bank_rotate_wanted[bank]
             && $signed({2'b00, cell_carrier}) >= $signed(bank_read_start[bank])) begin
           bank_rotate_wanted[bank] <= 1'b0;
           bank_waiting[bank] <= 1'b1;
         end
 
-        if (cell_end && cell_end_bank == 1'(bank)) begin
+        if (bank_end[bank]) begin
           bank_filling[bank] <= 1'b0;
           if (bank_rotate_wanted[bank]) begin
             bank_rotate_wanted[bank] <= 1'b0;
@@ -526,7 +846,8 @@ module sequencer #(
         // The loops take a symbol only if its context still tracks when the start cell leaves
         // the CORDIC. A restart before that leaves no estimate to come, so the burst goes on
         // as one of a context in acquisition and its bank does not wait.
-        if (cell_valid && cell_start && cell_bank == 1'(bank) && !acquired[bank_context[bank]]) begin
+        if (cell_valid && cell_start && cell_bank == 1'(bank) && bank_own_cells[bank]
+            && !acquired[bank_context[bank]]) begin
           bank_rotate_wanted[bank] <= 1'b0;
           bank_waiting[bank] <= 1'b0;
         end
@@ -543,7 +864,9 @@ module sequencer #(
           end
         end
 
-        if (estimate_failed && estimate_failed_bank == 1'(bank)) begin
+        // A failure of the bank's previous burst, which gave the bank up at its end, comes
+        // within the first cycles after the grant and is not this burst's.
+        if (bank_failed[bank] || bank_cut[bank]) begin
           bank_rotate_wanted[bank] <= 1'b0;
           bank_waiting[bank] <= 1'b0;
         end
@@ -579,16 +902,19 @@ module sequencer #(
           bank_superseded[bank] <= 1'b0;
           bank_ended[bank] <= 1'b0;
           bank_run_later[bank] <= 1'b0;
+          bank_recent[bank] <= 4'(CORDIC_LATENCY);
+          bank_last_known[bank] <= list_last_known[start_standard][start_written_count[1:0]];
+          bank_last_pilot[bank] <= start_last_pilot;
+          bank_pilot_seen[bank] <= {1'b0, start_carrier} == start_last_pilot;
           bank_filling[bank] <= 1'b1;
-          bank_rotate_wanted[bank] <= acquired[start_context];
+          bank_rotate_wanted[bank] <= start_tracked;
           bank_standard[bank] <= start_standard;
           bank_context[bank] <= start_context;
-          bank_offset[bank] <= offset[start_context];
-          bank_frame[bank] <= frame_known[start_context] && start_count == 8'd0;
-          bank_count[bank] <= start_count;
-          bank_count_zero[bank] <= acquired[start_context] && start_count == 8'd0;
-          bank_ruled_out[bank] <= start_standard && ruled_out[start_context][start_count[1:0]];
-          bank_candidate[bank] <= candidate[start_context];
+          bank_offset[bank] <= start_offset;
+          bank_frame[bank] <= start_frame_known && start_written_count == 8'd0;
+          bank_count[bank] <= start_written_count;
+          bank_count_zero[bank] <= start_tracked && start_written_count == 8'd0;
+          bank_candidate[bank] <= start_candidate;
           bank_first_carrier[bank] <= standard_first_carrier[start_standard];
           bank_last_carrier[bank] <= standard_last_carrier[start_standard];
         end
@@ -621,6 +947,9 @@ module sequencer #(
       search_abort <= 1'b0;
 
       search_position <= search_position_next;
+      if (reduce_done && reduce_slot == 5'd16) begin
+        search_position <= reduce_next;
+      end
 
       // The estimator takes a symbol as tracked a cycle after its start and the loops do so eight
       // cycles after it, so an acquisition between the two would leave a loop slot waiting for an
@@ -661,30 +990,32 @@ module sequencer #(
         end
 
         default: begin
-          if (end_starts_search) begin
+          if (arm_search) begin
             search_state <= SEARCH_ARM;
-            search_bank <= cell_end_bank;
-            search_context <= end_context;
-            search_research <= acquired[end_context];
-            search_standard <= bank_standard[cell_end_bank];
-            search_threshold <= context_threshold[end_context];
-            if (end_later_symbol && end_later_run) begin
+            search_bank <= arm_bank;
+            search_context <= arm_context;
+            search_research <= acquired[arm_context];
+            search_standard <= bank_standard[arm_bank];
+            search_threshold <= context_threshold[arm_context];
+            if (end_starts_search && end_later_symbol && end_later_run) begin
               search_position <= next_position(next_position(8'd0, end_frame_length), end_frame_length);
-            end else if (end_later_symbol || end_later_run) begin
+            end else if (end_starts_search && (end_later_symbol || end_later_run)) begin
               search_position <= next_position(8'd0, end_frame_length);
-            end else begin
+            end else if (end_starts_search) begin
               search_position <= 8'd0;
+            end else begin
+              search_position <= owed_position;
             end
-            search_count <= bank_count[cell_end_bank][1:0];
-            if (end_context < 4'd2) begin
+            search_count <= bank_count[arm_bank][1:0];
+            if (arm_context < 4'd2) begin
               pair_lfsr <= {pair_lfsr[0] ^ pair_lfsr[2] ^ pair_lfsr[3] ^ pair_lfsr[5], pair_lfsr[15:1]};
             end
             for (int low = 0; low < 16; low++) begin
               for (int high = low + 1; high < 16; high++) begin
-                if (end_context == 4'(high)) begin
+                if (arm_context == 4'(high)) begin
                   older[pair_index(low, high)] <= 1'b1;
                 end
-                if (end_context == 4'(low)) begin
+                if (arm_context == 4'(low)) begin
                   older[pair_index(low, high)] <= 1'b0;
                 end
               end
@@ -711,17 +1042,40 @@ module sequencer #(
     end
   end
 
+  // Bursts granted ahead of their acquisition's event
+  // A start in the result's cycle, or while its context's acquisition waits for its event,
+  // is granted with the new state, so the event marks its bank and the estimator keeps that
+  // walk's pilot errors. A walk granted before the result is discarded at the event.
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      bank_fresh <= '0;
+    end else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        if (grant_valid && grant_bank == 1'(bank)) begin
+          bank_fresh[bank] <= start_result
+            || acquire_pending[start_context] && !(issue_acquire && issue_context == start_context);
+        end else if (issue_acquire && issue_context == bank_context[bank]) begin
+          bank_fresh[bank] <= 1'b0;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       acquire_valid <= 1'b0;
       acquire_context <= '0;
       acquire_offset <= '0;
+      acquire_keep <= '0;
       release_valid <= 1'b0;
       release_context <= '0;
     end else begin
       acquire_valid <= issue_acquire;
       acquire_context <= issue_context;
       acquire_offset <= offset[issue_context];
+      for (int bank = 0; bank < 2; bank++) begin
+        acquire_keep[bank] <= bank_fresh[bank] && bank_context[bank] == issue_context;
+      end
       release_valid <= issue_release;
       release_context <= issue_context;
     end
@@ -769,7 +1123,8 @@ module sequencer #(
   assign decision_word = {tmcc_word[decision_context], estimate_tmcc_bit};
   assign decision_run = tmcc_run[decision_context] == 5'd16 ? 5'd16 : tmcc_run[decision_context] + 5'd1;
   assign decision_count = bank_count[estimate_bank];
-  assign decision_frame_length = standard_frame_length[bank_standard[estimate_bank]];
+  assign decision_frame_length = reduce_pending[decision_context] ? reduce_length
+    : standard_frame_length[bank_standard[estimate_bank]];
 
   // A match on count 16 (modulo the frame) confirms a known frame. A first frame that moves the
   // count by a multiple of 4 keeps the searched pilot phase and is taken at once. Any other
@@ -857,8 +1212,13 @@ module sequencer #(
       end
 
       // Symbols that give no decision
-      if (estimate_failed) begin
+      if (estimate_failed && bank_own_end[estimate_failed_bank]) begin
         tmcc_run[bank_context[estimate_failed_bank]] <= '0;
+      end
+      for (int bank = 0; bank < 2; bank++) begin
+        if (take_end && take_end_bank == 1'(bank) && bank_lost_pilot[bank]) begin
+          tmcc_run[bank_context[bank]] <= '0;
+        end
       end
       if (start_request && !grant_valid) begin
         tmcc_run[start_context] <= '0;
@@ -890,6 +1250,96 @@ module sequencer #(
     end
   end
 
+  // Reduction of counts
+  // A write that lowers STD_FRAME marks every count of the standard that may be at or above
+  // the new length, the search's count included. The marked slots are reduced one at a time
+  // by a restoring division over eight cycles, from the live count, and the remainder is
+  // written only if the count did not change meanwhile, else the slot is tried again.
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      position_written[c] = start_select[c] || lost_select[c]
+        || frame_apply && frame_context == 4'(c)
+        || result_taken && search_context == 4'(c) && (!search_standard || !acquired[search_context])
+        || follow_valid && partner == 4'(c);
+    end
+  end
+
+  assign search_count_written = start_of_searched_context || lost_of_searched_context || arm_search;
+
+  assign frame_length_lowered = frame_length_value != 8'd0
+    && (standard_frame_length[frame_length_standard] == 8'd0
+    || frame_length_value < standard_frame_length[frame_length_standard]);
+
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      reduce_mark[c] = context_standard[c] == frame_length_standard
+        && (position[c] >= frame_length_value || position_written[c]
+        || frame_pending && frame_context == 4'(c));
+    end
+    reduce_mark[16] = search_state != SEARCH_IDLE && search_standard == frame_length_standard
+      || arm_search && bank_standard[arm_bank] == frame_length_standard;
+  end
+
+  always_comb begin
+    reduce_first = 5'd0;
+    for (int slot = 16; slot >= 0; slot--) begin
+      if (reduce_pending[slot]) begin
+        reduce_first = 5'(slot);
+      end
+    end
+  end
+
+  assign reduce_divisor = standard_frame_length[reduce_standard];
+  assign reduce_value = reduce_slot[4] ? search_position : position[reduce_slot[3:0]];
+  assign reduce_trial = {reduce_remainder, reduce_value[reduce_step]};
+  assign reduce_next = reduce_trial >= {1'b0, reduce_divisor} ? 8'(reduce_trial - {1'b0, reduce_divisor})
+    : reduce_trial[7:0];
+  assign reduce_slot_written = reduce_slot[4] ? search_count_written : position_written[reduce_slot[3:0]]
+    || frame_pending && frame_context == reduce_slot[3:0];
+  assign reduce_done = reduce_running && reduce_step == 3'd0 && !reduce_disturbed && !reduce_slot_written;
+  assign count_reduce_busy = |reduce_pending;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      reduce_pending <= '0;
+      reduce_length <= '0;
+      reduce_standard <= 1'b0;
+      reduce_running <= 1'b0;
+      reduce_slot <= '0;
+      reduce_step <= '0;
+      reduce_remainder <= '0;
+      reduce_disturbed <= 1'b0;
+    end else begin
+      if (frame_length_write && frame_length_lowered) begin
+        reduce_pending <= reduce_mark;
+        reduce_length <= standard_frame_length[frame_length_standard];
+        reduce_standard <= frame_length_standard;
+      end else begin
+        if (reduce_done) begin
+          reduce_pending[reduce_slot] <= 1'b0;
+        end
+        if (arm_search) begin
+          reduce_pending[16] <= reduce_pending[arm_context];
+        end
+      end
+
+      if (reduce_running) begin
+        reduce_remainder <= reduce_next;
+        reduce_disturbed <= reduce_disturbed || reduce_slot_written;
+        reduce_step <= reduce_step - 3'd1;
+        if (reduce_step == 3'd0) begin
+          reduce_running <= 1'b0;
+        end
+      end else if (|reduce_pending) begin
+        reduce_running <= 1'b1;
+        reduce_slot <= reduce_first;
+        reduce_step <= 3'd7;
+        reduce_remainder <= '0;
+        reduce_disturbed <= 1'b0;
+      end
+    end
+  end
+
   // Context state
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -904,7 +1354,6 @@ module sequencer #(
       acquire_pending <= '0;
       release_pending <= '0;
       pair_latest <= 1'b0;
-      pair_close <= '0;
       pair_gap <= 12'h800;
       recounted <= '0;
     end else begin
@@ -921,6 +1370,9 @@ module sequencer #(
       // A counted run with no burst open counts as such a burst, and a start of the run's
       // context in the same cycle takes both counts.
       for (int c = 0; c < 16; c++) begin
+        if (reduce_done && reduce_slot == 5'(c)) begin
+          position[c] <= reduce_next;
+        end
         if (start_select[c] && lost_before_start) begin
           position[c] <= lost_position_twice;
         end else if (start_select[c]) begin
@@ -939,15 +1391,14 @@ module sequencer #(
       end
       if (start_request && start_context < 4'd2) begin
         pair_latest <= start_context[0];
-        pair_close[start_context[0]] <= !pair_gap[11] && pair_latest != start_context[0];
         pair_gap <= '0;
       end else if (!pair_gap[11]) begin
         pair_gap <= pair_gap + 12'd1;
       end
 
       // Searched since entering acquisition
-      if (end_starts_search) begin
-        never_searched[end_context] <= 1'b0;
+      if (arm_search) begin
+        never_searched[arm_context] <= 1'b0;
       end
 
       // Search outcome
@@ -1082,10 +1533,7 @@ module sequencer #(
   assign search_last = {3'(last_copy), last_found, last_context, 3'd0, last_search_passes, last_search_cycles};
 
   // Cells in the CORDIC
-  // A cell or end token taken into the CORDIC leaves it after a fixed 8 edges, so a count
-  // loaded at each take is nonzero exactly while the CORDIC holds one. The latency must
-  // follow the stage count of cordic_vector.
-  localparam int CORDIC_LATENCY = 8;
+  // A count loaded at each take is nonzero exactly while the CORDIC holds a cell or token.
 
   logic       cordic_entry;
   logic [3:0] cordic_remaining;
@@ -1195,13 +1643,15 @@ module sequencer #(
   // values can show reset_n high before the reset has acted.
   always @(posedge clk) begin
     if (reset_n && reset_pin_n) begin
-      grant_of_free_bank: assert (!grant_valid
-        || !bank_filling[grant_bank] && !bank_waiting[grant_bank] && !bank_rotate_wanted[grant_bank]);
+      grant_of_free_bank: assert (!grant_valid || !bank_arriving[grant_bank]
+        && (bank_cut[grant_bank] || !bank_waiting[grant_bank] && !bank_rotate_wanted[grant_bank]));
+      estimate_of_held_bank: assert (!rotation_valid
+        || bank_waiting[rotation_bank] || bank_rotate_wanted[rotation_bank]);
       one_search: assert (!search_start || !search_busy);
       search_not_written: assert (!(|(bank_searched & bank_filling)));
       one_event: assert (!(acquire_valid && release_valid));
       foreground_first: assert (!end_starts_search || acquired[end_context] || end_context < 4'd2
-        || !(in_acquisition[0] || in_acquisition[1]));
+        || passed_over[end_context] || !(rank_waiting[0] || rank_waiting[1]));
       estimate_of_bank_context: assert (!rotation_valid || rotation_context == bank_context[rotation_bank]);
       cordic_exit_counted: assert (!(cell_valid || cell_end) || cordic_busy);
       frame_of_tracking_context: assert (!frame_apply || acquired[frame_context]);
@@ -1216,7 +1666,8 @@ module sequencer #(
 
   untracked_symbol_not_waited: assert property (
     @(posedge clk) disable iff (!reset_n || !reset_pin_n)
-      cell_valid && cell_start && !acquired[bank_context[cell_bank]]
+      cell_valid && cell_start && bank_own_cells[cell_bank] && !acquired[bank_context[cell_bank]]
+      && !(grant_valid && grant_bank == cell_bank)
       |=> !bank_rotate_wanted[$past(cell_bank)] && !bank_waiting[$past(cell_bank)]
   );
 

@@ -1,7 +1,7 @@
-# Bench cases of release 2.0 on release 1.3's RTL and on the working RTL
+# Bench cases of releases 2.0 and 2.1 on the RTL of the release before and on the working RTL
 # Each case runs alone (+only=NAME) with the testbench and vectors of this tree and
-# the options of its entry in design.json, once on the RTL of release 1.3, taken
-# from git, and once on rtl/. A case must fail on release 1.3 and pass on rtl/. A
+# the options of its entry in design.json, once on the RTL of the release before, taken
+# from git, and once on rtl/. A case must fail on the release before and pass on rtl/. A
 # guard is a case of release 1.2 that release 1.3 already passes, so it must pass
 # on both. A case of CASES_MEET (NAME:KIND:D) also runs rtl/ with the bench's meet
 # check, which fails it unless its two events met as planned.
@@ -20,6 +20,18 @@ CASES_MEET := order_run_first:run_move:-1 order_same_cycle:run_move:0 order_move
   run_meets_start:run_start:0 run_before_search:run_search:1 run_at_search_result:result_run:0 \
   restart_in_decision:restart_decision:0 restart_at_start:start_restart:2 restart_in_match:restart_decision:0 \
   start_before_result:start_result:8
+
+# Cases of release 2.1 on release 2.0's RTL. Those of CASES_LANES_21 are written with
+# --lanes 24 and run on 24-lane builds of both RTLs, through the bench's lane wrapper.
+CASES_RELEASE_COMMIT := bf5e393
+CASES_RELEASE_DIR := $(CASES_DIR)/release_2.0
+CASES_FIXED_21 += ruled_out_at_end restart_clears_mask silent_context_rank sixteen_without_station \
+  second_search_failed_estimate frame_length_lowered
+CASES_LANES_21 += pair_frame_partner_24
+CASES_LANES_BENCH := tb/saloum_sync_tb_lanes.sv
+CASES_FIXED_21 += cut_burst_frees_bank lost_pilot_frees_bank rotating_bank_at_gap one_carrier_rotation
+CASES_FIXED_21 += candidate_failed_next start_at_result_cycle read_near_core_reset
+CASES_MEET += start_at_result_cycle:start_result:0
 
 # Options of a case, from the design.json entry that plays it, without +test and +then
 CASES_OPTIONS = python3 -c 'import json, sys; entries = [e.split() for e in json.load(open("design.json"))["bench"]["plusargs"]]; \
@@ -53,11 +65,55 @@ CASES_MUTANT_FILE_reject_bank := pilot_estimator.sv
 CASES_MUTANT_EDIT_reject_bank := s/rejected\[fit1_walker\] = !fit1_broken;/if (!fit1_walker) rejected[0] = !fit1_broken;/
 CASES_MUTANT_CASE_reject_bank := rule_copy_drm
 
-.PHONY: cases cases-bench cases-mutants cases-reference
+# Mutants of the release 2.1 ranking and second search, one line each
+CASES_MUTANTS += rank_silent rank_passed_over research_estimate
+CASES_MUTANT_FILE_rank_silent := sequencer.sv
+CASES_MUTANT_EDIT_rank_silent := s/assign rank_waiting = in_acquisition & waiting;/assign rank_waiting = in_acquisition;/
+CASES_MUTANT_CASE_rank_silent := silent_context_rank
+CASES_MUTANT_FILE_rank_passed_over := sequencer.sv
+CASES_MUTANT_EDIT_rank_passed_over := s/ || !outranked\[end_context\] || passed_over\[end_context\]);/ || !outranked[end_context]);/
+CASES_MUTANT_CASE_rank_passed_over := workload
+CASES_MUTANT_FILE_research_estimate := sequencer.sv
+CASES_MUTANT_EDIT_research_estimate := s/    || end_research && end_estimated;/    || end_research;/
+CASES_MUTANT_CASE_research_estimate := second_search_failed_estimate
+
+# Mutants of the release 2.1 mends that undo one of them in a single line
+CASES_MUTANTS += bank_unsearched lost_pilot_bank reader_at_end one_cell_done candidate_at_end start_result_state port_ready
+CASES_MUTANT_FILE_bank_unsearched := sequencer.sv
+CASES_MUTANT_EDIT_bank_unsearched := s/bank_filling\[bank\] && !bank_unsearched\[bank\] && !bank_cut\[bank\]/bank_filling[bank]/
+CASES_MUTANT_CASE_bank_unsearched := cut_burst_frees_bank
+CASES_MUTANT_FILE_lost_pilot_bank := sequencer.sv
+CASES_MUTANT_EDIT_lost_pilot_bank := s/bank_cut\[bank\] = bank_lost_pilot\[bank\];/bank_cut[bank] = 1'"'"'b0;/
+CASES_MUTANT_CASE_lost_pilot_bank := lost_pilot_frees_bank
+CASES_MUTANT_FILE_reader_at_end := sequencer.sv
+CASES_MUTANT_EDIT_reader_at_end := s/bank_arriving\[bank\] = bank_filling\[bank\] && !bank_west_end\[bank\];/bank_arriving[bank] = bank_filling[bank];/
+CASES_MUTANT_CASE_reader_at_end := rotating_bank_at_gap
+CASES_MUTANT_FILE_one_cell_done := rotator.sv
+CASES_MUTANT_EDIT_one_cell_done := s/(started || pop_last)) begin/started) begin/
+CASES_MUTANT_CASE_one_cell_done := one_carrier_rotation
+CASES_MUTANT_FILE_candidate_at_end := sequencer.sv
+CASES_MUTANT_EDIT_candidate_at_end := s/|| take_end && bank_lost_pilot\[take_end_bank\] && bank_context\[take_end_bank\] == 4'"'"'(c)//
+CASES_MUTANT_CASE_candidate_at_end := candidate_failed_next
+CASES_MUTANT_FILE_start_result_state := sequencer.sv
+CASES_MUTANT_EDIT_start_result_state := s/assign start_result = result_taken && search_context == start_context;/assign start_result = 1'"'"'b0;/
+CASES_MUTANT_CASE_start_result_state := start_at_result_cycle
+CASES_MUTANT_FILE_port_ready := reg_port.sv
+CASES_MUTANT_EDIT_port_ready := s/assign handshake_reset_n = reset_n && (ready_sync || test_mode);/assign handshake_reset_n = reset_n;/
+CASES_MUTANT_CASE_port_ready := read_near_core_reset
+
+# A search in bank 1 that a new burst may abandon, which no other case plays. Release
+# 2.0 abandons it as well, so the case is not among those that must fail there.
+CASES_MUTANTS += abort_bank_1
+CASES_MUTANT_FILE_abort_bank_1 := sequencer.sv
+CASES_MUTANT_EDIT_abort_bank_1 := s/\(bank_abortable\[bank\] = .*\)reader_clear\[bank\];/\1(bank == 0 ? reader_clear[bank] : 1'"'"'b0);/
+CASES_MUTANT_CASE_abort_bank_1 := abandon_in_bank_1
+
+.PHONY: cases cases-bench cases-bench-21 cases-lanes cases-mutants cases-reference cases-release
 
 cases:
 	@status=0; \
 	$(MAKE) --no-print-directory cases-bench || status=1; \
+	$(MAKE) --no-print-directory cases-bench-21 || status=1; \
 	$(MAKE) --no-print-directory cases-mutants || status=1; \
 	exit $$status
 
@@ -66,6 +122,12 @@ cases-reference:
 	@rm -rf $(CASES_REFERENCE_DIR)
 	@mkdir -p $(CASES_REFERENCE_DIR)
 	git archive $(CASES_REFERENCE_COMMIT) rtl design.json | tar -x -C $(CASES_REFERENCE_DIR)
+
+# Release 2.0's RTL, with the file list of its own design file
+cases-release:
+	@rm -rf $(CASES_RELEASE_DIR)
+	@mkdir -p $(CASES_RELEASE_DIR)
+	git archive $(CASES_RELEASE_COMMIT) rtl design.json | tar -x -C $(CASES_RELEASE_DIR)
 
 # A run passes when its log ends the bench with BENCH PASS.
 cases-bench: check-simulator cases-reference
@@ -98,6 +160,56 @@ cases-bench: check-simulator cases-reference
 	  esac; \
 	  if [ $$meet = FAIL ]; then \
 	    echo "  meet check $$events: $$(grep -m 1 'meet check\|BENCH FAIL' $(CASES_DIR)/bench/$$name.meet.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+cases-bench-21: check-simulator cases-release
+	@mkdir -p $(CASES_DIR)/bench_21
+	@files=$$(cd $(CASES_RELEASE_DIR) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'); \
+	printf '%s\n' $(CHECK_MODELS) $$(printf '$(CASES_RELEASE_DIR)/%s\n' $$files) $(CASES_BENCH) > $(CASES_DIR)/bench_21/release.f; \
+	printf '%s\n' $(CHECK_MODELS) $$(printf '$(CASES_RELEASE_DIR)/%s\n' $$files) $(CASES_BENCH) $(CASES_LANES_BENCH) \
+	  > $(CASES_DIR)/bench_21/release_lanes.f
+	@printf '%s\n' $(CHECK_MODELS) $(RTL_FILES) $(CASES_BENCH) > $(CASES_DIR)/bench_21/working.f
+	@printf '%s\n' $(CHECK_MODELS) $(RTL_FILES) $(CASES_BENCH) $(CASES_LANES_BENCH) > $(CASES_DIR)/bench_21/working_lanes.f
+	@printf '%s\n' +define+MEET_CHECK $(CHECK_MODELS) $(RTL_FILES) $(CASES_BENCH) > $(CASES_DIR)/bench_21/meet.f
+	@status=0; \
+	for name in $(CASES_FIXED_21) $(CASES_LANES_21); do \
+	  top=saloum_sync_tb; lists=; lanes=; \
+	  case " $(CASES_LANES_21) " in *" $$name "*) top=saloum_sync_tb_lanes; lists=_lanes; lanes=", 24 lanes";; esac; \
+	  options=$$($(CASES_OPTIONS) $$name); \
+	  events=$$(printf '%s\n' $(CASES_MEET) | sed -n "s/^$$name://p"); meet=PASS; \
+	  for tree in release working meet; do \
+	    if [ $$tree = meet ] && [ -z "$$events" ]; then continue; fi; \
+	    log=$(CASES_DIR)/bench_21/$$name.$$tree.log; \
+	    extra=; [ $$tree = meet ] && extra=+meet=$$events; \
+	    $(call SIMULATE_TB,$$top,$(CASES_DIR)/bench_21/$$tree$$lists.f) +cases=tests/cases +only=$$name \
+	      $$options $$extra > $$log 2>&1; \
+	    if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then eval $$tree=PASS; else eval $$tree=FAIL; fi; \
+	  done; \
+	  if [ $$release = FAIL ]; then note="(expected)"; else note="(unexpected)"; status=1; fi; \
+	  echo "case $$name$$lanes: release 2.0 $$release $$note, rtl/ $$working$${events:+, meet check $$events $$meet}"; \
+	  [ $$release = FAIL ] && grep -m 2 'MISMATCH\|ERROR:' $(CASES_DIR)/bench_21/$$name.release.log | sed 's/^/  release 2.0: /'; \
+	  [ $$working = PASS ] || status=1; \
+	  if [ $$meet = FAIL ]; then \
+	    echo "  meet check $$events: $$(grep -m 1 'meet check\|BENCH FAIL' $(CASES_DIR)/bench_21/$$name.meet.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# The 24-lane cases on rtl/ alone, which needs no history and so runs in CI
+cases-lanes: check-simulator
+	@mkdir -p $(CASES_DIR)/lanes
+	@printf '%s\n' $(CHECK_MODELS) $(RTL_FILES) $(CASES_BENCH) $(CASES_LANES_BENCH) > $(CASES_DIR)/lanes/working.f
+	@status=0; \
+	for name in $(CASES_LANES_21); do \
+	  log=$(CASES_DIR)/lanes/$$name.log; \
+	  if [ ! -f tests/cases/$$name/run.hex ]; then echo "case $$name: no vectors"; status=1; continue; fi; \
+	  $(call SIMULATE_TB,saloum_sync_tb_lanes,$(CASES_DIR)/lanes/working.f) +cases=tests/cases +only=$$name > $$log 2>&1; \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "case $$name, 24 lanes: rtl/ PASS"; \
+	  else \
+	    echo "case $$name, 24 lanes: rtl/ FAIL: $$(grep -m 1 'MISMATCH\|ERROR:\|error' $$log)"; status=1; \
 	  fi; \
 	done; \
 	exit $$status
