@@ -12,11 +12,12 @@ import registers as regs  # noqa: E402
 import saloum_model  # noqa: E402
 import vectors as vec  # noqa: E402
 from block import SEARCH_PASS  # noqa: E402
-from cases import RUNS, acquire_all, eco_session, final_reads, round_robin, tmcc_contexts  # noqa: E402
+from cases import (RUNS, acquire_all, at_24_lanes, eco_session, final_reads, round_robin,  # noqa: E402
+                   tmcc_contexts)
 from session import Session, gains_word  # noqa: E402
 from standards import DRM, ISDB, STANDARDS  # noqa: E402
 from stimulus import Channel  # noqa: E402
-from timing_cases import ARM_TO_RESULT, LAST_CELL_TO_ARM  # noqa: E402
+from timing_cases import ARM_TO_RESULT_BY_LANES, LAST_CELL_TO_ARM  # noqa: E402
 
 NO_PEAK = 0xFFFFFFFF
 
@@ -329,11 +330,6 @@ def candidate_failed_next():
 
 # Item 9: a start in the result's cycle
 
-# Cycles from SEARCH_ARM to the applied result, measured on release 2.0's RTL. The meet
-# check start_result:0 fails the case if the RTL moves them.
-ARM_TO_RESULT_BY_LANES = {8: ARM_TO_RESULT, 24: 1694}
-
-
 def start_at_result_cycle():
     """ISDB-Tsb context 5 has acquired at offset -9 and is restarted, and its station moves
     to +18. The burst that acquires it again is searched with its result pinned to the
@@ -367,6 +363,7 @@ def start_at_result_cycle():
     armed = t + len(session.vectors.bursts[-1].cells) - 1 + LAST_CELL_TO_ARM + 1
     if session.block.lanes not in ARM_TO_RESULT_BY_LANES:
         raise ValueError(f"{name}: the result's cycle is not known at {session.block.lanes} lanes")
+    # the meet check start_result:0 fails the case if the RTL moves the result's cycle
     result = armed + ARM_TO_RESULT_BY_LANES[session.block.lanes]
     session.block.pin_search_result(result)
     tracked = session.burst(5, result - 1)
@@ -412,18 +409,26 @@ CASES = {
     "read_near_core_reset": read_near_core_reset,
 }
 
+# abandon_in_bank_1 mends nothing of release 2.0, so it has no 24-lane case
+CASES_24_LANES = {f"{name}_24": at_24_lanes(build) for name, build in CASES.items()
+                  if name != "abandon_in_bank_1"}
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--cases", default="tests/cases", help="folder of the vector files")
-    parser.add_argument("--only", nargs="*", help="cases to write, all by default")
-    parser.add_argument("--lanes", type=int, default=regs.LANES, help="correlator lanes of the build")
+    parser.add_argument("--lanes", type=int, default=regs.LANES,
+                        help="8 writes the 8-lane cases, 24 the 24-lane ones")
+    parser.add_argument("--only", nargs="*", help="cases to write, all of the lane count by default")
     parser.add_argument("--log", action="store_true", help="print the model's event log")
     args = parser.parse_args()
-    RUNS.update(CASES)
+    cases = {8: CASES, 24: CASES_24_LANES}.get(args.lanes)
+    if cases is None:
+        parser.error("cases exist for 8 and 24 lanes")
+    RUNS.update(cases)
     vec.GENERATOR = "python3 model/bank_cases.py"
     sys.argv = [sys.argv[0], "--cases", args.cases, "--lanes", str(args.lanes),
-                "--only", *(args.only or CASES)]
+                "--only", *(args.only or cases)]
     if args.log:
         sys.argv.append("--log")
     saloum_model.main()

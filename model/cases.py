@@ -986,6 +986,21 @@ def isdb_frame():
 RUNS["isdb_frame"] = isdb_frame
 
 
+# Cases of another lane count
+
+def at_24_lanes(build):
+    """An 8-lane case written at 24 lanes, into a folder of its own name with _24 added."""
+    def build_24():
+        if regs.LANES != 24:
+            raise ValueError(f"{build.__name__}_24: the case is written for 24 lanes (--lanes 24)")
+        vectors, session = build()
+        vectors.name += "_24"
+        return vectors, session
+
+    build_24.__name__ = f"{build.__name__}_24"
+    return build_24
+
+
 # Release 1.2: ISDB-Tsb count and unwrap
 # Each case is a session of its own, so that the bench can play it alone after a
 # power-on reset, or behind the run that it belongs to.

@@ -12,21 +12,24 @@ import registers as regs  # noqa: E402
 import saloum_model  # noqa: E402
 import vectors as vec  # noqa: E402
 from block import SEARCH_PASS  # noqa: E402
-from cases import RUNS, acquire_all, final_reads, setup  # noqa: E402
+from cases import RUNS, acquire_all, at_24_lanes, final_reads, setup  # noqa: E402
 from session import GUARD_RATIO, HOST_OP, Session  # noqa: E402
 from standards import DRM, ISDB, STANDARDS  # noqa: E402
 from stimulus import Channel  # noqa: E402
-from timing_cases import ARM_TO_RESULT, LAST_CELL_TO_ARM  # noqa: E402
+from timing_cases import ARM_TO_RESULT_BY_LANES, LAST_CELL_TO_ARM  # noqa: E402
 
 NO_PEAK = 0xFFFFFFFF
 
 
 def pin_result(session, symbol):
-    """Where the burst is searched, give the model the RTL's cycle of the result at 8 lanes,
-    so that bursts close to the search's end have one outcome."""
+    """Where the burst is searched, give the model the RTL's cycle of the result, so that
+    bursts close to the search's end have one outcome."""
     search = session.block.search
     if search is not None and search.symbol is symbol:
-        session.block.pin_search_result(symbol.end + LAST_CELL_TO_ARM + ARM_TO_RESULT)
+        if session.block.lanes not in ARM_TO_RESULT_BY_LANES:
+            raise ValueError(f"the result's cycle is not known at {session.block.lanes} lanes")
+        session.block.pin_search_result(symbol.end + LAST_CELL_TO_ARM
+                                        + ARM_TO_RESULT_BY_LANES[session.block.lanes])
     return search is not None and search.symbol is symbol
 
 
@@ -84,6 +87,52 @@ def ruled_out_at_end():
     return session.finish(t + 500), session
 
 
+# Phases ruled out before the restart. At 24 lanes the first search's result comes 12
+# cycles before the third burst starts, so that burst is searched as well and rules out
+# phase 3, while the fourth ends under its search.
+RULED_OUT_BEFORE_RESTART = {8: 0b0010, 24: 0b1010}
+
+
+def ruled_out_at_end_24():
+    """At 24 lanes a search's result comes 2,216 cycles after its burst's start, and at the
+    1,024-cycle spacing the context's next burst of the same phase starts 4,096 cycles or more
+    after it, so a ruling never meets a burst of its own phase. The clearing of the mask can.
+    One ISDB-Tsb context
+    with CTX_THRESHOLD at 0xFFFFFFFF sends 512-cell bursts 1,960 cycles apart, so that each
+    search's result comes 256 cycles after the next start cell and 255 before that burst's
+    end. Bursts 1 to 4 are searched and each rules out its phase, and the fourth ruling clears
+    the mask while burst 5, of burst 1's phase, is written. Burst 5 is therefore searched."""
+    session = Session("ruled_out_at_end_24", 211, reg_phase_ps=12500)
+    if session.block.passes != 3:
+        raise ValueError("ruled_out_at_end_24: the case is written for 24 lanes (--lanes 24)")
+    session.frame = [8, 16]
+    setup(session, standards=(ISDB,))
+    c = 5
+    session.configure_context(c, ISDB, threshold=NO_PEAK)
+    session.enable()
+    session.transmitter(c, ISDB, Channel(offset=-7, frequency=0.04, slope=0.0004, noise=50)).position = 2
+    context = session.block.contexts[c]
+    t = session.host_free + 200
+    searches = []
+    for n in range(1, 9):
+        session.block.advance(t)
+        ruled_out_at_start = context.ruled_out
+        symbol = session.burst(c, t)
+        if pin_result(session, symbol):
+            searches.append(n)
+        if n == 5:
+            if not ruled_out_at_start >> (symbol.position % 4) & 1 or context.ruled_out != 0:
+                raise ValueError(f"ruled_out_at_end_24: burst 5 is not ruled out at its start "
+                                 f"({ruled_out_at_start:04b}) and clear at its end")
+            read_search_busy(session)
+        t += 1960
+    if searches != list(range(1, 9)):
+        raise ValueError(f"ruled_out_at_end_24: bursts {searches} searched")
+    session.idle_until(t)
+    final_reads(session, [c])
+    return session.finish(t + 500), session
+
+
 def restart_clears_mask():
     """One ISDB-Tsb context with CTX_THRESHOLD at 0xFFFFFFFF. Its burst of pilot phase 1 is
     searched and rules that phase out. After the result a burst of phase 1 starts, and
@@ -104,8 +153,9 @@ def restart_clears_mask():
         t += 1114
         session.burst(c, t)
     t = read_after_search(session)
-    if session.block.contexts[c].ruled_out != 0b10:
-        raise ValueError("restart_clears_mask: phase 1 is not ruled out")
+    if session.block.contexts[c].ruled_out != RULED_OUT_BEFORE_RESTART[session.block.lanes]:
+        raise ValueError(f"restart_clears_mask: phases {session.block.contexts[c].ruled_out:04b} "
+                         "are ruled out before the restart")
 
     # the host write starts inside the burst, but the model takes it first, which is the same
     # for a context in acquisition once the mask is judged at the burst's end
@@ -171,6 +221,11 @@ def silent_context_rank():
     return session.finish(t + 500), session
 
 
+# Cycles from a burst's start to the read of SEARCH_LAST inside its search. The search runs
+# from cycle 522 of the burst to the result at 4,720 at 8 lanes and at 2,216 at 24 lanes.
+SEARCH_LAST_READ = {8: 2400, 24: 1400}
+
+
 def sixteen_without_station():
     """All 16 contexts DRM+ in acquisition with CTX_THRESHOLD at 0xFFFFFFFF, bursts of the 16
     in turn, two rounds at 4,330 cycles and one at 8,000. No burst ends while a search runs,
@@ -190,7 +245,7 @@ def sixteen_without_station():
             symbol = session.burst(n % 16, t)
             if not pin_result(session, symbol):
                 raise ValueError(f"sixteen_without_station: burst {symbol.burst} is not searched")
-            session.expect(regs.SEARCH_LAST, at=t + 2400)
+            session.expect(regs.SEARCH_LAST, at=t + SEARCH_LAST_READ[session.block.lanes])
             t += spacing
     t = read_after_search(session)
     session.expect(regs.FLAGS)
@@ -370,6 +425,12 @@ CASES = {
     "frame_length_lowered": frame_length_lowered,
 }
 CASES_24_LANES = {
+    "ruled_out_at_end_24": ruled_out_at_end_24,
+    "restart_clears_mask_24": at_24_lanes(restart_clears_mask),
+    "silent_context_rank_24": at_24_lanes(silent_context_rank),
+    "sixteen_without_station_24": at_24_lanes(sixteen_without_station),
+    "second_search_failed_estimate_24": at_24_lanes(second_search_failed_estimate),
+    "frame_length_lowered_24": at_24_lanes(frame_length_lowered),
     "pair_frame_partner_24": pair_frame_partner_24,
 }
 

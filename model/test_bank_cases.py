@@ -1,15 +1,31 @@
-"""The cases of model/bank_cases.py hold the outcomes that they are written for."""
+"""The cases of model/bank_cases.py hold the outcomes that they are written for, at 8 lanes
+and in their 24-lane copies."""
+
+import pytest
 
 import bank_cases
 import registers as regs
 import vectors as vec
-from timing_cases import ARM_TO_RESULT, LAST_CELL_TO_ARM
+from timing_cases import ARM_TO_RESULT_BY_LANES, LAST_CELL_TO_ARM
 
 
-def test_bank_cases_lose_no_search():
-    for build in (bank_cases.cut_burst_frees_bank, bank_cases.lost_pilot_frees_bank,
-                  bank_cases.rotating_bank_at_gap, bank_cases.one_carrier_rotation):
-        vectors, session = build()
+@pytest.fixture(params=[8, 24])
+def lanes(request, monkeypatch):
+    monkeypatch.setattr(regs, "LANES", request.param)
+    return request.param
+
+
+def build(name, lanes):
+    """The 8-lane case, or its copy written at 24 lanes."""
+    if lanes == 8:
+        return bank_cases.CASES[name]()
+    return bank_cases.CASES_24_LANES[f"{name}_24"]()
+
+
+def test_bank_cases_lose_no_search(lanes):
+    for name in ("cut_burst_frees_bank", "lost_pilot_frees_bank", "rotating_bank_at_gap",
+                 "one_carrier_rotation"):
+        vectors, session = build(name, lanes)
         assert not session.block.abandoned_searches, vectors.name
         assert not any(op.code == vec.OP_READ and op.address == regs.FLAGS
                        and op.data & (regs.FLAG_OVERRUN | regs.FLAG_SEARCH_ABANDONED)
@@ -28,14 +44,14 @@ def test_search_in_bank_1_is_abandoned_for_each_gap():
     assert all(b + 2 in completed for b in abandoned)
 
 
-def test_one_carrier_symbols_go_east():
-    vectors, session = bank_cases.one_carrier_rotation()
+def test_one_carrier_symbols_go_east(lanes):
+    vectors, session = build("one_carrier_rotation", lanes)
     single = [symbol.first for symbol in vectors.east if len(symbol.cells) == 1]
     assert single == [k for k in bank_cases.ONE_CARRIERS for _ in range(2)]
 
 
-def test_failed_candidate_sends_nothing_and_is_searched_again():
-    vectors, session = bank_cases.candidate_failed_next()
+def test_failed_candidate_sends_nothing_and_is_searched_again(lanes):
+    vectors, session = build("candidate_failed_next", lanes)
     assert not vectors.east and not vectors.corrections
     long_bursts = [b for b, burst in enumerate(vectors.bursts) if len(burst.cells) == 512]
     searched = {entry[0] for entry in session.block.completed_searches}
@@ -43,19 +59,25 @@ def test_failed_candidate_sends_nothing_and_is_searched_again():
     assert all(b in searched for b in long_bursts)
 
 
-def test_start_in_result_cycle_is_tracked_at_the_new_offset():
-    vectors, session = bank_cases.start_at_result_cycle()
+def test_start_in_result_cycle_is_tracked_at_the_new_offset(lanes):
+    vectors, session = build("start_at_result_cycle", lanes)
     found = [entry for entry in session.block.completed_searches if entry[4]]
     burst = found[-1][0]
     assert found[-1][2] == 18
     searched = vectors.bursts[burst]
-    result = searched.cycle + len(searched.cells) - 1 + LAST_CELL_TO_ARM + 1 + ARM_TO_RESULT
+    result = searched.cycle + len(searched.cells) - 1 + LAST_CELL_TO_ARM + 1 + ARM_TO_RESULT_BY_LANES[lanes]
     assert vectors.bursts[burst + 1].cycle + 1 == result
     assert any(symbol.burst == burst + 1 for symbol in vectors.east)
 
 
-def test_reads_near_core_reset_expect_info():
-    vectors, session = bank_cases.read_near_core_reset()
+def test_reads_near_core_reset_expect_info(lanes):
+    vectors, session = build("read_near_core_reset", lanes)
     reads = [op for op in vectors.host if op.code == vec.OP_READ_NEAR_CORE_RESET]
     assert len(reads) == len(bank_cases.READ_FALLS_NS)
-    assert all(op.data == regs.LANES | (-(-64 // regs.LANES) << 8) for op in reads)
+    assert all(op.data == lanes | (-(-64 // lanes) << 8) for op in reads)
+
+
+def test_24_lane_cases_refuse_8_lanes():
+    for name, build_24 in bank_cases.CASES_24_LANES.items():
+        with pytest.raises(ValueError, match="24 lanes"):
+            build_24()

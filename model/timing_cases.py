@@ -44,6 +44,10 @@ PILOT_TO_DECISION = PILOT_TO_MOVE - 1
 ARM_TO_RESULT = 4198
 ARM_TO_RESULT_RELEASE_1_3 = 4183
 
+# The same by lane count, measured on release 2.0's RTL. At 24 lanes the search runs its
+# three passes in 1,691 cycles, and the result follows as at 8 lanes three cycles later.
+ARM_TO_RESULT_BY_LANES = {8: ARM_TO_RESULT, 24: 1694}
+
 # A start cell of the searched context that counts START_LEAD cycles before the result is
 # held by it, as in the specification's example.
 START_LEAD = 3
