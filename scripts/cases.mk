@@ -33,6 +33,13 @@ CASES_FIXED_21 += cut_burst_frees_bank lost_pilot_frees_bank rotating_bank_at_ga
 CASES_FIXED_21 += candidate_failed_next start_at_result_cycle read_near_core_reset
 CASES_MEET += start_at_result_cycle:start_result:0
 
+# The same mends at 24 lanes
+CASES_LANES_21 += ruled_out_at_end_24 restart_clears_mask_24 silent_context_rank_24 sixteen_without_station_24 \
+  second_search_failed_estimate_24 frame_length_lowered_24
+CASES_LANES_21 += cut_burst_frees_bank_24 lost_pilot_frees_bank_24 rotating_bank_at_gap_24 one_carrier_rotation_24 \
+  candidate_failed_next_24 start_at_result_cycle_24 read_near_core_reset_24
+CASES_MEET += start_at_result_cycle_24:start_result:0
+
 # Options of a case, from the design.json entry that plays it, without +test and +then
 CASES_OPTIONS = python3 -c 'import json, sys; entries = [e.split() for e in json.load(open("design.json"))["bench"]["plusargs"]]; \
   named = lambda words: ",".join(w[6:] for w in words if w[:6] in ("+test=", "+then=")).split(","); \
@@ -173,6 +180,8 @@ cases-bench-21: check-simulator cases-release
 	@printf '%s\n' $(CHECK_MODELS) $(RTL_FILES) $(CASES_BENCH) > $(CASES_DIR)/bench_21/working.f
 	@printf '%s\n' $(CHECK_MODELS) $(RTL_FILES) $(CASES_BENCH) $(CASES_LANES_BENCH) > $(CASES_DIR)/bench_21/working_lanes.f
 	@printf '%s\n' +define+MEET_CHECK $(CHECK_MODELS) $(RTL_FILES) $(CASES_BENCH) > $(CASES_DIR)/bench_21/meet.f
+	@printf '%s\n' +define+MEET_CHECK $(CHECK_MODELS) $(RTL_FILES) $(CASES_BENCH) $(CASES_LANES_BENCH) \
+	  > $(CASES_DIR)/bench_21/meet_lanes.f
 	@status=0; \
 	for name in $(CASES_FIXED_21) $(CASES_LANES_21); do \
 	  top=saloum_sync_tb; lists=; lanes=; \
