@@ -832,7 +832,10 @@ run record under ``runs/``.
        interface*, Acquisition and tracking).
      - bench cases ``ruled_out_at_end`` (a ruling between start and end)
        and ``restart_clears_mask`` (a restart between *s* + 140 and
-       *s* + 500), at ``LANES`` 8
+       *s* + 500), at ``LANES`` 8, and at ``LANES`` 24
+       ``ruled_out_at_end_24`` (the mask's clearing between start and end,
+       because a ruling cannot meet a burst of its phase there) and
+       ``restart_clears_mask_24``
      - fixed in release 2.1. On release 2.0's RTL ``ruled_out_at_end``
        first fails with ``SEARCH`` reading 0x051 against 0 under mask 0x001,
        because burst 5 is searched, and ``restart_clears_mask`` with
@@ -859,7 +862,7 @@ run record under ``runs/``.
        cycles after the last cell), ``lost_pilot_frees_bank`` (a start 0
        to 8 cycles after a burst of 20 to 400 cells) and
        ``rotating_bank_at_gap`` (a reader 35 to 87 carriers ahead), at
-       ``LANES`` 8
+       ``LANES`` 8, and their copies ``NAME_24`` at ``LANES`` 24
      - fixed in release 2.1. On release 2.0's RTL ``cut_burst_frees_bank`` first fails
        with ``FLAGS`` reading 0x010 (``search_abandoned``) against 0 after B
        is cut after one cell, ``lost_pilot_frees_bank`` with
@@ -881,7 +884,8 @@ run record under ``runs/``.
        carrier like any other rotation (*Saloum-SYNC specification*, Bank
        states).
      - bench case ``one_carrier_rotation`` (two one-cell symbols, then two
-       bursts back to back), at ``LANES`` 8
+       bursts back to back), at ``LANES`` 8, and its copy
+       ``one_carrier_rotation_24`` at ``LANES`` 24
      - fixed in release 2.1. On release 2.0's RTL the case first fails with
        ``FLAGS`` reading 0x001 (overrun) against 0 after *k* = 0, and again
        after every later *k*. It passes on release 2.1's RTL (``make cases-bench-21`` on commit 7eca0bd)
@@ -903,8 +907,9 @@ run record under ``runs/``.
      - bench cases ``silent_context_rank`` (a silent context 2 beside a
        context 10 a search apart, also after one search of the silent
        context) and ``sixteen_without_station`` (every burst searched, by
-       ``SEARCH_LAST[27:24]``), at ``LANES`` 8; the model's rows
-       for 16 contexts at 1,024 and 2,200 cycles
+       ``SEARCH_LAST[27:24]``), at ``LANES`` 8, and their copies
+       ``NAME_24`` at ``LANES`` 24; the model's rows for 16 contexts at
+       1,024 and 2,200 cycles
      - fixed in release 2.1. On release 2.0's RTL ``silent_context_rank``
        first fails with ``SEARCH_LAST`` reading 0 against 0x4A080000 under
        mask 0xFFFF0000, because no search starts, and
@@ -925,7 +930,8 @@ run record under ``runs/``.
        failed estimate frees its bank and a later count-0 symbol is
        searched (*Saloum-SYNC interface*, Acquisition and tracking).
      - bench case ``second_search_failed_estimate`` (a start at carrier 300
-       and an end at carrier 299), at ``LANES`` 8
+       and an end at carrier 299), at ``LANES`` 8, and its copy
+       ``second_search_failed_estimate_24`` at ``LANES`` 24
      - fixed in release 2.1. On release 2.0's RTL the case first fails with
        ``SEARCH`` reading 0x071 against 0 under mask 0x001, a search of the
        cut symbol. It passes on release 2.1's RTL (``make cases-bench-21`` on commit 7eca0bd)
@@ -940,7 +946,8 @@ run record under ``runs/``.
        when the frame length has been lowered to *c* or below
        (*Saloum-SYNC interface*, Acquisition and tracking).
      - bench case ``frame_length_lowered`` (count 10 gives 3 after the
-       write), at ``LANES`` 8
+       write), at ``LANES`` 8, and its copy ``frame_length_lowered_24`` at
+       ``LANES`` 24
      - open. On release 2.0's RTL the case first fails with ``CTX_STATE``
        of context 12 reading 0x010D0606 against 0x01050606, count 13 where
        the frame of 8 gives 5. On release 2.1's RTL it still fails, earlier
@@ -960,7 +967,7 @@ run record under ``runs/``.
        that end, is one of a context in acquisition and is searched under
        the usual rules (*Saloum-SYNC specification*, Confirmation).
      - bench case ``candidate_failed_next`` (*g* from 0 to 10), at
-       ``LANES`` 8
+       ``LANES`` 8, and its copy ``candidate_failed_next_24`` at ``LANES`` 24
      - fixed in release 2.1. On release 2.0's RTL the case first fails at
        *g* = 0 with ``unexpected east cell: start 1 context 3 carrier 32``,
        the failed candidate's symbol rotated and sent east. It passes on
@@ -998,8 +1005,9 @@ run record under ``runs/``.
        gives, and its bank waits for its estimate (*Saloum-SYNC
        specification*, Loop budget).
      - bench case ``start_at_result_cycle`` (a burst 2,200 or more cycles
-       after the one before), at ``LANES`` 8, and the pilot latency
-       figure
+       after the one before), at ``LANES`` 8, and its copy
+       ``start_at_result_cycle_24`` at ``LANES`` 24, both with the meet
+       check, and the pilot latency figure
      - fixed in release 2.1. On release 2.0's RTL the case first fails with
        ``east symbol 4 starts 35 cycles after its last pilot``, then every
        cell of it from
@@ -1020,8 +1028,9 @@ run record under ``runs/``.
        and a request that the core performed before the reset is performed
        again after it (*Saloum-SYNC interface*, Resets). The waivers'
        reasons hold under the reset.
-     - bench case ``read_near_core_reset`` (0x00000808 at 8 lanes and
-       0x00000318 at 24), and sign-off's crossing check
+     - bench case ``read_near_core_reset`` (0x00000808 at 8 lanes) and its
+       copy ``read_near_core_reset_24`` (0x00000318 at 24 lanes), and
+       sign-off's crossing check
      - fixed in release 2.1. On release 2.0's RTL the case first fails with
        ``read of 002 with a core reset 126.0 ns after the request: expected
        00000808 under mask ffffffff, got 00000000``, and with
@@ -1054,3 +1063,8 @@ run record under ``runs/``.
      - fixed in release 2.1 (run 030): the ECO stage now reads every
        figure more pessimistically than sign-off, so it repairs at least
        what sign-off would fail
+
+The 24-lane copies of the cases of rows 44 to 50, 52 and 53 each fail on
+release 2.0's RTL and pass on release 2.1's, both built with ``LANES`` 24
+(``make cases-bench-21`` on commit abcd668). Their first failures are given
+in the testbench notes (``tb/README.rst``, Cases at 24 lanes).
