@@ -948,12 +948,10 @@ run record under ``runs/``.
      - bench case ``frame_length_lowered`` (count 10 gives 3 after the
        write), at ``LANES`` 8, and its copy ``frame_length_lowered_24`` at
        ``LANES`` 24
-     - open. On release 2.0's RTL the case first fails with ``CTX_STATE``
-       of context 12 reading 0x010D0606 against 0x01050606, count 13 where
-       the frame of 8 gives 5. On release 2.1's RTL it still fails, earlier
-       and in another field, with correction word 26 of context 12 giving
-       freq 0x107248 and drift 0xFE9C6A against 0x10A340 and 0xFFFEDE
-       (``make cases-bench-21`` on commit 7eca0bd)
+     - fixed in release 2.1. On release 2.0's RTL the case first fails
+       with ``CTX_STATE`` of context 12 reading 0x010D0606 against
+       0x01050606, count 13 where the frame of 8 gives 5. Both copies pass
+       on release 2.1's RTL (``make cases-bench-21`` on commit abcd668)
    * - 50
      - Release 2.0: a DRM+ candidate whose next burst has 1 to 150 cells,
        followed *g* cycles after its last cell by a 512-cell burst. The
