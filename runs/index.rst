@@ -332,3 +332,13 @@ reports unless the record gives sign-off's.
      - 0
      - 1.491
      - `031_record.rst`
+   * - 032
+     - release 2.1, release bars: make signoff with --release on a clean
+       clone of d5d7508 (SIGNOFF PASS, tag v2.1)
+     - +0.203 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - as run 030
+     - 0
+     - 1.491
+     - `032_release.rst`
