@@ -48,13 +48,65 @@ programs the block as before. What the chip sees change is this:
   core performed before the reset is performed again after it, so a read
   met by ``rst_core_n`` returns the register's value after the reset.
 
-The layout is built again, and its repair now extracts the routed wires
-by sign-off's rules. The chip takes release 2.1's views and SDC together.
-The block's ports, the 252 pins and the pin plan are those of release 2.0
-(no port of ``rtl/saloum_sync.sv`` changed), and the views' check passed on the first routed layout (run 030,
-``check-views: 8 passed``). The clock's insertion delay is 2.573 ns at the
-slow corner in that run, against 2.482 ns in release 2.0, so a top that
-balanced its tree to release 2.0's views must take the new ones.
+The layout is built again from synthesis, and its repair now extracts the
+routed wires by sign-off's rules. The ports, the 252 pins, their edges,
+layers and spans are those of release 2.0, since no port of the top module
+changed. The pins, however, are placed again within their spans from
+release 2.1's port registers, so most of them moved. For example
+``rst_reg_n`` moved from x 1564.32 to 1706.4 um, ``rst_core_n`` from
+1596.96 to 1697.76 um, ``reg_ack`` from 1449.12 to 1549.92 um and
+``scan_out[7:0]`` now spans x 1020 to 1448.16 um. The three clock pins,
+``corr_valid`` and ``cell_out_start`` kept their positions, and
+``scan_in[7:0]`` and ``corr_context[3:0]`` their spans. The chip must take
+release 2.1's LEF, Liberty models, SDC, chain file and pin table together,
+because these figures changed as well (release 2.1 in run 032, release 2.0
+in run 027):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 2.1
+     - what the chip must do
+   * - ``clk_core`` insertion delay, slow corner
+     - 2.482 ns
+     - 2.573 ns
+     - balance its tree to the new Liberty models
+   * - ``clk_core`` arrival at the port registers, late, slow and fast
+     - 2.2783 and 0.9899 ns
+     - 2.3962 and 1.0306 ns
+     - read the new integration SDC, whose port delays count from it
+   * - ``clk_scan`` arrival at the port registers, late, slow and fast
+     - 2.4163 and 1.0451 ns
+     - 2.5424 and 1.0889 ns
+     - the same, in shift
+   * - scan chains
+     - 8 of 1,394 or 1,395 flops, 11,157 in all
+     - 8 of 1,421 or 1,422 flops, 11,374 in all
+     - make its scan patterns from the new chain file
+   * - worst port slack, slow setup, from the inputs and to the outputs
+     - 1.913 and 2.110 ns
+     - 1.734 and 1.864 ns
+     - nothing while the neighbours meet the budgets, but the block's
+       margin beyond them is 0.179 and 0.246 ns smaller
+
+The views' check passed on run 032's views, and again when it was run on
+that build folder for these notes.
+
+The figures below come from run 032, unless they say otherwise. Run 032 is
+``make signoff THREADS=4 SIGNOFF_ARGS=--release`` on a clean clone of commit
+d5d7508 (tag ``v2.1``), which rebuilt synthesis and the layout to GDS on
+the frozen outline, built the views from the final database, and ran
+sign-off, the project's own checks and the views' consistency check, and
+ended with SIGNOFF PASS. The tables and figures were then made again on a
+copy of its build folder, in which every stage was up to date: the pin
+table by ``make integration-pins``, the project's checks by ``make checks``
+and the views' check by ``make check-views``, all with ``THREADS=4``. The
+sign-off figures are read from run 032's own report. The *views trial* is
+an earlier rebuild of the flow on the 2,700 x 1,350 um trial outline, and
+it is named only for the two findings below that were not measured again
+since.
 
 Release 2.0
 -----------
@@ -63,8 +115,8 @@ Release 2.0 is a new RTL revision, built from synthesis on the same outline
 with the same ports, supplies, clocks, modes and register map. The
 outline, the pin edges, layers and spans and the scan ports and their order
 are as in release 1.3, but the pins are placed again within their spans
-from release 2.0's port registers, so the chip takes the new LEF and the
-pin table below (run 027). What the chip sees change in function is this:
+from release 2.0's port registers, so the chip took a new LEF and pin
+table with release 2.0 (run 027). What the chip sees change in function is this:
 
 * The host programs new search thresholds (``CTX_THRESHOLD``): 1,300,000
   for DRM+ and 2,150,000 for ISDB-Tsb, against release 1.3's 1,500,000 and
@@ -99,15 +151,12 @@ but its SRAMs, which the kit's views cover. With that exception, the kit's
 full rule deck, extra rules included, found no marker on release 2.0's
 final GDS (``make full-deck`` on run 027's GDS, whose layout run 028
 rebuilt byte for byte), as on release 1.1 and the ECO level (run 023).
-
-The figures below come from run 027, the record run of release 2.0, unless
-they say otherwise. Run 027 is ``make signoff THREADS=4 SIGNOFF_ARGS=--record``
-on commit 3d2442a. It rebuilt synthesis and the layout to GDS on the frozen
-outline, built the views from the final database, and ran sign-off, the
-project's own checks and the views' consistency check. The *views trial*
-is an earlier rebuild of the flow on the 2,700 x 1,350 um trial outline,
-and it is named only for the two findings below that were not measured
-again since.
+For release 2.1 it found no marker on the GDS of run 030, the first
+layout of the same design files (``make full-deck`` at commit 54f1081, see
+the record of run 031). It was not run again on run 032's GDS, because it
+runs the sign-off command's rule check, which took 35 minutes beside run 031.
+Run 032 judged its own GDS with the release bars, which leave the extra
+rules out at this size, and found no marker from 590 rules.
 
 
 Hand-off views
@@ -149,9 +198,9 @@ reads. On the views trial the kit's own release 0.1.4 timed the block
 0.12 ns worse at the slow corner. That comparison was not repeated on
 any later run, and the chip should time the block with the same release as
 sign-off.
-The SPEF views are extracted by OpenROAD with the platform's rules, with
-capacitance 12% up at the slow corner and 12% down at the fast corner, as
-sign-off extracts them.
+The SPEF views are extracted by OpenROAD with the kit's nominal rules,
+with the resistance as extracted and the capacitance 12% up at the slow
+corner and 12% down at the fast corner, as sign-off extracts them.
 
 ``make check-views`` holds the views to each other and to sign-off. It
 compares the LEF with the DEF (size, site, every pin's direction, layer and
@@ -165,10 +214,14 @@ slack must lie within 2% of the sign-off report of the same DEF
 endpoint may be left without a timed path. Last, each Liberty model is
 timed in a wrapper with the functional constraints, and its worst port
 slack must be non-negative and within 10 ps of the flat netlist's. In run
-027 all eight parts pass. The worst setup slacks timed on the views agree
-with sign-off's (see Timing margins) to within 0.1 ps in every mode and
-corner, and the worst hold slacks to within 0.8 ps (1.6%, shift mode at
-the fast corner). In run 013, before the port registers sat at their pins,
+032 all eight parts pass, as they did again when the check was run on its
+build folder for these notes. The worst setup slacks timed on the views
+agree with sign-off's (see Timing margins) to within 0.1 ps in every mode
+and corner, and the worst hold slacks to within 0.9 ps. That largest
+difference is 1.8% of the shift mode's hold slack at the fast corner
+(0.0522 ns on the views, 0.0513 ns in sign-off), close to the check's 2%.
+The Liberty models' port slacks lie within 1.9 ps of the flat netlist's.
+In run 013, before the port registers sat at their pins,
 the fast model part failed: a 1.15 mm input port net made the model's worst hold
 from the inputs 16.5 ps more optimistic than the flat netlist's.
 
@@ -181,11 +234,11 @@ Outline and pins
 ----------------
 
 The outline is a 2:1 rectangle, long east to west, frozen at 2,800 x
-1,400 um. In run 027 it holds 89,087 standard cells of 1,430,966 um² and
+1,400 um. In run 032 it holds 94,551 standard cells of 1,490,798 um² and
 the seven SRAMs of 601,848 um² in a core of 3,852,272 um², a utilization
-of 52.8% (the project's outline check). The outline was fixed at 52%, and
-release 2.0's slope copies, less the area recovered since, make up the
-difference. The block routes signals on Metal1 to Metal5 and uses
+of 54.3% (the project's outline check). The outline was fixed at 52%, and
+release 2.0's slope copies and release 2.1's mends, less the area
+recovered since, make up the difference. The block routes signals on Metal1 to Metal5 and uses
 TopMetal1 and TopMetal2 for its grid. Its LEF obstructs Metal1 to Metal5 and TopMetal1 over the whole
 outline, with the pins cut out at their layer's spacing, so the chip routes
 nothing over the block on those layers. TopMetal2 carries only the supply
@@ -200,7 +253,7 @@ with the block's own metal and cut areas on that net and its largest
 cumulative ratio. The chip's antenna check and repair see the block's
 gates and drivers only through these. ``make check-views`` fails if a
 signal pin lacks its gate area (input) or diffusion area (output). On the
-views of run 027, all 108 inputs and 142 outputs carry them.
+views of run 032, all 108 inputs and 142 outputs carry them.
 
 Every signal pin lies on the outline's edge, on Metal3 on the west and east
 edges and on Metal2 on the south edge. The cell input and the corrected
@@ -210,8 +263,8 @@ edge. The register of each ``cell_in_*``, ``corr_*``, ``cell_out_*`` and
 ``reg_*`` port sits in a region along its group's span of the edge, and
 the pins are placed within their spans once the registers have their
 places, so each faces its register and the bits of a bus are not in index
-order. The LEF gives every pin. In run 027 the farthest of the 227 port
-registers (``cell_out_carrier[8]``) lies 89.9 um from its pin, measured
+order. The LEF gives every pin. In run 032 the farthest of the 227 port
+registers (``cell_in_valid``) lies 84.5 um from its pin, measured
 from the pin's centre to the flop's farthest corner, and the project's
 floorplan check allows 100 um. The scan ports, ``scan_en``, ``test_mode``
 and the resets lead to the chains, the scan enable tree and the
@@ -271,7 +324,7 @@ corner). Its supply pins are the TopMetal2 straps, which run east to west
 across the whole outline, 4 um wide, in pairs of VDD and VSS every
 62.43 um, 23 of each net. The TopMetal1 straps run north to south every
 63.05 um, and their short stubs at the north and south edges, 45 of each
-net on each edge, are pins in the LEF too (run 027, from the LEF). The
+net on each edge, are pins in the LEF too (run 032, from the LEF). The
 SRAMs' ``VDD!`` and ``VDDARRAY!`` are both on VDD inside the block.
 
 The static drop limit of 3% covers the chip and the block together, since
@@ -280,9 +333,12 @@ chip's grid up to the block's straps the other two thirds. TopMetal2 is the
 top metal, so the chip can reach the straps only at their west and east
 ends, and both ends must be fed. The strap pitch is set so that the block
 stays within its share at a design power of 100 mW. Sign-off, which feeds
-the block over its straps, measured a static drop of 0.037% (0.448 mV) on
-VDD and 0.032% (0.388 mV) on VSS at the workload's 23.06 mW at the typical
-corner (run 027). That figure leaves out the drop along the end-fed straps,
+the block over its straps, measured a static drop of 0.038% (0.46 mV) on
+VDD and 0.037% (0.44 mV) on VSS at the workload's 27.86 mW at the typical
+corner (run 032). Release 2.0 gave 0.037% and 0.032% at 23.06 mW (run 027),
+but the two powers come from different workloads, since the bench's
+workload now searches 30 of its bursts where release 2.0's ranking
+searched 24. The figure leaves out the drop along the end-fed straps,
 which the specification estimates at about 6 mV at 100 mW.
 
 
@@ -317,9 +373,12 @@ period and a hold uncertainty of 50 ps.
 The port budgets count from the mean clock arrival at the port registers,
 so the FFT, the resampler and the equalizer should be clocked that much
 after the block's clock pin. The arrival at the register nearest the mean
-is given below, as the integration constraints of run 027 hold it.
+is given below, as the integration constraints of run 032 hold it. The
+late ``clk_core`` arrival is 0.118 ns later at the slow corner and 0.041 ns
+later at the fast corner than in release 2.0 (run 027), and the late
+``clk_scan`` arrival 0.126 and 0.044 ns later.
 
-.. list-table:: Clock arrival at the port registers, late and early with the 5% derates (run 027)
+.. list-table:: Clock arrival at the port registers, late and early with the 5% derates (run 032, commit d5d7508)
    :header-rows: 1
 
    * - clock
@@ -328,16 +387,16 @@ is given below, as the integration constraints of run 027 hold it.
      - fast (ns)
    * - ``clk_core``
      - func
-     - 2.2783 and 2.0613
-     - 0.9899 and 0.8956
+     - 2.3962 and 2.1680
+     - 1.0306 and 0.9325
    * - ``clk_reg``
      - func
-     - 2.4167 and 2.1865
-     - 0.9902 and 0.8959
+     - 2.4552 and 2.2214
+     - 1.0291 and 0.9311
    * - ``clk_scan``
      - shift
-     - 2.4163 and 2.1862
-     - 1.0451 and 0.9456
+     - 2.5424 and 2.3003
+     - 1.0889 and 0.9852
 
 
 Port budgets
@@ -385,7 +444,7 @@ file. The Liberty models carry the same budgets in their setup, hold and
 clock-to-output tables. The worst port slack through the block, as the
 model part of the views' consistency check timed it, is:
 
-.. list-table:: Worst slack of the port paths, func mode (run 027)
+.. list-table:: Worst slack of the port paths, func mode (run 032, commit d5d7508)
    :header-rows: 1
 
    * - paths
@@ -394,25 +453,30 @@ model part of the views' consistency check timed it, is:
      - fast setup (ns)
      - fast hold (ns)
    * - from the inputs, flat netlist
-     - 1.9127
-     - 0.2598
-     - 3.1516
-     - 0.0605
+     - 1.7337
+     - 0.2388
+     - 3.0910
+     - 0.0565
    * - from the inputs, Liberty model
-     - 1.9137
-     - 0.2645
-     - 3.1519
-     - 0.0607
+     - 1.7335
+     - 0.2407
+     - 3.0902
+     - 0.0565
    * - to the outputs, flat netlist
-     - 2.1097
-     - 0.4489
-     - 2.9297
-     - 0.1541
+     - 1.8641
+     - 0.4512
+     - 2.9361
+     - 0.1520
    * - to the outputs, Liberty model
-     - 2.1097
-     - 0.4474
-     - 2.9277
-     - 0.1551
+     - 1.8632
+     - 0.4515
+     - 2.9352
+     - 0.1529
+
+Against release 2.0 (run 027), the flat netlist's slow setup slack fell by
+0.179 ns from the inputs and by 0.246 ns to the outputs, and its fast hold
+slack from the inputs by 0.004 ns. Every figure stays positive, so the
+budgets above hold as they are.
 
 
 Register port
@@ -506,11 +570,13 @@ on a synchronizer's first stage. ``saloum_sync_chains.txt`` lists every
 chain with its ports, length and inversion, then each cell from ``scan_in``
 to ``scan_out`` with its scan input pin (``SCD``, or ``D`` of the latch),
 cell, functional clock, and whether the path into it inverts. The bit
-shifted in first is the first out. In run 027 the chains hold 11,157 flops,
-no path along any chain inverts, and the project's scan shift simulation
-passed every chain with no wrong bit.
+shifted in first is the first out. In run 032 the chains hold 11,374
+flops, 1,421 or 1,422 each, no path along any chain inverts, and the
+project's scan shift simulation passed every chain with no wrong bit.
+Release 2.0's chains held 11,157 flops (run 027), so the chip's scan
+patterns must be made again from release 2.1's chain file.
 
-.. list-table:: Chains of run 027, from ``saloum_sync_chains.txt``
+.. list-table:: Chains of run 032 (commit d5d7508), from ``saloum_sync_chains.txt``
    :header-rows: 1
 
    * - chain
@@ -518,37 +584,37 @@ passed every chain with no wrong bit.
      - head
      - tail
    * - 0
-     - 1,395
-     - ``u_reg_port.reg_rdata[25]``
-     - ``u_reg_file.context_threshold[327]``
+     - 1,422
+     - ``u_reg_port.reg_rdata[26]``
+     - ``u_reg_file.context_gains[309]``
    * - 1
-     - 1,394
-     - ``u_reg_file.context_threshold[295]``
-     - ``u_loop_filters.slot_gains[40]``
+     - 1,422
+     - ``u_reg_file.context_gains[278]``
+     - ``u_loop_filters.slot_gains[46]``
    * - 2
-     - 1,395
-     - ``u_loop_filters.slot_gains[42]``
-     - ``u_loop_filters.slot_loop[399]``
+     - 1,421
+     - ``u_loop_filters.slot_gains[14]``
+     - ``u_cordic_vector.stage_register[3].y[0]``
    * - 3
-     - 1,395
-     - ``u_loop_filters.slot_next_frequency[1]``
-     - ``u_rotator.gain[9]``
+     - 1,422
+     - ``u_cordic_vector.stage_register[3].x[4]``
+     - ``u_correlator.pattern_capture_isdb[3]``
    * - 4
-     - 1,394
-     - ``u_rotator.gain[3]``
-     - ``u_correlator.g_lane[4].u_lane.sum_cos[28]``
+     - 1,422
+     - ``u_correlator.pattern_capture_isdb[10]``
+     - ``u_correlator.hold_cos[248]``
    * - 5
-     - 1,395
-     - ``u_correlator.g_lane[4].u_lane.sum_cos[27]``
-     - ``u_correlator.sin_square[3]``
+     - 1,422
+     - ``u_correlator.g_lane[5].u_lane.sum_cos[51]``
+     - ``u_correlator.cos_high_low[8]``
    * - 6
-     - 1,394
-     - ``u_correlator.sin_held_magnitude[12]``
-     - ``u_reg_file.context_threshold[291]``
+     - 1,421
+     - ``u_correlator.cos_high_low[10]``
+     - ``u_reg_file.context_threshold[165]``
    * - 7
-     - 1,395
-     - ``u_reg_file.context_threshold[436]``
-     - ``u_sequencer.tmcc_word[204]``
+     - 1,422
+     - ``u_reg_file.context_threshold[72]``
+     - ``u_sequencer.tmcc_word[143]``
 
 Instance names are given here without the suffix that synthesis adds
 (``$_DFFE_PN0P_`` and the like), which the chain file keeps. Only shift is
@@ -597,7 +663,7 @@ from the root to the register gate in the strip. ``trunk_plan.rst`` gives
 each gate's tap and planned arrival, and ``trunk_report.rst`` the measured
 arrival at each gate's clock pin at the slow corner.
 
-.. list-table:: Planned against measured arrival at the regional gates, slow corner (release 2.0, run 027)
+.. list-table:: Planned against measured arrival at the regional gates, slow corner (release 2.1, run 032, commit d5d7508)
    :header-rows: 1
 
    * - gate
@@ -605,73 +671,67 @@ arrival at each gate's clock pin at the slow corner.
      - planned tap (um)
      - placed at (um)
      - planned (ns)
-     - measured, views (ns)
-     - measured, check (ns)
+     - measured (ns)
      - flops
    * - ``u_cg_input``
      - input and buffers
      - 370, 770
-     - 371, 773
+     - 384, 777
      - 1.05
-     - 1.097 (+0.047)
      - 1.103 (+0.053)
      - 501
    * - ``u_cg_pilot``
      - pilot and loops
      - 550, 770
-     - 543, 765
+     - 547, 773
      - 1.05
-     - 0.987 (−0.063)
-     - 0.993 (−0.057)
-     - 3,413
+     - 0.992 (−0.058)
+     - 3,496
    * - ``u_cg_corr``
      - correlator bank
      - 2330, 950
-     - 2334, 943
+     - 2330, 954
      - 1.05
-     - 1.100 (+0.050)
-     - 1.106 (+0.056)
+     - 1.116 (+0.066)
      - 2,575
    * - ``u_cg_rot``
      - rotator and output
      - 2240, 600
-     - 2239, 614
+     - 2244, 592
      - 1.05
-     - 0.987 (−0.063)
-     - 0.993 (−0.057)
+     - 0.999 (−0.051)
      - 1,062
    * - ``u_cg_reg``
      - register and pattern load
      - 1130, 210
-     - 1125, 195
+     - 1126, 206
      - 1.05
-     - 1.102 (+0.052)
-     - 1.115 (+0.065)
+     - 1.092 (+0.042)
      - 2,054
 
-The views column is ``trunk_report.rst``, timed with the slow SPEF view,
-which OpenROAD extracts from the final DEF. The check column is the
-project's trunk check (``make check-trunk``), which in run 027 extracted
-the final database with the layout tool and the technology LEF's via
-resistances, and the two differ by up to 13 ps. Both kept the resistance
-as extracted and scaled the capacitance by 1.12 at the slow corner. The
-check, the layout's own timing and the views now take one extraction, the
-one that sign-off makes (``flow/extract.tcl``).
-Every gate arrives within 0.2 ns of its plan in both. The ungated branch
-holds the other 1,417 ``clk_core`` flops, so 9,605 of the 11,022 (87.1%)
-are behind a gate. Release 1.3's taps and figures are in its own commit's
-notes (run 015 and run 024).
+The measured column is ``trunk_report.rst``, timed with the slow SPEF view.
+The project's trunk check (``make check-trunk``) gives the same arrivals to
+the picosecond, because the check, the layout's own timing and the views
+now take one extraction, the one that sign-off makes (``flow/extract.tcl``).
+In release 2.0 (run 027) the check still extracted with the layout tool,
+and the two differed by up to 13 ps. Every gate arrives within 0.2 ns of
+its plan, from −0.058 to +0.066 ns, against −0.057 to +0.065 ns in release
+2.0. The ungated branch holds the other 1,551 ``clk_core`` flops, so 9,688
+of the 11,239 (86.2%) are behind a gate, against 87.1% in release 2.0.
+Release 1.3's taps and figures are in its own commit's notes (run 015 and
+run 024).
 
 The project's clock check measured a ``clk_core`` insertion delay of
-2.482 ns at the slow corner, a ``clk_core`` skew of 0.326 ns (0.163 ns at
-the fast corner) and a ``clk_reg`` skew of 0.053 ns (0.024 ns at the fast
-corner), all on the check's own extraction (run 027).
+2.573 ns at the slow corner, a ``clk_core`` skew of 0.315 ns (0.157 ns at
+the fast corner) and a ``clk_reg`` skew of 0.015 ns (0.008 ns at the fast
+corner), all on the one extraction (run 032). Release 2.0 gave 2.482 ns,
+0.326 ns (0.163 ns) and 0.053 ns (0.024 ns) in run 027.
 
 
 Timing margins
 --------------
 
-.. list-table:: Worst slack of sign-off's slack check (release 2.0, run 027)
+.. list-table:: Worst slack of sign-off's slack check (release 2.1, run 032, commit d5d7508)
    :header-rows: 1
 
    * - mode
@@ -682,50 +742,64 @@ Timing margins
      - fast setup (ns)
      - fast hold (ns)
    * - func
-     - +0.488
-     - +0.259
-     - +2.661
-     - +0.134
-     - +2.930
-     - +0.060
+     - +0.203
+     - +0.239
+     - +2.594
+     - +0.124
+     - +2.936
+     - +0.056
    * - shift
-     - +16.708
-     - +0.115
-     - +17.606
-     - +0.087
-     - +18.095
-     - +0.052
+     - +16.359
+     - +0.170
+     - +17.369
+     - +0.109
+     - +17.933
+     - +0.051
+
+The worst functional setup path is the host read of a context register
+in the register file (``access_address`` to ``context_read_stage``). It had
++0.488 ns in release 2.0 (run 027) and lost slack because the layout is
+fuller, while the worst hold, in shift at the fast corner, is +0.051 ns
+against +0.052 ns.
 
 
 Limitations
 -----------
 
-Release 2.0 is signed off (commit bf5e393, tag ``v2.0``). Run 028 rebuilt
-it from an empty build folder with the release bars and ended with SIGNOFF
-PASS, every check of the sign-off command passing, and the project's
-equivalence proof of the routed netlist against the RTL passed within it.
-Its layout is run 027's byte for byte, so the figures of these notes hold
-for it.
-Density was not checked, nor the inside of the SRAMs, and the power figure
-leaves out glitch power, because its activity comes from a simulation
-without cell delays. The kit's full rule deck found no marker on the
-final GDS. Global routing ended with 8 tracks over their adjusted capacity,
-where the router still counted free tracks, and detailed routing had no
-violation (run 027). Utilization is 52.8% against the requirement of 52%.
+Release 2.1 is signed off (commit d5d7508, tag ``v2.1``). Run 032 rebuilt
+it from an empty build folder on a clean clone of that commit with the
+release bars and ended with SIGNOFF PASS, all 30 applicable checks of the
+sign-off command passing. The project's equivalence proof of the final
+netlist against the RTL, its own checks and the views' check passed in the
+same run. Density was not checked, nor the inside of the SRAMs, and the
+power figure leaves out glitch power, because its activity comes from a
+simulation without cell delays. The kit's full rule deck, extra rules
+included, found no marker on the GDS of run 030, the first layout of the
+same design files, and was not run on run 032's. Global routing ended
+with 10 tracks over their adjusted capacity, where the router still
+counted free tracks, and detailed routing had no violation (run 032).
 
-The open rows of *Saloum-SYNC design review* are these:
+These rows of *Saloum-SYNC design review* are open, each also listed with
+its figure in the block's open items:
 
+* Utilization is 54.3% against the requirement of 52% (row S5, run 032).
+  Release 2.0 measured 52.8% (run 027). The release 2.1 mends, most of
+  them in the sequencer, grew the synthesized cells from 1,171,121 um²
+  (run 027) to 1,213,429 um² (run 032), and the placed cells from
+  1,430,966 to 1,490,798 um².
+* The block is about three times its planned size, 94,551 placed cells
+  against the 32,000 instances of the first plan, because per-context
+  state sits in registers (row 26, run 032).
 * With all 16 DRM+ contexts in acquisition, a peak at every search and
   bursts at the 1,024-cycle minimum, all are searched once by burst 96 and
   all acquired by burst 112, where 48 would do, because searches take turns
-  (row 21).
+  (row 21). At spacings of 4,330 cycles or more every burst in acquisition
+  is searched.
 * A step in the timing slope, such as an FFT window jump, drives
   ``corr_freq`` to its limit for about 25 symbols (row 25).
-* The block is about three times its planned size, 89,087 placed cells
-  against the 32,000 of the first plan (row 26, run 027).
 * An ISDB-Tsb context needs up to four searches and then up to 220 symbols
-  for its frame. The specification now states these times as derived
-  figures, and no run has measured them (row 29).
+  for its frame. The specification states these times as derived figures,
+  and no run has measured them (row 29).
 * With ``CONTROL.pair`` set on ISDB-Tsb, a faded branch sends nothing east
   until its own search finds a peak, so diversity does not yet help it
   acquire (row 30).
@@ -734,9 +808,13 @@ The open rows of *Saloum-SYNC design review* are these:
 * When the confirming search of an ISDB-Tsb context finds its peak at
   another offset, the count and frame are kept, but no bench run yet
   re-acquires a context one carrier away to show it (row 33).
-* Release 1.2 and 1.3 (the ECO level) lost a bank after a host restart in
-  the first eight cycles of a burst (row 36), lost a start or counted run
-  in the cycle of a search's count (row 37) and moved the count on a
-  sync-word match in the cycle of a restart (row 38). Release 2.0 corrects
-  all three, and a start of the searched context just before its result,
-  which could stop every context (row 42).
+* A start in bank 1 shortly after a one-cell burst of a tracking context in
+  that bank counts words of the cut loop-state load in the new one, so with
+  ``CONTROL[7:4]`` of 2 or more that context's next correction word is
+  wrong. It was found by a trial outside the bench after release 2.0, is
+  not mended in release 2.1 and has no bench case yet (row 43).
+
+Rows 44 to 54 are fixed in release 2.1 (see Release 2.1). The open items
+also hold one that has no row: of the sign-off command's mutants, survivor
+17 (the loop-state SRAM's read enable stuck at 1) is proved equivalent, but
+the surviving controls 105 and 106 are argued harmless and not proved.
