@@ -300,7 +300,9 @@ run record under ``runs/``.
        the loop-state store would save about 1,280 registers and is kept for
        a later area recovery.
      - run records 001 to 004, 010
-     - open
+     - open: 94,551 placed cells at release 2.1 (run 032), about three
+       times the 32,000 of the first plan; see ``block-size`` in
+       ``signoff/pending``
    * - 27
      - An ISDB-Tsb context tracks with its frame known, and the start cell
        of one of its bursts is lost. The rest of that burst is dropped with
@@ -788,9 +790,10 @@ run record under ``runs/``.
        um².
      - the floorplan check's utilization line, sign-off's cell area, and
        the synthesis report by unit before and after (``runs/029_area_by_unit.rst``)
-     - open: 53.9% at the first routed pass (run 026), and 52.8% after
-       the correlator's own recovery (run 027); see ``utilization`` in
-       ``signoff/pending``
+     - open: 53.9% at the first routed pass of release 2.0 (run 026),
+       52.8% after the correlator's own recovery (run 027), and 54.3% at
+       release 2.1, whose mends grew synthesis to 1,213,429 um² (runs 030
+       and 032); see ``utilization`` in ``signoff/pending``
    * - S6
      - Release 2.0 plan: an ISDB-Tsb winning copy carries no slope, and
        seeding its table-rounding slope would cut the first tracked

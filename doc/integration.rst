@@ -776,8 +776,9 @@ power figure leaves out glitch power, because its activity comes from a
 simulation without cell delays. The kit's full rule deck, extra rules
 included, found no marker on the GDS of run 030, the first layout of the
 same design files, and was not run on run 032's. Global routing ended
-with 10 tracks over their adjusted capacity, where the router still
-counted free tracks, and detailed routing had no violation (run 032).
+with 12 tracks over their adjusted capacity after the repair's reroute (10
+before it), where the router still counted free tracks, and detailed
+routing had no violation (run 032).
 
 These rows of *Saloum-SYNC design review* are open, each also listed with
 its figure in the block's open items:
