@@ -9,6 +9,7 @@ module saloum_sync_tb;
   localparam int MAX_CORR = 2048;
   localparam int MAX_RESETS = 16;
   localparam int PILOT_LATENCY_LIMIT = 28;
+  localparam int FREE_ACCESS_REG_CYCLES = 10;
 
   // Host operations
   localparam logic [3:0] OP_END = 4'd0;
@@ -21,6 +22,7 @@ module saloum_sync_tb;
   localparam logic [3:0] OP_SEARCH_FIGURE = 4'd8;
   localparam logic [3:0] OP_READ_OVER_CORE_RESET = 4'd9;
   localparam logic [3:0] OP_READ_NEAR_CORE_RESET = 4'd10;
+  localparam logic [3:0] OP_WRITE_TIMED = 4'd11;
 
   // Burst faults
   localparam logic [2:0] FAULT_NONE = 3'd0;
@@ -960,6 +962,8 @@ module saloum_sync_tb;
   logic [31:0] read_value;
   int unsigned poll_cycle = 0;
   bit host_busy = 1'b0;
+  realtime request_time = 0.0;
+  realtime ack_latency = 0.0;
 
   task automatic host_setup(input logic write, input logic [11:0] address, input logic [31:0] data);
     @(negedge clk_reg);
@@ -975,6 +979,7 @@ module saloum_sync_tb;
     host_setup(write, address, data);
     host_busy = 1'b1;
     reg_req = 1'b1;
+    request_time = $realtime;
     waited = 0;
     while (reg_ack !== 1'b1) begin
       @(negedge clk_reg);
@@ -984,6 +989,7 @@ module saloum_sync_tb;
         break;
       end
     end
+    ack_latency = $realtime - request_time;
     value = reg_rdata;
     repeat ($urandom_range(2)) @(negedge clk_reg);
     reg_req = 1'b0;
@@ -997,6 +1003,22 @@ module saloum_sync_tb;
       end
     end
     host_busy = 1'b0;
+  endtask
+
+  // Acknowledge of a write that waits
+  // The vectors give the clk_core cycles for which the block holds the write's acknowledge.
+  // It must come no sooner and at most a free access's ten clk_reg cycles later, as the
+  // host sees it at a falling clk_reg edge.
+  task automatic check_ack_wait(input logic [11:0] address, input int unsigned wait_cycles);
+    realtime low;
+    realtime high;
+    low = real'(wait_cycles) * core_period_ns;
+    high = low + real'(FREE_ACCESS_REG_CYCLES) * reg_period_ns;
+    if (trace) $display("trace %0d: write of %h acknowledged %0.1f ns after its request", cycle, address, ack_latency);
+    if (ack_latency < low || ack_latency > high) begin
+      fail($sformatf("write of %h acknowledged %0.1f ns after its request, outside %0.1f to %0.1f ns for a wait of %0d cycles",
+                     address, ack_latency, low, high, wait_cycles));
+    end
   endtask
 
   task automatic host_read_check(input logic [11:0] address, input logic [31:0] expected,
@@ -1105,6 +1127,10 @@ module saloum_sync_tb;
           if (address >= 12'h040 && address < 12'h080 && address[1:0] == 2'd0 && data[2]) begin
             forget_frame(int'(address[5:2]));
           end
+        end
+        OP_WRITE_TIMED: begin
+          host_transfer(1'b1, address, data, read_value);
+          check_ack_wait(address, argument);
         end
         OP_READ: begin
           int last_burst;
