@@ -13,7 +13,7 @@ import saloum_model  # noqa: E402
 import vectors as vec  # noqa: E402
 from block import SEARCH_PASS  # noqa: E402
 from cases import (RUNS, acquire_all, at_24_lanes, eco_session, final_reads, round_robin,  # noqa: E402
-                   tmcc_contexts)
+                   setup, tmcc_contexts)
 from session import Session, gains_word  # noqa: E402
 from standards import DRM, ISDB, STANDARDS  # noqa: E402
 from stimulus import Channel  # noqa: E402
@@ -232,6 +232,137 @@ def abandon_in_bank_1():
     return session.finish(session.host_free + 200), session
 
 
+# A lowered frame length and an abandoned search
+
+# ISDB-Tsb contexts that stay silent with counts at or above the lowered length, so that the
+# write's acknowledge waits long enough to take the abandon inside it
+LOWERED_FRAME = 2
+SILENT_CONTEXTS = (2, 3, 4, 6, 7)
+
+# Cycles from a write's operation in host.hex to the cycle in which the block performs it, at
+# any clk_reg phase (the restart of timing_cases.py takes effect at about 29)
+WRITE_PERFORMED = (22, 36)
+WRITE_LEAD = 40
+
+# Start cells of the searched context after the abandon, one every START_SPACING cycles so
+# that every reduction of eight cycles holds one, for START_SPAN cycles. They stand at a
+# carrier that T2's rotation reader passes only at its end, so that bank 0 stays taken.
+START_SPACING = 5
+START_SPAN = 180
+START_CARRIER = 500
+
+
+def single_cell_runs(session, c, t, count):
+    for n in range(count):
+        session.burst(c, t, fault=vec.FAULT_NO_START, keep=1)
+        t += START_SPACING
+    return t
+
+
+def to_last_pilot(session, c, s):
+    """Cells from carrier 0 to the last pilot of the next symbol of context c, of standard s."""
+    context = session.block.contexts[c]
+    phase = (context.position + 1) % session.frame[s] % 4
+    return STANDARDS[s].pilots[phase][-1].carrier + context.offset + 1
+
+
+def frame_lowered_in_abandon():
+    """ISDB-Tsb context 9 never finds a peak, and its searches have ruled out pilot phases 1
+    and 0. Its burst A of count 6 is searched in bank 1, behind a burst T1 of DRM+ context 5 in
+    bank 0, and two counted runs of context 9 during the search bring the search's count to 2
+    and the context's own count to 0. STD_FRAME of ISDB-Tsb is then written from 8 to 2. That
+    reduces the search's count and those of five silent ISDB-Tsb contexts at count 2, so the
+    acknowledge waits 6 times 9 cycles. Inside that wait burst T3 of context 5 finds bank 0
+    waiting for T2's estimate and abandons the search, and start cells of context 9 follow one
+    every five cycles. Their counts alternate between 1 and 0, both phases ruled out, so none
+    of their bursts is searched. No reduced count changes, so the write is acknowledged after
+    exactly the 54 cycles."""
+    name = "frame_lowered_in_abandon"
+    session = Session(name, 179, reg_phase_ps=11900)
+    session.frame = [8, 8]
+    setup(session)
+    tracked, seeker = 5, 9
+    session.configure_context(tracked, DRM, gains=NO_RESEARCH)
+    session.enable()
+    session.transmitter(tracked, DRM, Channel(offset=-6, frequency=0.05, noise=60))
+    t = acquire_all(session, {tracked: None}, session.host_free + 200, spacing=5400)
+    t, _ = round_robin(session, [tracked], t, 3, 1100)
+    session.idle_until(t)
+
+    # the searched context and the silent ones, each brought to count 2 by two runs
+    session.configure_context(seeker, ISDB, threshold=NO_PEAK)
+    session.transmitter(seeker, ISDB, Channel(offset=4, frequency=0.02, noise=60))
+    for c in SILENT_CONTEXTS:
+        session.configure_context(c, ISDB)
+        session.transmitter(c, ISDB, Channel(offset=-2, noise=60))
+    t = session.host_free + 200
+    for c in SILENT_CONTEXTS:
+        t = single_cell_runs(session, c, t, LOWERED_FRAME)
+
+    # searches of count 1 and 4 rule out phases 1 and 0, and a run brings the count to 5
+    seeker_context = session.block.contexts[seeker]
+    for runs in (0, 2):
+        t = single_cell_runs(session, seeker, t + 200, runs)
+        symbol = session.burst(seeker, t + 200)
+        t = after_search(session, searched(session, symbol, name), name)
+    t = single_cell_runs(session, seeker, t, 1)
+    if seeker_context.ruled_out != 0b0011 or seeker_context.position != 5:
+        raise ValueError(f"{name}: phases {seeker_context.ruled_out:04b} ruled out at count {seeker_context.position}")
+
+    # A behind T1, then two runs during its search
+    t += 200
+    keep = to_last_pilot(session, tracked, DRM)
+    first = session.burst(tracked, t, keep=keep)
+    if first is None or first.bank != 0 or first.last_pilot_index is None:
+        raise ValueError(f"{name}: T1 does not end at its last pilot in bank 0")
+    held = session.burst(seeker, t + keep)
+    search = searched(session, held, name)
+    if held.bank != 1:
+        raise ValueError(f"{name}: A is in bank {held.bank}")
+    t = single_cell_runs(session, seeker, held.end + 20, 2)
+
+    # T2 in bank 0 and the write, whose wait takes in T3
+    start = max(t, first.rotation[1] + first.rotation_cells) + 100
+    keep = to_last_pilot(session, tracked, DRM)
+    abandon = start + keep + 2
+    second = session.burst(tracked, start, keep=keep)
+    if second is None or second.bank != 0 or second.last_pilot_index is None or session.block.search is not search:
+        raise ValueError(f"{name}: T2 does not end at its last pilot in bank 0 under the search of A")
+    counted = len(search.later)
+    window, wait = session.write_timed(regs.std_frame(ISDB), LOWERED_FRAME, at=abandon - WRITE_LEAD)
+    if window[0] != abandon - WRITE_LEAD or wait != 9 * (len(SILENT_CONTEXTS) + 1) \
+            or counted < LOWERED_FRAME or seeker_context.position >= LOWERED_FRAME:
+        raise ValueError(f"{name}: the write at {window[0]} waits {wait} cycles with the search at "
+                         f"count {counted}")
+    performed = (window[0] + WRITE_PERFORMED[0], window[0] + WRITE_PERFORMED[1])
+    late = session.burst(tracked, abandon, keep=8)
+    lost = session.block.abandoned_searches
+    if late is None or late.bank != 1 or late.last_pilot_index is not None or not lost or lost[-1][0] != held.burst:
+        raise ValueError(f"{name}: T3 does not abandon the search of A")
+
+    # start cells of the searched context while the search's reduction is pending
+    t = late.end + 2
+    if not performed[1] < abandon or t + 1 >= performed[0] + wait:
+        raise ValueError(f"{name}: the abandon at {abandon} or the start at {t} falls outside the "
+                         f"wait of a write performed in {performed}")
+    while t < abandon + START_SPAN:
+        session.burst(seeker, t, first=START_CARRIER, cells=[int(session.rng.integers(0, 1 << 32))])
+        if session.block.search is not None:
+            raise ValueError(f"{name}: the burst of context 9 at {t} is searched")
+        t += START_SPACING
+    t += 1100
+    session.idle_until(t)
+    session.expect(regs.FLAGS)
+    for c in (seeker,) + SILENT_CONTEXTS:
+        session.expect(regs.ctx_state(c))
+    session.write(regs.FLAGS, 0x3F)
+    t = session.host_free + 200
+    t, _ = round_robin(session, [tracked], t, 2, 1100)
+    session.idle_until(t)
+    final_reads(session, [tracked, seeker])
+    return session.finish(session.host_free + 200), session
+
+
 # Item 3: a rotation of one carrier
 
 ONE_CARRIERS = (0, 1, 250, 464)
@@ -403,15 +534,17 @@ CASES = {
     "lost_pilot_frees_bank": lost_pilot_frees_bank,
     "rotating_bank_at_gap": rotating_bank_at_gap,
     "abandon_in_bank_1": abandon_in_bank_1,
+    "frame_lowered_in_abandon": frame_lowered_in_abandon,
     "one_carrier_rotation": one_carrier_rotation,
     "candidate_failed_next": candidate_failed_next,
     "start_at_result_cycle": start_at_result_cycle,
     "read_near_core_reset": read_near_core_reset,
 }
 
-# abandon_in_bank_1 mends nothing of release 2.0, so it has no 24-lane case
+# abandon_in_bank_1 and frame_lowered_in_abandon mend nothing of release 2.0, so they have
+# no 24-lane case
 CASES_24_LANES = {f"{name}_24": at_24_lanes(build) for name, build in CASES.items()
-                  if name != "abandon_in_bank_1"}
+                  if name not in ("abandon_in_bank_1", "frame_lowered_in_abandon")}
 
 
 def main():

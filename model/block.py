@@ -45,6 +45,9 @@ PILOT_TO_DECISION = 16
 PILOT_TO_RESTART = 19
 START_TO_LOOPS = 8
 
+# A write that lowers STD_FRAME holds its acknowledge this many cycles for each count it reduces
+REDUCE_CYCLES = 9
+
 
 @dataclass
 class Context:
@@ -249,6 +252,19 @@ class Block:
             words = list(self.pattern[s])
             words[address & 0x1FF] = data & 0xFFFF
             self.pattern[s] = words
+
+    def frame_wait(self, s, length):
+        """Cycles for which a write of length to STD_FRAME of standard s holds its acknowledge
+        while no count changes: 9 for each count of the standard at or above the new length,
+        the running search's count included. Raising the length or writing 0 adds none."""
+        old = self.rw[regs.std_frame(s)]
+        if length == 0 or old != 0 and length >= old:
+            return 0
+        counts = [context.position for context in self.contexts if (self.config(context.index) >> 1) & 1 == s]
+        search = self.search
+        if search is not None and search.symbol.standard == s:
+            counts.append(len(search.later) % (old or 256))
+        return REDUCE_CYCLES * sum(1 for count in counts if count >= length)
 
     def read(self, t, address):
         """Expected value and mask of a read performed at t."""

@@ -88,6 +88,21 @@ class Session:
         self.block.write(window[1], address, data, performed)
         return window
 
+    def write_timed(self, address, data, at=None):
+        """A write whose acknowledge the bench times against the wait that the model gives
+        it, as the block stands at the operation's start. Returns the operation's window and
+        the wait in cycles."""
+        start = max(self.host_free, at if at is not None else 0)
+        self.block.advance(start)
+        wait = 0
+        for s in range(len(STANDARDS)):
+            if address == regs.std_frame(s):
+                wait = self.block.frame_wait(s, data & 0xFF)
+        window = self.operation(vec.OP_WRITE_TIMED, address, data, argument=wait, at=at,
+                                duration=HOST_OP + wait)
+        self.block.write(window[1], address, data, window)
+        return window, wait
+
     def expect(self, address, at=None, duration=None):
         if duration is None:
             duration = self.access_time(address)

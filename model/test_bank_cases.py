@@ -44,6 +44,22 @@ def test_search_in_bank_1_is_abandoned_for_each_gap():
     assert all(b + 2 in completed for b in abandoned)
 
 
+def test_lowered_frame_waits_through_the_abandon():
+    vectors, session = bank_cases.frame_lowered_in_abandon()
+    block = session.block
+    timed = [op for op in vectors.host if op.code == vec.OP_WRITE_TIMED]
+    assert [(op.address, op.data, op.argument) for op in timed] == [(regs.std_frame(1), 2, 54)]
+    abandoned = [entry for entry in block.abandoned_searches if entry[1] == 9]
+    assert len(abandoned) == 1
+    write = timed[0].cycle
+    assert write + bank_cases.WRITE_PERFORMED[1] < abandoned[0][2] < write + bank_cases.WRITE_PERFORMED[0] + 54
+    starts = [b.cycle for b in vectors.bursts if b.context == 9 and b.first == bank_cases.START_CARRIER]
+    assert starts[0] < write + bank_cases.WRITE_PERFORMED[0] + 54
+    assert starts[-1] >= abandoned[0][2] + bank_cases.START_SPAN - bank_cases.START_SPACING - 1
+    assert all(later - earlier <= 8 for earlier, later in zip(starts, starts[1:]))
+    assert not any(entry[1] == 9 and entry[0] > abandoned[0][0] for entry in block.completed_searches)
+
+
 def test_one_carrier_symbols_go_east(lanes):
     vectors, session = build("one_carrier_rotation", lanes)
     single = [symbol.first for symbol in vectors.east if len(symbol.cells) == 1]
