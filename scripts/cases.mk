@@ -31,6 +31,10 @@ CASES_LANES_21 += pair_frame_partner_24
 CASES_LANES_BENCH := tb/saloum_sync_tb_lanes.sv
 CASES_FIXED_21 += cut_burst_frees_bank lost_pilot_frees_bank rotating_bank_at_gap one_carrier_rotation
 CASES_FIXED_21 += candidate_failed_next start_at_result_cycle read_near_core_reset
+
+# A lowered STD_FRAME whose acknowledge waits through an abandoned search. It was written for
+# a mutant and mends nothing else, but it fails on release 2.0, which acknowledges at once.
+CASES_FIXED_21 += frame_lowered_in_abandon
 CASES_MEET += start_at_result_cycle:start_result:0
 
 # The same mends at 24 lanes
@@ -114,6 +118,13 @@ CASES_MUTANTS += abort_bank_1
 CASES_MUTANT_FILE_abort_bank_1 := sequencer.sv
 CASES_MUTANT_EDIT_abort_bank_1 := s/\(bank_abortable\[bank\] = .*\)reader_clear\[bank\];/\1(bank == 0 ? reader_clear[bank] : 1'"'"'b0);/
 CASES_MUTANT_CASE_abort_bank_1 := abandon_in_bank_1
+
+# Control 105 of the sign-off draw: a start of the last searched context counts as a change
+# of the search's count also with no search running, which prolongs a count reduction
+CASES_MUTANTS += searched_start_idle
+CASES_MUTANT_FILE_searched_start_idle := sequencer.sv
+CASES_MUTANT_EDIT_searched_start_idle := s/\(assign start_of_searched_context = start_request \&\& \)search_state != SEARCH_IDLE \&\& /\1/
+CASES_MUTANT_CASE_searched_start_idle := frame_lowered_in_abandon
 
 .PHONY: cases cases-bench cases-bench-21 cases-lanes cases-mutants cases-reference cases-release
 
