@@ -85,3 +85,17 @@ rule deck was not run again; it found no marker on run 030's GDS
 (``031_record.rst``). The sign-off bench took 53 s in all against its
 advisory 40 s. Utilization stays 2.3 points over the requirement of 52%
 and is listed in ``signoff/pending`` with the other open items.
+
+After the release
+-----------------
+
+The commits after d5d7508 change no design file. They bring the
+integration notes, the testbench notes, the review and the open items to
+run 032's figures, and add the bench case ``frame_lowered_in_abandon`` with
+a timed write in the testbench, which catches control mutant 105 as the
+``make cases`` mutant ``searched_start_idle``. The sign-off mutant check
+draws from the sign-off bench runs, which the case has not joined, so it
+would still report 105 alive. On commit 564f790 ``make cases`` exited 0 in
+2.7 minutes, and CI (``.ci/run`` in a fresh clone, empty build folder,
+``env -i`` with an empty ``HOME``) passed 7 of 7 steps in 651 s. The
+sign-off command was not run again on these commits.
