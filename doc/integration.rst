@@ -817,5 +817,7 @@ its figure in the block's open items:
 
 Rows 44 to 54 are fixed in release 2.1 (see Release 2.1). The open items
 also hold one that has no row: of the sign-off command's mutants, survivor
-17 (the loop-state SRAM's read enable stuck at 1) is proved equivalent, but
-the surviving controls 105 and 106 are argued harmless and not proved.
+17 (the loop-state SRAM's read enable stuck at 1) is proved equivalent,
+control 105 is caught by a bench case written after run 032 that the
+sign-off bench does not yet play, and control 106 is argued harmless and
+not proved.
