@@ -72,7 +72,7 @@
       "+test=timing_slope +then=restart_slope,slope_isdb_plus,slope_isdb_minus,slope_isdb_between,second_search_failed_estimate",
       "+test=three_bursts +abort_sweep +then=silent_context_rank,sixteen_without_station,cut_burst_frees_bank,rotating_bank_at_gap,abandon_in_bank_1",
       "+test=reset_reg +scan_clock +then=read_near_core_reset",
-      "+test=diversity_fade +then=same_context,frame_length_lowered",
+      "+test=diversity_fade +then=same_context,frame_length_lowered,frame_lowered_in_abandon",
       "+test=reset_core +then=run_before_search,run_at_search_result,start_before_result,start_at_result_cycle",
       "+test=malformed +order_tail +then=gap_in_burst,start_one_cell_late,back_to_back,lost_pilot_frees_bank",
       "+test=isdb_frame +phase_mask +then=lost_start,lost_burst,false_word,ruled_out_at_end,restart_clears_mask",
