@@ -818,6 +818,6 @@ its figure in the block's open items:
 Rows 44 to 54 are fixed in release 2.1 (see Release 2.1). The open items
 also hold one that has no row: of the sign-off command's mutants, survivor
 17 (the loop-state SRAM's read enable stuck at 1) is proved equivalent,
-control 105 is caught by a bench case written after run 032 that the
-sign-off bench does not yet play, and control 106 is argued harmless and
-not proved.
+control 105 is caught by a bench case that the sign-off bench plays since
+commit a2a6a11, after run 032, and control 106 is argued harmless and not
+proved.

@@ -93,9 +93,11 @@ The commits after d5d7508 change no design file. They bring the
 integration notes, the testbench notes, the review and the open items to
 run 032's figures, and add the bench case ``frame_lowered_in_abandon`` with
 a timed write in the testbench, which catches control mutant 105 as the
-``make cases`` mutant ``searched_start_idle``. The sign-off mutant check
-draws from the sign-off bench runs, which the case has not joined, so it
-would still report 105 alive. On commit 564f790 ``make cases`` exited 0 in
+``make cases`` mutant ``searched_start_idle``. Commit a2a6a11 adds the
+case to the sign-off bench, where ``signoff run signoff/saloum_sync.toml
+--only lock,design,bench,coverage,mutants -j 4 --out build/function_105``
+passed its five checks with 19 of 20 controls caught, 105 among them. On
+commit 564f790 ``make cases`` exited 0 in
 2.7 minutes, and CI (``.ci/run`` in a fresh clone, empty build folder,
 ``env -i`` with an empty ``HOME``) passed 7 of 7 steps in 651 s. The
-sign-off command was not run again on these commits.
+whole sign-off command was not run again on these commits.
