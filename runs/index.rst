@@ -342,3 +342,13 @@ reports unless the record gives sign-off's.
      - 0
      - 1.491
      - `032_release.rst`
+   * - 033
+     - release bars on a clean clone of 2bb58b7, the release 2.1 design
+       with control 105's case in the sign-off bench (SIGNOFF PASS)
+     - +0.203 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - as run 030
+     - 0
+     - 1.491
+     - `033_release_bench.rst`
