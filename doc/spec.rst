@@ -977,10 +977,14 @@ the lanes, so the formula gives 2,171 cycles in 4 passes (542.8 a pass) at
 the mean pass is longer than 540 cycles, and a build with more lanes needs
 a goal of its own.
 
-A search is armed 8 cycles and runs 10 cycles after its burst's end, and
-holds the burst's bank until it ends. With a burst of *L* cells that starts
-in cycle 0 it ends by *L* + 10 + *T*, at most 4,842 cycles for a full
-512-cell burst at 8 lanes with *T* = 8·*P*, and 2,213 cycles at 24 lanes.
+A search is armed 8 cycles and starts 10 cycles after its burst's end, and
+holds the burst's bank until it ends. With the burst's end in the west
+input register in cycle *b*, the search ends in cycle *b* + 11 + *T* and its
+result is applied in cycle *b* + 12 + *T*. At 8 lanes, where
+``SEARCH_LAST[15:0]`` reads *T* = 4,195, that is 4,206 and 4,207 cycles
+after *b*. With a burst of *L* cells that starts in cycle 0 the search thus
+ends in cycle *L* + 11 + *T*, at most 4,843 for a full 512-cell burst at 8
+lanes with *T* = 8·*P*, and 2,214 at 24 lanes.
 
 A search completes under the 1,024-cycle contract. A new burst takes the
 bank that is not searched whenever that bank is free or its rotation reader
