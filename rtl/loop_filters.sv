@@ -146,6 +146,7 @@ module loop_filters (
   logic              start;
   logic              start_slot;
   logic              start_other_match;
+  logic              start_other_done;
   logic [1:0]        update_ready;
   logic [1:0]        start_update;
   logic [15:0]       update_phase;
@@ -244,6 +245,12 @@ module loop_filters (
   assign start_slot = cell_bank;
   assign start_other_match = slot_state[1-start_slot] != SLOT_IDLE && slot_context[1-start_slot] == cell_context && !slot_discard[1-start_slot];
 
+  // The other slot hands its state over at the start itself when it is writing it back,
+  // ends its update in this cycle, or failed and is ready. A failed ready slot goes idle in
+  // this cycle, so a start that waited for it would never be forwarded the state.
+  assign start_other_done = slot_state[1-start_slot] == SLOT_WRITING || u7_valid && u7_slot != start_slot
+    || slot_state[1-start_slot] == SLOT_READY && slot_failed[1-start_slot];
+
   // Forwarding from a slot that has finished with its state
   always_comb begin
     forward = 1'b0;
@@ -263,8 +270,7 @@ module loop_filters (
   // A slot takes the other slot's state at a start behind it or at a forward
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      take_other[s] = start && start_slot == 1'(s) && start_other_match
-          && (slot_state[1-s] == SLOT_WRITING || (u7_valid && u7_slot == 1'(1 - s)))
+      take_other[s] = start && start_slot == 1'(s) && start_other_match && start_other_done
         || !(start && start_slot == 1'(s)) && forward && forward_slot == 1'(s);
     end
   end
@@ -318,7 +324,7 @@ module loop_filters (
           slot_reads[s]    <= '0;
           slot_received[s] <= '0;
           slot_writes[s]   <= '0;
-          if (start_other_match && (slot_state[1-s] == SLOT_WRITING || (u7_valid && u7_slot == 1'(1 - s)))) begin
+          if (start_other_match && start_other_done) begin
             slot_state[s] <= SLOT_READY;
           end else if (start_other_match) begin
             slot_state[s] <= SLOT_WAITING;
@@ -896,6 +902,13 @@ module loop_filters (
       end
     end
   end
+
+  // A waiting slot always has the other slot busy, to take its state from
+  waiting_slot_has_source: assert property (
+    @(posedge clk) disable iff (!reset_n || !reset_seen)
+      !(slot_state[0] == SLOT_WAITING && slot_state[1] == SLOT_IDLE
+        || slot_state[1] == SLOT_WAITING && slot_state[0] == SLOT_IDLE)
+  );
 
   assign loops_busy = slot_state[0] != SLOT_IDLE || slot_state[1] != SLOT_IDLE || |read_tag_valid || |status_tag || status_host_done || u1_valid || u2_valid || u3_valid || u4_valid || u5_valid || u6_valid || u7_valid || corr_valid;
 
