@@ -194,6 +194,7 @@ module sequencer #(
   logic [1:0]       bank_last_known;
   logic [1:0][9:0]  bank_last_pilot;
   logic [1:0]       bank_pilot_seen;
+  logic [1:0]       bank_estimate_lost;
   logic [1:0]       bank_estimated;
   logic [1:0]       bank_search_owed;
   logic [1:0][1:0]  bank_owed_later;
@@ -342,12 +343,14 @@ module sequencer #(
   logic [1:0] bank_failed;
 
   // Bursts that will not be searched
-  // This follows the search choice at the end token, evaluated in the current cycle.
+  // This follows the search choice at the end token, evaluated in the current cycle. A
+  // tracked burst that has lost its estimate is never searched, also when it is the
+  // count-0 symbol that a confirming search waits for.
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       logic [3:0] owner;
       owner = bank_context[bank];
-      bank_unsearched[bank] = search_state != SEARCH_IDLE || !context_enable[owner]
+      bank_unsearched[bank] = search_state != SEARCH_IDLE || !context_enable[owner] || bank_estimate_lost[bank]
         || !(!acquired[owner] && !(bank_standard[bank] && ruled_out[owner][bank_count[bank][1:0]])
         && !bank_candidate[bank] && (!outranked[owner] || passed_over[owner])
         || search_due[owner] && bank_count_zero[bank]);
@@ -364,8 +367,8 @@ module sequencer #(
       bank_west_end[bank] = bank_ended[bank] || take_end && take_end_bank == 1'(bank);
       bank_arriving[bank] = bank_filling[bank] && !bank_west_end[bank];
       bank_tracked[bank] = bank_rotate_wanted[bank] || bank_waiting[bank];
-      bank_lost_pilot[bank] = bank_west_end[bank] && bank_tracked[bank] && bank_last_known[bank]
-        && !bank_pilot_seen[bank];
+      bank_lost_pilot[bank] = bank_west_end[bank] && bank_tracked[bank] && acquired[bank_context[bank]]
+        && bank_last_known[bank] && !bank_pilot_seen[bank];
       bank_cut[bank] = bank_lost_pilot[bank];
       bank_held[bank] = bank_arriving[bank] || bank_filling[bank] && !bank_unsearched[bank] && !bank_cut[bank]
         || bank_tracked[bank] && !bank_cut[bank];
@@ -814,6 +817,7 @@ module sequencer #(
       bank_last_known <= '0;
       bank_last_pilot <= '0;
       bank_pilot_seen <= '0;
+      bank_estimate_lost <= '0;
     end else begin
       for (int bank = 0; bank < 2; bank++) begin
         if (bank_recent[bank] != 4'd0) begin
@@ -865,10 +869,15 @@ module sequencer #(
         end
 
         // A failure of the bank's previous burst, which gave the bank up at its end, comes
-        // within the first cycles after the grant and is not this burst's.
+        // within the first cycles after the grant and is not this burst's. A tracked burst
+        // keeps the mark of its lost estimate up to the next grant, so that its bank stays
+        // free after the cut or the failure.
         if (bank_failed[bank] || bank_cut[bank]) begin
           bank_rotate_wanted[bank] <= 1'b0;
           bank_waiting[bank] <= 1'b0;
+        end
+        if (bank_cut[bank] || bank_failed[bank] && bank_tracked[bank]) begin
+          bank_estimate_lost[bank] <= 1'b1;
         end
 
         if (rotate_done && rotate_done_bank == 1'(bank)) begin
@@ -906,6 +915,7 @@ module sequencer #(
           bank_last_known[bank] <= list_last_known[start_standard][start_written_count[1:0]];
           bank_last_pilot[bank] <= start_last_pilot;
           bank_pilot_seen[bank] <= {1'b0, start_carrier} == start_last_pilot;
+          bank_estimate_lost[bank] <= 1'b0;
           bank_filling[bank] <= 1'b1;
           bank_rotate_wanted[bank] <= start_tracked;
           bank_standard[bank] <= start_standard;
@@ -1657,6 +1667,13 @@ module sequencer #(
       frame_of_tracking_context: assert (!frame_apply || acquired[frame_context]);
     end
   end
+
+  // A tracked burst that lost its estimate holds its bank only while it still arrives
+  lost_estimate_frees_bank: assert property (
+    @(posedge clk) disable iff (!reset_n || !reset_pin_n)
+      !(bank_estimate_lost[0] && !bank_arriving[0] && bank_held[0]
+        || bank_estimate_lost[1] && !bank_arriving[1] && bank_held[1])
+  );
 
   estimator_and_loops_agree: assert property (
     @(posedge clk) disable iff (!reset_n || !reset_pin_n)
