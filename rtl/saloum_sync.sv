@@ -701,6 +701,7 @@ module saloum_sync #(
     .cell_carrier           (cell_carrier),
     .cell_end               (cell_end),
     .cell_end_bank          (cell_end_bank),
+    .cell_end_context       (cell_end_context),
     .cell_start_current     (cell_start_current),
     .cell_end_current       (cell_end_current),
     .estimate_valid         (estimate_valid),

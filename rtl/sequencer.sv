@@ -46,6 +46,7 @@ module sequencer #(
   input  logic [8:0]  cell_carrier,
   input  logic        cell_end,
   input  logic        cell_end_bank,
+  input  logic [3:0]  cell_end_context,
   output logic        cell_start_current,
   output logic        cell_end_current,
 
@@ -477,34 +478,83 @@ module sequencer #(
   assign end_frame_length = reduce_pending[end_context] ? reduce_length
     : standard_frame_length[bank_standard[cell_end_bank]];
 
+  // End tokens
+  // A burst's search decision is taken when its end token leaves the CORDIC, and a start
+  // cell may have taken its bank by then, also in that very cycle. A delay line as long as
+  // the CORDIC carries what the decision needs of each burst beside its token, so that a
+  // burst whose bank was taken is still ranked, and leaves its rank marks, as the burst
+  // that it was. A restart clears a candidate's mark in flight, as it clears bank_candidate.
+  typedef struct packed {
+    logic [3:0] context_number;
+    logic       standard;
+    logic [1:0] phase;
+    logic       candidate;
+  } end_record_t;
+
+  end_record_t [CORDIC_LATENCY:1] end_record;
+  end_record_t end_token;
+  logic        restart_any;
+  logic [3:0]  restart_context;
+
+  // At most one context restarts in a cycle, so its number is the OR of the set bits
+  always_comb begin
+    restart_any = |context_restart;
+    restart_context = '0;
+    for (int c = 0; c < 16; c++) begin
+      if (context_restart[c]) begin
+        restart_context = restart_context | 4'(c);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    end_record[1].context_number <= bank_context[take_end_bank];
+    end_record[1].standard <= bank_standard[take_end_bank];
+    end_record[1].phase <= bank_count[take_end_bank][1:0];
+    end_record[1].candidate <= bank_candidate[take_end_bank]
+      && !(restart_any && restart_context == bank_context[take_end_bank]);
+    for (int stage = 2; stage <= CORDIC_LATENCY; stage++) begin
+      end_record[stage] <= end_record[stage - 1];
+      end_record[stage].candidate <= end_record[stage - 1].candidate
+        && !(restart_any && restart_context == end_record[stage - 1].context_number);
+    end
+  end
+
+  assign end_token = end_record[CORDIC_LATENCY];
+
   // Fill end and search choice
   // The ruled-out phases are read from the mask at the end, so a ruling, a restart or the
   // mask's clearing after the start cell all count. A confirming search needs the symbol's
-  // estimate, and one still to come at the end arms the search when it completes.
+  // estimate, and one still to come at the end arms the search when it completes. A burst
+  // of a context in acquisition asks for a search whether or not its bank is still its
+  // own, and is refused for rank or leaves its context waiting either way, but only a
+  // burst that still holds its bank is searched.
   logic       end_ruled_out;
   logic       end_estimated;
   logic       end_research;
   logic       end_research_owed;
+  logic       end_asks_search;
   logic       end_wants_search;
   logic       end_starts_search;
   logic       end_refused;
 
   assign end_context_valid = bank_end[cell_end_bank] && bank_filling[cell_end_bank];
-  assign end_context = bank_context[cell_end_bank];
-  assign end_ruled_out = bank_standard[cell_end_bank] && ruled_out[end_context][bank_count[cell_end_bank][1:0]];
+  assign end_context = end_token.context_number;
+  assign end_ruled_out = end_token.standard && ruled_out[end_context][end_token.phase];
   assign end_estimated = bank_estimated[cell_end_bank] || estimate_valid && estimate_bank == cell_end_bank;
   assign end_research = end_context_valid && context_enable[end_context]
     && search_due[end_context] && bank_count_zero[cell_end_bank];
   assign end_research_owed = end_research && !end_estimated;
-  assign end_wants_search = end_context_valid && context_enable[end_context]
-    && !acquired[end_context] && !end_ruled_out && !bank_candidate[cell_end_bank]
+  assign end_asks_search = cell_end && context_enable[end_context] && !acquired[end_context]
+    && !end_ruled_out && !end_token.candidate;
+  assign end_wants_search = end_context_valid && end_asks_search
     || end_research && end_estimated;
 
   // A confirming search of an acquired context is not ranked against acquisitions.
   assign end_starts_search = end_wants_search && search_state == SEARCH_IDLE
     && (acquired[end_context] || !outranked[end_context] || passed_over[end_context]);
-  assign end_refused = end_wants_search && search_state == SEARCH_IDLE
-    && !acquired[end_context] && outranked[end_context] && !passed_over[end_context];
+  assign end_refused = end_asks_search && search_state == SEARCH_IDLE
+    && outranked[end_context] && !passed_over[end_context];
 
   // Confirming search armed by its estimate
   // The bank counts the context's start cells and runs from the burst's end on, so the
@@ -755,7 +805,7 @@ module sequencer #(
           waiting[c] <= 1'b0;
           passed_over[c] <= 1'b0;
         end
-        if (in_acquisition[c] && (end_context_valid && end_context == 4'(c) && !end_starts_search
+        if (in_acquisition[c] && (cell_end && end_context == 4'(c) && !end_starts_search
             && !end_ruled_out
             || drop_end && drop_end_context == 4'(c)
             || search_abandon && !search_research && search_context == 4'(c))) begin
@@ -1673,6 +1723,36 @@ module sequencer #(
     @(posedge clk) disable iff (!reset_n || !reset_pin_n)
       !(bank_estimate_lost[0] && !bank_arriving[0] && bank_held[0]
         || bank_estimate_lost[1] && !bank_arriving[1] && bank_held[1])
+  );
+
+  // Each burst's record leaves the delay line with its end token, and a token whose bank is
+  // still its own carries the bank's record
+  end_record_in_step: assert property (
+    @(posedge clk) disable iff (!reset_n || !reset_pin_n)
+      cell_end |-> end_context == cell_end_context
+  );
+
+  end_record_of_bank: assert property (
+    @(posedge clk) disable iff (!reset_n || !reset_pin_n)
+      end_context_valid |-> end_context == bank_context[cell_end_bank]
+        && end_token.standard == bank_standard[cell_end_bank] && end_token.phase == bank_count[cell_end_bank][1:0]
+        && end_token.candidate == bank_candidate[cell_end_bank]
+  );
+
+  // A burst of a context in acquisition that is not searched leaves its context waiting, and
+  // one refused for rank passes it over, whether or not a start has taken its bank
+  unsearched_burst_waits: assert property (
+    @(posedge clk) disable iff (!reset_n || !reset_pin_n)
+      cell_end && in_acquisition[end_context] && !end_starts_search && !end_ruled_out
+        && !context_restart[end_context] && !candidate_drop[end_context]
+      |=> waiting[$past(end_context)]
+  );
+
+  refusal_passes_over: assert property (
+    @(posedge clk) disable iff (!reset_n || !reset_pin_n)
+      end_refused && accept_enable && context_enable[end_context]
+        && !context_restart[end_context] && !candidate_drop[end_context]
+      |=> passed_over[$past(end_context)]
   );
 
   estimator_and_loops_agree: assert property (
