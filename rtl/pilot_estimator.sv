@@ -13,6 +13,8 @@
 // the wrong pilot phase. For a DRM+ candidate, which has no history, the same
 // sum takes each step between neighbouring pilots less the candidate's copy
 // slope over the gap, and a symbol that fails it leaves as a rejected estimate.
+// A reader finds the last pilot of each list in the cycles that the walks and the host
+// leave free on the list's port.
 module pilot_estimator #(
   parameter int COPIES = 3,
   parameter logic [COPIES-1:0][15:0] COPY_SLOPE = {16'hF917, 16'h06E9, 16'h0000},
@@ -86,10 +88,13 @@ module pilot_estimator #(
   output logic        list_host_done,
   output logic [31:0] list_host_read_data,
 
-  // last pilot of each list, as the host wrote it
-  output logic [1:0][3:0]      list_last_known,
+  // last pilot of each list, as the list holds it
+  output logic [1:0][3:0]      list_known,
+  output logic [1:0][3:0]      list_last_found,
   output logic [1:0][3:0][8:0] list_last_carrier,
-  output logic                 list_written
+
+  // bursts whose estimate the sequencer has given up
+  input  logic [1:0]  bank_estimate_lost
 );
 
   // Per-context history state
@@ -136,6 +141,8 @@ module pilot_estimator #(
   logic [2:0]             list_tag_cut;
   logic [2:0]             list_tag_walker;
   logic [2:0]             list_tag_host;
+  logic [2:0]             list_tag_reader;
+  logic [2:0]             list_tag_walk;
   logic                   list_enable;
   logic                   list_write;
   logic [8:0]             list_address;
@@ -144,6 +151,21 @@ module pilot_estimator #(
   logic                   list_host_serviced;
   logic                   list_host_issue;
   logic                   list_host_busy;
+
+  // List reader
+  logic [7:0]             list_stale;
+  logic                   reader_active;
+  logic [2:0]             reader_list;
+  logic [6:0]             reader_next;
+  logic                   reader_found;
+  logic [8:0]             reader_carrier;
+  logic                   reader_issue;
+  logic                   reader_restart;
+  logic                   reader_capture;
+  logic [2:0]             reader_first_stale;
+  logic [2:0]             list_tag_final;
+  logic                   list_host_writes;
+  logic [2:0]             list_host_list;
 
   // History queues
   logic [1:0]             history_busy;
@@ -482,6 +504,11 @@ module pilot_estimator #(
           if (ref_valid && ref_walker == 1'(w) && ref_needs_history && !(history_decided[w] && history_queue_valid[w][0])) begin
             walk_broken[w] <= 1'b1;
           end
+          // A walk whose bank the sequencer has freed for a lost last pilot fails, also if
+          // a host write has meanwhile moved the list's flag onto a pilot that it took.
+          if (bank_estimate_lost[w]) begin
+            walk_broken[w] <= 1'b1;
+          end
           if (write_issue && write_final && write_walker == 1'(w)) begin
             history_busy[w] <= 1'b0;
           end
@@ -530,14 +557,18 @@ module pilot_estimator #(
 
   always_comb begin
     for (int w = 0; w < 2; w++) begin
-      list_outstanding[w] = 3'(list_tag_valid[0] && !list_tag_host[0] && list_tag_walker[0] == 1'(w)) + 3'(list_tag_valid[1] && !list_tag_host[1] && list_tag_walker[1] == 1'(w)) + 3'(list_tag_valid[2] && !list_tag_host[2] && list_tag_walker[2] == 1'(w));
+      list_outstanding[w] = 3'(list_tag_valid[0] && list_tag_walk[0] && list_tag_walker[0] == 1'(w)) + 3'(list_tag_valid[1] && list_tag_walk[1] && list_tag_walker[1] == 1'(w)) + 3'(list_tag_valid[2] && list_tag_walk[2] && list_tag_walker[2] == 1'(w));
     end
   end
 
-  // Reads in flight for a walker that starts a new symbol are of its old walk, and dropped
+  // Reads in flight for a walker that starts a new symbol are of its old walk, and dropped,
+  // and so are the reader's reads of a list that the host writes meanwhile
+  assign list_tag_walk = ~list_tag_host & ~list_tag_reader;
+
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      list_tag_cut[i] = start_seen && list_tag_valid[i] && !list_tag_host[i] && list_tag_walker[i] == start_bank;
+      list_tag_cut[i] = start_seen && list_tag_valid[i] && list_tag_walk[i] && list_tag_walker[i] == start_bank
+        || reader_restart && list_tag_reader[i];
       history_tag_cut[i] = start_seen && history_tag_valid[i] && history_tag_walker[i] == start_bank;
     end
     list_tag_cut[2] = start_seen && list_grant && list_grant_walker == start_bank;
@@ -548,6 +579,7 @@ module pilot_estimator #(
   // Taken pulse for the register file, one cycle after the issuing edge
   assign list_host_taken = list_tag_valid[0] && list_tag_host[0];
   assign list_host_issue = list_host_request && !list_host_serviced && !list_host_busy && !list_grant;
+  assign reader_issue = reader_active && !reader_next[6] && !list_grant && !list_host_issue;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -561,10 +593,10 @@ module pilot_estimator #(
       list_host_serviced <= 1'b0;
       list_host_done     <= 1'b0;
     end else begin
-      list_enable        <= list_grant || list_host_issue;
+      list_enable        <= list_grant || list_host_issue || reader_issue;
       list_write         <= !list_grant && list_host_issue && list_host_write;
-      list_tag_valid     <= {list_tag_valid[1:0] & ~list_tag_cut[1:0], (list_grant || list_host_issue) && !list_tag_cut[2]};
-      list_tag_host      <= {list_tag_host[1:0], !list_grant};
+      list_tag_valid     <= {list_tag_valid[1:0] & ~list_tag_cut[1:0], (list_grant || list_host_issue || reader_issue) && !list_tag_cut[2]};
+      list_tag_host      <= {list_tag_host[1:0], list_host_issue};
       list_tag_walker    <= {list_tag_walker[1:0], list_grant_walker};
       list_host_done     <= list_tag_valid[2] && list_tag_host[2];
       if (list_tag_valid[2] && list_tag_host[2]) begin
@@ -583,7 +615,7 @@ module pilot_estimator #(
               list_stop[w] <= 1'b1;
             end
           end
-          if (list_tag_valid[2] && !list_tag_host[2] && list_tag_walker[2] == 1'(w) && list_capture[9]) begin
+          if (list_tag_valid[2] && list_tag_walk[2] && list_tag_walker[2] == 1'(w) && list_capture[9]) begin
             list_stop[w] <= 1'b1;
           end
         end
@@ -594,6 +626,8 @@ module pilot_estimator #(
   always_ff @(posedge clk) begin
     if (list_grant) begin
       list_address <= {walk_standard[list_grant_walker], walk_phase[list_grant_walker], list_next[list_grant_walker][5:0]};
+    end else if (reader_issue) begin
+      list_address <= {reader_list, reader_next[5:0]};
     end else begin
       list_address <= list_host_address;
     end
@@ -626,7 +660,7 @@ module pilot_estimator #(
         logic [3:0] valid_after_pop;
         logic       push;
         logic [2:0] slot;
-        push = list_tag_valid[2] && !list_tag_host[2] && list_tag_walker[2] == 1'(w) && walk_active[w];
+        push = list_tag_valid[2] && list_tag_walk[2] && list_tag_walker[2] == 1'(w) && walk_active[w];
         if (match && match_walker == 1'(w)) begin
           valid_after_pop = {1'b0, list_valid[w][3:1]};
         end else begin
@@ -654,7 +688,7 @@ module pilot_estimator #(
       logic [3:0] valid_after_pop;
       logic       push;
       logic [2:0] slot;
-      push = list_tag_valid[2] && !list_tag_host[2] && list_tag_walker[2] == 1'(w);
+      push = list_tag_valid[2] && list_tag_walk[2] && list_tag_walker[2] == 1'(w);
       if (match && match_walker == 1'(w)) begin
         valid_after_pop = {1'b0, list_valid[w][3:1]};
         for (int e = 0; e < 3; e++) begin
@@ -1157,35 +1191,79 @@ module pilot_estimator #(
   end
 
   // Last pilot of each list
-  // A write with the last-entry flag keeps the lowest such carrier, since a walk stops at
-  // the first flagged entry and the list rises in carrier. Any other write to the list
-  // leaves its last pilot unknown until a flagged entry is written again.
-  logic       list_host_writes;
-  logic       list_host_standard;
-  logic [1:0] list_host_phase;
-
+  // The reader reads every entry of a list in cycles that neither a walk nor the host takes,
+  // and keeps the carrier of its first flagged entry, where a walk stops. All eight lists
+  // are read after the core reset, and a list again after each host write to it. A write
+  // to the list being read starts it over and drops the reads in flight. A list is known
+  // from the end of its reading to the next write to it.
   assign list_host_writes = list_host_issue && list_host_write;
-  assign list_host_standard = list_host_address[8];
-  assign list_host_phase = list_host_address[7:6];
+  assign list_host_list = list_host_address[8:6];
+  assign reader_restart = list_host_writes && reader_active && list_host_list == reader_list;
+  assign reader_capture = list_tag_valid[2] && list_tag_reader[2] && !reader_restart;
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      list_last_known <= '0;
-      list_last_carrier <= '0;
-      list_written <= 1'b0;
-    end else begin
-      list_written <= list_host_writes;
-      if (list_host_writes) begin
-        if (!list_host_write_data[9]) begin
-          list_last_known[list_host_standard][list_host_phase] <= 1'b0;
-        end else if (!list_last_known[list_host_standard][list_host_phase]
-            || list_host_write_data[8:0] < list_last_carrier[list_host_standard][list_host_phase]) begin
-          list_last_known[list_host_standard][list_host_phase] <= 1'b1;
-          list_last_carrier[list_host_standard][list_host_phase] <= list_host_write_data[8:0];
-        end
+  always_comb begin
+    reader_first_stale = '0;
+    for (int l = 7; l >= 0; l--) begin
+      if (list_stale[l]) begin
+        reader_first_stale = 3'(l);
       end
     end
   end
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      list_stale <= '1;
+      list_last_found <= '0;
+      reader_active <= 1'b0;
+      reader_list <= '0;
+      reader_next <= '0;
+      reader_found <= 1'b0;
+      list_tag_reader <= '0;
+      list_tag_final <= '0;
+    end else begin
+      list_tag_reader <= {list_tag_reader[1:0], reader_issue};
+      list_tag_final <= {list_tag_final[1:0], reader_issue && reader_next[5:0] == 6'd63};
+      if (reader_issue) begin
+        reader_next <= reader_next + 7'd1;
+      end
+      if (reader_capture && list_capture[9]) begin
+        reader_found <= 1'b1;
+      end
+
+      if (reader_capture && list_tag_final[2]) begin
+        reader_active <= 1'b0;
+        list_stale[reader_list] <= 1'b0;
+        list_last_found[reader_list[2]][reader_list[1:0]] <= 1'b0;
+        if (reader_found || list_capture[9]) begin
+          list_last_found[reader_list[2]][reader_list[1:0]] <= 1'b1;
+        end
+      end else if (!reader_active && |list_stale) begin
+        reader_active <= 1'b1;
+        reader_list <= reader_first_stale;
+        reader_next <= '0;
+        reader_found <= 1'b0;
+      end
+
+      if (reader_restart) begin
+        reader_next <= '0;
+        reader_found <= 1'b0;
+      end
+      if (list_host_writes) begin
+        list_stale[list_host_list] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reader_capture && !reader_found && list_capture[9]) begin
+      reader_carrier <= list_capture[8:0];
+    end
+    if (reader_capture && list_tag_final[2]) begin
+      list_last_carrier[reader_list[2]][reader_list[1:0]] <= reader_found ? reader_carrier : list_capture[8:0];
+    end
+  end
+
+  assign list_known = ~list_stale;
 
   // Clock demand
   // The pilot gate must stay open until every walker, queue read, history write, fit
@@ -1195,7 +1273,7 @@ module pilot_estimator #(
     || |history_tag_valid || list_enable || history_enable || write_valid
     || ref_valid || unwrap_valid || product_valid || sum_valid
     || fit1_valid || fit2_valid || fit3_valid || estimate_valid
-    || |fail_pending || estimate_failed || list_host_done || list_written;
+    || |fail_pending || estimate_failed || list_host_done || |list_stale;
 
   // Failures: burst end before the last pilot, a history word too late, or a
   // candidate's step coherence below the bar

@@ -167,9 +167,10 @@ module saloum_sync #(
   logic [3:0]  cell_end_context;
   logic        cell_start_current;
   logic        cell_end_current;
-  logic [1:0][3:0]      list_last_known;
+  logic [1:0][3:0]      list_known;
+  logic [1:0][3:0]      list_last_found;
   logic [1:0][3:0][8:0] list_last_carrier;
-  logic        list_written;
+  logic [1:0]  bank_estimate_lost;
 
   // Bank ports
   logic        search_read;
@@ -492,9 +493,10 @@ module saloum_sync #(
     .list_host_taken        (list_host_taken),
     .list_host_done         (list_host_done),
     .list_host_read_data    (list_host_read_data),
-    .list_last_known        (list_last_known),
+    .list_known             (list_known),
+    .list_last_found        (list_last_found),
     .list_last_carrier      (list_last_carrier),
-    .list_written           (list_written)
+    .bank_estimate_lost     (bank_estimate_lost)
   );
 
   loop_filters u_loop_filters (
@@ -712,9 +714,10 @@ module saloum_sync #(
     .estimate_failed_bank   (estimate_failed_bank),
     .estimate_rejected      (estimate_rejected),
     .estimator_busy         (estimator_busy),
-    .list_last_known        (list_last_known),
+    .list_known             (list_known),
+    .list_last_found        (list_last_found),
     .list_last_carrier      (list_last_carrier),
-    .list_written           (list_written),
+    .bank_estimate_lost     (bank_estimate_lost),
     .rotation_valid         (rotation_valid),
     .rotation_bank          (rotation_bank),
     .rotation_context       (rotation_context),

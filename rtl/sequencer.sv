@@ -59,9 +59,10 @@ module sequencer #(
   input  logic        estimate_failed_bank,
   input  logic        estimate_rejected,
   input  logic        estimator_busy,
-  input  logic [1:0][3:0]      list_last_known,
+  input  logic [1:0][3:0]      list_known,
+  input  logic [1:0][3:0]      list_last_found,
   input  logic [1:0][3:0][8:0] list_last_carrier,
-  input  logic        list_written,
+  output logic [1:0]  bank_estimate_lost,
   input  logic        rotation_valid,
   input  logic        rotation_bank,
   input  logic [3:0]  rotation_context,
@@ -195,7 +196,6 @@ module sequencer #(
   logic [1:0]       bank_last_known;
   logic [1:0][9:0]  bank_last_pilot;
   logic [1:0]       bank_pilot_seen;
-  logic [1:0]       bank_estimate_lost;
   logic [1:0]       bank_estimated;
   logic [1:0]       bank_search_owed;
   logic [1:0][1:0]  bank_owed_later;
@@ -706,8 +706,10 @@ module sequencer #(
   assign start_frame_known = frame_known[start_context] && !start_result_counts;
   assign start_offset = start_result ? search_offset : offset[start_context];
   assign start_written_count = start_result_counts ? search_position_next : start_count;
-  assign start_last_pilot = {1'b0, list_last_carrier[start_standard][start_written_count[1:0]]}
-    + {{3{start_offset[6]}}, start_offset};
+  // A list without a flagged entry has no last pilot, and 512 is a carrier that no cell has
+  assign start_last_pilot = list_last_found[start_standard][start_written_count[1:0]]
+    ? {1'b0, list_last_carrier[start_standard][start_written_count[1:0]]} + {{3{start_offset[6]}}, start_offset}
+    : 10'd512;
 
   // Abandoned search
   logic search_abandon;
@@ -878,7 +880,8 @@ module sequencer #(
         if (take_valid && take_bank == 1'(bank) && {1'b0, take_carrier} == bank_last_pilot[bank]) begin
           bank_pilot_seen[bank] <= 1'b1;
         end
-        if (list_written) begin
+        // A host write to the burst's list may move the last pilot under the walk
+        if (!list_known[bank_standard[bank]][bank_count[bank][1:0]]) begin
           bank_last_known[bank] <= 1'b0;
         end
 
@@ -962,7 +965,7 @@ module sequencer #(
           bank_ended[bank] <= 1'b0;
           bank_run_later[bank] <= 1'b0;
           bank_recent[bank] <= 4'(CORDIC_LATENCY);
-          bank_last_known[bank] <= list_last_known[start_standard][start_written_count[1:0]];
+          bank_last_known[bank] <= list_known[start_standard][start_written_count[1:0]];
           bank_last_pilot[bank] <= start_last_pilot;
           bank_pilot_seen[bank] <= {1'b0, start_carrier} == start_last_pilot;
           bank_estimate_lost[bank] <= 1'b0;
@@ -1690,10 +1693,12 @@ module sequencer #(
   assign list_host_open = pilot_enable_copy[4];
 
   // Core ready for the register port
+  // The port waits after the core reset until the estimator has read every pilot list, so
+  // no register is written, CONTROL.enable included, before each list's last pilot is known.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       core_ready <= 1'b0;
-    end else begin
+    end else if (&list_known) begin
       core_ready <= 1'b1;
     end
   end
@@ -1759,6 +1764,12 @@ module sequencer #(
     @(posedge clk) disable iff (!reset_n || !reset_pin_n)
       $past(start_request, 8) && ($past(acquired, 7) & 16'(1 << $past(start_context, 8))) == '0
       |-> (acquired & 16'(1 << $past(start_context, 8))) == '0
+  );
+
+  // No start cell is taken before every list's last pilot is known after the core reset
+  lists_read_before_cells: assert property (
+    @(posedge clk) disable iff (!reset_n || !reset_pin_n)
+      start_request |-> core_ready
   );
 
   untracked_symbol_not_waited: assert property (
