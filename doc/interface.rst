@@ -247,19 +247,14 @@ only belong to a burst whose start cell was lost.
    * - any other cell of an open burst at another carrier than expected, or of another context
      - the cell is dropped, ``FLAGS.order`` is set, the burst goes on
    * - burst that ends without the last pilot of its list, for a context that has acquired
-     - the burst's estimate is discarded, its bank is freed at its end (below), nothing is sent east, ``FLAGS.lost_pilot`` is set
+     - the burst's estimate is discarded, its bank is freed at its end, nothing is sent east, ``FLAGS.lost_pilot`` is set
 
-The block knows the last pilot of each pilot list (standard and pilot
-phase) from the host's write of that list's entry with the last-entry flag.
-From that write on, until a word without the flag is written to the list, a
-burst of a context that has acquired and misses its last pilot frees its
-bank at its end. The
-core reset clears this knowledge while the pilot list keeps its words, so
-after ``rst_core_n``, and while a list has had no flagged entry written
-since, such a burst frees its bank at its failed estimate, nine cycles after
-its end. So does a burst that is in the block while the host writes any
-word of the pilot list. Writing each list's flagged entry again after the
-core reset restores the release at the end.
+The last pilot of a list (standard and pilot phase) is its first entry with
+the last-entry flag, as the pilot list holds it, because the walk stops
+there. A list with no such entry has no last pilot, so every burst of a
+context that has acquired ends without it. The block reads every list
+before the register port answers after ``rst_core_n`` (Resets), so the rule
+holds after the core reset too, without any list word written again.
 
 ``CONTROL.enable`` and the context enables are read at start cells, so a
 burst that has been opened runs to its end whatever the host writes
@@ -536,9 +531,7 @@ do not, or the next symbol gives no estimate, the context returns to state
 at its start cell, a burst without its last pilot at its end, and a counted
 run when it counts, so a burst that starts from then on, also in the cycle
 of that end, is one of a context in acquisition (specification,
-Confirmation). While the list's last pilot is not known (Cell input), the
-burst without it rejects the candidate at its failed estimate instead, nine
-cycles after its end. An ISDB-Tsb context knows its frame once the TMCC
+Confirmation). An ISDB-Tsb context knows its frame once the TMCC
 synchronization word is found in its own decisions, and the symbol that
 completes the word then has count 16, so the next symbol is frame position
 17. The rules for the decisions and the word are given in the
@@ -688,7 +681,7 @@ Meeting requests
    * - host access to the pilot list while symbols arrive
      - performed in a cycle in which the estimator does not read the list
    * - host write of a pattern or pilot-list entry that a running search or symbol uses
-     - the order is free: the search or symbol sees either the old or the new word
+     - the order is free: the search or symbol sees either the old or the new word. After a write to a pilot-list word in cycle *w*, the cycle in which the block performs it, the block reads that list again in cycles in which no walk reads the list, and knows its last pilot from cycle *w* + 69 on when no walk or other host access uses the list meanwhile. A burst of that list of a context that has acquired, whose start cell comes before then and whose end is in the west input register in cycle *w* + 2 or later, and that misses its last pilot, frees its bank and rejects a DRM+ candidate at its failed estimate, nine cycles after its end, instead of at its end. A burst that ends earlier is judged at its end by the list as it stood, and its estimate fails if it did not take that last pilot, whatever the walk reads after the write
    * - host write of a configuration register during a burst or search, other than ``CTX_CONFIG.restart``
      - takes effect from the next symbol or search
    * - host read of ``CTX_FREQ``, ``CTX_DRIFT`` or ``CTX_PHASE`` during the loop update of any context
@@ -733,7 +726,7 @@ falls and ends two edges after it rises. The clock must run during a reset.
    * - reset
      - outcome
    * - ``rst_core_n`` alone
-     - every ``clk_core`` register returns to its reset value, both banks are freed, the east and west outputs stop at once, every context returns to acquisition with its symbol count, TMCC decision word and count, candidate match, ruled-out phases and ``CTX_STATE[5:2]`` cleared, ``FLAGS`` reads 0, and the last burst and run are forgotten, so no run after the reset is a remainder or is taken over by a late start, and a run that has not reached its count when the reset takes effect is never counted. SRAM contents are kept. The register port holds ``reg_ack`` low until the core is out of reset, and then performs a pending request. A request that the core performed before the reset stays pending while ``reg_req`` is high, so it is performed again, and a read then returns the register's value after the reset
+     - every ``clk_core`` register returns to its reset value, both banks are freed, the east and west outputs stop at once, every context returns to acquisition with its symbol count, TMCC decision word and count, candidate match, ruled-out phases and ``CTX_STATE[5:2]`` cleared, ``FLAGS`` reads 0, and the last burst and run are forgotten, so no run after the reset is a remainder or is taken over by a late start, and a run that has not reached its count when the reset takes effect is never counted. SRAM contents are kept. The register port holds ``reg_ack`` low until the core is out of reset and has read the whole pilot list, 545 ``clk_core`` cycles after the reset ends, and then performs a pending request. A request that the core performed before the reset stays pending while ``reg_req`` is high, so it is performed again, and a read then returns the register's value after the reset
    * - ``rst_reg_n`` alone
      - the register port returns to idle with ``reg_ack`` low. A core access not yet performed is abandoned; one already performed completes with its result dropped. After the reset the port takes a new request only once the core has lowered its done level
    * - both

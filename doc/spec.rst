@@ -821,7 +821,9 @@ block Metal1 to Metal4. The wrappers tie the BIST inputs inactive and every
 
 The history is read one pilot pair ahead and written one pair behind, in
 alternate cycles, so pilots on adjacent carriers are supported. The pilot
-list is read one entry ahead of its pilot.
+list is read one entry ahead of its pilot, and in the cycles that the walks
+and the host leave free by the reader that finds each list's last pilot
+(*Bank states*).
 
 Read capture
 ------------
@@ -887,8 +889,7 @@ filling                     a burst is being written                       waiti
                                                                            (context that has acquired), or searching or free at the
                                                                            end of the burst (context in acquisition)
 waiting for its estimate    the symbol's estimate is being formed          rotating, at ``rotation_valid``, or free at the end of a burst
-                                                                           that ends without its last pilot (at the failed estimate
-                                                                           while its list's last pilot is not known)
+                                                                           that ends without its last pilot, or at a failed estimate
 rotating                    port B feeds the rotator, one cell a cycle     free, after the last active carrier, also when it is the only one
 searching                   port A feeds the correlator                    free, at the end of the search or when it is abandoned
 =========================== ============================================== ==============================================================
@@ -901,25 +902,38 @@ search is then abandoned. With no bank to take, the burst is dropped.
 
 A burst of an acquired context that ends without its last pilot has its
 estimate discarded and frees its bank at its end, so a malformed burst
-never holds a bank. The sequencer learns the last pilot of each list
-(standard and pilot phase) from the host's write of that list's entry with
-the last-entry flag, and keeps the lowest such carrier, because the walk
-stops at the first flagged entry. A burst that has not taken the cell at
-that carrier, moved by the context's offset, when it ends lacks the last
-pilot. The knowledge holds from that write until a word without the flag
-is written to the list. The core reset clears it while the pilot list
-keeps its words, so after ``rst_core_n``, and while a list has had no
-flagged entry written since, such a burst frees its bank at its failed
-estimate, nine cycles after its end. So does a burst that is in the block
-while the host writes any word of the pilot list.
+never holds a bank. The last pilot of a list (standard and pilot phase) is
+its first entry with the last-entry flag, where the walk stops. A small
+reader in the estimator reads every entry of a list through the list's
+port, in cycles that neither a walk nor the host uses, and keeps the
+carrier of that entry, or that the list has none. At a grant the sequencer
+takes the carrier of the burst's list, moved by the context's offset, and
+marks the bank when the cell at that carrier is taken, so a burst that has
+not taken it by its end lacks the last pilot, and so does every burst of a
+list without a flagged entry. The reader reads all eight lists after the
+core reset, 68 cycles a list, and the register port answers only once it
+has done so, so every list is known again before the host can set
+``CONTROL.enable``, with no list word written again.
+
+After a host write to a word of a list the reader reads that list again,
+from its first entry, and starts over if the host writes the list once
+more meanwhile. A burst of that list that starts before the reading is
+done, or that the write meets before its end, is not cut at its end,
+because its walk may see either the old or the new word. When it misses its
+last pilot it frees its bank at its failed estimate instead, nine cycles
+after its end (*Saloum-SYNC interface*, Meeting requests). The reverse
+case needs care too. A write that moves the flag onto an earlier
+pilot that the burst took, after the burst has been cut at its end, could
+let the walk complete for a bank that is already free. The sequencer's
+mark of the cut burst therefore fails its walk in the estimator, so no
+estimate comes for a freed bank.
 
 A burst's end counts for the bank in the cycle in which the end is in the
 west input register, although the burst's last cells are still in the
 vectoring CORDIC. A start cell in that cycle, including one that ends the
 burst, or in any later cycle therefore finds the bank in the state that the
 end leaves: free when the burst is of a context in acquisition and is not
-searched, or ended without a last pilot that the sequencer knows (above),
-searching when its search is
+searched, or ended without its last pilot, searching when its search is
 armed, and rotating or waiting for its estimate otherwise. A burst of a
 context in acquisition whose end comes while a search runs gives its bank
 up at its end, so a start cell right at its end takes that bank and the
@@ -1124,8 +1138,8 @@ gate            region                      open while
 ``u_cg_input``  input and buffers           a cell is in the west input register or the CORDIC, a taken burst ends,
                                             or a search runs
 ``u_cg_pilot``  pilot and loops             a cell is in the west input register or the CORDIC, the estimator or the
-                                            loops are busy, an acquisition or release is pending, or a port access to
-                                            the pilot list is pending
+                                            loops are busy, an acquisition or release is pending, a port access to
+                                            the pilot list is pending, or a pilot list is still to be read
 ``u_cg_corr``   correlator bank             a search runs, or a port access to a pattern SRAM is pending
 ``u_cg_rot``    rotator and output          a bank is waiting for its estimate or rotating, or the rotator or the loops
                                             are busy
@@ -1283,7 +1297,9 @@ What each reset alone does at the ports is given in the Resets section of
 *Saloum-SYNC interface*. Inside the block, ``rst_core_n`` returns the
 sequencer, both banks and every context to their reset state and marks all
 loop state invalid, while the SRAM contents stay. The register port keeps
-``reg_ack`` low until the core is out of reset. Because levels rather than
+``reg_ack`` low until the core is out of reset and the estimator has read
+all eight pilot lists, 64 words each, which ends 545 cycles after the reset
+ends. Because levels rather than
 toggles cross between the two sides, a reset of either side alone returns
 both ends of the handshake to idle.
 
