@@ -620,8 +620,9 @@ runs, the burst is searched unless both of these hold:
 Such a burst is refused for rank. A context is waiting from the end of any
 of its bursts that ends while it is in acquisition and is not searched,
 whatever the reason (a search was still running at the decision, it was
-refused for rank, its search was abandoned or it was dropped for want of a
-bank), until a search of the context starts. The exception is an ISDB-Tsb
+refused for rank, a start cell took its bank before the decision, its
+search was abandoned or it was dropped for want of a bank), until a search
+of the context starts. The exception is an ISDB-Tsb
 burst of a ruled-out phase, which asks for no search and so leaves its
 context as it was. A context is passed over from a refusal for rank of one
 of its bursts until a search of it starts. Entering acquisition clears
@@ -632,7 +633,10 @@ context in state 3 is not in acquisition. The decision is taken when the
 burst's search would be armed, eight cycles after its end. A burst whose
 end comes while a search runs gives its bank up at its end. If the running
 search has ended by the decision and no start cell has taken the bank, the
-burst is searched.
+burst is searched. A burst whose bank a start cell has taken by then, also
+in the cycle of the decision, is not searched, but it is ranked as if it
+still held the bank, so its context is waiting, and is passed over too when
+the burst is refused for rank.
 
 No context's burst is therefore refused for rank twice in a row. After one
 refusal, the context's next burst that is written while no search runs is

@@ -939,8 +939,14 @@ context in acquisition whose end comes while a search runs gives its bank
 up at its end, so a start cell right at its end takes that bank and the
 running search goes on. The search decision is taken eight cycles after
 the end. If the running search has ended by then and no start has taken
-the bank, the burst is searched. Cells written behind the end keep their
-order, because the new burst's cells pass the same CORDIC after them.
+the bank, the burst is searched. A start can take the bank in those eight
+cycles or in the decision's own cycle, and the bank's registers then hold
+the new burst. A delay line as long as the CORDIC therefore carries each
+burst's context, standard, pilot phase and candidate mark beside its end
+token, and the decision ranks the burst from it, so the burst leaves its
+context waiting, or passed over when it is refused for rank, whoever holds
+its bank. Cells written behind the end keep their order, because the new
+burst's cells pass the same CORDIC after them.
 
 Search and acquisition time
 ---------------------------
