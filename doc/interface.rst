@@ -571,7 +571,9 @@ whose own loop update is the context's ``CTX_GAINS[31:24]``-th update or a
 later one. The first such symbol that ends while no search runs is
 searched, and this search is not ranked against acquisitions. A count-0
 symbol whose estimate fails has no loop update, so its bank is freed as for
-any failed estimate and the search waits for a later count-0 symbol. A
+any failed estimate, at its end when it ends without its last pilot (Cell
+input), and the search waits for a later count-0 symbol. The bank stays
+free from then until a start cell takes it. A
 search that finds no peak, or finds it at the context's own offset, leaves
 the context as it is. A peak at another offset moves the context to the
 new offset:

@@ -1089,7 +1089,12 @@ half a carrier cannot leave it one carrier off. That search takes the first
 symbol of count 0 whose own loop update is the ``CTX_GAINS[31:24]``-th or a
 later one and that ends while no search runs, and it is not ranked. A
 count-0 symbol whose estimate fails has no loop update, so its bank is
-freed and a later count-0 symbol is searched. A DRM+ peak at another offset
+freed and a later count-0 symbol is searched. The sequencer marks a tracked
+burst whose estimate is lost, at the cut for a missing last pilot or at its
+failed estimate, and keeps the mark until the bank's next grant. A marked
+burst is never searched, so the count-0 symbol that the search waits for
+frees its bank at its end, or at its failed estimate, and does not hold it
+again as a burst still to be searched. A DRM+ peak at another offset
 on that search makes a new candidate at the new offset, with
 ``CTX_STATE`` state 3 and bit 2 cleared, and the context's next completed
 estimate confirms or rejects it, also that of a symbol that was already in
