@@ -697,7 +697,7 @@ Meeting requests
    * - start cell or counted run of a context after its searched burst has ended and up to the cycle in which its search result is applied
      - the count that the search gives the context advances with it, so an acquisition leaves the count of the context's latest symbol, the searched one being 0. This holds for every start cell and counted run after the searched burst's end, also one that counts before the search is armed or in the cycle in which the result is applied. A start cell of the searched context or of its pair partner holds the result for the seven cycles after it, and a start cell of context 0 or 1 in the result's cycle holds it too (specification, Loop budget). A start cell of contexts 2 to 15 in the result's own cycle is tracked with the offset, frame and count that the result gives. A symbol of the context that is tracked after the acquisition leaves its pilot errors as history for its next symbol, whatever the distance of its start from the result
    * - two symbols of one context, the second before the first's loop update is written back
-     - the second uses the first's updated state
+     - the second uses the first's updated state, or, when the first's estimate fails, the state as it was before the first, in whichever cycle the second's start cell reaches the loops
    * - new burst and a running search both need a bank
      - the burst wins, the search is abandoned
    * - search abandoned by a start cell in the cycle in which another burst's search would be armed

@@ -339,7 +339,10 @@ context is read while an earlier symbol of the same context still has its
 update or write-back pending, the later symbol takes the earlier one's
 updated state, so no update is lost. The same holds when the earlier
 symbol's estimate fails, in which case the later symbol takes the state as
-it was before.
+it was before. The earlier symbol's slot hands its state over when its
+update ends or, after a failed estimate, when it has finished loading. A
+later symbol whose first cell leaves the CORDIC in that very cycle takes
+the state at once, since the failed slot is free again in the next cycle.
 
 Each context also has a valid flag, cleared by ``rst_core_n``, by an
 acquisition and by a release. A context whose flag is clear reads all four
