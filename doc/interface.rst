@@ -247,19 +247,14 @@ only belong to a burst whose start cell was lost.
    * - any other cell of an open burst at another carrier than expected, or of another context
      - the cell is dropped, ``FLAGS.order`` is set, the burst goes on
    * - burst that ends without the last pilot of its list, for a context that has acquired
-     - the burst's estimate is discarded, its bank is freed at its end (below), nothing is sent east, ``FLAGS.lost_pilot`` is set
+     - the burst's estimate is discarded, its bank is freed at its end, nothing is sent east, ``FLAGS.lost_pilot`` is set
 
-The block knows the last pilot of each pilot list (standard and pilot
-phase) from the host's write of that list's entry with the last-entry flag.
-From that write on, until a word without the flag is written to the list, a
-burst of a context that has acquired and misses its last pilot frees its
-bank at its end. The
-core reset clears this knowledge while the pilot list keeps its words, so
-after ``rst_core_n``, and while a list has had no flagged entry written
-since, such a burst frees its bank at its failed estimate, nine cycles after
-its end. So does a burst that is in the block while the host writes any
-word of the pilot list. Writing each list's flagged entry again after the
-core reset restores the release at the end.
+The last pilot of a list (standard and pilot phase) is its first entry with
+the last-entry flag, as the pilot list holds it, because the walk stops
+there. A list with no such entry has no last pilot, so every burst of a
+context that has acquired ends without it. The block reads every list
+before the register port answers after ``rst_core_n`` (Resets), so the rule
+holds after the core reset too, without any list word written again.
 
 ``CONTROL.enable`` and the context enables are read at start cells, so a
 burst that has been opened runs to its end whatever the host writes
@@ -536,9 +531,7 @@ do not, or the next symbol gives no estimate, the context returns to state
 at its start cell, a burst without its last pilot at its end, and a counted
 run when it counts, so a burst that starts from then on, also in the cycle
 of that end, is one of a context in acquisition (specification,
-Confirmation). While the list's last pilot is not known (Cell input), the
-burst without it rejects the candidate at its failed estimate instead, nine
-cycles after its end. An ISDB-Tsb context knows its frame once the TMCC
+Confirmation). An ISDB-Tsb context knows its frame once the TMCC
 synchronization word is found in its own decisions, and the symbol that
 completes the word then has count 16, so the next symbol is frame position
 17. The rules for the decisions and the word are given in the
@@ -578,7 +571,9 @@ whose own loop update is the context's ``CTX_GAINS[31:24]``-th update or a
 later one. The first such symbol that ends while no search runs is
 searched, and this search is not ranked against acquisitions. A count-0
 symbol whose estimate fails has no loop update, so its bank is freed as for
-any failed estimate and the search waits for a later count-0 symbol. A
+any failed estimate, at its end when it ends without its last pilot (Cell
+input), and the search waits for a later count-0 symbol. The bank stays
+free from then until a start cell takes it. A
 search that finds no peak, or finds it at the context's own offset, leaves
 the context as it is. A peak at another offset moves the context to the
 new offset:
@@ -627,8 +622,9 @@ runs, the burst is searched unless both of these hold:
 Such a burst is refused for rank. A context is waiting from the end of any
 of its bursts that ends while it is in acquisition and is not searched,
 whatever the reason (a search was still running at the decision, it was
-refused for rank, its search was abandoned or it was dropped for want of a
-bank), until a search of the context starts. The exception is an ISDB-Tsb
+refused for rank, a start cell took its bank before the decision, its
+search was abandoned or it was dropped for want of a bank), until a search
+of the context starts. The exception is an ISDB-Tsb
 burst of a ruled-out phase, which asks for no search and so leaves its
 context as it was. A context is passed over from a refusal for rank of one
 of its bursts until a search of it starts. Entering acquisition clears
@@ -639,7 +635,10 @@ context in state 3 is not in acquisition. The decision is taken when the
 burst's search would be armed, eight cycles after its end. A burst whose
 end comes while a search runs gives its bank up at its end. If the running
 search has ended by the decision and no start cell has taken the bank, the
-burst is searched.
+burst is searched. A burst whose bank a start cell has taken by then, also
+in the cycle of the decision, is not searched, but it is ranked as if it
+still held the bank, so its context is waiting, and is passed over too when
+the burst is refused for rank.
 
 No context's burst is therefore refused for rank twice in a row. After one
 refusal, the context's next burst that is written while no search runs is
@@ -688,7 +687,7 @@ Meeting requests
    * - host access to the pilot list while symbols arrive
      - performed in a cycle in which the estimator does not read the list
    * - host write of a pattern or pilot-list entry that a running search or symbol uses
-     - the order is free: the search or symbol sees either the old or the new word
+     - the order is free: the search or symbol sees either the old or the new word. After a write to a pilot-list word in cycle *w*, the cycle in which the block performs it, the block reads that list again in cycles in which no walk reads the list, and knows its last pilot from cycle *w* + 69 on when no walk or other host access uses the list meanwhile. A burst of that list of a context that has acquired, whose start cell comes before then and whose end is in the west input register in cycle *w* + 2 or later, and that misses its last pilot, frees its bank and rejects a DRM+ candidate at its failed estimate, nine cycles after its end, instead of at its end. A burst that ends earlier is judged at its end by the list as it stood, and its estimate fails if it did not take that last pilot, whatever the walk reads after the write
    * - host write of a configuration register during a burst or search, other than ``CTX_CONFIG.restart``
      - takes effect from the next symbol or search
    * - host read of ``CTX_FREQ``, ``CTX_DRIFT`` or ``CTX_PHASE`` during the loop update of any context
@@ -698,7 +697,7 @@ Meeting requests
    * - start cell or counted run of a context after its searched burst has ended and up to the cycle in which its search result is applied
      - the count that the search gives the context advances with it, so an acquisition leaves the count of the context's latest symbol, the searched one being 0. This holds for every start cell and counted run after the searched burst's end, also one that counts before the search is armed or in the cycle in which the result is applied. A start cell of the searched context or of its pair partner holds the result for the seven cycles after it, and a start cell of context 0 or 1 in the result's cycle holds it too (specification, Loop budget). A start cell of contexts 2 to 15 in the result's own cycle is tracked with the offset, frame and count that the result gives. A symbol of the context that is tracked after the acquisition leaves its pilot errors as history for its next symbol, whatever the distance of its start from the result
    * - two symbols of one context, the second before the first's loop update is written back
-     - the second uses the first's updated state
+     - the second uses the first's updated state, or, when the first's estimate fails, the state as it was before the first, in whichever cycle the second's start cell reaches the loops
    * - new burst and a running search both need a bank
      - the burst wins, the search is abandoned
    * - search abandoned by a start cell in the cycle in which another burst's search would be armed
@@ -733,7 +732,7 @@ falls and ends two edges after it rises. The clock must run during a reset.
    * - reset
      - outcome
    * - ``rst_core_n`` alone
-     - every ``clk_core`` register returns to its reset value, both banks are freed, the east and west outputs stop at once, every context returns to acquisition with its symbol count, TMCC decision word and count, candidate match, ruled-out phases and ``CTX_STATE[5:2]`` cleared, ``FLAGS`` reads 0, and the last burst and run are forgotten, so no run after the reset is a remainder or is taken over by a late start, and a run that has not reached its count when the reset takes effect is never counted. SRAM contents are kept. The register port holds ``reg_ack`` low until the core is out of reset, and then performs a pending request. A request that the core performed before the reset stays pending while ``reg_req`` is high, so it is performed again, and a read then returns the register's value after the reset
+     - every ``clk_core`` register returns to its reset value, both banks are freed, the east and west outputs stop at once, every context returns to acquisition with its symbol count, TMCC decision word and count, candidate match, ruled-out phases and ``CTX_STATE[5:2]`` cleared, ``FLAGS`` reads 0, and the last burst and run are forgotten, so no run after the reset is a remainder or is taken over by a late start, and a run that has not reached its count when the reset takes effect is never counted. SRAM contents are kept. The register port holds ``reg_ack`` low until the core is out of reset and has read the whole pilot list, 545 ``clk_core`` cycles after the reset ends, and then performs a pending request. A request that the core performed before the reset stays pending while ``reg_req`` is high, so it is performed again, and a read then returns the register's value after the reset
    * - ``rst_reg_n`` alone
      - the register port returns to idle with ``reg_ack`` low. A core access not yet performed is abandoned; one already performed completes with its result dropped. After the reset the port takes a new request only once the core has lowered its done level
    * - both

@@ -46,6 +46,7 @@ module sequencer #(
   input  logic [8:0]  cell_carrier,
   input  logic        cell_end,
   input  logic        cell_end_bank,
+  input  logic [3:0]  cell_end_context,
   output logic        cell_start_current,
   output logic        cell_end_current,
 
@@ -58,9 +59,10 @@ module sequencer #(
   input  logic        estimate_failed_bank,
   input  logic        estimate_rejected,
   input  logic        estimator_busy,
-  input  logic [1:0][3:0]      list_last_known,
+  input  logic [1:0][3:0]      list_known,
+  input  logic [1:0][3:0]      list_last_found,
   input  logic [1:0][3:0][8:0] list_last_carrier,
-  input  logic        list_written,
+  output logic [1:0]  bank_estimate_lost,
   input  logic        rotation_valid,
   input  logic        rotation_bank,
   input  logic [3:0]  rotation_context,
@@ -342,12 +344,14 @@ module sequencer #(
   logic [1:0] bank_failed;
 
   // Bursts that will not be searched
-  // This follows the search choice at the end token, evaluated in the current cycle.
+  // This follows the search choice at the end token, evaluated in the current cycle. A
+  // tracked burst that has lost its estimate is never searched, also when it is the
+  // count-0 symbol that a confirming search waits for.
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       logic [3:0] owner;
       owner = bank_context[bank];
-      bank_unsearched[bank] = search_state != SEARCH_IDLE || !context_enable[owner]
+      bank_unsearched[bank] = search_state != SEARCH_IDLE || !context_enable[owner] || bank_estimate_lost[bank]
         || !(!acquired[owner] && !(bank_standard[bank] && ruled_out[owner][bank_count[bank][1:0]])
         && !bank_candidate[bank] && (!outranked[owner] || passed_over[owner])
         || search_due[owner] && bank_count_zero[bank]);
@@ -364,8 +368,8 @@ module sequencer #(
       bank_west_end[bank] = bank_ended[bank] || take_end && take_end_bank == 1'(bank);
       bank_arriving[bank] = bank_filling[bank] && !bank_west_end[bank];
       bank_tracked[bank] = bank_rotate_wanted[bank] || bank_waiting[bank];
-      bank_lost_pilot[bank] = bank_west_end[bank] && bank_tracked[bank] && bank_last_known[bank]
-        && !bank_pilot_seen[bank];
+      bank_lost_pilot[bank] = bank_west_end[bank] && bank_tracked[bank] && acquired[bank_context[bank]]
+        && bank_last_known[bank] && !bank_pilot_seen[bank];
       bank_cut[bank] = bank_lost_pilot[bank];
       bank_held[bank] = bank_arriving[bank] || bank_filling[bank] && !bank_unsearched[bank] && !bank_cut[bank]
         || bank_tracked[bank] && !bank_cut[bank];
@@ -474,34 +478,83 @@ module sequencer #(
   assign end_frame_length = reduce_pending[end_context] ? reduce_length
     : standard_frame_length[bank_standard[cell_end_bank]];
 
+  // End tokens
+  // A burst's search decision is taken when its end token leaves the CORDIC, and a start
+  // cell may have taken its bank by then, also in that very cycle. A delay line as long as
+  // the CORDIC carries what the decision needs of each burst beside its token, so that a
+  // burst whose bank was taken is still ranked, and leaves its rank marks, as the burst
+  // that it was. A restart clears a candidate's mark in flight, as it clears bank_candidate.
+  typedef struct packed {
+    logic [3:0] context_number;
+    logic       standard;
+    logic [1:0] phase;
+    logic       candidate;
+  } end_record_t;
+
+  end_record_t [CORDIC_LATENCY:1] end_record;
+  end_record_t end_token;
+  logic        restart_any;
+  logic [3:0]  restart_context;
+
+  // At most one context restarts in a cycle, so its number is the OR of the set bits
+  always_comb begin
+    restart_any = |context_restart;
+    restart_context = '0;
+    for (int c = 0; c < 16; c++) begin
+      if (context_restart[c]) begin
+        restart_context = restart_context | 4'(c);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    end_record[1].context_number <= bank_context[take_end_bank];
+    end_record[1].standard <= bank_standard[take_end_bank];
+    end_record[1].phase <= bank_count[take_end_bank][1:0];
+    end_record[1].candidate <= bank_candidate[take_end_bank]
+      && !(restart_any && restart_context == bank_context[take_end_bank]);
+    for (int stage = 2; stage <= CORDIC_LATENCY; stage++) begin
+      end_record[stage] <= end_record[stage - 1];
+      end_record[stage].candidate <= end_record[stage - 1].candidate
+        && !(restart_any && restart_context == end_record[stage - 1].context_number);
+    end
+  end
+
+  assign end_token = end_record[CORDIC_LATENCY];
+
   // Fill end and search choice
   // The ruled-out phases are read from the mask at the end, so a ruling, a restart or the
   // mask's clearing after the start cell all count. A confirming search needs the symbol's
-  // estimate, and one still to come at the end arms the search when it completes.
+  // estimate, and one still to come at the end arms the search when it completes. A burst
+  // of a context in acquisition asks for a search whether or not its bank is still its
+  // own, and is refused for rank or leaves its context waiting either way, but only a
+  // burst that still holds its bank is searched.
   logic       end_ruled_out;
   logic       end_estimated;
   logic       end_research;
   logic       end_research_owed;
+  logic       end_asks_search;
   logic       end_wants_search;
   logic       end_starts_search;
   logic       end_refused;
 
   assign end_context_valid = bank_end[cell_end_bank] && bank_filling[cell_end_bank];
-  assign end_context = bank_context[cell_end_bank];
-  assign end_ruled_out = bank_standard[cell_end_bank] && ruled_out[end_context][bank_count[cell_end_bank][1:0]];
+  assign end_context = end_token.context_number;
+  assign end_ruled_out = end_token.standard && ruled_out[end_context][end_token.phase];
   assign end_estimated = bank_estimated[cell_end_bank] || estimate_valid && estimate_bank == cell_end_bank;
   assign end_research = end_context_valid && context_enable[end_context]
     && search_due[end_context] && bank_count_zero[cell_end_bank];
   assign end_research_owed = end_research && !end_estimated;
-  assign end_wants_search = end_context_valid && context_enable[end_context]
-    && !acquired[end_context] && !end_ruled_out && !bank_candidate[cell_end_bank]
+  assign end_asks_search = cell_end && context_enable[end_context] && !acquired[end_context]
+    && !end_ruled_out && !end_token.candidate;
+  assign end_wants_search = end_context_valid && end_asks_search
     || end_research && end_estimated;
 
   // A confirming search of an acquired context is not ranked against acquisitions.
   assign end_starts_search = end_wants_search && search_state == SEARCH_IDLE
     && (acquired[end_context] || !outranked[end_context] || passed_over[end_context]);
-  assign end_refused = end_wants_search && search_state == SEARCH_IDLE
-    && !acquired[end_context] && outranked[end_context] && !passed_over[end_context];
+  assign end_refused = end_asks_search && search_state == SEARCH_IDLE
+    && outranked[end_context] && !passed_over[end_context];
 
   // Confirming search armed by its estimate
   // The bank counts the context's start cells and runs from the burst's end on, so the
@@ -653,8 +706,10 @@ module sequencer #(
   assign start_frame_known = frame_known[start_context] && !start_result_counts;
   assign start_offset = start_result ? search_offset : offset[start_context];
   assign start_written_count = start_result_counts ? search_position_next : start_count;
-  assign start_last_pilot = {1'b0, list_last_carrier[start_standard][start_written_count[1:0]]}
-    + {{3{start_offset[6]}}, start_offset};
+  // A list without a flagged entry has no last pilot, and 512 is a carrier that no cell has
+  assign start_last_pilot = list_last_found[start_standard][start_written_count[1:0]]
+    ? {1'b0, list_last_carrier[start_standard][start_written_count[1:0]]} + {{3{start_offset[6]}}, start_offset}
+    : 10'd512;
 
   // Abandoned search
   logic search_abandon;
@@ -752,7 +807,7 @@ module sequencer #(
           waiting[c] <= 1'b0;
           passed_over[c] <= 1'b0;
         end
-        if (in_acquisition[c] && (end_context_valid && end_context == 4'(c) && !end_starts_search
+        if (in_acquisition[c] && (cell_end && end_context == 4'(c) && !end_starts_search
             && !end_ruled_out
             || drop_end && drop_end_context == 4'(c)
             || search_abandon && !search_research && search_context == 4'(c))) begin
@@ -814,6 +869,7 @@ module sequencer #(
       bank_last_known <= '0;
       bank_last_pilot <= '0;
       bank_pilot_seen <= '0;
+      bank_estimate_lost <= '0;
     end else begin
       for (int bank = 0; bank < 2; bank++) begin
         if (bank_recent[bank] != 4'd0) begin
@@ -824,7 +880,8 @@ module sequencer #(
         if (take_valid && take_bank == 1'(bank) && {1'b0, take_carrier} == bank_last_pilot[bank]) begin
           bank_pilot_seen[bank] <= 1'b1;
         end
-        if (list_written) begin
+        // A host write to the burst's list may move the last pilot under the walk
+        if (!list_known[bank_standard[bank]][bank_count[bank][1:0]]) begin
           bank_last_known[bank] <= 1'b0;
         end
 
@@ -865,10 +922,15 @@ module sequencer #(
         end
 
         // A failure of the bank's previous burst, which gave the bank up at its end, comes
-        // within the first cycles after the grant and is not this burst's.
+        // within the first cycles after the grant and is not this burst's. A tracked burst
+        // keeps the mark of its lost estimate up to the next grant, so that its bank stays
+        // free after the cut or the failure.
         if (bank_failed[bank] || bank_cut[bank]) begin
           bank_rotate_wanted[bank] <= 1'b0;
           bank_waiting[bank] <= 1'b0;
+        end
+        if (bank_cut[bank] || bank_failed[bank] && bank_tracked[bank]) begin
+          bank_estimate_lost[bank] <= 1'b1;
         end
 
         if (rotate_done && rotate_done_bank == 1'(bank)) begin
@@ -903,9 +965,10 @@ module sequencer #(
           bank_ended[bank] <= 1'b0;
           bank_run_later[bank] <= 1'b0;
           bank_recent[bank] <= 4'(CORDIC_LATENCY);
-          bank_last_known[bank] <= list_last_known[start_standard][start_written_count[1:0]];
+          bank_last_known[bank] <= list_known[start_standard][start_written_count[1:0]];
           bank_last_pilot[bank] <= start_last_pilot;
           bank_pilot_seen[bank] <= {1'b0, start_carrier} == start_last_pilot;
+          bank_estimate_lost[bank] <= 1'b0;
           bank_filling[bank] <= 1'b1;
           bank_rotate_wanted[bank] <= start_tracked;
           bank_standard[bank] <= start_standard;
@@ -1630,10 +1693,12 @@ module sequencer #(
   assign list_host_open = pilot_enable_copy[4];
 
   // Core ready for the register port
+  // The port waits after the core reset until the estimator has read every pilot list, so
+  // no register is written, CONTROL.enable included, before each list's last pilot is known.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       core_ready <= 1'b0;
-    end else begin
+    end else if (&list_known) begin
       core_ready <= 1'b1;
     end
   end
@@ -1658,10 +1723,53 @@ module sequencer #(
     end
   end
 
+  // A tracked burst that lost its estimate holds its bank only while it still arrives
+  lost_estimate_frees_bank: assert property (
+    @(posedge clk) disable iff (!reset_n || !reset_pin_n)
+      !(bank_estimate_lost[0] && !bank_arriving[0] && bank_held[0]
+        || bank_estimate_lost[1] && !bank_arriving[1] && bank_held[1])
+  );
+
+  // Each burst's record leaves the delay line with its end token, and a token whose bank is
+  // still its own carries the bank's record
+  end_record_in_step: assert property (
+    @(posedge clk) disable iff (!reset_n || !reset_pin_n)
+      cell_end |-> end_context == cell_end_context
+  );
+
+  end_record_of_bank: assert property (
+    @(posedge clk) disable iff (!reset_n || !reset_pin_n)
+      end_context_valid |-> end_context == bank_context[cell_end_bank]
+        && end_token.standard == bank_standard[cell_end_bank] && end_token.phase == bank_count[cell_end_bank][1:0]
+        && end_token.candidate == bank_candidate[cell_end_bank]
+  );
+
+  // A burst of a context in acquisition that is not searched leaves its context waiting, and
+  // one refused for rank passes it over, whether or not a start has taken its bank
+  unsearched_burst_waits: assert property (
+    @(posedge clk) disable iff (!reset_n || !reset_pin_n)
+      cell_end && in_acquisition[end_context] && !end_starts_search && !end_ruled_out
+        && !context_restart[end_context] && !candidate_drop[end_context]
+      |=> waiting[$past(end_context)]
+  );
+
+  refusal_passes_over: assert property (
+    @(posedge clk) disable iff (!reset_n || !reset_pin_n)
+      end_refused && accept_enable && context_enable[end_context]
+        && !context_restart[end_context] && !candidate_drop[end_context]
+      |=> passed_over[$past(end_context)]
+  );
+
   estimator_and_loops_agree: assert property (
     @(posedge clk) disable iff (!reset_n || !reset_pin_n)
       $past(start_request, 8) && ($past(acquired, 7) & 16'(1 << $past(start_context, 8))) == '0
       |-> (acquired & 16'(1 << $past(start_context, 8))) == '0
+  );
+
+  // No start cell is taken before every list's last pilot is known after the core reset
+  lists_read_before_cells: assert property (
+    @(posedge clk) disable iff (!reset_n || !reset_pin_n)
+      start_request |-> core_ready
   );
 
   untracked_symbol_not_waited: assert property (
