@@ -100,9 +100,21 @@ def lost_pilot_frees_bank():
     session.idle_until(t)
     session.configure_context(9, ISDB, threshold=NO_PEAK)
     session.transmitter(9, ISDB, Channel(offset=4, frequency=0.02, noise=60))
-    t = session.host_free + 200
     trials = [(LOST_PILOT_CELLS[n % len(LOST_PILOT_CELLS)], gap) for n, gap in enumerate(END_GAPS)]
     trials += [(cells, 0) for cells in LOST_PILOT_CELLS]
+    t = cut_under_search(session, name, trials)
+    t, _ = round_robin(session, [5], t, 2, 1100)
+    session.idle_until(t)
+    final_reads(session, [5, 9])
+    return session.finish(session.host_free + 200), session
+
+
+def cut_under_search(session, name, trials):
+    """Bursts of tracked context 5 cut before their last pilot in bank 1, each with the next
+    burst behind it, while searches of context 9 hold bank 0. trials holds the cut burst's
+    cells and the idle cycles after it."""
+    trials = list(trials)
+    t = session.host_free + 200
     while trials:
         held = session.burst(9, t)
         search = searched(session, held, name)
@@ -126,10 +138,7 @@ def lost_pilot_frees_bank():
         session.expect(regs.FLAGS)
         session.write(regs.FLAGS, 0x3F)
         t = session.host_free + 200
-    t, _ = round_robin(session, [5], t, 2, 1100)
-    session.idle_until(t)
-    final_reads(session, [5, 9])
-    return session.finish(session.host_free + 200), session
+    return t
 
 
 def rotating_bank_at_gap():
@@ -422,41 +431,48 @@ def candidate_failed_next():
     session.enable()
     tx = session.transmitter(3, DRM, Channel(offset=3, frequency=0.05, noise=60))
     tx.position = 0
-    frame = session.frame[DRM]
-    cells = STANDARDS[DRM].burst_cells
     t = session.host_free + 200
     for gap, short in zip(FAILED_GAPS, FAILED_CELLS):
-        while tx.position != 0:
-            session.burst(3, t)
-            t += 300
-        session.block.advance(t)
-        if session.block.search is not None:
-            t = session.block.search.end[1] + 200
-        start = session.burst(3, t)
-        search = searched(session, start, name)
-        t = after_search(session, search, name)
-        if session.block.contexts[3].state != 3:
-            raise ValueError(f"{name}: the frame start gives no candidate")
-        session.expect(regs.ctx_state(3))
-        t = session.host_free + 200
-        session.burst(3, t, keep=short)
-        if session.block.contexts[3].state != 0:
-            raise ValueError(f"{name}: the cut burst leaves the candidate")
-        following = session.burst(3, t + short + gap, pad=512 - cells)
-        search = searched(session, following, name)
-        session.expect(regs.SEARCH, at=search.start[1] + 150)
-        t = following.end + 300
-        while tx.position != 0 and t < search.end[0] - 400:
-            session.burst(3, t)
-            t += 300
-        t = after_search(session, search, name)
-        session.expect(regs.SEARCH_LAST)
-        session.expect(regs.FLAGS)
-        session.write(regs.FLAGS, 0x3F)
-        t = session.host_free + 200
+        t = failed_candidate(session, name, t, gap, short)
     session.idle_until(t)
     final_reads(session, [3])
     return session.finish(session.host_free + 200), session
+
+
+def failed_candidate(session, name, t, gap, short):
+    """DRM+ context 3 becomes a candidate on its frame start, its next burst ends without
+    its last pilot after short cells, and a 512-cell burst follows gap idle cycles later,
+    which must be searched. Returns the time after the trial."""
+    tx = session.transmitters[3]
+    cells = STANDARDS[DRM].burst_cells
+    while tx.position != 0:
+        session.burst(3, t)
+        t += 300
+    session.block.advance(t)
+    if session.block.search is not None:
+        t = session.block.search.end[1] + 200
+    start = session.burst(3, t)
+    search = searched(session, start, name)
+    t = after_search(session, search, name)
+    if session.block.contexts[3].state != 3:
+        raise ValueError(f"{name}: the frame start gives no candidate")
+    session.expect(regs.ctx_state(3))
+    t = session.host_free + 200
+    session.burst(3, t, keep=short)
+    if session.block.contexts[3].state != 0:
+        raise ValueError(f"{name}: the cut burst leaves the candidate")
+    following = session.burst(3, t + short + gap, pad=512 - cells)
+    search = searched(session, following, name)
+    session.expect(regs.SEARCH, at=search.start[1] + 150)
+    t = following.end + 300
+    while tx.position != 0 and t < search.end[0] - 400:
+        session.burst(3, t)
+        t += 300
+    t = after_search(session, search, name)
+    session.expect(regs.SEARCH_LAST)
+    session.expect(regs.FLAGS)
+    session.write(regs.FLAGS, 0x3F)
+    return session.host_free + 200
 
 
 # Item 9: a start in the result's cycle

@@ -201,6 +201,8 @@ class Block:
         self.bank_symbol = [None, None]
         self.search = None
         self.rotation_free = (0, 0)
+        self.open_banks = []
+        self.bank_named = False
         self.completed_after = -1
         self.refused_end = -1000
         self.lfsr = LFSR_RESET
@@ -689,9 +691,42 @@ class Block:
             return False
         raise Ambiguous(f"bank {bank} at {t}: rotation of burst {symbol.burst} from {symbol.rotation}")
 
-    def choose_bank(self, t, first_carrier):
+    def choose_bank(self, t, first_carrier, named=None):
         """A free bank that no search reads, else a searched one, else none. Bank 0 goes first,
-        so bank 1 need not be known when bank 0 is free and not searched."""
+        so bank 1 need not be known when bank 0 is free and not searched. Where the block's
+        timing leaves one bank open and the other is surely free, the burst takes a bank either
+        way, and a case may name the one that the model records (named_bank)."""
+        for symbol in self.open_banks:
+            if t < bank_left(symbol):
+                raise Ambiguous(f"burst at {t}: the bank of burst {symbol.burst} was named by the case")
+        self.open_banks = []
+        self.bank_named = False
+        try:
+            return self.free_bank(t, first_carrier)
+        except Ambiguous:
+            if named is None or not self.named_bank(t, first_carrier, named):
+                raise
+        self.open_banks = [symbol for symbol in self.bank_symbol if symbol is not None]
+        self.bank_named = True
+        return named
+
+    def named_bank(self, t, first_carrier, named):
+        """Whether the named bank may be free and the other surely is, with no search on either."""
+        if self.search is not None:
+            return False
+        other = 1 - named
+        try:
+            if not self.bank_free(other, t, first_carrier):
+                return False
+        except Ambiguous:
+            return False
+        try:
+            self.bank_free(named, t, first_carrier)
+        except Ambiguous:
+            return True
+        return False
+
+    def free_bank(self, t, first_carrier):
         searched = self.search.symbol.bank if self.search is not None else None
         if searched != 0 and self.bank_free(0, t, first_carrier):
             return 0
@@ -782,8 +817,11 @@ class Block:
     # Bursts
 
     def burst(self, index, t, context_index, first_carrier, cells, fault=0, fault_index=0,
-              stream=None):
-        """West burst whose first cell is driven in cycle t."""
+              stream=None, named_bank=None):
+        """West burst whose first cell is driven in cycle t. named_bank is the bank that the
+        model records where the burst takes one bank or the other as the block's timing falls
+        (choose_bank), which changes nothing at the ports for a tracked burst that writes
+        every entry of its bank."""
         self.advance(t)
         if t < self.completed_after:
             raise Ambiguous(f"burst {index} at {t} comes before a search end that a read has passed")
@@ -877,7 +915,9 @@ class Block:
             context.advance_count(self.rw[regs.std_frame(standard_index)])
         context.last_headless = False
 
-        bank = self.choose_bank(t, first_carrier)
+        if named_bank is not None and (context.state == 0 or len(taken) != 512):
+            raise ValueError(f"burst {index}: a bank is named only for a tracked burst of 512 cells")
+        bank = self.choose_bank(t, first_carrier, named_bank)
         if bank is None:
             self.flags |= regs.FLAG_OVERRUN
             context.history_ok = False
@@ -907,6 +947,8 @@ class Block:
         self.bank_symbol[bank] = symbol
         self.symbols.append(symbol)
         context.last_stream = stream
+        if self.bank_named:
+            self.open_banks.append(symbol)
 
         if context.state == 0:
             symbol.candidate = self.requesting(context_index)
@@ -937,15 +979,13 @@ class Block:
         else:
             raise Ambiguous("pilot list without a last entry")
 
+        # Without the last pilot's cell the estimate fails, whatever else the burst misses,
+        # also when it starts above earlier pilots of the list.
+        complete = pilots[-1].carrier + d in symbol.taken
         phases = []
-        last_pilot_index = None
-        complete = True
-        for position, pilot in enumerate(pilots):
+        for position, pilot in enumerate(pilots if complete else []):
             carrier = pilot.carrier + d
             if carrier not in symbol.taken:
-                if position == len(pilots) - 1 or carrier >= symbol.first_carrier + symbol.received:
-                    complete = False
-                    break
                 raise Ambiguous(f"burst {symbol.burst} misses pilot {position} but not the last")
             phases.append(arith.bank_entry(symbol.taken[carrier]) & 0xFFFF)
         last_pilot_index = pilots[-1].carrier + d - symbol.first_carrier
@@ -1086,6 +1126,13 @@ class Block:
         self.advance(t)
         if self.search is not None:
             raise Ambiguous(f"run ends at {t} inside a search")
+
+
+def bank_left(symbol):
+    """Cycle from which a tracked symbol has surely left its bank."""
+    if symbol.rotation is None:
+        return symbol.end
+    return symbol.rotation[1] + symbol.rotation_cells
 
 
 @dataclass

@@ -176,9 +176,9 @@ class Session:
         return tx
 
     def burst(self, c, t, fault=vec.FAULT_NONE, fault_index=0, first=0, cells=None,
-              keep=None, position=None, pad=0):
+              keep=None, position=None, pad=0, named_bank=None):
         """Send the context's next symbol at cycle t; keep limits the burst to its first cells,
-        and pad adds random cells after its last."""
+        and pad adds random cells after its last. named_bank is passed to Block.burst."""
         self.at(t)
         tx = self.transmitters[c]
         standard = tx.standard
@@ -197,7 +197,8 @@ class Session:
             raise ValueError(f"{self.name}: empty burst")
         index = len(self.vectors.bursts)
         corrections = len(self.block.corrections)
-        symbol = self.block.burst(index, t, c, first, words, fault, fault_index, symbol_index)
+        symbol = self.block.burst(index, t, c, first, words, fault, fault_index, symbol_index,
+                                  named_bank)
         if len(self.block.corrections) > corrections:
             entry = self.block.corrections[-1]
             tx.correction(symbol_index, entry["freq"], entry["drift"])
