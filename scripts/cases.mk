@@ -1,4 +1,4 @@
-# Bench cases of releases 2.0 and 2.1 on the RTL of the release before and on the working RTL
+# Bench cases of releases 2.0 to 2.2 on the RTL of the release before and on the working RTL
 # Each case runs alone (+only=NAME) with the testbench and vectors of this tree and
 # the options of its entry in design.json, once on the RTL of the release before, taken
 # from git, and once on rtl/. A case must fail on the release before and pass on rtl/. A
@@ -43,6 +43,13 @@ CASES_LANES_21 += ruled_out_at_end_24 restart_clears_mask_24 silent_context_rank
 CASES_LANES_21 += cut_burst_frees_bank_24 lost_pilot_frees_bank_24 rotating_bank_at_gap_24 one_carrier_rotation_24 \
   candidate_failed_next_24 start_at_result_cycle_24 read_near_core_reset_24
 CASES_MEET += start_at_result_cycle_24:start_result:0
+
+# Cases of release 2.2 on release 2.1's RTL, at 8 lanes and as copies at 24 lanes
+CASES_RELEASE_21_COMMIT := d5d7508
+CASES_RELEASE_21_DIR := $(CASES_DIR)/release_2.1
+CASES_FIXED_22 := candidate_failed_after_core_reset lost_pilot_after_core_reset waiting_after_bank_taken \
+  passed_over_at_decision_start failed_count_zero_frees_bank start_behind_failed_slot
+CASES_LANES_22 := $(addsuffix _24,$(CASES_FIXED_22))
 
 # Options of a case, from the design.json entry that plays it, without +test and +then
 CASES_OPTIONS = python3 -c 'import json, sys; entries = [e.split() for e in json.load(open("design.json"))["bench"]["plusargs"]]; \
@@ -126,12 +133,14 @@ CASES_MUTANT_FILE_searched_start_idle := sequencer.sv
 CASES_MUTANT_EDIT_searched_start_idle := s/\(assign start_of_searched_context = start_request \&\& \)search_state != SEARCH_IDLE \&\& /\1/
 CASES_MUTANT_CASE_searched_start_idle := frame_lowered_in_abandon
 
-.PHONY: cases cases-bench cases-bench-21 cases-lanes cases-mutants cases-reference cases-release
+.PHONY: cases cases-bench cases-bench-21 cases-bench-22 cases-lanes cases-mutants cases-reference cases-release \
+  cases-release-21
 
 cases:
 	@status=0; \
 	$(MAKE) --no-print-directory cases-bench || status=1; \
 	$(MAKE) --no-print-directory cases-bench-21 || status=1; \
+	$(MAKE) --no-print-directory cases-bench-22 || status=1; \
 	$(MAKE) --no-print-directory cases-mutants || status=1; \
 	exit $$status
 
@@ -146,6 +155,12 @@ cases-release:
 	@rm -rf $(CASES_RELEASE_DIR)
 	@mkdir -p $(CASES_RELEASE_DIR)
 	git archive $(CASES_RELEASE_COMMIT) rtl design.json | tar -x -C $(CASES_RELEASE_DIR)
+
+# Release 2.1's RTL, with the file list of its own design file
+cases-release-21:
+	@rm -rf $(CASES_RELEASE_21_DIR)
+	@mkdir -p $(CASES_RELEASE_21_DIR)
+	git archive $(CASES_RELEASE_21_COMMIT) rtl design.json | tar -x -C $(CASES_RELEASE_21_DIR)
 
 # A run passes when its log ends the bench with BENCH PASS.
 cases-bench: check-simulator cases-reference
@@ -182,47 +197,57 @@ cases-bench: check-simulator cases-reference
 	done; \
 	exit $$status
 
-cases-bench-21: check-simulator cases-release
-	@mkdir -p $(CASES_DIR)/bench_21
-	@files=$$(cd $(CASES_RELEASE_DIR) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'); \
-	printf '%s\n' $(CHECK_MODELS) $$(printf '$(CASES_RELEASE_DIR)/%s\n' $$files) $(CASES_BENCH) > $(CASES_DIR)/bench_21/release.f; \
-	printf '%s\n' $(CHECK_MODELS) $$(printf '$(CASES_RELEASE_DIR)/%s\n' $$files) $(CASES_BENCH) $(CASES_LANES_BENCH) \
-	  > $(CASES_DIR)/bench_21/release_lanes.f
-	@printf '%s\n' $(CHECK_MODELS) $(RTL_FILES) $(CASES_BENCH) > $(CASES_DIR)/bench_21/working.f
-	@printf '%s\n' $(CHECK_MODELS) $(RTL_FILES) $(CASES_BENCH) $(CASES_LANES_BENCH) > $(CASES_DIR)/bench_21/working_lanes.f
-	@printf '%s\n' +define+MEET_CHECK $(CHECK_MODELS) $(RTL_FILES) $(CASES_BENCH) > $(CASES_DIR)/bench_21/meet.f
+# Cases of a release on the RTL of the release before and on rtl/: $(1) the cases at 8 lanes,
+# $(2) those at 24 lanes, $(3) the folder of the release before's RTL, $(4) that release and
+# $(5) the folder of the logs
+define release_cases
+	@mkdir -p $(CASES_DIR)/$(5)
+	@files=$$(cd $(3) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'); \
+	printf '%s\n' $(CHECK_MODELS) $$(printf '$(3)/%s\n' $$files) $(CASES_BENCH) > $(CASES_DIR)/$(5)/release.f; \
+	printf '%s\n' $(CHECK_MODELS) $$(printf '$(3)/%s\n' $$files) $(CASES_BENCH) $(CASES_LANES_BENCH) \
+	  > $(CASES_DIR)/$(5)/release_lanes.f
+	@printf '%s\n' $(CHECK_MODELS) $(RTL_FILES) $(CASES_BENCH) > $(CASES_DIR)/$(5)/working.f
+	@printf '%s\n' $(CHECK_MODELS) $(RTL_FILES) $(CASES_BENCH) $(CASES_LANES_BENCH) > $(CASES_DIR)/$(5)/working_lanes.f
+	@printf '%s\n' +define+MEET_CHECK $(CHECK_MODELS) $(RTL_FILES) $(CASES_BENCH) > $(CASES_DIR)/$(5)/meet.f
 	@printf '%s\n' +define+MEET_CHECK $(CHECK_MODELS) $(RTL_FILES) $(CASES_BENCH) $(CASES_LANES_BENCH) \
-	  > $(CASES_DIR)/bench_21/meet_lanes.f
+	  > $(CASES_DIR)/$(5)/meet_lanes.f
 	@status=0; \
-	for name in $(CASES_FIXED_21) $(CASES_LANES_21); do \
+	for name in $(1) $(2); do \
 	  top=saloum_sync_tb; lists=; lanes=; \
-	  case " $(CASES_LANES_21) " in *" $$name "*) top=saloum_sync_tb_lanes; lists=_lanes; lanes=", 24 lanes";; esac; \
+	  case " $(2) " in *" $$name "*) top=saloum_sync_tb_lanes; lists=_lanes; lanes=", 24 lanes";; esac; \
 	  options=$$($(CASES_OPTIONS) $$name); \
 	  events=$$(printf '%s\n' $(CASES_MEET) | sed -n "s/^$$name://p"); meet=PASS; \
 	  for tree in release working meet; do \
 	    if [ $$tree = meet ] && [ -z "$$events" ]; then continue; fi; \
-	    log=$(CASES_DIR)/bench_21/$$name.$$tree.log; \
+	    log=$(CASES_DIR)/$(5)/$$name.$$tree.log; \
 	    extra=; [ $$tree = meet ] && extra=+meet=$$events; \
-	    $(call SIMULATE_TB,$$top,$(CASES_DIR)/bench_21/$$tree$$lists.f) +cases=tests/cases +only=$$name \
+	    $(call SIMULATE_TB,$$top,$(CASES_DIR)/$(5)/$$tree$$lists.f) +cases=tests/cases +only=$$name \
 	      $$options $$extra > $$log 2>&1; \
 	    if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then eval $$tree=PASS; else eval $$tree=FAIL; fi; \
 	  done; \
 	  if [ $$release = FAIL ]; then note="(expected)"; else note="(unexpected)"; status=1; fi; \
-	  echo "case $$name$$lanes: release 2.0 $$release $$note, rtl/ $$working$${events:+, meet check $$events $$meet}"; \
-	  [ $$release = FAIL ] && grep -m 2 'MISMATCH\|ERROR:' $(CASES_DIR)/bench_21/$$name.release.log | sed 's/^/  release 2.0: /'; \
+	  echo "case $$name$$lanes: release $(4) $$release $$note, rtl/ $$working$${events:+, meet check $$events $$meet}"; \
+	  [ $$release = FAIL ] && grep -m 2 'MISMATCH\|ERROR:' $(CASES_DIR)/$(5)/$$name.release.log | sed 's/^/  release $(4): /'; \
 	  [ $$working = PASS ] || status=1; \
 	  if [ $$meet = FAIL ]; then \
-	    echo "  meet check $$events: $$(grep -m 1 'meet check\|BENCH FAIL' $(CASES_DIR)/bench_21/$$name.meet.log)"; status=1; \
+	    echo "  meet check $$events: $$(grep -m 1 'meet check\|BENCH FAIL' $(CASES_DIR)/$(5)/$$name.meet.log)"; status=1; \
 	  fi; \
 	done; \
 	exit $$status
+endef
+
+cases-bench-21: check-simulator cases-release
+	$(call release_cases,$(CASES_FIXED_21),$(CASES_LANES_21),$(CASES_RELEASE_DIR),2.0,bench_21)
+
+cases-bench-22: check-simulator cases-release-21
+	$(call release_cases,$(CASES_FIXED_22),$(CASES_LANES_22),$(CASES_RELEASE_21_DIR),2.1,bench_22)
 
 # The 24-lane cases on rtl/ alone, which needs no history and so runs in CI
 cases-lanes: check-simulator
 	@mkdir -p $(CASES_DIR)/lanes
 	@printf '%s\n' $(CHECK_MODELS) $(RTL_FILES) $(CASES_BENCH) $(CASES_LANES_BENCH) > $(CASES_DIR)/lanes/working.f
 	@status=0; \
-	for name in $(CASES_LANES_21); do \
+	for name in $(CASES_LANES_21) $(CASES_LANES_22); do \
 	  log=$(CASES_DIR)/lanes/$$name.log; \
 	  if [ ! -f tests/cases/$$name/run.hex ]; then echo "case $$name: no vectors"; status=1; continue; fi; \
 	  $(call SIMULATE_TB,saloum_sync_tb_lanes,$(CASES_DIR)/lanes/working.f) +cases=tests/cases +only=$$name > $$log 2>&1; \
