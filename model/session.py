@@ -14,6 +14,10 @@ from stimulus import Channel, Transmitter
 HOST_OP = 110
 HOST_SRAM_OP = 700
 POWER_ON = 24
+
+# After a core reset the core reads its pilot lists before the register port performs a
+# request, this many clk_core cycles beyond the reset's own synchronizers.
+LIST_READ = 544
 GUARD_RATIO = [7282, 16384]
 THRESHOLD = [1_300_000, 2_150_000]
 
@@ -33,6 +37,7 @@ class Session:
         self.delay = 1
         self.loading = False
         self.spacing_ok = {}
+        self.port_ready = 0
 
     # Time
 
@@ -45,6 +50,13 @@ class Session:
     def idle_until(self, t):
         self.host_free = max(self.host_free, t)
 
+    def next_start(self, at=None):
+        """Cycle from which the next host operation can run. Writes while loading run ahead of
+        the model's bound anyway, and hundreds of them follow the power-on reset, so only
+        later operations wait for the port after a core reset."""
+        start = max(self.host_free, at if at is not None else 0)
+        return start if self.loading else max(start, self.port_ready)
+
     # Resets
 
     def reset(self, t, length, core=True, reg=True):
@@ -53,6 +65,7 @@ class Session:
         self.vectors.resets.append((t, which, length))
         if core:
             self.block.core_reset(t, length)
+            self.port_ready = max(self.port_ready, t + length + 8 + LIST_READ)
         self.host_free = max(self.host_free, t + length + 8)
 
     def power_on(self):
@@ -62,7 +75,7 @@ class Session:
 
     def operation(self, code, address=0, data=0, mask=0xFFFFFFFF, argument=0, at=None,
                   duration=HOST_OP):
-        start = max(self.host_free, at if at is not None else 0)
+        start = self.next_start(at)
         self.at(start)
         # while loading, writes may run ahead of the model's bound
         not_before = (at or 0) if code == vec.OP_WRITE and self.loading else start
@@ -92,7 +105,7 @@ class Session:
         """A write whose acknowledge the bench times against the wait that the model gives
         it, as the block stands at the operation's start. Returns the operation's window and
         the wait in cycles."""
-        start = max(self.host_free, at if at is not None else 0)
+        start = self.next_start(at)
         self.block.advance(start)
         wait = 0
         for s in range(len(STANDARDS)):
@@ -106,7 +119,7 @@ class Session:
     def expect(self, address, at=None, duration=None):
         if duration is None:
             duration = self.access_time(address)
-        start = max(self.host_free, at if at is not None else 0)
+        start = self.next_start(at)
         value, mask = self.block.read(start, address)
         late_value, late_mask = self.block.read(start + duration, address)
         if (value & mask) != (late_value & mask) or mask != late_mask:
@@ -118,13 +131,14 @@ class Session:
         """A read whose rst_core_n pulse of length cycles falls fall_ps after reg_req rises,
         which the bench places against clk_reg. The read must return the value of the
         register as it is after the reset."""
-        start = max(self.host_free, at if at is not None else 0)
+        start = self.next_start(at)
 
         # the pulse lies somewhere inside the operation
         self.block.core_reset(start, 2 * HOST_OP)
         value, mask = self.block.read(start + 2 * HOST_OP, address)
         self.operation(vec.OP_READ_NEAR_CORE_RESET, address, value, mask, (fall_ps << 4) | length,
                        at=at, duration=2 * HOST_OP)
+        self.port_ready = max(self.port_ready, self.host_free + 8 + LIST_READ)
         return value
 
     def poll(self, address, value, mask, tries=400, at=None):

@@ -8,7 +8,7 @@ import registers as regs
 import vectors as vec
 from block import Ambiguous
 from cases import eco_session
-from session import HOST_OP
+from session import HOST_OP, LIST_READ
 from standards import ISDB, STANDARDS
 
 
@@ -103,11 +103,13 @@ def test_named_bank_needs_a_tracked_burst_of_512_cells():
 
 
 def check_reloads(vectors):
-    """After each core reset the host writes registers only, CONTROL last, and the next
-    burst comes RELOAD_MARGIN cycles after that write."""
+    """After each core reset the host writes registers only, from the cycle in which the
+    port serves again, CONTROL last, and the next burst comes RELOAD_MARGIN cycles after
+    that write."""
     for cycle, length in core_resets(vectors):
         burst = next(b for b in vectors.bursts if b.cycle > cycle)
         reload = [op for op in vectors.host if cycle < op.cycle < burst.cycle]
+        assert reload[0].cycle >= cycle + length + LIST_READ
         assert reload and all(op.code == vec.OP_WRITE and op.address < regs.PILOT_LIST for op in reload)
         assert reload[-1].address == regs.CONTROL and reload[-1].data & 1
         assert burst.cycle - reload[-1].cycle - HOST_OP >= cases.RELOAD_MARGIN
