@@ -1035,7 +1035,7 @@ run record under ``runs/``.
      - fixed in release 2.1. On release 2.0's RTL the case first fails with
        ``read of 002 with a core reset 126.0 ns after the request: expected
        00000808 under mask ffffffff, got 00000000``, and with
-       ``+max_errors=500`` 36 of its 81 falls fail. It passes on release 2.1's RTL (``make cases-bench-21`` on commit 7eca0bd)
+       ``+max_errors=500`` 35 of its 81 falls fail. It passes on release 2.1's RTL (``make cases-bench-21`` on commit 7eca0bd)
    * - 54
      - Release 2.0: the ECO stage decides from the flow's own extraction
        whether to repair. That extraction scales resistance by ±19% at the
