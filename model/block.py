@@ -48,6 +48,13 @@ START_TO_LOOPS = 8
 # A write that lowers STD_FRAME holds its acknowledge this many cycles for each count it reduces
 REDUCE_CYCLES = 9
 
+# After a host write to a pilot list the core reads that list again, done this many cycles
+# after the write is performed. A tracked burst of the list that starts in between, or that
+# arrives while the list is written, and misses its last pilot gives up its bank and its
+# candidate at its end or at its failed estimate, END_TO_FAILED_ESTIMATE cycles later.
+LIST_REREAD = 69
+END_TO_FAILED_ESTIMATE = 9
+
 
 @dataclass
 class Context:
@@ -203,6 +210,8 @@ class Block:
         self.rotation_free = (0, 0)
         self.open_banks = []
         self.bank_named = False
+        self.list_written = {}
+        self.open_release = None
         self.completed_after = -1
         self.refused_end = -1000
         self.lfsr = LFSR_RESET
@@ -246,9 +255,12 @@ class Block:
         elif address == regs.FLAGS:
             self.flags &= ~data & 0x3F
         elif regs.PILOT_LIST <= address < regs.PILOT_LIST + 512:
+            index = address - regs.PILOT_LIST
             words = list(self.pilot_list)
-            words[address - regs.PILOT_LIST] = data
+            words[index] = data
             self.pilot_list = words
+            low, high = performed or (t, t)
+            self.list_written[(index >> 8, (index >> 6) & 3)] = (low, high + LIST_REREAD)
         elif 0x800 <= address < 0xC00:
             s = (address - 0x800) // 512
             words = list(self.pattern[s])
@@ -827,6 +839,9 @@ class Block:
             raise Ambiguous(f"burst {index} at {t} comes before a search end that a read has passed")
         if t + 1 <= self.reset_end:
             raise Ambiguous(f"burst {index} starts in core reset")
+        if self.open_release is not None and self.open_release[1] <= t <= self.open_release[2]:
+            raise Ambiguous(f"burst {index} at {t} meets the release of burst {self.open_release[0]}, "
+                            f"whose pilot list was written while it arrived")
 
         # a cycle without a cell since the last burst closes it, leaving a possible remainder
         if t > self.input_end:
@@ -996,6 +1011,9 @@ class Block:
             context.history_ok = False
             context.tmcc_run = 0
             self.bank_symbol[symbol.bank] = None
+            written = self.list_written.get((s, q))
+            if written is not None and written[0] <= symbol.end and symbol.start <= written[1]:
+                self.open_release = (symbol.burst, symbol.end, symbol.end + END_TO_FAILED_ESTIMATE + 1)
             self.log.append(f"burst {symbol.burst}: lost pilot")
             if context.state == 3:
                 self.drop_candidate(context, f"burst {symbol.burst} lost a pilot")

@@ -6,7 +6,7 @@ import pytest
 import bank_reuse_cases as cases
 import registers as regs
 import vectors as vec
-from block import Ambiguous
+from block import LIST_REREAD, Ambiguous
 from cases import eco_session
 from session import HOST_OP, LIST_READ
 from standards import ISDB, STANDARDS
@@ -100,6 +100,29 @@ def test_named_bank_needs_a_tracked_burst_of_512_cells():
     rotating, end = rotating_in_bank_0(session, t)
     with pytest.raises(ValueError, match="512 cells"):
         session.burst(5, end + 20, named_bank=0)
+
+
+def cut_after_list_write(delay):
+    """A burst of context 5 cut before its last pilot delay cycles after a write of entry 0
+    of its list, then a start three cycles after the cut burst's end."""
+    session, t = tracked_context()
+    session.idle_until(t)
+    context = session.block.contexts[5]
+    q = (context.position + 1) % session.frame[ISDB] % 4
+    address = regs.pilot_entry(ISDB, q, 0)
+    window = session.write(address, session.block.pilot_list[address - regs.PILOT_LIST])
+    cut = session.burst(5, window[1] + delay, keep=100)
+    assert cut.last_pilot_index is None
+    return session.burst(5, cut.end + 3)
+
+
+def test_start_behind_a_cut_burst_of_a_list_just_written_is_open():
+    with pytest.raises(Ambiguous, match="pilot list was written"):
+        cut_after_list_write(10)
+
+
+def test_start_behind_a_cut_burst_after_the_list_is_read_again():
+    assert cut_after_list_write(LIST_REREAD + 10) is not None
 
 
 def check_reloads(vectors):
