@@ -58,7 +58,7 @@ reason = "the four-phase request and done levels cross through two-flop synchron
 [[crossing]]
 scheme = "reset"
 from = ["u_sequencer.core_ready"]
-reason = "the core's ready level clears the port's two-flop synchronizer at once, at the clk_core edge at which the core reset takes effect, and rises through it two clk_reg edges after the core is out of reset. The synchronizer's output holds the port's handshake in reset, so reg_ack is low for the whole core reset and a pending request is performed again after it"
+reason = "the core's ready level clears the port's two-flop synchronizer at once, at the clk_core edge at which the core reset takes effect, and rises through it two clk_reg edges after the core is out of reset and has read its pilot lists, 545 clk_core cycles after the reset ends. The synchronizer's output holds the port's handshake in reset, so reg_ack is low for the whole core reset and a pending request is performed again after it"
 
 [[crossing]]
 scheme = "qualified"
