@@ -133,6 +133,24 @@ CASES_MUTANT_FILE_searched_start_idle := sequencer.sv
 CASES_MUTANT_EDIT_searched_start_idle := s/\(assign start_of_searched_context = start_request \&\& \)search_state != SEARCH_IDLE \&\& /\1/
 CASES_MUTANT_CASE_searched_start_idle := frame_lowered_in_abandon
 
+# Mutants of the release 2.2 mends that undo one of them in a single line
+CASES_MUTANTS += list_known_at_start rank_marks_at_end refusal_at_end lost_estimate_kept failed_slot_done
+CASES_MUTANT_FILE_list_known_at_start := sequencer.sv
+CASES_MUTANT_EDIT_list_known_at_start := s/bank_last_known\[bank\] <= list_known\[start_standard\]\[start_written_count\[1:0\]\];/bank_last_known[bank] <= 1'"'"'b0;/
+CASES_MUTANT_CASE_list_known_at_start := candidate_failed_after_core_reset
+CASES_MUTANT_FILE_rank_marks_at_end := sequencer.sv
+CASES_MUTANT_EDIT_rank_marks_at_end := s/if (in_acquisition\[c\] \&\& (cell_end \&\& end_context == 4'"'"'(c)/if (in_acquisition[c] \&\& (end_context_valid \&\& end_context == 4'"'"'(c)/
+CASES_MUTANT_CASE_rank_marks_at_end := waiting_after_bank_taken
+CASES_MUTANT_FILE_refusal_at_end := sequencer.sv
+CASES_MUTANT_EDIT_refusal_at_end := s/assign end_refused = end_asks_search \&\& /assign end_refused = end_wants_search \&\& /
+CASES_MUTANT_CASE_refusal_at_end := passed_over_at_decision_start
+CASES_MUTANT_FILE_lost_estimate_kept := sequencer.sv
+CASES_MUTANT_EDIT_lost_estimate_kept := s/if (bank_cut\[bank\] || bank_failed\[bank\] \&\& bank_tracked\[bank\]) begin/if (1'"'"'b0) begin/
+CASES_MUTANT_CASE_lost_estimate_kept := failed_count_zero_frees_bank
+CASES_MUTANT_FILE_failed_slot_done := loop_filters.sv
+CASES_MUTANT_EDIT_failed_slot_done := s/    || slot_state\[1-start_slot\] == SLOT_READY \&\& slot_failed\[1-start_slot\];/    ;/
+CASES_MUTANT_CASE_failed_slot_done := start_behind_failed_slot
+
 .PHONY: cases cases-bench cases-bench-21 cases-bench-22 cases-lanes cases-mutants cases-reference cases-release \
   cases-release-21
 
