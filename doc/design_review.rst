@@ -11,7 +11,9 @@ from the same kind of review of the release 1.2 plan, the functional ECO for
 rows 27 and 28, and rows G1 to G4 from a review of the plan for closing that
 ECO after its first layouts (runs 016 to 018), and rows S1 to S6 from a
 review of the release 2.0 plan. Rows 44 to 54 are faults of release 2.0
-seen at its ports and in its repair flow, which release 2.1 mends. Every
+seen at its ports and in its repair flow, which release 2.1 mends. Rows 55
+to 58 are faults of release 2.1 seen at its ports, which release 2.2
+mends. Every
 fix is part of *Saloum-SYNC specification* or *Saloum-SYNC interface*.
 
 Bench runs are named as the testbench takes them (``+test=NAME``, with its
@@ -860,7 +862,8 @@ run record under ``runs/``.
        in the west input register, free, searching, waiting or rotating,
        and a burst without its last pilot frees its bank there once the
        host has written its list's entry with the last-entry flag
-       (*Saloum-SYNC specification*, Bank states).
+       (*Saloum-SYNC specification*, Bank states). Release 2.2 drops that
+       condition (row 55).
      - bench cases ``cut_burst_frees_bank`` (a cut or a start 1 to 8
        cycles after the last cell), ``lost_pilot_frees_bank`` (a start 0
        to 8 cycles after a burst of 20 to 400 cells) and
@@ -1064,6 +1067,98 @@ run record under ``runs/``.
      - fixed in release 2.1 (run 030): the ECO stage now reads every
        figure more pessimistically than sign-off, so it repairs at least
        what sign-off would fail
+   * - 55
+     - Release 2.1: the sequencer knows a pilot list's last pilot only from
+       the host's write of its flagged entry, which ``rst_core_n`` forgets
+       while the list keeps its words, and which any write of an unflagged
+       word to the list clears. After a core reset with no list word
+       written again, a tracked burst without its last pilot holds its
+       bank until its estimate fails, nine cycles after its end. A start in
+       between finds the bank held, so the other context's search is
+       abandoned, and a DRM+ candidate's next symbol starting 0 or 1 cycles
+       after such a burst is rotated and sent east.
+     - moderate
+     - Release 2.2: the estimator reads every pilot list from its SRAM
+       after the core reset, and a list again after each host write to it,
+       and keeps the carrier of its first flagged entry. The register port
+       holds ``reg_ack`` low until the first reading has ended, 545
+       ``clk_core`` cycles after the reset ends, so no burst comes before
+       the lists are known. Only a burst of a list that the host writes
+       while it arrives, or up to 69 cycles before its start, keeps the
+       release at its failed estimate (*Saloum-SYNC interface*, Resets and
+       Meeting requests).
+     - bench cases ``candidate_failed_after_core_reset`` (*g* = 0 to 8
+       after a cut burst of 1 to 150 cells, after core resets of 2 to 6
+       cycles) and ``lost_pilot_after_core_reset`` (a start 0 to 8 cycles
+       after a burst of 20 to 400 cells, also after unflagged list writes),
+       and their copies ``NAME_24``
+     - fixed in release 2.2. On release 2.1's RTL the first fails with
+       ``unexpected east cell: start 1 context 3 carrier 32`` at *g* = 0,
+       and the second with ``SEARCH_LAST`` reading 0x15081063 against
+       0x29080000. Both pass on release 2.2's RTL (``make cases-bench-22``
+       on commit 0c47f43)
+   * - 56
+     - Release 2.1: a burst's search decision reaches the rank logic only
+       with its end token, which is dropped when a start has taken the
+       burst's bank again within the CORDIC's eight cycles or in the
+       token's own cycle. Such a burst leaves neither the waiting mark of
+       its context nor the passed-over mark of a refusal, so a context
+       ranked below a waiting one is searched, and a context refused once
+       is refused again.
+     - minor
+     - Release 2.2: a delay line beside the CORDIC carries each burst's
+       context, standard, pilot phase and candidate mark with its end
+       token, and the decision is taken for every ending burst, whether or
+       not its bank is still its own. Only a burst that still holds its
+       bank is searched.
+     - bench cases ``waiting_after_bank_taken`` (*g* = 0 to 8) and
+       ``passed_over_at_decision_start`` (a start in the decision's
+       cycle), and their copies ``NAME_24``
+     - fixed in release 2.2. On release 2.1's RTL the first fails with
+       ``SEARCH`` reading 0x021 against 0 (B searched), and the second
+       with ``SEARCH`` reading 0x750 against 0x051 (the passed-over context
+       refused again). Both pass on release 2.2's RTL (``make
+       cases-bench-22`` on commit 0c47f43)
+   * - 57
+     - Release 2.1: a tracked count-0 symbol that is due for the second
+       search and ends without its last pilot frees its bank only in the
+       cycle of its end. From the next cycle its bank counts as awaiting
+       that search, and stays held until the end token eight cycles later,
+       so a start in between that needs the bank is dropped with
+       ``FLAGS.overrun``.
+     - minor
+     - Release 2.2: a tracked burst whose estimate is lost, by a cut at its
+       end or a failure, keeps a mark up to its bank's next grant. The
+       mark frees the bank and keeps the burst from being searched.
+     - bench case ``failed_count_zero_frees_bank`` (cuts 5 to 20 cycles
+       after the pilot, counts-0 bursts of 1 to 60 cells, starts 1 to 8
+       cycles later) and its copy ``failed_count_zero_frees_bank_24``
+     - fixed in release 2.2. On release 2.1's RTL the case first fails
+       with ``FLAGS`` reading 0x009 against 0x008. It passes on release
+       2.2's RTL (``make cases-bench-22`` on commit 0c47f43)
+   * - 58
+     - Release 2.1: a start whose context's other loop slot is ready after
+       a failed estimate waits for that slot's state, but the failed slot
+       goes idle in the same cycle and forwards nothing. The symbol gets no
+       update and is never rotated, and its bank stays held until
+       ``rst_core_n``.
+     - moderate
+     - Release 2.2: a start takes the state at once from a failed slot of
+       its context that is ready, as from one that writes its state back,
+       which is the state from before the failed symbol (*Saloum-SYNC
+       specification*, Pilot estimator and loop filters).
+     - bench case ``start_behind_failed_slot`` (the one-cell burst 5 to 20
+       cycles after the pilot, ``CONTROL[7:4]`` of 2 and 3) and its copy
+       ``start_behind_failed_slot_24``, and the assertion
+       ``waiting_slot_has_source``
+     - fixed in release 2.2. On release 2.1's RTL the case first fails on
+       the assertion ``held_estimate_kept``, then with correction 10 of
+       context 5 where context 9's is due. It passes on release 2.2's RTL
+       (``make cases-bench-22`` on commit 0c47f43)
+
+The 24-lane copies of the cases of rows 55 to 58 each fail on release
+2.1's RTL and pass on release 2.2's, both built with ``LANES`` 24 (``make
+cases-bench-22`` on commit 0c47f43).
 
 The 24-lane copies of the cases of rows 44 to 50, 52 and 53 each fail on
 release 2.0's RTL and pass on release 2.1's, both built with ``LANES`` 24
