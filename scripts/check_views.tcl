@@ -187,7 +187,11 @@ switch $::env(CHECK_PART) {
       }
       set signoff [dict get $report figures [lindex $keys 0]]
       set slack [worst_slack -$side]
-      result [expr {abs($slack - $signoff) <= 0.02 * abs($signoff)}] \
+
+      # Within 2%, or 2 ps for a slack near zero, where 2% is below what
+      # two sessions' readings of the same wires differ by
+      set allowed [expr {max(0.02 * abs($signoff), 0.002)}]
+      result [expr {abs($slack - $signoff) <= $allowed}] \
         [format "%s %s %s: worst slack %.4f ns, sign-off %.4f ns (%+.2f%%)" $mode $corner $check $slack $signoff \
           [expr {$signoff == 0 ? 0.0 : 100.0 * ($slack - $signoff) / abs($signoff)}]]
     }
