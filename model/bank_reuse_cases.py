@@ -54,9 +54,11 @@ def reload_after_core_reset(session, length, contexts):
     return session.host_free + RELOAD_MARGIN
 
 
-RESET_LENGTHS = (2, 3, 4, 5, 6)
-RESET_GAPS = (0, 1, 2, 5, 8)
-RESET_CELLS = (1, 150, 75, 2, 120)
+# The last trial's burst takes carriers 206 to 212 of its list but not its last pilot (238 to
+# 244, each with bit 5 set), before the offset
+RESET_LENGTHS = (2, 3, 4, 5, 6, 4)
+RESET_GAPS = (0, 1, 2, 5, 8, 0)
+RESET_CELLS = (1, 150, 75, 2, 120, 225)
 
 
 def candidate_failed_after_core_reset():

@@ -151,6 +151,13 @@ CASES_MUTANT_FILE_failed_slot_done := loop_filters.sv
 CASES_MUTANT_EDIT_failed_slot_done := s/    || slot_state\[1-start_slot\] == SLOT_READY \&\& slot_failed\[1-start_slot\];/    ;/
 CASES_MUTANT_CASE_failed_slot_done := start_behind_failed_slot
 
+# Mutant 3 of the sign-off draw on release 2.2: bit 5 of a list's last carrier lost in the
+# reader, which moves every DRM+ last pilot 32 carriers down
+CASES_MUTANTS += reader_carrier_bit
+CASES_MUTANT_FILE_reader_carrier_bit := pilot_estimator.sv
+CASES_MUTANT_EDIT_reader_carrier_bit := s/reader_carrier <= list_capture\[8:0\];/reader_carrier <= list_capture[8:0] \& 9'"'"'h1DF;/
+CASES_MUTANT_CASE_reader_carrier_bit := candidate_failed_after_core_reset
+
 .PHONY: cases cases-bench cases-bench-21 cases-bench-22 cases-lanes cases-mutants cases-reference cases-release \
   cases-release-21
 
