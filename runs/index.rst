@@ -352,3 +352,25 @@ reports unless the record gives sign-off's.
      - 0
      - 1.491
      - `033_release_bench.rst`
+   * - 034
+     - release 2.2, first routed pass: make signoff on 0c47f43 (every
+       sign-off check but record, which holds release 2.1's figures, and
+       every project check passing; one part of the views' check failed on
+       its old 2% bar)
+     - +0.179 (sign-off)
+     - 0
+     - +0.030 (sign-off)
+     - 8 tracks over the adjusted capacity
+     - 0
+     - 1.510
+     - `034_first_route.rst`
+   * - 035
+     - release 2.2, record: make signoff with --record on 6403521, run
+       034's layout (SIGNOFF PASS, runs/signoff.csv written)
+     - +0.179 (sign-off)
+     - 0
+     - +0.030 (sign-off)
+     - as run 034
+     - 0
+     - 1.510
+     - `035_record.rst`
