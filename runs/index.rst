@@ -374,3 +374,13 @@ reports unless the record gives sign-off's.
      - 0
      - 1.510
      - `035_record.rst`
+   * - 036
+     - release 2.2, release bars: make signoff with --release on a clean
+       clone of 6c27c27 (SIGNOFF PASS, tag v2.2)
+     - +0.179 (sign-off)
+     - 0
+     - +0.030 (sign-off)
+     - as run 034
+     - 0
+     - 1.510
+     - `036_release.rst`
