@@ -69,7 +69,7 @@ The release 2.2 cases
 
 Each of the six cases of release 2.2 fails on release 2.1's RTL, at 8 and
 at 24 lanes, and passes on release 2.2's (``make cases-bench-22`` on commit
-0c47f43; ``make cases`` on commit d73b1fb, exit 0 in 4.5 minutes with every
+0c47f43; ``make cases`` on commit 6403521, exit 0 in 4.5 minutes with every
 earlier case, meet check and mutant). The first failing lines on release
 2.1's RTL at 8 lanes:
 
