@@ -112,6 +112,19 @@ again on release 2.2's RTL and failed with the four misses that
    proof loop_word_decode_slot1: different in 54 s, expected equivalent (loop_filters)
    proof loop_read_enable: equivalent in 528 s, expected equivalent (loop_filters)
 
-Not run with this record: the kit's full rule deck on release 2.2's GDS
-(below if it ran), fill and density, the SRAMs' inside, glitch power and
-an SRAM memory test.
+``make full-deck THREADS=3`` on commit 20c6937, in the project's build
+folder, ran the kit's rule deck with its extra rules on the GDS of runs 034
+and 035 in 56 minutes, and found no marker:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3353 s
+           note: density was not checked
+
+That GDS and this run's have the same length and the same 12,421,047
+records. A record-by-record comparison found them different only in the
+date fields of the library header and of 390 structure headers, so the
+deck's result holds for this run's layout.
+
+Not run with this record: fill and density, the SRAMs' inside, glitch
+power and an SRAM memory test.
