@@ -112,7 +112,7 @@ again on release 2.2's RTL and failed with the four misses that
    proof loop_word_decode_slot1: different in 54 s, expected equivalent (loop_filters)
    proof loop_read_enable: equivalent in 528 s, expected equivalent (loop_filters)
 
-``make full-deck THREADS=3`` on commit 20c6937, in the project's build
+``make full-deck THREADS=3`` on commit b0834e8, in the project's build
 folder, ran the kit's rule deck with its extra rules on the GDS of runs 034
 and 035 in 56 minutes, and found no marker:
 
