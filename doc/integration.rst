@@ -109,6 +109,11 @@ report, check logs and views. The *views trial* is an earlier rebuild of
 the flow on the 2,700 x 1,350 um trial outline, and it is named only for
 the two findings below that were not measured again since.
 
+Release 2.2 is commit 6c27c27 (tag ``v2.2``). Run 036, ``make signoff
+THREADS=4 SIGNOFF_ARGS=--release`` on a clean clone of that commit, rebuilt
+it to GDS with a final DEF and netlist equal to run 034's byte for byte,
+ended with SIGNOFF PASS, and the views' check passed on its views.
+
 Release 2.1
 -----------
 
@@ -239,11 +244,11 @@ final GDS (``make full-deck`` on run 027's GDS, whose layout run 028
 rebuilt byte for byte), as on release 1.1 and the ECO level (run 023).
 For release 2.1 it found no marker on the GDS of run 030, the first
 layout of the same design files (``make full-deck`` at commit 54f1081, see
-the record of run 031). It has not been run on a GDS of release 2.2,
-because it runs the sign-off command's rule check, which took 35 minutes
-beside run 031. Run 035 judged run 034's GDS with sign-off's own rule
-check, which leaves the extra rules out at this size, and found no marker
-from 590 rules, as run 032 did on release 2.1's.
+the record of run 031). For release 2.2 it found no marker on the GDS of
+runs 034 and 035 (``make full-deck`` at commit b0834e8, 56 minutes), which
+differs from run 036's only in the header dates (see the record of run
+036). Run 036 also judged its own GDS with sign-off's rule check, which
+leaves the extra rules out at this size, and found no marker.
 
 
 Hand-off views
@@ -857,18 +862,14 @@ register, which is also the worst hold in func mode at every corner.
 Limitations
 -----------
 
-Release 2.2 passed sign-off in run 035, with SIGNOFF PASS from all 29
-checks of the sign-off command that applied, on the layout that run 034
-built from an empty build folder. The project's own checks and the views' check
-passed in the same run, and the project's equivalence proof of the final
-netlist against the RTL passed in run 034 on the same netlist. Release 2.2
-has not yet been rebuilt on a clean clone with the release bars, as
-release 2.1 was in run 032 (commit d5d7508, tag ``v2.1``), and no commit
-is tagged for it. Density was not checked, nor the inside of the SRAMs,
-and the power figure leaves out glitch power, because its activity comes
-from a simulation without cell delays. The kit's full rule deck, extra
-rules included, has not been run on a GDS of release 2.2 (see Release
-2.0). Global routing ended with 8 tracks over their adjusted capacity
+Release 2.2 is signed off by run 036 (commit 6c27c27, tag ``v2.2``), which
+rebuilt it from an empty build folder on a clean clone with the release
+bars and ended SIGNOFF PASS from all 30 checks of the sign-off command
+that applied. The project's own checks, the equivalence proof of the final
+netlist against the RTL and the views' check passed in the same run, and
+its layout equals run 034's byte for byte. Density was not checked, nor the
+inside of the SRAMs, and the power figure leaves out glitch power, because
+its activity comes from a simulation without cell delays. Global routing ended with 8 tracks over their adjusted capacity
 before and after the repair's reroute, where the router still counted
 free tracks, and detailed routing had no violation (run 034).
 
