@@ -10,6 +10,8 @@ command and the views' check ran again, the last with its bar of 2% or
 2 ps, and the run wrote ``runs/signoff.csv`` with release 2.2's figures.
 It took 18 minutes.
 
+.. image:: 034_first_route.png
+
 .. code-block:: text
 
    checks on final.odb: 6 passed, 0 failed
