@@ -188,6 +188,9 @@ module sequencer #(
   logic [1:0][7:0]  bank_count;
   logic [1:0]       bank_count_zero;
   logic [1:0]       bank_candidate;
+  logic [1:0]       bank_follower;
+  logic [1:0]       bank_quiet;
+  logic [1:0]       bank_quiet_before;
   logic [1:0]       bank_ended;
   logic [1:0]       bank_run_later;
   logic [1:0]       bank_run_now;
@@ -336,8 +339,13 @@ module sequencer #(
   logic [1:0] bank_tracked;
   logic [1:0] bank_lost_pilot;
   logic [1:0] bank_cut;
+  logic [1:0] bank_unsearched_alone;
   logic [1:0] bank_unsearched;
+  logic [1:0] bank_to_search_alone;
+  logic [1:0] bank_to_search;
   logic [1:0] bank_held;
+  logic       end_last_bank;
+  logic       later_end_bank;
   logic [1:0] bank_own_cells;
   logic [1:0] bank_own_end;
   logic [1:0] bank_end;
@@ -351,10 +359,38 @@ module sequencer #(
     for (int bank = 0; bank < 2; bank++) begin
       logic [3:0] owner;
       owner = bank_context[bank];
-      bank_unsearched[bank] = search_state != SEARCH_IDLE || !context_enable[owner] || bank_estimate_lost[bank]
+      bank_unsearched_alone[bank] = search_state != SEARCH_IDLE || !context_enable[owner] || bank_estimate_lost[bank]
         || !(!acquired[owner] && !(bank_standard[bank] && ruled_out[owner][bank_count[bank][1:0]])
         && !bank_candidate[bank] && (!outranked[owner] || passed_over[owner])
         || search_due[owner] && bank_count_zero[bank]);
+    end
+  end
+
+  // Ended bursts still to be decided
+  // An ended burst of a context in acquisition that is to be searched holds its bank as a
+  // searched one from its end, eight cycles before the decision arms the search. Of two such
+  // bursts the one that ended first is decided first, so its search runs and the later one
+  // is not searched: the later bank is free from its own end.
+  assign later_end_bank = take_end ? take_end_bank : end_last_bank;
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      end_last_bank <= 1'b0;
+    end else if (take_end) begin
+      end_last_bank <= take_end_bank;
+    end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      bank_to_search_alone[bank] = bank_filling[bank] && bank_west_end[bank] && !bank_unsearched_alone[bank]
+        && !bank_tracked[bank];
+    end
+    for (int bank = 0; bank < 2; bank++) begin
+      bank_unsearched[bank] = bank_unsearched_alone[bank]
+        || bank_to_search_alone[1 - bank] && later_end_bank == 1'(bank);
+      bank_to_search[bank] = bank_filling[bank] && bank_west_end[bank] && !bank_unsearched[bank]
+        && !bank_tracked[bank];
     end
   end
 
@@ -372,14 +408,14 @@ module sequencer #(
         && bank_last_known[bank] && !bank_pilot_seen[bank];
       bank_cut[bank] = bank_lost_pilot[bank];
       bank_held[bank] = bank_arriving[bank] || bank_filling[bank] && !bank_unsearched[bank] && !bank_cut[bank]
-        || bank_tracked[bank] && !bank_cut[bank];
+        && !bank_to_search[bank] || bank_tracked[bank] && !bank_cut[bank];
       bank_searched[bank] = (search_state == SEARCH_ARM || search_state == SEARCH_RUN)
         && search_bank == 1'(bank);
       reader_clear[bank] = !bank_rotating[bank]
         || !bank_rotation_queued[bank] && rotate_read && rotate_read_bank == 1'(bank)
         && rotate_position > start_carrier;
-      bank_free[bank] = !bank_held[bank] && !bank_searched[bank] && reader_clear[bank];
-      bank_abortable[bank] = !bank_held[bank] && bank_searched[bank] && reader_clear[bank];
+      bank_free[bank] = !bank_held[bank] && !bank_searched[bank] && !bank_to_search[bank] && reader_clear[bank];
+      bank_abortable[bank] = !bank_held[bank] && (bank_searched[bank] || bank_to_search[bank]) && reader_clear[bank];
     end
   end
 
@@ -712,6 +748,8 @@ module sequencer #(
     : 10'd512;
 
   // Abandoned search
+  // A start that takes the bank of a burst still to be armed abandons that search as well,
+  // with no search running. The burst's own decision then leaves its context waiting.
   logic search_abandon;
 
   assign search_abandon = grant_abort && !result_done;
@@ -810,7 +848,7 @@ module sequencer #(
         if (in_acquisition[c] && (cell_end && end_context == 4'(c) && !end_starts_search
             && !end_ruled_out
             || drop_end && drop_end_context == 4'(c)
-            || search_abandon && !search_research && search_context == 4'(c))) begin
+            || search_abandon && search_state != SEARCH_IDLE && !search_research && search_context == 4'(c))) begin
           waiting[c] <= 1'b1;
         end
         if (end_refused && end_context == 4'(c)) begin
@@ -861,6 +899,9 @@ module sequencer #(
       bank_count <= '0;
       bank_count_zero <= '0;
       bank_candidate <= '0;
+      bank_follower <= '0;
+      bank_quiet <= '0;
+      bank_quiet_before <= '0;
       bank_ended <= '0;
       bank_run_later <= '0;
       bank_first_carrier <= '0;
@@ -952,6 +993,21 @@ module sequencer #(
           bank_candidate[bank] <= 1'b0;
         end
 
+        // Burst behind a confirming burst
+        // A start can follow the candidate's confirming burst before that burst's estimate
+        // rejects the candidate, and the loops may already have taken it as tracked. At the
+        // rejection it loses its estimate, so its walk fails and nothing of it is rotated or
+        // sent west, and the failure sets no lost_pilot flag.
+        if (bank_follower[bank] && candidate_drop[bank_context[bank]]) begin
+          bank_rotate_wanted[bank] <= 1'b0;
+          bank_waiting[bank] <= 1'b0;
+          bank_estimate_lost[bank] <= 1'b1;
+          bank_quiet[bank] <= 1'b1;
+        end
+        if (!candidate[bank_context[bank]]) begin
+          bank_follower[bank] <= 1'b0;
+        end
+
         // Runs counted after the burst's end at the west edge
         if (take_end && take_end_bank == 1'(bank)) begin
           bank_ended[bank] <= 1'b1;
@@ -978,6 +1034,9 @@ module sequencer #(
           bank_count[bank] <= start_written_count;
           bank_count_zero[bank] <= start_tracked && start_written_count == 8'd0;
           bank_candidate[bank] <= start_candidate;
+          bank_follower[bank] <= start_candidate && bank_candidate[1 - bank] && bank_context[1 - bank] == start_context;
+          bank_quiet[bank] <= 1'b0;
+          bank_quiet_before[bank] <= bank_quiet[bank];
           bank_first_carrier[bank] <= standard_first_carrier[start_standard];
           bank_last_carrier[bank] <= standard_last_carrier[start_standard];
         end
@@ -1545,12 +1604,20 @@ module sequencer #(
   end
 
   // Sticky flags
+  // A failure that comes within the first cycles after a grant is the previous burst's.
+  logic failure_quiet;
+  logic flag_lost_pilot;
+
+  assign failure_quiet = bank_own_end[estimate_failed_bank] ? bank_quiet[estimate_failed_bank]
+    : bank_quiet_before[estimate_failed_bank];
+  assign flag_lost_pilot = estimate_failed && !estimate_rejected && !failure_quiet;
+
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       flags <= '0;
     end else begin
       flags <= flags & ~flags_clear[4:0]
-        | {search_abandon, estimate_failed && !estimate_rejected, flag_order, flag_no_start, flag_overrun};
+        | {search_abandon, flag_lost_pilot, flag_order, flag_no_start, flag_overrun};
     end
   end
 
