@@ -649,20 +649,29 @@ module sequencer #(
   // The estimate of a candidate's next walked symbol confirms it, and a rejected or failed
   // estimate, a burst dropped for want of a bank, or a counted run drops it. A dropped
   // candidate returns to acquisition as after a restart, and ranks as not yet searched.
+  // The confirming symbol is the candidate's next symbol. While a burst of it waits for its
+  // estimate, that estimate decides, so a later start dropped for want of a bank or a run
+  // counted behind it rejects nothing.
   logic        confirm_valid;
   logic [3:0]  confirm_context;
   logic [15:0] candidate_drop;
+  logic [15:0] confirm_pending;
 
   assign confirm_context = bank_context[estimate_bank];
   assign confirm_valid = estimate_valid && candidate[confirm_context];
 
   always_comb begin
     for (int c = 0; c < 16; c++) begin
+      confirm_pending[c] = 1'b0;
+      for (int bank = 0; bank < 2; bank++) begin
+        if (bank_candidate[bank] && !bank_follower[bank] && bank_tracked[bank] && bank_context[bank] == 4'(c)) begin
+          confirm_pending[c] = 1'b1;
+        end
+      end
       candidate_drop[c] = candidate[c] && (
         estimate_failed && bank_own_end[estimate_failed_bank] && bank_context[estimate_failed_bank] == 4'(c)
         || take_end && bank_lost_pilot[take_end_bank] && bank_context[take_end_bank] == 4'(c)
-        || start_select[c] && !grant_valid
-        || lost_select[c]);
+        || (start_select[c] && !grant_valid || lost_select[c]) && !confirm_pending[c]);
     end
   end
 
