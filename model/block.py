@@ -48,12 +48,18 @@ START_TO_LOOPS = 8
 # A write that lowers STD_FRAME holds its acknowledge this many cycles for each count it reduces
 REDUCE_CYCLES = 9
 
-# After a host write to a pilot list the core reads that list again, done this many cycles
-# after the write is performed. A tracked burst of the list that starts in between, or that
-# arrives while the list is written, and misses its last pilot gives up its bank and its
-# candidate at its end or at its failed estimate, END_TO_FAILED_ESTIMATE cycles later.
+# After a host write to a pilot list the core reads that list again, done at the earliest this
+# many cycles after the write is performed. A tracked burst of the list that starts before then
+# and ends WRITE_TO_END cycles or more after the write, and misses its last pilot, gives up its
+# bank and its candidate at its failed estimate, END_TO_FAILED_ESTIMATE cycles after its end,
+# and not at its end.
 LIST_REREAD = 69
 END_TO_FAILED_ESTIMATE = 9
+WRITE_TO_END = 2
+
+# A step sum that does not hold rejects the candidate at the estimate, which needs the last
+# pilot through the vectoring CORDIC
+PILOT_TO_ESTIMATE = (9, 42)
 
 
 @dataclass
@@ -86,6 +92,7 @@ class Context:
     last_headless: bool = False
     restart_window: tuple = (-1, -1)
     seed_slope: int = 0
+    rejection: object = None
 
     def state_word(self):
         state = 1 if self.state == 2 and not self.tracking_gains else self.state
@@ -129,6 +136,7 @@ class Context:
         self.ruled_out = 0
         self.candidate = None
         self.recounted = False
+        self.rejection = None
 
     def advance_count(self, frame):
         self.position = (self.position + 1) % (frame or 256)
@@ -166,6 +174,8 @@ class Symbol:
     tracked: bool = False
     moved_count: bool = False
     rotation_free_before: tuple = None
+    held: tuple = None
+    of_candidate: bool = False
 
 
 @dataclass
@@ -178,6 +188,7 @@ class Search:
     threshold: int
     later: list = field(default_factory=list)
     exact: bool = False
+    marks: tuple = None
 
 
 class Block:
@@ -260,7 +271,7 @@ class Block:
             words[index] = data
             self.pilot_list = words
             low, high = performed or (t, t)
-            self.list_written[(index >> 8, (index >> 6) & 3)] = (low, high + LIST_REREAD)
+            self.list_written[(index >> 8, (index >> 6) & 3)] = (low, high)
         elif 0x800 <= address < 0xC00:
             s = (address - 0x800) // 512
             words = list(self.pattern[s])
@@ -394,6 +405,7 @@ class Block:
                              self.rw[regs.ctx_threshold(symbol.context)])
         symbol.candidate = False
         context = self.contexts[symbol.context]
+        self.search.marks = (context.last_searched, context.passed_over, self.lfsr)
         context.last_searched = start[0]
         context.waiting = False
         context.passed_over = False
@@ -562,12 +574,14 @@ class Block:
             context.advance_count(frame)
         self.log.append(f"context {symbol.context}: candidate at offset {offset}, copy {copy}")
 
-    def confirm(self, symbol, context, estimate, pilots):
-        """The step sum of the candidate's next symbol decides. Returns whether it holds."""
+    def confirm(self, symbol, context, estimate, pilots, pilot_cycle):
+        """The step sum of the candidate's next symbol decides at its estimate. Returns whether
+        it holds."""
         total, count = loops.step_coherence(pilots, estimate.errors, context.seed_slope)
         c = context.index
         if count == 0 or total < loops.COHERENCE_SHARE * count:
-            self.drop_candidate(context, f"step sum {total} over {count} steps")
+            self.drop_candidate(context, f"step sum {total} over {count} steps",
+                                (pilot_cycle + PILOT_TO_ESTIMATE[0], pilot_cycle + PILOT_TO_ESTIMATE[1]))
             return False
         context.state = 1
         context.frame_known = True
@@ -576,10 +590,31 @@ class Block:
             self.pair_follows(symbol, context)
         return True
 
-    def drop_candidate(self, context, reason):
+    def drop_candidate(self, context, reason, rejection):
+        """rejection holds the first cycle in which the rejection may have taken effect and the
+        first in which it surely has, as the cycles of a start cell in the west input register.
+        A start cell of the context before the first opens a burst of the candidate. "run" stands
+        for a counted run whose end is not known yet."""
         context.release()
         context.enter_acquisition()
+        context.rejection = rejection
         self.log.append(f"context {context.index} drops its candidate: {reason}")
+
+    def opened_by_candidate(self, context, cycle, index):
+        """Whether a start cell of the context in cycle opens a burst of a candidate that is
+        rejected after it."""
+        rejection = context.rejection
+        if rejection is None or rejection == "run":
+            context.rejection = None
+            return False
+        low, high = rejection
+        if cycle >= high:
+            context.rejection = None
+            return False
+        if cycle >= low:
+            raise Ambiguous(f"burst {index} at {cycle} meets the rejection of the candidate of "
+                            f"context {context.index} in {low}..{high}")
+        return True
 
     def pair_follows(self, symbol, context):
         """The partner of a confirmed DRM+ pair branch takes the offset and the frame. A
@@ -684,6 +719,11 @@ class Block:
             raise Ambiguous(f"burst at {t} frees the search while the burst written at "
                             f"{self.refused_end} may still be taken")
         self.search = None
+        # a search abandoned by the decision's own cycle has never started, so its context keeps
+        # the marks of rank that it had and the LFSR does not step
+        if t + 1 <= search.symbol.end + 1 + END_TO_SEARCH_ARM:
+            context = self.contexts[search.symbol.context]
+            context.last_searched, context.passed_over, self.lfsr = search.marks
         self.not_searched(search.symbol)
         self.flags |= regs.FLAG_SEARCH_ABANDONED
         self.abandoned_searches.append((search.symbol.burst, search.symbol.context, t))
@@ -694,6 +734,12 @@ class Block:
     def bank_free(self, bank, t, first_carrier):
         """A bank is free once its rotation reader has passed the new first carrier."""
         symbol = self.bank_symbol[bank]
+        if symbol is not None and symbol.held is not None:
+            if t + 1 < symbol.held[0]:
+                return False
+            if t + 1 > symbol.held[1]:
+                return True
+            raise Ambiguous(f"bank {bank} at {t}: burst {symbol.burst} frees it in {symbol.held}")
         if symbol is None or not symbol.estimated:
             return True
         lead = min(symbol.rotation_cells, max(0, first_carrier - symbol.reader_first + 1))
@@ -805,7 +851,7 @@ class Block:
         self.remainder = None
         self.held_run = c
         if context.state == 3:
-            self.drop_candidate(context, f"a run of burst {index} counted")
+            self.drop_candidate(context, f"a run of burst {index} counted", "run")
         self.log.append(f"burst {index}: headless run counted for context {c}")
 
     def send_run(self):
@@ -816,7 +862,12 @@ class Block:
         if self.held_run is not None:
             self.flags |= regs.FLAG_LOST_START
             self.lost_context = self.held_run
-            self.count_in_search(self.held_run, self.input_end + 1 + RUN_END_TO_COUNT, run=True)
+            count = self.input_end + 1 + RUN_END_TO_COUNT
+            self.count_in_search(self.held_run, count, run=True)
+            # a start cell in the count's own cycle also counts there, so it is left open
+            context = self.contexts[self.held_run]
+            if context.rejection == "run":
+                context.rejection = (count, count + 1)
             self.held_run = None
 
     def check_run(self, t, address):
@@ -832,8 +883,8 @@ class Block:
               stream=None, named_bank=None):
         """West burst whose first cell is driven in cycle t. named_bank is the bank that the
         model records where the burst takes one bank or the other as the block's timing falls
-        (choose_bank), which changes nothing at the ports for a tracked burst that writes
-        every entry of its bank."""
+        (choose_bank), which changes nothing at the ports for a burst that writes every entry
+        of its bank."""
         self.advance(t)
         if t < self.completed_after:
             raise Ambiguous(f"burst {index} at {t} comes before a search end that a read has passed")
@@ -930,8 +981,9 @@ class Block:
             context.advance_count(self.rw[regs.std_frame(standard_index)])
         context.last_headless = False
 
-        if named_bank is not None and (context.state == 0 or len(taken) != 512):
-            raise ValueError(f"burst {index}: a bank is named only for a tracked burst of 512 cells")
+        of_candidate = context.state == 0 and self.opened_by_candidate(context, t + 1, index)
+        if named_bank is not None and len(taken) != 512:
+            raise ValueError(f"burst {index}: a bank is named only for a burst of 512 cells")
         bank = self.choose_bank(t, first_carrier, named_bank)
         if bank is None:
             self.flags |= regs.FLAG_OVERRUN
@@ -940,7 +992,7 @@ class Block:
             context.last_stream = stream
             self.log.append(f"burst {index} dropped: no free bank")
             if context.state == 3:
-                self.drop_candidate(context, f"burst {index} was dropped")
+                self.drop_candidate(context, f"burst {index} was dropped", (t + 1, t + 1))
             if self.requesting(context_index):
                 context.waiting = True
             return None
@@ -965,7 +1017,9 @@ class Block:
         if self.bank_named:
             self.open_banks.append(symbol)
 
-        if context.state == 0:
+        if of_candidate:
+            self.candidate_burst(symbol, context)
+        elif context.state == 0:
             symbol.candidate = self.requesting(context_index)
         else:
             symbol.tracked = True
@@ -1010,13 +1064,22 @@ class Block:
             self.flags |= regs.FLAG_LOST_PILOT
             context.history_ok = False
             context.tmcc_run = 0
-            self.bank_symbol[symbol.bank] = None
-            written = self.list_written.get((s, q))
-            if written is not None and written[0] <= symbol.end and symbol.start <= written[1]:
+            end = symbol.end + 1
+            rejection = (end, end)
+            rereading = self.list_rereading(symbol, s, q)
+            if rereading == "surely":
+                # not cut at its end, so the bank and a candidate go at the failed estimate
+                release = end + END_TO_FAILED_ESTIMATE
+                symbol.held = (release, release)
+                rejection = (release, release)
+            else:
+                self.bank_symbol[symbol.bank] = None
+            if rereading == "maybe":
                 self.open_release = (symbol.burst, symbol.end, symbol.end + END_TO_FAILED_ESTIMATE + 1)
+                rejection = (end, end + END_TO_FAILED_ESTIMATE)
             self.log.append(f"burst {symbol.burst}: lost pilot")
             if context.state == 3:
-                self.drop_candidate(context, f"burst {symbol.burst} lost a pilot")
+                self.drop_candidate(context, f"burst {symbol.burst} lost a pilot", rejection)
             return
 
         sigma_prev = arith.wrap(context.ctx_phase >> 16, 16)
@@ -1031,8 +1094,8 @@ class Block:
                                   loops.guard_term(d, config >> 16))
 
         # a rejected candidate's symbol holds its bank until the estimate and is not rotated
-        if context.state == 3 and not self.confirm(symbol, context, estimate, pilots):
-            pilot_cycle = symbol.start + last_pilot_index + 1
+        pilot_cycle = symbol.start + last_pilot_index + 1
+        if context.state == 3 and not self.confirm(symbol, context, estimate, pilots, pilot_cycle):
             symbol.pilot_cycle = pilot_cycle
             symbol.estimated = True
             symbol.rotation = (pilot_cycle + PILOT_TO_ROTATION[0], pilot_cycle + PILOT_TO_ROTATION[1])
@@ -1111,6 +1174,39 @@ class Block:
         self.east.append({"burst": symbol.burst, "cells": cells, "cut_ok": False,
                           "pilot_cycle": pilot_cycle, "rotation": start})
 
+    def list_rereading(self, symbol, s, q):
+        """Whether the block may still be reading the burst's list again after a host write
+        while the burst arrives: "surely" when the burst starts before the reading can be done
+        and ends after the write, "maybe" when it may, else None. The reading is taken as done
+        LIST_REREAD cycles after the write."""
+        written = self.list_written.get((s, q))
+        if written is None:
+            return None
+        low, high = written
+        if symbol.start + 1 < low + LIST_REREAD and symbol.end + 1 >= high + WRITE_TO_END:
+            return "surely"
+        if low <= symbol.end and symbol.start <= high + LIST_REREAD:
+            return "maybe"
+        return None
+
+    def candidate_burst(self, symbol, context):
+        """A burst that a start cell opened while its context was a candidate that is rejected
+        later. It is neither rotated nor searched and gives no estimate. Its bank is free from
+        its end or from the rejection, whichever comes later, and at its decision it leaves its
+        context waiting, as a burst of a context in acquisition that is not searched."""
+        symbol.of_candidate = True
+        low, high = context.rejection
+        end = symbol.end + 1
+        if end < high:
+            symbol.held = (low, high)
+        decision = end + END_TO_SEARCH_ARM
+        if low <= decision < high:
+            raise Ambiguous(f"the decision of burst {symbol.burst} meets the rejection of the candidate "
+                            f"of context {context.index} in {low}..{high}")
+        if decision >= high:
+            self.not_searched(symbol)
+        self.log.append(f"burst {symbol.burst} of context {context.index} was opened by its candidate")
+
     def sync_word(self, symbol, context, frame):
         """A match of either synchronization word on the symbol of count x. Returns whether
         it moves the count of a context that knows its frame or confirms a first match
@@ -1148,6 +1244,8 @@ class Block:
 
 def bank_left(symbol):
     """Cycle from which a tracked symbol has surely left its bank."""
+    if symbol.held is not None:
+        return symbol.held[1]
     if symbol.rotation is None:
         return symbol.end
     return symbol.rotation[1] + symbol.rotation_cells
