@@ -1,4 +1,4 @@
-# Bench cases of releases 2.0 to 2.2 on the RTL of the release before and on the working RTL
+# Bench cases of releases 2.0 to 2.3 on the RTL of the release before and on the working RTL
 # Each case runs alone (+only=NAME) with the testbench and vectors of this tree and
 # the options of its entry in design.json, once on the RTL of the release before, taken
 # from git, and once on rtl/. A case must fail on the release before and pass on rtl/. A
@@ -50,6 +50,13 @@ CASES_RELEASE_21_DIR := $(CASES_DIR)/release_2.1
 CASES_FIXED_22 := candidate_failed_after_core_reset lost_pilot_after_core_reset waiting_after_bank_taken \
   passed_over_at_decision_start failed_count_zero_frees_bank start_behind_failed_slot
 CASES_LANES_22 := $(addsuffix _24,$(CASES_FIXED_22))
+
+# Cases of release 2.3 on release 2.2's RTL (tag v2.2), at 8 lanes and as copies at 24 lanes
+CASES_RELEASE_22_COMMIT := 6c27c27
+CASES_RELEASE_22_DIR := $(CASES_DIR)/release_2.2
+CASES_FIXED_23 := later_burst_frees_bank takes_bank_before_arm candidate_next_in_list_write \
+  candidate_next_before_rejection
+CASES_LANES_23 := $(addsuffix _24,$(CASES_FIXED_23))
 
 # Options of a case, from the design.json entry that plays it, without +test and +then
 CASES_OPTIONS = python3 -c 'import json, sys; entries = [e.split() for e in json.load(open("design.json"))["bench"]["plusargs"]]; \
@@ -158,14 +165,15 @@ CASES_MUTANT_FILE_reader_carrier_bit := pilot_estimator.sv
 CASES_MUTANT_EDIT_reader_carrier_bit := s/reader_carrier <= list_capture\[8:0\];/reader_carrier <= list_capture[8:0] \& 9'"'"'h1DF;/
 CASES_MUTANT_CASE_reader_carrier_bit := candidate_failed_after_core_reset
 
-.PHONY: cases cases-bench cases-bench-21 cases-bench-22 cases-lanes cases-mutants cases-reference cases-release \
-  cases-release-21
+.PHONY: cases cases-bench cases-bench-21 cases-bench-22 cases-bench-23 cases-lanes cases-mutants cases-reference \
+  cases-release cases-release-21 cases-release-22
 
 cases:
 	@status=0; \
 	$(MAKE) --no-print-directory cases-bench || status=1; \
 	$(MAKE) --no-print-directory cases-bench-21 || status=1; \
 	$(MAKE) --no-print-directory cases-bench-22 || status=1; \
+	$(MAKE) --no-print-directory cases-bench-23 || status=1; \
 	$(MAKE) --no-print-directory cases-mutants || status=1; \
 	exit $$status
 
@@ -186,6 +194,12 @@ cases-release-21:
 	@rm -rf $(CASES_RELEASE_21_DIR)
 	@mkdir -p $(CASES_RELEASE_21_DIR)
 	git archive $(CASES_RELEASE_21_COMMIT) rtl design.json | tar -x -C $(CASES_RELEASE_21_DIR)
+
+# Release 2.2's RTL, with the file list of its own design file
+cases-release-22:
+	@rm -rf $(CASES_RELEASE_22_DIR)
+	@mkdir -p $(CASES_RELEASE_22_DIR)
+	git archive $(CASES_RELEASE_22_COMMIT) rtl design.json | tar -x -C $(CASES_RELEASE_22_DIR)
 
 # A run passes when its log ends the bench with BENCH PASS.
 cases-bench: check-simulator cases-reference
@@ -267,12 +281,15 @@ cases-bench-21: check-simulator cases-release
 cases-bench-22: check-simulator cases-release-21
 	$(call release_cases,$(CASES_FIXED_22),$(CASES_LANES_22),$(CASES_RELEASE_21_DIR),2.1,bench_22)
 
+cases-bench-23: check-simulator cases-release-22
+	$(call release_cases,$(CASES_FIXED_23),$(CASES_LANES_23),$(CASES_RELEASE_22_DIR),2.2,bench_23)
+
 # The 24-lane cases on rtl/ alone, which needs no history and so runs in CI
 cases-lanes: check-simulator
 	@mkdir -p $(CASES_DIR)/lanes
 	@printf '%s\n' $(CHECK_MODELS) $(RTL_FILES) $(CASES_BENCH) $(CASES_LANES_BENCH) > $(CASES_DIR)/lanes/working.f
 	@status=0; \
-	for name in $(CASES_LANES_21) $(CASES_LANES_22); do \
+	for name in $(CASES_LANES_21) $(CASES_LANES_22) $(CASES_LANES_23); do \
 	  log=$(CASES_DIR)/lanes/$$name.log; \
 	  if [ ! -f tests/cases/$$name/run.hex ]; then echo "case $$name: no vectors"; status=1; continue; fi; \
 	  $(call SIMULATE_TB,saloum_sync_tb_lanes,$(CASES_DIR)/lanes/working.f) +cases=tests/cases +only=$$name > $$log 2>&1; \
