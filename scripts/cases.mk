@@ -165,6 +165,34 @@ CASES_MUTANT_FILE_reader_carrier_bit := pilot_estimator.sv
 CASES_MUTANT_EDIT_reader_carrier_bit := s/reader_carrier <= list_capture\[8:0\];/reader_carrier <= list_capture[8:0] \& 9'"'"'h1DF;/
 CASES_MUTANT_CASE_reader_carrier_bit := candidate_failed_after_core_reset
 
+# Mutants of the release 2.3 mends that undo one of them in a single line
+CASES_MUTANTS += later_end_searched to_search_held to_search_abortable to_search_free abandon_idle_waiting \
+  follower_kept follower_flag later_end_same_cycle
+CASES_MUTANT_FILE_later_end_searched := sequencer.sv
+CASES_MUTANT_EDIT_later_end_searched := s/        || bank_to_search_alone\[1 - bank\] \&\& later_end_bank == 1'"'"'(bank);/        ;/
+CASES_MUTANT_CASE_later_end_searched := later_burst_frees_bank
+CASES_MUTANT_FILE_to_search_held := sequencer.sv
+CASES_MUTANT_EDIT_to_search_held := s/        \&\& !bank_to_search\[bank\] || bank_tracked\[bank\] \&\& !bank_cut\[bank\];/        || bank_tracked[bank] \&\& !bank_cut[bank];/
+CASES_MUTANT_CASE_to_search_held := takes_bank_before_arm
+CASES_MUTANT_FILE_to_search_abortable := sequencer.sv
+CASES_MUTANT_EDIT_to_search_abortable := s/(bank_searched\[bank\] || bank_to_search\[bank\])/bank_searched[bank]/
+CASES_MUTANT_CASE_to_search_abortable := takes_bank_before_arm
+CASES_MUTANT_FILE_to_search_free := sequencer.sv
+CASES_MUTANT_EDIT_to_search_free := s/ \&\& !bank_to_search\[bank\] \&\& reader_clear\[bank\];/ \&\& reader_clear[bank];/
+CASES_MUTANT_CASE_to_search_free := later_burst_frees_bank
+CASES_MUTANT_FILE_abandon_idle_waiting := sequencer.sv
+CASES_MUTANT_EDIT_abandon_idle_waiting := s/search_abandon \&\& search_state != SEARCH_IDLE \&\& !search_research/search_abandon \&\& !search_research/
+CASES_MUTANT_CASE_abandon_idle_waiting := takes_bank_before_arm
+CASES_MUTANT_FILE_follower_kept := sequencer.sv
+CASES_MUTANT_EDIT_follower_kept := s/bank_follower\[bank\] <= start_candidate \&\& bank_candidate\[1 - bank\] \&\& bank_context\[1 - bank\] == start_context;/bank_follower[bank] <= 1'"'"'b0;/
+CASES_MUTANT_CASE_follower_kept := candidate_next_in_list_write
+CASES_MUTANT_FILE_follower_flag := sequencer.sv
+CASES_MUTANT_EDIT_follower_flag := s/assign flag_lost_pilot = estimate_failed \&\& !estimate_rejected \&\& !failure_quiet;/assign flag_lost_pilot = estimate_failed \&\& !estimate_rejected;/
+CASES_MUTANT_CASE_follower_flag := candidate_next_before_rejection
+CASES_MUTANT_FILE_later_end_same_cycle := sequencer.sv
+CASES_MUTANT_EDIT_later_end_same_cycle := s/assign later_end_bank = take_end ? take_end_bank : end_last_bank;/assign later_end_bank = end_last_bank;/
+CASES_MUTANT_CASE_later_end_same_cycle := later_burst_frees_bank
+
 .PHONY: cases cases-bench cases-bench-21 cases-bench-22 cases-bench-23 cases-lanes cases-mutants cases-reference \
   cases-release cases-release-21 cases-release-22
 
