@@ -66,17 +66,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=idle_bursts +twin_sweep +then=one_carrier_rotation,start_behind_failed_slot",
+      "+test=idle_bursts +twin_sweep +then=one_carrier_rotation,start_behind_failed_slot,candidate_next_before_rejection",
       "+test=acquire_offset +then=slope_drm_plus,slope_drm_minus,slope_drm_between,false_candidate_drm,rule_copy_drm,candidate_failed_next",
-      "+test=sram_windows +bank_threshold",
+      "+test=sram_windows +bank_threshold +then=candidate_next_in_list_write",
       "+test=timing_slope +then=restart_slope,slope_isdb_plus,slope_isdb_minus,slope_isdb_between,second_search_failed_estimate,failed_count_zero_frees_bank",
       "+test=three_bursts +abort_sweep +then=silent_context_rank,sixteen_without_station,cut_burst_frees_bank,rotating_bank_at_gap,abandon_in_bank_1,waiting_after_bank_taken",
-      "+test=reset_reg +scan_clock +then=read_near_core_reset",
+      "+test=reset_reg +scan_clock +then=read_near_core_reset,later_burst_frees_bank",
       "+test=diversity_fade +then=same_context,frame_length_lowered,frame_lowered_in_abandon,passed_over_at_decision_start",
       "+test=reset_core +then=run_before_search,run_at_search_result,start_before_result,start_at_result_cycle,candidate_failed_after_core_reset",
       "+test=malformed +order_tail +then=gap_in_burst,start_one_cell_late,back_to_back,lost_pilot_frees_bank,lost_pilot_after_core_reset",
       "+test=isdb_frame +phase_mask +then=lost_start,lost_burst,false_word,ruled_out_at_end,restart_clears_mask",
-      "+test=restart_at_start +period_ns=8.2 +then=restart_in_match"
+      "+test=restart_at_start +period_ns=8.2 +then=restart_in_match,takes_bank_before_arm"
     ]
   },
   "spec": "doc/spec.rst",
