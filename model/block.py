@@ -993,6 +993,15 @@ class Block:
             self.log.append(f"burst {index} dropped: no free bank")
             if context.state == 3:
                 self.drop_candidate(context, f"burst {index} was dropped", (t + 1, t + 1))
+            if of_candidate:
+                # the context waits only if the rejection comes before the dropped burst's end
+                low, high = context.rejection
+                end = t + 1 + count
+                if low <= end + END_TO_SEARCH_ARM and end < high:
+                    raise Ambiguous(f"burst {index} of context {context_index} is dropped near the "
+                                    f"rejection of its candidate in {low}..{high}")
+                if end < low:
+                    return None
             if self.requesting(context_index):
                 context.waiting = True
             return None
