@@ -267,6 +267,69 @@ def candidate_next_before_rejection(trials=REJECTION_TRIALS):
     return session.finish(session.host_free + 200), session
 
 
+# A confirming burst decides its candidate whatever the context's next start or run does
+
+# Kind of the event behind the confirming burst and its start, in cycles after that burst's end
+CONFIRM_TRIALS = (("run", 1), ("drop", 0), ("run", 5), ("drop", 3), ("run", 10), ("drop", 8))
+
+
+def confirming_burst_decides(trials=CONFIRM_TRIALS):
+    """DRM+ context 3 becomes a candidate on its frame start, and its next burst, a whole
+    symbol up to its last pilot, ends in b = p + 1 and confirms the candidate at its estimate
+    in p + 16. Before that a run of one cell of the context at carrier 500 counts, or a start
+    of the context at carrier 500 finds no bank and is dropped, because the confirming burst
+    waits for its estimate in bank 1 and the rotation of ISDB-Tsb context 12 reads bank 0
+    below carrier 500. Neither is the candidate's next symbol, so neither rejects it: the
+    confirming burst is sent east with its words, CTX_STATE must read state 1 with the frame
+    known, and the context's later symbols are tracked. The context is then restarted for
+    the next trial."""
+    name = "confirming_burst_decides"
+    session = eco_session(name, 195, standards=(DRM, ISDB))
+    session.configure_context(CANDIDATE, DRM)
+    session.configure_context(TRACKED, ISDB, gains=NO_RESEARCH)
+    session.enable()
+    tx = session.transmitter(CANDIDATE, DRM, Channel(offset=3, frequency=0.05, noise=60))
+    # symbols before the first frame start fill both banks, which a cut symbol rotates beyond its cells
+    tx.position = 5
+    isdb_transmitter(session, TRACKED, 5, -4)
+    t = acquire_all(session, {TRACKED: None}, session.host_free + 200, rounds=16)
+    t, _ = round_robin(session, [TRACKED], t, 2, 1100)
+    context = session.block.contexts[CANDIDATE]
+    for kind, after in trials:
+        session.idle_until(t)
+        t = to_candidate(session, name, session.host_free + 200)
+        if kind == "drop":
+            keep = to_last_pilot(session, TRACKED, ISDB)
+            rotating = session.burst(TRACKED, t, keep=keep)
+            t += keep
+        keep = to_last_pilot(session, CANDIDATE, DRM)
+        confirming = session.burst(CANDIDATE, t, keep=keep)
+        if context.state != 1 or confirming.rotation_cells == 0:
+            raise ValueError(f"{name}: the confirming burst does not confirm the candidate")
+        if kind == "run":
+            session.burst(CANDIDATE, confirming.end + after, fault=vec.FAULT_NO_START, first=TAKE_CARRIER,
+                          cells=random_cells(session, 1))
+        else:
+            dropped = session.burst(CANDIDATE, confirming.end + after, first=TAKE_CARRIER,
+                                    cells=random_cells(session, TAKE_CELLS))
+            if dropped is not None or rotating.bank == confirming.bank:
+                raise ValueError(f"{name}: the start {after} cycles after the confirming burst is not dropped")
+        if context.state != 1:
+            raise ValueError(f"{name}: the {kind} rejects the candidate")
+        t = session.host_free + 200
+        session.idle_until(confirming.end + 600)
+        session.expect(regs.ctx_state(CANDIDATE))
+        session.expect(regs.FLAGS)
+        session.write(regs.FLAGS, 0x3F)
+        t, _ = round_robin(session, [CANDIDATE], session.host_free + 200, 2, 1100)
+        session.idle_until(t)
+        session.write(regs.ctx_config(CANDIDATE), restart_word(DRM))
+        t = session.host_free + 200
+    session.idle_until(t)
+    final_reads(session, [CANDIDATE, TRACKED])
+    return session.finish(session.host_free + 200), session
+
+
 def to_candidate(session, name, t):
     """Bursts of the candidate context up to its frame start, which is searched and makes the
     context a candidate. Returns the time after the search."""
@@ -290,6 +353,7 @@ CASES = {
     "takes_bank_before_arm": takes_bank_before_arm,
     "candidate_next_in_list_write": candidate_next_in_list_write,
     "candidate_next_before_rejection": candidate_next_before_rejection,
+    "confirming_burst_decides": confirming_burst_decides,
 }
 
 CASES_24_LANES = {f"{name}_24": at_24_lanes(build) for name, build in CASES.items()}

@@ -2,6 +2,8 @@
 at 24 lanes, and the model gives a bank between a burst's end and its search decision, and a
 burst that starts before a candidate's rejection, as the specification does."""
 
+import dataclasses
+
 import pytest
 
 import decision_cases as cases
@@ -118,6 +120,14 @@ def test_start_before_the_failed_estimate_opens_a_burst_of_the_candidate(gap):
     assert following.bank != cut.bank and session.block.search is None
     assert not session.block.flags & regs.FLAG_LOST_PILOT
     assert session.block.contexts[cases.CANDIDATE].waiting and not session.block.east
+
+
+def test_burst_of_the_candidate_dropped_after_the_rejection_leaves_its_context_waiting():
+    session, cut = cut_in_list_write()
+    block = session.block
+    block.bank_symbol[1 - cut.bank] = dataclasses.replace(cut, bank=1 - cut.bank, held=(10 ** 9, 10 ** 9))
+    assert session.burst(cases.CANDIDATE, cut.end + 2, pad=PAD) is None
+    assert block.flags & regs.FLAG_OVERRUN and block.contexts[cases.CANDIDATE].waiting
 
 
 def test_start_at_the_failed_estimate_is_one_of_a_context_in_acquisition():
@@ -261,6 +271,26 @@ def test_candidate_next_before_rejection(lanes):
             assert rejecting.last_pilot_index == rejecting.received - 1 and gap == value
         else:
             assert burst.fault == vec.FAULT_NO_START and len(burst.cells) == value and gap == 1
+
+
+def test_confirming_burst_decides(lanes):
+    vectors, session = build("confirming_burst_decides", lanes)
+    east = {symbol.burst for symbol in vectors.east}
+    flags = [op.data for op in reads(vectors, regs.FLAGS)]
+    states = [op.data for op in reads(vectors, regs.ctx_state(cases.CANDIDATE))]
+    confirming = [s for s in session.block.symbols if s.context == cases.CANDIDATE and s.tracked
+                  and s.last_pilot_index == s.received - 1]
+    assert len(confirming) == len(cases.CONFIRM_TRIALS)
+    after_confirming = [state for state in states if state & 3 == 1]
+    assert len(after_confirming) == len(cases.CONFIRM_TRIALS) and all(state & 4 for state in after_confirming)
+    for symbol, flag, (kind, after) in zip(confirming, flags, cases.CONFIRM_TRIALS):
+        assert symbol.burst in east
+        burst = vectors.bursts[symbol.burst + 1]
+        assert burst.first == cases.TAKE_CARRIER and burst.cycle - symbol.end == after
+        if kind == "run":
+            assert burst.fault == vec.FAULT_NO_START and flag == (cases.CANDIDATE << 8) | 0x22
+        else:
+            assert burst.fault == vec.FAULT_NONE and flag & 0x3F == regs.FLAG_OVERRUN
 
 
 def test_24_lane_cases_refuse_8_lanes():
