@@ -76,7 +76,7 @@
       "+test=reset_core +then=run_before_search,run_at_search_result,start_before_result,start_at_result_cycle,candidate_failed_after_core_reset",
       "+test=malformed +order_tail +then=gap_in_burst,start_one_cell_late,back_to_back,lost_pilot_frees_bank,lost_pilot_after_core_reset",
       "+test=isdb_frame +phase_mask +then=lost_start,lost_burst,false_word,ruled_out_at_end,restart_clears_mask",
-      "+test=restart_at_start +period_ns=8.2 +then=restart_in_match,takes_bank_before_arm"
+      "+test=restart_at_start +period_ns=8.2 +then=restart_in_match,takes_bank_before_arm,confirming_burst_decides"
     ]
   },
   "spec": "doc/spec.rst",

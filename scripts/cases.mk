@@ -55,7 +55,7 @@ CASES_LANES_22 := $(addsuffix _24,$(CASES_FIXED_22))
 CASES_RELEASE_22_COMMIT := 6c27c27
 CASES_RELEASE_22_DIR := $(CASES_DIR)/release_2.2
 CASES_FIXED_23 := later_burst_frees_bank takes_bank_before_arm candidate_next_in_list_write \
-  candidate_next_before_rejection
+  candidate_next_before_rejection confirming_burst_decides
 CASES_LANES_23 := $(addsuffix _24,$(CASES_FIXED_23))
 
 # Options of a case, from the design.json entry that plays it, without +test and +then
@@ -167,7 +167,7 @@ CASES_MUTANT_CASE_reader_carrier_bit := candidate_failed_after_core_reset
 
 # Mutants of the release 2.3 mends that undo one of them in a single line
 CASES_MUTANTS += later_end_searched to_search_held to_search_abortable to_search_free abandon_idle_waiting \
-  follower_kept follower_flag later_end_same_cycle
+  follower_kept follower_flag later_end_same_cycle confirm_pending
 CASES_MUTANT_FILE_later_end_searched := sequencer.sv
 CASES_MUTANT_EDIT_later_end_searched := s/        || bank_to_search_alone\[1 - bank\] \&\& later_end_bank == 1'"'"'(bank);/        ;/
 CASES_MUTANT_CASE_later_end_searched := later_burst_frees_bank
@@ -192,6 +192,9 @@ CASES_MUTANT_CASE_follower_flag := candidate_next_before_rejection
 CASES_MUTANT_FILE_later_end_same_cycle := sequencer.sv
 CASES_MUTANT_EDIT_later_end_same_cycle := s/assign later_end_bank = take_end ? take_end_bank : end_last_bank;/assign later_end_bank = end_last_bank;/
 CASES_MUTANT_CASE_later_end_same_cycle := later_burst_frees_bank
+CASES_MUTANT_FILE_confirm_pending := sequencer.sv
+CASES_MUTANT_EDIT_confirm_pending := s/|| (start_select\[c\] \&\& !grant_valid || lost_select\[c\]) \&\& !confirm_pending\[c\]);/|| start_select[c] \&\& !grant_valid || lost_select[c]);/
+CASES_MUTANT_CASE_confirm_pending := confirming_burst_decides
 
 .PHONY: cases cases-bench cases-bench-21 cases-bench-22 cases-bench-23 cases-lanes cases-mutants cases-reference \
   cases-release cases-release-21 cases-release-22
