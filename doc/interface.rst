@@ -219,9 +219,12 @@ A burst is one symbol of one context. Its cells arrive one per cycle with
 first with ``cell_in_start``. A burst holds at most 512 cells and ends at
 the first cycle without ``cell_in_valid`` or at the next start. The FFT
 starts bursts at least 1,024 cycles apart. Bursts closer than that are
-still taken while a bank is free, and a burst's end frees its bank, or
-leaves it to its search or its rotation, in the cycle in which the end is
-in the west input register (specification, Bank states).
+still taken while a bank is free or searching, and a burst's end frees its
+bank, or leaves it to its search or its rotation, in the cycle in which the
+end is in the west input register (specification, Bank states). A bank left
+to its search is searching from that cycle on, although the search is armed
+only eight cycles later, so a start cell that finds the other bank not free
+takes it then, and the burst is not searched (Acquisition and tracking).
 
 The context and the first carrier of a burst are those of its start cell.
 Every later cell is expected at the carrier one above the cell before it,
@@ -236,7 +239,7 @@ only belong to a burst whose start cell was lost.
      - outcome
    * - start cell while ``CONTROL.enable`` is 0, or of a context whose ``CTX_CONFIG.enable`` is 0
      - the burst is ignored up to its end, and no flag is set
-   * - start with no free bank
+   * - start with no bank free or searching
      - the whole burst is dropped, ``FLAGS.overrun`` is set
    * - cell with no burst open (no start since the last gap, or since reset) while ``CONTROL.enable`` is 1
      - the cell is dropped, ``FLAGS.no_start`` is set, and its run may count as a symbol (below)
@@ -391,7 +394,7 @@ bits that a register's row does not list. No register clears on read.
      - FLAGS
      - W1C, [11:8] RO
      - 0
-     - [0] overrun, [1] no_start, [2] order, [3] lost_pilot, [4] search_abandoned, [5] lost_start (a run with no burst open was counted as a symbol), [11:8] context of the last such run (written at each count, not cleared by writing 1 to bit 5)
+     - [0] overrun, [1] no_start, [2] order, [3] lost_pilot, [4] search_abandoned (a start cell took the bank of a search, running or still to be armed), [5] lost_start (a run with no burst open was counted as a symbol), [11:8] context of the last such run (written at each count, not cleared by writing 1 to bit 5)
    * - 0x002
      - INFO
      - RO
@@ -657,6 +660,28 @@ abandoned, ``FLAGS.search_abandoned`` is set, and the context is searched
 again on a later symbol. Because searches take turns, at most one search
 starts in that many cycles.
 
+The searched bank is held in this way from the burst's end, although the
+search is armed only at the decision, eight cycles later. A start cell in
+those cycles or in the decision's own cycle that finds the other bank not
+free therefore takes the burst's bank, the burst is not searched, and
+``FLAGS.search_abandoned`` is set from the cycle after the start cell, as
+for a running search. At its decision the burst leaves its context
+waiting, or passed over when it is refused for rank, as any burst whose
+bank a start cell took.
+
+Whether a burst is to be searched is judged in every cycle from that cycle's
+state, as the decision would take it then, and the bank of an ended burst of
+a context in acquisition is searching while the burst is to be searched and
+free while it is not (specification, Bank states). Of two bursts that have
+ended with their decisions still to come, only the earlier can be searched,
+because its search is armed at its decision, before the later one's. While
+the earlier one is to be searched, the later one is therefore not searched,
+and its bank is free from its own end. For example, when a burst of context
+2 that is to be searched ends in cycle *b* and a two-cell burst of context 6
+starts in *b*, a start cell of context 10 from *b* + 2 on takes the bank of
+context 6's burst, and the search of context 2's burst is armed in *b* + 8
+and runs.
+
 With ``CONTROL.pair`` set, an offset and frame start found on context 0 or
 1 of the DRM+ standard apply to both. For ISDB-Tsb each branch acquires on
 its own search and finds its own frame, and the pair bit only orders the
@@ -698,10 +723,10 @@ Meeting requests
      - the count that the search gives the context advances with it, so an acquisition leaves the count of the context's latest symbol, the searched one being 0. This holds for every start cell and counted run after the searched burst's end, also one that counts before the search is armed or in the cycle in which the result is applied. A start cell of the searched context or of its pair partner holds the result for the seven cycles after it, and a start cell of context 0 or 1 in the result's cycle holds it too (specification, Loop budget). A start cell of contexts 2 to 15 in the result's own cycle is tracked with the offset, frame and count that the result gives. A symbol of the context that is tracked after the acquisition leaves its pilot errors as history for its next symbol, whatever the distance of its start from the result
    * - two symbols of one context, the second before the first's loop update is written back
      - the second uses the first's updated state, or, when the first's estimate fails, the state as it was before the first, in whichever cycle the second's start cell reaches the loops
-   * - new burst and a running search both need a bank
-     - the burst wins, the search is abandoned
-   * - search abandoned by a start cell in the cycle in which another burst's search would be armed
-     - the order is free: that burst may or may not be searched
+   * - new burst and a search both need a bank, the search running or its burst ended and its search still to be armed
+     - the burst wins, the search is abandoned and ``FLAGS.search_abandoned`` is set
+   * - start cell that takes the bank of a burst to be searched in the cycle of that burst's search decision
+     - the burst is not searched, as with a start cell in the eight cycles before, and ``FLAGS.search_abandoned`` is set
    * - TMCC word completed by a symbol whose context has already started its next burst, or counted a run with no burst open
      - the count moves by the same amount whichever came first, so the frame position applies from the next symbol in both orders
    * - count move from a found or confirmed synchronization word and a counted run of the same context, in the same cycle or in adjacent cycles
@@ -714,7 +739,7 @@ Meeting requests
      - no outcome depends on the order, since the branches share no count
    * - burst dropped for want of a bank, of a context in acquisition or tracking
      - its context's count advances, it gives no TMCC decision, and the next symbol gives none either
-   * - three bursts in a row with the third starting before any bank is free
+   * - three bursts in a row with the third starting before any bank is free or searching
      - the third is dropped with ``FLAGS.overrun``; a bank whose rotation reader is ahead of the new burst's first carrier counts as free
    * - host write of 1 to a ``FLAGS`` bit in the cycle in which the block sets that bit
      - the bit stays set

@@ -891,7 +891,8 @@ filling                     a burst is being written                       waiti
 waiting for its estimate    the symbol's estimate is being formed          rotating, at ``rotation_valid``, or free at the end of a burst
                                                                            that ends without its last pilot, or at a failed estimate
 rotating                    port B feeds the rotator, one cell a cycle     free, after the last active carrier, also when it is the only one
-searching                   port A feeds the correlator                    free, at the end of the search or when it is abandoned
+searching                   the burst is to be searched, and port A feeds  free, at the end of the search or when it is abandoned
+                            the correlator once its search runs
 =========================== ============================================== ==============================================================
 
 A new burst takes a free bank, and of two free banks it takes bank 0. A
@@ -932,21 +933,41 @@ A burst's end counts for the bank in the cycle in which the end is in the
 west input register, although the burst's last cells are still in the
 vectoring CORDIC. A start cell in that cycle, including one that ends the
 burst, or in any later cycle therefore finds the bank in the state that the
-end leaves: free when the burst is of a context in acquisition and is not
-searched, or ended without its last pilot, searching when its search is
-armed, and rotating or waiting for its estimate otherwise. A burst of a
-context in acquisition whose end comes while a search runs gives its bank
-up at its end, so a start cell right at its end takes that bank and the
-running search goes on. The search decision is taken eight cycles after
-the end. If the running search has ended by then and no start has taken
-the bank, the burst is searched. A start can take the bank in those eight
-cycles or in the decision's own cycle, and the bank's registers then hold
-the new burst. A delay line as long as the CORDIC therefore carries each
-burst's context, standard, pilot phase and candidate mark beside its end
-token, and the decision ranks the burst from it, so the burst leaves its
-context waiting, or passed over when it is refused for rank, whoever holds
-its bank. Cells written behind the end keep their order, because the new
-burst's cells pass the same CORDIC after them.
+end leaves: free when the burst is of a context in acquisition and is not to
+be searched, or ended without its last pilot, searching when it is of a
+context in acquisition and is to be searched, and rotating or waiting for
+its estimate otherwise. Whether a burst is to be searched is judged in every
+cycle from that cycle's state, as its search decision would take it then: no
+search runs, its context is in acquisition and enabled, its phase is not
+ruled out, it is not a candidate's burst and it is not refused for rank. A
+burst of a context in acquisition whose end comes while a search runs
+therefore gives its bank up at its end, so a start cell right at its end
+takes that bank and the running search goes on. The search decision is taken
+eight cycles after the end. If the running search has ended by then and no
+start has taken the bank, the burst is searched. A start can take the bank
+in those eight cycles or in the decision's own cycle, and the bank's
+registers then hold the new burst. A delay line as long as the CORDIC
+therefore carries each burst's context, standard, pilot phase and candidate
+mark beside its end token, and the decision ranks the burst from it, so the
+burst leaves its context waiting, or passed over when it is refused for
+rank, whoever holds its bank. Cells written behind the end keep their order,
+because the new burst's cells pass the same CORDIC after them.
+
+A burst's search is armed only at its decision, but its bank is searching
+from the burst's end. A start cell from the end up to the decision's own
+cycle that finds the other bank not free therefore takes that bank, as it
+takes a bank whose search runs, and the search is abandoned before it is
+armed. Of two ended bursts whose decisions are both still to come, only the
+earlier can be searched, because its search is armed at its decision, before
+the later one's. While the earlier one is to be searched, the later one is
+not searched, and its bank is free from its own end. For example, when a
+burst of context 2 that is to be searched ends in cycle *b* and a two-cell
+burst of context 6 starts in *b*, a start cell of context 10 from *b* + 2 on
+takes the bank of context 6's burst, and the search of context 2's burst is
+armed in *b* + 8 and runs. If the other bank instead holds a tracked symbol
+whose rotation has not yet passed the new burst's first carrier, a start
+cell of context 10 in *b* to *b* + 8 takes the bank of context 2's burst,
+and that search is abandoned before it is armed.
 
 Search and acquisition time
 ---------------------------
