@@ -323,10 +323,12 @@ knows its frame (``CTX_STATE[2]``). Until then ``cell_out_frame`` stays low
 for the context. When the count moves at a found or confirmed
 synchronization word, the new frame position applies from the context's
 next start cell, and ``cell_out_frame`` follows it. Symbols of a context
-that has not acquired are not sent east. While ``cell_out_valid`` is low,
-``cell_out_start`` and ``cell_out_frame`` are low and ``cell_out_context``
-and ``cell_out_carrier`` keep the last cell's values (0 after
-``rst_core_n``).
+that has not acquired are not sent east. This includes every symbol that
+starts while the context is a DRM+ candidate that is rejected, also when the
+rejection comes after the symbol's start cell (Acquisition and tracking).
+While ``cell_out_valid`` is low, ``cell_out_start`` and ``cell_out_frame``
+are low and ``cell_out_context`` and ``cell_out_carrier`` keep the last
+cell's values (0 after ``rst_core_n``).
 
 The first corrected cell of a symbol leaves the east register at most 28
 cycles after the symbol's last pilot was in the west input register. This
@@ -531,11 +533,21 @@ symbol's pilots agree, the context enters state 1 and knows its frame, and
 the symbol is the first one sent east, with its words sent west. If they
 do not, or the next symbol gives no estimate, the context returns to state
 0 with ``CTX_STATE[5:2]`` cleared and nothing sent. A dropped burst does so
-at its start cell, a burst without its last pilot at its end, and a counted
-run when it counts, so a burst that starts from then on, also in the cycle
-of that end, is one of a context in acquisition (specification,
-Confirmation). An ISDB-Tsb context knows its frame once the TMCC
-synchronization word is found in its own decisions, and the symbol that
+at its start cell, a burst without its last pilot at its end, or at its
+failed estimate when the host writes its pilot list meanwhile (Meeting
+requests), and a counted run when it counts. A burst of the context that
+starts in the cycle of the rejection or later is one of a context in
+acquisition (specification, Confirmation). Every other burst that a start
+cell of the context opened while it was a candidate is neither rotated nor
+searched once the candidate is rejected, whatever rejected it. Nothing of it
+goes east or west, its estimate is discarded, its bank is free from its end,
+or at once if it has already ended, it sets no ``FLAGS.lost_pilot``, and its
+end leaves the context waiting. A start cell of the context after a
+rejecting run's end and before the run counts (in cycle *e* + 1, where *e*
+is the cycle of the run's end in the west input register) opens a burst of
+the candidate, which is neither rotated nor searched. An ISDB-Tsb context
+knows its frame once the TMCC synchronization word is found in its own
+decisions, and the symbol that
 completes the word then has count 16, so the next symbol is frame position
 17. The rules for the decisions and the word are given in the
 specification (ISDB-Tsb frame and search). Start cells
@@ -625,8 +637,9 @@ runs, the burst is searched unless both of these hold:
 Such a burst is refused for rank. A context is waiting from the end of any
 of its bursts that ends while it is in acquisition and is not searched,
 whatever the reason (a search was still running at the decision, it was
-refused for rank, a start cell took its bank before the decision, its
-search was abandoned or it was dropped for want of a bank), until a search
+refused for rank, a start cell took its bank before the decision, its search
+was abandoned, it was dropped for want of a bank, or it started while the
+context was a DRM+ candidate that has since been rejected), until a search
 of the context starts. The exception is an ISDB-Tsb
 burst of a ruled-out phase, which asks for no search and so leaves its
 context as it was. A context is passed over from a refusal for rank of one
@@ -712,7 +725,7 @@ Meeting requests
    * - host access to the pilot list while symbols arrive
      - performed in a cycle in which the estimator does not read the list
    * - host write of a pattern or pilot-list entry that a running search or symbol uses
-     - the order is free: the search or symbol sees either the old or the new word. After a write to a pilot-list word in cycle *w*, the cycle in which the block performs it, the block reads that list again in cycles in which no walk reads the list, and knows its last pilot from cycle *w* + 69 on when no walk or other host access uses the list meanwhile. A burst of that list of a context that has acquired, whose start cell comes before then and whose end is in the west input register in cycle *w* + 2 or later, and that misses its last pilot, frees its bank and rejects a DRM+ candidate at its failed estimate, nine cycles after its end, instead of at its end. A burst that ends earlier is judged at its end by the list as it stood, and its estimate fails if it did not take that last pilot, whatever the walk reads after the write
+     - the order is free: the search or symbol sees either the old or the new word. After a write to a pilot-list word in cycle *w*, the cycle in which the block performs it, the block reads that list again in cycles in which no walk reads the list, and knows its last pilot from cycle *w* + 69 on when no walk or other host access uses the list meanwhile. A burst of that list of a context that has acquired, whose start cell comes before then and whose end is in the west input register in cycle *w* + 2 or later, and that misses its last pilot, frees its bank and rejects a DRM+ candidate at its failed estimate, nine cycles after its end, instead of at its end. When such a burst rejects a candidate and its end is in cycle *b*, a start cell of its context in *b* to *b* + 8 opens a burst of the candidate, which is neither rotated nor searched, and nothing of it goes east or west. A start cell from *b* + 9 on opens a burst of a context in acquisition, which is not rotated and is searched under the usual rules (Acquisition and tracking). A burst that ends earlier is judged at its end by the list as it stood, and its estimate fails if it did not take that last pilot, whatever the walk reads after the write
    * - host write of a configuration register during a burst or search, other than ``CTX_CONFIG.restart``
      - takes effect from the next symbol or search
    * - host read of ``CTX_FREQ``, ``CTX_DRIFT`` or ``CTX_PHASE`` during the loop update of any context

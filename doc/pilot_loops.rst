@@ -352,10 +352,13 @@ pending corrections and count, with the offset d that the search found,
 which the loops take from ``CTX_STATE.offset``. A release returns the
 context to acquisition and stops its updates. A symbol of the context that
 is already past its first cell when the acquisition or release comes is
-still rotated with its update. If the acquisition or release comes before
-the update sends its west words, they are not sent, nothing is written back
-and the status words keep their values. If it comes later, the words are
-sent and written back as usual, but the valid flag stays clear.
+still rotated with its update. The rejection of a DRM+ candidate is the
+exception, because it leaves every symbol that started while the context was
+a candidate unrotated (*Slope-tolerant search*, Confirmation). If the
+acquisition or release comes before the update sends its west words, they
+are not sent, nothing is written back and the status words keep their
+values. If it comes later, the words are sent and written back as usual, but
+the valid flag stays clear.
 
 Loop update
 -----------

@@ -516,9 +516,25 @@ that the coherence sum of release 1.2 uses (*Arithmetic*, Step sum).
 * A next symbol that gives no estimate rejects the candidate too: a burst
   dropped for want of a bank, at its start cell, a burst that ends without
   its last pilot, at its end, and a counted run with no burst open, when
-  it counts. The context's next burst is then one of a context in
-  acquisition, also when its start cell is in the very cycle of that end,
-  so it is not rotated and is searched under the usual rules.
+  it counts. A burst whose pilot list the host writes while it arrives, or
+  shortly before, rejects it at its failed estimate instead, nine cycles
+  after its end (*Bank states*).
+
+A burst of the context whose start cell comes in the cycle of the rejection
+or later is one of a context in acquisition, so it is not rotated and is
+searched under the usual rules. Every other burst that a start cell of the
+context opened while it was a candidate is neither rotated nor searched once
+the candidate is rejected, whatever rejected it. Nothing of it is sent east
+or west, its estimate is discarded, its bank is free from its end, or at
+once if it has already ended, and its end leaves the context waiting, as
+that of any unsearched burst of a context in acquisition. For example, when
+a burst without its last pilot ends in cycle *b* and its failed estimate
+rejects the candidate in *b* + 9, a start cell of the context in *b* to
+*b* + 8 opens a burst of the candidate, and one from *b* + 9 on a burst of a
+context in acquisition. A start cell of the context after a rejecting run's
+end and before the run counts (in cycle *e* + 1, where *e* is the cycle of
+the run's end in the west input register) opens a burst of the candidate,
+which is neither rotated nor searched.
 
 The burst that confirms or rejects a candidate is never searched, also when
 it rejects it. So until its candidate holds, a context sends nothing east
