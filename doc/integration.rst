@@ -586,7 +586,9 @@ done levels cross between the two clocks, each through a two-flop
 synchronizer, and the address, data and read data are held while the level
 that enables them is up. An access takes about ten ``clk_reg`` cycles, and
 up to one search pass (520 ``clk_core`` cycles at the 8 lanes of this
-build) more when it waits for an SRAM.
+build) more when it waits for an SRAM, and after ``rst_core_n`` it first
+waits until the core has read its pilot lists, 545 ``clk_core`` cycles
+after the reset ends (*Saloum-SYNC interface*, Resets).
 
 
 West port contract

@@ -367,7 +367,9 @@ Address and data stay stable until ``reg_ack`` rises. A write's data reads
 back on the next read of that address. An access takes about ten
 ``clk_reg`` cycles when its target is free, and up to one search pass
 (512 + ``LANES`` ``clk_core`` cycles, 520 in this build) more when it waits
-for an SRAM. Reads of
+for an SRAM, and after ``rst_core_n`` it first waits until the core has
+read its pilot lists, 545 ``clk_core`` cycles after the reset ends
+(Resets). Reads of
 ``CTX_FREQ``, ``CTX_DRIFT`` and ``CTX_PHASE`` come from the loop-state SRAM
 and take up to 30 ``clk_core`` cycles longer than a register read, since
 they wait for a cycle with no loop update, write-back or state load in
