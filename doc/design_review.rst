@@ -13,8 +13,9 @@ ECO after its first layouts (runs 016 to 018), and rows S1 to S6 from a
 review of the release 2.0 plan. Rows 44 to 54 are faults of release 2.0
 seen at its ports and in its repair flow, which release 2.1 mends. Rows 55
 to 58 are faults of release 2.1 seen at its ports, which release 2.2
-mends. Every
-fix is part of *Saloum-SYNC specification* or *Saloum-SYNC interface*.
+mends, and rows 59 and 60 faults of release 2.2 seen at its ports, which
+release 2.3 mends. Every fix is part of *Saloum-SYNC specification* or
+*Saloum-SYNC interface*.
 
 Bench runs are named as the testbench takes them (``+test=NAME``, with its
 vectors in ``tests/cases/NAME``). "Passes" in the status column means that
@@ -1155,6 +1156,65 @@ run record under ``runs/``.
        the assertion ``held_estimate_kept``, then with correction 10 of
        context 5 where context 9's is due. It passes on release 2.2's RTL
        (``make cases-bench-22`` on commit 0c47f43)
+   * - 59
+     - Release 2.2: DRM+ contexts A (2 to 5) and B (6 to 9) in acquisition
+       with ``CTX_THRESHOLD`` 0xFFFFFFFF, no search running, and an
+       ISDB-Tsb context T (10 to 15) tracking. A burst to be searched holds
+       its bank from its end *b* to its search decision in *b* + 8 without
+       the bank counting as searching, so a start in between can neither
+       take it nor abandon its search, and a later burst that ends before
+       that decision is held the same way although only the earlier can be
+       searched. A's 2-cell burst ends, B's 2-cell burst starts 0 to 2
+       cycles later, and T's 512-cell burst that starts from B's end up to
+       seven cycles after A's end is dropped with ``FLAGS.overrun``. So is
+       T's 12-cell burst from carrier 500 that starts up to seven cycles
+       after the end of A's 2-cell burst at carriers 500 and 501, while the
+       rotation of T's previous symbol is still below carrier 500. Only
+       bursts far closer than the 1,024-cycle contract meet it, but a
+       tracked symbol is lost.
+     - moderate
+     - Release 2.3: whether a burst is to be searched is judged in every
+       cycle as its decision would take it, and the bank of a burst to be
+       searched is searching from the burst's end. A start that finds the
+       other bank not free takes it up to the decision's own cycle, and the
+       search is abandoned before it is armed, with
+       ``FLAGS.search_abandoned``. Of two ended bursts whose decisions are
+       still to come, the later is not searched while the earlier is to be,
+       and its bank is free from its end (*Saloum-SYNC specification*, Bank
+       states; *Saloum-SYNC interface*, Acquisition and tracking).
+     - bench cases ``later_burst_frees_bank`` (B 0 to 2 cycles after A's
+       end, T from B's end to seven cycles after A's end) and
+       ``takes_bank_before_arm`` (T's start 0 to 7 cycles after A's end,
+       beside the rotating bank), at ``LANES`` 8, and their copies
+       ``NAME_24`` at ``LANES`` 24
+     - fixed in release 2.3. The first failing lines on release 2.2's RTL
+       and the passing runs on release 2.3's, at 8 and at 24 lanes, come
+       from ``make cases-bench-23`` and go here once it has run
+   * - 60
+     - Release 2.2: a DRM+ context becomes a candidate on its searched
+       frame start, and the host writes one word of the pilot list of the
+       next symbol's pilot phase, with the value that the word already
+       holds, 10 to 50 cycles before that symbol starts. The symbol has 1
+       to 150 cells and ends without its last pilot in *b*, but is not cut
+       there while the list is read again, so the candidate is rejected
+       only at the failed estimate in *b* + 9. The context's next 512-cell
+       burst, starting in *b* + *g*, is granted with the candidate's state,
+       and at *g* = 0 or 1 it is rotated and sent east before the
+       rejection reaches it.
+     - moderate
+     - Release 2.3: when a DRM+ candidate is rejected, whatever rejects it,
+       every other burst of the context that a start cell opened while it
+       was a candidate is neither rotated nor searched, and its bank is
+       free from its end. A start in *b* to *b* + 8 therefore sends
+       nothing east or west (*Saloum-SYNC specification*, Confirmation;
+       *Saloum-SYNC interface*, Acquisition and tracking and Meeting
+       requests).
+     - bench case ``candidate_next_in_list_write`` (*g* from 0 to 9), at
+       ``LANES`` 8, and its copy ``candidate_next_in_list_write_24`` at
+       ``LANES`` 24
+     - fixed in release 2.3. The first failing lines on release 2.2's RTL
+       and the passing runs on release 2.3's, at 8 and at 24 lanes, come
+       from ``make cases-bench-23`` and go here once it has run
 
 The 24-lane copies of the cases of rows 55 to 58 each fail on release
 2.1's RTL and pass on release 2.2's, both built with ``LANES`` 24 (``make

@@ -12,11 +12,11 @@ and sends it east. The fractional frequency and drift go back west to the
 resampler. The block is one flat level in IHP SG13G2 at 121.905 MHz, with
 about 32,000 placed instances and seven SRAMs.
 
-This page describes release 2.2. Its function is that of release 2.0, whose
+This page describes release 2.3. Its function is that of release 2.0, whose
 search tolerates timing slopes (*Slope-tolerant search*) and confirms a
 DRM+ peak before the context acquires, with a search ranking that no
 context can block (*Search and acquisition time*) and the faults of rows 44
-to 58 of *Saloum-SYNC design review* mended. The rest of the function is
+to 60 of *Saloum-SYNC design review* mended. The rest of the function is
 that of release 1.2, which changed how an ISDB-Tsb context keeps its symbol
 count and how pilots are unwrapped. Where a rule changed up to release 2.0,
 its section says what the earlier release does instead. What is seen at the
