@@ -11,6 +11,43 @@ port behaviour is specified in *Saloum-SYNC interface* and the design in
 *Saloum-SYNC specification*. These notes give what the chip needs at the
 block's boundary.
 
+Release 2.3
+-----------
+
+Release 2.3 mends two faults of release 2.2 at the ports (*Saloum-SYNC
+design review*, rows 59 and 60). The ports, outline, supplies, clocks,
+modes and register map are those of release 2.2, and the host programs the
+block as before. What the chip sees change is this:
+
+* The bank of a burst that is to be searched is searching from the burst's
+  end, although its search is armed only at the decision, eight cycles
+  later. A start cell in those cycles, or in the decision's own cycle, that
+  finds the other bank not free takes that bank. The burst is then not
+  searched, and ``FLAGS.search_abandoned`` is set as when a running search
+  is abandoned. Release 2.2 dropped such a start with ``FLAGS.overrun``,
+  also one of a tracked context.
+* Of two bursts that have ended with their search decisions still to come,
+  the later one is not searched while the earlier one is to be, and its
+  bank is free from its end, so a start after that end takes it and the
+  earlier burst's search runs. Release 2.2 held that bank until the later
+  burst's decision, and dropped the start.
+* When a DRM+ candidate is rejected, every other burst of its context that
+  started while it was a candidate is neither rotated nor searched, and
+  nothing of it goes east or west. This includes a start in the nine cycles
+  before a failed estimate that rejects the candidate while its pilot list
+  is written or read again, whose burst release 2.2 could rotate and send
+  east. A start between the end of a rejecting run with no burst open and
+  the run's count is treated the same way, as in release 2.2
+  (*Saloum-SYNC interface*, Acquisition and tracking and Meeting requests).
+* The access time of the register port, from which a host sizes its
+  time-out, includes the wait after ``rst_core_n`` until the core has read
+  its pilot lists, 545 ``clk_core`` cycles after the reset ends, as in
+  release 2.2 (Register port below).
+
+Release 2.3 needs a new layout. Until it has been laid out and signed off,
+the figures, the pin table and the views in these notes are those of
+release 2.2.
+
 Release 2.2
 -----------
 
@@ -599,9 +636,11 @@ increasing and contiguous carrier order, the first with ``cell_in_start``.
 Bursts must start at least 1,024 cycles apart, which a streaming 1024-point
 FFT does by construction, and the latency of at most 28 cycles from a
 symbol's last pilot to its first corrected cell is promised only under that
-spacing. Closer bursts are still taken while a bank is free. There is no
-backpressure. A burst that finds no free bank is dropped whole and sets
-``FLAGS.overrun``.
+spacing. Closer bursts are still taken while a bank is free or searching,
+and a search whose bank a burst takes is abandoned, also before it is armed
+(*Saloum-SYNC interface*, Acquisition and tracking). There is no
+backpressure. A burst that finds no bank free or searching is dropped whole
+and sets ``FLAGS.overrun``.
 
 The correction words go to the resampler, which lies beyond the FFT. They
 carry only the fractional frequency and the sampling drift. The host must
