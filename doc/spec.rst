@@ -886,8 +886,9 @@ increasing and contiguous carrier order. The FFT starts bursts at least
 1,024 cycles apart, which a streaming 1024-point FFT does by construction.
 The 28-cycle latency is specified under this contract, because at that
 spacing a symbol has left the east port before the next symbol's first
-corrected cell is due. Closer bursts are still taken while a bank is free,
-with no latency promised. There is no backpressure on either side.
+corrected cell is due. Closer bursts are still taken while a bank is free
+or searching (*Bank states*), with no latency promised. There is no
+backpressure on either side.
 
 Bank states
 -----------
