@@ -1202,13 +1202,17 @@ run record under ``runs/``.
        and at *g* = 0 or 1 it is rotated and sent east before the
        rejection reaches it.
      - moderate
-     - Release 2.3: when a DRM+ candidate is rejected, whatever rejects it,
-       every other burst of the context that a start cell opened while it
-       was a candidate is neither rotated nor searched, and its bank is
-       free from its end. A start in *b* to *b* + 8 therefore sends
-       nothing east or west (*Saloum-SYNC specification*, Confirmation;
-       *Saloum-SYNC interface*, Acquisition and tracking and Meeting
-       requests).
+     - Release 2.3: when the next symbol's own estimate rejects a DRM+
+       candidate, a burst that a start cell of the context opened behind
+       it loses its estimate, so it is neither rotated nor searched, sets
+       no ``FLAGS.lost_pilot`` and frees its bank at its end. A start in
+       *b* to *b* + 8 therefore sends nothing east or west. The same cause
+       let a later start dropped for want of a bank, or a later counted
+       run, reject the candidate while the next symbol's burst waited for
+       its estimate, and that burst was then rotated and sent east with
+       the context in acquisition. That estimate now decides the candidate
+       (*Saloum-SYNC specification*, Confirmation; *Saloum-SYNC
+       interface*, Acquisition and tracking and Meeting requests).
      - bench case ``candidate_next_in_list_write`` (*g* from 0 to 9), at
        ``LANES`` 8, and its copy ``candidate_next_in_list_write_24`` at
        ``LANES`` 24

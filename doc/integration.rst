@@ -39,6 +39,11 @@ block as before. What the chip sees change is this:
   east. A start between the end of a rejecting run with no burst open and
   the run's count is treated the same way, as in release 2.2
   (*Saloum-SYNC interface*, Acquisition and tracking and Meeting requests).
+* While the burst of a candidate's next symbol waits for its estimate, that
+  estimate decides the candidate. A later start cell of the context that is
+  dropped for want of a bank, or a later counted run of it, no longer
+  rejects the candidate. In release 2.2 it did, and the next symbol was
+  then still rotated and sent east with the context back in acquisition.
 * The access time of the register port, from which a host sizes its
   time-out, includes the wait after ``rst_core_n`` until the core has read
   its pilot lists, 545 ``clk_core`` cycles after the reset ends, as in

@@ -537,17 +537,22 @@ do not, or the next symbol gives no estimate, the context returns to state
 0 with ``CTX_STATE[5:2]`` cleared and nothing sent. A dropped burst does so
 at its start cell, a burst without its last pilot at its end, or at its
 failed estimate when the host writes its pilot list meanwhile (Meeting
-requests), and a counted run when it counts. A burst of the context that
-starts in the cycle of the rejection or later is one of a context in
-acquisition (specification, Confirmation). Every other burst that a start
-cell of the context opened while it was a candidate is neither rotated nor
-searched once the candidate is rejected, whatever rejected it. Nothing of it
-goes east or west, its estimate is discarded, its bank is free from its end,
-or at once if it has already ended, it sets no ``FLAGS.lost_pilot``, and its
-end leaves the context waiting. A start cell of the context after a
-rejecting run's end and before the run counts (in cycle *e* + 1, where *e*
-is the cycle of the run's end in the west input register) opens a burst of
-the candidate, which is neither rotated nor searched. An ISDB-Tsb context
+requests), and a counted run when it counts. Only the next symbol rejects
+in this way: while a burst of it waits for its estimate, that estimate
+decides, and a later start cell of the context dropped for want of a bank,
+or a later counted run, leaves the candidate as it is. A burst of the
+context that starts in the cycle of the rejection or later is one of a
+context in acquisition (specification, Confirmation). When the next
+symbol's own estimate rejects the candidate, a burst that a start cell of
+the context opened behind it, before that estimate, is neither rotated nor
+searched. Nothing of it goes east or west, its estimate is discarded, its
+bank is free from its end, or at once if it has already ended, and it sets
+no ``FLAGS.lost_pilot``. Its search decision, eight cycles after its end,
+leaves the context waiting when the context is then in acquisition. A start
+cell of the context after a rejecting run's end and before the run counts
+(in cycle *e* + 1, where *e* is the cycle of the run's end in the west input
+register) opens a burst of the candidate, which is neither rotated nor
+searched. An ISDB-Tsb context
 knows its frame once the TMCC synchronization word is found in its own
 decisions, and the symbol that
 completes the word then has count 16, so the next symbol is frame position
@@ -641,7 +646,7 @@ of its bursts that ends while it is in acquisition and is not searched,
 whatever the reason (a search was still running at the decision, it was
 refused for rank, a start cell took its bank before the decision, its search
 was abandoned, it was dropped for want of a bank, or it started while the
-context was a DRM+ candidate that has since been rejected), until a search
+context was a DRM+ candidate that was rejected before the decision), until a search
 of the context starts. The exception is an ISDB-Tsb
 burst of a ruled-out phase, which asks for no search and so leaves its
 context as it was. A context is passed over from a refusal for rank of one

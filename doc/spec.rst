@@ -520,21 +520,25 @@ that the coherence sum of release 1.2 uses (*Arithmetic*, Step sum).
   shortly before, rejects it at its failed estimate instead, nine cycles
   after its end (*Bank states*).
 
-A burst of the context whose start cell comes in the cycle of the rejection
-or later is one of a context in acquisition, so it is not rotated and is
-searched under the usual rules. Every other burst that a start cell of the
-context opened while it was a candidate is neither rotated nor searched once
-the candidate is rejected, whatever rejected it. Nothing of it is sent east
-or west, its estimate is discarded, its bank is free from its end, or at
-once if it has already ended, and its end leaves the context waiting, as
-that of any unsearched burst of a context in acquisition. For example, when
-a burst without its last pilot ends in cycle *b* and its failed estimate
-rejects the candidate in *b* + 9, a start cell of the context in *b* to
-*b* + 8 opens a burst of the candidate, and one from *b* + 9 on a burst of a
-context in acquisition. A start cell of the context after a rejecting run's
-end and before the run counts (in cycle *e* + 1, where *e* is the cycle of
-the run's end in the west input register) opens a burst of the candidate,
-which is neither rotated nor searched.
+Only the next symbol rejects in these ways. While a burst of it waits for
+its estimate, that estimate decides, and a later start cell of the context
+dropped for want of a bank, or a later counted run, leaves the candidate as
+it is. A burst of the context whose start cell comes in the cycle of the
+rejection or later is one of a context in acquisition, so it is not rotated
+and is searched under the usual rules. When the next symbol's own estimate
+rejects the candidate, a burst that a start cell of the context opened
+behind it, before that estimate, is neither rotated nor searched: nothing
+of it is sent east or west, its estimate is discarded, its bank is free
+from its end, or at once if it has already ended, and it sets no
+``FLAGS.lost_pilot``. Its search decision, eight cycles after its end,
+leaves the context waiting when the context is then in acquisition. For
+example, when a burst without its last pilot ends in cycle *b* and its
+failed estimate rejects the candidate in *b* + 9, a start cell of the
+context in *b* to *b* + 8 opens a burst of the candidate, and one from
+*b* + 9 on a burst of a context in acquisition. A start cell of the context
+after a rejecting run's end and before the run counts (in cycle *e* + 1,
+where *e* is the cycle of the run's end in the west input register) opens a
+burst of the candidate, which is neither rotated nor searched.
 
 The burst that confirms or rejects a candidate is never searched, also when
 it rejects it. So until its candidate holds, a context sends nothing east
