@@ -219,9 +219,12 @@ A burst is one symbol of one context. Its cells arrive one per cycle with
 first with ``cell_in_start``. A burst holds at most 512 cells and ends at
 the first cycle without ``cell_in_valid`` or at the next start. The FFT
 starts bursts at least 1,024 cycles apart. Bursts closer than that are
-still taken while a bank is free, and a burst's end frees its bank, or
-leaves it to its search or its rotation, in the cycle in which the end is
-in the west input register (specification, Bank states).
+still taken while a bank is free or searching, and a burst's end frees its
+bank, or leaves it to its search or its rotation, in the cycle in which the
+end is in the west input register (specification, Bank states). A bank left
+to its search is searching from that cycle on, although the search is armed
+only eight cycles later, so a start cell that finds the other bank not free
+takes it then, and the burst is not searched (Acquisition and tracking).
 
 The context and the first carrier of a burst are those of its start cell.
 Every later cell is expected at the carrier one above the cell before it,
@@ -236,7 +239,7 @@ only belong to a burst whose start cell was lost.
      - outcome
    * - start cell while ``CONTROL.enable`` is 0, or of a context whose ``CTX_CONFIG.enable`` is 0
      - the burst is ignored up to its end, and no flag is set
-   * - start with no free bank
+   * - start with no bank free or searching
      - the whole burst is dropped, ``FLAGS.overrun`` is set
    * - cell with no burst open (no start since the last gap, or since reset) while ``CONTROL.enable`` is 1
      - the cell is dropped, ``FLAGS.no_start`` is set, and its run may count as a symbol (below)
@@ -320,10 +323,12 @@ knows its frame (``CTX_STATE[2]``). Until then ``cell_out_frame`` stays low
 for the context. When the count moves at a found or confirmed
 synchronization word, the new frame position applies from the context's
 next start cell, and ``cell_out_frame`` follows it. Symbols of a context
-that has not acquired are not sent east. While ``cell_out_valid`` is low,
-``cell_out_start`` and ``cell_out_frame`` are low and ``cell_out_context``
-and ``cell_out_carrier`` keep the last cell's values (0 after
-``rst_core_n``).
+that has not acquired are not sent east. This includes every symbol that
+starts while the context is a DRM+ candidate that is rejected, also when the
+rejection comes after the symbol's start cell (Acquisition and tracking).
+While ``cell_out_valid`` is low, ``cell_out_start`` and ``cell_out_frame``
+are low and ``cell_out_context`` and ``cell_out_carrier`` keep the last
+cell's values (0 after ``rst_core_n``).
 
 The first corrected cell of a symbol leaves the east register at most 28
 cycles after the symbol's last pilot was in the west input register. This
@@ -362,7 +367,9 @@ Address and data stay stable until ``reg_ack`` rises. A write's data reads
 back on the next read of that address. An access takes about ten
 ``clk_reg`` cycles when its target is free, and up to one search pass
 (512 + ``LANES`` ``clk_core`` cycles, 520 in this build) more when it waits
-for an SRAM. Reads of
+for an SRAM, and after ``rst_core_n`` it first waits until the core has
+read its pilot lists, 545 ``clk_core`` cycles after the reset ends
+(Resets). Reads of
 ``CTX_FREQ``, ``CTX_DRIFT`` and ``CTX_PHASE`` come from the loop-state SRAM
 and take up to 30 ``clk_core`` cycles longer than a register read, since
 they wait for a cycle with no loop update, write-back or state load in
@@ -391,7 +398,7 @@ bits that a register's row does not list. No register clears on read.
      - FLAGS
      - W1C, [11:8] RO
      - 0
-     - [0] overrun, [1] no_start, [2] order, [3] lost_pilot, [4] search_abandoned, [5] lost_start (a run with no burst open was counted as a symbol), [11:8] context of the last such run (written at each count, not cleared by writing 1 to bit 5)
+     - [0] overrun, [1] no_start, [2] order, [3] lost_pilot, [4] search_abandoned (a start cell took the bank of a search, running or still to be armed), [5] lost_start (a run with no burst open was counted as a symbol), [11:8] context of the last such run (written at each count, not cleared by writing 1 to bit 5)
    * - 0x002
      - INFO
      - RO
@@ -528,11 +535,26 @@ symbol's pilots agree, the context enters state 1 and knows its frame, and
 the symbol is the first one sent east, with its words sent west. If they
 do not, or the next symbol gives no estimate, the context returns to state
 0 with ``CTX_STATE[5:2]`` cleared and nothing sent. A dropped burst does so
-at its start cell, a burst without its last pilot at its end, and a counted
-run when it counts, so a burst that starts from then on, also in the cycle
-of that end, is one of a context in acquisition (specification,
-Confirmation). An ISDB-Tsb context knows its frame once the TMCC
-synchronization word is found in its own decisions, and the symbol that
+at its start cell, a burst without its last pilot at its end, or at its
+failed estimate when the host writes its pilot list meanwhile (Meeting
+requests), and a counted run when it counts. Only the next symbol rejects
+in this way: while a burst of it waits for its estimate, that estimate
+decides, and a later start cell of the context dropped for want of a bank,
+or a later counted run, leaves the candidate as it is. A burst of the
+context that starts in the cycle of the rejection or later is one of a
+context in acquisition (specification, Confirmation). When the next
+symbol's own estimate rejects the candidate, a burst that a start cell of
+the context opened behind it, before that estimate, is neither rotated nor
+searched. Nothing of it goes east or west, its estimate is discarded, its
+bank is free from its end, or at once if it has already ended, and it sets
+no ``FLAGS.lost_pilot``. Its search decision, eight cycles after its end,
+leaves the context waiting when the context is then in acquisition. A start
+cell of the context after a rejecting run's end and before the run counts
+(in cycle *e* + 1, where *e* is the cycle of the run's end in the west input
+register) opens a burst of the candidate, which is neither rotated nor
+searched. An ISDB-Tsb context
+knows its frame once the TMCC synchronization word is found in its own
+decisions, and the symbol that
 completes the word then has count 16, so the next symbol is frame position
 17. The rules for the decisions and the word are given in the
 specification (ISDB-Tsb frame and search). Start cells
@@ -622,8 +644,9 @@ runs, the burst is searched unless both of these hold:
 Such a burst is refused for rank. A context is waiting from the end of any
 of its bursts that ends while it is in acquisition and is not searched,
 whatever the reason (a search was still running at the decision, it was
-refused for rank, a start cell took its bank before the decision, its
-search was abandoned or it was dropped for want of a bank), until a search
+refused for rank, a start cell took its bank before the decision, its search
+was abandoned, it was dropped for want of a bank, or it started while the
+context was a DRM+ candidate that was rejected before the decision), until a search
 of the context starts. The exception is an ISDB-Tsb
 burst of a ruled-out phase, which asks for no search and so leaves its
 context as it was. A context is passed over from a refusal for rank of one
@@ -657,6 +680,28 @@ abandoned, ``FLAGS.search_abandoned`` is set, and the context is searched
 again on a later symbol. Because searches take turns, at most one search
 starts in that many cycles.
 
+The searched bank is held in this way from the burst's end, although the
+search is armed only at the decision, eight cycles later. A start cell in
+those cycles or in the decision's own cycle that finds the other bank not
+free therefore takes the burst's bank, the burst is not searched, and
+``FLAGS.search_abandoned`` is set from the cycle after the start cell, as
+for a running search. At its decision the burst leaves its context
+waiting, or passed over when it is refused for rank, as any burst whose
+bank a start cell took.
+
+Whether a burst is to be searched is judged in every cycle from that cycle's
+state, as the decision would take it then, and the bank of an ended burst of
+a context in acquisition is searching while the burst is to be searched and
+free while it is not (specification, Bank states). Of two bursts that have
+ended with their decisions still to come, only the earlier can be searched,
+because its search is armed at its decision, before the later one's. While
+the earlier one is to be searched, the later one is therefore not searched,
+and its bank is free from its own end. For example, when a burst of context
+2 that is to be searched ends in cycle *b* and a two-cell burst of context 6
+starts in *b*, a start cell of context 10 from *b* + 2 on takes the bank of
+context 6's burst, and the search of context 2's burst is armed in *b* + 8
+and runs.
+
 With ``CONTROL.pair`` set, an offset and frame start found on context 0 or
 1 of the DRM+ standard apply to both. For ISDB-Tsb each branch acquires on
 its own search and finds its own frame, and the pair bit only orders the
@@ -687,7 +732,7 @@ Meeting requests
    * - host access to the pilot list while symbols arrive
      - performed in a cycle in which the estimator does not read the list
    * - host write of a pattern or pilot-list entry that a running search or symbol uses
-     - the order is free: the search or symbol sees either the old or the new word. After a write to a pilot-list word in cycle *w*, the cycle in which the block performs it, the block reads that list again in cycles in which no walk reads the list, and knows its last pilot from cycle *w* + 69 on when no walk or other host access uses the list meanwhile. A burst of that list of a context that has acquired, whose start cell comes before then and whose end is in the west input register in cycle *w* + 2 or later, and that misses its last pilot, frees its bank and rejects a DRM+ candidate at its failed estimate, nine cycles after its end, instead of at its end. A burst that ends earlier is judged at its end by the list as it stood, and its estimate fails if it did not take that last pilot, whatever the walk reads after the write
+     - the order is free: the search or symbol sees either the old or the new word. After a write to a pilot-list word in cycle *w*, the cycle in which the block performs it, the block reads that list again in cycles in which no walk reads the list, and knows its last pilot from cycle *w* + 69 on when no walk or other host access uses the list meanwhile. A burst of that list of a context that has acquired, whose start cell comes before then and whose end is in the west input register in cycle *w* + 2 or later, and that misses its last pilot, frees its bank and rejects a DRM+ candidate at its failed estimate, nine cycles after its end, instead of at its end. When such a burst rejects a candidate and its end is in cycle *b*, a start cell of its context in *b* to *b* + 8 opens a burst of the candidate, which is neither rotated nor searched, and nothing of it goes east or west. A start cell from *b* + 9 on opens a burst of a context in acquisition, which is not rotated and is searched under the usual rules (Acquisition and tracking). A burst that ends earlier is judged at its end by the list as it stood, and its estimate fails if it did not take that last pilot, whatever the walk reads after the write
    * - host write of a configuration register during a burst or search, other than ``CTX_CONFIG.restart``
      - takes effect from the next symbol or search
    * - host read of ``CTX_FREQ``, ``CTX_DRIFT`` or ``CTX_PHASE`` during the loop update of any context
@@ -698,10 +743,10 @@ Meeting requests
      - the count that the search gives the context advances with it, so an acquisition leaves the count of the context's latest symbol, the searched one being 0. This holds for every start cell and counted run after the searched burst's end, also one that counts before the search is armed or in the cycle in which the result is applied. A start cell of the searched context or of its pair partner holds the result for the seven cycles after it, and a start cell of context 0 or 1 in the result's cycle holds it too (specification, Loop budget). A start cell of contexts 2 to 15 in the result's own cycle is tracked with the offset, frame and count that the result gives. A symbol of the context that is tracked after the acquisition leaves its pilot errors as history for its next symbol, whatever the distance of its start from the result
    * - two symbols of one context, the second before the first's loop update is written back
      - the second uses the first's updated state, or, when the first's estimate fails, the state as it was before the first, in whichever cycle the second's start cell reaches the loops
-   * - new burst and a running search both need a bank
-     - the burst wins, the search is abandoned
-   * - search abandoned by a start cell in the cycle in which another burst's search would be armed
-     - the order is free: that burst may or may not be searched
+   * - new burst and a search both need a bank, the search running or its burst ended and its search still to be armed
+     - the burst wins, the search is abandoned and ``FLAGS.search_abandoned`` is set
+   * - start cell that takes the bank of a burst to be searched in the cycle of that burst's search decision
+     - the burst is not searched, as with a start cell in the eight cycles before, and ``FLAGS.search_abandoned`` is set
    * - TMCC word completed by a symbol whose context has already started its next burst, or counted a run with no burst open
      - the count moves by the same amount whichever came first, so the frame position applies from the next symbol in both orders
    * - count move from a found or confirmed synchronization word and a counted run of the same context, in the same cycle or in adjacent cycles
@@ -714,7 +759,7 @@ Meeting requests
      - no outcome depends on the order, since the branches share no count
    * - burst dropped for want of a bank, of a context in acquisition or tracking
      - its context's count advances, it gives no TMCC decision, and the next symbol gives none either
-   * - three bursts in a row with the third starting before any bank is free
+   * - three bursts in a row with the third starting before any bank is free or searching
      - the third is dropped with ``FLAGS.overrun``; a bank whose rotation reader is ahead of the new burst's first carrier counts as free
    * - host write of 1 to a ``FLAGS`` bit in the cycle in which the block sets that bit
      - the bit stays set

@@ -12,11 +12,11 @@ and sends it east. The fractional frequency and drift go back west to the
 resampler. The block is one flat level in IHP SG13G2 at 121.905 MHz, with
 about 32,000 placed instances and seven SRAMs.
 
-This page describes release 2.2. Its function is that of release 2.0, whose
+This page describes release 2.3. Its function is that of release 2.0, whose
 search tolerates timing slopes (*Slope-tolerant search*) and confirms a
 DRM+ peak before the context acquires, with a search ranking that no
 context can block (*Search and acquisition time*) and the faults of rows 44
-to 58 of *Saloum-SYNC design review* mended. The rest of the function is
+to 60 of *Saloum-SYNC design review* mended. The rest of the function is
 that of release 1.2, which changed how an ISDB-Tsb context keeps its symbol
 count and how pilots are unwrapped. Where a rule changed up to release 2.0,
 its section says what the earlier release does instead. What is seen at the
@@ -516,9 +516,29 @@ that the coherence sum of release 1.2 uses (*Arithmetic*, Step sum).
 * A next symbol that gives no estimate rejects the candidate too: a burst
   dropped for want of a bank, at its start cell, a burst that ends without
   its last pilot, at its end, and a counted run with no burst open, when
-  it counts. The context's next burst is then one of a context in
-  acquisition, also when its start cell is in the very cycle of that end,
-  so it is not rotated and is searched under the usual rules.
+  it counts. A burst whose pilot list the host writes while it arrives, or
+  shortly before, rejects it at its failed estimate instead, nine cycles
+  after its end (*Bank states*).
+
+Only the next symbol rejects in these ways. While a burst of it waits for
+its estimate, that estimate decides, and a later start cell of the context
+dropped for want of a bank, or a later counted run, leaves the candidate as
+it is. A burst of the context whose start cell comes in the cycle of the
+rejection or later is one of a context in acquisition, so it is not rotated
+and is searched under the usual rules. When the next symbol's own estimate
+rejects the candidate, a burst that a start cell of the context opened
+behind it, before that estimate, is neither rotated nor searched: nothing
+of it is sent east or west, its estimate is discarded, its bank is free
+from its end, or at once if it has already ended, and it sets no
+``FLAGS.lost_pilot``. Its search decision, eight cycles after its end,
+leaves the context waiting when the context is then in acquisition. For
+example, when a burst without its last pilot ends in cycle *b* and its
+failed estimate rejects the candidate in *b* + 9, a start cell of the
+context in *b* to *b* + 8 opens a burst of the candidate, and one from
+*b* + 9 on a burst of a context in acquisition. A start cell of the context
+after a rejecting run's end and before the run counts (in cycle *e* + 1,
+where *e* is the cycle of the run's end in the west input register) opens a
+burst of the candidate, which is neither rotated nor searched.
 
 The burst that confirms or rejects a candidate is never searched, also when
 it rejects it. So until its candidate holds, a context sends nothing east
@@ -870,8 +890,9 @@ increasing and contiguous carrier order. The FFT starts bursts at least
 1,024 cycles apart, which a streaming 1024-point FFT does by construction.
 The 28-cycle latency is specified under this contract, because at that
 spacing a symbol has left the east port before the next symbol's first
-corrected cell is due. Closer bursts are still taken while a bank is free,
-with no latency promised. There is no backpressure on either side.
+corrected cell is due. Closer bursts are still taken while a bank is free
+or searching (*Bank states*), with no latency promised. There is no
+backpressure on either side.
 
 Bank states
 -----------
@@ -891,7 +912,8 @@ filling                     a burst is being written                       waiti
 waiting for its estimate    the symbol's estimate is being formed          rotating, at ``rotation_valid``, or free at the end of a burst
                                                                            that ends without its last pilot, or at a failed estimate
 rotating                    port B feeds the rotator, one cell a cycle     free, after the last active carrier, also when it is the only one
-searching                   port A feeds the correlator                    free, at the end of the search or when it is abandoned
+searching                   the burst is to be searched, and port A feeds  free, at the end of the search or when it is abandoned
+                            the correlator once its search runs
 =========================== ============================================== ==============================================================
 
 A new burst takes a free bank, and of two free banks it takes bank 0. A
@@ -932,21 +954,41 @@ A burst's end counts for the bank in the cycle in which the end is in the
 west input register, although the burst's last cells are still in the
 vectoring CORDIC. A start cell in that cycle, including one that ends the
 burst, or in any later cycle therefore finds the bank in the state that the
-end leaves: free when the burst is of a context in acquisition and is not
-searched, or ended without its last pilot, searching when its search is
-armed, and rotating or waiting for its estimate otherwise. A burst of a
-context in acquisition whose end comes while a search runs gives its bank
-up at its end, so a start cell right at its end takes that bank and the
-running search goes on. The search decision is taken eight cycles after
-the end. If the running search has ended by then and no start has taken
-the bank, the burst is searched. A start can take the bank in those eight
-cycles or in the decision's own cycle, and the bank's registers then hold
-the new burst. A delay line as long as the CORDIC therefore carries each
-burst's context, standard, pilot phase and candidate mark beside its end
-token, and the decision ranks the burst from it, so the burst leaves its
-context waiting, or passed over when it is refused for rank, whoever holds
-its bank. Cells written behind the end keep their order, because the new
-burst's cells pass the same CORDIC after them.
+end leaves: free when the burst is of a context in acquisition and is not to
+be searched, or ended without its last pilot, searching when it is of a
+context in acquisition and is to be searched, and rotating or waiting for
+its estimate otherwise. Whether a burst is to be searched is judged in every
+cycle from that cycle's state, as its search decision would take it then: no
+search runs, its context is in acquisition and enabled, its phase is not
+ruled out, it is not a candidate's burst and it is not refused for rank. A
+burst of a context in acquisition whose end comes while a search runs
+therefore gives its bank up at its end, so a start cell right at its end
+takes that bank and the running search goes on. The search decision is taken
+eight cycles after the end. If the running search has ended by then and no
+start has taken the bank, the burst is searched. A start can take the bank
+in those eight cycles or in the decision's own cycle, and the bank's
+registers then hold the new burst. A delay line as long as the CORDIC
+therefore carries each burst's context, standard, pilot phase and candidate
+mark beside its end token, and the decision ranks the burst from it, so the
+burst leaves its context waiting, or passed over when it is refused for
+rank, whoever holds its bank. Cells written behind the end keep their order,
+because the new burst's cells pass the same CORDIC after them.
+
+A burst's search is armed only at its decision, but its bank is searching
+from the burst's end. A start cell from the end up to the decision's own
+cycle that finds the other bank not free therefore takes that bank, as it
+takes a bank whose search runs, and the search is abandoned before it is
+armed. Of two ended bursts whose decisions are both still to come, only the
+earlier can be searched, because its search is armed at its decision, before
+the later one's. While the earlier one is to be searched, the later one is
+not searched, and its bank is free from its own end. For example, when a
+burst of context 2 that is to be searched ends in cycle *b* and a two-cell
+burst of context 6 starts in *b*, a start cell of context 10 from *b* + 2 on
+takes the bank of context 6's burst, and the search of context 2's burst is
+armed in *b* + 8 and runs. If the other bank instead holds a tracked symbol
+whose rotation has not yet passed the new burst's first carrier, a start
+cell of context 10 in *b* to *b* + 8 takes the bank of context 2's burst,
+and that search is abandoned before it is armed.
 
 Search and acquisition time
 ---------------------------
