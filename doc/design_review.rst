@@ -1187,9 +1187,15 @@ run record under ``runs/``.
        ``takes_bank_before_arm`` (T's start 0 to 7 cycles after A's end,
        beside the rotating bank), at ``LANES`` 8, and their copies
        ``NAME_24`` at ``LANES`` 24
-     - fixed in release 2.3. The first failing lines on release 2.2's RTL
-       and the passing runs on release 2.3's, at 8 and at 24 lanes, come
-       from ``make cases-bench-23`` and go here once it has run
+     - fixed in release 2.3. On release 2.2's RTL ``later_burst_frees_bank``
+       first fails with ``read of 001: expected 00000000 under mask
+       ffffffff, got 00000001`` (T dropped with ``FLAGS.overrun``) at
+       cycle 177,679, and ``takes_bank_before_arm`` with ``read of 001:
+       expected 00000018 under mask ffffffff, got 00000001`` at cycle
+       183,772; every trial of both fails when played alone, and the
+       24-lane copies fail at cycles 168,279 and 171,572 (``make
+       cases-bench-23`` on commit c9a54db). Both pass, with their copies,
+       on release 2.3's RTL (``make cases-bench-23`` on commit b38bc94)
    * - 60
      - Release 2.2: a DRM+ context becomes a candidate on its searched
        frame start, and the host writes one word of the pilot list of the
@@ -1213,12 +1219,23 @@ run record under ``runs/``.
        the context in acquisition. That estimate now decides the candidate
        (*Saloum-SYNC specification*, Confirmation; *Saloum-SYNC
        interface*, Acquisition and tracking and Meeting requests).
-     - bench case ``candidate_next_in_list_write`` (*g* from 0 to 9), at
-       ``LANES`` 8, and its copy ``candidate_next_in_list_write_24`` at
-       ``LANES`` 24
-     - fixed in release 2.3. The first failing lines on release 2.2's RTL
-       and the passing runs on release 2.3's, at 8 and at 24 lanes, come
-       from ``make cases-bench-23`` and go here once it has run
+     - bench cases ``candidate_next_in_list_write`` (*g* from 0 to 9),
+       ``candidate_next_before_rejection`` (a step sum that does not hold
+       with the next start at *g* = 0 to 7, and a start in *e* + 1 behind a
+       counted run) and ``confirming_burst_decides`` (a counted run or a
+       dropped start behind a confirming burst), at ``LANES`` 8, and their
+       copies ``NAME_24`` at ``LANES`` 24
+     - fixed in release 2.3. On release 2.2's RTL
+       ``candidate_next_in_list_write`` first fails with ``unexpected east
+       cell: start 1 context 3 carrier 32`` at cycle 76,808 (*g* = 0; the
+       trials at *g* = 0 and 1 fail, those at 2 to 9 pass as guards),
+       ``candidate_next_before_rejection`` with an unexpected east cell at
+       cycle 76,993 (step sums up to *g* = 5 fail), and
+       ``confirming_burst_decides`` with ``read of 08c: expected 02020305,
+       got 02020300`` at cycle 185,245 (all six trials fail); the 24-lane
+       copies fail at cycles 74,008, 74,193 and 170,245 (``make
+       cases-bench-23`` on commit c9a54db). All pass, with their copies, on
+       release 2.3's RTL (``make cases-bench-23`` on commit b38bc94)
 
 The 24-lane copies of the cases of rows 55 to 58 each fail on release
 2.1's RTL and pass on release 2.2's, both built with ``LANES`` 24 (``make
