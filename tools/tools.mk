@@ -53,4 +53,4 @@ KIT_LEFS = $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(KIT_SRAM_LEFS)
 # Tree builder
 # Without a bound the builder trades skew for slack, which left 0.74 ns of skew below the
 # pilot gate. 0.3 ns leaves room for the trunk's spread of gate arrivals.
-LAYOUT_TREE_OPTIONS := -max_skew 0.3
+LAYOUT_TREE_OPTIONS := -max_skew 0.3 -no_tree_balance
