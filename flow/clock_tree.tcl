@@ -192,8 +192,8 @@ detailed_placement
 # cluster of the region's clock pins. An SRAM's capture flops form a cluster
 # of their own, and the SRAM's clock pin joins that cluster's tree once it is
 # built, so that the two sides of its read path hang on one subtree. The rest
-# of the region is cut by location into clusters of at most
-# region_cluster_size pins.
+# of the region is cut by location into as many clusters as the fanout
+# leaves, each of at most region_cluster_size pins.
 proc centroid {iterms} {
   set x 0.0
   set y 0.0
@@ -262,7 +262,14 @@ dict for {name gate} $gates {
       dict set sram_pins $iterm $captures
     }
   }
-  set clusters [concat $clusters [split_by_location [dict keys $free] $region_cluster_size]]
+  # The free pins take every place in the fanout that the SRAM clusters leave,
+  # so each cluster, and its subtree, is as small as the gate allows.
+  set places [expr {$clock_fanout - [llength $clusters]}]
+  set size [expr {$places > 0 ? int(ceil(double([dict size $free]) / $places)) : [dict size $free]}]
+  if {$size > $region_cluster_size} {
+    error "$name needs clusters of $size pins, more than $region_cluster_size"
+  }
+  set clusters [concat $clusters [split_by_location [dict keys $free] [expr {max($size, 1)}]]]
   if {[llength $clusters] > $clock_fanout} {
     error "$name needs [llength $clusters] clusters, more than the fanout of $clock_fanout"
   }

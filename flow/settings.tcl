@@ -197,8 +197,11 @@ set trunk_pad_buffer sg13g2_buf_1
 set trunk_pad_window 0.05
 set clock_fanout 8
 # Below each gate a buffer at the tap drives one buffer for each cluster of
-# pins. At most 1,100 pins a cluster keeps the pilot region, with its three
-# SRAM clusters, within the fanout of 8, and every cluster four levels deep.
+# pins, as many clusters as the fanout of 8 allows. The pilot region, with
+# its three SRAM clusters, then has clusters of about 680 pins, and 1,100 is
+# the most that any region may need. Clusters of 848 pins in the correlator
+# region were built five levels deep in run 038 and came 0.09 ns past the
+# insertion target.
 set clock_region_buffer sg13g2_buf_16
 set clock_cluster_buffer sg13g2_buf_8
 set clock_leaf_buffer sg13g2_buf_4
