@@ -384,3 +384,36 @@ reports unless the record gives sign-off's.
      - 0
      - 1.510
      - `036_release.rst`
+   * - 037
+     - release 2.3, first routed pass: make signoff with --record on
+       b38bc94 (SIGNOFF PASS; the project's clock check failed at a
+       clk_core insertion delay of 2.808 ns)
+     - +0.177 (sign-off)
+     - 0
+     - +0.081 (sign-off)
+     - 17 tracks over the adjusted capacity
+     - 0
+     - 1.504
+     - `037_first_route.rst`
+   * - 038
+     - release 2.3, layout from the clock tree stage with the tree
+       builder's -no_tree_balance (commit 9797901); clock check only
+       (insertion delay 2.786 ns)
+     - +0.029 (ECO stage)
+     - 0
+     - +0.016 (ECO stage)
+     - 14 tracks over the adjusted capacity
+     - 0
+     - n/a
+     - `038_tree_balance.rst`
+   * - 039
+     - release 2.3, record: make signoff with --record on c0dde1e, with
+       the clock clusters filling each gate's fanout (SIGNOFF PASS, every
+       project check passing, runs/signoff.csv written)
+     - +0.311 (sign-off)
+     - 0
+     - +0.104 (sign-off)
+     - 18 tracks over the adjusted capacity
+     - 0
+     - 1.512
+     - `039_record.rst`
