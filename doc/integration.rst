@@ -49,9 +49,102 @@ block as before. What the chip sees change is this:
   its pilot lists, 545 ``clk_core`` cycles after the reset ends, as in
   release 2.2 (Register port below).
 
-Release 2.3 needs a new layout. Until it has been laid out and signed off,
-the figures, the pin table and the views in these notes are those of
-release 2.2.
+The layout is built again from synthesis on the outline, floorplan, trunk
+plan and pin spans of release 2.2. The ports, the 252 pins, their edges,
+layers and spans and the supply pins are unchanged, since no port of the
+top module changed. The pins are placed again within their spans from
+release 2.3's port registers, however, and 234 of the 250 signal pins
+moved, so the chip must take the new LEF. On the south edge ``rst_reg_n``
+moved from x 1085.28 to 1566.24 um, ``test_mode`` from 1212 to 1588.32 um,
+``rst_core_n`` from 1368.48 to 1723.68 um, ``reg_ack`` from 1340.64 to
+1549.92 um, ``reg_req`` from 1396.32 to 1456.8 um, ``reg_we`` from 1419.36
+to 1438.56 um and ``scan_en`` from 1434.72 to 1436.64 um.
+``reg_addr[11:0]`` now spans x 1501.92 to 1546.08 um, where it spanned
+1395.36 to 1462.56 um, and ``scan_out[7:0]`` x 1343.52 to 1404 um, where
+it spanned 1405.92 to 1514.4 um. On the west edge ``cell_in_valid`` moved
+from y 687.54 to 680.82 um, ``cell_in_start`` from 695.1 to 721.98 um and
+``corr_valid`` from 1220.1 to 1222.62 um. On the east edge
+``cell_out_valid`` moved from y 685.02 to 717.78 um, ``cell_out_frame``
+from 745.5 to 716.1 um and ``cell_out_start`` from 750.54 to 737.1 um, and
+``cell_out_context[3:0]`` now spans y 701.82 to 753.06 um, where it spanned
+681.66 to 685.86 um. Only the three clock pins, ``scan_in[7:0]`` and five
+bits of the data buses (``cell_in_iq[24]``, ``corr_freq[16]``,
+``reg_rdata[16]``, ``reg_rdata[26]`` and ``reg_wdata[22]``) kept their
+positions. The pin table below gives every port's span in run 039, and the
+positions of release 2.2 are those of runs 034 to 036.
+
+The clock tree below the regional gates is built differently (see Clock
+trunk). Every gate now fills its fanout of eight with clusters of clock
+pins, and the clusters beside those of the SRAMs hold 78 to 681 pins (run
+039) where release 2.2's held up to 1,027 (run 036), so their subtrees
+stay shallow enough for the insertion target. The tree builder also no longer ends a subtree late
+on purpose to spare hold cells, and hold is left to the repair stages of
+the layout. The first layouts of release 2.3 missed the 2.7 ns target at
+2.808 ns (run 037) and 2.786 ns (run 038), each with a correlator subtree
+one level deeper than release 2.2's. The ``clk_core`` insertion delay is
+now 2.648 ns at the slow corner (1.163 ns at the fast corner), with a
+skew of 0.343 ns (0.157 ns), in run 039. The Liberty models carry the new clock tree
+delays, and the integration SDC the new arrival at the port registers.
+
+The chip must take release 2.3's LEF, Liberty models, SDC, chain file and
+pin table together, because these figures changed as well (release 2.3 in
+run 039, release 2.2 in run 035):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.2
+     - release 2.3
+     - what the chip must do
+   * - ``clk_core`` insertion delay, slow corner
+     - 2.539 ns
+     - 2.648 ns
+     - balance its tree to the new Liberty models
+   * - ``clk_core`` skew, slow and fast corner
+     - 0.267 and 0.118 ns
+     - 0.343 and 0.157 ns
+     - nothing, since the block's own timing includes it
+   * - ``clk_core`` arrival at the port registers, late, slow and fast
+     - 2.3630 and 1.0179 ns
+     - 2.4342 and 1.0482 ns
+     - read the new integration SDC, whose port delays count from it
+   * - ``clk_reg`` arrival at the port registers, late, slow and fast
+     - 2.5719 and 1.0735 ns
+     - 2.6192 and 1.0898 ns
+     - the same, on the host side
+   * - ``clk_scan`` arrival at the port registers, late, slow and fast
+     - 2.5594 and 1.0914 ns
+     - 2.6005 and 1.1126 ns
+     - the same, in shift
+   * - scan chains
+     - 8 of 1,434 or 1,435 flops, 11,474 in all
+     - 8 of 1,435 or 1,436 flops, 11,481 in all
+     - make its scan patterns from the new chain file
+   * - worst port slack, slow setup, from the inputs and to the outputs
+     - 2.080 and 1.883 ns
+     - 1.986 and 1.635 ns
+     - nothing while the neighbours meet the budgets, but the block's
+       margin beyond them is 0.094 and 0.248 ns smaller
+
+The figures below come from run 039, unless they say otherwise. Run 037
+is ``make signoff THREADS=4 SIGNOFF_ARGS=--record`` on commit b38bc94,
+which synthesized release 2.3 and laid it out to GDS on the settings of
+release 2.2. Sign-off passed there, but the project's clock check did not.
+Run 038 built the clock tree and the later stages again on run 037's
+placement with the tree builder's change, and only the clock check timed
+it. Run 039 kept run 037's synthesis, floorplan and placement and built
+the clock tree and every later stage again on commit c0dde1e (``make
+layout``), with the clusters that fill each gate's fanout. ``make signoff
+THREADS=4 SIGNOFF_ARGS=--record`` then built the views from its final
+database and ran the proof of the final netlist, the project's own checks,
+sign-off and the views' check, which all passed. It is not the release's
+sign-off (see Limitations). The pin table was made by ``make
+integration-pins`` from run 039's final DEF, and every other figure is
+read from run 039's sign-off report, check logs and views. The *views
+trial* is an earlier rebuild of the flow on the 2,700 x 1,350 um trial
+outline, and it is named only for the two findings below that were not
+measured again since.
 
 Release 2.2
 -----------
@@ -134,22 +227,14 @@ run 035, release 2.1 in run 032):
      - nothing, since the block's margin beyond the budgets grew by 0.346
        and 0.019 ns
 
-The figures below come from run 035, unless they say otherwise. Run 034
-is ``make signoff THREADS=4`` on commit 0c47f43, which rebuilt synthesis
-and the layout to GDS from an empty build folder, built the views from the
-final database, and ran the proof of the final netlist, the project's own
-checks, sign-off and the views' check. It failed only sign-off's record,
-which still held release 2.1's figures, and one part of the views' check,
-whose bar for slacks near zero was then widened (see Hand-off views). Run
-035 is ``make signoff THREADS=4 SIGNOFF_ARGS=--record`` on commit 6403521
-in the same build folder. Every stage and the proof were up to date, so it
-kept run 034's layout, views and netlist and ran the project's checks,
-sign-off and the views' check again, which all passed (see Limitations).
-The pin table was then made again by ``make integration-pins`` from run
-035's final DEF. Every other figure is read from run 035's sign-off
-report, check logs and views. The *views trial* is an earlier rebuild of
-the flow on the 2,700 x 1,350 um trial outline, and it is named only for
-the two findings below that were not measured again since.
+Release 2.2's figures come from run 035, ``make signoff THREADS=4
+SIGNOFF_ARGS=--record`` on commit 6403521, which kept the layout, views
+and netlist of run 034 and ran the project's checks, sign-off and the
+views' check again, all passing. Run 034 is ``make signoff THREADS=4`` on
+commit 0c47f43, which rebuilt synthesis and the layout to GDS from an
+empty build folder. It failed only sign-off's record, which still held
+release 2.1's figures, and one part of the views' check, whose bar for
+slacks near zero was then widened (see Hand-off views).
 
 Release 2.2 is commit 6c27c27 (tag ``v2.2``). Run 036, ``make signoff
 THREADS=4 SIGNOFF_ARGS=--release`` on a clean clone of that commit, rebuilt
@@ -290,7 +375,10 @@ the record of run 031). For release 2.2 it found no marker on the GDS of
 runs 034 and 035 (``make full-deck`` at commit b0834e8, 56 minutes), which
 differs from run 036's only in the header dates (see the record of run
 036). Run 036 also judged its own GDS with sign-off's rule check, which
-leaves the extra rules out at this size, and found no marker.
+leaves the extra rules out at this size, and found no marker. The full
+deck has not yet judged a GDS of release 2.3. Run 039 judged its own GDS
+with sign-off's rule check alone, extra rules left out, and found no marker
+from 590 rules.
 
 
 Hand-off views
@@ -349,17 +437,18 @@ slack must lie within 2% of the sign-off report of the same DEF
 differ by about 1 ps. No endpoint may be left without a timed path. Last,
 each Liberty model is timed in a wrapper with the functional constraints,
 and its worst port slack must be non-negative and within 10 ps of the flat
-netlist's. In run 035 all eight parts pass. The worst setup slacks timed
-on the views agree with sign-off's (see Timing margins) to within 0.2 ps
-in every mode and corner, and the worst hold slacks to within 1.1 ps.
-That largest difference is 3.7% of the shift mode's hold slack at the
-fast corner (0.0309 ns on the views, 0.0298 ns in sign-off). It passes
-because it lies within 2 ps, and on the same layout it failed run 034's
-check, which still asked for 2% alone. The Liberty models' port slacks
-lie within 2.2 ps of the flat netlist's. In run 013, before the port
-registers sat at their pins, the fast model part failed: a 1.15 mm input
-port net made the model's worst hold from the inputs 16.5 ps more
-optimistic than the flat netlist's.
+netlist's. In run 039 all eight parts pass. The worst setup slacks timed
+on the views agree with sign-off's (see Timing margins) to within 0.1 ps
+in every mode and corner, and the worst hold slacks to within 0.3 ps, at
+most 0.12% (the shift mode's hold at the slow corner, 0.2828 ns on the
+views and 0.2825 ns in sign-off). The 2 ps bar dates from release 2.2,
+whose check in run 034 failed on 2% alone, with the shift mode's hold
+slack at the fast corner 0.0309 ns on the views and 0.0298 ns in sign-off,
+3.7% apart. The Liberty models' port slacks lie within 3.9 ps of the flat
+netlist's (run 039), the most on the setup slack to the outputs at the
+slow corner. In run 013, before the port registers sat at their pins, the
+fast model part failed: a 1.15 mm input port net made the model's worst
+hold from the inputs 16.5 ps more optimistic than the flat netlist's.
 
 Note that the check compares worst slacks only. On the views trial a fast
 SPEF with its capacitance scaled by 0.70 in place of 0.88 still stayed
@@ -370,10 +459,10 @@ Outline and pins
 ----------------
 
 The outline is a 2:1 rectangle, long east to west, frozen at 2,800 x
-1,400 um. In run 035 it holds 94,695 standard cells of 1,510,034 um² and
+1,400 um. In run 039 it holds 94,789 standard cells of 1,511,535 um² and
 the seven SRAMs of 601,848 um² in a core of 3,852,272 um², a utilization
-of 54.8% (the project's outline check). The outline was fixed at 52%, and
-release 2.0's slope copies and the mends of releases 2.1 and 2.2, less the
+of 54.9% (the project's outline check). The outline was fixed at 52%, and
+release 2.0's slope copies and the mends of releases 2.1 to 2.3, less the
 area recovered since, make up the difference. The block routes signals on Metal1 to Metal5 and uses
 TopMetal1 and TopMetal2 for its grid. Its LEF obstructs Metal1 to Metal5 and TopMetal1 over the whole
 outline, with the pins cut out at their layer's spacing, so the chip routes
@@ -389,7 +478,7 @@ with the block's own metal and cut areas on that net and its largest
 cumulative ratio. The chip's antenna check and repair see the block's
 gates and drivers only through these. ``make check-views`` fails if a
 signal pin lacks its gate area (input) or diffusion area (output). On the
-views of run 035, all 108 inputs and 142 outputs carry them.
+views of run 039, all 108 inputs and 142 outputs carry them.
 
 Every signal pin lies on the outline's edge, on Metal3 on the west and east
 edges and on Metal2 on the south edge. The cell input and the corrected
@@ -399,8 +488,8 @@ edge. The register of each ``cell_in_*``, ``corr_*``, ``cell_out_*`` and
 ``reg_*`` port sits in a region along its group's span of the edge, and
 the pins are placed within their spans once the registers have their
 places, so each faces its register and the bits of a bus are not in index
-order. The LEF gives every pin. In run 035 the farthest of the 227 port
-registers (``cell_out_carrier[7]``) lies 97.3 um from its pin, measured
+order. The LEF gives every pin. In run 039 the farthest of the 227 port
+registers (``cell_out_context[3]``) lies 86.1 um from its pin, measured
 from the pin's centre to the flop's farthest corner, and the project's
 floorplan check allows 100 um. The scan ports, ``scan_en``, ``test_mode``
 and the resets lead to the chains, the scan enable tree and the
@@ -412,42 +501,42 @@ from the pin by design.
 
 .. Generated by flow/views.tcl: edit the generator, not the table.
 
-This table is generated by ``make integration-pins`` from the final DEF of run 035 (the layout of run 034, commit 0c47f43).
+This table is generated by ``make integration-pins`` from the final DEF of run 039 (commit c0dde1e).
 Positions are pin centres on its 2800 x 1400 um outline, from the south-west corner.
 
 ========================= ========= ===== ===== ====== ====================
 port                      direction width edge  layer  position (um)
 ========================= ========= ===== ===== ====== ====================
-``cell_in_context[3:0]``  input     4     west  Metal3 y 680.82 to 685.86
-``cell_in_carrier[8:0]``  input     9     west  Metal3 y 681.66 to 706.86
-``cell_in_valid``         input     1     west  Metal3 y 687.54
-``cell_in_start``         input     1     west  Metal3 y 695.1
-``cell_in_iq[31:0]``      input     32    west  Metal3 y 700.98 to 764.82
-``corr_valid``            output    1     west  Metal3 y 1220.1
-``corr_context[3:0]``     output    4     west  Metal3 y 1220.94 to 1223.46
-``corr_drift[23:0]``      output    24    west  Metal3 y 1224.3 to 1324.26
-``corr_freq[23:0]``       output    24    west  Metal3 y 1243.62 to 1310.82
+``cell_in_valid``         input     1     west  Metal3 y 680.82
+``cell_in_context[3:0]``  input     4     west  Metal3 y 681.66 to 687.54
+``cell_in_carrier[8:0]``  input     9     west  Metal3 y 682.5 to 716.1
+``cell_in_iq[31:0]``      input     32    west  Metal3 y 693.42 to 764.82
+``cell_in_start``         input     1     west  Metal3 y 721.98
+``corr_context[3:0]``     output    4     west  Metal3 y 1220.1 to 1223.46
+``corr_valid``            output    1     west  Metal3 y 1222.62
+``corr_drift[23:0]``      output    24    west  Metal3 y 1231.86 to 1324.26
+``corr_freq[23:0]``       output    24    west  Metal3 y 1246.98 to 1320.9
 ``scan_in[7:0]``          input     8     south Metal2 x 950.88 to 957.6
-``rst_reg_n``             input     1     south Metal2 x 1085.28
-``test_mode``             input     1     south Metal2 x 1212
-``reg_rdata[31:0]``       output    32    south Metal2 x 1250.4 to 1357.92
-``reg_ack``               output    1     south Metal2 x 1340.64
-``rst_core_n``            input     1     south Metal2 x 1368.48
-``reg_wdata[31:0]``       input     32    south Metal2 x 1372.32 to 1546.08
+``reg_rdata[31:0]``       output    32    south Metal2 x 1250.4 to 1384.8
+``scan_out[7:0]``         output    8     south Metal2 x 1343.52 to 1404
+``reg_wdata[31:0]``       input     32    south Metal2 x 1381.92 to 1520.16
 ``clk_core``              input     1     south Metal2 x 1390.08
-``reg_addr[11:0]``        input     12    south Metal2 x 1395.36 to 1462.56
-``reg_req``               input     1     south Metal2 x 1396.32
 ``clk_reg``               input     1     south Metal2 x 1400.16
-``scan_out[7:0]``         output    8     south Metal2 x 1405.92 to 1514.4
 ``clk_scan``              input     1     south Metal2 x 1410.24
-``reg_we``                input     1     south Metal2 x 1419.36
-``scan_en``               input     1     south Metal2 x 1434.72
-``cell_out_carrier[8:0]`` output    9     east  Metal3 y 680.82 to 697.62
-``cell_out_context[3:0]`` output    4     east  Metal3 y 681.66 to 685.86
-``cell_out_iq[31:0]``     output    32    east  Metal3 y 684.18 to 764.82
-``cell_out_valid``        output    1     east  Metal3 y 685.02
-``cell_out_frame``        output    1     east  Metal3 y 745.5
-``cell_out_start``        output    1     east  Metal3 y 750.54
+``scan_en``               input     1     south Metal2 x 1436.64
+``reg_we``                input     1     south Metal2 x 1438.56
+``reg_req``               input     1     south Metal2 x 1456.8
+``reg_addr[11:0]``        input     12    south Metal2 x 1501.92 to 1546.08
+``reg_ack``               output    1     south Metal2 x 1549.92
+``rst_reg_n``             input     1     south Metal2 x 1566.24
+``test_mode``             input     1     south Metal2 x 1588.32
+``rst_core_n``            input     1     south Metal2 x 1723.68
+``cell_out_iq[31:0]``     output    32    east  Metal3 y 680.82 to 763.98
+``cell_out_context[3:0]`` output    4     east  Metal3 y 701.82 to 753.06
+``cell_out_frame``        output    1     east  Metal3 y 716.1
+``cell_out_carrier[8:0]`` output    9     east  Metal3 y 716.94 to 745.5
+``cell_out_valid``        output    1     east  Metal3 y 717.78
+``cell_out_start``        output    1     east  Metal3 y 737.1
 ========================= ========= ===== ===== ====== ====================
 
 .. pin table end
@@ -460,7 +549,7 @@ corner). Its supply pins are the TopMetal2 straps, which run east to west
 across the whole outline, 4 um wide, in pairs of VDD and VSS every
 62.43 um, 23 of each net. The TopMetal1 straps run north to south every
 63.05 um, and their short stubs at the north and south edges, 45 of each
-net on each edge, are pins in the LEF too (run 035, from the LEF). The
+net on each edge, are pins in the LEF too (run 039, from the LEF). The
 SRAMs' ``VDD!`` and ``VDDARRAY!`` are both on VDD inside the block.
 
 The static drop limit of 3% covers the chip and the block together, since
@@ -469,11 +558,13 @@ chip's grid up to the block's straps the other two thirds. TopMetal2 is the
 top metal, so the chip can reach the straps only at their west and east
 ends, and both ends must be fed. The strap pitch is set so that the block
 stays within its share at a design power of 100 mW. Sign-off, which feeds
-the block over its straps, measured a static drop of 0.050% (0.60 mV) on
-VDD and 0.029% (0.35 mV) on VSS at the workload's 28.28 mW at the typical
-corner (run 035). Release 2.1 gave 0.038% and 0.037% at 27.86 mW on the
-same workload (run 032). The figure leaves out the drop along the end-fed
-straps, which the specification estimates at about 6 mV at 100 mW.
+the block over its straps, measured a static drop of 0.035% (0.42 mV) on
+VDD and 0.038% (0.45 mV) on VSS at the workload's 29.62 mW at the typical
+corner (run 039). Release 2.2 gave 0.050% and 0.029% at 28.28 mW on the
+same workload (run 035). Most of the added power is in the clock tree,
+8.88 mW against 7.76 mW in run 036, whose clusters are now more and
+smaller. The figure leaves out the drop along the end-fed straps, which
+the specification estimates at about 6 mV at 100 mW.
 
 
 Clocks
@@ -507,13 +598,13 @@ period and a hold uncertainty of 50 ps.
 The port budgets count from the mean clock arrival at the port registers,
 so the FFT, the resampler and the equalizer should be clocked that much
 after the block's clock pin. The arrival at the register nearest the mean
-is given below, as the integration constraints of run 035 hold it. The
-late ``clk_core`` arrival is 0.033 ns earlier at the slow corner and
-0.013 ns earlier at the fast corner than in release 2.1 (run 032). The late
-``clk_reg`` arrival is 0.117 and 0.044 ns later, and the late ``clk_scan``
-arrival 0.017 and 0.003 ns later.
+is given below, as the integration constraints of run 039 hold it. The
+late ``clk_core`` arrival is 0.071 ns later at the slow corner and
+0.030 ns later at the fast corner than in release 2.2 (run 035). The late
+``clk_reg`` arrival is 0.047 and 0.016 ns later, and the late ``clk_scan``
+arrival 0.041 and 0.021 ns later.
 
-.. list-table:: Clock arrival at the port registers, late and early with the 5% derates (run 035, the layout of run 034, commit 0c47f43)
+.. list-table:: Clock arrival at the port registers, late and early with the 5% derates (run 039, commit c0dde1e)
    :header-rows: 1
 
    * - clock
@@ -522,16 +613,16 @@ arrival 0.017 and 0.003 ns later.
      - fast (ns)
    * - ``clk_core``
      - func
-     - 2.3630 and 2.1380
-     - 1.0179 and 0.9209
+     - 2.4342 and 2.2024
+     - 1.0482 and 0.9484
    * - ``clk_reg``
      - func
-     - 2.5719 and 2.3269
-     - 1.0735 and 0.9713
+     - 2.6192 and 2.3697
+     - 1.0898 and 0.9860
    * - ``clk_scan``
      - shift
-     - 2.5594 and 2.3157
-     - 1.0914 and 0.9875
+     - 2.6005 and 2.3529
+     - 1.1126 and 1.0067
 
 
 Port budgets
@@ -579,7 +670,7 @@ file. The Liberty models carry the same budgets in their setup, hold and
 clock-to-output tables. The worst port slack through the block, as the
 model part of the views' consistency check timed it, is:
 
-.. list-table:: Worst slack of the port paths, func mode (run 035, the layout of run 034, commit 0c47f43)
+.. list-table:: Worst slack of the port paths, func mode (run 039, commit c0dde1e)
    :header-rows: 1
 
    * - paths
@@ -588,31 +679,30 @@ model part of the views' consistency check timed it, is:
      - fast setup (ns)
      - fast hold (ns)
    * - from the inputs, flat netlist
-     - 2.0800
-     - 0.2982
-     - 3.1900
-     - 0.0876
+     - 1.9863
+     - 0.4690
+     - 3.1571
+     - 0.1640
    * - from the inputs, Liberty model
-     - 2.0809
-     - 0.3004
-     - 3.1904
-     - 0.0878
+     - 1.9854
+     - 0.4713
+     - 3.1573
+     - 0.1642
    * - to the outputs, flat netlist
-     - 1.8827
-     - 0.4388
-     - 2.9160
-     - 0.1469
+     - 1.6349
+     - 0.5330
+     - 2.7229
+     - 0.1794
    * - to the outputs, Liberty model
-     - 1.8826
-     - 0.4392
-     - 2.9143
-     - 0.1479
+     - 1.6310
+     - 0.5332
+     - 2.7210
+     - 0.1803
 
-Against release 2.1 (run 032), the flat netlist's slow setup slack grew by
-0.346 ns from the inputs and by 0.019 ns to the outputs. Its fast hold
-slack grew by 0.031 ns from the inputs and fell by 0.005 ns to the
-outputs. Every figure stays positive, so the budgets above hold as they
-are.
+Against release 2.2 (run 035), the flat netlist's slow setup slack fell by
+0.094 ns from the inputs and by 0.248 ns to the outputs. Its fast hold
+slack grew by 0.076 ns from the inputs and by 0.033 ns to the outputs.
+Every figure stays positive, so the budgets above hold as they are.
 
 
 Register port
@@ -711,13 +801,13 @@ on a synchronizer's first stage. ``saloum_sync_chains.txt`` lists every
 chain with its ports, length and inversion, then each cell from ``scan_in``
 to ``scan_out`` with its scan input pin (``SCD``, or ``D`` of the latch),
 cell, functional clock, and whether the path into it inverts. The bit
-shifted in first is the first out. In run 035 the chains hold 11,474
-flops, 1,434 or 1,435 each, no path along any chain inverts, and the
+shifted in first is the first out. In run 039 the chains hold 11,481
+flops, 1,435 or 1,436 each, no path along any chain inverts, and the
 project's scan shift simulation passed every chain with no wrong bit.
-Release 2.1's chains held 11,374 flops (run 032), so the chip's scan
-patterns must be made again from release 2.2's chain file.
+Release 2.2's chains held 11,474 flops (run 035), so the chip's scan
+patterns must be made again from release 2.3's chain file.
 
-.. list-table:: Chains of run 035 (the layout of run 034, commit 0c47f43), from ``saloum_sync_chains.txt``
+.. list-table:: Chains of run 039 (commit c0dde1e), from ``saloum_sync_chains.txt``
    :header-rows: 1
 
    * - chain
@@ -725,37 +815,37 @@ patterns must be made again from release 2.2's chain file.
      - head
      - tail
    * - 0
-     - 1,434
-     - ``u_reg_port.u_ready_sync.stage1``
-     - ``u_reg_file.context_gains[46]``
+     - 1,435
+     - ``u_reg_port.reg_rdata[30]``
+     - ``u_reg_file.context_gains[423]``
    * - 1
      - 1,435
-     - ``u_reg_file.context_gains[80]``
-     - ``u_reg_file.fit_b[224]``
+     - ``u_reg_file.context_gains[455]``
+     - ``u_cordic_vector.tag_start[8]``
    * - 2
-     - 1,434
-     - ``u_reg_file.fit_b[98]``
-     - ``u_loop_filters.slot_loop[212]``
+     - 1,435
+     - ``u_reg_file.fit_b[222]``
+     - ``u_loop_filters.slot_loop[149]``
    * - 3
-     - 1,434
-     - ``u_loop_filters.slot_loop[207]``
-     - ``u_correlator.pattern_capture_isdb[11]``
+     - 1,436
+     - ``u_loop_filters.slot_loop[152]``
+     - ``u_correlator.pattern_capture_isdb[10]``
    * - 4
-     - 1,434
-     - ``u_correlator.pattern_capture_isdb[12]``
-     - ``u_correlator.g_lane[5].u_lane.sum_cos[49]``
+     - 1,435
+     - ``u_correlator.pattern_capture_isdb[0]``
+     - ``u_correlator.hold_cos[211]``
    * - 5
      - 1,435
-     - ``u_correlator.hold_cos[264]``
-     - ``u_correlator.sin_square[31]``
+     - ``u_correlator.hold_cos[229]``
+     - ``u_correlator.cos_high_high[9]``
    * - 6
-     - 1,434
-     - ``u_correlator.cos_square[24]``
-     - ``u_reg_file.context_threshold[366]``
+     - 1,435
+     - ``u_correlator.cos_square[19]``
+     - ``u_reg_file.context_threshold[376]``
    * - 7
-     - 1,434
-     - ``u_reg_file.context_threshold[334]``
-     - ``u_sequencer.tmcc_word[47]``
+     - 1,435
+     - ``u_reg_file.context_threshold[344]``
+     - ``u_sequencer.tmcc_word[80]``
 
 Instance names are given here without the suffix that synthesis adds
 (``$_DFFE_PN0P_`` and the like), which the chain file keeps. Only shift is
@@ -804,7 +894,7 @@ from the root to the register gate in the strip. ``trunk_plan.rst`` gives
 each gate's tap and planned arrival, and ``trunk_report.rst`` the measured
 arrival at each gate's clock pin at the slow corner.
 
-.. list-table:: Planned against measured arrival at the regional gates, slow corner (release 2.2, run 035, the layout of run 034, commit 0c47f43)
+.. list-table:: Planned against measured arrival at the regional gates, slow corner (release 2.3, run 039, commit c0dde1e)
    :header-rows: 1
 
    * - gate
@@ -817,62 +907,107 @@ arrival at each gate's clock pin at the slow corner.
    * - ``u_cg_input``
      - input and buffers
      - 370, 770
-     - 369, 777
+     - 373, 762
      - 1.05
-     - 1.107 (+0.057)
+     - 1.102 (+0.052)
      - 501
    * - ``u_cg_pilot``
      - pilot and loops
      - 550, 770
-     - 555, 773
+     - 540, 765
      - 1.05
-     - 0.998 (−0.052)
+     - 0.992 (−0.058)
      - 3,530
    * - ``u_cg_corr``
      - correlator bank
      - 2330, 950
-     - 2330, 947
+     - 2334, 958
      - 1.05
-     - 1.121 (+0.071)
+     - 1.105 (+0.055)
      - 2,575
    * - ``u_cg_rot``
      - rotator and output
      - 2240, 600
      - 2246, 592
      - 1.05
-     - 0.999 (−0.051)
+     - 0.983 (−0.067)
      - 1,062
    * - ``u_cg_reg``
      - register and pattern load
      - 1130, 210
-     - 1138, 206
+     - 1134, 217
      - 1.05
-     - 1.119 (+0.069)
+     - 1.082 (+0.032)
      - 2,054
 
 The measured column is ``trunk_report.rst``, timed with the slow SPEF view.
 The project's trunk check (``make check-trunk``) gives the same arrivals to
 the picosecond, because the check, the layout's own timing and the views
 now take one extraction, the one that sign-off makes (``flow/extract.tcl``).
-In release 2.0 (run 027) the check still extracted with the layout tool,
-and the two differed by up to 13 ps. Every gate arrives within 0.2 ns of
-its plan, from −0.052 to +0.071 ns, against −0.058 to +0.066 ns in release
-2.1 (run 032). The ungated branch holds the other 1,617 ``clk_core``
-flops, so 9,722 of the 11,339 (85.7%) are behind a gate, against 86.2% in
-release 2.1. Release 1.3's taps and figures are in its own commit's
-notes (run 015 and run 024).
+The ECO stage's own report, made before the shift mode's repair, read them
+up to 5 ps earlier (run 039). In release 2.0 (run 027) the check still
+extracted with the layout tool, and the two differed by up to 13 ps. Every
+gate arrives within 0.2 ns of its plan, from −0.067 to +0.055 ns, against
+−0.052 to +0.071 ns in release 2.2 (run 035). The ungated branch holds the
+other 1,624 ``clk_core`` flops, so 9,722 of the 11,346 (85.7%) are behind
+a gate, as in release 2.2 (9,722 of 11,339, run 035). Release 1.3's taps
+and figures are in its own commit's notes (run 015 and run 024).
+
+Below each gate, a buffer at its tap drives one buffer for each cluster of
+the region's clock pins, up to the fanout of eight, and the tree builder
+builds a subtree under each cluster buffer. The capture flops of each SRAM
+form a cluster of their own, whose subtree the SRAM's clock pin joins, so
+that both sides of its read path hang on one subtree. The rest of the
+region is cut by location into as many clusters as the fanout leaves.
+Release 2.2 cut it into the fewest clusters of at most 1,100 pins, so the
+gates used two to seven of their eight places. The flops of each cluster
+are:
+
+.. list-table:: Clusters below the regional gates (release 2.2 in run 036, release 2.3 in run 039)
+   :header-rows: 1
+
+   * - gate
+     - SRAM clusters
+     - other clusters, release 2.2
+     - other clusters, release 2.3
+   * - ``u_cg_input``
+     - 16, 16
+     - one of 469
+     - six of 78 or 79
+   * - ``u_cg_pilot``
+     - 32, 32, 64
+     - four of 850 or 851
+     - five of 680 or 681
+   * - ``u_cg_corr``
+     - 16, 16
+     - three of 847 or 848
+     - six of 423 or 424
+   * - ``u_cg_rot``
+     - 32, 32
+     - one of 998
+     - six of 166 or 167
+   * - ``u_cg_reg``
+     - none
+     - two of 1,027
+     - eight of 256 or 257
 
 The project's clock check measured a ``clk_core`` insertion delay of
-2.539 ns at the slow corner, a ``clk_core`` skew of 0.267 ns (0.118 ns at
-the fast corner) and a ``clk_reg`` skew of 0.019 ns (0.014 ns at the fast
-corner), all on the one extraction (run 035). Release 2.1 gave 2.573 ns,
-0.315 ns (0.157 ns) and 0.015 ns (0.008 ns) in run 032.
+2.648 ns at the slow corner (1.163 ns at the fast corner), a ``clk_core``
+skew of 0.343 ns (0.157 ns) and a ``clk_reg`` skew of 0.027 ns (0.010 ns),
+all on the one extraction (run 039). Release 2.2 gave 2.539 ns (1.094 ns),
+0.267 ns (0.118 ns) and 0.019 ns (0.014 ns) in runs 035 and 036. The
+latest ``clk_core`` pin is a flop of the correlator, and the earliest the
+clock pin of the DRM+ pattern SRAM (``u_pat_drm``), at both corners. The
+smaller clusters took the insertion delay from 2.786 ns in run 038, whose
+correlator clusters of 848 pins were built five levels deep, to 2.648 ns,
+and the skew rose from release 2.2's 0.267 ns but stays within the 0.6 ns
+target.
 
 
 Timing margins
 --------------
 
-.. list-table:: Worst slack of sign-off's slack check (release 2.2, run 035, the layout of run 034, commit 0c47f43)
+.. list-table:: Worst slack of sign-off's slack check (release 2.3, run 039, commit c0dde1e)
    :header-rows: 1
 
    * - mode
@@ -883,56 +1018,63 @@ Timing margins
      - fast setup (ns)
      - fast hold (ns)
    * - func
-     - +0.179
-     - +0.298
-     - +2.641
-     - +0.158
-     - +2.916
-     - +0.087
+     - +0.311
+     - +0.308
+     - +2.337
+     - +0.193
+     - +2.723
+     - +0.104
    * - shift
-     - +17.144
-     - +0.090
-     - +17.795
-     - +0.055
-     - +18.147
-     - +0.030
+     - +16.358
+     - +0.282
+     - +17.372
+     - +0.186
+     - +17.933
+     - +0.104
 
 The worst functional setup path is still the host read of a context
-register in the register file (``access_address`` to
-``context_read_stage``), with +0.179 ns against +0.203 ns in release 2.1
-(run 032). The worst hold, in shift at the fast corner, is +0.030 ns
-against +0.051 ns. It is the path from ``reg_addr[8]`` to its port
-register, which is also the worst hold in func mode at every corner.
+register in the register file, now from its ``state`` register to
+``context_read_stage``, with +0.311 ns against +0.179 ns in release 2.2
+(run 035). The worst hold is +0.104 ns at the fast corner in both modes,
+against +0.030 ns in shift and +0.087 ns in func mode in release 2.2. It
+is a scan path between two flops of the rotator's gain queue
+(``queue_gain[4][5]`` to the scan input of ``queue_gain[4][13]``). Release
+2.2's worst hold was the path from ``reg_addr[8]`` to its port register,
+and the worst hold from the inputs is now +0.164 ns (see Port budgets).
 
 
 Limitations
 -----------
 
-Release 2.2 is signed off by run 036 (commit 6c27c27, tag ``v2.2``), which
-rebuilt it from an empty build folder on a clean clone with the release
-bars and ended SIGNOFF PASS from all 30 checks of the sign-off command
-that applied. The project's own checks, the equivalence proof of the final
-netlist against the RTL and the views' check passed in the same run, and
-its layout equals run 034's byte for byte. Density was not checked, nor the
-inside of the SRAMs, and the power figure leaves out glitch power, because
-its activity comes from a simulation without cell delays. Global routing ended with 8 tracks over their adjusted capacity
-before and after the repair's reroute, where the router still counted
-free tracks, and detailed routing had no violation (run 034).
+Release 2.3's layout passed ``make signoff`` with ``--record`` in run 039
+(commit c0dde1e), with SIGNOFF PASS from all 29 checks of the sign-off
+command that applied (frozen, rebuilt, levels, faults and record did not
+apply). The project's own checks, the equivalence proof of the final
+netlist against the RTL and the views' check passed in the same run. That
+run reused run 037's synthesis and placement and did not apply the release
+bars. Release 2.3's own sign-off is run 040, with the release bars on a
+clean clone, and its result is recorded on its own. Release 2.2 is signed
+off by run 036 (see Release 2.2). Density was not checked, nor the inside
+of the SRAMs, and the power figure leaves out glitch power, because its
+activity comes from a simulation without cell delays. Global routing ended with 6
+tracks over their adjusted capacity before the repair's reroute and 18
+after it, where the router still counted free tracks, and detailed routing
+had no violation (run 039). Release 2.2 ended with 8 tracks over (run 034).
 
 These rows of *Saloum-SYNC design review* are open, each also listed with
 its figure in the block's open items:
 
-* Utilization is 54.8% against the requirement of 52% (row S5, run 035).
-  Release 2.1 measured 54.3% (run 032) and release 2.0 52.8% (run 027).
-  The synthesized cells grew from 1,213,429 um² (run 032) to
-  1,220,355 um² (run 034) with the release 2.2 mends, the sequencer by
-  2,676 um² for the delay line beside the CORDIC, and the estimator and
-  register file for the list reader. The CORDIC, whose RTL did not change,
-  grew by 3,155 um² from synthesis variation. The placed cells grew from
-  1,490,798 to 1,510,034 um².
-* The block is about three times its planned size, 94,695 placed cells
+* Utilization is 54.9% against the requirement of 52% (row S5, run 039).
+  Release 2.2 measured 54.8% (run 035), release 2.1 54.3% (run 032) and
+  release 2.0 52.8% (run 027). Synthesis grew from 1,220,355 um² (run 034)
+  to 1,224,370 um² (run 037), although release 2.3's mends change only the
+  sequencer. It made 567 fewer cells other than buffers, and 710 more
+  buffers. The placed cells grew from 1,510,034 um² (run 035) to
+  1,511,535 um² (run 039). Release 2.2's mends had grown synthesis from
+  1,213,429 um² (run 032) to 1,220,355 um².
+* The block is about three times its planned size, 94,789 placed cells
   against the 32,000 instances of the first plan, because per-context
-  state sits in registers (row 26, run 035).
+  state sits in registers (row 26, run 039).
 * With all 16 DRM+ contexts in acquisition, a peak at every search and
   bursts at the 1,024-cycle minimum, all are searched once by burst 96 and
   all acquired by burst 112, where 48 would do, because searches take turns
@@ -955,15 +1097,20 @@ its figure in the block's open items:
   that bank counts words of the cut loop-state load in the new one, so with
   ``CONTROL[7:4]`` of 2 or more that context's next correction word is
   wrong. It was found by a trial outside the bench after release 2.0, is
-  not mended in release 2.1 or 2.2 and has no bench case yet (row 43).
+  not mended in releases 2.1 to 2.3 and has no bench case yet (row 43).
 
-Rows 44 to 54 are fixed in release 2.1 and rows 55 to 58 in release 2.2
-(see those sections). The open items also hold one that has no row. Run
-035's mutant check caught 28 of 30 mutants and 19 of 20 controls. Of its
-survivors, survivor 17 (the loop-state SRAM's read enable stuck at 1) was
-proved equivalent on release 2.1's RTL (commit 54f1081), and control 107
-(``estimate_valid`` never reset, control 106 in release 2.1) is argued
-harmless and not proved. Survivor 3 (bit 5 of the carrier that the list
-reader keeps, stuck at 0) is caught by a sixth trial of the bench case
-``candidate_failed_after_core_reset``, which the sign-off bench plays
-since commit ad6bbb9, after run 035.
+Rows 44 to 54 are fixed in release 2.1, rows 55 to 58 in release 2.2 and
+rows 59 and 60 in release 2.3 (see those sections). The open items also
+hold two that have no row. The sign-off bench's runs took 80 s in run 039
+against the 40 s that the design's settings give them, so the gate-level
+simulation and mutant checks run longer, and the sign-off command notes it
+without failing. Run 039's mutant check caught 29 of 30 mutants and 19 of
+20 controls. Survivor 17 (the loop-state SRAM's read enable stuck at 1)
+was proved equivalent within the loop filters on release 2.2's RTL
+(``make proof-loop_read_enable`` on commit 6c27c27). Release 2.3 changes
+only the sequencer, but no run recorded for it repeats that proof. Control
+107 (``estimate_valid`` never reset) is argued harmless and not proved.
+Survivor 3 of run 035 (bit 5 of the carrier that the list reader keeps,
+stuck at 0) is caught in run 039 by the sign-off bench's ``reset_core``
+run, which plays ``candidate_failed_after_core_reset`` since commit
+ad6bbb9.
