@@ -303,8 +303,9 @@ run record under ``runs/``.
        the loop-state store would save about 1,280 registers and is kept for
        a later area recovery.
      - run records 001 to 004, 010
-     - open: 94,551 placed cells at release 2.1 (run 032), about three
-       times the 32,000 of the first plan; see ``block-size`` in
+     - open: 94,551 placed cells at release 2.1 (run 032), 94,695 at
+       release 2.2 (run 036) and 94,789 at release 2.3 (run 039), about
+       three times the 32,000 of the first plan; see ``block-size`` in
        ``signoff/pending``
    * - 27
      - An ISDB-Tsb context tracks with its frame known, and the start cell
@@ -796,7 +797,8 @@ run record under ``runs/``.
      - open: 53.9% at the first routed pass of release 2.0 (run 026),
        52.8% after the correlator's own recovery (run 027), and 54.3% at
        release 2.1, whose mends grew synthesis to 1,213,429 um² (runs 030
-       and 032); see ``utilization`` in ``signoff/pending``
+       and 032), 54.8% at release 2.2 (run 036) and 54.9% at release 2.3
+       (run 039); see ``utilization`` in ``signoff/pending``
    * - S6
      - Release 2.0 plan: an ISDB-Tsb winning copy carries no slope, and
        seeding its table-rounding slope would cut the first tracked

@@ -1106,9 +1106,8 @@ against the 40 s that the design's settings give them, so the gate-level
 simulation and mutant checks run longer, and the sign-off command notes it
 without failing. Run 039's mutant check caught 29 of 30 mutants and 19 of
 20 controls. Survivor 17 (the loop-state SRAM's read enable stuck at 1)
-was proved equivalent within the loop filters on release 2.2's RTL
-(``make proof-loop_read_enable`` on commit 6c27c27). Release 2.3 changes
-only the sequencer, but no run recorded for it repeats that proof. Control
+is proved equivalent within the loop filters on release 2.3's RTL
+(``make proofs`` on commit 38f422e, 526 s for that proof). Control
 107 (``estimate_valid`` never reset) is argued harmless and not proved.
 Survivor 3 of run 035 (bit 5 of the carrier that the list reader keeps,
 stuck at 0) is caught in run 039 by the sign-off bench's ``reset_core``

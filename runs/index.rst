@@ -417,3 +417,13 @@ reports unless the record gives sign-off's.
      - 0
      - 1.512
      - `039_record.rst`
+   * - 040
+     - release 2.3, release bars: make signoff with --release on a clean
+       clone of 3e058b2 (SIGNOFF PASS, tag v2.3)
+     - +0.311 (sign-off)
+     - 0
+     - +0.104 (sign-off)
+     - as run 039
+     - 0
+     - 1.512
+     - `040_release.rst`
