@@ -64,8 +64,32 @@ Also run on commit 3e058b2
      case candidate_next_before_rejection: release 2.2 FAIL (expected), rtl/ PASS
      case confirming_burst_decides: release 2.2 FAIL (expected), rtl/ PASS
 
-  The first failing lines on release 2.2 are in ``tb/README.rst`` (Cases
-  of release 2.3) and in review rows 59 and 60.
+  The same run's cases of release 2.3, with the first failing line of each
+  on release 2.2's RTL:
+
+  .. code-block:: text
+
+     case later_burst_frees_bank: release 2.2 FAIL (expected), rtl/ PASS
+       release 2.2: MISMATCH 1 at cycle 177679 (145697200): read of 001: expected 00000000 under mask ffffffff, got 00000001
+     case takes_bank_before_arm: release 2.2 FAIL (expected), rtl/ PASS
+       release 2.2: MISMATCH 1 at cycle 183772 (150693200): read of 001: expected 00000018 under mask ffffffff, got 00000001
+     case candidate_next_in_list_write: release 2.2 FAIL (expected), rtl/ PASS
+       release 2.2: MISMATCH 1 at cycle 76808 (62982600): unexpected east cell: start 1 context 3 carrier 32 iq e2a2e2aa
+     case candidate_next_before_rejection: release 2.2 FAIL (expected), rtl/ PASS
+       release 2.2: MISMATCH 1 at cycle 76993 (63134300): unexpected east cell: start 1 context 3 carrier 32 iq f5b11d49
+     case confirming_burst_decides: release 2.2 FAIL (expected), rtl/ PASS
+       release 2.2: MISMATCH 1 at cycle 185245 (151901200): read of 08c: expected 02020305 under mask ffffffff, got 02020300
+     case later_burst_frees_bank_24, 24 lanes: release 2.2 FAIL (expected), rtl/ PASS
+       release 2.2: MISMATCH 1 at cycle 168279 (137989200): read of 001: expected 00000000 under mask ffffffff, got 00000001
+     case takes_bank_before_arm_24, 24 lanes: release 2.2 FAIL (expected), rtl/ PASS
+       release 2.2: MISMATCH 1 at cycle 171572 (140689200): read of 001: expected 00000018 under mask ffffffff, got 00000001
+     case candidate_next_in_list_write_24, 24 lanes: release 2.2 FAIL (expected), rtl/ PASS
+       release 2.2: MISMATCH 1 at cycle 74008 (60686600): unexpected east cell: start 1 context 3 carrier 32 iq e2a2e2aa
+     case candidate_next_before_rejection_24, 24 lanes: release 2.2 FAIL (expected), rtl/ PASS
+       release 2.2: MISMATCH 1 at cycle 74193 (60838300): unexpected east cell: start 1 context 3 carrier 32 iq f5b11d49
+     case confirming_burst_decides_24, 24 lanes: release 2.2 FAIL (expected), rtl/ PASS
+       release 2.2: MISMATCH 1 at cycle 170245 (139601200): read of 08c: expected 02020305 under mask ffffffff, got 02020300
+
 - ``make proofs`` on commit 38f422e (release 2.3's RTL): the read enable
   of survivor 17 is proved equivalent (526 s), and the target fails with
   the four misses that release 2.2 had (``signoff/pending``,
