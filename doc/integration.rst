@@ -375,10 +375,12 @@ the record of run 031). For release 2.2 it found no marker on the GDS of
 runs 034 and 035 (``make full-deck`` at commit b0834e8, 56 minutes), which
 differs from run 036's only in the header dates (see the record of run
 036). Run 036 also judged its own GDS with sign-off's rule check, which
-leaves the extra rules out at this size, and found no marker. The full
-deck has not yet judged a GDS of release 2.3. Run 039 judged its own GDS
-with sign-off's rule check alone, extra rules left out, and found no marker
-from 590 rules.
+leaves the extra rules out at this size, and found no marker. For release
+2.3 it found no marker on the GDS of run 039 (``make full-deck`` at commit
+38f422e, 120 minutes), which differs from run 040's only in the header
+dates (see the record of run 040). Run 039 judged its own GDS with
+sign-off's rule check alone, extra rules left out, and found no marker from
+590 rules, and so did run 040.
 
 
 Hand-off views

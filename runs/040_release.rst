@@ -90,6 +90,17 @@ Also run on commit 3e058b2
      case confirming_burst_decides_24, 24 lanes: release 2.2 FAIL (expected), rtl/ PASS
        release 2.2: MISMATCH 1 at cycle 170245 (139601200): read of 08c: expected 02020305 under mask ffffffff, got 02020300
 
+- ``make full-deck THREADS=2`` on run 039's GDS (equal to this run's but
+  for header dates), at commit 38f422e: the kit's rule deck with its extra rules found no marker in
+  7,219 s (120 minutes; the extra rules run on one core). The SRAMs are
+  black boxes and density was not checked:
+
+  .. code-block:: text
+
+     PASS  drc          3 of 3 items passed, 7219 s
+             note: black boxes, not checked inside: RM_IHPSG13_1P_512x16_c2_bm_bist, RM_IHPSG13_1P_512x32_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+             note: density was not checked
+
 - ``make proofs`` on commit 38f422e (release 2.3's RTL): the read enable
   of survivor 17 is proved equivalent (526 s), and the target fails with
   the four misses that release 2.2 had (``signoff/pending``,
